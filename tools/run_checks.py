@@ -1,0 +1,79 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------------
+# run_checks.py: run make check targets and total their counts
+# ----------------------------------------------------------------------------
+import argparse
+import os
+import re
+import subprocess
+import sys
+import time
+from pathlib import Path
+
+COUNT_LINE = re.compile(r"^(?:\w+:\s*)?(\d+) passed, (\d+) failed(?:, (\d+) skipped)?\s*$")
+
+
+def last_counts(text):
+    found = None
+    for line in text.splitlines():
+        match = COUNT_LINE.match(line.strip())
+        if match:
+            found = (int(match.group(1)), int(match.group(2)))
+    return found
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--logs", default="build/ci")
+    parser.add_argument("--timeout", type=int, default=3600)
+    parser.add_argument("targets", nargs="+")
+    args = parser.parse_args()
+
+    logs = Path(args.logs)
+    logs.mkdir(parents=True, exist_ok=True)
+    jobs = os.environ.get("CHECK_JOBS", "4")
+
+    total_passed = 0
+    total_failed = 0
+    rows = []
+    for target in args.targets:
+        start = time.monotonic()
+        log = logs / f"{target}.log"
+        try:
+            result = subprocess.run(
+                ["make", f"-j{jobs}", target],
+                stdout=subprocess.PIPE,
+                stderr=subprocess.STDOUT,
+                text=True,
+                timeout=args.timeout,
+            )
+            output = result.stdout
+            code = result.returncode
+        except subprocess.TimeoutExpired as expired:
+            output = (expired.stdout or b"").decode(errors="replace") + "\ntimed out\n"
+            code = 124
+        log.write_text(output)
+        seconds = time.monotonic() - start
+
+        counts = last_counts(output)
+        if counts is None:
+            # A target without a count line counts as one check, judged by exit code
+            counts = (1, 0) if code == 0 else (0, 1)
+        passed, failed = counts
+        if code != 0 and failed == 0:
+            failed = 1
+        total_passed += passed
+        total_failed += failed
+        state = "ok" if code == 0 and failed == 0 else "FAIL"
+        rows.append((target, passed, failed, seconds, state))
+        print(f"{state:4}  {target:28} {passed:6} passed {failed:4} failed  {seconds:7.1f} s", flush=True)
+        if state == "FAIL":
+            tail = "\n".join(output.splitlines()[-25:])
+            print(f"---- last lines of {log}\n{tail}\n----", flush=True)
+
+    print(f"{total_passed} passed, {total_failed} failed")
+    return 0 if total_failed == 0 else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
