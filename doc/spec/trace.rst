@@ -1,0 +1,221 @@
+.. ----------------------------------------------------------------------------
+.. trace.rst: trace records, trigger, capture and readback
+.. ----------------------------------------------------------------------------
+
+8 Trace
+=======
+
+The trace unit shows the host what the crossbar and the lanes did in every
+core cycle around an event. While capture runs, the core forms one 32-bit
+record per core cycle, and the SDRAM controller writes the records into a
+circular buffer of 16 Mi records, which fills the 64 MB SDRAM. A trigger
+ends capture after a programmed number of further records, so the buffer
+holds the records before and after it. The host reads the buffer back over
+the host link once capture has stopped.
+
+8.1 Records
+-----------
+
+A cycle record holds a 3-bit code for each bank and a 2-bit state for each
+lane, packed as in the following table.
+
+============  ==========  ==============================================
+Bits          Field       Meaning
+============  ==========  ==============================================
+3b+2:3b       bank b      grant code of bank b (b from 0 to 7)
+2l+25:2l+24   lane l      state of lane l (l from 0 to 3)
+============  ==========  ==============================================
+
+The bank codes are the following. A lane offers a word to a bank when its
+window holds a word for that bank in the grant cycle.
+
+=====  =====================================================================
+Code   Bank in the cycle
+=====  =====================================================================
+0      no lane offered a word
+1-4    granted to lane code - 1, which was the only lane that offered a word
+5      conflict: two or more lanes offered a word and one was granted
+6      never written
+7      never written in a cycle record (marks a mark record in bank 0)
+=====  =====================================================================
+
+A conflict record does not name the lane that won. A bank has nine outcomes
+in a cycle (idle, and a grant to each lane with or without a conflict), and
+nine outcomes for each of eight banks with four 2-bit lane states make about
+1.1 x 10^10 combinations, more than 32 bits can hold. The lanes in state 2
+name the candidates.
+
+The lane states are the following.
+
+=====  =====================================================================
+State  Lane in the cycle
+=====  =====================================================================
+0      idle, holding no box
+1      busy with a box and offering no word (transform, descent, retire)
+2      offering words and granted at least one
+3      offering words and granted none
+=====  =====================================================================
+
+When pose marks are enabled, the record of a cycle in which the scheduler
+dispatches a pose is replaced by a mark record, so the grants of that cycle
+are not recorded. A pose is dispatched in the cycle in which its first box is
+handed to a lane.
+
+=======  ==========  ===================================================
+Bits     Field       Meaning
+=======  ==========  ===================================================
+2:0      type        7
+7:3      reserved    0
+31:8     sequence    bits 23:0 of the dispatched pose's sequence number
+=======  ==========  ===================================================
+
+8.2 Trigger
+-----------
+
+Four trigger sources can be enabled, each by its own bit of TRACE_CONTROL.
+The trigger fires once, on the first enabled source that is seen while
+capture is armed, and every later event is ignored until capture is armed
+again. The trigger record is the record formed in the cycle in which the
+source is seen, as in the following table.
+
+==============  ==================================================  ===========================================
+Source          Condition                                           Trigger record
+==============  ==================================================  ===========================================
+Pattern         record AND TRACE_MASK equals TRACE_PATTERN AND      the matching record
+                TRACE_MASK
+Sequence        a pose whose sequence number equals TRACE_SEQUENCE  the record of the pose's dispatch cycle
+                is dispatched
+Pin             rising edge of the trigger input                    the record of the cycle in which the edge
+                                                                    leaves the edge detector
+Register        TRACE_CONTROL written with bit 2 set                the record of the cycle in which the write
+                                                                    takes effect
+==============  ==================================================  ===========================================
+
+The pattern is compared with every record, mark records included, and a
+zero mask matches the first record. The trigger input passes through a
+two-flop synchronizer in the core clock and an edge detector, so its edge is
+seen two to three core cycles after it reaches the pin. The input must hold
+each level for at least two core cycles (40 ns) to be seen. The trigger
+output is driven high in the cycle after the trigger and stays high until
+capture is armed again or the core is reset.
+
+8.3 Capture
+-----------
+
+Capture passes through the states in the following table, which
+TRACE_STATUS reports.
+
+=====  ==========  ==============================================================
+Code   State       Meaning
+=====  ==========  ==============================================================
+0      idle        no capture since reset, or the SDRAM side was reset
+1      armed       a record is formed every core cycle, waiting for the trigger
+2      triggered   forming the post-trigger records
+3      stopped     every formed record has been written or dropped
+=====  ==========  ==============================================================
+
+A write of TRACE_CONTROL with bit 0 set arms capture in any state. The write
+address and the dropped count return to zero, and records are written from
+address 0 upward. An armed capture wraps from address 2^24 - 1 to 0 and
+overwrites its oldest records, and TRACE_STATUS reports that it has wrapped.
+
+After the trigger record, exactly TRACE_POST_COUNT further records are
+formed, and capture stops when all of them have reached the SDRAM or been
+dropped. TRACE_TRIGGER_ADDR then holds the address of the trigger record, or
+of the first record written after it where the trigger record was dropped.
+The post-trigger count is 24 bits wide, so the trigger record is never
+overwritten. A write of TRACE_CONTROL with bit 1 set stops capture at once in
+the armed or triggered state, and the records formed before it are still
+written.
+
+When capture has stopped, TRACE_WRITE_ADDR holds the address that the next
+record would take. If capture has wrapped, the oldest record is at that
+address and the buffer holds 2^24 records. Otherwise the records lie from
+address 0 up to the address before it.
+
+8.4 Bandwidth and overflow
+--------------------------
+
+Capture writes at most 32 bits per core cycle, or 200 MB/s. The SDRAM gives
+533 MB/s at its peak of 32 bits at 133.33 MHz, and about 370 MB/s at 70%
+efficiency once refresh and row changes are paid, so it can take every
+record. At 200 MB/s the 64 MB buffer holds 2^24 records of 20 ns, or 0.34 s.
+
+Records cross from the core to the SDRAM clock through the capture FIFO of
+512 records, which holds 10 us of records while SDRAM writing is held up. A
+record that finds the FIFO full, or the SDRAM side in reset, is dropped and
+counted in TRACE_DROPPED. A dropped record takes no buffer address, so after
+a drop the addresses no longer count core cycles. Pose marks can be used to
+realign the records with the pose stream.
+
+8.5 Readback
+------------
+
+The host reads the buffer with TRACE_READ (section 7.1), which gives a first
+address and a count of 1 to 256 records. The addresses are taken modulo
+2^24, so a read can cross the end of the buffer. A read is carried out only
+when capture is idle or stopped, and it reads the buffer without changing it.
+A read while capture is armed or triggered is answered with status ABORTED
+and count filler words, and capture goes on.
+
+The bridge collects the records of a read in its own response buffer in the
+host domain and sends the response header only when every record is in that
+buffer or the read has been aborted. The header's status is sent ahead of the
+records, so this is the only point at which an abort can still be reported.
+A read that is not aborted is answered with status OK and its records in
+address order.
+
+8.6 Resets and link loss
+------------------------
+
+An SDRAM reset or a link loss aborts a read in progress at the SDRAM side.
+After an SDRAM reset alone, the bridge completes the open response to its
+stated length of 1 + count words with filler words in place of every record
+that had not reached its response buffer, and with status ABORTED, so every
+later response follows in order. After a link loss, the host domain is reset
+with its response buffer, the aborted read is never answered, and the first
+read after reconnection starts with the record at its own first address.
+
+An SDRAM reset alone also returns capture to idle. The records that the core
+forms during the reset are dropped and counted, and the contents of the
+buffer are undefined afterwards, because refresh stops during the reset. A
+TRACE_READ that reaches the bridge while the SDRAM side is in reset is
+answered with a one-word response with status IN_RESET.
+
+A core reset returns the trace unit to idle, clears its registers to their
+reset values and drives the trigger output low. A link loss does not affect
+capture.
+
+In a build without the trace unit, TRACE_READ is answered with status
+UNBUILT and count filler words, and the trace registers answer with status
+BAD_ADDRESS.
+
+8.7 Registers
+-------------
+
+The trace unit adds the registers in the following table to the register
+map. Access and reset values follow the same rules as the rest of the map.
+
+=======  ====================  ======  =====  =============================================
+Address  Name                  Access  Reset  Contents
+=======  ====================  ======  =====  =============================================
+0x020    TRACE_CONTROL         RW      0      0 arm (self-clearing), 1 stop (self-clearing),
+                                              2 trigger (self-clearing), 4 enable pattern,
+                                              5 enable sequence, 6 enable pin, 7 enable
+                                              register trigger, 8 pose marks
+0x021    TRACE_STATUS          RO      0      1:0 state (section 8.3), 2 wrapped,
+                                              3 readback in progress, 7:4 source that
+                                              fired (pattern, sequence, pin, register)
+0x022    TRACE_PATTERN         RW      0      record pattern
+0x023    TRACE_MASK            RW      0      record bits that the pattern compares
+0x024    TRACE_SEQUENCE        RW      0      pose sequence number that triggers
+0x025    TRACE_POST_COUNT      RW      0      23:0 records formed after the trigger record
+0x026    TRACE_TRIGGER_ADDR    RO      0      23:0 address of the trigger record,
+                                              31 valid
+0x027    TRACE_WRITE_ADDR      RO      0      23:0 address of the next record
+0x028    TRACE_DROPPED         RO      0      records dropped since capture was armed
+=======  ====================  ======  =====  =============================================
+
+Bit 2 of TRACE_CONTROL fires the trigger only when bit 7 is set in the same
+write or was set before it. TRACE_WRITE_ADDR and TRACE_TRIGGER_ADDR are
+sampled from the SDRAM side, and they are exact only in the stopped state.
