@@ -1,0 +1,174 @@
+.. ----------------------------------------------------------------------------
+.. design_review.rst: faults found in the plan and their cover
+.. ----------------------------------------------------------------------------
+
+=======================================================
+Voxel Collision Checker Prototype: Design Review
+=======================================================
+
+The plan (Voxel Collision Checker Prototype: Architecture) was reviewed before
+any design work by working concrete cases through it. Rows R1 to R12 come from
+the first review and rows S1 to S5 from a second review of the plan. Rows D1
+and on were found while the specification was written. Every row has been
+fixed in the plan or the specification. A high fault can lose a hit or stop
+the checker, and a medium one costs rate, closure or the cycle-for-cycle
+match with the ASIC.
+
+1 Findings
+==========
+
+The findings are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 6 34 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A flag flipped on every host clock is a 50 MHz wave sampled at 50 MHz.
+       With crystals 100 ppm apart it holds for about 5,000 core cycles, so
+       the 64-cycle watchdog drops a healthy link about every 100 us.
+     - high
+     - The host domain flips the flag every eight host cycles. The watchdog
+       stays at 64 core cycles.
+     - not yet written
+   * - R2
+     - A 24-voxel box yawed 1 degree has a 24.4-voxel AABB and was reported
+       oversize. At 45 degrees over a brick corner it needs 600 words, and
+       240 M words a second exceed four one-word lanes.
+     - high
+     - The cap applies to the box's edges and fields hold a 44-voxel AABB.
+       Empty words and separated bricks are skipped, each bank arbitrates on
+       its own and evaluators give two words a cycle per lane.
+     - not yet written
+   * - R3
+     - A new box with nothing issued retired clear before its first brick
+       arrived, a miss. A box that hit on its first word never retired and
+       stalled every later pose.
+     - high
+     - An end-of-box marker follows the last brick. A box retires when the
+       marker is seen and every issued word has returned, and a hit flushes
+       the box to its marker.
+     - not yet written
+   * - R4
+     - At a 3 cm pitch the centre can be rounded down by e. A face at
+       18 + d voxels with 0 < d < e drops voxel 18, and an occupied voxel 18
+       is missed.
+     - high
+     - The transform's total error is bounded, and every half extent and
+       AABB half width is enlarged by it in the RTL and the model.
+     - not yet written
+   * - R5
+     - Poses 200 to 215 were queued when a load clearing region R arrived.
+       Poses 205 to 215 ran on the new map and a box in R was reported clear.
+     - high
+     - LOAD_BEGIN enters the pose queue as a barrier, and dispatch stops when
+       it reaches the head.
+     - not yet written
+   * - R6
+     - An SDRAM reset in mid-readback left the response open, so no later
+       response was sent. After a link loss the next readback began with
+       stale words.
+     - high
+     - The readback is aborted at the SDRAM side, the bridge pads the
+       response with filler and status ABORTED, and a read during an SDRAM
+       reset gets IN_RESET.
+     - not yet written
+   * - R7
+     - With half a pose packet in the host FIFO, a core reset of its read
+       side alone made the reader take old slots, and the parser could take a
+       payload word as a register write.
+     - high
+     - Every asynchronous FIFO is reset on both sides together. During a core
+       reset the bridge stops at a packet boundary and answers IN_RESET.
+     - not yet written
+   * - R8
+     - Results 100 to 130 were in the bridge chip when the link dropped. The
+       host resent from 131, and poses 100 to 130 were never answered.
+     - high
+     - The host resends from the first pose whose result it has not itself
+       received. The core's count is kept for diagnosis only.
+     - not yet written
+   * - R9
+     - TXE seen two edges late through I/O registers let two words be
+       written into a full chip and lost at every USB service gap. RXF had
+       the same loop on reads.
+     - high
+     - The bridge resends the words written while TXE was high and stops
+       reading with room left for the words in flight.
+     - not yet written
+   * - R10
+     - A flop-made divided clock edges a simulation step after the core
+       flops, so the ASIC-side build took a core request two cycles before
+       the FPGA build did.
+     - medium
+     - The ASIC-side divider passes the core clock through the clock-gate
+       model on the alternating phase.
+     - not yet written
+   * - R11
+     - The gather read path summed to 18.6 ns of 20, and a bank-only
+       out-of-context run could not see the return across the die.
+     - medium
+     - The read path is timed as one slice of crossbar, banks and
+       accumulators, and the floorplan puts each decode beside its EBRs.
+     - not yet written
+   * - R12
+     - Two EBRs per lane gave one 144-bit span entry every two cycles, so a
+       400-word box needed 800 cycles of its 500.
+     - medium
+     - No span table. Span coefficients per box feed evaluators that make
+       two words' spans a cycle.
+     - not yet written
+   * - S1
+     - Poses 1 to 16 for map A were queued when the origin of map B was
+       written. Pose 10's box at x = 200 was looked up at x = 100 and
+       returned free.
+     - high
+     - Pitch and origin travel in LOAD_BEGIN and take effect at the barrier
+       with every lane idle. The frame registers are read-only.
+     - not yet written
+   * - S2
+     - Poses 8 to 10 for map A were resent after map B was committed. Pose 9
+       collides only in A and was returned free.
+     - high
+     - Maps are numbered in LOAD_BEGIN, poses and results. A pose for another
+       map is an all-hit error (map mismatch), and the host reloads before it
+       resends.
+     - not yet written
+   * - S3
+     - After a drain timeout at word 30 of 82, 52 words stayed in the bridge
+       chip, and word 31 was taken as a header.
+     - high
+     - The FPGA resets the chip through its reset pin and discards input
+       until 96 sync words and a SYNC header. The SYNC response is sent
+       first.
+     - not yet written
+   * - S4
+     - A core reset deleted R1 and R2 from the FIFO, and R3's IN_RESET
+       answer was taken as R1's.
+     - high
+     - The host domain lists unanswered requests with their lengths. On a
+       core reset it completes a cut response with filler and an error
+       status and answers every other request with IN_RESET.
+     - not yet written
+   * - S5
+     - The error bound was added before the cap, so a legal 24-voxel box
+       measured 24 + 2e and was reported oversize.
+     - medium
+     - The cap applies to the half extent before the bound, with 8/256 voxel
+       of tolerance for the host's rounding.
+     - not yet written
+   * - D1
+     - A response status travels in the header, ahead of the data. A
+       256-record read sent under OK and cut by an SDRAM reset after 100
+       records carried 156 filler words as records. A pose result cut by a
+       core reset read 0xDEADDEAD, whose hit bits 0xAD show boxes 1, 4 and 6
+       clear.
+     - high
+     - The bridge sends a header only when the whole response is in its
+       host-domain buffer, so its status holds for every word after it.
+     - not yet written

@@ -1,0 +1,263 @@
+.. ----------------------------------------------------------------------------
+.. interface.rst: ports, packets, registers and contending requests
+.. ----------------------------------------------------------------------------
+
+=======================================================
+Voxel Collision Checker Prototype: Interface
+=======================================================
+
+The prototype is seen from outside at its pins, and the checker core at its
+ports. The host reaches every function through packets on the bridge chip's
+FIFO, and the registers through REG_READ and REG_WRITE packets. Where two
+requests can meet on one address or resource, section 5 gives the outcome or
+states that the order is free.
+
+1 Top-level ports
+=================
+
+Every pin is LVCMOS33 in a bank at 3.3 V, and every interface signal passes
+through an I/O register. The host FIFO chip sits on the left side of the die
+and the SDRAM on the right.
+
+1.1 Host FIFO chip
+------------------
+
+The host FIFO chip is a 245-style synchronous FIFO bridge. Its pins are given
+in the following table. They are placed in banks 6 and 7 and timed against
+usb_clk.
+
+==============  =========  =====  ==========================================================
+Port            Direction  Width  Function
+==============  =========  =====  ==========================================================
+usb_clk         in         1      100 MHz clock from the chip, on a PCLK pin
+usb_data        inout      32     data, driven by the chip while usb_oe_n is low
+usb_be          inout      4      byte enables, all set on every word the FPGA writes
+usb_rxf_n       in         1      low while the chip holds a word for the FPGA
+usb_txe_n       in         1      low while the chip can take a word from the FPGA
+usb_rd_n        out        1      low to take a word from the chip
+usb_wr_n        out        1      low to write a word to the chip
+usb_oe_n        out        1      low to let the chip drive usb_data
+usb_siwu_n      out        1      held high
+usb_reset_n     out        1      low to reset the chip after a link loss (section 5.6)
+usb_wakeup_n    in         1      not used
+usb_gpio        in         2      not used
+==============  =========  =====  ==========================================================
+
+usb_rxf_n and usb_txe_n are seen two edges late through their I/O registers.
+The bridge therefore resends the words that it wrote while usb_txe_n was
+high, and it stops reading while its own FIFO still has room for the words
+already in flight. Every word reaches the host once and in order.
+
+1.2 SDRAM
+---------
+
+The SDRAM is a 64 MB, 32-bit single data rate part on the right side, in
+banks 2 and 3. Its pins are given in the following table and are timed
+against the forwarded clock sdram_clk.
+
+==============  =========  =====  ==========================================================
+Port            Direction  Width  Function
+==============  =========  =====  ==========================================================
+sdram_clk       out        1      133.33 MHz, from a PLL output at a set phase
+sdram_cke       out        1      clock enable
+sdram_cs_n      out        1      chip select
+sdram_ras_n     out        1      row address strobe
+sdram_cas_n     out        1      column address strobe
+sdram_we_n      out        1      write enable
+sdram_ba        out        2      bank address
+sdram_a         out        13     row and column address
+sdram_dqm       out        4      byte masks
+sdram_dq        inout      32     data
+==============  =========  =====  ==========================================================
+
+1.3 Board
+---------
+
+The board pins are given in the following table. They are placed in banks 0
+and 1 on the top side.
+
+==============  =========  =====  ==========================================================
+Port            Direction  Width  Function
+==============  =========  =====  ==========================================================
+osc_clk         in         1      25 MHz oscillator, on URC_GPLL1T_IN (A24)
+reset_n         in         1      board reset, resets every domain
+trigger_in      in         1      external trace trigger, asynchronous
+trigger_out     out        1      high from the trace trigger until capture is armed again
+led             out        8      status, below
+==============  =========  =====  ==========================================================
+
+The status LEDs show bit 0 map valid, bit 1 loading, bit 2 link up, bit 3 a
+pose in flight, bit 4 an uncorrectable read since the error counters were
+cleared, bit 5 trace armed, bit 6 trace triggered and bit 7 PLL lock.
+
+2 Checker core ports
+====================
+
+The core is vcc_core. Every port is in the core clock, and every output is
+driven from a register. A transfer on a valid and ready pair takes place at
+a rising edge of clk at which both are high. The ports are given in the
+following table.
+
+==============  =========  =====  ==========================================================
+Port            Direction  Width  Function
+==============  =========  =====  ==========================================================
+clk             in         1      core clock, 50 MHz
+rst_n           in         1      core reset, asynchronous assertion, synchronous release
+scan_en         in         1      clock gate test enable, low in operation
+req_valid       in         1      a request word is offered
+req_ready       out        1      the core takes the word, low during reset
+req_data        in         32     request word
+req_first       in         1      the word is a packet header
+req_last        in         1      the word is the last of its packet
+rsp_valid       out        1      a response word is offered
+rsp_ready       in         1      the bridge takes the word
+rsp_data        out        32     response word
+rsp_last        out        1      the word is the last of its response
+link_up         in         1      the link is up, synchronized to clk
+link_fault      out        1      a packet or drain timeout has expired
+trigger_in      in         1      external trigger, asynchronous
+trigger_out     out        1      trace trigger output
+status          out        8      status LED bits of section 1.3, bit 7 excepted
+trace_valid     out        1      trace_record holds a record
+trace_record    out        32     trace record (specification, section 8.1)
+==============  =========  =====  ==========================================================
+
+The bridge offers only whole packets, with every word of a packet in its
+FIFO before the header is offered, so the core never waits inside a packet.
+req_ready is low while rst_n is asserted. Every response starts with its header and ends with rsp_last, and
+the core offers responses in request order.
+
+When link_up falls, the core drops the results that it holds and those of
+the boxes in flight, counts them and stops offering responses until link_up
+rises again. link_fault is a one-cycle pulse, and the bridge treats it as a
+link loss.
+
+3 Packet interface
+==================
+
+The packets, their opcodes and lengths, the response statuses and the result
+word are given in the specification (Voxel Collision Checker Prototype:
+Specification, section 7). Every request is answered by exactly one response,
+and the responses return in request order.
+
+The bridge sends a response header only when the whole response is in its
+own buffer in the host domain. The status in the header therefore holds for
+every word that follows it, and filler words are never sent under status OK.
+
+After a link loss, the bridge holds usb_reset_n low to empty the chip's
+buffers. It then discards every word until it has seen a run of at least 96
+words of 0xFFFFFFFF followed by a SYNC header, and the SYNC response is the
+first word it sends. No legal packet contains such a run, because the longest
+payload is 81 words and no opcode is 0xFF.
+
+4 Registers
+===========
+
+The registers are read and written with REG_READ and REG_WRITE. A REG_READ
+response carries the value as it was when the request was carried out, and a
+REG_WRITE response is sent once the write has taken effect. The trace
+registers, from address 0x020, are given in the specification (section 8.7).
+
+.. include:: spec/registers.rst
+
+5 Contending requests
+=====================
+
+The cases below are every place at which two requests or events can meet on
+one address or resource. A case not listed cannot arise, because the host
+stream is carried out in order.
+
+5.1 Gather banks
+----------------
+
+Each bank arbitrates on its own among the lanes whose windows hold a word for
+it, and grants one of them a cycle. The priority rotates, so the lane after
+the one granted last has the highest priority in the next cycle at that bank.
+A lane that is refused keeps its word in the window and offers it again, and
+it is granted within three further grants of that bank. The eight banks
+decide independently, so one lane can be granted by up to eight banks in a
+cycle.
+
+Two lanes can finish a box in the same cycle. Each result carries its box
+slot, and the scheduler takes both in that cycle. The order in which lanes
+finish is free, and the results are returned in pose order.
+
+5.2 Node store
+--------------
+
+The four walkers share the node store's two read ports through a round-robin
+arbiter, which grants at most two of them a cycle. A refused walker keeps its
+request, and the data of a granted read arrive in the next cycle. The map
+loader writes nodes and brick words only while every lane is idle and no pose
+is dispatched, so its writes never meet a walker read or a bank read.
+
+5.3 Map loads and poses
+-----------------------
+
+LOAD_BEGIN enters the pose queue as a barrier behind the poses sent before
+it. Those poses are dispatched and checked against the old map and frame.
+When the barrier reaches the head of the queue, dispatch stops until every
+lane is idle. The map valid flag is then cleared, the new map number and
+frame take effect and LOAD_BEGIN is answered. No request after LOAD_BEGIN in
+the stream is carried out before that point.
+
+A pose that is dispatched while no map is valid, or that carries a map number
+other than the current one, is answered at once with every box a hit and an
+error, and reason bit 3 or 4. A pose never waits for a map, because the map
+data lie behind it in the stream. After a link loss, the host reloads the
+map that a pose was planned against before it resends the pose.
+
+5.4 Register accesses
+---------------------
+
+Register accesses are carried out in stream order with respect to every other
+request, so an access during a map load sees the load as far as the packets
+before it. A read of BRICKS_LOADED or NODES_LOADED counts those packets, and
+a write of INJECT applies to the first word that the loader writes after it.
+The frame and map number registers are read-only and change only when a
+LOAD_BEGIN barrier is taken.
+
+A write of PACKET_TIMEOUT or DRAIN_TIMEOUT applies from the cycle in which it
+is carried out, to every wait in progress and to every later one. Poses ahead
+of the write in the stream may have their responses timed with either value,
+so that order is free.
+
+A counter that is cleared through CONTROL in the same cycle as an event that
+it counts reads zero afterwards, and the event is not counted.
+
+5.5 Trace readback and capture
+------------------------------
+
+A TRACE_READ is carried out only when capture is idle or stopped. A read
+while capture is armed or triggered is answered with status ABORTED and its
+count of filler words, and capture goes on. A TRACE_CONTROL write that arms
+capture and follows a TRACE_READ in the stream takes effect only after that
+read has taken every record.
+
+5.6 Resets and link loss
+------------------------
+
+Every asynchronous FIFO is reset on both sides together whenever either
+domain is reset, so no FIFO is reset on one side alone. No port accepts a
+transfer while the logic behind it is in reset.
+
+The bridge keeps an ordered list of the requests that it has passed on and
+not yet answered, with their response lengths. A core reset alone deletes
+every request in the core and every response not yet complete in the
+bridge's buffer. The bridge answers each request in its list, in order, with
+a one-word response with status IN_RESET, and answers every request that
+arrives during the reset the same way. Because a header is sent only with
+its whole response, no response is ever cut after its header.
+
+An SDRAM reset alone aborts a trace read in progress and completes its
+response with filler words and status ABORTED. A TRACE_READ during an SDRAM
+reset is answered with a one-word response with status IN_RESET.
+
+A link loss meets a response in progress when the host clock stops or a
+timeout expires while a response is being sent. The host domain is then
+reset, so the response and every result held in the core are lost and
+counted in RESULTS_DROPPED, and a partial request packet is dropped and
+counted in PACKETS_DROPPED. The core finishes the boxes in flight and
+discards their results. After reconnection the host resends every pose whose
+result it has not itself received, from the first, and discards a result
+whose sequence number it has already seen.
