@@ -1,0 +1,395 @@
+// ----------------------------------------------------------------------------
+// vcc_dispatch.sv: request packet parser and router
+// ----------------------------------------------------------------------------
+
+module vcc_dispatch
+  import vcc_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+
+  // Request stream
+  input  logic        req_valid,
+  output logic        req_ready,
+  input  logic [31:0] req_data,
+  input  logic        req_first,
+  input  logic        req_last,
+
+  // Link state
+  input  logic        link_up,
+  input  logic        link_drop,
+  input  logic        scheduler_clean,
+  output logic        packet_open,
+  output logic        packet_dropped,
+
+  // Pose queue
+  input  logic        slot_free,
+  output logic        queue_we,
+  output logic [6:0]  queue_waddr,
+  output logic [31:0] queue_wdata,
+  output logic        queue_commit,
+  output logic        queue_barrier,
+  output logic [7:0]  queue_map,
+  input  logic        barrier_done,
+
+  // Map loader
+  input  logic        loading,
+  output logic        word_valid,
+  input  logic        word_ready,
+  output logic [31:0] word_data,
+  output logic [1:0]  word_op,
+  output logic        word_first,
+  output logic        word_last,
+  output logic        word_length_ok,
+  input  logic        word_done,
+  input  logic [7:0]  word_status,
+
+  // Register bus
+  output logic        reg_valid,
+  input  logic        reg_ready,
+  output logic        reg_write,
+  output logic [31:0] reg_address,
+  output logic [31:0] reg_data,
+  input  logic        reg_done,
+  input  logic [7:0]  reg_status,
+  input  logic [31:0] reg_rdata,
+
+  // Response order queue
+  output logic        order_push,
+  output logic [1:0]  order_kind,
+  output logic [7:0]  order_opcode,
+  output logic [7:0]  order_status,
+  output logic [8:0]  order_count,
+  output logic [31:0] order_data,
+  input  logic        order_full
+);
+
+  localparam logic [1:0] KIND_PLAIN   = 2'd0;
+  localparam logic [1:0] KIND_POSE    = 2'd1;
+  localparam logic [1:0] KIND_BARRIER = 2'd2;
+  localparam logic [1:0] KIND_FILL    = 2'd3;
+
+  typedef enum logic [2:0] {
+    S_HEADER,
+    S_PAYLOAD,
+    S_REGISTER,
+    S_MAP_WAIT,
+    S_FLUSH
+  } state_t;
+
+  typedef enum logic [2:0] {
+    C_POSE,
+    C_BARRIER,
+    C_REGISTER,
+    C_MAP,
+    C_TRACE,
+    C_SYNC,
+    C_DROP
+  } class_t;
+
+  // ==========================================================================
+  // Header decode
+  // ==========================================================================
+
+  logic [7:0]  header_opcode;
+  logic [15:0] header_length;
+  logic        length_allowed;
+  class_t      header_class;
+  logic [7:0]  header_drop_status;
+  logic        header_can;
+  logic [7:0]  barriers_queued;
+
+  assign header_opcode = req_data[31:24];
+  assign header_length = req_data[15:0];
+
+  always_comb begin
+    case (header_opcode)
+      OP_POSE:       length_allowed = header_length == 16'd81;
+      OP_REG_READ:   length_allowed = header_length == 16'd1;
+      OP_REG_WRITE:  length_allowed = header_length == 16'd2;
+      OP_LOAD_BEGIN: length_allowed = header_length == 16'd4;
+      OP_MAP_BRICK:  length_allowed = header_length == 16'd17;
+      OP_MAP_NODES:  length_allowed = header_length >= 16'd2 && header_length <= 16'd65;
+      OP_MAP_COMMIT: length_allowed = header_length == 16'd2;
+      OP_TRACE_READ: length_allowed = header_length == 16'd2;
+      OP_SYNC:       length_allowed = header_length == 16'd0;
+      default:       length_allowed = 1'b0;
+    endcase
+  end
+
+  // Map data waits at its header until every queued barrier has run
+  always_comb begin
+    header_drop_status = ST_BAD_PACKET;
+    header_can         = !order_full;
+    header_class       = C_DROP;
+    if (length_allowed) begin
+      case (header_opcode)
+        OP_POSE: begin
+          header_class = C_POSE;
+          header_can   = !order_full && slot_free;
+        end
+        OP_LOAD_BEGIN: begin
+          header_class = C_BARRIER;
+          header_can   = !order_full && slot_free;
+        end
+        OP_REG_READ, OP_REG_WRITE: header_class = C_REGISTER;
+        OP_TRACE_READ:             header_class = C_TRACE;
+        OP_SYNC:                   header_class = C_SYNC;
+        default: begin
+          header_can = !order_full && barriers_queued == 0;
+          if (loading) begin
+            header_class = C_MAP;
+          end else begin
+            header_class       = C_DROP;
+            header_drop_status = ST_NOT_LOADING;
+          end
+        end
+      endcase
+    end
+  end
+
+  // ==========================================================================
+  // Packet state
+  // ==========================================================================
+
+  state_t      state;
+  class_t      packet_class;
+  logic [7:0]  opcode;
+  logic [7:0]  tag;
+  logic [15:0] length;
+  logic [15:0] index;
+  logic [7:0]  drop_status;
+  logic [31:0] sequence_number;
+  logic [2:0]  box;
+  logic [3:0]  box_word;
+  logic        reg_issued;
+
+  logic        header_take;
+  logic        payload_take;
+  logic        finish;
+  logic        length_ok;
+  logic [15:0] record_count;
+
+  assign packet_open = state == S_PAYLOAD;
+
+  always_comb begin
+    req_ready = 1'b0;
+    if (link_up) begin
+      if (state == S_HEADER)
+        req_ready = !req_first || header_can;
+      else if (state == S_PAYLOAD)
+        req_ready = packet_class != C_MAP || word_ready;
+    end
+  end
+
+  assign header_take  = state == S_HEADER && req_valid && req_ready && req_first;
+  assign payload_take = state == S_PAYLOAD && req_valid && req_ready;
+
+  // A packet ends on req_last, and its length is checked there
+  assign finish       = (header_take || payload_take) && req_last;
+  assign length_ok    = header_take ? header_length == 16'd0 : index + 16'd1 == length;
+  assign record_count = req_data[15:0];
+
+  // ==========================================================================
+  // Routing
+  // ==========================================================================
+
+  // Pose queue
+  assign queue_we      = payload_take && ((packet_class == C_POSE && index != 0 && index <= 16'd80) ||
+                                          (packet_class == C_BARRIER && index < 16'd4));
+  assign queue_waddr   = packet_class == C_POSE ? {box, box_word} : {3'b000, index[3:0]};
+  assign queue_wdata   = req_data;
+  assign queue_commit  = payload_take && req_last && length_ok &&
+                         (packet_class == C_POSE || packet_class == C_BARRIER);
+  assign queue_barrier = packet_class == C_BARRIER;
+  assign queue_map     = tag;
+
+  // Map loader
+  assign word_valid     = state == S_PAYLOAD && packet_class == C_MAP && req_valid && link_up;
+  assign word_data      = req_data;
+  assign word_op        = opcode[1:0] - 2'd1;
+  assign word_first     = index == 0;
+  assign word_last      = req_last;
+  assign word_length_ok = length_ok;
+
+  // Register bus
+  assign reg_valid = state == S_REGISTER && !reg_issued;
+  assign reg_write = opcode == OP_REG_WRITE;
+
+  // ==========================================================================
+  // Response order entries
+  // ==========================================================================
+
+  always_comb begin
+    order_push   = 1'b0;
+    order_kind   = KIND_PLAIN;
+    order_opcode = header_take ? header_opcode : opcode;
+    order_status = ST_OK;
+    order_count  = '0;
+    order_data   = '0;
+
+    if (finish && state != S_FLUSH) begin
+      case (header_take ? header_class : packet_class)
+        C_POSE: begin
+          order_push = 1'b1;
+          if (length_ok) begin
+            order_kind  = KIND_POSE;
+            order_count = 9'd2;
+            order_data  = sequence_number;
+          end else begin
+            order_status = ST_BAD_PACKET;
+          end
+        end
+        C_BARRIER: begin
+          order_push = 1'b1;
+          if (length_ok)
+            order_kind = KIND_BARRIER;
+          else
+            order_status = ST_BAD_PACKET;
+        end
+        C_REGISTER: begin
+          order_push   = !length_ok;
+          order_status = ST_BAD_PACKET;
+        end
+        C_TRACE: begin
+          order_push = 1'b1;
+          if (length_ok && record_count != 0 && record_count <= 16'd256) begin
+            order_kind   = KIND_FILL;
+            order_status = ST_UNBUILT;
+            order_count  = record_count[8:0];
+          end else begin
+            order_status = ST_BAD_PACKET;
+          end
+        end
+        C_SYNC: order_push = 1'b1;
+        C_DROP: begin
+          order_push   = 1'b1;
+          order_status = header_take ? header_drop_status : drop_status;
+        end
+        default: ;
+      endcase
+    end
+
+    if (state == S_REGISTER && reg_done) begin
+      order_push   = 1'b1;
+      order_status = reg_status;
+      order_count  = reg_write ? 9'd0 : 9'd1;
+      order_data   = reg_rdata;
+    end
+
+    if (state == S_MAP_WAIT && word_done) begin
+      order_push   = 1'b1;
+      order_status = word_status;
+    end
+
+    if (link_drop)
+      order_push = 1'b0;
+  end
+
+  // ==========================================================================
+  // State machine
+  // ==========================================================================
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state           <= S_HEADER;
+      packet_class    <= C_DROP;
+      opcode          <= '0;
+      tag             <= '0;
+      length          <= '0;
+      index           <= '0;
+      drop_status     <= ST_BAD_PACKET;
+      sequence_number <= '0;
+      box             <= '0;
+      box_word        <= '0;
+      reg_issued      <= 1'b0;
+      reg_address     <= '0;
+      reg_data        <= '0;
+    end else if (link_drop) begin
+      state <= S_FLUSH;
+    end else begin
+      case (state)
+        S_HEADER: begin
+          if (header_take) begin
+            packet_class <= header_class;
+            opcode       <= header_opcode;
+            tag          <= req_data[23:16];
+            length       <= header_length;
+            drop_status  <= header_drop_status;
+            index        <= '0;
+            box          <= '0;
+            box_word     <= '0;
+            reg_issued   <= 1'b0;
+            if (!req_last)
+              state <= S_PAYLOAD;
+          end
+        end
+
+        S_PAYLOAD: begin
+          if (payload_take) begin
+            if (index != 16'hFFFF)
+              index <= index + 1'b1;
+
+            // Pose words after the sequence number, ten to a box
+            if (packet_class == C_POSE && index != 0) begin
+              if (box_word == 4'(BOX_WORDS - 1)) begin
+                box_word <= '0;
+                box      <= box + 1'b1;
+              end else begin
+                box_word <= box_word + 1'b1;
+              end
+            end
+            if (index == 0) begin
+              sequence_number <= req_data;
+              reg_address     <= req_data;
+            end
+            if (index == 1)
+              reg_data <= req_data;
+
+            if (req_last) begin
+              if (packet_class == C_MAP)
+                state <= S_MAP_WAIT;
+              else if (packet_class == C_REGISTER && length_ok)
+                state <= S_REGISTER;
+              else
+                state <= S_HEADER;
+            end
+          end
+        end
+
+        S_REGISTER: begin
+          if (reg_valid && reg_ready)
+            reg_issued <= 1'b1;
+          if (reg_done)
+            state <= S_HEADER;
+        end
+
+        S_MAP_WAIT: begin
+          if (word_done)
+            state <= S_HEADER;
+        end
+
+        // Requests already in flight complete, and their answers are dropped
+        S_FLUSH: begin
+          if (link_up && scheduler_clean && reg_ready)
+            state <= S_HEADER;
+        end
+
+        default: state <= S_HEADER;
+      endcase
+    end
+  end
+
+  // Barriers accepted and not yet run
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      barriers_queued <= '0;
+    else if (link_drop)
+      barriers_queued <= '0;
+    else
+      barriers_queued <= barriers_queued + 8'(queue_commit && queue_barrier) - 8'(barrier_done);
+  end
+
+  assign packet_dropped = link_drop && state == S_PAYLOAD;
+
+endmodule
