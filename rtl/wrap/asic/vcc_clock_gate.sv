@@ -1,7 +1,6 @@
 // ----------------------------------------------------------------------------
-// vcc_clock_gate.sv: integrated clock gate
+// vcc_clock_gate.sv: latch-based integrated clock gate model
 // ----------------------------------------------------------------------------
-// Port contract only.
 
 module vcc_clock_gate (
   input  logic clk,
@@ -9,4 +8,13 @@ module vcc_clock_gate (
   input  logic scan_en,
   output logic gclk
 );
+
+  logic open;
+
+  always_latch
+    if (!clk)
+      open = enable | scan_en;
+
+  assign gclk = clk & open;
+
 endmodule

@@ -1,7 +1,6 @@
 // ----------------------------------------------------------------------------
-// vcc_sram_1r1w.sv: SRAM with one read and one write port
+// vcc_sram_1r1w.sv: SRAM macro model, one read and one write port
 // ----------------------------------------------------------------------------
-// Port contract only. Read data is valid in the cycle after the address.
 
 module vcc_sram_1r1w #(
   parameter int DEPTH = 2048,
@@ -17,4 +16,17 @@ module vcc_sram_1r1w #(
   input  logic [$clog2(DEPTH)-1:0] waddr,
   input  logic [WIDTH-1:0]         wdata
 );
+
+  logic [WIDTH-1:0] mem [DEPTH];
+
+  always_ff @(posedge wclk)
+    if (wen)
+      mem[waddr] <= wdata;
+
+  // A read of the word being written on the same edge returns X. The
+  // collision test assumes rclk and wclk are the same clock.
+  always_ff @(posedge rclk)
+    if (ren)
+      rdata <= (wen && waddr == raddr) ? 'x : mem[raddr];
+
 endmodule

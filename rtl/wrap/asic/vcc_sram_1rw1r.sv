@@ -1,7 +1,6 @@
 // ----------------------------------------------------------------------------
-// vcc_sram_1rw1r.sv: SRAM with a read-write and a read port
+// vcc_sram_1rw1r.sv: SRAM macro model, read-write and read ports
 // ----------------------------------------------------------------------------
-// Port contract only. Both ports share one clock.
 
 module vcc_sram_1rw1r #(
   parameter int DEPTH = 8192,
@@ -19,4 +18,21 @@ module vcc_sram_1rw1r #(
   input  logic [$clog2(DEPTH)-1:0] b_addr,
   output logic [WIDTH-1:0]         b_rdata
 );
+
+  logic [WIDTH-1:0] mem [DEPTH];
+
+  // Port A, read data held during a write
+  always_ff @(posedge clk)
+    if (a_en) begin
+      if (a_we)
+        mem[a_addr] <= a_wdata;
+      else
+        a_rdata <= mem[a_addr];
+    end
+
+  // Port B, X when port A writes the same word
+  always_ff @(posedge clk)
+    if (b_en)
+      b_rdata <= (a_en && a_we && a_addr == b_addr) ? 'x : mem[b_addr];
+
 endmodule

@@ -1,8 +1,6 @@
 // ----------------------------------------------------------------------------
-// vcc_clock_div.sv: core-clock divide-by-two for the half-rate domain
+// vcc_clock_div.sv: half-rate phase enable on the core clock
 // ----------------------------------------------------------------------------
-// Port contract only. half_en marks the core cycles on which half_clk logic
-// may update. It is tied high where half_clk is a real divided clock.
 
 module vcc_clock_div (
   input  logic clk,
@@ -11,4 +9,16 @@ module vcc_clock_div (
   output logic half_clk,
   output logic half_en
 );
+
+  logic phase;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      phase <= 1'b0;
+    else
+      phase <= ~phase;
+
+  assign half_clk = clk;
+  assign half_en  = phase | scan_en;
+
 endmodule

@@ -1,12 +1,17 @@
 // ----------------------------------------------------------------------------
-// vcc_clock_gate.sv: integrated clock gate
+// vcc_clock_gate.sv: clock gate, passed through on the FPGA
 // ----------------------------------------------------------------------------
-// Port contract only.
 
 module vcc_clock_gate (
   input  logic clk,
+  // Every register behind the gate also takes the enable itself.
+  // verilator lint_off UNUSEDSIGNAL
   input  logic enable,
   input  logic scan_en,
+  // verilator lint_on UNUSEDSIGNAL
   output logic gclk
 );
+
+  assign gclk = clk;
+
 endmodule

@@ -1,7 +1,6 @@
 // ----------------------------------------------------------------------------
-// vcc_sram_1r1w.sv: SRAM with one read and one write port
+// vcc_sram_1r1w.sv: SRAM on DP16KD blocks, one read and one write port
 // ----------------------------------------------------------------------------
-// Port contract only. Read data is valid in the cycle after the address.
 
 module vcc_sram_1r1w #(
   parameter int DEPTH = 2048,
@@ -17,4 +16,23 @@ module vcc_sram_1r1w #(
   input  logic [$clog2(DEPTH)-1:0] waddr,
   input  logic [WIDTH-1:0]         wdata
 );
+
+  // verilator lint_off PINCONNECTEMPTY
+  vcc_ebr_array #(
+    .DEPTH (DEPTH),
+    .WIDTH (WIDTH)
+  ) array (
+    .clk_a   (wclk),
+    .a_en    (wen),
+    .a_we    (wen),
+    .a_addr  (waddr),
+    .a_wdata (wdata),
+    .a_rdata (),
+    .clk_b   (rclk),
+    .b_en    (ren),
+    .b_addr  (raddr),
+    .b_rdata (rdata)
+  );
+  // verilator lint_on PINCONNECTEMPTY
+
 endmodule

@@ -1,7 +1,6 @@
 // ----------------------------------------------------------------------------
-// vcc_sram_1rw1r.sv: SRAM with a read-write and a read port
+// vcc_sram_1rw1r.sv: SRAM on DP16KD blocks, read-write and read ports
 // ----------------------------------------------------------------------------
-// Port contract only. Both ports share one clock.
 
 module vcc_sram_1rw1r #(
   parameter int DEPTH = 8192,
@@ -19,4 +18,21 @@ module vcc_sram_1rw1r #(
   input  logic [$clog2(DEPTH)-1:0] b_addr,
   output logic [WIDTH-1:0]         b_rdata
 );
+
+  vcc_ebr_array #(
+    .DEPTH (DEPTH),
+    .WIDTH (WIDTH)
+  ) array (
+    .clk_a   (clk),
+    .a_en    (a_en),
+    .a_we    (a_we),
+    .a_addr  (a_addr),
+    .a_wdata (a_wdata),
+    .a_rdata (a_rdata),
+    .clk_b   (clk),
+    .b_en    (b_en),
+    .b_addr  (b_addr),
+    .b_rdata (b_rdata)
+  );
+
 endmodule
