@@ -229,12 +229,13 @@ class MapBuilder {
   // Throws std::length_error past 2,048 bricks.
   Map build() const;
 
-  // Brick index of brick (bx, by, bz) in the built map, or -1.
+  // Brick index of brick (bx, by, bz) in the last built map, or -1.
   int brick_index(int bx, int by, int bz) const;
 
  private:
   static uint32_t key(int bx, int by, int bz) { return (bz << 12) | (by << 6) | bx; }
   std::map<uint32_t, std::array<uint64_t, SLICES>> bricks_;
+  mutable std::map<uint32_t, int>                   index_;
 };
 
 // ----------------------------------------------------------------------------
@@ -330,6 +331,21 @@ struct ExactBox {
 // Closed box against closed voxel, 15-axis separating test, no rounding.
 bool exact_overlap(const Frame& frame, const ExactBox& box, int x, int y, int z);
 
+// The same test with the axes prepared once for many voxels.
+class ExactTester {
+ public:
+  ExactTester(const Frame& frame, const ExactBox& box);
+  bool overlaps(int x, int y, int z) const;
+
+ private:
+  struct Axis {
+    __int128 centre = 0;
+    __int128 reach  = 0;
+    __int128 step[3] = {0, 0, 0};
+  };
+  std::vector<Axis> axes_;
+};
+
 // ----------------------------------------------------------------------------
 // Packet-level checker
 // ----------------------------------------------------------------------------
@@ -375,6 +391,7 @@ class Checker {
   Response handle(const std::vector<uint32_t>& packet);
   Response pose(const std::vector<uint32_t>& packet);
   Response simple(uint8_t opcode, uint8_t status) const;
+  bool     write_register(uint32_t address, uint32_t data);
   void     load_brick(const std::vector<uint32_t>& packet);
   void     load_nodes(const std::vector<uint32_t>& packet);
 
@@ -390,6 +407,7 @@ class Checker {
   uint32_t              inject_         = 0;
   std::vector<uint32_t> packet_;
   uint32_t              expected_   = 0;
+  uint32_t              discard_    = 0;
   bool                  syncing_    = false;
   int                   sync_count_ = 0;
 };

@@ -1,0 +1,52 @@
+# ----------------------------------------------------------------------------
+# model.mk: bit-exact model library, tests, rates and testbench cases
+# ----------------------------------------------------------------------------
+
+MODEL_BUILD    := $(BUILD)/model
+MODEL_CXX      := g++
+MODEL_CXXFLAGS := -O2 -std=c++17 -Wall -Wextra -Imodel
+MODEL_HEADERS  := $(wildcard model/*.h)
+MODEL_SOURCES  := model/secded.cpp model/raster.cpp model/map.cpp model/exact.cpp \
+                  model/checker.cpp model/workload.cpp
+MODEL_OBJECTS  := $(MODEL_SOURCES:model/%.cpp=$(MODEL_BUILD)/%.o)
+MODEL_LIB      := $(MODEL_BUILD)/libvcc_model.a
+MODEL_SECONDS  ?= 60
+
+.PHONY: model-lib model-test model-fault model-rates model-cases
+
+model-lib: $(MODEL_LIB)
+
+$(MODEL_BUILD)/%.o: model/%.cpp $(MODEL_HEADERS)
+	@mkdir -p $(MODEL_BUILD)
+	$(MODEL_CXX) $(MODEL_CXXFLAGS) -c $< -o $@
+
+$(MODEL_LIB): $(MODEL_OBJECTS)
+	rm -f $@
+	ar rcs $@ $^
+
+$(MODEL_BUILD)/test_model: model/test_model.cpp $(MODEL_LIB)
+	$(MODEL_CXX) $(MODEL_CXXFLAGS) $< $(MODEL_LIB) -o $@
+
+$(MODEL_BUILD)/vcc_model: model/vcc_model_main.cpp $(MODEL_LIB)
+	$(MODEL_CXX) $(MODEL_CXXFLAGS) $< $(MODEL_LIB) -o $@
+
+# Same tests on a rasterizer built without the error bound
+$(MODEL_BUILD)/fault/test_model: model/test_model.cpp $(MODEL_SOURCES) $(MODEL_HEADERS)
+	@mkdir -p $(MODEL_BUILD)/fault
+	$(MODEL_CXX) $(MODEL_CXXFLAGS) -DVCC_FAULT_DROP_E $< $(MODEL_SOURCES) -o $@
+
+# The planted fault must make the miss tests fail, and only them.
+model-fault: $(MODEL_BUILD)/fault/test_model
+	! $< --seconds 10 > $(MODEL_BUILD)/fault/test.log
+	grep -q '^FAIL random boxes against exact overlap' $(MODEL_BUILD)/fault/test.log
+	grep -q '^FAIL grazing' $(MODEL_BUILD)/fault/test.log
+	grep '^FAIL' $(MODEL_BUILD)/fault/test.log | sed 's/^/planted fault caught: /'
+
+model-test: model-fault $(MODEL_BUILD)/test_model
+	$(MODEL_BUILD)/test_model --seconds $(MODEL_SECONDS)
+
+model-rates: $(MODEL_BUILD)/vcc_model
+	$< rates
+
+model-cases: $(MODEL_BUILD)/vcc_model
+	$< cases tests/cases

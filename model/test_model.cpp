@@ -1,0 +1,669 @@
+// ----------------------------------------------------------------------------
+// test_model.cpp: unit tests of the checker model
+// ----------------------------------------------------------------------------
+#include <chrono>
+#include <cstdarg>
+#include <cmath>
+#include <cstdio>
+#include <cstdlib>
+#include <cstring>
+#include <functional>
+#include <set>
+#include <stdexcept>
+#include <string>
+
+#include "workload.h"
+
+using namespace vcc;
+
+namespace {
+
+int passed = 0, failed = 0;
+double random_seconds = 60.0;
+
+void report(const std::string& name, bool ok, const std::string& detail) {
+  std::printf("%s %s%s%s\n", ok ? "PASS" : "FAIL", name.c_str(), detail.empty() ? "" : ": ",
+              detail.c_str());
+  (ok ? passed : failed)++;
+}
+
+std::string format(const char* pattern, ...) __attribute__((format(printf, 1, 2)));
+std::string format(const char* pattern, ...) {
+  char buffer[512];
+  va_list args;
+  va_start(args, pattern);
+  std::vsnprintf(buffer, sizeof buffer, pattern, args);
+  va_end(args);
+  return buffer;
+}
+
+// ----------------------------------------------------------------------------
+// Exact comparison of one box
+// ----------------------------------------------------------------------------
+
+struct Comparison {
+  long misses       = 0;
+  long false_voxels = 0;
+  long true_voxels  = 0;
+};
+
+// Every voxel in the union of the lane's range and the exact AABB is tested.
+// When limit is set only voxels with coordinate axis in [limit_first,
+// limit_last] are tested.
+void compare_box(const Frame& frame, const ExactBox& box, Comparison& out, int axis = -1,
+                 int limit_first = 0, int limit_last = 0) {
+  const Transform t = rasterize_box(frame, box.record());
+  if (!t.rasterized()) return;
+
+  std::array<int, 3> first, last;
+  box_voxel_range(frame, box, 1.5, first, last);
+  for (int k = 0; k < 3; ++k) {
+    first[k] = std::max(0, std::min(first[k], int(t.lo[k])));
+    last[k] = std::min(MAP_VOXELS - 1, std::max(last[k], int(t.hi[k])));
+  }
+  if (axis >= 0) {
+    first[axis] = std::max(first[axis], limit_first);
+    last[axis] = std::min(last[axis], limit_last);
+  }
+
+  const ExactTester exact_box(frame, box);
+  std::map<uint32_t, bool> passes;
+  auto brick_ok = [&](int x, int y, int z) {
+    uint32_t key = (z >> 3) << 12 | (y >> 3) << 6 | (x >> 3);
+    auto found = passes.find(key);
+    if (found != passes.end()) return found->second;
+    bool ok = brick_in_range(t, x >> 3, y >> 3, z >> 3) && brick_passes(t, x >> 3, y >> 3, z >> 3);
+    passes[key] = ok;
+    return ok;
+  };
+
+  for (int z = first[2]; z <= last[2]; ++z)
+    for (int y = first[1]; y <= last[1]; ++y) {
+      Span span = row_span(t, y, z);
+      for (int x = first[0]; x <= last[0]; ++x) {
+        bool covered = x >= span.first && x <= span.last && brick_ok(x, y, z);
+        bool exact = exact_box.overlaps(x, y, z);
+        if (exact && !covered) out.misses++;
+        if (covered && !exact) out.false_voxels++;
+        if (exact) out.true_voxels++;
+      }
+    }
+}
+
+// Brick lookup through the tree, ignoring check bits
+int find_brick(const Map& map, int bx, int by, int bz) {
+  int node = 0;
+  for (int level = 0; level < NODE_LEVELS; ++level) {
+    uint32_t payload = map.node_data(node);
+    int shift = NODE_LEVELS - level - 1;
+    int k = (bx >> shift & 1) | (by >> shift & 1) << 1 | (bz >> shift & 1) << 2;
+    uint8_t mask = node_child_mask(payload);
+    if (!(mask >> k & 1)) return -1;
+    node = int(node_first_child(payload)) + __builtin_popcount(mask & ((1u << k) - 1));
+  }
+  return node;
+}
+
+// ----------------------------------------------------------------------------
+// SECDED
+// ----------------------------------------------------------------------------
+
+void test_secded() {
+  std::mt19937_64 random(1);
+  long wrong = 0, words = 0;
+
+  for (int trial = 0; trial < 64; ++trial) {
+    uint64_t data = trial == 0 ? 0 : trial == 1 ? ~uint64_t(0) : random();
+    uint8_t check = secded72_check(data);
+    words++;
+    Decoded clean = secded72_decode(data, check);
+    if (clean.status != Ecc::clean || clean.data != data) wrong++;
+
+    // Every single error
+    for (int bit = 0; bit < 72; ++bit) {
+      uint64_t d = bit < 64 ? data ^ (uint64_t(1) << bit) : data;
+      uint8_t c = bit < 64 ? check : uint8_t(check ^ (1u << (bit - 64)));
+      Decoded read = secded72_decode(d, c);
+      if (read.status != Ecc::corrected || read.data != data) wrong++;
+    }
+
+    // Double errors, all pairs on the first words and sampled afterwards
+    for (int a = 0; a < 72; ++a)
+      for (int b = a + 1; b < 72; ++b) {
+        if (trial >= 4 && (random() & 7)) continue;
+        uint64_t d = data;
+        uint8_t c = check;
+        for (int bit : {a, b}) {
+          if (bit < 64)
+            d ^= uint64_t(1) << bit;
+          else
+            c ^= uint8_t(1u << (bit - 64));
+        }
+        if (secded72_decode(d, c).status != Ecc::uncorrectable) wrong++;
+      }
+  }
+  report("secded72", wrong == 0, format("%ld wrong decodes over %ld words", wrong, words));
+
+  wrong = 0;
+  words = 0;
+  for (int trial = 0; trial < 64; ++trial) {
+    uint32_t payload = trial == 0 ? 0 : trial == 1 ? 0x1FFFFFFFu : uint32_t(random()) & 0x1FFFFFFFu;
+    uint64_t stored = node_encode(payload);
+    words++;
+    Decoded clean = node_decode(stored);
+    if (clean.status != Ecc::clean || clean.data != payload) wrong++;
+    for (int bit = 0; bit < 36; ++bit) {
+      Decoded read = node_decode(stored ^ (uint64_t(1) << bit));
+      if (read.status != Ecc::corrected || read.data != payload) wrong++;
+    }
+    for (int a = 0; a < 36; ++a)
+      for (int b = a + 1; b < 36; ++b)
+        if (node_decode(stored ^ (uint64_t(1) << a) ^ (uint64_t(1) << b)).status !=
+            Ecc::uncorrectable)
+          wrong++;
+  }
+  report("secded36", wrong == 0, format("%ld wrong decodes over %ld words", wrong, words));
+}
+
+// ----------------------------------------------------------------------------
+// Grazing faces at inexact pitches
+// ----------------------------------------------------------------------------
+
+void test_grazing() {
+  const double pitches[] = {0.03, 0.007, 0.0123};
+  const Quaternion rotations[] = {identity_rotation(), axis_rotation(0, 0, 1, 0.5236),
+                                  axis_rotation(1, 2, 3, 0.6981)};
+  Comparison axis_faces, box_faces;
+  long cases = 0;
+
+  for (double pitch : pitches) {
+    const Frame frame = make_frame(pitch, -1.2345, 0.377, -2.5);
+    const std::array<double, 3> half = {5.3, 7.1, 3.2};
+
+    for (const Quaternion& q : rotations) {
+      ExactBox probe = make_box(frame, {200, 200, 200}, half, q);
+
+      // Box extreme grazing a voxel face plane
+      for (int axis = 0; axis < 3; ++axis)
+        for (int sign : {-1, 1}) {
+          double reach = 0;
+          for (int i = 0; i < 3; ++i)
+            reach += box_half_voxels(frame, probe)[i] * std::fabs(rotation_entry(probe, axis, i));
+          const int plane = 237;
+          std::array<double, 3> centre = {230.3, 231.6, 229.8};
+          centre[axis] = plane - sign * reach;
+          ExactBox box = make_box(frame, centre, half, q);
+          for (int offset = -64; offset <= 64; ++offset) {
+            ExactBox moved = box;
+            moved.centre[axis] = box.centre[axis] + offset;
+            int near = sign > 0 ? plane : plane - 1;
+            compare_box(frame, moved, axis_faces, axis, near - 1, near + 1);
+            cases++;
+          }
+        }
+
+      // Box face through a voxel corner
+      for (int j = 0; j < 3; ++j) {
+        std::array<double, 3> u;
+        for (int k = 0; k < 3; ++k) u[k] = rotation_entry(probe, k, j);
+        const std::array<double, 3> corner = {240, 250, 260};
+        for (int offset = -32; offset <= 32; ++offset) {
+          double distance = box_half_voxels(frame, probe)[j] + offset * 0.001;
+          std::array<double, 3> centre;
+          for (int k = 0; k < 3; ++k) centre[k] = corner[k] - distance * u[k];
+          ExactBox box = make_box(frame, centre, half, q);
+          int axis = std::fabs(u[0]) >= std::fabs(u[1]) && std::fabs(u[0]) >= std::fabs(u[2]) ? 0
+                     : std::fabs(u[1]) >= std::fabs(u[2])                                   ? 1
+                                                                                            : 2;
+          compare_box(frame, box, box_faces, axis, int(corner[axis]) - 2, int(corner[axis]) + 1);
+          cases++;
+        }
+      }
+    }
+  }
+
+  report("grazing voxel faces", axis_faces.misses == 0,
+         format("%ld misses, %ld touching voxels", axis_faces.misses, axis_faces.true_voxels));
+  report("grazing box faces", box_faces.misses == 0,
+         format("%ld misses, %ld touching voxels, %ld boxes in all", box_faces.misses,
+                box_faces.true_voxels, cases));
+}
+
+// ----------------------------------------------------------------------------
+// Random boxes against exact overlap
+// ----------------------------------------------------------------------------
+
+void test_random() {
+  std::mt19937_64 random(7);
+  std::uniform_real_distribution<double> unit(0.0, 1.0);
+  const double pitches[] = {0.03, 0.007, 0.01, 0.0049, 0.05};
+  Comparison total;
+  long boxes = 0;
+  const auto start = std::chrono::steady_clock::now();
+
+  while (std::chrono::duration<double>(std::chrono::steady_clock::now() - start).count() <
+         random_seconds) {
+    for (int batch = 0; batch < 16; ++batch) {
+      double pitch = pitches[boxes % 5];
+      Frame frame = make_frame(pitch, -3 + 6 * unit(random), -3 + 6 * unit(random), -1 + 2 * unit(random));
+      std::array<double, 3> half, centre;
+      for (int i = 0; i < 3; ++i) {
+        double choice = unit(random);
+        half[i] = choice < 0.2 ? 12.03 : choice < 0.3 ? 0.1 + unit(random) : 0.5 + 11.5 * unit(random);
+        centre[i] = 40 + 430 * unit(random);
+      }
+      Quaternion q = unit(random) < 0.1 ? identity_rotation() : random_rotation(random);
+      compare_box(frame, make_box(frame, centre, half, q), total);
+      boxes++;
+    }
+  }
+
+  report("random boxes against exact overlap", total.misses == 0 && boxes > 0,
+         format("%ld boxes, %ld misses, %ld touching voxels, %ld extra voxels", boxes, total.misses,
+                total.true_voxels, total.false_voxels));
+}
+
+}  // namespace
+
+namespace {
+
+// ----------------------------------------------------------------------------
+// Size cap
+// ----------------------------------------------------------------------------
+
+// Every brick within reach of the centre is allocated, and voxels are
+// occupied on a shell clearance voxels outside the box's AABB.
+Map map_around(const Frame& frame, const ExactBox& box, double clearance) {
+  MapBuilder builder;
+  std::array<int, 3> first, last;
+  box_voxel_range(frame, box, 8.0, first, last);
+  for (int bz = first[2] >> 3; bz <= last[2] >> 3; ++bz)
+    for (int by = first[1] >> 3; by <= last[1] >> 3; ++by)
+      for (int bx = first[0] >> 3; bx <= last[0] >> 3; ++bx) builder.allocate_brick(bx, by, bz);
+
+  std::array<int, 3> inner_first, inner_last;
+  box_voxel_range(frame, box, clearance, inner_first, inner_last);
+  for (int z = inner_first[2]; z <= inner_last[2]; ++z)
+    for (int y = inner_first[1]; y <= inner_last[1]; ++y)
+      for (int x = inner_first[0]; x <= inner_last[0]; ++x) {
+        bool shell = x == inner_first[0] || x == inner_last[0] || y == inner_first[1] ||
+                     y == inner_last[1] || z == inner_first[2] || z == inner_last[2];
+        if (shell) builder.set_voxel(x, y, z);
+      }
+  return builder.build();
+}
+
+void test_size_cap() {
+  const Frame frame = make_frame(0.0049, -1.0, -1.0, -0.5);
+  const uint16_t cap_half = half_for_cap(frame);
+
+  // 24 voxels at 45 degrees about z, and about a body diagonal
+  bool clear = true;
+  std::string detail;
+  const Quaternion turns[] = {axis_rotation(0, 0, 1, M_PI / 4), axis_rotation(1, 1, 1, M_PI / 4),
+                              axis_rotation(1, 0, 0, M_PI / 4)};
+  for (const Quaternion& q : turns) {
+    ExactBox box = make_box(frame, {256.0, 256.0, 256.0}, {12, 12, 12}, q);
+    box.half = {cap_half, cap_half, cap_half};
+    Map map = map_around(frame, box, 1.5);
+    BoxResult result = check_box(map, frame, box.record());
+    Transform t = rasterize_box(frame, box.record());
+    if (result.hit || t.oversize) clear = false;
+    detail += format("h %lld hit %d; ", (long long)t.h[0], int(result.hit));
+  }
+  report("24-voxel box at 45 degrees clear", clear, detail);
+
+  // Just over the cap, at a fine pitch and at one coarse enough for h 3081
+  bool over_ok = true;
+  std::string over_detail;
+  for (double pitch : {0.0049, 0.1}) {
+    Frame f = make_frame(pitch, -1.0, -1.0, -0.5);
+    const int64_t S = f.inv_pitch & 0x3FFFF;
+    ExactBox over = make_box(f, {256.0, 256.0, 256.0}, {12, 12, 12}, axis_rotation(0, 0, 1, 0.3));
+    over.half[1] = uint16_t((HALF_CAP << 14) / S + 1);
+    BoxResult result = check_box(Map{}, f, over.record());
+    Transform t = rasterize_box(f, over.record());
+    BoxRecord below = over.record();
+    below.half[1]--;
+    Transform under = rasterize_box(f, below);
+    over_ok &= t.oversize && !under.oversize && result.hit && result.error_required &&
+               result.reason == REASON_OVERSIZE;
+    over_detail += format("h1 %lld oversize, %lld not; ", (long long)t.h[1], (long long)under.h[1]);
+  }
+  report("box just over the cap is oversize", over_ok, over_detail);
+  ExactBox over = make_box(frame, {256.0, 256.0, 256.0}, {12, 12, 12}, axis_rotation(0, 0, 1, 0.3));
+
+  // Host rounding of a 24-voxel edge at every pitch
+  long rejected = 0, pitches = 0;
+  int64_t worst = 0;
+  for (uint32_t inv_pitch = 1024; inv_pitch < (1u << 18); inv_pitch += 97) {
+    Frame f = frame;
+    f.inv_pitch = inv_pitch;
+    BoxRecord box = over.record();
+    box.half = {half_for_cap(f), half_for_cap(f), half_for_cap(f)};
+    Transform rounded = rasterize_box(f, box);
+    worst = std::max(worst, rounded.h[0]);
+    if (rounded.oversize) rejected++;
+    pitches++;
+  }
+  report("24-voxel edge rounded to the record unit accepted", rejected == 0,
+         format("%ld of %ld pitches rejected, largest h %lld", rejected, pitches, (long long)worst));
+}
+
+// ----------------------------------------------------------------------------
+// Map building
+// ----------------------------------------------------------------------------
+
+void test_map_round_trip() {
+  std::mt19937_64 random(3);
+  MapBuilder builder;
+  std::set<std::array<int, 3>> voxels;
+  for (int i = 0; i < 3000; ++i) {
+    int x = int(random() % 512), y = int(random() % 512), z = int(random() % 512);
+    if (i % 2) x = 100 + int(random() % 40), y = 300 + int(random() % 40), z = 7 + int(random() % 40);
+    builder.set_voxel(x, y, z);
+    voxels.insert({x, y, z});
+  }
+  builder.allocate_brick(63, 63, 63);
+  Map map = builder.build();
+
+  // Tree lookup of every allocated brick and every voxel
+  long wrong = 0;
+  for (int bz = 0; bz < 64; ++bz)
+    for (int by = 0; by < 64; ++by)
+      for (int bx = 0; bx < 64; ++bx) {
+        int found = find_brick(map, bx, by, bz);
+        if (found != builder.brick_index(bx, by, bz)) wrong++;
+        if (found >= 0) {
+          auto slices = map.brick_data(found);
+          for (int k = 0; k < 8; ++k)
+            for (int bit = 0; bit < 64; ++bit) {
+              int x = 8 * bx + (bit & 7), y = 8 * by + (bit >> 3), z = 8 * bz + k;
+              bool set = slices[k] >> bit & 1;
+              if (set != (voxels.count({x, y, z}) != 0)) wrong++;
+            }
+        }
+      }
+
+  // Node fields
+  for (int node = 0; node < map.node_count; ++node) {
+    Decoded read = node_decode(map.nodes[node]);
+    if (read.status != Ecc::clean) wrong++;
+  }
+  bool sized = map.brick_count == int(builder.brick_count()) && map.node_count <= NODES;
+  report("map build and tree lookup", wrong == 0 && sized,
+         format("%d bricks, %d nodes, %ld mismatches", map.brick_count, map.node_count, wrong));
+
+  // Load through the packet path
+  Checker checker;
+  Frame frame = make_frame(0.01, 0, 0, 0);
+  auto responses = checker.run(map_load_packets(map, 5, frame));
+  bool all_ok = !responses.empty();
+  for (const Response& response : responses)
+    if (response.words.size() != 1 || (response.words[0] >> 16 & 0xFF) != ST_OK) all_ok = false;
+  bool same = checker.map_valid() && checker.map_number() == 5;
+  for (int brick = 0; brick < map.brick_count; ++brick)
+    for (int k = 0; k < 8; ++k)
+      if (checker.map().bricks[brick][k].data != map.bricks[brick][k].data ||
+          checker.map().bricks[brick][k].check != map.bricks[brick][k].check)
+        same = false;
+  for (int node = 0; node < map.node_count; ++node)
+    if (checker.map().nodes[node] != map.nodes[node]) same = false;
+  report("map load packets round trip", all_ok && same,
+         format("%zu responses, map valid %d", responses.size(), int(checker.map_valid())));
+
+  // Full map and one brick too many
+  MapBuilder full;
+  for (int i = 0; i < BRICKS; ++i) full.allocate_brick(i & 63, (i >> 6) * 2, 5);
+  bool built = full.build().brick_count == BRICKS;
+  full.allocate_brick(0, 1, 0);
+  bool refused = false;
+  try {
+    full.build();
+  } catch (const std::length_error&) {
+    refused = true;
+  }
+  report("map capacity", built && refused, format("2048 built %d, 2049 refused %d", built, refused));
+}
+
+// ----------------------------------------------------------------------------
+// Walk order and error rules
+// ----------------------------------------------------------------------------
+
+void test_walk() {
+  std::mt19937_64 random(11);
+  const Frame frame = make_frame(0.02, -2, -2, -2);
+  long wrong = 0, words = 0;
+
+  for (int trial = 0; trial < 40; ++trial) {
+    Quaternion q = random_rotation(random);
+    ExactBox box = make_box(frame, {100.0 + trial, 150.0, 90.0}, {3.0 + trial % 9, 7.5, 2.2}, q);
+    Map map = map_around(frame, box, 30.0);
+    Walk walk = walk_box(map, frame, box.record());
+    const Transform& t = walk.transform;
+
+    // Union of the words against the covered set, and the order
+    std::set<std::array<int, 3>> from_words;
+    std::vector<int> brick_order;
+    int last_slice = -1, last_brick = -1;
+    for (const Word& word : walk.words) {
+      if (word.mask == 0) wrong++;
+      if (word.brick == last_brick && word.slice <= last_slice) wrong++;
+      if (word.brick != last_brick) brick_order.push_back(word.brick);
+      last_brick = word.brick;
+      last_slice = word.slice;
+      words++;
+    }
+    std::set<int> seen(brick_order.begin(), brick_order.end());
+    if (seen.size() != brick_order.size()) wrong++;
+
+    for (int bz = 0; bz < 64; ++bz)
+      for (int by = 0; by < 64; ++by)
+        for (int bx = 0; bx < 64; ++bx) {
+          int index = find_brick(map, bx, by, bz);
+          if (index < 0 || !brick_in_range(t, bx, by, bz)) continue;
+          for (int k = 0; k < 8; ++k) {
+            uint64_t expected = brick_passes(t, bx, by, bz) ? slice_mask(t, bx, by, bz, k) : 0;
+            uint64_t got = 0;
+            for (const Word& word : walk.words)
+              if (word.brick == index && word.slice == k) got |= word.mask;
+            if (got != expected) wrong++;
+            for (int bit = 0; bit < 64; ++bit)
+              if ((expected >> bit & 1) !=
+                  uint64_t(voxel_covered(t, 8 * bx + (bit & 7), 8 * by + (bit >> 3), 8 * bz + k)))
+                wrong++;
+          }
+        }
+  }
+  report("walk words match the covered voxels", wrong == 0,
+         format("%ld words, %ld mismatches", words, wrong));
+}
+
+void test_errors() {
+  const Frame frame = make_frame(0.02, -2, -2, -2);
+  ExactBox box = make_box(frame, {100.5, 150.5, 90.5}, {6, 6, 6}, axis_rotation(0, 0, 1, 0.4));
+  const BoxRecord record = box.record();
+  Map clear_map = map_around(frame, box, 2.0);
+  Walk walk = walk_box(clear_map, frame, record);
+  bool ok = true;
+  std::string detail;
+
+  auto expect = [&](const char* name, const Map& map, bool hit, bool required, bool allowed) {
+    BoxResult result = check_box(map, frame, record);
+    bool good = result.hit == hit && result.error_required == required &&
+                result.error_allowed == allowed &&
+                result.reason == (required ? REASON_DATA : 0);
+    if (!good) {
+      ok = false;
+      detail += format("%s gave hit %d required %d allowed %d; ", name, result.hit,
+                       result.error_required, result.error_allowed);
+    }
+  };
+
+  const Word first = walk.words.front(), last = walk.words.back();
+  const int first_bit = __builtin_ctzll(first.mask);
+  expect("clear", clear_map, false, false, false);
+
+  // Single errors are corrected
+  Map single = clear_map;
+  single.flip_brick_bit(first.brick, first.slice, first_bit);
+  single.flip_brick_bit(last.brick, last.slice, 70);
+  expect("corrected", single, false, false, false);
+
+  // Uncorrectable word, alone and with a clean hit
+  Map twice = clear_map;
+  twice.flip_brick_bit(last.brick, last.slice, 3);
+  twice.flip_brick_bit(last.brick, last.slice, 40);
+  expect("uncorrectable", twice, true, true, true);
+  Map both = twice;
+  both.write_brick(first.brick, [&] {
+    auto slices = both.brick_data(first.brick);
+    slices[first.slice] |= uint64_t(1) << first_bit;
+    return slices;
+  }());
+  expect("uncorrectable and hit", both, true, false, true);
+
+  // Uncorrectable and malformed nodes
+  Map node = clear_map;
+  node.flip_node_bit(walk.nodes[3], 0);
+  node.flip_node_bit(walk.nodes[3], 1);
+  expect("uncorrectable node", node, true, true, true);
+  Map malformed = clear_map;
+  malformed.write_node(walk.nodes[2], clear_map.node_data(walk.nodes[2]) | (1u << 21));
+  expect("malformed node", malformed, true, true, true);
+
+  // A word with an empty mask is never read
+  Map unread = clear_map;
+  for (int slice = 0; slice < 8; ++slice) {
+    bool issued = false;
+    for (const Word& word : walk.words)
+      if (word.brick == last.brick && word.slice == slice) issued = true;
+    if (!issued) {
+      unread.flip_brick_bit(last.brick, slice, 1);
+      unread.flip_brick_bit(last.brick, slice, 2);
+    }
+  }
+  expect("unread word", unread, false, false, false);
+
+  report("error flag rules", ok, detail);
+}
+
+// ----------------------------------------------------------------------------
+// Packet-level checker
+// ----------------------------------------------------------------------------
+
+void test_checker() {
+  const Frame frame = make_frame(0.02, -2, -2, -2);
+  ExactBox box = make_box(frame, {100.5, 150.5, 90.5}, {6, 6, 6}, axis_rotation(0, 0, 1, 0.4));
+  Map map = map_around(frame, box, 2.0);
+  Walk walk = walk_box(map, frame, box.record());
+  const Word hit_word = walk.words[walk.words.size() / 2];
+
+  std::array<BoxRecord, POSE_BOXES> boxes;
+  boxes.fill(box.record());
+  boxes[7].half[0] = 0xFFFF;
+
+  Checker checker;
+  std::vector<std::string> failures;
+  auto expect = [&](const char* name, const std::vector<uint32_t>& request,
+                    const std::vector<std::vector<uint32_t>>& expected) {
+    auto responses = checker.run(request);
+    bool good = responses.size() == expected.size();
+    for (size_t i = 0; good && i < expected.size(); ++i)
+      good = responses[i].matches(expected[i]);
+    if (!good) failures.push_back(name);
+  };
+  auto status = [](uint8_t opcode, uint8_t code, uint16_t length) {
+    return header(opcode, code, length);
+  };
+
+  // Registers at reset
+  expect("id", reg_read_packet(REG_ID), {{status(OP_REG_READ, ST_OK, 1), 0x564F5843u}});
+  expect("version", reg_read_packet(REG_VERSION), {{status(OP_REG_READ, ST_OK, 1), 0x00010000u}});
+  expect("bad address", reg_read_packet(0x123), {{status(OP_REG_READ, ST_BAD_ADDRESS, 1), 0}});
+  expect("timeout", reg_write_packet(REG_PACKET_TIMEOUT, 1234), {{status(OP_REG_WRITE, ST_OK, 0)}});
+  expect("timeout back", reg_read_packet(REG_PACKET_TIMEOUT), {{status(OP_REG_READ, ST_OK, 1), 1234}});
+
+  // Pose before any map
+  expect("pose, no map", pose_packet(0, 41, boxes),
+         {{status(OP_POSE, ST_OK, 2), 41, 0xFF | 0xFF00 | (uint32_t(REASON_INVALID) << 24)}});
+
+  // Map data outside a load, bad packets
+  expect("not loading", {header(OP_MAP_COMMIT, 0, 2), 0, 0}, {{status(OP_MAP_COMMIT, ST_NOT_LOADING, 0)}});
+  expect("unknown opcode", {header(0x55, 0, 3), 1, 2, 3}, {{status(0x55, ST_BAD_PACKET, 0)}});
+  expect("bad length", {header(OP_REG_READ, 0, 2), 1, 2}, {{status(OP_REG_READ, ST_BAD_PACKET, 0)}});
+
+  // Load map 3 with a bad count, then properly
+  auto load = map_load_packets(map, 3, frame);
+  auto bad_commit = load;
+  bad_commit[bad_commit.size() - 1] += 1;
+  auto loaded = checker.run(bad_commit);
+  if (loaded.back().words[0] != status(OP_MAP_COMMIT, ST_BAD_COUNT, 0) || checker.map_valid())
+    failures.push_back("bad count");
+  loaded = checker.run(load);
+  if (loaded.back().words[0] != status(OP_MAP_COMMIT, ST_OK, 0) || !checker.map_valid())
+    failures.push_back("commit");
+  expect("pitch", reg_read_packet(REG_MAP_INV_PITCH), {{status(OP_REG_READ, ST_OK, 1), frame.inv_pitch}});
+  expect("bricks loaded", reg_read_packet(REG_BRICKS_LOADED),
+         {{status(OP_REG_READ, ST_OK, 1), uint32_t(map.brick_count)}});
+  expect("status", reg_read_packet(REG_STATUS), {{status(OP_REG_READ, ST_OK, 1), 0x00010301u}});
+
+  // Clear pose, mismatched pose
+  const uint32_t oversize = (0x80u | 0x8000u | (uint32_t(REASON_OVERSIZE) << 24));
+  expect("pose clear", pose_packet(3, 42, boxes), {{status(OP_POSE, ST_OK, 2), 42, oversize | (3u << 16)}});
+  expect("pose mismatch", pose_packet(4, 43, boxes),
+         {{status(OP_POSE, ST_OK, 2), 43, 0xFFFF | (4u << 16) | (uint32_t(REASON_MISMATCH) << 24)}});
+
+  // Reload with one occupied word, and a double error injected into brick 0
+  auto reload = map_load_packets(map, 9, frame);
+  const size_t brick_packet = 5 + size_t(hit_word.brick) * 18;
+  reload[brick_packet + 2 + 2 * hit_word.slice] |= uint32_t(hit_word.mask & 0xFFFFFFFFu);
+  reload[brick_packet + 3 + 2 * hit_word.slice] |= uint32_t(hit_word.mask >> 32);
+  const uint32_t inject = inject_value(false, 5, 66, hit_word.slice);
+  checker.run(reg_write_packet(REG_INJECT, inject));
+  checker.run(reload);
+  expect("inject cleared", reg_read_packet(REG_INJECT),
+         {{status(OP_REG_READ, ST_OK, 1), inject & ~(1u << 31)}});
+  Decoded corrupted = secded72_decode(checker.map().bricks[0][hit_word.slice].data,
+                                      checker.map().bricks[0][hit_word.slice].check);
+  if (corrupted.status != Ecc::uncorrectable) failures.push_back("inject applied");
+
+  auto responses = checker.run(pose_packet(9, 44, boxes));
+  const uint32_t result = responses.at(0).words.at(2);
+  if ((result & 0x7F) != 0x7F || !(result & 0x80)) failures.push_back("pose hit");
+
+  // Trace and resynchronization
+  expect("trace", trace_read_packet(0, 3),
+         {{status(OP_TRACE_READ, ST_UNBUILT, 3), FILLER_WORD, FILLER_WORD, FILLER_WORD}});
+  checker.run({header(OP_POSE, 9, 81), 1, 2});
+  checker.link_lost();
+  std::vector<uint32_t> resync = {1, 2, header(OP_SYNC, 0, 0)};
+  auto run = sync_packet();
+  resync.insert(resync.end(), run.begin() + 1, run.end());
+  resync.insert(resync.end(), run.begin(), run.end());
+  expect("sync", resync, {{status(OP_SYNC, ST_OK, 0)}});
+  expect("after sync", reg_read_packet(REG_ID), {{status(OP_REG_READ, ST_OK, 1), 0x564F5843u}});
+
+  std::string detail;
+  for (const std::string& name : failures) detail += name + " ";
+  report("packet-level checker", failures.empty(), detail);
+}
+
+}  // namespace
+
+int main(int argc, char** argv) {
+  for (int i = 1; i < argc; ++i)
+    if (!std::strcmp(argv[i], "--seconds") && i + 1 < argc) random_seconds = std::atof(argv[++i]);
+
+  test_secded();
+  test_size_cap();
+  test_map_round_trip();
+  test_walk();
+  test_errors();
+  test_checker();
+  test_grazing();
+  test_random();
+
+  std::printf("%d passed, %d failed\n", passed, failed);
+  return failed == 0 ? 0 : 1;
+}

@@ -1,0 +1,40 @@
+// ----------------------------------------------------------------------------
+// workload.h: frames, rotations and boxes for tests and rates
+// ----------------------------------------------------------------------------
+#pragma once
+
+#include <random>
+
+#include "vcc_model.h"
+
+namespace vcc {
+
+using Quaternion = std::array<int64_t, 4>;
+
+constexpr int64_t QUATERNION_SCALE = 32767;
+
+// Frame with inverse pitch round(1024 / pitch), origin in metres.
+Frame make_frame(double pitch, double origin_x, double origin_y, double origin_z);
+
+// Box from a centre and half extents in voxels of the frame.
+ExactBox make_box(const Frame& frame, const std::array<double, 3>& centre_voxels,
+                  const std::array<double, 3>& half_voxels, const Quaternion& rotation);
+
+// Centre of an exact box in voxels, and its rotation in floating point.
+std::array<double, 3> box_centre_voxels(const Frame& frame, const ExactBox& box);
+std::array<double, 3> box_half_voxels(const Frame& frame, const ExactBox& box);
+double rotation_entry(const ExactBox& box, int row, int column);
+
+// AABB of the exact box in voxels, widened by margin.
+void box_voxel_range(const Frame& frame, const ExactBox& box, double margin,
+                     std::array<int, 3>& first, std::array<int, 3>& last);
+
+Quaternion identity_rotation();
+Quaternion axis_rotation(double x, double y, double z, double angle);
+Quaternion random_rotation(std::mt19937_64& random);
+
+// Largest half extent, in record units, that a host rounding a 24-voxel edge
+// to the nearest 2^-12 m can send.
+uint16_t half_for_cap(const Frame& frame);
+
+}  // namespace vcc
