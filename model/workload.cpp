@@ -3,6 +3,7 @@
 // ----------------------------------------------------------------------------
 #include "workload.h"
 
+#include <algorithm>
 #include <cmath>
 
 namespace vcc {
@@ -91,6 +92,70 @@ Quaternion random_rotation(std::mt19937_64& random) {
 uint16_t half_for_cap(const Frame& frame) {
   const double S = frame.inv_pitch & 0x3FFFF;
   return uint16_t(std::lround(12.0 * 4096.0 * 1024.0 / S));
+}
+
+// ----------------------------------------------------------------------------
+// Exact comparison and workload maps
+// ----------------------------------------------------------------------------
+
+void compare_box(const Frame& frame, const ExactBox& box, Comparison& out, int axis,
+                 int limit_first, int limit_last) {
+  const Transform t = rasterize_box(frame, box.record());
+  if (!t.rasterized()) return;
+
+  std::array<int, 3> first, last;
+  box_voxel_range(frame, box, 1.5, first, last);
+  for (int k = 0; k < 3; ++k) {
+    first[k] = std::max(0, std::min(first[k], int(t.lo[k])));
+    last[k] = std::min(MAP_VOXELS - 1, std::max(last[k], int(t.hi[k])));
+  }
+  if (axis >= 0) {
+    first[axis] = std::max(first[axis], limit_first);
+    last[axis] = std::min(last[axis], limit_last);
+  }
+
+  const ExactTester exact_box(frame, box);
+  std::map<uint32_t, bool> passes;
+  auto brick_ok = [&](int x, int y, int z) {
+    uint32_t key = (z >> 3) << 12 | (y >> 3) << 6 | (x >> 3);
+    auto found = passes.find(key);
+    if (found != passes.end()) return found->second;
+    bool ok = brick_in_range(t, x >> 3, y >> 3, z >> 3) && brick_passes(t, x >> 3, y >> 3, z >> 3);
+    passes[key] = ok;
+    return ok;
+  };
+
+  for (int z = first[2]; z <= last[2]; ++z)
+    for (int y = first[1]; y <= last[1]; ++y) {
+      Span span = row_span(t, y, z);
+      for (int x = first[0]; x <= last[0]; ++x) {
+        bool covered = x >= span.first && x <= span.last && brick_ok(x, y, z);
+        bool exact = exact_box.overlaps(x, y, z);
+        if (exact && !covered) out.misses++;
+        if (covered && !exact) out.false_voxels++;
+        if (exact) out.true_voxels++;
+      }
+    }
+}
+
+Map map_around(const Frame& frame, const ExactBox& box, double clearance) {
+  MapBuilder builder;
+  std::array<int, 3> first, last;
+  box_voxel_range(frame, box, 8.0, first, last);
+  for (int bz = first[2] >> 3; bz <= last[2] >> 3; ++bz)
+    for (int by = first[1] >> 3; by <= last[1] >> 3; ++by)
+      for (int bx = first[0] >> 3; bx <= last[0] >> 3; ++bx) builder.allocate_brick(bx, by, bz);
+
+  std::array<int, 3> inner_first, inner_last;
+  box_voxel_range(frame, box, clearance, inner_first, inner_last);
+  for (int z = inner_first[2]; z <= inner_last[2]; ++z)
+    for (int y = inner_first[1]; y <= inner_last[1]; ++y)
+      for (int x = inner_first[0]; x <= inner_last[0]; ++x) {
+        bool shell = x == inner_first[0] || x == inner_last[0] || y == inner_first[1] ||
+                     y == inner_last[1] || z == inner_first[2] || z == inner_last[2];
+        if (shell) builder.set_voxel(x, y, z);
+      }
+  return builder.build();
 }
 
 }  // namespace vcc

@@ -37,4 +37,24 @@ Quaternion random_rotation(std::mt19937_64& random);
 // to the nearest 2^-12 m can send.
 uint16_t half_for_cap(const Frame& frame);
 
+// ----------------------------------------------------------------------------
+// Exact comparison and workload maps
+// ----------------------------------------------------------------------------
+
+struct Comparison {
+  long misses       = 0;
+  long false_voxels = 0;
+  long true_voxels  = 0;
+};
+
+// Tests every voxel in the union of the lane's AABB and the exact one, as if
+// every brick were allocated. A limit axis >= 0 keeps only voxels whose
+// coordinate on that axis lies in limit_first..limit_last.
+void compare_box(const Frame& frame, const ExactBox& box, Comparison& out, int axis = -1,
+                 int limit_first = 0, int limit_last = 0);
+
+// Every brick within 8 voxels of the box's AABB is allocated, and the voxels
+// on a shell clearance voxels outside that AABB are occupied.
+Map map_around(const Frame& frame, const ExactBox& box, double clearance);
+
 }  // namespace vcc
