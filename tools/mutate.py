@@ -1,0 +1,601 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------------
+# mutate.py: planted faults that the checks must catch
+# ----------------------------------------------------------------------------
+import argparse
+import collections
+import concurrent.futures
+import difflib
+import hashlib
+import os
+import random
+import re
+import shutil
+import subprocess
+import sys
+import time
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+TABLE = ROOT / "tests" / "mutations.tsv"
+COLUMNS = ["id", "file", "fingerprint", "operator", "site", "check", "original", "mutated", "note"]
+
+# A line that moved or was rewritten is followed when it is at least this
+# similar to the original and the same operator still applies at its site.
+FOLLOW_RATIO = 0.75
+
+# ============================================================================
+# Pools and checks
+# ============================================================================
+
+# Each pool lists the files a draw may pick from and the make targets that
+# judge a fault there, the first one that exists being used. A fault counts as
+# built when the build target for its file still passes. A file with no build
+# target is not drawn, because a fault that breaks its compile would look
+# caught.
+POOLS = {
+    "rtl": {
+        "globs":   ["rtl/core/**/*.sv", "rtl/wrap/fpga/*.sv", "rtl/fpga/*.sv"],
+        "checks":  ["tb-smoke", "tb", "core-test"],
+        "build":   [("rtl/fpga/", ["lint-top", "lint-fpga-top"]), ("rtl/", ["lint"])],
+        "comment": "//",
+    },
+    "constraints": {
+        "globs":   ["constraints/*.lpf", "constraints/*.pdc", "constraints/*.py"],
+        "checks":  ["fpga-check-constraints", "check-constraints", "constraints-check"],
+        "build":   None,
+        "comment": "#",
+    },
+}
+
+
+def pool_files(name, root=ROOT):
+    files = set()
+    for glob in POOLS[name]["globs"]:
+        files.update(str(found.relative_to(root)) for found in root.glob(glob) if found.is_file())
+    if root == ROOT:
+        files &= set(tracked_files())
+    return sorted(files)
+
+
+def pool_of(path):
+    return "constraints" if path.startswith("constraints/") else "rtl"
+
+
+def build_target(path, targets):
+    """The target that must pass for a fault in path to count as built."""
+    pool = POOLS[pool_of(path)]
+    if pool["build"] is None:
+        return ""
+    for prefix, candidates in pool["build"]:
+        if path.startswith(prefix):
+            return first_target(candidates, targets)
+    return None
+
+
+def make_targets(root=ROOT):
+    targets = set()
+    for makefile in sorted((root / "mk").glob("*.mk")):
+        for line in makefile.read_text().splitlines():
+            match = re.match(r"^([A-Za-z0-9_.\- ]+?)\s*:(?!=)", line)
+            if match:
+                targets.update(match.group(1).split())
+    return targets
+
+
+def first_target(candidates, targets):
+    for target in candidates:
+        if target in targets:
+            return target
+    return None
+
+
+# ============================================================================
+# Operators
+# ============================================================================
+
+def split_comment(line, marker):
+    position = line.find(marker)
+    if position < 0:
+        return line, ""
+    return line[:position], line[position:]
+
+
+def bracket_spans(code):
+    spans, depth, start = [], 0, 0
+    for index, char in enumerate(code):
+        if char == "[":
+            if depth == 0:
+                start = index
+            depth += 1
+        elif char == "]" and depth:
+            depth -= 1
+            if depth == 0:
+                spans.append((start, index))
+    return spans
+
+
+def inside(spans, index):
+    return any(start <= index <= end for start, end in spans)
+
+
+def matching_paren(code, open_index):
+    depth = 0
+    for index in range(open_index, len(code)):
+        if code[index] == "(":
+            depth += 1
+        elif code[index] == ")":
+            depth -= 1
+            if depth == 0:
+                return index
+    return None
+
+
+def op_negate_if(code):
+    for match in re.finditer(r"\bif\s*\(", code):
+        open_index = match.end() - 1
+        close_index = matching_paren(code, open_index)
+        if close_index is None:
+            continue
+        condition = code[open_index + 1:close_index]
+        yield code[:open_index + 1] + "!(" + condition + ")" + code[close_index:]
+
+
+COMPARE_SWAP = {"==": "!=", "!=": "==", ">=": "<", "<": ">=", ">": "<="}
+COMPARE_RE = re.compile(r"(?<![=!<>])(==|!=|>=)(?!=)|(?<![<\-=])<(?![<=])|(?<![>\-=])>(?![>=])")
+
+
+def op_swap_compare(code):
+    for match in COMPARE_RE.finditer(code):
+        token = match.group(0)
+        yield code[:match.start()] + COMPARE_SWAP[token] + code[match.end():]
+
+
+LITERAL_RE = re.compile(r"(?<![\w'$.])(\d+)'([dDhHbB])([0-9a-fA-F_]+)|(?<![\w'$.])(\d+)(?![\w'.])")
+
+
+def op_off_by_one(code):
+    spans = bracket_spans(code)
+    for match in LITERAL_RE.finditer(code):
+        if inside(spans, match.start()):
+            continue
+        if match.group(1):
+            width, base, digits = int(match.group(1)), match.group(2).lower(), match.group(3).replace("_", "")
+            if width == 1:
+                continue
+            radix = {"d": 10, "h": 16, "b": 2}[base]
+            value = int(digits, radix)
+            value = value - 1 if value > 0 else value + 1
+            if value >= (1 << width):
+                continue
+            text = {"d": str(value), "h": format(value, "x"), "b": format(value, "b")}[base]
+            replacement = f"{width}'{match.group(2)}{text}"
+        else:
+            value = int(match.group(4))
+            replacement = str(value - 1 if value > 0 else value + 1)
+        yield code[:match.start()] + replacement + code[match.end():]
+
+
+OPERAND = r"!?[A-Za-z_][\w]*(?:\.[A-Za-z_]\w*)*(?:\[[^\[\]]*\])*"
+DROP_RE = re.compile(r"\s*(\|\||&&)\s*" + OPERAND + r"(?=\s*(?:\)|;|\|\||&&|\?|,|$))")
+
+
+def op_drop_term(code):
+    for match in DROP_RE.finditer(code):
+        yield code[:match.start()] + code[match.end():]
+
+
+def op_swap_logic(code):
+    for match in re.finditer(r"\|\||&&", code):
+        other = "&&" if match.group(0) == "||" else "||"
+        yield code[:match.start()] + other + code[match.end():]
+
+
+def op_flip_bit(code):
+    for match in re.finditer(r"1'b([01])", code):
+        yield code[:match.start()] + "1'b" + ("0" if match.group(1) == "1" else "1") + code[match.end():]
+
+
+def op_slow_clock(code):
+    for match in re.finditer(r"(\bFREQUENCY\s+(?:PORT|NET)\s+\"[^\"]+\"\s+)([0-9.]+)(\s*MHZ)", code, re.I):
+        value = float(match.group(2)) / 2
+        yield code[:match.start(2)] + f"{value:g}" + code[match.end(2):]
+    for match in re.finditer(r"(-period\s+)([0-9.]+)", code):
+        value = float(match.group(2)) * 2
+        yield code[:match.start(2)] + f"{value:g}" + code[match.end(2):]
+    for match in re.finditer(r"(ctx\.addClock\(\s*\"[^\"]+\"\s*,\s*)([0-9.]+)", code):
+        value = float(match.group(2)) / 2
+        yield code[:match.start(2)] + f"{value:g}" + code[match.end(2):]
+
+
+def op_io_type(code):
+    for match in re.finditer(r"IO_TYPE\s*=\s*LVCMOS33", code):
+        yield code[:match.start()] + "IO_TYPE=LVCMOS25" + code[match.end():]
+
+
+def op_drop_constraint(code):
+    if re.match(r"\s*(LOCATE|IOBUF|FREQUENCY|create_clock|set_false_path|MULTICYCLE|BLOCK)\b", code):
+        yield "# " + code
+
+
+OPERATORS = {
+    "rtl": {
+        "negate_if": op_negate_if,
+        "swap_compare": op_swap_compare,
+        "off_by_one": op_off_by_one,
+        "drop_term": op_drop_term,
+        "swap_logic": op_swap_logic,
+        "flip_bit": op_flip_bit,
+    },
+    "constraints": {
+        "slow_clock": op_slow_clock,
+        "io_type": op_io_type,
+        "drop_constraint": op_drop_constraint,
+    },
+}
+
+
+def mutants_of(line, pool, operator):
+    code, comment = split_comment(line, POOLS[pool]["comment"])
+    if not code.strip():
+        return []
+    return [mutated + comment for mutated in OPERATORS[pool][operator](code)]
+
+
+# ============================================================================
+# Table
+# ============================================================================
+
+def normalize(line, pool):
+    code, _ = split_comment(line, POOLS[pool]["comment"])
+    return " ".join(code.split())
+
+
+def fingerprint(line, pool):
+    return hashlib.sha1(normalize(line, pool).encode()).hexdigest()[:12]
+
+
+def escape(text):
+    return text.replace("\\", "\\\\").replace("\t", "\\t")
+
+
+def unescape(text):
+    return re.sub(r"\\(.)", lambda match: "\t" if match.group(1) == "t" else match.group(1), text)
+
+
+def read_table():
+    if not TABLE.exists():
+        return []
+    rows = []
+    for line in TABLE.read_text().splitlines()[1:]:
+        if line.strip():
+            fields = [unescape(field) for field in line.split("\t")]
+            fields += [""] * (len(COLUMNS) - len(fields))
+            rows.append(dict(zip(COLUMNS, fields)))
+    return rows
+
+
+def write_table(rows):
+    TABLE.parent.mkdir(parents=True, exist_ok=True)
+    lines = ["\t".join(COLUMNS)]
+    for row in rows:
+        lines.append("\t".join(escape(str(row[column])) for column in COLUMNS))
+    TABLE.write_text("\n".join(lines) + "\n")
+
+
+# ============================================================================
+# Locating a row's line
+# ============================================================================
+
+def locate(row, root=ROOT):
+    """Find the row's line in the tree under root and the text to put there."""
+    pool = pool_of(row["file"])
+    site = int(row["site"])
+    files = pool_files(pool, root)
+    ordered = ([row["file"]] if row["file"] in files else []) + [f for f in files if f != row["file"]]
+
+    # Same text, in its own file or moved to another
+    for path in ordered:
+        lines = (root / path).read_text().splitlines()
+        for number, line in enumerate(lines):
+            if fingerprint(line, pool) == row["fingerprint"]:
+                how = "found" if path == row["file"] else "moved"
+                return found_line(row, pool, path, number, line, site, how)
+
+    # Rewritten: the most similar line at which the operator still applies
+    target = normalize(row["original"], pool)
+    best = None
+    for path in ordered:
+        for number, line in enumerate((root / path).read_text().splitlines()):
+            text = normalize(line, pool)
+            if not text or len(mutants_of(line, pool, row["operator"])) <= site:
+                continue
+            ratio = difflib.SequenceMatcher(None, target, text).ratio()
+            if ratio >= FOLLOW_RATIO and (best is None or ratio > best[0]):
+                best = (ratio, path, number, line)
+    if best:
+        return found_line(row, pool, best[1], best[2], best[3], site, "followed")
+    return None
+
+
+def found_line(row, pool, path, number, line, site, how):
+    if line == row["original"]:
+        return path, number, row["mutated"], how
+    mutants = mutants_of(line, pool, row["operator"])
+    if len(mutants) <= site:
+        return None
+    return path, number, mutants[site], how
+
+
+# ============================================================================
+# Copies of the tree
+# ============================================================================
+
+def tracked_files():
+    listing = subprocess.run(["git", "ls-files", "-z"], cwd=ROOT, check=True,
+                             stdout=subprocess.PIPE).stdout.decode()
+    return [path for path in listing.split("\0") if path]
+
+
+def copy_tree(dest):
+    if dest.exists():
+        shutil.rmtree(dest)
+    for path in tracked_files():
+        source = ROOT / path
+        if not source.exists() and not source.is_symlink():
+            continue
+        target = dest / path
+        target.parent.mkdir(parents=True, exist_ok=True)
+        if source.is_symlink():
+            os.symlink(os.readlink(source), target)
+        else:
+            shutil.copy2(source, target)
+
+
+def apply_row(row, dest):
+    copy_tree(dest)
+    place = locate(row, dest)
+    if place is None:
+        return None
+    path, number, mutated, how = place
+    lines = (dest / path).read_text().split("\n")
+    lines[number] = mutated
+    (dest / path).write_text("\n".join(lines))
+    return path, number, how
+
+
+def work_root():
+    build = os.environ.get("BUILD", "build")
+    root = Path(build)
+    if not root.is_absolute():
+        root = ROOT / root
+    return root / "mutants"
+
+
+def run_make(tree, target, timeout, jobs):
+    env = {key: value for key, value in os.environ.items()
+           if key not in ("MAKEFLAGS", "MFLAGS", "MAKELEVEL", "MAKEOVERRIDES", "BUILD")}
+    start = time.monotonic()
+    try:
+        result = subprocess.run(["make", f"-j{jobs}", "-C", str(tree), target, "BUILD=build"],
+                                stdout=subprocess.PIPE, stderr=subprocess.STDOUT,
+                                env=env, timeout=timeout, text=True)
+        code, output = result.returncode, result.stdout
+    except subprocess.TimeoutExpired as expired:
+        code = 124
+        output = (expired.stdout or b"").decode(errors="replace") + "\ntimed out\n"
+    (tree / "check.log").write_text(output)
+    return code, time.monotonic() - start
+
+
+# ============================================================================
+# Commands
+# ============================================================================
+
+def candidate_sites(pool, targets):
+    sites = []
+    for path in pool_files(pool):
+        if build_target(path, targets) is None:
+            continue
+        lines = (ROOT / path).read_text().splitlines()
+        prints = collections.Counter(fingerprint(line, pool) for line in lines)
+        for number, line in enumerate(lines):
+            if not normalize(line, pool) or prints[fingerprint(line, pool)] > 1:
+                continue
+            for operator in sorted(OPERATORS[pool]):
+                for site, mutated in enumerate(mutants_of(line, pool, operator)):
+                    sites.append((path, number, line, operator, site, mutated))
+    return sites
+
+
+def builds(row, targets, jobs):
+    target = build_target(row["file"], targets)
+    if target == "":
+        return True
+    if target is None:
+        return False
+    tree = work_root() / "draw"
+    if apply_row(row, tree) is None:
+        return False
+    code, _ = run_make(tree, target, 1200, jobs)
+    return code == 0
+
+
+def require_clean_build(sites, targets, jobs):
+    """Stop when a build target fails before any fault is planted."""
+    needed = sorted({build_target(site[0], targets) for site in sites} - {"", None})
+    if not needed:
+        return
+    tree = work_root() / "draw"
+    copy_tree(tree)
+    for target in needed:
+        code, _ = run_make(tree, target, 1200, jobs)
+        if code != 0:
+            sys.exit(f"mutate: make {target} fails on the unchanged tree, see {tree}/check.log")
+
+
+def command_draw(args):
+    rows = read_table()
+    targets = make_targets()
+    taken = {(row["file"], row["fingerprint"], row["operator"], row["site"]) for row in rows}
+    number = max([int(row["id"][1:]) for row in rows] + [0])
+    rng = random.Random(args.seed)
+    wanted = [("constraints", args.constraints), ("rtl", args.count - args.constraints)]
+    added = []
+    for pool, count in wanted:
+        check = first_target(POOLS[pool]["checks"], targets)
+        if count <= 0:
+            continue
+        if check is None:
+            sys.exit(f"mutate: no check target for {pool} in mk/*.mk "
+                     f"(looked for {', '.join(POOLS[pool]['checks'])})")
+        sites = candidate_sites(pool, targets)
+        require_clean_build(sites, targets, args.jobs)
+        rng.shuffle(sites)
+        drawn_lines = set()
+        for path, line_number, line, operator, site, mutated in sites:
+            if count == 0:
+                break
+            key = (path, fingerprint(line, pool), operator, str(site))
+            if key in taken or (path, line_number) in drawn_lines:
+                continue
+            row = {"id": f"M{number + 1:03d}", "file": path, "fingerprint": key[1],
+                   "operator": operator, "site": str(site), "check": check,
+                   "original": line, "mutated": mutated, "note": ""}
+            if not builds(row, targets, args.jobs):
+                print(f"skipped {path}:{line_number + 1} {operator}: does not build")
+                continue
+            number += 1
+            taken.add(key)
+            drawn_lines.add((path, line_number))
+            added.append(row)
+            count -= 1
+            print(f"{row['id']}  {path}:{line_number + 1}  {operator}  ->  {check}")
+        if count:
+            sys.exit(f"mutate: only {len(sites)} sites in {pool}, {count} rows short")
+    write_table(rows + added)
+
+
+def command_apply(args):
+    row = find_row(args.id)
+    dest = Path(args.dest) if args.dest else work_root() / row["id"]
+    place = apply_row(row, dest)
+    if place is None:
+        sys.exit(f"mutate: {row['id']}: line not found")
+    path, number, how = place
+    print(f"{dest}  {path}:{number + 1}  ({how})")
+
+
+def find_row(identifier):
+    for row in read_table():
+        if row["id"] == identifier:
+            return row
+    sys.exit(f"mutate: no row {identifier}")
+
+
+def judge(row, baseline, timeout, jobs):
+    if row["note"].startswith("equivalent"):
+        return row, "equivalent", ""
+    if baseline.get(row["check"], 1) != 0:
+        return row, "missed", f"make {row['check']} fails without the fault"
+    tree = work_root() / row["id"]
+    place = apply_row(row, tree)
+    if place is None:
+        return row, "missed", "line not found"
+    path, number, how = place
+    code, seconds = run_make(tree, row["check"], timeout, jobs)
+    where = f"{path}:{number + 1} {how}, make {row['check']} exit {code}, {seconds:.0f} s"
+    return row, ("caught" if code != 0 else "missed"), where
+
+
+def command_run(args):
+    rows = [row for row in read_table() if not args.ids or row["id"] in args.ids]
+    if not rows:
+        print("0 passed, 1 failed")
+        print("mutate: the table has no rows")
+        return 1
+
+    # Each check first runs on the unmutated tree, because a check that
+    # already fails would count every fault as caught.
+    baseline = {}
+    checks = sorted({row["check"] for row in rows if not row["note"].startswith("equivalent")})
+    with concurrent.futures.ThreadPoolExecutor(args.parallel) as pool:
+        jobs = {check: pool.submit(baseline_run, check, args.timeout, args.jobs) for check in checks}
+        for check, job in jobs.items():
+            baseline[check] = job.result()
+            print(f"baseline  make {check}: exit {baseline[check]}", flush=True)
+
+    passed = failed = 0
+    with concurrent.futures.ThreadPoolExecutor(args.parallel) as pool:
+        jobs = [pool.submit(judge, row, baseline, args.timeout, args.jobs) for row in rows]
+        for job in jobs:
+            row, verdict, detail = job.result()
+            print(f"{row['id']}  {verdict:10}  {row['file']}  {row['operator']}  {detail}", flush=True)
+            if verdict == "caught":
+                passed += 1
+            elif verdict == "missed":
+                failed += 1
+    print(f"{passed} passed, {failed} failed")
+    return 0 if failed == 0 else 1
+
+
+def baseline_run(check, timeout, jobs):
+    tree = work_root() / f"baseline-{check}"
+    copy_tree(tree)
+    code, _ = run_make(tree, check, timeout, jobs)
+    return code
+
+
+def command_drop(args):
+    rows = read_table()
+    row = find_row(args.id)
+    if locate(row) is not None and builds(row, make_targets(), args.jobs):
+        sys.exit(f"mutate: {row['id']} still builds and its line is present, so it stays")
+    write_table([other for other in rows if other["id"] != row["id"]])
+    print(f"dropped {row['id']}")
+
+
+def command_list(args):
+    for row in read_table():
+        place = locate(row)
+        state = f"{place[0]}:{place[1] + 1} {place[3]}" if place else "not found"
+        print(f"{row['id']}  {row['operator']:16} {row['check']:24} {state}  {row['note']}")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Draw, apply and run planted faults.")
+    commands = parser.add_subparsers(dest="command", required=True)
+
+    draw = commands.add_parser("draw", help="append rows drawn from a seed")
+    draw.add_argument("--seed", type=int, required=True)
+    draw.add_argument("--count", type=int, default=3)
+    draw.add_argument("--constraints", type=int, default=1)
+    draw.add_argument("--jobs", type=int, default=4)
+    draw.set_defaults(handler=command_draw)
+
+    apply = commands.add_parser("apply", help="make a mutated copy of the tree")
+    apply.add_argument("id")
+    apply.add_argument("--dest")
+    apply.set_defaults(handler=command_apply)
+
+    run = commands.add_parser("run", help="run each row's check on its mutated copy")
+    run.add_argument("ids", nargs="*")
+    run.add_argument("--parallel", type=int, default=4)
+    run.add_argument("--jobs", type=int, default=2)
+    run.add_argument("--timeout", type=int, default=1800)
+    run.set_defaults(handler=command_run)
+
+    drop = commands.add_parser("drop", help="remove a row that no longer builds or whose line is gone")
+    drop.add_argument("id")
+    drop.add_argument("--jobs", type=int, default=4)
+    drop.set_defaults(handler=command_drop)
+
+    listing = commands.add_parser("list", help="show each row and where its line is now")
+    listing.set_defaults(handler=command_list)
+
+    args = parser.parse_args()
+    return args.handler(args) or 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
