@@ -1,0 +1,122 @@
+10 Rates and budgets
+====================
+
+10.1 Box budget
+---------------
+
+The gather sets the pose rate. A pose has eight boxes and the checker has four
+lanes, so at 50,000 poses per second and a 50 MHz core clock each box may use
+4 x 50 MHz / (8 x 50,000) = 500 lane cycles. The target holds for the two
+workloads of section 10.2, whose boxes are collision-free 24-voxel cubes among
+allocated bricks, because such a box is never skipped and never stops early.
+
+10.2 Words per box
+------------------
+
+The figures below come from ``make model-rates`` (``vcc_model rates``) at
+commit 5ad257c. The map has 12 x 12 x 12 allocated bricks at a 1 cm pitch,
+with 43 voxels occupied at random (one in 20,000). Each box is a cube whose
+edges are 24 voxels rounded by the host to the record unit. Its AABB lies
+among the allocated bricks, and a box that touches an occupied voxel by the
+exact test is drawn again, so that every box counted is collision-free. Each
+workload has 4,000 boxes.
+
+The measured figures are given in the following table. A word is an issued
+word, whose mask is not empty. A slice is a z-slice of a brick that passes the
+slab test and lies within lo_z to hi_z, which is what a span evaluator
+examines.
+
+==============================  ============  ===============
+Figure                          Axis-aligned  Random rotation
+==============================  ============  ===============
+Words per box, mean             402.2         505.1
+Words per box, largest          520           584
+Slices per box, mean            402.2         652.8
+Slices per box, largest         520           831
+Bricks examined per box, mean   64.3          87.4
+Node reads per box, mean        29.0          49.5
+==============================  ============  ===============
+
+The worst orientation was searched with 1,500 random orientations at four
+placements each, starting from the cube turned 45 degrees about z, followed by
+300 steps of local refinement at 64 placements each. Half of the placements
+put the centre on a brick edge parallel to z. The worst found is 672 words
+(and 672 slices), at 176.5 degrees about (-0.382, 0.924, -0.015). The cube
+turned 45 degrees about z with its centre on a brick edge gives 624 words.
+Both exceed the estimate of 600 words in the architecture, which counted 24
+brick columns in 25 layers.
+
+10.3 Evaluator and banks
+------------------------
+
+The span evaluator of a lane produces two words a cycle, and it spends a slot
+on every examined slice whether or not its mask is empty. A box therefore
+needs half its slice count in evaluator cycles. Bank b holds slice b of every
+brick, and each bank delivers one word a cycle, so the banks together accept
+400 M words a second. At the full pose rate a box of N words loads the banks
+to N x 8 x 50,000 / (8 x 50 MHz), or N / 1,000. The plan's 60% load
+corresponds to 600 words a box.
+
+The demand of each case against the budget is given in the following table.
+The largest words and the largest slices of the random workload may come
+from different boxes.
+
+======================  ======  ========  ===============  =========
+Case                    Words   Slices    Evaluator load   Bank load
+======================  ======  ========  ===============  =========
+Axis-aligned, mean      402.2   402.2     40.4%            40.2%
+Random, mean            505.1   652.8     65.4%            50.5%
+Random, largest         584     831       83.2%            58.4%
+Worst orientation       672     672       67.2%            67.2%
+======================  ======  ========  ===============  =========
+
+Both workloads stay within the budget with margin. The evaluator is the
+tighter of the two resources for rotated boxes, because a rotated box
+examines about 30% more slices than it issues words. The worst orientation
+needs 67% of the bank bandwidth, which is above the 60% of the plan but below
+100%. It meets the rate only if the eight banks are kept busy, so that bank
+conflicts between lanes cost less than a third of the cycles. A pose whose
+eight boxes all take the worst orientation is not covered by the rate target.
+
+10.4 Node reads
+---------------
+
+The node store has two read ports shared by the four walkers, so at the full
+pose rate a box may use 2 x 500 / 4 = 250 node reads. The walk reads 29.0
+nodes a box on average for axis-aligned cubes and 49.5 for rotated ones,
+because the walker reads every node whose cube meets the brick range. The
+node store is not a limit.
+
+10.5 False hits
+---------------
+
+The false-hit rate is the fraction of collision-free boxes that the checker
+reports as a hit. For the map and workloads of section 10.2 it is 0.25% for
+axis-aligned cubes (10 of 4,000) and 1.65% for rotated ones (66 of 4,000). The
+rate grows with the density of occupied voxels near the boxes, so a second
+figure that does not depend on the map is given as well. The voxels that the
+rasterizer reports but the box does not touch amount to 0.39% of the touched
+voxels for axis-aligned cubes and 3.29% for rotated ones. No box of either
+workload missed a touching voxel.
+
+``make model-test`` compares boxes against the exact test in the same way.
+At commit 5ad257c it ran 98,000 random boxes in 60 s at five pitches, three
+of them with inexact reciprocals, and 8,721 grazing placements at 3 cm,
+12.3 mm and 7 mm, with no missed voxel. Built without the error bound, the
+same tests report misses.
+
+10.6 Host link and queues
+-------------------------
+
+A pose packet is 82 words, so 50,000 poses a second need 16.4 MB/s against
+the 400 MB/s of the bridge FIFO. The responses are 3 words a pose, or
+0.6 MB/s.
+
+The pose queue holds 16 poses (POSE_SLOTS). A USB service gap of 125 us at
+the full rate is 6.25 poses, so the queue keeps the lanes busy through a gap
+with a margin of more than two. A lane works one box ahead of the gather, so
+at most eight boxes, from at most two poses, are in the lanes at once. The
+result queue must hold a result for every pose in flight, which is at most
+the 16 pose slots, so that a stall of the bridge output never holds back
+dispatch before the pose queue is full. A result is a sequence number and a
+result word.
