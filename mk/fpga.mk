@@ -1,0 +1,90 @@
+# ----------------------------------------------------------------------------
+# fpga.mk: FPGA synthesis, pack, place and route, bitstream
+# ----------------------------------------------------------------------------
+
+FPGA_BUILD   := $(BUILD)/fpga
+FPGA_TOP     := dunbar_top
+FPGA_LPF     := constraints/$(FPGA_TOP).lpf
+FPGA_SEED    := $(shell cat constraints/nextpnr.seed)
+FPGA_SEEDS   := $(FPGA_SEED) 2 3 4
+FPGA_DEVICE  := --85k --package CABGA554 --speed 8
+FPGA_SOURCES  = $(RTL_PKG) $(RTL_CORE) $(RTL_WRAP_FPGA) $(RTL_FPGA)
+NEXTPNR      := nextpnr-ecp5 $(FPGA_DEVICE) --lpf $(FPGA_LPF)
+
+# A stage reruns when the hash of its inputs changes, not their dates,
+# because the build directory outlives checkouts.
+define input_hash
+	@mkdir -p $(@D)
+	@sha256sum $(1) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: fpga-synth fpga-pins fpga-pack fpga-pnr fpga-bit fpga-seeds FORCE
+FORCE:
+
+# ---------------------------------------------------------------------------
+# Synthesis
+# ---------------------------------------------------------------------------
+fpga-synth: $(FPGA_BUILD)/$(FPGA_TOP).json
+
+$(FPGA_BUILD)/synth.sha: FORCE
+	$(call input_hash,$(FPGA_SOURCES) mk/fpga.mk)
+
+# read_slang takes parameters only from primitives it parses itself, so the
+# parameterized ones come from the installed cell library as source
+ECP5_CELLS = $(shell yosys-config --datdir)/ecp5
+
+$(FPGA_BUILD)/$(FPGA_TOP).json: $(FPGA_BUILD)/synth.sha
+	awk '/^\(\* blackbox \*\)$$/ {held = $$0; next} \
+	     held != "" && /^module DP16KD\(/ {print held; keep = 1} {held = ""} \
+	     keep {print} keep && /^endmodule/ {exit}' $(ECP5_CELLS)/cells_sim.v > $(FPGA_BUILD)/dp16kd.v
+	yosys -q -l $(FPGA_BUILD)/synth.log -p "\
+	  read_verilog -lib +/ecp5/cells_sim.v; \
+	  read_slang --top $(FPGA_TOP) $(ECP5_CELLS)/cells_bb.v $(FPGA_BUILD)/dp16kd.v $(FPGA_SOURCES); \
+	  synth_ecp5 -top $(FPGA_TOP) -nowidelut -json $@.tmp; \
+	  tee -q -o $(FPGA_BUILD)/synth_stat.txt stat"
+	mv $@.tmp $@
+
+# ---------------------------------------------------------------------------
+# Pins and pack
+# ---------------------------------------------------------------------------
+fpga-pins: $(FPGA_BUILD)/$(FPGA_TOP).json
+	python3 tools/pinplan.py --check $< $(FPGA_LPF)
+
+fpga-pack: fpga-pins $(FPGA_BUILD)/pack.log
+
+$(FPGA_BUILD)/pack.sha: FORCE
+	$(call input_hash,$(FPGA_BUILD)/$(FPGA_TOP).json $(FPGA_LPF) mk/fpga.mk)
+
+$(FPGA_BUILD)/pack.log: $(FPGA_BUILD)/pack.sha
+	$(NEXTPNR) --json $(FPGA_BUILD)/$(FPGA_TOP).json --pack-only --log $@.tmp
+	mv $@.tmp $@
+
+# ---------------------------------------------------------------------------
+# Place and route
+# ---------------------------------------------------------------------------
+# One directory per seed, so fpga-seeds can run two of them side by side
+fpga-pnr: $(FPGA_BUILD)/seed-$(FPGA_SEED)/routed.config
+
+$(FPGA_BUILD)/seed-%/pnr.sha: FORCE
+	$(call input_hash,$(FPGA_BUILD)/$(FPGA_TOP).json $(FPGA_LPF) mk/fpga.mk)
+
+$(FPGA_BUILD)/seed-%/routed.config: $(FPGA_BUILD)/seed-%/pnr.sha
+	$(NEXTPNR) --json $(FPGA_BUILD)/$(FPGA_TOP).json --placer static --seed $* \
+	  --report $(@D)/report.json --detailed-timing-report \
+	  --write $(@D)/routed.json --textcfg $@.tmp --log $(@D)/pnr.log
+	python3 tools/placement_png.py $(@D)/routed.json $(@D)/placement.png
+	mv $@.tmp $@
+
+# Every seed is reported, so a failing one does not stop the others
+fpga-seeds: $(FPGA_BUILD)/$(FPGA_TOP).json
+	-$(MAKE) -k -j2 $(foreach seed,$(FPGA_SEEDS),$(FPGA_BUILD)/seed-$(seed)/routed.config)
+	python3 tools/pnr_summary.py $(foreach seed,$(FPGA_SEEDS),$(FPGA_BUILD)/seed-$(seed))
+
+# ---------------------------------------------------------------------------
+# Bitstream
+# ---------------------------------------------------------------------------
+fpga-bit: $(FPGA_BUILD)/$(FPGA_TOP).bit
+
+$(FPGA_BUILD)/$(FPGA_TOP).bit: $(FPGA_BUILD)/seed-$(FPGA_SEED)/routed.config
+	ecppack --compress $< $@

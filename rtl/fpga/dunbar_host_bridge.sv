@@ -1,0 +1,148 @@
+// ----------------------------------------------------------------------------
+// dunbar_host_bridge.sv: host FIFO bridge between chip pins and core
+// ----------------------------------------------------------------------------
+
+module dunbar_host_bridge #(
+  parameter int CHIP_RESET_CYCLES = 1024
+) (
+  // Host clock and its system reset
+  input  logic        host_clk,
+  input  logic        host_rst_n,
+
+  // Core clock: bridge reset and checker reset
+  input  logic        core_clk,
+  input  logic        bridge_rst_n,
+  input  logic        core_rst_n,
+
+  // Bridge chip
+  input  logic [31:0] pin_data_in,
+  output logic [31:0] pin_data_out,
+  output logic [31:0] pin_data_t,
+  output logic [3:0]  pin_be_out,
+  output logic [3:0]  pin_be_t,
+  input  logic        pin_rxf_n,
+  input  logic        pin_txe_n,
+  output logic        pin_rd_n,
+  output logic        pin_wr_n,
+  output logic        pin_oe_n,
+  output logic        pin_reset_n,
+
+  // Core port
+  output logic        req_valid,
+  input  logic        req_ready,
+  output logic [31:0] req_data,
+  output logic        req_first,
+  output logic        req_last,
+  input  logic        rsp_valid,
+  output logic        rsp_ready,
+  input  logic [31:0] rsp_data,
+  input  logic        rsp_last,
+  output logic        link_up,
+  input  logic        link_fault
+);
+
+  // ---------------------------------------------------------------------------
+  // Host domain resets
+  // ---------------------------------------------------------------------------
+  // The beat runs on the system reset alone, so the watchdog sees the host
+  // clock while the link holds the rest of the domain in reset.
+  logic       link_down, fifo_reset_core;
+  logic       link_rst_n, fifo_reset_sync;
+  logic       host_running, host_fifo_reset, core_up;
+  logic [2:0] beat_count;
+  logic       host_beat;
+
+  dunbar_reset_sync link_reset_sync (
+    .clk(host_clk), .arst_n(host_rst_n && !link_down), .rst_n(link_rst_n)
+  );
+
+  always_ff @(posedge host_clk or negedge host_rst_n)
+    if (!host_rst_n) begin
+      beat_count <= '0;
+      host_beat  <= 1'b0;
+    end else begin
+      beat_count <= beat_count + 1'b1;
+      if (beat_count == 3'd7) host_beat <= !host_beat;
+    end
+
+  dunbar_sync #(.RESET(1'b1)) fifo_reset_in (
+    .clk(host_clk), .rst_n(link_rst_n), .d(fifo_reset_core), .q(fifo_reset_sync)
+  );
+
+  always_ff @(posedge host_clk or negedge link_rst_n)
+    if (!link_rst_n) begin
+      host_running    <= 1'b0;
+      host_fifo_reset <= 1'b1;
+      core_up         <= 1'b0;
+    end else begin
+      host_running    <= 1'b1;
+      host_fifo_reset <= fifo_reset_sync;
+      core_up         <= !host_fifo_reset;
+    end
+
+  // ---------------------------------------------------------------------------
+  // Host side
+  // ---------------------------------------------------------------------------
+  logic        rx_valid, rx_room, tx_valid, tx_ready;
+  logic [31:0] rx_data, tx_data;
+  logic        h2c_valid, h2c_ready, c2h_valid, c2h_ready;
+  logic [33:0] h2c_word;
+  logic [32:0] c2h_word;
+
+  dunbar_host_phy phy (
+    .clk(host_clk), .rst_n(link_rst_n),
+    .pin_data_in, .pin_data_out, .pin_data_t, .pin_be_out, .pin_be_t,
+    .pin_rxf_n, .pin_txe_n, .pin_rd_n, .pin_wr_n, .pin_oe_n,
+    .rx_valid, .rx_data, .rx_room,
+    .tx_valid, .tx_ready, .tx_data
+  );
+
+  dunbar_host_stream stream (
+    .clk(host_clk), .rst_n(link_rst_n),
+    .core_up,
+    .rx_valid, .rx_data, .rx_room,
+    .req_valid(h2c_valid), .req_ready(h2c_ready), .req_word(h2c_word),
+    .rsp_valid(c2h_valid), .rsp_ready(c2h_ready), .rsp_word(c2h_word),
+    .tx_valid, .tx_ready, .tx_data
+  );
+
+  // ---------------------------------------------------------------------------
+  // Crossings
+  // ---------------------------------------------------------------------------
+  logic host_fifo_rst_n, core_fifo_rst_n;
+
+  assign host_fifo_rst_n = !host_fifo_reset;
+  assign core_fifo_rst_n = !fifo_reset_core;
+
+  dunbar_async_fifo #(.WIDTH(34), .ADDR_BITS(9)) to_core (
+    .wclk(host_clk), .wrst_n(host_fifo_rst_n),
+    .wvalid(h2c_valid), .wready(h2c_ready), .wdata(h2c_word),
+    .rclk(core_clk), .rrst_n(core_fifo_rst_n),
+    .rvalid(req_valid), .rready(req_ready), .rdata({req_first, req_last, req_data})
+  );
+
+  dunbar_async_fifo #(.WIDTH(33), .ADDR_BITS(9)) to_host (
+    .wclk(core_clk), .wrst_n(core_fifo_rst_n),
+    .wvalid(rsp_valid), .wready(rsp_ready), .wdata({rsp_last, rsp_data}),
+    .rclk(host_clk), .rrst_n(host_fifo_rst_n),
+    .rvalid(c2h_valid), .rready(c2h_ready), .rdata(c2h_word)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Link control
+  // ---------------------------------------------------------------------------
+  logic chip_reset;
+
+  dunbar_host_link #(.CHIP_RESET_CYCLES(CHIP_RESET_CYCLES)) link_control (
+    .clk(core_clk), .rst_n(bridge_rst_n), .core_rst_n,
+    .host_beat, .host_running, .host_fifo_reset,
+    .link_down, .fifo_reset(fifo_reset_core),
+    .link_up, .link_fault,
+    .chip_reset
+  );
+
+  dunbar_io_reg #(.RESET(1'b0)) reset_flop (
+    .clk(core_clk), .rst(!bridge_rst_n), .d(!chip_reset), .q(pin_reset_n)
+  );
+
+endmodule

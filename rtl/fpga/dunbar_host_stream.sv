@@ -1,0 +1,308 @@
+// ----------------------------------------------------------------------------
+// dunbar_host_stream.sv: packet parser, request list and responder
+// ----------------------------------------------------------------------------
+
+module dunbar_host_stream
+  import vcc_pkg::*;
+#(
+  parameter int LIST_BITS = 5
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  // Core path state, a registered level
+  input  logic        core_up,
+
+  // Words from the bus sequencer
+  input  logic        rx_valid,
+  input  logic [31:0] rx_data,
+  output logic        rx_room,
+
+  // Requests toward the core: {first, last, word}
+  output logic        req_valid,
+  input  logic        req_ready,
+  output logic [33:0] req_word,
+
+  // Responses from the core: {last, word}
+  input  logic        rsp_valid,
+  output logic        rsp_ready,
+  input  logic [32:0] rsp_word,
+
+  // Words to the bus sequencer
+  output logic        tx_valid,
+  input  logic        tx_ready,
+  output logic [31:0] tx_data
+);
+
+  // ---------------------------------------------------------------------------
+  // Receive buffer
+  // ---------------------------------------------------------------------------
+  logic [31:0] rx_buffer [16];
+  logic [4:0]  rx_head, rx_tail;
+  logic        word_valid, take;
+  logic [31:0] word;
+
+  assign rx_room    = (rx_tail - rx_head) <= 5'd12;
+  assign word_valid = rx_tail != rx_head;
+  assign word       = rx_buffer[rx_head[3:0]];
+
+  always_ff @(posedge clk)
+    if (rx_valid) rx_buffer[rx_tail[3:0]] <= rx_data;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      rx_head <= '0;
+      rx_tail <= '0;
+    end else begin
+      if (rx_valid) rx_tail <= rx_tail + 1'b1;
+      if (take)     rx_head <= rx_head + 1'b1;
+    end
+
+  // ---------------------------------------------------------------------------
+  // Header check
+  // ---------------------------------------------------------------------------
+  logic [7:0]  opcode;
+  logic [15:0] length;
+  logic        known, length_ok;
+  logic [8:0]  answer_length;
+
+  assign opcode = word[31:24];
+  assign length = word[15:0];
+
+  always_comb begin
+    known         = 1'b1;
+    length_ok     = 1'b0;
+    answer_length = 9'd1;
+    case (opcode)
+      OP_POSE:       begin length_ok = length == 16'd81; answer_length = 9'd3; end
+      OP_REG_READ:   begin length_ok = length == 16'd1;  answer_length = 9'd2; end
+      OP_REG_WRITE:  length_ok = length == 16'd2;
+      OP_LOAD_BEGIN: length_ok = length == 16'd4;
+      OP_MAP_BRICK:  length_ok = length == 16'd17;
+      OP_MAP_NODES:  length_ok = length >= 16'd2 && length <= 16'd65;
+      OP_MAP_COMMIT: length_ok = length == 16'd2;
+      OP_TRACE_READ: length_ok = length == 16'd2;
+      OP_SYNC:       length_ok = length == 16'd0;
+      default:       known = 1'b0;
+    endcase
+  end
+
+  // ---------------------------------------------------------------------------
+  // Request list
+  // ---------------------------------------------------------------------------
+  // An entry is answered by the bridge when bridge is set, otherwise by the core.
+  // Core entries up to stale_end lost their answer in a core reset.
+  typedef struct packed {
+    logic       bridge;
+    logic [2:0] status;
+    logic [7:0] opcode;
+    logic [8:0] length;
+  } entry_t;
+
+  entry_t               list [1 << LIST_BITS];
+  logic [LIST_BITS:0]   list_head, list_tail, stale_end;
+  logic                 stale_active, list_full, list_empty;
+  logic                 push, pop;
+  entry_t               push_entry, head;
+
+  assign list_full  = (list_tail - list_head) == (LIST_BITS+1)'(1 << LIST_BITS);
+  assign list_empty = list_tail == list_head;
+  assign head       = list[list_head[LIST_BITS-1:0]];
+
+  always_ff @(posedge clk)
+    if (push) list[list_tail[LIST_BITS-1:0]] <= push_entry;
+
+  // ---------------------------------------------------------------------------
+  // Parser
+  // ---------------------------------------------------------------------------
+  typedef enum logic [1:0] {HUNT, HEADER, BODY} parse_t;
+  parse_t      parse;
+  logic [6:0]  sync_run;
+  logic [15:0] remaining;
+  logic        to_core, discard, core_was_up, core_lost;
+  logic [7:0]  packet_opcode;
+  logic [8:0]  packet_length, trace_length;
+  logic        last_word, header_good, header_bad;
+
+  assign core_lost   = core_was_up && !core_up;
+  assign last_word   = parse == BODY && remaining == 16'd1;
+  assign header_good = parse == HEADER && known && length_ok;
+  assign header_bad  = parse == HEADER && !(known && length_ok);
+
+  always_comb begin
+    take = 1'b0;
+    if (word_valid && !list_full) begin
+      case (parse)
+        HUNT:    take = 1'b1;
+        HEADER:  take = !(header_good && core_up && opcode != OP_SYNC) || req_ready;
+        default: take = !(to_core && core_up) || req_ready;
+      endcase
+    end
+  end
+
+  assign req_valid = word_valid && !list_full && core_up
+                  && ((header_good && opcode != OP_SYNC) || (parse == BODY && to_core));
+  assign req_word  = {parse == HEADER, last_word, word};
+
+  // List entries are pushed when a packet ends, or at a bad header
+  always_comb begin
+    trace_length = 9'd1;
+    if (word[15:0] >= 16'd1 && word[15:0] <= 16'd256) trace_length = 9'd1 + 9'(word[8:0]);
+  end
+
+  always_comb begin
+    push       = 1'b0;
+    push_entry = '{bridge: 1'b1, status: ST_OK[2:0], opcode: opcode, length: 9'd1};
+    if (take) begin
+      case (parse)
+        HUNT:
+          push = word == {OP_SYNC, 24'd0} && sync_run == 7'(SYNC_RUN);
+        HEADER:
+          if (header_bad) begin
+            push              = 1'b1;
+            push_entry.status = ST_BAD_PACKET[2:0];
+          end else if (opcode == OP_SYNC) begin
+            push = 1'b1;
+          end
+        default:
+          if (last_word && !discard) begin
+            push              = 1'b1;
+            push_entry.opcode = packet_opcode;
+            if (to_core && core_up) begin
+              push_entry.bridge  = 1'b0;
+              push_entry.length = packet_opcode == OP_TRACE_READ ? trace_length : packet_length;
+            end else begin
+              push_entry.status = ST_IN_RESET[2:0];
+              push_entry.length = packet_opcode == OP_TRACE_READ ? trace_length : 9'd1;
+            end
+          end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      parse         <= HUNT;
+      sync_run      <= '0;
+      remaining     <= '0;
+      to_core       <= 1'b0;
+      discard       <= 1'b0;
+      core_was_up   <= 1'b0;
+      packet_opcode <= '0;
+      packet_length <= '0;
+    end else begin
+      core_was_up <= core_up;
+      if (core_lost) to_core <= 1'b0;
+
+      if (take) begin
+        if (word == SYNC_WORD) begin
+          if (sync_run != 7'(SYNC_RUN)) sync_run <= sync_run + 1'b1;
+        end else begin
+          sync_run <= '0;
+        end
+
+        case (parse)
+          HUNT:
+            if (push) parse <= HEADER;
+          HEADER: begin
+            packet_opcode <= opcode;
+            packet_length <= answer_length;
+            remaining     <= length;
+            to_core       <= header_good && core_up && opcode != OP_SYNC;
+            discard       <= header_bad;
+            // An all-ones header starts the hunt for a sync run, so a host
+            // can resynchronize without waiting for a length of 65,535 words.
+            if (word == SYNC_WORD)    parse <= HUNT;
+            else if (length != 16'd0) parse <= BODY;
+          end
+          default: begin
+            remaining <= remaining - 1'b1;
+            if (last_word) parse <= HEADER;
+          end
+        endcase
+      end
+    end
+
+  // ---------------------------------------------------------------------------
+  // Responder
+  // ---------------------------------------------------------------------------
+  typedef enum logic [1:0] {NEXT, FORWARD, FILL} answer_t;
+  answer_t    answer;
+  logic [8:0] sent, answer_total;
+  logic       stale, forward_word, local_header;
+  logic [8:0] local_length;
+
+  assign stale        = stale_active && list_head != stale_end && !head.bridge;
+  assign local_length = (head.bridge || head.opcode == OP_TRACE_READ) ? head.length : 9'd1;
+  assign local_header = answer == NEXT && !list_empty && (head.bridge || stale);
+  assign forward_word = answer == FORWARD && core_up && rsp_valid;
+
+  always_comb begin
+    tx_valid = 1'b0;
+    tx_data  = FILLER_WORD;
+    if (local_header) begin
+      tx_valid = 1'b1;
+      tx_data  = {head.opcode, 5'd0, head.bridge ? head.status : ST_IN_RESET[2:0],
+                  7'd0, local_length - 9'd1};
+    end else if (forward_word) begin
+      tx_valid = 1'b1;
+      tx_data  = rsp_word[31:0];
+    end else if (answer == FILL) begin
+      tx_valid = 1'b1;
+    end
+  end
+
+  assign rsp_ready = forward_word && tx_ready;
+  assign pop = tx_valid && tx_ready
+            && ((local_header && local_length == 9'd1)
+             || (forward_word && rsp_word[32])
+             || (answer == FILL && sent + 9'd1 >= answer_total));
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      answer       <= NEXT;
+      sent         <= '0;
+      answer_total <= '0;
+      list_head    <= '0;
+      list_tail    <= '0;
+      stale_end    <= '0;
+      stale_active <= 1'b0;
+    end else begin
+      if (push) list_tail <= list_tail + 1'b1;
+      if (pop)  list_head <= list_head + 1'b1;
+
+      if (core_lost) begin
+        stale_active <= 1'b1;
+        stale_end    <= list_tail;
+      end else if (stale_active && list_head == stale_end) begin
+        stale_active <= 1'b0;
+      end
+
+      case (answer)
+        NEXT:
+          if (local_header && tx_ready && local_length != 9'd1) begin
+            answer       <= FILL;
+            sent         <= 9'd1;
+            answer_total <= local_length;
+          end else if (!list_empty && !head.bridge && !stale && core_up) begin
+            answer       <= FORWARD;
+            sent         <= '0;
+            answer_total <= head.length;
+          end
+        FORWARD:
+          if (pop) begin
+            answer <= NEXT;
+          end else if (!core_up) begin
+            // A response cut short keeps its header, so it is padded out.
+            // One that had not started is answered as a stale entry.
+            answer <= sent == 9'd0 ? NEXT : FILL;
+          end else if (forward_word && tx_ready) begin
+            sent <= sent + 1'b1;
+          end
+        default:
+          if (pop) answer <= NEXT;
+          else if (tx_ready) sent <= sent + 1'b1;
+      endcase
+    end
+
+endmodule

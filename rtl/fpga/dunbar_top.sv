@@ -1,0 +1,182 @@
+// ----------------------------------------------------------------------------
+// dunbar_top.sv: FPGA top level of the collision checker
+// ----------------------------------------------------------------------------
+
+module dunbar_top (
+  // Board
+  input  logic        osc_clk,
+  input  logic        reset_n,
+  input  logic        trigger_in,
+  output logic        trigger_out,
+  output logic [7:0]  led,
+
+  // Host bridge chip
+  input  logic        host_clk,
+  inout  wire  [31:0] host_data,
+  inout  wire  [3:0]  host_be,
+  input  logic        host_rxf_n,
+  input  logic        host_txe_n,
+  output logic        host_rd_n,
+  output logic        host_wr_n,
+  output logic        host_oe_n,
+  output logic        host_siwu_n,
+  output logic        host_reset_n,
+  output logic        host_wakeup_n,
+  output logic [1:0]  host_gpio,
+
+  // SDRAM
+`ifdef SIMULATION
+  input  logic        sim_core_clk,
+  input  logic        sim_sdram_clk,
+  input  logic        sim_core_locked,
+  input  logic        sim_sdram_locked,
+`endif
+  inout  wire  [31:0] sdram_dq,
+  output logic [12:0] sdram_a,
+  output logic [1:0]  sdram_ba,
+  output logic [3:0]  sdram_dqm,
+  output logic        sdram_clk,
+  output logic        sdram_cke,
+  output logic        sdram_cs_n,
+  output logic        sdram_ras_n,
+  output logic        sdram_cas_n,
+  output logic        sdram_we_n
+);
+
+  // ---------------------------------------------------------------------------
+  // Clocks and resets
+  // ---------------------------------------------------------------------------
+  logic core_clk, core_locked, sdram_clock, sdram_clock_shifted, sdram_locked;
+  logic bridge_rst_n, core_rst_n, host_rst_n, sdram_rst_n;
+
+  dunbar_clocks clocks (
+    .osc_clk,
+`ifdef SIMULATION
+    .sim_core_clk, .sim_sdram_clk, .sim_core_locked, .sim_sdram_locked,
+`endif
+    .core_clk, .core_locked,
+    .sdram_clk(sdram_clock), .sdram_clk_shifted(sdram_clock_shifted), .sdram_locked
+  );
+
+  dunbar_reset resets (
+    .osc_clk, .button_n(reset_n), .core_locked, .sdram_locked,
+    .core_clk, .host_clk, .sdram_clk(sdram_clock),
+    .bridge_rst_n, .core_rst_n, .host_rst_n, .sdram_rst_n
+  );
+
+  // ---------------------------------------------------------------------------
+  // Host bridge
+  // ---------------------------------------------------------------------------
+  logic [31:0] data_in, data_out, data_t;
+  logic [3:0]  be_in, be_out, be_t;
+  logic        req_valid, req_ready, req_first, req_last;
+  logic        rsp_valid, rsp_ready, rsp_last;
+  logic [31:0] req_data, rsp_data;
+  logic        link_up, link_fault;
+
+  for (genvar bit_index = 0; bit_index < 32; bit_index++) begin : host_data_pad
+    dunbar_pad buffer (.pad(host_data[bit_index]), .out(data_out[bit_index]),
+                    .t(data_t[bit_index]), .in(data_in[bit_index]));
+  end
+
+  for (genvar bit_index = 0; bit_index < 4; bit_index++) begin : host_be_pad
+    dunbar_pad buffer (.pad(host_be[bit_index]), .out(be_out[bit_index]),
+                    .t(be_t[bit_index]), .in(be_in[bit_index]));
+  end
+
+  dunbar_host_bridge bridge (
+    .host_clk, .host_rst_n,
+    .core_clk, .bridge_rst_n, .core_rst_n,
+    .pin_data_in(data_in), .pin_data_out(data_out), .pin_data_t(data_t),
+    .pin_be_out(be_out), .pin_be_t(be_t),
+    .pin_rxf_n(host_rxf_n), .pin_txe_n(host_txe_n),
+    .pin_rd_n(host_rd_n), .pin_wr_n(host_wr_n), .pin_oe_n(host_oe_n),
+    .pin_reset_n(host_reset_n),
+    .req_valid, .req_ready, .req_data, .req_first, .req_last,
+    .rsp_valid, .rsp_ready, .rsp_data, .rsp_last,
+    .link_up, .link_fault
+  );
+
+  // Whole words only, so the byte enables are not read
+  logic unused_be;
+  assign unused_be = ^be_in;
+
+  // The FPGA never asks for immediate send or remote wakeup. GPIO low
+  // selects the chip's single-channel 245 mode.
+  dunbar_io_reg #(.RESET(1'b1)) siwu_flop   (.clk(host_clk), .rst(!host_rst_n), .d(1'b1), .q(host_siwu_n));
+  dunbar_io_reg #(.RESET(1'b1)) wakeup_flop (.clk(host_clk), .rst(!host_rst_n), .d(1'b1), .q(host_wakeup_n));
+  for (genvar bit_index = 0; bit_index < 2; bit_index++) begin : gpio_flop
+    dunbar_io_reg flop (.clk(host_clk), .rst(!host_rst_n), .d(1'b0), .q(host_gpio[bit_index]));
+  end
+
+  // ---------------------------------------------------------------------------
+  // Checker core
+  // ---------------------------------------------------------------------------
+  logic       trigger_sync, trigger_seen, trigger_pulse, trigger_core;
+  logic [7:0] status;
+  logic       trace_valid;
+  logic [31:0] trace_record;
+
+  dunbar_sync trigger_in_sync (.clk(core_clk), .rst_n(core_rst_n), .d(trigger_in), .q(trigger_sync));
+
+  always_ff @(posedge core_clk or negedge core_rst_n)
+    if (!core_rst_n) trigger_seen <= 1'b0;
+    else             trigger_seen <= trigger_sync;
+
+  assign trigger_pulse = trigger_sync && !trigger_seen;
+
+  vcc_core core (
+    .clk(core_clk), .rst_n(core_rst_n), .scan_en(1'b0),
+    .req_valid, .req_ready, .req_data, .req_first, .req_last,
+    .rsp_valid, .rsp_ready, .rsp_data, .rsp_last,
+    .link_up, .link_fault,
+    .trigger_in(trigger_pulse), .trigger_out(trigger_core), .status,
+    .trace_valid, .trace_record
+  );
+
+  // Trace capture goes to SDRAM once the controller exists
+  logic unused_trace;
+  assign unused_trace = trace_valid ^ (^trace_record);
+
+  dunbar_io_reg trigger_flop (.clk(core_clk), .rst(!core_rst_n), .d(trigger_core), .q(trigger_out));
+  for (genvar bit_index = 0; bit_index < 8; bit_index++) begin : led_flop
+    dunbar_io_reg flop (.clk(core_clk), .rst(!core_rst_n), .d(status[bit_index]), .q(led[bit_index]));
+  end
+
+  // ---------------------------------------------------------------------------
+  // SDRAM pins
+  // ---------------------------------------------------------------------------
+  // Held inactive with the clock running: CKE low, deselected, DQ released
+  logic [31:0] dq_in, dq_t;
+
+  for (genvar bit_index = 0; bit_index < 32; bit_index++) begin : sdram_dq_pad
+    dunbar_io_reg #(.RESET(1'b1)) enable (.clk(sdram_clock), .rst(!sdram_rst_n), .d(1'b1), .q(dq_t[bit_index]));
+    dunbar_pad buffer (.pad(sdram_dq[bit_index]), .out(1'b0), .t(dq_t[bit_index]), .in(dq_in[bit_index]));
+  end
+
+  logic unused_dq;
+  assign unused_dq = ^dq_in;
+
+  for (genvar bit_index = 0; bit_index < 13; bit_index++) begin : sdram_a_flop
+    dunbar_io_reg flop (.clk(sdram_clock), .rst(!sdram_rst_n), .d(1'b0), .q(sdram_a[bit_index]));
+  end
+  for (genvar bit_index = 0; bit_index < 2; bit_index++) begin : sdram_ba_flop
+    dunbar_io_reg flop (.clk(sdram_clock), .rst(!sdram_rst_n), .d(1'b0), .q(sdram_ba[bit_index]));
+  end
+  for (genvar bit_index = 0; bit_index < 4; bit_index++) begin : sdram_dqm_flop
+    dunbar_io_reg #(.RESET(1'b1)) flop (.clk(sdram_clock), .rst(!sdram_rst_n), .d(1'b1), .q(sdram_dqm[bit_index]));
+  end
+  dunbar_io_reg                 cke_flop (.clk(sdram_clock), .rst(!sdram_rst_n), .d(1'b0), .q(sdram_cke));
+  dunbar_io_reg #(.RESET(1'b1)) cs_flop  (.clk(sdram_clock), .rst(!sdram_rst_n), .d(1'b1), .q(sdram_cs_n));
+  dunbar_io_reg #(.RESET(1'b1)) ras_flop (.clk(sdram_clock), .rst(!sdram_rst_n), .d(1'b1), .q(sdram_ras_n));
+  dunbar_io_reg #(.RESET(1'b1)) cas_flop (.clk(sdram_clock), .rst(!sdram_rst_n), .d(1'b1), .q(sdram_cas_n));
+  dunbar_io_reg #(.RESET(1'b1)) we_flop  (.clk(sdram_clock), .rst(!sdram_rst_n), .d(1'b1), .q(sdram_we_n));
+
+  // Forwarded SDRAM clock
+`ifdef SIMULATION
+  assign sdram_clk = sdram_clock_shifted;
+`else
+  ODDRX1F sdram_clk_ddr (.SCLK(sdram_clock_shifted), .RST(1'b0), .D0(1'b1), .D1(1'b0), .Q(sdram_clk));
+`endif
+
+endmodule
