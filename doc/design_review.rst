@@ -172,3 +172,12 @@ The findings are given in the following table.
      - The bridge sends a header only when the whole response is in its
        host-domain buffer, so its status holds for every word after it.
      - not yet written
+   * - D2
+     - The plan's worst case of 600 words a box is exceeded. A cube at 176.5
+       degrees about (-0.382, 0.924, -0.015) issues 672 words, and randomly
+       rotated cubes examine up to 831 slices.
+     - medium
+     - None needed. The worst orientation loads the banks to 67% and the
+       largest random box loads the evaluators to 83%, both within the
+       budget.
+     - make model-rates

@@ -24,27 +24,27 @@ and the SDRAM on the right.
 
 The host FIFO chip is a 245-style synchronous FIFO bridge. Its pins are given
 in the following table. They are placed in banks 6 and 7 and timed against
-usb_clk.
+host_clk.
 
 ==============  =========  =====  ==========================================================
 Port            Direction  Width  Function
 ==============  =========  =====  ==========================================================
-usb_clk         in         1      100 MHz clock from the chip, on a PCLK pin
-usb_data        inout      32     data, driven by the chip while usb_oe_n is low
-usb_be          inout      4      byte enables, all set on every word the FPGA writes
-usb_rxf_n       in         1      low while the chip holds a word for the FPGA
-usb_txe_n       in         1      low while the chip can take a word from the FPGA
-usb_rd_n        out        1      low to take a word from the chip
-usb_wr_n        out        1      low to write a word to the chip
-usb_oe_n        out        1      low to let the chip drive usb_data
-usb_siwu_n      out        1      held high
-usb_reset_n     out        1      low to reset the chip after a link loss (section 5.6)
-usb_wakeup_n    in         1      not used
-usb_gpio        in         2      not used
+host_clk        in         1      100 MHz clock from the chip, on a PCLK pin
+host_data       inout      32     data, driven by the chip while host_oe_n is low
+host_be         inout      4      byte enables, all set on every word the FPGA writes
+host_rxf_n      in         1      low while the chip holds a word for the FPGA
+host_txe_n      in         1      low while the chip can take a word from the FPGA
+host_rd_n       out        1      low to take a word from the chip
+host_wr_n       out        1      low to write a word to the chip
+host_oe_n       out        1      low to let the chip drive host_data
+host_siwu_n     out        1      held high
+host_reset_n    out        1      low to reset the chip after a link loss (section 5.6)
+host_wakeup_n   in         1      not used
+host_gpio       in         2      not used
 ==============  =========  =====  ==========================================================
 
-usb_rxf_n and usb_txe_n are seen two edges late through their I/O registers.
-The bridge therefore resends the words that it wrote while usb_txe_n was
+host_rxf_n and host_txe_n are seen two edges late through their I/O registers.
+The bridge therefore resends the words that it wrote while host_txe_n was
 high, and it stops reading while its own FIFO still has room for the words
 already in flight. Every word reaches the host once and in order.
 
@@ -86,9 +86,9 @@ trigger_out     out        1      high from the trace trigger until capture is a
 led             out        8      status, below
 ==============  =========  =====  ==========================================================
 
-The status LEDs show bit 0 map valid, bit 1 loading, bit 2 link up, bit 3 a
-pose in flight, bit 4 an uncorrectable read since the error counters were
-cleared, bit 5 trace armed, bit 6 trace triggered and bit 7 PLL lock.
+The status LEDs carry the core's status outputs, which show bit 0 map valid,
+bit 1 loading, bit 2 link up, bit 3 link fault and bits 7:4 lanes 0 to 3
+busy.
 
 2 Checker core ports
 ====================
@@ -117,20 +117,24 @@ link_up         in         1      the link is up, synchronized to clk
 link_fault      out        1      a packet or drain timeout has expired
 trigger_in      in         1      external trigger, asynchronous
 trigger_out     out        1      trace trigger output
-status          out        8      status LED bits of section 1.3, bit 7 excepted
+status          out        8      status LED bits of section 1.3
 trace_valid     out        1      trace_record holds a record
 trace_record    out        32     trace record (specification, section 8.1)
 ==============  =========  =====  ==========================================================
 
-The bridge offers only whole packets, with every word of a packet in its
-FIFO before the header is offered, so the core never waits inside a packet.
-req_ready is low while rst_n is asserted. Every response starts with its header and ends with rsp_last, and
-the core offers responses in request order.
+A request packet starts with the word marked req_first and ends with the
+word marked req_last. The bridge passes words on as they arrive, so the core
+can wait inside a packet, and the packet timeout runs from the header to the
+last word. req_ready is low while rst_n is asserted. Every response starts
+with its header and ends with rsp_last, and the core offers responses in
+request order.
 
-When link_up falls, the core drops the results that it holds and those of
-the boxes in flight, counts them and stops offering responses until link_up
-rises again. link_fault is a one-cycle pulse, and the bridge treats it as a
-link loss.
+When link_up falls, the core drops the partial packet, finishes the boxes in
+flight, discards their results and every queued result, and counts what it
+dropped. It takes no request until link_up has risen again and its queues
+are empty. link_fault is asserted when the packet or drain timeout expires
+and stays asserted until link_up falls, and the bridge treats it as a link
+loss.
 
 3 Packet interface
 ==================
@@ -144,7 +148,7 @@ The bridge sends a response header only when the whole response is in its
 own buffer in the host domain. The status in the header therefore holds for
 every word that follows it, and filler words are never sent under status OK.
 
-After a link loss, the bridge holds usb_reset_n low to empty the chip's
+After a link loss, the bridge holds host_reset_n low to empty the chip's
 buffers. It then discards every word until it has seen a run of at least 96
 words of 0xFFFFFFFF followed by a SYNC header, and the SYNC response is the
 first word it sends. No legal packet contains such a run, because the longest
@@ -197,9 +201,10 @@ is dispatched, so its writes never meet a walker read or a bank read.
 LOAD_BEGIN enters the pose queue as a barrier behind the poses sent before
 it. Those poses are dispatched and checked against the old map and frame.
 When the barrier reaches the head of the queue, dispatch stops until every
-lane is idle. The map valid flag is then cleared, the new map number and
-frame take effect and LOAD_BEGIN is answered. No request after LOAD_BEGIN in
-the stream is carried out before that point.
+lane is idle. The map valid flag is then cleared and the new map number and
+frame take effect. A map data packet waits at its header until every barrier
+before it has been taken, so map data never reach the loader while a lane is
+busy.
 
 A pose that is dispatched while no map is valid, or that carries a map number
 other than the current one, is answered at once with every box a hit and an
@@ -210,16 +215,24 @@ map that a pose was planned against before it resends the pose.
 5.4 Register accesses
 ---------------------
 
-Register accesses are carried out in stream order with respect to every other
-request, so an access during a map load sees the load as far as the packets
-before it. A read of BRICKS_LOADED or NODES_LOADED counts those packets, and
-a write of INJECT applies to the first word that the loader writes after it.
-The frame and map number registers are read-only and change only when a
-LOAD_BEGIN barrier is taken.
+A register access is carried out when it is parsed, and the parser takes the
+next packet only once the access is done. Its response still returns in
+stream order, after the responses of the poses before it. Register accesses
+and map data packets are therefore carried out in stream order among
+themselves. A read of BRICKS_LOADED or NODES_LOADED counts every map packet
+before it, and a write of INJECT applies to the first word that the loader
+writes after it.
+
+Poses and barriers wait in the pose queue, so a register access can be
+carried out before the poses and barriers sent ahead of it. A read that
+follows LOAD_BEGIN can return the frame, the map number and STATUS from
+before or after the barrier is taken, and a read of POSES_DONE can count the
+poses before it or not. That order is free. A host that needs the new frame
+must read it after the response to LOAD_BEGIN.
 
 A write of PACKET_TIMEOUT or DRAIN_TIMEOUT applies from the cycle in which it
-is carried out, to every wait in progress and to every later one. Poses ahead
-of the write in the stream may have their responses timed with either value,
+is carried out, to every wait in progress and to every later one. The
+responses of poses sent ahead of the write can be timed with either value,
 so that order is free.
 
 A counter that is cleared through CONTROL in the same cycle as an event that
@@ -229,8 +242,8 @@ it counts reads zero afterwards, and the event is not counted.
 ------------------------------
 
 A TRACE_READ is carried out only when capture is idle or stopped. A read
-while capture is armed or triggered is answered with status ABORTED and its
-count of filler words, and capture goes on. A TRACE_CONTROL write that arms
+while capture is armed or triggered is answered with status ABORTED and
+filler words, and capture goes on. A TRACE_CONTROL write that arms
 capture and follows a TRACE_READ in the stream takes effect only after that
 read has taken every record.
 
@@ -245,13 +258,14 @@ The bridge keeps an ordered list of the requests that it has passed on and
 not yet answered, with their response lengths. A core reset alone deletes
 every request in the core and every response not yet complete in the
 bridge's buffer. The bridge answers each request in its list, in order, with
-a one-word response with status IN_RESET, and answers every request that
-arrives during the reset the same way. Because a header is sent only with
-its whole response, no response is ever cut after its header.
+status IN_RESET, and answers every request that arrives during the reset the
+same way. Because a header is sent only with its whole response, no response
+is ever cut after its header. An IN_RESET response is one word, except for
+TRACE_READ (specification, section 8.5).
 
 An SDRAM reset alone aborts a trace read in progress and completes its
 response with filler words and status ABORTED. A TRACE_READ during an SDRAM
-reset is answered with a one-word response with status IN_RESET.
+reset is answered with status IN_RESET.
 
 A link loss meets a response in progress when the host clock stops or a
 timeout expires while a response is being sent. The host domain is then

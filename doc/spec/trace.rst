@@ -155,8 +155,10 @@ The host reads the buffer with TRACE_READ (section 7.1), which gives a first
 address and a count of 1 to 256 records. The addresses are taken modulo
 2^24, so a read can cross the end of the buffer. A read is carried out only
 when capture is idle or stopped, and it reads the buffer without changing it.
-A read while capture is armed or triggered is answered with status ABORTED
-and count filler words, and capture goes on.
+A read while capture is armed or triggered is answered with status ABORTED,
+and capture goes on. Every response to a TRACE_READ with a legal count has
+1 + count words whatever its status, and filler words take the place of the
+records when the status is not OK.
 
 The bridge collects the records of a read in its own response buffer in the
 host domain and sends the response header only when every record is in that
@@ -180,15 +182,14 @@ An SDRAM reset alone also returns capture to idle. The records that the core
 forms during the reset are dropped and counted, and the contents of the
 buffer are undefined afterwards, because refresh stops during the reset. A
 TRACE_READ that reaches the bridge while the SDRAM side is in reset is
-answered with a one-word response with status IN_RESET.
+answered with status IN_RESET.
 
 A core reset returns the trace unit to idle, clears its registers to their
 reset values and drives the trigger output low. A link loss does not affect
 capture.
 
 In a build without the trace unit, TRACE_READ is answered with status
-UNBUILT and count filler words, and the trace registers answer with status
-BAD_ADDRESS.
+UNBUILT, and the trace registers answer with status BAD_ADDRESS.
 
 8.7 Registers
 -------------
