@@ -16,9 +16,10 @@ CODES = {
 def columns(data_bits, check_bits, weights):
     cols = []
     for weight in weights:
-        for combo in itertools.combinations(range(check_bits), weight):
-            cols.append(sum(1 << bit for bit in combo))
-    cols = sorted(cols[: data_bits], key=lambda c: (bin(c).count("1"), c))
+        same_weight = [sum(1 << bit for bit in combo)
+                       for combo in itertools.combinations(range(check_bits), weight)]
+        cols.extend(sorted(same_weight))
+    cols = cols[:data_bits]
     if len(cols) != data_bits:
         sys.exit(f"not enough columns for {data_bits} data bits")
     return cols

@@ -68,21 +68,21 @@ package secded_pkg;
     8'h1f,
     8'h2f,
     8'h37,
+    8'h3b,
+    8'h3d,
+    8'h3e,
     8'h4f,
-    8'h57,
-    8'h67,
-    8'h8f,
-    8'h97
+    8'h57
   };
   localparam logic [63:0] SECDED72_ROW [8] = '{
-    64'hff04225844b12cb7,
-    64'hff0844a88952555b,
-    64'hff10893112649a6d,
-    64'h4b2111c22388e38e,
-    64'h95421e043c0f03f0,
-    64'h2683e007c00ffc00,
-    64'h38fc0007fff00000,
-    64'hc0fffff800000000
+    64'hdf04225844b12cb7,
+    64'hef0844a88952555b,
+    64'hf710893112649a6d,
+    64'h7b2111c22388e38e,
+    64'hbd421e043c0f03f0,
+    64'h3e83e007c00ffc00,
+    64'hc0fc0007fff00000,
+    64'h00fffff800000000
   };
 
   function automatic logic [7:0] secded72_check(input logic [63:0] data);
@@ -115,6 +115,7 @@ package secded_pkg;
     7'h31,
     7'h32,
     7'h34,
+    7'h38,
     7'h43,
     7'h45,
     7'h46,
@@ -123,17 +124,16 @@ package secded_pkg;
     7'h4c,
     7'h51,
     7'h52,
-    7'h61,
-    7'h62
+    7'h54
   };
   localparam logic [28:0] SECDED36_ROW [7] = '{
-    29'h0a592cb7,
-    29'h14aa555b,
-    29'h01349a6d,
-    29'h01c0e38e,
-    29'h060703f0,
-    29'h1807fc00,
-    29'h1ff80000
+    29'h04b12cb7,
+    29'h0952555b,
+    29'h12649a6d,
+    29'h0388e38e,
+    29'h1c0f03f0,
+    29'h000ffc00,
+    29'h1ff00000
   };
 
   function automatic logic [6:0] secded36_check(input logic [28:0] data);
