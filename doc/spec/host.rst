@@ -88,3 +88,24 @@ once with every box a hit and an error, and reason bit 4 or 3.
 After a link loss the host must not resend a pose against a map other than
 the one it was sent for. It reloads that map first, or the mismatch rule
 reports the pose as a hit with an error.
+
+The rules below settle the cases where requests meet.
+
+* LOAD_BEGIN holds every later request until the barrier has taken effect,
+  so a request sent after it sees the new frame, map number and counts.
+* A pose dispatched while the map is not valid gets reason bit 3 only, even
+  when its map number differs too.
+* MAP_COMMIT ends the load whatever its status. After BAD_COUNT the map stays
+  not valid until the next LOAD_BEGIN and commit.
+* REG_READ of an address not in the map is answered with BAD_ADDRESS and a
+  data word of zero. REG_WRITE to a read-only register is ignored and answered
+  OK.
+* TRACE_READ with a record count of 0 or above 256 is answered by the bridge
+  with a one-word BAD_PACKET and is not passed to the core.
+* A node is malformed as a whole when first child plus its number of
+  allocated children, less one, reaches the node or brick limit, whichever
+  child is visited.
+* Index fields are taken modulo their width (11 bits for a brick, 13 for a
+  node).
+* A header word of 0xFFFFFFFF is idle fill. The parser drops it wherever a
+  header is expected, so a sync run outside a link loss is harmless.
