@@ -37,10 +37,10 @@ host_txe_n      in         1      low while the chip can take a word from the FP
 host_rd_n       out        1      low to take a word from the chip
 host_wr_n       out        1      low to write a word to the chip
 host_oe_n       out        1      low to let the chip drive host_data
-host_siwu_n     out        1      held high
+host_siwu_n     out        1      held high, no immediate send
 host_reset_n    out        1      low to reset the chip after a link loss (section 5.6)
-host_wakeup_n   in         1      not used
-host_gpio       in         2      not used
+host_wakeup_n   out        1      held high, no remote wakeup
+host_gpio       out        2      held low
 ==============  =========  =====  ==========================================================
 
 host_rxf_n and host_txe_n are seen two edges late through their I/O registers.
@@ -69,6 +69,9 @@ sdram_a         out        13     row and column address
 sdram_dqm       out        4      byte masks
 sdram_dq        inout      32     data
 ==============  =========  =====  ==========================================================
+
+In a build without the trace unit, the SDRAM is held idle with sdram_cke low,
+the command pins high and sdram_dq released.
 
 1.3 Board
 ---------
@@ -115,7 +118,7 @@ rsp_data        out        32     response word
 rsp_last        out        1      the word is the last of its response
 link_up         in         1      the link is up, synchronized to clk
 link_fault      out        1      a packet or drain timeout has expired
-trigger_in      in         1      external trigger, asynchronous
+trigger_in      in         1      external trigger, one-cycle pulse, synchronized in the shell
 trigger_out     out        1      trace trigger output
 status          out        8      status LED bits of section 1.3
 trace_valid     out        1      trace_record holds a record

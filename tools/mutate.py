@@ -36,13 +36,13 @@ FOLLOW_RATIO = 0.75
 POOLS = {
     "rtl": {
         "globs":   ["rtl/core/**/*.sv", "rtl/wrap/fpga/*.sv", "rtl/fpga/*.sv"],
-        "checks":  ["tb-smoke", "tb", "core-test"],
-        "build":   [("rtl/fpga/", ["lint-top", "lint-fpga-top"]), ("rtl/", ["lint"])],
+        "checks":  ["tb", "tb-smoke", "core-test"],
+        "build":   [("rtl/fpga/", ["tb-build"]), ("rtl/", ["lint"])],
         "comment": "//",
     },
     "constraints": {
         "globs":   ["constraints/*.lpf", "constraints/*.pdc", "constraints/*.py"],
-        "checks":  ["fpga-check-constraints", "check-constraints", "constraints-check"],
+        "checks":  ["fpga-pins", "fpga-check-constraints"],
         "build":   None,
         "comment": "#",
     },
@@ -503,6 +503,12 @@ def judge(row, baseline, timeout, jobs):
     if place is None:
         return row, "missed", "line not found"
     path, number, how = place
+
+    # The mutated file is newer than every output of the baseline, so make
+    # rebuilds exactly what the fault touches.
+    baseline_build = work_root() / f"baseline-{row['check']}" / "build"
+    if baseline_build.is_dir():
+        shutil.copytree(baseline_build, tree / "build", symlinks=True)
     code, seconds = run_make(tree, row["check"], timeout, jobs)
     where = f"{path}:{number + 1} {how}, make {row['check']} exit {code}, {seconds:.0f} s"
     return row, ("caught" if code != 0 else "missed"), where
