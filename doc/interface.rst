@@ -205,33 +205,30 @@ LOAD_BEGIN enters the pose queue as a barrier behind the poses sent before
 it. Those poses are dispatched and checked against the old map and frame.
 When the barrier reaches the head of the queue, dispatch stops until every
 lane is idle. The map valid flag is then cleared and the new map number and
-frame take effect. A map data packet waits at its header until every barrier
-before it has been taken, so map data never reach the loader while a lane is
-busy.
+frame take effect. LOAD_BEGIN holds every later request until then, so map
+data never reach the loader while a lane is busy, and every request after
+LOAD_BEGIN sees the new frame, map number and load counts.
 
 A pose that is dispatched while no map is valid, or that carries a map number
 other than the current one, is answered at once with every box a hit and an
-error, and reason bit 3 or 4. A pose never waits for a map, because the map
-data lie behind it in the stream. After a link loss, the host reloads the
-map that a pose was planned against before it resends the pose.
+error. Reason bit 3 (map not valid) takes precedence over reason bit 4 (map
+number mismatch). A pose never waits for a map, because the map data lie
+behind it in the stream. After a link loss, the host reloads the map that a
+pose was planned against before it resends the pose.
 
 5.4 Register accesses
 ---------------------
 
 A register access is carried out when it is parsed, and the parser takes the
-next packet only once the access is done. Its response still returns in
-stream order, after the responses of the poses before it. Register accesses
-and map data packets are therefore carried out in stream order among
-themselves. A read of BRICKS_LOADED or NODES_LOADED counts every map packet
-before it, and a write of INJECT applies to the first word that the loader
-writes after it.
+next packet only once the access is done. Register accesses and map data
+packets are therefore carried out in stream order among themselves. A read
+of BRICKS_LOADED or NODES_LOADED counts every map packet before it, and a
+write of INJECT applies to the first word that the loader writes after it.
 
-Poses and barriers wait in the pose queue, so a register access can be
-carried out before the poses and barriers sent ahead of it. A read that
-follows LOAD_BEGIN can return the frame, the map number and STATUS from
-before or after the barrier is taken, and a read of POSES_DONE can count the
-poses before it or not. That order is free. A host that needs the new frame
-must read it after the response to LOAD_BEGIN.
+Poses wait in the pose queue, so a register access that follows poses
+without a LOAD_BEGIN between them can be carried out before those poses are
+checked. Its response still returns after theirs. A read of POSES_DONE or
+STATUS can therefore count those poses or not, and that order is free.
 
 A write of PACKET_TIMEOUT or DRAIN_TIMEOUT applies from the cycle in which it
 is carried out, to every wait in progress and to every later one. The
@@ -239,7 +236,8 @@ responses of poses sent ahead of the write can be timed with either value,
 so that order is free.
 
 A counter that is cleared through CONTROL in the same cycle as an event that
-it counts reads zero afterwards, and the event is not counted.
+it counts reads zero afterwards, and the event is not counted. A write to a
+read-only register is ignored.
 
 5.5 Trace readback and capture
 ------------------------------
