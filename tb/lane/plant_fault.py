@@ -1,0 +1,46 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------------
+# plant_fault.py: lane RTL copies with one known bug each
+# ----------------------------------------------------------------------------
+import sys
+from pathlib import Path
+
+FAULTS = {
+    # Odd slices take the even slice's row values
+    "slice-step": (
+        "vcc_lane_span.sv",
+        "pair_value[1][j][b] <= base[j][b] + 24'($signed(coef.kz[j]));",
+        "pair_value[1][j][b] <= base[j][b];",
+    ),
+    # The upper half of a node is dropped at its last brick
+    "node-range": (
+        "vcc_lane_walker.sv",
+        "high_half[a] = fetch_origin[a] + child_size <= coef.brick_hi[a];",
+        "high_half[a] = fetch_origin[a] + child_size < coef.brick_hi[a];",
+    ),
+    # Results are credited to the other box slot
+    "box-slot": (
+        "vcc_lane_window.sv",
+        "granted[0][k]      <= win_valid[k] && win_grant[k] && !box[k];",
+        "granted[0][k]      <= win_valid[k] && win_grant[k];",
+    ),
+}
+
+
+def main():
+    if len(sys.argv) != 4 or sys.argv[1] not in FAULTS:
+        sys.exit(f"usage: plant_fault.py {{{','.join(FAULTS)}}} RTL_DIR OUT_DIR")
+    name, source, target = sys.argv[1], Path(sys.argv[2]), Path(sys.argv[3])
+    file, original, planted = FAULTS[name]
+    target.mkdir(parents=True, exist_ok=True)
+    for path in sorted(source.glob("*.sv")):
+        text = path.read_text()
+        if path.name == file:
+            if text.count(original) != 1:
+                sys.exit(f"{name}: the line to change is not in {path} exactly once")
+            text = text.replace(original, planted)
+        (target / path.name).write_text(text)
+
+
+if __name__ == "__main__":
+    main()
