@@ -68,6 +68,9 @@ std::vector<Response> Checker::push(uint32_t word) {
     return out;
   }
 
+  // All-ones header words are idle fill
+  if (packet_.empty() && word == SYNC_WORD) return out;
+
   packet_.push_back(word);
   if (packet_.size() == 1) {
     const uint8_t opcode = uint8_t(word >> 24);

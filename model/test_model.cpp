@@ -569,6 +569,10 @@ void test_checker() {
   expect("sync", resync, {{status(OP_SYNC, ST_OK, 0)}});
   expect("after sync", reg_read_packet(REG_ID), {{status(OP_REG_READ, ST_OK, 1), 0x564F5843u}});
 
+  // A sync run without a link loss is idle fill and a SYNC answer
+  expect("sync while up", sync_packet(), {{status(OP_SYNC, ST_OK, 0)}});
+  expect("after idle fill", reg_read_packet(REG_ID), {{status(OP_REG_READ, ST_OK, 1), 0x564F5843u}});
+
   std::string detail;
   for (const std::string& name : failures) detail += name + " ";
   report("packet-level checker", failures.empty(), detail);
