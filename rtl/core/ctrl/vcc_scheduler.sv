@@ -103,6 +103,7 @@ module vcc_scheduler
   logic [31:0]                  read_data;
   logic                         capture;
   logic [3:0]                   capture_word;
+  logic                         capture_last;
   logic [3:0]                   last_word;
   logic                         staging_full;
 
@@ -188,6 +189,7 @@ module vcc_scheduler
       read_word     <= '0;
       capture       <= 1'b0;
       capture_word  <= '0;
+      capture_last  <= 1'b0;
       staging_full  <= 1'b0;
       map_number    <= '0;
       map_origin    <= '0;
@@ -195,6 +197,7 @@ module vcc_scheduler
     end else begin
       capture      <= read_en;
       capture_word <= read_word;
+      capture_last <= read_en && read_word == last_word;
 
       if (link_drop && state != D_BEGIN) begin
         staging_full <= 1'b0;
@@ -202,7 +205,7 @@ module vcc_scheduler
         if (state == D_FETCH || state == D_OFFER)
           dispatch_ptr <= dispatch_ptr + 1'b1;
       end else begin
-        if (capture && capture_word == last_word)
+        if (capture_last)
           staging_full <= 1'b1;
 
         case (state)
