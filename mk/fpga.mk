@@ -88,3 +88,27 @@ fpga-bit: $(FPGA_BUILD)/$(FPGA_TOP).bit
 
 $(FPGA_BUILD)/$(FPGA_TOP).bit: $(FPGA_BUILD)/seed-$(FPGA_SEED)/routed.config
 	ecppack --compress $< $@
+
+# ---------------------------------------------------------------------------
+# Bridge lint and testbench
+# ---------------------------------------------------------------------------
+BRIDGE_SOURCES = rtl/pkg/vcc_pkg.sv rtl/wrap/asic/vcc_sram_1r1w.sv \
+                 $(addprefix rtl/fpga/,dunbar_sync.sv dunbar_reset_sync.sv dunbar_io_reg.sv \
+                   dunbar_async_fifo.sv dunbar_host_phy.sv dunbar_host_stream.sv \
+                   dunbar_host_link.sv dunbar_host_bridge.sv)
+FPGA_LINT      = verilator --lint-only -Wall -DSIMULATION rtl/lint.vlt
+
+.PHONY: fpga-lint fpga-tb
+
+fpga-lint:
+	$(FPGA_LINT) --top-module dunbar_host_bridge $(BRIDGE_SOURCES)
+	$(FPGA_LINT) --top-module dunbar_top $(RTL_PKG) $(RTL_CORE) $(RTL_WRAP_ASIC) $(RTL_FPGA)
+
+$(FPGA_BUILD)/tb/Vdunbar_host_bridge: $(BRIDGE_SOURCES) tb/fpga/bridge_tb.cpp
+	@mkdir -p $(@D)
+	verilator --cc --exe --build -j 2 -O2 -DSIMULATION -GCHIP_RESET_CYCLES=64 --public-flat-rw \
+	  -Wno-fatal -Wno-lint -Wno-style -Mdir $(FPGA_BUILD)/tb --top-module dunbar_host_bridge \
+	  $(BRIDGE_SOURCES) tb/fpga/bridge_tb.cpp -o Vdunbar_host_bridge > $(FPGA_BUILD)/tb.log
+
+fpga-tb: $(FPGA_BUILD)/tb/Vdunbar_host_bridge
+	$<

@@ -115,70 +115,111 @@ module dunbar_host_stream
   // ---------------------------------------------------------------------------
   // Parser
   // ---------------------------------------------------------------------------
-  typedef enum logic [1:0] {HUNT, HEADER, BODY} parse_t;
+  typedef enum logic [1:0] {HUNT, HEADER, BODY, FLUSH} parse_t;
   parse_t      parse;
   logic [6:0]  sync_run;
   logic [15:0] remaining;
-  logic        to_core, discard, core_was_up, core_lost;
+  logic        to_core, discard, trace, core_was_up, core_lost;
   logic [7:0]  packet_opcode;
   logic [8:0]  packet_length, trace_length;
-  logic        last_word, header_good, header_bad;
+  logic        last_word, idle_fill, header_good, header_bad, count_good;
+  logic [31:0] held [3];
+  logic [1:0]  flush_index;
+  logic        flush_done;
 
   assign core_lost   = core_was_up && !core_up;
   assign last_word   = parse == BODY && remaining == 16'd1;
-  assign header_good = parse == HEADER && known && length_ok;
-  assign header_bad  = parse == HEADER && !(known && length_ok);
+  assign idle_fill   = parse == HEADER && word == SYNC_WORD;
+  assign header_good = parse == HEADER && !idle_fill && known && length_ok;
+  assign header_bad  = parse == HEADER && !idle_fill && !(known && length_ok);
+  assign count_good  = word[15:0] >= 16'd1 && word[15:0] <= 16'd256;
+  assign trace_length = 9'd1 + 9'(word[8:0]);
 
+  // A trace read is held until its count has been checked, because a bad
+  // count is answered here and never reaches the core
   always_comb begin
     take = 1'b0;
     if (word_valid && !list_full) begin
       case (parse)
         HUNT:    take = 1'b1;
-        HEADER:  take = !(header_good && core_up && opcode != OP_SYNC) || req_ready;
-        default: take = !(to_core && core_up) || req_ready;
+        HEADER:  take = !(header_good && core_up && opcode != OP_SYNC && opcode != OP_TRACE_READ)
+                     || req_ready;
+        BODY:    take = !(to_core && core_up && !trace) || req_ready;
+        default: take = 1'b0;
       endcase
     end
   end
 
-  assign req_valid = word_valid && !list_full && core_up
-                  && ((header_good && opcode != OP_SYNC) || (parse == BODY && to_core));
-  assign req_word  = {parse == HEADER, last_word, word};
+  always_comb begin
+    req_valid = 1'b0;
+    req_word  = {1'b1, 1'b0, word};
+    case (parse)
+      HEADER:
+        req_valid = word_valid && !list_full && core_up && header_good
+                 && opcode != OP_SYNC && opcode != OP_TRACE_READ;
+      BODY: begin
+        req_valid = word_valid && !list_full && core_up && to_core && !trace;
+        req_word  = {1'b0, last_word, word};
+      end
+      FLUSH: begin
+        req_valid = core_up && to_core && !list_full;
+        req_word  = {flush_index == 2'd0, flush_index == 2'd2, held[flush_index]};
+      end
+      default: ;
+    endcase
+  end
+
+  assign flush_done = parse == FLUSH && req_valid && req_ready && flush_index == 2'd2;
 
   // List entries are pushed when a packet ends, or at a bad header
   always_comb begin
-    trace_length = 9'd1;
-    if (word[15:0] >= 16'd1 && word[15:0] <= 16'd256) trace_length = 9'd1 + 9'(word[8:0]);
+    push       = 1'b0;
+    push_entry = '{bridge: 1'b1, status: ST_OK[2:0], opcode: packet_opcode, length: 9'd1};
+    case (parse)
+      HUNT: begin
+        push_entry.opcode = OP_SYNC;
+        push              = take && word == {OP_SYNC, 24'd0} && sync_run == 7'(SYNC_RUN);
+      end
+      HEADER: begin
+        push_entry.opcode = opcode;
+        if (take && header_bad) begin
+          push              = 1'b1;
+          push_entry.status = ST_BAD_PACKET[2:0];
+        end else if (take && header_good && opcode == OP_SYNC) begin
+          push = 1'b1;
+        end
+      end
+      BODY:
+        if (take && last_word && !discard) begin
+          push = 1'b1;
+          if (trace && !count_good) begin
+            push_entry.status = ST_BAD_PACKET[2:0];
+          end else if (trace) begin
+            push              = !(to_core && core_up);
+            push_entry.status = ST_IN_RESET[2:0];
+            push_entry.length = trace_length;
+          end else if (to_core && core_up) begin
+            push_entry.bridge = 1'b0;
+            push_entry.length = packet_length;
+          end else begin
+            push_entry.status = ST_IN_RESET[2:0];
+          end
+        end
+      default: begin
+        push_entry.length = packet_length;
+        if (!(to_core && core_up) && !list_full) begin
+          push              = 1'b1;
+          push_entry.status = ST_IN_RESET[2:0];
+        end else if (flush_done) begin
+          push              = 1'b1;
+          push_entry.bridge = 1'b0;
+        end
+      end
+    endcase
   end
 
-  always_comb begin
-    push       = 1'b0;
-    push_entry = '{bridge: 1'b1, status: ST_OK[2:0], opcode: opcode, length: 9'd1};
-    if (take) begin
-      case (parse)
-        HUNT:
-          push = word == {OP_SYNC, 24'd0} && sync_run == 7'(SYNC_RUN);
-        HEADER:
-          if (header_bad) begin
-            push              = 1'b1;
-            push_entry.status = ST_BAD_PACKET[2:0];
-          end else if (opcode == OP_SYNC) begin
-            push = 1'b1;
-          end
-        default:
-          if (last_word && !discard) begin
-            push              = 1'b1;
-            push_entry.opcode = packet_opcode;
-            if (to_core && core_up) begin
-              push_entry.bridge  = 1'b0;
-              push_entry.length = packet_opcode == OP_TRACE_READ ? trace_length : packet_length;
-            end else begin
-              push_entry.status = ST_IN_RESET[2:0];
-              push_entry.length = packet_opcode == OP_TRACE_READ ? trace_length : 9'd1;
-            end
-          end
-      endcase
-    end
-  end
+  always_ff @(posedge clk)
+    if (take && (parse == HEADER || trace)) held[parse == HEADER ? 2'd0 : 2'd3 - 2'(remaining)] <= word;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -187,9 +228,11 @@ module dunbar_host_stream
       remaining     <= '0;
       to_core       <= 1'b0;
       discard       <= 1'b0;
+      trace         <= 1'b0;
       core_was_up   <= 1'b0;
       packet_opcode <= '0;
       packet_length <= '0;
+      flush_index   <= '0;
     end else begin
       core_was_up <= core_up;
       if (core_lost) to_core <= 1'b0;
@@ -200,27 +243,37 @@ module dunbar_host_stream
         end else begin
           sync_run <= '0;
         end
+      end
 
-        case (parse)
-          HUNT:
-            if (push) parse <= HEADER;
-          HEADER: begin
+      case (parse)
+        HUNT:
+          if (push) parse <= HEADER;
+        HEADER:
+          if (take && !idle_fill) begin
             packet_opcode <= opcode;
             packet_length <= answer_length;
             remaining     <= length;
             to_core       <= header_good && core_up && opcode != OP_SYNC;
             discard       <= header_bad;
-            // An all-ones header starts the hunt for a sync run, so a host
-            // can resynchronize without waiting for a length of 65,535 words.
-            if (word == SYNC_WORD)    parse <= HUNT;
-            else if (length != 16'd0) parse <= BODY;
+            trace         <= header_good && opcode == OP_TRACE_READ;
+            if (length != 16'd0) parse <= BODY;
           end
-          default: begin
+        BODY:
+          if (take) begin
             remaining <= remaining - 1'b1;
-            if (last_word) parse <= HEADER;
+            if (last_word) begin
+              parse <= HEADER;
+              if (trace && count_good && to_core && core_up) begin
+                parse         <= FLUSH;
+                packet_length <= trace_length;
+                flush_index   <= '0;
+              end
+            end
           end
-        endcase
-      end
+        default:
+          if (push) parse <= HEADER;
+          else if (req_valid && req_ready) flush_index <= flush_index + 1'b1;
+      endcase
     end
 
   // ---------------------------------------------------------------------------

@@ -1,0 +1,716 @@
+// ----------------------------------------------------------------------------
+// bridge_tb.cpp: host bridge testbench with chip, host and core models
+// ----------------------------------------------------------------------------
+#include <cstdarg>
+#include <cstdint>
+#include <cstdio>
+#include <cstdlib>
+#include <cstring>
+#include <deque>
+#include <functional>
+#include <memory>
+#include <random>
+#include <string>
+#include <vector>
+
+#include "Vdunbar_host_bridge.h"
+#include "Vdunbar_host_bridge___024root.h"
+#include "verilated.h"
+
+namespace {
+
+// ---------------------------------------------------------------------------
+// Packet rules
+// ---------------------------------------------------------------------------
+constexpr uint32_t FILLER = 0xDEADDEAD;
+constexpr uint32_t SYNC_WORD = 0xFFFFFFFF;
+constexpr int SYNC_RUN = 96;
+enum Status { OK = 0, IN_RESET = 1, BAD_PACKET = 2 };
+
+struct Opcode {
+    int code;
+    int min_length;
+    int max_length;
+    int response;
+};
+
+const Opcode OPCODES[] = {
+    {0x10, 81, 81, 3}, {0x20, 1, 1, 2},  {0x21, 2, 2, 1}, {0x30, 4, 4, 1},
+    {0x31, 17, 17, 1}, {0x32, 2, 65, 1}, {0x33, 2, 2, 1}, {0x40, 2, 2, 0},
+};
+
+const Opcode *find_opcode(int code) {
+    for (const auto &op : OPCODES)
+        if (op.code == code) return &op;
+    return nullptr;
+}
+
+uint32_t payload_word(uint32_t serial, int index) { return serial * 2654435761u + uint32_t(index) * 40503u; }
+
+uint32_t header(int opcode, int status, int length) {
+    return (uint32_t(opcode) << 24) | (uint32_t(status) << 16) | uint32_t(length);
+}
+
+// ---------------------------------------------------------------------------
+// Host side: requests sent and the answers they allow
+// ---------------------------------------------------------------------------
+enum class Kind { Good, Bad, Sync };
+
+struct Request {
+    Kind kind;
+    int opcode;
+    uint32_t serial;
+    int response;       // words of a complete OK answer
+    bool reset_window;  // a core reset may have taken its answer
+};
+
+struct Bench;
+using Check = std::function<void(Bench &)>;
+
+// ---------------------------------------------------------------------------
+// Bench
+// ---------------------------------------------------------------------------
+struct Bench {
+    std::unique_ptr<VerilatedContext> context;
+    std::unique_ptr<Vdunbar_host_bridge> dut;
+    std::mt19937 random;
+    std::string name;
+    int errors = 0;
+
+    // Clocks in picoseconds
+    double host_period = 10000.0;
+    double core_period = 20000.0;
+    double now = 0.0;
+    double next_host = 0.0;
+    double next_core = 0.0;
+    bool host_running = true;
+    bool host_level = false;
+    bool core_level = false;
+    uint64_t host_cycles = 0;
+    uint64_t core_cycles = 0;
+
+    // Chip model
+    std::deque<uint32_t> chip_in;    // host to FPGA, not yet read
+    std::deque<uint32_t> chip_out;   // FPGA to host, not yet delivered
+    bool chip_driving = false;
+    bool txe_n = true;
+    bool rxf_n = true;
+    int txe_hold = 0;
+    int rxf_hold = 0;
+    double txe_block = 0.05;
+    double rxf_block = 0.05;
+    double deliver_rate = 0.8;
+    bool chip_in_reset = false;
+    int chip_resets = 0;
+    bool txe_forced_high = false;
+
+    // Host model
+    std::deque<Request> outstanding;
+    std::deque<uint32_t> host_words;
+    uint32_t next_serial = 1;
+    uint64_t answers = 0, in_reset_answers = 0, padded_answers = 0, bad_answers = 0, sync_answers = 0;
+    bool reset_window = false;
+    uint64_t window_end = 0;
+    bool awaiting_sync = true;
+
+    // Core model
+    bool core_reset = false;
+    bool bridge_reset = true;
+    std::vector<uint32_t> packet;
+    int packet_length = -1;
+    std::deque<std::pair<uint32_t, bool>> core_out;
+    std::deque<uint64_t> core_due;
+    double core_ready_rate = 0.9;
+    double core_valid_rate = 0.9;
+    int drain_limit = 0;
+    int drain_wait = 0;
+    uint64_t core_packets = 0;
+
+    // Link observation
+    bool link_was_up = false;
+    int link_drops = 0;
+    int link_rises = 0;
+    double last_drop_time = 0.0;
+
+    explicit Bench(const std::string &test_name, uint32_t seed)
+        : context(new VerilatedContext), random(seed), name(test_name) {
+        dut.reset(new Vdunbar_host_bridge(context.get(), "bridge"));
+        dut->host_rst_n = 0;
+        dut->bridge_rst_n = 0;
+        dut->core_rst_n = 0;
+        dut->pin_rxf_n = 1;
+        dut->pin_txe_n = 1;
+        dut->pin_data_in = 0;
+        dut->req_ready = 0;
+        dut->rsp_valid = 0;
+        dut->rsp_data = 0;
+        dut->rsp_last = 0;
+        dut->link_fault = 0;
+        dut->eval();
+    }
+
+    void fail(const char *format, ...) __attribute__((format(printf, 2, 3))) {
+        if (errors < 10) {
+            va_list args;
+            va_start(args, format);
+            std::fprintf(stderr, "%s: %.3f us: ", name.c_str(), now / 1e6);
+            std::vfprintf(stderr, format, args);
+            std::fputc('\n', stderr);
+            va_end(args);
+        }
+        errors++;
+    }
+
+    bool chance(double probability) { return std::uniform_real_distribution<double>(0, 1)(random) < probability; }
+    int pick(int low, int high) { return std::uniform_int_distribution<int>(low, high)(random); }
+
+    // -----------------------------------------------------------------------
+    // Host requests
+    // -----------------------------------------------------------------------
+    void send_words(const std::vector<uint32_t> &words) {
+        for (uint32_t word : words) chip_in.push_back(word);
+    }
+
+    void send_good(int opcode_index) {
+        const Opcode &op = OPCODES[opcode_index];
+        int length = pick(op.min_length, op.max_length);
+        uint32_t serial = next_serial++;
+        std::vector<uint32_t> words{header(op.code, 0, length), serial};
+        int response = op.response;
+        if (op.code == 0x40) {
+            int count = pick(1, 256);
+            words.push_back(uint32_t(count));
+            response = 1 + count;
+        }
+        while (int(words.size()) < length + 1) words.push_back(payload_word(serial, int(words.size())));
+        outstanding.push_back({Kind::Good, op.code, serial, response, reset_window});
+        send_words(words);
+    }
+
+    void send_random_good() { send_good(pick(0, int(sizeof(OPCODES) / sizeof(OPCODES[0])) - 1)); }
+
+    void send_bad() {
+        int opcode, length;
+        if (chance(0.2)) {
+            int count = chance(0.5) ? 0 : pick(257, 0xFFFF);
+            send_words({header(0x40, 0, 2), next_serial++, uint32_t(count)});
+            outstanding.push_back({Kind::Bad, 0x40, 0, 1, reset_window});
+            return;
+        }
+        if (chance(0.5)) {
+            do opcode = pick(0, 0xFE);
+            while (find_opcode(opcode) || opcode == 0x7F);
+            length = pick(0, 40);
+        } else {
+            const Opcode &op = OPCODES[pick(0, int(sizeof(OPCODES) / sizeof(OPCODES[0])) - 1)];
+            opcode = op.code;
+            length = chance(0.5) ? op.max_length + pick(1, 3) : op.min_length - 1;
+        }
+        std::vector<uint32_t> words{header(opcode, 0, length)};
+        for (int index = 0; index < length; index++) words.push_back(payload_word(0x5A5A, index) | 1u);
+        outstanding.push_back({Kind::Bad, opcode, 0, 1, reset_window});
+        send_words(words);
+    }
+
+    void send_sync(int junk) {
+        std::vector<uint32_t> words;
+        for (int index = 0; index < junk; index++) words.push_back(payload_word(77, index) & 0x7FFFFFFF);
+        for (int index = 0; index < SYNC_RUN; index++) words.push_back(SYNC_WORD);
+        words.push_back(header(0x7F, 0, 0));
+        outstanding.push_back({Kind::Sync, 0x7F, 0, 1, false});
+        send_words(words);
+        awaiting_sync = true;
+    }
+
+    // -----------------------------------------------------------------------
+    // Host answers, checked word by word in request order
+    // -----------------------------------------------------------------------
+    void check_answers() {
+        while (!host_words.empty()) {
+            if (outstanding.empty()) {
+                fail("answer word %08x with no request outstanding", host_words.front());
+                host_words.pop_front();
+                continue;
+            }
+            const Request &request = outstanding.front();
+            uint32_t word = host_words.front();
+            int status = (word >> 16) & 0xFF;
+            int length = word & 0xFFFF;
+            int opcode = word >> 24;
+            int needed = 1;
+            if (status == OK && request.kind == Kind::Good) needed = request.response;
+            if (status == IN_RESET && request.opcode == 0x40) needed = request.response;
+            if (int(host_words.size()) < needed) return;
+
+            if (opcode != request.opcode) {
+                fail("answer opcode %02x, expected %02x (serial %u)", opcode, request.opcode, request.serial);
+            } else if (length != needed - 1) {
+                fail("answer length %d, expected %d", length, needed - 1);
+            } else if (request.kind == Kind::Bad) {
+                if (status != BAD_PACKET) fail("bad header answered with status %d", status);
+                bad_answers++;
+            } else if (request.kind == Kind::Sync) {
+                if (status != OK) fail("SYNC answered with status %d", status);
+                sync_answers++;
+            } else if (status == IN_RESET) {
+                if (!request.reset_window) fail("IN_RESET outside a core reset (serial %u)", request.serial);
+                for (int index = 1; index < needed; index++)
+                    if (host_words[index] != FILLER) fail("IN_RESET filler word %d is %08x", index, host_words[index]);
+                in_reset_answers++;
+            } else if (status == OK) {
+                bool filling = false;
+                for (int index = 1; index < needed; index++) {
+                    uint32_t expected = index == 1 ? request.serial : payload_word(request.serial, index);
+                    if (!filling && host_words[index] == FILLER && request.reset_window) filling = true;
+                    if (filling && host_words[index] != FILLER)
+                        fail("word %d after filler is %08x", index, host_words[index]);
+                    if (!filling && host_words[index] != expected)
+                        fail("answer word %d is %08x, expected %08x (serial %u)", index, host_words[index],
+                             expected, request.serial);
+                }
+                if (filling) padded_answers++;
+            } else {
+                fail("unexpected status %d for serial %u", status, request.serial);
+            }
+            if (awaiting_sync && request.kind != Kind::Sync) fail("answer before the SYNC answer");
+            if (request.kind == Kind::Sync) awaiting_sync = false;
+            answers++;
+            host_words.erase(host_words.begin(), host_words.begin() + needed);
+            outstanding.pop_front();
+        }
+    }
+
+    // -----------------------------------------------------------------------
+    // Chip model, one host clock edge
+    // -----------------------------------------------------------------------
+    // The chip's reset pin acts without its clock
+    void chip_reset_pin() {
+        bool chip_reset_now = !dut->pin_reset_n;
+        if (chip_reset_now) {
+            if (!chip_in_reset) chip_resets++;
+            chip_in.clear();
+            chip_out.clear();
+            chip_driving = false;
+        }
+        chip_in_reset = chip_reset_now;
+    }
+
+    void chip_edge() {
+        chip_reset_pin();
+
+        // Transfers at this edge, from the values before it
+        bool fpga_driving = (dut->pin_data_t & 0xFFFFFFFFu) != 0xFFFFFFFFu;
+        if (fpga_driving && chip_driving) fail("both sides drive the data bus");
+        if (fpga_driving && dut->pin_data_t != 0) fail("data bus partly driven");
+        if (!dut->pin_wr_n) {
+            if (!fpga_driving) fail("write strobe without driven data");
+            if (!txe_n && !chip_in_reset) chip_out.push_back(dut->pin_data_out);
+        }
+        if (!dut->pin_rd_n && !rxf_n && chip_driving && !chip_in_reset) chip_in.pop_front();
+        if (!dut->pin_rd_n && dut->pin_oe_n) fail("read strobe without output enable");
+        chip_driving = !dut->pin_oe_n && !chip_in_reset;
+
+        // Delivery to the host
+        if (!chip_out.empty() && chance(deliver_rate)) {
+            host_words.push_back(chip_out.front());
+            chip_out.pop_front();
+        }
+    }
+
+    void chip_outputs() {
+        // TXE_N stays high for at least two cycles once it rises
+        bool was_high = txe_n;
+        if (txe_hold > 0) {
+            txe_hold--;
+            txe_n = true;
+        } else if (txe_forced_high || chip_in_reset || chip_out.size() >= 64 || chance(txe_block)) {
+            txe_n = true;
+            if (!was_high) txe_hold = 1 + pick(0, 6);
+        } else {
+            txe_n = false;
+        }
+        if (rxf_hold > 0) {
+            rxf_hold--;
+            rxf_n = true;
+        } else if (chance(rxf_block)) {
+            rxf_hold = pick(0, 5);
+            rxf_n = true;
+        } else {
+            rxf_n = chip_in.empty() || chip_in_reset;
+        }
+        dut->pin_txe_n = txe_n;
+        dut->pin_rxf_n = rxf_n;
+        dut->pin_data_in = chip_driving && !chip_in.empty() ? chip_in.front() : uint32_t(random());
+    }
+
+    // -----------------------------------------------------------------------
+    // Core model, one core clock edge
+    // -----------------------------------------------------------------------
+    void core_edge() {
+        chip_reset_pin();
+        if (core_reset || bridge_reset) {
+            if (dut->req_valid && core_reset) fail("request offered to a core in reset");
+            if (dut->rsp_ready && core_reset) fail("response port ready while the core is in reset");
+            packet.clear();
+            packet_length = -1;
+            core_out.clear();
+            core_due.clear();
+            drain_wait = 0;
+            return;
+        }
+
+        // Request words
+        if (dut->req_valid && dut->req_ready) {
+            uint32_t word = dut->req_data;
+            if (dut->req_first) {
+                if (!packet.empty()) fail("req_first inside a packet");
+                packet.clear();
+                const Opcode *op = find_opcode(int(word >> 24));
+                int length = int(word & 0xFFFF);
+                if (!op || length < op->min_length || length > op->max_length)
+                    fail("malformed header %08x reached the core", word);
+                packet_length = length;
+            } else if (packet.empty()) {
+                fail("word %08x without req_first", word);
+            }
+            packet.push_back(word);
+            bool last = int(packet.size()) == packet_length + 1;
+            if (bool(dut->req_last) != last) fail("req_last is %d at word %zu", int(dut->req_last), packet.size());
+            if (last) {
+                const Opcode *op = find_opcode(int(packet[0] >> 24));
+                uint32_t serial = packet.size() > 1 ? packet[1] : 0;
+                int response = op ? op->response : 1;
+                if (op && op->code == 0x40) response = 1 + int(packet[2]);
+                core_out.push_back({header(int(packet[0] >> 24), OK, response - 1), response == 1});
+                for (int index = 1; index < response; index++)
+                    core_out.push_back({index == 1 ? serial : payload_word(serial, index), index == response - 1});
+                core_due.push_back(core_cycles + uint64_t(pick(2, 40)));
+                packet.clear();
+                core_packets++;
+            }
+        }
+
+        // Response words
+        if (dut->rsp_valid && dut->rsp_ready) {
+            bool last = core_out.front().second;
+            core_out.pop_front();
+            if (last) core_due.pop_front();
+        }
+        bool waiting = !core_out.empty() && !core_due.empty() && core_due.front() <= core_cycles;
+        drain_wait = waiting && !dut->rsp_ready ? drain_wait + 1 : 0;
+
+        // Link loss drops queued results
+        if (!dut->link_up) {
+            core_out.clear();
+            core_due.clear();
+            packet.clear();
+            packet_length = -1;
+        }
+    }
+
+    void core_outputs() {
+        bool due = !core_out.empty() && !core_due.empty() && core_due.front() <= core_cycles;
+        dut->rsp_valid = due && chance(core_valid_rate) && !core_reset && dut->link_up;
+        dut->rsp_data = due ? core_out.front().first : 0;
+        dut->rsp_last = due ? core_out.front().second : 0;
+        dut->req_ready = !core_reset && chance(core_ready_rate);
+        dut->link_fault = drain_limit > 0 && drain_wait >= drain_limit;
+    }
+
+    // -----------------------------------------------------------------------
+    // Time
+    // -----------------------------------------------------------------------
+    void step() {
+        double host_edge = host_running ? next_host : 1e300;
+        now = std::min(host_edge, next_core);
+        bool host_now = host_running && next_host <= now;
+        bool core_now = next_core <= now;
+        context->time(uint64_t(now));
+
+        if (host_now && !host_level) chip_edge();
+        if (core_now && !core_level) core_edge();
+        if (host_now) {
+            host_level = !host_level;
+            dut->host_clk = host_level;
+            next_host += host_period / 2;
+        }
+        if (core_now) {
+            core_level = !core_level;
+            dut->core_clk = core_level;
+            next_core += core_period / 2;
+        }
+        dut->eval();
+        if (host_now && host_level) {
+            host_cycles++;
+            chip_outputs();
+        }
+        if (core_now && core_level) {
+            core_cycles++;
+            core_outputs();
+            observe_link();
+        }
+        dut->eval();
+    }
+
+    // A loss is the host domain being put in reset, which a core reset never does
+    void observe_link() {
+        bool up = !dut->rootp->dunbar_host_bridge__DOT__link_down;
+        if (up && !link_was_up) link_rises++;
+        if (!up && link_was_up) {
+            link_drops++;
+            last_drop_time = now;
+        }
+        link_was_up = up;
+        if (reset_window && !core_reset && core_cycles >= window_end) reset_window = false;
+    }
+
+    void run_for(double picoseconds, const Check &each = nullptr) {
+        double end = now + picoseconds;
+        while (now < end) {
+            step();
+            if (each) each(*this);
+            check_answers();
+        }
+    }
+
+    void run_until(const std::function<bool(Bench &)> &done, double limit, const char *what) {
+        double end = now + limit;
+        while (!done(*this)) {
+            if (now >= end) {
+                fail("timed out waiting for %s", what);
+                return;
+            }
+            step();
+            check_answers();
+        }
+    }
+
+    void start() {
+        run_for(200000);
+        dut->host_rst_n = 1;
+        dut->bridge_rst_n = 1;
+        dut->core_rst_n = 1;
+        bridge_reset = false;
+        run_until([](Bench &bench) { return bool(bench.dut->link_up); }, 200e6, "link up");
+        send_sync(pick(0, 20));
+    }
+
+    void core_reset_pulse(int cycles) {
+        for (auto &request : outstanding) request.reset_window = true;
+        reset_window = true;
+        core_reset = true;
+        dut->core_rst_n = 0;
+        dut->eval();
+        run_for(cycles * core_period);
+        core_reset = false;
+        dut->core_rst_n = 1;
+        window_end = core_cycles + 200;
+    }
+
+    void drain(double limit) {
+        run_until([](Bench &bench) { return bench.outstanding.empty() && bench.host_words.empty(); }, limit,
+                  "every answer");
+    }
+
+    void keep_busy(int queue_words) {
+        while (int(chip_in.size()) < queue_words) {
+            if (chance(0.03))
+                send_bad();
+            else
+                send_random_good();
+        }
+    }
+};
+
+// ---------------------------------------------------------------------------
+// Tests
+// ---------------------------------------------------------------------------
+int test_stream(Bench &bench) {
+    bench.txe_block = 0.15;
+    bench.rxf_block = 0.2;
+    bench.core_ready_rate = 0.7;
+    bench.start();
+    for (int round = 0; round < 1500; round++) {
+        bench.send_random_good();
+        bench.run_for(bench.pick(0, 3) * bench.host_period);
+    }
+    bench.drain(5e9);
+    if (bench.answers < 1500) bench.fail("only %llu answers", (unsigned long long)bench.answers);
+    if (bench.link_drops) bench.fail("link dropped %d times", bench.link_drops);
+    return bench.errors;
+}
+
+int test_headers(Bench &bench) {
+    bench.start();
+    for (int round = 0; round < 600; round++) {
+        if (round % 3 == 0)
+            bench.send_bad();
+        else
+            bench.send_random_good();
+        // Idle fill between packets is dropped without an answer
+        if (bench.chance(0.2)) bench.send_words(std::vector<uint32_t>(bench.pick(1, 120), SYNC_WORD));
+        bench.run_for(bench.pick(0, 2) * bench.host_period);
+    }
+    bench.drain(5e9);
+    if (bench.bad_answers < 150) bench.fail("only %llu BAD_PACKET answers", (unsigned long long)bench.bad_answers);
+    return bench.errors;
+}
+
+int test_core_reset(Bench &bench) {
+    auto *root = bench.dut->rootp;
+    bench.txe_block = 0.3;
+    bench.start();
+
+    // Mid-response: a long trace answer is being forwarded
+    for (int round = 0; round < 20; round++) bench.send_good(7);
+    bench.run_until([root](Bench &) { return root->dunbar_host_bridge__DOT__stream__DOT__answer == 1 &&
+                                             root->dunbar_host_bridge__DOT__stream__DOT__sent > 5; },
+                    50e6, "a response in flight");
+    bench.core_reset_pulse(300);
+    bench.drain(5e9);
+
+    // Mid-packet: a pose is being passed to the core
+    bench.txe_block = 0.05;
+    for (int round = 0; round < 30; round++) bench.send_good(0);
+    bench.run_until([root](Bench &) { return root->dunbar_host_bridge__DOT__stream__DOT__parse == 2 &&
+                                             root->dunbar_host_bridge__DOT__stream__DOT__to_core; },
+                    50e6, "a packet in flight");
+    bench.core_reset_pulse(250);
+    bench.drain(5e9);
+
+    // A request that arrives as the reset ends
+    bench.run_for(1e6);
+    bench.reset_window = true;
+    bench.core_reset = true;
+    bench.dut->core_rst_n = 0;
+    bench.run_for(100 * bench.core_period);
+    bench.send_good(1);
+    bench.core_reset = false;
+    bench.dut->core_rst_n = 1;
+    bench.window_end = bench.core_cycles + 200;
+    bench.drain(2e9);
+
+    // Random resets under load
+    for (int round = 0; round < 6; round++) {
+        bench.keep_busy(300);
+        bench.run_for(bench.pick(1000, 20000) * bench.host_period, [](Bench &b) { b.keep_busy(100); });
+        bench.core_reset_pulse(bench.pick(3, 400));
+    }
+    bench.drain(10e9);
+    if (bench.in_reset_answers == 0) bench.fail("no IN_RESET answer was seen");
+    if (bench.padded_answers == 0) bench.fail("no padded answer was seen");
+    if (bench.link_drops) bench.fail("a core reset dropped the link");
+    std::printf("%s: %llu answers, %llu in reset, %llu padded\n", bench.name.c_str(),
+                (unsigned long long)bench.answers, (unsigned long long)bench.in_reset_answers,
+                (unsigned long long)bench.padded_answers);
+    return bench.errors;
+}
+
+int test_watchdog(Bench &bench, double host_period) {
+    bench.host_period = host_period;
+    bench.next_host = host_period / 4;
+    bench.start();
+    int drops_after_up = bench.link_drops;
+    bench.run_for(2e9, [](Bench &b) {
+        if (b.chip_in.size() < 20 && b.chance(0.01)) b.send_random_good();
+    });
+    bench.drain(2e9);
+    if (bench.link_drops != drops_after_up) bench.fail("false link loss, %d drops", bench.link_drops);
+    return bench.errors;
+}
+
+int test_clock_stop(Bench &bench) {
+    bench.start();
+    bench.run_for(50e6, [](Bench &b) { b.keep_busy(50); });
+
+    // Stop the host clock and time the loss
+    double stopped = bench.now;
+    bench.host_running = false;
+    int drops = bench.link_drops;
+    bench.run_until([drops](Bench &b) { return b.link_drops > drops; }, 20e6, "link loss");
+    double detect = (bench.last_drop_time - stopped) / bench.core_period;
+    if (detect > 72) bench.fail("loss seen after %.1f core cycles", detect);
+    std::printf("%s: loss seen %.1f core cycles after the clock stopped\n", bench.name.c_str(), detect);
+
+    // The host restarts, purges what it held and resynchronizes
+    bench.run_for(20e6);
+    bench.outstanding.clear();
+    bench.host_words.clear();
+    bench.chip_in.clear();
+    bench.next_host = bench.now + bench.host_period / 2;
+    bench.host_running = true;
+    double restart = bench.now;
+    bench.run_until([](Bench &b) { return bool(b.dut->link_up); }, 100e6, "link up after restart");
+    double cycles = (bench.now - restart) / bench.host_period;
+    if (cycles < 1024) bench.fail("link up after only %.0f host cycles", cycles);
+    if (bench.chip_resets < 2) bench.fail("chip reset was not pulsed");
+    bench.run_for(1e6);
+    if (!bench.host_words.empty()) bench.fail("%zu words came out before the sync", bench.host_words.size());
+    bench.send_sync(37);
+    for (int round = 0; round < 200; round++) bench.send_random_good();
+    bench.drain(5e9);
+    return bench.errors;
+}
+
+int test_drain_timeout(Bench &bench) {
+    bench.start();
+    bench.drain(2e9);
+    bench.drain_limit = 3000;
+
+    // The chip stops taking words, so results back up into the core
+    bench.txe_forced_high = true;
+    int drops = bench.link_drops;
+    bench.run_until([drops](Bench &b) {
+        if (b.chip_in.size() < 10) b.send_good(7);
+        return b.link_drops > drops;
+    }, 2e9, "drain timeout");
+    bench.txe_forced_high = false;
+
+    // The host gives up on what it sent and resynchronizes
+    bench.run_until([](Bench &b) { return !b.dut->link_up; }, 1e6, "link_up to fall");
+    bench.run_until([](Bench &b) { return bool(b.dut->link_up); }, 200e6, "link up after the timeout");
+    bench.run_for(1e6);
+    if (!bench.host_words.empty()) bench.fail("%zu words came out before the sync", bench.host_words.size());
+    bench.outstanding.clear();
+    bench.host_words.clear();
+    bench.send_sync(81);
+    for (int round = 0; round < 300; round++) bench.send_random_good();
+    bench.drain(5e9);
+    if (bench.chip_resets < 2) bench.fail("chip reset was not pulsed");
+    return bench.errors;
+}
+
+}  // namespace
+
+int main(int argc, char **argv) {
+    Verilated::commandArgs(argc, argv);
+    const char *only = argc > 1 && argv[1][0] != '+' ? argv[1] : nullptr;
+    struct Case {
+        const char *name;
+        std::function<int(Bench &)> run;
+    };
+    std::vector<Case> cases = {
+        {"stream", test_stream},
+        {"headers", test_headers},
+        {"core_reset", test_core_reset},
+        {"watchdog_exact", [](Bench &b) { return test_watchdog(b, 10000.0); }},
+        {"watchdog_fast", [](Bench &b) { return test_watchdog(b, 10000.0 * (1 - 100e-6)); }},
+        {"watchdog_slow", [](Bench &b) { return test_watchdog(b, 10000.0 * (1 + 100e-6)); }},
+        {"clock_stop", test_clock_stop},
+        {"drain_timeout", test_drain_timeout},
+    };
+    int passed = 0, failed = 0;
+    uint32_t seed = 1;
+    for (const auto &test : cases) {
+        seed++;
+        if (only && std::strcmp(only, test.name) != 0) continue;
+        Bench bench(test.name, seed);
+        int errors = test.run(bench);
+        bench.dut->final();
+        std::printf("%s: %s (%d errors, %llu answers)\n", test.name, errors ? "FAIL" : "PASS", errors,
+                    (unsigned long long)bench.answers);
+        (errors ? failed : passed)++;
+    }
+    std::printf("%d passed, %d failed\n", passed, failed);
+    return failed ? 1 : 0;
+}
