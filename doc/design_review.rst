@@ -74,9 +74,9 @@ The findings are given in the following table.
        response was sent. After a link loss the next readback began with
        stale words.
      - high
-     - The readback is aborted at the SDRAM side, the bridge pads the
-       response with filler and status ABORTED, and a read during an SDRAM
-       reset gets IN_RESET.
+     - The readback is aborted at the SDRAM side and the bridge pads the
+       response with filler, under status ABORTED if its header is not yet
+       sent. A read during an SDRAM reset gets IN_RESET.
      - not yet written
    * - R7
      - With half a pose packet in the host FIFO, a core reset of its read
@@ -169,8 +169,9 @@ The findings are given in the following table.
        core reset read 0xDEADDEAD, whose hit bits 0xAD show boxes 1, 4 and 6
        clear.
      - high
-     - The bridge sends a header only when the whole response is in its
-       host-domain buffer, so its status holds for every word after it.
+     - Filler after an OK header marks a response cut short. No result word
+       and no trace record can equal the filler word, so the host can always
+       tell.
      - not yet written
    * - D2
      - The plan's worst case of 600 words a box is exceeded. A cube at 176.5

@@ -147,15 +147,19 @@ word are given in the specification (Voxel Collision Checker Prototype:
 Specification, section 7). Every request is answered by exactly one response,
 and the responses return in request order.
 
-The bridge sends a response header only when the whole response is in its
-own buffer in the host domain. The status in the header therefore holds for
-every word that follows it, and filler words are never sent under status OK.
+A response whose header has been sent when the logic behind it is reset is
+completed to its stated length with filler words (0xDEADDEAD), and its header
+keeps status OK. The host must take filler words after an OK header as a
+response cut short. No result word and no trace record can equal the filler
+word, because reason bits 7:5 of a result are always zero and a record never
+holds bank code 6.
 
-After a link loss, the bridge holds host_reset_n low to empty the chip's
-buffers. It then discards every word until it has seen a run of at least 96
-words of 0xFFFFFFFF followed by a SYNC header, and the SYNC response is the
-first word it sends. No legal packet contains such a run, because the longest
-payload is 81 words and no opcode is 0xFF.
+After a link loss, the bridge holds host_reset_n low for 1,024 core cycles to
+empty the chip's buffers. After every release of the host domain it discards
+every word until it has seen a run of at least 96 words of 0xFFFFFFFF
+followed by a SYNC header, and the SYNC response is the first word it sends.
+The bridge's own answers, flow control and timeouts are given in the
+specification (sections 7.3 to 7.8).
 
 4 Registers
 ===========
@@ -255,14 +259,14 @@ Every asynchronous FIFO is reset on both sides together whenever either
 domain is reset, so no FIFO is reset on one side alone. No port accepts a
 transfer while the logic behind it is in reset.
 
-The bridge keeps an ordered list of the requests that it has passed on and
-not yet answered, with their response lengths. A core reset alone deletes
-every request in the core and every response not yet complete in the
-bridge's buffer. The bridge answers each request in its list, in order, with
-status IN_RESET, and answers every request that arrives during the reset the
-same way. Because a header is sent only with its whole response, no response
-is ever cut after its header. An IN_RESET response is one word, except for
-TRACE_READ (specification, section 8.5).
+The bridge keeps an ordered list of the requests that it has accepted and
+not yet answered, with their response lengths. A core reset alone loses
+every answer that the core still owed. The bridge finishes the packet that
+it is passing, discarding its remaining words, completes a response whose
+header has been sent with filler words, and answers every other request in
+its list, and every request that arrives before the core side is out of
+reset, with status IN_RESET in list order. An IN_RESET response is one word,
+except for TRACE_READ, whose response always has 1 + count words.
 
 An SDRAM reset alone aborts a trace read in progress and completes its
 response with filler words and status ABORTED. A TRACE_READ during an SDRAM

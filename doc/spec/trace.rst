@@ -160,23 +160,22 @@ and capture goes on. Every response to a TRACE_READ with a legal count has
 1 + count words whatever its status, and filler words take the place of the
 records when the status is not OK.
 
-The bridge collects the records of a read in its own response buffer in the
-host domain and sends the response header only when every record is in that
-buffer or the read has been aborted. The header's status is sent ahead of the
-records, so this is the only point at which an abort can still be reported.
 A read that is not aborted is answered with status OK and its records in
-address order.
+address order. No record equals the filler word 0xDEADDEAD, because the bank
+2 code of that word would be 6, so filler can always be told from records.
 
 8.6 Resets and link loss
 ------------------------
 
 An SDRAM reset or a link loss aborts a read in progress at the SDRAM side.
 After an SDRAM reset alone, the bridge completes the open response to its
-stated length of 1 + count words with filler words in place of every record
-that had not reached its response buffer, and with status ABORTED, so every
-later response follows in order. After a link loss, the host domain is reset
-with its response buffer, the aborted read is never answered, and the first
-read after reconnection starts with the record at its own first address.
+stated length of 1 + count words, with filler words in place of every record
+that it had not yet received, so every later response follows in order. If
+the response header has not yet been sent, its status is ABORTED. If it has,
+its status stays OK, and the host takes the first filler word as the end of
+the records read (section 7.3). After a link loss, the host domain is reset,
+the aborted read is never answered, and the first read after reconnection
+starts with the record at its own first address.
 
 An SDRAM reset alone also returns capture to idle. The records that the core
 forms during the reset are dropped and counted, and the contents of the
