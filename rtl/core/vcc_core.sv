@@ -255,14 +255,35 @@ module vcc_core
   logic [31:0] order_data;
   logic        order_full;
 
+  logic        request_valid;
+  logic        request_ready;
+  logic [31:0] request_data;
+  logic        request_first;
+  logic        request_last;
+
+  // Input slice, emptied while the link is down
+  vcc_skid #(
+    .WIDTH (34)
+  ) u_input (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .flush     (!link_up),
+    .in_valid  (req_valid),
+    .in_ready  (req_ready),
+    .in_data   ({req_first, req_last, req_data}),
+    .out_valid (request_valid),
+    .out_ready (request_ready),
+    .out_data  ({request_first, request_last, request_data})
+  );
+
   vcc_dispatch u_dispatch (
     .clk             (clk),
     .rst_n           (rst_n),
-    .req_valid       (req_valid),
-    .req_ready       (req_ready),
-    .req_data        (req_data),
-    .req_first       (req_first),
-    .req_last        (req_last),
+    .req_valid       (request_valid),
+    .req_ready       (request_ready),
+    .req_data        (request_data),
+    .req_first       (request_first),
+    .req_last        (request_last),
     .link_up         (link_up),
     .link_drop       (link_drop),
     .scheduler_clean (scheduler_clean),

@@ -389,6 +389,7 @@ module tb_core;
     for (int index = 0; index < 6; index++)
       pose(8'd5, 32'h4000 + index, script, pose_result(8'd5, script, 1'b1));
     load_begin(8'd7, 32'h0000_0400);
+    reg_read(32'h006, 32'h0000_0400);
     pose(8'd7, 32'h4100, script, invalid_result(8'd7, REASON_INVALID));
     map_brick(9);
     map_nodes(10, 64);
@@ -433,6 +434,8 @@ module tb_core;
     expect_packet('{header(OP_REG_READ, ST_BAD_PACKET, 0)});
     send('{header(OP_REG_READ, 0, 1), 32'd0, 32'd0});
     expect_packet('{header(OP_REG_READ, ST_BAD_PACKET, 0)});
+    send('{32'hFFFF_FFFF});
+    send('{32'hFFFF_FFFF, 32'hFFFF_FFFF});
     reg_read(32'h000, 32'h564F5843);
     finish_test("trace, sync and malformed packets", baseline);
   endtask
@@ -448,7 +451,7 @@ module tb_core;
     reg_write(32'h015, 32'hC000_0000 | 32'd30);
     map_nodes(20, 2);
     reg_read(32'h015, 32'h4000_0000 | 32'd30);
-    map_brick(6);
+    map_brick(6 + BRICKS);
     map_commit(2, 2, ST_OK);
     wait_responses();
     data = slice_value(5, 2);
@@ -456,8 +459,8 @@ module tb_core;
           "injected brick word");
     data = slice_value(5, 1);
     check(dut.u_gather.memory[1][5] === {secded72_check(data), data}, "neighbour slice");
-    data = slice_value(6, 2);
-    check(dut.u_gather.memory[2][6] === {secded72_check(data), data}, "next brick clean");
+    data = slice_value(6 + BRICKS, 2);
+    check(dut.u_gather.memory[2][6] === {secded72_check(data), data}, "next brick clean, index wrapped");
     node = node_value(20);
     check(dut.u_node_store.memory[20] === ({secded36_check(node), node} ^ (36'(1) << 30)),
           "injected node");
@@ -593,6 +596,13 @@ module tb_core;
   initial begin
     #1 rst_n = 1'b0;
     repeat (5) @(negedge clk);
+    req_valid = 1'b1;
+    #1;
+    if (req_ready) begin
+      failed++;
+      $display("FAIL request port ready in reset");
+    end
+    req_valid = 1'b0;
     rst_n = 1'b1;
     repeat (5) @(negedge clk);
 

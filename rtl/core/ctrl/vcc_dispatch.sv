@@ -117,26 +117,25 @@ module vcc_dispatch
     endcase
   end
 
-  // Map data waits at its header until every queued barrier has run
+  // Every header after LOAD_BEGIN waits until the barrier has run
   always_comb begin
     header_drop_status = ST_BAD_PACKET;
-    header_can         = !order_full;
+    header_can         = !order_full && barriers_queued == 0;
     header_class       = C_DROP;
     if (length_allowed) begin
       case (header_opcode)
         OP_POSE: begin
           header_class = C_POSE;
-          header_can   = !order_full && slot_free;
+          header_can   = !order_full && barriers_queued == 0 && slot_free;
         end
         OP_LOAD_BEGIN: begin
           header_class = C_BARRIER;
-          header_can   = !order_full && slot_free;
+          header_can   = !order_full && barriers_queued == 0 && slot_free;
         end
         OP_REG_READ, OP_REG_WRITE: header_class = C_REGISTER;
         OP_TRACE_READ:             header_class = C_TRACE;
         OP_SYNC:                   header_class = C_SYNC;
         default: begin
-          header_can = !order_full && barriers_queued == 0;
           if (loading) begin
             header_class = C_MAP;
           end else begin
@@ -164,6 +163,7 @@ module vcc_dispatch
   logic [3:0]  box_word;
   logic        reg_issued;
 
+  logic        idle_fill;
   logic        header_take;
   logic        payload_take;
   logic        finish;
@@ -176,13 +176,15 @@ module vcc_dispatch
     req_ready = 1'b0;
     if (link_up) begin
       if (state == S_HEADER)
-        req_ready = !req_first || header_can;
+        req_ready = !req_first || idle_fill || header_can;
       else if (state == S_PAYLOAD)
         req_ready = packet_class != C_MAP || word_ready;
     end
   end
 
-  assign header_take  = state == S_HEADER && req_valid && req_ready && req_first;
+  // An all-ones word where a header is expected is idle fill, and is dropped
+  assign idle_fill    = req_data == 32'hFFFF_FFFF;
+  assign header_take  = state == S_HEADER && req_valid && req_ready && req_first && !idle_fill;
   assign payload_take = state == S_PAYLOAD && req_valid && req_ready;
 
   // A packet ends on req_last, and its length is checked there

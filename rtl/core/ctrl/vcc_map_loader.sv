@@ -106,11 +106,10 @@ module vcc_map_loader
 
   logic [6:0]            position;
   logic [6:0]            word_count;
-  logic [31:0]           brick_index;
-  logic [31:0]           node_index;
+  logic [BRICK_BITS-1:0] brick_index;
+  logic [NODE_BITS-1:0]  node_index;
   logic [31:0]           low_word;
   logic [31:0]           commit_bricks;
-  logic                  packet_bad;
 
   assign position = command_first ? 7'd0 : word_count;
 
@@ -120,13 +119,11 @@ module vcc_map_loader
   logic [63:0]           slice_data;
   logic [71:0]           slice_word;
   logic [71:0]           brick_flip;
-  logic                  brick_in_range;
   logic                  inject_brick;
 
   assign brick_write    = command_op == OP_BRICK && position != 0 && position <= 16 && !position[0];
   assign slice          = 3'((position >> 1) - 7'd1);
   assign slice_data     = {command_data, low_word};
-  assign brick_in_range = brick_index < BRICKS;
   assign inject_brick   = inject[31] && !inject[30] && inject[18:16] == slice;
   assign brick_flip     = (72'(1) << inject[6:0]) | (inject[15] ? 72'(1) << inject[14:8] : 72'(0));
   assign slice_word     = {secded72_check(slice_data), slice_data} ^ (inject_brick ? brick_flip : 72'(0));
@@ -135,11 +132,9 @@ module vcc_map_loader
   logic                  node_write;
   logic [35:0]           node_word;
   logic [35:0]           node_flip;
-  logic                  node_in_range;
   logic                  inject_node;
 
   assign node_write    = command_op == OP_NODES && position != 0 && position <= 64;
-  assign node_in_range = node_index < NODES;
   assign inject_node   = inject[31] && inject[30];
   assign node_flip     = (36'(1) << inject[6:0]) | (inject[15] ? 36'(1) << inject[14:8] : 36'(0));
   assign node_word     = {secded36_check(command_data[28:0]), command_data[28:0]} ^
@@ -148,19 +143,16 @@ module vcc_map_loader
   // Packet status on its last word
   logic [7:0]            last_status;
   logic                  commit_match;
-  logic                  bad_now;
+  logic                  brick_short;
 
   assign commit_match = bricks_loaded == commit_bricks && nodes_loaded == command_data;
-  assign bad_now      = (packet_bad && position != 0) ||
-                        (brick_write && !brick_in_range) ||
-                        (node_write && !node_in_range) ||
-                        (command_op == OP_BRICK && position != 16);
+  assign brick_short      = command_op == OP_BRICK && position != 16;
 
   always_comb begin
     last_status = ST_OK;
     if (!loading)
       last_status = ST_NOT_LOADING;
-    else if (!command_length_ok || bad_now)
+    else if (!command_length_ok || brick_short)
       last_status = ST_BAD_PACKET;
     else if (command_op == OP_COMMIT && !commit_match)
       last_status = ST_BAD_COUNT;
@@ -184,7 +176,6 @@ module vcc_map_loader
       node_index     <= '0;
       low_word       <= '0;
       commit_bricks  <= '0;
-      packet_bad     <= 1'b0;
       word_status    <= ST_OK;
       bank_we_q      <= '0;
       bank_addr      <= '0;
@@ -215,9 +206,8 @@ module vcc_map_loader
             if (position != 7'h7F)
               word_count <= position + 7'd1;
             if (position == 0) begin
-              packet_bad    <= 1'b0;
-              brick_index   <= command_data;
-              node_index    <= command_data;
+              brick_index   <= command_data[BRICK_BITS-1:0];
+              node_index    <= command_data[NODE_BITS-1:0];
               commit_bricks <= command_data;
             end
             if (command_op == OP_BRICK && position[0])
@@ -225,28 +215,20 @@ module vcc_map_loader
 
             // Brick slice
             if (brick_write) begin
-              if (brick_in_range) begin
-                bank_we_q      <= BANKS'(1) << slice;
-                bank_addr      <= brick_index[BRICK_BITS-1:0];
-                bank_data      <= slice_word;
-                inject_applied <= inject_brick;
-              end else begin
-                packet_bad <= 1'b1;
-              end
+              bank_we_q      <= BANKS'(1) << slice;
+              bank_addr      <= brick_index;
+              bank_data      <= slice_word;
+              inject_applied <= inject_brick;
             end
 
             // Node payload
             if (node_write) begin
-              node_index <= node_index + 1'b1;
-              if (node_in_range) begin
-                node_we_q      <= 1'b1;
-                node_addr      <= node_index[NODE_BITS-1:0];
-                node_data      <= node_word;
-                nodes_loaded   <= nodes_loaded + 1'b1;
-                inject_applied <= inject_node;
-              end else begin
-                packet_bad <= 1'b1;
-              end
+              node_index     <= node_index + 1'b1;
+              node_we_q      <= 1'b1;
+              node_addr      <= node_index;
+              node_data      <= node_word;
+              nodes_loaded   <= nodes_loaded + 1'b1;
+              inject_applied <= inject_node;
             end
 
             // End of packet

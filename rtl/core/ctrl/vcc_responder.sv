@@ -105,23 +105,24 @@ module vcc_responder
   logic [31:0] data;
   logic [31:0] result;
   logic [8:0]  index;
+  logic [31:0] word;
+  logic        word_last;
+  logic        word_ready;
   logic        accepted;
-  logic [7:0]  poses_waiting;
 
   assign order_pop = !busy && link_up && !order_empty && (!needs_result || !result_empty);
-  assign rsp_valid = busy && link_up;
-  assign rsp_last  = index == count;
-  assign accepted  = rsp_valid && rsp_ready;
+  assign word_last = index == count;
+  assign accepted  = busy && word_ready;
 
   always_comb begin
     if (index == 0)
-      rsp_data = {opcode, status, 7'd0, count};
+      word = {opcode, status, 7'd0, count};
     else if (kind == KIND_FILL)
-      rsp_data = FILLER_WORD;
+      word = FILLER_WORD;
     else if (kind == KIND_POSE && index == 2)
-      rsp_data = result;
+      word = result;
     else
-      rsp_data = data;
+      word = data;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -147,17 +148,39 @@ module vcc_responder
       index  <= '0;
     end else if (accepted) begin
       index <= index + 1'b1;
-      if (rsp_last)
+      if (word_last)
         busy <= 1'b0;
     end
   end
+
+  // Output slice, emptied while the link is down
+  logic pose_end;
+  logic delivered;
+
+  vcc_skid #(
+    .WIDTH (34)
+  ) u_output (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .flush     (!link_up),
+    .in_valid  (busy),
+    .in_ready  (word_ready),
+    .in_data   ({word_last && kind == KIND_POSE, word_last, word}),
+    .out_valid (rsp_valid),
+    .out_ready (rsp_ready),
+    .out_data  ({pose_end, rsp_last, rsp_data})
+  );
+
+  assign delivered = rsp_valid && rsp_ready && link_up;
 
   // ==========================================================================
   // Pose accounting
   // ==========================================================================
 
-  // Every pose that has an entry but no finished response is lost on a link
-  // loss, including the one being written.
+  // Every pose that has an entry but whose response has not left the port is
+  // lost on a link loss, including one that is partly sent.
+  logic [7:0] poses_waiting;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       poses_waiting <= '0;
@@ -165,10 +188,10 @@ module vcc_responder
       poses_waiting <= '0;
     else
       poses_waiting <= poses_waiting + 8'(order_push && order_kind == KIND_POSE)
-                                     - 8'(accepted && rsp_last && kind == KIND_POSE);
+                                     - 8'(delivered && pose_end);
   end
 
   assign results_dropped = link_drop ? poses_waiting : 8'd0;
-  assign result_written  = accepted && rsp_last && kind == KIND_POSE;
+  assign result_written  = delivered && pose_end;
 
 endmodule
