@@ -77,6 +77,8 @@ struct Box {
   Walk              walk;
   uint8_t           tag  = 0;
   int               slot = -1;
+  long              taken = 0;
+  long              finished = 0;
   bool              done = false;
   std::vector<Word> issued;
 };
@@ -99,8 +101,9 @@ class Bench {
   Map   map;
   Frame frame;
   Stubs stubs;
-  long  node_reads = 0;
-  long  cycles     = 0;
+  long  node_reads    = 0;
+  long  cycles        = 0;
+  long  first_request = -1;   // cycle of the run's first node request
 
   // Runs the boxes to completion and checks every result. Returns the boxes
   // for further checks by the caller.
@@ -197,6 +200,7 @@ std::vector<Box> Bench::run(const std::vector<std::pair<std::string, BoxRecord>>
     boxes[i].expect = check_box(map, frame, boxes[i].record);
   }
 
+  first_request = -1;
   dut_->map_inv_pitch = frame.inv_pitch & 0x3FFFF;
   for (int k = 0; k < 3; ++k) dut_->map_origin[k] = uint32_t(frame.origin[k]);
 
@@ -283,6 +287,7 @@ std::vector<Box> Bench::run(const std::vector<std::pair<std::string, BoxRecord>>
       report(false, "node request held until granted");
     if (dut_->idle && (dut_->win_valid || dut_->node_req))
       report(false, "idle lane holds work");
+    if (dut_->node_req && first_request < 0) first_request = cycles;
     req_last = dut_->node_req;
     gnt_last = dut_->node_gnt;
     addr_last = dut_->node_addr;
@@ -301,6 +306,7 @@ std::vector<Box> Bench::run(const std::vector<std::pair<std::string, BoxRecord>>
           else
             slot_boxes[box->slot].pop_front();
         }
+        box->finished = cycles;
         finish(*box);
         completed++;
       }
@@ -314,6 +320,7 @@ std::vector<Box> Bench::run(const std::vector<std::pair<std::string, BoxRecord>>
         slot_boxes[box.slot].push_back(&box);
       }
       by_tag[box.tag] = &box;
+      box.taken = cycles;
       offering = false;
       gap = stubs.offer_gap ? int(random_() % (stubs.offer_gap + 1)) : 0;
       next++;
@@ -453,6 +460,8 @@ void deep_descent(Bench& bench) {
   const long used = bench.node_reads - reads;
   report(used == NODE_LEVELS, "six node reads for one brick",
          "read " + std::to_string(used) + " nodes");
+  report(bench.first_request - boxes[0].taken == 69, "first node request 69 cycles after the box",
+         std::to_string(bench.first_request - boxes[0].taken) + " cycles");
 }
 
 void rotated_clear(Bench& bench) {
@@ -497,6 +506,10 @@ void size_cap(Bench& bench) {
 
   auto boxes = bench.run({{"box just over the cap", above}, {"box at the cap", at},
                           {"third axis over the cap", third}});
+  const long alone = boxes[0].finished - boxes[0].taken;
+  const long later = boxes[2].finished - boxes[2].taken;
+  report(alone == 15 && (later == 15 || later == 16), "oversize result 15 cycles after the box",
+         std::to_string(alone) + " and " + std::to_string(later) + " cycles");
   report(boxes[0].expect.reason == REASON_OVERSIZE && boxes[2].expect.reason == REASON_OVERSIZE &&
              boxes[1].walk.transform.rasterized(),
          "cap case set up");
@@ -562,6 +575,41 @@ void data_errors(Bench& bench) {
   bench.map.flip_brick_bit(middle.brick, middle.slice, 3);
   bench.map.flip_brick_bit(middle.brick, middle.slice, 40);
   bench.run({{"hit and uncorrectable word", box}});
+}
+
+// Back-to-back collision-free 24-voxel cubes with every bank granting at
+// once, which is the lane's own share of the pose rate of 500 cycles a box.
+void lane_rate(Bench& bench, std::mt19937_64& random) {
+  bench.frame = make_frame(0.01, 0.0, 0.0, 0.0);
+  const uint16_t half = half_for_cap(bench.frame);
+  std::uniform_real_distribution<double> uniform(0.0, 1.0);
+  std::vector<std::pair<std::string, BoxRecord>> records;
+  MapBuilder builder;
+  for (int i = 0; i < 40; ++i) {
+    std::array<double, 3> centre = {200 + 16 * uniform(random), 200 + 16 * uniform(random),
+                                    200 + 16 * uniform(random)};
+    ExactBox exact = make_box(bench.frame, centre, {12.0, 12.0, 12.0},
+                              i % 2 ? random_rotation(random) : identity_rotation());
+    exact.half = {half, half, half};
+    records.push_back({"rate box " + std::to_string(i), exact.record()});
+    allocate_around(builder, bench.frame, records.back().second, 0);
+  }
+  bench.map = builder.build();
+
+  const Stubs saved = bench.stubs;
+  bench.stubs = Stubs{1.0, 1, 0};
+  const long start = bench.cycles;
+  auto boxes = bench.run(records);
+  const double per_box = double(bench.cycles - start) / double(boxes.size());
+  long words = 0;
+  for (const Box& box : boxes) words += long(box.issued.size());
+  bench.stubs = saved;
+
+  char text[96];
+  std::snprintf(text, sizeof text, "%.1f cycles a box, %.1f words a box", per_box,
+                double(words) / double(boxes.size()));
+  std::printf("lane: rate %s\n", text);
+  report(per_box <= 500.0, "lane rate within 500 cycles a box", text);
 }
 
 // ----------------------------------------------------------------------------
@@ -681,6 +729,7 @@ int main(int argc, char** argv) {
   data_errors(bench);
 
   std::mt19937_64 random(seed);
+  lane_rate(bench, random);
   random_boxes(bench, random, count);
 
   std::printf("lane: seed %llu, %ld cycles, %ld words issued\n", (unsigned long long)seed,

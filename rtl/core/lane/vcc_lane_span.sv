@@ -81,6 +81,7 @@ module vcc_lane_span
   logic [7:0]                                   pair_rows;
   logic [7:0]                                   pair_slices;
   logic [1:0]                                   pair;
+  logic [1:0]                                   pair_end;
   logic [1:0][2:0][1:0][23:0]                   pair_value;     // [word][slab][bound]
 
   logic                                         word_valid;
@@ -110,6 +111,9 @@ module vcc_lane_span
   logic                                         take;
   logic                                         empty;
 
+  // The base stage refills only when it starts a cycle empty, which cuts the
+  // window's ready chain from the queue. The slice pairs take four cycles a
+  // brick, so the stage is always full again in time.
   always_comb begin
     for (int w = 0; w < 2; w++) begin
       word_pending[w] = (word_mask[w] != 0) && !word_placed[w];
@@ -121,9 +125,9 @@ module vcc_lane_span
     word_free  = !word_valid || word_clear;
 
     pair_step  = pair_valid && word_free;
-    pair_last  = pair_entry.marker || stopped[pair_entry.slot] || pair == 2'd3;
+    pair_last  = pair_entry.marker || stopped[pair_entry.slot] || pair == pair_end;
     pair_free  = !pair_valid || (pair_step && pair_last);
-    base_free    = !base_valid || pair_free;
+    base_free    = !base_valid;
     sum_free     = !sum_valid || base_free;
     product_free = !product_valid || sum_free;
     offset_free  = !offset_valid || product_free;
@@ -156,6 +160,8 @@ module vcc_lane_span
       if (base_free)    base_valid    <= sum_valid;
       if (pair_free)    pair_valid    <= base_valid;
       if (word_free)    word_valid    <= pair_step;
+      if (base_valid && pair_free)
+        base_valid <= 1'b0;
     end
   end
 
@@ -192,6 +198,38 @@ module vcc_lane_span
       lower_sum[j] = coef.lower_base[j] + sum[j];
       upper_sum[j] = coef.upper_base[j] + sum[j];
     end
+  end
+
+  // Row and slice steps, 0 to 7 times a coefficient
+  function automatic logic [7:0][20:0] multiples(input logic [17:0] k, input logic [20:0] k3,
+                                                 input logic [20:0] k5, input logic [20:0] k7);
+    multiples[0] = '0;
+    multiples[1] = 21'($signed(k));
+    multiples[2] = 21'($signed({k, 1'b0}));
+    multiples[3] = k3;
+    multiples[4] = 21'($signed({k, 2'b00}));
+    multiples[5] = k5;
+    multiples[6] = {k3[19:0], 1'b0};
+    multiples[7] = k7;
+  endfunction
+
+  // Only the pairs that hold a slice within lo_z to hi_z are evaluated
+  logic [1:0]                                   base_first;
+  logic [1:0]                                   base_last;
+  logic [2:0][7:0][20:0]                        slice_step;
+
+  always_comb begin
+    base_first = 2'd3;
+    base_last  = 2'd0;
+    for (int p = 3; p >= 0; p--)
+      if (base_slices[2*p +: 2] != 0)
+        base_first = 2'(p);
+    for (int p = 0; p < 4; p++)
+      if (base_slices[2*p +: 2] != 0)
+        base_last = 2'(p);
+
+    for (int j = 0; j < 3; j++)
+      slice_step[j] = multiples(coef.kz[j], coef.kz3[j], coef.kz5[j], coef.kz7[j]);
   end
 
   always_ff @(posedge clk) begin
@@ -246,11 +284,12 @@ module vcc_lane_span
         pair_columns <= base_columns;
         pair_rows    <= base_rows;
         pair_slices  <= base_slices;
-        pair         <= '0;
+        pair         <= base_first;
+        pair_end     <= base_last;
         for (int j = 0; j < 3; j++)
           for (int b = 0; b < 2; b++) begin
-            pair_value[0][j][b] <= base[j][b];
-            pair_value[1][j][b] <= base[j][b] + 24'($signed(coef.kz[j]));
+            pair_value[0][j][b] <= base[j][b] + 24'($signed(slice_step[j][{base_first, 1'b0}]));
+            pair_value[1][j][b] <= base[j][b] + 24'($signed(slice_step[j][{base_first, 1'b1}]));
           end
       end else if (pair_step) begin
         pair <= pair + 2'd1;
@@ -270,16 +309,8 @@ module vcc_lane_span
   logic [1:0][63:0]                             mask;
 
   always_comb begin
-    for (int j = 0; j < 3; j++) begin
-      row_step[j][0] = '0;
-      row_step[j][1] = 21'($signed(coef.ky[j]));
-      row_step[j][2] = 21'($signed({coef.ky[j], 1'b0}));
-      row_step[j][3] = coef.ky3[j];
-      row_step[j][4] = 21'($signed({coef.ky[j], 2'b00}));
-      row_step[j][5] = coef.ky5[j];
-      row_step[j][6] = {coef.ky3[j][19:0], 1'b0};
-      row_step[j][7] = coef.ky7[j];
-    end
+    for (int j = 0; j < 3; j++)
+      row_step[j] = multiples(coef.ky[j], coef.ky3[j], coef.ky5[j], coef.ky7[j]);
 
     for (int w = 0; w < 2; w++) begin
       for (int r = 0; r < 8; r++) begin

@@ -148,6 +148,14 @@ module vcc_lane_transform
     end
   end
 
+  // Products are taken rounded up to a 2^-14 unit
+  logic [2:0][21:0]           product_ceil;
+
+  always_comb begin
+    for (int m = 0; m < 3; m++)
+      product_ceil[m] = product[m][35:14] + 22'(product[m][13:0] != 0);
+  end
+
   always_ff @(posedge clk) begin
     if (enable) begin
       for (int m = 0; m < 3; m++) begin
@@ -167,13 +175,13 @@ module vcc_lane_transform
         case (step)
           7'd2:  centre_low[m] <= product[m];
           7'd3:  centre_sum[m] <= {product[m], 17'd0} + 53'(centre_low[m]) - {3'd0, pitch, 32'd0};
-          7'd4:  half[m]       <= 21'((product[m] + 36'd16383) >> 14);
-          7'd7:  aabb_half[m]  <= 15'(ERROR_BOUND) + 15'((product[m] + 36'd16383) >> 14);
-          7'd8,
-          7'd9:  aabb_half[m]  <= aabb_half[m] + 15'((product[m] + 36'd16383) >> 14);
-          7'd12: gate_reach[m] <= 20'(slab_half[m]) + 20'((product[m] + 36'd16383) >> 14);
+          7'd4:  half[m]       <= 21'(product_ceil[m]);
+          7'd12: gate_reach[m] <= 20'(slab_half[m]) + 20'(product_ceil[m]);
           default: ;
         endcase
+
+        if (step == 7'd7 || step == 7'd8 || step == 7'd9)
+          aabb_half[m] <= (step == 7'd7 ? 15'(ERROR_BOUND) : aabb_half[m]) + 15'(product_ceil[m]);
 
         if (step == 7'd4) begin
           if ($signed(centre_sum[m][52:18]) < -35'sd524288)
@@ -256,14 +264,20 @@ module vcc_lane_transform
   logic [2:0]                 same_sign_y;
   logic [2:0]                 same_sign_z;
   logic [2:0][33:0]           reach_shifted;
-  logic [2:0][35:0]           centre_base;
+  logic [35:0]                centre_base;
+  logic [2:0][35:0]           base_centre;
+  logic [2:0][35:0]           base_offset;
+
+  // Span-mode slabs are centred on the box, gate-mode slabs on zero
+  assign centre_base = 36'($signed({centre[0][19], centre[0]}) - 21'sd128) << 14;
 
   always_comb begin
     for (int j = 0; j < 3; j++) begin
       same_sign_y[j]   = rotation[1][j][15] == rotation[0][j][15];
       same_sign_z[j]   = rotation[2][j][15] == rotation[0][j][15];
       reach_shifted[j] = {reach[j], 14'd0};
-      centre_base[j]   = 36'($signed({centre[0][19], centre[0]}) - 21'sd128) << 14;
+      base_centre[j]   = span_mode[j] ? centre_base : 36'd0;
+      base_offset[j]   = span_mode[j] ? centre_base + 36'h3f_ffff : 36'hf_ffff_ffff;
     end
   end
 
@@ -302,13 +316,11 @@ module vcc_lane_transform
           out_coef.ky3[j] <= 21'($signed(out_coef.ky[j])) + 21'($signed({out_coef.ky[j], 1'b0}));
           out_coef.ky5[j] <= 21'($signed(out_coef.ky[j])) + 21'($signed({out_coef.ky[j], 2'b00}));
           out_coef.ky7[j] <= 21'($signed({out_coef.ky[j], 3'b000})) - 21'($signed(out_coef.ky[j]));
-          if (span_mode[j]) begin
-            out_coef.lower_base[j] <= centre_base[j] - 36'(reach_shifted[j]) + 36'h3f_ffff;
-            out_coef.upper_base[j] <= centre_base[j] + 36'(reach_shifted[j]);
-          end else begin
-            out_coef.lower_base[j] <= -36'(reach_shifted[j]) - 36'd1;
-            out_coef.upper_base[j] <= 36'(reach_shifted[j]);
-          end
+          out_coef.kz3[j] <= 21'($signed(out_coef.kz[j])) + 21'($signed({out_coef.kz[j], 1'b0}));
+          out_coef.kz5[j] <= 21'($signed(out_coef.kz[j])) + 21'($signed({out_coef.kz[j], 2'b00}));
+          out_coef.kz7[j] <= 21'($signed({out_coef.kz[j], 3'b000})) - 21'($signed(out_coef.kz[j]));
+          out_coef.lower_base[j] <= base_offset[j] - 36'(reach_shifted[j]);
+          out_coef.upper_base[j] <= base_centre[j] + 36'(reach_shifted[j]);
         end
       end
 

@@ -45,6 +45,7 @@ module vcc_lane_walker
     IDLE,
     FETCH,
     WAIT,
+    CHECK,
     SCAN,
     CLOSE
   } state_t;
@@ -64,9 +65,13 @@ module vcc_lane_walker
   assign abandon = stopped[slot];
 
   // --------------------------------------------------------------------------
-  // Node arrival
+  // Node check
   // --------------------------------------------------------------------------
 
+  // Node data are registered before use because they arrive late in the
+  // cycle, straight from the node store's decoder.
+  logic [21:0]                  node_word;
+  logic                         node_bad;
   logic [7:0]                   node_mask;
   logic [12:0]                  node_first;
   logic                         node_leaf;
@@ -78,9 +83,9 @@ module vcc_lane_walker
   logic [2:0]                   high_half;
   logic [7:0]                   in_range;
 
-  assign node_mask  = node_rdata[7:0];
-  assign node_first = node_rdata[20:8];
-  assign node_leaf  = node_rdata[21];
+  assign node_mask  = node_word[7:0];
+  assign node_first = node_word[20:8];
+  assign node_leaf  = node_word[21];
 
   always_comb begin
     node_count = '0;
@@ -154,7 +159,7 @@ module vcc_lane_walker
     end
   end
 
-  assign error     = state == WAIT && node_rvalid && !abandon && (node_rerr || malformed);
+  assign error     = state == CHECK && !abandon && (node_bad || malformed);
   assign busy      = state != IDLE;
   assign node_req  = state == FETCH;
 
@@ -179,7 +184,10 @@ module vcc_lane_walker
 
         WAIT:
           if (node_rvalid)
-            state <= (abandon || node_rerr || malformed) ? CLOSE : SCAN;
+            state <= CHECK;
+
+        CHECK:
+          state <= (abandon || node_bad || malformed) ? CLOSE : SCAN;
 
         SCAN:
           if (abandon || (scan_pending == 0 && level == 3'd0))
@@ -208,6 +216,11 @@ module vcc_lane_walker
       end
 
       if (state == WAIT && node_rvalid) begin
+        node_word <= node_rdata[21:0];
+        node_bad  <= node_rerr;
+      end
+
+      if (state == CHECK) begin
         level                    <= fetch_level;
         first_child[fetch_level] <= node_first;
         allocated[fetch_level]   <= node_mask;
