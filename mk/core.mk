@@ -44,3 +44,24 @@ core-test: $(CORE_BUILD)/asic/tb_core $(CORE_BUILD)/fpga/tb_core
 	awk '/^[0-9]+ passed, [0-9]+ failed/ { p += $$1; f += $$3; n++ } \
 	     END { if (n != 2) f += 2 - n; printf "%d passed, %d failed\n", p, f; exit f != 0 }' \
 	    $(CORE_BUILD)/asic.log $(CORE_BUILD)/fpga.log && exit $$result
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+# The hierarchy is kept, so that the report gives every unit its own count.
+# read_slang needs the DP16KD source for its parameters, as in fpga.mk.
+CORE_CELLS = $(shell yosys-config --datdir)/ecp5
+
+.PHONY: core-synth
+core-synth:
+	@mkdir -p $(CORE_BUILD)/synth
+	awk '/^\(\* blackbox \*\)$$/ {held = $$0; next} \
+	     held != "" && /^module DP16KD\(/ {print held; keep = 1} {held = ""} \
+	     keep {print} keep && /^endmodule/ {exit}' $(CORE_CELLS)/cells_sim.v > $(CORE_BUILD)/synth/dp16kd.v
+	yosys -q -l $(CORE_BUILD)/synth/synth.log -p "\
+	  read_verilog -lib +/ecp5/cells_sim.v; \
+	  read_slang --top vcc_core $(CORE_CELLS)/cells_bb.v $(CORE_BUILD)/synth/dp16kd.v \
+	    $(RTL_PKG) $(RTL_WRAP_FPGA) $(RTL_CORE); \
+	  synth_ecp5 -top vcc_core -nowidelut -noflatten; \
+	  tee -q -o $(CORE_BUILD)/synth/stat.txt stat"

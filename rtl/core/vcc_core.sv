@@ -260,14 +260,15 @@ module vcc_core
   logic [31:0] request_data;
   logic        request_first;
   logic        request_last;
+  logic        dispatch_flushing;
 
-  // Input slice, emptied while the link is down
+  // Input slice, held empty from a link loss until the core is clean
   vcc_skid #(
     .WIDTH (34)
   ) u_input (
     .clk       (clk),
     .rst_n     (rst_n),
-    .flush     (!link_up),
+    .flush     (!link_up || dispatch_flushing),
     .in_valid  (req_valid),
     .in_ready  (req_ready),
     .in_data   ({req_first, req_last, req_data}),
@@ -289,6 +290,7 @@ module vcc_core
     .scheduler_clean (scheduler_clean),
     .packet_open     (packet_open),
     .packet_dropped  (packet_dropped),
+    .flushing        (dispatch_flushing),
     .slot_free       (slot_free),
     .queue_we        (queue_we),
     .queue_waddr     (queue_waddr),

@@ -21,6 +21,7 @@ module vcc_dispatch
   input  logic        scheduler_clean,
   output logic        packet_open,
   output logic        packet_dropped,
+  output logic        flushing,
 
   // Pose queue
   input  logic        slot_free,
@@ -171,6 +172,7 @@ module vcc_dispatch
   logic [15:0] record_count;
 
   assign packet_open = state == S_PAYLOAD;
+  assign flushing    = state == S_FLUSH;
 
   always_comb begin
     req_ready = 1'b0;
