@@ -31,12 +31,15 @@ $(FPGA_BUILD)/synth.sha: FORCE
 	$(call input_hash,$(FPGA_SOURCES) mk/fpga.mk)
 
 # read_slang takes parameters only from primitives it parses itself, so the
-# parameterized ones come from the installed cell library as source
+# parameterized ones come from the installed cell library as source. The
+# input mux parameters are left out, because nextpnr rejects their defaults
+# when they appear on an instance.
 ECP5_CELLS = $(shell yosys-config --datdir)/ecp5
 
 $(FPGA_BUILD)/$(FPGA_TOP).json: $(FPGA_BUILD)/synth.sha
 	awk '/^\(\* blackbox \*\)$$/ {held = $$0; next} \
 	     held != "" && /^module DP16KD\(/ {print held; keep = 1} {held = ""} \
+	     keep && /parameter [A-Z0-9]+MUX / {next} \
 	     keep {print} keep && /^endmodule/ {exit}' $(ECP5_CELLS)/cells_sim.v > $(FPGA_BUILD)/dp16kd.v
 	yosys -q -l $(FPGA_BUILD)/synth.log -p "\
 	  read_verilog -lib +/ecp5/cells_sim.v; \

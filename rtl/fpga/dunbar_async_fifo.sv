@@ -38,17 +38,24 @@ module dunbar_async_fifo #(
     .clk(wclk), .rst_n(wrst_n), .d(rptr_gray), .q(rptr_gray_w)
   );
 
-  assign wfull  = wptr_gray == {~rptr_gray_w[PTR_BITS-1 -: 2], rptr_gray_w[PTR_BITS-3:0]};
-  assign wready = wrst_n && !wfull;
-  assign wpush  = wvalid && wready;
+  // Full is registered from the next pointer. A read pointer that moves in
+  // the same cycle frees the place one cycle later, which is only slower.
+  logic [PTR_BITS-1:0] wptr_next, wptr_gray_next;
+
+  assign wptr_next      = wptr + PTR_BITS'(wpush);
+  assign wptr_gray_next = to_gray(wptr_next);
+  assign wready         = wrst_n && !wfull;
+  assign wpush          = wvalid && wready;
 
   always_ff @(posedge wclk or negedge wrst_n)
     if (!wrst_n) begin
       wptr      <= '0;
       wptr_gray <= '0;
-    end else if (wpush) begin
-      wptr      <= wptr + 1'b1;
-      wptr_gray <= to_gray(wptr + 1'b1);
+      wfull     <= 1'b0;
+    end else begin
+      wptr      <= wptr_next;
+      wptr_gray <= wptr_gray_next;
+      wfull     <= wptr_gray_next == {~rptr_gray_w[PTR_BITS-1 -: 2], rptr_gray_w[PTR_BITS-3:0]};
     end
 
   // ---------------------------------------------------------------------------

@@ -39,53 +39,74 @@ module dunbar_host_stream
   // ---------------------------------------------------------------------------
   logic [31:0] rx_buffer [16];
   logic [4:0]  rx_head, rx_tail;
-  logic        word_valid, take;
-  logic [31:0] word;
+  logic        rx_any, load, word_valid, take;
+  logic [31:0] next_word, word;
 
-  assign rx_room    = (rx_tail - rx_head) <= 5'd12;
-  assign word_valid = rx_tail != rx_head;
-  assign word       = rx_buffer[rx_head[3:0]];
+  assign rx_room   = (rx_tail - rx_head) <= 5'd12;
+  assign rx_any    = rx_tail != rx_head;
+  assign next_word = rx_buffer[rx_head[3:0]];
+  assign load      = rx_any && (!word_valid || take);
 
   always_ff @(posedge clk)
     if (rx_valid) rx_buffer[rx_tail[3:0]] <= rx_data;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      rx_head <= '0;
-      rx_tail <= '0;
+      rx_head    <= '0;
+      rx_tail    <= '0;
+      word_valid <= 1'b0;
     end else begin
       if (rx_valid) rx_tail <= rx_tail + 1'b1;
-      if (take)     rx_head <= rx_head + 1'b1;
+      if (load)     rx_head <= rx_head + 1'b1;
+      if (load)      word_valid <= 1'b1;
+      else if (take) word_valid <= 1'b0;
     end
 
   // ---------------------------------------------------------------------------
   // Header check
   // ---------------------------------------------------------------------------
+  // The word is decoded as it leaves the buffer, so the parser sees flops
   logic [7:0]  opcode;
   logic [15:0] length;
-  logic        known, length_ok;
-  logic [8:0]  answer_length;
+  logic        known, length_ok, fill_word, sync_header, count_good;
+  logic [8:0]  answer_length, trace_length;
+  logic        next_known, next_length_ok;
+  logic [8:0]  next_answer_length;
+  logic [15:0] next_length;
 
-  assign opcode = word[31:24];
-  assign length = word[15:0];
+  assign opcode      = word[31:24];
+  assign length      = word[15:0];
+  assign next_length = next_word[15:0];
 
   always_comb begin
-    known         = 1'b1;
-    length_ok     = 1'b0;
-    answer_length = 9'd1;
-    case (opcode)
-      OP_POSE:       begin length_ok = length == 16'd81; answer_length = 9'd3; end
-      OP_REG_READ:   begin length_ok = length == 16'd1;  answer_length = 9'd2; end
-      OP_REG_WRITE:  length_ok = length == 16'd2;
-      OP_LOAD_BEGIN: length_ok = length == 16'd4;
-      OP_MAP_BRICK:  length_ok = length == 16'd17;
-      OP_MAP_NODES:  length_ok = length >= 16'd2 && length <= 16'd65;
-      OP_MAP_COMMIT: length_ok = length == 16'd2;
-      OP_TRACE_READ: length_ok = length == 16'd2;
-      OP_SYNC:       length_ok = length == 16'd0;
-      default:       known = 1'b0;
+    next_known         = 1'b1;
+    next_length_ok     = 1'b0;
+    next_answer_length = 9'd1;
+    case (next_word[31:24])
+      OP_POSE:       begin next_length_ok = next_length == 16'd81; next_answer_length = 9'd3; end
+      OP_REG_READ:   begin next_length_ok = next_length == 16'd1;  next_answer_length = 9'd2; end
+      OP_REG_WRITE:  next_length_ok = next_length == 16'd2;
+      OP_LOAD_BEGIN: next_length_ok = next_length == 16'd4;
+      OP_MAP_BRICK:  next_length_ok = next_length == 16'd17;
+      OP_MAP_NODES:  next_length_ok = next_length >= 16'd2 && next_length <= 16'd65;
+      OP_MAP_COMMIT: next_length_ok = next_length == 16'd2;
+      OP_TRACE_READ: next_length_ok = next_length == 16'd2;
+      OP_SYNC:       next_length_ok = next_length == 16'd0;
+      default:       next_known = 1'b0;
     endcase
   end
+
+  always_ff @(posedge clk)
+    if (load) begin
+      word          <= next_word;
+      known         <= next_known;
+      length_ok     <= next_length_ok;
+      answer_length <= next_answer_length;
+      fill_word     <= next_word == SYNC_WORD;
+      sync_header   <= next_word == {OP_SYNC, 24'd0};
+      count_good    <= next_length >= 16'd1 && next_length <= 16'd256;
+      trace_length  <= 9'd1 + 9'(next_word[8:0]);
+    end
 
   // ---------------------------------------------------------------------------
   // Request list
@@ -121,19 +142,17 @@ module dunbar_host_stream
   logic [15:0] remaining;
   logic        to_core, discard, trace, core_was_up, core_lost;
   logic [7:0]  packet_opcode;
-  logic [8:0]  packet_length, trace_length;
-  logic        last_word, idle_fill, header_good, header_bad, count_good;
+  logic [8:0]  packet_length;
+  logic        last_word, idle_fill, header_good, header_bad;
   logic [31:0] held [3];
   logic [1:0]  flush_index;
   logic        flush_done;
 
   assign core_lost   = core_was_up && !core_up;
   assign last_word   = parse == BODY && remaining == 16'd1;
-  assign idle_fill   = parse == HEADER && word == SYNC_WORD;
+  assign idle_fill   = parse == HEADER && fill_word;
   assign header_good = parse == HEADER && !idle_fill && known && length_ok;
   assign header_bad  = parse == HEADER && !idle_fill && !(known && length_ok);
-  assign count_good  = word[15:0] >= 16'd1 && word[15:0] <= 16'd256;
-  assign trace_length = 9'd1 + 9'(word[8:0]);
 
   // A trace read is held until its count has been checked, because a bad
   // count is answered here and never reaches the core
@@ -178,7 +197,7 @@ module dunbar_host_stream
     case (parse)
       HUNT: begin
         push_entry.opcode = OP_SYNC;
-        push              = take && word == {OP_SYNC, 24'd0} && sync_run == 7'(SYNC_RUN);
+        push              = take && sync_header && sync_run == 7'(SYNC_RUN);
       end
       HEADER: begin
         push_entry.opcode = opcode;
@@ -238,7 +257,7 @@ module dunbar_host_stream
       if (core_lost) to_core <= 1'b0;
 
       if (take) begin
-        if (word == SYNC_WORD) begin
+        if (fill_word) begin
           if (sync_run != 7'(SYNC_RUN)) sync_run <= sync_run + 1'b1;
         end else begin
           sync_run <= '0;
