@@ -1,0 +1,203 @@
+11 Protocol models
+==================
+
+Two Murphi models check the rules that the RTL of the host link and of the
+gather pipeline must follow. The link model (model/murphi/link.m) works on
+messages. The gather model (model/murphi/gather.m) works cycle by cycle. Both
+are checked with rumur by ``make model``, which runs outside CI and fails when
+rumur is not installed, when a verifier does not finish within 300 s, or when
+it reports an error. The numbered rules below are the decisions that the
+models had to make. The RTL follows them.
+
+11.1 Link model
+---------------
+
+The link model contains the host, the bridge chip's two buffers, the bridge
+in the host domain and the core's queues. The host runs a fixed program with
+map 1 already loaded: POSE 0 for map 1, REG_READ, LOAD_BEGIN for map 2,
+MAP_BRICK, MAP_COMMIT and POSE 1 for map 2. A pose hits in map 1 and is clear
+in map 2, so a pose checked against the wrong map gives a wrong hit bit. POSE
+and MAP_BRICK travel in two parts, so that a link loss can fall inside a
+packet. Up to two link losses and two core resets can happen at any point.
+The sizes are given in the following table.
+
+===================================  =====
+Size                                 Value
+===================================  =====
+Bridge chip buffer, each direction   3
+Host-to-core and core-to-host FIFOs  3
+Pose queue                           2
+Lanes                                2
+Bridge list of unanswered requests   7
+Link losses                          2
+Core resets                          2
+===================================  =====
+
+With FIFOs of two entries the reply FIFO filled before the barrier could be
+passed, which hid a barrier fault, so the FIFOs hold three.
+
+The checks are the following. A message that the receiving state does not
+expect stops the run.
+
+====================  =====================================================
+Check                 Failure
+====================  =====================================================
+Ownership             a response arrives with no request outstanding
+Order                 a response's opcode or sequence number differs from
+                      the oldest outstanding request
+Data                  a result without an error differs from the map the
+                      pose was sent for, or carries another map number
+Framing               a header inside a packet, a tail without a header, or
+                      a sync run or SYNC while the link is up
+Reconnect             any response other than SYNC's reaches a host that has
+                      just sent the sync run
+Deadlock              a state with no rule enabled before the host has a
+                      result for every pose
+====================  =====================================================
+
+The rules of the link are the following.
+
+1. The bridge lists a request when its last word has been parsed. It takes
+   the answer from the source that the opcode names: pose results from the
+   result FIFO, other core replies from the reply FIFO, and SYNC and IN_RESET
+   answers from the bridge itself. A register read is answered without
+   waiting for the pose queue, and the list restores request order.
+2. LOAD_BEGIN enters the pose queue as a barrier, and the core stops reading
+   the host stream behind it until the barrier has been taken. The barrier is
+   taken at the head of the queue when no pose is in a lane. It then sets the
+   map number, clears map-valid, opens the load and sends its reply.
+3. A pose's map number and map-valid are tested at dispatch. Its bricks are
+   read while it is in its lane.
+4. MAP_BRICK or MAP_COMMIT outside a load is answered NOT_LOADING. A commit
+   whose counts do not match is answered BAD_COUNT and closes the load with
+   the map not valid.
+5. On a link loss the bridge drops the partial packet and its list, and the
+   host-to-core FIFO, the pose queue with any barrier not yet taken, and both
+   core-to-host FIFOs are cleared. The map state is kept, so an open load
+   stays open with the map not valid.
+6. Poses in a lane at the loss run to the end and their results are dropped.
+   The link comes back up only when no such pose is left, in addition to the
+   1,024 steady host cycles.
+7. After the link comes up the parser discards every word until a sync run.
+   The next packet must be SYNC, or the parser hunts again. SYNC is the first
+   listed request, so its response is the first output.
+8. During a core reset every listed request, and every packet parsed while
+   the core is held, is answered IN_RESET in list order. The reset clears
+   map-valid and the map number and closes any open load.
+9. The bridge takes a core response into the host domain whole before it
+   sends the header, so a core reset never cuts a core response. Padding with
+   filler words applies only to trace readback.
+10. The host sends the sync run only after it has seen the link drop. A host
+    that restarts without a link loss first makes the link drop (for example
+    by cycling the bridge chip's USB port), because a sync run that meets a
+    partial packet completes it with 0xFFFFFFFF words.
+11. On a link loss the host drops its outstanding requests and any half-sent
+    packet, and forgets which map is current.
+12. The host completes a packet that it has begun before it pauses for
+    anything else.
+13. After an IN_RESET answer, a failed load reply, or a result with reason
+    bit 3 or 4, the host forgets which map is current and waits until every
+    outstanding request has been answered. It then resends, as after a
+    reconnect, from the first pose whose result it has not received. A resend
+    point inside a load moves back to that load's LOAD_BEGIN. The pose's map
+    is reloaded first unless the host knows it is current.
+14. The host knows a map is current only from a MAP_COMMIT answered OK with
+    no later LOAD_BEGIN sent. A result whose sequence number already has a
+    result is discarded.
+
+The link model leaves out the word level (TXE and RXF resends, packet
+lengths, BAD_PACKET), register writes, trace readback with its padding, SDRAM
+resets, the values of the timeouts and the 1,024-cycle count. It runs two
+poses and two maps only.
+
+11.2 Gather model
+-----------------
+
+The gather model runs one rule per core cycle. Lane 0 is modelled in full,
+with its brick queue, window, two box accumulators and walker. Lane 1 stands
+for every other lane and requests any set of banks in any cycle, which covers
+whatever a real lane could request. The walker of lane 0 finds three boxes of
+zero to three words each, with any bank and any hit bit, and pushes one item
+a cycle or none. The sizes are given in the following table.
+
+=========================  =====
+Size                       Value
+=========================  =====
+Lanes                      2
+Banks                      2
+Boxes in lane 0            3
+Words per box              0-3
+Brick queue                3
+Evaluator rate, items      2 a cycle
+=========================  =====
+
+The checks are the following.
+
+====================  =====================================================
+Check                 Failure
+====================  =====================================================
+Retirement            a box retires twice, or a box is not retired once
+                      the walker and pipeline are empty
+Data                  a box's result differs from the OR of the hit bits of
+                      all its words
+Slot reuse            a result that is not ignored lands on another box in
+                      its box slot, or a word is issued after its box retired
+Deadlock              lane 0 holds work and moves nothing for two cycles in
+                      a row
+====================  =====================================================
+
+The data check compares against every word that the walker found, so it also
+shows that a flush never loses a hit. The rules of the gather pipeline are the
+following.
+
+15. Box n of a lane uses box slot n mod 2. The first item of a box (a word or
+    its marker) takes the slot, and the items of a box whose slot still holds
+    the box two earlier wait at the head of the brick queue.
+16. A box retires when its marker has reached the window, no window slot holds
+    a word of the box, and every issued word of the box has returned.
+17. The accumulator is registered. A box whose accumulator holds a hit is
+    flushed from the next cycle: its window words are removed before
+    arbitration, the evaluator drops its remaining items up to and including
+    the marker at its normal rate, and the walker ends the box with its marker.
+18. A result for a box whose accumulator already holds a hit counts as
+    returned and is otherwise ignored. A flushed box retires only after its
+    words in flight have returned, so a slot is never reused while a word of
+    its old box is in flight.
+19. Each bank arbitrates on the window as it was at the clock edge. A window
+    slot freed by a grant is refilled in the next cycle at the earliest.
+20. The evaluator moves at most two items a cycle in queue order and stops at
+    the first item that cannot move.
+21. After a grant the granted lane has the lowest priority in that bank.
+22. A box with no words (marker only) takes its slot and retires clear.
+
+The gather model leaves out error bits, SECDED, the node store, the span
+arithmetic and the scheduler's reordering across lanes. A run with three
+banks explored 1,161,173 states in 340 s, over the 300 s limit, so the model
+was cut to two banks.
+
+11.3 Counterexamples and testbench cases
+-----------------------------------------
+
+The models found the following faults, in the plan or in a first version of
+a rule, before the rules above were written. Each becomes a testbench case.
+
+=================================  ===========================================================
+Testbench case                     Failing case and rule
+=================================  ===========================================================
+``retire_with_word_in_window``     A box has words for banks 0 and 1, another lane holds bank
+                                   1, and the marker reaches the window. The box retires when
+                                   the bank-0 word returns, and the bank-1 word is then issued
+                                   for a retired box, so a hit in it is lost (rule 16).
+``link_loss_with_pose_in_lane``    A pose is in a lane when the link is lost, and the link
+                                   comes back up before it finishes. Its result follows the
+                                   SYNC response and answers a later request (rule 6).
+``core_reset_mid_map_brick``       The host receives IN_RESET while it has sent half of a
+                                   MAP_BRICK and pauses to resend. The packet never completes
+                                   and the link stalls (rule 12).
+=================================  ===========================================================
+
+``make model`` also checks that each model catches a planted fault. The
+barrier is taken with a pose still in a lane, which the link model reports
+as a result from the wrong map, and a box retires with a word still in its
+window, which the gather model reports as a word issued after its box
+retired. The run fails if either planted fault passes.

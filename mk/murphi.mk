@@ -1,0 +1,54 @@
+# ----------------------------------------------------------------------------
+# murphi.mk: protocol models checked with rumur
+# ----------------------------------------------------------------------------
+
+MODEL_DIR   = $(BUILD)/model
+RUMUR       = rumur
+RUMUR_FLAGS = --threads 2 --deadlock-detection stuck --pack-state off --colour off
+MODEL_CC    = cc -O2 -mcx16
+MODEL_LIMIT = 300
+
+.PHONY: model
+model: rumur-present $(MODEL_DIR)/link $(MODEL_DIR)/gather $(MODEL_DIR)/link-planted $(MODEL_DIR)/gather-planted
+	@echo "model: link"
+	timeout $(MODEL_LIMIT) $(MODEL_DIR)/link > $(MODEL_DIR)/link.log 2>&1
+	grep -q "No error found" $(MODEL_DIR)/link.log
+	@echo "model: gather"
+	timeout $(MODEL_LIMIT) $(MODEL_DIR)/gather > $(MODEL_DIR)/gather.log 2>&1
+	grep -q "No error found" $(MODEL_DIR)/gather.log
+
+	@echo "model: planted bugs must be caught"
+	timeout $(MODEL_LIMIT) $(MODEL_DIR)/link-planted > $(MODEL_DIR)/link-planted.log 2>&1; test $$? -eq 1
+	grep -q "result from the wrong map" $(MODEL_DIR)/link-planted.log
+	timeout $(MODEL_LIMIT) $(MODEL_DIR)/gather-planted > $(MODEL_DIR)/gather-planted.log 2>&1; test $$? -eq 1
+	grep -q "word issued after its box retired" $(MODEL_DIR)/gather-planted.log
+	@grep -h "states, " $(MODEL_DIR)/link.log $(MODEL_DIR)/gather.log
+	@echo "model: passed"
+
+# Planted bugs
+# The load barrier no longer waits for idle lanes, and a box retires with a
+# word still in its window. The cmp fails if the edit stops matching.
+$(MODEL_DIR)/link-planted.m: model/murphi/link.m
+	@mkdir -p $(MODEL_DIR)
+	sed 's/queue\[0\]\.barrier & flying = 0 &/queue[0].barrier \&/' $< > $@
+	! cmp -s $< $@
+
+$(MODEL_DIR)/gather-planted.m: model/murphi/gather.m
+	@mkdir -p $(MODEL_DIR)
+	sed '/& !window_holds(s, slot)$$/d' $< > $@
+	! cmp -s $< $@
+
+# Verifiers
+.PHONY: rumur-present
+rumur-present:
+	@command -v $(RUMUR) > /dev/null || { echo "model: $(RUMUR) is not installed (apt-get install rumur)" >&2; exit 1; }
+
+$(MODEL_DIR)/%.c: model/murphi/%.m | rumur-present
+	@mkdir -p $(MODEL_DIR)
+	$(RUMUR) $(RUMUR_FLAGS) --output $@ $<
+
+$(MODEL_DIR)/%-planted.c: $(MODEL_DIR)/%-planted.m | rumur-present
+	$(RUMUR) $(RUMUR_FLAGS) --output $@ $<
+
+$(MODEL_DIR)/%: $(MODEL_DIR)/%.c
+	$(MODEL_CC) -o $@ $< -lpthread
