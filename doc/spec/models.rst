@@ -75,18 +75,18 @@ The rules of the link are the following.
    host-to-core FIFO, the pose queue with any barrier not yet taken, and both
    core-to-host FIFOs are cleared. The map state is kept, so an open load
    stays open with the map not valid.
-6. Poses in a lane at the loss run to the end and their results are dropped.
-   The link comes back up only when no such pose is left, in addition to the
-   1,024 steady host cycles.
+6. Poses in a lane at the loss run to the end, and their results are dropped
+   even when they finish after the link is back up. The model holds the link
+   down until no such pose is left.
 7. After the link comes up the parser discards every word until a sync run.
    The next packet must be SYNC, or the parser hunts again. SYNC is the first
    listed request, so its response is the first output.
 8. During a core reset every listed request, and every packet parsed while
    the core is held, is answered IN_RESET in list order. The reset clears
    map-valid and the map number and closes any open load.
-9. The bridge takes a core response into the host domain whole before it
-   sends the header, so a core reset never cuts a core response. Padding with
-   filler words applies only to trace readback.
+9. The model moves each core response into the bridge whole, so a core reset
+   never cuts one. Padding of a cut response (section 7.3) is therefore not
+   exercised.
 10. The host sends the sync run only after it has seen the link drop. A host
     that restarts without a link loss first makes the link drop (for example
     by cycling the bridge chip's USB port), because a sync run that meets a
@@ -106,7 +106,8 @@ The rules of the link are the following.
     result is discarded.
 
 The link model leaves out the word level (TXE and RXF resends, packet
-lengths, BAD_PACKET), register writes, trace readback with its padding, SDRAM
+lengths, BAD_PACKET), register writes, padding of cut responses, trace
+readback, SDRAM
 resets, the values of the timeouts and the 1,024-cycle count. It runs two
 poses and two maps only.
 
