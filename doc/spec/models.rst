@@ -107,9 +107,8 @@ The rules of the link are the following.
 
 The link model leaves out the word level (TXE and RXF resends, packet
 lengths, BAD_PACKET), register writes, padding of cut responses, trace
-readback, SDRAM
-resets, the values of the timeouts and the 1,024-cycle count. It runs two
-poses and two maps only.
+readback, SDRAM resets, the values of the timeouts and the 1,024-cycle count.
+It runs two poses and two maps only.
 
 11.2 Gather model
 -----------------
