@@ -9,7 +9,9 @@ Voxel Collision Checker Prototype: Design Review
 The plan (Voxel Collision Checker Prototype: Architecture) was reviewed before
 any design work by working concrete cases through it. Rows R1 to R12 come from
 the first review and rows S1 to S5 from a second review of the plan. Rows D1
-and on were found while the specification was written. Every row has been
+and D2 were found while the specification was written, and rows M1 to M3 by
+its protocol models (Voxel Collision Checker Prototype: Specification,
+section 11). Every row has been
 fixed in the plan or the specification. A high fault can lose a hit or stop
 the checker, and a medium one costs rate, closure or the cycle-for-cycle
 match with the ASIC.
@@ -182,3 +184,26 @@ The findings are given in the following table.
        largest random box loads the evaluators to 83%, both within the
        budget.
      - make model-rates
+   * - M1
+     - A box has words for banks 0 and 1, another lane holds bank 1, and the
+       marker reaches the window. The box retired when the bank-0 word
+       returned, and a hit in the bank-1 word was lost.
+     - high
+     - A box retires only when no window slot holds a word of it and every
+       issued word has returned.
+     - not yet written
+   * - M2
+     - A pose was in a lane when the link was lost, and the link came back up
+       before it finished. Its result followed the SYNC response and answered
+       a later request.
+     - high
+     - The link comes back up only when no pose from before the loss is left
+       in a lane.
+     - not yet written
+   * - M3
+     - The host received IN_RESET after sending half of a MAP_BRICK and paused
+       to resend. The packet never completed and the link stalled.
+     - high
+     - The host completes a packet that it has begun before it pauses for
+       anything else.
+     - not yet written

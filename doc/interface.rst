@@ -189,8 +189,8 @@ it is granted within three further grants of that bank. The eight banks
 decide independently, so one lane can be granted by up to eight banks in a
 cycle.
 
-Two lanes can finish a box in the same cycle. Each result carries its box
-slot, and the scheduler takes both in that cycle. The order in which lanes
+Up to four lanes can finish a box in the same cycle. Each result carries its
+box tag, and the scheduler takes all of them in that cycle. The order in which lanes
 finish is free, and the results are returned in pose order.
 
 5.2 Node store
@@ -265,7 +265,9 @@ every answer that the core still owed. The bridge finishes the packet that
 it is passing, discarding its remaining words, completes a response whose
 header has been sent with filler words, and answers every other request in
 its list, and every request that arrives before the core side is out of
-reset, with status IN_RESET in list order. An IN_RESET response is one word,
+reset, with status IN_RESET in list order. The reset clears the map valid
+flag and the map number and closes any open load, so the host must load a
+map again before it resends its poses. An IN_RESET response is one word,
 except for TRACE_READ, whose response always has 1 + count words.
 
 An SDRAM reset alone aborts a trace read in progress and completes its
