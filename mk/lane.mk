@@ -36,7 +36,7 @@ lane-test: $(LANE_TB)
 	$(LANE_TB) --seed $(LANE_SEED) --boxes $(LANE_BOXES)
 
 # Each planted fault must make the testbench fail
-LANE_FAULTS := slice-step node-range box-slot
+LANE_FAULTS := slice-step node-range base-clamp box-slot
 
 $(LANE_BUILD)/fault/%/Vvcc_lane: tb/lane/plant_fault.py $(LANE_TB_DEPS)
 	python3 tb/lane/plant_fault.py $* rtl/core/lane $(LANE_BUILD)/fault/$*/rtl
@@ -82,10 +82,13 @@ $(LANE_OOC)/seed%.log: $(LANE_OOC)/vcc_lane.json
 	  --freq 75 --seed $* --threads 2 --json $< --report $(LANE_OOC)/seed$*.json --log $@.tmp
 	mv $@.tmp $@
 
+# The last frequency line of a log is the routed one, earlier ones are
+# estimates during placement.
 lane-ooc: $(LANE_SEEDS:%=$(LANE_OOC)/seed%.log)
-	@for seed in $(LANE_SEEDS); do \
-	  grep -h "Max frequency for clock" $(LANE_OOC)/seed$$seed.log | tail -1 | sed "s/^/seed $$seed: /"; \
-	done
 	@grep -E "TRELLIS_COMB|TRELLIS_FF|DP16KD|MULT18X18D" $(LANE_OOC)/seed$(firstword $(LANE_SEEDS)).log \
 	  | sed 's/^Info: *//'
-	@! grep -q "FAIL at" $(LANE_OOC)/seed*.log
+	@failed=0; for seed in $(LANE_SEEDS); do \
+	  result=$$(grep "Max frequency for clock" $(LANE_OOC)/seed$$seed.log | tail -1); \
+	  echo "seed $$seed: $${result#Info: }"; \
+	  case "$$result" in *PASS*) ;; *) failed=1 ;; esac; \
+	done; exit $$failed

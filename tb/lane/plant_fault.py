@@ -18,6 +18,12 @@ FAULTS = {
         "high_half[a] = fetch_origin[a] + child_size <= coef.brick_hi[a];",
         "high_half[a] = fetch_origin[a] + child_size < coef.brick_hi[a];",
     ),
+    # The clamped base leaves no room for the row and slice steps
+    "base-clamp": (
+        "vcc_lane_span.sv",
+        "      clamp_shift = 24'h3f_ffff;",
+        "      clamp_shift = 24'h7f_ffff;",
+    ),
     # Results are credited to the other box slot
     "box-slot": (
         "vcc_lane_window.sv",

@@ -175,7 +175,26 @@ void Bench::finish(Box& box) {
     std::snprintf(text, sizeof text, "%sissued %zu words, model %zu", detail.empty() ? "" : "; ",
                   issued.size(), expected.size());
     detail += text;
+    for (size_t i = 0; i < std::min(issued.size(), expected.size()); ++i) {
+      if (same_word(issued[i], expected[i])) continue;
+      std::snprintf(text, sizeof text, ", first difference brick %u slice %u mask %016llx, model %016llx",
+                    issued[i].brick, issued[i].slice, (unsigned long long)issued[i].mask,
+                    (unsigned long long)expected[i].mask);
+      detail += text;
+      break;
+    }
     ok = false;
+  }
+  if (!ok) {
+    char text[160];
+    auto words = pack_box(box.record);
+    std::snprintf(text, sizeof text, "; frame %05x %08x %08x %08x record", frame.inv_pitch,
+                  uint32_t(frame.origin[0]), uint32_t(frame.origin[1]), uint32_t(frame.origin[2]));
+    detail += text;
+    for (uint32_t word : words) {
+      std::snprintf(text, sizeof text, " %08x", word);
+      detail += text;
+    }
   }
   report(ok, box.name, detail);
   box.done = true;
@@ -515,6 +534,20 @@ void size_cap(Bench& bench) {
          "cap case set up");
 }
 
+// A steep slab (ky and kz near 8 voxels a row) whose upper base lies past
+// the evaluator's clamp in one brick. Found by the random test.
+void clamped_base(Bench& bench) {
+  bench.frame.inv_pitch = 0x04ae2;
+  bench.frame.origin = {0x000134c0, 0x0000e0c4, int32_t(0xfffb25b9)};
+  const uint32_t words[BOX_WORDS] = {0x000a6589, 0x0014cbff, 0x00142450, 0xf9c6fc66, 0x31213f98,
+                                     0xfec5d701, 0x30c028db, 0x00000716, 0x0a2d083e, 0x0000045d};
+  BoxRecord box = unpack_box(words);
+  MapBuilder builder;
+  allocate_around(builder, bench.frame, box, 4);
+  bench.map = builder.build();
+  bench.run({{"steep slab with a clamped base", box}});
+}
+
 void map_edge(Bench& bench) {
   bench.frame = make_frame(TEST_PITCH, 0.0, 0.0, 0.0);
   MapBuilder builder;
@@ -725,6 +758,7 @@ int main(int argc, char** argv) {
   deep_descent(bench);
   rotated_clear(bench);
   size_cap(bench);
+  clamped_base(bench);
   map_edge(bench);
   data_errors(bench);
 

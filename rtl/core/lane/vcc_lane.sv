@@ -216,14 +216,13 @@ module vcc_lane
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      done_valid <= 1'b0;
+      done_valid  <= 1'b0;
+      done_tag    <= '0;
+      done_hit    <= 1'b0;
+      done_error  <= 1'b0;
+      done_reason <= '0;
     end else if (lane_en) begin
       done_valid <= retire || reject;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (lane_en) begin
       if (retire) begin
         done_tag    <= slot_tag[oldest];
         done_hit    <= stopped[oldest];

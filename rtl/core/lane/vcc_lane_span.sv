@@ -84,22 +84,32 @@ module vcc_lane_span
   logic [1:0]                                   pair_end;
   logic [1:0][2:0][1:0][23:0]                   pair_value;     // [word][slab][bound]
 
+  logic                                         bound_valid;
+  logic                                         bound_marker;
+  logic                                         bound_slot;
+  logic [BRICK_BITS-1:0]                        bound_brick;
+  logic [1:0]                                   bound_pair;
+  logic [7:0]                                   bound_columns;
+  logic [1:0][7:0]                              bound_rows;
+  logic [1:0][7:0][2:0][3:0]                    bound_lower;    // [word][row][slab]
+  logic [1:0][7:0][2:0][3:0]                    bound_upper;
+
   logic                                         word_valid;
   logic                                         word_marker;
   logic                                         word_slot;
   logic [BRICK_BITS-1:0]                        word_brick;
   logic [1:0]                                   word_pair;
   logic [1:0][63:0]                             word_mask;
-  logic [1:0]                                   word_placed;
+  logic [1:0]                                   word_pending;
 
   // --------------------------------------------------------------------------
   // Flow control
   // --------------------------------------------------------------------------
 
-  logic [1:0]                                   word_pending;
   logic [1:0]                                   word_load;
   logic                                         word_clear;
   logic                                         word_free;
+  logic                                         bound_free;
   logic                                         pair_step;
   logic                                         pair_last;
   logic                                         pair_free;
@@ -115,16 +125,15 @@ module vcc_lane_span
   // window's ready chain from the queue. The slice pairs take four cycles a
   // brick, so the stage is always full again in time.
   always_comb begin
-    for (int w = 0; w < 2; w++) begin
-      word_pending[w] = (word_mask[w] != 0) && !word_placed[w];
-      word_load[w]    = word_valid && !word_marker && !stopped[word_slot]
-                     && word_pending[w] && !slot_busy[{word_pair, w[0]}];
-    end
+    for (int w = 0; w < 2; w++)
+      word_load[w] = word_valid && !word_marker && !stopped[word_slot]
+                  && word_pending[w] && !slot_busy[{word_pair, w[0]}];
     word_clear = word_valid && (word_marker || stopped[word_slot]
               || ((!word_pending[0] || word_load[0]) && (!word_pending[1] || word_load[1])));
     word_free  = !word_valid || word_clear;
+    bound_free = !bound_valid || word_free;
 
-    pair_step  = pair_valid && word_free;
+    pair_step  = pair_valid && bound_free;
     pair_last  = pair_entry.marker || stopped[pair_entry.slot] || pair == pair_end;
     pair_free  = !pair_valid || (pair_step && pair_last);
     base_free    = !base_valid;
@@ -135,7 +144,8 @@ module vcc_lane_span
     drop   = head_valid && !head.marker && stopped[head.slot];
     take   = head_valid && !drop && open && offset_free;
     pop    = drop || take;
-    empty  = !(offset_valid || product_valid || sum_valid || base_valid || pair_valid || word_valid);
+    empty  = !(offset_valid || product_valid || sum_valid || base_valid || pair_valid
+            || bound_valid || word_valid);
     copied = head_valid && !drop && !open && empty && walker_fresh;
   end
 
@@ -147,6 +157,7 @@ module vcc_lane_span
       sum_valid     <= 1'b0;
       base_valid    <= 1'b0;
       pair_valid    <= 1'b0;
+      bound_valid   <= 1'b0;
       word_valid    <= 1'b0;
     end else if (enable) begin
       if (copied)
@@ -159,7 +170,8 @@ module vcc_lane_span
       if (sum_free)     sum_valid     <= product_valid;
       if (base_free)    base_valid    <= sum_valid;
       if (pair_free)    pair_valid    <= base_valid;
-      if (word_free)    word_valid    <= pair_step;
+      if (bound_free)   bound_valid   <= pair_step;
+      if (word_free)    word_valid    <= bound_valid;
       if (base_valid && pair_free)
         base_valid <= 1'b0;
     end
@@ -184,9 +196,9 @@ module vcc_lane_span
   // brick as the exact one.
   function automatic logic [23:0] clamp_shift(input logic [35:8] value);
     if (value[35] && value[35:30] != 6'h3f)
-      clamp_shift = 24'h80_0000;
+      clamp_shift = 24'hc0_0000;
     else if (!value[35] && value[34:30] != 5'h00)
-      clamp_shift = 24'h7f_ffff;
+      clamp_shift = 24'h3f_ffff;
     else
       clamp_shift = {value[35], value[30:8]};
   endfunction
@@ -302,11 +314,14 @@ module vcc_lane_span
   end
 
   // --------------------------------------------------------------------------
-  // Row spans and masks
+  // Row bounds
   // --------------------------------------------------------------------------
 
+  // Each slab bound of a row is kept as a column limit from 0 to 8. Columns
+  // from the lower limit up, and below the upper limit, pass the slab.
   logic [2:0][7:0][20:0]                        row_step;
-  logic [1:0][63:0]                             mask;
+  logic [1:0][7:0][2:0][3:0]                    lower_limit;
+  logic [1:0][7:0][2:0][3:0]                    upper_limit;
 
   always_comb begin
     for (int j = 0; j < 3; j++)
@@ -314,27 +329,63 @@ module vcc_lane_span
 
     for (int w = 0; w < 2; w++) begin
       for (int r = 0; r < 8; r++) begin
-        logic [7:0] allowed;
-        allowed = pair_columns & {8{pair_rows[r] && pair_slices[{pair, w[0]}]}};
         for (int j = 0; j < 3; j++) begin
           // Low bits only carry into the integer part
           // verilator lint_off UNUSEDSIGNAL
           logic [23:0] lower;
           logic [23:0] upper;
           // verilator lint_on UNUSEDSIGNAL
-          logic        lower_over;
-          logic        upper_over;
-          lower      = pair_value[w][j][0] + 24'($signed(row_step[j][r]));
-          upper      = pair_value[w][j][1] + 24'($signed(row_step[j][r]));
-          lower_over = !coef.span[j] || lower[22:17] != 0;
-          upper_over = !coef.span[j] || upper[22:17] != 0;
-          for (int i = 0; i < 8; i++) begin
-            allowed[i] = allowed[i]
-                      && (lower[23] || (!lower_over && lower[16:14] <= 3'(i)))
-                      && (!upper[23] && (upper_over || 3'(i) <= upper[16:14]));
-          end
+          lower = pair_value[w][j][0] + 24'($signed(row_step[j][r]));
+          upper = pair_value[w][j][1] + 24'($signed(row_step[j][r]));
+
+          if (lower[23])
+            lower_limit[w][r][j] = 4'd0;
+          else if (!coef.span[j] || lower[22:17] != 0)
+            lower_limit[w][r][j] = 4'd8;
+          else
+            lower_limit[w][r][j] = {1'b0, lower[16:14]};
+
+          if (upper[23])
+            upper_limit[w][r][j] = 4'd0;
+          else if (!coef.span[j] || upper[22:17] != 0)
+            upper_limit[w][r][j] = 4'd8;
+          else
+            upper_limit[w][r][j] = 4'(upper[16:14]) + 4'd1;
         end
-        mask[w][8*r +: 8] = allowed;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (enable && bound_free) begin
+      bound_marker  <= pair_entry.marker;
+      bound_slot    <= pair_entry.slot;
+      bound_brick   <= pair_entry.brick;
+      bound_pair    <= pair;
+      bound_columns <= pair_columns;
+      for (int w = 0; w < 2; w++)
+        bound_rows[w] <= pair_rows & {8{pair_slices[{pair, w[0]}]}};
+      bound_lower <= lower_limit;
+      bound_upper <= upper_limit;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Masks
+  // --------------------------------------------------------------------------
+
+  logic [1:0][63:0]                             mask;
+
+  always_comb begin
+    for (int w = 0; w < 2; w++) begin
+      for (int r = 0; r < 8; r++) begin
+        for (int i = 0; i < 8; i++) begin
+          logic pass;
+          pass = bound_rows[w][r] && bound_columns[i];
+          for (int j = 0; j < 3; j++)
+            pass = pass && bound_lower[w][r][j] <= 4'(i) && 4'(i) < bound_upper[w][r][j];
+          mask[w][8*r + i] = pass;
+        end
       end
     end
   end
@@ -342,14 +393,15 @@ module vcc_lane_span
   always_ff @(posedge clk) begin
     if (enable) begin
       if (word_free) begin
-        word_marker <= pair_entry.marker;
-        word_slot   <= pair_entry.slot;
-        word_brick  <= pair_entry.brick;
-        word_pair   <= pair;
+        word_marker <= bound_marker;
+        word_slot   <= bound_slot;
+        word_brick  <= bound_brick;
+        word_pair   <= bound_pair;
         word_mask   <= mask;
-        word_placed <= '0;
+        for (int w = 0; w < 2; w++)
+          word_pending[w] <= mask[w] != 0;
       end else begin
-        word_placed <= word_placed | word_load;
+        word_pending <= word_pending & ~word_load;
       end
     end
   end
