@@ -197,8 +197,8 @@ The findings are given in the following table.
        before it finished. Its result followed the SYNC response and answered
        a later request.
      - high
-     - The link comes back up only when no pose from before the loss is left
-       in a lane.
+     - Results of poses in a lane at the loss are dropped, and the core takes
+       no request until every such pose has finished.
      - not yet written
    * - M3
      - The host received IN_RESET after sending half of a MAP_BRICK and paused
