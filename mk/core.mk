@@ -7,12 +7,22 @@ include mk/sources.mk
 
 CORE_BUILD := $(BUILD)/core
 CORE_LINT  := verilator --lint-only -Wall -Wno-MULTITOP --timing rtl/lint.vlt --top-module vcc_core
+CORE_CELLS  = $(shell yosys-config --datdir)/ecp5
 
-.PHONY: core-lint core-test
+.PHONY: core-lint core-test core-synth
 
-core-lint:
+# The FPGA wrappers instantiate DP16KD, so lint and synthesis read its model
+# from the installed cell library, and lint waives that file.
+$(CORE_BUILD)/dp16kd.v:
+	@mkdir -p $(@D)
+	awk '/^\(\* blackbox \*\)$$/ {held = $$0; next} \
+	     held != "" && /^module DP16KD\(/ {print held; keep = 1} {held = ""} \
+	     keep {print} keep && /^endmodule/ {exit}' $(CORE_CELLS)/cells_sim.v > $@
+	printf '`verilator_config\nlint_off -file "*/dp16kd.v"\n' > $(CORE_BUILD)/dp16kd.vlt
+
+core-lint: $(CORE_BUILD)/dp16kd.v
 	$(CORE_LINT) $(RTL_PKG) $(RTL_WRAP_ASIC) $(RTL_CORE)
-	$(CORE_LINT) $(RTL_PKG) $(RTL_WRAP_FPGA) $(RTL_CORE)
+	$(CORE_LINT) $(CORE_BUILD)/dp16kd.vlt $< $(RTL_PKG) $(RTL_WRAP_FPGA) $(RTL_CORE)
 
 # ============================================================================
 # Unit tests
@@ -49,19 +59,12 @@ core-test: $(CORE_BUILD)/asic/tb_core $(CORE_BUILD)/fpga/tb_core
 # Synthesis
 # ============================================================================
 
-# The hierarchy is kept, so that the report gives every unit its own count.
-# read_slang needs the DP16KD source for its parameters, as in fpga.mk.
-CORE_CELLS = $(shell yosys-config --datdir)/ecp5
-
-.PHONY: core-synth
-core-synth:
+# The hierarchy is kept, so that the report gives every unit its own count
+core-synth: $(CORE_BUILD)/dp16kd.v
 	@mkdir -p $(CORE_BUILD)/synth
-	awk '/^\(\* blackbox \*\)$$/ {held = $$0; next} \
-	     held != "" && /^module DP16KD\(/ {print held; keep = 1} {held = ""} \
-	     keep {print} keep && /^endmodule/ {exit}' $(CORE_CELLS)/cells_sim.v > $(CORE_BUILD)/synth/dp16kd.v
 	yosys -q -l $(CORE_BUILD)/synth/synth.log -p "\
 	  read_verilog -lib +/ecp5/cells_sim.v; \
-	  read_slang --top vcc_core $(CORE_CELLS)/cells_bb.v $(CORE_BUILD)/synth/dp16kd.v \
+	  read_slang --top vcc_core --best-effort-hierarchy $(CORE_CELLS)/cells_bb.v $< \
 	    $(RTL_PKG) $(RTL_WRAP_FPGA) $(RTL_CORE); \
 	  synth_ecp5 -top vcc_core -nowidelut -noflatten; \
 	  tee -q -o $(CORE_BUILD)/synth/stat.txt stat"

@@ -2,10 +2,6 @@
 // lane_stub.sv: scripted lane for control-path tests
 // ----------------------------------------------------------------------------
 
-// Word 9 bits 31:16 of a box record script the lane: 31:24 delay in cycles,
-// 16 hit, 17 error, 20:18 reason, and 21 XORs the hit with bit 0 of the
-// inverse pitch so that a test can tell which frame a box ran under.
-
 module vcc_lane
   import vcc_pkg::*;
 (
@@ -45,6 +41,9 @@ module vcc_lane
   output logic                                  idle
 );
 
+  // Word 9 bits 31:16 of a box record script the lane: 31:24 delay in
+  // cycles, 16 hit, 17 error, 20:18 reason, and 21 XORs the hit with bit 0
+  // of the inverse pitch so that a test can tell which frame a box ran under.
   logic        busy;
   logic [7:0]  remaining;
   logic [15:0] script;

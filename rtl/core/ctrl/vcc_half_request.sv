@@ -2,10 +2,6 @@
 // vcc_half_request.sv: core side of a request into the half-rate domain
 // ----------------------------------------------------------------------------
 
-// The request is held in core flops and a toggle is flipped. The half-rate
-// side takes it on its next enabled edge and copies the toggle back, so no
-// request is shorter than one half-rate cycle.
-
 module vcc_half_request #(
   parameter int WIDTH = 32
 ) (
@@ -22,6 +18,9 @@ module vcc_half_request #(
   output logic             done
 );
 
+  // The request is held in core flops and a toggle is flipped. The half-rate
+  // side takes it on its next enabled edge and copies the toggle back, so no
+  // request is shorter than one half-rate cycle.
   logic waiting;
 
   assign ready = !waiting;
