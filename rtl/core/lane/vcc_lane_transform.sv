@@ -74,20 +74,24 @@ module vcc_lane_transform
   end
 
   // Record fields
+  logic [2:0][2:0][15:0]      record_rotation;
+
+  assign record_rotation[0][0] = box_record[3][15:0];
+  assign record_rotation[0][1] = box_record[3][31:16];
+  assign record_rotation[0][2] = box_record[4][15:0];
+  assign record_rotation[1][0] = box_record[4][31:16];
+  assign record_rotation[1][1] = box_record[5][15:0];
+  assign record_rotation[1][2] = box_record[5][31:16];
+  assign record_rotation[2][0] = box_record[6][15:0];
+  assign record_rotation[2][1] = box_record[6][31:16];
+  assign record_rotation[2][2] = box_record[7][15:0];
+
   always_ff @(posedge clk) begin
     if (enable && accept) begin
       out_tag <= box_tag;
       for (int k = 0; k < 3; k++)
         centre_world[k] <= box_record[k];
-      rotation[0][0] <= box_record[3][15:0];
-      rotation[0][1] <= box_record[3][31:16];
-      rotation[0][2] <= box_record[4][15:0];
-      rotation[1][0] <= box_record[4][31:16];
-      rotation[1][1] <= box_record[5][15:0];
-      rotation[1][2] <= box_record[5][31:16];
-      rotation[2][0] <= box_record[6][15:0];
-      rotation[2][1] <= box_record[6][31:16];
-      rotation[2][2] <= box_record[7][15:0];
+      rotation       <= record_rotation;
       half_world[0]  <= box_record[8][15:0];
       half_world[1]  <= box_record[8][31:16];
       half_world[2]  <= box_record[9][15:0];
@@ -98,19 +102,31 @@ module vcc_lane_transform
   // Slab normals
   // --------------------------------------------------------------------------
 
+  // Magnitudes are taken with the record, and the values that depend only on
+  // them are registered in step 0, which keeps them off the coefficient paths.
   logic [2:0][2:0][15:0]      magnitude;      // [slab][world axis]
   logic [2:0][16:0]           magnitude_sum;
   logic [2:0]                 span_mode;
   logic [2:0][9:0]            voxel_reach;
 
-  always_comb begin
-    for (int j = 0; j < 3; j++) begin
-      for (int k = 0; k < 3; k++)
-        magnitude[j][k] = rotation[k][j][15] ? 16'(-rotation[k][j]) : rotation[k][j];
-      magnitude_sum[j] = 17'(magnitude[j][0]) + 17'(magnitude[j][1]) + 17'(magnitude[j][2]);
-      span_mode[j]     = ({magnitude[j][0], 3'b000} > 19'(magnitude[j][1]))
-                      && ({magnitude[j][0], 3'b000} > 19'(magnitude[j][2]));
-      voxel_reach[j]   = 10'((magnitude_sum[j] + 17'd127) >> 7);
+  always_ff @(posedge clk) begin
+    if (enable) begin
+      if (accept) begin
+        for (int j = 0; j < 3; j++)
+          for (int k = 0; k < 3; k++)
+            magnitude[j][k] <= record_rotation[k][j][15] ? 16'(-record_rotation[k][j])
+                                                         : record_rotation[k][j];
+      end
+
+      if (step == 7'd0) begin
+        for (int j = 0; j < 3; j++) begin
+          magnitude_sum[j] <= 17'(magnitude[j][0]) + 17'(magnitude[j][1]) + 17'(magnitude[j][2]);
+          span_mode[j]     <= ({magnitude[j][0], 3'b000} > 19'(magnitude[j][1]))
+                           && ({magnitude[j][0], 3'b000} > 19'(magnitude[j][2]));
+          voxel_reach[j]   <= 10'((17'(magnitude[j][0]) + 17'(magnitude[j][1])
+                                 + 17'(magnitude[j][2]) + 17'd127) >> 7);
+        end
+      end
     end
   end
 
