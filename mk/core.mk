@@ -39,9 +39,11 @@ CORE_TB_BUILD    = verilator --binary --timing -j 1 --top-module tb_core -o tb_c
                    -Mdir $(CORE_BUILD)/$(1) $(call CORE_TB_CLOCKS,$(1)) $(CORE_TB_RTL) $(CORE_TB_SOURCES)
 
 $(CORE_BUILD)/asic/tb_core: $(CORE_TB_RTL) $(CORE_TB_SOURCES) $(call CORE_TB_CLOCKS,asic)
+	@mkdir -p $(@D)
 	$(call CORE_TB_BUILD,asic)
 
 $(CORE_BUILD)/fpga/tb_core: $(CORE_TB_RTL) $(CORE_TB_SOURCES) $(call CORE_TB_CLOCKS,fpga)
+	@mkdir -p $(@D)
 	$(call CORE_TB_BUILD,fpga)
 
 core-test: $(CORE_BUILD)/asic/tb_core $(CORE_BUILD)/fpga/tb_core
