@@ -197,8 +197,10 @@ finish is free, and the results are returned in pose order.
 --------------
 
 The four walkers share the node store's two read ports through a round-robin
-arbiter, which grants at most two of them a cycle. A refused walker keeps its
-request, and the data of a granted read arrive in the next cycle. The map
+arbiter, which grants at most two of them a cycle, the first on port A and
+the second on port B. A refused walker keeps its request and is granted in
+the next cycle at the latest, and the data of a granted read arrive in the
+cycle after its grant. The map
 loader writes nodes and brick words only while every lane is idle and no pose
 is dispatched, so its writes never meet a walker read or a bank read.
 
@@ -240,7 +242,11 @@ responses of poses sent ahead of the write can be timed with either value,
 so that order is free.
 
 A counter that is cleared through CONTROL in the same cycle as an event that
-it counts reads zero afterwards, and the event is not counted. A write to a
+it counts reads zero afterwards, and the event is not counted. When several
+reads fail in one cycle, the counters add every one of them, BANK_LAST_FAIL
+keeps the lowest bank with an uncorrectable read, or else the lowest bank
+with a corrected read, and NODE_LAST_FAIL keeps an uncorrectable read ahead
+of a corrected one and port A ahead of port B. A write to a
 read-only register is ignored.
 
 5.5 Trace readback and capture
