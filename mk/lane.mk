@@ -25,7 +25,7 @@ LANE_TB_DEPS   := tb/lane/tb_lane.vlt tb/lane/tb_lane.cpp $(LANE_RTL) $$(RTL_PKG
                   $$(MODEL_HEADERS)
 LANE_VERILATOR  = verilator --cc --exe --build -j 2 -O2 -Wno-fatal --top-module vcc_lane \
                   -CFLAGS "-O2 -std=c++17 -I$(CURDIR)/model"
-LANE_TB_FILES   = tb/lane/tb_lane.vlt $(CURDIR)/tb/lane/tb_lane.cpp $(CURDIR)/$(MODEL_LIB)
+LANE_TB_FILES   = tb/lane/tb_lane.vlt $(CURDIR)/tb/lane/tb_lane.cpp $(abspath $(MODEL_LIB))
 
 $(LANE_TB): $(LANE_TB_DEPS)
 	@mkdir -p $(LANE_BUILD)

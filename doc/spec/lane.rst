@@ -147,8 +147,8 @@ accumulators. A box slot is free again in that same cycle.
 4.6 First hit and data errors
 -----------------------------
 
-A box's first hit or first error is recorded at the end of the read cycle
-that brings it. From the next cycle on, the lane discards the box's words in
+A box's first hit or first error is recorded at the end of the cycle in
+which it arrives, from a bank or from the walker. From the next cycle on, the lane discards the box's words in
 the window and its bricks in the culling stage and the queue up to its
 marker, and the walker abandons the box. A word still offered in that cycle
 may be granted, and its result is ignored. A walker that waits for a node
