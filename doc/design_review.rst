@@ -19,7 +19,8 @@ match with the ASIC.
 1 Findings
 ==========
 
-The findings are given in the following table.
+The findings are given in the following table. A covering test is named by
+its make target and its case names.
 
 .. list-table::
    :header-rows: 1
@@ -37,7 +38,8 @@ The findings are given in the following table.
      - high
      - The host domain flips the flag every eight host cycles. The watchdog
        stays at 64 core cycles.
-     - not yet written
+     - make fpga-tb: watchdog_exact, watchdog_fast, watchdog_slow (2 ms
+       each), clock_stop
    * - R2
      - A 24-voxel box yawed 1 degree has a 24.4-voxel AABB and was reported
        oversize. At 45 degrees over a brick corner it needs 600 words, and
@@ -46,7 +48,8 @@ The findings are given in the following table.
      - The cap applies to the box's edges and fields hold a 44-voxel AABB.
        Empty words and separated bricks are skipped, each bank arbitrates on
        its own and evaluators give two words a cycle per lane.
-     - not yet written
+     - make lane-test: 24-voxel box at 45 degrees in free space, box just
+       over the cap. make model-rates. Verilator rate runs not yet written
    * - R3
      - A new box with nothing issued retired clear before its first brick
        arrived, a miss. A box that hit on its first word never retired and
@@ -55,7 +58,8 @@ The findings are given in the following table.
      - An end-of-box marker follows the last brick. A box retires when the
        marker is seen and every issued word has returned, and a hit flushes
        the box to its marker.
-     - not yet written
+     - make lane-test: hit in the first word, box after a first-word hit,
+       hit in the last word, hit after a six-level descent
    * - R4
      - At a 3 cm pitch the centre can be rounded down by e. A face at
        18 + d voxels with 0 < d < e drops voxel 18, and an occupied voxel 18
@@ -63,14 +67,15 @@ The findings are given in the following table.
      - high
      - The transform's total error is bounded, and every half extent and
        AABB half width is enlarged by it in the RTL and the model.
-     - not yet written
+     - make model-test: grazing voxel faces, grazing box faces, random
+       boxes against exact overlap
    * - R5
      - Poses 200 to 215 were queued when a load clearing region R arrived.
        Poses 205 to 215 ran on the new map and a box in R was reported clear.
      - high
      - LOAD_BEGIN enters the pose queue as a barrier, and dispatch stops when
        it reaches the head.
-     - not yet written
+     - make core-test: load barrier
    * - R6
      - An SDRAM reset in mid-readback left the response open, so no later
        response was sent. After a link loss the next readback began with
@@ -79,7 +84,7 @@ The findings are given in the following table.
      - The readback is aborted at the SDRAM side and the bridge pads the
        response with filler, under status ABORTED if its header is not yet
        sent. A read during an SDRAM reset gets IN_RESET.
-     - not yet written
+     - not yet written (the trace unit is not built)
    * - R7
      - With half a pose packet in the host FIFO, a core reset of its read
        side alone made the reader take old slots, and the parser could take a
@@ -87,7 +92,8 @@ The findings are given in the following table.
      - high
      - Every asynchronous FIFO is reset on both sides together. During a core
        reset the bridge stops at a packet boundary and answers IN_RESET.
-     - not yet written
+     - make fpga-tb: core_reset. The check that no register changed is not
+       yet written
    * - R8
      - Results 100 to 130 were in the bridge chip when the link dropped. The
        host resent from 131, and poses 100 to 130 were never answered.
@@ -102,7 +108,7 @@ The findings are given in the following table.
      - high
      - The bridge resends the words written while TXE was high and stops
        reading with room left for the words in flight.
-     - not yet written
+     - make fpga-tb: stream
    * - R10
      - A flop-made divided clock edges a simulation step after the core
        flops, so the ASIC-side build took a core request two cycles before
@@ -124,7 +130,7 @@ The findings are given in the following table.
      - medium
      - No span table. Span coefficients per box feed evaluators that make
        two words' spans a cycle.
-     - not yet written
+     - make model-rates. Verilator rate runs not yet written
    * - S1
      - Poses 1 to 16 for map A were queued when the origin of map B was
        written. Pose 10's box at x = 200 was looked up at x = 100 and
@@ -132,7 +138,7 @@ The findings are given in the following table.
      - high
      - Pitch and origin travel in LOAD_BEGIN and take effect at the barrier
        with every lane idle. The frame registers are read-only.
-     - not yet written
+     - make core-test: load barrier
    * - S2
      - Poses 8 to 10 for map A were resent after map B was committed. Pose 9
        collides only in A and was returned free.
@@ -140,7 +146,7 @@ The findings are given in the following table.
      - Maps are numbered in LOAD_BEGIN, poses and results. A pose for another
        map is an all-hit error (map mismatch), and the host reloads before it
        resends.
-     - not yet written
+     - make core-test: map number mismatch
    * - S3
      - After a drain timeout at word 30 of 82, 52 words stayed in the bridge
        chip, and word 31 was taken as a header.
@@ -148,7 +154,7 @@ The findings are given in the following table.
      - The FPGA resets the chip through its reset pin and discards input
        until 96 sync words and a SYNC header. The SYNC response is sent
        first.
-     - not yet written
+     - make fpga-tb: drain_timeout
    * - S4
      - A core reset deleted R1 and R2 from the FIFO, and R3's IN_RESET
        answer was taken as R1's.
@@ -156,14 +162,15 @@ The findings are given in the following table.
      - The host domain lists unanswered requests with their lengths. On a
        core reset it completes a cut response with filler and an error
        status and answers every other request with IN_RESET.
-     - not yet written
+     - make fpga-tb: core_reset
    * - S5
      - The error bound was added before the cap, so a legal 24-voxel box
        measured 24 + 2e and was reported oversize.
      - medium
      - The cap applies to the half extent before the bound, with 8/256 voxel
        of tolerance for the host's rounding.
-     - not yet written
+     - make model-test: 24-voxel box at 45 degrees clear, box just over the
+       cap is oversize. make lane-test: box at the cap
    * - D1
      - A response status travels in the header, ahead of the data. A
        256-record read sent under OK and cut by an SDRAM reset after 100
@@ -174,7 +181,7 @@ The findings are given in the following table.
      - Filler after an OK header marks a response cut short. No result word
        and no trace record can equal the filler word, so the host can always
        tell.
-     - not yet written
+     - make fpga-tb: core_reset
    * - D2
      - The plan's worst case of 600 words a box is exceeded. A cube at 176.5
        degrees about (-0.382, 0.924, -0.015) issues 672 words, and randomly
@@ -191,7 +198,7 @@ The findings are given in the following table.
      - high
      - A box retires only when no window slot holds a word of it and every
        issued word has returned.
-     - not yet written
+     - make model (gather model). The testbench case is not yet written
    * - M2
      - A pose was in a lane when the link was lost, and the link came back up
        before it finished. Its result followed the SYNC response and answered
@@ -199,11 +206,12 @@ The findings are given in the following table.
      - high
      - Results of poses in a lane at the loss are dropped, and the core takes
        no request until every such pose has finished.
-     - not yet written
+     - make model (link model). make core-test: link loss with poses in
+       flight
    * - M3
      - The host received IN_RESET after sending half of a MAP_BRICK and paused
        to resend. The packet never completed and the link stalled.
      - high
      - The host completes a packet that it has begun before it pauses for
        anything else.
-     - not yet written
+     - make model (link model). The testbench case is not yet written

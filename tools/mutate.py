@@ -37,7 +37,7 @@ POOLS = {
     "rtl": {
         "globs":   ["rtl/core/**/*.sv", "rtl/wrap/fpga/*.sv", "rtl/fpga/*.sv"],
         "checks":  ["tb", "tb-smoke", "core-test"],
-        "build":   [("rtl/fpga/", ["tb-build"]), ("rtl/", ["lint"])],
+        "build":   [("rtl/fpga/", ["fpga-lint", "tb-build"]), ("rtl/", ["lint"])],
         "comment": "//",
     },
     "constraints": {
