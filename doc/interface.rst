@@ -173,10 +173,9 @@ registers, from address 0x020, are given in the specification (section 8.7).
 
 5 Contending requests
 =====================
-
-The cases below are every place at which two requests or events can meet on
-one address or resource. A case not listed cannot arise, because the host
-stream is carried out in order.
+The cases below are the places at which two requests or events can meet on
+one address or resource. Requests not listed here are carried out in stream
+order, so they never meet.
 
 5.1 Gather banks
 ----------------
@@ -190,8 +189,8 @@ decide independently, so one lane can be granted by up to eight banks in a
 cycle.
 
 Up to four lanes can finish a box in the same cycle. Each result carries its
-box tag, and the scheduler takes all of them in that cycle. The order in which lanes
-finish is free, and the results are returned in pose order.
+box tag, and the scheduler takes all of them in that cycle. The order in
+which lanes finish is free, and the results are returned in pose order.
 
 5.2 Node store
 --------------
@@ -200,9 +199,9 @@ The four walkers share the node store's two read ports through a round-robin
 arbiter, which grants at most two of them a cycle, the first on port A and
 the second on port B. A refused walker keeps its request and is granted in
 the next cycle at the latest, and the data of a granted read arrive in the
-cycle after its grant. The map
-loader writes nodes and brick words only while every lane is idle and no pose
-is dispatched, so its writes never meet a walker read or a bank read.
+cycle after its grant. The map loader writes nodes and brick words only while
+every lane is idle and no pose is dispatched, so its writes never meet a
+walker read or a bank read.
 
 5.3 Map loads and poses
 -----------------------
@@ -227,36 +226,36 @@ pose was planned against before it resends the pose.
 
 A register access is carried out when it is parsed, and the parser takes the
 next packet only once the access is done. Register accesses and map data
-packets are therefore carried out in stream order among themselves. A read
-of BRICKS_LOADED or NODES_LOADED counts every map packet before it, and a
-write of INJECT applies to the first word that the loader writes after it.
+packets are therefore carried out in stream order among themselves. A read of
+BRICKS_LOADED or NODES_LOADED counts every map packet before it, and a write
+of INJECT applies to the first word that the loader writes after it.
 
-Poses wait in the pose queue, so a register access that follows poses
-without a LOAD_BEGIN between them can be carried out before those poses are
-checked. Its response still returns after theirs. A read of POSES_DONE or
-STATUS can therefore count those poses or not, and that order is free.
+Poses wait in the pose queue, so a register access that follows poses without
+a LOAD_BEGIN between them can be carried out before those poses are checked.
+Its response still returns after theirs. A read of POSES_DONE or STATUS can
+therefore count those poses or not, and that order is free.
 
 A write of PACKET_TIMEOUT or DRAIN_TIMEOUT applies from the cycle in which it
 is carried out, to every wait in progress and to every later one. The
-responses of poses sent ahead of the write can be timed with either value,
-so that order is free.
+responses of poses sent ahead of the write can be timed with either value, so
+that order is free.
 
 A counter that is cleared through CONTROL in the same cycle as an event that
 it counts reads zero afterwards, and the event is not counted. When several
 reads fail in one cycle, the counters add every one of them, BANK_LAST_FAIL
 keeps the lowest bank with an uncorrectable read, or else the lowest bank
 with a corrected read, and NODE_LAST_FAIL keeps an uncorrectable read ahead
-of a corrected one and port A ahead of port B. A write to a
-read-only register is ignored.
+of a corrected one and port A ahead of port B. A write to a read-only
+register is ignored.
 
 5.5 Trace readback and capture
 ------------------------------
 
 A TRACE_READ is carried out only when capture is idle or stopped. A read
 while capture is armed or triggered is answered with status ABORTED and
-filler words, and capture goes on. A TRACE_CONTROL write that arms
-capture and follows a TRACE_READ in the stream takes effect only after that
-read has taken every record.
+filler words, and capture goes on. A TRACE_CONTROL write that arms capture
+and follows a TRACE_READ in the stream takes effect only after that read has
+taken every record.
 
 5.6 Resets and link loss
 ------------------------
@@ -265,26 +264,27 @@ Every asynchronous FIFO is reset on both sides together whenever either
 domain is reset, so no FIFO is reset on one side alone. No port accepts a
 transfer while the logic behind it is in reset.
 
-The bridge keeps an ordered list of the requests that it has accepted and
-not yet answered, with their response lengths. A core reset alone loses
-every answer that the core still owed. The bridge finishes the packet that
-it is passing, discarding its remaining words, completes a response whose
-header has been sent with filler words, and answers every other request in
-its list, and every request that arrives before the core side is out of
-reset, with status IN_RESET in list order. The reset clears the map valid
-flag and the map number and closes any open load, so the host must load a
-map again before it resends its poses. An IN_RESET response is one word,
-except for TRACE_READ, whose response always has 1 + count words.
+The bridge keeps an ordered list of the requests that it has accepted and not
+yet answered, with their response lengths. A core reset alone loses every
+answer that the core still owed. The bridge finishes the packet that it is
+passing, discarding its remaining words, completes a response whose header
+has been sent with filler words, and answers every other request in its list,
+and every request that arrives before the core side is out of reset, with
+status IN_RESET in list order. The reset clears the map valid flag and the
+map number and closes any open load, so the host must load a map again before
+it resends its poses. An IN_RESET response is one word, except for
+TRACE_READ, whose response always has 1 + count words.
 
-An SDRAM reset alone aborts a trace read in progress and completes its
-response with filler words and status ABORTED. A TRACE_READ during an SDRAM
-reset is answered with status IN_RESET.
+An SDRAM reset alone aborts a trace read in progress, and the bridge
+completes its response with filler words, under status ABORTED when the
+header has not yet been sent. A TRACE_READ during an SDRAM reset is answered
+with status IN_RESET.
 
 A link loss meets a response in progress when the host clock stops or a
 timeout expires while a response is being sent. The host domain is then
-reset, so the response and every result held in the core are lost and
-counted in RESULTS_DROPPED, and a partial request packet is dropped and
-counted in PACKETS_DROPPED. The core finishes the boxes in flight and
-discards their results. After reconnection the host resends every pose whose
-result it has not itself received, from the first, and discards a result
-whose sequence number it has already seen.
+reset, so the response and every result held in the core are lost and counted
+in RESULTS_DROPPED, and a partial request packet is dropped and counted in
+PACKETS_DROPPED. The core finishes the boxes in flight and discards their
+results. After reconnection the host resends every pose whose result it has
+not itself received, from the first, and discards a result whose sequence
+number it has already seen.
