@@ -173,6 +173,7 @@ registers, from address 0x020, are given in the specification (section 8.7).
 
 5 Contending requests
 =====================
+
 The cases below are the places at which two requests or events can meet on
 one address or resource. Requests not listed here are carried out in stream
 order, so they never meet.
