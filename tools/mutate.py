@@ -28,21 +28,26 @@ FOLLOW_RATIO = 0.75
 # Pools and checks
 # ============================================================================
 
-# Each pool lists the files a draw may pick from and the make targets that
-# judge a fault there, the first one that exists being used. A fault counts as
-# built when the build target for its file still passes. A file with no build
-# target is not drawn, because a fault that breaks its compile would look
-# caught.
+# Each pool lists the files a draw may pick from, the make targets that judge
+# a fault there and those that must still pass for it to count as built, both
+# by the longest matching path prefix, the first existing target being used.
+# A file without both is not drawn, because a fault that breaks its compile
+# would look caught and one that no check runs could not be caught.
 POOLS = {
     "rtl": {
         "globs":   ["rtl/core/**/*.sv", "rtl/wrap/fpga/*.sv", "rtl/fpga/*.sv"],
-        "checks":  ["tb", "tb-smoke", "core-test"],
+        "checks":  [("rtl/core/ctrl/", ["core-test", "tb"]),
+                    ("rtl/core/lane/", ["lane-test", "tb"]),
+                    ("rtl/core/gather/", ["gather-test", "tb"]),
+                    ("rtl/core/", ["core-test", "tb"]),
+                    ("rtl/fpga/dunbar_host_", ["fpga-tb", "tb"]),
+                    ("rtl/", ["tb"])],
         "build":   [("rtl/fpga/", ["fpga-lint", "tb-build"]), ("rtl/", ["lint"])],
         "comment": "//",
     },
     "constraints": {
         "globs":   ["constraints/*.lpf", "constraints/*.pdc", "constraints/*.py"],
-        "checks":  ["fpga-pins", "fpga-check-constraints"],
+        "checks":  [("constraints/", ["fpga-pins", "fpga-check-constraints"])],
         "build":   None,
         "comment": "#",
     },
@@ -62,15 +67,23 @@ def pool_of(path):
     return "constraints" if path.startswith("constraints/") else "rtl"
 
 
+def by_prefix(path, table, targets):
+    for prefix, candidates in table:
+        if path.startswith(prefix):
+            return first_target(candidates, targets)
+    return None
+
+
 def build_target(path, targets):
     """The target that must pass for a fault in path to count as built."""
     pool = POOLS[pool_of(path)]
     if pool["build"] is None:
         return ""
-    for prefix, candidates in pool["build"]:
-        if path.startswith(prefix):
-            return first_target(candidates, targets)
-    return None
+    return by_prefix(path, pool["build"], targets)
+
+
+def check_target(path, targets):
+    return by_prefix(path, POOLS[pool_of(path)]["checks"], targets)
 
 
 def make_targets(root=ROOT):
@@ -395,7 +408,7 @@ def run_make(tree, target, timeout, jobs):
 def candidate_sites(pool, targets):
     sites = []
     for path in pool_files(pool):
-        if build_target(path, targets) is None:
+        if build_target(path, targets) is None or check_target(path, targets) is None:
             continue
         lines = (ROOT / path).read_text().splitlines()
         prints = collections.Counter(fingerprint(line, pool) for line in lines)
@@ -443,13 +456,11 @@ def command_draw(args):
     wanted = [("constraints", args.constraints), ("rtl", args.count - args.constraints)]
     added = []
     for pool, count in wanted:
-        check = first_target(POOLS[pool]["checks"], targets)
         if count <= 0:
             continue
-        if check is None:
-            sys.exit(f"mutate: no check target for {pool} in mk/*.mk "
-                     f"(looked for {', '.join(POOLS[pool]['checks'])})")
         sites = candidate_sites(pool, targets)
+        if not sites:
+            sys.exit(f"mutate: no {pool} file has both a check and a build target in mk/*.mk")
         require_clean_build(sites, targets, args.jobs)
         rng.shuffle(sites)
         drawn_lines = set()
@@ -459,6 +470,7 @@ def command_draw(args):
             key = (path, fingerprint(line, pool), operator, str(site))
             if key in taken or (path, line_number) in drawn_lines:
                 continue
+            check = check_target(path, targets)
             row = {"id": f"M{number + 1:03d}", "file": path, "fingerprint": key[1],
                    "operator": operator, "site": str(site), "check": check,
                    "original": line, "mutated": mutated, "note": ""}
