@@ -42,7 +42,10 @@ POOLS = {
                     ("rtl/core/", ["core-test", "tb"]),
                     ("rtl/fpga/dunbar_host_", ["fpga-tb", "tb"]),
                     ("rtl/", ["tb"])],
-        "build":   [("rtl/fpga/", ["fpga-lint", "tb-build"]), ("rtl/", ["lint"])],
+        "build":   [("rtl/core/lane/", ["lane-lint", "lint"]),
+                    ("rtl/core/gather/", ["gather-lint", "lint"]),
+                    ("rtl/fpga/", ["fpga-lint", "tb-build"]),
+                    ("rtl/", ["lint"])],
         "comment": "//",
     },
     "constraints": {
@@ -54,12 +57,10 @@ POOLS = {
 }
 
 
-def pool_files(name, root=ROOT):
+def pool_files(name, root):
     files = set()
     for glob in POOLS[name]["globs"]:
         files.update(str(found.relative_to(root)) for found in root.glob(glob) if found.is_file())
-    if root == ROOT:
-        files &= set(tracked_files())
     return sorted(files)
 
 
@@ -86,7 +87,7 @@ def check_target(path, targets):
     return by_prefix(path, POOLS[pool_of(path)]["checks"], targets)
 
 
-def make_targets(root=ROOT):
+def make_targets(root):
     targets = set()
     for makefile in sorted((root / "mk").glob("*.mk")):
         for line in makefile.read_text().splitlines():
@@ -300,7 +301,7 @@ def write_table(rows):
 # Locating a row's line
 # ============================================================================
 
-def locate(row, root=ROOT):
+def locate(row, root):
     """Find the row's line in the tree under root and the text to put there."""
     pool = pool_of(row["file"])
     site = int(row["site"])
@@ -344,25 +345,21 @@ def found_line(row, pool, path, number, line, site, how):
 # Copies of the tree
 # ============================================================================
 
-def tracked_files():
-    listing = subprocess.run(["git", "ls-files", "-z"], cwd=ROOT, check=True,
-                             stdout=subprocess.PIPE).stdout.decode()
-    return [path for path in listing.split("\0") if path]
-
-
+# Copies hold the committed tree, so edits that are not committed, and files
+# that git does not track, never reach a draw or a run.
 def copy_tree(dest):
     if dest.exists():
         shutil.rmtree(dest)
-    for path in tracked_files():
-        source = ROOT / path
-        if not source.exists() and not source.is_symlink():
-            continue
-        target = dest / path
-        target.parent.mkdir(parents=True, exist_ok=True)
-        if source.is_symlink():
-            os.symlink(os.readlink(source), target)
-        else:
-            shutil.copy2(source, target)
+    dest.mkdir(parents=True)
+    archive = subprocess.run(["git", "archive", "--format=tar", "HEAD"], cwd=ROOT,
+                             check=True, stdout=subprocess.PIPE).stdout
+    subprocess.run(["tar", "-x", "-C", str(dest)], input=archive, check=True)
+
+
+def snapshot():
+    tree = work_root() / "head"
+    copy_tree(tree)
+    return tree
 
 
 def apply_row(row, dest):
@@ -405,12 +402,12 @@ def run_make(tree, target, timeout, jobs):
 # Commands
 # ============================================================================
 
-def candidate_sites(pool, targets):
+def candidate_sites(pool, targets, root):
     sites = []
-    for path in pool_files(pool):
+    for path in pool_files(pool, root):
         if build_target(path, targets) is None or check_target(path, targets) is None:
             continue
-        lines = (ROOT / path).read_text().splitlines()
+        lines = (root / path).read_text().splitlines()
         prints = collections.Counter(fingerprint(line, pool) for line in lines)
         for number, line in enumerate(lines):
             if not normalize(line, pool) or prints[fingerprint(line, pool)] > 1:
@@ -434,22 +431,24 @@ def builds(row, targets, jobs):
     return code == 0
 
 
-def require_clean_build(sites, targets, jobs):
-    """Stop when a build target fails before any fault is planted."""
-    needed = sorted({build_target(site[0], targets) for site in sites} - {"", None})
-    if not needed:
-        return
+def clean_builds(sites, targets, jobs):
+    """Keep the sites whose build target passes before any fault is planted."""
+    needed = sorted({build_target(site[0], targets) for site in sites} - {""})
     tree = work_root() / "draw"
     copy_tree(tree)
+    failing = set()
     for target in needed:
         code, _ = run_make(tree, target, 1200, jobs)
         if code != 0:
-            sys.exit(f"mutate: make {target} fails on the unchanged tree, see {tree}/check.log")
+            print(f"make {target} fails on the unchanged tree, so its files are not drawn")
+            failing.add(target)
+    return [site for site in sites if build_target(site[0], targets) not in failing]
 
 
 def command_draw(args):
     rows = read_table()
-    targets = make_targets()
+    head = snapshot()
+    targets = make_targets(head)
     taken = {(row["file"], row["fingerprint"], row["operator"], row["site"]) for row in rows}
     number = max([int(row["id"][1:]) for row in rows] + [0])
     rng = random.Random(args.seed)
@@ -458,10 +457,9 @@ def command_draw(args):
     for pool, count in wanted:
         if count <= 0:
             continue
-        sites = candidate_sites(pool, targets)
+        sites = clean_builds(candidate_sites(pool, targets, head), targets, args.jobs)
         if not sites:
-            sys.exit(f"mutate: no {pool} file has both a check and a build target in mk/*.mk")
-        require_clean_build(sites, targets, args.jobs)
+            sys.exit(f"mutate: no {pool} file has a check and a passing build target in mk/*.mk")
         rng.shuffle(sites)
         drawn_lines = set()
         for path, line_number, line, operator, site, mutated in sites:
@@ -567,15 +565,17 @@ def baseline_run(check, timeout, jobs):
 def command_drop(args):
     rows = read_table()
     row = find_row(args.id)
-    if locate(row) is not None and builds(row, make_targets(), args.jobs):
+    head = snapshot()
+    if locate(row, head) is not None and builds(row, make_targets(head), args.jobs):
         sys.exit(f"mutate: {row['id']} still builds and its line is present, so it stays")
     write_table([other for other in rows if other["id"] != row["id"]])
     print(f"dropped {row['id']}")
 
 
 def command_list(args):
+    head = snapshot()
     for row in read_table():
-        place = locate(row)
+        place = locate(row, head)
         state = f"{place[0]}:{place[1] + 1} {place[3]}" if place else "not found"
         print(f"{row['id']}  {row['operator']:16} {row['check']:24} {state}  {row['note']}")
 
