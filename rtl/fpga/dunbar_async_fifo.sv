@@ -38,12 +38,13 @@ module dunbar_async_fifo #(
     .clk(wclk), .rst_n(wrst_n), .d(rptr_gray), .q(rptr_gray_w)
   );
 
-  // Full is registered from the next pointer. A read pointer that moves in
-  // the same cycle frees the place one cycle later, which is only slower.
-  logic [PTR_BITS-1:0] wptr_next, wptr_gray_next;
+  // Full is registered. Both outcomes of a push are compared ahead of it, so
+  // the push decision only selects one. A read pointer that moves in the
+  // same cycle frees the place one cycle later, which is only slower.
+  logic [PTR_BITS-1:0] wptr_gray_step, full_pattern;
 
-  assign wptr_next      = wptr + PTR_BITS'(wpush);
-  assign wptr_gray_next = to_gray(wptr_next);
+  assign wptr_gray_step = to_gray(wptr + 1'b1);
+  assign full_pattern   = {~rptr_gray_w[PTR_BITS-1 -: 2], rptr_gray_w[PTR_BITS-3:0]};
   assign wready         = wrst_n && !wfull;
   assign wpush          = wvalid && wready;
 
@@ -52,10 +53,12 @@ module dunbar_async_fifo #(
       wptr      <= '0;
       wptr_gray <= '0;
       wfull     <= 1'b0;
+    end else if (wpush) begin
+      wptr      <= wptr + 1'b1;
+      wptr_gray <= wptr_gray_step;
+      wfull     <= wptr_gray_step == full_pattern;
     end else begin
-      wptr      <= wptr_next;
-      wptr_gray <= wptr_gray_next;
-      wfull     <= wptr_gray_next == {~rptr_gray_w[PTR_BITS-1 -: 2], rptr_gray_w[PTR_BITS-3:0]};
+      wfull     <= wptr_gray == full_pattern;
     end
 
   // ---------------------------------------------------------------------------

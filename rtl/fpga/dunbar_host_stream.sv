@@ -123,10 +123,10 @@ module dunbar_host_stream
   entry_t               list [1 << LIST_BITS];
   logic [LIST_BITS:0]   list_head, list_tail, stale_end;
   logic                 stale_active, list_full, list_empty;
+  logic [LIST_BITS:0]   list_count;
   logic                 push, pop;
   entry_t               push_entry, head;
 
-  assign list_full  = (list_tail - list_head) == (LIST_BITS+1)'(1 << LIST_BITS);
   assign list_empty = list_tail == list_head;
   assign head       = list[list_head[LIST_BITS-1:0]];
 
@@ -339,9 +339,16 @@ module dunbar_host_stream
       list_tail    <= '0;
       stale_end    <= '0;
       stale_active <= 1'b0;
+      list_count   <= '0;
+      list_full    <= 1'b0;
     end else begin
       if (push) list_tail <= list_tail + 1'b1;
       if (pop)  list_head <= list_head + 1'b1;
+
+      // Full is taken from the count a cycle old, so it is set with two
+      // places left, enough for the push in each of those two cycles
+      list_count <= list_count + (LIST_BITS+1)'(push) - (LIST_BITS+1)'(pop);
+      list_full  <= list_count >= (LIST_BITS+1)'((1 << LIST_BITS) - 2);
 
       if (core_lost) begin
         stale_active <= 1'b1;
