@@ -34,9 +34,9 @@ Code   Bank in the cycle
 =====  =====================================================================
 0      no lane offered a word
 1-4    granted to lane code - 1, which was the only lane that offered a word
-5      conflict: two or more lanes offered a word and one was granted
+5      two or more lanes offered a word and one was granted (conflict)
 6      never written
-7      never written in a cycle record (marks a mark record in bank 0)
+7      never written in a cycle record, and in bank 0 marks a mark record
 =====  =====================================================================
 
 A conflict record does not name the lane that won. A bank has nine outcomes
@@ -59,7 +59,8 @@ State  Lane in the cycle
 When pose marks are enabled, the record of a cycle in which the scheduler
 dispatches a pose is replaced by a mark record, so the grants of that cycle
 are not recorded. A pose is dispatched in the cycle in which its first box is
-handed to a lane.
+handed to a lane, so a pose that completes at once without a lane gets no
+mark. A mark record is packed as in the following table.
 
 =======  ==========  ===================================================
 Bits     Field       Meaning
@@ -85,8 +86,8 @@ Pattern         record AND TRACE_MASK equals TRACE_PATTERN AND      the matching
                 TRACE_MASK
 Sequence        a pose whose sequence number equals TRACE_SEQUENCE  the record of the pose's dispatch cycle
                 is dispatched
-Pin             rising edge of the trigger input                    the record of the cycle in which the edge
-                                                                    leaves the edge detector
+Pin             rising edge of the trigger input                    the record of the cycle in which the core's
+                                                                    trigger_in pulse is high
 Register        TRACE_CONTROL written with bit 2 set                the record of the cycle in which the write
                                                                     takes effect
 ==============  ==================================================  ===========================================
@@ -95,9 +96,10 @@ The pattern is compared with every record, mark records included, and a
 zero mask matches the first record. The trigger input passes through a
 two-flop synchronizer in the core clock and an edge detector, so its edge is
 seen two to three core cycles after it reaches the pin. The input must hold
-each level for at least two core cycles (40 ns) to be seen. The trigger
-output is driven high in the cycle after the trigger and stays high until
-capture is armed again or the core is reset.
+each level for at least two core cycles (40 ns) to be seen. The core
+drives trigger_out high in the cycle after the trigger, and it stays high
+until capture is armed again or the core is reset. The pin follows one core
+cycle later through its I/O register.
 
 8.3 Capture
 -----------
