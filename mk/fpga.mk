@@ -69,6 +69,9 @@ $(FPGA_BUILD)/pack.log: $(FPGA_BUILD)/pack.sha
 # One directory per seed, so fpga-seeds can run two of them side by side
 fpga-pnr: $(FPGA_BUILD)/seed-$(FPGA_SEED)/routed.config
 
+# Pattern stamps would otherwise count as intermediate files and be deleted
+.PRECIOUS: $(FPGA_BUILD)/seed-%/pnr.sha
+
 $(FPGA_BUILD)/seed-%/pnr.sha: FORCE
 	$(call input_hash,$(FPGA_BUILD)/$(FPGA_TOP).json $(FPGA_LPF) mk/fpga.mk)
 
