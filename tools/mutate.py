@@ -345,13 +345,24 @@ def found_line(row, pool, path, number, line, site, how):
 # Copies of the tree
 # ============================================================================
 
-# Copies hold the committed tree, so edits that are not committed, and files
-# that git does not track, never reach a draw or a run.
+# Copies hold the commit that was HEAD when the command started, so edits that
+# are not committed, and commits made meanwhile, never reach a draw or a run.
+COMMIT = None
+
+
+def head_commit():
+    global COMMIT
+    if COMMIT is None:
+        COMMIT = subprocess.run(["git", "rev-parse", "HEAD"], cwd=ROOT, check=True, text=True,
+                                stdout=subprocess.PIPE).stdout.strip()
+    return COMMIT
+
+
 def copy_tree(dest):
     if dest.exists():
         shutil.rmtree(dest)
     dest.mkdir(parents=True)
-    archive = subprocess.run(["git", "archive", "--format=tar", "HEAD"], cwd=ROOT,
+    archive = subprocess.run(["git", "archive", "--format=tar", head_commit()], cwd=ROOT,
                              check=True, stdout=subprocess.PIPE).stdout
     subprocess.run(["tar", "-x", "-C", str(dest)], input=archive, check=True)
 
@@ -530,6 +541,8 @@ def command_run(args):
         print("0 passed, 1 failed")
         print("mutate: the table has no rows")
         return 1
+
+    print(f"tree {head_commit()}", flush=True)
 
     # Each check first runs on the unmutated tree, because a check that
     # already fails would count every fault as caught.
