@@ -29,7 +29,8 @@ M004  caught  rtl/core/lane/vcc_lane_transform.sv  off_by_one  ... make lane-tes
 
 The run took 8 min 19 s with four rows in parallel, half of it the baseline
 synthesis for the pin check. M001 was synthesized a second time because a
-commit landed during the run and its copy was taken from the new HEAD. The
+commit that changed mk/fpga.mk (f6400d6) landed during the run and the
+fault's copy was taken from the new HEAD. The
 tool now archives the commit that was HEAD when the run started, so a
 constraint fault reuses the baseline netlist.
 
