@@ -10,11 +10,10 @@ The plan (Voxel Collision Checker Prototype: Architecture) was reviewed before
 any design work by working concrete cases through it. Rows R1 to R12 come from
 the first review and rows S1 to S5 from a second review of the plan. Rows D1
 and D2 were found while the specification was written, and rows M1 to M3 by
-its protocol models (Voxel Collision Checker Prototype: Specification,
-section 11). Every row has been
-fixed in the plan or the specification. A high fault can lose a hit or stop
-the checker, and a medium one costs rate, closure or the cycle-for-cycle
-match with the ASIC.
+its protocol models (Voxel Collision Checker Prototype: Specification, section
+11). Every row has a fix in the plan or the specification, or the reason why
+it needs none. A high fault can lose a hit or stop the checker, and a medium
+one costs rate, closure or the cycle-for-cycle match with the ASIC.
 
 1 Findings
 ==========

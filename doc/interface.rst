@@ -8,9 +8,8 @@ Voxel Collision Checker Prototype: Interface
 
 The prototype is seen from outside at its pins, and the checker core at its
 ports. The host reaches every function through packets on the bridge chip's
-FIFO, and the registers through REG_READ and REG_WRITE packets. Where two
-requests can meet on one address or resource, section 5 gives the outcome or
-states that the order is free.
+FIFO, and the registers through REG_READ and REG_WRITE packets. Every request
+gets one response, and responses return in request order.
 
 1 Top-level ports
 =================
