@@ -585,6 +585,19 @@ def command_drop(args):
     print(f"dropped {row['id']}")
 
 
+def command_equivalent(args):
+    rows = read_table()
+    row = next((other for other in rows if other["id"] == args.id), None)
+    if row is None:
+        sys.exit(f"mutate: no row {args.id}")
+    row["note"] = f"equivalent: {args.reason}"
+    write_table(rows)
+    print(f"{row['id']} marked equivalent, drawing a replacement")
+    in_constraints = pool_of(row["file"]) == "constraints"
+    command_draw(argparse.Namespace(seed=args.seed, count=1, constraints=int(in_constraints),
+                                    jobs=args.jobs))
+
+
 def command_list(args):
     head = snapshot()
     for row in read_table():
@@ -620,6 +633,13 @@ def main():
     drop.add_argument("id")
     drop.add_argument("--jobs", type=int, default=4)
     drop.set_defaults(handler=command_drop)
+
+    equivalent = commands.add_parser("equivalent", help="mark a row equivalent and draw another")
+    equivalent.add_argument("id")
+    equivalent.add_argument("--reason", required=True)
+    equivalent.add_argument("--seed", type=int, required=True)
+    equivalent.add_argument("--jobs", type=int, default=4)
+    equivalent.set_defaults(handler=command_equivalent)
 
     listing = commands.add_parser("list", help="show each row and where its line is now")
     listing.set_defaults(handler=command_list)
