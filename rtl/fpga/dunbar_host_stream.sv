@@ -247,7 +247,8 @@ module dunbar_host_stream
   end
 
   always_ff @(posedge clk)
-    if (take && (parse == HEADER || trace)) held[parse == HEADER ? 2'd0 : 2'd3 - 2'(remaining)] <= word;
+    if (take && parse == HEADER)  held[0] <= word;
+    else if (take && trace)       held[2'd3 - 2'(remaining)] <= word;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
