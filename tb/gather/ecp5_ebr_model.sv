@@ -34,9 +34,6 @@ module DP16KD #(
     return DATA_WIDTH_A == 18 ? 4 : DATA_WIDTH_A == 9 ? 3 : DATA_WIDTH_A == 4 ? 2 : DATA_WIDTH_A == 2 ? 1 : 0;
   endfunction
 
-  function automatic int words();
-    return DATA_WIDTH_A == 18 ? 1024 : DATA_WIDTH_A == 9 ? 2048 : 16384 / DATA_WIDTH_A;
-  endfunction
 
   // Only what the wrappers use is modelled, so stop on anything else
   initial
@@ -46,7 +43,7 @@ module DP16KD #(
         || CSDECODE_A != "0b000" || CSDECODE_B != "0b000")
       $fatal(1, "DP16KD model: unsupported configuration");
 
-  logic [17:0] mem [words()];
+  logic [17:0] mem [16384];
   logic [13:0] ada, adb;
   logic [17:0] dia, dib;
   logic [13:0] word_a, word_b;
