@@ -30,7 +30,8 @@ FOLLOW_RATIO = 0.75
 
 # Each pool lists the files a draw may pick from, the make targets that judge
 # a fault there and those that must still pass for it to count as built, both
-# by the longest matching path prefix, the first existing target being used.
+# by the first matching path prefix. The first target that exists is used, and
+# for a build target the first that also passes on the unchanged tree.
 # A file without both is not drawn, because a fault that breaks its compile
 # would look caught and one that no check runs could not be caught.
 POOLS = {
@@ -44,6 +45,7 @@ POOLS = {
                     ("rtl/", ["tb"])],
         "build":   [("rtl/core/lane/", ["lane-lint", "lint"]),
                     ("rtl/core/gather/", ["gather-lint", "lint"]),
+                    ("rtl/core/", ["core-lint", "lint", "fpga-lint"]),
                     ("rtl/fpga/", ["fpga-lint", "tb-build"]),
                     ("rtl/", ["lint"])],
         "comment": "//",
@@ -442,24 +444,25 @@ def builds(row, targets, jobs):
     return code == 0
 
 
-def clean_builds(sites, targets, jobs):
-    """Keep the sites whose build target passes before any fault is planted."""
-    needed = sorted({build_target(site[0], targets) for site in sites} - {""})
+def usable_targets(head, jobs):
+    """The make targets that exist, less build targets that already fail."""
+    targets = make_targets(head)
+    needed = sorted({target for pool in POOLS.values() if pool["build"]
+                     for _, candidates in pool["build"] for target in candidates} & targets)
     tree = work_root() / "draw"
     copy_tree(tree)
-    failing = set()
     for target in needed:
         code, _ = run_make(tree, target, 1200, jobs)
         if code != 0:
-            print(f"make {target} fails on the unchanged tree, so its files are not drawn")
-            failing.add(target)
-    return [site for site in sites if build_target(site[0], targets) not in failing]
+            print(f"make {target} fails on the unchanged tree and is not used")
+            targets.discard(target)
+    return targets
 
 
 def command_draw(args):
     rows = read_table()
     head = snapshot()
-    targets = make_targets(head)
+    targets = usable_targets(head, args.jobs)
     taken = {(row["file"], row["fingerprint"], row["operator"], row["site"]) for row in rows}
     number = max([int(row["id"][1:]) for row in rows] + [0])
     rng = random.Random(args.seed)
@@ -468,7 +471,7 @@ def command_draw(args):
     for pool, count in wanted:
         if count <= 0:
             continue
-        sites = clean_builds(candidate_sites(pool, targets, head), targets, args.jobs)
+        sites = candidate_sites(pool, targets, head)
         if not sites:
             sys.exit(f"mutate: no {pool} file has a check and a passing build target in mk/*.mk")
         rng.shuffle(sites)
@@ -579,7 +582,7 @@ def command_drop(args):
     rows = read_table()
     row = find_row(args.id)
     head = snapshot()
-    if locate(row, head) is not None and builds(row, make_targets(head), args.jobs):
+    if locate(row, head) is not None and builds(row, usable_targets(head, args.jobs), args.jobs):
         sys.exit(f"mutate: {row['id']} still builds and its line is present, so it stays")
     write_table([other for other in rows if other["id"] != row["id"]])
     print(f"dropped {row['id']}")
