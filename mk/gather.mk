@@ -9,11 +9,11 @@ GATHER_LINT    := verilator --lint-only -Wall rtl/lint.vlt
 
 .PHONY: gather-lint gather-test gather-ooc
 
-# Every unit with both wrapper sets, and the DP16KD model the FPGA side runs on
+# Every unit with both wrapper sets
 gather-lint:
 	for top in $(GATHER_TOPS); do \
 	  $(GATHER_LINT) --top-module $$top $(GATHER_RTL) $(RTL_WRAP_ASIC) || exit 1; \
-	  $(GATHER_LINT) --top-module $$top $(GATHER_RTL) $(RTL_WRAP_FPGA) tb/gather/ecp5_ebr_model.sv || exit 1; \
+	  $(GATHER_LINT) --top-module $$top $(GATHER_RTL) $(RTL_WRAP_FPGA) || exit 1; \
 	done
 
 gather-test:
@@ -23,8 +23,9 @@ gather-test:
 # Out-of-context slice
 # ============================================================================
 
-# The DP16KD model serves as the blackbox declaration, and synth_ecp5 checks
-# its parameters against the installed cell library. The banks and
+# The DP16KD model, switched on by its define, serves as the blackbox
+# declaration, and synth_ecp5 checks its parameters against the installed
+# cell library. The banks and
 # accumulators keep their hierarchy, so the floorplan can find their cells.
 GATHER_OOC     := $(GATHER_BUILD)/ooc
 GATHER_FLOOR   ?= tb/gather/slice_floorplan.py
@@ -40,11 +41,11 @@ gather-ooc: $(GATHER_OOC)/slice.json
 	  --log $(GATHER_OOC)/nextpnr.log > /dev/null; status=$$?; \
 	python3 tb/gather/slice_timing.py $(GATHER_OOC)/report.json && exit $$status
 
-$(GATHER_OOC)/slice.json: $(GATHER_RTL) $(RTL_WRAP_FPGA) tb/gather/ecp5_ebr_model.sv
+$(GATHER_OOC)/slice.json: $(GATHER_RTL) $(RTL_WRAP_FPGA)
 	@mkdir -p $(@D)
 	yosys -q -l $(GATHER_OOC)/yosys.log -p "\
-	  read_slang --top vcc_gather_slice --best-effort-hierarchy --blackboxed-module DP16KD \
-	    tb/gather/ecp5_ebr_model.sv $(RTL_PKG) $(RTL_WRAP_FPGA) $(sort $(wildcard rtl/core/gather/*.sv)); \
+	  read_slang --top vcc_gather_slice --best-effort-hierarchy -D VCC_DP16KD_MODEL \
+	    --blackboxed-module DP16KD $(RTL_PKG) $(RTL_WRAP_FPGA) $(sort $(wildcard rtl/core/gather/*.sv)); \
 	  synth_ecp5 -top vcc_gather_slice -nowidelut -json $@.tmp; \
 	  tee -q -o $(GATHER_OOC)/stat.txt stat"
 	mv $@.tmp $@

@@ -87,12 +87,13 @@ would differ.
 Verification
 ~~~~~~~~~~~~
 
-The FPGA side runs in Verilator with a behavioural DP16KD model of the
-testbench, because the installed cell library declares DP16KD without
-behaviour. The model supports the configurations above and stops the
-simulation on any other. In synthesis the same model serves as the blackbox
-declaration, and synth_ecp5 checks its parameters against the installed
-library.
+The FPGA side runs in Verilator with a behavioural DP16KD model that is
+kept beside the FPGA wrappers and compiled only by Verilator, because the
+installed cell library declares DP16KD without behaviour. The model supports
+the configurations above and stops the simulation on any other. Synthesis
+takes DP16KD from the cell library, and the out-of-context flow switches the
+model on as its blackbox declaration, so that synth_ecp5 checks its
+parameters against the library.
 
 The lockstep test drives the gather, the node store, a gated register and a
 half-rate register that takes a core-domain value on every divided edge with

@@ -20,7 +20,6 @@ def sources(side, divider=None):
         wrappers = [path for path in wrappers if path.name != "vcc_clock_div.sv"] + [divider]
     return ([ROOT / "rtl/lint.vlt"]
             + sorted((ROOT / "rtl/pkg").glob("*.sv"))
-            + [ROOT / "tb/gather/ecp5_ebr_model.sv"]
             + wrappers
             + sorted((ROOT / "rtl/core/gather").glob("*.sv")))
 

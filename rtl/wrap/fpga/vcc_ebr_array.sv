@@ -57,8 +57,11 @@ module vcc_ebr_array #(
   logic [TILE_BITS-1:0] a_tile_addr, b_tile_addr;
   logic [ROW_BITS-1:0]  a_row, b_row;
   logic [ROW_BITS-1:0]  a_row_q, b_row_q;
-  logic [LINE-1:0]      a_line, a_line_wdata;
-  logic [LINE-1:0]      b_line;
+  logic [LINE-1:0]      a_line_wdata;
+  // Read bits above WIDTH pad the last column
+  // verilator lint_off UNUSEDSIGNAL
+  logic [LINE-1:0]      a_line, b_line;
+  // verilator lint_on UNUSEDSIGNAL
   logic [LINE-1:0]      a_row_data [ROWS];
   logic [LINE-1:0]      b_row_data [ROWS];
 

@@ -1,6 +1,15 @@
 // ----------------------------------------------------------------------------
-// ecp5_ebr_model.sv: DP16KD behaviour for simulating the FPGA wrappers
+// dp16kd_model.sv: DP16KD behaviour for simulating the FPGA wrappers
 // ----------------------------------------------------------------------------
+
+// The model is compiled only by Verilator, or where VCC_DP16KD_MODEL is
+// defined, so that synthesis takes DP16KD from the cell library. The
+// installed library declares DP16KD without behaviour.
+`ifdef VERILATOR
+`define VCC_DP16KD_MODEL
+`endif
+
+`ifdef VCC_DP16KD_MODEL
 
 /* verilator lint_off UNUSEDSIGNAL */
 /* verilator lint_off UNUSEDPARAM */
@@ -97,3 +106,5 @@ endmodule
 /* verilator lint_on DECLFILENAME */
 /* verilator lint_on UNUSEDPARAM */
 /* verilator lint_on UNUSEDSIGNAL */
+
+`endif
