@@ -115,14 +115,16 @@ its make target and its case names.
      - medium
      - The ASIC-side divider passes the core clock through the clock-gate
        model on the alternating phase.
-     - not yet written
+     - make gather-test: lockstep_asic_fpga, lockstep_catches_flop_divider
    * - R11
      - The gather read path summed to 18.6 ns of 20, and a bank-only
        out-of-context run could not see the return across the die.
      - medium
      - The read path is timed as one slice of crossbar, banks and
        accumulators, and the floorplan puts each decode beside its EBRs.
-     - not yet written
+     - make gather-ooc, recorded in runs/2026-12-21-gather-slice-ooc.md
+       (67.49 MHz, short of the 75 MHz target). The full-device report of
+       the gather path is not yet written
    * - R12
      - Two EBRs per lane gave one 144-bit span entry every two cycles, so a
        400-word box needed 800 cycles of its 500.
