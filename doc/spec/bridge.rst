@@ -27,7 +27,7 @@ well-formed packets, with req_first on the header and req_last on the last
 word. A TRACE_READ is held in the bridge until its count word has been
 checked, so a bad count never reaches the core.
 
-The list has 32 places. When fewer than four are free, the parser stops
+The list has 32 places. When fewer than three are free, the parser stops
 taking words, and the bridge chip holds the rest of the stream.
 
 While the core is in reset, the bridge finishes the packet that it is

@@ -67,13 +67,15 @@ module dunbar_host_stream
   // ---------------------------------------------------------------------------
   // The word is decoded as it leaves the buffer, so the parser sees flops
   logic [7:0]  opcode;
-  logic        header_ok, op_sync, op_trace, length_zero, fill_word, sync_header, count_good;
+  logic [15:0] length;
+  logic        known, length_ok, fill_word, sync_header, count_good;
   logic [8:0]  answer_length, trace_length;
   logic        next_known, next_length_ok;
   logic [8:0]  next_answer_length;
   logic [15:0] next_length;
 
   assign opcode      = word[31:24];
+  assign length      = word[15:0];
   assign next_length = next_word[15:0];
 
   always_comb begin
@@ -97,10 +99,8 @@ module dunbar_host_stream
   always_ff @(posedge clk)
     if (load) begin
       word          <= next_word;
-      header_ok     <= next_known && next_length_ok;
-      op_sync       <= next_word[31:24] == OP_SYNC;
-      op_trace      <= next_word[31:24] == OP_TRACE_READ;
-      length_zero   <= next_length == 16'd0;
+      known         <= next_known;
+      length_ok     <= next_length_ok;
       answer_length <= next_answer_length;
       fill_word     <= next_word == SYNC_WORD;
       sync_header   <= next_word == {OP_SYNC, 24'd0};
@@ -124,23 +124,14 @@ module dunbar_host_stream
   logic [LIST_BITS:0]   list_head, list_tail, stale_end;
   logic                 stale_active, list_full, list_empty;
   logic [LIST_BITS:0]   list_count;
-  logic                 push, push_held, pop;
-  entry_t               entry_held;
+  logic                 push, pop;
   entry_t               push_entry, head;
 
   assign list_empty = list_tail == list_head;
   assign head       = list[list_head[LIST_BITS-1:0]];
 
   always_ff @(posedge clk)
-    if (push_held) list[list_tail[LIST_BITS-1:0]] <= entry_held;
-
-  // Entries are written a cycle after the parser decides them
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) push_held <= 1'b0;
-    else        push_held <= push;
-
-  always_ff @(posedge clk)
-    if (push) entry_held <= push_entry;
+    if (push) list[list_tail[LIST_BITS-1:0]] <= push_entry;
 
   // ---------------------------------------------------------------------------
   // Parser
@@ -160,8 +151,8 @@ module dunbar_host_stream
   assign core_lost   = core_was_up && !core_up;
   assign last_word   = parse == BODY && remaining == 16'd1;
   assign idle_fill   = parse == HEADER && fill_word;
-  assign header_good = parse == HEADER && !idle_fill && header_ok;
-  assign header_bad  = parse == HEADER && !idle_fill && !header_ok;
+  assign header_good = parse == HEADER && !idle_fill && known && length_ok;
+  assign header_bad  = parse == HEADER && !idle_fill && !(known && length_ok);
 
   // A trace read is held until its count has been checked, because a bad
   // count is answered here and never reaches the core
@@ -170,7 +161,7 @@ module dunbar_host_stream
     if (word_valid && !list_full) begin
       case (parse)
         HUNT:    take = 1'b1;
-        HEADER:  take = !(header_good && core_up && !op_sync && !op_trace)
+        HEADER:  take = !(header_good && core_up && opcode != OP_SYNC && opcode != OP_TRACE_READ)
                      || req_ready;
         BODY:    take = !(to_core && core_up && !trace) || req_ready;
         default: take = 1'b0;
@@ -184,7 +175,7 @@ module dunbar_host_stream
     case (parse)
       HEADER:
         req_valid = word_valid && !list_full && core_up && header_good
-                 && !op_sync && !op_trace;
+                 && opcode != OP_SYNC && opcode != OP_TRACE_READ;
       BODY: begin
         req_valid = word_valid && !list_full && core_up && to_core && !trace;
         req_word  = {1'b0, last_word, word};
@@ -213,7 +204,7 @@ module dunbar_host_stream
         if (take && header_bad) begin
           push              = 1'b1;
           push_entry.status = ST_BAD_PACKET[2:0];
-        end else if (take && header_good && op_sync) begin
+        end else if (take && header_good && opcode == OP_SYNC) begin
           push = 1'b1;
         end
       end
@@ -247,8 +238,7 @@ module dunbar_host_stream
   end
 
   always_ff @(posedge clk)
-    if (take && parse == HEADER)  held[0] <= word;
-    else if (take && trace)       held[2'd3 - 2'(remaining)] <= word;
+    if (take && (parse == HEADER || trace)) held[parse == HEADER ? 2'd0 : 2'd3 - 2'(remaining)] <= word;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -281,11 +271,11 @@ module dunbar_host_stream
           if (take && !idle_fill) begin
             packet_opcode <= opcode;
             packet_length <= answer_length;
-            remaining     <= word[15:0];
-            to_core       <= header_good && core_up && !op_sync;
+            remaining     <= length;
+            to_core       <= header_good && core_up && opcode != OP_SYNC;
             discard       <= header_bad;
-            trace         <= header_good && op_trace;
-            if (!length_zero) parse <= BODY;
+            trace         <= header_good && opcode == OP_TRACE_READ;
+            if (length != 16'd0) parse <= BODY;
           end
         BODY:
           if (take) begin
@@ -352,17 +342,17 @@ module dunbar_host_stream
       list_count   <= '0;
       list_full    <= 1'b0;
     end else begin
-      if (push_held) list_tail <= list_tail + 1'b1;
+      if (push) list_tail <= list_tail + 1'b1;
       if (pop)  list_head <= list_head + 1'b1;
 
-      // Full is taken from a count a cycle old that lags the parser by one
-      // more entry, so it is set with three places left
-      list_count <= list_count + (LIST_BITS+1)'(push_held) - (LIST_BITS+1)'(pop);
-      list_full  <= list_count >= (LIST_BITS+1)'((1 << LIST_BITS) - 3);
+      // Full is taken from the count a cycle old, so it is set with two
+      // places left, enough for the push in each of those two cycles
+      list_count <= list_count + (LIST_BITS+1)'(push) - (LIST_BITS+1)'(pop);
+      list_full  <= list_count >= (LIST_BITS+1)'((1 << LIST_BITS) - 2);
 
       if (core_lost) begin
         stale_active <= 1'b1;
-        stale_end    <= list_tail + (LIST_BITS+1)'(push_held);
+        stale_end    <= list_tail;
       end else if (stale_active && list_head == stale_end) begin
         stale_active <= 1'b0;
       end

@@ -19,6 +19,8 @@ The achieved frequencies in MHz are given below, on seed 1 unless noted.
 | ed1e948         | 96.99          | 66.73         | 173.70             | 282.09       | host fails              |
 | cdb7586         | 101.64         | 69.77         | 319.80             | 375.80       | every clock met, routed |
 | cdb7586, seed 2 | 101.67         | 71.97         | 195.92             | 297.35       | every clock met, routed |
+| cdb7586, seed 3 | 101.58         | 64.40         | 276.93             | 354.74       | every clock met, routed |
+| 1ab504f         | 95.49          | 70.69         | 230.84             | 304.23       | host fails, reverted    |
 
 The utilization of the routed run at cdb7586 is given below.
 
@@ -75,11 +77,15 @@ section 9.2.
 ## Not met or not checked
 
 The host clock passes by 1.6%, which is thin for a design that will grow by
-the gather slice and the trace unit. A further commit (1ab504f) takes the
-parser's opcode tests from flags and writes list entries a cycle later. Hold
-time is not reported by this nextpnr-ecp5 version, so hold is unchecked. Seed 2
-of `make fpga-seeds` also meets every clock at cdb7586, and seeds 3 and 4 were
-not finished at the time of writing. ecppack packed the routed
+the gather slice and the trace unit. A further commit (1ab504f) took the
+parser's opcode tests from flags and wrote list entries a cycle later, but
+its run missed the host clock at 95.49 MHz on a new path from the list head
+through the responder's pop into the list count. It was reverted, so the
+parser is the one measured at cdb7586. Counting pops a cycle late would take
+pop off that path and is the next step. Hold
+time is not reported by this nextpnr-ecp5 version, so hold is unchecked. Seeds 2
+and 3 also meet every clock at cdb7586, so the committed seed and two others
+pass. Seed 4 was not run. ecppack packed the routed
 run into a 1.1 MB compressed bitstream, which was not loaded on a board. The bridge chip's I/O timing was not checked against
 the routed pin delays.
 
