@@ -96,10 +96,9 @@ busy.
 ====================
 
 The core is vcc_core. Every port is in the core clock, and every output is
-driven from a register or, in a build without the trace unit, held
-constant. A transfer on a valid and ready pair takes place at
-a rising edge of clk at which both are high. The ports are given in the
-following table.
+driven from a register or, in a build without the trace unit, held constant.
+A transfer on a valid and ready pair takes place at a rising edge of clk at
+which both are high. The ports are given in the following table.
 
 ==============  =========  =====  ==========================================================
 Port            Direction  Width  Function
