@@ -3,6 +3,7 @@
 # run_checks.py: run make check targets and total their counts
 # ----------------------------------------------------------------------------
 import argparse
+import concurrent.futures
 import os
 import re
 import subprocess
@@ -26,6 +27,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--logs", default="build/ci")
     parser.add_argument("--timeout", type=int, default=3600)
+    parser.add_argument("--parallel", type=int, default=1)
     parser.add_argument("targets", nargs="+")
     args = parser.parse_args()
 
@@ -33,10 +35,7 @@ def main():
     logs.mkdir(parents=True, exist_ok=True)
     jobs = os.environ.get("CHECK_JOBS", "4")
 
-    total_passed = 0
-    total_failed = 0
-    rows = []
-    for target in args.targets:
+    def run_target(target):
         start = time.monotonic()
         log = logs / f"{target}.log"
         try:
@@ -53,23 +52,29 @@ def main():
             output = (expired.stdout or b"").decode(errors="replace") + "\ntimed out\n"
             code = 124
         log.write_text(output)
-        seconds = time.monotonic() - start
+        return output, code, time.monotonic() - start
 
-        counts = last_counts(output)
-        if counts is None:
-            # A target without a count line counts as one check, judged by exit code
-            counts = (1, 0) if code == 0 else (0, 1)
-        passed, failed = counts
-        if code != 0 and failed == 0:
-            failed = 1
-        total_passed += passed
-        total_failed += failed
-        state = "ok" if code == 0 and failed == 0 else "FAIL"
-        rows.append((target, passed, failed, seconds, state))
-        print(f"{state:4}  {target:28} {passed:6} passed {failed:4} failed  {seconds:7.1f} s", flush=True)
-        if state == "FAIL":
-            tail = "\n".join(output.splitlines()[-25:])
-            print(f"---- last lines of {log}\n{tail}\n----", flush=True)
+    with concurrent.futures.ThreadPoolExecutor(max_workers=args.parallel) as pool:
+        futures = {target: pool.submit(run_target, target) for target in args.targets}
+
+        total_passed = 0
+        total_failed = 0
+        for target in args.targets:
+            output, code, seconds = futures[target].result()
+            counts = last_counts(output)
+            if counts is None:
+                # A target without a count line counts as one check, judged by exit code
+                counts = (1, 0) if code == 0 else (0, 1)
+            passed, failed = counts
+            if code != 0 and failed == 0:
+                failed = 1
+            total_passed += passed
+            total_failed += failed
+            state = "ok" if code == 0 and failed == 0 else "FAIL"
+            print(f"{state:4}  {target:28} {passed:6} passed {failed:4} failed  {seconds:7.1f} s", flush=True)
+            if state == "FAIL":
+                tail = "\n".join(output.splitlines()[-25:])
+                print(f"---- last lines of {logs / (target + '.log')}\n{tail}\n----", flush=True)
 
     print(f"{total_passed} passed, {total_failed} failed")
     return 0 if total_failed == 0 else 1
