@@ -51,7 +51,7 @@ e covers the difference between the box the host means and the box the
 checker tests. It must be at least the sum of the following terms, in voxels.
 
 * The centre is rounded down by less than 2^-8 on each axis. Along a slab
-  normal u this moves the box by less than |u|1 x 2^-8, at most
+  normal u this moves the box by less than the 1-norm of u times 2^-8, at most
   1.7321 x 2^-8, or 0.0068.
 * Each rotation entry is within 2^-15 of the exact rotation. For a point of
   the exact box, the projection on a rounded column differs from the half
@@ -68,13 +68,13 @@ adds nothing because it defines the frame (section 2.1).
 
 Slab j is the pair of planes normal to the box's axis j. Its normal is
 u = (ux, uy, uz) = (R_0j, R_1j, R_2j). A voxel whose centre is p may touch the
-box only if |u . (p - c)| <= H_j, with
+box only if abs(u . (p - c)) <= H_j, with
 
-* r_j = ceil((|ux| + |uy| + |uz|) / 2^7), the voxel's half projection in Q.8;
+* r_j = ceil((abs(ux) + abs(uy) + abs(uz)) / 2^7), the voxel's half projection in Q.8;
 * H_j = h_j + r_j + e.
 
 For a voxel row (y, z) the test is linear in x. A slab is applied in span mode
-when 8|ux| > |uy| and 8|ux| > |uz|. Otherwise it is nearly perpendicular to x
+when 8 abs(ux) > abs(uy) and 8 abs(ux) > abs(uz). Otherwise it is nearly perpendicular to x
 and is applied in gate mode, as a test of the whole row. The per-box
 coefficients are the following.
 
@@ -84,7 +84,7 @@ Value      Span mode                                          Gate mode
 ky_j       trunc(-uy * 2^14 / ux)                             uy
 kz_j       trunc(-uz * 2^14 / ux)                             uz
 b_j        c_x - 128                                          0
-w_j        ceil(H_j * 2^14 / |ux|) + 1                        H_j + ceil(|ux| * (W_x + 256) / 2^14)
+w_j        ceil(H_j * 2^14 / abs(ux)) + 1                        H_j + ceil(abs(ux) * (W_x + 256) / 2^14)
 =========  =================================================  ================================================
 
 ky and kz are Q.14 values below 8 in magnitude in span mode. w_j is Q.8 and is
@@ -100,7 +100,7 @@ the slab value is
 
 In span mode the slab allows x from ceil((v_j - w_j * 2^14) / 2^22) to
 floor((v_j + w_j * 2^14) / 2^22). In gate mode it allows every x when
-|v_j| <= w_j * 2^14, and none otherwise. The row's span is the intersection of
+abs(v_j) <= w_j * 2^14, and none otherwise. The row's span is the intersection of
 the three slabs' ranges with lo_x to hi_x. A row outside lo_y to hi_y or lo_z
 to hi_z is empty.
 
@@ -109,10 +109,10 @@ The mask of brick (bx, by, bz) in z-slice k has bit 8r + i set when
 is not issued.
 
 In span mode the truncation of ky and kz moves the span centre by less than
-2^-14 x (|dy| + |dz|) voxel. Rows within the AABB have |dy| and |dz| below
+2^-14 x (abs(dy) + abs(dz)) voxel. Rows within the AABB have abs(dy) and abs(dz) below
 22 voxels, so the shift is below 0.003 voxel, and the extra count in w_j
-(0.0039 voxel) covers it. In gate mode |x + 0.5 - c_x| is below W_x + 0.5 for
-every x from lo_x to hi_x, so the term |ux|(W_x + 1) covers the x part of the
+(0.0039 voxel) covers it. In gate mode abs(x + 0.5 - c_x) is below W_x + 0.5 for
+every x from lo_x to hi_x, so the term abs(ux) (W_x + 1) covers the x part of the
 test.
 
 3.6 Brick culling
@@ -121,7 +121,7 @@ test.
 A brick is examined only when it lies within lo_k >> 3 to hi_k >> 3 on every
 axis and it passes all three slabs at brick level:
 
-    |sum over k of u_k * (2048 b_k + 1024 - c_k)| <= H_j * 2^14 + 896 (|ux| + |uy| + |uz|)
+    abs(sum over k of u_k * (2048 b_k + 1024 - c_k)) <= H_j * 2^14 + 896 (abs(ux) + abs(uy) + abs(uz))
 
 Both sides are Q.22. 2048b + 1024 is the brick centre in Q.8, and
 896 = 3.5 x 2^8 is the distance from the brick centre to its farthest voxel
