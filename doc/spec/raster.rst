@@ -84,7 +84,7 @@ Value      Span mode                                          Gate mode
 ky_j       trunc(-uy * 2^14 / ux)                             uy
 kz_j       trunc(-uz * 2^14 / ux)                             uz
 b_j        c_x - 128                                          0
-w_j        ceil(H_j * 2^14 / abs(ux)) + 1                        H_j + ceil(abs(ux) * (W_x + 256) / 2^14)
+w_j        ceil(H_j * 2^14 / abs(ux)) + 1                     H_j + ceil(abs(ux) * (W_x + 256) / 2^14)
 =========  =================================================  ================================================
 
 ky and kz are Q.14 values below 8 in magnitude in span mode. w_j is Q.8 and is
