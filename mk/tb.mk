@@ -1,0 +1,100 @@
+# ----------------------------------------------------------------------------
+# tb.mk: top-level testbench, lockstep and four-state runs
+# ----------------------------------------------------------------------------
+
+TB_BUILD      := $(BUILD)/tb
+TB_JOBS       ?= 3
+TB_SEED       ?= 1
+YOSYS_DATDIR  := $(shell yosys-config --datdir 2>/dev/null)
+ECP5_SIM      := -I$(YOSYS_DATDIR)/ecp5 -v $(YOSYS_DATDIR)/ecp5/cells_sim.v
+
+# Light C++ optimization and no loop unrolling, because the SECDED column
+# loops otherwise unroll into hundreds of megabytes of C++
+TB_OPT        := --unroll-count 4 --unroll-stmts 64 --output-split 20000 -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1"
+TB_VERILATOR  := verilator --cc --exe --build -j $(TB_JOBS) -O3 -DSIMULATION $(TB_OPT) \
+                 --x-assign unique --x-initial unique -Wno-fatal -Wno-lint -Wno-style \
+                 -Wno-MULTITOP -Wno-TIMESCALEMOD
+TB_CFLAGS     := -std=c++17 -I$(CURDIR)/tb/models -I$(CURDIR)/tb/top -I$(CURDIR)/model
+TB_MODEL_SRC  := $(addprefix $(CURDIR)/,$(MODEL_SOURCES))
+TB_MODELS_SRC := $(CURDIR)/tb/models/clock_gen.cpp $(CURDIR)/tb/models/bridge_chip.cpp
+TB_DEPS       := $(wildcard tb/top/*.h tb/top/*.cpp tb/top/*.sv tb/models/*) $(MODEL_SOURCES) \
+                 $(wildcard model/*.h) $(RTL_PKG) $(RTL_CORE) $(RTL_WRAP_FPGA) $(RTL_FPGA)
+
+# Packages ahead of the units that import them
+TB_CORE       := $(filter %_pkg.sv,$(RTL_CORE)) $(filter-out %_pkg.sv,$(RTL_CORE))
+
+# Design under test, replaced by a netlist for the smoke test
+TB_DUT        ?= $(RTL_PKG) $(RTL_WRAP_FPGA) $(TB_CORE) $(RTL_FPGA)
+
+# ----------------------------------------------------------------------------
+# Top level
+# ----------------------------------------------------------------------------
+
+TB_TOP_BIN    := $(TB_BUILD)/top/Vtb_top
+TB_RUN        := python3 tb/top/run_cases.py --binary $(TB_TOP_BIN) --jobs $(TB_JOBS) --seed $(TB_SEED)
+
+.PHONY: tb-build tb tb-smoke tb-long tb-lockstep tb-fourstate
+
+tb-build: $(TB_TOP_BIN)
+
+$(TB_TOP_BIN): $(TB_DEPS)
+	@mkdir -p $(TB_BUILD)/top
+	$(TB_VERILATOR) --trace-fst --top-module tb_top -Mdir $(TB_BUILD)/top -o Vtb_top \
+	  -CFLAGS "$(TB_CFLAGS)" rtl/lint.vlt $(ECP5_SIM) \
+	  $(TB_DUT) tb/top/core_probe.sv tb/top/tb_top.sv \
+	  $(CURDIR)/tb/top/tb_main.cpp $(CURDIR)/tb/top/harness.cpp $(CURDIR)/tb/top/host_driver.cpp \
+	  $(CURDIR)/tb/top/scenario.cpp $(CURDIR)/tb/top/cases.cpp $(TB_MODELS_SRC) $(TB_MODEL_SRC)
+
+tb: tb-build
+	$(TB_RUN) --suite ci --timeout 600
+
+tb-smoke: tb-build
+	$(TB_RUN) --suite smoke --timeout 120
+
+tb-long: tb-build
+	$(TB_RUN) --suite long --timeout 7200
+
+# ----------------------------------------------------------------------------
+# Lockstep of the two wrapper sets
+# ----------------------------------------------------------------------------
+
+TB_LOCK       := $(TB_BUILD)/lockstep
+TB_LOCK_FLAGS := --cc --exe --build -j $(TB_JOBS) -O3 --x-assign unique --x-initial unique \
+                 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTITOP --top-module vcc_core --prefix Vcore \
+                 -CFLAGS "-std=c++17 -I$(CURDIR)/model" $(TB_OPT) rtl/lint.vlt
+TB_LOCK_DEPS  := tb/top/lockstep_main.cpp $(MODEL_SOURCES) $(wildcard model/*.h) $(RTL_PKG) $(RTL_CORE)
+TB_LOCK_CPP   := $(CURDIR)/tb/top/lockstep_main.cpp $(TB_MODEL_SRC)
+
+$(TB_LOCK)/asic/Vcore: $(TB_LOCK_DEPS) $(RTL_WRAP_ASIC)
+	@mkdir -p $(TB_LOCK)/asic
+	verilator $(TB_LOCK_FLAGS) -Mdir $(TB_LOCK)/asic -o Vcore $(RTL_PKG) $(RTL_WRAP_ASIC) $(TB_CORE) $(TB_LOCK_CPP)
+
+$(TB_LOCK)/fpga/Vcore: $(TB_LOCK_DEPS) $(RTL_WRAP_FPGA)
+	@mkdir -p $(TB_LOCK)/fpga
+	verilator $(TB_LOCK_FLAGS) -Mdir $(TB_LOCK)/fpga -o Vcore $(ECP5_SIM) $(RTL_PKG) $(RTL_WRAP_FPGA) $(TB_CORE) $(TB_LOCK_CPP)
+
+# Both builds take the same stimulus and record every core output each cycle
+tb-lockstep: $(TB_LOCK)/asic/Vcore $(TB_LOCK)/fpga/Vcore
+	$(TB_LOCK)/asic/Vcore --seed $(TB_SEED) --record $(TB_LOCK)/asic.ports
+	$(TB_LOCK)/fpga/Vcore --seed $(TB_SEED) --record $(TB_LOCK)/fpga.ports
+	$(TB_LOCK)/asic/Vcore --compare $(TB_LOCK)/asic.ports $(TB_LOCK)/fpga.ports
+
+# ----------------------------------------------------------------------------
+# Four-state run
+# ----------------------------------------------------------------------------
+
+TB_FOUR       := $(TB_BUILD)/fourstate
+
+$(TB_FOUR)/core.vvp: tb/top/fourstate_tb.sv $(RTL_PKG) $(RTL_CORE) $(RTL_WRAP_ASIC)
+	@mkdir -p $(TB_FOUR)
+	iverilog -g2012 -o $@ -s fourstate_tb $(RTL_PKG) $(RTL_WRAP_ASIC) $(TB_CORE) tb/top/fourstate_tb.sv
+
+$(TB_FOUR)/planted.vvp: tb/top/fourstate_tb.sv $(RTL_PKG) $(RTL_CORE) $(RTL_WRAP_ASIC)
+	@mkdir -p $(TB_FOUR)
+	iverilog -g2012 -DPLANT_UNKNOWN -o $@ -s fourstate_tb $(RTL_PKG) $(RTL_WRAP_ASIC) $(TB_CORE) tb/top/fourstate_tb.sv
+
+# The planted run leaves one input undriven and must fail.
+tb-fourstate: $(TB_FOUR)/core.vvp $(TB_FOUR)/planted.vvp
+	! vvp -n $(TB_FOUR)/planted.vvp > $(TB_FOUR)/planted.log
+	grep -q '^FAIL' $(TB_FOUR)/planted.log
+	vvp -n $(TB_FOUR)/core.vvp

@@ -1,0 +1,331 @@
+// ----------------------------------------------------------------------------
+// lockstep_main.cpp: vcc_core port recorder and comparison
+// ----------------------------------------------------------------------------
+#include <array>
+#include <cmath>
+#include <cstdio>
+#include <cstdlib>
+#include <deque>
+#include <fstream>
+#include <memory>
+#include <random>
+#include <string>
+#include <vector>
+
+#include "Vcore.h"
+#include "vcc_model.h"
+#include "verilated.h"
+
+namespace {
+
+struct PortRecord {
+  uint32_t flags;   // req_ready, rsp_valid, rsp_last, link_fault, trigger_out, trace_valid, status
+  uint32_t rsp_data;
+  uint32_t trace_record;
+};
+
+const char* kFlagNames[] = {"req_ready", "rsp_valid", "rsp_last", "link_fault", "trigger_out",
+                            "trace_valid"};
+
+// ----------------------------------------------------------------------------
+// Stimulus
+// ----------------------------------------------------------------------------
+
+struct Packet {
+  std::vector<uint32_t> words;
+};
+
+vcc::BoxRecord random_box(std::mt19937_64& random, const vcc::Frame& frame) {
+  std::uniform_real_distribution<double> position(8.0 * 28, 8.0 * 36);
+  std::uniform_real_distribution<double> half(0.3, 12.0);
+  std::normal_distribution<double>       normal;
+  double a = normal(random), b = normal(random), c = normal(random), d = normal(random);
+  double n = std::sqrt(a * a + b * b + c * c + d * d);
+  a /= n, b /= n, c /= n, d /= n;
+  double rotation[3][3] = {{a * a + b * b - c * c - d * d, 2 * (b * c - a * d), 2 * (b * d + a * c)},
+                           {2 * (b * c + a * d), a * a - b * b + c * c - d * d, 2 * (c * d - a * b)},
+                           {2 * (b * d - a * c), 2 * (c * d + a * b), a * a - b * b - c * c + d * d}};
+  vcc::BoxRecord box;
+  double         scale = frame.inv_pitch / 1024.0;
+  for (int k = 0; k < 3; ++k) {
+    box.centre[k] = frame.origin[k] + static_cast<int32_t>(std::lround(position(random) / scale * 65536));
+    box.half[k]   = static_cast<uint16_t>(std::lround(half(random) / scale * 4096));
+    for (int i = 0; i < 3; ++i) box.rotation[k][i] = static_cast<int16_t>(std::lround(rotation[k][i] * 16384));
+  }
+  return box;
+}
+
+// Map load, register traffic and poses. Registers reach the half-rate
+// domain at both phases because the gaps between packets are random.
+std::vector<Packet> stimulus(std::mt19937_64& random, int poses) {
+  std::vector<Packet> packets;
+  auto                add = [&](std::vector<uint32_t> words) { packets.push_back({std::move(words)}); };
+
+  vcc::Frame frame;
+  frame.inv_pitch = 20 * 1024;
+  frame.origin    = {-838861, -838861, -131072};
+  vcc::MapBuilder                        builder;
+  std::uniform_int_distribution<int>     brick(28, 35);
+  std::uniform_real_distribution<double> chance(0.0, 1.0);
+  for (int count = 0; count < 40; ++count) {
+    int bx = brick(random), by = brick(random), bz = brick(random);
+    builder.allocate_brick(bx, by, bz);
+    for (int voxel = 0; voxel < 512; ++voxel)
+      if (chance(random) < 0.01) builder.set_voxel(8 * bx + (voxel & 7), 8 * by + (voxel >> 3 & 7), 8 * bz + (voxel >> 6));
+  }
+
+  for (uint32_t address = 0; address < vcc::REG_COUNT; ++address) add(vcc::reg_read_packet(address));
+  add(vcc::reg_write_packet(vcc::REG_PACKET_TIMEOUT, 45000));
+  add(vcc::reg_read_packet(vcc::REG_PACKET_TIMEOUT));
+
+  std::vector<uint32_t> load = vcc::map_load_packets(builder.build(), 1, frame);
+  for (size_t index = 0; index < load.size();) {
+    size_t length = (load[index] & 0xFFFF) + 1;
+    add(std::vector<uint32_t>(load.begin() + index, load.begin() + index + length));
+    index += length;
+  }
+  add(vcc::reg_read_packet(vcc::REG_STATUS));
+
+  for (int sequence = 0; sequence < poses; ++sequence) {
+    std::array<vcc::BoxRecord, vcc::POSE_BOXES> boxes;
+    for (auto& box : boxes) box = random_box(random, frame);
+    add(vcc::pose_packet(1, sequence, boxes));
+    if (sequence % 5 == 0) add(vcc::reg_read_packet(vcc::REG_BRICKS_LOADED + sequence % 2));
+  }
+  add(vcc::trace_read_packet(0, 3));
+  add(vcc::reg_read_packet(vcc::REG_ID));
+  return packets;
+}
+
+// ----------------------------------------------------------------------------
+// Run
+// ----------------------------------------------------------------------------
+
+class Bench {
+ public:
+  Bench(uint64_t seed, const std::string& record)
+      : random_(seed), context_(new VerilatedContext), core_(new Vcore(context_.get(), "core")) {
+    if (!record.empty()) out_.open(record, std::ios::binary);
+    context_->randReset(2);
+    context_->randSeed(static_cast<int>(seed & 0x7FFFFFFF));
+  }
+
+  int run();
+
+ private:
+  void cycle();
+  void fail(const std::string& text);
+  void restart_stream(int poses);
+
+  std::mt19937_64                   random_;
+  std::unique_ptr<VerilatedContext> context_;
+  std::unique_ptr<Vcore>            core_;
+  std::ofstream                     out_;
+  vcc::Checker                      checker_;
+  std::vector<Packet>               packets_;
+  size_t                            packet_ = 0, word_ = 0;
+  int                               gap_ = 0;
+  std::deque<vcc::Response>         expected_;
+  std::deque<std::string>           requests_;
+  std::vector<uint32_t>             response_;
+  uint64_t                          cycles_ = 0, checked_ = 0, failures_ = 0, in_reset_offers_ = 0;
+  std::string                       first_failure_;
+};
+
+void Bench::fail(const std::string& text) {
+  if (failures_++ == 0) first_failure_ = "cycle " + std::to_string(cycles_) + ": " + text;
+  if (failures_ <= 12) std::printf("  check failed: cycle %llu: %s\n", (unsigned long long)cycles_, text.c_str());
+}
+
+void Bench::restart_stream(int poses) {
+  packets_ = stimulus(random_, poses);
+  packet_ = word_ = 0;
+  expected_.clear();
+  requests_.clear();
+  response_.clear();
+  checker_.reset();
+}
+
+void Bench::cycle() {
+  std::uniform_int_distribution<int> percent(0, 99);
+  Vcore&                             core = *core_;
+
+  // Transfers at this edge use the values before it
+  bool     accept  = core.req_valid && core.req_ready;
+  bool     take    = core.rsp_valid && core.rsp_ready;
+  uint32_t data    = core.rsp_data;
+  bool     last    = core.rsp_last;
+  if (!core.rst_n && core.req_ready) ++in_reset_offers_;
+
+  core.clk = 1;
+  core.eval();
+  ++cycles_;
+
+  if (accept) {
+    uint32_t word = packets_[packet_].words[word_];
+    for (vcc::Response& response : checker_.push(word)) {
+      const std::vector<uint32_t>& request = packets_[packet_].words;
+      char text[48];
+      std::snprintf(text, sizeof text, " to %08X %08X", request[0], request.size() > 1 ? request[1] : 0);
+      requests_.push_back(text);
+      expected_.push_back(std::move(response));
+    }
+    if (++word_ == packets_[packet_].words.size()) {
+      word_ = 0;
+      ++packet_;
+      gap_ = percent(random_) < 40 ? percent(random_) % 6 : 0;
+    }
+  }
+  if (take) {
+    response_.push_back(data);
+    if (last) {
+      ++checked_;
+      if (expected_.empty())
+        fail("response with no request, header " + std::to_string(response_[0]));
+      else if (!expected_.front().matches(response_)) {
+        char text[200];
+        std::snprintf(text, sizeof text, "response %llu%s: got %08X %08X %08X, expected %08X %08X %08X",
+                      (unsigned long long)checked_, requests_.front().c_str(), response_[0], response_.size() > 1 ? response_[1] : 0,
+                      response_.size() > 2 ? response_[2] : 0, expected_.front().words[0],
+                      expected_.front().words.size() > 1 ? expected_.front().words[1] : 0,
+                      expected_.front().words.size() > 2 ? expected_.front().words[2] : 0);
+        fail(text);
+      }
+      if (!expected_.empty()) {
+        expected_.pop_front();
+        requests_.pop_front();
+      }
+      response_.clear();
+    }
+  }
+
+  // Record every output after the edge
+  if (out_.is_open()) {
+    PortRecord record;
+    record.flags = core.req_ready | core.rsp_valid << 1 | core.rsp_last << 2 | core.link_fault << 3 |
+                   core.trigger_out << 4 | core.trace_valid << 5 | uint32_t(core.status) << 8;
+    record.rsp_data     = core.rsp_data;
+    record.trace_record = core.trace_record;
+    out_.write(reinterpret_cast<const char*>(&record), sizeof record);
+  }
+
+  // New inputs for the next edge
+  if (gap_ > 0) --gap_;
+  bool offer     = core.rst_n && gap_ == 0 && packet_ < packets_.size();
+  core.req_valid = offer;
+  if (offer) {
+    core.req_data  = packets_[packet_].words[word_];
+    core.req_first = word_ == 0;
+    core.req_last  = word_ + 1 == packets_[packet_].words.size();
+  }
+  core.rsp_ready = percent(random_) < 75;
+  core.clk       = 0;
+  core.eval();
+}
+
+int Bench::run() {
+  Vcore& core    = *core_;
+  core.clk       = 0;
+  core.rst_n     = 0;
+  core.scan_en   = 0;
+  core.req_valid = 0;
+  core.rsp_ready = 0;
+  core.link_up   = 0;
+  core.trigger_in = 0;
+  core.eval();
+  restart_stream(24);
+
+  for (int index = 0; index < 8; ++index) cycle();
+  core.rst_n   = 1;
+  core.link_up = 1;
+  for (uint64_t limit = cycles_ + 400000; cycles_ < limit && (packet_ < packets_.size() || !expected_.empty());)
+    cycle();
+  if (packet_ < packets_.size() || !expected_.empty()) fail("first stream did not complete");
+
+  // Core reset in mid-stream, then a request offered in the first cycle
+  // after the reset ends
+  restart_stream(12);
+  for (int index = 0; index < 3000; ++index) cycle();
+  core.rst_n = 0;
+  for (int index = 0; index < 5; ++index) cycle();
+  restart_stream(12);
+  packets_.insert(packets_.begin(), Packet{vcc::reg_read_packet(vcc::REG_ID)});
+  gap_ = 0;
+  core.rst_n = 1;
+  core.req_valid = 1;
+  core.req_data  = packets_[0].words[0];
+  core.req_first = 1;
+  core.req_last  = 0;
+  core.eval();
+  for (uint64_t limit = cycles_ + 400000; cycles_ < limit && (packet_ < packets_.size() || !expected_.empty());)
+    cycle();
+  if (packet_ < packets_.size() || !expected_.empty()) fail("stream after the core reset did not complete");
+  if (in_reset_offers_) fail("req_ready high in " + std::to_string(in_reset_offers_) + " cycles of reset");
+
+  core.final();
+  if (failures_) {
+    std::printf("FAIL core stream, %llu checks failed in %llu cycles, first: %s\n",
+                (unsigned long long)failures_, (unsigned long long)cycles_, first_failure_.c_str());
+    return 1;
+  }
+  std::printf("PASS core stream, %llu responses checked in %llu cycles\n", (unsigned long long)checked_,
+              (unsigned long long)cycles_);
+  return 0;
+}
+
+// ----------------------------------------------------------------------------
+// Comparison of two recordings
+// ----------------------------------------------------------------------------
+
+int compare(const std::string& first, const std::string& second) {
+  std::ifstream a(first, std::ios::binary), b(second, std::ios::binary);
+  if (!a || !b) {
+    std::printf("FAIL lockstep: recording missing\n");
+    return 1;
+  }
+  PortRecord left, right;
+  uint64_t   cycle = 0;
+  while (true) {
+    bool more_a = static_cast<bool>(a.read(reinterpret_cast<char*>(&left), sizeof left));
+    bool more_b = static_cast<bool>(b.read(reinterpret_cast<char*>(&right), sizeof right));
+    if (!more_a || !more_b) {
+      if (more_a != more_b) {
+        std::printf("FAIL lockstep: recordings end at different cycles, near %llu\n", (unsigned long long)cycle);
+        return 1;
+      }
+      break;
+    }
+    ++cycle;
+    std::string differ;
+    for (int bit = 0; bit < 6; ++bit)
+      if ((left.flags ^ right.flags) >> bit & 1) differ += std::string(" ") + kFlagNames[bit];
+    if ((left.flags ^ right.flags) >> 8) differ += " status";
+    if (left.rsp_data != right.rsp_data) differ += " rsp_data";
+    if (left.trace_record != right.trace_record) differ += " trace_record";
+    if (!differ.empty()) {
+      std::printf("FAIL lockstep: ports differ at cycle %llu:%s (flags %08X / %08X, rsp_data %08X / %08X)\n",
+                  (unsigned long long)cycle, differ.c_str(), left.flags, right.flags, left.rsp_data,
+                  right.rsp_data);
+      return 1;
+    }
+  }
+  std::printf("PASS lockstep: %llu cycles identical on every port\n", (unsigned long long)cycle);
+  return cycle > 0 ? 0 : 1;
+}
+
+}  // namespace
+
+int main(int argc, char** argv) {
+  uint64_t    seed = 1;
+  std::string record;
+  for (int index = 1; index < argc; ++index) {
+    std::string option = argv[index];
+    if (option == "--compare" && index + 2 < argc) return compare(argv[index + 1], argv[index + 2]);
+    if (option == "--seed" && index + 1 < argc)
+      seed = std::strtoull(argv[++index], nullptr, 0);
+    else if (option == "--record" && index + 1 < argc)
+      record = argv[++index];
+  }
+  Bench bench(seed, record);
+  return bench.run();
+}

@@ -1,0 +1,71 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------------
+# run_cases.py: run testbench cases side by side and total them
+# ----------------------------------------------------------------------------
+import argparse
+import subprocess
+import sys
+from concurrent.futures import ThreadPoolExecutor
+from pathlib import Path
+
+
+def run_case(binary, name, seed, timeout):
+    command = [binary, "--case", name, "--seed", str(seed)]
+    try:
+        result = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT,
+                                text=True, timeout=timeout)
+        output, code = result.stdout, result.returncode
+    except subprocess.TimeoutExpired as expired:
+        output = (expired.stdout or b"").decode(errors="replace") if isinstance(expired.stdout, bytes) \
+            else (expired.stdout or "")
+        output += f"FAIL {name}: timed out after {timeout} s\n"
+        code = 124
+
+    verdict = "FAIL"
+    if code == 0 and f"PASS {name}" in output:
+        verdict = "PASS"
+    elif code == 3 and f"NOT BUILT {name}" in output:
+        verdict = "NOT BUILT"
+    elif f"FAIL {name}" not in output:
+        output += f"FAIL {name}: exit code {code} with no verdict\n"
+    return name, verdict, output
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--binary", required=True)
+    parser.add_argument("--suite", default="ci")
+    parser.add_argument("--jobs", type=int, default=3)
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--timeout", type=int, default=600)
+    args = parser.parse_args()
+
+    if not Path(args.binary).exists():
+        print(f"FAIL testbench binary {args.binary} missing")
+        print("0 passed, 1 failed")
+        return 1
+
+    # Unbuilt cases are listed with every suite so that they are never dropped
+    listing = subprocess.run([args.binary, "--list", "all"], stdout=subprocess.PIPE, text=True)
+    names = [line.split()[0] for line in listing.stdout.splitlines()
+             if line.split()[1] in (args.suite, "unbuilt")]
+    if listing.returncode != 0 or not names:
+        print("FAIL no cases listed")
+        print("0 passed, 1 failed")
+        return 1
+
+    counts = {"PASS": 0, "FAIL": 0, "NOT BUILT": 0}
+    with ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        futures = [pool.submit(run_case, args.binary, name, args.seed, args.timeout) for name in names]
+        for future in futures:
+            name, verdict, output = future.result()
+            counts[verdict] += 1
+            print(output.rstrip(), flush=True)
+
+    print(f"{counts['NOT BUILT']} not built")
+    print(f"{counts['PASS']} passed, {counts['FAIL']} failed")
+    return 0 if counts["FAIL"] == 0 else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,127 @@
+// ----------------------------------------------------------------------------
+// scenario.h: test case context, maps and boxes
+// ----------------------------------------------------------------------------
+#pragma once
+
+#include <array>
+#include <cstdint>
+#include <functional>
+#include <memory>
+#include <random>
+#include <string>
+#include <vector>
+
+#include "core_probe.h"
+#include "harness.h"
+#include "host_driver.h"
+#include "vcc_model.h"
+
+using Rotation = std::array<std::array<double, 3>, 3>;
+using Boxes    = std::array<vcc::BoxRecord, vcc::POSE_BOXES>;
+
+// ----------------------------------------------------------------------------
+// Frames, boxes and maps
+// ----------------------------------------------------------------------------
+
+vcc::Frame default_frame();
+vcc::Frame shifted_frame(const vcc::Frame& frame, double dx, double dy, double dz);
+
+Rotation identity_rotation();
+Rotation yaw_rotation(double degrees);
+Rotation random_rotation(std::mt19937_64& random);
+
+// Centre and half extents in voxels of the given frame
+vcc::BoxRecord make_box(const vcc::Frame& frame, std::array<double, 3> centre,
+                        std::array<double, 3> half, const Rotation& rotation);
+
+// A box that is an all-clear filler: tiny and far from any brick the cases use
+vcc::BoxRecord idle_box(const vcc::Frame& frame);
+
+// Clumps of allocated bricks with sparse occupied voxels inside lo..hi bricks
+vcc::MapBuilder random_map(std::mt19937_64& random, int clumps, double density,
+                           int brick_lo, int brick_hi);
+
+// Random box near the bricks lo..hi, occasionally oversize or outside the map
+vcc::BoxRecord random_box(std::mt19937_64& random, const vcc::Frame& frame, int brick_lo,
+                          int brick_hi);
+
+// Level-5 node above a brick, found by descending the built tree
+int leaf_parent_node(const vcc::Map& map, int bx, int by, int bz);
+
+// Map stream with a hook before every packet: LOAD_BEGIN, bricks in index
+// order, nodes in packets of at most 64 and MAP_COMMIT.
+struct LoadPacket {
+  std::vector<uint32_t> words;
+  bool                  nodes       = false;
+  int                   first_index = 0;   // brick index or first node
+  int                   count       = 0;   // nodes in the packet
+};
+std::vector<LoadPacket> load_stream(const vcc::Map& map, uint8_t number,
+                                    const vcc::Frame& frame, int nodes_per_packet = 64);
+
+// ----------------------------------------------------------------------------
+// Case context
+// ----------------------------------------------------------------------------
+
+class Context {
+ public:
+  Context(const std::string& name, uint64_t seed);
+
+  HarnessConfig config;
+
+  // Builds the harness with config, resets the board and waits for the link.
+  void start();
+
+  bool          started() const { return harness_ != nullptr; }
+  Harness&      harness() { return *harness_; }
+  HostDriver&   host() { return *host_; }
+  vcc::Checker& checker() { return checker_; }
+  Failures&     failures() { return failures_; }
+
+  void check(bool condition, const std::string& text);
+  void note(const std::string& text);
+  void fail(const std::string& text) { check(false, text); }
+
+  // Scoreboarded requests
+  void     load(const vcc::MapBuilder& builder, uint8_t number, const vcc::Frame& frame);
+  uint32_t read(uint32_t address, double timeout_us = 200);
+  void     write(uint32_t address, uint32_t value, double timeout_us = 200);
+  void     pose(uint8_t number, uint32_t sequence, const Boxes& boxes);
+  bool     wait(const std::string& step, double timeout_us = 2000);
+
+  // Link loss seen by the host as a reset pulse on the chip. Returns false if
+  // none came within the time.
+  bool wait_chip_reset(double timeout_us, uint64_t resets_before);
+  // Host-side recovery: drop what is pending, let the link settle and sync.
+  void reconnect(bool keep_unsent = false);
+
+  // Poses not answered, from first
+  std::vector<uint32_t> unanswered(uint32_t first, uint32_t count) const;
+
+  // End-of-case checks common to every case
+  void finish();
+
+  std::mt19937_64          random;
+  std::string              name;
+  std::vector<std::string> notes;
+
+ private:
+  std::unique_ptr<Harness>    harness_;
+  std::unique_ptr<HostDriver> host_;
+  vcc::Checker                checker_;
+  Failures                    failures_;
+};
+
+// ----------------------------------------------------------------------------
+// Case registry
+// ----------------------------------------------------------------------------
+
+struct CaseInfo {
+  const char*                   name;
+  const char*                   covers;
+  const char*                   suite;      // ci, long or unbuilt
+  std::function<void(Context&)> run;
+  const char*                   unbuilt_reason = nullptr;
+};
+
+const std::vector<CaseInfo>& all_cases();

@@ -1,0 +1,80 @@
+// ----------------------------------------------------------------------------
+// tb_main.cpp: top-level testbench command line
+// ----------------------------------------------------------------------------
+#include <chrono>
+#include <cstdio>
+#include <cstdlib>
+#include <cstring>
+#include <exception>
+#include <string>
+
+#include "scenario.h"
+#include "verilated.h"
+
+namespace {
+
+int usage() {
+  std::fprintf(stderr, "usage: Vtb_top --list SUITE | --case NAME [--seed N] [--wave FILE]\n");
+  return 2;
+}
+
+}  // namespace
+
+int main(int argc, char** argv) {
+  std::string list, name, wave;
+  uint64_t    seed = 1;
+  for (int index = 1; index < argc; ++index) {
+    std::string option = argv[index];
+    if (option == "--list" && index + 1 < argc)
+      list = argv[++index];
+    else if (option == "--case" && index + 1 < argc)
+      name = argv[++index];
+    else if (option == "--seed" && index + 1 < argc)
+      seed = std::strtoull(argv[++index], nullptr, 0);
+    else if (option == "--wave" && index + 1 < argc)
+      wave = argv[++index];
+    else if (option.rfind("+verilator", 0) != 0)
+      return usage();
+  }
+  Verilated::commandArgs(argc, argv);
+
+  if (!list.empty()) {
+    for (const CaseInfo& info : all_cases())
+      if (list == "all" || list == info.suite) std::printf("%s %s\n", info.name, info.suite);
+    return 0;
+  }
+
+  const CaseInfo* found = nullptr;
+  for (const CaseInfo& info : all_cases())
+    if (name == info.name) found = &info;
+  if (!found) return usage();
+
+  if (!found->run) {
+    std::printf("NOT BUILT %s (%s): %s\n", found->name, found->covers, found->unbuilt_reason);
+    return 3;
+  }
+
+  Context ctx(found->name, seed);
+  ctx.config.wave_file = wave;
+  auto start = std::chrono::steady_clock::now();
+  try {
+    found->run(ctx);
+    ctx.finish();
+  } catch (const std::exception& error) {
+    ctx.fail(std::string("exception: ") + error.what());
+  }
+  double seconds = std::chrono::duration<double>(std::chrono::steady_clock::now() - start).count();
+
+  for (const std::string& text : ctx.notes) std::printf("  %s\n", text.c_str());
+  double simulated_us = ctx.started() ? ctx.harness().now_ns() / 1000 : 0;
+  if (ctx.failures().any()) {
+    std::printf("FAIL %s (%s) seed %llu, %d checks failed, first: %s\n", found->name, found->covers,
+                static_cast<unsigned long long>(seed), ctx.failures().count(),
+                ctx.failures().first().c_str());
+    return 1;
+  }
+  std::printf("PASS %s (%s) seed %llu, %.0f us simulated in %.1f s, %llu responses checked\n",
+              found->name, found->covers, static_cast<unsigned long long>(seed), simulated_us, seconds,
+              static_cast<unsigned long long>(ctx.started() ? ctx.host().responses_checked : 0));
+  return 0;
+}

@@ -1,0 +1,90 @@
+// ----------------------------------------------------------------------------
+// tb_top.sv: simulation adapter around dunbar_top
+// ----------------------------------------------------------------------------
+
+module tb_top (
+  input  logic        osc_clk,
+  input  logic        core_clk,
+  input  logic        sdram_clk,
+  input  logic        host_clk,
+  input  logic        board_reset_n,
+  input  logic        trigger_in,
+
+  // Domain resets alone, through the simulation PLL lock inputs
+  input  logic        core_reset_req,
+  input  logic        host_reset_req,
+  input  logic        sdram_reset_req,
+
+  // Bridge chip side of the host pins
+  input  logic        chip_rxf_n,
+  input  logic        chip_txe_n,
+  input  logic        chip_drive,
+  input  logic [31:0] chip_data,
+  output logic [31:0] bus_data,
+  output logic [3:0]  bus_be,
+  output logic        fpga_oe_n,
+  output logic        fpga_rd_n,
+  output logic        fpga_wr_n,
+  output logic        fpga_siwu_n,
+  output logic        fpga_chip_reset_n,
+
+  output logic [7:0]  leds,
+  output logic        trigger_out
+);
+
+  wire [31:0] host_data;
+  wire [3:0]  host_be;
+  wire [31:0] sdram_dq;
+  logic       unused_outputs;
+  logic       host_wakeup_n;
+  logic [1:0] host_gpio;
+  logic [12:0] sdram_a;
+  logic [1:0] sdram_ba;
+  logic [3:0] sdram_dqm;
+  logic       sdram_clk_pin, sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n;
+
+  // Chip drives the bus while OE_N is low
+  assign host_data = chip_drive ? chip_data : 32'bz;
+  assign host_be   = chip_drive ? 4'hF : 4'bz;
+  assign bus_data  = host_data;
+  assign bus_be    = host_be;
+
+  dunbar_top u_top (
+    .osc_clk          (osc_clk),
+    .reset_n          (board_reset_n),
+    .trigger_in       (trigger_in),
+    .trigger_out      (trigger_out),
+    .led              (leds),
+    .host_clk         (host_clk),
+    .host_data        (host_data),
+    .host_be          (host_be),
+    .host_rxf_n       (chip_rxf_n),
+    .host_txe_n       (chip_txe_n),
+    .host_rd_n        (fpga_rd_n),
+    .host_wr_n        (fpga_wr_n),
+    .host_oe_n        (fpga_oe_n),
+    .host_siwu_n      (fpga_siwu_n),
+    .host_reset_n     (fpga_chip_reset_n),
+    .host_wakeup_n    (host_wakeup_n),
+    .host_gpio        (host_gpio),
+    .sim_core_clk     (core_clk),
+    .sim_sdram_clk    (sdram_clk),
+    .sim_core_locked  (!core_reset_req),
+    .sim_sdram_locked (!sdram_reset_req),
+    .sdram_dq         (sdram_dq),
+    .sdram_a          (sdram_a),
+    .sdram_ba         (sdram_ba),
+    .sdram_dqm        (sdram_dqm),
+    .sdram_clk        (sdram_clk_pin),
+    .sdram_cke        (sdram_cke),
+    .sdram_cs_n       (sdram_cs_n),
+    .sdram_ras_n      (sdram_ras_n),
+    .sdram_cas_n      (sdram_cas_n),
+    .sdram_we_n       (sdram_we_n)
+  );
+
+  assign unused_outputs = ^{host_reset_req, host_wakeup_n, host_gpio, sdram_a, sdram_ba, sdram_dqm,
+                            sdram_clk_pin, sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n,
+                            sdram_we_n};
+
+endmodule
