@@ -107,11 +107,22 @@ def check(netlist_path, lpf_path, pins):
     netlist = json.loads(Path(netlist_path).read_text())
     top = next(module for module in netlist["modules"].values()
                if module.get("attributes", {}).get("top"))
-    text = Path(lpf_path).read_text()
+    errors = []
+
+    # Comments are dropped first, so a commented-out constraint counts as missing
+    statements = []
+    for number, line in enumerate(Path(lpf_path).read_text().splitlines(), 1):
+        line = line.split("#", 1)[0].strip()
+        if not line:
+            continue
+        if not re.fullmatch(r'(LOCATE|IOBUF|FREQUENCY|BLOCK)\b.*;', line):
+            errors.append(f"line {number}: not understood: {line}")
+        statements.append(line)
+    text = "\n".join(statements)
     locate = dict(re.findall(r'LOCATE\s+COMP\s+"([^"]+)"\s+SITE\s+"([^"]+)"', text))
     io_type = dict(re.findall(r'IOBUF\s+PORT\s+"([^"]+)"\s+IO_TYPE=(\w+)', text))
-    frequency = set(re.findall(r'FREQUENCY\s+(?:PORT|NET)\s+"([^"]+)"', text))
-    errors = []
+    frequency = {name: float(mhz) for name, mhz in
+                 re.findall(r'FREQUENCY\s+(?:PORT|NET)\s+"([^"]+)"\s+([0-9.]+)\s+MHZ', text)}
     checked = 0
     for port, info in top["ports"].items():
         for bit in port_bits(port, len(info["bits"])):
@@ -131,9 +142,11 @@ def check(netlist_path, lpf_path, pins):
     for port, function in FIXED.items():
         if port in top["ports"] and pins.get(locate.get(port, ""), {}).get("function") != function:
             errors.append(f"{port}: not on the {function} pin")
-    for _, name, _ in CLOCKS:
+    for _, name, mhz in CLOCKS:
         if name not in frequency:
             errors.append(f"{name}: no FREQUENCY")
+        elif abs(frequency[name] - mhz) > 0.001:
+            errors.append(f"{name}: FREQUENCY {frequency[name]} MHz, not {mhz}")
     sites_used = [locate[bit] for bit in locate]
     for site in {site for site in sites_used if sites_used.count(site) > 1}:
         errors.append(f"site {site} used twice")
