@@ -73,11 +73,14 @@ $(TB_LOCK)/fpga/Vcore: $(TB_LOCK_DEPS) $(RTL_WRAP_FPGA)
 	@mkdir -p $(TB_LOCK)/fpga
 	verilator $(TB_LOCK_FLAGS) -Mdir $(TB_LOCK)/fpga -o Vcore $(ECP5_SIM) $(RTL_PKG) $(RTL_WRAP_FPGA) $(TB_CORE) $(TB_LOCK_CPP)
 
-# Both builds take the same stimulus and record every core output each cycle
+# Both builds take the same stimulus and record every core output each cycle.
+# A scoreboard failure in either run still lets the comparison run.
 tb-lockstep: $(TB_LOCK)/asic/Vcore $(TB_LOCK)/fpga/Vcore
-	$(TB_LOCK)/asic/Vcore --seed $(TB_SEED) --record $(TB_LOCK)/asic.ports
-	$(TB_LOCK)/fpga/Vcore --seed $(TB_SEED) --record $(TB_LOCK)/fpga.ports
-	$(TB_LOCK)/asic/Vcore --compare $(TB_LOCK)/asic.ports $(TB_LOCK)/fpga.ports
+	@status=0; \
+	$(TB_LOCK)/asic/Vcore --seed $(TB_SEED) --record $(TB_LOCK)/asic.ports || status=1; \
+	$(TB_LOCK)/fpga/Vcore --seed $(TB_SEED) --record $(TB_LOCK)/fpga.ports || status=1; \
+	$(TB_LOCK)/asic/Vcore --compare $(TB_LOCK)/asic.ports $(TB_LOCK)/fpga.ports || status=1; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Four-state run
@@ -98,3 +101,5 @@ tb-fourstate: $(TB_FOUR)/core.vvp $(TB_FOUR)/planted.vvp
 	! vvp -n $(TB_FOUR)/planted.vvp > $(TB_FOUR)/planted.log
 	grep -q '^FAIL' $(TB_FOUR)/planted.log
 	vvp -n $(TB_FOUR)/core.vvp
+
+CI_TARGETS += tb tb-lockstep tb-fourstate

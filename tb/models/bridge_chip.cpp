@@ -112,7 +112,11 @@ void BridgeChip::edge(const Inputs& in) {
     rx_hold_ = 0;
   }
   rxf_n_ = rx_buffer_.empty() || rx_hold_ > 0;
-  txe_n_ = tx_buffer_.size() >= config_.tx_capacity;
+  // Once TXE_N rises it stays high for two cycles, which the bridge relies on
+  bool full = tx_buffer_.size() >= config_.tx_capacity;
+  if (!old_txe_n && full) txe_high_left_ = 2;
+  txe_n_ = full || txe_high_left_ > 0;
+  if (txe_high_left_ > 0) --txe_high_left_;
   if (rxf_n_ != old_rxf_n) ++rxf_toggles;
   if (txe_n_ != old_txe_n) ++txe_toggles;
 }

@@ -94,4 +94,5 @@ class BridgeChip {
   bool                  last_oe_n_  = true;
   int                   reset_left_ = 0;
   int                   rx_hold_    = 0;
+  int                   txe_high_left_ = 0;
 };

@@ -60,6 +60,17 @@ Expectation either_state(const vcc::Checker& before, const std::vector<uint32_t>
   vcc::Checker fresh;
   for (vcc::Response& response : old_state.run(packet)) expectation.alternatives.push_back(response);
   for (vcc::Response& response : fresh.run(packet)) expectation.alternatives.push_back(response);
+
+  // A response cut after its OK header is completed with filler words
+  if (allow_in_reset && !expectation.alternatives.empty()) {
+    vcc::Response cut = expectation.alternatives.front();
+    for (size_t index = 1; index < cut.words.size(); ++index) {
+      cut.words[index]    = vcc::FILLER_WORD;
+      cut.dontcare[index] = 0;
+    }
+    cut.dontcare[0] = 0;
+    if (cut.words.size() > 1) expectation.alternatives.push_back(cut);
+  }
   if (allow_in_reset) {
     vcc::Response in_reset;
     in_reset.words    = {header(static_cast<uint8_t>(packet[0] >> 24), vcc::ST_IN_RESET, 0)};
@@ -178,8 +189,11 @@ void case_stalls_txe_rxf(Context& ctx) {
   ctx.start();
   poses_against_random_map(ctx, 40, 6);
 
-  for (int round = 0; round < 40; ++round) ctx.host().send(vcc::reg_read_packet(round % 0x18));
-  ctx.wait("register reads under stalls");
+  for (int round = 0; round < 40; ++round) {
+    ctx.host().send(vcc::reg_read_packet(round % 0x18));
+    if (round % 8 == 0) ctx.host().send(vcc::trace_read_packet(round, 256));
+  }
+  ctx.wait("register and trace reads under stalls");
 
   BridgeChip& model = ctx.harness().chip;
   ctx.note("TXE_N toggled " + std::to_string(model.txe_toggles) + " times, RXF_N " +
@@ -533,11 +547,14 @@ void case_s3_drain_sync(Context& ctx) {
   ctx.load(random_map(ctx.random, 4, 0.02, 28, 36), kMapA, frame);
   ctx.write(vcc::REG_DRAIN_TIMEOUT, 3000);
 
-  // Results back up once the host stops reading
+  // Responses back up once the host stops reading. Three long trace answers
+  // fill the bridge's response FIFO, so the poses behind them wait on it.
   BridgeChip& chip   = ctx.harness().chip;
   uint64_t    resets = chip.resets;
   uint64_t    start  = chip.words_read;
   chip.host_reads    = false;
+  for (int read = 0; read < 3; ++read) ctx.host().send(vcc::trace_read_packet(0, 256));
+  start = chip.words_read + 3 * 3;
   for (int sequence = 0; sequence < 60; ++sequence)
     ctx.pose(kMapA, sequence, random_boxes(ctx, frame, 28, 36));
   uint64_t taken = 0;
@@ -572,17 +589,20 @@ void case_r8_resend(Context& ctx) {
 
   std::vector<Boxes> sent;
   BridgeChip&        chip = ctx.harness().chip;
-  chip.host_reads         = false;
   for (int sequence = 0; sequence < 40; ++sequence) {
     sent.push_back(random_boxes(ctx, frame, 26, 38));
     ctx.pose(kMapA, sequence, sent.back());
-    if (sequence == 12) {
-      chip.host_reads = true;
-      ctx.harness().run_ns(3000);
-      chip.host_reads = false;
-    }
   }
-  bool backed_up = ctx.harness().run_until([&] { return chip.tx_level() >= 45; }, 500000);
+
+  // Some results reach the host, then the rest collect in the chip
+  ctx.harness().run_until(
+      [&] {
+        ctx.host().poll();
+        return ctx.host().pose_answers.size() >= 10;
+      },
+      500000);
+  chip.host_reads = false;
+  bool backed_up = ctx.harness().run_until([&] { return chip.tx_level() >= 30; }, 500000);
   ctx.check(backed_up, "results never collected in the chip");
 
   // Host disconnects; the results in the chip are lost with its buffers
@@ -647,6 +667,7 @@ void case_r1_clock_stop(Context& ctx) {
   ctx.harness().run_ns(20000);
   ctx.check(core_probe.link_up, "link not up at the core before the stop");
   uint64_t stop_cycle = core_probe.cycles;
+  uint64_t resets     = ctx.harness().chip.resets;
   ctx.harness().stop_host_clock();
   bool dropped = ctx.harness().run_until([] { return !core_probe.link_up; }, 50000);
   ctx.check(dropped, "host clock stop not detected within 50 us");
@@ -657,7 +678,6 @@ void case_r1_clock_stop(Context& ctx) {
   ctx.harness().run_ns(5000);
   ctx.check(!((ctx.harness().leds() >> 2) & 1), "link LED still lit with the host clock stopped");
 
-  uint64_t resets = ctx.harness().chip.resets;
   ctx.harness().start_host_clock();
   bool reset = ctx.wait_chip_reset(100, resets);
   ctx.check(reset, "no chip reset after the host clock came back");
@@ -791,13 +811,18 @@ void domain_reset(Context& ctx, const std::string& domain) {
     ctx.check(lost, "no link loss from the cut packet");
     ctx.reconnect();
   } else if (domain == "board") {
+    // Everything restarts, and the link comes up as after a loss
     ctx.harness().reset_domain("board", true);
     ctx.harness().run_ns(2000);
     ctx.host().link_lost();
     ctx.checker().reset();
+    ctx.checker().link_lost();
     ctx.harness().chip.purge();
-    ctx.host().send(vcc::reg_read_packet(vcc::REG_DRAIN_TIMEOUT));
     ctx.harness().reset_domain("board", false);
+    bool up = ctx.harness().run_until([&] { return (ctx.harness().leds() >> 2) & 1; }, 300000);
+    ctx.check(up, "link not up again within 300 us of the board reset");
+    ctx.host().sync();
+    ctx.host().send(vcc::reg_read_packet(vcc::REG_DRAIN_TIMEOUT));
     ctx.wait("access after the board reset", 500);
   } else {
     ctx.harness().reset_domain(domain, true);
