@@ -2,8 +2,13 @@
 # ci.mk: the regression that CI runs
 # ----------------------------------------------------------------------------
 
-CI_TARGETS ?= lint model-test
+CI_TARGETS ?= core-lint fpga-lint model-test lane-test gather-test core-test fpga-tb tb tb-lockstep tb-fourstate fpga-pack mutants
+CI_PARALLEL ?= 6
 
-.PHONY: test
+.PHONY: test lint
+lint: core-lint fpga-lint
+
+# The model library is built first, because several targets link it
 test:
-	python3 tools/run_checks.py --logs $(BUILD)/ci $(CI_TARGETS)
+	$(MAKE) model-lib
+	CHECK_JOBS=2 python3 tools/run_checks.py --parallel $(CI_PARALLEL) --logs $(BUILD)/ci $(CI_TARGETS)

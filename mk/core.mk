@@ -11,18 +11,18 @@ CORE_CELLS  = $(shell yosys-config --datdir)/ecp5
 
 .PHONY: core-lint core-test core-synth
 
-# The FPGA wrappers instantiate DP16KD, so lint and synthesis read its model
-# from the installed cell library, and lint waives that file.
+# The FPGA wrappers instantiate DP16KD, so synthesis reads its declaration
+# from the installed cell library.
 $(CORE_BUILD)/dp16kd.v:
 	@mkdir -p $(@D)
 	awk '/^\(\* blackbox \*\)$$/ {held = $$0; next} \
 	     held != "" && /^module DP16KD\(/ {print held; keep = 1} {held = ""} \
 	     keep {print} keep && /^endmodule/ {exit}' $(CORE_CELLS)/cells_sim.v > $@
-	printf '`verilator_config\nlint_off -file "*/dp16kd.v"\n' > $(CORE_BUILD)/dp16kd.vlt
 
-core-lint: $(CORE_BUILD)/dp16kd.v
+# Under Verilator the FPGA wrappers take DP16KD from rtl/wrap/fpga/dp16kd_model.sv
+core-lint:
 	$(CORE_LINT) $(RTL_PKG) $(RTL_WRAP_ASIC) $(RTL_CORE)
-	$(CORE_LINT) $(CORE_BUILD)/dp16kd.vlt $< $(RTL_PKG) $(RTL_WRAP_FPGA) $(RTL_CORE)
+	$(CORE_LINT) $(RTL_PKG) $(RTL_WRAP_FPGA) $(RTL_CORE)
 
 # ============================================================================
 # Unit tests

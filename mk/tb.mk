@@ -102,4 +102,3 @@ tb-fourstate: $(TB_FOUR)/core.vvp $(TB_FOUR)/planted.vvp
 	grep -q '^FAIL' $(TB_FOUR)/planted.log
 	vvp -n $(TB_FOUR)/core.vvp
 
-CI_TARGETS += tb tb-lockstep tb-fourstate
