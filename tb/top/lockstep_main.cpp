@@ -115,7 +115,7 @@ class Bench {
  private:
   void cycle();
   void fail(const std::string& text);
-  void restart_stream(int poses);
+  void next_stream(int poses, bool after_reset);
 
   std::mt19937_64                   random_;
   std::unique_ptr<VerilatedContext> context_;
@@ -137,9 +137,12 @@ void Bench::fail(const std::string& text) {
   if (failures_ <= 12) std::printf("  check failed: cycle %llu: %s\n", (unsigned long long)cycles_, text.c_str());
 }
 
-void Bench::restart_stream(int poses) {
+// The model is reset only together with the core. A stream that follows a
+// completed one continues from the state that the earlier stream left.
+void Bench::next_stream(int poses, bool after_reset) {
   packets_ = stimulus(random_, poses);
   packet_ = word_ = 0;
+  if (!after_reset) return;
   expected_.clear();
   requests_.clear();
   response_.clear();
@@ -226,14 +229,20 @@ void Bench::cycle() {
 int Bench::run() {
   Vcore& core    = *core_;
   core.clk       = 0;
-  core.rst_n     = 0;
+  core.rst_n     = 1;
   core.scan_en   = 0;
   core.req_valid = 0;
   core.rsp_ready = 0;
   core.link_up   = 0;
   core.trigger_in = 0;
   core.eval();
-  restart_stream(24);
+
+  // Reset falls after time zero so that asynchronous resets see an edge.
+  // Without it only flops whose clock runs in reset would be reset, and the
+  // ASIC divider gives the half-rate domain no edge while the phase is held.
+  core.rst_n = 0;
+  core.eval();
+  next_stream(24, true);
 
   for (int index = 0; index < 8; ++index) cycle();
   core.rst_n   = 1;
@@ -244,11 +253,11 @@ int Bench::run() {
 
   // Core reset in mid-stream, then a request offered in the first cycle
   // after the reset ends
-  restart_stream(12);
+  next_stream(12, false);
   for (int index = 0; index < 3000; ++index) cycle();
   core.rst_n = 0;
   for (int index = 0; index < 5; ++index) cycle();
-  restart_stream(12);
+  next_stream(12, true);
   packets_.insert(packets_.begin(), Packet{vcc::reg_read_packet(vcc::REG_ID)});
   gap_ = 0;
   core.rst_n = 1;
