@@ -67,15 +67,14 @@ module dunbar_host_stream
   // ---------------------------------------------------------------------------
   // The word is decoded as it leaves the buffer, so the parser sees flops
   logic [7:0]  opcode;
-  logic [15:0] length;
-  logic        known, length_ok, fill_word, sync_header, count_good;
+  logic        header_ok, op_sync, op_trace, length_zero, length_one;
+  logic        fill_word, sync_header, count_good;
   logic [8:0]  answer_length, trace_length;
   logic        next_known, next_length_ok;
   logic [8:0]  next_answer_length;
   logic [15:0] next_length;
 
   assign opcode      = word[31:24];
-  assign length      = word[15:0];
   assign next_length = next_word[15:0];
 
   always_comb begin
@@ -99,8 +98,11 @@ module dunbar_host_stream
   always_ff @(posedge clk)
     if (load) begin
       word          <= next_word;
-      known         <= next_known;
-      length_ok     <= next_length_ok;
+      header_ok     <= next_known && next_length_ok;
+      op_sync       <= next_word[31:24] == OP_SYNC;
+      op_trace      <= next_word[31:24] == OP_TRACE_READ;
+      length_zero   <= next_length == 16'd0;
+      length_one    <= next_length == 16'd1;
       answer_length <= next_answer_length;
       fill_word     <= next_word == SYNC_WORD;
       sync_header   <= next_word == {OP_SYNC, 24'd0};
@@ -122,16 +124,17 @@ module dunbar_host_stream
 
   entry_t               list [1 << LIST_BITS];
   logic [LIST_BITS:0]   list_head, list_tail, stale_end;
-  logic                 stale_active, list_full, list_empty;
-  logic [LIST_BITS:0]   list_count;
-  logic                 push, pop;
-  entry_t               push_entry, head;
-
-  assign list_empty = list_tail == list_head;
-  assign head       = list[list_head[LIST_BITS-1:0]];
+  logic                 stale_active, list_full, list_any;
+  logic [LIST_BITS:0]   list_count, count_next;
+  logic                 push, push_held, fetch;
+  entry_t               push_entry, entry_held;
 
   always_ff @(posedge clk)
-    if (push) list[list_tail[LIST_BITS-1:0]] <= push_entry;
+    if (push_held) list[list_tail[LIST_BITS-1:0]] <= entry_held;
+
+  // Entries are written a cycle after the parser decides them
+  always_ff @(posedge clk)
+    if (push) entry_held <= push_entry;
 
   // ---------------------------------------------------------------------------
   // Parser
@@ -143,16 +146,16 @@ module dunbar_host_stream
   logic        to_core, discard, trace, core_was_up, core_lost;
   logic [7:0]  packet_opcode;
   logic [8:0]  packet_length;
-  logic        last_word, idle_fill, header_good, header_bad;
+  logic        final_word, last_word, idle_fill, header_good, header_bad;
   logic [31:0] held [3];
   logic [1:0]  flush_index;
   logic        flush_done;
 
   assign core_lost   = core_was_up && !core_up;
-  assign last_word   = parse == BODY && remaining == 16'd1;
+  assign last_word   = parse == BODY && final_word;
   assign idle_fill   = parse == HEADER && fill_word;
-  assign header_good = parse == HEADER && !idle_fill && known && length_ok;
-  assign header_bad  = parse == HEADER && !idle_fill && !(known && length_ok);
+  assign header_good = parse == HEADER && !idle_fill && header_ok;
+  assign header_bad  = parse == HEADER && !idle_fill && !header_ok;
 
   // A trace read is held until its count has been checked, because a bad
   // count is answered here and never reaches the core
@@ -161,8 +164,7 @@ module dunbar_host_stream
     if (word_valid && !list_full) begin
       case (parse)
         HUNT:    take = 1'b1;
-        HEADER:  take = !(header_good && core_up && opcode != OP_SYNC && opcode != OP_TRACE_READ)
-                     || req_ready;
+        HEADER:  take = !(header_good && core_up && !op_sync && !op_trace) || req_ready;
         BODY:    take = !(to_core && core_up && !trace) || req_ready;
         default: take = 1'b0;
       endcase
@@ -174,8 +176,7 @@ module dunbar_host_stream
     req_word  = {1'b1, 1'b0, word};
     case (parse)
       HEADER:
-        req_valid = word_valid && !list_full && core_up && header_good
-                 && opcode != OP_SYNC && opcode != OP_TRACE_READ;
+        req_valid = word_valid && !list_full && core_up && header_good && !op_sync && !op_trace;
       BODY: begin
         req_valid = word_valid && !list_full && core_up && to_core && !trace;
         req_word  = {1'b0, last_word, word};
@@ -204,7 +205,7 @@ module dunbar_host_stream
         if (take && header_bad) begin
           push              = 1'b1;
           push_entry.status = ST_BAD_PACKET[2:0];
-        end else if (take && header_good && opcode == OP_SYNC) begin
+        end else if (take && header_good && op_sync) begin
           push = 1'b1;
         end
       end
@@ -245,6 +246,7 @@ module dunbar_host_stream
       parse         <= HUNT;
       sync_run      <= '0;
       remaining     <= '0;
+      final_word    <= 1'b0;
       to_core       <= 1'b0;
       discard       <= 1'b0;
       trace         <= 1'b0;
@@ -271,15 +273,17 @@ module dunbar_host_stream
           if (take && !idle_fill) begin
             packet_opcode <= opcode;
             packet_length <= answer_length;
-            remaining     <= length;
-            to_core       <= header_good && core_up && opcode != OP_SYNC;
+            remaining     <= word[15:0];
+            final_word    <= length_one;
+            to_core       <= header_good && core_up && !op_sync;
             discard       <= header_bad;
-            trace         <= header_good && opcode == OP_TRACE_READ;
-            if (length != 16'd0) parse <= BODY;
+            trace         <= header_good && op_trace;
+            if (!length_zero) parse <= BODY;
           end
         BODY:
           if (take) begin
-            remaining <= remaining - 1'b1;
+            remaining  <= remaining - 1'b1;
+            final_word <= remaining == 16'd2;
             if (last_word) begin
               parse <= HEADER;
               if (trace && count_good && to_core && core_up) begin
@@ -296,91 +300,165 @@ module dunbar_host_stream
     end
 
   // ---------------------------------------------------------------------------
-  // Responder
+  // List pointers
   // ---------------------------------------------------------------------------
-  typedef enum logic [1:0] {NEXT, FORWARD, FILL} answer_t;
-  answer_t    answer;
-  logic [8:0] sent, answer_total;
-  logic       stale, forward_word, local_header;
-  logic [8:0] local_length;
-
-  assign stale        = stale_active && list_head != stale_end && !head.bridge;
-  assign local_length = (head.bridge || head.opcode == OP_TRACE_READ) ? head.length : 9'd1;
-  assign local_header = answer == NEXT && !list_empty && (head.bridge || stale);
-  assign forward_word = answer == FORWARD && core_up && rsp_valid;
-
-  always_comb begin
-    tx_valid = 1'b0;
-    tx_data  = FILLER_WORD;
-    if (local_header) begin
-      tx_valid = 1'b1;
-      tx_data  = {head.opcode, 5'd0, head.bridge ? head.status : ST_IN_RESET[2:0],
-                  7'd0, local_length - 9'd1};
-    end else if (forward_word) begin
-      tx_valid = 1'b1;
-      tx_data  = rsp_word[31:0];
-    end else if (answer == FILL) begin
-      tx_valid = 1'b1;
-    end
-  end
-
-  assign rsp_ready = forward_word && tx_ready;
-  assign pop = tx_valid && tx_ready
-            && ((local_header && local_length == 9'd1)
-             || (forward_word && rsp_word[32])
-             || (answer == FILL && sent + 9'd1 >= answer_total));
+  assign count_next = list_count + (LIST_BITS+1)'(push_held) - (LIST_BITS+1)'(fetch);
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      answer       <= NEXT;
-      sent         <= '0;
-      answer_total <= '0;
+      push_held    <= 1'b0;
       list_head    <= '0;
       list_tail    <= '0;
       stale_end    <= '0;
       stale_active <= 1'b0;
       list_count   <= '0;
+      list_any     <= 1'b0;
       list_full    <= 1'b0;
     end else begin
-      if (push) list_tail <= list_tail + 1'b1;
-      if (pop)  list_head <= list_head + 1'b1;
+      push_held <= push;
+      if (push_held) list_tail <= list_tail + 1'b1;
+      if (fetch)     list_head <= list_head + 1'b1;
 
-      // Full is taken from the count a cycle old, so it is set with two
-      // places left, enough for the push in each of those two cycles
-      list_count <= list_count + (LIST_BITS+1)'(push) - (LIST_BITS+1)'(pop);
-      list_full  <= list_count >= (LIST_BITS+1)'((1 << LIST_BITS) - 2);
+      // Full comes from a count a cycle old that also lags the parser by the
+      // held entry, so up to three pushes are not yet counted when it is read
+      list_count <= count_next;
+      list_any   <= count_next != '0;
+      list_full  <= list_count >= (LIST_BITS+1)'((1 << LIST_BITS) - 3);
 
       if (core_lost) begin
         stale_active <= 1'b1;
-        stale_end    <= list_tail;
+        stale_end    <= list_tail + (LIST_BITS+1)'(push_held);
       end else if (stale_active && list_head == stale_end) begin
         stale_active <= 1'b0;
       end
+    end
 
+  // ---------------------------------------------------------------------------
+  // Responder
+  // ---------------------------------------------------------------------------
+  // A core answer other than a trace read is gathered whole before its header
+  // is sent, because a core reset empties the crossing FIFO. A reset can then
+  // only cut an answer that has not started, and that one is answered
+  // IN_RESET. Trace answers are too long to gather and are streamed.
+  typedef enum logic [2:0] {IDLE, DECIDE, LOCAL, GATHER, SEND, STREAM} answer_t;
+  answer_t     answer;
+  entry_t      current;
+  logic        current_stale, header_due, answer_done;
+  logic [8:0]  left, streamed;
+  logic [31:0] header_word;
+  logic [31:0] gathered [3];
+  logic [1:0]  gather_count, send_index;
+  logic        gather_word, stream_word;
+
+  assign fetch       = answer == IDLE && list_any && !core_lost;
+  assign gather_word = answer == GATHER && core_up && rsp_valid;
+  assign stream_word = answer == STREAM && core_up && rsp_valid;
+
+  always_comb begin
+    tx_valid = 1'b0;
+    tx_data  = FILLER_WORD;
+    case (answer)
+      LOCAL: begin
+        tx_valid = 1'b1;
+        if (header_due) tx_data = header_word;
+      end
+      SEND: begin
+        tx_valid = 1'b1;
+        tx_data  = gathered[send_index];
+      end
+      STREAM: begin
+        tx_valid = stream_word;
+        tx_data  = rsp_word[31:0];
+      end
+      default: ;
+    endcase
+  end
+
+  assign rsp_ready   = answer == GATHER ? core_up : stream_word && tx_ready;
+  assign answer_done = tx_valid && tx_ready
+                    && (answer == STREAM ? rsp_word[32] : left == 9'd0);
+
+  always_ff @(posedge clk)
+    if (fetch) current <= list[list_head[LIST_BITS-1:0]];
+
+  always_ff @(posedge clk)
+    if (gather_word) gathered[gather_count] <= rsp_word[31:0];
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      answer        <= IDLE;
+      current_stale <= 1'b0;
+      header_due    <= 1'b0;
+      header_word   <= '0;
+      left          <= '0;
+      streamed      <= '0;
+      gather_count  <= '0;
+      send_index    <= '0;
+    end else begin
       case (answer)
-        NEXT:
-          if (local_header && tx_ready && local_length != 9'd1) begin
-            answer       <= FILL;
-            sent         <= 9'd1;
-            answer_total <= local_length;
-          end else if (!list_empty && !head.bridge && !stale && core_up) begin
-            answer       <= FORWARD;
-            sent         <= '0;
-            answer_total <= head.length;
+        IDLE:
+          if (fetch) begin
+            answer        <= DECIDE;
+            current_stale <= stale_active && list_head != stale_end;
           end
-        FORWARD:
-          if (pop) begin
-            answer <= NEXT;
-          end else if (!core_up) begin
-            // A response cut short keeps its header, so it is padded out.
-            // One that had not started is answered as a stale entry.
-            answer <= sent == 9'd0 ? NEXT : FILL;
-          end else if (forward_word && tx_ready) begin
-            sent <= sent + 1'b1;
+
+        // The entry is read into flops first, so the choice starts from them
+        DECIDE: begin
+          header_due    <= 1'b1;
+          if (current.bridge || current_stale || core_lost) begin
+            answer      <= LOCAL;
+            left        <= (current.bridge || current.opcode == OP_TRACE_READ) ? current.length - 9'd1 : 9'd0;
+            header_word <= {current.opcode, 5'd0, current.bridge ? current.status : ST_IN_RESET[2:0], 7'd0,
+                            (current.bridge || current.opcode == OP_TRACE_READ) ? current.length - 9'd1 : 9'd0};
+          end else if (core_up) begin
+            answer       <= current.opcode == OP_TRACE_READ ? STREAM : GATHER;
+            streamed     <= '0;
+            gather_count <= '0;
           end
+        end
+
+        LOCAL:
+          if (tx_ready) begin
+            header_due <= 1'b0;
+            left       <= left - 1'b1;
+            if (answer_done) answer <= IDLE;
+          end
+
+        GATHER:
+          if (core_lost) begin
+            current_stale <= 1'b1;
+            answer        <= DECIDE;
+          end else if (gather_word) begin
+            gather_count <= gather_count + 1'b1;
+            if (rsp_word[32]) begin
+              answer     <= SEND;
+              send_index <= '0;
+              left       <= 9'(gather_count);
+            end
+          end
+
+        SEND:
+          if (tx_ready) begin
+            send_index <= send_index + 1'b1;
+            left       <= left - 1'b1;
+            if (answer_done) answer <= IDLE;
+          end
+
+        // A trace answer cut after its header keeps that header, so it is
+        // padded to its listed length. One cut before is answered IN_RESET.
         default:
-          if (pop) answer <= NEXT;
-          else if (tx_ready) sent <= sent + 1'b1;
+          if (answer_done) begin
+            answer <= IDLE;
+          end else if (core_lost && streamed == 9'd0) begin
+            current_stale <= 1'b1;
+            answer        <= DECIDE;
+          end else if (core_lost) begin
+            answer     <= LOCAL;
+            header_due <= 1'b0;
+            left       <= current.length - streamed - 9'd1;
+          end else if (stream_word && tx_ready) begin
+            streamed <= streamed + 1'b1;
+          end
       endcase
     end
 

@@ -108,7 +108,7 @@ struct Bench {
     std::deque<Request> outstanding;
     std::deque<uint32_t> host_words;
     uint32_t next_serial = 1;
-    uint64_t answers = 0, in_reset_answers = 0, padded_answers = 0, bad_answers = 0, sync_answers = 0;
+    uint64_t answers = 0, ok_answers = 0, in_reset_answers = 0, padded_answers = 0, bad_answers = 0, sync_answers = 0;
     bool reset_window = false;
     uint64_t window_end = 0;
     bool awaiting_sync = true;
@@ -122,6 +122,8 @@ struct Bench {
     std::deque<uint64_t> core_due;
     double core_ready_rate = 0.9;
     double core_valid_rate = 0.9;
+    bool stall_after_header = false;
+    int response_position = 0;
     int drain_limit = 0;
     int drain_wait = 0;
     uint64_t core_packets = 0;
@@ -258,17 +260,20 @@ struct Bench {
                     if (host_words[index] != FILLER) fail("IN_RESET filler word %d is %08x", index, host_words[index]);
                 in_reset_answers++;
             } else if (status == OK) {
+                // Only a streamed trace answer may be cut after its header
                 bool filling = false;
                 for (int index = 1; index < needed; index++) {
                     uint32_t expected = index == 1 ? request.serial : payload_word(request.serial, index);
-                    if (!filling && host_words[index] == FILLER && request.reset_window) filling = true;
+                    if (!filling && host_words[index] == FILLER && request.reset_window && request.opcode == 0x40)
+                        filling = true;
                     if (filling && host_words[index] != FILLER)
                         fail("word %d after filler is %08x", index, host_words[index]);
                     if (!filling && host_words[index] != expected)
-                        fail("answer word %d is %08x, expected %08x (serial %u)", index, host_words[index],
-                             expected, request.serial);
+                        fail("answer word %d is %08x, expected %08x (opcode %02x, serial %u)", index,
+                             host_words[index], expected, request.opcode, request.serial);
                 }
                 if (filling) padded_answers++;
+                ok_answers++;
             } else {
                 fail("unexpected status %d for serial %u", status, request.serial);
             }
@@ -355,6 +360,7 @@ struct Bench {
             packet_length = -1;
             core_out.clear();
             core_due.clear();
+            response_position = 0;
             drain_wait = 0;
             return;
         }
@@ -394,6 +400,7 @@ struct Bench {
         if (dut->rsp_valid && dut->rsp_ready) {
             bool last = core_out.front().second;
             core_out.pop_front();
+            response_position = last ? 0 : response_position + 1;
             if (last) core_due.pop_front();
         }
         bool waiting = !core_out.empty() && !core_due.empty() && core_due.front() <= core_cycles;
@@ -403,6 +410,7 @@ struct Bench {
         if (!dut->link_up) {
             core_out.clear();
             core_due.clear();
+            response_position = 0;
             packet.clear();
             packet_length = -1;
         }
@@ -410,7 +418,8 @@ struct Bench {
 
     void core_outputs() {
         bool due = !core_out.empty() && !core_due.empty() && core_due.front() <= core_cycles;
-        dut->rsp_valid = due && chance(core_valid_rate) && !core_reset && dut->link_up;
+        bool stalled = stall_after_header && response_position > 0;
+        dut->rsp_valid = due && !stalled && chance(core_valid_rate) && !core_reset && dut->link_up;
         dut->rsp_data = due ? core_out.front().first : 0;
         dut->rsp_last = due ? core_out.front().second : 0;
         dut->req_ready = !core_reset && chance(core_ready_rate);
@@ -563,8 +572,8 @@ int test_core_reset(Bench &bench) {
 
     // Mid-response: a long trace answer is being forwarded
     for (int round = 0; round < 20; round++) bench.send_good(7);
-    bench.run_until([root](Bench &) { return root->dunbar_host_bridge__DOT__stream__DOT__answer == 1 &&
-                                             root->dunbar_host_bridge__DOT__stream__DOT__sent > 5; },
+    bench.run_until([root](Bench &) { return root->dunbar_host_bridge__DOT__stream__DOT__answer == 5 &&
+                                             root->dunbar_host_bridge__DOT__stream__DOT__streamed > 5; },
                     50e6, "a response in flight");
     bench.core_reset_pulse(300);
     bench.drain(5e9);
@@ -603,6 +612,47 @@ int test_core_reset(Bench &bench) {
     std::printf("%s: %llu answers, %llu in reset, %llu padded\n", bench.name.c_str(),
                 (unsigned long long)bench.answers, (unsigned long long)bench.in_reset_answers,
                 (unsigned long long)bench.padded_answers);
+    return bench.errors;
+}
+
+// A core reset that meets a pose or register answer partly across the
+// crossing must give a complete IN_RESET or a complete OK answer
+int test_core_reset_cut(Bench &bench) {
+    bench.start();
+    bench.drain(2e9);
+    const int pose = 0, reg_read = 1;
+
+    auto reset_when = [&bench](int opcode_index, const std::function<bool(Bench &)> &across, const char *what) {
+        bench.send_good(opcode_index);
+        bench.run_until(across, 50e6, what);
+        bench.run_for(bench.pick(10, 60) * bench.core_period);
+        bench.core_reset_pulse(bench.pick(3, 100));
+        bench.stall_after_header = false;
+        bench.txe_forced_high = false;
+        bench.drain(2e9);
+    };
+
+    for (int opcode_index : {pose, reg_read}) {
+        for (int round = 0; round < 8; round++) {
+            // Header across, the rest held in the core
+            uint64_t in_reset_before = bench.in_reset_answers;
+            bench.stall_after_header = true;
+            reset_when(opcode_index, [](Bench &b) { return b.response_position > 0; }, "a header across");
+            if (bench.in_reset_answers != in_reset_before + 1)
+                bench.fail("answer cut after its header was not IN_RESET (opcode index %d)", opcode_index);
+
+            // Every word across, the chip taking none
+            uint64_t ok_before = bench.ok_answers;
+            uint64_t packets_before = bench.core_packets;
+            bench.txe_forced_high = true;
+            reset_when(opcode_index, [packets_before](Bench &b) {
+                return b.core_packets > packets_before && b.core_out.empty();
+            }, "a whole answer across");
+            if (bench.ok_answers != ok_before + 1)
+                bench.fail("answer wholly across was not OK (opcode index %d)", opcode_index);
+        }
+    }
+    if (bench.padded_answers) bench.fail("%llu answers padded", (unsigned long long)bench.padded_answers);
     return bench.errors;
 }
 
@@ -698,6 +748,7 @@ int main(int argc, char **argv) {
         {"watchdog_slow", [](Bench &b) { return test_watchdog(b, 10000.0 * (1 + 100e-6)); }},
         {"clock_stop", test_clock_stop},
         {"drain_timeout", test_drain_timeout},
+        {"core_reset_cut", test_core_reset_cut},
     };
     int passed = 0, failed = 0;
     uint32_t seed = 1;
