@@ -177,12 +177,15 @@ its make target and its case names.
        256-record read sent under OK and cut by an SDRAM reset after 100
        records carried 156 filler words as records. A pose result cut by a
        core reset read 0xDEADDEAD, whose hit bits 0xAD show boxes 1, 4 and 6
-       clear.
+       clear. Filler after an OK header cannot mark the cut either, because a
+       pose sequence number or a REG_READ data word can be 0xDEADDEAD.
      - high
-     - Filler after an OK header marks a response cut short. No result word
-       and no trace record can equal the filler word, so the host can always
-       tell.
-     - make fpga-tb: core_reset
+     - The bridge gathers every core answer but a trace read whole in the
+       host domain before it sends the header, so a core reset cuts only
+       answers not yet started, and those are answered IN_RESET. A trace
+       read can still be cut after its header, and its filler is told from
+       records because no record can equal the filler word.
+     - make fpga-tb: core_reset, core_reset_cut
    * - D2
      - The plan's worst case of 600 words a box is exceeded. A cube at 176.5
        degrees about (-0.382, 0.924, -0.015) issues 672 words, and randomly

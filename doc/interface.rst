@@ -146,12 +146,13 @@ word are given in the specification (Voxel Collision Checker Prototype:
 Specification, section 7). Every request is answered by exactly one response,
 and the responses return in request order.
 
-A response whose header has been sent when the logic behind it is reset is
-completed to its stated length with filler words (0xDEADDEAD), and its header
-keeps status OK. The host must take filler words after an OK header as a
-response cut short. No result word and no trace record can equal the filler
-word, because reason bits 7:5 of a result are always zero and a record never
-holds bank code 6.
+The bridge sends the header of a core response only once the whole response
+has crossed into the host domain, so a reset of the core never cuts a pose,
+register or map response. A TRACE_READ response is sent as it is read, and
+one whose header has been sent when the logic behind it is reset is completed
+to its stated length with filler words (0xDEADDEAD) under its original
+header. The host takes the first filler word after an OK header as the end of
+the records read, because a record never holds bank code 6.
 
 After a link loss, the bridge holds host_reset_n low for 1,024 core cycles to
 empty the chip's buffers. After every release of the host domain it discards
@@ -267,13 +268,14 @@ transfer while the logic behind it is in reset.
 The bridge keeps an ordered list of the requests that it has accepted and not
 yet answered, with their response lengths. A core reset alone loses every
 answer that the core still owed. The bridge finishes the packet that it is
-passing, discarding its remaining words, completes a response whose header
-has been sent with filler words, and answers every other request in its list,
-and every request that arrives before the core side is out of reset, with
-status IN_RESET in list order. The reset clears the map valid flag and the
-map number and closes any open load, so the host must load a map again before
-it resends its poses. An IN_RESET response is one word, except for
-TRACE_READ, whose response always has 1 + count words.
+passing and discards its remaining words. A response that had wholly crossed
+into the host domain before the reset is sent unchanged, and a TRACE_READ
+response whose header has been sent is completed with filler words. Every other request in
+the list, and every request that arrives before the core side is out of
+reset, is answered with status IN_RESET in list order. The reset clears the
+map valid flag and the map number and closes any open load, so the host must
+load a map again before it resends its poses. An IN_RESET response is one
+word, except for TRACE_READ, whose response always has 1 + count words.
 
 An SDRAM reset alone aborts a trace read in progress, and the bridge
 completes its response with filler words, under status ABORTED when the

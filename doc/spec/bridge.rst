@@ -30,16 +30,26 @@ checked, so a bad count never reaches the core.
 The list has 32 places. When fewer than three are free, the parser stops
 taking words, and the bridge chip holds the rest of the stream.
 
+A core answer other than a TRACE_READ answer (at most three words) is
+gathered whole in the host domain before its header is sent, because a core
+reset empties the crossing FIFO. A TRACE_READ answer is sent as it arrives.
+Two host cycles pass between the last word of one answer and the first word
+of the next, in which the next list entry is read and examined.
+
 While the core is in reset, the bridge finishes the packet that it is
 passing at the time, discarding its remaining words, and answers that packet
 and every later one with IN_RESET until the core side of the bridge is out
 of reset again. A core reset also loses every answer that the core still
 owed, so each request in the list that was passed to the core is answered
-with IN_RESET in its turn. A response whose header has already been sent
-when the core is reset is completed to its listed length with filler words
-(0xDEADDEAD). Its header status cannot be changed at that point, so the host
-must treat filler words after an OK header as a response cut short by a core
-reset. Every accepted request therefore gets exactly one complete response.
+with IN_RESET in its turn. This includes an answer of which only some words
+had reached the host domain. An answer that was wholly in the host domain when
+the reset came is sent unchanged with its own status.
+
+Only a TRACE_READ answer can be cut after its header has been sent. It is
+completed to its listed length with filler words, which the host tells from
+records as after an SDRAM reset (section 8.6). Filler never follows an OK
+header in any other answer, and every accepted request gets one complete
+response.
 
 A request is passed to the core again from the first packet boundary after
 the crossing FIFOs have left reset, which follows the end of the core reset

@@ -84,9 +84,9 @@ The rules of the link are the following.
 8. During a core reset every listed request, and every packet parsed while
    the core is held, is answered IN_RESET in list order. The reset clears
    map-valid and the map number and closes any open load.
-9. The model moves each core response into the bridge whole, so a core reset
-   never cuts one. Padding of a cut response (section 7.3) is therefore not
-   exercised.
+9. The model moves each core response into the bridge whole, as the bridge
+   gathers every core response other than a trace answer before it sends the
+   header (section 7.3). A core reset therefore never cuts a response.
 10. The host sends the sync run only after it has seen the link drop. A host
     that restarts without a link loss first makes the link drop (for example
     by cycling the bridge chip's USB port), because a sync run that meets a
@@ -106,8 +106,8 @@ The rules of the link are the following.
     result is discarded.
 
 The link model leaves out the word level (TXE and RXF resends, packet
-lengths, BAD_PACKET), register writes, padding of cut responses, trace
-readback, SDRAM resets, the values of the timeouts and the 1,024-cycle count.
+lengths, BAD_PACKET), register writes, trace readback and the padding of a
+cut trace answer, SDRAM resets, the values of the timeouts and the 1,024-cycle count.
 It runs two poses and two maps only.
 
 11.2 Gather model
