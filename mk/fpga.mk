@@ -36,11 +36,14 @@ $(FPGA_BUILD)/synth.sha: FORCE
 # when they appear on an instance.
 ECP5_CELLS = $(shell yosys-config --datdir)/ecp5
 
-$(FPGA_BUILD)/$(FPGA_TOP).json: $(FPGA_BUILD)/synth.sha
+$(FPGA_BUILD)/dp16kd.v: mk/fpga.mk
+	@mkdir -p $(@D)
 	awk '/^\(\* blackbox \*\)$$/ {held = $$0; next} \
 	     held != "" && /^module DP16KD\(/ {print held; keep = 1} {held = ""} \
 	     keep && /parameter [A-Z0-9]+MUX / {next} \
-	     keep {print} keep && /^endmodule/ {exit}' $(ECP5_CELLS)/cells_sim.v > $(FPGA_BUILD)/dp16kd.v
+	     keep {print} keep && /^endmodule/ {exit}' $(ECP5_CELLS)/cells_sim.v > $@
+
+$(FPGA_BUILD)/$(FPGA_TOP).json: $(FPGA_BUILD)/synth.sha $(FPGA_BUILD)/dp16kd.v
 	yosys -q -l $(FPGA_BUILD)/synth.log -p "\
 	  read_verilog -lib +/ecp5/cells_sim.v; \
 	  read_slang --top $(FPGA_TOP) $(ECP5_CELLS)/cells_bb.v $(FPGA_BUILD)/dp16kd.v $(FPGA_SOURCES); \
@@ -118,3 +121,41 @@ $(FPGA_BUILD)/tb/Vdunbar_host_bridge: $(BRIDGE_SOURCES) tb/fpga/bridge_tb.cpp
 
 fpga-tb: $(FPGA_BUILD)/tb/Vdunbar_host_bridge
 	$<
+
+# ---------------------------------------------------------------------------
+# Bridge out of context
+# ---------------------------------------------------------------------------
+BRIDGE_OOC         := $(FPGA_BUILD)/bridge-ooc
+BRIDGE_SEEDS       ?= 1 2
+BRIDGE_OOC_SOURCES  = rtl/pkg/vcc_pkg.sv \
+                      $(addprefix rtl/wrap/fpga/,vcc_sram_1r1w.sv vcc_ebr_array.sv vcc_ebr_tile.sv) \
+                      $(filter rtl/fpga/%,$(BRIDGE_SOURCES))
+
+.PHONY: fpga-bridge-ooc
+
+$(BRIDGE_OOC)/bridge.json: $(BRIDGE_OOC_SOURCES) $(FPGA_BUILD)/dp16kd.v mk/fpga.mk
+	@mkdir -p $(@D)
+	yosys -q -l $(@D)/yosys.log -p "\
+	  read_verilog -lib +/ecp5/cells_sim.v; \
+	  read_slang --top dunbar_host_bridge $(ECP5_CELLS)/cells_bb.v $(FPGA_BUILD)/dp16kd.v $(BRIDGE_OOC_SOURCES); \
+	  synth_ecp5 -top dunbar_host_bridge -nowidelut -json $@.tmp; \
+	  tee -q -o $(@D)/stat.txt stat"
+	mv $@.tmp $@
+
+$(BRIDGE_OOC)/seed%.log: $(BRIDGE_OOC)/bridge.json constraints/bridge_ooc.py
+	-nextpnr-ecp5 $(FPGA_DEVICE) --out-of-context --placer static --seed $* --threads 1 \
+	  --pre-pack constraints/bridge_ooc.py --json $< --report $(@D)/seed$*.json \
+	  --detailed-timing-report --log $@.tmp > /dev/null
+	mv $@.tmp $@
+
+# The last frequency line of a log is the routed one
+fpga-bridge-ooc: $(BRIDGE_SEEDS:%=$(BRIDGE_OOC)/seed%.log)
+	@grep -E "(TRELLIS_COMB|TRELLIS_FF|TRELLIS_RAMW|DP16KD): +[0-9]+/" $(BRIDGE_OOC)/seed$(firstword $(BRIDGE_SEEDS)).log \
+	  | sed 's/^Info: *//'
+	@failed=0; for seed in $(BRIDGE_SEEDS); do \
+	  for clock in host_clk core_clk; do \
+	    result=$$(grep "Max frequency for clock '$$clock'" $(BRIDGE_OOC)/seed$$seed.log | tail -1); \
+	    echo "seed $$seed: $${result#*: }"; \
+	    case "$$result" in *PASS*) ;; *) failed=1 ;; esac; \
+	  done; \
+	done; exit $$failed
