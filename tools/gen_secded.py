@@ -32,6 +32,18 @@ def row_masks(cols, check_bits):
     return masks
 
 
+# Tables are flat vectors with entry i in bits [i*width +: width], listed from
+# the top entry down. Icarus takes no packed or unpacked array parameters.
+def flat_sv(name, width, values, per_line):
+    digits = (width + 3) // 4
+    entries = [f"{width}'h{value:0{digits}x}" for value in reversed(values)]
+    rows = [", ".join(entries[i:i + per_line]) for i in range(0, len(entries), per_line)]
+    lines = [f"  localparam logic [{width * len(values) - 1}:0] {name} = {{"]
+    lines.append(",\n".join("    " + row for row in rows))
+    lines.append("  };")
+    return lines
+
+
 def emit_sv(tables):
     lines = [
         "// " + "-" * 76,
@@ -41,25 +53,21 @@ def emit_sv(tables):
         "",
         "package secded_pkg;",
         "",
+        "  // Entry i of a table is held in bits [i*width +: width].",
+        "",
     ]
     for name, (data_bits, check_bits, cols, masks) in tables.items():
         upper = name.upper()
         lines.append(f"  // {name} data columns and check rows")
         lines.append(f"  localparam int {upper}_DATA  = {data_bits};")
         lines.append(f"  localparam int {upper}_CHECK = {check_bits};")
-        lines.append(f"  localparam logic [{check_bits - 1}:0] {upper}_COL [{data_bits}] = '{{")
-        body = [f"    {check_bits}'h{c:0{(check_bits + 3) // 4}x}" for c in cols]
-        lines.append(",\n".join(body))
-        lines.append("  };")
-        lines.append(f"  localparam logic [{data_bits - 1}:0] {upper}_ROW [{check_bits}] = '{{")
-        body = [f"    {data_bits}'h{m:0{(data_bits + 3) // 4}x}" for m in masks]
-        lines.append(",\n".join(body))
-        lines.append("  };")
+        lines.extend(flat_sv(f"{upper}_COL", check_bits, cols, 8))
+        lines.extend(flat_sv(f"{upper}_ROW", data_bits, masks, 1))
         lines.append("")
         lines.append(f"  function automatic logic [{check_bits - 1}:0] {name}_check(input logic [{data_bits - 1}:0] data);")
         lines.append(f"    logic [{check_bits - 1}:0] check;")
         lines.append(f"    for (int row = 0; row < {check_bits}; row++)")
-        lines.append(f"      check[row] = ^(data & {upper}_ROW[row]);")
+        lines.append(f"      check[row] = ^(data & {upper}_ROW[row * {data_bits} +: {data_bits}]);")
         lines.append("    return check;")
         lines.append("  endfunction")
         lines.append("")

@@ -5,141 +5,62 @@
 
 package secded_pkg;
 
+  // Entry i of a table is held in bits [i*width +: width].
+
   // secded72 data columns and check rows
   localparam int SECDED72_DATA  = 64;
   localparam int SECDED72_CHECK = 8;
-  localparam logic [7:0] SECDED72_COL [64] = '{
-    8'h07,
-    8'h0b,
-    8'h0d,
-    8'h0e,
-    8'h13,
-    8'h15,
-    8'h16,
-    8'h19,
-    8'h1a,
-    8'h1c,
-    8'h23,
-    8'h25,
-    8'h26,
-    8'h29,
-    8'h2a,
-    8'h2c,
-    8'h31,
-    8'h32,
-    8'h34,
-    8'h38,
-    8'h43,
-    8'h45,
-    8'h46,
-    8'h49,
-    8'h4a,
-    8'h4c,
-    8'h51,
-    8'h52,
-    8'h54,
-    8'h58,
-    8'h61,
-    8'h62,
-    8'h64,
-    8'h68,
-    8'h70,
-    8'h83,
-    8'h85,
-    8'h86,
-    8'h89,
-    8'h8a,
-    8'h8c,
-    8'h91,
-    8'h92,
-    8'h94,
-    8'h98,
-    8'ha1,
-    8'ha2,
-    8'ha4,
-    8'ha8,
-    8'hb0,
-    8'hc1,
-    8'hc2,
-    8'hc4,
-    8'hc8,
-    8'hd0,
-    8'he0,
-    8'h1f,
-    8'h2f,
-    8'h37,
-    8'h3b,
-    8'h3d,
-    8'h3e,
-    8'h4f,
-    8'h57
+  localparam logic [511:0] SECDED72_COL = {
+    8'h57, 8'h4f, 8'h3e, 8'h3d, 8'h3b, 8'h37, 8'h2f, 8'h1f,
+    8'he0, 8'hd0, 8'hc8, 8'hc4, 8'hc2, 8'hc1, 8'hb0, 8'ha8,
+    8'ha4, 8'ha2, 8'ha1, 8'h98, 8'h94, 8'h92, 8'h91, 8'h8c,
+    8'h8a, 8'h89, 8'h86, 8'h85, 8'h83, 8'h70, 8'h68, 8'h64,
+    8'h62, 8'h61, 8'h58, 8'h54, 8'h52, 8'h51, 8'h4c, 8'h4a,
+    8'h49, 8'h46, 8'h45, 8'h43, 8'h38, 8'h34, 8'h32, 8'h31,
+    8'h2c, 8'h2a, 8'h29, 8'h26, 8'h25, 8'h23, 8'h1c, 8'h1a,
+    8'h19, 8'h16, 8'h15, 8'h13, 8'h0e, 8'h0d, 8'h0b, 8'h07
   };
-  localparam logic [63:0] SECDED72_ROW [8] = '{
-    64'hdf04225844b12cb7,
-    64'hef0844a88952555b,
-    64'hf710893112649a6d,
-    64'h7b2111c22388e38e,
-    64'hbd421e043c0f03f0,
-    64'h3e83e007c00ffc00,
+  localparam logic [511:0] SECDED72_ROW = {
+    64'h00fffff800000000,
     64'hc0fc0007fff00000,
-    64'h00fffff800000000
+    64'h3e83e007c00ffc00,
+    64'hbd421e043c0f03f0,
+    64'h7b2111c22388e38e,
+    64'hf710893112649a6d,
+    64'hef0844a88952555b,
+    64'hdf04225844b12cb7
   };
 
   function automatic logic [7:0] secded72_check(input logic [63:0] data);
     logic [7:0] check;
     for (int row = 0; row < 8; row++)
-      check[row] = ^(data & SECDED72_ROW[row]);
+      check[row] = ^(data & SECDED72_ROW[row * 64 +: 64]);
     return check;
   endfunction
 
   // secded36 data columns and check rows
   localparam int SECDED36_DATA  = 29;
   localparam int SECDED36_CHECK = 7;
-  localparam logic [6:0] SECDED36_COL [29] = '{
-    7'h07,
-    7'h0b,
-    7'h0d,
-    7'h0e,
-    7'h13,
-    7'h15,
-    7'h16,
-    7'h19,
-    7'h1a,
-    7'h1c,
-    7'h23,
-    7'h25,
-    7'h26,
-    7'h29,
-    7'h2a,
-    7'h2c,
-    7'h31,
-    7'h32,
-    7'h34,
-    7'h38,
-    7'h43,
-    7'h45,
-    7'h46,
-    7'h49,
-    7'h4a,
-    7'h4c,
-    7'h51,
-    7'h52,
-    7'h54
+  localparam logic [202:0] SECDED36_COL = {
+    7'h54, 7'h52, 7'h51, 7'h4c, 7'h4a, 7'h49, 7'h46, 7'h45,
+    7'h43, 7'h38, 7'h34, 7'h32, 7'h31, 7'h2c, 7'h2a, 7'h29,
+    7'h26, 7'h25, 7'h23, 7'h1c, 7'h1a, 7'h19, 7'h16, 7'h15,
+    7'h13, 7'h0e, 7'h0d, 7'h0b, 7'h07
   };
-  localparam logic [28:0] SECDED36_ROW [7] = '{
-    29'h04b12cb7,
-    29'h0952555b,
-    29'h12649a6d,
-    29'h0388e38e,
-    29'h1c0f03f0,
+  localparam logic [202:0] SECDED36_ROW = {
+    29'h1ff00000,
     29'h000ffc00,
-    29'h1ff00000
+    29'h1c0f03f0,
+    29'h0388e38e,
+    29'h12649a6d,
+    29'h0952555b,
+    29'h04b12cb7
   };
 
   function automatic logic [6:0] secded36_check(input logic [28:0] data);
     logic [6:0] check;
     for (int row = 0; row < 7; row++)
-      check[row] = ^(data & SECDED36_ROW[row]);
+      check[row] = ^(data & SECDED36_ROW[row * 29 +: 29]);
     return check;
   endfunction
 

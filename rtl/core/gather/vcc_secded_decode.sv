@@ -3,10 +3,10 @@
 // ----------------------------------------------------------------------------
 
 module vcc_secded_decode #(
-  parameter  int                DATA            = secded_pkg::SECDED72_DATA,
-  parameter  int                CHECK           = secded_pkg::SECDED72_CHECK,
-  parameter  logic [CHECK-1:0]  COLUMNS [DATA]  = secded_pkg::SECDED72_COL,
-  parameter  logic [DATA-1:0]   ROWS    [CHECK] = secded_pkg::SECDED72_ROW
+  parameter  int                     DATA    = secded_pkg::SECDED72_DATA,
+  parameter  int                     CHECK   = secded_pkg::SECDED72_CHECK,
+  parameter  logic [DATA*CHECK-1:0]  COLUMNS = secded_pkg::SECDED72_COL,
+  parameter  logic [CHECK*DATA-1:0]  ROWS    = secded_pkg::SECDED72_ROW
 ) (
   input  logic [DATA+CHECK-1:0] word,
   output logic [DATA-1:0]       data,
@@ -27,7 +27,7 @@ module vcc_secded_decode #(
   function automatic int member(int row, int index);
     int count = 0;
     for (int bit_index = 0; bit_index < DATA; bit_index++)
-      if (ROWS[row][bit_index]) begin
+      if (ROWS[row * DATA + bit_index]) begin
         if (count == index)
           return bit_index;
         count++;
@@ -36,7 +36,7 @@ module vcc_secded_decode #(
   endfunction
 
   for (genvar row = 0; row < CHECK; row++) begin : g_row
-    localparam int COUNT  = $countones(ROWS[row]) + 1;
+    localparam int COUNT  = $countones(ROWS[row * DATA +: DATA]) + 1;
     localparam int GROUPS = (COUNT + 3) / 4;
 
     (* keep *) logic [GROUPS-1:0] partial;
@@ -74,7 +74,8 @@ module vcc_secded_decode #(
   end
 
   for (genvar column = 0; column < DATA; column++) begin : g_flip
-    assign flip[column] = low_match[COLUMNS[column][LOW-1:0]] && high_match[COLUMNS[column][CHECK-1:LOW]];
+    assign flip[column] = low_match[COLUMNS[column * CHECK +: LOW]] &&
+                          high_match[COLUMNS[column * CHECK + LOW +: HIGH]];
   end
 
   assign data = stored ^ flip;
@@ -90,7 +91,7 @@ module vcc_secded_decode #(
     for (int row = 0; row < CHECK; row++)
       table_bits[1 << row] = 1'b1;
     for (int column = 0; column < DATA; column++)
-      table_bits[COLUMNS[column]] = 1'b1;
+      table_bits[COLUMNS[column * CHECK +: CHECK]] = 1'b1;
     return table_bits;
   endfunction
 
