@@ -31,9 +31,17 @@ module fourstate_tb;
   always #10 clk = ~clk;
 
   // Control outputs every cycle, data while it is valid
+  // Icarus can report a concatenation of known bits as unknown, so the
+  // outputs are gathered into nets before $isunknown is applied.
+  logic [13:0] control;
+  logic [32:0] response;
+
+  assign control  = {req_ready, rsp_valid, link_fault, trigger_out, status, trace_valid};
+  assign response = {rsp_data, rsp_last};
+
   always @(posedge clk) if (rst_n !== 1'b0) begin
-    if ($isunknown({req_ready, rsp_valid, link_fault, trigger_out, status, trace_valid}) ||
-        (rsp_valid === 1'b1 && $isunknown({rsp_data, rsp_last})) ||
+    if ($isunknown(control) ||
+        (rsp_valid === 1'b1 && $isunknown(response)) ||
         (trace_valid === 1'b1 && $isunknown(trace_record))) begin
       if (unknown < 5)
         $display("  unknown output at %0t: req_ready %b rsp_valid %b link_fault %b trigger_out %b status %b trace_valid %b",
@@ -81,9 +89,10 @@ module fourstate_tb;
 
     if (unknown != 0 || responses < 2) begin
       $display("FAIL four-state: %0d cycles with an unknown output, %0d responses", unknown, responses);
-      $finish(1);
+      // $finish takes no exit status, so the failure ends through $fatal
+      $fatal(1);
     end
-    $display("PASS four-state: no unknown output in %0t ns after reset, %0d responses", $time, responses);
+    $display("PASS four-state: no unknown output in %0d ns after reset, %0d responses", $time, responses);
     $finish(0);
   end
 endmodule

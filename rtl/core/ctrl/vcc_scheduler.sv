@@ -226,8 +226,12 @@ module vcc_scheduler
 
           D_FETCH, D_FRAME: begin
             read_word <= read_word + 1'b1;
-            if (read_word == last_word)
-              state <= state == D_FETCH ? D_OFFER : D_APPLY;
+            if (read_word == last_word) begin
+              if (state == D_FETCH)
+                state <= D_OFFER;
+              else
+                state <= D_APPLY;
+            end
           end
 
           D_OFFER: begin
@@ -286,19 +290,28 @@ module vcc_scheduler
   assign barrier_complete = state == D_BEGIN && loader_done;
   assign partial_drop     = link_drop && (state == D_FETCH || state == D_OFFER);
 
-  // Up to four lanes can finish in one cycle
+  // Up to four lanes can finish in one cycle. A box's bits are reached
+  // through a one-hot mask on the tag, because Icarus takes no variable
+  // index ahead of another select.
+  logic [BOX_TAG_BITS-1:0]      lane_tag;
+  logic [POSE_SLOTS-1:0][7:0]   lane_box;
+
   always_comb begin
     done_set   = '0;
     hit_set    = '0;
     error_set  = '0;
     reason_set = '0;
+    lane_tag   = '0;
+    lane_box   = '0;
 
     for (int lane = 0; lane < LANES; lane++) begin
       if (done_valid[lane]) begin
-        done_set  [done_tag[lane][BOX_TAG_BITS-1:3]][done_tag[lane][2:0]] = 1'b1;
-        hit_set   [done_tag[lane][BOX_TAG_BITS-1:3]][done_tag[lane][2:0]] = done_hit[lane] | done_error[lane];
-        error_set [done_tag[lane][BOX_TAG_BITS-1:3]][done_tag[lane][2:0]] = done_error[lane];
-        reason_set[done_tag[lane][BOX_TAG_BITS-1:3]] |= {2'b00, done_reason[lane]};
+        lane_tag   = done_tag[lane];
+        lane_box   = (POSE_SLOTS * 8)'(1) << lane_tag;
+        done_set   = done_set | lane_box;
+        hit_set    = (hit_set & ~lane_box) | (done_hit[lane] | done_error[lane] ? lane_box : '0);
+        error_set  = (error_set & ~lane_box) | (done_error[lane] ? lane_box : '0);
+        reason_set[lane_tag[BOX_TAG_BITS-1:3]] |= {2'b00, done_reason[lane]};
       end
     end
 

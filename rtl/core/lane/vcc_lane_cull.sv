@@ -39,28 +39,31 @@ module vcc_lane_cull
   end
 
   // Brick centre offsets, products and sums
-  always_ff @(posedge clk) begin
-    if (enable) begin
+  always_ff @(posedge clk)
+    if (enable)
       entry <= {entry[1:0], in_entry};
 
-      for (int k = 0; k < 3; k++)
+  for (genvar k = 0; k < 3; k++) begin : g_axis
+    always_ff @(posedge clk)
+      if (enable)
         distance[k] <= 16'({in_entry.position[k], 11'd1024} - {1'b0, coef.centre[k]});
-
-      for (int j = 0; j < 3; j++)
-        for (int k = 0; k < 3; k++)
-          product[j][k] <= 32'($signed(coef.normal[j][k]) * $signed(distance[k]));
-
-      for (int j = 0; j < 3; j++)
-        projection[j] <= 34'($signed(product[j][0])) + 34'($signed(product[j][1]))
-                       + 34'($signed(product[j][2]));
-    end
   end
 
-  // Slab test on the last stage
-  always_comb begin
-    for (int j = 0; j < 3; j++)
-      passes[j] = $signed(projection[j]) <= $signed({6'd0, coef.cull_bound[j]})
-               && $signed(projection[j]) >= -$signed({6'd0, coef.cull_bound[j]});
+  for (genvar j = 0; j < 3; j++) begin : g_slab
+    for (genvar k = 0; k < 3; k++) begin : g_axis
+      always_ff @(posedge clk)
+        if (enable)
+          product[j][k] <= 32'($signed(coef.normal[j][k]) * $signed(distance[k]));
+    end
+
+    always_ff @(posedge clk)
+      if (enable)
+        projection[j] <= 34'($signed(product[j][0])) + 34'($signed(product[j][1]))
+                       + 34'($signed(product[j][2]));
+
+    // Slab test on the last stage
+    assign passes[j] = $signed(projection[j]) <= $signed({6'd0, coef.cull_bound[j]})
+                    && $signed(projection[j]) >= -$signed({6'd0, coef.cull_bound[j]});
   end
 
   assign out_entry = entry[2];

@@ -203,13 +203,15 @@ module vcc_lane_span
       clamp_shift = {value[35], value[30:8]};
   endfunction
 
-  always_comb begin
-    for (int k = 0; k < 3; k++)
-      window_range[k] = range_bits(head.position[k], coef.voxel_lo[k], coef.voxel_hi[k]);
-    for (int j = 0; j < 3; j++) begin
-      lower_sum[j] = coef.lower_base[j] + sum[j];
-      upper_sum[j] = coef.upper_base[j] + sum[j];
-    end
+  // Loops over a struct member or below an element are generate loops,
+  // because Icarus takes a variable index only as the last select.
+  for (genvar k = 0; k < 3; k++) begin : g_range
+    assign window_range[k] = range_bits(head.position[k], coef.voxel_lo[k], coef.voxel_hi[k]);
+  end
+
+  for (genvar j = 0; j < 3; j++) begin : g_sum
+    assign lower_sum[j] = coef.lower_base[j] + sum[j];
+    assign upper_sum[j] = coef.upper_base[j] + sum[j];
   end
 
   // Row and slice steps, 0 to 7 times a coefficient
@@ -239,9 +241,10 @@ module vcc_lane_span
     for (int p = 0; p < 4; p++)
       if (base_slices[2*p +: 2] != 0)
         base_last = 2'(p);
+  end
 
-    for (int j = 0; j < 3; j++)
-      slice_step[j] = multiples(coef.kz[j], coef.kz3[j], coef.kz5[j], coef.kz7[j]);
+  for (genvar j = 0; j < 3; j++) begin : g_slice_step
+    assign slice_step[j] = multiples(coef.kz[j], coef.kz3[j], coef.kz5[j], coef.kz7[j]);
   end
 
   always_ff @(posedge clk) begin
@@ -263,10 +266,6 @@ module vcc_lane_span
         product_columns <= offset_columns;
         product_rows    <= offset_rows;
         product_slices  <= offset_slices;
-        for (int j = 0; j < 3; j++) begin
-          product_y[j] <= 34'($signed(coef.ky[j]) * $signed(offset_y));
-          product_z[j] <= 34'($signed(coef.kz[j]) * $signed(offset_z));
-        end
       end
 
       if (sum_free) begin
@@ -274,9 +273,6 @@ module vcc_lane_span
         sum_columns <= product_columns;
         sum_rows    <= product_rows;
         sum_slices  <= product_slices;
-        for (int j = 0; j < 3; j++)
-          sum[j] <= 36'($signed(product_y[j])) + 36'($signed(product_z[j]))
-                  - (coef.span[j] ? {5'd0, product_entry.position[0], 25'd0} : 36'd0);
       end
 
       if (base_free) begin
@@ -284,10 +280,6 @@ module vcc_lane_span
         base_columns <= sum_columns;
         base_rows    <= sum_rows;
         base_slices  <= sum_slices;
-        for (int j = 0; j < 3; j++) begin
-          base[j][0] <= clamp_shift(lower_sum[j][35:8]);
-          base[j][1] <= clamp_shift(upper_sum[j][35:8]);
-        end
       end
 
       // Slice pairs
@@ -298,17 +290,42 @@ module vcc_lane_span
         pair_slices  <= base_slices;
         pair         <= base_first;
         pair_end     <= base_last;
-        for (int j = 0; j < 3; j++)
-          for (int b = 0; b < 2; b++) begin
-            pair_value[0][j][b] <= base[j][b] + 24'($signed(slice_step[j][{base_first, 1'b0}]));
-            pair_value[1][j][b] <= base[j][b] + 24'($signed(slice_step[j][{base_first, 1'b1}]));
-          end
       end else if (pair_step) begin
         pair <= pair + 2'd1;
-        for (int w = 0; w < 2; w++)
-          for (int j = 0; j < 3; j++)
-            for (int b = 0; b < 2; b++)
+      end
+    end
+  end
+
+  // Slab values of each stage
+  for (genvar j = 0; j < 3; j++) begin : g_slab
+    always_ff @(posedge clk) begin
+      if (enable) begin
+        if (product_free) begin
+          product_y[j] <= 34'($signed(coef.ky[j]) * $signed(offset_y));
+          product_z[j] <= 34'($signed(coef.kz[j]) * $signed(offset_z));
+        end
+
+        if (sum_free)
+          sum[j] <= 36'($signed(product_y[j])) + 36'($signed(product_z[j]))
+                  - (coef.span[j] ? {5'd0, product_entry.position[0], 25'd0} : 36'd0);
+
+        if (base_free) begin
+          base[j][0] <= clamp_shift(lower_sum[j][35:8]);
+          base[j][1] <= clamp_shift(upper_sum[j][35:8]);
+        end
+      end
+    end
+
+    for (genvar w = 0; w < 2; w++) begin : g_word
+      for (genvar b = 0; b < 2; b++) begin : g_bound
+        always_ff @(posedge clk) begin
+          if (enable) begin
+            if (pair_free)
+              pair_value[w][j][b] <= base[j][b] + 24'($signed(slice_step[j][{base_first, 1'(w)}]));
+            else if (pair_step)
               pair_value[w][j][b] <= pair_value[w][j][b] + 24'($signed({coef.kz[j], 1'b0}));
+          end
+        end
       end
     end
   end
@@ -323,21 +340,23 @@ module vcc_lane_span
   logic [1:0][7:0][2:0][3:0]                    lower_limit;
   logic [1:0][7:0][2:0][3:0]                    upper_limit;
 
-  always_comb begin
-    for (int j = 0; j < 3; j++)
-      row_step[j] = multiples(coef.ky[j], coef.ky3[j], coef.ky5[j], coef.ky7[j]);
+  for (genvar j = 0; j < 3; j++) begin : g_row_step
+    assign row_step[j] = multiples(coef.ky[j], coef.ky3[j], coef.ky5[j], coef.ky7[j]);
+  end
 
-    for (int w = 0; w < 2; w++) begin
-      for (int r = 0; r < 8; r++) begin
-        for (int j = 0; j < 3; j++) begin
-          // Low bits only carry into the integer part
-          // verilator lint_off UNUSEDSIGNAL
-          logic [23:0] lower;
-          logic [23:0] upper;
-          // verilator lint_on UNUSEDSIGNAL
-          lower = pair_value[w][j][0] + 24'($signed(row_step[j][r]));
-          upper = pair_value[w][j][1] + 24'($signed(row_step[j][r]));
+  for (genvar w = 0; w < 2; w++) begin : g_limit_word
+    for (genvar r = 0; r < 8; r++) begin : g_limit_row
+      for (genvar j = 0; j < 3; j++) begin : g_limit_slab
+        // Low bits only carry into the integer part
+        // verilator lint_off UNUSEDSIGNAL
+        logic [23:0] lower;
+        logic [23:0] upper;
+        // verilator lint_on UNUSEDSIGNAL
 
+        assign lower = pair_value[w][j][0] + 24'($signed(row_step[j][r]));
+        assign upper = pair_value[w][j][1] + 24'($signed(row_step[j][r]));
+
+        always_comb begin
           if (lower[23])
             lower_limit[w][r][j] = 4'd0;
           else if (!coef.span[j] || lower[22:17] != 0)
@@ -376,16 +395,18 @@ module vcc_lane_span
 
   logic [1:0][63:0]                             mask;
 
-  always_comb begin
-    for (int w = 0; w < 2; w++) begin
-      for (int r = 0; r < 8; r++) begin
-        for (int i = 0; i < 8; i++) begin
-          logic pass;
+  for (genvar w = 0; w < 2; w++) begin : g_mask_word
+    for (genvar r = 0; r < 8; r++) begin : g_mask_row
+      for (genvar i = 0; i < 8; i++) begin : g_mask_column
+        logic pass;
+
+        always_comb begin
           pass = bound_rows[w][r] && bound_columns[i];
           for (int j = 0; j < 3; j++)
             pass = pass && bound_lower[w][r][j] <= 4'(i) && 4'(i) < bound_upper[w][r][j];
-          mask[w][8*r + i] = pass;
         end
+
+        assign mask[w][8*r + i] = pass;
       end
     end
   end

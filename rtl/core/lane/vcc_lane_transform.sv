@@ -109,23 +109,23 @@ module vcc_lane_transform
   logic [2:0]                 span_mode;
   logic [2:0][9:0]            voxel_reach;
 
-  always_ff @(posedge clk) begin
-    if (enable) begin
-      if (accept) begin
-        for (int j = 0; j < 3; j++)
-          for (int k = 0; k < 3; k++)
-            magnitude[j][k] <= record_rotation[k][j][15] ? 16'(-record_rotation[k][j])
-                                                         : record_rotation[k][j];
-      end
+  // Loops over axes that select below an element are generate loops, because
+  // Icarus takes a variable index only as the last select.
+  for (genvar j = 0; j < 3; j++) begin : g_magnitude
+    for (genvar k = 0; k < 3; k++) begin : g_axis
+      always_ff @(posedge clk)
+        if (enable && accept)
+          magnitude[j][k] <= record_rotation[k][j][15] ? 16'(-record_rotation[k][j])
+                                                       : record_rotation[k][j];
+    end
 
-      if (step == 7'd0) begin
-        for (int j = 0; j < 3; j++) begin
-          magnitude_sum[j] <= 17'(magnitude[j][0]) + 17'(magnitude[j][1]) + 17'(magnitude[j][2]);
-          span_mode[j]     <= ({magnitude[j][0], 3'b000} > 19'(magnitude[j][1]))
-                           && ({magnitude[j][0], 3'b000} > 19'(magnitude[j][2]));
-          voxel_reach[j]   <= 10'((17'(magnitude[j][0]) + 17'(magnitude[j][1])
-                                 + 17'(magnitude[j][2]) + 17'd127) >> 7);
-        end
+    always_ff @(posedge clk) begin
+      if (enable && step == 7'd0) begin
+        magnitude_sum[j] <= 17'(magnitude[j][0]) + 17'(magnitude[j][1]) + 17'(magnitude[j][2]);
+        span_mode[j]     <= ({magnitude[j][0], 3'b000} > 19'(magnitude[j][1]))
+                         && ({magnitude[j][0], 3'b000} > 19'(magnitude[j][2]));
+        voxel_reach[j]   <= 10'((17'(magnitude[j][0]) + 17'(magnitude[j][1])
+                               + 17'(magnitude[j][2]) + 17'd127) >> 7);
       end
     end
   end
@@ -139,10 +139,9 @@ module vcc_lane_transform
   logic [2:0][35:0]           product;
   logic [2:0][32:0]           offset;         // centre less origin, plus 2^32
 
-  always_comb begin
-    for (int k = 0; k < 3; k++)
-      offset[k] = 33'({centre_world[k][31], centre_world[k]} - {map_origin[k][31], map_origin[k]})
-                + 33'h1_0000_0000;
+  for (genvar k = 0; k < 3; k++) begin : g_offset
+    assign offset[k] = 33'({centre_world[k][31], centre_world[k]} - {map_origin[k][31], map_origin[k]})
+                     + 33'h1_0000_0000;
   end
 
   logic [2:0][35:0]           centre_low;
@@ -155,26 +154,25 @@ module vcc_lane_transform
   logic [2:0][12:0]           hi;
   logic [2:0][19:0]           gate_reach;
 
-  always_comb begin
-    oversize = 1'b0;
-    outside  = 1'b0;
-    for (int k = 0; k < 3; k++) begin
-      oversize = oversize || (half[k] > 21'(HALF_CAP));
-      outside  = outside || lo[k][12] || ($signed(hi[k]) > 13'sd511);
-    end
+  logic [2:0]                 axis_oversize;
+  logic [2:0]                 axis_outside;
+
+  for (genvar k = 0; k < 3; k++) begin : g_limit
+    assign axis_oversize[k] = half[k] > 21'(HALF_CAP);
+    assign axis_outside[k]  = lo[k][12] || ($signed(hi[k]) > 13'sd511);
   end
+
+  assign oversize = |axis_oversize;
+  assign outside  = |axis_outside;
 
   // Products are taken rounded up to a 2^-14 unit
   logic [2:0][21:0]           product_ceil;
 
-  always_comb begin
-    for (int m = 0; m < 3; m++)
-      product_ceil[m] = product[m][35:14] + 22'(product[m][13:0] != 0);
-  end
+  for (genvar m = 0; m < 3; m++) begin : g_multiplier
+    assign product_ceil[m] = product[m][35:14] + 22'(product[m][13:0] != 0);
 
-  always_ff @(posedge clk) begin
-    if (enable) begin
-      for (int m = 0; m < 3; m++) begin
+    always_ff @(posedge clk) begin
+      if (enable) begin
         product[m] <= operand_a[m] * operand_b[m];
 
         case (step)
@@ -212,11 +210,10 @@ module vcc_lane_transform
           lo[m] <= 13'(($signed({centre[m][19], centre[m]}) - $signed({6'd0, aabb_half[m]})) >>> 8);
           hi[m] <= 13'(($signed({centre[m][19], centre[m]}) + $signed({6'd0, aabb_half[m]})) >>> 8);
         end
-      end
 
-      if (step == 7'd5)
-        for (int j = 0; j < 3; j++)
-          slab_half[j] <= half[j][11:0] + 12'(voxel_reach[j]) + 12'(ERROR_BOUND);
+        if (step == 7'd5)
+          slab_half[m] <= half[m][11:0] + 12'(voxel_reach[m]) + 12'(ERROR_BOUND);
+      end
     end
   end
 
@@ -236,19 +233,17 @@ module vcc_lane_transform
   logic [2:0][19:0]           span_reach;
   logic [2:0][20:0]           reach_sum;
 
-  always_comb begin
-    for (int j = 0; j < 3; j++) begin
-      divide_start[j] = busy && !out_valid && (step == 7'd0 || step == STEP_KY || step == STEP_KZ);
+  for (genvar j = 0; j < 3; j++) begin : g_divider
+    assign divide_start[j] = busy && !out_valid && (step == 7'd0 || step == STEP_KY || step == STEP_KZ);
+    assign reach_sum[j]    = 21'(quotient[j]) + 21'(inexact[j]) + 21'd1;
+
+    always_comb
       case (step)
         7'd0:    dividend[j] = {magnitude[j][1], 14'd0};
         STEP_KY: dividend[j] = {magnitude[j][2], 14'd0};
         default: dividend[j] = {4'd0, slab_half[j], 14'd0};
       endcase
-      reach_sum[j] = 21'(quotient[j]) + 21'(inexact[j]) + 21'd1;
-    end
-  end
 
-  for (genvar j = 0; j < 3; j++) begin : g_divider
     vcc_lane_divider #(
       .DIVIDEND_BITS (30),
       .DIVISOR_BITS  (16),
@@ -287,19 +282,15 @@ module vcc_lane_transform
   // Span-mode slabs are centred on the box, gate-mode slabs on zero
   assign centre_base = 36'($signed({centre[0][19], centre[0]}) - 21'sd128) << 14;
 
-  always_comb begin
-    for (int j = 0; j < 3; j++) begin
-      same_sign_y[j]   = rotation[1][j][15] == rotation[0][j][15];
-      same_sign_z[j]   = rotation[2][j][15] == rotation[0][j][15];
-      reach_shifted[j] = {reach[j], 14'd0};
-      base_centre[j]   = span_mode[j] ? centre_base : 36'd0;
-      base_offset[j]   = span_mode[j] ? centre_base + 36'h3f_ffff : 36'hf_ffff_ffff;
-    end
-  end
+  for (genvar j = 0; j < 3; j++) begin : g_coefficient
+    assign same_sign_y[j]   = rotation[1][j][15] == rotation[0][j][15];
+    assign same_sign_z[j]   = rotation[2][j][15] == rotation[0][j][15];
+    assign reach_shifted[j] = {reach[j], 14'd0};
+    assign base_centre[j]   = span_mode[j] ? centre_base : 36'd0;
+    assign base_offset[j]   = span_mode[j] ? centre_base + 36'h3f_ffff : 36'hf_ffff_ffff;
 
-  always_ff @(posedge clk) begin
-    if (enable) begin
-      for (int j = 0; j < 3; j++) begin
+    always_ff @(posedge clk) begin
+      if (enable) begin
         case (step)
           STEP_KY: ky_magnitude[j] <= quotient[j];
           STEP_KZ: kz_magnitude[j] <= quotient[j];
@@ -312,8 +303,7 @@ module vcc_lane_transform
           out_coef.cull_bound[j] <= 28'({slab_half[j], 14'd0}) + 28'({magnitude_sum[j], 10'd0})
                                   - 28'({magnitude_sum[j], 7'd0});
           out_coef.span[j]       <= span_mode[j];
-          for (int k = 0; k < 3; k++)
-            out_coef.normal[j][k] <= rotation[k][j];
+          out_coef.normal[j]     <= {rotation[2][j], rotation[1][j], rotation[0][j]};
         end
 
         if (step == STEP_W + 7'd1) begin
@@ -339,17 +329,23 @@ module vcc_lane_transform
           out_coef.upper_base[j] <= base_centre[j] + 36'(reach_shifted[j]);
         end
       end
+    end
+  end
 
-      if (step == 7'd11) begin
-        for (int k = 0; k < 3; k++) begin
-          out_coef.brick_lo[k] <= lo[k][8:3];
-          out_coef.brick_hi[k] <= hi[k][8:3];
-          out_coef.voxel_lo[k] <= lo[k][8:0];
-          out_coef.voxel_hi[k] <= hi[k][8:0];
-          out_coef.centre[k]   <= centre[k][16:0];
-        end
+  for (genvar k = 0; k < 3; k++) begin : g_range
+    always_ff @(posedge clk) begin
+      if (enable && step == 7'd11) begin
+        out_coef.brick_lo[k] <= lo[k][8:3];
+        out_coef.brick_hi[k] <= hi[k][8:3];
+        out_coef.voxel_lo[k] <= lo[k][8:0];
+        out_coef.voxel_hi[k] <= hi[k][8:0];
+        out_coef.centre[k]   <= centre[k][16:0];
       end
+    end
+  end
 
+  always_ff @(posedge clk) begin
+    if (enable) begin
       if (step == STEP_CHECK) begin
         out_reject <= oversize || outside;
         out_reason <= {outside && !oversize, oversize};

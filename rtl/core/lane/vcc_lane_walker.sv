@@ -101,17 +101,19 @@ module vcc_lane_walker
         malformed = malformed || node_last >= 14'(NODES);
     end
 
-    // A node is fetched only when it meets the range, so each half needs
-    // only its inner edge tested.
-    child_size = 6'd32 >> fetch_level;
-    for (int a = 0; a < 3; a++) begin
-      low_half[a]  = fetch_origin[a] + child_size - 6'd1 >= coef.brick_lo[a];
-      high_half[a] = fetch_origin[a] + child_size <= coef.brick_hi[a];
-    end
     for (int k = 0; k < 8; k++)
       in_range[k] = (k[0] ? high_half[0] : low_half[0])
                  && (k[1] ? high_half[1] : low_half[1])
                  && (k[2] ? high_half[2] : low_half[2]);
+  end
+
+  // A node is fetched only when it meets the range, so each half needs
+  // only its inner edge tested.
+  assign child_size = 6'd32 >> fetch_level;
+
+  for (genvar a = 0; a < 3; a++) begin : g_half
+    assign low_half[a]  = fetch_origin[a] + child_size - 6'd1 >= coef.brick_lo[a];
+    assign high_half[a] = fetch_origin[a] + child_size <= coef.brick_hi[a];
   end
 
   // --------------------------------------------------------------------------
@@ -125,6 +127,9 @@ module vcc_lane_walker
   logic [12:0]                  scan_index;
   logic [5:0]                   scan_size;
   logic [2:0][5:0]              scan_origin;
+  logic [2:0][5:0]              level_origin;
+
+  assign level_origin = origin[level];
 
   always_comb begin
     scan_pending = pending[level];
@@ -141,7 +146,7 @@ module vcc_lane_walker
 
     scan_size = 6'd32 >> level;
     for (int a = 0; a < 3; a++)
-      scan_origin[a] = origin[level][a] | (scan_child[a] ? scan_size : 6'd0);
+      scan_origin[a] = level_origin[a] | (scan_child[a] ? scan_size : 6'd0);
   end
 
   // --------------------------------------------------------------------------
@@ -149,8 +154,11 @@ module vcc_lane_walker
   // --------------------------------------------------------------------------
 
   always_comb begin
-    emit       = 1'b0;
-    emit_entry = '{marker: 1'b0, slot: slot, brick: scan_index[10:0], position: scan_origin};
+    emit                = 1'b0;
+    emit_entry.marker   = 1'b0;
+    emit_entry.slot     = slot;
+    emit_entry.brick    = scan_index[10:0];
+    emit_entry.position = scan_origin;
     if (state == CLOSE) begin
       emit             = room;
       emit_entry.marker = 1'b1;
@@ -187,7 +195,10 @@ module vcc_lane_walker
             state <= CHECK;
 
         CHECK:
-          state <= (abandon || node_bad || malformed) ? CLOSE : SCAN;
+          if (abandon || node_bad || malformed)
+            state <= CLOSE;
+          else
+            state <= SCAN;
 
         SCAN:
           if (abandon || (scan_pending == 0 && level == 3'd0))
@@ -233,12 +244,12 @@ module vcc_lane_walker
           if (level != 3'd0)
             level <= level - 3'd1;
         end else if (level != 3'd5) begin
-          pending[level][scan_child] <= 1'b0;
+          pending[level] <= scan_pending & ~(8'd1 << scan_child);
           node_addr    <= scan_index;
           fetch_level  <= level + 3'd1;
           fetch_origin <= scan_origin;
         end else if (room) begin
-          pending[level][scan_child] <= 1'b0;
+          pending[level] <= scan_pending & ~(8'd1 << scan_child);
         end
       end
     end
