@@ -36,8 +36,7 @@ $(FPGA_BUILD)/synth.sha: FORCE
 # when they appear on an instance.
 ECP5_CELLS = $(shell yosys-config --datdir)/ecp5
 
-$(FPGA_BUILD)/dp16kd.v: mk/fpga.mk
-	@mkdir -p $(@D)
+$(FPGA_BUILD)/dp16kd.v: $(FPGA_BUILD)/synth.sha
 	awk '/^\(\* blackbox \*\)$$/ {held = $$0; next} \
 	     held != "" && /^module DP16KD\(/ {print held; keep = 1} {held = ""} \
 	     keep && /parameter [A-Z0-9]+MUX / {next} \
@@ -133,7 +132,7 @@ BRIDGE_OOC_SOURCES  = rtl/pkg/vcc_pkg.sv \
 
 .PHONY: fpga-bridge-ooc
 
-$(BRIDGE_OOC)/bridge.json: $(BRIDGE_OOC_SOURCES) $(FPGA_BUILD)/dp16kd.v mk/fpga.mk
+$(BRIDGE_OOC)/bridge.json: $(BRIDGE_OOC_SOURCES) mk/fpga.mk | $(FPGA_BUILD)/dp16kd.v
 	@mkdir -p $(@D)
 	yosys -q -l $(@D)/yosys.log -p "\
 	  read_verilog -lib +/ecp5/cells_sim.v; \
