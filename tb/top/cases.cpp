@@ -61,8 +61,10 @@ Expectation either_state(const vcc::Checker& before, const std::vector<uint32_t>
   for (vcc::Response& response : old_state.run(packet)) expectation.alternatives.push_back(response);
   for (vcc::Response& response : fresh.run(packet)) expectation.alternatives.push_back(response);
 
-  // A response cut after its OK header is completed with filler words
-  if (allow_in_reset && !expectation.alternatives.empty()) {
+  // Only a trace read is sent before it has wholly crossed, so only it can be
+  // cut after its OK header and completed with filler words
+  bool trace_read = (packet[0] >> 24) == vcc::OP_TRACE_READ;
+  if (allow_in_reset && trace_read && !expectation.alternatives.empty()) {
     vcc::Response cut = expectation.alternatives.front();
     for (size_t index = 1; index < cut.words.size(); ++index) {
       cut.words[index]    = vcc::FILLER_WORD;
