@@ -3,6 +3,7 @@
 # run_tests.py: build and run the gather testbenches on both wrapper sets
 # ----------------------------------------------------------------------------
 import argparse
+import concurrent.futures
 import filecmp
 import re
 import subprocess
@@ -26,8 +27,12 @@ def sources(side, divider=None):
 
 def build(bench, name, files, build_dir):
     target = build_dir / name
+    # Loops are kept rolled and the C++ lightly optimized, because the
+    # unrolled SECDED decoders otherwise make builds of several gigabytes
     command = ["verilator", "--binary", "--timing", "-j", "2", "-Wall",
                "-Wno-DECLFILENAME", "-Wno-UNUSEDSIGNAL", f"-I{ROOT / 'tb/gather'}",
+               "--unroll-count", "4", "--unroll-stmts", "64", "--output-split", "20000",
+               "-MAKEFLAGS", "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1",
                *map(str, files), str(ROOT / f"tb/gather/{bench}.sv"),
                "--top-module", bench, "--Mdir", str(target), "-o", bench]
     result = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
@@ -61,10 +66,23 @@ def main():
         else:
             failed += 1
 
+    # Every build first, four at a time
+    lockstep_sources = {
+        "asic": sources("asic"),
+        "fpga": sources("fpga"),
+        "flop": sources("asic", ROOT / "tb/gather/flop_clock_div.sv"),
+    }
+    jobs = [(bench, f"{bench}_{side}", sources(side))
+            for bench in ("tb_gather", "tb_node_store") for side in ("asic", "fpga")]
+    jobs += [("tb_lockstep", f"tb_lockstep_{name}", files) for name, files in lockstep_sources.items()]
+    with concurrent.futures.ThreadPoolExecutor(max_workers=4) as pool:
+        futures = {name: pool.submit(build, bench, name, files, build_dir) for bench, name, files in jobs}
+        binaries = {name: future.result() for name, future in futures.items()}
+
     # Unit benches, each on both wrapper sets
     for bench in ("tb_gather", "tb_node_store"):
         for side in ("asic", "fpga"):
-            binary = build(bench, f"{bench}_{side}", sources(side), build_dir)
+            binary = binaries[f"{bench}_{side}"]
             if binary is None:
                 record(False, f"{side}/{bench}", "build failed")
                 continue
@@ -81,13 +99,8 @@ def main():
 
     # Lockstep of the two wrapper sets, and of a flop-made divider that it must catch
     traces = {}
-    builds = {
-        "asic": sources("asic"),
-        "fpga": sources("fpga"),
-        "flop": sources("asic", ROOT / "tb/gather/flop_clock_div.sv"),
-    }
-    for name, files in builds.items():
-        binary = build("tb_lockstep", f"tb_lockstep_{name}", files, build_dir)
+    for name in lockstep_sources:
+        binary = binaries[f"tb_lockstep_{name}"]
         trace = build_dir / f"lockstep_{name}.txt"
         trace.unlink(missing_ok=True)
         if binary is not None:
