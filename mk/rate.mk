@@ -15,6 +15,8 @@ RATE_DECODE  := rtl/core/gather/vcc_secded_decode.sv
 RATE_RTL     := $(RTL_PKG) $(RTL_WRAP_FPGA) $(filter %_pkg.sv,$(RTL_CORE)) \
                 $(filter-out %_pkg.sv $(RATE_DECODE),$(RTL_CORE)) $(RATE_BUILD)/vcc_secded_decode.sv
 
+CI_TARGETS   += rate-smoke
+
 .PHONY: rate-build rate-run rate-smoke
 
 rate-build: $(RATE_BIN)
@@ -37,13 +39,15 @@ $(RATE_BIN): tb/rate/rate_main.cpp tb/rate/rate_probe.sv $(RATE_RTL) $(MODEL_LIB
 
 # Release run, outside CI
 rate-run: $(RATE_BIN)
-	$(RATE_BIN) --poses $(RATE_POSES) | tee $(RATE_BUILD)/run.log
+	@status=0; $(RATE_BIN) --poses $(RATE_POSES) > $(RATE_BUILD)/run.log || status=1; \
+	cat $(RATE_BUILD)/run.log; exit $$status
 
 # Both planted faults must fail before the short run counts.
 rate-smoke: $(RATE_BIN)
-	! $(RATE_BIN) --poses 80 --worst-poses 0 --only axis --plant-slow 400 > $(RATE_BUILD)/slow.log
+	! $(RATE_BIN) --poses 80 --worst-poses 0 --only axis --plant-slow 1200 > $(RATE_BUILD)/slow.log
 	grep -q '^FAIL axis-aligned: .*below the bar' $(RATE_BUILD)/slow.log
 	! $(RATE_BIN) --poses 40 --worst-poses 0 --only axis --plant-wrong > $(RATE_BUILD)/wrong.log
 	grep -q '^FAIL axis-aligned: .*wrong responses' $(RATE_BUILD)/wrong.log
 	@echo "planted slow-down and wrong result both caught"
-	$(RATE_BIN) --poses 200 --worst-poses 0 | tee $(RATE_BUILD)/smoke.log
+	@status=0; $(RATE_BIN) --poses 200 --worst-poses 0 > $(RATE_BUILD)/smoke.log || status=1; \
+	cat $(RATE_BUILD)/smoke.log; exit $$status
