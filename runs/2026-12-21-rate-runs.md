@@ -76,9 +76,10 @@ after every pose must fail on the bar (it measured 39,038 poses a second), and
 a run with one expected sequence number altered must fail on the response
 check. Both failed as required.
 
-A short run of the build with the decoder as committed, to show the same
-cycle counts as the copy, did not finish in time, so the equivalence of the
-two decoders rests on reading the one changed line. The ASIC wrappers were not
+A 24-pose axis-aligned run of a build with the decoder as committed gave the
+same output as the rate build, line for line, including the map load time
+(118,571 cycles), the window's 9,487 cycles and every probe counter. The
+longer workloads were run on the copy alone. The ASIC wrappers were not
 run, and the lockstep run is relied on for their
 cycle equality with the FPGA side. The worst orientation was rebuilt from the
 three decimals printed for it, and the worst box reproduces its 672 words.
