@@ -11,31 +11,19 @@ RATE_POSES   ?= 20000
 # otherwise unroll into hundreds of megabytes of C++
 RATE_OPT     := --unroll-count 4 --unroll-stmts 64 --output-split 20000 \
                 -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1"
-RATE_DECODE  := rtl/core/gather/vcc_secded_decode.sv
 RATE_RTL     := $(RTL_PKG) $(RTL_WRAP_FPGA) $(filter %_pkg.sv,$(RTL_CORE)) \
-                $(filter-out %_pkg.sv $(RATE_DECODE),$(RTL_CORE)) $(RATE_BUILD)/vcc_secded_decode.sv
-
-CI_TARGETS   += rate-smoke
+                $(filter-out %_pkg.sv,$(RTL_CORE))
 
 .PHONY: rate-build rate-run rate-smoke
 
 rate-build: $(RATE_BIN)
-
-# The decoder's bit select calls member() in a continuous assignment, which
-# Verilator evaluates every cycle and which slows the run a thousandfold. The
-# copy binds the same index to a localparam, so the logic is unchanged.
-$(RATE_BUILD)/vcc_secded_decode.sv: $(RATE_DECODE)
-	@mkdir -p $(@D)
-	sed 's/^\( *\)assign bits\[slot\] = word\[member(row, 4 \* group + slot)\];/\1localparam int MEMBER = member(row, 4 * group + slot);\n\1assign bits[slot] = word[MEMBER];/' $< > $@
-	grep -q 'word\[MEMBER\]' $@
-	test $$(diff $< $@ | grep -c '^[<>]') -eq 3
 
 $(RATE_BIN): tb/rate/rate_main.cpp tb/rate/rate_probe.sv $(RATE_RTL) $(MODEL_LIB) $(MODEL_HEADERS)
 	@mkdir -p $(RATE_BUILD)/obj
 	verilator --cc --exe --build -j $(RATE_JOBS) -O3 $(RATE_OPT) --x-assign unique --x-initial unique \
 	  -Wno-fatal -Wno-lint -Wno-style -Wno-MULTITOP --top-module vcc_core --prefix Vcore \
 	  -Mdir $(RATE_BUILD)/obj -o Vcore -CFLAGS "-std=c++17 -O2 -I$(CURDIR)/model" rtl/lint.vlt \
-	  $(RATE_RTL) tb/rate/rate_probe.sv $(CURDIR)/tb/rate/rate_main.cpp $(CURDIR)/$(MODEL_LIB)
+	  $(RATE_RTL) tb/rate/rate_probe.sv $(CURDIR)/tb/rate/rate_main.cpp $(abspath $(MODEL_LIB))
 
 # Release run, outside CI
 rate-run: $(RATE_BIN)

@@ -45,7 +45,9 @@ module vcc_secded_decode #(
       logic [3:0] bits;
       for (genvar slot = 0; slot < 4; slot++) begin : g_slot
         if (4 * group + slot < COUNT) begin : g_used
-          assign bits[slot] = word[member(row, 4 * group + slot)];
+          // Bound to a parameter so that simulators fold member() once
+          localparam int MEMBER = member(row, 4 * group + slot);
+          assign bits[slot] = word[MEMBER];
         end else begin : g_unused
           assign bits[slot] = 1'b0;
         end
