@@ -58,7 +58,7 @@ fpga-pins: $(FPGA_BUILD)/$(FPGA_TOP).json
 
 fpga-pack: fpga-pins $(FPGA_BUILD)/pack.log
 
-$(FPGA_BUILD)/pack.sha: FORCE
+$(FPGA_BUILD)/pack.sha: $(FPGA_BUILD)/$(FPGA_TOP).json FORCE
 	$(call input_hash,$(FPGA_BUILD)/$(FPGA_TOP).json $(FPGA_LPF) mk/fpga.mk)
 
 $(FPGA_BUILD)/pack.log: $(FPGA_BUILD)/pack.sha
@@ -74,7 +74,7 @@ fpga-pnr: $(FPGA_BUILD)/seed-$(FPGA_SEED)/routed.config
 # Pattern stamps would otherwise count as intermediate files and be deleted
 .PRECIOUS: $(FPGA_BUILD)/seed-%/pnr.sha
 
-$(FPGA_BUILD)/seed-%/pnr.sha: FORCE
+$(FPGA_BUILD)/seed-%/pnr.sha: $(FPGA_BUILD)/$(FPGA_TOP).json FORCE
 	$(call input_hash,$(FPGA_BUILD)/$(FPGA_TOP).json $(FPGA_LPF) mk/fpga.mk)
 
 $(FPGA_BUILD)/seed-%/routed.config: $(FPGA_BUILD)/seed-%/pnr.sha
