@@ -19,57 +19,12 @@ namespace {
 // Rate workloads
 // ----------------------------------------------------------------------------
 
-constexpr int    REGION_FIRST = 20;    // bricks
-constexpr int    REGION_LAST  = 31;
-constexpr double CLUTTER      = 1.0 / 20000;
 constexpr int    RATE_BOXES   = 4000;
 constexpr int    SEARCH_TURNS = 1500;
 constexpr double BOX_BUDGET   = 500;   // lane cycles
 constexpr double POSE_RATE    = 50000;
 constexpr double CORE_HZ      = 50e6;
 constexpr double BANK_COUNT   = 8;
-
-struct Scene {
-  Frame                           frame = make_frame(0.01, 0, 0, 0);
-  Map                             map;
-  std::vector<std::array<int, 3>> occupied;
-};
-
-Scene make_scene(std::mt19937_64& random) {
-  Scene scene;
-  MapBuilder builder;
-  for (int bz = REGION_FIRST; bz <= REGION_LAST; ++bz)
-    for (int by = REGION_FIRST; by <= REGION_LAST; ++by)
-      for (int bx = REGION_FIRST; bx <= REGION_LAST; ++bx) builder.allocate_brick(bx, by, bz);
-
-  std::uniform_real_distribution<double> unit(0.0, 1.0);
-  for (int z = 8 * REGION_FIRST; z < 8 * (REGION_LAST + 1); ++z)
-    for (int y = 8 * REGION_FIRST; y < 8 * (REGION_LAST + 1); ++y)
-      for (int x = 8 * REGION_FIRST; x < 8 * (REGION_LAST + 1); ++x)
-        if (unit(random) < CLUTTER) {
-          builder.set_voxel(x, y, z);
-          scene.occupied.push_back({x, y, z});
-        }
-  scene.map = builder.build();
-  return scene;
-}
-
-// A 24-voxel cube whose AABB stays among the allocated bricks
-ExactBox place_box(const Scene& scene, std::mt19937_64& random, const Quaternion& rotation) {
-  std::uniform_real_distribution<double> place(8.0 * REGION_FIRST + 22, 8.0 * (REGION_LAST + 1) - 22);
-  ExactBox box = make_box(scene.frame, {place(random), place(random), place(random)}, {12, 12, 12},
-                          rotation);
-  const uint16_t half = half_for_cap(scene.frame);
-  box.half = {half, half, half};
-  return box;
-}
-
-bool collides(const Scene& scene, const ExactBox& box) {
-  const ExactTester exact(scene.frame, box);
-  for (const auto& voxel : scene.occupied)
-    if (exact.overlaps(voxel[0], voxel[1], voxel[2])) return true;
-  return false;
-}
 
 struct Tally {
   long       boxes      = 0;

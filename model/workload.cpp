@@ -158,4 +158,43 @@ Map map_around(const Frame& frame, const ExactBox& box, double clearance) {
   return builder.build();
 }
 
+// ----------------------------------------------------------------------------
+// Rate scene
+// ----------------------------------------------------------------------------
+
+Scene make_scene(std::mt19937_64& random) {
+  Scene scene;
+  MapBuilder builder;
+  for (int bz = SCENE_FIRST_BRICK; bz <= SCENE_LAST_BRICK; ++bz)
+    for (int by = SCENE_FIRST_BRICK; by <= SCENE_LAST_BRICK; ++by)
+      for (int bx = SCENE_FIRST_BRICK; bx <= SCENE_LAST_BRICK; ++bx) builder.allocate_brick(bx, by, bz);
+
+  std::uniform_real_distribution<double> unit(0.0, 1.0);
+  for (int z = 8 * SCENE_FIRST_BRICK; z < 8 * (SCENE_LAST_BRICK + 1); ++z)
+    for (int y = 8 * SCENE_FIRST_BRICK; y < 8 * (SCENE_LAST_BRICK + 1); ++y)
+      for (int x = 8 * SCENE_FIRST_BRICK; x < 8 * (SCENE_LAST_BRICK + 1); ++x)
+        if (unit(random) < SCENE_CLUTTER) {
+          builder.set_voxel(x, y, z);
+          scene.occupied.push_back({x, y, z});
+        }
+  scene.map = builder.build();
+  return scene;
+}
+
+ExactBox place_box(const Scene& scene, std::mt19937_64& random, const Quaternion& rotation) {
+  std::uniform_real_distribution<double> place(8.0 * SCENE_FIRST_BRICK + 22, 8.0 * (SCENE_LAST_BRICK + 1) - 22);
+  ExactBox box = make_box(scene.frame, {place(random), place(random), place(random)}, {12, 12, 12},
+                          rotation);
+  const uint16_t half = half_for_cap(scene.frame);
+  box.half = {half, half, half};
+  return box;
+}
+
+bool collides(const Scene& scene, const ExactBox& box) {
+  const ExactTester exact(scene.frame, box);
+  for (const auto& voxel : scene.occupied)
+    if (exact.overlaps(voxel[0], voxel[1], voxel[2])) return true;
+  return false;
+}
+
 }  // namespace vcc

@@ -57,4 +57,26 @@ void compare_box(const Frame& frame, const ExactBox& box, Comparison& out, int a
 // on a shell clearance voxels outside that AABB are occupied.
 Map map_around(const Frame& frame, const ExactBox& box, double clearance);
 
+// ----------------------------------------------------------------------------
+// Rate scene
+// ----------------------------------------------------------------------------
+
+// 12 x 12 x 12 allocated bricks at a 1 cm pitch, one voxel in 20,000 occupied
+constexpr int    SCENE_FIRST_BRICK = 20;
+constexpr int    SCENE_LAST_BRICK  = 31;
+constexpr double SCENE_CLUTTER     = 1.0 / 20000;
+
+struct Scene {
+  Frame                           frame = make_frame(0.01, 0, 0, 0);
+  Map                             map;
+  std::vector<std::array<int, 3>> occupied;
+};
+
+Scene make_scene(std::mt19937_64& random);
+
+// A 24-voxel cube whose AABB stays among the allocated bricks
+ExactBox place_box(const Scene& scene, std::mt19937_64& random, const Quaternion& rotation);
+
+bool collides(const Scene& scene, const ExactBox& box);
+
 }  // namespace vcc

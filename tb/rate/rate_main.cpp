@@ -36,51 +36,8 @@ constexpr uint64_t STALL_LIMIT = 200000;
 // ============================================================================
 
 // Same scene, seed and placement as the model's rate figures
-constexpr int      REGION_FIRST  = 20;
-constexpr int      REGION_LAST   = 31;
-constexpr double   CLUTTER       = 1.0 / 20000;
 constexpr uint64_t SCENE_SEED    = 2024;
 constexpr int      MODEL_BOXES   = 4000;
-
-struct Scene {
-  Frame                           frame = make_frame(0.01, 0, 0, 0);
-  Map                             map;
-  std::vector<std::array<int, 3>> occupied;
-};
-
-Scene make_scene(std::mt19937_64& random) {
-  Scene      scene;
-  MapBuilder builder;
-  for (int bz = REGION_FIRST; bz <= REGION_LAST; ++bz)
-    for (int by = REGION_FIRST; by <= REGION_LAST; ++by)
-      for (int bx = REGION_FIRST; bx <= REGION_LAST; ++bx) builder.allocate_brick(bx, by, bz);
-
-  std::uniform_real_distribution<double> unit(0.0, 1.0);
-  for (int z = 8 * REGION_FIRST; z < 8 * (REGION_LAST + 1); ++z)
-    for (int y = 8 * REGION_FIRST; y < 8 * (REGION_LAST + 1); ++y)
-      for (int x = 8 * REGION_FIRST; x < 8 * (REGION_LAST + 1); ++x)
-        if (unit(random) < CLUTTER) {
-          builder.set_voxel(x, y, z);
-          scene.occupied.push_back({x, y, z});
-        }
-  scene.map = builder.build();
-  return scene;
-}
-
-ExactBox place_box(const Scene& scene, std::mt19937_64& random, const Quaternion& rotation) {
-  std::uniform_real_distribution<double> place(8.0 * REGION_FIRST + 22, 8.0 * (REGION_LAST + 1) - 22);
-  ExactBox box = make_box(scene.frame, {place(random), place(random), place(random)}, {12, 12, 12}, rotation);
-  const uint16_t half = half_for_cap(scene.frame);
-  box.half = {half, half, half};
-  return box;
-}
-
-bool collides(const Scene& scene, const ExactBox& box) {
-  const ExactTester exact(scene.frame, box);
-  for (const auto& voxel : scene.occupied)
-    if (exact.overlaps(voxel[0], voxel[1], voxel[2])) return true;
-  return false;
-}
 
 // Collision-free boxes in the order the model draws them
 std::vector<BoxRecord> draw_boxes(const Scene& scene, std::mt19937_64& random, bool turned, size_t count) {
