@@ -7,17 +7,8 @@ include mk/sources.mk
 
 CORE_BUILD := $(BUILD)/core
 CORE_LINT  := verilator --lint-only -Wall -Wno-MULTITOP --timing rtl/lint.vlt --top-module vcc_core
-CORE_CELLS  = $(shell yosys-config --datdir)/ecp5
 
 .PHONY: core-lint core-test core-synth
-
-# The FPGA wrappers instantiate DP16KD, so synthesis reads its declaration
-# from the installed cell library.
-$(CORE_BUILD)/dp16kd.v:
-	@mkdir -p $(@D)
-	awk '/^\(\* blackbox \*\)$$/ {held = $$0; next} \
-	     held != "" && /^module DP16KD\(/ {print held; keep = 1} {held = ""} \
-	     keep {print} keep && /^endmodule/ {exit}' $(CORE_CELLS)/cells_sim.v > $@
 
 # Under Verilator the FPGA wrappers take DP16KD from rtl/wrap/fpga/dp16kd_model.sv
 core-lint:
@@ -62,11 +53,11 @@ core-test: $(CORE_BUILD)/asic/tb_core $(CORE_BUILD)/fpga/tb_core
 # ============================================================================
 
 # The hierarchy is kept, so that the report gives every unit its own count
-core-synth: $(CORE_BUILD)/dp16kd.v
+core-synth: $(DP16KD_DECL)
 	@mkdir -p $(CORE_BUILD)/synth
 	yosys -q -l $(CORE_BUILD)/synth/synth.log -p "\
 	  read_verilog -lib +/ecp5/cells_sim.v; \
-	  read_slang --top vcc_core --best-effort-hierarchy $(CORE_CELLS)/cells_bb.v $< \
+	  read_slang --top vcc_core --best-effort-hierarchy $(ECP5_CELLS)/cells_bb.v $< \
 	    $(RTL_PKG) $(RTL_WRAP_FPGA) $(RTL_CORE); \
 	  synth_ecp5 -top vcc_core -nowidelut -noflatten; \
 	  tee -q -o $(CORE_BUILD)/synth/stat.txt stat"

@@ -30,22 +30,10 @@ fpga-synth: $(FPGA_BUILD)/$(FPGA_TOP).json
 $(FPGA_BUILD)/synth.sha: FORCE
 	$(call input_hash,$(FPGA_SOURCES) mk/fpga.mk)
 
-# read_slang takes parameters only from primitives it parses itself, so the
-# parameterized ones come from the installed cell library as source. The
-# input mux parameters are left out, because nextpnr rejects their defaults
-# when they appear on an instance.
-ECP5_CELLS = $(shell yosys-config --datdir)/ecp5
-
-$(FPGA_BUILD)/dp16kd.v: $(FPGA_BUILD)/synth.sha
-	awk '/^\(\* blackbox \*\)$$/ {held = $$0; next} \
-	     held != "" && /^module DP16KD\(/ {print held; keep = 1} {held = ""} \
-	     keep && /parameter [A-Z0-9]+MUX / {next} \
-	     keep {print} keep && /^endmodule/ {exit}' $(ECP5_CELLS)/cells_sim.v > $@
-
-$(FPGA_BUILD)/$(FPGA_TOP).json: $(FPGA_BUILD)/synth.sha $(FPGA_BUILD)/dp16kd.v
+$(FPGA_BUILD)/$(FPGA_TOP).json: $(FPGA_BUILD)/synth.sha $(DP16KD_DECL)
 	yosys -q -l $(FPGA_BUILD)/synth.log -p "\
 	  read_verilog -lib +/ecp5/cells_sim.v; \
-	  read_slang --top $(FPGA_TOP) $(ECP5_CELLS)/cells_bb.v $(FPGA_BUILD)/dp16kd.v $(FPGA_SOURCES); \
+	  read_slang --top $(FPGA_TOP) $(ECP5_CELLS)/cells_bb.v $(DP16KD_DECL) $(FPGA_SOURCES); \
 	  synth_ecp5 -top $(FPGA_TOP) -nowidelut -json $@.tmp; \
 	  tee -q -o $(FPGA_BUILD)/synth_stat.txt stat"
 	mv $@.tmp $@
@@ -132,11 +120,11 @@ BRIDGE_OOC_SOURCES  = rtl/pkg/vcc_pkg.sv \
 
 .PHONY: fpga-bridge-ooc
 
-$(BRIDGE_OOC)/bridge.json: $(BRIDGE_OOC_SOURCES) mk/fpga.mk | $(FPGA_BUILD)/dp16kd.v
+$(BRIDGE_OOC)/bridge.json: $(BRIDGE_OOC_SOURCES) mk/fpga.mk | $(DP16KD_DECL)
 	@mkdir -p $(@D)
 	yosys -q -l $(@D)/yosys.log -p "\
 	  read_verilog -lib +/ecp5/cells_sim.v; \
-	  read_slang --top dunbar_host_bridge $(ECP5_CELLS)/cells_bb.v $(FPGA_BUILD)/dp16kd.v $(BRIDGE_OOC_SOURCES); \
+	  read_slang --top dunbar_host_bridge $(ECP5_CELLS)/cells_bb.v $(DP16KD_DECL) $(BRIDGE_OOC_SOURCES); \
 	  synth_ecp5 -top dunbar_host_bridge -nowidelut -json $@.tmp; \
 	  tee -q -o $(@D)/stat.txt stat"
 	mv $@.tmp $@

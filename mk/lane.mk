@@ -59,20 +59,14 @@ lane-fault: $(LANE_FAULTS:%=$(LANE_BUILD)/fault/%/Vvcc_lane)
 
 LANE_OOC     := $(LANE_BUILD)/ooc
 LANE_SEEDS   ?= 1
-ECP5_SHARE    = $(shell yosys-config --datdir)/ecp5
 LANE_FPGA_RTL = rtl/pkg/vcc_pkg.sv rtl/wrap/fpga/vcc_sram_1r1w.sv rtl/wrap/fpga/vcc_ebr_array.sv \
                 rtl/wrap/fpga/vcc_ebr_tile.sv $(LANE_RTL)
 
-# read_slang takes primitive parameters only from a module it parses, so
-# DP16KD is read from the cell library's simulation source.
-$(LANE_OOC)/vcc_lane.json: $(LANE_FPGA_RTL) mk/lane.mk
+$(LANE_OOC)/vcc_lane.json: $(LANE_FPGA_RTL) mk/lane.mk $(DP16KD_DECL)
 	@mkdir -p $(LANE_OOC)
-	awk '/^\(\* blackbox \*\)$$/ {held = $$0; next} \
-	     held != "" && /^module DP16KD\(/ {print held; keep = 1} {held = ""} \
-	     keep {print} keep && /^endmodule/ {exit}' $(ECP5_SHARE)/cells_sim.v > $(LANE_OOC)/dp16kd.v
 	yosys -q -l $(LANE_OOC)/yosys.log -p "\
 	  read_verilog -lib +/ecp5/cells_sim.v; \
-	  read_slang --top vcc_lane $(ECP5_SHARE)/cells_bb.v $(LANE_OOC)/dp16kd.v $(LANE_FPGA_RTL); \
+	  read_slang --top vcc_lane $(ECP5_CELLS)/cells_bb.v $(DP16KD_DECL) $(LANE_FPGA_RTL); \
 	  synth_ecp5 -nowidelut -top vcc_lane -json $@.tmp; \
 	  tee -q -o $(LANE_OOC)/stat.txt stat"
 	mv $@.tmp $@
