@@ -1,0 +1,145 @@
+# dunbar-proto
+
+FPGA prototype of a motion-planning chip's voxel collision checker on a
+Lattice LFE5U-85F-8BG554C. A host sends poses of eight posed link boxes over a
+32-bit synchronous USB FIFO bridge. Four lanes transform each box in fixed
+point, rasterize it conservatively into voxel spans, walk an octree of 8x8x8
+bricks and gather SECDED-protected occupancy words from eight banks through a
+shared crossbar. Per-box hit flags go back to the host in pose order. The
+target is 50,000 collision-free eight-box poses per second on a 50 MHz core
+clock, with the bridge at 100 MHz and a trace SDRAM at 133 MHz.
+
+The checker core (`rtl/core/`) is ASIC-style SystemVerilog that builds
+unchanged for silicon. SRAMs, clock gates and the core-clock divider are
+reached only through wrappers, which have an ASIC-side simulation model
+(`rtl/wrap/asic/`) and an FPGA side (`rtl/wrap/fpga/`). The FPGA shell
+(`rtl/fpga/`) holds the pins, PLLs, resets and the host bridge.
+
+## Documents
+
+| Document | Contents |
+|---|---|
+| `doc/specification.rst` | Voxel Collision Checker Prototype: Specification (formats, exact rasterization arithmetic and its error bound, lane, gather, control, host link, trace, clocks and resets, wrappers, rates, protocol models) |
+| `doc/interface.rst` | every port of the top level and the core, the registers, and the outcome wherever requests meet on one resource |
+| `doc/design_review.rst` | the review table: failing case, severity, fix and covering test of every finding |
+| `runs/` | a record of each run that decided something, with report excerpts |
+| `tests/cases/` | testbench inputs written by the model (`make model-cases`) |
+
+## Build and test
+
+The test command, which CI runs through `.ci/run`, is
+
+    make test
+
+It lints the core with both wrapper sets and the FPGA top, runs the model's
+unit tests, the lane, gather, control-path and bridge unit testbenches, the
+top-level Verilator testbench against the bit-exact model, the lockstep
+comparison of the two wrapper sets, the Icarus four-state run, synthesis and
+pack for the device, and the planted faults of `tests/mutations.tsv`. It ends
+with one line `N passed, N failed`. Logs are kept under `build/ci/`.
+
+The tools are those of the machine image: Yosys 0.69 with read_slang,
+nextpnr-ecp5 0.11.1, ecppack, Verilator 5.046, Icarus Verilog 13, g++ 12,
+and the Trellis database. `.ci/run` installs the Debian packages it needs and
+stops with a clear message if a tool is missing. The protocol models need
+Debian's `rumur`.
+
+Full-size runs are make targets outside CI.
+
+| Target | Run |
+|---|---|
+| `make fpga-pnr` | place and route of the whole device on the committed seed (`constraints/nextpnr.seed`) |
+| `make fpga-seeds` | the committed seed and three others, side by side |
+| `make fpga-bit` | bitstream with ecppack |
+| `make gather-ooc` | the gather read path out of context at 75 MHz |
+| `make lane-ooc` | one lane out of context at 75 MHz |
+| `make rate-run` | full-length Verilator rate runs on both workloads |
+| `make model-rates` | false-hit rate and words per box from the model |
+| `make model` | the Murphi protocol models (rumur) |
+| `make tb-long` | the long top-level testbench suite |
+
+`build/` may be a link to a cache folder. Stages rebuild when the content of
+their inputs changes, not their dates.
+
+## Status
+
+The figures below name the run record and the commit that produced them.
+
+| Requirement | State | Figure | Run and commit |
+|---|---|---|---|
+| Whole function at full size: 4 lanes, 8 banks of 2048x72, 8192x36 node store, scheduler, loader, register bus, host bridge | built | 96 DP16KD, 72 MULT18X18D, 62,896 LUT cells (75%), 33,565 flops | synthesis at 3ca33c9 |
+| Trace capture and SDRAM controller | not built | SDRAM pins placed and held inactive; TRACE_READ answers UNBUILT | specification section 8 is the unit's contract |
+| 50,000 collision-free poses/s at 50 MHz, axis-aligned | met in simulation | 101,214 poses/s | runs/2026-12-21-rate-runs.md, RTL 46b1249 |
+| 50,000 collision-free poses/s at 50 MHz, random orientation | met in simulation | 59,659 poses/s | runs/2026-12-21-rate-runs.md, RTL 46b1249 |
+| No missed collision (conservative rasterization) | met in the model and by the lane against the model | 0 misses in 98,000 random boxes and 8,721 grazing placements | make model-test at 5ad257c |
+| Mean words per box (24-voxel cubes) | measured | 402.2 axis-aligned, 505.1 random orientation, 672 at the worst orientation found | specification section 10.2, make model-rates at 5ad257c |
+| False-hit rate against exact overlap | measured | 0.25% axis-aligned, 1.65% random (extra voxels 0.39% and 3.29% of touched) | specification section 10.5, make model-rates at 5ad257c |
+| Every clock met on the device, full design | open | all four clocks met on seeds 1 to 3 with the gather as a stub (host 101.64, core 69.77, SDRAM 319.80, osc 375.80 MHz); the full design with the gather did not route | runs/2026-12-21-first-full-pnr.md at cdb7586; runs/2026-12-21-full-pnr-congestion.md at 3ca33c9 |
+| Hold timing | not checked | nextpnr-ecp5 0.11.1 does not report hold | |
+| Gather read path out of context at 75 MHz | not met | 67.49 MHz best of six runs (14.82 ns against the 20 ns core period) | runs/2026-12-21-gather-slice-ooc.md |
+| Lane out of context at 75 MHz | met | 91.18 and 89.39 MHz | runs/2026-12-21-lane-ooc.md |
+| Host bridge out of context at 133 MHz | met | 167.28 and 169.69 MHz | runs/2026-12-21-bridge-ooc.md at bb1f072 |
+| Pins: host FIFO left (banks 6, 7), SDRAM right (2, 3), LVCMOS33, I/O register on every interface signal | met | 116 pins, 112 I/O-cell flops | make fpga-pack (pin check) |
+| Protocol models (link, gather pipeline) | pass | 628,912 and 111,228 states, planted faults caught | runs/2026-12-21-protocol-models.md |
+| ASIC and FPGA wrapper sets cycle for cycle | met in simulation | core ports identical for 15,150 cycles with the model's scoreboard; gather 30,000 cycles | make tb-lockstep, make gather-test, both in make test at c5efeeb |
+| Top-level testbench against the model (short frames, stalls, errors, resets, drifting clocks) | pass | 28 cases passed, 2 trace cases not built | make tb in make test at c5efeeb |
+| Four-state run after reset (Icarus) | pass | no unknown control output | make tb-fourstate at c5efeeb |
+| Line coverage of 90%, netlist smoke test | not run | | |
+| Planted faults caught by CI | met | 8 of 8 rows caught, two of them in the constraints | make mutants in make test at c5efeeb; runs/2026-12-21-mutants.md |
+| Bitstream packs | met | 1.1 MB with the gather as a stub | runs/2026-12-21-first-full-pnr.md |
+
+## Known issues
+
+Each item is a missed target, a failing or missing check, or a weakness,
+with its reason.
+
+1. The whole design with the gather crossbar and banks does not route. The
+   static placer with router1 still had about 97,000 overused wires after
+   55 minutes, and router2 stalled near 14,000 (runs/2026-12-21-full-pnr-congestion.md).
+   The design uses 75% of the LUTs, against 64% for the last routed run,
+   whose gather was a stub. Every clock figure of the full device is
+   therefore from that run.
+2. The gather read path misses its out-of-context target of 75 MHz after six
+   runs with three different fixes (decoder structure, floorplan,
+   accumulator form). The best is 67.49 MHz. What limits it is the depth of a
+   72-bit correction in four-input LUTs (nine levels in the bank) and 59% of
+   routing delay. The full-device timing of this path is not yet known.
+3. The lanes use about 11,500 LUT equivalents each, about 40% above the
+   estimate of the requirements, mostly in the span evaluator's 84 row
+   adders for two words a cycle. The scheduler uses 3,600 LUTs against 2,500.
+   The estimates are not limits, but the size adds to item 1.
+4. Hold timing is not checked, because this nextpnr-ecp5 version does not
+   report it.
+5. The trace capture, trigger and SDRAM controller are not built. The
+   testbench lists the two trace cases of review finding R6 as not built,
+   and the crossing of trace records is not yet in the design.
+6. Line coverage and the netlist smoke test have not been run, and only
+   seed 1 of each top-level testbench case has been run.
+7. The worst orientation found needs 672 words a box, above the plan's 600.
+   A pose of eight such boxes runs at 51,760 poses/s in simulation; the rate
+   target covers the two workloads of specification section 10.2, not that
+   case.
+8. With the ASIC-side divider the half-rate enable is tied high, so a map
+   loader write is presented for two core cycles and written twice with the
+   same data. No lane reads during a load, so no result changes.
+9. The bridge relies on assumed bridge-chip timing (TXE_N high for at least
+   two cycles once it rises, specification section 7.4). It has not been
+   measured on a board, and the chip's I/O timing has not been checked
+   against the routed pin delays.
+10. Each response waits two idle host cycles before its header, because
+    core responses are now gathered whole before they leave. This costs
+    far less than the rate needs.
+11. The gather protocol model covers one full lane and a contender with two
+    banks, because two full lanes did not finish in 600 s (specification
+    section 11).
+12. In the top-level case for a link loss in mid-packet, the rest of the
+    packet was still in the host's queue rather than in the bridge chip.
+13. After start-up, a lost PLL lock resets only that PLL's clock domain, so
+    that a core reset alone can be exercised. The plan reset everything on
+    PLL lock.
+14. A host that restarts while the link stays up has its partial packet
+    completed by the sync run. The host must force a link loss first
+    (specification section 11, rule 10).
+15. read_slang takes primitive parameters only from source it parses, so
+    the flow extracts the DP16KD declaration from the installed Yosys cell
+    library at build time.
