@@ -63,7 +63,9 @@ their inputs changes, not their dates.
 
 ## Status
 
-The figures below name the run record and the commit that produced them.
+`make test` on a clean clone of commit 0394e23, run as CI runs it, ended with
+`3199 passed, 0 failed` in about 18 minutes. The figures below name the run
+record and the commit that produced them.
 
 | Requirement | State | Figure | Run and commit |
 |---|---|---|---|
