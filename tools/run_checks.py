@@ -66,7 +66,8 @@ def main():
                 # A target without a count line counts as one check, judged by exit code
                 counts = (1, 0) if code == 0 else (0, 1)
             passed, failed = counts
-            if code != 0 and failed == 0:
+            # A failed exit, or a count line with nothing run, is never a pass
+            if failed == 0 and (code != 0 or passed == 0):
                 failed = 1
             total_passed += passed
             total_failed += failed
