@@ -65,8 +65,8 @@ module DP16KD #(
   assign word_b = adb >> shift();
 
   // Write with x18 byte enables on address bits 1:0
-  function automatic logic [17:0] merge(logic [17:0] old, logic [17:0] data, logic [1:0] enables);
-    if (DATA_WIDTH_A != 18)
+  function automatic logic [17:0] merge(int width, logic [17:0] old, logic [17:0] data, logic [1:0] enables);
+    if (width != 18)
       return data;
     return {enables[1] ? data[17:9] : old[17:9], enables[0] ? data[8:0] : old[8:0]};
   endfunction
@@ -79,7 +79,7 @@ module DP16KD #(
       {DOA17, DOA16, DOA15, DOA14, DOA13, DOA12, DOA11, DOA10, DOA9, DOA8, DOA7, DOA6, DOA5, DOA4, DOA3, DOA2, DOA1, DOA0} <= '0;
     else if (CEA) begin
       if (WEA)
-        mem[word_a] <= merge(mem[word_a], dia, ada[1:0]);
+        mem[word_a] <= merge(DATA_WIDTH_A, mem[word_a], dia, ada[1:0]);
       else if (CEB && WEB && word_b == word_a)
         {DOA17, DOA16, DOA15, DOA14, DOA13, DOA12, DOA11, DOA10, DOA9, DOA8, DOA7, DOA6, DOA5, DOA4, DOA3, DOA2, DOA1, DOA0} <= 'x;
       else
@@ -94,7 +94,7 @@ module DP16KD #(
       {DOB17, DOB16, DOB15, DOB14, DOB13, DOB12, DOB11, DOB10, DOB9, DOB8, DOB7, DOB6, DOB5, DOB4, DOB3, DOB2, DOB1, DOB0} <= '0;
     else if (CEB) begin
       if (WEB)
-        mem[word_b] <= merge(mem[word_b], dib, adb[1:0]);
+        mem[word_b] <= merge(DATA_WIDTH_B, mem[word_b], dib, adb[1:0]);
       else if (CEA && WEA && word_a == word_b)
         {DOB17, DOB16, DOB15, DOB14, DOB13, DOB12, DOB11, DOB10, DOB9, DOB8, DOB7, DOB6, DOB5, DOB4, DOB3, DOB2, DOB1, DOB0} <= 'x;
       else
