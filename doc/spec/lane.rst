@@ -63,20 +63,41 @@ every cycle in which idle is low, box_valid is high or done_valid is high.
 -------------
 
 box_ready is high while the transform holds no box. An accepted box is
-computed in a fixed schedule that shares three 18x18 multipliers between the
-steps of section 3.1 and runs three dividers, one per slab, which deliver a
-quotient bit a cycle. Each divider computes ky, kz and the span-mode w of its
-slab in turn. Every product is registered before it is summed.
+computed in a fixed schedule that works on one world axis or one slab at a
+time through one set of adders. Only the centre offsets C_k - O_k are formed
+for all three axes at once, when the record is taken. Two 18x18
+multipliers are used. The first multiplies by the inverse pitch and forms the
+half extents h_i and then the two partial products of each centre. The second
+forms the nine terms h_j abs(R_kj) of the AABB half widths and then the three
+gate-mode terms abs(R_0j) (W_x + 256). A column register holds the rotation
+column of one slab with its magnitudes, and the values of a slab are formed
+while its column is held. Every product is registered before it is summed.
 
-Counted from the cycle in which box_valid and box_ready are both high, an
-oversize or outside box has its result on done_valid 15 cycles later, or 16
-when a retirement uses the result port in that cycle. Such a box takes no box
-slot, reads no node and issues no word. Any other box has its coefficients
-after 68 cycles and waits in the transform until the walker is free. In an
-idle lane its first node request follows in the next cycle, 69 cycles after
-the box was taken. The transform takes the next box as soon as the walker has
-taken the coefficients, so a box's transform runs during the gather of the
-boxes before it.
+Three dividers, one per slab, deliver a quotient bit a cycle. They start one
+cycle apart and share the divisor and dividend, and each computes ky, kz and
+the span-mode w of its slab in turn. ky or kz is then formed with its
+multiples by 3, 5 and 7 for one slab a cycle, and so are the two bases. The
+three divisions in series set the length of the schedule, while the size cap
+and the map edge are decided within its first 17 cycles.
+
+The transform's timing is given in the following table. Cycles are counted
+from the cycle in which box_valid and box_ready are both high.
+
+==========================================================  ===========
+Event                                                       Cycles
+==========================================================  ===========
+done_valid for an oversize or outside box                   19
+done_valid for such a box when a retirement takes the port  20
+Coefficients of any other box ready                         69
+First node request of that box in an idle lane              70
+==========================================================  ===========
+
+An oversize or outside box takes no box slot, reads no node and issues no
+word. Any other box waits in the transform with its coefficients until the
+walker is free, and in an idle lane the walker starts it in the next cycle.
+The transform takes the next box as soon as the walker has taken the
+coefficients, so a box's transform runs during the gather of the boxes before
+it.
 
 4.3 Walker
 ----------

@@ -479,7 +479,7 @@ void deep_descent(Bench& bench) {
   const long used = bench.node_reads - reads;
   report(used == NODE_LEVELS, "six node reads for one brick",
          "read " + std::to_string(used) + " nodes");
-  report(bench.first_request - boxes[0].taken == 69, "first node request 69 cycles after the box",
+  report(bench.first_request - boxes[0].taken == 70, "first node request 70 cycles after the box",
          std::to_string(bench.first_request - boxes[0].taken) + " cycles");
 }
 
@@ -527,7 +527,7 @@ void size_cap(Bench& bench) {
                           {"third axis over the cap", third}});
   const long alone = boxes[0].finished - boxes[0].taken;
   const long later = boxes[2].finished - boxes[2].taken;
-  report(alone == 15 && (later == 15 || later == 16), "oversize result 15 cycles after the box",
+  report(alone == 19 && (later == 19 || later == 20), "oversize result 19 cycles after the box",
          std::to_string(alone) + " and " + std::to_string(later) + " cycles");
   report(boxes[0].expect.reason == REASON_OVERSIZE && boxes[2].expect.reason == REASON_OVERSIZE &&
              boxes[1].walk.transform.rasterized(),
