@@ -12,6 +12,9 @@
 #include "core_probe.h"
 #include "verilated.h"
 #include "verilated_fst_c.h"
+#if VM_COVERAGE
+#include "verilated_cov.h"
+#endif
 
 namespace {
 constexpr double kOscHz   = 25e6;
@@ -62,6 +65,11 @@ Harness::Harness(const HarnessConfig& config)
 Harness::~Harness() {
   if (wave_) wave_->close();
   top_->final();
+#if VM_COVERAGE
+  // The harness has its own context, so it takes the file name from the
+  // default one, where tb_main set it
+  context_->coveragep()->write(Verilated::defaultContextp()->coverageFilename());
+#endif
 }
 
 // ----------------------------------------------------------------------------

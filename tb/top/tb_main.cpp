@@ -54,6 +54,10 @@ int main(int argc, char** argv) {
     return 3;
   }
 
+  // One coverage file a case, so that cases can run side by side
+  if (const char* folder = std::getenv("TB_COVERAGE_DIR"))
+    Verilated::defaultContextp()->coverageFilename(std::string(folder) + "/" + found->name + ".dat");
+
   Context ctx(found->name, seed);
   ctx.config.wave_file = wave;
   auto start = std::chrono::steady_clock::now();
