@@ -25,4 +25,7 @@ module tb_core_probe (
     tb_core_edge(rst_n, req_valid, req_ready, req_first, req_last, req_data, rsp_valid, rsp_ready, link_up, link_fault);
 endmodule
 
+// A flattened netlist has no vcc_core to bind into
+`ifndef NETLIST
 bind vcc_core tb_core_probe probe (.*);
+`endif

@@ -67,10 +67,13 @@ module tb_top (
     .host_reset_n     (fpga_chip_reset_n),
     .host_wakeup_n    (host_wakeup_n),
     .host_gpio        (host_gpio),
+    // A netlist takes these clocks and locks through its PLL stand-ins
+`ifndef NETLIST
     .sim_core_clk     (core_clk),
     .sim_sdram_clk    (sdram_clk),
     .sim_core_locked  (!core_reset_req),
     .sim_sdram_locked (!sdram_reset_req),
+`endif
     .sdram_dq         (sdram_dq),
     .sdram_a          (sdram_a),
     .sdram_ba         (sdram_ba),
@@ -82,6 +85,10 @@ module tb_top (
     .sdram_cas_n      (sdram_cas_n),
     .sdram_we_n       (sdram_we_n)
   );
+
+`ifdef NETLIST
+  initial $display("  netlist under test: core port probe not bound, its counts read zero");
+`endif
 
   assign unused_outputs = ^{host_reset_req, host_wakeup_n, host_gpio, sdram_a, sdram_ba, sdram_dqm,
                             sdram_clk_pin, sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n,
