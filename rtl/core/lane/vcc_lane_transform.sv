@@ -95,7 +95,7 @@ module vcc_lane_transform
     if (enable && accept) begin
       out_tag <= box_tag;
       for (int k = 0; k < 3; k++)
-        offset[k] <= {!difference[k][32], difference[k][31:0]};
+        offset[k] <= difference[k] ^ 33'h1_0000_0000;
       half_world[0] <= box_record[8][15:0];
       half_world[1] <= box_record[8][31:16];
       half_world[2] <= box_record[9][15:0];
@@ -120,6 +120,7 @@ module vcc_lane_transform
   logic [2:0][15:0]           column_pick;
   logic [2:0][15:0]           column_raw;     // [world axis]
   logic [2:0][15:0]           column_magnitude;
+  logic [2:0][15:0]           pick_magnitude;
 
   // Column j is held for the divider starts and the quotients of slab j, for
   // three steps while h_j is spread over the axes, and for its gate product.
@@ -131,15 +132,25 @@ module vcc_lane_transform
     endcase
   end
 
-  assign column_pick = out_coef.normal[column_next];
+  // Selects by case rather than by index, which Icarus cannot take on a
+  // packed struct member
+  always_comb begin
+    case (column_next)
+      2'd1:    column_pick = out_coef.normal[1];
+      2'd2:    column_pick = out_coef.normal[2];
+      default: column_pick = out_coef.normal[0];
+    endcase
+  end
+
+  for (genvar k = 0; k < 3; k++) begin : g_pick
+    assign pick_magnitude[k] = column_pick[k][15] ? 16'(-column_pick[k]) : column_pick[k];
+  end
 
   always_ff @(posedge clk) begin
     if (enable) begin
-      column <= column_next;
-      for (int k = 0; k < 3; k++) begin
-        column_raw[k]       <= column_pick[k];
-        column_magnitude[k] <= column_pick[k][15] ? 16'(-column_pick[k]) : column_pick[k];
-      end
+      column           <= column_next;
+      column_raw       <= column_pick;
+      column_magnitude <= pick_magnitude;
     end
   end
 
@@ -312,7 +323,14 @@ module vcc_lane_transform
 
   assign voxel_reach    = 10'((magnitude_sum + 17'd127) >> 7);
   assign slab_half_pick = slab_half[column];
-  assign span_pick      = out_coef.span[column];
+
+  always_comb begin
+    case (column)
+      2'd1:    span_pick = out_coef.span[1];
+      2'd2:    span_pick = out_coef.span[2];
+      default: span_pick = out_coef.span[0];
+    endcase
+  end
 
   always_ff @(posedge clk) begin
     if (enable && (step == STEP_SLAB || step == STEP_SLAB + 7'd3 || step == STEP_SLAB + 7'd6))
