@@ -5,6 +5,7 @@
 FPGA_BUILD   := $(BUILD)/fpga
 FPGA_TOP     := dunbar_top
 FPGA_LPF     := constraints/$(FPGA_TOP).lpf
+FPGA_PLAN    := constraints/floorplan.py
 FPGA_SEED    := $(shell cat constraints/nextpnr.seed)
 FPGA_SEEDS   := $(FPGA_SEED) 2 3 4
 FPGA_DEVICE  := --85k --package CABGA554 --speed 8
@@ -44,13 +45,24 @@ $(FPGA_BUILD)/$(FPGA_TOP).json: $(FPGA_BUILD)/synth.sha $(DP16KD_DECL)
 fpga-pins: $(FPGA_BUILD)/$(FPGA_TOP).json
 	python3 tools/pinplan.py --check $< $(FPGA_LPF)
 
-fpga-pack: fpga-pins $(FPGA_BUILD)/pack.log
+fpga-pack: fpga-pins $(FPGA_BUILD)/pack.log $(FPGA_BUILD)/floorplan.log
 
 $(FPGA_BUILD)/pack.sha: $(FPGA_BUILD)/$(FPGA_TOP).json FORCE
 	$(call input_hash,$(FPGA_BUILD)/$(FPGA_TOP).json $(FPGA_LPF) mk/fpga.mk)
 
 $(FPGA_BUILD)/pack.log: $(FPGA_BUILD)/pack.sha
 	$(NEXTPNR) --json $(FPGA_BUILD)/$(FPGA_TOP).json --pack-only --log $@.tmp
+	mv $@.tmp $@
+
+# The floorplan is applied to the packed design, so that a renamed block
+# fails here rather than an hour into place and route
+$(FPGA_BUILD)/floorplan.sha: $(FPGA_BUILD)/$(FPGA_TOP).json FORCE
+	$(call input_hash,$(FPGA_BUILD)/$(FPGA_TOP).json $(FPGA_LPF) $(FPGA_PLAN) tools/floorplan_check.py mk/fpga.mk)
+
+$(FPGA_BUILD)/floorplan.log: $(FPGA_BUILD)/floorplan.sha
+	$(NEXTPNR) --json $(FPGA_BUILD)/$(FPGA_TOP).json --run tools/floorplan_check.py > $@.tmp 2>&1 \
+	  || { tail -5 $@.tmp; exit 1; }
+	grep "^floorplan: [0-9]* blocks fixed" $@.tmp
 	mv $@.tmp $@
 
 # ---------------------------------------------------------------------------
@@ -63,10 +75,14 @@ fpga-pnr: $(FPGA_BUILD)/seed-$(FPGA_SEED)/routed.config
 .PRECIOUS: $(FPGA_BUILD)/seed-%/pnr.sha
 
 $(FPGA_BUILD)/seed-%/pnr.sha: $(FPGA_BUILD)/$(FPGA_TOP).json FORCE
-	$(call input_hash,$(FPGA_BUILD)/$(FPGA_TOP).json $(FPGA_LPF) mk/fpga.mk)
+	$(call input_hash,$(FPGA_BUILD)/$(FPGA_TOP).json $(FPGA_LPF) $(FPGA_PLAN) mk/fpga.mk)
 
+# The floorplan fixes the banks, node store and lane blocks before the static
+# placer runs. router2 stalls near 500 overused wires on this placement, where
+# router1 finishes.
 $(FPGA_BUILD)/seed-%/routed.config: $(FPGA_BUILD)/seed-%/pnr.sha
 	$(NEXTPNR) --json $(FPGA_BUILD)/$(FPGA_TOP).json --placer static --seed $* \
+	  --pre-place $(FPGA_PLAN) \
 	  --report $(@D)/report.json --detailed-timing-report \
 	  --write $(@D)/routed.json --textcfg $@.tmp --log $(@D)/pnr.log
 	python3 tools/placement_png.py $(@D)/routed.json $(@D)/placement.png
