@@ -13,6 +13,11 @@ SCALE = 4
 BACKGROUND = (255, 255, 255)
 COLORS = {
     "slice": (120, 120, 120),
+    "lane0": (225, 120, 120),
+    "lane1": (120, 190, 120),
+    "lane2": (120, 140, 225),
+    "lane3": (215, 185, 90),
+    "gather": (40, 40, 40),
     "ebr": (30, 90, 200),
     "dsp": (200, 40, 40),
     "io": (30, 150, 60),
@@ -20,8 +25,13 @@ COLORS = {
 }
 
 
-def kind(cell_type):
+def kind(cell_type, name):
     if cell_type in ("TRELLIS_SLICE", "TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW"):
+        lane = re.match(r"core\.g_lane\[(\d)\]", name)
+        if lane:
+            return "lane" + lane.group(1)
+        if name.startswith(("core.u_gather.", "core.u_node_store.")):
+            return "gather"
         return "slice"
     if cell_type == "DP16KD":
         return "ebr"
@@ -48,18 +58,20 @@ def main():
         sys.exit("usage: placement_png.py ROUTED_JSON PNG")
     netlist = json.loads(Path(sys.argv[1]).read_text())
     top = next(m for m in netlist["modules"].values() if m.get("attributes", {}).get("top"))
-    tiles = {}
-    for cell in top["cells"].values():
+    # EBR and DSP outrank logic, and a logic tile takes its most common unit
+    order = ["io", "clock", "ebr", "dsp"]
+    counts = {}
+    for name, cell in top["cells"].items():
         bel = cell.get("attributes", {}).get("NEXTPNR_BEL", "")
         match = re.match(r"X(\d+)/Y(\d+)/", bel)
         if match:
-            x, y = int(match.group(1)), int(match.group(2))
-            # EBR and DSP outrank logic when a tile holds several kinds
-            current = tiles.get((x, y))
-            new = kind(cell["type"])
-            order = ["slice", "io", "clock", "ebr", "dsp"]
-            if current is None or order.index(new) > order.index(current):
-                tiles[(x, y)] = new
+            tile = counts.setdefault((int(match.group(1)), int(match.group(2))), {})
+            new = kind(cell["type"], name)
+            tile[new] = tile.get(new, 0) + 1
+    tiles = {}
+    for location, tile in counts.items():
+        blocks = [name for name in order if name in tile]
+        tiles[location] = blocks[-1] if blocks else max(tile, key=tile.get)
     if not tiles:
         sys.exit("placement_png: no placed cells in " + sys.argv[1])
     width = (max(x for x, _ in tiles) + 1) * SCALE
