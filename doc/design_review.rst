@@ -123,15 +123,17 @@ its make target and its case names.
      - The read path is timed as one slice of crossbar, banks and
        accumulators, and the floorplan puts each decode beside its EBRs.
      - make gather-ooc, recorded in runs/2026-12-21-gather-slice-ooc.md
-       (67.49 MHz, short of the 75 MHz target). The full-device report of
-       the gather path is not yet written
+       (67.49 MHz, short of the 75 MHz target), and make fpga-seeds,
+       recorded in runs/2026-12-21-full-pnr-floorplan.md, where the read
+       path is the core's critical path on every seed and meets 20 ns
    * - R12
      - Two EBRs per lane gave one 144-bit span entry every two cycles, so a
        400-word box needed 800 cycles of its 500.
      - medium
      - No span table. Span coefficients per box feed evaluators that make
        two words' spans a cycle.
-     - make model-rates. Verilator rate runs not yet written
+     - make model-rates, and make rate-run, recorded in
+       runs/2026-12-21-rate-runs.md
    * - S1
      - Poses 1 to 16 for map A were queued when the origin of map B was
        written. Pose 10's box at x = 200 was looked up at x = 100 and

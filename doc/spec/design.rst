@@ -116,3 +116,31 @@ half-rate domain, which the ASIC makes with a divider and the FPGA with a
 phase enable on the core clock. The host bridge runs at 100 MHz from the FIFO
 chip's clock, and the SDRAM controller at 133.33 MHz. Both interfaces run at
 their full rate behind speed bridges.
+
+1.4 Floorplan
+-------------
+
+On the LFE5U-85F the block RAMs and multipliers are fixed before placement
+(constraints/floorplan.py), and the placer puts the logic around them. Columns
+run from 2 on the left to 124 on the right and rows from 2 at the top to 93
+at the bottom. The EBRs lie on rows 22, 46, 70 and 82, the multipliers on
+rows 10, 34 and 58. The sites are given in the following table.
+
+======================  ==========================  ====================  =======
+Block                   Cells                       Row                   Column
+======================  ==========================  ====================  =======
+Banks 0, 2, 4 and 6     8 DP16KD each               22, 46, 70, 82        31
+Banks 1, 3, 5 and 7     8 DP16KD each               22, 46, 70, 82        93
+Node store              16 DP16KD                   46                    63
+Lanes 0 and 1, span     6 MULT18X18D each           34                    32, 93
+Lanes 0 and 1, others   11 MULT18X18D, 2 DP16KD     10 and 22             32, 93
+Lanes 2 and 3           17 MULT18X18D, 2 DP16KD     58 and 82             32, 93
+======================  ==========================  ====================  =======
+
+Each group is centred on its column. Banks 2b and 2b+1 share a row, so
+every lane reaches half of the banks on its own side of the die and no area
+carries the whole crossbar. Each lane's logic is left free, and it settles
+in the quarter of the die around its own blocks. The host bridge lies along
+the left edge next to the FIFO pins, and the rest of the core takes the
+middle columns.
+
