@@ -56,6 +56,7 @@ and the two halves of each CCU2C.
 | 3 | row-bound stage | 85.48 | 82.15 | 12,648 | 7,218 |
 | 3a | clamp fix | 79.75 | 87.63 | 12,662 | 7,218 |
 | 4 | transform magnitudes registered | 91.18 | 89.39 | 12,698 | 7,446 |
+| 5 | transform datapath shared across axes and slabs | 89.25 | 92.00 | 10,146 | 6,651 |
 
 The last critical path runs in the walker, from the level register through
 the pending-child select, the sibling count and the child index into
@@ -67,15 +68,41 @@ Info:      setup  0.00  10.97 Source u_walker.node_addr_TRELLIS_FF_Q_11.DI
 Info: Max frequency for clock 'clk': 91.18 MHz (PASS at 75.00 MHz)
 ```
 
+## Shared transform datapath
+
+Version 5 forms the transform one world axis or one slab at a time. One
+multiplier takes the inverse-pitch products and a second the bounding-box
+and gate terms, a column register holds the current slab's rotation column,
+and the three dividers start a cycle apart on a shared operand. The integers
+are unchanged, and the lane testbench passes with the new latencies (reject
+19 cycles after the box, coefficients after 69). It was run with `make
+lane-ooc LANE_SEEDS="1 2"` on commit 45c62af, where the column selects are
+written as case statements for Icarus.
+
+| Figure | Version 4 | Version 5 |
+|---|---|---|
+| LUT4 | 5,600 | 4,556 |
+| CCU2C | 2,938 | 2,294 |
+| LUT equivalent | 11,476 | 9,144 |
+| TRELLIS_FF | 7,446 | 6,651 |
+| MULT18X18D | 18 | 17 |
+| Seed 1, seed 2 | 91.18, 89.39 MHz | 89.25, 92.00 MHz |
+
+The critical path is still the walker's level register into node_addr
+(11.20 ns on seed 1). The full device went from 75% to 64% of its logic
+cells with this change (runs/2026-12-21-full-pnr-floorplan.md).
+
 ## Resources
 
 The budget of the plan is about 8,000 LUTs per lane (6,000 for the
 transform and rasterizer, 2,000 for the walker), 4 EBRs and 20 multipliers.
-The lane uses 18 MULT18X18D (nine for culling, six for the evaluator's row
-bases, three shared by the transform steps) and 2 DP16KD, both for the 64 x
-36 brick queue, because a true dual-port DP16KD is at most 18 bits wide.
-Version 4 has 5,600 LUT4 and 2,938 CCU2C cells, or 11,476 LUT equivalents,
-and 7,446 flip-flops, so LUT use is about 40% above the estimate. A run of
+Version 4 used 18 MULT18X18D (nine for culling, six for the evaluator's row
+bases, three shared by the transform steps) and version 5 uses 17, two of
+them for the transform. Both use 2 DP16KD for the 64 x 36 brick queue,
+because a true dual-port DP16KD is at most 18 bits wide. Version 4 has 5,600
+LUT4 and 2,938 CCU2C cells, or 11,476 LUT equivalents, and 7,446
+flip-flops, so LUT use is about 40% above the estimate. Version 5 has 9,144
+LUT equivalents, about 14% above. A run of
 version 1 with the hierarchy kept gave the split below (LUT equivalent is
 LUT4 plus two per CCU2C).
 

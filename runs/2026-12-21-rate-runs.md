@@ -31,6 +31,17 @@ section 10.2 (176.5 degrees about (-0.382, 0.924, -0.015)) at placements drawn
 as in the model's search, and the worst box is its 672-word placement repeated
 in all eight boxes of every pose. Neither is covered by the rate target.
 
+## Rerun with the shared transform
+
+`make rate-run` was run again on commit 45c62af, after the transform came to
+share its datapath across axes (reject 19 cycles after the box instead of 15,
+coefficients after 69 instead of 68). The build took about a minute and the
+run 12 minutes. The two workloads gave the same figures as above, 101,214 and
+59,659 poses a second, so the longer transform latency stays hidden behind
+the previous box. The worst orientation moved from
+69,813 to 69,887 poses a second (357.9 lane cycles a box), and the worst box
+stayed at 51,760. No response was wrong.
+
 ## What sets the rate
 
 Both workloads are set by the span evaluator, not by the banks. For rotated
