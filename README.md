@@ -48,7 +48,7 @@ Full-size runs are make targets outside CI.
 
 | Target | Run |
 |---|---|
-| `make fpga-pnr` | place and route of the whole device on the committed seed (`constraints/nextpnr.seed`) |
+| `make fpga-pnr` | place and route of the whole device on the committed seed (`constraints/nextpnr.seed`) with the floorplan of `constraints/floorplan.py`, about 40 minutes |
 | `make fpga-seeds` | the committed seed and three others, side by side |
 | `make fpga-bit` | bitstream with ecppack |
 | `make gather-ooc` | the gather read path out of context at 75 MHz |
@@ -57,6 +57,8 @@ Full-size runs are make targets outside CI.
 | `make model-rates` | false-hit rate and words per box from the model |
 | `make model` | the Murphi protocol models (rumur) |
 | `make tb-long` | the long top-level testbench suite |
+| `make tb-coverage` | line coverage of the RTL by the CI cases, 90% bar |
+| `make tb-netlist` | the smoke case on the synthesized netlist (about 20 minutes from scratch) |
 
 `build/` may be a link to a cache folder. Stages rebuild when the content of
 their inputs changes, not their dates.
@@ -69,54 +71,62 @@ record and the commit that produced them.
 
 | Requirement | State | Figure | Run and commit |
 |---|---|---|---|
-| Whole function at full size: 4 lanes, 8 banks of 2048x72, 8192x36 node store, scheduler, loader, register bus, host bridge | built | 96 DP16KD, 72 MULT18X18D, 62,896 LUT cells (75%), 33,565 flops | synthesis at 3ca33c9 |
+| Whole function at full size: 4 lanes, 8 banks of 2048x72, 8192x36 node store, scheduler, loader, register bus, host bridge | built, placed and routed | 96 DP16KD, 68 MULT18X18D, 53,493 logic cells (64%), 30,461 flops | runs/2026-12-21-full-pnr-floorplan.md at 5240c5b |
 | Trace capture and SDRAM controller | not built | SDRAM pins placed and held inactive; TRACE_READ answers UNBUILT | specification section 8 is the unit's contract |
-| 50,000 collision-free poses/s at 50 MHz, axis-aligned | met in simulation | 101,214 poses/s | runs/2026-12-21-rate-runs.md, RTL 46b1249 |
-| 50,000 collision-free poses/s at 50 MHz, random orientation | met in simulation | 59,659 poses/s | runs/2026-12-21-rate-runs.md, RTL 46b1249 |
+| 50,000 collision-free poses/s at 50 MHz, axis-aligned | met in simulation | 101,214 poses/s | runs/2026-12-21-rate-runs.md, RTL 46b1249 and 45c62af |
+| 50,000 collision-free poses/s at 50 MHz, random orientation | met in simulation | 59,659 poses/s | runs/2026-12-21-rate-runs.md, RTL 46b1249 and 45c62af |
 | No missed collision (conservative rasterization) | met in the model and by the lane against the model | 0 misses in 98,000 random boxes and 8,721 grazing placements | make model-test at 5ad257c |
 | Mean words per box (24-voxel cubes) | measured | 402.2 axis-aligned, 505.1 random orientation, 672 at the worst orientation found | specification section 10.2, make model-rates at 5ad257c |
 | False-hit rate against exact overlap | measured | 0.25% axis-aligned, 1.65% random (extra voxels 0.39% and 3.29% of touched) | specification section 10.5, make model-rates at 5ad257c |
-| Every clock met on the device, full design | open | all four clocks met on seeds 1 to 3 with the gather as a stub (host 101.64, core 69.77, SDRAM 319.80, osc 375.80 MHz); the full design with the gather did not route | runs/2026-12-21-first-full-pnr.md at cdb7586; runs/2026-12-21-full-pnr-congestion.md at 3ca33c9 |
+| Every clock met on the device, full design | met on seeds 1 to 4 | core 54.07 to 55.48 MHz (50), host 110.24 to 131.16 (100), SDRAM 165.15 to 189.50 (133.33), osc 350.51 to 420.52 (25) | make fpga-seeds, runs/2026-12-21-full-pnr-floorplan.md at 5240c5b |
 | Hold timing | not checked | nextpnr-ecp5 0.11.1 does not report hold | |
 | Gather read path out of context at 75 MHz | not met | 67.49 MHz best of six runs (14.82 ns against the 20 ns core period) | runs/2026-12-21-gather-slice-ooc.md |
-| Lane out of context at 75 MHz | met | 91.18 and 89.39 MHz | runs/2026-12-21-lane-ooc.md |
+| Lane out of context at 75 MHz | met | 89.25 and 92.00 MHz | runs/2026-12-21-lane-ooc.md at 45c62af |
 | Host bridge out of context at 133 MHz | met | 167.28 and 169.69 MHz | runs/2026-12-21-bridge-ooc.md at bb1f072 |
 | Pins: host FIFO left (banks 6, 7), SDRAM right (2, 3), LVCMOS33, I/O register on every interface signal | met | 116 pins, 112 I/O-cell flops | make fpga-pack (pin check) |
 | Protocol models (link, gather pipeline) | pass | 628,912 and 111,228 states, planted faults caught | runs/2026-12-21-protocol-models.md |
 | ASIC and FPGA wrapper sets cycle for cycle | met in simulation | core ports identical for 15,150 cycles with the model's scoreboard; gather 30,000 cycles | make tb-lockstep, make gather-test, both in make test at c5efeeb |
 | Top-level testbench against the model (short frames, stalls, errors, resets, drifting clocks) | pass | 28 cases passed, 2 trace cases not built | make tb in make test at c5efeeb |
 | Four-state run after reset (Icarus) | pass | no unknown control output | make tb-fourstate at c5efeeb |
-| Line coverage of 90%, netlist smoke test | not run | | |
+| Line coverage of 90% | met | 95.86% (1,690 of 1,763 lines) | make tb-coverage at 311b320; runs/2026-12-21-coverage-netlist.md |
+| Smoke test on the synthesized netlist | pass | smoke case, 37 responses checked; a planted inverted LUT is caught | make tb-netlist, RTL of 3c7ce73; runs/2026-12-21-coverage-netlist.md |
 | Planted faults caught by CI | met | 8 of 8 rows caught, two of them in the constraints | make mutants in make test at c5efeeb; runs/2026-12-21-mutants.md |
-| Bitstream packs | met | 1.1 MB with the gather as a stub | runs/2026-12-21-first-full-pnr.md |
+| Bitstream packs | met | 1.37 MB, full design, seed 1 | make fpga-bit, runs/2026-12-21-full-pnr-floorplan.md at 5240c5b |
 
 ## Known issues
 
 Each item is a missed target, a failing or missing check, or a weakness,
 with its reason.
 
-1. The whole design with the gather crossbar and banks does not route. The
-   static placer with router1 still had about 97,000 overused wires after
-   55 minutes, and router2 stalled near 14,000 (runs/2026-12-21-full-pnr-congestion.md).
-   The design uses 75% of the LUTs, against 64% for the last routed run,
-   whose gather was a stub. Every clock figure of the full device is
-   therefore from that run.
+1. The core clock meets 50 MHz on the full device with only 1.51 to 1.98 ns
+   of margin on the four seeds, far less than the third kept in the unit
+   runs (runs/2026-12-21-full-pnr-floorplan.md). The margin is spent in the
+   gather read path, whose bank and lane accumulator lie far apart because
+   every lane collects results from eight banks spread over the die.
+   Registering per-bank hit and error flags beside each bank, as the
+   out-of-context slice's accumulator does, is the next step. The design
+   routes only with the floorplan and router1. router2 stalls near 200 to
+   500 overused wires.
 2. The gather read path misses its out-of-context target of 75 MHz after six
    runs with three different fixes (decoder structure, floorplan,
    accumulator form). The best is 67.49 MHz. What limits it is the depth of a
    72-bit correction in four-input LUTs (nine levels in the bank) and 59% of
-   routing delay. The full-device timing of this path is not yet known.
-3. The lanes use about 11,500 LUT equivalents each, about 40% above the
+   routing delay. On the full device it is the core's critical path and
+   meets the 20 ns period (item 1).
+3. The lanes use about 9,100 LUT equivalents each, about 14% above the
    estimate of the requirements, mostly in the span evaluator's 84 row
-   adders for two words a cycle. The scheduler uses 3,600 LUTs against 2,500.
-   The estimates are not limits, but the size adds to item 1.
+   adders for two words a cycle (runs/2026-12-21-lane-ooc.md). The
+   scheduler uses 3,600 LUTs against 2,500. The estimates are not limits.
 4. Hold timing is not checked, because this nextpnr-ecp5 version does not
    report it.
 5. The trace capture, trigger and SDRAM controller are not built. The
    testbench lists the two trace cases of review finding R6 as not built,
    and the crossing of trace records is not yet in the design.
-6. Line coverage and the netlist smoke test have not been run, and only
-   seed 1 of each top-level testbench case has been run.
+6. Only seed 1 of each top-level testbench case has been run. On the
+   netlist the core port probe is not bound, so r1_clock_stop fails there
+   and the check that the core accepts no request word in reset is not
+   made. The netlist simulation has no delays, and its flops start at
+   their reset values.
 7. The worst orientation found needs 672 words a box, above the plan's 600.
    A pose of eight such boxes runs at 51,760 poses/s in simulation; the rate
    target covers the two workloads of specification section 10.2, not that
