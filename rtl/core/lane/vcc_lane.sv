@@ -181,23 +181,52 @@ module vcc_lane
   // --------------------------------------------------------------------------
 
   // Results of words granted in the previous cycle close the one-cycle
-  // gather read path, so only the registered qualifiers and an 8-input OR
-  // stand before these flops.
+  // gather read path. Each slot keeps one sticky bit per bank, and the box
+  // flags are their OR, so only a registered qualifier and one level of
+  // logic stand between a bank's result and its bit. The error of a box
+  // that has already stopped is dropped, as for the walker's error.
+  logic [1:0][BANKS-1:0]        hit_bits;
+  logic [1:0][BANKS-1:0]        err_bits;
+  logic [1:0]                   walker_err_bits;
+  logic [1:0]                   clear;
+
+  for (genvar s = 0; s < 2; s++) begin : g_slot
+    assign clear[s] = start && newest == 1'(s);
+
+    for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
+      always_ff @(posedge clk or negedge rst_n)
+        if (!rst_n) begin
+          hit_bits[s][bank] <= 1'b0;
+          err_bits[s][bank] <= 1'b0;
+        end else if (lane_en) begin
+          if (clear[s]) begin
+            hit_bits[s][bank] <= 1'b0;
+            err_bits[s][bank] <= 1'b0;
+          end else begin
+            if (granted[s][bank] && bank_hit[bank])
+              hit_bits[s][bank] <= 1'b1;
+            if (granted[s][bank] && bank_err[bank] && !stopped[s])
+              err_bits[s][bank] <= 1'b1;
+          end
+        end
+    end
+
+    assign hit[s]   = |hit_bits[s];
+    assign error[s] = |err_bits[s] || walker_err_bits[s];
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      hit    <= '0;
-      error  <= '0;
-      marked <= '0;
+      walker_err_bits <= '0;
+      marked          <= '0;
     end else if (lane_en) begin
       for (int s = 0; s < 2; s++) begin
-        if (start && newest == 1'(s)) begin
-          hit[s]    <= 1'b0;
-          error[s]  <= 1'b0;
-          marked[s] <= 1'b0;
+        if (clear[s]) begin
+          walker_err_bits[s] <= 1'b0;
+          marked[s]          <= 1'b0;
         end else begin
-          hit[s]   <= hit[s] || (bank_hit & granted[s]) != '0;
-          error[s] <= error[s] || (!stopped[s] && ((bank_err & granted[s]) != '0
-                                                || (walker_error && walker_slot == 1'(s))));
+          if (walker_error && walker_slot == 1'(s) && !stopped[s])
+            walker_err_bits[s] <= 1'b1;
           if (marker && marker_slot == 1'(s))
             marked[s] <= 1'b1;
         end
