@@ -154,10 +154,12 @@ two boxes.
 A lane has two box slots and starts boxes in them alternately. A slot holds
 the box's tag, its hit and error accumulators and a flag that the box's
 marker has reached the window. The lane registers win_grant together with the
-box slot of each granted word. In the next cycle it ORs bank_hit and bank_err
-of the banks that it registered as granted into the accumulators of the
-matching box slot. This OR ends the gather read path, so only the registered
-qualifier and an eight-input OR stand before the accumulator flops.
+box slot of each granted word. In the next cycle the bank_hit and bank_err
+of each bank that it registered as granted set a sticky bit of that bank in
+the matching box slot. The box's hit and error are the OR of its bits. The
+bits end the gather read path, so only the registered qualifier and one
+level of logic stand before them. An error is not recorded for a box that
+has already stopped.
 
 A box retires when its marker has reached the window, the window holds none
 of its words and none of its words was granted in the previous cycle. Boxes

@@ -71,14 +71,14 @@ record and the commit that produced them.
 
 | Requirement | State | Figure | Run and commit |
 |---|---|---|---|
-| Whole function at full size: 4 lanes, 8 banks of 2048x72, 8192x36 node store, scheduler, loader, register bus, host bridge | built, placed and routed | 96 DP16KD, 68 MULT18X18D, 53,493 logic cells (64%), 30,461 flops | runs/2026-12-21-full-pnr-floorplan.md at 5240c5b |
+| Whole function at full size: 4 lanes, 8 banks of 2048x72, 8192x36 node store, scheduler, loader, register bus, host bridge | built, placed and routed | 96 DP16KD, 68 MULT18X18D, 53,592 logic cells (64%), 30,581 flops | runs/2026-12-21-full-pnr-floorplan.md at 85cf2c4 |
 | Trace capture and SDRAM controller | not built | SDRAM pins placed and held inactive; TRACE_READ answers UNBUILT | specification section 8 is the unit's contract |
 | 50,000 collision-free poses/s at 50 MHz, axis-aligned | met in simulation | 101,214 poses/s | runs/2026-12-21-rate-runs.md, RTL 46b1249 and 45c62af |
 | 50,000 collision-free poses/s at 50 MHz, random orientation | met in simulation | 59,659 poses/s | runs/2026-12-21-rate-runs.md, RTL 46b1249 and 45c62af |
 | No missed collision (conservative rasterization) | met in the model and by the lane against the model | 0 misses in 98,000 random boxes and 8,721 grazing placements | make model-test at 5ad257c |
 | Mean words per box (24-voxel cubes) | measured | 402.2 axis-aligned, 505.1 random orientation, 672 at the worst orientation found | specification section 10.2, make model-rates at 5ad257c |
 | False-hit rate against exact overlap | measured | 0.25% axis-aligned, 1.65% random (extra voxels 0.39% and 3.29% of touched) | specification section 10.5, make model-rates at 5ad257c |
-| Every clock met on the device, full design | met on seeds 1 to 4 | core 54.07 to 55.48 MHz (50), host 110.24 to 131.16 (100), SDRAM 165.15 to 189.50 (133.33), osc 350.51 to 420.52 (25) | make fpga-seeds, runs/2026-12-21-full-pnr-floorplan.md at 5240c5b |
+| Every clock met on the device, full design | met on seeds 1 to 4 | core 54.77 to 57.09 MHz (50), host 115.46 to 127.19 (100), SDRAM 162.58 to 188.71 (133.33), osc 376.79 to 396.83 (25) | make fpga-seeds, runs/2026-12-21-full-pnr-floorplan.md at 85cf2c4 |
 | Hold timing | not checked | nextpnr-ecp5 0.11.1 does not report hold | |
 | Gather read path out of context at 75 MHz | not met | 67.49 MHz best of six runs (14.82 ns against the 20 ns core period) | runs/2026-12-21-gather-slice-ooc.md |
 | Lane out of context at 75 MHz | met | 89.25 and 92.00 MHz | runs/2026-12-21-lane-ooc.md at 45c62af |
@@ -91,22 +91,22 @@ record and the commit that produced them.
 | Line coverage of 90% | met | 95.86% (1,690 of 1,763 lines) | make tb-coverage at 311b320; runs/2026-12-21-coverage-netlist.md |
 | Smoke test on the synthesized netlist | pass | smoke case, 37 responses checked; a planted inverted LUT is caught | make tb-netlist, RTL of 3c7ce73; runs/2026-12-21-coverage-netlist.md |
 | Planted faults caught by CI | met | 8 of 8 rows caught, two of them in the constraints | make mutants in make test at c5efeeb; runs/2026-12-21-mutants.md |
-| Bitstream packs | met | 1.37 MB, full design, seed 1 | make fpga-bit, runs/2026-12-21-full-pnr-floorplan.md at 5240c5b |
+| Bitstream packs | met | 1.38 MB, full design, seed 1 | ecppack as in make fpga-bit, runs/2026-12-21-full-pnr-floorplan.md at 85cf2c4 |
 
 ## Known issues
 
 Each item is a missed target, a failing or missing check, or a weakness,
 with its reason.
 
-1. The core clock meets 50 MHz on the full device with only 1.51 to 1.98 ns
+1. The core clock meets 50 MHz on the full device with only 1.74 to 2.48 ns
    of margin on the four seeds, far less than the third kept in the unit
    runs (runs/2026-12-21-full-pnr-floorplan.md). The margin is spent in the
-   gather read path, whose bank and lane accumulator lie far apart because
-   every lane collects results from eight banks spread over the die.
-   Registering per-bank hit and error flags beside each bank, as the
-   out-of-context slice's accumulator does, is the next step. The design
-   routes only with the floorplan and router1. router2 stalls near 200 to
-   500 overused wires.
+   gather read path. Its LUT levels are now nearly all in the bank's SECDED
+   error class, and about 11 ns of it is routing, because every lane takes
+   results from eight banks spread over the die. Per-bank accumulator bits
+   in the lane gained 0.1 to 1.6 MHz. The design routes only with the
+   floorplan and router1, and router2 stalls near 200 to 500 overused
+   wires.
 2. The gather read path misses its out-of-context target of 75 MHz after six
    runs with three different fixes (decoder structure, floorplan,
    accumulator form). The best is 67.49 MHz. What limits it is the depth of a

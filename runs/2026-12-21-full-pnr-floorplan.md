@@ -4,23 +4,25 @@ The whole design, with four lanes, the gather crossbar, eight banks and the
 node store, was placed and routed on the LFE5U-85F-8BG554C for the first
 time. `make fpga-synth` and the four seeds of `make fpga-seeds` (the rule
 of mk/fpga.mk, `--placer static --pre-place constraints/floorplan.py`,
-router1) were run on commit 5240c5b with Yosys 0.69 (read_slang,
-`synth_ecp5 -nowidelut`) and nextpnr-ecp5 0.11.1. Every seed routed, with
-1,127 to 1,191 s in the router, and met all four clocks. `make fpga-bit`
-packed seed 1 into a 1.37 MB bitstream. The same flow on the RTL of commit
-3c7ce73, before the transform's selects were rewritten for Icarus, gave
-core clocks of 53.35 to 55.70 MHz on the same four seeds.
+router1) were run on commit 85cf2c4 with Yosys 0.69 (read_slang,
+`synth_ecp5 -nowidelut`) and nextpnr-ecp5 0.11.1, in a build folder of
+their own. Every seed routed, with 1,176 to 1,232 s in the router, and met
+all four clocks. ecppack packed seed 1 into a 1.38 MB bitstream. The same
+flow was run on commit 5240c5b and on the RTL of commit 3c7ce73, before the
+lane's accumulator change, and those figures are given for comparison.
 
 ## 1. What changed since the congestion run
 
 The last full run (runs/2026-12-21-full-pnr-congestion.md, commit 3ca33c9)
-did not route. Three things changed, and each was needed.
+did not route. The first three changes below were each needed to route,
+and the fourth widened the core clock's margin.
 
 | Change | Effect |
 |---|---|
 | The lane transform shares its adders across axes (commit 62461d5) | logic cells from 62,896 (75%) to 53,493 (64%) |
 | constraints/floorplan.py fixes the 64 bank blocks, the 16 node store blocks and each lane's multipliers and queue blocks (156 blocks) | router2 fell from a stall near 13,600 overused wires to about 500 |
 | router1 in place of router2 on the floorplanned placement | routed in 1,127 to 1,191 s |
+| One sticky hit and error bit per bank in each lane's accumulator (commit 85cf2c4) | core clock from 54.07 to 55.48 MHz up to 54.77 to 57.09 MHz |
 
 The floorplan puts the banks in two columns, even banks on the left (x 31)
 and odd banks on the right (x 93), one pair on each EBR row (22, 46, 70,
@@ -69,8 +71,8 @@ same counts.
 
 | Resource | Used | Available | Share |
 |---|---|---|---|
-| Logic cells (TRELLIS_COMB) | 53,493 | 83,640 | 64% |
-| Flip-flops | 30,461 | 83,640 | 36% |
+| Logic cells (TRELLIS_COMB) | 53,592 | 83,640 | 64% |
+| Flip-flops | 30,581 | 83,640 | 37% |
 | Distributed RAM (TRELLIS_RAMW) | 82 | 10,455 | 1% |
 | DP16KD | 96 | 208 | 46% |
 | MULT18X18D | 68 | 156 | 43% |
@@ -78,7 +80,7 @@ same counts.
 | I/O logic (IOLOGIC, SIOLOGIC) | 112 | 365 | 31% |
 | PLLs | 2 | 4 | 50% |
 
-Synthesis gave 29,739 LUT4, 9,516 CCU2C, 30,640 TRELLIS_FF and 82
+Synthesis gave 29,848 LUT4, 9,508 CCU2C, 30,760 TRELLIS_FF and 82
 TRELLIS_DPR16X4. The 96 blocks are 64 for the banks, 16 for the node store,
 8 for the lane queues, 4 for the scheduler's pose memory and 4 for the two
 bridge FIFOs.
@@ -91,40 +93,50 @@ fpga-seeds` prints it.
 
 | Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
 |---|---|---|---|---|---|
-| core_clk | 50.00 MHz | 55.48 | 55.16 | 54.07 | 54.64 |
-| host_clk | 100.00 MHz | 119.27 | 131.16 | 121.79 | 110.24 |
-| sdram_clock | 133.33 MHz | 189.50 | 165.15 | 183.32 | 174.86 |
-| osc_clk | 25.00 MHz | 360.23 | 351.62 | 350.51 | 420.52 |
+| core_clk | 50.00 MHz | 57.09 | 55.98 | 55.08 | 54.77 |
+| host_clk | 100.00 MHz | 125.60 | 115.46 | 126.29 | 127.19 |
+| sdram_clock | 133.33 MHz | 176.83 | 174.13 | 162.58 | 188.71 |
+| osc_clk | 25.00 MHz | 396.83 | 383.58 | 376.79 | 392.46 |
+
+The core clock of the earlier commits is compared in the table below.
+
+| Commit | Accumulator | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| 3c7ce73 (RTL) | one flag per slot | 53.83 | 53.35 | 55.70 | 54.73 |
+| 5240c5b | one flag per slot | 55.48 | 55.16 | 54.07 | 54.64 |
+| 85cf2c4 | one bit per bank and slot | 57.09 | 55.98 | 55.08 | 54.77 |
 
 On every seed the core's critical path is the one-cycle gather read path,
 from a bank's DP16KD output (4.26 ns without the output register) through
-the SECDED decoder and the bank's result flags into a lane's box
-accumulator, 14 to 16 LUT levels. On seeds 1 to 3 it ends in the error
-flag. The bank and the lane's accumulator
-are far apart, and 11.1 to 11.7 ns of the 18.0 to 18.5 ns is routing.
-Seed 1:
+the SECDED decoder's error class and the bank's error flag into a lane's
+accumulator bit. Of its 11 to 15 LUT levels all but one are now in the
+bank, and the bank and the lane lie far apart, so 11.1 to 11.4 ns of the
+17.5 to 18.3 ns is routing. Seed 1:
 
 ```
-Info:   clk-to-q  4.26  4.26 Source core.u_gather.g_bank[2].unit.memory.array.g_row[0].g_column[1].tile.ebr.DOB8
-Info:    routing  1.09  7.77 Net core.u_gather.g_bank[2].unit.decode.syndrome_LUT4_Z_5_D[3] (29,47) -> (36,48)
-Info:    routing  0.92 13.52 Net core.u_gather.g_bank[2].unit.err_LUT4_Z_D[1] (36,51) -> (42,51)
-Info:    routing  2.01 15.72 Net core.bank_err[2] (42,51) -> (63,57)
-Info:      setup  0.00 18.02 Source core.g_lane[3].u_lane.u_walker.slot_LUT4_B_1_Z_LUT4_D_Z_TRELLIS_FF_DI.DI
-Info: Max frequency for clock               '$glbnet$core_clk': 55.48 MHz (PASS at 50.00 MHz)
+Info:   clk-to-q  4.26  4.26 Source core.u_gather.g_bank[0].unit.memory.array.g_row[0].g_column[0].tile.ebr.DOB8
+Info:    routing  1.02  7.59 Net core.u_gather.g_bank[0].unit.decode.syndrome_LUT4_Z_3_D[3] (28,23) -> (32,20)
+Info:    routing  1.00 13.10 Net core.u_gather.g_bank[0].unit.err_LUT4_Z_D[1] (32,23) -> (37,29)
+Info:    routing  1.48 14.76 Net core.bank_err[0] (37,29) -> (61,33)
+Info:    routing  2.10 17.05 Net core.g_lane[0].u_lane.u_walker.slot_..._B[3] (61,33) -> (65,61)
+Info:      setup  0.00 17.52 Source core.g_lane[1].u_lane.u_walker.slot_..._TRELLIS_FF_CE.CE
+Info: Max frequency for clock               '$glbnet$core_clk': 57.09 MHz (PASS at 50.00 MHz)
 ```
 
-The endpoint's name is derived by synthesis. Its source location is the box
-accumulator of vcc_lane.sv on every seed. The host clock's worst path runs
-into the packet parser's flush counter (7.62 to 9.07 ns). The SDRAM clock's
-worst path is the release of its reset synchronizer into the I/O flops along
-the right edge (5.28 to 6.05 ns). After placement, before routing, nextpnr
+The endpoint's name is derived by synthesis. Its source location is the
+per-bank accumulator bit of vcc_lane.sv on every seed. The placer puts the
+bits next to their lane rather than next to their bank, so the route across
+the die stays on the path. The host clock's worst path runs into the packet
+parser's flush counter (7.86 to 8.66 ns). The SDRAM clock's worst path is
+the release of its reset synchronizer into the I/O flops along the right
+edge (5.30 to 6.15 ns). After placement, before routing, nextpnr
 estimated the SDRAM clock below 133 MHz on several of the hand runs (117.83
 to 130.19 MHz), so that estimate is not a guide for this path.
 
 nextpnr prints the worst path of each pair of domains. These are reset
-releases and synchronizer inputs, between 1.30 and 2.33 ns routed on the
+releases and synchronizer inputs, between 1.15 and 2.79 ns routed on the
 four seeds, below every receiving period. The reset button's input path to
-its synchronizer is 5.09 to 5.49 ns. The skew of the gray-coded pointer
+its synchronizer is 4.36 to 5.00 ns. The skew of the gray-coded pointer
 bits, bounded at 10 ns in the specification's crossings section, was not
 read from the reports.
 
@@ -142,7 +154,7 @@ the middle and the left edge.
 ## 6. Not checked
 
 Hold time is not checked, because nextpnr-ecp5 0.11.1 does not report it.
-The core clock's margin is 1.98 ns on seed 1 and 1.51 ns on seed 3, the
+The core clock's margin is 2.48 ns on seed 1 and 1.74 ns on seed 4, the
 worst, against a 20 ns period. That is well below the third that the unit
 runs keep, and it is spent in the gather read path. The floorplan was
 chosen from the runs above and not searched further, and router1 was not
