@@ -15,6 +15,12 @@ module dunbar_io_reg #(
 );
 
 `ifdef SIMULATION
+  // The flop starts from its configuration value, as the device's global
+  // set and reset leaves it. A reset that is already high at time zero gives
+  // no edge, so without this the pin holds its random start value until the
+  // first clock.
+  initial q = RESET;
+
   always_ff @(posedge clk or posedge rst)
     if (rst) q <= RESET;
     else     q <= d;
