@@ -182,8 +182,11 @@ void tb_core_edge(svBit rst_n, svBit req_valid, svBit req_ready, svBit req_first
   }
   probe.rst_n = rst_n;
 
+  // The first edge samples the random start values of a two-state
+  // simulation, because a reset that is low from time zero gives no edge.
+  // On the device every flop starts from its reset value.
   bool accept = req_valid && req_ready;
-  if (accept && !rst_n) ++probe.accepts_in_reset;
+  if (accept && !rst_n && probe.cycles > 1) ++probe.accepts_in_reset;
   if (accept) {
     if (probe.log_words > 0) {
       --probe.log_words;
