@@ -122,8 +122,10 @@ with its reason.
 5. The trace capture, trigger and SDRAM controller are not built. The
    testbench lists the two trace cases of review finding R6 as not built,
    and the crossing of trace records is not yet in the design.
-6. Only seed 1 of each top-level testbench case has been run. On the
-   netlist the core port probe is not bound, so r1_clock_stop fails there
+6. CI runs each top-level case on seed 1 only. Seeds 1 to 20 of the 28 CI
+   cases were run once by hand at 33bf85b and all passed, after two
+   start-up artifacts of the two-state simulation were removed (seeds 3, 4
+   and 10 failed before). On the netlist the core port probe is not bound, so r1_clock_stop fails there
    and the check that the core accepts no request word in reset is not
    made. The netlist simulation has no delays, and its flops start at
    their reset values.
