@@ -14,8 +14,9 @@ lane's accumulator change, and those figures are given for comparison.
 ## 1. What changed since the congestion run
 
 The last full run (runs/2026-12-21-full-pnr-congestion.md, commit 3ca33c9)
-did not route. The first three changes below were each needed to route,
-and the fourth widened the core clock's margin.
+did not route. The first three changes below came before the first routed
+run. The third decided it, and the fourth widened the core clock's margin.
+Router1 was not tried on the floorplan without the smaller transform.
 
 | Change | Effect |
 |---|---|
@@ -28,8 +29,9 @@ The floorplan puts the banks in two columns, even banks on the left (x 31)
 and odd banks on the right (x 93), one pair on each EBR row (22, 46, 70,
 82), with the node store in the middle of row 46. Each lane has a quarter
 of the die, with its multipliers and queue blocks near the middle of its
-quarter. The lane logic is not constrained to its quarter, because regions
-made the static placer's legalisation run for more than 45 minutes.
+quarter. The lane logic is not constrained to its quarter, because in an
+earlier attempt region constraints made the static placer's legalisation
+run for more than 45 minutes.
 
 ## 2. Runs that did not route
 
