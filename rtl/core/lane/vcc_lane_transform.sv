@@ -132,15 +132,14 @@ module vcc_lane_transform
     endcase
   end
 
-  // Selects by case rather than by index, which Icarus cannot take on a
-  // packed struct member
-  always_comb begin
-    case (column_next)
-      2'd1:    column_pick = out_coef.normal[1];
-      2'd2:    column_pick = out_coef.normal[2];
-      default: column_pick = out_coef.normal[0];
-    endcase
-  end
+  // Icarus cannot index a packed struct member by a variable, so the
+  // normals and span flags are selected from plain copies
+  logic [2:0][2:0][15:0]      normal_copy;
+  logic [2:0]                 span_copy;
+
+  assign normal_copy = out_coef.normal;
+  assign span_copy   = out_coef.span;
+  assign column_pick = normal_copy[column_next];
 
   for (genvar k = 0; k < 3; k++) begin : g_pick
     assign pick_magnitude[k] = column_pick[k][15] ? 16'(-column_pick[k]) : column_pick[k];
@@ -323,14 +322,7 @@ module vcc_lane_transform
 
   assign voxel_reach    = 10'((magnitude_sum + 17'd127) >> 7);
   assign slab_half_pick = slab_half[column];
-
-  always_comb begin
-    case (column)
-      2'd1:    span_pick = out_coef.span[1];
-      2'd2:    span_pick = out_coef.span[2];
-      default: span_pick = out_coef.span[0];
-    endcase
-  end
+  assign span_pick      = span_copy[column];
 
   always_ff @(posedge clk) begin
     if (enable && (step == STEP_SLAB || step == STEP_SLAB + 7'd3 || step == STEP_SLAB + 7'd6))
