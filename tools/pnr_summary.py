@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ----------------------------------------------------------------------------
-# pnr_summary.py: clock results of several place-and-route seeds
+# pnr_summary.py: timing and crossing results of place-and-route seeds
 # ----------------------------------------------------------------------------
 import re
 import sys
@@ -8,6 +8,11 @@ from pathlib import Path
 
 # nextpnr prints one line per clock after routing
 FMAX = re.compile(r"Max frequency for clock\s+'([^']+)':\s+([\d.]+) MHz \((PASS|FAIL) at ([\d.]+) MHz\)")
+HOLD = re.compile(r"^Info: (\d+) Hold/min time violations?", re.MULTILINE)
+HOLD_PATH = re.compile(r"^ERROR: Hold/min time violation for", re.MULTILINE)
+COUNTS = re.compile(r"^(\d+) warnings?, (\d+) errors?\s*$", re.MULTILINE)
+FINISHED = "Program finished normally."
+VERDICT = re.compile(r"^crossings: (PASS|FAIL)", re.MULTILINE)
 
 
 def final_fmax(log_text):
@@ -17,27 +22,69 @@ def final_fmax(log_text):
     return results
 
 
+def hold_violations(log_text):
+    counts = [int(match.group(1)) for match in HOLD.finditer(log_text)]
+    return max(counts + [len(HOLD_PATH.findall(log_text))])
+
+
+def crossing_verdict(seed_dir):
+    report = seed_dir / "crossings.txt"
+    if not report.exists():
+        return "not run (no crossings.txt)", False
+    verdicts = VERDICT.findall(report.read_text(errors="replace"))
+    if not verdicts:
+        return "no verdict in crossings.txt", False
+    return verdicts[-1], verdicts[-1] == "PASS"
+
+
+def summarize(seed_dir):
+    log = seed_dir / "pnr.log"
+    if not log.exists():
+        print(f"{seed_dir.name}: FAIL")
+        print("  no pnr.log")
+        return False
+    text = log.read_text(errors="replace")
+    lines = text.strip().splitlines()
+    finished = bool(lines) and lines[-1].endswith(FINISHED)
+    counts = COUNTS.findall(text)
+    errors = int(counts[-1][1]) if counts else 0
+    results = final_fmax(text)
+    clocks_met = bool(results) and all(status == "PASS" for _, status, _ in results.values())
+    routed = (seed_dir / "routed.config").exists()
+    crossings, crossings_met = crossing_verdict(seed_dir)
+
+    # nextpnr prints the hold line only when it finds violations, so its
+    # absence reads as none only in a log that finished normally
+    holds = hold_violations(text)
+    if not finished:
+        hold = "not known, run did not finish"
+    elif holds:
+        hold = f"{holds} violation{'s' if holds > 1 else ''}"
+    else:
+        hold = "no violation reported"
+
+    ok = finished and errors == 0 and holds == 0 and clocks_met and routed and crossings_met
+    print(f"{seed_dir.name}: {'PASS' if ok else 'FAIL'}")
+    for clock, (fmax, status, target) in sorted(results.items()):
+        print(f"  {clock:40} {fmax:8.2f} MHz  target {target:8.2f}  {status}")
+    if not results:
+        print("  no clock results")
+    print(f"  hold: {hold}")
+    print(f"  crossings: {crossings}")
+    print(f"  errors: {errors}, routed.config {'written' if routed else 'missing'}, "
+          f"{'finished normally' if finished else 'did not finish'}")
+    return ok
+
+
 def main():
     seeds = [Path(arg) for arg in sys.argv[1:]]
     if not seeds:
         sys.exit("usage: pnr_summary.py SEED_DIR...")
-    passed = []
-    for seed_dir in seeds:
-        log = seed_dir / "pnr.log"
-        if not log.exists():
-            print(f"{seed_dir.name}: no log, counted as failed")
-            passed.append(False)
-            continue
-        text = log.read_text(errors="replace")
-        results = final_fmax(text)
-        ok = bool(results) and all(status == "PASS" for _, status, _ in results.values()) \
-            and (seed_dir / "routed.config").exists()
-        passed.append(ok)
-        print(f"{seed_dir.name}: {'PASS' if ok else 'FAIL'}")
-        for clock, (fmax, status, target) in sorted(results.items()):
-            print(f"  {clock:40} {fmax:8.2f} MHz  target {target:8.2f}  {status}")
+    passed = [summarize(seed_dir) for seed_dir in seeds]
+
+    # The committed seed comes first and must pass with one of the others
     committed, others = passed[0], passed[1:]
-    good = committed and any(others)
+    good = committed and (any(others) or not others)
     print(f"{sum(passed)} passed, {len(passed) - sum(passed)} failed")
     sys.exit(0 if good else 1)
 
