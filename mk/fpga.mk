@@ -69,18 +69,20 @@ $(FPGA_BUILD)/floorplan.log: $(FPGA_BUILD)/floorplan.sha
 # Place and route
 # ---------------------------------------------------------------------------
 # One directory per seed, so fpga-seeds can run two of them side by side
-fpga-pnr: $(FPGA_BUILD)/seed-$(FPGA_SEED)/routed.config
+fpga-pnr: $(FPGA_BUILD)/seed-$(FPGA_SEED)/crossings.txt
 
 # Pattern stamps would otherwise count as intermediate files and be deleted
-.PRECIOUS: $(FPGA_BUILD)/seed-%/pnr.sha
+.PRECIOUS: $(FPGA_BUILD)/seed-%/pnr.sha $(FPGA_BUILD)/seed-%/crossings.sha
 
 $(FPGA_BUILD)/seed-%/pnr.sha: $(FPGA_BUILD)/$(FPGA_TOP).json FORCE
 	$(call input_hash,$(FPGA_BUILD)/$(FPGA_TOP).json $(FPGA_LPF) $(FPGA_PLAN) mk/fpga.mk)
 
 # The floorplan fixes the banks, node store and lane blocks before the static
 # placer runs. router2 stalls near 500 overused wires on this placement, where
-# router1 finishes.
+# router1 finishes. The results of the last run are removed first, so that a
+# run that stops early leaves none behind to be read as its own.
 $(FPGA_BUILD)/seed-%/routed.config: $(FPGA_BUILD)/seed-%/pnr.sha
+	rm -f $@ $(@D)/crossings.txt
 	$(NEXTPNR) --json $(FPGA_BUILD)/$(FPGA_TOP).json --placer static --seed $* \
 	  --pre-place $(FPGA_PLAN) \
 	  --report $(@D)/report.json --detailed-timing-report \
@@ -88,9 +90,21 @@ $(FPGA_BUILD)/seed-%/routed.config: $(FPGA_BUILD)/seed-%/pnr.sha
 	python3 tools/placement_png.py $(@D)/routed.json $(@D)/placement.png
 	mv $@.tmp $@
 
+# ---------------------------------------------------------------------------
+# Clock crossings
+# ---------------------------------------------------------------------------
+$(FPGA_BUILD)/seed-%/crossings.sha: $(FPGA_BUILD)/seed-%/routed.config FORCE
+	$(call input_hash,$(@D)/report.json $(@D)/routed.json tools/crossing_check.py)
+
+# A failing check keeps its report for pnr_summary and drops the stamp, so
+# that the next make runs it again
+$(FPGA_BUILD)/seed-%/crossings.txt: $(FPGA_BUILD)/seed-%/crossings.sha
+	python3 tools/crossing_check.py $(@D) > $@.tmp || { cat $@.tmp; mv $@.tmp $@; rm $<; exit 1; }
+	mv $@.tmp $@
+
 # Every seed is reported, so a failing one does not stop the others
 fpga-seeds: $(FPGA_BUILD)/$(FPGA_TOP).json
-	-$(MAKE) -k -j2 $(foreach seed,$(FPGA_SEEDS),$(FPGA_BUILD)/seed-$(seed)/routed.config)
+	-$(MAKE) -k -j2 $(foreach seed,$(FPGA_SEEDS),$(FPGA_BUILD)/seed-$(seed)/crossings.txt)
 	python3 tools/pnr_summary.py $(foreach seed,$(FPGA_SEEDS),$(FPGA_BUILD)/seed-$(seed))
 
 # ---------------------------------------------------------------------------
