@@ -23,30 +23,28 @@ module dunbar_reset #(
   // ---------------------------------------------------------------------------
   // Oscillator domain
   // ---------------------------------------------------------------------------
-  logic [1:0]  button_sync, core_lock_sync, sdram_lock_sync;
+  logic        button_synced_n, core_lock_synced, sdram_lock_synced;
   logic [10:0] hold;
   logic        system_ready, shell_ready, core_ready, sdram_ready;
+
+  // Pin and lock inputs
+  dunbar_sync button_sync     (.clk(osc_clk), .rst_n(1'b1), .d(button_n),     .q(button_synced_n));
+  dunbar_sync core_lock_sync  (.clk(osc_clk), .rst_n(1'b1), .d(core_locked),  .q(core_lock_synced));
+  dunbar_sync sdram_lock_sync (.clk(osc_clk), .rst_n(1'b1), .d(sdram_locked), .q(sdram_lock_synced));
 
   // Flops start from their configuration value, because this domain has no
   // reset of its own
   initial begin
-    button_sync     = '0;
-    core_lock_sync  = '0;
-    sdram_lock_sync = '0;
-    hold            = '0;
-    system_ready    = 1'b0;
-    shell_ready     = 1'b0;
-    core_ready      = 1'b0;
-    sdram_ready     = 1'b0;
+    hold         = '0;
+    system_ready = 1'b0;
+    shell_ready  = 1'b0;
+    core_ready   = 1'b0;
+    sdram_ready  = 1'b0;
   end
 
   always_ff @(posedge osc_clk) begin
-    button_sync     <= {button_sync[0], button_n};
-    core_lock_sync  <= {core_lock_sync[0], core_locked};
-    sdram_lock_sync <= {sdram_lock_sync[0], sdram_locked};
-
     // Pin and both locks at start, then each lock for its own domain
-    if (!button_sync[1] || (!system_ready && !(core_lock_sync[1] && sdram_lock_sync[1]))) begin
+    if (!button_synced_n || (!system_ready && !(core_lock_synced && sdram_lock_synced))) begin
       hold         <= '0;
       system_ready <= 1'b0;
     end else if (hold != 11'(HOLD_CYCLES)) begin
@@ -56,8 +54,8 @@ module dunbar_reset #(
     end
 
     shell_ready <= system_ready;
-    core_ready  <= system_ready && core_lock_sync[1];
-    sdram_ready <= system_ready && sdram_lock_sync[1];
+    core_ready  <= system_ready && core_lock_synced;
+    sdram_ready <= system_ready && sdram_lock_synced;
   end
 
   // ---------------------------------------------------------------------------

@@ -14,6 +14,13 @@ module dunbar_sync #(
 
   (* async_reg = "true" *) logic [WIDTH-1:0] meta;
 
+  // Start from the reset value, as the configured device does, because the
+  // oscillator domain ties rst_n high
+  initial begin
+    meta = {WIDTH{RESET}};
+    q    = {WIDTH{RESET}};
+  end
+
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       meta <= {WIDTH{RESET}};
