@@ -42,11 +42,12 @@ model-fault: $(MODEL_BUILD)/fault/test_model
 	grep -q '^FAIL grazing' $(MODEL_BUILD)/fault/test.log
 	grep '^FAIL' $(MODEL_BUILD)/fault/test.log | sed 's/^/planted fault caught: /'
 
-# The committed cases must be what the model writes now.
+# The committed cases must be what the model writes now. The timing probes
+# beside them are written by hand.
 model-test: model-fault $(MODEL_BUILD)/test_model $(MODEL_BUILD)/vcc_model
 	rm -rf $(MODEL_BUILD)/cases && mkdir -p $(MODEL_BUILD)/cases
 	$(MODEL_BUILD)/vcc_model cases $(MODEL_BUILD)/cases > /dev/null
-	diff -r -x README.rst tests/cases $(MODEL_BUILD)/cases
+	diff -r -x README.rst -x timing tests/cases $(MODEL_BUILD)/cases
 	$(MODEL_BUILD)/test_model --seconds $(MODEL_SECONDS)
 
 model-rates: $(MODEL_BUILD)/vcc_model
