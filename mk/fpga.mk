@@ -71,8 +71,10 @@ $(FPGA_BUILD)/floorplan.log: $(FPGA_BUILD)/floorplan.sha
 # One directory per seed, so fpga-seeds can run two of them side by side
 fpga-pnr: $(FPGA_BUILD)/seed-$(FPGA_SEED)/crossings.txt
 
-# Pattern stamps would otherwise count as intermediate files and be deleted
-.PRECIOUS: $(FPGA_BUILD)/seed-%/pnr.sha $(FPGA_BUILD)/seed-%/crossings.sha
+# Pattern stamps and routed results would otherwise count as intermediate
+# files and be deleted
+.PRECIOUS: $(FPGA_BUILD)/seed-%/pnr.sha $(FPGA_BUILD)/seed-%/routed.config \
+           $(FPGA_BUILD)/seed-%/crossings.sha
 
 $(FPGA_BUILD)/seed-%/pnr.sha: $(FPGA_BUILD)/$(FPGA_TOP).json FORCE
 	$(call input_hash,$(FPGA_BUILD)/$(FPGA_TOP).json $(FPGA_LPF) $(FPGA_PLAN) mk/fpga.mk)
