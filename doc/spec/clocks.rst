@@ -73,10 +73,17 @@ Trigger pin           pin       core      two-flop synchronizer, edge      pulse
 Each crossing path must have a routed delay below the receiving clock's
 period, and the bits of a gray-coded pointer a skew below 10 ns. nextpnr
 reports the crossing paths of the routed design but does not constrain them,
-and its false-path command has no effect, so the bounds are read from the
-routed timing report. The trace crossings (SDRAM to host, core to SDRAM and
-the trace control handshake) come with the SDRAM controller and are not yet
-built.
+and its false-path command has no effect. The bounds are therefore checked
+on every routed seed by a script that reads the detailed timing report and
+the routed netlist. Every arc whose launching and capturing clocks differ
+must end in a flop of ``dunbar_sync`` or ``dunbar_reset_sync``, with a
+maximum delay below the receiving clock's period. Arcs into ``dunbar_sync``,
+which carries the pointers, must also stay below 10 ns. The bits of a
+pointer leave their flops on one edge, so this bounds their skew as well.
+Arcs to output pins belong to the interface budgets, and the PLL lock
+outputs are not timed by nextpnr, so neither is judged by the script. The
+trace crossings (SDRAM to host, core to SDRAM and the trace control
+handshake) come with the SDRAM controller and are not yet built.
 
 9.3 Resets
 ----------

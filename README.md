@@ -23,7 +23,7 @@ reached only through wrappers, which have an ASIC-side simulation model
 | `doc/interface.rst` | every port of the top level and the core, the registers, and the outcome wherever requests meet on one resource |
 | `doc/design_review.rst` | the review table: failing case, severity, fix and covering test of every finding |
 | `runs/` | a record of each run that decided something, with report excerpts |
-| `tests/cases/` | testbench inputs written by the model (`make model-cases`) |
+| `tests/cases/` | testbench inputs written by the model (`make model-cases`), and the timing probes of `make timing-probes` |
 
 ## Build and test
 
@@ -35,8 +35,12 @@ It lints the core with both wrapper sets and the FPGA top, runs the model's
 unit tests, the lane, gather, control-path and bridge unit testbenches, the
 top-level Verilator testbench against the bit-exact model, the lockstep
 comparison of the two wrapper sets, the Icarus four-state run, synthesis and
-pack for the device, and the planted faults of `tests/mutations.tsv`. It ends
-with one line `N passed, N failed`. Logs are kept under `build/ci/`.
+pack for the device, the timing probes, and the planted faults of
+`tests/mutations.tsv`. The timing probes are small designs in
+`tests/cases/timing/`, routed on the device in seconds each, on which the
+hold and crossing checks of the routed design must fail or pass as
+expected. The run ends with one line `N passed, N failed`. Logs are kept
+under `build/ci/`.
 
 The tools are those of the machine image: Yosys 0.69 with read_slang,
 nextpnr-ecp5 0.11.1, ecppack, Verilator 5.046, Icarus Verilog 13, g++ 12,
@@ -48,8 +52,8 @@ Full-size runs are make targets outside CI.
 
 | Target | Run |
 |---|---|
-| `make fpga-pnr` | place and route of the whole device on the committed seed (`constraints/nextpnr.seed`) with the floorplan of `constraints/floorplan.py`, about 40 minutes |
-| `make fpga-seeds` | the committed seed and three others, side by side |
+| `make fpga-pnr` | place and route of the whole device on the committed seed (`constraints/nextpnr.seed`) with the floorplan of `constraints/floorplan.py`, about 40 minutes, and the crossing check of the routed seed |
+| `make fpga-seeds` | the committed seed and three others, side by side, each with its clocks, hold result and crossing check |
 | `make fpga-bit` | bitstream with ecppack |
 | `make gather-ooc` | the gather read path out of context at 75 MHz |
 | `make lane-ooc` | one lane out of context at 75 MHz |
@@ -79,7 +83,8 @@ record and the commit that produced them.
 | Mean words per box (24-voxel cubes) | measured | 402.2 axis-aligned, 505.1 random orientation, 672 at the worst orientation found | specification section 10.2, make model-rates at 5ad257c |
 | False-hit rate against exact overlap | measured | 0.25% axis-aligned, 1.65% random (extra voxels 0.39% and 3.29% of touched) | specification section 10.5, make model-rates at 5ad257c |
 | Every clock met on the device, full design | met on seeds 1 to 4 | core 54.77 to 57.09 MHz (50), host 115.46 to 127.19 (100), SDRAM 162.58 to 188.71 (133.33), osc 376.79 to 396.83 (25) | make fpga-seeds, runs/2026-12-21-full-pnr-floorplan.md at 85cf2c4 |
-| Hold timing | not checked | nextpnr-ecp5 0.11.1 does not report hold | |
+| Hold timing | checked on every routed seed, full design not yet rerun | to be filled from the next full run | make fpga-seeds; make timing-probes shows a hold violation caught |
+| Every clock crossing listed, synchronized and bounded in the routed delays | checked on every routed seed, full design not yet rerun | to be filled from the next full run | make fpga-seeds; make timing-probes shows a plain-flop crossing and two bound violations caught |
 | Gather read path out of context at 75 MHz | not met | 67.49 MHz best of six runs (14.82 ns against the 20 ns core period) | runs/2026-12-21-gather-slice-ooc.md |
 | Lane out of context at 75 MHz | met | 89.25 and 92.00 MHz | runs/2026-12-21-lane-ooc.md at 45c62af |
 | Host bridge out of context at 133 MHz | met | 167.28 and 169.69 MHz | runs/2026-12-21-bridge-ooc.md at bb1f072 |
@@ -117,8 +122,15 @@ with its reason.
    estimate of the requirements, mostly in the span evaluator's 84 row
    adders for two words a cycle (runs/2026-12-21-lane-ooc.md). The
    scheduler uses 3,600 LUTs against 2,500. The estimates are not limits.
-4. Hold timing is not checked, because this nextpnr-ecp5 version does not
-   report it.
+4. nextpnr-ecp5 0.11.1 analyses hold after routing, with clock skew and the
+   delay between related clocks, and fails the run with an error for each
+   violation. It checks only the paths it times, which are those between
+   flops on one clock or on clocks derived from one source. Crossings
+   between unrelated clocks and the paths to and from the pins are outside
+   it, and no derating is applied to its delays. It prints nothing about
+   hold when there is no violation, so `tools/pnr_summary.py` reads the
+   absence as zero only in a log that finished normally. The hold result of
+   the full design is to be filled from the next full run.
 5. The trace capture, trigger and SDRAM controller are not built. The
    testbench lists the two trace cases of review finding R6 as not built,
    and the crossing of trace records is not yet in the design.
@@ -155,9 +167,10 @@ with its reason.
     completed by the sync run. The host must force a link loss first
     (specification section 11, rule 10).
 15. read_slang takes primitive parameters only from source it parses, so
-    the flow extracts the DP16KD declaration from the installed Yosys cell
-    library at build time.
-16. The routed crossing delays were read only from the worst path that
-    nextpnr prints for each pair of domains (1.15 to 2.79 ns). No script
-    checks every crossing arc, nor the 10 ns skew bound of the FIFO
-    pointers (specification section 9.2), against the routed report.
+    the flow extracts the DP16KD declaration, and the timing probes the LUT4
+    declaration, from the installed Yosys cell library at build time.
+16. The crossing check (`tools/crossing_check.py`, run on every routed
+    seed) sees only what nextpnr times. The PLL lock outputs are not timed,
+    so their synchronizers are not in its report, and the arcs to output
+    pins are counted but left to the interface budgets. The crossing
+    figures of the full design are to be filled from the next full run.
