@@ -7,17 +7,30 @@ import sys
 from pathlib import Path
 
 CODES = {
-    # name: (data bits, check bits, column weights in order of use)
-    "secded72": (64, 8, (3, 5)),
-    "secded36": (29, 7, (3,)),
+    # name: (data bits, check bits, column weights in order of use, half-ones rule)
+    "secded72": (64, 8, (3, 5), True),
+    "secded36": (29, 7, (3,), False),
 }
 
 
-def columns(data_bits, check_bits, weights):
+# With the half-ones rule, a column of weight five must have one half of all
+# ones. The eight such columns of the (72,64) code make a syndrome's class a
+# function of the weights of its two halves, so the decoder needs only two
+# flags per half and one LUT for the class.
+def half_ones(column, check_bits):
+    half = check_bits // 2
+    low = column & ((1 << half) - 1)
+    high = column >> half
+    return low == (1 << half) - 1 or high == (1 << (check_bits - half)) - 1
+
+
+def columns(data_bits, check_bits, weights, half_rule):
     cols = []
     for weight in weights:
         same_weight = [sum(1 << bit for bit in combo)
                        for combo in itertools.combinations(range(check_bits), weight)]
+        if half_rule and weight == 5:
+            same_weight = [column for column in same_weight if half_ones(column, check_bits)]
         cols.extend(sorted(same_weight))
     cols = cols[:data_bits]
     if len(cols) != data_bits:
@@ -103,8 +116,8 @@ def emit_cpp(tables):
 def main():
     root = Path(__file__).resolve().parent.parent
     tables = {}
-    for name, (data_bits, check_bits, weights) in CODES.items():
-        cols = columns(data_bits, check_bits, weights)
+    for name, (data_bits, check_bits, weights, half_rule) in CODES.items():
+        cols = columns(data_bits, check_bits, weights, half_rule)
         if len(set(cols)) != data_bits or any(bin(c).count("1") % 2 == 0 for c in cols):
             sys.exit(f"{name}: columns must be distinct and of odd weight")
         tables[name] = (data_bits, check_bits, cols, row_masks(cols, check_bits))

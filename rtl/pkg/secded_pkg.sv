@@ -11,7 +11,7 @@ package secded_pkg;
   localparam int SECDED72_DATA  = 64;
   localparam int SECDED72_CHECK = 8;
   localparam logic [511:0] SECDED72_COL = {
-    8'h57, 8'h4f, 8'h3e, 8'h3d, 8'h3b, 8'h37, 8'h2f, 8'h1f,
+    8'hf8, 8'hf4, 8'hf2, 8'hf1, 8'h8f, 8'h4f, 8'h2f, 8'h1f,
     8'he0, 8'hd0, 8'hc8, 8'hc4, 8'hc2, 8'hc1, 8'hb0, 8'ha8,
     8'ha4, 8'ha2, 8'ha1, 8'h98, 8'h94, 8'h92, 8'h91, 8'h8c,
     8'h8a, 8'h89, 8'h86, 8'h85, 8'h83, 8'h70, 8'h68, 8'h64,
@@ -21,14 +21,14 @@ package secded_pkg;
     8'h19, 8'h16, 8'h15, 8'h13, 8'h0e, 8'h0d, 8'h0b, 8'h07
   };
   localparam logic [511:0] SECDED72_ROW = {
-    64'h00fffff800000000,
-    64'hc0fc0007fff00000,
-    64'h3e83e007c00ffc00,
-    64'hbd421e043c0f03f0,
-    64'h7b2111c22388e38e,
-    64'hf710893112649a6d,
-    64'hef0844a88952555b,
-    64'hdf04225844b12cb7
+    64'hf8fffff800000000,
+    64'hf4fc0007fff00000,
+    64'hf283e007c00ffc00,
+    64'hf1421e043c0f03f0,
+    64'h8f2111c22388e38e,
+    64'h4f10893112649a6d,
+    64'h2f0844a88952555b,
+    64'h1f04225844b12cb7
   };
 
   function automatic logic [7:0] secded72_check(input logic [63:0] data);

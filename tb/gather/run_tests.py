@@ -75,27 +75,31 @@ def main():
     jobs = [(bench, f"{bench}_{side}", sources(side))
             for bench in ("tb_gather", "tb_node_store") for side in ("asic", "fpga")]
     jobs += [("tb_lockstep", f"tb_lockstep_{name}", files) for name, files in lockstep_sources.items()]
+    jobs += [("tb_secded", "tb_secded", sources("asic"))]
     with concurrent.futures.ThreadPoolExecutor(max_workers=4) as pool:
         futures = {name: pool.submit(build, bench, name, files, build_dir) for bench, name, files in jobs}
         binaries = {name: future.result() for name, future in futures.items()}
 
-    # Unit benches, each on both wrapper sets
+    def report(binary, prefix, bench):
+        if binary is None:
+            record(False, f"{prefix}{bench}", "build failed")
+            return
+        code, output = run(binary)
+        lines = output.splitlines()
+        for line in lines:
+            match = RESULT.match(line)
+            if match:
+                record(match.group(1) == "PASS", f"{prefix}{match.group(2)}")
+            elif line.startswith("  "):
+                print(line)
+        if code != 0 or not any(COUNTS.match(line) for line in lines):
+            record(False, f"{prefix}{bench}", f"ended without its counts (exit {code})")
+
+    # Unit benches, each on both wrapper sets, and the decoders alone
     for bench in ("tb_gather", "tb_node_store"):
         for side in ("asic", "fpga"):
-            binary = binaries[f"{bench}_{side}"]
-            if binary is None:
-                record(False, f"{side}/{bench}", "build failed")
-                continue
-            code, output = run(binary)
-            lines = output.splitlines()
-            for line in lines:
-                match = RESULT.match(line)
-                if match:
-                    record(match.group(1) == "PASS", f"{side}/{match.group(2)}")
-                elif line.startswith("  "):
-                    print(line)
-            if code != 0 or not any(COUNTS.match(line) for line in lines):
-                record(False, f"{side}/{bench}", f"ended without its counts (exit {code})")
+            report(binaries[f"{bench}_{side}"], f"{side}/", bench)
+    report(binaries["tb_secded"], "", "tb_secded")
 
     # Lockstep of the two wrapper sets, and of a flop-made divider that it must catch
     traces = {}

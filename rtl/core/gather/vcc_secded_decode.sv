@@ -84,9 +84,7 @@ module vcc_secded_decode #(
 
   // Error class
   // A syndrome is correctable when it is zero, a single check bit or a data
-  // column. The test reuses the decoded halves: for each value of the high
-  // half, the allowed low halves form one four-input function, so the class
-  // is ready about as early as the column matches.
+  // column.
   function automatic logic [2**CHECK-1:0] correctable_table();
     logic [2**CHECK-1:0] table_bits = '0;
     table_bits[0] = 1'b1;
@@ -99,16 +97,60 @@ module vcc_secded_decode #(
 
   localparam logic [2**CHECK-1:0] CORRECTABLE = correctable_table();
 
-  (* keep *) logic [2**HIGH-1:0] low_allowed;
-  logic [2**HIGH-1:0] allowed;
+  // Where the class depends only on the weights of the two halves, as for
+  // the (72,64) code, each half gives its parity and one flag (weight three
+  // when odd, nonzero when even), and the class is one LUT of those four.
+  // Other codes take it from a table over the decoded halves.
+  function automatic logic half_flag(int value);
+    int weight = $countones(value);
+    return weight % 2 == 1 ? weight == 3 : weight != 0;
+  endfunction
 
-  for (genvar value = 0; value < 2**HIGH; value++) begin : g_allowed
-    localparam logic [2**LOW-1:0] LOWS = CORRECTABLE[value * 2**LOW +: 2**LOW];
-    assign low_allowed[value] = LOWS[syndrome[LOW-1:0]];
-    assign allowed[value]     = high_match[value] && low_allowed[value];
+  function automatic logic half_class(logic low_parity, logic low_flag,
+                                      logic high_parity, logic high_flag);
+    if (low_parity == high_parity)
+      return low_parity || low_flag || high_flag;
+    return low_flag && high_flag;
+  endfunction
+
+  function automatic logic halves_decide();
+    for (int value = 0; value < 2**CHECK; value++) begin
+      int low  = value % 2**LOW;
+      int high = value / 2**LOW;
+      if (half_class(1'($countones(low) % 2), half_flag(low),
+                     1'($countones(high) % 2), half_flag(high)) == CORRECTABLE[value])
+        return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  localparam logic HALVES = halves_decide();
+
+  if (HALVES) begin : g_half_class
+    (* keep *) logic low_parity;
+    (* keep *) logic low_flag;
+    (* keep *) logic high_parity;
+    (* keep *) logic high_flag;
+
+    assign low_parity  = ^syndrome[LOW-1:0];
+    assign low_flag    = half_flag(int'(syndrome[LOW-1:0]));
+    assign high_parity = ^syndrome[CHECK-1:LOW];
+    assign high_flag   = half_flag(int'(syndrome[CHECK-1:LOW]));
+
+    assign uncorrectable = half_class(low_parity, low_flag, high_parity, high_flag);
+  end else begin : g_table_class
+    (* keep *) logic [2**HIGH-1:0] low_allowed;
+    logic [2**HIGH-1:0] allowed;
+
+    for (genvar value = 0; value < 2**HIGH; value++) begin : g_allowed
+      localparam logic [2**LOW-1:0] LOWS = CORRECTABLE[value * 2**LOW +: 2**LOW];
+      assign low_allowed[value] = LOWS[syndrome[LOW-1:0]];
+      assign allowed[value]     = high_match[value] && low_allowed[value];
+    end
+
+    assign uncorrectable = allowed == '0;
   end
 
-  assign uncorrectable = allowed == '0;
   assign corrected     = syndrome != '0 && !uncorrectable;
 
 endmodule
