@@ -70,9 +70,11 @@ the next cycle.
 
 In the read cycle the bank reads the 72-bit word and decodes it by the rules
 of section 2.5. The corrected data are ANDed with the registered mask and
-OR-reduced, which gives bank_hit. An uncorrectable word sets both bank_hit and
-bank_err, because it is treated as fully occupied. The cycles of one word are
-given in the following table, counted from the grant cycle t.
+OR-reduced, which gives bank_hit. An uncorrectable word sets bank_err, and
+its bank_hit is the test of the uncorrected data. The lane treats bank_err as
+a hit, because an uncorrectable word is taken as fully occupied, so the error
+class stays off the OR of the read path. The cycles of one word are given in
+the following table, counted from the grant cycle t.
 
 =====  ===============================  ======================================
 Cycle  Port                             Content

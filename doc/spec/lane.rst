@@ -164,8 +164,9 @@ has already stopped.
 A box retires when its marker has reached the window, the window holds none
 of its words and none of its words was granted in the previous cycle. Boxes
 retire in the order in which they started, and done_valid is high in the
-cycle after the retirement. done_hit and done_error are then the box's
-accumulators. A box slot is free again in that same cycle.
+cycle after the retirement. done_hit is then set when either of the box's
+accumulators is, and done_error is its error accumulator. A box slot is free
+again in that same cycle.
 
 4.6 First hit and data errors
 -----------------------------

@@ -337,7 +337,7 @@ module tb_gather;
     end_case();
   endtask
 
-  // Every double-bit error is flagged, hits and is counted
+  // Every double-bit error is flagged and counted
   task automatic case_double_errors();
     int pairs = 0;
     begin_case("gather_double_bit_errors");
@@ -346,10 +346,12 @@ module tb_gather;
         int          bank  = pairs % BANKS;
         int          brick = 256 + pairs % 1024;
         logic [63:0] data  = random64();
+        logic [71:0] flips = (72'(1) << first_bit) | (72'(1) << second_bit);
         logic        hit, err;
-        write_word(bank, brick, data, (72'(1) << first_bit) | (72'(1) << second_bit));
+        write_word(bank, brick, data, flips);
         read_word(bank, brick, ~data, hit, err);
-        expect_true(hit && err, $sformatf("bits %0d,%0d hit %0b error %0b", first_bit, second_bit, hit, err));
+        expect_true(err && hit == |(flips[63:0] & ~data),
+                    $sformatf("bits %0d,%0d hit %0b error %0b", first_bit, second_bit, hit, err));
         @(negedge clk);
         expect_true(ecc_corrected == 0 && ecc_uncorrectable == 1,
                     $sformatf("bits %0d,%0d counts %0d/%0d", first_bit, second_bit, ecc_corrected, ecc_uncorrectable));
@@ -379,7 +381,7 @@ module tb_gather;
     @(negedge clk);
     win_valid = '0;
     expect_true(bank_err == double_banks, $sformatf("errors %b", bank_err));
-    expect_true(bank_hit == double_banks, $sformatf("hits %b", bank_hit));
+    expect_true(bank_hit == '0, $sformatf("hits %b", bank_hit));
     @(negedge clk);
     expect_true(ecc_corrected == 3 && ecc_uncorrectable == 2,
                 $sformatf("counts %0d/%0d", ecc_corrected, ecc_uncorrectable));

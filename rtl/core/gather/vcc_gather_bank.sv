@@ -124,7 +124,9 @@ module vcc_gather_bank
   );
   // verilator lint_on PINCONNECTEMPTY
 
-  assign hit = |(data & mask_q) || (uncorrectable && valid_q);
+  // An uncorrectable word reaches the lane as err, which the lane counts as a
+  // hit, so the error class stays off the 64-bit OR of the read path.
+  assign hit = |(data & mask_q);
   assign err = uncorrectable && valid_q;
 
   // Error flags
