@@ -194,21 +194,18 @@ module vcc_lane
     assign clear[s] = start && newest == 1'(s);
 
     for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
-      always_ff @(posedge clk or negedge rst_n)
-        if (!rst_n) begin
-          hit_bits[s][bank] <= 1'b0;
-          err_bits[s][bank] <= 1'b0;
-        end else if (lane_en) begin
-          if (clear[s]) begin
-            hit_bits[s][bank] <= 1'b0;
-            err_bits[s][bank] <= 1'b0;
-          end else begin
-            if (granted[s][bank] && bank_hit[bank])
-              hit_bits[s][bank] <= 1'b1;
-            if (granted[s][bank] && bank_err[bank] && !stopped[s])
-              err_bits[s][bank] <= 1'b1;
-          end
-        end
+      vcc_lane_bank_bits u_bits (
+        .clk      (clk),
+        .rst_n    (rst_n),
+        .enable   (lane_en),
+        .clear    (clear[s]),
+        .take_hit (granted[s][bank]),
+        .take_err (granted[s][bank] && !stopped[s]),
+        .bank_hit (bank_hit[bank]),
+        .bank_err (bank_err[bank]),
+        .hit      (hit_bits[s][bank]),
+        .err      (err_bits[s][bank])
+      );
     end
 
     assign hit[s]   = |hit_bits[s];
