@@ -5,6 +5,7 @@
 TB_BUILD      := $(BUILD)/tb
 TB_JOBS       ?= 3
 TB_SEED       ?= 1
+TB_CI_SEEDS   ?= 1 2 3 4 5 6 7 8 9 10
 YOSYS_DATDIR  := $(shell yosys-config --datdir 2>/dev/null)
 ECP5_SIM      := -I$(YOSYS_DATDIR)/ecp5 -v $(YOSYS_DATDIR)/ecp5/cells_sim.v
 
@@ -46,7 +47,8 @@ $(TB_TOP_BIN): $(TB_DEPS)
 	  $(CURDIR)/tb/top/scenario.cpp $(CURDIR)/tb/top/cases.cpp $(TB_MODELS_SRC) $(TB_MODEL_SRC)
 
 tb: tb-build
-	$(TB_RUN) --suite ci --timeout 600
+	python3 tb/top/run_cases.py --binary $(TB_TOP_BIN) --jobs $(TB_JOBS) --seed $(TB_CI_SEEDS) \
+	  --suite ci --timeout 600
 
 tb-smoke: tb-build
 	$(TB_RUN) --suite smoke --timeout 120

@@ -36,7 +36,7 @@ def main():
     parser.add_argument("--binary", required=True)
     parser.add_argument("--suite", default="ci")
     parser.add_argument("--jobs", type=int, default=3)
-    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--seed", type=int, nargs="+", default=[1])
     parser.add_argument("--timeout", type=int, default=600)
     args = parser.parse_args()
 
@@ -54,12 +54,20 @@ def main():
         print("0 passed, 1 failed")
         return 1
 
+    # Every case runs on every seed, and the seed leads each line when there
+    # are several
+    runs = [(name, seed) for seed in args.seed for name in names]
     counts = {"PASS": 0, "FAIL": 0, "NOT BUILT": 0}
     with ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        futures = [pool.submit(run_case, args.binary, name, args.seed, args.timeout) for name in names]
-        for future in futures:
+        futures = [(seed, pool.submit(run_case, args.binary, name, seed, args.timeout))
+                   for name, seed in runs]
+        for seed, future in futures:
             name, verdict, output = future.result()
+            if verdict == "NOT BUILT" and seed != args.seed[0]:
+                continue
             counts[verdict] += 1
+            if len(args.seed) > 1:
+                output = "\n".join(f"seed {seed}: {line}" for line in output.rstrip().splitlines())
             print(output.rstrip(), flush=True)
 
     print(f"{counts['NOT BUILT']} not built")
