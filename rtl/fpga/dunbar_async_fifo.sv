@@ -40,13 +40,18 @@ module dunbar_async_fifo #(
 
   // Full is registered. Both outcomes of a push are compared ahead of it, so
   // the push decision only selects one. A read pointer that moves in the
-  // same cycle frees the place one cycle later, which is only slower.
+  // same cycle frees the place one cycle later, which is only slower. The
+  // two outcomes are kept as wires, because synthesis otherwise folds the
+  // late push into the start of a ten-LUT compare chain.
   logic [PTR_BITS-1:0] wptr_gray_step, full_pattern;
+  (* keep *) logic     full_after_push, full_after_hold;
 
-  assign wptr_gray_step = to_gray(wptr + 1'b1);
-  assign full_pattern   = {~rptr_gray_w[PTR_BITS-1 -: 2], rptr_gray_w[PTR_BITS-3:0]};
-  assign wready         = wrst_n && !wfull;
-  assign wpush          = wvalid && wready;
+  assign wptr_gray_step  = to_gray(wptr + 1'b1);
+  assign full_pattern    = {~rptr_gray_w[PTR_BITS-1 -: 2], rptr_gray_w[PTR_BITS-3:0]};
+  assign full_after_push = wptr_gray_step == full_pattern;
+  assign full_after_hold = wptr_gray == full_pattern;
+  assign wready          = wrst_n && !wfull;
+  assign wpush           = wvalid && wready;
 
   always_ff @(posedge wclk or negedge wrst_n)
     if (!wrst_n) begin
@@ -56,9 +61,9 @@ module dunbar_async_fifo #(
     end else if (wpush) begin
       wptr      <= wptr + 1'b1;
       wptr_gray <= wptr_gray_step;
-      wfull     <= wptr_gray_step == full_pattern;
+      wfull     <= full_after_push;
     end else begin
-      wfull     <= wptr_gray == full_pattern;
+      wfull     <= full_after_hold;
     end
 
   // ---------------------------------------------------------------------------

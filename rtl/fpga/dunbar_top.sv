@@ -146,11 +146,17 @@ module dunbar_top (
   // ---------------------------------------------------------------------------
   // SDRAM pins
   // ---------------------------------------------------------------------------
-  // Held inactive with the clock running: CKE low, deselected, DQ released
+  // Held inactive with the clock running: CKE low, deselected, DQ released.
+  // The pin registers take their reset from a release stage of their own, so
+  // that its flop is placed near the right edge and not beside the reset
+  // sequencer, which left 7.3 ns of the 7.5 ns period to the reset wire.
   logic [31:0] dq_in, dq_t;
+  logic        sdram_pins_rst_n;
+
+  dunbar_reset_sync sdram_pins_reset (.clk(sdram_clock), .arst_n(sdram_rst_n), .rst_n(sdram_pins_rst_n));
 
   for (genvar bit_index = 0; bit_index < 32; bit_index++) begin : sdram_dq_pad
-    dunbar_io_reg #(.RESET(1'b1)) enable (.clk(sdram_clock), .rst(!sdram_rst_n), .d(1'b1), .q(dq_t[bit_index]));
+    dunbar_io_reg #(.RESET(1'b1)) enable (.clk(sdram_clock), .rst(!sdram_pins_rst_n), .d(1'b1), .q(dq_t[bit_index]));
     dunbar_pad buffer (.pad(sdram_dq[bit_index]), .out(1'b0), .t(dq_t[bit_index]), .in(dq_in[bit_index]));
   end
 
@@ -158,19 +164,19 @@ module dunbar_top (
   assign unused_dq = ^dq_in;
 
   for (genvar bit_index = 0; bit_index < 13; bit_index++) begin : sdram_a_flop
-    dunbar_io_reg flop (.clk(sdram_clock), .rst(!sdram_rst_n), .d(1'b0), .q(sdram_a[bit_index]));
+    dunbar_io_reg flop (.clk(sdram_clock), .rst(!sdram_pins_rst_n), .d(1'b0), .q(sdram_a[bit_index]));
   end
   for (genvar bit_index = 0; bit_index < 2; bit_index++) begin : sdram_ba_flop
-    dunbar_io_reg flop (.clk(sdram_clock), .rst(!sdram_rst_n), .d(1'b0), .q(sdram_ba[bit_index]));
+    dunbar_io_reg flop (.clk(sdram_clock), .rst(!sdram_pins_rst_n), .d(1'b0), .q(sdram_ba[bit_index]));
   end
   for (genvar bit_index = 0; bit_index < 4; bit_index++) begin : sdram_dqm_flop
-    dunbar_io_reg #(.RESET(1'b1)) flop (.clk(sdram_clock), .rst(!sdram_rst_n), .d(1'b1), .q(sdram_dqm[bit_index]));
+    dunbar_io_reg #(.RESET(1'b1)) flop (.clk(sdram_clock), .rst(!sdram_pins_rst_n), .d(1'b1), .q(sdram_dqm[bit_index]));
   end
-  dunbar_io_reg                 cke_flop (.clk(sdram_clock), .rst(!sdram_rst_n), .d(1'b0), .q(sdram_cke));
-  dunbar_io_reg #(.RESET(1'b1)) cs_flop  (.clk(sdram_clock), .rst(!sdram_rst_n), .d(1'b1), .q(sdram_cs_n));
-  dunbar_io_reg #(.RESET(1'b1)) ras_flop (.clk(sdram_clock), .rst(!sdram_rst_n), .d(1'b1), .q(sdram_ras_n));
-  dunbar_io_reg #(.RESET(1'b1)) cas_flop (.clk(sdram_clock), .rst(!sdram_rst_n), .d(1'b1), .q(sdram_cas_n));
-  dunbar_io_reg #(.RESET(1'b1)) we_flop  (.clk(sdram_clock), .rst(!sdram_rst_n), .d(1'b1), .q(sdram_we_n));
+  dunbar_io_reg                 cke_flop (.clk(sdram_clock), .rst(!sdram_pins_rst_n), .d(1'b0), .q(sdram_cke));
+  dunbar_io_reg #(.RESET(1'b1)) cs_flop  (.clk(sdram_clock), .rst(!sdram_pins_rst_n), .d(1'b1), .q(sdram_cs_n));
+  dunbar_io_reg #(.RESET(1'b1)) ras_flop (.clk(sdram_clock), .rst(!sdram_pins_rst_n), .d(1'b1), .q(sdram_ras_n));
+  dunbar_io_reg #(.RESET(1'b1)) cas_flop (.clk(sdram_clock), .rst(!sdram_pins_rst_n), .d(1'b1), .q(sdram_cas_n));
+  dunbar_io_reg #(.RESET(1'b1)) we_flop  (.clk(sdram_clock), .rst(!sdram_pins_rst_n), .d(1'b1), .q(sdram_we_n));
 
   // Forwarded SDRAM clock
 `ifdef SIMULATION
