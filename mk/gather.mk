@@ -3,7 +3,8 @@
 # ----------------------------------------------------------------------------
 
 GATHER_BUILD   := $(BUILD)/gather
-GATHER_RTL      = $(RTL_PKG) $(sort $(wildcard rtl/core/gather/*.sv))
+GATHER_UNITS    = $(sort $(wildcard rtl/core/gather/*.sv)) rtl/core/lane/vcc_lane_bank_bits.sv
+GATHER_RTL      = $(RTL_PKG) $(GATHER_UNITS)
 GATHER_TOPS    := vcc_gather vcc_node_store vcc_gather_accum vcc_gather_slice
 GATHER_LINT    := verilator --lint-only -Wall rtl/lint.vlt
 
@@ -45,7 +46,7 @@ $(GATHER_OOC)/slice.json: $(GATHER_RTL) $(RTL_WRAP_FPGA)
 	@mkdir -p $(@D)
 	yosys -q -l $(GATHER_OOC)/yosys.log -p "\
 	  read_slang --top vcc_gather_slice --best-effort-hierarchy -D VCC_DP16KD_MODEL \
-	    --blackboxed-module DP16KD $(RTL_PKG) $(RTL_WRAP_FPGA) $(sort $(wildcard rtl/core/gather/*.sv)); \
+	    --blackboxed-module DP16KD $(RTL_PKG) $(RTL_WRAP_FPGA) $(GATHER_UNITS); \
 	  synth_ecp5 -top vcc_gather_slice -nowidelut -json $@.tmp; \
 	  tee -q -o $(GATHER_OOC)/stat.txt stat"
 	mv $@.tmp $@

@@ -22,7 +22,8 @@ def sources(side, divider=None):
     return ([ROOT / "rtl/lint.vlt"]
             + sorted((ROOT / "rtl/pkg").glob("*.sv"))
             + wrappers
-            + sorted((ROOT / "rtl/core/gather").glob("*.sv")))
+            + sorted((ROOT / "rtl/core/gather").glob("*.sv"))
+            + [ROOT / "rtl/core/lane/vcc_lane_bank_bits.sv"])
 
 
 def build(bench, name, files, build_dir):

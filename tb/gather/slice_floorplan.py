@@ -54,8 +54,22 @@ for bank in range(BANKS):
             ctx.constrainCellToRegion(name, region)
 
 # Accumulator bits
-# Each sticky bit connects to one bank, so the placer keeps it near that
-# bank without a constraint. Constraining the bits to the bank regions left
-# the static placer's strict legalisation running for more than seven
-# minutes, when the run was stopped.
+# Each lane's pair of sticky bits for a bank is held in a region around the
+# bank, wider and taller than its logic region so that legalisation has room.
+bits = 0
+for bank in range(BANKS):
+    low, high = columns[bank]
+    region = f"bits{bank}"
+    ctx.createRectangularRegion(region, low - 2, ROWS[0] - 5, high + 2, ROWS[1] + 5)
+    for lane in range(LANES):
+        for slot in range(2):
+            prefix = f"g_lane[{lane}].accum.g_slot[{slot}].g_bank[{bank}].u_bits."
+            names = [name for name in cells if name.startswith(prefix)]
+            if not names:
+                raise RuntimeError(f"floorplan: no cells in {prefix}")
+            for name in names:
+                ctx.constrainCellToRegion(name, region)
+            bits += len(names)
+
 print("floorplan: bank columns", columns)
+print(f"floorplan: {bits} accumulator cells beside their banks")

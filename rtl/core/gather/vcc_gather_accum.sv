@@ -47,21 +47,18 @@ module vcc_gather_accum
 
   for (genvar slot = 0; slot < 2; slot++) begin : g_slot
     for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
-      always_ff @(posedge clk or negedge rst_n)
-        if (!rst_n) begin
-          hit_bits[slot][bank] <= 1'b0;
-          err_bits[slot][bank] <= 1'b0;
-        end else if (enable) begin
-          if (box_clear[slot]) begin
-            hit_bits[slot][bank] <= 1'b0;
-            err_bits[slot][bank] <= 1'b0;
-          end else begin
-            if (returning[slot][bank] && bank_hit[bank])
-              hit_bits[slot][bank] <= 1'b1;
-            if (returning[slot][bank] && bank_err[bank])
-              err_bits[slot][bank] <= 1'b1;
-          end
-        end
+      vcc_lane_bank_bits u_bits (
+        .clk      (clk),
+        .rst_n    (rst_n),
+        .enable   (enable),
+        .clear    (box_clear[slot]),
+        .take_hit (returning[slot][bank]),
+        .take_err (returning[slot][bank]),
+        .bank_hit (bank_hit[bank]),
+        .bank_err (bank_err[bank]),
+        .hit      (hit_bits[slot][bank]),
+        .err      (err_bits[slot][bank])
+      );
     end
 
     assign box_hit[slot]  = |hit_bits[slot];

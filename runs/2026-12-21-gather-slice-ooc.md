@@ -6,9 +6,10 @@ of 2048x72 in 64 DP16KD blocks with their SECDED decoders, and four lane
 accumulators. It was synthesized with Yosys 0.69 (read_slang,
 `synth_ecp5 -nowidelut`) and placed and routed with nextpnr-ecp5 0.11.1
 (`--85k --package CABGA554 --speed 8 --out-of-context --placer static
---freq 75`, one thread, default seed). Six versions were run. None reaches
-75 MHz. The best reaches 67.49 MHz, which is 14.82 ns against the 20 ns of
-the 50 MHz core clock.
+--freq 75`, one thread, default seed). Ten versions were run. None reaches
+75 MHz. The best, run 10, reaches 70.96 MHz, and run 9, whose RTL is
+committed, 69.15 MHz, which is 14.46 ns against the 20 ns of the 50 MHz core
+clock.
 
 ## Decoder depth
 
@@ -70,6 +71,10 @@ The following table gives each run.
 | 4 | class from the decoded halves, kept syndrome level, accumulator in halves | 63.73 | 15.69 | 11 | 9.45 |
 | 5 | accumulator bits constrained beside the banks | stopped | | | |
 | 6 | one sticky bit per bank, bits unconstrained | 67.49 | 14.82 | 10 | 8.75 |
+| 7 | class from the two syndrome half weights, class kept off bank_hit | 70.73 | 14.14 | 10 | 8.07 |
+| 8 | run 7 with every level of the 64-bit OR kept | 66.09 | 15.13 | 11 | 8.89 |
+| 9 | run 7 with each bank's accumulator bits in a region around the bank | 69.15 | 14.46 | 10 | 8.40 |
+| 10 | run 9 with no kept wires in the decoder | 70.96 | 14.09 | 10 | 8.03 |
 
 The path of run 6 is the EBR clock-to-out (4.26 ns), nine LUT levels in the
 bank (two syndrome levels, one merged with the half decode, the error class,
@@ -77,14 +82,47 @@ the mask test and a three-level OR into which the error class enters) and one
 in the accumulator. Routing is 59% of it, 0.7 to 1.2 ns a hop, and the hop
 from bank 7 to its accumulator bit still spans 18 columns.
 
+## Error class
+
+In run 6 the error class still took the longest route, through a table of
+the decoded halves and into the last level of the hit OR. The eight
+weight-five columns of the (72,64) code were then chosen with one half all
+ones (specification section 2.5). A syndrome's class is then a function of
+the weights of its two halves, which is one LUT of a parity and a flag from
+each half. The bank's hit no longer carries the class either, because the
+lane already counts bank_err as a hit. Run 7 gained 3.2 MHz and moved the
+critical path to the hit OR.
+
+```
+Info:   clk-to-q  4.26  4.26 Source gather.g_bank[0].unit.memory.array.g_row[0].g_column[2].tile.ebr.DOB0
+Info: 6.06 ns logic, 8.07 ns routing
+ERROR: Max frequency for clock 'clk': 70.73 MHz (FAIL at 75.00 MHz)
+```
+
+Synthesis still builds the half decode in two levels and the 64-bit OR in
+four. Run 8 kept every level of the OR as a named wire, and the path grew a
+level, because ABC maps the pieces between kept wires as separate cones with
+slack to spare and recovers area in them. Run 8 was reverted.
+
+## Accumulator bits beside the banks
+
+From run 9 each lane's hit and error bits for a bank are one kept module
+(vcc_lane_bank_bits, shared with the lane), so the floorplan can hold them
+in a region around their bank, two columns wider and five rows taller than
+the bank's blocks. Legalisation finished at once, unlike run 5, whose
+regions were the narrow bank rectangles. The hop into the bit fell to
+0.8 ns, but the bank's own hops grew on this placement and the path stayed
+at ten levels. Run 10 dropped every kept wire in the decoder. ABC then built
+the syndrome in four levels and the OR in three, again ten levels in all.
+Runs 9 and 10 are within the spread of one seed of run 7, and the committed
+RTL is that of run 9.
+
 ## Not met and not checked
 
-75 MHz is not met, and the target stands. The remaining levels are the ones
-that a 72-bit correction needs with four-input LUTs: three for the syndrome,
-one for the column match, one for the masked bit, three for the 64-bit OR and
-one for the uncorrectable term. What is left to try is placing the
-accumulator bits beside their banks in a way that the placer can legalise,
-and a layout with each bank in one EBR row. Only the default seed was run.
-The full device flattens the hierarchy, so this floorplan does not yet apply
-there, and the full-device timing of the gather path is not part of this
-record.
+75 MHz is not met, and the target stands. A 72-bit correction needs eight
+levels of four-input LUTs in the bank: three for the syndrome, one for the
+column match, one for the masked bit and three for the 64-bit OR. Synthesis
+builds nine, and the accumulator adds one. What is left to try is holding
+synthesis to eight levels without cutting its cones and a layout with each
+bank in one EBR row. Only the default seed was run. The full-device timing of the gather path is in
+runs/2026-12-21-full-pnr-read-path.md.
