@@ -19,11 +19,13 @@ BANK_X     = (31, 93)
 # Sites
 # ----------------------------------------------------------------------------
 sites = {"DP16KD": {}, "MULT18X18D": {}}
+site_x = {}
 for bel in ctx.getBels():
     kind = ctx.getBelType(bel)
     if kind in sites:
         location = ctx.getBelLocation(bel)
         sites[kind].setdefault(location.y, []).append((location.x, str(bel)))
+        site_x[str(bel)] = location.x
 for rows in sites.values():
     for row in rows.values():
         row.sort()
@@ -73,10 +75,13 @@ def cells_of(prefix, kind):
 # one pair on each EBR row. Each lane then reaches half of its banks on its
 # own side, and no part of the die carries the whole crossbar. With all
 # eight banks in the middle rows, the router stalled on the crossbar.
+bank_columns = []
 for bank in range(BANKS):
     prefix = f"core.u_gather.g_bank[{bank}].unit."
     blocks = [f"{prefix}memory.array.g_row[0].g_column[{column}].tile.ebr" for column in range(8)]
-    fix(blocks, take("DP16KD", EBR_ROWS[bank // 2], BANK_X[bank % 2], 8))
+    bels = take("DP16KD", EBR_ROWS[bank // 2], BANK_X[bank % 2], 8)
+    fix(blocks, bels)
+    bank_columns.append((min(site_x[bel] for bel in bels), max(site_x[bel] for bel in bels)))
 
 node_blocks = cells_of("core.u_node_store.", "DP16KD")
 if len(node_blocks) != 16:
@@ -113,4 +118,27 @@ for lane in range(LANES):
             raise RuntimeError(f"floorplan: no {kind} in {prefix}{unit}")
         fix(names, take(kind, row, centre, len(names)))
 
+# ----------------------------------------------------------------------------
+# Lane accumulator bits
+# ----------------------------------------------------------------------------
+# Each lane's sticky hit and error bits of a bank end the gather read path.
+# They are kept in a region around their bank, so that the wire across the
+# die to the lane is on the registered side.
+bits = 0
+for bank in range(BANKS):
+    x0, x1 = bank_columns[bank]
+    row = EBR_ROWS[bank // 2]
+    region = f"bank{bank}"
+    ctx.createRectangularRegion(region, x0 - 2, row - 5, x1 + 2, row + 5)
+    for lane in range(LANES):
+        for slot in range(2):
+            prefix = f"core.g_lane[{lane}].u_lane.g_slot[{slot}].g_bank[{bank}].u_bits."
+            names = [name for name in cells if name.startswith(prefix)]
+            if not names:
+                raise RuntimeError(f"floorplan: no cells in {prefix}")
+            for name in names:
+                ctx.constrainCellToRegion(name, region)
+            bits += len(names)
+
 print(f"floorplan: {len(used)} blocks fixed")
+print(f"floorplan: {bits} accumulator cells beside their banks")

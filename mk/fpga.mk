@@ -31,10 +31,14 @@ fpga-synth: $(FPGA_BUILD)/$(FPGA_TOP).json
 $(FPGA_BUILD)/synth.sha: FORCE
 	$(call input_hash,$(FPGA_SOURCES) mk/fpga.mk)
 
+# The hierarchy is read so that the modules marked keep_hierarchy (the gather
+# banks and the lanes' result bits) stay whole, which holds their logic depth
+# and gives the floorplan stable cell names.
 $(FPGA_BUILD)/$(FPGA_TOP).json: $(FPGA_BUILD)/synth.sha $(DP16KD_DECL)
 	yosys -q -l $(FPGA_BUILD)/synth.log -p "\
 	  read_verilog -lib +/ecp5/cells_sim.v; \
-	  read_slang --top $(FPGA_TOP) $(ECP5_CELLS)/cells_bb.v $(DP16KD_DECL) $(FPGA_SOURCES); \
+	  read_slang --top $(FPGA_TOP) --best-effort-hierarchy $(ECP5_CELLS)/cells_bb.v $(DP16KD_DECL) \
+	    $(FPGA_SOURCES); \
 	  synth_ecp5 -top $(FPGA_TOP) -nowidelut -json $@.tmp; \
 	  tee -q -o $(FPGA_BUILD)/synth_stat.txt stat"
 	mv $@.tmp $@

@@ -30,7 +30,8 @@ $(NET_DECL): $(ECP5_CELLS)/cells_sim.v | netlist-tools
 
 # The commands of fpga-synth, with the netlist written as Verilog
 NET_SCRIPT   := read_verilog -lib +/ecp5/cells_sim.v; \
-                read_slang --top $(FPGA_TOP) $(ECP5_CELLS)/cells_bb.v $(NET_DECL) $(FPGA_SOURCES); \
+                read_slang --top $(FPGA_TOP) --best-effort-hierarchy $(ECP5_CELLS)/cells_bb.v $(NET_DECL) \
+                  $(FPGA_SOURCES); \
                 synth_ecp5 -top $(FPGA_TOP) -nowidelut; \
                 tee -q -o $(NET_BUILD)/synth_stat.txt stat
 

@@ -144,3 +144,11 @@ in the quarter of the die around its own blocks. The host bridge lies along
 the left edge next to the FIFO pins, and the rest of the core takes the
 middle columns.
 
+The sticky hit and error bits that each lane keeps for a bank
+(vcc_lane_bank_bits, section 4.5) end the gather read path, so all 64
+instances are held in a region around their bank's blocks, two columns
+wider than the blocks and five rows above and below their row. The wire
+across the die to the lane then starts from a register. Synthesis keeps the
+hierarchy of the banks and of these bits, which gives their cells stable
+names.
+

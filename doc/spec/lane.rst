@@ -158,7 +158,9 @@ box slot of each granted word. In the next cycle the bank_hit and bank_err
 of each bank that it registered as granted set a sticky bit of that bank in
 the matching box slot. The box's hit and error are the OR of its bits. The
 bits end the gather read path, so only the registered qualifier and one
-level of logic stand before them. An error is not recorded for a box that
+level of logic stand before them. Each bank's pair of bits in a slot is one
+vcc_lane_bank_bits instance, which the floorplan places beside the bank
+(section 1.4). An error is not recorded for a box that
 has already stopped.
 
 A box retires when its marker has reached the window, the window holds none
