@@ -121,11 +121,14 @@ its make target and its case names.
        out-of-context run could not see the return across the die.
      - medium
      - The read path is timed as one slice of crossbar, banks and
-       accumulators, and the floorplan puts each decode beside its EBRs.
+       accumulators, and the floorplan puts each decode beside its EBRs
+       and each lane's result bits for a bank beside that bank. The code's
+       weight-five columns make the error class one LUT, and the class is
+       kept off bank_hit.
      - make gather-ooc, recorded in runs/2026-12-21-gather-slice-ooc.md
-       (67.49 MHz, short of the 75 MHz target), and make fpga-seeds,
-       recorded in runs/2026-12-21-full-pnr-floorplan.md, where the read
-       path is the core's critical path on every seed and meets 20 ns
+       (70.96 MHz at best, short of the 75 MHz target), and make
+       fpga-seeds, recorded in runs/2026-12-21-full-pnr-read-path.md, where
+       the read path takes 14.5 to 15.8 ns of the 20 ns period
    * - R12
      - Two EBRs per lane gave one 144-bit span entry every two cycles, so a
        400-word box needed 800 cycles of its 500.

@@ -75,17 +75,17 @@ record and the commit that produced them.
 
 | Requirement | State | Figure | Run and commit |
 |---|---|---|---|
-| Whole function at full size: 4 lanes, 8 banks of 2048x72, 8192x36 node store, scheduler, loader, register bus, host bridge | built, placed and routed | 96 DP16KD, 68 MULT18X18D, 53,592 logic cells (64%), 30,581 flops | runs/2026-12-21-full-pnr-floorplan.md at 85cf2c4 |
+| Whole function at full size: 4 lanes, 8 banks of 2048x72, 8192x36 node store, scheduler, loader, register bus, host bridge | built, placed and routed | 96 DP16KD, 68 MULT18X18D, 53,115 logic cells (64%), 30,583 flops | runs/2026-12-21-full-pnr-read-path.md at d06aae3 |
 | Trace capture and SDRAM controller | not built | SDRAM pins placed and held inactive; TRACE_READ answers UNBUILT | specification section 8 is the unit's contract |
 | 50,000 collision-free poses/s at 50 MHz, axis-aligned | met in simulation | 101,214 poses/s | runs/2026-12-21-rate-runs.md, RTL 46b1249 and 45c62af |
 | 50,000 collision-free poses/s at 50 MHz, random orientation | met in simulation | 59,659 poses/s | runs/2026-12-21-rate-runs.md, RTL 46b1249 and 45c62af |
 | No missed collision (conservative rasterization) | met in the model and by the lane against the model | 0 misses in 98,000 random boxes and 8,721 grazing placements | make model-test at 5ad257c |
 | Mean words per box (24-voxel cubes) | measured | 402.2 axis-aligned, 505.1 random orientation, 672 at the worst orientation found | specification section 10.2, make model-rates at 5ad257c |
 | False-hit rate against exact overlap | measured | 0.25% axis-aligned, 1.65% random (extra voxels 0.39% and 3.29% of touched) | specification section 10.5, make model-rates at 5ad257c |
-| Every clock met on the device, full design | met on seeds 1 to 4 | core 54.77 to 57.09 MHz (50), host 115.46 to 127.19 (100), SDRAM 162.58 to 188.71 (133.33), osc 376.79 to 396.83 (25) | make fpga-seeds, runs/2026-12-21-full-pnr-floorplan.md at 85cf2c4 |
-| Hold timing | checked on every routed seed, full design not yet rerun | to be filled from the next full run | make fpga-seeds; make timing-probes shows a hold violation caught |
-| Every clock crossing listed, synchronized and bounded in the routed delays | checked on every routed seed, full design not yet rerun | to be filled from the next full run | make fpga-seeds; make timing-probes shows a plain-flop crossing and two bound violations caught |
-| Gather read path out of context at 75 MHz | not met | 67.49 MHz best of six runs (14.82 ns against the 20 ns core period) | runs/2026-12-21-gather-slice-ooc.md |
+| Every clock met on the device, full design | met on seeds 1 to 4 | core 61.56 to 63.88 MHz (50), host 122.37 to 133.40 (100), SDRAM 139.74 to 148.46 (133.33), osc 329.06 to 346.62 (25) | make fpga-seeds, runs/2026-12-21-full-pnr-read-path.md at d06aae3 |
+| Hold timing | met on seeds 1 to 4 as nextpnr analyses it | no hold violation reported; margin not printed | make fpga-seeds, runs/2026-12-21-full-pnr-read-path.md at d06aae3; make timing-probes shows a violation caught |
+| Every clock crossing listed, synchronized and bounded in the routed delays | met on seeds 1 to 4 | 53 arcs in 12 groups, all into synchronizers, longest 2.90 ns (bounds 7.5 to 20 ns) | make fpga-seeds, runs/2026-12-21-full-pnr-read-path.md at d06aae3; make timing-probes shows a plain-flop crossing and two bound violations caught |
+| Gather read path out of context at 75 MHz | not met | 70.96 MHz best of ten runs, 69.15 MHz for the committed RTL (14.46 ns against the 20 ns core period) | runs/2026-12-21-gather-slice-ooc.md at 4770cb7 |
 | Lane out of context at 75 MHz | met | 89.25 and 92.00 MHz | runs/2026-12-21-lane-ooc.md at 45c62af |
 | Host bridge out of context at 133 MHz | met | 167.28 and 169.69 MHz | runs/2026-12-21-bridge-ooc.md at bb1f072 |
 | Pins: host FIFO left (banks 6, 7), SDRAM right (2, 3), LVCMOS33, I/O register on every interface signal | met | 116 pins, 112 I/O-cell flops | make fpga-pack (pin check) |
@@ -96,28 +96,29 @@ record and the commit that produced them.
 | Line coverage of 90% | met | 95.86% (1,690 of 1,763 lines) | make tb-coverage at 311b320; runs/2026-12-21-coverage-netlist.md |
 | Smoke test on the synthesized netlist | pass | smoke case, 37 responses checked; a planted inverted LUT is caught | make tb-netlist, RTL of 3c7ce73; runs/2026-12-21-coverage-netlist.md |
 | Planted faults caught by CI | met | 8 of 8 rows caught, two of them in the constraints | make mutants in make test at a0d07ff; runs/2026-12-21-mutants.md |
-| Bitstream packs | met | 1.38 MB, full design, seed 1 | ecppack as in make fpga-bit, runs/2026-12-21-full-pnr-floorplan.md at 85cf2c4 |
+| Bitstream packs | met | 1.38 MB, full design, seed 1 | ecppack as in make fpga-bit, runs/2026-12-21-full-pnr-read-path.md at d06aae3 |
 
 ## Known issues
 
 Each item is a missed target, a failing or missing check, or a weakness,
 with its reason.
 
-1. The core clock meets 50 MHz on the full device with only 1.74 to 2.48 ns
-   of margin on the four seeds, far less than the third kept in the unit
-   runs (runs/2026-12-21-full-pnr-floorplan.md). The margin is spent in the
-   gather read path. Its LUT levels are now nearly all in the bank's SECDED
-   error class, and about 11 ns of it is routing, because every lane takes
-   results from eight banks spread over the die. Per-bank accumulator bits
-   in the lane gained 0.1 to 1.6 MHz. The design routes only with the
-   floorplan and router1, and router2 stalls near 200 to 500 overused
-   wires.
-2. The gather read path misses its out-of-context target of 75 MHz after six
-   runs with three different fixes (decoder structure, floorplan,
-   accumulator form). The best is 67.49 MHz. What limits it is the depth of a
-   72-bit correction in four-input LUTs (nine levels in the bank) and 59% of
-   routing delay. On the full device it is the core's critical path and
-   meets the 20 ns period (item 1).
+1. The core clock meets 50 MHz on the full device with 3.76 to 4.35 ns of
+   margin on the four seeds (61.56 to 63.88 MHz), less than the third kept
+   in the unit runs (runs/2026-12-21-full-pnr-read-path.md). The gather
+   read path takes 14.5 to 15.8 ns of it, nearly two thirds routing, and on
+   three seeds the worst path is now in lane and responder control. The
+   design routes only with the floorplan and router1, and router2 stalled
+   near 200 to 500 overused wires on the earlier netlist.
+2. The gather read path misses its out-of-context target of 75 MHz after ten
+   runs with five different fixes (decoder structure, floorplan,
+   accumulator form, an error class from the syndrome half weights, the
+   accumulator bits beside their banks). The best is 70.96 MHz, and the
+   committed RTL gives 69.15 MHz on the default seed. What limits it is the
+   depth of a 72-bit correction in four-input LUTs, eight levels at best
+   and nine as synthesis builds them, and about 58% of routing delay
+   (runs/2026-12-21-gather-slice-ooc.md). On the full device it meets the
+   20 ns period with at least 4.2 ns to spare (item 1).
 3. The lanes use about 9,100 LUT equivalents each, about 14% above the
    estimate of the requirements, mostly in the span evaluator's 84 row
    adders for two words a cycle (runs/2026-12-21-lane-ooc.md). The
@@ -129,17 +130,19 @@ with its reason.
    between unrelated clocks and the paths to and from the pins are outside
    it, and no derating is applied to its delays. It prints nothing about
    hold when there is no violation, so `tools/pnr_summary.py` reads the
-   absence as zero only in a log that finished normally. The hold result of
-   the full design is to be filled from the next full run.
+   absence as zero only in a log that finished normally. None of the four
+   seeds of commit d06aae3 reported a hold violation
+   (runs/2026-12-21-full-pnr-read-path.md). Because passing paths are not
+   printed, the hold margin itself is not known.
 5. The trace capture, trigger and SDRAM controller are not built. The
    testbench lists the two trace cases of review finding R6 as not built,
    and the crossing of trace records is not yet in the design.
-6. CI runs each top-level case on seed 1 only. Seeds 1 to 20 of the 28 CI
-   cases were run once by hand at 33bf85b and all passed, after two
+6. CI runs each of the 28 top-level cases on seeds 1 to 10 (280 runs).
+   Seeds 11 to 20 were run once by hand at 33bf85b and all passed, after two
    start-up artifacts of the two-state simulation were removed (seeds 3, 4
-   and 10 failed before). On the netlist the core port probe is not bound, so r1_clock_stop fails there
-   and the check that the core accepts no request word in reset is not
-   made. The netlist simulation has no delays, and its flops start at
+   and 10 failed before). On the netlist the core port probe is not bound,
+   so r1_clock_stop fails there and the check that the core accepts no
+   request word in reset is not made. The netlist simulation has no delays, and its flops start at
    their reset values.
 7. The worst orientation found needs 672 words a box, above the plan's 600.
    A pose of eight such boxes runs at 51,760 poses/s in simulation; the rate
@@ -172,5 +175,17 @@ with its reason.
 16. The crossing check (`tools/crossing_check.py`, run on every routed
     seed) sees only what nextpnr times. The PLL lock outputs are not timed,
     so their synchronizers are not in its report, and the arcs to output
-    pins are counted but left to the interface budgets. The crossing
-    figures of the full design are to be filled from the next full run.
+    pins are counted but left to the interface budgets. On the four seeds
+    of commit d06aae3 it found 53 arcs in 12 groups, every one into a
+    synchronizer and within its bound (longest 2.90 ns from the reset pin,
+    1.70 ns between clock domains). The trigger pin's synchronizer is
+    removed by synthesis while the trace unit is not built.
+17. The SDRAM clock meets 133.33 MHz with 0.34 to 0.92 ns of margin on the
+    four seeds (139.74 to 148.46 MHz). Its worst path is the reset of the 54
+    SDRAM pin registers, fanned out across banks 2 and 3 from one flop; the
+    release stage of its own (commit bbb8d0f) was still placed at the top
+    of the die. The SDRAM controller will replace this reset.
+18. Keeping a wire in the gather decoder holds that net but not the logic
+    depth around it, because ABC maps the pieces between kept wires for
+    area. Kept levels of the 64-bit OR made the read path one level deeper
+    out of context (runs/2026-12-21-gather-slice-ooc.md, run 8).

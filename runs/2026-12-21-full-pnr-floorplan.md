@@ -156,6 +156,9 @@ the middle and the left edge.
 ## 6. Not checked
 
 Hold time is not checked, because nextpnr-ecp5 0.11.1 does not report it.
+(This was wrong. nextpnr-ecp5 0.11.1 analyses hold and prints only the
+paths that fail, and these logs have none. make timing-probes shows a
+violation being reported.)
 The core clock's margin is 2.48 ns on seed 1 and 1.74 ns on seed 4, the
 worst, against a 20 ns period. That is well below the third that the unit
 runs keep, and it is spent in the gather read path. The floorplan was
