@@ -69,8 +69,8 @@ their inputs changes, not their dates.
 
 ## Status
 
-`make test` on a clean clone of commit a0d07ff, run as CI runs it with an
-empty HOME, ended with `3199 passed, 0 failed` in about 10 minutes. The figures below name the run
+`make test` on a clean clone of commit 3bb67ec, run as CI runs it with an
+empty HOME, ended with `3458 passed, 0 failed` in 10 minutes 46 seconds. The figures below name the run
 record and the commit that produced them.
 
 | Requirement | State | Figure | Run and commit |
@@ -90,12 +90,12 @@ record and the commit that produced them.
 | Host bridge out of context at 133 MHz | met | 167.28 and 169.69 MHz | runs/2026-12-21-bridge-ooc.md at bb1f072 |
 | Pins: host FIFO left (banks 6, 7), SDRAM right (2, 3), LVCMOS33, I/O register on every interface signal | met | 116 pins, 112 I/O-cell flops | make fpga-pack (pin check) |
 | Protocol models (link, gather pipeline) | pass | 628,912 and 111,228 states, planted faults caught | runs/2026-12-21-protocol-models.md |
-| ASIC and FPGA wrapper sets cycle for cycle | met in simulation | core ports identical for 15,239 cycles with the model's scoreboard; gather 30,000 cycles | make tb-lockstep, make gather-test, both in make test at a0d07ff |
-| Top-level testbench against the model (short frames, stalls, errors, resets, drifting clocks) | pass | 28 cases passed, 2 trace cases not built | make tb in make test at a0d07ff |
-| Four-state run after reset (Icarus) | pass | no unknown control output | make tb-fourstate in make test at a0d07ff |
+| ASIC and FPGA wrapper sets cycle for cycle | met in simulation | core ports identical for 15,239 cycles with the model's scoreboard; gather 30,000 cycles | make tb-lockstep, make gather-test, both in make test at 3bb67ec |
+| Top-level testbench against the model (short frames, stalls, errors, resets, drifting clocks) | pass | 28 cases on seeds 1 to 10, 280 runs passed, 2 trace cases not built | make tb in make test at 3bb67ec |
+| Four-state run after reset (Icarus) | pass | no unknown control output | make tb-fourstate in make test at 3bb67ec |
 | Line coverage of 90% | met | 95.86% (1,690 of 1,763 lines) | make tb-coverage at 311b320; runs/2026-12-21-coverage-netlist.md |
 | Smoke test on the synthesized netlist | pass | smoke case, 37 responses checked; a planted inverted LUT is caught | make tb-netlist, RTL of 3c7ce73; runs/2026-12-21-coverage-netlist.md |
-| Planted faults caught by CI | met | 8 of 8 rows caught, two of them in the constraints | make mutants in make test at a0d07ff; runs/2026-12-21-mutants.md |
+| Planted faults caught by CI | met | 8 of 8 rows caught, two of them in the constraints | make mutants in make test at 3bb67ec; runs/2026-12-21-mutants.md |
 | Bitstream packs | met | 1.38 MB, full design, seed 1 | ecppack as in make fpga-bit, runs/2026-12-21-full-pnr-read-path.md at d06aae3 |
 
 ## Known issues
