@@ -93,8 +93,8 @@ record and the commit that produced them.
 | ASIC and FPGA wrapper sets cycle for cycle | met in simulation | core ports identical for 15,239 cycles with the model's scoreboard; gather 30,000 cycles | make tb-lockstep, make gather-test, both in make test at 3bb67ec |
 | Top-level testbench against the model (short frames, stalls, errors, resets, drifting clocks) | pass | 28 cases on seeds 1 to 10, 280 runs passed, 2 trace cases not built | make tb in make test at 3bb67ec |
 | Four-state run after reset (Icarus) | pass | no unknown control output | make tb-fourstate in make test at 3bb67ec |
-| Line coverage of 90% | met | 95.86% (1,690 of 1,763 lines) | make tb-coverage at 311b320; runs/2026-12-21-coverage-netlist.md |
-| Smoke test on the synthesized netlist | pass | smoke case, 37 responses checked; a planted inverted LUT is caught | make tb-netlist, RTL of 3c7ce73; runs/2026-12-21-coverage-netlist.md |
+| Line coverage of 90% | met | 95.69% (1,756 of 1,835 lines) | make tb-coverage at 3bb67ec (95.86% at 311b320, runs/2026-12-21-coverage-netlist.md) |
+| Smoke test on the synthesized netlist | pass | smoke case, 37 responses checked; a planted inverted LUT is caught | make tb-netlist and tb-netlist-planted at 3bb67ec, on the netlist with the kept hierarchy (runs/2026-12-21-coverage-netlist.md for the method) |
 | Planted faults caught by CI | met | 8 of 8 rows caught, two of them in the constraints | make mutants in make test at 3bb67ec; runs/2026-12-21-mutants.md |
 | Bitstream packs | met | 1.38 MB, full design, seed 1 | ecppack as in make fpga-bit, runs/2026-12-21-full-pnr-read-path.md at d06aae3 |
 
