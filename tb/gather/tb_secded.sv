@@ -60,7 +60,7 @@ module tb_secded;
 
   assign base36     = BASES[round][34 +: 29];
   assign syndrome36 = step[6:0];
-  assign word36     = {check36(base36) ^ syndrome36, base36};
+  assign word36     = {secded36_check(base36) ^ syndrome36, base36};
 
   vcc_secded_decode #(
     .DATA    (SECDED36_DATA),
@@ -90,26 +90,22 @@ module tb_secded;
     return -1;
   endfunction
 
-  function automatic logic [6:0] check36(logic [28:0] data);
-    logic [6:0] check;
-    for (int row = 0; row < 7; row++)
-      check[row] = ^(data & SECDED36_ROW[row * 29 +: 29]);
-    return check;
+  // Both codes follow one rule: zero, one check bit or a data column is
+  // correctable, and only a nonzero correctable syndrome counts as corrected
+  function automatic logic class_ok(int syndrome, int column, logic uncorrectable, logic corrected);
+    logic correctable = syndrome == 0 || $countones(syndrome) == 1 || column >= 0;
+    return uncorrectable == !correctable && corrected == (correctable && syndrome != 0);
   endfunction
 
   function automatic logic brick_ok();
-    int   column      = column_of72(syndrome72);
-    logic zero        = syndrome72 == 0;
-    logic correctable = zero || $countones(syndrome72) == 1 || column >= 0;
-    return uncorrectable72 == !correctable && corrected72 == (correctable && !zero)
+    int column = column_of72(syndrome72);
+    return class_ok(int'(syndrome72), column, uncorrectable72, corrected72)
         && data72 == (column >= 0 ? base72 ^ (64'd1 << column) : base72);
   endfunction
 
   function automatic logic node_ok();
-    int   column      = column_of36(syndrome36);
-    logic zero        = syndrome36 == 0;
-    logic correctable = zero || $countones(syndrome36) == 1 || column >= 0;
-    return uncorrectable36 == !correctable && corrected36 == (correctable && !zero)
+    int column = column_of36(syndrome36);
+    return class_ok(int'(syndrome36), column, uncorrectable36, corrected36)
         && data36 == (column >= 0 ? base36 ^ (29'd1 << column) : base36);
   endfunction
 
