@@ -30,15 +30,8 @@ for rows in sites.values():
     for row in rows.values():
         row.sort()
 
-# The cell map's iterator does not support a plain for loop, so step it.
-cells = {}
-iterator = iter(ctx.cells)
-while True:
-    try:
-        item = next(iterator)
-    except StopIteration:
-        break
-    cells[item.first] = item.second
+exec(open("constraints/floorplan_common.py").read())
+cells = cell_map()
 
 used = set()
 
@@ -128,17 +121,9 @@ bits = 0
 for bank in range(BANKS):
     x0, x1 = bank_columns[bank]
     row = EBR_ROWS[bank // 2]
-    region = f"bank{bank}"
-    ctx.createRectangularRegion(region, x0 - 2, row - 5, x1 + 2, row + 5)
-    for lane in range(LANES):
-        for slot in range(2):
-            prefix = f"core.g_lane[{lane}].u_lane.g_slot[{slot}].g_bank[{bank}].u_bits."
-            names = [name for name in cells if name.startswith(prefix)]
-            if not names:
-                raise RuntimeError(f"floorplan: no cells in {prefix}")
-            for name in names:
-                ctx.constrainCellToRegion(name, region)
-            bits += len(names)
+    prefixes = [f"core.g_lane[{lane}].u_lane.g_slot[{slot}].g_bank[{bank}].u_bits."
+                for lane in range(LANES) for slot in range(2)]
+    bits += hold_in_region(cells, f"bank{bank}", (x0 - 2, row - 5, x1 + 2, row + 5), prefixes)
 
 print(f"floorplan: {len(used)} blocks fixed")
 print(f"floorplan: {bits} accumulator cells beside their banks")

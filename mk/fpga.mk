@@ -6,6 +6,7 @@ FPGA_BUILD   := $(BUILD)/fpga
 FPGA_TOP     := dunbar_top
 FPGA_LPF     := constraints/$(FPGA_TOP).lpf
 FPGA_PLAN    := constraints/floorplan.py
+FPGA_PLAN_IN := $(FPGA_PLAN) constraints/floorplan_common.py
 FPGA_SEED    := $(shell cat constraints/nextpnr.seed)
 FPGA_SEEDS   := $(FPGA_SEED) 2 3 4
 FPGA_DEVICE  := --85k --package CABGA554 --speed 8
@@ -61,7 +62,7 @@ $(FPGA_BUILD)/pack.log: $(FPGA_BUILD)/pack.sha
 # The floorplan is applied to the packed design, so that a renamed block
 # fails here rather than an hour into place and route
 $(FPGA_BUILD)/floorplan.sha: $(FPGA_BUILD)/$(FPGA_TOP).json FORCE
-	$(call input_hash,$(FPGA_BUILD)/$(FPGA_TOP).json $(FPGA_LPF) $(FPGA_PLAN) tools/floorplan_check.py mk/fpga.mk)
+	$(call input_hash,$(FPGA_BUILD)/$(FPGA_TOP).json $(FPGA_LPF) $(FPGA_PLAN_IN) tools/floorplan_check.py mk/fpga.mk)
 
 $(FPGA_BUILD)/floorplan.log: $(FPGA_BUILD)/floorplan.sha
 	$(NEXTPNR) --json $(FPGA_BUILD)/$(FPGA_TOP).json --run tools/floorplan_check.py > $@.tmp 2>&1 \
@@ -81,7 +82,7 @@ fpga-pnr: $(FPGA_BUILD)/seed-$(FPGA_SEED)/crossings.txt
            $(FPGA_BUILD)/seed-%/crossings.sha
 
 $(FPGA_BUILD)/seed-%/pnr.sha: $(FPGA_BUILD)/$(FPGA_TOP).json FORCE
-	$(call input_hash,$(FPGA_BUILD)/$(FPGA_TOP).json $(FPGA_LPF) $(FPGA_PLAN) mk/fpga.mk)
+	$(call input_hash,$(FPGA_BUILD)/$(FPGA_TOP).json $(FPGA_LPF) $(FPGA_PLAN_IN) mk/fpga.mk)
 
 # The floorplan fixes the banks, node store and lane blocks before the static
 # placer runs. router2 stalls near 500 overused wires on this placement, where

@@ -24,15 +24,8 @@ for row in ROWS:
     start = (len(row_sites) - width) // 2
     chosen[row] = row_sites[start:start + width]
 
-# The cell map's iterator does not support a plain for loop, so step it.
-cells = {}
-iterator = iter(ctx.cells)
-while True:
-    try:
-        item = next(iterator)
-    except StopIteration:
-        break
-    cells[item.first] = item.second
+exec(open("constraints/floorplan_common.py").read())
+cells = cell_map()
 
 columns = []
 for bank in range(BANKS):
@@ -59,17 +52,9 @@ for bank in range(BANKS):
 bits = 0
 for bank in range(BANKS):
     low, high = columns[bank]
-    region = f"bits{bank}"
-    ctx.createRectangularRegion(region, low - 2, ROWS[0] - 5, high + 2, ROWS[1] + 5)
-    for lane in range(LANES):
-        for slot in range(2):
-            prefix = f"g_lane[{lane}].accum.g_slot[{slot}].g_bank[{bank}].u_bits."
-            names = [name for name in cells if name.startswith(prefix)]
-            if not names:
-                raise RuntimeError(f"floorplan: no cells in {prefix}")
-            for name in names:
-                ctx.constrainCellToRegion(name, region)
-            bits += len(names)
+    prefixes = [f"g_lane[{lane}].accum.g_slot[{slot}].g_bank[{bank}].u_bits."
+                for lane in range(LANES) for slot in range(2)]
+    bits += hold_in_region(cells, f"bits{bank}", (low - 2, ROWS[0] - 5, high + 2, ROWS[1] + 5), prefixes)
 
 print("floorplan: bank columns", columns)
 print(f"floorplan: {bits} accumulator cells beside their banks")
