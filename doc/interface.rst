@@ -96,7 +96,7 @@ busy.
 ====================
 
 The core is vcc_core. Every port is in the core clock, and every output is
-driven from a register or, in a build without the trace unit, held constant.
+driven from a register.
 A transfer on a valid and ready pair takes place at a rising edge of clk at
 which both are high. The ports are given in the following table.
 
@@ -120,8 +120,18 @@ link_fault      out        1      a packet or drain timeout has expired
 trigger_in      in         1      external trigger, one-cycle pulse, synchronized in the shell
 trigger_out     out        1      trace trigger output
 status          out        8      status LED bits of section 1.3
-trace_valid     out        1      trace_record holds a record
-trace_record    out        32     trace record (specification, section 8.1)
+trace_up        in         1      SDRAM side out of reset and initialized
+capture_valid   out        1      a capture entry is offered
+capture_ready   in         1      the capture FIFO takes the entry
+capture_entry   out        36     record or marker (specification, section 8.8)
+snapshot_valid  in         1      a status snapshot is presented for one cycle
+snapshot        in         55     SDRAM-side capture status (specification, section 8.8)
+read_valid      out        1      a trace read command is offered
+read_ready      in         1      the SDRAM side takes the command
+read_command    out        33     first address 23:0, record count 32:24
+record_valid    in         1      a record read from the SDRAM is offered
+record_ready    out        1      the core takes the record
+record_data     in         32     record read from the SDRAM
 ==============  =========  =====  ==========================================================
 
 A request packet starts with the word marked req_first and ends with the

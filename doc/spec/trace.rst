@@ -157,40 +157,52 @@ The host reads the buffer with TRACE_READ (section 7.1), which gives a first
 address and a count of 1 to 256 records. The addresses are taken modulo
 2^24, so a read can cross the end of the buffer. A read is carried out only
 when capture is idle or stopped, and it reads the buffer without changing it.
-A read while capture is armed or triggered is answered with status ABORTED,
-and capture goes on. Every response to a TRACE_READ with a legal count has
-1 + count words whatever its status, and filler words take the place of the
-records when the status is not OK.
+Every response to a TRACE_READ with a legal count has 1 + count words
+whatever its status, and filler words take the place of the records when the
+status is not OK. The status is decided when the dispatcher takes the read,
+as in the following table.
 
-A read that is not aborted is answered with status OK and its records in
-address order. No record equals the filler word 0xDEADDEAD, because the bank
-2 code of that word would be 6, so filler can always be told from records.
+===========================================  ===========  =====================
+Condition when the read is taken             Status       Words after the header
+===========================================  ===========  =====================
+SDRAM side in reset or not yet initialized   IN_RESET     count filler words
+Capture armed or triggered                   ABORTED      count filler words
+Capture idle or stopped                      OK           count records
+===========================================  ===========  =====================
+
+A read that is carried out sends its records through the core's response
+writer in address order. No record equals the filler word 0xDEADDEAD,
+because the bank 2 code of that word would be 6, so filler can always be
+told from records. The dispatcher takes no further header until the response
+writer has passed on every record of the read or the read has been cut, so
+at most one read is in progress and a TRACE_CONTROL write that follows a
+TRACE_READ in the stream acts only after that read.
 
 8.6 Resets and link loss
 ------------------------
 
-An SDRAM reset or a link loss aborts a read in progress at the SDRAM side.
-After an SDRAM reset alone, the bridge completes the open response to its
-stated length of 1 + count words, with filler words in place of every record
-that it had not yet received, so every later response follows in order. If
-the response header has not yet been sent, its status is ABORTED. If it has,
-its status stays OK, and the host takes the first filler word as the end of
-the records read (section 7.3). After a link loss, the host domain is reset,
-the aborted read is never answered, and the first read after reconnection
-starts with the record at its own first address.
+An SDRAM reset alone cuts a read in progress. The response writer completes
+the open response to its stated length of 1 + count words, with filler words
+in place of every record that it had not yet passed on, so every later
+response follows in order. If the response header has not yet been sent, its
+status is ABORTED. If it has, its status stays OK, and the host takes the
+first filler word as the end of the records read (section 7.3).
 
-An SDRAM reset alone also returns capture to idle. The records that the core
-forms during the reset are dropped and counted, and the contents of the
-buffer are undefined afterwards, because refresh stops during the reset. A
-TRACE_READ that reaches the bridge while the SDRAM side is in reset is
-answered with status IN_RESET.
+A link loss discards the open response like every other queued response.
+The core takes the records that the SDRAM side still sends for the cut read
+and drops them, and it takes no request until they have all arrived, so the
+first read after reconnection starts with the record at its own first
+address.
+
+An SDRAM reset alone also returns capture to idle once the core sees it.
+Records formed before then that find the capture FIFO in reset are dropped
+and counted. The contents of the buffer are undefined afterwards, because
+refresh stops during the reset.
 
 A core reset returns the trace unit to idle, clears its registers to their
-reset values and drives the trigger output low. A link loss does not affect
-capture.
-
-In a build without the trace unit, TRACE_READ is answered with status
-UNBUILT, and the trace registers answer with status BAD_ADDRESS.
+reset values and drives the trigger output low. Both sides of every trace
+FIFO are reset with it, and the SDRAM side forgets its capture state and
+stops a read in progress. A link loss does not affect capture.
 
 8.7 Registers
 -------------
@@ -219,5 +231,70 @@ Address  Name                  Access  Reset  Contents
 =======  ====================  ======  =====  =============================================
 
 Bit 2 of TRACE_CONTROL fires the trigger only when bit 7 is set in the same
-write or was set before it. TRACE_WRITE_ADDR and TRACE_TRIGGER_ADDR are
-sampled from the SDRAM side, and they are exact only in the stopped state.
+write or was set before it. TRACE_WRITE_ADDR, TRACE_TRIGGER_ADDR and the
+wrapped bit are sampled from the SDRAM side, and they are exact only in the
+stopped state.
+
+8.8 Capture and readback ports
+------------------------------
+
+The trace unit in the core reaches the SDRAM side through four streams and
+a readiness level, each crossing in the FPGA shell (section 9.2). Every
+stream transfers on a valid and ready pair in the core clock. The capture
+stream carries entries of 36 bits, laid out as in the following table.
+
+=======  ==========  =========================================================
+Bits     Field       Meaning
+=======  ==========  =========================================================
+31:0     data        the record, or in a marker the capture number in bits 3:0
+32       record      1 for a record, 0 for a marker
+33       trigger     the trigger address is taken at this entry
+34       start       marker: capture number data[3:0] is armed
+35       end         marker: capture number data[3:0] has formed its last record
+=======  ==========  =========================================================
+
+The SDRAM side handles the entries in order, as follows.
+
+* A start marker sets the write address to 0, clears the wrapped flag and the
+  trigger address, and records the capture number.
+* A record is written at the write address, which then advances modulo 2^24.
+  The wrapped flag is set when the address passes from 2^24 - 1 to 0.
+* The trigger flag on a record sets the trigger address to that record's
+  address, and on a marker to the address that the next record would take.
+* An end marker marks the capture number ended, once every earlier record
+  has been written to the SDRAM.
+
+The core counts a record that finds capture_ready low as dropped. A marker
+is never dropped. It waits in the core until capture_ready is high, and no
+record is offered in the meantime, so records formed while a start marker
+waits are dropped. A trigger flag whose record is dropped moves to the next
+entry that the core offers. Each arm takes the next capture number modulo 16,
+and capture is stopped when a status snapshot shows the current capture
+number ended.
+
+The SDRAM side sends a status snapshot of 55 bits whenever one of its fields
+has changed, at most once every eight SDRAM cycles. The fields are given in
+the following table.
+
+=======  ==============  ===================================================
+Bits     Field           Meaning
+=======  ==============  ===================================================
+23:0     write address   address that the next record will take
+47:24    trigger address address of the trigger record
+48       trigger valid   a trigger address has been taken since the start
+49       wrapped         the write address has wrapped since the start
+53:50    number          capture number of the last start or end marker
+54       ended           the end marker of that number has been handled
+=======  ==============  ===================================================
+
+A read command of 33 bits holds the first address in bits 23:0 and the
+record count (1 to 256) in bits 32:24. The SDRAM side answers it with exactly
+count records on the record stream, in address order, unless it is reset
+first. The record FIFO holds 512 records, and the core issues a read only
+when the previous read has been taken whole, so the SDRAM side never waits
+on it for longer than the core's response writer does.
+
+trace_up is high while the SDRAM side is out of reset and its SDRAM has been
+initialized. While it is low, the capture and status streams are held empty,
+capture_ready and read_ready are low, and no record arrives.
+
