@@ -162,7 +162,7 @@ register or map response. A TRACE_READ response is sent as it is read, and
 one whose header has been sent when the logic behind it is reset is completed
 to its stated length with filler words (0xDEADDEAD) under its original
 header. The host takes the first filler word after an OK header as the end of
-the records read, because a record never holds bank code 6.
+the records read (specification, section 8.5).
 
 After a link loss, the bridge holds host_reset_n low for 1,024 core cycles to
 empty the chip's buffers. After every release of the host domain it discards
@@ -264,9 +264,15 @@ register is ignored.
 
 A TRACE_READ is carried out only when capture is idle or stopped. A read
 while capture is armed or triggered is answered with status ABORTED and
-filler words, and capture goes on. A TRACE_CONTROL write that arms capture
-and follows a TRACE_READ in the stream takes effect only after that read has
-taken every record.
+filler words, and capture goes on. The dispatcher takes no header after a
+TRACE_READ until the read has passed on its last record or been cut, so a
+TRACE_CONTROL write that follows a TRACE_READ in the stream takes effect
+after that read.
+
+When two trigger sources are seen in one cycle, the trigger fires once and
+TRACE_STATUS bits 7:4 show every source seen in that cycle. An arm and a
+stop in one write arm capture. A write of TRACE_POST_COUNT while triggered
+acts on the next capture.
 
 5.6 Resets and link loss
 ------------------------
@@ -287,10 +293,11 @@ map valid flag and the map number and closes any open load, so the host must
 load a map again before it resends its poses. An IN_RESET response is one
 word, except for TRACE_READ, whose response always has 1 + count words.
 
-An SDRAM reset alone aborts a trace read in progress, and the bridge
-completes its response with filler words, under status ABORTED when the
-header has not yet been sent. A TRACE_READ during an SDRAM reset is answered
-with status IN_RESET.
+An SDRAM reset alone cuts a trace read in progress, and the core's response
+writer completes its response with filler words, under status ABORTED when
+the header has not yet been sent. The bridge does not see SDRAM resets and
+passes the response on unchanged. A TRACE_READ taken by the core during an
+SDRAM reset is answered with status IN_RESET.
 
 A link loss meets a response in progress when the host clock stops or a
 timeout expires while a response is being sent. The host domain is then

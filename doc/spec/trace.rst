@@ -116,15 +116,21 @@ Code   State       Meaning
 3      stopped     every formed record has been written or dropped
 =====  ==========  ==============================================================
 
-A write of TRACE_CONTROL with bit 0 set arms capture in any state. The write
-address and the dropped count return to zero, and records are written from
-address 0 upward. An armed capture wraps from address 2^24 - 1 to 0 and
+A write of TRACE_CONTROL with bit 0 set arms capture in any state while
+trace_up is high. The write address and the dropped count return to zero,
+and records are written from address 0 upward. While trace_up is low an arm
+leaves capture idle and sends nothing to the SDRAM side. The record of the
+cycle in which the arm takes effect is not formed, so an arm alone drops no
+record. When bits 0 and 1 are set in one write, the arm acts and the stop is
+ignored. TRACE_POST_COUNT is taken when the trigger fires, so a later write
+changes only the next capture. An armed capture wraps from address 2^24 - 1 to 0 and
 overwrites its oldest records, and TRACE_STATUS reports that it has wrapped.
 
 After the trigger record, exactly TRACE_POST_COUNT further records are
 formed, and capture stops when all of them have reached the SDRAM or been
 dropped. TRACE_TRIGGER_ADDR then holds the address of the trigger record, or
-of the first record written after it where the trigger record was dropped.
+of the first record written after it where the trigger record was dropped,
+and its bit 30 is set in the latter case.
 The post-trigger count is 24 bits wide, so the trigger record is never
 overwritten. A write of TRACE_CONTROL with bit 1 set stops capture at once in
 the armed or triggered state, and the records formed before it are still
@@ -172,8 +178,10 @@ Capture idle or stopped                      OK           count records
 
 A read that is carried out sends its records through the core's response
 writer in address order. No record equals the filler word 0xDEADDEAD,
-because the bank 2 code of that word would be 6, so filler can always be
-told from records. The dispatcher takes no further header until the response
+because its bank 3 code is 7, which no cycle record holds, and its bits 2:0
+are 5, so it is not a mark record either. Filler can therefore be told from
+records within the written part of the buffer. Addresses that capture has
+not written since the SDRAM was initialized hold arbitrary words. The dispatcher takes no further header until the response
 writer has passed on every record of the read or the read has been cut, so
 at most one read is in progress and a TRACE_CONTROL write that follows a
 TRACE_READ in the stream acts only after that read.
@@ -181,7 +189,9 @@ TRACE_READ in the stream acts only after that read.
 8.6 Resets and link loss
 ------------------------
 
-An SDRAM reset alone cuts a read in progress. The response writer completes
+An SDRAM reset alone cuts a read in progress. The core latches the cut when
+it sees trace_up low at any time between taking the read and passing on its
+last record, even if trace_up has risen again since. The response writer completes
 the open response to its stated length of 1 + count words, with filler words
 in place of every record that it had not yet passed on, so every later
 response follows in order. If the response header has not yet been sent, its
@@ -190,9 +200,13 @@ first filler word as the end of the records read (section 7.3).
 
 A link loss discards the open response like every other queued response.
 The core takes the records that the SDRAM side still sends for the cut read
-and drops them, and it takes no request until they have all arrived, so the
-first read after reconnection starts with the record at its own first
-address.
+and drops them, and it takes no request until they have all arrived or the
+read has been cut by an SDRAM reset, so the first read after reconnection
+starts with the record at its own first address.
+
+When the core sees trace_up low, it withdraws a read command that has not
+been taken, discards a marker that is waiting, and returns capture to idle.
+A record that arrives while no read is owed is dropped.
 
 An SDRAM reset alone also returns capture to idle once the core sees it.
 Records formed before then that find the capture FIFO in reset are dropped
@@ -201,8 +215,10 @@ refresh stops during the reset.
 
 A core reset returns the trace unit to idle, clears its registers to their
 reset values and drives the trigger output low. Both sides of every trace
-FIFO are reset with it, and the SDRAM side forgets its capture state and
-stops a read in progress. A link loss does not affect capture.
+FIFO are reset with it. The SDRAM side's capture state and read engine are
+reset by the same signal that holds its side of the FIFOs, so no record of
+an earlier read can follow the reset. Its capture number resets to 0 with
+ended clear. A link loss does not affect capture.
 
 8.7 Registers
 -------------
@@ -218,14 +234,14 @@ Address  Name                  Access  Reset  Contents
                                               5 enable sequence, 6 enable pin, 7 enable
                                               register trigger, 8 pose marks
 0x021    TRACE_STATUS          RO      0      1:0 state (section 8.3), 2 wrapped,
-                                              3 readback in progress, 7:4 source that
-                                              fired (pattern, sequence, pin, register)
+                                              7:4 source that fired (pattern,
+                                              sequence, pin, register)
 0x022    TRACE_PATTERN         RW      0      record pattern
 0x023    TRACE_MASK            RW      0      record bits that the pattern compares
 0x024    TRACE_SEQUENCE        RW      0      pose sequence number that triggers
 0x025    TRACE_POST_COUNT      RW      0      23:0 records formed after the trigger record
 0x026    TRACE_TRIGGER_ADDR    RO      0      23:0 address of the trigger record,
-                                              31 valid
+                                              30 trigger record dropped, 31 valid
 0x027    TRACE_WRITE_ADDR      RO      0      23:0 address of the next record
 0x028    TRACE_DROPPED         RO      0      records dropped since capture was armed
 =======  ====================  ======  =====  =============================================
@@ -239,8 +255,7 @@ stopped state.
 ------------------------------
 
 The trace unit in the core reaches the SDRAM side through four streams and
-a readiness level, each crossing in the FPGA shell (section 9.2). Every
-stream transfers on a valid and ready pair in the core clock. The capture
+a readiness level, each crossing in the FPGA shell (section 9.2). The capture
 stream carries entries of 36 bits, laid out as in the following table.
 
 =======  ==========  =========================================================
@@ -264,13 +279,17 @@ The SDRAM side handles the entries in order, as follows.
 * An end marker marks the capture number ended, once every earlier record
   has been written to the SDRAM.
 
-The core counts a record that finds capture_ready low as dropped. A marker
+Every stream but the snapshots transfers on a valid and ready pair. The
+snapshots cross through a FIFO of their own that the core always reads, so a
+snapshot is never seen half old and half new. The core counts a record that
+finds capture_ready low as dropped. A marker
 is never dropped. It waits in the core until capture_ready is high, and no
 record is offered in the meantime, so records formed while a start marker
 waits are dropped. A trigger flag whose record is dropped moves to the next
 entry that the core offers. Each arm takes the next capture number modulo 16,
 and capture is stopped when a status snapshot shows the current capture
-number ended.
+number ended. The core accepts ended only after it has itself offered that
+number's end marker. A pending trigger flag is cleared by an arm.
 
 The SDRAM side sends a status snapshot of 55 bits whenever one of its fields
 has changed, at most once every eight SDRAM cycles. The fields are given in
