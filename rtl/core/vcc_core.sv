@@ -26,12 +26,24 @@ module vcc_core
   input  logic        link_up,
   output logic        link_fault,
 
-  // Trigger, status and trace record
+  // Trigger and status
   input  logic        trigger_in,
   output logic        trigger_out,
   output logic [7:0]  status,
-  output logic        trace_valid,
-  output logic [31:0] trace_record
+
+  // Trace capture and readback, to the SDRAM side
+  input  logic        trace_up,
+  output logic        capture_valid,
+  input  logic        capture_ready,
+  output logic [35:0] capture_entry,
+  input  logic        snapshot_valid,
+  input  logic [54:0] snapshot,
+  output logic        read_valid,
+  input  logic        read_ready,
+  output logic [32:0] read_command,
+  input  logic        record_valid,
+  output logic        record_ready,
+  input  logic [31:0] record_data
 );
 
   // ==========================================================================
@@ -518,14 +530,17 @@ module vcc_core
     else
       status <= {~lane_idle, link_fault, link_up, loading, map_valid};
 
-  // The trace unit is not built, and the trigger pin is not yet used
-  assign trigger_out  = 1'b0;
-  assign trace_valid  = 1'b0;
-  assign trace_record = '0;
+  assign trigger_out   = 1'b0;
+  assign capture_valid = 1'b0;
+  assign capture_entry = '0;
+  assign read_valid    = 1'b0;
+  assign read_command  = '0;
+  assign record_ready  = 1'b1;
 
   // verilator lint_off UNUSEDSIGNAL
-  logic unused_trigger;
-  assign unused_trigger = trigger_in;
+  logic unused_trace;
+  assign unused_trace = ^{trigger_in, trace_up, capture_ready, snapshot_valid, snapshot,
+                          read_ready, record_valid, record_data};
   // verilator lint_on UNUSEDSIGNAL
 
 endmodule
