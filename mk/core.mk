@@ -23,7 +23,7 @@ core-lint:
 # stubs. It runs once with the ASIC clock models and once with the FPGA
 # divider and gate, where the half-rate domain is an enable.
 CORE_TB_RTL     := $(RTL_PKG) rtl/wrap/asic/vcc_sram_1r1w.sv \
-                   $(sort $(wildcard rtl/core/ctrl/*.sv)) rtl/core/vcc_core.sv
+                   $(sort $(wildcard rtl/core/ctrl/*.sv rtl/core/trace/*.sv)) rtl/core/vcc_core.sv
 CORE_TB_SOURCES := tb/core/lane_stub.sv tb/core/memory_stubs.sv tb/core/tb_core.sv
 CORE_TB_CLOCKS   = rtl/wrap/$(1)/vcc_clock_div.sv rtl/wrap/$(1)/vcc_clock_gate.sv
 CORE_TB_BUILD    = verilator --binary --timing -j 1 --top-module tb_core -o tb_core \

@@ -54,6 +54,8 @@ module vcc_core
   logic             half_en;
   logic             loader_clk;
   logic             loader_enable;
+  logic             capture_clk;
+  logic             capture_enable;
   logic [LANES-1:0] lane_clk;
   logic [LANES-1:0] lane_enable;
 
@@ -70,6 +72,13 @@ module vcc_core
     .enable  (loader_enable),
     .scan_en (scan_en),
     .gclk    (loader_clk)
+  );
+
+  vcc_clock_gate u_capture_gate (
+    .clk     (clk),
+    .enable  (capture_enable),
+    .scan_en (scan_en),
+    .gclk    (capture_clk)
   );
 
   // ==========================================================================
@@ -274,6 +283,12 @@ module vcc_core
   logic        request_last;
   logic        dispatch_flushing;
 
+  logic [1:0]  capture_state;
+  logic        read_start;
+  logic [23:0] read_address;
+  logic [8:0]  read_count;
+  logic        read_busy;
+
   // Input slice, held empty from a link loss until the core is clean
   vcc_skid #(
     .WIDTH (34)
@@ -329,6 +344,12 @@ module vcc_core
     .reg_done        (reg_done),
     .reg_status      (reg_status),
     .reg_rdata       (reg_rdata),
+    .trace_up        (trace_up),
+    .capture_running (capture_state == 2'd1 || capture_state == 2'd2),
+    .read_start      (read_start),
+    .read_address    (read_address),
+    .read_count      (read_count),
+    .read_busy       (read_busy),
     .order_push      (order_push),
     .order_kind      (order_kind),
     .order_opcode    (order_opcode),
@@ -351,6 +372,8 @@ module vcc_core
   logic [31:0] result_word;
   logic        result_ready;
   logic        pose_retired;
+  logic        pose_dispatch;
+  logic [31:0] pose_sequence;
 
   vcc_scheduler u_scheduler (
     .clk           (clk),
@@ -385,6 +408,8 @@ module vcc_core
     .result_word   (result_word),
     .result_ready  (result_ready),
     .pose_retired  (pose_retired),
+    .pose_dispatch (pose_dispatch),
+    .pose_sequence (pose_sequence),
     .link_up       (link_up),
     .link_drop     (link_drop),
     .clean         (scheduler_clean)
@@ -394,8 +419,13 @@ module vcc_core
   // Responses
   // ==========================================================================
 
-  logic [7:0] results_dropped;
-  logic       result_written;
+  logic [7:0]  results_dropped;
+  logic        result_written;
+  logic        trace_available;
+  logic [31:0] trace_head;
+  logic        trace_pop;
+  logic        trace_cut;
+  logic        trace_finished;
 
   vcc_responder u_responder (
     .clk             (clk),
@@ -410,6 +440,11 @@ module vcc_core
     .result_valid    (result_valid),
     .result_word     (result_word),
     .result_ready    (result_ready),
+    .trace_available (trace_available),
+    .trace_record    (trace_head),
+    .trace_pop       (trace_pop),
+    .trace_cut       (trace_cut),
+    .trace_finished  (trace_finished),
     .rsp_valid       (rsp_valid),
     .rsp_ready       (rsp_ready),
     .rsp_data        (rsp_data),
@@ -470,6 +505,19 @@ module vcc_core
   logic [10:0][31:0] counters;
   logic [31:0]       status_word;
 
+  logic              trace_arm_toggle;
+  logic              trace_stop_toggle;
+  logic              trace_trigger_toggle;
+  logic [8:4]        trace_control;
+  logic [31:0]       trace_pattern;
+  logic [31:0]       trace_mask;
+  logic [31:0]       trace_sequence;
+  logic [23:0]       trace_post_count;
+  logic [31:0]       trace_status;
+  logic [3:0]        trace_fired;
+  logic [31:0]       trace_dropped;
+  logic [49:0]       sdram_status;
+
   assign status_word = {queue_count, 7'd0, link_up, map_number, 6'd0, loading, map_valid};
 
   vcc_reg_bus u_reg_bus (
@@ -491,6 +539,18 @@ module vcc_core
     .drain_timeout       (drain_timeout),
     .inject              (inject),
     .inject_applied      (inject_applied),
+    .trace_arm_toggle      (trace_arm_toggle),
+    .trace_stop_toggle     (trace_stop_toggle),
+    .trace_trigger_toggle  (trace_trigger_toggle),
+    .trace_control         (trace_control),
+    .trace_pattern         (trace_pattern),
+    .trace_mask            (trace_mask),
+    .trace_sequence        (trace_sequence),
+    .trace_post_count      (trace_post_count),
+    .trace_status          (trace_status),
+    .trace_trigger_address ({sdram_status[48], 7'd0, sdram_status[47:24]}),
+    .trace_write_address   ({8'd0, sdram_status[23:0]}),
+    .trace_dropped         (trace_dropped),
     .status_word         (status_word),
     .map_inv_pitch       (map_inv_pitch),
     .map_origin          (map_origin),
@@ -521,7 +581,7 @@ module vcc_core
   );
 
   // ==========================================================================
-  // Status and trace
+  // Status
   // ==========================================================================
 
   always_ff @(posedge clk or negedge rst_n)
@@ -530,17 +590,64 @@ module vcc_core
     else
       status <= {~lane_idle, link_fault, link_up, loading, map_valid};
 
-  assign trigger_out   = 1'b0;
-  assign capture_valid = 1'b0;
-  assign capture_entry = '0;
-  assign read_valid    = 1'b0;
-  assign read_command  = '0;
-  assign record_ready  = 1'b1;
+  // ==========================================================================
+  // Trace
+  // ==========================================================================
 
-  // verilator lint_off UNUSEDSIGNAL
-  logic unused_trace;
-  assign unused_trace = ^{trigger_in, trace_up, capture_ready, snapshot_valid, snapshot,
-                          read_ready, record_valid, record_data};
-  // verilator lint_on UNUSEDSIGNAL
+  vcc_trace_capture u_trace_capture (
+    .capture_clk    (capture_clk),
+    .rst_n          (rst_n),
+    .capture_enable (capture_enable),
+    .win_valid      (win_valid),
+    .win_grant      (win_grant),
+    .lane_idle      (lane_idle),
+    .pose_dispatch  (pose_dispatch),
+    .pose_sequence  (pose_sequence),
+    .trigger_in     (trigger_in),
+    .arm_toggle     (trace_arm_toggle),
+    .stop_toggle    (trace_stop_toggle),
+    .trigger_toggle (trace_trigger_toggle),
+    .trigger_enable (trace_control[7:4]),
+    .pose_marks     (trace_control[8]),
+    .trace_pattern  (trace_pattern),
+    .trace_mask     (trace_mask),
+    .trace_sequence (trace_sequence),
+    .post_count     (trace_post_count),
+    .capture_state  (capture_state),
+    .fired          (trace_fired),
+    .dropped        (trace_dropped),
+    .sdram_status   (sdram_status),
+    .trace_up       (trace_up),
+    .capture_valid  (capture_valid),
+    .capture_ready  (capture_ready),
+    .capture_entry  (capture_entry),
+    .snapshot_valid (snapshot_valid),
+    .snapshot       (snapshot),
+    .trigger_out    (trigger_out)
+  );
+
+  assign trace_status = {24'd0, trace_fired, read_busy, sdram_status[49], capture_state};
+
+  vcc_trace_read u_trace_read (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .trace_up         (trace_up),
+    .link_drop        (link_drop),
+    .start            (read_start),
+    .start_address    (read_address),
+    .start_count      (read_count),
+    .busy             (read_busy),
+    .record_available (trace_available),
+    .record_head      (trace_head),
+    .record_pop       (trace_pop),
+    .finished         (trace_finished),
+    .cut              (trace_cut),
+    .read_valid       (read_valid),
+    .read_ready       (read_ready),
+    .read_command     (read_command),
+    .record_valid     (record_valid),
+    .record_ready     (record_ready),
+    .record_data      (record_data)
+  );
 
 endmodule

@@ -30,8 +30,11 @@ module tb_core;
   logic        link_fault;
   logic [7:0]  status;
   logic        trigger_out;
-  logic        trace_valid;
-  word_t       trace_record;
+  logic        capture_valid;
+  logic [35:0] capture_entry;
+  logic        read_valid;
+  logic [32:0] read_command;
+  logic        record_ready;
 
   vcc_core dut (
     .clk          (clk),
@@ -51,8 +54,18 @@ module tb_core;
     .trigger_in   (1'b0),
     .trigger_out  (trigger_out),
     .status       (status),
-    .trace_valid  (trace_valid),
-    .trace_record (trace_record)
+    .trace_up       (1'b0),
+    .capture_valid  (capture_valid),
+    .capture_ready  (1'b0),
+    .capture_entry  (capture_entry),
+    .snapshot_valid (1'b0),
+    .snapshot       (55'd0),
+    .read_valid     (read_valid),
+    .read_ready     (1'b0),
+    .read_command   (read_command),
+    .record_valid   (1'b0),
+    .record_ready   (record_ready),
+    .record_data    (32'd0)
   );
 
   always #5 clk = ~clk;
@@ -80,7 +93,7 @@ module tb_core;
     end
     if ($countones(dut.done_valid) > most_done)
       most_done <= $countones(dut.done_valid);
-    if (trigger_out || trace_valid || trace_record != 0)
+    if (trigger_out || capture_valid || capture_entry != 0 || read_valid || read_command != 0)
       trace_wrong <= 1'b1;
     if (rsp_valid && rsp_ready) begin
       if (expect_words.size() == 0) begin
@@ -422,7 +435,7 @@ module tb_core;
   task automatic test_other_packets();
     int baseline = errors;
     send('{header(OP_TRACE_READ, 0, 2), 32'd0, 32'd5});
-    expect_packet('{header(OP_TRACE_READ, ST_UNBUILT, 5), FILLER_WORD, FILLER_WORD, FILLER_WORD,
+    expect_packet('{header(OP_TRACE_READ, ST_IN_RESET, 5), FILLER_WORD, FILLER_WORD, FILLER_WORD,
                     FILLER_WORD, FILLER_WORD});
     send('{header(OP_TRACE_READ, 0, 2), 32'd0, 32'd0});
     expect_packet('{header(OP_TRACE_READ, ST_BAD_PACKET, 0)});

@@ -55,6 +55,14 @@ module vcc_dispatch
   input  logic [7:0]  reg_status,
   input  logic [31:0] reg_rdata,
 
+  // Trace reads
+  input  logic        trace_up,
+  input  logic        capture_running,
+  output logic        read_start,
+  output logic [23:0] read_address,
+  output logic [8:0]  read_count,
+  input  logic        read_busy,
+
   // Response order queue
   output logic        order_push,
   output logic [1:0]  order_kind,
@@ -65,16 +73,19 @@ module vcc_dispatch
   input  logic        order_full
 );
 
+  localparam logic [3:0] SEQUENCE_WORD = 4'd10;
+
   localparam logic [1:0] KIND_PLAIN   = 2'd0;
   localparam logic [1:0] KIND_POSE    = 2'd1;
   localparam logic [1:0] KIND_BARRIER = 2'd2;
-  localparam logic [1:0] KIND_FILL    = 2'd3;
+  localparam logic [1:0] KIND_TRACE   = 2'd3;
 
   typedef enum logic [2:0] {
     S_HEADER,
     S_PAYLOAD,
     S_REGISTER,
     S_MAP_WAIT,
+    S_TRACE,
     S_FLUSH
   } state_t;
 
@@ -170,6 +181,8 @@ module vcc_dispatch
   logic        finish;
   logic        length_ok;
   logic [15:0] record_count;
+  logic        trace_legal;
+  logic [7:0]  trace_status;
 
   assign packet_open = state == S_PAYLOAD;
   assign flushing    = state == S_FLUSH;
@@ -195,13 +208,29 @@ module vcc_dispatch
   assign record_count = req_data[15:0];
 
   // ==========================================================================
+  // Trace reads
+  // ==========================================================================
+
+  // The status is decided when the last word of the read is taken
+  assign trace_legal  = length_ok && record_count != 0 && record_count <= 16'd256;
+  assign trace_status = !trace_up ? ST_IN_RESET : capture_running ? ST_ABORTED : ST_OK;
+
+  assign read_start   = payload_take && req_last && packet_class == C_TRACE && trace_legal &&
+                        trace_status == ST_OK && !link_drop;
+  assign read_address = sequence_number[23:0];
+  assign read_count   = record_count[8:0];
+
+  // ==========================================================================
   // Routing
   // ==========================================================================
 
   // Pose queue
-  assign queue_we      = payload_take && ((packet_class == C_POSE && index != 0 && index <= 16'd80) ||
+  // A pose's sequence number is kept in word 10 of box 0, for the trace
+  assign queue_we      = payload_take && ((packet_class == C_POSE && index <= 16'd80) ||
                                           (packet_class == C_BARRIER && index < 16'd4));
-  assign queue_waddr   = packet_class == C_POSE ? {box, box_word} : {3'b000, index[3:0]};
+  assign queue_waddr   = packet_class == C_BARRIER ? {3'b000, index[3:0]} :
+                         index == 0                ? {3'b000, SEQUENCE_WORD} :
+                                                     {box, box_word};
   assign queue_wdata   = req_data;
   assign queue_commit  = payload_take && req_last && length_ok &&
                          (packet_class == C_POSE || packet_class == C_BARRIER);
@@ -257,9 +286,9 @@ module vcc_dispatch
         end
         C_TRACE: begin
           order_push = 1'b1;
-          if (length_ok && record_count != 0 && record_count <= 16'd256) begin
-            order_kind   = KIND_FILL;
-            order_status = ST_UNBUILT;
+          if (trace_legal) begin
+            order_kind   = KIND_TRACE;
+            order_status = trace_status;
             order_count  = record_count[8:0];
           end else begin
             order_status = ST_BAD_PACKET;
@@ -355,6 +384,8 @@ module vcc_dispatch
                 state <= S_MAP_WAIT;
               else if (packet_class == C_REGISTER && length_ok)
                 state <= S_REGISTER;
+              else if (read_start)
+                state <= S_TRACE;
               else
                 state <= S_HEADER;
             end
@@ -373,9 +404,15 @@ module vcc_dispatch
             state <= S_HEADER;
         end
 
-        // Requests already in flight complete, and their answers are dropped
+        S_TRACE: begin
+          if (!read_busy)
+            state <= S_HEADER;
+        end
+
+        // Requests already in flight complete, and their answers are dropped.
+        // A trace read still takes its records, which are dropped.
         S_FLUSH: begin
-          if (link_up && scheduler_clean && reg_ready)
+          if (link_up && scheduler_clean && reg_ready && !read_busy)
             state <= S_HEADER;
         end
 

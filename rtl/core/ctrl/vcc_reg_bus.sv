@@ -28,6 +28,20 @@ module vcc_reg_bus
   output logic [31:0]       inject,
   input  logic              inject_applied,
 
+  // Trace registers
+  output logic              trace_arm_toggle,
+  output logic              trace_stop_toggle,
+  output logic              trace_trigger_toggle,
+  output logic [8:4]        trace_control,
+  output logic [31:0]       trace_pattern,
+  output logic [31:0]       trace_mask,
+  output logic [31:0]       trace_sequence,
+  output logic [23:0]       trace_post_count,
+  input  logic [31:0]       trace_status,
+  input  logic [31:0]       trace_trigger_address,
+  input  logic [31:0]       trace_write_address,
+  input  logic [31:0]       trace_dropped,
+
   // Read-only sources
   input  logic [31:0]       status_word,
   input  logic [17:0]       map_inv_pitch,
@@ -52,6 +66,15 @@ module vcc_reg_bus
   localparam logic [31:0] A_INJECT         = 32'h015;
   localparam logic [31:0] A_BRICKS_LOADED  = 32'h016;
   localparam logic [31:0] A_NODES_LOADED   = 32'h017;
+  localparam logic [31:0] A_TRACE_CONTROL  = 32'h020;
+  localparam logic [31:0] A_TRACE_STATUS   = 32'h021;
+  localparam logic [31:0] A_TRACE_PATTERN  = 32'h022;
+  localparam logic [31:0] A_TRACE_MASK     = 32'h023;
+  localparam logic [31:0] A_TRACE_SEQUENCE = 32'h024;
+  localparam logic [31:0] A_TRACE_POST     = 32'h025;
+  localparam logic [31:0] A_TRACE_TRIGGER  = 32'h026;
+  localparam logic [31:0] A_TRACE_WRITE    = 32'h027;
+  localparam logic [31:0] A_TRACE_DROPPED  = 32'h028;
 
   // Reset values
   localparam logic [31:0] ID_VALUE         = 32'h564F5843;
@@ -104,6 +127,15 @@ module vcc_reg_bus
       A_INJECT:         read_value = inject;
       A_BRICKS_LOADED:  read_value = bricks_loaded;
       A_NODES_LOADED:   read_value = nodes_loaded;
+      A_TRACE_CONTROL:  read_value = {23'd0, trace_control, 4'd0};
+      A_TRACE_STATUS:   read_value = trace_status;
+      A_TRACE_PATTERN:  read_value = trace_pattern;
+      A_TRACE_MASK:     read_value = trace_mask;
+      A_TRACE_SEQUENCE: read_value = trace_sequence;
+      A_TRACE_POST:     read_value = {8'd0, trace_post_count};
+      A_TRACE_TRIGGER:  read_value = trace_trigger_address;
+      A_TRACE_WRITE:    read_value = trace_write_address;
+      A_TRACE_DROPPED:  read_value = trace_dropped;
       default: begin
         if (held_address >= A_MAP_ORIGIN_X && held_address <= A_MAP_ORIGIN_Z)
           read_value = map_origin[2'(held_address - A_MAP_ORIGIN_X)];
@@ -127,14 +159,22 @@ module vcc_reg_bus
 
   always_ff @(posedge half_clk or negedge rst_n) begin
     if (!rst_n) begin
-      ack_toggle          <= 1'b0;
-      response_status     <= ST_OK;
-      response_data       <= '0;
-      clear_errors_toggle <= 1'b0;
-      clear_link_toggle   <= 1'b0;
-      packet_timeout      <= PACKET_DEFAULT;
-      drain_timeout       <= DRAIN_DEFAULT;
-      inject              <= '0;
+      ack_toggle           <= 1'b0;
+      response_status      <= ST_OK;
+      response_data        <= '0;
+      clear_errors_toggle  <= 1'b0;
+      clear_link_toggle    <= 1'b0;
+      packet_timeout       <= PACKET_DEFAULT;
+      drain_timeout        <= DRAIN_DEFAULT;
+      inject               <= '0;
+      trace_arm_toggle     <= 1'b0;
+      trace_stop_toggle    <= 1'b0;
+      trace_trigger_toggle <= 1'b0;
+      trace_control        <= '0;
+      trace_pattern        <= '0;
+      trace_mask           <= '0;
+      trace_sequence       <= '0;
+      trace_post_count     <= '0;
     end else if (half_en) begin
       if (inject_applied)
         inject[31] <= 1'b0;
@@ -154,6 +194,19 @@ module vcc_reg_bus
           A_PACKET_TIMEOUT: packet_timeout <= held_data;
           A_DRAIN_TIMEOUT:  drain_timeout  <= held_data;
           A_INJECT:         inject         <= held_data;
+
+          // The register trigger needs its enable, set before or in this write
+          A_TRACE_CONTROL: begin
+            trace_arm_toggle     <= trace_arm_toggle ^ held_data[0];
+            trace_stop_toggle    <= trace_stop_toggle ^ held_data[1];
+            trace_trigger_toggle <= trace_trigger_toggle ^
+                                    (held_data[2] && (held_data[7] || trace_control[7]));
+            trace_control        <= held_data[8:4];
+          end
+          A_TRACE_PATTERN:  trace_pattern    <= held_data;
+          A_TRACE_MASK:     trace_mask       <= held_data;
+          A_TRACE_SEQUENCE: trace_sequence   <= held_data;
+          A_TRACE_POST:     trace_post_count <= held_data[23:0];
           default: ;
         endcase
       end

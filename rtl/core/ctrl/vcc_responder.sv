@@ -22,6 +22,13 @@ module vcc_responder
   input  logic [31:0] result_word,
   output logic        result_ready,
 
+  // Trace records, for the one read in progress
+  input  logic        trace_available,
+  input  logic [31:0] trace_record,
+  output logic        trace_pop,
+  input  logic        trace_cut,
+  output logic        trace_finished,
+
   // Response stream
   output logic        rsp_valid,
   input  logic        rsp_ready,
@@ -38,7 +45,7 @@ module vcc_responder
   localparam logic [1:0] KIND_PLAIN   = 2'd0;
   localparam logic [1:0] KIND_POSE    = 2'd1;
   localparam logic [1:0] KIND_BARRIER = 2'd2;
-  localparam logic [1:0] KIND_FILL    = 2'd3;
+  localparam logic [1:0] KIND_TRACE   = 2'd3;
 
   localparam int ORDER_DEPTH  = 32;
   localparam int RESULT_DEPTH = 16;
@@ -108,16 +115,31 @@ module vcc_responder
   logic [31:0] word;
   logic        word_last;
   logic        word_ready;
+  logic        word_valid;
   logic        accepted;
+  logic        trace_read;
+  logic        records_live;
+  logic [7:0]  header_status;
 
   assign order_pop = !busy && link_up && !order_empty && (!needs_result || !result_empty);
   assign word_last = index == count;
-  assign accepted  = busy && word_ready;
+
+  // A read cut before its header is sent is answered ABORTED, and filler
+  // takes the place of every record not yet passed on
+  assign trace_read     = kind == KIND_TRACE && status == ST_OK;
+  assign records_live   = trace_read && !trace_cut && index != 0;
+  assign header_status  = trace_read && trace_cut ? ST_ABORTED : status;
+  assign word_valid     = busy && (!records_live || trace_available);
+  assign accepted       = word_valid && word_ready;
+  assign trace_pop      = accepted && records_live;
+  assign trace_finished = accepted && word_last && trace_read;
 
   always_comb begin
     if (index == 0)
-      word = {opcode, status, 7'd0, count};
-    else if (kind == KIND_FILL)
+      word = {opcode, header_status, 7'd0, count};
+    else if (records_live)
+      word = trace_record;
+    else if (kind == KIND_TRACE)
       word = FILLER_WORD;
     else if (kind == KIND_POSE && index == 2)
       word = result;
@@ -163,7 +185,7 @@ module vcc_responder
     .clk       (clk),
     .rst_n     (rst_n),
     .flush     (!link_up),
-    .in_valid  (busy),
+    .in_valid  (word_valid),
     .in_ready  (word_ready),
     .in_data   ({word_last && kind == KIND_POSE, word_last, word}),
     .out_valid (rsp_valid),

@@ -48,6 +48,10 @@ module vcc_scheduler
   input  logic                                  result_ready,
   output logic                                  pose_retired,
 
+  // Pose dispatch, for the trace
+  output logic                                  pose_dispatch,
+  output logic [31:0]                           pose_sequence,
+
   // Link loss
   input  logic                                  link_up,
   input  logic                                  link_drop,
@@ -55,6 +59,8 @@ module vcc_scheduler
 );
 
   localparam int PTR_BITS = POSE_BITS + 1;
+
+  localparam logic [3:0] SEQUENCE_WORD = 4'd10;
 
   typedef enum logic [2:0] {
     D_IDLE,
@@ -96,7 +102,8 @@ module vcc_scheduler
   // Pose memory
   // ==========================================================================
 
-  // Word address is slot, box and word; words 10 to 15 of a box are unused.
+  // Word address is slot, box and word. Word 10 of box 0 holds the pose's
+  // sequence number, and the other words from 10 to 15 are unused.
   logic                         read_en;
   logic [2:0]                   read_box;
   logic [3:0]                   read_word;
@@ -179,7 +186,8 @@ module vcc_scheduler
   // ==========================================================================
 
   assign read_en   = state == D_FETCH || state == D_FRAME;
-  assign last_word = state == D_FRAME ? 4'd3 : 4'(BOX_WORDS - 1);
+  assign last_word = state == D_FRAME ? 4'd3 :
+                     read_box == 0    ? SEQUENCE_WORD : 4'(BOX_WORDS - 1);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -273,8 +281,16 @@ module vcc_scheduler
 
   // Staging register, one box or one frame
   always_ff @(posedge clk)
-    if (capture)
+    if (capture && capture_word != SEQUENCE_WORD)
       box_record[capture_word] <= read_data;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      pose_sequence <= '0;
+    else if (capture && capture_word == SEQUENCE_WORD)
+      pose_sequence <= read_data;
+
+  assign pose_dispatch = handoff && read_box == 0;
 
   // ==========================================================================
   // Box results
