@@ -337,6 +337,15 @@ bool Bench::load_map(const Scene& scene) {
   core.rsp_ready  = 1;
   core.link_up    = 0;
   core.trigger_in = 0;
+
+  // The trace unit stays idle, with the SDRAM side held in reset
+  core.trace_up       = 0;
+  core.capture_ready  = 0;
+  core.snapshot_valid = 0;
+  core.snapshot       = 0;
+  core.read_ready     = 0;
+  core.record_valid   = 0;
+  core.record_data    = 0;
   core.eval();
   for (int index = 0; index < 8; ++index) cycle();
   core.rst_n   = 1;

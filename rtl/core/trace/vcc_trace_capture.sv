@@ -137,6 +137,7 @@ module vcc_trace_capture
 
   logic [3:0]  number;
   logic [23:0] post_left;
+  logic        end_load;
   logic        last;
   logic        end_pending;
   logic        end_sent;
@@ -212,19 +213,19 @@ module vcc_trace_capture
   // Capture entries
   // ==========================================================================
 
-  // A marker that finds capture_ready low waits in the entry register. A
-  // record that finds it low is dropped, and its trigger flag moves on to
-  // the next entry.
   logic       marker_wait;
   logic       record_lost;
   logic       start_pending;
   logic       start_load;
-  logic       end_load;
   logic       record_load;
   logic       record_refused;
   logic       carry;
   logic       carry_in;
   logic [1:0] drops;
+
+  // A marker that finds capture_ready low waits in the entry register. A
+  // record that finds it low is dropped, and its trigger flag moves on to
+  // the next entry.
 
   assign marker_wait    = capture_valid && !capture_ready && !capture_entry[ENTRY_RECORD];
   assign record_lost    = capture_valid && !capture_ready && capture_entry[ENTRY_RECORD];

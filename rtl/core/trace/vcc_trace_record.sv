@@ -21,17 +21,19 @@ module vcc_trace_record
   localparam logic [1:0] LANE_GRANTED  = 2'd2;
   localparam logic [1:0] LANE_REFUSED  = 2'd3;
 
-  logic [BANKS-1:0][LANES-1:0] bank_offers;
   logic [BANKS-1:0][2:0]       bank_code;
   logic [LANES-1:0][1:0]       lane_state;
 
   // Bank codes
-  always_comb begin
-    for (int bank = 0; bank < BANKS; bank++) begin
-      for (int lane = 0; lane < LANES; lane++)
-        bank_offers[bank][lane] = offer[lane][bank];
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
+    logic [LANES-1:0] offers;
 
-      case (bank_offers[bank])
+    for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+      assign offers[lane] = offer[lane][bank];
+    end
+
+    always_comb begin
+      case (offers)
         4'b0000: bank_code[bank] = 3'd0;
         4'b0001: bank_code[bank] = 3'd1;
         4'b0010: bank_code[bank] = 3'd2;
@@ -43,8 +45,8 @@ module vcc_trace_record
   end
 
   // Lane states
-  always_comb begin
-    for (int lane = 0; lane < LANES; lane++) begin
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_state
+    always_comb begin
       if (idle[lane])
         lane_state[lane] = LANE_IDLE;
       else if (offer[lane] == '0)
