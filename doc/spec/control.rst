@@ -6,7 +6,8 @@
 ==============================================
 
 The control path turns the ordered request stream into work for the lanes,
-the map loader and the register bus, and returns one response for every
+the map loader, the register bus and the trace unit, and returns one
+response for every
 request in request order. The dispatcher parses packets and routes them. The
 scheduler keeps poses and load barriers in one queue, hands boxes to the
 lanes and puts box results back into pose order. The response writer merges
@@ -33,7 +34,7 @@ MAP_NODES       map loader, one word at a time      map loader status
 MAP_COMMIT      map loader                          map loader status
 REG_READ        register bus                        register bus data and status
 REG_WRITE       register bus                        register bus status
-TRACE_READ      none (trace unit not built)         UNBUILT and the stated filler words
+TRACE_READ      trace read engine, if status is OK  response writer, records or filler
 SYNC            none                                OK
 other           none, payload discarded             BAD_PACKET
 ==============  ==================================  ==================================
@@ -45,6 +46,12 @@ waits inside a packet for room. The conditions are the following.
 * POSE and LOAD_BEGIN need a free pose queue slot.
 * Every header after a LOAD_BEGIN waits until that barrier has run, so the
   request sees the new frame, map number and load counts.
+
+A TRACE_READ with a legal count gets its status when its last word is taken
+(specification, section 8.5). The dispatcher gives the read engine the first
+address and the count only when the status is OK, and it then takes no
+header until the read engine reports the read finished. The order entry
+holds the response length of 1 + count in every case.
 
 Map data that arrive while no load is in progress are answered NOT_LOADING
 and their payload is discarded. A register access is carried out as soon as
@@ -79,29 +86,51 @@ The writer takes the entry at the head of the order queue. A POSE entry waits
 for the next result, and a LOAD_BEGIN entry for the next barrier marker. Both
 come from the scheduler in queue order, which is stream order, so no tag is
 needed to pair them. The writer sends the header, then the sequence number
-and the result word of a pose, the data word of a register read or the
-filler words of a trace read. A new response starts one cycle after the last
-word of the previous one has entered the output slice.
+and the result word of a pose, the data word of a register read, or the
+records or filler words of a trace read. A new response starts one cycle
+after the last word of the previous one has entered the output slice.
 
 The result queue holds 16 results, one for every pose slot, so a stalled
 bridge does not hold back dispatch until the pose queue itself is full.
+
+For a TRACE_READ entry with status OK, the writer takes each word after the
+header from the record stream and waits while no record is ready. A read
+that the SDRAM side does not complete because trace_up fell while records
+were owed is cut. The writer then sends filler words for the rest of the
+response, and the header carries ABORTED if it had not yet entered the
+output slice. Other TRACE_READ statuses give filler words only.
+
+The trace read engine holds the read command in an output register until the
+SDRAM side takes it. Records enter through a two-entry register slice, so
+record_ready is a flop output, and the engine counts the records still owed.
+A record that arrives while none is owed is taken and dropped. A read ends
+when the writer has accepted the last word of its response. After a link
+loss the engine takes and drops the owed records instead, and the read ends
+when all of them have arrived or trace_up is low. The dispatcher's recovery
+waits for the read to end.
 
 6.3 Scheduler
 -------------
 
 The pose queue has 16 slots (POSE_SLOTS). A slot holds a pose or a load
 barrier. Its payload is kept in one vcc_sram_1r1w of 2,048 words of 32 bits,
-addressed by slot (10:7), box (6:4) and word (3:0). Words 10 to 15 of a box
-are unused, and a barrier keeps its four frame words in box 0. The slot
+addressed by slot (10:7), box (6:4) and word (3:0). Word 10 of box 0 holds
+the pose's sequence number, the other words from 10 to 15 are unused, and a
+barrier keeps its four frame words in box 0. The slot
 state, its map number and its per-box results are kept in flops.
 
 The scheduler works on one slot at a time, in queue order. For each box it
-reads the ten record words into a staging register and offers the box to the
+reads the ten record words into a staging register, and for box 0 also the
+sequence number into its own register, and offers the box to the
 lowest-numbered lane whose box_ready is high. The box tag is the slot number
 (6:3) and the box number (2:0). A box is offered 12 cycles after the one
 before it was taken, so eight boxes take about 100 cycles when lanes are
 free, against the 1,000 cycles a pose may take at 50,000 poses a second. An idle lane must
 hold box_ready high, because it is offered a box only when it is ready.
+
+The cycle in which box 0 of a pose is handed to a lane is the pose's
+dispatch cycle. The scheduler then gives the trace unit a one-cycle dispatch
+pulse with the sequence number.
 
 Each lane reports a box with a one-cycle done pulse. Up to four lanes can
 finish in one cycle, and every report sets its box's done, hit and error
@@ -207,6 +236,9 @@ map valid, loading, load counts          half to core     level
 PACKET_TIMEOUT, DRAIN_TIMEOUT            half to core     level
 counter clear requests                   half to core     toggle, one clear per change
 counters, frame, status fields           core to half     level, read by the register bus
+trace arm, stop and trigger requests     half to core     toggle, one request per change
+trace control, pattern, mask, sequence   half to core     level
+trace status, addresses, dropped count   core to half     level, read by the register bus
 =======================================  ===============  =====================================
 
 The memory error events from the gather and the node store arrive as
@@ -233,10 +265,11 @@ It then does the following.
   dropped. A barrier whose begin command was sent completes, and then the
   scheduler sends the loader an abort, which ends any load with map valid
   cleared.
+* A trace read in progress takes the records still owed and drops them.
 * LINK_LOSSES is incremented.
 
-Recovery ends when link_up is high again, every discarded slot has retired
-and every lane is idle. The input slice is then ready again, and the first
+Recovery ends when link_up is high again, every discarded slot has retired,
+every lane is idle and no trace read is in progress. The input slice is then ready again, and the first
 request is answered normally. The map stays valid through a link loss unless
 a load was in progress.
 
@@ -267,8 +300,11 @@ Each lane sits behind its own clock gate. The gate is enabled while the lane
 is not idle, while it is offered a box and in the cycle of its done pulse, so
 the pulse is cleared on the next edge. The map loader's gate on the half-rate
 clock is enabled while a command is pending, while a load is in progress and
-while a write enable is held. The same enable is passed to every register
-behind the gate.
+while a write enable is held. The trace capture logic has its own gate on
+the core clock, enabled while capture is armed or triggered, while a marker
+is pending or an entry is offered, in the cycle of a register request and in
+the cycle of a status snapshot. The same enable is passed to every register
+behind each gate.
 
 6.10 Status outputs
 -------------------
@@ -285,5 +321,4 @@ Bit    Meaning
 7:4    lane busy, one bit per lane (lane 0 in bit 4)
 =====  =====================================================================
 
-The trace unit is not built, so trace_valid and trigger_out are held low,
-trace_record is zero and trigger_in is not used.
+trigger_out is a register of the trace unit (specification, section 8.2).

@@ -66,7 +66,7 @@ Code   Name             Meaning
 2      BAD_PACKET       unknown opcode or length
 3      BAD_COUNT        commit counts do not match the words loaded
 4      NOT_LOADING      map data outside a load
-5      ABORTED          trace readback cut short, filler words follow
+5      ABORTED          trace read while capture runs, or cut short, filler follows
 6      UNBUILT          the unit is not in this build, filler words follow
 7      BAD_ADDRESS      register address not in the map
 =====  ===============  ===================================================

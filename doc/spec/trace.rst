@@ -56,6 +56,11 @@ State  Lane in the cycle
 3      offering words and granted none
 =====  =====================================================================
 
+The record of core cycle t is formed in cycle t + 1 from the window offers,
+grants and lane states sampled at the end of cycle t, and it is offered on
+capture_entry in cycle t + 2. The latency is fixed at two core cycles, and a
+record that cannot be offered in that cycle is dropped (section 8.8).
+
 When pose marks are enabled, the record of a cycle in which the scheduler
 dispatches a pose is replaced by a mark record, so the grants of that cycle
 are not recorded. A pose is dispatched in the cycle in which its first box is
@@ -93,12 +98,17 @@ Register        TRACE_CONTROL written with bit 2 set                the record o
 ==============  ==================================================  ===========================================
 
 The pattern is compared with every record, mark records included, and a
-zero mask matches the first record. The trigger input passes through a
+zero mask matches the first record. The sequence source compares all 32 bits
+of the sequence number. When several enabled sources are seen in the trigger
+cycle, TRACE_STATUS reports every one of them. The trigger input passes through a
 two-flop synchronizer in the core clock and an edge detector, so its edge is
 seen two to three core cycles after it reaches the pin. The input must hold
-each level for at least two core cycles (40 ns) to be seen. The core
-drives trigger_out high in the cycle after the trigger, and it stays high
-until capture is armed again or the core is reset. The pin follows one core
+each level for at least two core cycles (40 ns) to be seen. The register
+source takes effect in the core cycle in which the write reaches the core
+clock. The core decides the trigger in the cycle after the trigger record's
+cycle t, and drives trigger_out high from cycle t + 2, the cycle in which the
+trigger record is offered on capture_entry. trigger_out stays high until
+capture is armed again or the core is reset. The pin follows one core
 cycle later through its I/O register.
 
 8.3 Capture
@@ -116,9 +126,11 @@ Code   State       Meaning
 3      stopped     every formed record has been written or dropped
 =====  ==========  ==============================================================
 
-A write of TRACE_CONTROL with bit 0 set arms capture in any state. The write
-address and the dropped count return to zero, and records are written from
-address 0 upward. An armed capture wraps from address 2^24 - 1 to 0 and
+A write of TRACE_CONTROL with bit 0 set arms capture in any state while
+trace_up is high, and is ignored while it is low. The write address and the
+dropped count return to zero, and records are written from address 0 upward.
+The first record of a capture is that of the cycle in which the arm takes
+effect. An armed capture wraps from address 2^24 - 1 to 0 and
 overwrites its oldest records, and TRACE_STATUS reports that it has wrapped.
 
 After the trigger record, exactly TRACE_POST_COUNT further records are
@@ -128,7 +140,8 @@ of the first record written after it where the trigger record was dropped.
 The post-trigger count is 24 bits wide, so the trigger record is never
 overwritten. A write of TRACE_CONTROL with bit 1 set stops capture at once in
 the armed or triggered state, and the records formed before it are still
-written.
+written. TRACE_STATUS keeps reporting armed or triggered until capture has
+stopped. A write that sets bits 0 and 1 together arms capture.
 
 When capture has stopped, TRACE_WRITE_ADDR holds the address that the next
 record would take. If capture has wrapped, the oldest record is at that
@@ -174,9 +187,10 @@ A read that is carried out sends its records through the core's response
 writer in address order. No record equals the filler word 0xDEADDEAD,
 because the bank 2 code of that word would be 6, so filler can always be
 told from records. The dispatcher takes no further header until the response
-writer has passed on every record of the read or the read has been cut, so
-at most one read is in progress and a TRACE_CONTROL write that follows a
-TRACE_READ in the stream acts only after that read.
+writer has passed on the last word of the read's response, records or
+filler, so at most one read is in progress and a TRACE_CONTROL write that
+follows a TRACE_READ in the stream acts only after that read. TRACE_STATUS
+bit 3 is set over the same span.
 
 8.6 Resets and link loss
 ------------------------
@@ -231,9 +245,11 @@ Address  Name                  Access  Reset  Contents
 =======  ====================  ======  =====  =============================================
 
 Bit 2 of TRACE_CONTROL fires the trigger only when bit 7 is set in the same
-write or was set before it. TRACE_WRITE_ADDR, TRACE_TRIGGER_ADDR and the
-wrapped bit are sampled from the SDRAM side, and they are exact only in the
-stopped state.
+write or was set before it. A read of TRACE_CONTROL returns bits 8:4, and the
+self-clearing bits read as zero. TRACE_WRITE_ADDR, TRACE_TRIGGER_ADDR and the
+wrapped bit hold the fields of the last status snapshot, also while the SDRAM
+side is in reset, and they are exact only in the stopped state. TRACE_DROPPED
+saturates at 2^32 - 1.
 
 8.8 Capture and readback ports
 ------------------------------
