@@ -301,7 +301,8 @@ is not idle, while it is offered a box and in the cycle of its done pulse, so
 the pulse is cleared on the next edge. The map loader's gate on the half-rate
 clock is enabled while a command is pending, while a load is in progress and
 while a write enable is held. The trace capture logic has its own gate on
-the core clock, enabled while capture is armed or triggered, while a marker
+the core clock, enabled while capture is armed or triggered, while it has
+stopped and trace_up is low, while a marker
 is pending or an entry is offered, in the cycle of a register request and in
 the cycle of a status snapshot. The same enable is passed to every register
 behind each gate.

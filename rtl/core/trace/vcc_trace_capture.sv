@@ -287,6 +287,7 @@ module vcc_trace_capture
   // The gate opens for every register request, so the toggles are followed
   assign capture_enable = arm_toggle != arm_seen || stop || register_trigger ||
                           capture_state == ARMED || capture_state == TRIGGERED ||
+                          (capture_state == STOPPED && !trace_up) ||
                           capture_valid || start_pending || end_pending || snapshot_valid;
 
 endmodule
