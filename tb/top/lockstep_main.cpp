@@ -106,12 +106,13 @@ class SdramSide {
   }
 
  private:
+  // After a reset the SDRAM side reports its cleared status once
   void forget() {
     up_ = reading_ = false;
     write_ = trigger_ = 0;
     trigger_valid_ = wrapped_ = ended_ = false;
     number_ = 0;
-    reported_ = 0;
+    reported_ = ~0ull;
     since_snapshot_ = 0;
     delay_ = 0;
   }
@@ -240,6 +241,7 @@ std::vector<Packet> stimulus(std::mt19937_64& random, int poses) {
   add(vcc::trace_read_packet(0xFFFFF0, 40));
   add(vcc::trace_read_packet(5, 256));
   add(vcc::trace_read_packet(100, 1));
+  for (uint32_t address = kTraceStatus; address <= kTraceDropped; ++address) add(vcc::reg_read_packet(address));
   add(vcc::reg_read_packet(vcc::REG_ID));
   return packets;
 }
