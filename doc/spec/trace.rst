@@ -286,7 +286,9 @@ record is offered in the meantime, so records formed while a start marker
 waits are dropped. A trigger flag whose record is dropped moves to the next
 entry that the core offers. Each arm takes the next capture number modulo 16,
 and capture is stopped when a status snapshot shows the current capture
-number ended.
+number ended. An arm discards the records still in the core's record stage
+and an end marker not yet offered, because the start marker that follows
+supersedes them, and it counts neither as dropped.
 
 The SDRAM side sends a status snapshot of 55 bits whenever one of its fields
 has changed, at most once every eight SDRAM cycles. The fields are given in
