@@ -19,34 +19,49 @@ core-lint:
 # Unit tests
 # ============================================================================
 
-# The testbench replaces the lanes, gather and node store with scripted
-# stubs. It runs once with the ASIC clock models and once with the FPGA
-# divider and gate, where the half-rate domain is an enable.
+# The testbenches replace the lanes, gather and node store with scripted
+# stubs, whose word offers and grants only tb_trace turns on. Each runs once
+# with the ASIC clock models and once with the FPGA divider and gate, where
+# the half-rate domain is an enable.
 CORE_TB_RTL     := $(RTL_PKG) rtl/wrap/asic/vcc_sram_1r1w.sv \
                    $(sort $(wildcard rtl/core/ctrl/*.sv rtl/core/trace/*.sv)) rtl/core/vcc_core.sv
-CORE_TB_SOURCES := tb/core/lane_stub.sv tb/core/memory_stubs.sv tb/core/tb_core.sv
+CORE_TB_STUBS   := tb/core/lane_stub.sv tb/core/memory_stubs.sv
+CORE_TB_HEADERS := tb/core/core_requests.svh
 CORE_TB_CLOCKS   = rtl/wrap/$(1)/vcc_clock_div.sv rtl/wrap/$(1)/vcc_clock_gate.sv
-CORE_TB_BUILD    = verilator --binary --timing -j 1 --top-module tb_core -o tb_core \
-                   -Mdir $(CORE_BUILD)/$(1) $(call CORE_TB_CLOCKS,$(1)) $(CORE_TB_RTL) $(CORE_TB_SOURCES)
+CORE_TB_BUILD    = verilator --binary --timing -j 1 -Itb/core --top-module $(2) -o $(2) \
+                   -Mdir $(CORE_BUILD)/$(1)/$(2) $(call CORE_TB_CLOCKS,$(1)) $(CORE_TB_RTL) \
+                   $(CORE_TB_STUBS) tb/core/$(2).sv
 
-$(CORE_BUILD)/asic/tb_core: $(CORE_TB_RTL) $(CORE_TB_SOURCES) $(call CORE_TB_CLOCKS,asic)
+# The trace bench runs with each of these seeds on both wrapper sets
+CORE_TRACE_SEEDS := 1 2 3 4 5
+CORE_TB_RUNS     := $(foreach side,asic fpga,$(side)/tb_core \
+                      $(foreach seed,$(CORE_TRACE_SEEDS),$(side)/tb_trace/$(seed)))
+
+$(CORE_BUILD)/%/tb_core/tb_core: $(CORE_TB_RTL) $(CORE_TB_STUBS) $(CORE_TB_HEADERS) \
+    tb/core/tb_core.sv $(call CORE_TB_CLOCKS,%)
 	@mkdir -p $(@D)
-	$(call CORE_TB_BUILD,asic)
+	$(call CORE_TB_BUILD,$*,tb_core)
 
-$(CORE_BUILD)/fpga/tb_core: $(CORE_TB_RTL) $(CORE_TB_SOURCES) $(call CORE_TB_CLOCKS,fpga)
+$(CORE_BUILD)/%/tb_trace/tb_trace: $(CORE_TB_RTL) $(CORE_TB_STUBS) $(CORE_TB_HEADERS) \
+    tb/core/tb_trace.sv $(call CORE_TB_CLOCKS,%)
 	@mkdir -p $(@D)
-	$(call CORE_TB_BUILD,fpga)
+	$(call CORE_TB_BUILD,$*,tb_trace)
 
-core-test: $(CORE_BUILD)/asic/tb_core $(CORE_BUILD)/fpga/tb_core
-	@result=0; \
-	for side in asic fpga; do \
-	  $(CORE_BUILD)/$$side/tb_core > $(CORE_BUILD)/$$side.log 2>&1 || result=1; \
-	  grep -E '^(PASS|FAIL) |^  ' $(CORE_BUILD)/$$side.log | sed "s/^/$$side: /"; \
-	  grep -E '^[0-9]+ passed, [0-9]+ failed' $(CORE_BUILD)/$$side.log | tail -1 | sed "s/^/$$side: /"; \
+# A run name is side/bench or side/bench/seed, and its log is named after it
+core-test: $(foreach side,asic fpga,$(CORE_BUILD)/$(side)/tb_core/tb_core \
+                                     $(CORE_BUILD)/$(side)/tb_trace/tb_trace)
+	@result=0; logs=; \
+	for run in $(CORE_TB_RUNS); do \
+	  side=$${run%%/*}; rest=$${run#*/}; bench=$${rest%%/*}; seed=$${rest#$$bench}; seed=$${seed#/}; \
+	  log=$(CORE_BUILD)/$$(echo $$run | tr / -).log; logs="$$logs $$log"; \
+	  $(CORE_BUILD)/$$side/$$bench/$$bench $${seed:++verilator+seed+$$seed} \
+	    > $$log 2>&1 || result=1; \
+	  grep -E '^(PASS|FAIL) |^  ' $$log | sed "s|^|$$run: |"; \
+	  grep -E '^[0-9]+ passed, [0-9]+ failed' $$log | tail -1 | sed "s|^|$$run: |"; \
 	done; \
-	awk '/^[0-9]+ passed, [0-9]+ failed/ { p += $$1; f += $$3; n++ } \
-	     END { if (n != 2) f += 2 - n; printf "%d passed, %d failed\n", p, f; exit f != 0 }' \
-	    $(CORE_BUILD)/asic.log $(CORE_BUILD)/fpga.log && exit $$result
+	awk -v runs=$(words $(CORE_TB_RUNS)) '/^[0-9]+ passed, [0-9]+ failed/ { p += $$1; f += $$3; n++ } \
+	     END { if (n != runs) f += runs - n; printf "%d passed, %d failed\n", p, f; exit f != 0 }' \
+	    $$logs && exit $$result
 
 # ============================================================================
 # Synthesis

@@ -48,11 +48,16 @@ module vcc_lane
   logic [7:0]  remaining;
   logic [15:0] script;
 
+  // Word offers while busy, off unless a testbench sets offer_percent. A
+  // refused word stays in the window, and a granted one is replaced at random.
+  int unsigned      offer_percent = 0;
+  logic [BANKS-1:0] offer;
+
   assign box_ready = !busy;
   assign idle      = !busy && !done_valid;
   assign node_req  = 1'b0;
   assign node_addr = '0;
-  assign win_valid = '0;
+  assign win_valid = offer;
   assign win_brick = '0;
   assign win_mask  = '0;
 
@@ -66,8 +71,13 @@ module vcc_lane
       done_hit    <= 1'b0;
       done_error  <= 1'b0;
       done_reason <= '0;
+      offer       <= '0;
     end else if (lane_en) begin
       done_valid <= 1'b0;
+      offer      <= '0;
+      if (busy && remaining != 0)
+        for (int bank = 0; bank < BANKS; bank++)
+          offer[bank] <= (offer[bank] && !win_grant[bank]) || $urandom % 100 < offer_percent;
       if (box_valid && box_ready) begin
         busy      <= 1'b1;
         remaining <= box_record[9][31:24];
@@ -89,7 +99,7 @@ module vcc_lane
 
   // verilator lint_off UNUSEDSIGNAL
   logic unused;
-  assign unused = ^{map_origin, node_gnt, node_rvalid, node_rdata, node_rerr, win_grant,
+  assign unused = ^{map_origin, node_gnt, node_rvalid, node_rdata, node_rerr,
                     bank_hit, bank_err};
   // verilator lint_on UNUSEDSIGNAL
 

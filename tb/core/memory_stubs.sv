@@ -34,7 +34,30 @@ module vcc_gather
   logic        event_fail          = 1'b0;
   logic [13:0] event_where         = '0;
 
-  assign win_grant         = '0;
+  // Each bank grants the first offering lane from a start that changes at
+  // random every cycle, so both single offers and conflicts are granted.
+  logic [BANKS-1:0][1:0] grant_start = '0;
+
+  always @(negedge clk)
+    for (int bank = 0; bank < BANKS; bank++)
+      grant_start[bank] <= 2'($urandom);
+
+  always_comb begin
+    logic [1:0] lane;
+    logic       granted;
+    win_grant = '0;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      granted = 1'b0;
+      for (int step = 0; step < LANES; step++) begin
+        lane = grant_start[bank] + 2'(step);
+        if (!granted && win_valid[lane][bank]) begin
+          win_grant[lane][bank] = 1'b1;
+          granted               = 1'b1;
+        end
+      end
+    end
+  end
+
   assign bank_hit          = '0;
   assign bank_err          = '0;
   assign ecc_corrected     = event_corrected;
@@ -51,7 +74,7 @@ module vcc_gather
 
   // verilator lint_off UNUSEDSIGNAL
   logic unused;
-  assign unused = ^{rst_n, win_valid, win_brick, win_mask};
+  assign unused = ^{rst_n, win_brick, win_mask};
   // verilator lint_on UNUSEDSIGNAL
 
 endmodule
