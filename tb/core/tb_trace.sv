@@ -976,6 +976,8 @@ module tb_trace;
         reg_write(address, 32'hFFFF_FFFF);
         reg_expect(address, 0, "read-only register after a write");
       end
+    reg_write(TRACE_CONTROL, 32'hFFFF_FFF0);
+    reg_expect(TRACE_CONTROL, 32'h0000_01F0, "TRACE_CONTROL keeps bits 8:4");
     reg_write(TRACE_CONTROL, 32'h0000_0106);
     reg_expect(TRACE_CONTROL, 32'h0000_0100, "self-clearing stop and trigger");
     reg_expect(TRACE_STATUS, 0, "stop and trigger while idle");
@@ -1121,6 +1123,7 @@ module tb_trace;
   // Stop in the armed state, then re-arm from triggered and from stopped
   task automatic test_stop_and_rearm();
     int    baseline = errors;
+    word_t value;
     ready_mode = 1;
     set_trigger(0, 0, 0, 100_000);
     poses(6, 20, 80);
@@ -1142,8 +1145,33 @@ module tb_trace;
     arm(ENABLE_PIN);
     pulse_pin();
     finish_capture("re-armed while stopped", SOURCE_PIN, 150, 0, 0, 0, 0);
+    write_control(ARM | STOP);
+    state_expect(STATE_ARMED, "arm and stop in one write");
+    check(!trigger_out, "trigger output after an arm and stop");
+    trigger_rises.delete();
+    trigger_falls.delete();
+    write_control(STOP);
+    wait_stopped(value);
     wait_lanes_idle();
     finish_test("stop and re-arm", baseline);
+  endtask
+
+  // Capture goes on through a link loss
+  task automatic test_capture_link_loss();
+    int baseline = errors;
+    set_trigger(0, 0, 0, 120);
+    poses(4, 20, 60);
+    arm(ENABLE_PIN);
+    wait_lanes_idle();
+    wait_responses();
+    @(negedge clk);
+    link_up = 1'b0;
+    idle(30);
+    link_up = 1'b1;
+    idle(20);
+    pulse_pin();
+    finish_capture("capture through a link loss", SOURCE_PIN, 120, 0, 0, 0, 0);
+    finish_test("capture through a link loss", baseline);
   endtask
 
   // The end snapshot is held back, so stopped must wait for it
@@ -1389,6 +1417,7 @@ module tb_trace;
     test_register_enable();
     test_stop_and_rearm();
     test_late_snapshot();
+    test_capture_link_loss();
     test_read_status();
     test_read_then_arm();
     test_read_cut();
