@@ -63,6 +63,13 @@ core-test: $(foreach side,asic fpga,$(CORE_BUILD)/$(side)/tb_core/tb_core \
 	     END { if (n != runs) f += runs - n; printf "%d passed, %d failed\n", p, f; exit f != 0 }' \
 	    $$logs && exit $$result
 
+# A capture of 2^24 records and more, outside CI for its run time of about a
+# minute
+.PHONY: core-trace-wrap
+core-trace-wrap: $(CORE_BUILD)/asic/tb_trace/tb_trace
+	$< +wrap | tee $(CORE_BUILD)/asic-tb_trace-wrap.log | grep -E '^(PASS|FAIL) |^  |passed'
+	grep -qE '^1 passed, 0 failed' $(CORE_BUILD)/asic-tb_trace-wrap.log
+
 # ============================================================================
 # Synthesis
 # ============================================================================

@@ -84,6 +84,10 @@ module tb_trace;
 
   always #5 clk = ~clk;
 
+  // The wrap run fills the whole buffer, so it keeps no log of the stream
+  // and the stand-in stores only the first and last 4,096 addresses.
+  bit wrap_run = $test$plusargs("wrap");
+
   int cycle  = 0;
   int errors = 0;
   int passed = 0;
@@ -91,7 +95,7 @@ module tb_trace;
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
-    if (cycle == 3_000_000) begin
+    if (cycle == (wrap_run ? 20_000_000 : 3_000_000)) begin
       $display("%0d passed, %0d failed", passed, failed + 1);
       $fatal(1, "testbench hung at cycle %0d", cycle);
     end
@@ -380,7 +384,8 @@ module tb_trace;
 
   function automatic void take_entry(input logic [35:0] entry);
     if (entry[32]) begin
-      memory[int'(write_address)] = entry[31:0];
+      if (!wrap_run || write_address < 24'd4096 || write_address >= 24'hFFF000)
+        memory[int'(write_address)] = entry[31:0];
       if (entry[33]) begin
         trigger_address = write_address;
         trigger_valid   = 1'b1;
@@ -599,7 +604,7 @@ module tb_trace;
       if (marker_waiting && !(capture_valid && capture_entry === marker_entry))
         error($sformatf("waiting marker %09h replaced by %09h valid %0b", marker_entry,
                         capture_entry, capture_valid));
-      if (capture_valid)
+      if (capture_valid && !wrap_run)
         offers.push_back('{cycle, capture_entry, capture_ready && trace_up});
       if (capture_valid && capture_ready && trace_up && capture_entry[34]) begin
         if (capture_number >= 0 && capture_entry[3:0] != 4'(capture_number + 1))
@@ -929,6 +934,11 @@ module tb_trace;
     reg_value(TRACE_STATUS, value);
     check(value === (source_bits(source) | 32'(wrapped) << 2 | STATE_STOPPED),
           $sformatf("%s: TRACE_STATUS %08h", name, value));
+    if (value[1:0] != 2'(STATE_STOPPED)) begin
+      write_control(STOP);
+      wait_stopped(value);
+      return;
+    end
     reg_expect(TRACE_WRITE_ADDR, 32'(write_address), name);
     reg_expect(TRACE_TRIGGER_ADDR, {trigger_valid, 7'd0, trigger_address}, name);
     reg_expect(TRACE_DROPPED, 32'(dropped), name);
@@ -1372,6 +1382,25 @@ module tb_trace;
     finish_test("SDRAM reset in a capture", baseline);
   endtask
 
+  // A capture past the end of the buffer, stopped by bit 1
+  task automatic test_wrap();
+    int    baseline = errors;
+    word_t value;
+    ready_mode = 0;
+    set_trigger(0, 0, 0, 0);
+    arm(0);
+    while (!(wrapped && write_address >= 24'd1000) && cycle < 19_000_000)
+      idle(1000);
+    write_control(STOP);
+    wait_stopped(value);
+    check(value === 32'h0000_0007, $sformatf("TRACE_STATUS %08h after a wrap", value));
+    reg_expect(TRACE_WRITE_ADDR, 32'(write_address), "write address after a wrap");
+    reg_expect(TRACE_DROPPED, 0, "no drops with capture_ready high");
+    trace_read(int'(write_address) - 100, 200, ST_OK, 0, 1, "read across the oldest record");
+    trace_read(32'h00FF_FF80, 256, ST_OK, 0, 1, "read across the end of a wrapped buffer");
+    finish_test("capture past the end of the buffer", baseline);
+  endtask
+
   // Every code, state and special case must have been met
   task automatic test_coverage();
     int baseline = errors;
@@ -1410,6 +1439,14 @@ module tb_trace;
     dut.g_lane[1].u_lane.offer_percent = 30;
     dut.g_lane[2].u_lane.offer_percent = 30;
     dut.g_lane[3].u_lane.offer_percent = 30;
+    if (wrap_run) begin
+      test_wrap();
+      $display("%0d passed, %0d failed", passed, failed);
+      if (failed != 0)
+        $fatal(1, "trace wrap test failed");
+      $finish;
+    end
+
     test_registers();
     load_map(8'd3, 32'h0000_0401);
     wait_responses();
