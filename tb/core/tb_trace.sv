@@ -1130,13 +1130,15 @@ module tb_trace;
     finish_test("register trigger needs bit 7", baseline);
   endtask
 
-  // Stop in the armed state, then re-arm from triggered and from stopped
+  // Re-arm while armed, stop, then re-arm from triggered and from stopped
   task automatic test_stop_and_rearm();
     int    baseline = errors;
     word_t value;
     ready_mode = 1;
     set_trigger(0, 0, 0, 100_000);
     poses(6, 20, 80);
+    arm(0);
+    idle(100);
     arm(0);
     idle(300);
     write_control(STOP);
