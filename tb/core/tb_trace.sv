@@ -1019,7 +1019,8 @@ module tb_trace;
   bit drop_trigger = 0;
 
   // Poses run before and after the arm. The sequence source fires on the
-  // seventh pose, after a pose with the same number that never reaches a lane.
+  // seventh pose, after a pose with the same number that never reaches a lane
+  // and one whose number differs only in bit 31.
   task automatic run_capture(input string name, input source_t source, input word_t enables,
                              input int post, input word_t pattern, input word_t mask,
                              input bit calibrate);
