@@ -932,7 +932,7 @@ module tb_trace;
     word_t value;
     int    first = 0;
     reg_value(TRACE_STATUS, value);
-    check(value === (source_bits(source) | 32'(wrapped) << 2 | STATE_STOPPED),
+    check(value === (source_bits(source) | also_fired | 32'(wrapped) << 2 | STATE_STOPPED),
           $sformatf("%s: TRACE_STATUS %08h", name, value));
     if (value[1:0] != 2'(STATE_STOPPED)) begin
       write_control(STOP);
@@ -1016,7 +1016,9 @@ module tb_trace;
                        '{header(OP_POSE, ST_OK, 2), sequence_number, 0}));
   endtask
 
-  bit drop_trigger = 0;
+  bit    drop_trigger = 0;
+  bit    flip_pose    = 1;
+  word_t also_fired   = 0;
 
   // Poses run before and after the arm. The sequence source fires on the
   // seventh pose, after a pose with the same number that never reaches a lane
@@ -1031,10 +1033,12 @@ module tb_trace;
     arm(enables);
     poses(2, 10, 60);
     bad_pose(sequence_number);
-    dispatch_queue.push_back(sequence_number ^ 32'h8000_0000);
-    send(pose_packet(8'd3, sequence_number ^ 32'h8000_0000, '0));
-    void'(expect_words(EXPECT_ANY, "pose with the upper sequence bit flipped",
-                       '{header(OP_POSE, ST_OK, 2), sequence_number ^ 32'h8000_0000, 0}));
+    if (flip_pose) begin
+      dispatch_queue.push_back(sequence_number ^ 32'h8000_0000);
+      send(pose_packet(8'd3, sequence_number ^ 32'h8000_0000, '0));
+      void'(expect_words(EXPECT_ANY, "pose with the upper sequence bit flipped",
+                         '{header(OP_POSE, ST_OK, 2), sequence_number ^ 32'h8000_0000, 0}));
+    end
     poses(6, 10, 60);
     case (source)
       SOURCE_PIN: begin
@@ -1096,6 +1100,13 @@ module tb_trace;
                 $urandom % 400, 32'h0000_0007, 32'h0000_00FF, 0);
     run_capture("sequence with marks", SOURCE_SEQUENCE, ENABLE_SEQUENCE | POSE_MARKS,
                 $urandom % 800, 0, 0, 0);
+    flip_pose  = 0;
+    also_fired = source_bits(SOURCE_PATTERN);
+    run_capture("sequence and pattern in one cycle", SOURCE_SEQUENCE,
+                ENABLE_SEQUENCE | ENABLE_PATTERN | POSE_MARKS, $urandom % 400,
+                {sequence_next[23:0] + 24'd6, 5'd0, 3'd7}, 32'hFFFF_FFFF, 0);
+    flip_pose  = 1;
+    also_fired = 0;
     ready_mode = 2;
     run_capture("sequence", SOURCE_SEQUENCE, ENABLE_SEQUENCE | ENABLE_REGISTER,
                 $urandom % 800, 0, 0, 0);
