@@ -200,5 +200,6 @@ with its reason.
 20. The host cannot see TRACE_STATUS bit 3, because the dispatcher takes no
     header while a read is in progress, so tb_trace checks the bit at the
     register bus input. The saturation of TRACE_DROPPED and the trigger pin
-    synchronizer in the shell are not checked at the core. The capture that passes 2^24 records runs only in
-    make core-trace-wrap, outside CI, for its run time of about a minute.
+    synchronizer in the shell are not checked at the core. The capture that
+    passes 2^24 records runs only in make core-trace-wrap, outside CI, for
+    its run time of about a minute.
