@@ -295,7 +295,7 @@ word, except for TRACE_READ, whose response always has 1 + count words.
 
 An SDRAM reset alone cuts a trace read in progress, and the core's response
 writer completes its response with filler words, under status ABORTED when
-the header has not yet been sent. The bridge does not see SDRAM resets and
+the header has not yet entered the core's output slice. The bridge does not see SDRAM resets and
 passes the response on unchanged. A TRACE_READ taken by the core during an
 SDRAM reset is answered with status IN_RESET.
 
