@@ -189,17 +189,7 @@ with its reason.
     depth around it, because ABC maps the pieces between kept wires for
     area. Kept levels of the 64-bit OR made the read path one level deeper
     out of context (runs/2026-12-21-gather-slice-ooc.md, run 8).
-19. The trace unit bench (tb_trace in make core-test) fails one check on
-    every seed and both wrapper sets. A TRACE_READ that an SDRAM reset cuts
-    while its header waits in the core's output slice, with rsp_ready low, is
-    answered OK with one record and then filler. Section 8.6 of the
-    specification asks for ABORTED, because the header has not been sent,
-    while section 6.2 keeps OK once the header has entered the output slice,
-    so the two sections disagree. A read cut before its header reaches the
-    slice is answered ABORTED and passes.
-20. The host cannot see TRACE_STATUS bit 3, because the dispatcher takes no
-    header while a read is in progress, so tb_trace checks the bit at the
-    register bus input. The saturation of TRACE_DROPPED and the trigger pin
-    synchronizer in the shell are not checked at the core. The capture that
+19. The saturation of TRACE_DROPPED and the trigger pin synchronizer in the
+    shell are not checked by the core-level trace bench. The capture that
     passes 2^24 records runs only in make core-trace-wrap, outside CI, for
     its run time of about a minute.
