@@ -9,25 +9,32 @@ MODEL_CC    = cc -O2 -mcx16
 MODEL_LIMIT = 300
 
 .PHONY: model
-model: rumur-present $(MODEL_DIR)/link $(MODEL_DIR)/gather $(MODEL_DIR)/link-planted $(MODEL_DIR)/gather-planted
+model: rumur-present $(MODEL_DIR)/link $(MODEL_DIR)/gather $(MODEL_DIR)/trace \
+       $(MODEL_DIR)/link-planted $(MODEL_DIR)/gather-planted $(MODEL_DIR)/trace-planted
 	@echo "model: link"
 	timeout $(MODEL_LIMIT) $(MODEL_DIR)/link > $(MODEL_DIR)/link.log 2>&1
 	grep -q "No error found" $(MODEL_DIR)/link.log
 	@echo "model: gather"
 	timeout $(MODEL_LIMIT) $(MODEL_DIR)/gather > $(MODEL_DIR)/gather.log 2>&1
 	grep -q "No error found" $(MODEL_DIR)/gather.log
+	@echo "model: trace"
+	timeout $(MODEL_LIMIT) $(MODEL_DIR)/trace > $(MODEL_DIR)/trace.log 2>&1
+	grep -q "No error found" $(MODEL_DIR)/trace.log
 
 	@echo "model: planted bugs must be caught"
 	timeout $(MODEL_LIMIT) $(MODEL_DIR)/link-planted > $(MODEL_DIR)/link-planted.log 2>&1; test $$? -eq 1
 	grep -q "result from the wrong map" $(MODEL_DIR)/link-planted.log
 	timeout $(MODEL_LIMIT) $(MODEL_DIR)/gather-planted > $(MODEL_DIR)/gather-planted.log 2>&1; test $$? -eq 1
 	grep -q "word issued after its box retired" $(MODEL_DIR)/gather-planted.log
-	@grep -h "states, " $(MODEL_DIR)/link.log $(MODEL_DIR)/gather.log
+	timeout $(MODEL_LIMIT) $(MODEL_DIR)/trace-planted > $(MODEL_DIR)/trace-planted.log 2>&1; test $$? -eq 1
+	grep -q "record written while a read holds the buffer" $(MODEL_DIR)/trace-planted.log
+	@grep -h "states, " $(MODEL_DIR)/link.log $(MODEL_DIR)/gather.log $(MODEL_DIR)/trace.log
 	@echo "model: passed"
 
 # Planted bugs
 # The load barrier no longer waits for idle lanes, and a box retires with a
-# word still in its window. The cmp fails if the edit stops matching.
+# word still in its window. The trace dispatcher takes a TRACE_CONTROL write
+# while a read is in progress. The cmp fails if the edit stops matching.
 $(MODEL_DIR)/link-planted.m: model/murphi/link.m
 	@mkdir -p $(MODEL_DIR)
 	sed 's/queue\[0\]\.barrier & flying = 0 &/queue[0].barrier \&/' $< > $@
@@ -36,6 +43,11 @@ $(MODEL_DIR)/link-planted.m: model/murphi/link.m
 $(MODEL_DIR)/gather-planted.m: model/murphi/gather.m
 	@mkdir -p $(MODEL_DIR)
 	sed '/& !window_holds(s, slot)$$/d' $< > $@
+	! cmp -s $< $@
+
+$(MODEL_DIR)/trace-planted.m: model/murphi/trace.m
+	@mkdir -p $(MODEL_DIR)
+	sed '/^  & read_state = NONE$$/d' $< > $@
 	! cmp -s $< $@
 
 # Verifiers
