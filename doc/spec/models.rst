@@ -1,12 +1,13 @@
 11 Protocol models
 ==================
 
-Two Murphi models check the rules that the RTL of the host link and of the
-gather pipeline must follow. The link model (model/murphi/link.m) works on
-messages. The gather model (model/murphi/gather.m) works cycle by cycle. Both
-are checked with rumur by ``make model``, which runs outside CI and fails when
-rumur is not installed, when a verifier does not finish within 300 s, or when
-it reports an error. The numbered rules below are the decisions that the
+Three Murphi models check the rules that the RTL of the host link, the
+gather pipeline and the trace unit must follow. The link model
+(model/murphi/link.m) and the trace model (model/murphi/trace.m) work on
+messages. The gather model (model/murphi/gather.m) works cycle by cycle. All
+three are checked with rumur by ``make model``, which runs outside CI and
+fails when rumur is not installed, when a verifier does not finish within
+300 s, or when it reports an error. The numbered rules below are the decisions that the
 models had to make. The RTL follows them.
 
 11.1 Link model
@@ -175,11 +176,129 @@ arithmetic and the scheduler's reordering across lanes. A run with three
 banks explored 1,161,173 states in 340 s, over the 300 s limit, so the model
 was cut to two banks.
 
-11.3 Counterexamples and testbench cases
+11.3 Trace model
+----------------
+
+The trace model contains the host, the core's trace unit and the SDRAM side.
+The core arms capture, forms records, takes the trigger and ends capture
+after the post-trigger records or a stop. Its records and markers cross to
+the SDRAM side through the capture FIFO. Status snapshots come back through a
+channel that holds the newest snapshot not yet taken, so a snapshot can be
+delayed or replaced by a newer one but never overtaken. The host sends
+TRACE_READ and TRACE_CONTROL writes (arm, stop) in any order and at any
+time, and the dispatcher, the SDRAM side's read engine and the response
+writer carry them out. A record stands for the arm that formed it and its
+index in that capture, so every record in the buffer can be told apart. One
+SDRAM reset, one core reset and one link loss can each happen at any point.
+The sizes are given in the following table.
+
+========================================  =======================
+Size                                      Value
+========================================  =======================
+Capture numbers                           16
+Buffer addresses                          3
+Capture FIFO                              1
+Record FIFO                               1
+Records formed by one capture             up to 4
+Post-trigger count                        1
+Records per TRACE_READ                    2, from address 0 or 2
+Requests waiting for the dispatcher       2
+Responses queued for the writer           2
+Arms, stops and TRACE_READs               2, 1 and 2
+SDRAM resets, core resets, link losses    1 each
+========================================  =======================
+
+Four records wrap the buffer, and a read from address 2 crosses its end. A
+capture FIFO of one entry fills at the second record that the SDRAM side has
+not yet handled, so records are dropped and markers wait.
+
+The checks are the following. A message that the receiving state does not
+expect stops the run.
+
+====================  =====================================================
+Check                 Failure
+====================  =====================================================
+Ownership             the SDRAM side writes a record while a read is in
+                      progress, or sends one with no read in progress
+Data                  a record passed on differs from the record that the
+                      buffer held at its address when the read was taken
+                      (a cell undefined by an SDRAM reset matches any)
+Stop                  capture is declared stopped before its end marker has
+                      been handled, with a formed record neither written
+                      nor counted dropped, or with a trigger address other
+                      than the trigger record or the first record written
+                      after it
+Length and status     a TRACE_READ response other than 1 + count words, a
+                      record after a filler word or under a status other
+                      than OK, or a status against the table of section 8.5
+Order                 a response header that differs from the oldest
+                      outstanding request
+Reconnect             a record of the lost read reaches the first read after
+                      reconnection (reported by the data check)
+Messages              a record before any start marker, an end marker for
+                      another number, or a second end marker
+Deadlock              a state with no rule enabled before every request has
+                      been answered and capture is idle or stopped
+====================  =====================================================
+
+The rules of the trace protocol that the model had to decide are the
+following, and section 8 now states each of them.
+
+23. The core holds one waiting marker. A stop, or the last post-trigger
+    record, while the start marker still waits sets the end bit of that
+    marker. Writing an end marker in its place lost the start, and the SDRAM
+    side then saw an end marker for a capture that it never started.
+24. An arm while a marker waits replaces it with the new start marker. The
+    old capture is abandoned, and the start marker sets every field of the
+    SDRAM side's capture state.
+25. A marker with several flags is applied start, trigger, end, so a trigger
+    flag on a start marker sets the trigger address to 0.
+26. The core stops capture only on a snapshot that shows its own number
+    ended. Without the number test, the snapshot of the previous capture
+    stopped a capture armed behind it before its end marker was sent.
+27. After a reset the SDRAM side reports number 0 with ended clear. With
+    ended set and the numbers cut to 2, a capture armed as number 0 after a
+    reset was stopped at once, and with 16 numbers the same happens to a
+    core at number 15 when the SDRAM side is reset.
+28. trace_up stays low until the core has seen it, because SDRAM
+    initialization lasts far longer than the synchronizer. The core then
+    returns capture to idle, drops a waiting marker and cuts the read.
+29. The status of a TRACE_READ depends only on trace_up and the core's
+    capture state when the dispatcher takes it. The dispatcher takes no
+    header of any kind until the read is finished, so an arm behind a read
+    never changes the buffer under it.
+30. A read command that the SDRAM side has not taken at a link loss stays
+    offered, and the core drains every record of the read.
+31. An SDRAM reset ends the drain of a lost read as well as a read in
+    progress. Section 8.6 had the core wait for every record of the lost
+    read, and after an SDRAM reset none arrives, so the core never took a
+    request again (section 11.4).
+32. A core reset resets both sides of every trace crossing, and the SDRAM
+    side forgets its capture state and stops its read while its side is
+    still held in reset. When the SDRAM side forgot a step later, it
+    forgot the start marker of a capture armed in the first cycle after the
+    reset, and the next record arrived with no capture started.
+
+The trace model leaves out TRACE_WRITE_ADDR, TRACE_TRIGGER_ADDR and the
+wrapped flag as the core sees them. The snapshot carries only the number and
+the ended flag, and the trigger address is checked on the SDRAM side. It also
+leaves out the snapshot rate, the trigger sources other than one trigger
+event, pose marks, REG_READ polling of TRACE_STATUS, read counts other than
+2, and every timing. The bridge's IN_RESET answers and filler after a core
+reset are taken as given, so neither model checks the padding of a trace
+response cut by a core reset. A capture number can wrap only after 16 arms,
+which two arms cannot reach, so the aliasing of rule 27 was shown with the
+numbers cut to 2. A first version with 4 addresses, a capture FIFO of 2
+entries and 5 records a capture explored 188,232,820 states in 308 s on 14
+threads, and did not finish in 300 s on two, so the buffer, the FIFO and
+the records were each cut by one.
+
+11.4 Counterexamples and testbench cases
 -----------------------------------------
 
-The models found the following faults, in the plan or in a first version of
-a rule, before the rules above were written. Each becomes a testbench case.
+The models found the following faults, in the plan, in the specification or
+in a first version of a rule, before the rules above were written. Each
+becomes a testbench case.
 
 =================================  ===========================================================
 Testbench case                     Failing case and rule
@@ -194,10 +313,38 @@ Testbench case                     Failing case and rule
 ``core_reset_mid_map_brick``       The host receives IN_RESET while it has sent half of a
                                    MAP_BRICK and pauses to resend. The packet never completes
                                    and the link stalls (rule 12).
+``trace_drain_sdram_reset``        A TRACE_READ is taken with capture idle or stopped, and
+                                   the SDRAM side is reset and the link lost before its last
+                                   record reaches the core, in either order. The core must end
+                                   the drain when it sees trace_up low, take SYNC and a
+                                   REG_READ after reconnection, answer a TRACE_READ IN_RESET
+                                   while trace_up is low, and one taken after trace_up rises
+                                   with records from its own first address (rule 31).
+``trace_stop_while_start_waits``   capture_ready is held low by a full capture FIFO, then
+                                   capture is armed and stopped. A single marker with start
+                                   and end set is sent, capture stops with a write address of
+                                   0, and every formed record is counted in TRACE_DROPPED
+                                   (rule 23).
+``trace_rearm_stale_snapshot``     Capture is armed, triggered and ended, and is armed again
+                                   before the snapshot that shows the end reaches the core.
+                                   The second capture stays armed until its own end (rule 26).
+``trace_number_15_sdram_reset``    The core reaches capture number 15, the SDRAM side is
+                                   reset, and capture is armed as number 0. It stays armed
+                                   until its own end marker has been handled (rule 27).
+``trace_arm_after_core_reset``     A core reset ends during a read and a capture, and
+                                   capture is armed in the first cycle after it. Its start
+                                   marker is kept, its records are written from address 0,
+                                   and it stops normally (rule 32).
+``trace_arm_behind_read``          A TRACE_READ with capture stopped is followed at once by
+                                   a TRACE_CONTROL write that arms capture. Every record of
+                                   the read comes from the buffer as it was before the arm
+                                   (rule 29).
 =================================  ===========================================================
 
 ``make model`` also checks that each model catches a planted fault. The
 barrier is taken with a pose still in a lane, which the link model reports
-as a result from the wrong map, and a box retires with a word still in its
+as a result from the wrong map. A box retires with a word still in its
 window, which the gather model reports as a word issued after its box
-retired. The run fails if either planted fault passes.
+retired. The trace dispatcher takes a TRACE_CONTROL write while a read is in
+progress, which the trace model reports as a record written while a read
+holds the buffer. The run fails if any planted fault passes.

@@ -192,17 +192,25 @@ A link loss discards the open response like every other queued response.
 The core takes the records that the SDRAM side still sends for the cut read
 and drops them, and it takes no request until they have all arrived, so the
 first read after reconnection starts with the record at its own first
-address.
+address. An SDRAM reset ends this drain as it cuts a read, because the SDRAM
+side sends no further record of the read once it has been reset. A read
+command that the SDRAM side has not yet taken at the link loss stays
+offered, and its records are drained in the same way.
 
-An SDRAM reset alone also returns capture to idle once the core sees it.
-Records formed before then that find the capture FIFO in reset are dropped
-and counted. The contents of the buffer are undefined afterwards, because
-refresh stops during the reset.
+An SDRAM reset alone also returns capture to idle once the core sees it,
+and a marker still waiting in the core is discarded. trace_up stays low
+through the SDRAM initialization, far longer than the core takes to see it,
+so the core sees every SDRAM reset. Records formed before then that find the
+capture FIFO in reset are dropped and counted. The contents of the buffer
+are undefined afterwards, because refresh stops during the reset.
 
 A core reset returns the trace unit to idle, clears its registers to their
 reset values and drives the trigger output low. Both sides of every trace
 FIFO are reset with it, and the SDRAM side forgets its capture state and
-stops a read in progress. A link loss does not affect capture.
+stops a read in progress while its side of the FIFOs is still held in reset.
+The core's first entry or read command after the reset therefore meets an
+SDRAM side that has already forgotten, and a start marker offered in the
+first cycle after the reset is kept. A link loss does not affect capture.
 
 8.7 Registers
 -------------
@@ -263,29 +271,40 @@ The SDRAM side handles the entries in order, as follows.
   address, and on a marker to the address that the next record would take.
 * An end marker marks the capture number ended, once every earlier record
   has been written to the SDRAM.
+* A marker with several flags is applied start first, then trigger, then
+  end, so a trigger flag on a start marker sets the trigger address to 0.
 
 The core counts a record that finds capture_ready low as dropped. A marker
-is never dropped. It waits in the core until capture_ready is high, and no
-record is offered in the meantime, so records formed while a start marker
-waits are dropped. A trigger flag whose record is dropped moves to the next
-entry that the core offers. Each arm takes the next capture number modulo 16,
-and capture is stopped when a status snapshot shows the current capture
-number ended.
+is never dropped for want of capture_ready. It waits in the core until
+capture_ready is high, and no record is offered in the meantime, so records
+formed while a start marker waits are dropped. The core holds one waiting
+marker. A stop, or the last post-trigger record, while the start marker
+still waits sets the end bit of that marker, so one marker can carry both
+start and end. An arm while a marker waits replaces it with the new start
+marker. A trigger flag whose record is dropped moves to the next entry that
+the core offers, which can be the waiting marker. Each arm takes the next
+capture number modulo 16, and capture is stopped when a status snapshot
+shows the current capture number ended. A snapshot of another number is
+ignored.
 
 The SDRAM side sends a status snapshot of 55 bits whenever one of its fields
 has changed, at most once every eight SDRAM cycles. The fields are given in
 the following table.
 
-=======  ==============  ===================================================
-Bits     Field           Meaning
-=======  ==============  ===================================================
-23:0     write address   address that the next record will take
-47:24    trigger address address of the trigger record
-48       trigger valid   a trigger address has been taken since the start
-49       wrapped         the write address has wrapped since the start
-53:50    number          capture number of the last start or end marker
-54       ended           the end marker of that number has been handled
-=======  ==============  ===================================================
+=======  ================  ===================================================
+Bits     Field             Meaning
+=======  ================  ===================================================
+23:0     write address     address that the next record will take
+47:24    trigger address   address of the trigger record
+48       trigger valid     a trigger address has been taken since the start
+49       wrapped           the write address has wrapped since the start
+53:50    number            capture number of the last start or end marker
+54       ended             the end marker of that number has been handled
+=======  ================  ===================================================
+
+After a reset of either side the SDRAM side reports number 0 with ended
+clear. Were ended set, a core at number 15 would arm number 0 after an SDRAM
+reset and take the first snapshot as the end of that capture.
 
 A read command of 33 bits holds the first address in bits 23:0 and the
 record count (1 to 256) in bits 32:24. The SDRAM side answers it with exactly

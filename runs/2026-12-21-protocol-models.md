@@ -65,3 +65,80 @@ FIFOs were raised to three entries.
 
 Word-level framing, trace readback and its padding, SDRAM resets and register
 writes are outside both models. Nothing here was run against RTL.
+
+## Trace model
+
+The trace model of specification section 11.3 was added later and run with
+the same rumur, flags and compiler through `make model`. The final runs are
+given below.
+
+| Model            | States     | Rules fired  | Time  | Result                                        |
+|------------------|------------|--------------|-------|-----------------------------------------------|
+| trace            | 21,252,834 | 102,446,023  | 110 s | No error found                                |
+| trace, planted   | 12,325     | 32,088       | 0 s   | record written while a read holds the buffer  |
+
+The planted fault removes the dispatcher's wait for the read in progress
+from TRACE_CONTROL writes, so an arm behind a TRACE_READ restarts capture
+under the read. It was caught. With two threads the state count at which
+an error is found varies from run to run (16,994 in an earlier run). A
+scratch copy with the drain fault of the next section made `make model` stop
+at the trace model with a deadlock.
+
+### Trace model cut down
+
+The first sizes did not finish within the limit on two threads. They were
+checked once on 14 threads, and the model was then cut by one address, one
+capture FIFO entry and one record a capture.
+
+| Trace version                                   | Threads | States       | Time          | Outcome            |
+|-------------------------------------------------|---------|--------------|---------------|--------------------|
+| 4 addresses, capture FIFO 2, 5 records, reads from any address | 14 | 188,232,820 | 308 s | no error, over limit |
+| same, reads from address 0 or 3                 | 2       | > 44 M       | 300 s (loaded machine) | stopped, undecided |
+| 3 addresses, capture FIFO 2, 4 records          | 2       | 35,728,799   | 269 s (loaded machine) | no error, too close to the limit |
+| 3 addresses, capture FIFO 1, 4 records          | 2       | 21,252,834   | 110 s         | no error           |
+
+### Faults found
+
+Section 8.6 had the core drop the records of a read cut by a link loss and
+take no request until every one had arrived. When the SDRAM side is reset
+during that drain, no further record arrives, and the model deadlocked with
+the link down for good. The trace below is from a one-thread run, which
+gives the shortest trace. It spends the only core reset first, because a
+core reset clears the drain.
+
+    Rule "host sends TRACE_READ", last: false fired.
+    Rule "dispatcher takes TRACE_READ" fired.
+    Rule "SDRAM reset" fired.
+    Rule "link loss" fired.
+    Rule "core sees trace_up low" fired.
+    Rule "SDRAM side comes up" fired.
+    ...
+    	deadlock
+    73743 states, 230908 rules fired in 0s.
+
+Section 8.6 now ends the drain when the core sees the SDRAM reset. The other
+rules that the model had to decide were each checked by undoing them in a
+scratch copy. Each variant failed as listed below, and section 8 now states
+the rule.
+
+| Variant                                                   | States  | Result                                             |
+|-----------------------------------------------------------|---------|----------------------------------------------------|
+| drain not ended by an SDRAM reset (section 8.6 as it was) | 137,500 | deadlock                                           |
+| stop writes an end marker over a waiting start marker     | 4,704   | end marker for another capture                     |
+| capture stopped on any ended snapshot, number not tested  | 46,064  | capture ended before its end marker was sent       |
+| ended resets set, capture numbers cut to 2                | 7,926   | capture ended before its end marker was sent       |
+| SDRAM side forgets a core reset one step late             | 43,586  | record with no capture started                     |
+| no drain after a link loss                                | 60      | invariant "read state matches the record count"    |
+
+With ended resetting clear, the model also passed with the capture numbers
+cut to 2 (21,184,266 states, 106 s), so two arms never alias a number. The
+late-forgetting variant also needed the invariant and the read assertion
+removed, because they fire first on the read engine left running.
+
+### Not checked
+
+The trace model takes the bridge's IN_RESET answers and filler after a core
+reset as given, and leaves out the core's copies of TRACE_WRITE_ADDR,
+TRACE_TRIGGER_ADDR and the wrapped flag, the snapshot rate, trigger sources,
+pose marks and capture number wrap. Nothing was run against RTL, which is
+not yet written.
