@@ -755,7 +755,9 @@ begin
 end;
 
 -- The bridge completes the open response and answers the rest IN_RESET.
--- The link model checks that, so here the host's list is simply cleared.
+-- That is taken as given, so the host's list is simply cleared. The SDRAM
+-- side forgets in the same step, while its side of the crossings is held
+-- in reset, because forgetting later loses a start marker sent at once.
 rule "core reset"
   !core_in_reset & core_resets_left > 0
 ==>
