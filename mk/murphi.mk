@@ -5,6 +5,7 @@
 MODEL_DIR   = $(BUILD)/model
 RUMUR       = rumur
 RUMUR_FLAGS = --threads 2 --deadlock-detection stuck --pack-state off --colour off
+PLANT_FLAGS = --threads 1 --deadlock-detection stuck --pack-state off --colour off
 MODEL_CC    = cc -O2 -mcx16
 MODEL_LIMIT = 300
 
@@ -55,12 +56,15 @@ $(MODEL_DIR)/trace-planted.m: model/murphi/trace.m
 rumur-present:
 	@command -v $(RUMUR) > /dev/null || { echo "model: $(RUMUR) is not installed (apt-get install rumur)" >&2; exit 1; }
 
-$(MODEL_DIR)/%.c: model/murphi/%.m | rumur-present
+$(MODEL_DIR)/%.c: model/murphi/%.m mk/murphi.mk | rumur-present
 	@mkdir -p $(MODEL_DIR)
 	$(RUMUR) $(RUMUR_FLAGS) --output $@ $<
 
-$(MODEL_DIR)/%-planted.c: $(MODEL_DIR)/%-planted.m | rumur-present
-	$(RUMUR) $(RUMUR_FLAGS) --output $@ $<
+# A planted verifier runs on one thread. With two, the thread that reaches
+# an error first varies, and another assertion than the expected one can stop
+# the run.
+$(MODEL_DIR)/%-planted.c: $(MODEL_DIR)/%-planted.m mk/murphi.mk | rumur-present
+	$(RUMUR) $(PLANT_FLAGS) --output $@ $<
 
 $(MODEL_DIR)/%: $(MODEL_DIR)/%.c
 	$(MODEL_CC) -o $@ $< -lpthread

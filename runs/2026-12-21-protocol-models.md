@@ -75,14 +75,27 @@ given below.
 | Model            | States     | Rules fired  | Time  | Result                                        |
 |------------------|------------|--------------|-------|-----------------------------------------------|
 | trace            | 21,252,834 | 102,446,023  | 110 s | No error found                                |
-| trace, planted   | 12,325     | 32,088       | 0 s   | record written while a read holds the buffer  |
+| trace, planted   | 9,048      | 23,408       | 0 s   | record written while a read holds the buffer  |
 
 The planted fault removes the dispatcher's wait for the read in progress
 from TRACE_CONTROL writes, so an arm behind a TRACE_READ restarts capture
-under the read. It was caught. With two threads the state count at which
-an error is found varies from run to run (16,994 in an earlier run). A
-scratch copy with the drain fault of the next section made `make model` stop
-at the trace model with a deadlock.
+under the read. It was caught. A scratch copy with the drain fault of the
+next section made `make model` stop at the trace model with a deadlock.
+
+One run of `make model` failed at the gather planted fault, which stopped
+with "box result differs from the OR of its words" in place of the expected
+message, because with two threads the thread that reaches an error first
+varies. The planted verifiers are now built for one thread, which makes the
+first error the same in every run:
+
+| Planted fault    | States  | Rules fired | Result                                        |
+|------------------|---------|-------------|-----------------------------------------------|
+| link             | 11,140  | 34,755      | result from the wrong map                     |
+| gather           | 3,914   | 29,280      | word issued after its box retired             |
+| trace            | 9,048   | 23,408      | record written while a read holds the buffer  |
+
+The verifiers are also rebuilt when mk/murphi.mk changes, so a change of
+flags cannot leave an old verifier in place.
 
 ### Trace model cut down
 
