@@ -213,24 +213,31 @@ records read (section 7.3).
 
 A link loss discards the open response like every other queued response.
 The core takes the records that the SDRAM side still sends for the cut read
-and drops them, and it takes no request until they have all arrived or the
-read has been cut by an SDRAM reset, so the first read after reconnection
-starts with the record at its own first address.
+and drops them, and it takes no request until they have all arrived, so the
+first read after reconnection starts with the record at its own first
+address. An SDRAM reset ends this drain as it cuts a read, because the SDRAM
+side sends no further record of the read once it has been reset. A read
+command that the SDRAM side has not yet taken at the link loss stays
+offered, and its records are drained in the same way.
 
 When the core sees trace_up low, it withdraws a read command that has not
 been taken, discards a marker that is waiting, and returns capture to idle.
 A record that arrives while no read is owed is dropped.
 
-An SDRAM reset alone also returns capture to idle once the core sees it.
-Records formed before then that find the capture FIFO in reset are dropped
-and counted. The contents of the buffer are undefined afterwards, because
-refresh stops during the reset.
+An SDRAM reset alone also returns capture to idle once the core sees it,
+and a marker still waiting in the core is discarded. trace_up stays low
+through the SDRAM initialization, far longer than the core takes to see it,
+so the core sees every SDRAM reset. Records formed before then that find the
+capture FIFO in reset are dropped and counted. The contents of the buffer
+are undefined afterwards, because refresh stops during the reset.
 
 A core reset returns the trace unit to idle, clears its registers to their
 reset values and drives the trigger output low. Both sides of every trace
 FIFO are reset with it. The SDRAM side's capture state and read engine are
-reset by the same signal that holds its side of the FIFOs, so no record of
-an earlier read can follow the reset. Its capture number resets to 0 with
+reset by the same signal that holds its side of the FIFOs, so they have
+forgotten the earlier capture and read before the core's first entry or read
+command after the reset can reach them, and a start marker offered in the
+first cycle after the reset is kept. The capture number resets to 0 with
 ended clear. A link loss does not affect capture.
 
 8.7 Registers
@@ -293,36 +300,46 @@ The SDRAM side handles the entries in order, as follows.
   address, and on a marker to the address that the next record would take.
 * An end marker marks the capture number ended, once every earlier record
   has been written to the SDRAM.
+* A marker with several flags is applied start first, then trigger, then
+  end, so a trigger flag on a start marker sets the trigger address to 0.
 
 Every stream but the snapshots transfers on a valid and ready pair. The
 snapshots cross through a FIFO of their own that the core always reads, so a
 snapshot is never seen half old and half new. The core counts a record that
-finds capture_ready low as dropped. A marker
-is never dropped. It waits in the core until capture_ready is high, and no
-record is offered in the meantime, so records formed while a start marker
-waits are dropped. A trigger flag whose record is dropped moves to the next
-entry that the core offers. Each arm takes the next capture number modulo 16,
-and capture is stopped when a status snapshot shows the current capture
-number ended. The core accepts ended only after it has itself offered that
-number's end marker. An arm discards the records still in the core's record
-stage, an end marker not yet offered and a pending trigger flag, because the
-start marker that follows supersedes them, and it counts none of them as
-dropped.
+finds capture_ready low as dropped. A marker is never dropped for want of
+capture_ready. It waits in the core's entry register until capture_ready is
+high, and no record is offered in the meantime, so records formed while a
+start marker waits are dropped. A marker that waits is always sent, and a
+later marker follows it. A stop, or the last post-trigger record, while the
+start marker waits therefore sends the end marker right after it, and an arm
+while an end marker waits sends the new start marker after that end marker.
+A trigger flag whose record is dropped moves to the next entry that the core
+offers, which can be the end marker. Each arm takes the next capture number
+modulo 16, and capture is stopped when a status snapshot shows the current
+capture number ended. The core accepts ended only after it has itself
+offered that number's end marker, and a snapshot of another number is
+ignored. An arm discards the records still in the core's record stage, an
+end marker not yet offered and a pending trigger flag, because the start
+marker that follows supersedes them, and it counts none of them as dropped.
 
 The SDRAM side sends a status snapshot of 55 bits whenever one of its fields
 has changed, at most once every eight SDRAM cycles. The fields are given in
 the following table.
 
-=======  ==============  ===================================================
-Bits     Field           Meaning
-=======  ==============  ===================================================
-23:0     write address   address that the next record will take
-47:24    trigger address address of the trigger record
-48       trigger valid   a trigger address has been taken since the start
-49       wrapped         the write address has wrapped since the start
-53:50    number          capture number of the last start or end marker
-54       ended           the end marker of that number has been handled
-=======  ==============  ===================================================
+=======  ================  ===================================================
+Bits     Field             Meaning
+=======  ================  ===================================================
+23:0     write address     address that the next record will take
+47:24    trigger address   address of the trigger record
+48       trigger valid     a trigger address has been taken since the start
+49       wrapped           the write address has wrapped since the start
+53:50    number            capture number of the last start or end marker
+54       ended             the end marker of that number has been handled
+=======  ================  ===================================================
+
+After a reset of either side the SDRAM side reports number 0 with ended
+clear. Were ended set, a core at number 15 would arm number 0 after an SDRAM
+reset and take the first snapshot as the end of that capture.
 
 A read command of 33 bits holds the first address in bits 23:0 and the
 record count (1 to 256) in bits 32:24. The SDRAM side answers it with exactly
