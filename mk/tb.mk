@@ -17,7 +17,8 @@ TB_VERILATOR  := verilator --cc --exe --build -j $(TB_JOBS) -O3 -DSIMULATION $(T
                  -Wno-MULTITOP -Wno-TIMESCALEMOD
 TB_CFLAGS     := -std=c++17 -I$(CURDIR)/tb/models -I$(CURDIR)/tb/top -I$(CURDIR)/model
 TB_MODEL_SRC  := $(addprefix $(CURDIR)/,$(MODEL_SOURCES))
-TB_MODELS_SRC := $(CURDIR)/tb/models/clock_gen.cpp $(CURDIR)/tb/models/bridge_chip.cpp
+TB_MODELS_SRC := $(CURDIR)/tb/models/clock_gen.cpp $(CURDIR)/tb/models/bridge_chip.cpp \
+                 $(CURDIR)/tb/models/sdram_chip.cpp
 TB_DEPS       := $(wildcard tb/top/*.h tb/top/*.cpp tb/top/*.sv tb/models/*) $(MODEL_SOURCES) \
                  $(wildcard model/*.h) $(RTL_PKG) $(RTL_CORE) $(RTL_WRAP_FPGA) $(RTL_FPGA)
 
@@ -34,7 +35,7 @@ TB_DUT        ?= $(RTL_PKG) $(RTL_WRAP_FPGA) $(TB_CORE) $(RTL_FPGA)
 TB_TOP_BIN    := $(TB_BUILD)/top/Vtb_top
 TB_RUN        := python3 tb/top/run_cases.py --binary $(TB_TOP_BIN) --jobs $(TB_JOBS) --seed $(TB_SEED)
 
-.PHONY: tb-build tb tb-smoke tb-long tb-lockstep tb-fourstate
+.PHONY: tb-build tb tb-smoke tb-long tb-lockstep tb-fourstate tb-sdram
 
 tb-build: $(TB_TOP_BIN)
 
@@ -55,6 +56,20 @@ tb-smoke: tb-build
 
 tb-long: tb-build
 	$(TB_RUN) --suite long --timeout 7200
+
+# ----------------------------------------------------------------------------
+# SDRAM chip model
+# ----------------------------------------------------------------------------
+
+TB_SDRAM_BIN  := $(TB_BUILD)/sdram/test_sdram_chip
+
+$(TB_SDRAM_BIN): tb/models/sdram_chip.h tb/models/sdram_chip.cpp tb/models/test_sdram_chip.cpp
+	@mkdir -p $(dir $@)
+	g++ -std=c++17 -O2 -Wall -Itb/models -o $@ tb/models/test_sdram_chip.cpp tb/models/sdram_chip.cpp
+
+# Legal sequences must pass clean and every planted fault must be reported
+tb-sdram: $(TB_SDRAM_BIN)
+	$(TB_SDRAM_BIN)
 
 # ----------------------------------------------------------------------------
 # Lockstep of the two wrapper sets

@@ -1,0 +1,182 @@
+// ----------------------------------------------------------------------------
+// sdram_chip.h: 64 MB x32 SDR SDRAM with protocol checks
+// ----------------------------------------------------------------------------
+#pragma once
+
+#include <array>
+#include <cstdint>
+#include <memory>
+#include <string>
+#include <vector>
+
+namespace sdram {
+
+// ----------------------------------------------------------------------------
+// Organization and timing
+// ----------------------------------------------------------------------------
+
+constexpr int      kBanks   = 4;
+constexpr int      kRows    = 8192;
+constexpr int      kColumns = 512;
+
+// Usual figures for a -7 speed grade (143 MHz at CAS latency 3), assumed,
+// because no part number is fixed for the board
+constexpr double   kClockMinCl3Ns   = 7.0;
+constexpr double   kClockMinCl2Ns   = 10.0;
+constexpr double   kActiveToReadNs  = 15.0;       // tRCD
+constexpr double   kPrechargeNs     = 15.0;       // tRP
+constexpr double   kActiveMinNs     = 42.0;       // tRAS min
+constexpr double   kActiveMaxNs     = 100000.0;   // tRAS max
+constexpr double   kRowCycleNs      = 63.0;       // tRC
+constexpr double   kActiveToActiveNs = 14.0;      // tRRD
+constexpr double   kWriteRecoveryNs = 14.0;       // tWR
+constexpr double   kRefreshCycleNs  = 63.0;       // tRFC
+constexpr int      kModeCycles      = 2;          // tMRD
+constexpr double   kPowerUpWaitNs   = 200000.0;
+constexpr int      kRefreshRows     = 8192;
+constexpr double   kRefreshPeriodNs = 64.0e6;
+
+// Average refresh interval, 64 ms over 8,192 rows
+constexpr double   kRefreshIntervalNs = kRefreshPeriodNs / kRefreshRows;
+
+// Each minimum time is met when short by at most this much, which covers a
+// clock within a few hundred ppm of its nominal period
+constexpr double   kToleranceNs = 0.01;
+
+// ----------------------------------------------------------------------------
+// Chip
+// ----------------------------------------------------------------------------
+
+// FPGA outputs, sampled just before a rising edge of sdram_clk
+struct Pins {
+  bool     cke   = false;
+  bool     cs_n  = true;
+  bool     ras_n = true;
+  bool     cas_n = true;
+  bool     we_n  = true;
+  uint8_t  ba    = 0;
+  uint16_t a     = 0;
+  uint8_t  dqm   = 0;
+  uint32_t dq    = 0;
+};
+
+class Chip {
+ public:
+  Chip();
+
+  // The refresh rule: the refreshes owed, one for every kRefreshIntervalNs
+  // since initialization less the AUTO REFRESH commands given, may never
+  // exceed this limit. The datasheet allows all 8,192 rows in a burst.
+  int refresh_debt_limit = kRefreshRows;
+
+  // Rising edge of sdram_clk
+  void edge(const Pins& pins, double now_ns);
+
+  // The clock has become stable again after a reset of the SDRAM side, so
+  // the contents are lost and a new initialization is required. While
+  // holding is set the pins must be inactive.
+  void restart(double now_ns);
+  void hold_inactive(bool holding) { holding_ = holding; }
+
+  // Chip output after the last edge
+  uint8_t  drive() const { return drive_; }
+  uint32_t dq() const { return dq_out_; }
+
+  // Bus value seen on DQ while the chip drove it, for a contention check
+  void bus_seen(uint32_t value);
+
+  // Violations and statistics
+  std::vector<std::string> violations;
+  uint64_t violation_count     = 0;
+  uint64_t uninitialized_reads = 0;
+  uint64_t words_written       = 0;
+  uint64_t words_read          = 0;
+  uint64_t refreshes           = 0;
+  uint64_t activates           = 0;
+  uint64_t initializations     = 0;
+  int      refresh_debt_peak   = 0;
+  bool     initialized() const { return init_ == Init::done; }
+  int      cas_latency() const { return cas_latency_; }
+  int      burst_length() const { return burst_length_; }
+
+  // Storage seen by a testbench
+  bool peek(int bank, int row, int column, uint32_t* value) const;
+
+ private:
+  enum class Init { wait, precharged, done };
+
+  struct Bank {
+    bool     open            = false;
+    int      row             = 0;
+    double   activated_ns    = -1e18;
+    double   precharged_ns   = -1e18;
+    double   last_write_ns   = -1e18;   // last data word written
+    int64_t  precharge_edge  = -1;      // auto precharge after a read burst
+    bool     precharge_after_write = false;
+    bool     open_too_long   = false;
+  };
+
+  struct Burst {
+    bool    active     = false;
+    int64_t first_edge = 0;
+    int64_t end_edge   = 0;             // first edge after the burst
+    int     bank       = 0;
+    int     row        = 0;
+    int     column     = 0;
+    int     length     = 1;
+    bool    auto_precharge = false;
+  };
+
+  struct Row {
+    std::array<uint32_t, kColumns> data{};
+    std::array<uint8_t, kColumns>  written{};
+  };
+
+  void     violation(const std::string& text);
+  void     command(const Pins& pins);
+  void     activate(const Pins& pins);
+  void     read_write(const Pins& pins, bool write);
+  void     precharge(int bank, bool all);
+  void     refresh();
+  void     load_mode(const Pins& pins);
+  void     cut_bursts(int64_t read_from, int64_t write_from, int bank);
+  void     write_beat(const Pins& pins);
+  void     update_output();
+  void     auto_precharges();
+  void     check_refresh();
+  int      burst_column(const Burst& burst, int64_t beat) const;
+  bool     since(double then_ns, double minimum_ns) const;
+  Row&     row_storage(int bank, int row);
+
+  std::vector<std::unique_ptr<Row>> rows_;
+  std::array<Bank, kBanks> banks_;
+  Burst    read_;
+  Burst    earlier_read_;                   // still sending while a new READ waits out its latency
+  Burst    write_;
+  Init     init_          = Init::wait;
+  int      init_refreshes = 0;
+  double   stable_ns_     = 0;
+  double   init_done_ns_  = 0;
+  uint64_t service_refreshes_ = 0;
+  int64_t  edge_          = -1;
+  double   now_ns_        = 0;
+  double   last_edge_ns_  = -1;
+  double   refresh_ns_    = -1e18;
+  int64_t  mode_edge_     = -1000;
+  int64_t  last_activate_edge_ = -1000;
+  double   last_activate_ns_   = -1e18;
+  bool     cke_previous_  = false;
+  bool     holding_       = false;
+  uint8_t  drive_         = 0;        // byte lanes driven
+  uint32_t dq_out_        = 0;
+  std::array<uint8_t, 3> dqm_history_{};   // DQM at this edge and the two before
+
+  // Mode register
+  bool     mode_loaded_   = false;
+  int      burst_length_  = 1;
+  bool     interleaved_   = false;
+  int      cas_latency_   = 3;
+  bool     single_writes_ = false;
+};
+
+}  // namespace sdram
