@@ -83,7 +83,7 @@ its make target and its case names.
      - The readback is aborted at the SDRAM side and the bridge pads the
        response with filler, under status ABORTED if its header is not yet
        sent. A read during an SDRAM reset gets IN_RESET.
-     - not yet written (the trace unit is not built)
+     - make tb: r6_sdram_reset_readback, r6_link_loss_readback
    * - R7
      - With half a pose packet in the host FIFO, a core reset of its read
        side alone made the reader take old slots, and the parser could take a

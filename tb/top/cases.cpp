@@ -13,22 +13,8 @@ using vcc::header;
 constexpr uint8_t kMapA = 1;
 constexpr uint8_t kMapB = 2;
 
-std::string hex(uint32_t value) {
-  char text[16];
-  std::snprintf(text, sizeof text, "0x%08X", value);
-  return text;
-}
-
-Boxes idle_boxes(const vcc::Frame& frame) {
-  Boxes boxes;
-  boxes.fill(idle_box(frame));
-  return boxes;
-}
-
 Boxes random_boxes(Context& ctx, const vcc::Frame& frame, int lo, int hi) {
-  Boxes boxes;
-  for (auto& box : boxes) box = random_box(ctx.random, frame, lo, hi);
-  return boxes;
+  return ::random_boxes(ctx.random, frame, lo, hi);
 }
 
 // Brick index of an allocated brick in a built map
@@ -193,7 +179,7 @@ void case_stalls_txe_rxf(Context& ctx) {
 
   for (int round = 0; round < 40; ++round) {
     ctx.host().send(vcc::reg_read_packet(round % 0x18));
-    if (round % 8 == 0) ctx.host().send(vcc::trace_read_packet(round, 256));
+    if (round % 8 == 0) trace_read_any(ctx, round, 256);
   }
   ctx.wait("register and trace reads under stalls");
 
@@ -555,7 +541,7 @@ void case_s3_drain_sync(Context& ctx) {
   uint64_t    resets = chip.resets;
   uint64_t    start  = chip.words_read;
   chip.host_reads    = false;
-  for (int read = 0; read < 3; ++read) ctx.host().send(vcc::trace_read_packet(0, 256));
+  for (int read = 0; read < 3; ++read) trace_read_any(ctx, 0, 256);
   start = chip.words_read + 3 * 3;
   for (int sequence = 0; sequence < 60; ++sequence)
     ctx.pose(kMapA, sequence, random_boxes(ctx, frame, 28, 36));
@@ -686,18 +672,6 @@ void case_r1_clock_stop(Context& ctx) {
   ctx.reconnect();
   uint32_t losses = ctx.read(vcc::REG_LINK_LOSSES);
   ctx.check(losses == 1, "LINK_LOSSES is " + std::to_string(losses) + ", expected 1");
-}
-
-// ----------------------------------------------------------------------------
-// R6: trace readback not built
-// ----------------------------------------------------------------------------
-
-void case_r6_trace_unbuilt(Context& ctx) {
-  ctx.start();
-  ctx.host().send(vcc::trace_read_packet(0, 1));
-  ctx.host().send(vcc::trace_read_packet(100, 256));
-  ctx.host().send(vcc::trace_read_packet(5, 17));
-  ctx.read(vcc::REG_ID);
 }
 
 // ----------------------------------------------------------------------------
@@ -846,7 +820,7 @@ void domain_reset(Context& ctx, const std::string& domain) {
   for (int sequence = 100; sequence < 106; ++sequence)
     ctx.pose(kMapA, sequence, random_boxes(ctx, frame, 28, 36));
   ctx.read(vcc::REG_DRAIN_TIMEOUT);
-  ctx.host().send(vcc::trace_read_packet(0, 4));
+  trace_read_any(ctx, 0, 4);
   ctx.wait("traffic after the reset");
 }
 
@@ -867,7 +841,8 @@ void case_long_random(Context& ctx) {
 // ----------------------------------------------------------------------------
 
 const std::vector<CaseInfo>& all_cases() {
-  static const std::vector<CaseInfo> cases = {
+  static const std::vector<CaseInfo> cases = [] {
+    std::vector<CaseInfo> list = {
       {"smoke", "link up, map load, a few poses", "smoke", case_smoke},
       {"map_poses_random", "map load and random boxes", "ci", case_map_poses_random},
       {"short_packets", "malformed and cut packets", "ci", case_short_packets},
@@ -892,17 +867,15 @@ const std::vector<CaseInfo>& all_cases() {
       {"r1_clock_fast", "R1", "ci", case_r1_clock_fast},
       {"r1_clock_slow", "R1", "ci", case_r1_clock_slow},
       {"r1_clock_stop", "R1", "ci", case_r1_clock_stop},
-      {"r6_trace_unbuilt", "R6", "ci", case_r6_trace_unbuilt},
       {"reset_core_alone", "core reset", "ci", case_reset_core_alone},
       {"reset_host_alone", "host reset", "ci", case_reset_host_alone},
       {"reset_sdram_alone", "SDRAM reset", "ci", case_reset_sdram_alone},
       {"reset_board", "board reset", "ci", case_reset_board},
-      {"r6_sdram_reset_readback", "R6", "unbuilt", nullptr,
-       "trace capture and SDRAM controller are not in this build"},
-      {"r6_link_loss_readback", "R6", "unbuilt", nullptr,
-       "trace capture and SDRAM controller are not in this build"},
       {"long_random", "map load and random boxes, long", "long", case_long_random},
       {"r1_clock_long", "R1, 20 ms", "long", case_r1_clock_long},
-  };
+    };
+    for (CaseInfo& info : trace_cases()) list.push_back(info);
+    return list;
+  }();
   return cases;
 }

@@ -4,6 +4,10 @@
 #pragma once
 
 #include <cstdint>
+#include <memory>
+#include <string>
+#include <utility>
+#include <vector>
 
 struct CoreProbe {
   uint64_t cycles             = 0;
@@ -29,3 +33,91 @@ struct CoreProbe {
 };
 
 extern CoreProbe core_probe;
+
+// ----------------------------------------------------------------------------
+// Trace ports
+// ----------------------------------------------------------------------------
+
+// Capture entry flags above the 32 data bits
+constexpr uint64_t kEntryRecord  = 1ull << 32;
+constexpr uint64_t kEntryTrigger = 1ull << 33;
+constexpr uint64_t kEntryStart   = 1ull << 34;
+constexpr uint64_t kEntryEnd     = 1ull << 35;
+
+struct CaptureOffer {
+  uint64_t cycle = 0;
+  uint64_t entry = 0;
+  bool     taken = false;
+};
+
+// Buffer contents and capture state that the SDRAM side must hold, built from
+// the entries that the capture FIFO took
+class TraceBuffer {
+ public:
+  static constexpr uint32_t kRecords = 1u << 24;
+
+  TraceBuffer();
+  void take(uint64_t entry);
+  void reset_state();
+  void forget();
+  bool record(uint32_t address, uint32_t* value) const;
+
+  uint32_t write_address   = 0;
+  uint32_t trigger_address = 0;
+  bool     trigger_valid   = false;
+  bool     wrapped         = false;
+  bool     ended           = false;
+  int      number          = 0;
+  uint64_t records         = 0;
+
+ private:
+  static constexpr uint32_t kPage = 4096;
+  struct Page {
+    uint32_t data[kPage];
+    bool     known[kPage];
+  };
+  std::vector<std::unique_ptr<Page>> pages_;
+};
+
+struct TraceProbe {
+  bool                  trace_up = false;
+  std::vector<uint64_t> up_changes;          // core cycles at which trace_up changed
+
+  // Capture stream of the current capture, from its start marker
+  std::vector<CaptureOffer> offers;
+  size_t   offers_limit       = size_t(1) << 22;
+  bool     capturing          = false;
+  uint64_t refused_records    = 0;
+  uint64_t marker_wait_cycles = 0;
+  uint64_t waiting_start      = 0;
+  uint64_t gaps               = 0;
+  uint64_t starts             = 0;
+  uint64_t ends               = 0;
+  int      last_number        = -1;
+  bool     trigger_pending    = false;
+  bool     pose_marks         = false;       // set by the case while marks are enabled
+  std::vector<std::string> errors;
+
+  // Trigger pins at the core
+  std::vector<uint64_t> trigger_in_cycles;
+  std::vector<uint64_t> trigger_out_rises;
+  bool                  trigger_out = false;
+
+  // Status snapshots and reads
+  uint64_t snapshots          = 0;
+  uint64_t snapshot           = 0;
+  uint64_t snapshots_checked  = 0;
+  std::vector<std::pair<uint64_t, uint64_t>> read_commands;   // cycle, command
+  uint64_t records_received   = 0;
+
+  TraceBuffer buffer;
+
+  void error(const std::string& text);
+  // trace_up at some cycle of [from, to]
+  bool up_during(uint64_t from, uint64_t to, bool level) const;
+};
+
+extern TraceProbe trace_probe;
+
+// Empty when the word is a well-formed cycle or mark record
+std::string record_fault(uint32_t record, bool marks_allowed);

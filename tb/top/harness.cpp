@@ -21,6 +21,10 @@ constexpr double kOscHz   = 25e6;
 constexpr double kCoreHz  = 50e6;
 constexpr double kSdramHz = 400e6 / 3;
 constexpr double kHostHz  = 100e6;
+
+// The SDRAM reset is asserted through the reset sequencer in the oscillator
+// domain, so the pins may take a few oscillator cycles to go inactive
+constexpr double kSdramPinGraceNs = 200;
 }
 
 Harness::Harness(const HarnessConfig& config)
@@ -58,6 +62,10 @@ Harness::Harness(const HarnessConfig& config)
   top_->core_clk        = 0;
   top_->sdram_clk       = 0;
   top_->host_clk        = 0;
+  top_->sdram_chip_drive = 0;
+  top_->sdram_chip_dq    = 0;
+  sdram.refresh_debt_limit = config.sdram_refresh_debt;
+  sdram_reset(true);
   drive_chip_outputs();
   top_->eval();
 }
@@ -93,8 +101,24 @@ void Harness::drive_chip_outputs() {
   top_->chip_data  = chip.read_data();
 }
 
+void Harness::sample_sdram_pins(sdram::Pins& pins) const {
+  pins.cke   = top_->sdram_cke;
+  pins.cs_n  = top_->sdram_cs_n;
+  pins.ras_n = top_->sdram_ras_n;
+  pins.cas_n = top_->sdram_cas_n;
+  pins.we_n  = top_->sdram_we_n;
+  pins.ba    = top_->sdram_ba;
+  pins.a     = top_->sdram_a;
+  pins.dqm   = top_->sdram_dqm;
+  pins.dq    = top_->sdram_bus;
+}
+
 void Harness::step() {
   uint32_t rose = clocks_.step();
+
+  // The SDRAM samples the pins as they stood before its clock pin rose
+  sdram::Pins sdram_pins;
+  sample_sdram_pins(sdram_pins);
 
   // The chip samples the FPGA's pins as they stood before the edge, and its
   // own new outputs are applied only after the FPGA has taken the edge.
@@ -121,6 +145,17 @@ void Harness::step() {
     drive_chip_outputs();
     top_->eval();
   }
+
+  bool pin = top_->sdram_clk_pin;
+  if (pin && !sdram_pin_) {
+    sdram.hold_inactive(sdram_in_reset_ && now_ns() > sdram_reset_ns_ + kSdramPinGraceNs);
+    sdram.edge(sdram_pins, now_ns());
+    top_->sdram_chip_drive = sdram.drive();
+    top_->sdram_chip_dq    = sdram.dq();
+    top_->eval();
+    if (sdram.drive()) sdram.bus_seen(top_->sdram_bus);
+  }
+  sdram_pin_ = pin;
   if (wave_) wave_->dump(context_->time());
 
   if ((rose & (1u << core_)) && on_core_edge) on_core_edge();
@@ -144,7 +179,19 @@ bool Harness::run_until(const std::function<bool()>& done, double timeout_ns) {
 // Controls and observed pins
 // ----------------------------------------------------------------------------
 
-void Harness::board_reset(bool asserted) { top_->board_reset_n = !asserted; }
+// Refresh stops while the SDRAM side is reset, so the contents are lost and
+// the controller must initialize the SDRAM again from the release
+void Harness::sdram_reset(bool asserted) {
+  sdram_in_reset_ = asserted;
+  sdram_reset_ns_ = now_ns();
+  sdram.restart(now_ns());
+  if (!asserted) sdram.hold_inactive(false);
+}
+
+void Harness::board_reset(bool asserted) {
+  top_->board_reset_n = !asserted;
+  sdram_reset(asserted);
+}
 void Harness::stop_host_clock() { clocks_.stop(host_); }
 void Harness::start_host_clock() { clocks_.start(host_); }
 void Harness::set_trigger(bool level) { top_->trigger_in = level; }
@@ -154,10 +201,11 @@ void Harness::reset_domain(const std::string& domain, bool asserted) {
     top_->core_reset_req = asserted;
   else if (domain == "host")
     top_->host_reset_req = asserted;
-  else if (domain == "sdram")
+  else if (domain == "sdram") {
     top_->sdram_reset_req = asserted;
-  else if (domain == "board")
-    top_->board_reset_n = !asserted;
+    sdram_reset(asserted);
+  } else if (domain == "board")
+    board_reset(asserted);
   else
     throw std::invalid_argument("unknown reset domain " + domain);
 }

@@ -10,6 +10,7 @@
 
 #include "bridge_chip.h"
 #include "clock_gen.h"
+#include "sdram_chip.h"
 
 class VerilatedContext;
 class VerilatedFstC;
@@ -22,6 +23,10 @@ struct HarnessConfig {
   double             drift_ppm      = 10;     // random walk limit on every clock
   bool               exact          = false;  // no drift and fixed phases
   BridgeChip::Config chip;
+
+  // The capture FIFO covers only 10 us of held-up writing, so refresh must be
+  // spread out: at most eight refreshes owed at any time (70 us between two)
+  int                sdram_refresh_debt = 8;
   std::string        wave_file;
 };
 
@@ -38,6 +43,7 @@ class Harness {
   uint64_t host_cycles() const { return clocks_.rising_edges(host_); }
   uint64_t core_cycles() const { return clocks_.rising_edges(core_); }
   uint64_t osc_cycles() const { return clocks_.rising_edges(osc_); }
+  uint64_t sdram_cycles() const { return clocks_.rising_edges(sdram_); }
   double host_period_ns() const { return clocks_.period_fs(host_) * 1e-6; }
   double core_period_ns() const { return clocks_.period_fs(core_) * 1e-6; }
 
@@ -59,11 +65,14 @@ class Harness {
   uint8_t  leds() const;
   bool     trigger_out() const;
 
-  BridgeChip chip;
+  BridgeChip  chip;
+  sdram::Chip sdram;
 
  private:
   void sample_chip_inputs(BridgeChip::Inputs& in) const;
   void drive_chip_outputs();
+  void sample_sdram_pins(sdram::Pins& pins) const;
+  void sdram_reset(bool asserted);
 
   HarnessConfig                      config_;
   std::unique_ptr<VerilatedContext>  context_;
@@ -74,4 +83,7 @@ class Harness {
   int                                core_  = 0;
   int                                sdram_ = 0;
   int                                host_  = 0;
+  bool                               sdram_pin_      = false;
+  bool                               sdram_in_reset_ = false;
+  double                             sdram_reset_ns_ = 0;
 };

@@ -113,6 +113,8 @@ void HostDriver::check(const std::vector<uint32_t>& received) {
   expected_.pop_front();
   for (const vcc::Response& alternative : expectation.alternatives)
     if (alternative.matches(packet)) return;
+  std::string reason;
+  if (expectation.rule && expectation.rule(packet, reason)) return;
 
   std::string text = "response " + std::to_string(responses_checked) + " to " + expectation.what +
                      ": got " + describe_packet(packet, 4) + ", expected " +
@@ -122,6 +124,7 @@ void HostDriver::check(const std::vector<uint32_t>& received) {
                                      4);
   if (expectation.alternatives.size() > 1)
     text += " or " + std::to_string(expectation.alternatives.size() - 1) + " other";
+  if (!reason.empty()) text += ", " + reason;
   failures_.add(text);
 }
 

@@ -14,9 +14,12 @@
 #include "vcc_model.h"
 
 // Any one of the alternatives may arrive. A response from the checker has one.
+// A rule, where given, is tried after the alternatives and may explain a
+// mismatch through its text.
 struct Expectation {
   std::string                what;
   std::vector<vcc::Response> alternatives;
+  std::function<bool(const std::vector<uint32_t>&, std::string&)> rule;
 };
 
 class Failures {

@@ -47,16 +47,23 @@ def main():
 
     # Unbuilt cases are listed with every suite so that they are never dropped
     listing = subprocess.run([args.binary, "--list", "all"], stdout=subprocess.PIPE, text=True)
-    names = [line.split()[0] for line in listing.stdout.splitlines()
-             if line.split()[1] in (args.suite, "unbuilt")]
+    fields = [line.split() for line in listing.stdout.splitlines()]
+    if any(len(row) != 3 or not row[2].isdigit() for row in fields):
+        print("FAIL case list has a line that is not name, suite and seed count")
+        print("0 passed, 1 failed")
+        return 1
+    names = [row[0] for row in fields if row[1] in (args.suite, "unbuilt")]
+    seed_limit = {row[0]: int(row[2]) for row in fields}
     if listing.returncode != 0 or not names:
         print("FAIL no cases listed")
         print("0 passed, 1 failed")
         return 1
 
-    # Every case runs on every seed, and the seed leads each line when there
-    # are several
-    runs = [(name, seed) for seed in args.seed for name in names]
+    # A case runs on the first seeds of the list up to its own limit, and the
+    # seed leads each line when there are several
+    runs = [(name, seed) for position, seed in enumerate(args.seed) for name in names
+            if position < seed_limit[name]]
+    left_out = len(args.seed) * len(names) - len(runs)
     counts = {"PASS": 0, "FAIL": 0, "NOT BUILT": 0}
     with ThreadPoolExecutor(max_workers=args.jobs) as pool:
         futures = [(seed, pool.submit(run_case, args.binary, name, seed, args.timeout))
@@ -71,6 +78,8 @@ def main():
             print(output.rstrip(), flush=True)
 
     print(f"{counts['NOT BUILT']} not built")
+    if left_out:
+        print(f"{left_out} case runs left out by their seed limits")
     print(f"{counts['PASS']} passed, {counts['FAIL']} failed")
     return 0 if counts["FAIL"] == 0 else 1
 

@@ -12,6 +12,12 @@ constexpr uint32_t kInvPitch = 20 * 1024;   // 20 voxels a metre, 5 cm voxels
 constexpr double   kVoxelsPerMetre = kInvPitch / 1024.0;
 }
 
+std::string hex(uint32_t value) {
+  char text[16];
+  std::snprintf(text, sizeof text, "0x%08X", value);
+  return text;
+}
+
 // ----------------------------------------------------------------------------
 // Frames, boxes and maps
 // ----------------------------------------------------------------------------
@@ -66,6 +72,18 @@ vcc::BoxRecord make_box(const vcc::Frame& frame, std::array<double, 3> centre,
 
 vcc::BoxRecord idle_box(const vcc::Frame& frame) {
   return make_box(frame, {6.5, 6.5, 6.5}, {0.5, 0.5, 0.5}, identity_rotation());
+}
+
+Boxes idle_boxes(const vcc::Frame& frame) {
+  Boxes boxes;
+  boxes.fill(idle_box(frame));
+  return boxes;
+}
+
+Boxes random_boxes(std::mt19937_64& random, const vcc::Frame& frame, int lo, int hi) {
+  Boxes boxes;
+  for (auto& box : boxes) box = random_box(random, frame, lo, hi);
+  return boxes;
 }
 
 vcc::MapBuilder random_map(std::mt19937_64& random, int clumps, double density, int brick_lo,
@@ -167,7 +185,8 @@ Context::Context(const std::string& case_name, uint64_t seed) : random(seed), na
 }
 
 void Context::start() {
-  core_probe = CoreProbe();
+  core_probe  = CoreProbe();
+  trace_probe = TraceProbe();
   if (const char* words = std::getenv("TB_LOG_CORE_WORDS")) core_probe.log_words = std::atoi(words);
   harness_.reset(new Harness(config));
   host_.reset(new HostDriver(*harness_, checker_, failures_));
@@ -273,4 +292,17 @@ void Context::finish() {
     check(false, "bridge chip bus rule broken, " + violation);
   check(core_probe.accepts_in_reset == 0,
         std::to_string(core_probe.accepts_in_reset) + " request words accepted by the core in reset");
+
+  // SDRAM protocol and trace port rules
+  const sdram::Chip& memory = harness_->sdram;
+  note("SDRAM: " + std::to_string(memory.initializations) + " initializations, " +
+       std::to_string(memory.refreshes) + " refreshes, most owed " + std::to_string(memory.refresh_debt_peak) +
+       ", " + std::to_string(memory.words_written) + " words written, " + std::to_string(memory.words_read) +
+       " read, " + std::to_string(memory.uninitialized_reads) + " of them never written; trace_up " +
+       std::to_string(trace_probe.trace_up) + ", " + std::to_string(trace_probe.starts) + " captures, " +
+       std::to_string(trace_probe.snapshots_checked) + " end snapshots checked");
+  for (const std::string& violation : memory.violations) check(false, violation);
+  if (memory.violation_count > memory.violations.size())
+    check(false, std::to_string(memory.violation_count) + " SDRAM violations in all");
+  for (const std::string& error : trace_probe.errors) check(false, "trace port: " + error);
 }

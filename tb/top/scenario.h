@@ -19,6 +19,8 @@
 using Rotation = std::array<std::array<double, 3>, 3>;
 using Boxes    = std::array<vcc::BoxRecord, vcc::POSE_BOXES>;
 
+std::string hex(uint32_t value);
+
 // ----------------------------------------------------------------------------
 // Frames, boxes and maps
 // ----------------------------------------------------------------------------
@@ -36,6 +38,7 @@ vcc::BoxRecord make_box(const vcc::Frame& frame, std::array<double, 3> centre,
 
 // A box that is an all-clear filler: tiny and far from any brick the cases use
 vcc::BoxRecord idle_box(const vcc::Frame& frame);
+Boxes          idle_boxes(const vcc::Frame& frame);
 
 // Clumps of allocated bricks with sparse occupied voxels inside lo..hi bricks
 vcc::MapBuilder random_map(std::mt19937_64& random, int clumps, double density,
@@ -44,6 +47,8 @@ vcc::MapBuilder random_map(std::mt19937_64& random, int clumps, double density,
 // Random box near the bricks lo..hi, occasionally oversize or outside the map
 vcc::BoxRecord random_box(std::mt19937_64& random, const vcc::Frame& frame, int brick_lo,
                           int brick_hi);
+Boxes          random_boxes(std::mt19937_64& random, const vcc::Frame& frame, int brick_lo,
+                            int brick_hi);
 
 // Level-5 node above a brick, found by descending the built tree
 int leaf_parent_node(const vcc::Map& map, int bx, int by, int bz);
@@ -122,6 +127,12 @@ struct CaseInfo {
   const char*                   suite;      // ci, long or unbuilt
   std::function<void(Context&)> run;
   const char*                   unbuilt_reason = nullptr;
+  int                           seeds          = 10;   // first seeds of the CI list it runs on
 };
 
 const std::vector<CaseInfo>& all_cases();
+std::vector<CaseInfo>        trace_cases();
+
+// TRACE_READ answered IN_RESET or OK as trace_up stood while it could have
+// been taken, with records compared where the expected buffer knows them
+void trace_read_any(Context& ctx, uint32_t first, uint32_t count);

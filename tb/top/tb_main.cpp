@@ -40,7 +40,7 @@ int main(int argc, char** argv) {
 
   if (!list.empty()) {
     for (const CaseInfo& info : all_cases())
-      if (list == "all" || list == info.suite) std::printf("%s %s\n", info.name, info.suite);
+      if (list == "all" || list == info.suite) std::printf("%s %s %d\n", info.name, info.suite, info.seeds);
     return 0;
   }
 

@@ -29,7 +29,21 @@ module tb_top (
   output logic        fpga_chip_reset_n,
 
   output logic [7:0]  leds,
-  output logic        trigger_out
+  output logic        trigger_out,
+
+  // SDRAM chip side of the memory pins
+  input  logic [3:0]  sdram_chip_drive,
+  input  logic [31:0] sdram_chip_dq,
+  output logic [31:0] sdram_bus,
+  output logic        sdram_clk_pin,
+  output logic        sdram_cke,
+  output logic        sdram_cs_n,
+  output logic        sdram_ras_n,
+  output logic        sdram_cas_n,
+  output logic        sdram_we_n,
+  output logic [1:0]  sdram_ba,
+  output logic [12:0] sdram_a,
+  output logic [3:0]  sdram_dqm
 );
 
   wire [31:0] host_data;
@@ -38,16 +52,17 @@ module tb_top (
   logic       unused_outputs;
   logic       host_wakeup_n;
   logic [1:0] host_gpio;
-  logic [12:0] sdram_a;
-  logic [1:0] sdram_ba;
-  logic [3:0] sdram_dqm;
-  logic       sdram_clk_pin, sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n;
 
   // Chip drives the bus while OE_N is low
   assign host_data = chip_drive ? chip_data : 32'bz;
   assign host_be   = chip_drive ? 4'hF : 4'bz;
   assign bus_data  = host_data;
   assign bus_be    = host_be;
+
+  // SDRAM drives each byte lane of DQ on its own, as DQM allows
+  for (genvar lane = 0; lane < 4; lane++)
+    assign sdram_dq[8*lane +: 8] = sdram_chip_drive[lane] ? sdram_chip_dq[8*lane +: 8] : 8'bz;
+  assign sdram_bus = sdram_dq;
 
   dunbar_top u_top (
     .osc_clk          (osc_clk),
@@ -90,8 +105,6 @@ module tb_top (
   initial $display("  netlist under test: core port probe not bound, its counts read zero");
 `endif
 
-  assign unused_outputs = ^{host_reset_req, host_wakeup_n, host_gpio, sdram_a, sdram_ba, sdram_dqm,
-                            sdram_clk_pin, sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n,
-                            sdram_we_n};
+  assign unused_outputs = ^{host_reset_req, host_wakeup_n, host_gpio};
 
 endmodule
