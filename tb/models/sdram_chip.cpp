@@ -262,8 +262,9 @@ void Chip::read_write(const Pins& pins, bool write) {
     violation(text);
   }
 
-  // A WRITE at an edge whose read data the chip still drives collides on DQ
-  if (write && drive_) violation("WRITE while read data is driven, DQM did not mask it");
+  // Read data due at the edge of a WRITE must be masked two edges before
+  if (write && read_beat(edge_) && (dqm_history_[2] & 0xF) != 0xF)
+    violation("WRITE at an edge with read data due, DQM did not mask it");
 
   cut_bursts(write ? edge_ : edge_ + cas_latency_, edge_, -1);
   if (!write) earlier_read_ = read_;
@@ -418,10 +419,12 @@ void Chip::write_beat(const Pins& pins) {
   ++words_written;
 }
 
-// Drives the data that the controller samples at the next edge
-void Chip::update_output() {
-  drive_            = 0;
-  int64_t data_edge = edge_ + 1;
+// Read data of edge d are valid from tAC after edge d - 1 to tOH after edge
+// d, shifted by the board's round trip. The FPGA samples DQ half a cycle
+// after each edge of sdram_clk, and for any round trip from 1.1 to 5.8 ns
+// only the sample half a cycle after edge d falls in that window. The model
+// therefore drives the data of edge d from edge d to edge d + 1.
+const Chip::Burst* Chip::read_beat(int64_t data_edge) {
   const Burst* burst = nullptr;
   for (Burst* candidate : {&read_, &earlier_read_}) {
     if (!candidate->active) continue;
@@ -430,14 +433,19 @@ void Chip::update_output() {
     else if (data_edge >= candidate->first_edge && !burst)
       burst = candidate;
   }
+  return burst;
+}
+
+void Chip::update_output() {
+  drive_             = 0;
+  const Burst* burst = read_beat(edge_);
   if (!burst) return;
 
   // DQM masks read data two edges later
-  uint8_t mask = dqm_history_[1];
-  drive_       = ~mask & 0xF;
+  drive_ = ~dqm_history_[2] & 0xF;
   if (!drive_) return;
 
-  int      column = burst_column(*burst, data_edge - burst->first_edge);
+  int      column = burst_column(*burst, edge_ - burst->first_edge);
   uint32_t value  = kUnwrittenWord;
   if (!peek(burst->bank, burst->row, column, &value)) {
     value = kUnwrittenWord;

@@ -20,7 +20,8 @@ constexpr int      kRows    = 8192;
 constexpr int      kColumns = 512;
 
 // Usual figures for a -7 speed grade (143 MHz at CAS latency 3), assumed,
-// because no part number is fixed for the board
+// because no part number is fixed for the board. The read window, tAC 5.4 ns
+// after one edge to tOH 2.7 ns after the next, is placed in the model itself.
 constexpr double   kClockMinCl3Ns   = 7.0;
 constexpr double   kClockMinCl2Ns   = 10.0;
 constexpr double   kActiveToReadNs  = 15.0;       // tRCD
@@ -142,6 +143,7 @@ class Chip {
   void     cut_bursts(int64_t read_from, int64_t write_from, int bank);
   void     write_beat(const Pins& pins);
   void     update_output();
+  const Burst* read_beat(int64_t data_edge);
   void     auto_precharges();
   void     check_refresh();
   int      burst_column(const Burst& burst, int64_t beat) const;

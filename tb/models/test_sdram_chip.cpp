@@ -33,6 +33,9 @@ class Driver {
   double      now_ns = 0;
   sdram::Pins pins;
   std::vector<uint32_t> data_seen;   // read data at each edge where the chip drove
+  int64_t     edges      = 0;
+  int64_t     read_edge  = -1;
+  int64_t     first_data = -1;
 
   Driver() {
     chip.restart(0);
@@ -41,10 +44,15 @@ class Driver {
 
   void edge() {
     now_ns += kPeriodNs;
+    ++edges;
+    if (!pins.cs_n && pins.ras_n && !pins.cas_n && pins.we_n) read_edge = edges;
     chip.edge(pins, now_ns);
     pins.cs_n = true;
     pins.ras_n = pins.cas_n = pins.we_n = true;
-    if (chip.drive()) data_seen.push_back(chip.dq());
+    if (chip.drive()) {
+      if (first_data < 0) first_data = edges;
+      data_seen.push_back(chip.dq());
+    }
   }
 
   void idle(int cycles) {
@@ -178,6 +186,9 @@ int main() {
          "clean sequence gave " + std::to_string(good.chip.violation_count) + " violations, first: " +
              (good.chip.violations.empty() ? std::string("none") : good.chip.violations[0]));
   expect(good.data_seen == std::vector<uint32_t>({1, 2, 3, 4}), "burst not read back as written");
+  expect(good.first_data - good.read_edge == 3, "first read word driven from edge " +
+                                                    std::to_string(good.first_data - good.read_edge) +
+                                                    " after READ, CAS latency 3");
   expect(good.chip.uninitialized_reads == 0, "clean sequence read unwritten words");
   expect(good.chip.initializations == 1, "initialization not completed");
   uint32_t word = 0;

@@ -254,6 +254,9 @@ namespace {
 // Steps
 // ----------------------------------------------------------------------------
 
+// Core cycles at which the trigger_out pin rose, counted as the probe counts
+std::vector<uint64_t> pin_rises;
+
 struct Workload {
   vcc::Frame            frame = default_frame();
   uint32_t              sequence = 0;
@@ -303,6 +306,9 @@ void arm(Context& ctx, uint32_t control, uint32_t post_count) {
   trace_probe.pose_marks = control & kPoseMarks;
   write_register(ctx, kTracePostCount, post_count);
   write_register(ctx, kTraceControl, control | kArm);
+  uint32_t readback = read_register(ctx, kTraceControl);
+  ctx.check(readback == (control & 0x1F0), "TRACE_CONTROL reads " + hex(readback) + " after writing " +
+                                                hex(control | kArm) + ", expected bits 8:4 only");
   Status status = read_status(ctx);
   ctx.check(status.state == kArmed || status.state == 2 || status.state == kStopped,
             "TRACE_STATUS state " + std::to_string(status.state) + " after arming");
@@ -388,9 +394,21 @@ Capture check_stopped(Context& ctx, int source, bool post_check, uint32_t post_c
                                                        " records formed after the trigger record, TRACE_POST_COUNT " +
                                                        std::to_string(post_count));
   ctx.check(trace_probe.gaps == 0, std::to_string(trace_probe.gaps) + " cycles of capture without a record offered");
+  // trigger_out rises in the cycle in which the trigger record is offered
   if (source != 0) {
     ctx.check(trace_probe.trigger_out, "core trigger_out low after the trigger");
     ctx.check(ctx.harness().trigger_out(), "trigger_out pin low after the trigger");
+    const std::vector<uint64_t>& rises = trace_probe.trigger_out_rises;
+    if (capture.triggered && trace_probe.offers[capture.trigger].taken)
+      ctx.check(!rises.empty() && rises.back() == trace_probe.offers[capture.trigger].cycle,
+                "trigger_out rose at core cycle " + std::to_string(rises.empty() ? 0 : rises.back()) +
+                    ", trigger record offered at " + std::to_string(trace_probe.offers[capture.trigger].cycle));
+
+    // The pin follows one core cycle later through its I/O register
+    ctx.check(!rises.empty() && !pin_rises.empty() && pin_rises.back() == rises.back(),
+              "trigger_out pin rose at core cycle " + std::to_string(pin_rises.empty() ? 0 : pin_rises.back()) +
+                  ", one cycle after the core output rising at " + std::to_string(rises.empty() ? 0 : rises.back()) +
+                  " expected");
   }
   ctx.note(std::to_string(capture.records) + " records offered, " + std::to_string(trace_probe.refused_records) +
            " refused, write address " + std::to_string(buffer.write_address) + ", trigger at " +
@@ -436,6 +454,11 @@ void register_capture(Context& ctx, Workload& work, uint32_t post_count) {
 
 void start_with_trace(Context& ctx, Workload& work) {
   ctx.start();
+  Harness& harness     = ctx.harness();
+  harness.on_core_edge = [&harness, level = false]() mutable {
+    if (harness.trigger_out() && !level) pin_rises.push_back(core_probe.cycles);
+    level = harness.trigger_out();
+  };
   load_workload(ctx, work);
   wait_trace_up(ctx, kTraceUpUs);
 }
@@ -479,33 +502,40 @@ void case_trace_sequence(Context& ctx) {
   Workload work;
   start_with_trace(ctx, work);
 
-  uint32_t target     = work.sequence + random_between(ctx, 2, 6);
+  // The sequence numbers cross 2^24, and a pose whose low 24 bits equal the
+  // target's goes first and must not fire, as all 32 bits are compared
+  uint32_t target     = 0x01000000u + random_between(ctx, 0, 3);
   uint32_t post_count = random_between(ctx, 200, 2500);
   write_register(ctx, kTraceSequence, target);
   arm(ctx, kEnableSequence | kPoseMarks, post_count);
+  work.sequence = target & 0xFFFFFF;
+  send_poses(ctx, work, 1);
+  work.sequence = 0x00FFFFFCu;
   send_poses(ctx, work, 10);
   if (!wait_state(ctx, kStopped, 2000)) return;
   Capture capture = check_stopped(ctx, kSourceSequence, true, post_count);
 
   // Marks name sent poses in dispatch order, and the trigger record is the
-  // mark of the target pose
+  // mark of the target pose, not of the earlier one with the same low bits
   const std::vector<CaptureOffer>& offers = trace_probe.offers;
-  std::vector<uint32_t>            marks;
-  for (const CaptureOffer& offer : offers) {
-    uint32_t record = static_cast<uint32_t>(offer.entry);
-    if ((offer.entry & kEntryRecord) && (record & 7) == 7) marks.push_back(record >> 8);
-  }
-  for (size_t index = 0; index < marks.size(); ++index) {
-    bool sent = std::find(work.sent.begin(), work.sent.end(), marks[index]) != work.sent.end();
-    ctx.check(sent, "mark record names pose " + std::to_string(marks[index]) + ", never sent");
-    if (index > 0) ctx.check(marks[index] > marks[index - 1], "mark records out of pose order");
+  size_t next = 0, marks = 0, alias = offers.size();
+  for (size_t index = 0; index < offers.size(); ++index) {
+    uint32_t record = static_cast<uint32_t>(offers[index].entry);
+    if (!(offers[index].entry & kEntryRecord) || (record & 7) != 7) continue;
+    ++marks;
+    while (next < work.sent.size() && (work.sent[next] & 0xFFFFFF) != record >> 8) ++next;
+    ctx.check(next < work.sent.size(), "mark record " + hex(record) + " names no pose sent after the last mark");
+    if (next == 0) alias = index;
+    if (next < work.sent.size()) ++next;
   }
   if (capture.triggered) {
     uint32_t record = static_cast<uint32_t>(offers[capture.trigger].entry);
-    ctx.check(record == ((target << 8) | 7),
-              "trigger record " + hex(record) + ", expected the mark of pose " + std::to_string(target));
+    ctx.check(record == (((target & 0xFFFFFF) << 8) | 7),
+              "trigger record " + hex(record) + ", expected the mark of pose " + hex(target));
+    ctx.check(alias == offers.size() || capture.trigger > alias,
+              "the pose with the target's low 24 bits fired the trigger");
   }
-  ctx.note(std::to_string(marks.size()) + " mark records, target pose " + std::to_string(target));
+  ctx.note(std::to_string(marks) + " mark records, target pose " + hex(target));
   read_around_trigger(ctx);
 }
 
@@ -536,16 +566,13 @@ void case_trace_pin(Context& ctx) {
   uint64_t delay = pulse - edges_before;
   ctx.check(delay >= 3 && delay <= 4, "trigger_in pulse " + std::to_string(delay - 1) +
                                           " core edges after the pin rose, expected 2 to 3");
-  uint64_t rise = trace_probe.trigger_out_rises.empty() ? 0 : trace_probe.trigger_out_rises.back();
-  ctx.check(rise == pulse + 1, "trigger_out rose at core cycle " + std::to_string(rise) +
-                                   ", trigger_in pulse at " + std::to_string(pulse));
+  // The record of the pulse's cycle is offered two cycles later
   if (capture.triggered) {
     uint64_t offered = trace_probe.offers[capture.trigger].cycle;
     ctx.note("pin edge seen " + std::to_string(delay - 1) + " edges late, trigger record offered " +
              std::to_string(offered - pulse) + " cycles after the pulse");
-    ctx.check(offered >= pulse && offered <= pulse + 8, "trigger record offered " +
-                                                           std::to_string(static_cast<int64_t>(offered - pulse)) +
-                                                           " cycles from the trigger_in pulse");
+    ctx.check(offered == pulse + 2, "trigger record offered " + std::to_string(static_cast<int64_t>(offered - pulse)) +
+                                        " cycles after the trigger_in pulse, expected 2");
   }
 
   // A later edge is ignored until capture is armed again
@@ -604,10 +631,11 @@ void case_trace_stop_rearm(Context& ctx) {
   ctx.check(first.complete && first.trigger == 1, "zero mask did not fire on the first record");
   read_back(ctx, 0, trace_probe.buffer.write_address);
 
-  // A read followed at once by an arm: the read still sees this capture
+  // A read followed at once by an arm: the read still sees this capture, and
+  // bits 0 and 1 together arm
   uint32_t old_records = trace_probe.buffer.write_address;
   read_exact(ctx, 0, std::min<uint32_t>(old_records, 256));
-  send_write_register(ctx, kTraceControl, kArm);
+  send_write_register(ctx, kTraceControl, kArm | kStop);
   ctx.wait("read then arm");
   ctx.check(!trace_probe.trigger_out && !ctx.harness().trigger_out(), "trigger_out still high after arming again");
   Status armed = read_status(ctx);
@@ -775,6 +803,11 @@ void case_trace_sdram_reset_capture(Context& ctx) {
   ctx.harness().run_ns(300);
   read_status_only(ctx, 0, 5, vcc::ST_IN_RESET);
   ctx.wait("read during the SDRAM reset");
+
+  // An arm while trace_up is low is ignored
+  write_register(ctx, kTraceControl, kArm);
+  Status during = read_status(ctx);
+  ctx.check(during.state == kIdle, "state " + std::to_string(during.state) + " after arming during the SDRAM reset");
   ctx.harness().run_ns(random_between(ctx, 500, 3000));
 
   read_status_only(ctx, random_between(ctx, 0, kAddressMask), 3, vcc::ST_IN_RESET);
