@@ -150,9 +150,11 @@ void Harness::step() {
   if (pin && !sdram_pin_) {
     sdram.hold_inactive(sdram_in_reset_ && now_ns() > sdram_reset_ns_ + kSdramPinGraceNs);
     sdram.edge(sdram_pins, now_ns());
-    top_->sdram_chip_drive = sdram.drive();
-    top_->sdram_chip_dq    = sdram.dq();
-    top_->eval();
+    if (top_->sdram_chip_drive != sdram.drive() || (sdram.drive() && top_->sdram_chip_dq != sdram.dq())) {
+      top_->sdram_chip_drive = sdram.drive();
+      top_->sdram_chip_dq    = sdram.dq();
+      top_->eval();
+    }
     if (sdram.drive()) sdram.bus_seen(top_->sdram_bus);
   }
   sdram_pin_ = pin;

@@ -138,6 +138,9 @@ void tb_trace_edge(svBit trigger_in, svBit trigger_out, svBit trace_up, svBit ca
   const bool     rst_n = core_probe.rst_n;
   (void)record_data;
 
+  // The first edge samples the random start values of a two-state simulation
+  if (cycle <= 1) return;
+
   // A core reset makes the SDRAM side forget its capture state, and records
   // still in the capture FIFO of an unfinished capture are lost
   if (!rst_n) {
