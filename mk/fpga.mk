@@ -183,3 +183,43 @@ fpga-bridge-ooc: $(BRIDGE_SEEDS:%=$(BRIDGE_OOC)/seed%.log)
 	    case "$$result" in *PASS*) ;; *) failed=1 ;; esac; \
 	  done; \
 	done; exit $$failed
+
+# ---------------------------------------------------------------------------
+# Trace SDRAM side out of context
+# ---------------------------------------------------------------------------
+SDRAM_OOC         := $(FPGA_BUILD)/sdram-ooc
+SDRAM_SEEDS       ?= 1 2
+SDRAM_OOC_SOURCES  = rtl/pkg/vcc_pkg.sv \
+                     $(addprefix rtl/wrap/fpga/,vcc_sram_1r1w.sv vcc_ebr_array.sv vcc_ebr_tile.sv) \
+                     $(addprefix rtl/fpga/,dunbar_sync.sv dunbar_reset_sync.sv dunbar_io_reg.sv \
+                       dunbar_async_fifo.sv dunbar_sdram.sv dunbar_trace.sv)
+
+.PHONY: sdram-ooc
+
+$(SDRAM_OOC)/trace.json: $(SDRAM_OOC_SOURCES) mk/fpga.mk | $(DP16KD_DECL)
+	@mkdir -p $(@D)
+	yosys -q -l $(@D)/yosys.log -p "\
+	  read_verilog -lib +/ecp5/cells_sim.v; \
+	  read_slang --top dunbar_trace $(ECP5_CELLS)/cells_bb.v $(DP16KD_DECL) $(SDRAM_OOC_SOURCES); \
+	  synth_ecp5 -top dunbar_trace -nowidelut -json $@.tmp; \
+	  tee -q -o $(@D)/stat.txt stat"
+	mv $@.tmp $@
+
+$(SDRAM_OOC)/seed%.log: $(SDRAM_OOC)/trace.json constraints/sdram_ooc.py
+	-nextpnr-ecp5 $(FPGA_DEVICE) --out-of-context --placer static --seed $* --threads 1 \
+	  --pre-pack constraints/sdram_ooc.py --json $< --report $(@D)/seed$*.json \
+	  --detailed-timing-report --log $@.tmp > /dev/null
+	mv $@.tmp $@
+
+# Run with -j2 to place the seeds side by side. The last frequency line of a
+# log is the routed one.
+sdram-ooc: $(SDRAM_SEEDS:%=$(SDRAM_OOC)/seed%.log)
+	@grep -E "(TRELLIS_COMB|TRELLIS_FF|TRELLIS_RAMW|DP16KD): +[0-9]+/" $(SDRAM_OOC)/seed$(firstword $(SDRAM_SEEDS)).log \
+	  | sed 's/^Info: *//'
+	@failed=0; for seed in $(SDRAM_SEEDS); do \
+	  for clock in sdram_clk core_clk; do \
+	    result=$$(grep -E "Max frequency for clock +'$$clock'" $(SDRAM_OOC)/seed$$seed.log | tail -1); \
+	    echo "seed $$seed: $${result#*: }"; \
+	    case "$$result" in *PASS*) ;; *) failed=1 ;; esac; \
+	  done; \
+	done; exit $$failed

@@ -2,7 +2,9 @@
 // dunbar_top.sv: FPGA top level of the collision checker
 // ----------------------------------------------------------------------------
 
-module dunbar_top (
+module dunbar_top #(
+  parameter int SDRAM_POWER_UP_CYCLES = 26_800
+) (
   // Board
   input  logic        osc_clk,
   input  logic        reset_n,
@@ -112,10 +114,14 @@ module dunbar_top (
   // ---------------------------------------------------------------------------
   // Checker core
   // ---------------------------------------------------------------------------
-  logic       trigger_sync, trigger_seen, trigger_pulse, trigger_core;
-  logic [7:0] status;
-  logic       trace_valid;
-  logic [31:0] trace_record;
+  logic        trigger_sync, trigger_seen, trigger_pulse, trigger_core;
+  logic [7:0]  status;
+  logic        trace_up, capture_valid, capture_ready, snapshot_valid;
+  logic        read_valid, read_ready, record_valid, record_ready;
+  logic [35:0] capture_entry;
+  logic [54:0] snapshot;
+  logic [32:0] read_command;
+  logic [31:0] record_data;
 
   dunbar_sync trigger_in_sync (.clk(core_clk), .rst_n(core_rst_n), .d(trigger_in), .q(trigger_sync));
 
@@ -131,12 +137,12 @@ module dunbar_top (
     .rsp_valid, .rsp_ready, .rsp_data, .rsp_last,
     .link_up, .link_fault,
     .trigger_in(trigger_pulse), .trigger_out(trigger_core), .status,
-    .trace_valid, .trace_record
+    .trace_up,
+    .capture_valid, .capture_ready, .capture_entry,
+    .snapshot_valid, .snapshot,
+    .read_valid, .read_ready, .read_command,
+    .record_valid, .record_ready, .record_data
   );
-
-  // Trace capture goes to SDRAM once the controller exists
-  logic unused_trace;
-  assign unused_trace = trace_valid ^ (^trace_record);
 
   dunbar_io_reg trigger_flop (.clk(core_clk), .rst(!core_rst_n), .d(trigger_core), .q(trigger_out));
   for (genvar bit_index = 0; bit_index < 8; bit_index++) begin : led_flop
@@ -144,39 +150,28 @@ module dunbar_top (
   end
 
   // ---------------------------------------------------------------------------
-  // SDRAM pins
+  // Trace SDRAM
   // ---------------------------------------------------------------------------
-  // Held inactive with the clock running: CKE low, deselected, DQ released.
-  // The pin registers take their reset from a release stage of their own, so
-  // that its flop is placed near the right edge and not beside the reset
-  // sequencer, which left 7.3 ns of the 7.5 ns period to the reset wire.
-  logic [31:0] dq_in, dq_t;
-  logic        sdram_pins_rst_n;
-
-  dunbar_reset_sync sdram_pins_reset (.clk(sdram_clock), .arst_n(sdram_rst_n), .rst_n(sdram_pins_rst_n));
+  logic [31:0] dq_in, dq_out, dq_t;
 
   for (genvar bit_index = 0; bit_index < 32; bit_index++) begin : sdram_dq_pad
-    dunbar_io_reg #(.RESET(1'b1)) enable (.clk(sdram_clock), .rst(!sdram_pins_rst_n), .d(1'b1), .q(dq_t[bit_index]));
-    dunbar_pad buffer (.pad(sdram_dq[bit_index]), .out(1'b0), .t(dq_t[bit_index]), .in(dq_in[bit_index]));
+    dunbar_pad buffer (.pad(sdram_dq[bit_index]), .out(dq_out[bit_index]),
+                    .t(dq_t[bit_index]), .in(dq_in[bit_index]));
   end
 
-  logic unused_dq;
-  assign unused_dq = ^dq_in;
-
-  for (genvar bit_index = 0; bit_index < 13; bit_index++) begin : sdram_a_flop
-    dunbar_io_reg flop (.clk(sdram_clock), .rst(!sdram_pins_rst_n), .d(1'b0), .q(sdram_a[bit_index]));
-  end
-  for (genvar bit_index = 0; bit_index < 2; bit_index++) begin : sdram_ba_flop
-    dunbar_io_reg flop (.clk(sdram_clock), .rst(!sdram_pins_rst_n), .d(1'b0), .q(sdram_ba[bit_index]));
-  end
-  for (genvar bit_index = 0; bit_index < 4; bit_index++) begin : sdram_dqm_flop
-    dunbar_io_reg #(.RESET(1'b1)) flop (.clk(sdram_clock), .rst(!sdram_pins_rst_n), .d(1'b1), .q(sdram_dqm[bit_index]));
-  end
-  dunbar_io_reg                 cke_flop (.clk(sdram_clock), .rst(!sdram_pins_rst_n), .d(1'b0), .q(sdram_cke));
-  dunbar_io_reg #(.RESET(1'b1)) cs_flop  (.clk(sdram_clock), .rst(!sdram_pins_rst_n), .d(1'b1), .q(sdram_cs_n));
-  dunbar_io_reg #(.RESET(1'b1)) ras_flop (.clk(sdram_clock), .rst(!sdram_pins_rst_n), .d(1'b1), .q(sdram_ras_n));
-  dunbar_io_reg #(.RESET(1'b1)) cas_flop (.clk(sdram_clock), .rst(!sdram_pins_rst_n), .d(1'b1), .q(sdram_cas_n));
-  dunbar_io_reg #(.RESET(1'b1)) we_flop  (.clk(sdram_clock), .rst(!sdram_pins_rst_n), .d(1'b1), .q(sdram_we_n));
+  dunbar_trace #(.POWER_UP_CYCLES(SDRAM_POWER_UP_CYCLES)) trace (
+    .core_clk, .core_rst_n,
+    .sdram_clk(sdram_clock), .sdram_rst_n,
+    .trace_up,
+    .capture_valid, .capture_ready, .capture_entry,
+    .snapshot_valid, .snapshot,
+    .read_valid, .read_ready, .read_command,
+    .record_valid, .record_ready, .record_data,
+    .pin_dq_in(dq_in), .pin_dq_out(dq_out), .pin_dq_t(dq_t),
+    .pin_a(sdram_a), .pin_ba(sdram_ba), .pin_dqm(sdram_dqm),
+    .pin_cke(sdram_cke), .pin_cs_n(sdram_cs_n),
+    .pin_ras_n(sdram_ras_n), .pin_cas_n(sdram_cas_n), .pin_we_n(sdram_we_n)
+  );
 
   // Forwarded SDRAM clock
 `ifdef SIMULATION

@@ -1,0 +1,504 @@
+// ----------------------------------------------------------------------------
+// dunbar_sdram.sv: trace SDRAM controller and its pin registers
+// ----------------------------------------------------------------------------
+
+module dunbar_sdram #(
+  parameter int POWER_UP_CYCLES = 26_800
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        trace_rst_n,
+  output logic        initialized,
+
+  // Capture entries
+  input  logic        entry_valid,
+  output logic        entry_ready,
+  input  logic [35:0] entry,
+
+  // Read commands and the records they return
+  input  logic        command_valid,
+  output logic        command_ready,
+  input  logic [32:0] command,
+  output logic        record_valid,
+  input  logic        record_ready,
+  output logic [31:0] record_data,
+
+  // Capture status for the snapshot
+  output logic [54:0] status,
+
+  // Pins, each through an I/O register
+  input  logic [31:0] pin_dq_in,
+  output logic [31:0] pin_dq_out,
+  output logic [31:0] pin_dq_t,
+  output logic [12:0] pin_a,
+  output logic [1:0]  pin_ba,
+  output logic [3:0]  pin_dqm,
+  output logic        pin_cke,
+  output logic        pin_cs_n,
+  output logic        pin_ras_n,
+  output logic        pin_cas_n,
+  output logic        pin_we_n
+);
+
+  // ---------------------------------------------------------------------------
+  // Device timing in 7.5 ns cycles
+  // ---------------------------------------------------------------------------
+  localparam int T_RCD          = 3;     // 20 ns
+  localparam int T_RP           = 3;     // 20 ns
+  localparam int T_RAS          = 6;     // 45 ns
+  localparam int T_RC           = 9;     // 67.5 ns
+  localparam int T_RRD          = 2;     // 15 ns
+  localparam int T_WR           = 2;     // 15 ns
+  localparam int T_RFC          = 10;    // 70 ns
+  localparam int T_MRD          = 2;
+  localparam int T_REFI         = 960;   // 7.2 us
+  localparam int INIT_REFRESHES = 8;
+  localparam int READ_TO_WRITE  = 5;     // read data off the bus
+
+  // CAS latency 3, burst length 1, sequential, burst writes
+  localparam logic [12:0] MODE = 13'h030;
+
+  // A READ leaves the command register one cycle after its decision and the
+  // pin register one cycle later. Its data reach the DQ input register four
+  // rising edges after that (CAS latency 3, plus the half cycle of the
+  // forwarded clock and the board delays), and the fabric register one more.
+  localparam int READ_PIPE = 6;
+
+  // Each bank is reopened only after a PRECHARGE that waits for tRAS, and the
+  // wait after an ACTIVATE covers the next ACTIVATE, so tRC and tRRD need no
+  // counters of their own
+  if (T_RAS + T_RP < T_RC) begin : row_cycle_check
+    $error("tRAS and tRP do not cover tRC");
+  end
+  if (T_RCD < T_RRD) begin : activate_gap_check
+    $error("tRCD does not cover tRRD");
+  end
+  if (POWER_UP_CYCLES < 1 || POWER_UP_CYCLES > 2**15) begin : power_up_check
+    $error("POWER_UP_CYCLES outside 1 to 32768");
+  end
+
+  // One bit per command, at most one set in a cycle
+  typedef struct packed {
+    logic activate;
+    logic read;
+    logic write;
+    logic precharge;
+    logic precharge_all;
+    logic refresh;
+    logic load_mode;
+  } issue_t;
+
+  issue_t issue;
+
+  // ---------------------------------------------------------------------------
+  // Initialization and refresh
+  // ---------------------------------------------------------------------------
+  typedef enum logic [2:0] {POWER_UP, INIT_PRECHARGE, INIT_REFRESH, INIT_MODE, SETTLE, READY} init_t;
+  init_t       init;
+  logic [14:0] power_count;
+  logic [3:0]  init_refreshes;
+  logic [9:0]  refresh_timer;
+  logic        refresh_due;
+  logic [3:0]  wait_count;
+  logic        wait_done;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      init           <= POWER_UP;
+      power_count    <= '0;
+      init_refreshes <= '0;
+      initialized    <= 1'b0;
+    end else begin
+      case (init)
+        POWER_UP:
+          if (power_count == 15'(POWER_UP_CYCLES - 1)) init <= INIT_PRECHARGE;
+          else                                          power_count <= power_count + 1'b1;
+        INIT_PRECHARGE:
+          if (issue.precharge_all) init <= INIT_REFRESH;
+        INIT_REFRESH:
+          if (issue.refresh) begin
+            init_refreshes <= init_refreshes + 1'b1;
+            if (init_refreshes == 4'(INIT_REFRESHES - 1)) init <= INIT_MODE;
+          end
+        INIT_MODE:
+          if (issue.load_mode) init <= SETTLE;
+        SETTLE:
+          if (wait_done) begin
+            init        <= READY;
+            initialized <= 1'b1;
+          end
+        default: ;
+      endcase
+    end
+
+  // The refresh falls due every T_REFI cycles whatever its delay, and the
+  // longest delay (tRAS, tWR and tRP of a precharge) stays below 20 cycles
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      refresh_timer <= '0;
+      refresh_due   <= 1'b0;
+    end else begin
+      if (!initialized || refresh_timer == 10'(T_REFI - 1)) refresh_timer <= '0;
+      else                                                   refresh_timer <= refresh_timer + 1'b1;
+      if (initialized && refresh_timer == 10'(T_REFI - 1)) refresh_due <= 1'b1;
+      else if (issue.refresh)                              refresh_due <= 1'b0;
+    end
+
+  // ---------------------------------------------------------------------------
+  // Capture entries and read commands
+  // ---------------------------------------------------------------------------
+  typedef struct packed {
+    logic        read;
+    logic [23:0] address;
+    logic [31:0] data;
+  } request_t;
+
+  request_t    queue [2];
+  request_t    incoming;
+  logic [1:0]  queued;
+  logic        room, queue_push, queue_pop;
+  logic        head_valid, head_issue;
+
+  logic [23:0] write_address, trigger_address;
+  logic        trigger_valid, wrapped, ended;
+  logic [3:0]  number;
+
+  logic        reading, read_push;
+  logic [23:0] read_address;
+  logic [8:0]  read_left;
+
+  logic        is_record, is_trigger, is_start, is_end, drained;
+
+  assign is_record  = entry[32];
+  assign is_trigger = entry[33];
+  assign is_start   = entry[34];
+  assign is_end     = entry[35];
+
+  // An end marker waits until every earlier record has left as a WRITE. A
+  // marker also waits for room, which keeps the pop a single LUT deep.
+  assign entry_ready = room && (!is_end || drained);
+
+  assign command_ready = trace_rst_n && !reading;
+  assign read_push     = reading && room && !entry_valid;
+  assign queue_push    = (entry_valid && entry_ready && is_record) || read_push;
+
+  always_comb begin
+    incoming.read    = !(entry_valid && is_record);
+    incoming.address = incoming.read ? read_address : write_address;
+    incoming.data    = entry[31:0];
+  end
+
+  // Capture state
+  always_ff @(posedge clk or negedge trace_rst_n)
+    if (!trace_rst_n) begin
+      write_address   <= '0;
+      trigger_address <= '0;
+      trigger_valid   <= 1'b0;
+      wrapped         <= 1'b0;
+      number          <= '0;
+      ended           <= 1'b0;
+    end else if (entry_valid && entry_ready) begin
+      if (is_record) begin
+        write_address <= write_address + 1'b1;
+        if (&write_address) wrapped <= 1'b1;
+        if (is_trigger) begin
+          trigger_address <= write_address;
+          trigger_valid   <= 1'b1;
+        end
+      end else begin
+        if (is_start) begin
+          write_address   <= '0;
+          wrapped         <= 1'b0;
+          trigger_address <= '0;
+          trigger_valid   <= 1'b0;
+          number          <= entry[3:0];
+          ended           <= 1'b0;
+        end
+        if (is_end) begin
+          number <= entry[3:0];
+          ended  <= 1'b1;
+        end
+        if (is_trigger) begin
+          trigger_address <= is_start ? '0 : write_address;
+          trigger_valid   <= 1'b1;
+        end
+      end
+    end
+
+  assign status = {ended, number, wrapped, trigger_valid, trigger_address, write_address};
+
+  // Read generator, which yields to capture entries
+  always_ff @(posedge clk or negedge trace_rst_n)
+    if (!trace_rst_n) begin
+      reading      <= 1'b0;
+      read_address <= '0;
+      read_left    <= '0;
+    end else if (command_valid && command_ready) begin
+      reading      <= command[32:24] != 9'd0;
+      read_address <= command[23:0];
+      read_left    <= command[32:24];
+    end else if (read_push) begin
+      read_address <= read_address + 1'b1;
+      read_left    <= read_left - 1'b1;
+      if (read_left == 9'd1) reading <= 1'b0;
+    end
+
+  // Two-place queue, so that the pop from the crossing FIFO depends only on
+  // the registered room flag and not on this cycle's command
+  assign queue_pop = queued != 2'd0 && (!head_valid || head_issue);
+
+  always_ff @(posedge clk or negedge trace_rst_n)
+    if (!trace_rst_n) begin
+      queued  <= '0;
+      room    <= 1'b1;
+      drained <= 1'b1;
+    end else begin
+      queued  <= queued + 2'(queue_push) - 2'(queue_pop);
+      room    <= queued + 2'(queue_push) - 2'(queue_pop) != 2'd2;
+      drained <= queued + 2'(queue_push) - 2'(queue_pop) == 2'd0 && !queue_pop && !(head_valid && !head_issue);
+    end
+
+  always_ff @(posedge clk) begin
+    if (queue_pop)  queue[0] <= queue[1];
+    if (queue_push) queue[queued[0] ^ queue_pop] <= incoming;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Head request and open rows
+  // ---------------------------------------------------------------------------
+  // Address 23:11 is the row, 10:9 the bank and 8:0 the column, so a
+  // sequential capture fills a whole row before it moves to the next bank.
+  request_t    head;
+  logic [1:0]  head_bank, queue_bank;
+  logic [12:0] head_row, queue_row;
+  logic        head_checked, head_open, head_match;
+  logic [3:0]  open, queue_rows, head_rows;
+  logic [3:0][12:0] open_row;
+  logic        bank_action;
+
+  assign head_bank  = head.address[10:9];
+  assign head_row   = head.address[23:11];
+  assign queue_bank = queue[0].address[10:9];
+  assign queue_row  = queue[0].address[23:11];
+
+  assign bank_action = issue.activate || issue.precharge || issue.precharge_all;
+  assign head_issue  = issue.read || issue.write;
+
+  // The row compare is registered. A bank action in the same cycle makes it
+  // stale, so it is taken again in the next cycle, which the wait after every
+  // bank action hides. Both candidates are compared with every open row, and
+  // this cycle's command only selects the result.
+  for (genvar bank = 0; bank < 4; bank++) begin : row_compare
+    assign queue_rows[bank] = open_row[bank] == queue_row;
+    assign head_rows[bank]  = open_row[bank] == head_row;
+  end
+
+  always_ff @(posedge clk or negedge trace_rst_n)
+    if (!trace_rst_n) begin
+      head_valid   <= 1'b0;
+      head_checked <= 1'b0;
+      head_open    <= 1'b0;
+      head_match   <= 1'b0;
+    end else begin
+      if (queue_pop)       head_valid <= 1'b1;
+      else if (head_issue) head_valid <= 1'b0;
+      head_checked <= !bank_action;
+      if (queue_pop) begin
+        head_open  <= open[queue_bank];
+        head_match <= queue_rows[queue_bank];
+      end else begin
+        head_open  <= open[head_bank];
+        head_match <= head_rows[head_bank];
+      end
+    end
+
+  always_ff @(posedge clk)
+    if (queue_pop) head <= queue[0];
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      open <= '0;
+    end else begin
+      if (issue.activate)      open[head_bank] <= 1'b1;
+      if (issue.precharge)     open[head_bank] <= 1'b0;
+      if (issue.precharge_all) open            <= '0;
+    end
+
+  always_ff @(posedge clk)
+    if (issue.activate) open_row[head_bank] <= head_row;
+
+  // ---------------------------------------------------------------------------
+  // Command timers
+  // ---------------------------------------------------------------------------
+  // Each counter is loaded with its gap less one when its command is decided,
+  // and the dependent command may be decided once it reads zero. The zero
+  // flags are registered to keep the decision two LUT levels deep.
+  logic [2:0] ras_count, write_count, read_count;
+  logic       precharge_ok, write_ok, bank_wait;
+
+  assign bank_wait = issue.activate || issue.precharge || issue.precharge_all
+                  || issue.refresh || issue.load_mode;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      wait_count   <= '0;
+      wait_done    <= 1'b1;
+      ras_count    <= '0;
+      write_count  <= '0;
+      read_count   <= '0;
+      precharge_ok <= 1'b1;
+      write_ok     <= 1'b1;
+    end else begin
+      if (issue.activate)                              wait_count <= 4'(T_RCD - 1);
+      else if (issue.precharge || issue.precharge_all) wait_count <= 4'(T_RP - 1);
+      else if (issue.refresh)                          wait_count <= 4'(T_RFC - 1);
+      else if (issue.load_mode)                        wait_count <= 4'(T_MRD - 1);
+      else if (wait_count != '0)                       wait_count <= wait_count - 1'b1;
+      wait_done <= !bank_wait && wait_count <= 4'd1;
+
+      if (issue.activate)         ras_count <= 3'(T_RAS - 1);
+      else if (ras_count != '0)   ras_count <= ras_count - 1'b1;
+      if (issue.write)            write_count <= 3'(T_WR - 1);
+      else if (write_count != '0) write_count <= write_count - 1'b1;
+      if (issue.read)             read_count <= 3'(READ_TO_WRITE - 1);
+      else if (read_count != '0)  read_count <= read_count - 1'b1;
+      precharge_ok <= !issue.activate && ras_count <= 3'd1 && !issue.write && write_count <= 3'd1;
+      write_ok     <= !issue.read && read_count <= 3'd1;
+    end
+
+  // ---------------------------------------------------------------------------
+  // Command decision
+  // ---------------------------------------------------------------------------
+  logic init_step, refresh_step, head_step, head_hit;
+
+  assign init_step    = wait_done && !initialized;
+  assign refresh_step = wait_done && initialized && refresh_due;
+  assign head_step    = wait_done && initialized && !refresh_due && head_valid && head_checked;
+  assign head_hit     = head_step && head_open && head_match;
+
+  always_comb begin
+    issue.activate      = head_step && !head_open;
+    issue.precharge     = head_step && head_open && !head_match && precharge_ok;
+    issue.read          = head_hit && head.read;
+    issue.write         = head_hit && !head.read && write_ok;
+    issue.precharge_all = (init_step && init == INIT_PRECHARGE)
+                       || (refresh_step && open != '0 && precharge_ok);
+    issue.refresh       = (init_step && init == INIT_REFRESH) || (refresh_step && open == '0);
+    issue.load_mode     = init_step && init == INIT_MODE;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Command registers
+  // ---------------------------------------------------------------------------
+  // These fabric registers reset to the idle pin values. The pin registers
+  // behind them take those values at the next edge and need no reset, apart
+  // from CKE and CS_N, which go inactive at once even with the clock stopped.
+  logic [3:0]  command_bits;
+  logic [12:0] address_bits;
+  logic [1:0]  bank_bits;
+  logic [31:0] write_data;
+  logic [3:0]  mask_bits;
+  logic        clock_enable;
+
+  // One drive register per byte lane, each near its own eight DQ pins
+  (* keep *) logic [3:0] drive;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      command_bits <= 4'b1111;
+      address_bits <= '0;
+      bank_bits    <= '0;
+      mask_bits    <= 4'hF;
+      clock_enable <= 1'b0;
+      drive        <= '0;
+    end else begin
+      clock_enable <= 1'b1;
+      mask_bits    <= {4{!initialized}};
+      drive        <= {4{issue.write}};
+      command_bits <= 4'b1111;
+      if (issue.activate) begin
+        command_bits <= 4'b0011;
+        address_bits <= head_row;
+        bank_bits    <= head_bank;
+      end
+      if (issue.read || issue.write) begin
+        command_bits <= issue.read ? 4'b0101 : 4'b0100;
+        address_bits <= {4'b0000, head.address[8:0]};
+        bank_bits    <= head_bank;
+      end
+      if (issue.precharge || issue.precharge_all) begin
+        command_bits <= 4'b0010;
+        address_bits <= {2'b00, issue.precharge_all, 10'b0};
+        bank_bits    <= head_bank;
+      end
+      if (issue.refresh) command_bits <= 4'b0001;
+      if (issue.load_mode) begin
+        command_bits <= 4'b0000;
+        address_bits <= MODE;
+        bank_bits    <= '0;
+      end
+    end
+
+  always_ff @(posedge clk)
+    write_data <= head.data;
+
+  // ---------------------------------------------------------------------------
+  // Pin registers
+  // ---------------------------------------------------------------------------
+  logic        pins_rst_n;
+  logic [31:0] dq_q;
+
+  // A release stage of its own keeps the reset net of CKE and CS_N short
+  dunbar_reset_sync pins_reset (.clk, .arst_n(rst_n), .rst_n(pins_rst_n));
+
+  dunbar_io_reg                 cke_flop (.clk, .rst(!pins_rst_n), .d(clock_enable),    .q(pin_cke));
+  dunbar_io_reg #(.RESET(1'b1)) cs_flop  (.clk, .rst(!pins_rst_n), .d(command_bits[3]), .q(pin_cs_n));
+  dunbar_io_reg #(.RESET(1'b1)) ras_flop (.clk, .rst(1'b0),        .d(command_bits[2]), .q(pin_ras_n));
+  dunbar_io_reg #(.RESET(1'b1)) cas_flop (.clk, .rst(1'b0),        .d(command_bits[1]), .q(pin_cas_n));
+  dunbar_io_reg #(.RESET(1'b1)) we_flop  (.clk, .rst(1'b0),        .d(command_bits[0]), .q(pin_we_n));
+
+  for (genvar bit_index = 0; bit_index < 13; bit_index++) begin : a_flop
+    dunbar_io_reg flop (.clk, .rst(1'b0), .d(address_bits[bit_index]), .q(pin_a[bit_index]));
+  end
+  for (genvar bit_index = 0; bit_index < 2; bit_index++) begin : ba_flop
+    dunbar_io_reg flop (.clk, .rst(1'b0), .d(bank_bits[bit_index]), .q(pin_ba[bit_index]));
+  end
+  for (genvar bit_index = 0; bit_index < 4; bit_index++) begin : dqm_flop
+    dunbar_io_reg #(.RESET(1'b1)) flop (.clk, .rst(1'b0), .d(mask_bits[bit_index]), .q(pin_dqm[bit_index]));
+  end
+
+  for (genvar bit_index = 0; bit_index < 32; bit_index++) begin : dq_pin
+    dunbar_io_reg #(.INPUT(1'b1)) capture (
+      .clk, .rst(1'b0), .d(pin_dq_in[bit_index]), .q(dq_q[bit_index])
+    );
+    dunbar_io_reg launch (
+      .clk, .rst(1'b0), .d(write_data[bit_index]), .q(pin_dq_out[bit_index])
+    );
+    dunbar_io_reg #(.RESET(1'b1)) enable (
+      .clk, .rst(1'b0), .d(!drive[bit_index / 8]), .q(pin_dq_t[bit_index])
+    );
+  end
+
+  // ---------------------------------------------------------------------------
+  // Read data
+  // ---------------------------------------------------------------------------
+  // The record FIFO holds two whole reads, so it is never full here. A record
+  // that found it full would be lost.
+  logic [READ_PIPE-1:0] read_pipe;
+
+  always_ff @(posedge clk or negedge trace_rst_n)
+    if (!trace_rst_n) begin
+      read_pipe    <= '0;
+      record_valid <= 1'b0;
+    end else begin
+      read_pipe    <= {read_pipe[READ_PIPE-2:0], issue.read};
+      record_valid <= read_pipe[READ_PIPE-1];
+    end
+
+  always_ff @(posedge clk)
+    record_data <= dq_q;
+
+  logic unused;
+  assign unused = record_ready;
+
+endmodule
