@@ -6,6 +6,7 @@
 #include <algorithm>
 #include <cmath>
 #include <cstdio>
+#include <cstdlib>
 #include <limits>
 
 namespace sdram {
@@ -90,8 +91,7 @@ void Chip::restart(double now_ns) {
   mode_loaded_ = false;
   for (std::unique_ptr<Row>& slot : rows_) slot.reset();
   for (Bank& bank : banks_) bank = Bank();
-  read_         = Burst();
-  earlier_read_ = Burst();
+  reads_.clear();
   write_        = Burst();
   drive_        = 0;
 }
@@ -127,17 +127,15 @@ void Chip::edge(const Pins& pins, double now_ns) {
   // Commands are taken only while CKE was high at this edge and the one before
   Command decoded = decode(pins);
   if (!cke_previous_) {
-    read_.active         = false;
-    earlier_read_.active = false;
-    write_.active        = false;
+    reads_.clear();
+    write_.active = false;
     if (pins.cke && decoded != Command::nop)
       violation(std::string(command_name(decoded)) + " in the cycle that leaves power-down");
   } else if (!pins.cke) {
     if (decoded != Command::nop)
       violation(std::string(command_name(decoded)) + " with CKE falling (self refresh or power-down entry)");
-    read_.active         = false;
-    earlier_read_.active = false;
-    write_.active        = false;
+    reads_.clear();
+    write_.active = false;
   } else {
     command(pins);
   }
@@ -250,6 +248,11 @@ void Chip::read_write(const Pins& pins, bool write) {
   int         index = pins.ba & 3;
   Bank&       bank  = banks_[index];
   const char* name  = write ? "WRITE" : "READ";
+  ++(write ? write_commands : read_commands);
+  static const bool log = std::getenv("TB_SDRAM_LOG") != nullptr;
+  if (log)
+    std::printf("  SDRAM edge %lld %s bank %d row %d column %d\n", static_cast<long long>(edge_), name, index,
+                bank.row, pins.a & (kColumns - 1));
   char        text[128];
   if (!bank.open || bank.precharge_edge >= 0) {
     std::snprintf(text, sizeof text, "%s to bank %d, which is %s", name, index,
@@ -267,8 +270,8 @@ void Chip::read_write(const Pins& pins, bool write) {
     violation("WRITE at an edge with read data due, DQM did not mask it");
 
   cut_bursts(write ? edge_ : edge_ + cas_latency_, edge_, -1);
-  if (!write) earlier_read_ = read_;
-  Burst& burst         = write ? write_ : read_;
+  if (!write) reads_.emplace_back();
+  Burst& burst         = write ? write_ : reads_.back();
   burst.active         = true;
   burst.bank           = index;
   burst.row            = bank.row;
@@ -288,8 +291,8 @@ void Chip::read_write(const Pins& pins, bool write) {
 
 // Bursts end at the given edges. A bank of -1 cuts every burst.
 void Chip::cut_bursts(int64_t read_from, int64_t write_from, int bank) {
-  for (Burst* burst : {&read_, &earlier_read_})
-    if (burst->active && (bank < 0 || burst->bank == bank)) burst->end_edge = std::min(burst->end_edge, read_from);
+  for (Burst& burst : reads_)
+    if (bank < 0 || burst.bank == bank) burst.end_edge = std::min(burst.end_edge, read_from);
   if (write_.active && (bank < 0 || write_.bank == bank))
     write_.end_edge = std::min(write_.end_edge, write_from);
 }
@@ -425,15 +428,12 @@ void Chip::write_beat(const Pins& pins) {
 // only the sample half a cycle after edge d falls in that window. The model
 // therefore drives the data of edge d from edge d to edge d + 1.
 const Chip::Burst* Chip::read_beat(int64_t data_edge) {
-  const Burst* burst = nullptr;
-  for (Burst* candidate : {&read_, &earlier_read_}) {
-    if (!candidate->active) continue;
-    if (data_edge >= candidate->end_edge)
-      candidate->active = false;
-    else if (data_edge >= candidate->first_edge && !burst)
-      burst = candidate;
-  }
-  return burst;
+  reads_.erase(std::remove_if(reads_.begin(), reads_.end(),
+                              [data_edge](const Burst& burst) { return data_edge >= burst.end_edge; }),
+               reads_.end());
+  for (auto burst = reads_.rbegin(); burst != reads_.rend(); ++burst)
+    if (data_edge >= burst->first_edge) return &*burst;
+  return nullptr;
 }
 
 void Chip::update_output() {

@@ -92,6 +92,8 @@ class Chip {
   uint64_t uninitialized_reads = 0;
   uint64_t words_written       = 0;
   uint64_t words_read          = 0;
+  uint64_t read_commands       = 0;
+  uint64_t write_commands      = 0;
   uint64_t refreshes           = 0;
   uint64_t activates           = 0;
   uint64_t initializations     = 0;
@@ -152,8 +154,7 @@ class Chip {
 
   std::vector<std::unique_ptr<Row>> rows_;
   std::array<Bank, kBanks> banks_;
-  Burst    read_;
-  Burst    earlier_read_;                   // still sending while a new READ waits out its latency
+  std::vector<Burst> reads_;                // the last READ and those still sending before its data
   Burst    write_;
   Init     init_          = Init::wait;
   int      init_refreshes = 0;

@@ -86,8 +86,8 @@ class Driver {
   }
 
   // Power-up wait, PRECHARGE ALL, two AUTO REFRESH, LOAD MODE: CAS latency
-  // 3, sequential bursts of 4
-  void initialize() {
+  // 3, sequential bursts of 4 unless given
+  void initialize(int mode_value = 0x032) {
     while (now_ns < sdram::kPowerUpWaitNs + 10) edge();
     precharge_all();
     idle(2);
@@ -95,7 +95,7 @@ class Driver {
     idle(9);
     refresh();
     idle(9);
-    mode(0x032);
+    mode(mode_value);
     idle(2);
   }
 };
@@ -193,6 +193,20 @@ int main() {
   expect(good.chip.initializations == 1, "initialization not completed");
   uint32_t word = 0;
   expect(good.chip.peek(1, 200, 2, &word) && word == 7, "bank 1 row 200 column 2 does not hold 7");
+
+  // Single-word reads on successive edges, each still in its CAS latency
+  // when the next is given
+  Driver single;
+  single.initialize(0x030);
+  single.active(2, 77);
+  single.idle(2);
+  for (uint32_t word = 0; word < 6; ++word) single.write(2, static_cast<int>(word), {100 + word});
+  for (int column = 0; column < 6; ++column) single.read(2, column);
+  single.idle(6);
+  expect(single.chip.violation_count == 0, "single-word sequence gave a violation");
+  expect(single.data_seen == std::vector<uint32_t>({100, 101, 102, 103, 104, 105}),
+         "single-word reads on successive edges not all read back, " + std::to_string(single.data_seen.size()) +
+             " words seen");
 
   // An unwritten word is reported, not failed
   Driver unwritten;

@@ -148,7 +148,10 @@ void Harness::step() {
 
   bool pin = top_->sdram_clk_pin;
   if (pin && !sdram_pin_) {
-    sdram.hold_inactive(sdram_in_reset_ && now_ns() > sdram_reset_ns_ + kSdramPinGraceNs);
+    bool holding = sdram_in_reset_ && now_ns() > sdram_reset_ns_ + kSdramPinGraceNs;
+    if (holding && !sdram_holding_) sdram.restart(now_ns());
+    sdram_holding_ = holding;
+    sdram.hold_inactive(holding);
     sdram.edge(sdram_pins, now_ns());
     if (top_->sdram_chip_drive != sdram.drive() || (sdram.drive() && top_->sdram_chip_dq != sdram.dq())) {
       top_->sdram_chip_drive = sdram.drive();
@@ -182,12 +185,16 @@ bool Harness::run_until(const std::function<bool()>& done, double timeout_ns) {
 // ----------------------------------------------------------------------------
 
 // Refresh stops while the SDRAM side is reset, so the contents are lost and
-// the controller must initialize the SDRAM again from the release
+// the controller must initialize the SDRAM again from the release. The SDRAM
+// is told once the pins have had time to go inactive.
 void Harness::sdram_reset(bool asserted) {
   sdram_in_reset_ = asserted;
   sdram_reset_ns_ = now_ns();
-  sdram.restart(now_ns());
-  if (!asserted) sdram.hold_inactive(false);
+  if (!asserted) {
+    sdram.restart(now_ns());
+    sdram.hold_inactive(false);
+    sdram_holding_ = false;
+  }
 }
 
 void Harness::board_reset(bool asserted) {

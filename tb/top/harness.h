@@ -85,5 +85,6 @@ class Harness {
   int                                host_  = 0;
   bool                               sdram_pin_      = false;
   bool                               sdram_in_reset_ = false;
+  bool                               sdram_holding_  = false;
   double                             sdram_reset_ns_ = 0;
 };

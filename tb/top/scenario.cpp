@@ -297,8 +297,9 @@ void Context::finish() {
   const sdram::Chip& memory = harness_->sdram;
   note("SDRAM: " + std::to_string(memory.initializations) + " initializations, " +
        std::to_string(memory.refreshes) + " refreshes, most owed " + std::to_string(memory.refresh_debt_peak) +
-       ", " + std::to_string(memory.words_written) + " words written, " + std::to_string(memory.words_read) +
-       " read, " + std::to_string(memory.uninitialized_reads) + " of them never written; trace_up " +
+       ", " + std::to_string(memory.write_commands) + " WRITE and " + std::to_string(memory.read_commands) +
+       " READ commands, " + std::to_string(memory.words_written) + " words written, " +
+       std::to_string(memory.words_read) + " read, " + std::to_string(memory.uninitialized_reads) + " of them never written; trace_up " +
        std::to_string(trace_probe.trace_up) + ", " + std::to_string(trace_probe.starts) + " captures, " +
        std::to_string(trace_probe.snapshots_checked) + " end snapshots checked");
   for (const std::string& violation : memory.violations) check(false, violation);

@@ -263,14 +263,29 @@ struct Workload {
   std::vector<uint32_t> sent;
 };
 
+// A solid block of allocated bricks with sparse voxels, so that nearly every
+// box gathers words and every lane is granted some
+constexpr int kBlockLow  = 28;
+constexpr int kBlockHigh = 34;
+
 void load_workload(Context& ctx, Workload& work) {
-  ctx.load(random_map(ctx.random, 8, 0.01, 26, 38), kMap, work.frame);
+  vcc::MapBuilder                        builder;
+  std::uniform_real_distribution<double> chance(0.0, 1.0);
+  for (int x = kBlockLow; x < kBlockHigh; ++x)
+    for (int y = kBlockLow; y < kBlockHigh; ++y)
+      for (int z = kBlockLow; z < kBlockHigh; ++z) {
+        builder.allocate_brick(x, y, z);
+        for (int voxel = 0; voxel < 512; ++voxel)
+          if (chance(ctx.random) < 0.002)
+            builder.set_voxel(8 * x + (voxel & 7), 8 * y + (voxel >> 3 & 7), 8 * z + (voxel >> 6));
+      }
+  ctx.load(builder, kMap, work.frame);
 }
 
 void send_poses(Context& ctx, Workload& work, int count) {
   for (int index = 0; index < count; ++index) {
     work.sent.push_back(work.sequence);
-    ctx.pose(kMap, work.sequence++, random_boxes(ctx.random, work.frame, 26, 38));
+    ctx.pose(kMap, work.sequence++, random_boxes(ctx.random, work.frame, kBlockLow + 1, kBlockHigh - 1));
   }
 }
 
@@ -482,7 +497,14 @@ void case_trace_pattern(Context& ctx) {
   ctx.check(read_register(ctx, kTraceMask) == mask, "TRACE_MASK does not read back");
 
   send_poses(ctx, work, 6);
-  if (!wait_state(ctx, kStopped, 2000)) return;
+  if (!wait_state(ctx, kStopped, 2000)) {
+    size_t matching = 0;
+    for (const CaptureOffer& offer : trace_probe.offers)
+      matching += (offer.entry & kEntryRecord) && (static_cast<uint32_t>(offer.entry) & mask) == (pattern & mask);
+    ctx.fail(std::to_string(matching) + " records of lane " + std::to_string(lane) + " matched the pattern of " +
+             std::to_string(trace_probe.offers.size()) + " offered");
+    return;
+  }
   Capture capture = check_stopped(ctx, kSourcePattern, true, post_count);
 
   // The trigger record is the first record that matches

@@ -161,7 +161,6 @@ void tb_trace_edge(svBit trigger_in, svBit trigger_out, svBit trace_up, svBit ca
     if (!trace_up && rst_n) {
       probe.buffer.forget();
       probe.buffer.reset_state();
-      probe.capturing = false;
     }
   }
   if (!trace_up && capture_valid && capture_ready) probe.error("capture entry taken while trace_up is low");
@@ -215,6 +214,10 @@ void tb_trace_edge(svBit trigger_in, svBit trigger_out, svBit trace_up, svBit ca
   } else if (probe.capturing && rst_n && trace_up) {
     ++probe.gaps;
   }
+
+  // Records go on being offered, and refused, until the core has seen
+  // trace_up fall
+  if (!trace_up && !capture_valid) probe.capturing = false;
 
   // Snapshots: once the SDRAM side reports the current capture ended, its
   // fields must agree with the entries it took
