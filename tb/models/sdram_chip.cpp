@@ -165,6 +165,12 @@ void Chip::command(const Pins& pins) {
   Command decoded = decode(pins);
   if (decoded == Command::nop) return;
 
+  // TB_SDRAM_LOG prints every command
+  static const bool log = std::getenv("TB_SDRAM_LOG") != nullptr;
+  if (log)
+    std::printf("  SDRAM %.3f us edge %lld: %s bank %d address 0x%04X\n", now_ns_ / 1000,
+                static_cast<long long>(edge_), command_name(decoded), pins.ba, pins.a);
+
   if (edge_ - mode_edge_ < kModeCycles)
     violation(std::string(command_name(decoded)) + " within tMRD of LOAD MODE");
 
@@ -249,10 +255,6 @@ void Chip::read_write(const Pins& pins, bool write) {
   Bank&       bank  = banks_[index];
   const char* name  = write ? "WRITE" : "READ";
   ++(write ? write_commands : read_commands);
-  static const bool log = std::getenv("TB_SDRAM_LOG") != nullptr;
-  if (log)
-    std::printf("  SDRAM edge %lld %s bank %d row %d column %d\n", static_cast<long long>(edge_), name, index,
-                bank.row, pins.a & (kColumns - 1));
   char        text[128];
   if (!bank.open || bank.precharge_edge >= 0) {
     std::snprintf(text, sizeof text, "%s to bank %d, which is %s", name, index,
