@@ -23,7 +23,7 @@ def expected_cases(binary, suite):
     if listing.returncode != 0:
         raise CoverageError(f"{binary} --list failed with exit code {listing.returncode}")
     names = [line.split()[0] for line in listing.stdout.splitlines()
-             if len(line.split()) == 2 and line.split()[1] == suite]
+             if len(line.split()) == 3 and line.split()[1] == suite]
     if not names:
         raise CoverageError(f"no cases listed for suite {suite}")
     return names

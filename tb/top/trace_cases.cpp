@@ -396,13 +396,11 @@ Capture check_stopped(Context& ctx, int source, bool post_check, uint32_t post_c
   ctx.check(write_address == buffer.write_address,
             "TRACE_WRITE_ADDR " + std::to_string(write_address) + ", expected " + std::to_string(buffer.write_address));
 
-  // Records formed while the start marker waited are dropped unseen. Whether
-  // the record of the marker's own cycle counts among them is left open.
+  // Records formed while the start marker waited are dropped unseen
   uint32_t dropped = read_register(ctx, kTraceDropped);
   uint64_t seen    = trace_probe.refused_records + trace_probe.marker_wait_cycles;
-  ctx.check(dropped == seen || dropped == seen + 1,
+  ctx.check(dropped == seen,
             "TRACE_DROPPED " + std::to_string(dropped) + ", expected " + std::to_string(seen) + " refused at the port");
-  if (dropped != seen) ctx.note("TRACE_DROPPED counts the record of the start marker's cycle");
 
   if (post_check && capture.triggered)
     ctx.check(capture.after_trigger == post_count, std::to_string(capture.after_trigger) +
@@ -664,7 +662,7 @@ void case_trace_stop_rearm(Context& ctx) {
   ctx.check(armed.state == kArmed && armed.source == 0,
             "state " + std::to_string(armed.state) + " source " + std::to_string(armed.source) + " after arming again");
   uint32_t dropped = read_register(ctx, kTraceDropped);
-  ctx.check(dropped <= trace_probe.refused_records + trace_probe.marker_wait_cycles + 1,
+  ctx.check(dropped <= trace_probe.refused_records + trace_probe.marker_wait_cycles,
             "TRACE_DROPPED " + std::to_string(dropped) + " not cleared by arming");
 
   // Reads while armed are refused and capture goes on
@@ -712,13 +710,23 @@ void case_trace_read_early(Context& ctx) {
 
 // A stopped capture with records from address 0 and a 256-record read in
 // flight, cut once the given number of records has reached the core
+// A cut after no record comes as the core takes the last word of the
+// request, so that the header may not have been sent
 void cut_point(Context& ctx, uint64_t records_before, uint32_t cut_after) {
-  ctx.harness().run_until(
+  uint64_t words   = core_probe.accepts + 3;
+  bool     reached = ctx.harness().run_until(
       [&] {
         ctx.host().poll();
+        if (cut_after == 0) return core_probe.accepts >= words;
         return trace_probe.records_received >= records_before + cut_after;
       },
       200000);
+  ctx.check(reached, "the read never reached its cut point");
+}
+
+// A quarter of the cuts come before any record has arrived
+uint32_t random_cut(Context& ctx) {
+  return random_between(ctx, 0, 3) == 0 ? 0 : random_between(ctx, 1, 200);
 }
 
 // One-record reads every half microsecond from 190 us after the release
@@ -751,11 +759,29 @@ CutRead start_cut_read(Context& ctx, Workload& work, uint8_t unsent_status) {
   register_capture(ctx, work, random_between(ctx, 400, 900));
   CutRead  cut;
   uint64_t before = trace_probe.records_received;
-  cut.cut_after   = random_between(ctx, 1, 200);
+  cut.cut_after   = random_cut(ctx);
   cut.records     = trace_probe.buffer.write_address;
+
+  // An SDRAM reset reaches the core some cycles late, so a cut before the
+  // header is made with the header held behind a pose's response, as soon
+  // as the read command has reached the SDRAM side
+  bool   behind   = cut.cut_after == 0 && unsent_status == vcc::ST_ABORTED;
+  size_t commands = trace_probe.read_commands.size();
+  if (behind) send_poses(ctx, work, 1);
   read_cut(ctx, 0, 256, unsent_status, cut.passed);
-  cut_point(ctx, before, cut.cut_after);
+  if (behind) {
+    ctx.check(ctx.harness().run_until([&] { return trace_probe.read_commands.size() > commands; }, 100000),
+              "read command never reached the SDRAM side");
+  } else {
+    cut_point(ctx, before, cut.cut_after);
+  }
   return cut;
+}
+
+std::string describe_cut(const CutRead& cut) {
+  std::string answer = *cut.passed < 0 ? "answered without its header sent"
+                                       : "passed " + std::to_string(*cut.passed) + " records under OK";
+  return "read cut after " + std::to_string(cut.cut_after) + " records reached the core, " + answer;
 }
 
 void case_r6_sdram_reset_readback(Context& ctx) {
@@ -777,7 +803,7 @@ void case_r6_sdram_reset_readback(Context& ctx) {
   send_read_register(ctx, kTraceStatus);
   ctx.wait("requests right after the SDRAM reset");
   ctx.check(decode_status(ctx.host().last[1]).state == kIdle, "capture not idle after the SDRAM reset");
-  ctx.note("cut read passed " + std::to_string(*cut.passed) + " records, cut at " + std::to_string(cut.cut_after));
+  ctx.note(describe_cut(cut));
 
   // Service again once initialized, on contents now undefined
   reads_across_trace_up(ctx);
@@ -791,10 +817,11 @@ void case_r6_link_loss_readback(Context& ctx) {
   start_with_trace(ctx, work);
   register_capture(ctx, work, random_between(ctx, 600, 1200));
 
-  uint32_t cut_after = random_between(ctx, 1, 200);
+  uint32_t cut_after = random_cut(ctx);
   uint64_t before    = trace_probe.records_received;
   read_exact(ctx, 0, 256);
   cut_point(ctx, before, cut_after);
+  ctx.note("link lost after " + std::to_string(trace_probe.records_received - before) + " records reached the core");
 
   uint64_t resets = ctx.harness().chip.resets;
   ctx.harness().stop_host_clock();
@@ -809,7 +836,6 @@ void case_r6_link_loss_readback(Context& ctx) {
   Status status = read_status(ctx);
   ctx.check(status.state == kStopped, "link loss changed the capture state to " + std::to_string(status.state));
   read_back(ctx, 0, trace_probe.buffer.write_address);
-  ctx.note("link lost after " + std::to_string(trace_probe.records_received - before) + " records reached the core");
 }
 
 void case_trace_sdram_reset_capture(Context& ctx) {
@@ -840,8 +866,10 @@ void case_trace_sdram_reset_capture(Context& ctx) {
   ctx.check(decode_status(ctx.host().last[1]).state == kIdle, "capture not idle after the SDRAM reset");
   uint32_t dropped = read_register(ctx, kTraceDropped);
   ctx.check(trace_probe.refused_records > refused, "no record refused while the SDRAM side was in reset");
+  // Up to two records still in the record stage when the core sees trace_up
+  // fall are dropped without being offered
   uint64_t seen = trace_probe.refused_records + trace_probe.marker_wait_cycles;
-  ctx.check(dropped == seen || dropped == seen + 1,
+  ctx.check(dropped >= seen && dropped <= seen + 2,
             "TRACE_DROPPED " + std::to_string(dropped) + ", " + std::to_string(seen) + " refused at the port");
 
   // Reads in the first cycles after the SDRAM side is back
@@ -923,7 +951,7 @@ void case_trace_core_reset_readback(Context& ctx) {
   send_trace_read(ctx, 100, 32, first_read);
   ctx.harness().reset_domain("core", false);
   ctx.wait("read across the core reset");
-  ctx.note("cut read passed " + std::to_string(*cut.passed) + " records, cut at " + std::to_string(cut.cut_after));
+  ctx.note(describe_cut(cut));
 
   check_reset_values(ctx);
   read_back(ctx, 0, cut.records);
