@@ -91,7 +91,8 @@ record and the commit that produced them.
 | Pins: host FIFO left (banks 6, 7), SDRAM right (2, 3), LVCMOS33, I/O register on every interface signal | met | 116 pins, 112 I/O-cell flops | make fpga-pack (pin check) |
 | Protocol models (link, gather pipeline) | pass | 628,912 and 111,228 states, planted faults caught | runs/2026-12-21-protocol-models.md |
 | ASIC and FPGA wrapper sets cycle for cycle | met in simulation | core ports identical for 15,239 cycles with the model's scoreboard; gather 30,000 cycles | make tb-lockstep, make gather-test, both in make test at 3bb67ec |
-| Top-level testbench against the model (short frames, stalls, errors, resets, drifting clocks) | pass | 28 cases on seeds 1 to 10, 280 runs passed, 2 trace cases not built | make tb in make test at 3bb67ec |
+| Top-level testbench against the model (short frames, stalls, errors, resets, drifting clocks) | pass | 38 cases on seeds 1 to 10, 380 runs passed, an SDRAM chip model on the memory pins | make tb at 7916e00 |
+| Trace capture and readback against specification section 8 | pass | 11 trace cases on seeds 1 to 20, a full wrap of the buffer (336 ms simulated) | make tb at 7916e00 with seeds 11 to 20 by hand; trace_wrap_full of make tb-long by hand at 79f2861 |
 | Four-state run after reset (Icarus) | pass | no unknown control output | make tb-fourstate in make test at 3bb67ec |
 | Line coverage of 90% | met | 95.69% (1,756 of 1,835 lines) | make tb-coverage at 3bb67ec (95.86% at 311b320, runs/2026-12-21-coverage-netlist.md) |
 | Smoke test on the synthesized netlist | pass | smoke case, 37 responses checked; a planted inverted LUT is caught | make tb-netlist and tb-netlist-planted at 3bb67ec, on the netlist with the kept hierarchy (runs/2026-12-21-coverage-netlist.md for the method) |
@@ -137,10 +138,10 @@ with its reason.
 5. The trace capture, trigger and SDRAM controller are not built. The
    testbench lists the two trace cases of review finding R6 as not built,
    and the crossing of trace records is not yet in the design.
-6. CI runs each of the 28 top-level cases on seeds 1 to 10 (280 runs).
+6. CI runs each of the 38 top-level cases on seeds 1 to 10 (380 runs).
    Seeds 11 to 20 were run once by hand at 33bf85b and all passed, after two
    start-up artifacts of the two-state simulation were removed (seeds 3, 4
-   and 10 failed before). On the netlist the core port probe is not bound,
+   and 10 failed before), and again for every case at 7916e00. On the netlist the core port probe is not bound,
    so r1_clock_stop fails there and the check that the core accepts no
    request word in reset is not made. The netlist simulation has no delays, and its flops start at
    their reset values.
@@ -189,3 +190,19 @@ with its reason.
     depth around it, because ABC maps the pieces between kept wires for
     area. Kept levels of the 64-bit OR made the read path one level deeper
     out of context (runs/2026-12-21-gather-slice-ooc.md, run 8).
+19. The SDRAM chip model of the top-level testbench checks the usual
+    figures of a -7 grade part, because no part is named: tRCD and tRP
+    15 ns, tRAS 42 ns, tRC and tRFC 63 ns, tRRD and tWR 14 ns. The
+    controller keeps larger figures of its own. The testbench allows at
+    most eight refreshes owed at any time, far tighter than the 8,192 of
+    the datasheet, because the capture FIFO covers only 10 us of held-up
+    writing. The model cannot see whether the FPGA releases DQ, so bus
+    contention shows only where it corrupts data. Read data are driven for
+    the cycle after their edge, where a forwarded clock captures them for
+    any board round trip from 1.1 to 5.8 ns. A full wrap of the trace
+    buffer runs only in make tb-long (about 9 minutes).
+20. The trace cases do not test TRACE_STATUS bit 3 (the dispatcher takes no
+    register read while a trace read is in progress), the saturation of
+    TRACE_DROPPED, two trigger sources in one cycle, a trigger_in pulse
+    shorter than two cycles, or records refused because the capture FIFO is
+    full, which the SDRAM side never lets happen outside a reset.
