@@ -424,11 +424,12 @@ void Chip::write_beat(const Pins& pins) {
   ++words_written;
 }
 
-// Read data of edge d are valid from tAC after edge d - 1 to tOH after edge
-// d, shifted by the board's round trip. The FPGA samples DQ half a cycle
-// after each edge of sdram_clk, and for any round trip from 1.1 to 5.8 ns
-// only the sample half a cycle after edge d falls in that window. The model
-// therefore drives the data of edge d from edge d to edge d + 1.
+// Read data of edge d are valid from kAccessNs after edge d - 1 to
+// kOutputHoldNs after edge d, shifted by the board's round trip. The FPGA
+// samples DQ half a cycle after each edge of sdram_clk, and at 7.5 ns for
+// any round trip from 1.1 to 5.8 ns only the sample half a cycle after edge d
+// falls in that window. The model therefore drives the data of edge d from
+// edge d to edge d + 1.
 const Chip::Burst* Chip::read_beat(int64_t data_edge) {
   reads_.erase(std::remove_if(reads_.begin(), reads_.end(),
                               [data_edge](const Burst& burst) { return data_edge >= burst.end_edge; }),

@@ -20,8 +20,7 @@ constexpr int      kRows    = 8192;
 constexpr int      kColumns = 512;
 
 // Usual figures for a -7 speed grade (143 MHz at CAS latency 3), assumed,
-// because no part number is fixed for the board. The read window, tAC 5.4 ns
-// after one edge to tOH 2.7 ns after the next, is placed in the model itself.
+// because no part number is fixed for the board
 constexpr double   kClockMinCl3Ns   = 7.0;
 constexpr double   kClockMinCl2Ns   = 10.0;
 constexpr double   kActiveToReadNs  = 15.0;       // tRCD
@@ -32,6 +31,8 @@ constexpr double   kRowCycleNs      = 63.0;       // tRC
 constexpr double   kActiveToActiveNs = 14.0;      // tRRD
 constexpr double   kWriteRecoveryNs = 14.0;       // tWR
 constexpr double   kRefreshCycleNs  = 63.0;       // tRFC
+constexpr double   kAccessNs        = 5.4;        // tAC at CAS latency 3
+constexpr double   kOutputHoldNs    = 2.7;        // tOH
 constexpr int      kModeCycles      = 2;          // tMRD
 constexpr double   kPowerUpWaitNs   = 200000.0;
 constexpr int      kRefreshRows     = 8192;
