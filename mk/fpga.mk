@@ -192,7 +192,7 @@ SDRAM_SEEDS       ?= 1 2
 SDRAM_OOC_SOURCES  = rtl/pkg/vcc_pkg.sv \
                      $(addprefix rtl/wrap/fpga/,vcc_sram_1r1w.sv vcc_ebr_array.sv vcc_ebr_tile.sv) \
                      $(addprefix rtl/fpga/,dunbar_sync.sv dunbar_reset_sync.sv dunbar_io_reg.sv \
-                       dunbar_async_fifo.sv dunbar_sdram.sv dunbar_trace.sv)
+                       dunbar_async_fifo.sv dunbar_sdram.sv dunbar_sdram_lane.sv dunbar_trace.sv)
 
 .PHONY: sdram-ooc
 
@@ -200,7 +200,7 @@ $(SDRAM_OOC)/trace.json: $(SDRAM_OOC_SOURCES) mk/fpga.mk | $(DP16KD_DECL)
 	@mkdir -p $(@D)
 	yosys -q -l $(@D)/yosys.log -p "\
 	  read_verilog -lib +/ecp5/cells_sim.v; \
-	  read_slang --top dunbar_trace $(ECP5_CELLS)/cells_bb.v $(DP16KD_DECL) $(SDRAM_OOC_SOURCES); \
+	  read_slang --top dunbar_trace --best-effort-hierarchy $(ECP5_CELLS)/cells_bb.v $(DP16KD_DECL) $(SDRAM_OOC_SOURCES); \
 	  synth_ecp5 -top dunbar_trace -nowidelut -json $@.tmp; \
 	  tee -q -o $(@D)/stat.txt stat"
 	mv $@.tmp $@

@@ -244,7 +244,7 @@ module dunbar_sdram #(
     end
 
   // Two-place queue, so that the pop from the crossing FIFO depends only on
-  // the registered room flag and not on this cycle's command
+  // registered flags and not on this cycle's command
   assign queue_pop = queued != 2'd0 && (!head_valid || head_issue);
 
   always_ff @(posedge clk or negedge trace_rst_n)
@@ -271,44 +271,42 @@ module dunbar_sdram #(
   request_t    head;
   logic [1:0]  head_bank, queue_bank;
   logic [12:0] head_row, queue_row;
-  logic        head_checked, head_open, head_match;
-  logic [3:0]  open, queue_rows, head_rows;
+  logic        head_open, head_match;
+  logic [3:0]  open, queue_rows;
   logic [3:0][12:0] open_row;
-  logic        bank_action;
 
   assign head_bank  = head.address[10:9];
   assign head_row   = head.address[23:11];
   assign queue_bank = queue[0].address[10:9];
   assign queue_row  = queue[0].address[23:11];
 
-  assign bank_action = issue.activate || issue.precharge || issue.precharge_all;
-  assign head_issue  = issue.read || issue.write;
+  assign head_issue = issue.read || issue.write;
 
-  // The row compare is registered. A bank action in the same cycle makes it
-  // stale, so it is taken again in the next cycle, which the wait after every
-  // bank action hides. Both candidates are compared with every open row, and
-  // this cycle's command only selects the result.
+  // The state of the head's bank is registered. A request entering the head
+  // is compared with the open rows, which no command of the same cycle can
+  // change except a PRECHARGE ALL. The head's own bank changes only through
+  // the head's own ACTIVATE or PRECHARGE, whose outcome is known without a
+  // compare.
   for (genvar bank = 0; bank < 4; bank++) begin : row_compare
     assign queue_rows[bank] = open_row[bank] == queue_row;
-    assign head_rows[bank]  = open_row[bank] == head_row;
   end
 
   always_ff @(posedge clk or negedge trace_rst_n)
     if (!trace_rst_n) begin
-      head_valid   <= 1'b0;
-      head_checked <= 1'b0;
-      head_open    <= 1'b0;
-      head_match   <= 1'b0;
+      head_valid <= 1'b0;
+      head_open  <= 1'b0;
+      head_match <= 1'b0;
     end else begin
       if (queue_pop)       head_valid <= 1'b1;
       else if (head_issue) head_valid <= 1'b0;
-      head_checked <= !bank_action;
       if (queue_pop) begin
-        head_open  <= open[queue_bank];
+        head_open  <= open[queue_bank] && !issue.precharge_all;
         head_match <= queue_rows[queue_bank];
-      end else begin
-        head_open  <= open[head_bank];
-        head_match <= head_rows[head_bank];
+      end else if (issue.activate) begin
+        head_open  <= 1'b1;
+        head_match <= 1'b1;
+      end else if (issue.precharge || issue.precharge_all) begin
+        head_open  <= 1'b0;
       end
     end
 
@@ -373,7 +371,7 @@ module dunbar_sdram #(
 
   assign init_step    = wait_done && !initialized;
   assign refresh_step = wait_done && initialized && refresh_due;
-  assign head_step    = wait_done && initialized && !refresh_due && head_valid && head_checked;
+  assign head_step    = wait_done && initialized && !refresh_due && head_valid;
   assign head_hit     = head_step && head_open && head_match;
 
   always_comb begin
@@ -396,12 +394,8 @@ module dunbar_sdram #(
   logic [3:0]  command_bits;
   logic [12:0] address_bits;
   logic [1:0]  bank_bits;
-  logic [31:0] write_data;
   logic [3:0]  mask_bits;
   logic        clock_enable;
-
-  // One drive register per byte lane, each near its own eight DQ pins
-  (* keep *) logic [3:0] drive;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -410,11 +404,9 @@ module dunbar_sdram #(
       bank_bits    <= '0;
       mask_bits    <= 4'hF;
       clock_enable <= 1'b0;
-      drive        <= '0;
     end else begin
       clock_enable <= 1'b1;
       mask_bits    <= {4{!initialized}};
-      drive        <= {4{issue.write}};
       command_bits <= 4'b1111;
       if (issue.activate) begin
         command_bits <= 4'b0011;
@@ -439,14 +431,11 @@ module dunbar_sdram #(
       end
     end
 
-  always_ff @(posedge clk)
-    write_data <= head.data;
-
   // ---------------------------------------------------------------------------
   // Pin registers
   // ---------------------------------------------------------------------------
   logic        pins_rst_n;
-  logic [31:0] dq_q;
+  logic [31:0] read_word;
 
   // A release stage of its own keeps the reset net of CKE and CS_N short
   dunbar_reset_sync pins_reset (.clk, .arst_n(rst_n), .rst_n(pins_rst_n));
@@ -467,15 +456,16 @@ module dunbar_sdram #(
     dunbar_io_reg #(.RESET(1'b1)) flop (.clk, .rst(1'b0), .d(mask_bits[bit_index]), .q(pin_dqm[bit_index]));
   end
 
-  for (genvar bit_index = 0; bit_index < 32; bit_index++) begin : dq_pin
-    dunbar_io_reg #(.INPUT(1'b1)) capture (
-      .clk, .rst(1'b0), .d(pin_dq_in[bit_index]), .q(dq_q[bit_index])
-    );
-    dunbar_io_reg launch (
-      .clk, .rst(1'b0), .d(write_data[bit_index]), .q(pin_dq_out[bit_index])
-    );
-    dunbar_io_reg #(.RESET(1'b1)) enable (
-      .clk, .rst(1'b0), .d(!drive[bit_index / 8]), .q(pin_dq_t[bit_index])
+  // One drive register per byte lane rather than one for all 32 enables
+  for (genvar lane = 0; lane < 4; lane++) begin : dq_lane
+    dunbar_sdram_lane byte_lane (
+      .clk, .rst_n,
+      .drive     (issue.write),
+      .write_data(head.data[8*lane +: 8]),
+      .read_data (read_word[8*lane +: 8]),
+      .pin_dq_in (pin_dq_in[8*lane +: 8]),
+      .pin_dq_out(pin_dq_out[8*lane +: 8]),
+      .pin_dq_t  (pin_dq_t[8*lane +: 8])
     );
   end
 
@@ -496,7 +486,7 @@ module dunbar_sdram #(
     end
 
   always_ff @(posedge clk)
-    record_data <= dq_q;
+    record_data <= read_word;
 
   logic unused;
   assign unused = record_ready;
