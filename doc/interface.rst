@@ -69,8 +69,10 @@ sdram_dqm       out        4      byte masks
 sdram_dq        inout      32     data
 ==============  =========  =====  ==========================================================
 
-In a build without the trace unit, the SDRAM is held idle with sdram_cke low,
-the command pins high and sdram_dq released.
+The SDRAM controller drives these pins as the specification gives (section
+8.9). While the SDRAM domain is in reset, sdram_cke is low, sdram_cs_n is
+high and sdram_dq is released. The other command pins are high and the
+address pins low from the first clock edge in reset.
 
 1.3 Board
 ---------

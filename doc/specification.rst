@@ -15,6 +15,7 @@ Voxel Collision Checker Prototype: Specification
 .. include:: spec/host.rst
 .. include:: spec/bridge.rst
 .. include:: spec/trace.rst
+.. include:: spec/sdram.rst
 .. include:: spec/clocks.rst
 .. include:: spec/wrappers.rst
 .. include:: spec/rates.rst

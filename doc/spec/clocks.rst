@@ -19,7 +19,7 @@ osc_clk         25 MHz      pin A24 (URC_GPLL1T_IN)              reset sequencer
 core_clk        50 MHz      core PLL                             checker core, bridge link
                                                                  control
 host_clk        100 MHz     pin H2 (PCLKT6_0) from the chip      FIFO bus, parser, responder
-sdram_clock     133.33 MHz  SDRAM PLL, CLKOP                     SDRAM pins
+sdram_clock     133.33 MHz  SDRAM PLL, CLKOP                     SDRAM controller and pins
 sdram_clk pin   133.33 MHz  SDRAM PLL, CLKOS at 180 degrees,     SDRAM device
                             through an ODDRX1F
 ==============  ==========  ===================================  ===========================
@@ -68,7 +68,26 @@ PLL lock              PLL       osc       two-flop synchronizer            level
 Reset pin             pin       osc       two-flop synchronizer            level
 Trigger pin           pin       core      two-flop synchronizer, edge      pulse of one core cycle
                                           detect
+Capture entries       core      sdram     FIFO, 512 x 36, EBR              pointer skew below 10 ns
+Read commands         core      sdram     FIFO, 512 x 33, EBR              pointer skew below 10 ns
+Records               sdram     core      FIFO, 512 x 32, EBR              pointer skew below 10 ns
+Status snapshot       sdram     core      two-flop synchronizers, held     held from 30 ns before the
+                                          while a toggle is answered       request until the answer
+Snapshot request      sdram     core      two-flop synchronizer            toggle, level
+Snapshot answer       core      sdram     two-flop synchronizer            toggle, level
+Trace reset request   core      sdram     two-flop synchronizer            level
+SDRAM trace side      sdram     core      two-flop synchronizer            level, acknowledges a trace reset
+reset
+trace_up              sdram     core      two-flop synchronizer            level
 ====================  ========  ========  ===============================  ==================================
+
+The status snapshot is loaded into a holding register, and its request
+toggles four SDRAM cycles (30 ns) later. The holding register changes again
+only after the core's answer toggle has come back. The core takes the
+snapshot one core cycle after it sees the request, and its data
+synchronizers have then held the new value for at least 20 ns, because their
+arcs, like every arc into ``dunbar_sync``, stay below 10 ns. A round trip
+takes more than 15 SDRAM cycles, so snapshots are at least that far apart.
 
 Each crossing path must have a routed delay below the receiving clock's
 period, and the bits of a gray-coded pointer a skew below 10 ns. nextpnr
@@ -81,9 +100,7 @@ maximum delay below the receiving clock's period. Arcs into ``dunbar_sync``,
 which carries the pointers, must also stay below 10 ns. The bits of a
 pointer leave their flops on one edge, so this bounds their skew as well.
 Arcs to output pins belong to the interface budgets, and the PLL lock
-outputs are not timed by nextpnr, so neither is judged by the script. The
-trace crossings (SDRAM to host, core to SDRAM and the trace control
-handshake) come with the SDRAM controller and are not yet built.
+outputs are not timed by nextpnr, so neither is judged by the script.
 
 9.3 Resets
 ----------
@@ -106,13 +123,30 @@ Host alone      link loss (section 7.5)      host domain and both sides of both 
                                              FIFOs; the chip is reset and the link
                                              resynchronized (section 7.6)
 SDRAM alone     SDRAM PLL loses lock         SDRAM pins held inactive (CKE low, CS_N high,
-                                             DQ released); trace as in section 8.6
+                                             DQ released); both sides of the three trace
+                                             FIFOs; the SDRAM is initialized again; trace as
+                                             in section 8.6
 ==============  ===========================  ================================================
+
+A core reset alone also resets both sides of the three trace FIFOs and
+makes the SDRAM side forget its capture state and stop a read in progress,
+while the controller goes on refreshing the SDRAM.
 
 A crossing FIFO is never reset on one side alone. Both sides are reset when
 either domain is, and the core side leaves reset only after the host side
 has been seen in reset and the link is up, through a request and
 acknowledgement on the two FIFO reset signals of section 9.2. The host side
-follows within four host cycles. No port accepts a transfer while the logic
+follows within four host cycles.
+
+The trace FIFOs follow the same rule with a handshake of their own. The core
+side asks for a trace reset from its own reset onwards and withdraws the
+request once it has seen the SDRAM side in reset. The SDRAM side is held in
+reset while the request is seen, and also until the SDRAM has been
+initialized. The core side leaves reset, and trace_up rises, only once the
+SDRAM side has been seen out of reset again. An SDRAM reset resets the SDRAM
+side at once. trace_up falls two to three core cycles later and holds
+capture_ready, read_ready, snapshot_valid and record_valid low from then on,
+and the core side is reset one cycle after that. Entries taken by the core
+side in those cycles are discarded with the rest of the FIFO contents. No port accepts a transfer while the logic
 behind it is in reset, because a FIFO side in reset shows neither valid nor
 ready.

@@ -1,0 +1,197 @@
+.. ----------------------------------------------------------------------------
+.. sdram.rst: trace SDRAM controller and its interface timing
+.. ----------------------------------------------------------------------------
+
+8.9 SDRAM controller
+--------------------
+
+The SDRAM side of the trace unit runs in the SDRAM clock of 133.33 MHz. It
+takes capture entries and read commands from their crossing FIFOs, writes
+records into a 64 MB, 32-bit SDR SDRAM of 4 banks, 8,192 rows and 512
+columns, returns the records of each read command on the record FIFO, and
+sends the status snapshots of section 8.8. One command register feeds the
+pins, and a single request at a time is in the command stage, so commands
+leave in request order.
+
+Address map
+~~~~~~~~~~~
+
+A record address of 24 bits is split as in the following table. A capture
+fills the 512 columns of one row before it moves to the next bank, so each
+row is opened once per pass and the row change of one bank in 512 records
+is the only break in a stream of writes.
+
+==============  ==============  ================================================
+Record address  SDRAM field     Pins
+==============  ==============  ================================================
+23:11           row             sdram_a[12:0] with ACTIVATE
+10:9            bank            sdram_ba[1:0] with every bank command
+8:0             column          sdram_a[8:0] with READ and WRITE, sdram_a[10] low
+==============  ==============  ================================================
+
+Commands
+~~~~~~~~
+
+Every row stays open until it is needed for another row of its bank or a
+refresh falls due. A request whose row is open is sent as a READ or WRITE in
+the first free cycle, so a stream of records or reads on one row takes one
+command a cycle. A request whose bank holds another row gets a PRECHARGE of
+that bank and then an ACTIVATE. Auto precharge is never used. The choice in
+each cycle is made in the order of the following table.
+
+=====  ===================================================  ===================
+Order  Condition                                            Command
+=====  ===================================================  ===================
+1      initialization not finished                          next step of the
+                                                            power-up sequence
+2      refresh due, a bank open, tRAS and tWR met           PRECHARGE ALL
+3      refresh due, every bank closed                       AUTO REFRESH
+4      head request's bank closed                           ACTIVATE
+5      head request's bank holds another row, tRAS and tWR  PRECHARGE
+       met
+6      head request is a read                               READ
+7      head request is a write, five cycles after the last  WRITE
+       READ
+=====  ===================================================  ===================
+
+Every command waits until the gap after the last bank command, refresh or
+mode load has passed. Capture entries go ahead of reads. A record takes the
+write address when it leaves the capture FIFO, and markers and the trigger
+flag are applied there as section 8.8 states. An end marker waits until
+every earlier record has left the command register as a WRITE. A read
+command is split into one request per record, and its records enter the
+record FIFO in address order, six SDRAM cycles after the READ decision. The
+record FIFO holds two reads of 256 records, so it is never full while the
+core keeps to the rule of section 8.8. A record that found it full would be
+lost.
+
+Timing parameters
+~~~~~~~~~~~~~~~~~
+
+The controller is built for a -7 grade part at CAS latency 3. The figures
+in the following table are assumed from the usual 133 MHz SDR SDRAM
+datasheets and must be checked against the part that is fitted. Each is
+rounded up to whole cycles of 7.5 ns.
+
+=========  ===========  ======  ==================================================
+Parameter  Figure       Cycles  Enforced by
+=========  ===========  ======  ==================================================
+tRCD       20 ns        3       wait after ACTIVATE
+tRP        20 ns        3       wait after PRECHARGE
+tRAS       45 ns        6       counter since the last ACTIVATE of any bank
+tRC        67.5 ns      9       tRAS and tRP in turn
+tRRD       15 ns        2       wait after ACTIVATE (tRCD)
+tWR        15 ns        2       counter since the last WRITE
+tRFC       70 ns        10      wait after AUTO REFRESH
+tMRD       2 cycles     2       wait after LOAD MODE REGISTER
+tREFI      7.8 us       960     refresh timer (7.2 us)
+=========  ===========  ======  ==================================================
+
+The tRAS and tWR counters run over all banks, so a PRECHARGE can wait a few
+cycles longer than its own bank needs. A READ is followed by a WRITE only
+five cycles later, which lets the SDRAM release DQ before the FPGA drives it.
+
+Refresh
+~~~~~~~
+
+A refresh falls due every 960 cycles (7.2 us) from the end of
+initialization, counted whatever delay the last refresh had. It waits for at
+most tRAS, tWR and tRP of the open rows, under 20 cycles, so refreshes are
+at most 7.35 us apart, and 8,192 of them take 60.2 ms of the 64 ms
+retention. The refresh takes precedence over every request, and the rows
+that it closes are opened again as requests need them.
+
+Initialization
+~~~~~~~~~~~~~~
+
+The SDRAM domain leaves reset 41 us after its PLL has locked (section 9.3).
+The controller then runs the sequence in the following table, and trace_up
+rises once it is done.
+
+====  ============================================  ==========================
+Step  Action                                        Duration
+====  ============================================  ==========================
+1     CKE high, command inhibit (CS_N high)         26,800 cycles (201 us)
+2     PRECHARGE ALL                                 tRP
+3     AUTO REFRESH, eight times                     tRFC each
+4     LOAD MODE REGISTER 0x030                      tMRD
+====  ============================================  ==========================
+
+The mode value selects burst length 1, sequential bursts, CAS latency 3 and
+single-location writes. Eight refreshes are given because some parts ask
+for eight rather than two. DQM is held high until step 4 is done and low
+afterwards. The power-up wait is the parameter POWER_UP_CYCLES of
+dunbar_trace, which dunbar_top passes on as SDRAM_POWER_UP_CYCLES, so that a
+testbench can shorten it.
+
+Resets
+~~~~~~
+
+The controller has two resets. The SDRAM domain reset clears everything,
+and the pins go inactive at the next clock edge, apart from CKE and CS_N,
+which are cleared at once through a release stage of their own. The other
+pin registers have no reset, because the command registers behind them
+reset to the idle values, so no reset net runs to 54 pin registers across
+banks 2 and 3. The trace reset of section 9.3 clears the capture state, the
+read in progress, the requests in the command stage and the records still
+on their way from the pins, while initialization, refresh and the open-row
+state run on.
+
+Interface timing budget
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Every SDRAM signal leaves through a flop in its I/O cell on the rising edge
+of the SDRAM clock. The forwarded clock is the PLL output CLKOS, 180 degrees
+after the SDRAM clock, through an ODDRX1F, so the SDRAM samples each command
+half a cycle after it leaves. The figures in the following table are used in
+the budget, and those marked assumed have not been measured.
+
+==================================================  ==============  =========
+Figure                                              Value           Source
+==================================================  ==============  =========
+Clock period                                        7.5 ns          design
+FPGA clock to pad, I/O flop or ODDRX1F, LVCMOS33    2.5 to 4.0 ns   assumed
+Skew between two SDRAM outputs of the FPGA          0.5 ns          assumed
+FPGA input flop setup and hold at the pad           0.5 ns, 1.0 ns  assumed
+Board delay of each net                             0.3 to 0.5 ns   assumed
+Board delay mismatch between two nets               0.2 ns          assumed
+SDRAM tAC at CAS latency 3                          5.4 ns max      assumed
+SDRAM tOH                                           2.7 ns min      assumed
+SDRAM input setup tIS and hold tIH                  1.5 ns, 0.8 ns  assumed
+SDRAM tHZ                                           5.4 ns max      assumed
+==================================================  ==============  =========
+
+Commands, addresses and write data leave on the same edge as the clock and
+reach the SDRAM half a cycle ahead of its rising edge. Only the skews count,
+so the setup margin is 3.75 - 0.5 - 0.2 - 1.5 = 1.55 ns and the hold margin
+is 3.75 - 0.5 - 0.2 - 0.8 = 2.25 ns.
+
+Read data return over the full path from the FPGA clock through the
+forwarded clock, the SDRAM and back, so the range of each delay counts. For
+a READ that leaves the FPGA on edge m, times are taken from edge m + 3. The
+SDRAM's edge m + 2 reaches it at -7.5 + 3.75 + 2.8 to 4.5 ns, and its data
+are valid from that edge plus tAC and the return delay until its next edge
+plus tOH, which is from 6.65 ns at the latest to 9.55 ns at the earliest.
+The margins of the three candidate edges are given in the following table.
+
+======================================  ===========  ===========
+Capture edge                            Setup        Hold
+======================================  ===========  ===========
+Falling edge after m + 3 (3.75 ns)      fails        fails
+Rising edge m + 4 (7.50 ns)             0.35 ns      1.05 ns
+Falling edge after m + 4 (11.25 ns)     4.10 ns      fails
+======================================  ===========  ===========
+
+The DQ input flops therefore capture on the rising edge of the SDRAM clock,
+four cycles after the READ left the command pins, and no falling-edge path
+is needed. The setup margin of 0.35 ns rests on the assumed clock-to-pad
+range, and a part or board with a slower read path would need a capture a
+fraction of a cycle later than the clock nets allow. The bus turns from a
+read to a write with 3.85 ns to spare, since the SDRAM releases DQ by
+13.65 ns after edge m + 3 and the FPGA drives it from edge m + 5.
+
+In simulation the pins have no delay, so the forwarded clock is exactly
+half a cycle after the SDRAM clock. An SDRAM model must then present the
+data of a READ from its rising clock edge three cycles after the command to
+the edge after that, as a cycle model does, and not only from tAC after the
+second edge, which would end before the FPGA samples it.

@@ -13,7 +13,8 @@ The checker core (`rtl/core/`) is ASIC-style SystemVerilog that builds
 unchanged for silicon. SRAMs, clock gates and the core-clock divider are
 reached only through wrappers, which have an ASIC-side simulation model
 (`rtl/wrap/asic/`) and an FPGA side (`rtl/wrap/fpga/`). The FPGA shell
-(`rtl/fpga/`) holds the pins, PLLs, resets and the host bridge.
+(`rtl/fpga/`) holds the pins, PLLs, resets, the host bridge and the SDRAM
+side of the trace unit.
 
 ## Documents
 
@@ -57,6 +58,7 @@ Full-size runs are make targets outside CI.
 | `make fpga-bit` | bitstream with ecppack |
 | `make gather-ooc` | the gather read path out of context at 75 MHz |
 | `make lane-ooc` | one lane out of context at 75 MHz |
+| `make -j2 sdram-ooc` | the trace SDRAM side (crossings and controller) out of context at 177.78 MHz, seeds 1 and 2 side by side |
 | `make rate-run` | full-length Verilator rate runs on both workloads |
 | `make model-rates` | false-hit rate and words per box from the model |
 | `make model` | the Murphi protocol models (rumur) |
@@ -76,7 +78,7 @@ record and the commit that produced them.
 | Requirement | State | Figure | Run and commit |
 |---|---|---|---|
 | Whole function at full size: 4 lanes, 8 banks of 2048x72, 8192x36 node store, scheduler, loader, register bus, host bridge | built, placed and routed | 96 DP16KD, 68 MULT18X18D, 53,115 logic cells (64%), 30,583 flops | runs/2026-12-21-full-pnr-read-path.md at d06aae3 |
-| Trace capture and SDRAM controller | not built | SDRAM pins placed and held inactive; TRACE_READ answers UNBUILT | specification section 8 is the unit's contract |
+| Trace capture and SDRAM controller | built, not yet tested at the top level | controller, crossings and pins as in specification sections 8.8, 8.9 and 9.2; lint, synthesis and pack pass | item 5 of the known issues |
 | 50,000 collision-free poses/s at 50 MHz, axis-aligned | met in simulation | 101,214 poses/s | runs/2026-12-21-rate-runs.md, RTL 46b1249 and 45c62af |
 | 50,000 collision-free poses/s at 50 MHz, random orientation | met in simulation | 59,659 poses/s | runs/2026-12-21-rate-runs.md, RTL 46b1249 and 45c62af |
 | No missed collision (conservative rasterization) | met in the model and by the lane against the model | 0 misses in 98,000 random boxes and 8,721 grazing placements | make model-test at 5ad257c |
@@ -88,6 +90,7 @@ record and the commit that produced them.
 | Gather read path out of context at 75 MHz | not met | 70.96 MHz best of ten runs, 69.15 MHz for the committed RTL (14.46 ns against the 20 ns core period) | runs/2026-12-21-gather-slice-ooc.md at 4770cb7 |
 | Lane out of context at 75 MHz | met | 89.25 and 92.00 MHz | runs/2026-12-21-lane-ooc.md at 45c62af |
 | Host bridge out of context at 133 MHz | met | 167.28 and 169.69 MHz | runs/2026-12-21-bridge-ooc.md at bb1f072 |
+| Trace SDRAM side out of context at 177.78 MHz | met | 186.43 and 189.32 MHz (seeds 1, 2), 184.95 and 191.42 MHz (seeds 3, 4) | runs/2026-12-21-sdram-ooc.md at 4d4d1d3 |
 | Pins: host FIFO left (banks 6, 7), SDRAM right (2, 3), LVCMOS33, I/O register on every interface signal | met | 116 pins, 112 I/O-cell flops | make fpga-pack (pin check) |
 | Protocol models (link, gather pipeline) | pass | 628,912 and 111,228 states, planted faults caught | runs/2026-12-21-protocol-models.md |
 | ASIC and FPGA wrapper sets cycle for cycle | met in simulation | core ports identical for 15,239 cycles with the model's scoreboard; gather 30,000 cycles | make tb-lockstep, make gather-test, both in make test at 3bb67ec |
@@ -134,9 +137,15 @@ with its reason.
    seeds of commit d06aae3 reported a hold violation
    (runs/2026-12-21-full-pnr-read-path.md). Because passing paths are not
    printed, the hold margin itself is not known.
-5. The trace capture, trigger and SDRAM controller are not built. The
-   testbench lists the two trace cases of review finding R6 as not built,
-   and the crossing of trace records is not yet in the design.
+5. The trace unit is built in the core and the shell, but no top-level
+   testbench drives an SDRAM model yet, and the reference model still
+   answers TRACE_READ with status UNBUILT. The cases r6_trace_unbuilt,
+   reset_core_alone, reset_host_alone, reset_sdram_alone and reset_board
+   therefore fail on that status (the build answers IN_RESET while the
+   SDRAM is being initialized), and the two trace cases of review finding
+   R6 are still listed as not built. The SDRAM interface budget rests on
+   assumed FPGA, board and SDRAM figures, with 0.35 ns of read setup
+   margin (specification, section 8.9).
 6. CI runs each of the 28 top-level cases on seeds 1 to 10 (280 runs).
    Seeds 11 to 20 were run once by hand at 33bf85b and all passed, after two
    start-up artifacts of the two-state simulation were removed (seeds 3, 4
@@ -180,11 +189,12 @@ with its reason.
     synchronizer and within its bound (longest 2.90 ns from the reset pin,
     1.70 ns between clock domains). The trigger pin's synchronizer is
     removed by synthesis while the trace unit is not built.
-17. The SDRAM clock meets 133.33 MHz with 0.34 to 0.92 ns of margin on the
-    four seeds (139.74 to 148.46 MHz). Its worst path is the reset of the 54
-    SDRAM pin registers, fanned out across banks 2 and 3 from one flop; the
-    release stage of its own (commit bbb8d0f) was still placed at the top
-    of the die. The SDRAM controller will replace this reset.
+17. The SDRAM clock met 133.33 MHz with 0.34 to 0.92 ns of margin on the
+    four seeds of commit d06aae3 (139.74 to 148.46 MHz). Its worst path was
+    the reset of the 54 SDRAM pin registers, fanned out across banks 2 and
+    3 from one flop. The SDRAM controller now resets only CKE and CS_N at
+    the pins, and the other pin registers take idle values from the command
+    registers, but the full device has not been routed with it.
 18. Keeping a wire in the gather decoder holds that net but not the logic
     depth around it, because ABC maps the pieces between kept wires for
     area. Kept levels of the 64-bit OR made the read path one level deeper
