@@ -268,17 +268,17 @@ module dunbar_sdram #(
   // ---------------------------------------------------------------------------
   // Address 23:11 is the row, 10:9 the bank and 8:0 the column, so a
   // sequential capture fills a whole row before it moves to the next bank.
-  request_t    head;
+  request_t    head, queue_head;
   logic [1:0]  head_bank, queue_bank;
   logic [12:0] head_row, queue_row;
   logic        head_open, head_match;
   logic [3:0]  open, queue_rows;
-  logic [3:0][12:0] open_row;
 
   assign head_bank  = head.address[10:9];
   assign head_row   = head.address[23:11];
-  assign queue_bank = queue[0].address[10:9];
-  assign queue_row  = queue[0].address[23:11];
+  assign queue_head = queue[0];
+  assign queue_bank = queue_head.address[10:9];
+  assign queue_row  = queue_head.address[23:11];
 
   assign head_issue = issue.read || issue.write;
 
@@ -287,8 +287,13 @@ module dunbar_sdram #(
   // change except a PRECHARGE ALL. The head's own bank changes only through
   // the head's own ACTIVATE or PRECHARGE, whose outcome is known without a
   // compare.
-  for (genvar bank = 0; bank < 4; bank++) begin : row_compare
-    assign queue_rows[bank] = open_row[bank] == queue_row;
+  for (genvar bank = 0; bank < 4; bank++) begin : open_row
+    logic [12:0] row;
+
+    always_ff @(posedge clk)
+      if (issue.activate && head_bank == 2'(bank)) row <= head_row;
+
+    assign queue_rows[bank] = row == queue_row;
   end
 
   always_ff @(posedge clk or negedge trace_rst_n)
@@ -311,7 +316,7 @@ module dunbar_sdram #(
     end
 
   always_ff @(posedge clk)
-    if (queue_pop) head <= queue[0];
+    if (queue_pop) head <= queue_head;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -321,9 +326,6 @@ module dunbar_sdram #(
       if (issue.precharge)     open[head_bank] <= 1'b0;
       if (issue.precharge_all) open            <= '0;
     end
-
-  always_ff @(posedge clk)
-    if (issue.activate) open_row[head_bank] <= head_row;
 
   // ---------------------------------------------------------------------------
   // Command timers
