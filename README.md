@@ -58,7 +58,7 @@ Full-size runs are make targets outside CI.
 | `make fpga-bit` | bitstream with ecppack |
 | `make gather-ooc` | the gather read path out of context at 75 MHz |
 | `make lane-ooc` | one lane out of context at 75 MHz |
-| `make -j2 sdram-ooc` | the trace SDRAM side (crossings and controller) out of context at 177.78 MHz, seeds 1 and 2 side by side |
+| `make -j2 sdram-ooc` | the trace SDRAM side (crossings and controller) out of context at 177.78 MHz, seeds 1 and 2 side by side (`SDRAM_SEEDS` for others) |
 | `make rate-run` | full-length Verilator rate runs on both workloads |
 | `make model-rates` | false-hit rate and words per box from the model |
 | `make model` | the Murphi protocol models (rumur) |
@@ -90,7 +90,7 @@ record and the commit that produced them.
 | Gather read path out of context at 75 MHz | not met | 70.96 MHz best of ten runs, 69.15 MHz for the committed RTL (14.46 ns against the 20 ns core period) | runs/2026-12-21-gather-slice-ooc.md at 4770cb7 |
 | Lane out of context at 75 MHz | met | 89.25 and 92.00 MHz | runs/2026-12-21-lane-ooc.md at 45c62af |
 | Host bridge out of context at 133 MHz | met | 167.28 and 169.69 MHz | runs/2026-12-21-bridge-ooc.md at bb1f072 |
-| Trace SDRAM side out of context at 177.78 MHz | met | 186.43 and 189.32 MHz (seeds 1, 2), 184.95 and 191.42 MHz (seeds 3, 4) | runs/2026-12-21-sdram-ooc.md at 4d4d1d3 |
+| Trace SDRAM side out of context at 177.78 MHz | met on seeds 1 to 4 | 186.25, 189.54, 185.32 and 186.25 MHz | runs/2026-12-21-sdram-ooc.md at 277d505 |
 | Pins: host FIFO left (banks 6, 7), SDRAM right (2, 3), LVCMOS33, I/O register on every interface signal | met | 116 pins, 112 I/O-cell flops | make fpga-pack (pin check) |
 | Protocol models (link, gather pipeline) | pass | 628,912 and 111,228 states, planted faults caught | runs/2026-12-21-protocol-models.md |
 | ASIC and FPGA wrapper sets cycle for cycle | met in simulation | core ports identical for 15,239 cycles with the model's scoreboard; gather 30,000 cycles | make tb-lockstep, make gather-test, both in make test at 3bb67ec |

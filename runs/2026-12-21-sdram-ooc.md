@@ -16,10 +16,10 @@ Seed 1, final RTL:
 
     DP16KD:        6/   208     2%
     TRELLIS_FF:    1477/  83640     1%
-    TRELLIS_COMB:  1130/  83640     1%
+    TRELLIS_COMB:  1151/  83640     1%
     TRELLIS_RAMW:     0/  10455     0%
 
-Yosys counts 898 LUT4 and 87 CCU2C. Each FIFO takes two DP16KD, because
+Yosys counts 919 LUT4 and 87 CCU2C. Each FIFO takes two DP16KD, because
 the FPGA memory wrapper tiles a 512-word FIFO as 1024 x 18 blocks and has no
 512 x 36 mode.
 
@@ -38,6 +38,7 @@ clock passed in every run (166 to 186 MHz).
 | 6 | next write pointer held in gray code | 186.43 | 189.32 | 184.95 | 191.42 |
 | 7 | DQ byte lanes kept as modules | 186.36 | 188.71 | 174.61 | 170.18 |
 | 8 | head bank state without a compare | 187.23 | 186.36 | 185.98 | 186.29 |
+| 9 | open rows as four registers, no packed array | 186.25 | 189.54 | 185.32 | 186.25 |
 
 Figures are the routed SDRAM-clock frequency in MHz, against 177.78.
 
@@ -67,16 +68,17 @@ The logic did not change, but seeds 3 and 4 then placed the head request's
 compare. The head's bank can only change through the head's own ACTIVATE or
 PRECHARGE or a PRECHARGE ALL, so its open and match flags are set from the
 command, and only a request entering the head is compared with the open
-rows.
+rows. Step 9 only rewrote the open rows so that Icarus elaborates the
+module, which it did not with a packed two-dimensional array.
 
-On seeds 2 to 4 the final critical path is the block read itself:
+On seeds 1 and 2 the final critical path is the block read itself:
 
-    clk-to-q  4.26  4.26 Source capture_fifo.storage.array.g_row[0].g_column[1].tile.ebr.DOB10
-     routing  1.11  5.38 Net capture_fifo.mem_rdata[28] (62,46) -> (61,51)
-       setup  0.00  5.38 Source capture_fifo.arriving_TRELLIS_FF_Q_26.M
+    clk-to-q  4.26  4.26 Source capture_fifo.storage.array.g_row[0].g_column[0].tile.ebr.DOB1
+     routing  1.11  5.37 ...
+    4.26 ns logic, 1.11 ns routing
 
-On seed 1 it is the FIFO pop into the request queue's enable, four LUTs and
-4.05 ns of routing in 5.34 ns. The crossing arcs into the synchronizers are
+On seeds 3 and 4 it is the FIFO pop into the request queue's enable, four
+LUTs with 4.1 ns of routing in 5.4 ns. The crossing arcs into the synchronizers are
 1.1 to 1.3 ns.
 
 ## Not checked
