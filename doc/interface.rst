@@ -70,9 +70,10 @@ sdram_dq        inout      32     data
 ==============  =========  =====  ==========================================================
 
 The SDRAM controller drives these pins as the specification gives (section
-8.9). While the SDRAM domain is in reset, sdram_cke is low, sdram_cs_n is
-high and sdram_dq is released. The other command pins are high and the
-address pins low from the first clock edge in reset.
+8.9). When the SDRAM domain is reset, sdram_cke goes low and sdram_cs_n high
+at once. From the next edge of the SDRAM clock, sdram_dq is released,
+sdram_dqm and the other command pins are high and the address pins are low.
+sdram_clk runs on while its PLL does.
 
 1.3 Board
 ---------

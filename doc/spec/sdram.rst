@@ -60,7 +60,7 @@ write address when it leaves the capture FIFO, and markers and the trigger
 flag are applied there as section 8.8 states. An end marker waits until
 every earlier record has left the command register as a WRITE. A read
 command is split into one request per record, and its records enter the
-record FIFO in address order, six SDRAM cycles after the READ decision. The
+record FIFO in address order, seven SDRAM cycles after the READ decision. The
 record FIFO holds two reads of 256 records, so it is never full while the
 core keeps to the rule of section 8.8. A record that found it full would be
 lost.
