@@ -294,16 +294,16 @@ The SDRAM side sends a status snapshot of 55 bits whenever one of its fields
 has changed, at most once every eight SDRAM cycles. The fields are given in
 the following table.
 
-=======  ==============  ===================================================
-Bits     Field           Meaning
-=======  ==============  ===================================================
-23:0     write address   address that the next record will take
-47:24    trigger address address of the trigger record
-48       trigger valid   a trigger address has been taken since the start
-49       wrapped         the write address has wrapped since the start
-53:50    number          capture number of the last start or end marker
-54       ended           the end marker of that number has been handled
-=======  ==============  ===================================================
+=======  ===============  ===================================================
+Bits     Field            Meaning
+=======  ===============  ===================================================
+23:0     write address    address that the next record will take
+47:24    trigger address  address of the trigger record
+48       trigger valid    a trigger address has been taken since the start
+49       wrapped          the write address has wrapped since the start
+53:50    number           capture number of the last start or end marker
+54       ended            the end marker of that number has been handled
+=======  ===============  ===================================================
 
 A read command of 33 bits holds the first address in bits 23:0 and the
 record count (1 to 256) in bits 32:24. The SDRAM side answers it with exactly
