@@ -63,7 +63,8 @@ command is split into one request per record, and its records enter the
 record FIFO in address order, seven SDRAM cycles after the READ decision. The
 record FIFO holds two reads of 256 records, so it is never full while the
 core keeps to the rule of section 8.8. A record that found it full would be
-lost.
+lost, and a read command with a count of zero is taken and answered with no
+record.
 
 Timing parameters
 ~~~~~~~~~~~~~~~~~
