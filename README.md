@@ -94,10 +94,10 @@ record and the commit that produced them.
 | Pins: host FIFO left (banks 6, 7), SDRAM right (2, 3), LVCMOS33, I/O register on every interface signal | met | 116 pins, 112 I/O-cell flops | make fpga-pack (pin check) |
 | Protocol models (link, gather pipeline) | pass | 628,912 and 111,228 states, planted faults caught | runs/2026-12-21-protocol-models.md |
 | ASIC and FPGA wrapper sets cycle for cycle | met in simulation | core ports identical for 15,239 cycles with the model's scoreboard; gather 30,000 cycles | make tb-lockstep, make gather-test, both in make test at 3bb67ec |
-| Top-level testbench against the model (short frames, stalls, errors, resets, drifting clocks) | pass | 38 cases on seeds 1 to 10, 380 runs passed, an SDRAM chip model on the memory pins | make tb at 7916e00 |
-| Trace capture and readback against specification section 8 | pass | 11 trace cases on seeds 1 to 20, a full wrap of the buffer (336 ms simulated) | make tb at 7916e00 with seeds 11 to 20 by hand; trace_wrap_full of make tb-long by hand at 79f2861 |
+| Top-level testbench against the model (short frames, stalls, errors, resets, drifting clocks) | pass | 38 cases on seeds 1 to 10, 380 runs passed, an SDRAM chip model on the memory pins | make tb at a707bf8, runs/2026-12-21-trace-testbench.md |
+| Trace capture and readback against specification section 8 | pass | 11 trace cases on seeds 1 to 20, a full wrap of the buffer (336 ms simulated) | make tb at a707bf8 with seeds 11 to 20 and trace_wrap_full of make tb-long by hand |
 | Four-state run after reset (Icarus) | pass | no unknown control output | make tb-fourstate in make test at 3bb67ec |
-| Line coverage of 90% | met | 95.69% (1,756 of 1,835 lines) | make tb-coverage at 3bb67ec (95.86% at 311b320, runs/2026-12-21-coverage-netlist.md) |
+| Line coverage of 90% | met | 96.55% (2,211 of 2,290 lines), the trace files 98.1% to 100% | make tb-coverage at a707bf8 (95.69% at 3bb67ec, runs/2026-12-21-coverage-netlist.md) |
 | Smoke test on the synthesized netlist | pass | smoke case, 37 responses checked; a planted inverted LUT is caught | make tb-netlist and tb-netlist-planted at 3bb67ec, on the netlist with the kept hierarchy (runs/2026-12-21-coverage-netlist.md for the method) |
 | Planted faults caught by CI | met | 8 of 8 rows caught, two of them in the constraints | make mutants in make test at 3bb67ec; runs/2026-12-21-mutants.md |
 | Bitstream packs | met | 1.38 MB, full design, seed 1 | ecppack as in make fpga-bit, runs/2026-12-21-full-pnr-read-path.md at d06aae3 |
@@ -147,7 +147,7 @@ with its reason.
 6. CI runs each of the 38 top-level cases on seeds 1 to 10 (380 runs).
    Seeds 11 to 20 were run once by hand at 33bf85b and all passed, after two
    start-up artifacts of the two-state simulation were removed (seeds 3, 4
-   and 10 failed before), and again for every case at 7916e00. On the netlist the core port probe is not bound,
+   and 10 failed before), and again for every case at a707bf8. On the netlist the core port probe is not bound,
    so r1_clock_stop fails there and the check that the core accepts no
    request word in reset is not made. The netlist simulation has no delays, and its flops start at
    their reset values.
