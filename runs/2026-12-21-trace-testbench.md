@@ -15,7 +15,8 @@ commit a707bf8 unless stated.
 | trace_wrap_full (make tb-long) | not built | pass on seeds 1 (79f2861) and 2, 336 ms simulated in 427 to 533 s |
 | make tb-sdram (model unit test) | none | 25 checks passed, 16 planted sequences caught |
 | make tb-coverage, whole RTL | 95.69% (1,756 of 1,835 lines) at 3bb67ec | 96.55% (2,211 of 2,290 lines) |
-| make test | 3458 passed in 10 min 46 s at 3bb67ec | 3583 passed, 0 failed in 10 min 58 s at 4f9f25d |
+| make tb-netlist, smoke case on the synthesized netlist | pass at 3bb67ec | pass, 37 responses checked, 17 min 45 s with synthesis |
+| make test | 3458 passed in 10 min 46 s at 3bb67ec, clean clone | 3583 passed, 0 failed, in 10 min 58 s at 4f9f25d and 9 min 18 s at edcef9c, in a tree whose unchanged stages were already built |
 
 ## 1. Run time
 
@@ -64,6 +65,10 @@ drives the data of edge d from edge d to d + 1, as specification section 8.9
 asks of a model. No check of the design failed on the merged tree.
 
 ## 4. Not checked
+
+The smoke case on the netlist ends at 135 us, before the SDRAM has been
+initialized, so the netlist's SDRAM controller meets the chip model only in
+its power-up wait.
 
 The model cannot see whether the FPGA releases DQ, so contention shows only
 where it corrupts data. TRACE_STATUS bit 3, the saturation of TRACE_DROPPED,
