@@ -1,0 +1,66 @@
+# Full device with the trace unit, seed 1
+
+`make fpga-synth`, `make fpga-pack`, `make fpga-pnr` and `make fpga-bit` were
+run on commit 8f521e8, which holds the core's trace unit (merged from the
+core branch) and the shell's SDRAM side. Only the committed seed 1 was
+placed and routed, in 45 minutes 53 seconds. Seeds 2 to 4 were not run.
+
+## Utilization
+
+Yosys counts 30,823 LUT4, 9,742 CCU2C, 82 TRELLIS_DPR16X4, 32,747 flops,
+102 DP16KD and 68 MULT18X18D. After packing nextpnr reports the following.
+
+    TRELLIS_IO:     116/    365    31%
+    DCCA:             5/     56     8%
+    DP16KD:         102/    208    49%
+    MULT18X18D:      68/    156    43%
+    IOLOGIC:        103/    224    45%
+    SIOLOGIC:         9/    141     6%
+    TRELLIS_FF:   32504/  83640    38%
+    TRELLIS_COMB: 55155/  83640    65%
+
+The five global nets are core_clk, sdram_clock, host_clk, osc_clk and
+sdram_clock_shifted, so the trace unit added no clock. The trace FIFOs take
+6 of the 102 blocks. Every SDRAM pin is in an I/O cell flop (56 IOLOGIC of
+the trace unit, and the ODDRX1F for sdram_clk), and the pin check found 116
+port bits without error.
+
+## Clocks
+
+The routed frequencies against those of seed 1 at d06aae3
+(runs/2026-12-21-full-pnr-read-path.md, run E) are given below, in MHz.
+
+| Clock | Target | d06aae3 | 8f521e8 |
+|---|---|---|---|
+| core_clk | 50 | 63.88 | 61.69 |
+| host_clk | 100 | 133.40 | 112.47 |
+| sdram_clock | 133.33 | 139.74 | 151.45 |
+| osc_clk | 25 | 339.33 | 270.20 |
+
+nextpnr reported no hold violation. The worst SDRAM-clock path is no longer
+the pin reset (README item 17) but the FIFO pop into the controller's request
+queue, six LUTs with 4.77 ns of routing:
+
+    clk-to-q  0.40  0.40 Source trace.request_sync.meta_..._TRELLIS_FF_Q.Q
+    ...
+       logic  0.18  3.91 Source trace.controller.queue_pop_LUT4_Z.F
+    ...
+       setup  0.00  6.60 Source trace.controller.queue[0]_TRELLIS_FF_Q_41.DI
+    1.84 ns logic, 4.77 ns routing
+
+The host clock lost 21 MHz in the bridge's packet parser
+(bridge.stream, 8.89 ns with 6.70 ns of routing), which the trace unit does
+not touch. The larger netlist moved its placement. It still passes with
+1.11 ns to spare.
+
+## Crossings
+
+`tools/crossing_check.py` passed with 174 arcs in 26 groups, every one into
+a synchronizer. The 13 trace groups run from 0.76 to 1.21 ns (55 arcs of the
+snapshot among them), against bounds of 7.5 and 10 ns.
+
+## Not checked
+
+Seeds 2 to 4, the hold margins (nextpnr does not print them) and the SDRAM
+interface budget, which nextpnr does not time, were not checked. The
+bitstream packed to 1.43 MB with ecppack and was not loaded on a board.
