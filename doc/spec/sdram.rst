@@ -17,9 +17,10 @@ Address map
 ~~~~~~~~~~~
 
 A record address of 24 bits is split as in the following table. A capture
-fills the 512 columns of one row before it moves to the next bank, so each
-row is opened once per pass and the row change of one bank in 512 records
-is the only break in a stream of writes.
+fills the 512 columns of one row before it moves to the next bank, so it
+opens each row once per pass. Apart from refresh, its stream of WRITE
+commands breaks only for the PRECHARGE and ACTIVATE of one bank in every 512
+records.
 
 ==============  ==============  ================================================
 Record address  SDRAM field     Pins
@@ -58,7 +59,7 @@ Every command waits until the gap after the last bank command, refresh or
 mode load has passed. Capture entries go ahead of reads. A record takes the
 write address when it leaves the capture FIFO, and markers and the trigger
 flag are applied there as section 8.8 states. An end marker waits until
-every earlier record has left the command register as a WRITE. A read
+every earlier record has been issued as a WRITE. A read
 command is split into one request per record, and its records enter the
 record FIFO in address order, seven SDRAM cycles after the READ decision. The
 record FIFO holds two reads of 256 records, so it is never full while the
