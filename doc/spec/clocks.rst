@@ -76,8 +76,7 @@ Status snapshot       sdram     core      two-flop synchronizers, held     held 
 Snapshot request      sdram     core      two-flop synchronizer            toggle, level
 Snapshot answer       core      sdram     two-flop synchronizer            toggle, level
 Trace reset request   core      sdram     two-flop synchronizer            level
-SDRAM trace side      sdram     core      two-flop synchronizer            level, acknowledges a trace reset
-reset
+SDRAM side reset      sdram     core      two-flop synchronizer            level, acknowledges a trace reset
 trace_up              sdram     core      two-flop synchronizer            level
 ====================  ========  ========  ===============================  ==================================
 
@@ -146,7 +145,8 @@ initialized. The core side leaves reset, and trace_up rises, only once the
 SDRAM side has been seen out of reset again. An SDRAM reset resets the SDRAM
 side at once. trace_up falls two to three core cycles later and holds
 capture_ready, read_ready, snapshot_valid and record_valid low from then on,
-and the core side is reset one cycle after that. Entries taken by the core
-side in those cycles are discarded with the rest of the FIFO contents. No port accepts a transfer while the logic
-behind it is in reset, because a FIFO side in reset shows neither valid nor
-ready.
+and the core side is reset within a cycle of it. Entries taken by the core
+side in those cycles are discarded with the rest of the FIFO contents.
+
+No port accepts a transfer while the logic behind it is in reset, because a
+FIFO side in reset shows neither valid nor ready.
