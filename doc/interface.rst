@@ -69,8 +69,11 @@ sdram_dqm       out        4      byte masks
 sdram_dq        inout      32     data
 ==============  =========  =====  ==========================================================
 
-In a build without the trace unit, the SDRAM is held idle with sdram_cke low,
-the command pins high and sdram_dq released.
+The SDRAM controller drives these pins as the specification gives (section
+8.9). When the SDRAM domain is reset, sdram_cke goes low and sdram_cs_n high
+at once. From the next edge of the SDRAM clock, sdram_dq is released,
+sdram_dqm and the other command pins are high and the address pins are low.
+sdram_clk runs on while its PLL does.
 
 1.3 Board
 ---------

@@ -13,7 +13,8 @@ The checker core (`rtl/core/`) is ASIC-style SystemVerilog that builds
 unchanged for silicon. SRAMs, clock gates and the core-clock divider are
 reached only through wrappers, which have an ASIC-side simulation model
 (`rtl/wrap/asic/`) and an FPGA side (`rtl/wrap/fpga/`). The FPGA shell
-(`rtl/fpga/`) holds the pins, PLLs, resets and the host bridge.
+(`rtl/fpga/`) holds the pins, PLLs, resets, the host bridge and the SDRAM
+side of the trace unit.
 
 ## Documents
 
@@ -57,6 +58,7 @@ Full-size runs are make targets outside CI.
 | `make fpga-bit` | bitstream with ecppack |
 | `make gather-ooc` | the gather read path out of context at 75 MHz |
 | `make lane-ooc` | one lane out of context at 75 MHz |
+| `make -j2 sdram-ooc` | the trace SDRAM side (crossings and controller) out of context at 177.78 MHz, seeds 1 and 2 side by side (`SDRAM_SEEDS` for others) |
 | `make rate-run` | full-length Verilator rate runs on both workloads |
 | `make model-rates` | false-hit rate and words per box from the model |
 | `make model` | the Murphi protocol models (rumur) |
@@ -76,7 +78,7 @@ record and the commit that produced them.
 | Requirement | State | Figure | Run and commit |
 |---|---|---|---|
 | Whole function at full size: 4 lanes, 8 banks of 2048x72, 8192x36 node store, scheduler, loader, register bus, host bridge | built, placed and routed | 96 DP16KD, 68 MULT18X18D, 53,115 logic cells (64%), 30,583 flops | runs/2026-12-21-full-pnr-read-path.md at d06aae3 |
-| Trace capture and SDRAM controller | not built | SDRAM pins placed and held inactive; TRACE_READ answers UNBUILT | specification section 8 is the unit's contract |
+| Trace capture and SDRAM controller | built, not yet tested at the top level | seed 1 routed with every clock met (SDRAM 151.45 MHz) and the crossing check passed, 174 arcs; 102 DP16KD, 55,155 logic cells (65%), 32,504 flops | runs/2026-12-21-full-pnr-trace.md at 8f521e8; item 5 of the known issues |
 | 50,000 collision-free poses/s at 50 MHz, axis-aligned | met in simulation | 101,214 poses/s | runs/2026-12-21-rate-runs.md, RTL 46b1249 and 45c62af |
 | 50,000 collision-free poses/s at 50 MHz, random orientation | met in simulation | 59,659 poses/s | runs/2026-12-21-rate-runs.md, RTL 46b1249 and 45c62af |
 | No missed collision (conservative rasterization) | met in the model and by the lane against the model | 0 misses in 98,000 random boxes and 8,721 grazing placements | make model-test at 5ad257c |
@@ -88,12 +90,14 @@ record and the commit that produced them.
 | Gather read path out of context at 75 MHz | not met | 70.96 MHz best of ten runs, 69.15 MHz for the committed RTL (14.46 ns against the 20 ns core period) | runs/2026-12-21-gather-slice-ooc.md at 4770cb7 |
 | Lane out of context at 75 MHz | met | 89.25 and 92.00 MHz | runs/2026-12-21-lane-ooc.md at 45c62af |
 | Host bridge out of context at 133 MHz | met | 167.28 and 169.69 MHz | runs/2026-12-21-bridge-ooc.md at bb1f072 |
+| Trace SDRAM side out of context at 177.78 MHz | met on seeds 1 to 4 | 186.25, 189.54, 185.32 and 186.25 MHz | runs/2026-12-21-sdram-ooc.md at 277d505 |
 | Pins: host FIFO left (banks 6, 7), SDRAM right (2, 3), LVCMOS33, I/O register on every interface signal | met | 116 pins, 112 I/O-cell flops | make fpga-pack (pin check) |
 | Protocol models (link, gather pipeline) | pass | 628,912 and 111,228 states, planted faults caught | runs/2026-12-21-protocol-models.md |
 | ASIC and FPGA wrapper sets cycle for cycle | met in simulation | core ports identical for 15,239 cycles with the model's scoreboard; gather 30,000 cycles | make tb-lockstep, make gather-test, both in make test at 3bb67ec |
-| Top-level testbench against the model (short frames, stalls, errors, resets, drifting clocks) | pass | 28 cases on seeds 1 to 10, 280 runs passed, 2 trace cases not built | make tb in make test at 3bb67ec |
+| Top-level testbench against the model (short frames, stalls, errors, resets, drifting clocks) | pass | 38 cases on seeds 1 to 10, 380 runs passed, an SDRAM chip model on the memory pins | make tb at a707bf8, runs/2026-12-21-trace-testbench.md |
+| Trace capture and readback against specification section 8 | pass | 11 trace cases on seeds 1 to 20, a full wrap of the buffer (336 ms simulated) | make tb at a707bf8 with seeds 11 to 20 and trace_wrap_full of make tb-long by hand |
 | Four-state run after reset (Icarus) | pass | no unknown control output | make tb-fourstate in make test at 3bb67ec |
-| Line coverage of 90% | met | 95.69% (1,756 of 1,835 lines) | make tb-coverage at 3bb67ec (95.86% at 311b320, runs/2026-12-21-coverage-netlist.md) |
+| Line coverage of 90% | met | 96.55% (2,211 of 2,290 lines), the trace files 98.1% to 100% | make tb-coverage at a707bf8 (95.69% at 3bb67ec, runs/2026-12-21-coverage-netlist.md) |
 | Smoke test on the synthesized netlist | pass | smoke case, 37 responses checked; a planted inverted LUT is caught | make tb-netlist and tb-netlist-planted at 3bb67ec, on the netlist with the kept hierarchy (runs/2026-12-21-coverage-netlist.md for the method) |
 | Planted faults caught by CI | met | 8 of 8 rows caught, two of them in the constraints | make mutants in make test at 3bb67ec; runs/2026-12-21-mutants.md |
 | Bitstream packs | met | 1.38 MB, full design, seed 1 | ecppack as in make fpga-bit, runs/2026-12-21-full-pnr-read-path.md at d06aae3 |
@@ -134,13 +138,16 @@ with its reason.
    seeds of commit d06aae3 reported a hold violation
    (runs/2026-12-21-full-pnr-read-path.md). Because passing paths are not
    printed, the hold margin itself is not known.
-5. The trace capture, trigger and SDRAM controller are not built. The
-   testbench lists the two trace cases of review finding R6 as not built,
-   and the crossing of trace records is not yet in the design.
-6. CI runs each of the 28 top-level cases on seeds 1 to 10 (280 runs).
+5. The trace unit is built in the core and the shell. The reference model
+   still answers TRACE_READ with status UNBUILT and has no trace registers,
+   so the top-level testbench builds its expectations for trace reads and
+   registers from the capture entries that it probes at the core. The
+   SDRAM interface budget rests on assumed FPGA, board and SDRAM figures,
+   with 0.35 ns of read setup margin (specification, section 8.9).
+6. CI runs each of the 38 top-level cases on seeds 1 to 10 (380 runs).
    Seeds 11 to 20 were run once by hand at 33bf85b and all passed, after two
    start-up artifacts of the two-state simulation were removed (seeds 3, 4
-   and 10 failed before). On the netlist the core port probe is not bound,
+   and 10 failed before), and again for every case at a707bf8. On the netlist the core port probe is not bound,
    so r1_clock_stop fails there and the check that the core accepts no
    request word in reset is not made. The netlist simulation has no delays, and its flops start at
    their reset values.
@@ -180,16 +187,34 @@ with its reason.
     synchronizer and within its bound (longest 2.90 ns from the reset pin,
     1.70 ns between clock domains). The trigger pin's synchronizer is
     removed by synthesis while the trace unit is not built.
-17. The SDRAM clock meets 133.33 MHz with 0.34 to 0.92 ns of margin on the
-    four seeds (139.74 to 148.46 MHz). Its worst path is the reset of the 54
-    SDRAM pin registers, fanned out across banks 2 and 3 from one flop; the
-    release stage of its own (commit bbb8d0f) was still placed at the top
-    of the die. The SDRAM controller will replace this reset.
+17. The SDRAM clock met 133.33 MHz with 0.34 to 0.92 ns of margin on the
+    four seeds of commit d06aae3 (139.74 to 148.46 MHz). Its worst path was
+    the reset of the 54 SDRAM pin registers, fanned out across banks 2 and
+    3 from one flop. The SDRAM controller now resets only CKE and CS_N at
+    the pins, and the other pin registers take idle values from the command
+    registers. With it, seed 1 of commit 8f521e8 meets 151.45 MHz, and the
+    worst SDRAM path is the controller's FIFO pop
+    (runs/2026-12-21-full-pnr-trace.md). Seeds 2 to 4 have not been run
+    with the trace unit, and the host clock fell to 112.47 MHz on seed 1.
 18. Keeping a wire in the gather decoder holds that net but not the logic
     depth around it, because ABC maps the pieces between kept wires for
     area. Kept levels of the 64-bit OR made the read path one level deeper
     out of context (runs/2026-12-21-gather-slice-ooc.md, run 8).
-19. The saturation of TRACE_DROPPED and the trigger pin synchronizer in the
-    shell are not checked by the core-level trace bench. The capture that
-    passes 2^24 records runs only in make core-trace-wrap, outside CI, for
-    its run time of about a minute.
+19. The SDRAM chip model of the top-level testbench checks the usual
+    figures of a -7 grade part, because no part is named: tRCD and tRP
+    15 ns, tRAS 42 ns, tRC and tRFC 63 ns, tRRD and tWR 14 ns. The
+    controller keeps larger figures of its own. The testbench allows at
+    most eight refreshes owed at any time, far tighter than the 8,192 of
+    the datasheet, because the capture FIFO covers only 10 us of held-up
+    writing. The model cannot see whether the FPGA releases DQ, so bus
+    contention shows only where it corrupts data. Read data are driven for
+    the cycle after their edge, where a forwarded clock captures them for
+    any board round trip from 1.1 to 5.8 ns. A full wrap of the trace
+    buffer runs only in make tb-long (about 9 minutes).
+20. The trace cases do not test the saturation of TRACE_DROPPED, two trigger sources in one cycle, a trigger_in pulse
+    shorter than two cycles, or records refused because the capture FIFO is
+    full, which the SDRAM side never lets happen outside a reset.
+21. The saturation of TRACE_DROPPED and the trigger pin synchronizer in the
+    shell are not checked by the core-level trace bench either. Its capture
+    past 2^24 records runs only in make core-trace-wrap, outside CI, for its
+    run time of about a minute.
