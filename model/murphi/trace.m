@@ -105,8 +105,10 @@ var
   formed            : formed_t;
   dropped           : formed_t;
   post_left         : 0..POST_COUNT;
-  closing           : boolean;             -- end marker issued
-  marker_waiting    : boolean;
+  closing           : boolean;             -- last record formed
+  end_pending       : boolean;             -- end marker not yet loaded
+  start_pending     : boolean;             -- start marker behind a waiting one
+  marker_waiting    : boolean;             -- entry register holds a marker
   marker            : entry_t;
   trigger_moved     : boolean;             -- trigger flag waits for the next entry
   trigger_index     : formed_t;            -- ghost, undefined until the trigger
@@ -233,10 +235,17 @@ begin
   dropped := 0;
   post_left := 0;
   closing := false;
+  undefine trigger_index;
+end;
+
+-- Entry register and pending entries, cleared when trace_up is seen low
+procedure clear_entries();
+begin
+  end_pending := false;
+  start_pending := false;
   marker_waiting := false;
   undefine marker;
   trigger_moved := false;
-  undefine trigger_index;
 end;
 
 -- Ended resets clear. Were it set, a core at number 15 would arm number 0
@@ -364,40 +373,45 @@ end;
 -- Core capture
 -- ============================================================================
 
--- An arm replaces a marker that still waits, because the SDRAM side takes
--- the new start marker in place of whatever the old one would have said.
+-- A marker that finds the capture FIFO full waits in the entry register
+procedure load_marker(start : boolean; finish : boolean; trigger : boolean);
+var e : entry_t;
+begin
+  e.is_record := false;
+  undefine e.value;
+  e.trigger := trigger;
+  e.start := start;
+  e.finish := finish;
+  e.number := number;
+  if trace_up & capture_count < CAPTURE_DEPTH then
+    push_capture(e);
+  else
+    marker_waiting := true;
+    marker := e;
+  end;
+end;
+
+-- A waiting marker is always sent, so the new start marker follows it. The
+-- end marker and trigger flag of the old capture are discarded.
 procedure arm();
 begin
   clear_capture();
   number := (number + 1) % NUMBERS;
   generation := generation + 1;
   capture := ARMED;
-  marker_waiting := true;
-  marker.is_record := false;
-  undefine marker.value;
-  marker.trigger := false;
-  marker.start := true;
-  marker.finish := false;
-  marker.number := number;
+  end_pending := false;
+  trigger_moved := false;
+  if marker_waiting then
+    start_pending := true;
+  else
+    load_marker(true, false, false);
+  end;
 end;
 
--- A waiting start marker takes the end flag too, so start and end of a
--- capture whose records were all dropped travel as one marker.
 procedure issue_end();
 begin
   closing := true;
-  if marker_waiting then
-    marker.finish := true;
-  else
-    marker_waiting := true;
-    marker.is_record := false;
-    undefine marker.value;
-    marker.trigger := trigger_moved;
-    marker.start := false;
-    marker.finish := true;
-    marker.number := number;
-    trigger_moved := false;
-  end;
+  end_pending := true;
 end;
 
 procedure form(trigger : boolean);
@@ -413,13 +427,7 @@ begin
   formed := formed + 1;
 
   -- offer
-  if marker_waiting then
-    dropped := dropped + 1;
-    if e.trigger then
-      marker.trigger := true;
-      trigger_moved := false;
-    end;
-  elsif trace_up & capture_count < CAPTURE_DEPTH then
+  if !marker_waiting & !start_pending & trace_up & capture_count < CAPTURE_DEPTH then
     push_capture(e);
     trigger_moved := false;
   else
@@ -461,6 +469,7 @@ begin
   end;
 end;
 
+-- A pending start marker is loaded in the cycle that frees the register
 rule "core offers the waiting marker"
   !core_in_reset & marker_waiting & trace_up & capture_count < CAPTURE_DEPTH
 ==>
@@ -468,6 +477,20 @@ begin
   push_capture(marker);
   marker_waiting := false;
   undefine marker;
+  if start_pending then
+    start_pending := false;
+    load_marker(true, false, false);
+  end;
+end;
+
+-- An arm can still come first and discard the end marker
+rule "core loads the end marker"
+  !core_in_reset & end_pending & !marker_waiting & !start_pending
+==>
+begin
+  end_pending := false;
+  load_marker(false, true, trigger_moved);
+  trigger_moved := false;
 end;
 
 rule "core takes a snapshot"
@@ -475,7 +498,7 @@ rule "core takes a snapshot"
 ==>
 begin
   if (capture = ARMED | capture = TRIGGERED) & snapshot.number = number & snapshot.ended then
-    assert closing & !marker_waiting "capture ended before its end marker was sent";
+    assert closing & !end_pending & !marker_waiting "capture ended before its end marker was sent";
 
     -- every record formed is written or counted
     assert sdram_open & sdram_number = number & sdram_ended "snapshot ahead of the SDRAM side";
@@ -732,6 +755,7 @@ rule "core sees trace_up low"
 ==>
 begin
   seen_down := true;
+  clear_entries();
   if capture != IDLE then
     capture := IDLE;
     clear_capture();
@@ -768,6 +792,7 @@ begin
   capture := IDLE;
   number := 0;
   clear_capture();
+  clear_entries();
   undefine jobs;
   job_count := 0;
   read_state := NONE;
@@ -819,7 +844,7 @@ rule "finished"
   link_up & !core_in_reset & trace_up & seen_down
   & request_count = 0 & out_count = 0 & job_count = 0 & read_state = NONE
   & !command_valid & !engine_busy & record_count = 0 & capture_count = 0
-  & !marker_waiting & !snapshot_pending
+  & !marker_waiting & !start_pending & !end_pending & !snapshot_pending
   & (capture = IDLE | capture = STOPPED)
 ==>
 begin
@@ -847,6 +872,7 @@ begin
   number := 0;
   generation := 0;
   clear_capture();
+  clear_entries();
 
   undefine jobs;
   job_count := 0;
