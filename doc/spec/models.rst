@@ -244,15 +244,25 @@ Deadlock              a state with no rule enabled before every request has
 The rules of the trace protocol that the model had to decide are the
 following, and section 8 now states each of them.
 
-23. The core holds one waiting marker. A stop, or the last post-trigger
-    record, while the start marker still waits sets the end bit of that
-    marker. Writing an end marker in its place lost the start, and the SDRAM
-    side then saw an end marker for a capture that it never started.
-24. An arm while a marker waits replaces it with the new start marker. The
-    old capture is abandoned, and the start marker sets every field of the
-    SDRAM side's capture state.
+23. The core has one entry register, and a marker that waits in it is
+    always sent unchanged. A stop, or the last post-trigger record, while
+    the start marker waits leaves the end marker pending, and it is loaded
+    as its own entry once the start marker has been taken. A trigger flag of
+    a record dropped meanwhile moves to the next record or to that end
+    marker, never to a waiting marker. Loading the end marker over the
+    waiting start marker lost the start, and the SDRAM side then saw an end
+    marker for a capture that it never started.
+24. An arm while a marker waits leaves that marker to be sent and loads the
+    new start marker in the cycle in which the register is freed. An arm
+    discards an end marker not yet loaded and a pending trigger flag. When
+    the end marker was kept, it was loaded after the new start marker with
+    the new number, and the new capture was stopped before its own end
+    marker was sent. When the trigger flag was kept, the new capture
+    reported a trigger address without a trigger. Replacing the waiting
+    marker by the new start marker, as the model first had it, also passes.
 25. A marker with several flags is applied start, trigger, end, so a trigger
-    flag on a start marker sets the trigger address to 0.
+    flag on a start marker would set the trigger address to 0. The core
+    sets the trigger flag only on records and end markers.
 26. The core stops capture only on a snapshot that shows its own number
     ended. Without the number test, the snapshot of the previous capture
     stopped a capture armed behind it before its end marker was sent.
@@ -262,7 +272,8 @@ following, and section 8 now states each of them.
     core at number 15 when the SDRAM side is reset.
 28. trace_up stays low until the core has seen it, because SDRAM
     initialization lasts far longer than the synchronizer. The core then
-    returns capture to idle, drops a waiting marker and cuts the read.
+    returns capture to idle, drops the waiting marker, the pending markers
+    and the trigger flag, and cuts the read.
 29. The status of a TRACE_READ depends only on trace_up and the core's
     capture state when the dispatcher takes it. The dispatcher takes no
     header of any kind until the read is finished, so an arm behind a read
@@ -291,7 +302,8 @@ which two arms cannot reach, so the aliasing of rule 27 was shown with the
 numbers cut to 2. A first version with 4 addresses, a capture FIFO of 2
 entries and 5 records a capture explored 188,232,820 states in 308 s on 14
 threads, and did not finish in 300 s on two, so the buffer, the FIFO and
-the records were each cut by one.
+the records were each cut by one. At these sizes the model explores
+23,574,686 states in about 130 s on two threads.
 
 11.4 Counterexamples and testbench cases
 -----------------------------------------
@@ -321,10 +333,19 @@ Testbench case                     Failing case and rule
                                    while trace_up is low, and one taken after trace_up rises
                                    with records from its own first address (rule 31).
 ``trace_stop_while_start_waits``   capture_ready is held low by a full capture FIFO, then
-                                   capture is armed and stopped. A single marker with start
-                                   and end set is sent, capture stops with a write address of
-                                   0, and every formed record is counted in TRACE_DROPPED
-                                   (rule 23).
+                                   capture is armed and stopped. The start marker is sent and
+                                   then the end marker as its own entry, capture stops with a
+                                   write address of 0, and every formed record is counted in
+                                   TRACE_DROPPED (rule 23).
+``trace_arm_while_end_waits``      capture_ready is held low while the end marker waits, and
+                                   capture is armed again. The end marker and then the new
+                                   start marker are sent, and the second capture stays armed
+                                   until its own end marker has been handled (rule 24).
+``trace_arm_after_last_record``    Capture is armed in the cycle after its last record, before
+                                   the end marker is loaded, with a trigger flag pending from a
+                                   dropped record. No end marker is sent for the first capture,
+                                   and the second capture reports no trigger until its own
+                                   trigger record (rule 24).
 ``trace_rearm_stale_snapshot``     Capture is armed, triggered and ended, and is armed again
                                    before the snapshot that shows the end reaches the core.
                                    The second capture stays armed until its own end (rule 26).

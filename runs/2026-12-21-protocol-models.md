@@ -70,12 +70,13 @@ writes are outside both models. Nothing here was run against RTL.
 
 The trace model of specification section 11.3 was added later and run with
 the same rumur, flags and compiler through `make model`. The final runs are
-given below.
+given below, with the core's entries as the RTL has them (see Entry register
+of the RTL).
 
 | Model            | States     | Rules fired  | Time  | Result                                        |
 |------------------|------------|--------------|-------|-----------------------------------------------|
-| trace            | 21,252,834 | 102,446,023  | 110 s | No error found                                |
-| trace, planted   | 9,048      | 23,408       | 0 s   | record written while a read holds the buffer  |
+| trace            | 23,574,686 | 116,517,540  | 132 s | No error found                                |
+| trace, planted   | 3,958      | 9,308        | 0 s   | record written while a read holds the buffer  |
 
 The planted fault removes the dispatcher's wait for the read in progress
 from TRACE_CONTROL writes, so an arm behind a TRACE_READ restarts capture
@@ -92,7 +93,7 @@ first error the same in every run:
 |------------------|---------|-------------|-----------------------------------------------|
 | link             | 11,140  | 34,755      | result from the wrong map                     |
 | gather           | 3,914   | 29,280      | word issued after its box retired             |
-| trace            | 9,048   | 23,408      | record written while a read holds the buffer  |
+| trace            | 3,958   | 9,308       | record written while a read holds the buffer  |
 
 The verifiers are also rebuilt when mk/murphi.mk changes, so a change of
 flags cannot leave an old verifier in place.
@@ -148,10 +149,52 @@ cut to 2 (21,184,266 states, 106 s), so two arms never alias a number. The
 late-forgetting variant also needed the invariant and the read assertion
 removed, because they fire first on the read engine left running.
 
+### Entry register of the RTL
+
+The trace unit's RTL keeps one entry register and never replaces or merges a
+marker that waits in it, where the model had set the end bit on a waiting
+start marker and let an arm replace a waiting marker (specification,
+section 11.3, rules 23 and 24 as they were). An end marker pending behind a
+waiting start marker is now sent after it as its own entry. An arm while a
+marker waits queues the new start marker behind it, and an arm discards an
+end marker not yet loaded and a pending trigger flag. The model was changed
+to that rule, and its checks and planted fault were kept. The RTL's rule
+passed every check:
+
+    No error found.
+    23574686 states, 116517540 rules fired in 132s.
+
+| Trace model                         | States      | Rules fired  | Time  | Result              |
+|-------------------------------------|-------------|--------------|-------|---------------------|
+| waiting marker merged or replaced   | 21,252,834  | 102,446,023  | 110 s | No error found      |
+| RTL entry register                  | 23,574,686  | 116,517,540  | 132 s | No error found      |
+| planted fault, merged or replaced   | 9,048       | 23,408       | 0 s   | record written while a read holds the buffer |
+| planted fault, RTL entry register   | 3,958       | 9,308        | 0 s   | record written while a read holds the buffer |
+
+The sizes were not cut. The 132 s run shared the machine with the scratch
+runs below. The parts of the new rule were each undone in a scratch copy,
+run on one thread:
+
+| Variant                                                   | States     | Result                                        |
+|-----------------------------------------------------------|------------|-----------------------------------------------|
+| end marker loaded over a waiting start marker             | 29,831     | end marker for another capture                |
+| arm keeps an end marker not yet loaded                    | 129,700    | capture ended before its end marker was sent  |
+| arm keeps a pending trigger flag                          | 426,515    | trigger address valid without a trigger       |
+| arm replaces a waiting marker (rule 24 as it was)         | 28,819,849 | No error found, 299 s                         |
+| capture stopped on any ended snapshot, number not tested  | 62,958     | capture ended before its end marker was sent  |
+
+Both rules for an arm while a marker waits pass the model's checks. The other
+variants of the table above were not run again on the new model.
+
 ### Not checked
 
 The trace model takes the bridge's IN_RESET answers and filler after a core
 reset as given, and leaves out the core's copies of TRACE_WRITE_ADDR,
 TRACE_TRIGGER_ADDR and the wrapped flag, the snapshot rate, trigger sources,
-pose marks and capture number wrap. Nothing was run against RTL, which is
-not yet written.
+pose marks and capture number wrap. The model forms records one at a time
+in any order of events, so the RTL's record in every cycle, the record
+refused in the cycle that loads a pending start marker, and the one-cycle
+delay between loading an entry and its transfer are abstracted. The model
+also lets an arm take effect while trace_up is low, which the RTL ignores.
+Nothing was run against RTL, and no testbench case of section 11.4 has been
+run.
