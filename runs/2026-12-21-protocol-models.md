@@ -172,7 +172,8 @@ passed every check:
 | planted fault, RTL entry register   | 3,958       | 9,308        | 0 s   | record written while a read holds the buffer |
 
 The sizes were not cut. The 132 s run shared the machine with the scratch
-runs below. The parts of the new rule were each undone in a scratch copy,
+runs below, and a repeat from the committed model alone took 120 s. The
+parts of the new rule were each undone in a scratch copy,
 run on one thread:
 
 | Variant                                                   | States     | Result                                        |
