@@ -11,7 +11,9 @@ any design work by working concrete cases through it. Rows R1 to R12 come from
 the first review and rows S1 to S5 from a second review of the plan. Rows D1
 and D2 were found while the specification was written, and rows M1 to M3 by
 its protocol models (Voxel Collision Checker Prototype: Specification, section
-11). Every row has a fix in the plan or the specification, or the reason why
+11). Rows T1 to T12 come from a review of the trace readback change, which
+moved the read records from a direct SDRAM-to-host crossing into the core's
+response writer. Every row has a fix in the plan or the specification, or the reason why
 it needs none. A high fault can lose a hit or stop the checker, and a medium
 one costs rate, closure or the cycle-for-cycle match with the ASIC.
 
@@ -224,3 +226,95 @@ its make target and its case names.
      - The host completes a packet that it has begun before it pauses for
        anything else.
      - make model (link model). The testbench case is not yet written
+   * - T1
+     - A status snapshot held for eight SDRAM cycles lasts exactly three core
+       cycles, so a core that loads it on a synchronized toggle can take the
+       number of one snapshot and the ended bit of the next. A capture armed
+       behind an end marker then stops before it records anything.
+     - high
+     - Snapshots cross through a FIFO of their own that the core always reads,
+       and the core accepts ended only after it has offered its own end marker.
+     - make core-test: tb_trace snapshot lag, trace_rearm_stale_snapshot. make
+       model (trace model)
+   * - T2
+     - The interface still had the bridge pad a read cut by an SDRAM reset,
+       while the core's writer pads it, so both would pad and every later
+       response would be shifted.
+     - high
+     - Only the core pads a read cut by an SDRAM reset. The bridge pads only
+       after a core reset.
+     - make tb: r6_sdram_reset_readback
+   * - T3
+     - The reason given for filler never equalling a record was wrong (the bank
+       2 code of 0xDEADDEAD is 2), and a read of unwritten space can return any
+       word.
+     - medium
+     - The reason is the bank 3 code of 7 in a word that is not a mark record.
+       Filler is told from records only within the written part of the buffer.
+     - make core-test: tb_trace fails on a bank code of 6 or 7 in any cycle
+       record
+   * - T4
+     - With only the level trace_up to see, a writer stalled across a whole
+       SDRAM reset, or a drain after a link loss followed by an SDRAM reset,
+       waited for ever for records that never came.
+     - high
+     - The core latches a cut whenever it sees trace_up low while records are
+       owed, and an SDRAM reset ends the drain of a lost read.
+     - make core-test: tb_trace read cuts, trace_drain_sdram_reset. make tb:
+       r6_link_loss_readback. make model (trace model)
+   * - T5
+     - A read command still offered when the SDRAM side is reset was taken once
+       it came back, and its records answered the next read.
+     - high
+     - The core withdraws a command not yet taken when it sees trace_up low,
+       and drops a record that arrives while none is owed.
+     - make core-test: tb_trace read cuts. make tb: r6_sdram_reset_readback
+   * - T6
+     - After a core reset, an SDRAM-side read engine that learned of the reset
+       late could push the rest of an old read into the freshly reset record
+       FIFO.
+     - low
+     - The SDRAM side's capture state and read engine are reset by the signal
+       that holds its side of the trace FIFOs.
+     - make tb: trace_core_reset_readback. make core-test:
+       trace_arm_after_core_reset
+   * - T7
+     - An arm while trace_up is low could leave capture armed with every record
+       dropped, or idle with the host waiting for a trigger.
+     - low
+     - An arm while trace_up is low leaves capture idle and sends no marker.
+     - make tb: trace_sdram_reset_capture
+   * - T8
+     - With ended set after an SDRAM reset, a capture armed as number 0 could
+       stop at the first snapshot.
+     - low
+     - The SDRAM side reports number 0 with ended clear after a reset, and an
+       arm clears a pending trigger flag.
+     - make core-test: trace_number_15_sdram_reset
+   * - T9
+     - TRACE_STATUS bit 3 (readback in progress) could never be read, because
+       the dispatcher takes no request during a read.
+     - low
+     - The bit is removed.
+     - make core-test: tb_trace checks that bit 3 stays clear
+   * - T10
+     - A trigger record that was dropped and one that was written gave the same
+       TRACE_TRIGGER_ADDR, so the host could not tell whether the address held
+       the trigger record.
+     - low
+     - Bit 30 of TRACE_TRIGGER_ADDR flags a dropped trigger record.
+     - make core-test: tb_trace register checks after each stop
+   * - T11
+     - The outcome of an arm and a stop in one write, of two trigger sources in
+       one cycle and of a post count written while triggered was not stated.
+     - low
+     - The arm wins, every source seen is shown, and the post count is taken
+       when the trigger fires (interface, section 5.5).
+     - make core-test: tb_trace arm and stop in one write, sequence and pattern
+       in one cycle
+   * - T12
+     - The control-path sections still described the unbuilt trace unit, and
+       the crossing and reset tables lacked the trace FIFOs.
+     - low
+     - Sections 6, 9.2 and 9.3 describe the built unit.
+     - None needed (documents)
