@@ -332,6 +332,11 @@ module tb_trace;
   int record_percent     = 70;
   int read_delay_high    = 30;
 
+  // Snapshots can be held back, and a stale one sent in their place
+  bit          snapshot_hold   = 0;
+  bit          snapshot_inject = 0;
+  logic [54:0] injected_snapshot;
+
   int          stretch_left = 0;
   bit          stretch_high = 1;
   bit          snapshot_pending = 0;
@@ -465,7 +470,13 @@ module tb_trace;
 
       read_ready <= $urandom % 100 < read_ready_percent;
 
-      if (snapshot_pending && cycle >= snapshot_due) begin
+      if (snapshot_inject) begin
+        snapshot_valid  <= 1'b1;
+        snapshot        <= injected_snapshot;
+        snapshot_inject  = 0;
+        if (injected_snapshot[54])
+          ended_shown[injected_snapshot[53:50]] = cycle;
+      end else if (snapshot_pending && cycle >= snapshot_due && !snapshot_hold) begin
         snapshot_valid   <= 1'b1;
         snapshot         <= sdram_fields();
         snapshot_sent     = sdram_fields();
@@ -508,11 +519,26 @@ module tb_trace;
     trace_up = 1'b1;
   endtask
 
+  // Queued responses are lost with the link
+  task automatic lose_link(input bit sdram_too);
+    @(negedge clk);
+    link_up = 1'b0;
+    idle(10);
+    if (sdram_too)
+      sdram_down();
+    idle(20);
+    expected.delete();
+    arriving.delete();
+    link_up = 1'b1;
+  endtask
+
   task automatic core_reset(input int cycles);
     @(negedge clk);
     rst_n = 1'b0;
     sdram_forget(1);
     capture_number = -1;
+    trigger_rises.delete();
+    trigger_falls.delete();
     expected.delete();
     arriving.delete();
     dispatch_queue.delete();
@@ -609,6 +635,9 @@ module tb_trace;
         if (capture_number >= 0 && capture_entry[3:0] != 4'(capture_number + 1))
           error($sformatf("capture number %0d after %0d", capture_entry[3:0], capture_number));
         capture_number = int'(capture_entry[3:0]);
+
+        // Numbers repeat after 16 arms, so an ended snapshot counts from its start only
+        ended_shown[capture_number] = -1;
       end
       marker_waiting = capture_valid && !capture_ready && !capture_entry[32];
       marker_entry   = capture_entry;
@@ -1323,12 +1352,7 @@ module tb_trace;
     record_percent = 3;
     trace_read(100, 150, ST_OK, 1, 1, "read cut by a link loss");
     wait_records(10);
-    @(negedge clk);
-    link_up = 1'b0;
-    idle(30);
-    expected.delete();
-    arriving.delete();
-    link_up = 1'b1;
+    lose_link(0);
     send('{header(OP_REG_READ, 0, 1), TRACE_PATTERN});
     after = expect_words(EXPECT_EXACT, "request after the link loss",
                          '{header(OP_REG_READ, ST_OK, 1), 0});
@@ -1417,6 +1441,437 @@ module tb_trace;
     finish_test("capture past the end of the buffer", baseline);
   endtask
 
+  // ==========================================================================
+  // Model counterexamples
+  // ==========================================================================
+
+  task automatic wait_start_taken(input int number);
+    int limit = cycle + WAIT_LIMIT;
+    while (capture_number != number && cycle < limit)
+      @(negedge clk);
+    check(capture_number == number, $sformatf("start marker of capture %0d never taken", number));
+  endtask
+
+  task automatic wait_end_handled(input int number);
+    int limit = cycle + WAIT_LIMIT;
+    while (!(ended && int'(sdram_fields()[53:50]) == number) && cycle < limit)
+      @(negedge clk);
+    check(ended && int'(sdram_fields()[53:50]) == number,
+          $sformatf("end marker of capture %0d never handled", number));
+  endtask
+
+  task automatic wait_end_waiting();
+    int limit = cycle + WAIT_LIMIT;
+    while (!(capture_valid && !capture_ready && capture_entry[35]) && cycle < limit)
+      @(negedge clk);
+    check(capture_valid && capture_entry[35], "end marker never waited");
+  endtask
+
+  function automatic logic [35:0] marker(input bit is_end, input int number);
+    return {is_end, !is_end, 2'b00, 28'd0, 4'(number)};
+  endfunction
+
+  // The markers taken, in order, from the entries offered since the last arm
+  function automatic string markers_taken();
+    string text = "";
+    foreach (offers[i])
+      if (offers[i].accepted && !offers[i].entry[32])
+        text = {text, $sformatf(" %09h", offers[i].entry)};
+    return text;
+  endfunction
+
+  task automatic trim_offers(input int number);
+    while (offers.size() != 0 && offers[0].entry != marker(0, number))
+      void'(offers.pop_front());
+  endtask
+
+  // A read lost on the link whose drain an SDRAM reset ends, with the reset
+  // after the link loss and then before it
+  task automatic test_drain_sdram_reset();
+    int baseline = errors;
+    int limit;
+    for (int order = 0; order < 2; order++) begin
+      records_sent   = 0;
+      record_percent = 3;
+      hold_mode      = order == 1;
+      trace_read(100, 150, ST_OK, 1, 1, "read lost in its drain");
+      wait_records(order == 0 ? 10 : 2);
+      if (order == 0) begin
+        lose_link(1);
+      end else begin
+        sdram_down();
+        idle(10);
+        lose_link(0);
+      end
+      hold_mode = 0;
+      check(records_sent < 150, "last record of the lost read reached the core");
+
+      // A drain that never ends holds the request port, so the SYNC is sent
+      // with a limit and the run stops if it is never taken
+      expect_packet('{header(OP_SYNC, ST_OK, 0)});
+      outgoing.push_back('{header(OP_SYNC, 0, 0)});
+      limit = cycle + WAIT_LIMIT;
+      while (outgoing.size() != 0 && cycle < limit)
+        @(negedge clk);
+      if (outgoing.size() != 0) begin
+        error("SYNC never taken after the reconnection");
+        finish_test("trace_drain_sdram_reset", baseline);
+        $display("%0d passed, %0d failed", passed, failed);
+        $fatal(1, "request port held after the drain");
+      end
+      send('{header(OP_REG_READ, 0, 1), TRACE_PATTERN});
+      expect_packet('{header(OP_REG_READ, ST_OK, 1), 0});
+      trace_read(0, 6, ST_IN_RESET, 0, 0, "read with trace_up low after the drain");
+      wait_responses();
+
+      @(negedge clk);
+      trace_up = 1'b1;
+      record_percent = 70;
+      trace_read(40 + order, 60, ST_OK, 0, 1, "first read after trace_up rises");
+      wait_responses();
+    end
+    state_expect(STATE_IDLE, "capture idle after the SDRAM resets");
+    finish_test("trace_drain_sdram_reset", baseline);
+  endtask
+
+  // A stop while the start marker waits sends the end marker as its own entry
+  task automatic test_stop_while_start_waits();
+    int    baseline = errors;
+    int    limit;
+    int    number;
+    int    first_formed;
+    int    stop_low;
+    int    stop_high;
+    word_t dropped;
+    word_t value;
+    ready_mode = 3;
+    arm(0);
+    idle(40);
+    check(capture_valid && capture_entry[34], "start marker not waiting");
+    number       = int'(capture_entry[3:0]);
+    first_formed = offers.size() != 0 ? offers[0].cycle + START_OFFSET : cycle;
+
+    stop_low = cycle;
+    write_control(STOP);
+    stop_high = cycle;
+
+    // Release capture_ready only once the end marker is pending behind the start marker
+    limit = cycle + 1000;
+    while (!dut.u_trace_capture.end_pending && cycle < limit)
+      @(negedge clk);
+    check(dut.u_trace_capture.end_pending && capture_valid && capture_entry[34],
+          "end marker never pending behind the waiting start marker");
+    idle(40);
+    ready_mode = 0;
+    wait_stopped(value);
+
+    check(value === 32'(STATE_STOPPED), $sformatf("TRACE_STATUS %08h", value));
+    check(markers_taken() == $sformatf(" %09h %09h", marker(0, number), marker(1, number)),
+          $sformatf("markers taken:%s", markers_taken()));
+    foreach (offers[i])
+      if (offers[i].entry[32])
+        error($sformatf("record offered at cycle %0d while the start marker waited",
+                        offers[i].cycle));
+    reg_expect(TRACE_WRITE_ADDR, 0, "write address");
+    reg_expect(TRACE_TRIGGER_ADDR, 0, "trigger address");
+
+    // The stop takes effect within its write, so its record lies in that window
+    reg_value(TRACE_DROPPED, dropped);
+    check(int'(dropped) >= stop_low - first_formed + 1 &&
+          int'(dropped) <= stop_high - first_formed + 1,
+          $sformatf("TRACE_DROPPED %0d, records from cycle %0d to the stop between %0d and %0d",
+                    dropped, first_formed, stop_low, stop_high));
+    finish_test("trace_stop_while_start_waits", baseline);
+  endtask
+
+  // An arm while the end marker waits sends the new start marker after it
+  task automatic test_arm_while_end_waits();
+    int    baseline = errors;
+    int    number;
+    word_t value;
+    ready_mode = 0;
+    arm(0);
+    idle(100);
+    ready_mode = 3;
+    idle(5);
+    write_control(STOP);
+    wait_end_waiting();
+    number = int'(capture_entry[3:0]);
+
+    // Armed without arm(), so that the offers keep the waiting end marker
+    offers.delete();
+    write_control(ARM);
+    idle(100);
+    check(capture_valid && capture_entry === marker(1, number), "end marker not still waiting");
+    state_expect(STATE_ARMED, "armed while the end marker waits");
+    ready_mode = 0;
+    wait_end_handled(number);
+
+    // The snapshot of the end can trail the new start marker, as it does
+    // across the crossing, so it is sent with the fields of this cycle
+    injected_snapshot = sdram_fields();
+    snapshot_inject   = 1;
+    wait_start_taken((number + 1) % 16);
+    idle(20);
+    check(ended_shown[number] >= 0, "end snapshot never sent");
+    state_expect(STATE_ARMED, "armed after the end snapshot of the earlier capture");
+    check(markers_taken() == $sformatf(" %09h %09h", marker(1, number), marker(0, (number + 1) % 16)),
+          $sformatf("markers taken:%s", markers_taken()));
+
+    idle(200);
+    write_control(STOP);
+    wait_stopped(value);
+    check(value === 32'(STATE_STOPPED), $sformatf("TRACE_STATUS %08h", value));
+    check(markers_taken() == $sformatf(" %09h %09h %09h", marker(1, number),
+                                       marker(0, (number + 1) % 16), marker(1, (number + 1) % 16)),
+          $sformatf("markers taken:%s", markers_taken()));
+    reg_expect(TRACE_WRITE_ADDR, 32'(write_address), "write address of the second capture");
+    finish_test("trace_arm_while_end_waits", baseline);
+  endtask
+
+  // Set when an arm takes effect with the end marker pending and a dropped
+  // record's trigger flag carried in the same cycle
+  bit arm_after_last = 0;
+
+  always @(posedge clk)
+    if (rst_n && dut.u_trace_capture.arm && dut.u_trace_capture.end_pending &&
+        capture_valid && !capture_ready && capture_entry[33] && capture_entry[32])
+      arm_after_last = 1;
+
+  // The arm write is started at a sweep of offsets ahead of the pin pulse
+  // until it lands in the cycle after the last record
+  task automatic test_arm_after_last_record();
+    int    baseline = errors;
+    int    number   = -1;
+    int    landed   = -1;
+    word_t value;
+    arm_after_last = 0;
+    set_trigger(0, 0, 0, 0);
+    for (int offset = 0; offset < 80 && !arm_after_last; offset++) begin
+      ready_mode = 0;
+      arm(ENABLE_PIN);
+      idle(20);
+      number     = capture_number;
+      ready_mode = 3;
+      idle(5);
+      fork
+        write_control(ARM | ENABLE_REGISTER);
+        begin
+          idle(offset);
+          pulse_pin();
+        end
+      join
+      idle(20);
+      if (arm_after_last)
+        landed = offset;
+      else begin
+        ready_mode = 0;
+        offers.delete();
+        write_control(STOP);
+        wait_stopped(value);
+        trigger_rises.delete();
+        trigger_falls.delete();
+      end
+    end
+    check(arm_after_last, "arm never landed in the cycle after the last record");
+    $display("  arm after the last record with the pin %0d cycles behind the write", landed);
+
+    check(!trigger_out, "trigger output high after the arm");
+    trigger_rises.delete();
+    trigger_falls.delete();
+    idle(10);
+    ready_mode = 0;
+    wait_start_taken((number + 1) % 16);
+    idle(200);
+    check(markers_taken() == $sformatf(" %09h %09h", marker(0, number), marker(0, (number + 1) % 16)),
+          $sformatf("markers taken:%s", markers_taken()));
+    reg_expect(TRACE_STATUS, STATE_ARMED, "second capture before its trigger");
+    reg_expect(TRACE_TRIGGER_ADDR, 0, "second capture before its trigger");
+    check(!trigger_out, "trigger output before the second trigger");
+
+    trim_offers((number + 1) % 16);
+    reg_write(TRACE_POST_COUNT, 30);
+    fire_register(ENABLE_REGISTER);
+    finish_capture("trace_arm_after_last_record", SOURCE_REGISTER, 30, 0, 0, 0, 0);
+    finish_test("trace_arm_after_last_record", baseline);
+  endtask
+
+  // The snapshot that shows the first end reaches the core after the re-arm,
+  // and later snapshots are held until the second end marker is handled
+  task automatic test_rearm_stale_snapshot();
+    int baseline = errors;
+    int number;
+    ready_mode = 0;
+    set_trigger(0, 0, 0, 20);
+    arm(ENABLE_REGISTER);
+    idle(50);
+    number        = capture_number;
+    snapshot_hold = 1;
+    fire_register(ENABLE_REGISTER);
+    wait_end_handled(number);
+    injected_snapshot = sdram_fields();
+
+    arm(ENABLE_REGISTER);
+    wait_start_taken((number + 1) % 16);
+    snapshot_inject = 1;
+    idle(40);
+    check(ended_shown[number] >= 0, "stale snapshot never sent");
+    reg_expect(TRACE_STATUS, STATE_ARMED, "after the stale snapshot");
+
+    fire_register(ENABLE_REGISTER);
+    wait_end_handled((number + 1) % 16);
+    idle(20);
+    reg_expect(TRACE_STATUS, source_bits(SOURCE_REGISTER) | STATE_TRIGGERED,
+               "end marker handled, its snapshot held back");
+    snapshot_hold = 0;
+    finish_capture("trace_rearm_stale_snapshot", SOURCE_REGISTER, 20, 0, 0, 0, 0);
+    finish_test("trace_rearm_stale_snapshot", baseline);
+  endtask
+
+  // Capture number 15, an SDRAM reset, then capture number 0
+  task automatic test_number_15_sdram_reset();
+    int    baseline = errors;
+    int    captures = 0;
+    word_t value;
+    ready_mode = 0;
+    while (capture_number != 15 && captures < 20) begin
+      arm(0);
+      idle(30);
+      write_control(STOP);
+      wait_stopped(value);
+      captures++;
+    end
+    check(capture_number == 15, $sformatf("capture number %0d", capture_number));
+
+    sdram_reset(100);
+    idle(100);
+    state_expect(STATE_IDLE, "idle after the SDRAM reset");
+    arm(0);
+    wait_start_taken(0);
+    idle(300);
+    reg_expect(TRACE_STATUS, STATE_ARMED, "capture 0 after the SDRAM reset");
+
+    write_control(STOP);
+    wait_stopped(value);
+    check(value === 32'(STATE_STOPPED), $sformatf("TRACE_STATUS %08h", value));
+    reg_expect(TRACE_WRITE_ADDR, 32'(write_address), "write address of capture 0");
+    finish_test("trace_number_15_sdram_reset", baseline);
+  endtask
+
+  // A request driven in the first cycle after a reset ends
+  task automatic send_now(input packet_t words);
+    foreach (words[i]) begin
+      if (i != 0)
+        @(negedge clk);
+      req_valid = 1'b1;
+      req_data  = words[i];
+      req_first = i == 0;
+      req_last  = i == words.size() - 1;
+      #1;
+      while (!req_ready) begin
+        @(negedge clk);
+        #1;
+      end
+      @(posedge clk);
+    end
+    @(negedge clk);
+    req_valid = 1'b0;
+    req_first = 1'b0;
+    req_last  = 1'b0;
+  endtask
+
+  // A core reset ends in a read, then in a triggered capture, and the arm
+  // arrives in the first cycle after it
+  task automatic test_arm_after_core_reset();
+    int    baseline = errors;
+    word_t value;
+    for (int round = 0; round < 2; round++) begin
+      ready_mode = 0;
+      set_trigger(0, 0, 0, 200_000);
+      arm(ENABLE_PIN);
+      idle(50);
+      if (round == 0) begin
+        write_control(STOP);
+        wait_stopped(value);
+        records_sent   = 0;
+        record_percent = 5;
+        hold_mode      = 1;
+        trace_read(0, 100, ST_OK, 1, 1, "read cut by a core reset");
+        wait_records(2);
+      end else begin
+        pulse_pin();
+      end
+      idle(30);
+      if (round == 0)
+        check(records_sent < 100, "read finished before the reset");
+      else
+        check(trigger_out, "capture not triggered before the reset");
+
+      core_reset(10);
+      hold_mode      = 0;
+      record_percent = 70;
+      control_bits   = ENABLE_REGISTER;
+      marks          = 0;
+      offers.delete();
+      expect_packet('{header(OP_REG_WRITE, ST_OK, 0)});
+      send_now('{header(OP_REG_WRITE, 0, 2), TRACE_CONTROL, ARM | ENABLE_REGISTER});
+      wait_responses();
+      wait_start_taken(1);
+      check(offers.size() != 0 && offers[0].entry === marker(0, 1),
+            $sformatf("first entry after the reset %09h", offers.size() != 0 ? offers[0].entry : 'x));
+
+      idle(100);
+      reg_write(TRACE_POST_COUNT, 25);
+      fire_register(ENABLE_REGISTER);
+      finish_capture($sformatf("trace_arm_after_core_reset round %0d", round), SOURCE_REGISTER,
+                     25, 0, 0, 0, 0);
+    end
+    finish_test("trace_arm_after_core_reset", baseline);
+  endtask
+
+  // The arm that follows a read at once must leave the buffer under it alone
+  task automatic test_arm_behind_read();
+    int         baseline = errors;
+    int         start_cycle = -1;
+    word_t      value;
+    packet_t    records;
+    expectation item;
+    ready_mode = 0;
+    set_trigger(0, 0, 0, 30);
+    arm(ENABLE_REGISTER);
+    idle(100);
+    fire_register(ENABLE_REGISTER);
+    wait_stopped(value);
+    check(write_address > 100, "too few records before the read");
+
+    offers.delete();
+    trigger_rises.delete();
+    trigger_falls.delete();
+    records_sent   = 0;
+    record_percent = 10;
+    for (int i = 0; i < 200; i++)
+      records.push_back(stored(24'(i)));
+    command_queue.push_back({9'd200, 24'd0});
+    item = expect_words(EXPECT_READ, "read ahead of an arm", records);
+    item.status_code = ST_OK;
+    expect_packet('{header(OP_REG_WRITE, ST_OK, 0)});
+    outgoing.push_back('{header(OP_TRACE_READ, 0, 2), 0, 200});
+    outgoing.push_back('{header(OP_REG_WRITE, 0, 2), TRACE_CONTROL, ARM | ENABLE_REGISTER});
+    control_bits = ENABLE_REGISTER;
+    wait_responses();
+    record_percent = 70;
+
+    foreach (offers[i])
+      if (offers[i].entry[34] && start_cycle < 0)
+        start_cycle = offers[i].cycle;
+    check(records_sent == 200 && start_cycle > last_record_cycle,
+          $sformatf("start marker at cycle %0d, last record of the read at %0d", start_cycle,
+                    last_record_cycle));
+    write_control(STOP);
+    wait_stopped(value);
+    finish_test("trace_arm_behind_read", baseline);
+  endtask
+
   // Every code, state and special case must have been met
   task automatic test_coverage();
     int baseline = errors;
@@ -1477,6 +1932,15 @@ module tb_trace;
     test_read_link_loss();
     test_sdram_reset_capture();
     test_core_reset();
+
+    test_drain_sdram_reset();
+    test_stop_while_start_waits();
+    test_arm_while_end_waits();
+    test_arm_after_last_record();
+    test_rearm_stale_snapshot();
+    test_number_15_sdram_reset();
+    test_arm_after_core_reset();
+    test_arm_behind_read();
 
     test_coverage();
 
