@@ -216,7 +216,7 @@ its make target and its case names.
      - Results of poses in a lane at the loss are dropped, and the core takes
        no request until every such pose has finished.
      - make model (link model). make core-test: link loss with poses in
-       flight
+       flight, link_loss_with_pose_in_lane
    * - M3
      - The host received IN_RESET after sending half of a MAP_BRICK and paused
        to resend. The packet never completed and the link stalled.

@@ -498,6 +498,35 @@ module tb_core;
     finish_test("drain timeout", baseline);
   endtask
 
+  // The link comes back while a pose is still in a lane, so its result must
+  // be dropped and never answer the SYNC or the pose after it
+  task automatic test_link_loss_with_pose_in_lane();
+    int               baseline = errors;
+    int               limit;
+    logic [7:0][15:0] slow = '0;
+    logic [7:0][15:0] quick = random_script(10);
+    for (int box = 0; box < 8; box++)
+      slow[box] = {8'd250, 8'h01};
+    send(pose_packet(8'd12, 32'h9000, slow));
+    limit = cycle + 1000;
+    while (&dut.lane_idle && cycle < limit)
+      @(negedge clk);
+    check(!(&dut.lane_idle), "pose never reached a lane");
+
+    drop_link(10);
+    check(!(&dut.lane_idle), "pose left its lane before the link came back");
+    send('{header(OP_SYNC, 0, 0)});
+    expect_packet('{header(OP_SYNC, ST_OK, 0)});
+    wait_responses();
+
+    limit = cycle + CYCLE_LIMIT;
+    while (!(&dut.lane_idle) && cycle < limit)
+      @(negedge clk);
+    check(&dut.lane_idle, "pose never left its lane");
+    pose(8'd12, 32'h9001, quick, pose_result(8'd12, quick, 1'b1));
+    finish_test("link_loss_with_pose_in_lane", baseline);
+  endtask
+
   // ==========================================================================
   // Sequence
   // ==========================================================================
@@ -531,6 +560,7 @@ module tb_core;
     test_link_loss_during_load();
     test_packet_timeout();
     test_drain_timeout();
+    test_link_loss_with_pose_in_lane();
 
     if (trace_wrong) begin
       failed++;
