@@ -422,7 +422,7 @@ module tb_core;
     link_up = 1'b1;
   endtask
 
-  // Nothing queued baseline a link loss may come out after it
+  // Nothing queued before a link loss may come out after it
   task automatic test_link_loss();
     int baseline = errors;
     logic [7:0][15:0] script = '0;
@@ -470,7 +470,7 @@ module tb_core;
     wait_responses();
     send_words(partial, 10);
     repeat (150) @(negedge clk);
-    check(!link_fault, "no fault baseline the packet timeout");
+    check(!link_fault, "no fault before the packet timeout");
     repeat (100) @(negedge clk);
     check(link_fault, "fault after the packet timeout");
     drop_link(5);
@@ -488,7 +488,7 @@ module tb_core;
     hold_mode = 1;
     send('{header(OP_REG_READ, 0, 1), 32'h0});
     repeat (60) @(negedge clk);
-    check(!link_fault, "no fault baseline the drain timeout");
+    check(!link_fault, "no fault before the drain timeout");
     repeat (80) @(negedge clk);
     check(link_fault, "fault after the drain timeout");
     drop_link(5);
