@@ -139,11 +139,12 @@ with its reason.
    printed, the hold margin itself is not known.
 5. The trace unit is built in the core and the shell, but no top-level
    testbench drives an SDRAM model yet, and the reference model still
-   answers TRACE_READ with status UNBUILT. The cases r6_trace_unbuilt,
-   reset_core_alone, reset_host_alone, reset_sdram_alone and reset_board
-   therefore fail on that status (the build answers IN_RESET while the
-   SDRAM is being initialized), and the two trace cases of review finding
-   R6 are still listed as not built. The SDRAM interface budget rests on
+   answers TRACE_READ with status UNBUILT. Six CI cases therefore fail on
+   seed 1. r6_trace_unbuilt, reset_core_alone, reset_host_alone,
+   reset_sdram_alone and reset_board get IN_RESET, because they read within
+   the 243 us that the SDRAM takes to start, and stalls_txe_rxf gets OK with
+   records of zero, because nothing drives sdram_dq. The two trace cases of
+   review finding R6 are still listed as not built. The SDRAM interface budget rests on
    assumed FPGA, board and SDRAM figures, with 0.35 ns of read setup
    margin (specification, section 8.9).
 6. CI runs each of the 28 top-level cases on seeds 1 to 10 (280 runs).
