@@ -78,7 +78,7 @@ record and the commit that produced them.
 | Requirement | State | Figure | Run and commit |
 |---|---|---|---|
 | Whole function at full size: 4 lanes, 8 banks of 2048x72, 8192x36 node store, scheduler, loader, register bus, host bridge | built, placed and routed | 96 DP16KD, 68 MULT18X18D, 53,115 logic cells (64%), 30,583 flops | runs/2026-12-21-full-pnr-read-path.md at d06aae3 |
-| Trace capture and SDRAM controller | built, not yet tested at the top level | seed 1 routed with every clock met (SDRAM 151.45 MHz) and the crossing check passed, 174 arcs; 102 DP16KD, 55,155 logic cells (65%), 32,504 flops | runs/2026-12-21-full-pnr-trace.md at 8f521e8; item 5 of the known issues |
+| Trace capture and SDRAM controller | built, not yet tested at the top level | seeds 1 to 3 routed with every clock met (SDRAM 137.04 to 151.45 MHz) and the crossing check passed, 174 arcs; 102 DP16KD, 55,155 logic cells (65%), 32,504 flops | runs/2026-12-21-full-pnr-trace.md at 8f521e8; item 5 of the known issues |
 | 50,000 collision-free poses/s at 50 MHz, axis-aligned | met in simulation | 101,214 poses/s | runs/2026-12-21-rate-runs.md, RTL 46b1249 and 45c62af |
 | 50,000 collision-free poses/s at 50 MHz, random orientation | met in simulation | 59,659 poses/s | runs/2026-12-21-rate-runs.md, RTL 46b1249 and 45c62af |
 | No missed collision (conservative rasterization) | met in the model and by the lane against the model | 0 misses in 98,000 random boxes and 8,721 grazing placements | make model-test at 5ad257c |
@@ -195,10 +195,11 @@ with its reason.
     the reset of the 54 SDRAM pin registers, fanned out across banks 2 and
     3 from one flop. The SDRAM controller now resets only CKE and CS_N at
     the pins, and the other pin registers take idle values from the command
-    registers. With it, seed 1 of commit 8f521e8 meets 151.45 MHz, and the
-    worst SDRAM path is the controller's FIFO pop
-    (runs/2026-12-21-full-pnr-trace.md). Seeds 2 to 4 have not been run
-    with the trace unit, and the host clock fell to 112.47 MHz on seed 1.
+    registers. With it, seeds 1 to 3 of commit 8f521e8 meet 151.45, 137.04
+    and 144.38 MHz, and the worst SDRAM path is the controller's FIFO pop,
+    with 0.20 ns to spare on seed 2 (runs/2026-12-21-full-pnr-trace.md).
+    Seed 4 has not been run with the trace unit, and the host clock fell to
+    112.47 and 113.10 MHz on seeds 1 and 3.
 18. Keeping a wire in the gather decoder holds that net but not the logic
     depth around it, because ABC maps the pieces between kept wires for
     area. Kept levels of the 64-bit OR made the read path one level deeper

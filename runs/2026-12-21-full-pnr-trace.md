@@ -1,9 +1,10 @@
-# Full device with the trace unit, seed 1
+# Full device with the trace unit, seeds 1 to 3
 
 `make fpga-synth`, `make fpga-pack`, `make fpga-pnr` and `make fpga-bit` were
 run on commit 8f521e8, which holds the core's trace unit (merged from the
-core branch) and the shell's SDRAM side. Only the committed seed 1 was
-placed and routed, in 45 minutes 53 seconds. Seeds 2 to 4 were not run.
+core branch) and the shell's SDRAM side. The committed seed 1 was placed and
+routed in 45 minutes 53 seconds, and seeds 2 and 3 afterwards side by side.
+Seed 4 was not run.
 
 ## Utilization
 
@@ -30,14 +31,14 @@ port bits without error.
 The routed frequencies against those of seed 1 at d06aae3
 (runs/2026-12-21-full-pnr-read-path.md, run E) are given below, in MHz.
 
-| Clock | Target | d06aae3 | 8f521e8 |
-|---|---|---|---|
-| core_clk | 50 | 63.88 | 61.69 |
-| host_clk | 100 | 133.40 | 112.47 |
-| sdram_clock | 133.33 | 139.74 | 151.45 |
-| osc_clk | 25 | 339.33 | 270.20 |
+| Clock | Target | d06aae3, seed 1 | Seed 1 | Seed 2 | Seed 3 |
+|---|---|---|---|---|---|
+| core_clk | 50 | 63.88 | 61.69 | 61.95 | 61.33 |
+| host_clk | 100 | 133.40 | 112.47 | 127.40 | 113.10 |
+| sdram_clock | 133.33 | 139.74 | 151.45 | 137.04 | 144.38 |
+| osc_clk | 25 | 339.33 | 270.20 | 300.66 | 321.34 |
 
-nextpnr reported no hold violation. The worst SDRAM-clock path is no longer
+nextpnr reported no hold violation on any of the three seeds. The worst SDRAM-clock path is no longer
 the pin reset (README item 17) but the FIFO pop into the controller's request
 queue, six LUTs with 4.77 ns of routing:
 
@@ -48,19 +49,24 @@ queue, six LUTs with 4.77 ns of routing:
        setup  0.00  6.60 Source trace.controller.queue[0]_TRELLIS_FF_Q_41.DI
     1.84 ns logic, 4.77 ns routing
 
-The host clock lost 21 MHz in the bridge's packet parser
+On seed 2 the same pop path reached the queue's enable with 5.46 ns of
+routing (7.30 ns in all), which leaves 0.20 ns. The pop is the next thing to
+shorten if the SDRAM clock is to keep a wider margin on the full device.
+
+The host clock on seed 1 lost 21 MHz in the bridge's packet parser
 (bridge.stream, 8.89 ns with 6.70 ns of routing), which the trace unit does
 not touch. The larger netlist moved its placement. It still passes with
 1.11 ns to spare.
 
 ## Crossings
 
-`tools/crossing_check.py` passed with 174 arcs in 26 groups, every one into
-a synchronizer. The 13 trace groups run from 0.76 to 1.21 ns (55 arcs of the
-snapshot among them), against bounds of 7.5 and 10 ns.
+`tools/crossing_check.py` passed on the three seeds with 174 arcs in 26
+groups, every one into a synchronizer. The 13 trace groups run from 0.76 to
+1.21 ns on seed 1 (55 arcs of the snapshot among them) and up to 1.95 ns on
+seeds 2 and 3, against bounds of 7.5 and 10 ns.
 
 ## Not checked
 
-Seeds 2 to 4, the hold margins (nextpnr does not print them) and the SDRAM
+Seed 4, the hold margins (nextpnr does not print them) and the SDRAM
 interface budget, which nextpnr does not time, were not checked. The
 bitstream packed to 1.43 MB with ecppack and was not loaded on a board.
