@@ -228,7 +228,9 @@ An SDRAM reset alone also returns capture to idle once the core sees it,
 and a marker still waiting in the core is discarded. trace_up stays low
 through the SDRAM initialization, far longer than the core takes to see it,
 so the core sees every SDRAM reset. Records formed before then that find the
-capture FIFO in reset are dropped and counted. The contents of the buffer
+capture FIFO in reset are dropped and counted. Records that the FIFO took in
+the two or three core cycles before the reset reached its core side are lost
+with the FIFO and are not counted. The contents of the buffer
 are undefined afterwards, because refresh stops during the reset.
 
 A core reset returns the trace unit to idle, clears its registers to their
@@ -303,9 +305,9 @@ The SDRAM side handles the entries in order, as follows.
 * A marker with several flags is applied start first, then trigger, then
   end, so a trigger flag on a start marker sets the trigger address to 0.
 
-Every stream but the snapshots transfers on a valid and ready pair. The
-snapshots cross through a FIFO of their own that the core always reads, so a
-snapshot is never seen half old and half new. The core counts a record that
+Every stream but the snapshots transfers on a valid and ready pair. A
+snapshot is held on the SDRAM side from before its request until the core
+has answered it (section 9.2), so it is never seen half old and half new. The core counts a record that
 finds capture_ready low as dropped. A marker is never dropped for want of
 capture_ready. It waits in the core's entry register until capture_ready is
 high, and no record is offered in the meantime, so records formed while a
