@@ -232,8 +232,9 @@ its make target and its case names.
        number of one snapshot and the ended bit of the next. A capture armed
        behind an end marker then stops before it records anything.
      - high
-     - Snapshots cross through a FIFO of their own that the core always reads,
-       and the core accepts ended only after it has offered its own end marker.
+     - The SDRAM side holds each snapshot from before its request until the
+       core has answered it, and the core accepts ended only after it has
+       offered its own end marker.
      - make core-test: tb_trace snapshot lag, trace_rearm_stale_snapshot. make
        model (trace model)
    * - T2
