@@ -7,6 +7,7 @@
 #include <cstdlib>
 #include <cstring>
 #include <deque>
+#include <functional>
 #include <map>
 #include <memory>
 #include <random>
@@ -104,6 +105,9 @@ class Bench {
   long  node_reads    = 0;
   long  cycles        = 0;
   long  first_request = -1;   // cycle of the run's first node request
+
+  // Banks whose grants are held back in this cycle, asked before the grants
+  std::function<uint8_t(const Vvcc_lane&)> held_banks;
 
   // Runs the boxes to completion and checks every result. Returns the boxes
   // for further checks by the caller.
@@ -287,8 +291,10 @@ std::vector<Box> Bench::run(const std::vector<std::pair<std::string, BoxRecord>>
 
     // Gather: random grants, results of last cycle's grants, noise elsewhere
     uint8_t grant = 0, hit_bits = 0, err_bits = 0;
+    const uint8_t held = held_banks ? held_banks(*dut_) : 0;
     for (int k = 0; k < BANKS; ++k) {
-      if ((dut_->win_valid >> k & 1) && uniform(random_) < stubs.grant_rate) grant |= 1 << k;
+      if ((dut_->win_valid >> k & 1) && !(held >> k & 1) && uniform(random_) < stubs.grant_rate)
+        grant |= 1 << k;
       const bool mine = granted_last >> k & 1;
       const bool h = mine ? result_hit[k] : bool(random_() & 1);
       const bool e = mine ? result_err[k] : (random_() & 15) == 0;
@@ -610,6 +616,61 @@ void data_errors(Bench& bench) {
   bench.run({{"hit and uncorrectable word", box}});
 }
 
+// A box with words in banks 0 and 1 only, the hit in the bank-1 word. Bank 1
+// is held back until the marker has reached the window and the bank-0 word
+// has returned, and for a further eight cycles, in which a box that retired
+// on its returned words alone would report clear.
+void retire_with_word_in_window(Bench& bench) {
+  const std::string name = "retire_with_word_in_window";
+  const int failed_before = failed;
+  bench.frame = make_frame(TEST_PITCH, 0.0, 0.0, 0.0);
+  BoxRecord box = box_at(bench.frame, {163.5, 163.5, 161.0}, {1.5, 1.5, 0.4}, identity_rotation());
+  MapBuilder builder;
+  builder.allocate_brick(20, 20, 20);
+  bench.map = builder.build();
+
+  Walk walk = walk_box(bench.map, bench.frame, box);
+  const bool two_banks = walk.words.size() == 2 && walk.words[0].slice + walk.words[1].slice == 1;
+  report(two_banks, name + " set up", std::to_string(walk.words.size()) + " words");
+  if (!two_banks) return;
+  const Word& upper = walk.words[0].slice == 1 ? walk.words[0] : walk.words[1];
+  set_word_bit(bench.map, upper, lowest_bit(upper.mask));
+
+  // Bank-1 grant model
+  constexpr int HOLD = 8;
+  int waited = 0, retirements = 0;
+  long released = -1, cycle = 0;
+  bench.held_banks = [&](const Vvcc_lane& lane) -> uint8_t {
+    cycle++;
+    if (lane.done_valid) retirements++;
+    if (released >= 0) return 0;
+    const bool marked = lane.rootp->vcc_lane__DOT__marked != 0;
+    if (marked && (lane.win_valid & 0x3) == 0x2) waited++;
+    if (waited < HOLD) return 0x2;
+    released = cycle;
+    return 0;
+  };
+
+  const Stubs saved = bench.stubs;
+  bench.stubs = Stubs{1.0, 1, 0};
+  const long start = bench.cycles;
+  auto boxes = bench.run({{name, box}});
+  bench.stubs = saved;
+  bench.held_banks = nullptr;
+
+  const long finished = boxes[0].finished - start;
+  report(waited == HOLD && released >= 0, name + " bank 1 held with the marker in the window",
+         std::to_string(waited) + " cycles");
+  report(boxes[0].expect.hit && boxes[0].issued.size() == 2, name + " both words issued",
+         std::to_string(boxes[0].issued.size()) + " words");
+  report(released >= 0 && finished > released, name + " retired after the bank-1 word",
+         "retired at cycle " + std::to_string(finished) + ", bank 1 released at " +
+             std::to_string(released));
+  report(retirements == 1, name + " retired once", std::to_string(retirements) + " results");
+  std::printf("lane: %s %s, bank 1 released %ld cycles after the box, result at %ld\n",
+              failed == failed_before ? "PASS" : "FAIL", name.c_str(), released, finished);
+}
+
 // Back-to-back collision-free 24-voxel cubes with every bank granting at
 // once, which is the lane's own share of the pose rate of 500 cycles a box.
 void lane_rate(Bench& bench, std::mt19937_64& random) {
@@ -761,6 +822,7 @@ int main(int argc, char** argv) {
   clamped_base(bench);
   map_edge(bench);
   data_errors(bench);
+  retire_with_word_in_window(bench);
 
   std::mt19937_64 random(seed);
   lane_rate(bench, random);

@@ -1,7 +1,8 @@
 // ----------------------------------------------------------------------------
-// tb_lane.vlt: window box slots visible to the lane testbench
+// tb_lane.vlt: lane state visible to the lane testbench
 // ----------------------------------------------------------------------------
 
 `verilator_config
 
 public_flat_rd -module "vcc_lane_window" -var "box"
+public_flat_rd -module "vcc_lane" -var "marked"
