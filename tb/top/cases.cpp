@@ -750,6 +750,97 @@ void case_r7_core_reset_mid_packet(Context& ctx) {
   ctx.wait("register readback");
 }
 
+// A core reset while the host has sent half of a MAP_BRICK. The poses ahead
+// of LOAD_BEGIN keep the barrier waiting, so they are still listed at the
+// reset and their IN_RESET answers reach the host with the packet half sent.
+// The host must complete the packet before it waits for the answers, or the
+// bridge never lists the brick and the link stalls.
+void case_core_reset_mid_map_brick(Context& ctx) {
+  ctx.start();
+  vcc::Frame      frame   = default_frame();
+  vcc::MapBuilder first   = random_map(ctx.random, 4, 0.02, 28, 36);
+  vcc::MapBuilder second  = random_map(ctx.random, 4, 0.02, 28, 36);
+  ctx.load(first, kMapA, frame);
+  HostDriver& host   = ctx.host();
+  BridgeChip& chip   = ctx.harness().chip;
+  uint64_t    resets = chip.resets;
+
+  // IN_RESET answers, and those that came with the packet half sent
+  int  in_reset = 0, in_reset_mid_packet = 0;
+  bool brick_after_reset = false;
+  host.on_packet = [&](const std::vector<uint32_t>& packet) {
+    bool answer_in_reset = count_in_reset(packet);
+    in_reset += answer_in_reset;
+    if (answer_in_reset && host.packet_begun()) in_reset_mid_packet++;
+    uint8_t status = (packet[0] >> 16) & 0xFF;
+    if (in_reset && (packet[0] >> 24) == vcc::OP_MAP_BRICK && status == vcc::ST_OK)
+      brick_after_reset = true;
+  };
+
+  // Poses, then the reload as map B up to half of its fourth brick
+  vcc::Checker            running = ctx.checker();
+  std::vector<LoadPacket> stream  = load_stream(second.build(), kMapB, frame);
+  std::vector<std::vector<uint32_t>> traffic;
+  for (uint32_t sequence = 0; sequence < 6; ++sequence)
+    traffic.push_back(vcc::pose_packet(kMapA, sequence, random_boxes(ctx, frame, 28, 36)));
+  for (int index = 0; index < 4; ++index) traffic.push_back(stream[index].words);
+  ctx.check(!stream[3].nodes && (stream[3].words[0] >> 24) == vcc::OP_MAP_BRICK,
+            "fourth load packet is not a MAP_BRICK, case not set up");
+
+  for (size_t index = 0; index + 1 < traffic.size(); ++index) {
+    host.expect(either_state(running, traffic[index], true));
+    running.run(traffic[index]);
+    host.send_raw(traffic[index]);
+  }
+  Expectation brick_in_reset;
+  brick_in_reset.what = describe_packet(stream[3].words, 3) + " completed in reset";
+  brick_in_reset.alternatives.push_back({{header(vcc::OP_MAP_BRICK, vcc::ST_IN_RESET, 0)}, {0}});
+  host.expect(brick_in_reset);
+  host.begin_packet(stream[3].words, stream[3].words.size() / 2);
+  ctx.harness().run_until([&] { return chip.host_to_chip.empty() && chip.rx_level() == 0; }, 100000);
+  ctx.harness().run_ns(std::uniform_real_distribution<double>(0, 500)(ctx.random));
+
+  // Core held until every answer is in, so the rest of the brick is parsed
+  // in reset
+  ctx.harness().reset_domain("core", true);
+  bool seen = ctx.harness().run_until(
+      [&] {
+        host.poll();
+        return in_reset_mid_packet > 0;
+      },
+      100000);
+  ctx.check(seen, "no IN_RESET reached the host with the MAP_BRICK half sent, case not set up");
+  ctx.check(host.packet_begun(), "MAP_BRICK completed before the host had an IN_RESET");
+  ctx.harness().run_ns(std::uniform_real_distribution<double>(0, 2000)(ctx.random));
+  ctx.wait("answers during the core reset", 1000);
+  ctx.check(!host.packet_begun() && chip.host_to_chip.empty(), "MAP_BRICK left half sent");
+
+  // First access as the reset ends
+  vcc::Checker fresh;
+  std::vector<uint32_t> access = vcc::reg_read_packet(vcc::REG_DRAIN_TIMEOUT);
+  host.expect(either_state(fresh, access, true));
+  host.send_raw(access);
+  ctx.harness().reset_domain("core", false);
+  ctx.checker().reset();
+  ctx.wait("access after the core reset");
+  ctx.check(chip.resets == resets, "link dropped across the core reset");
+  ctx.check(!brick_after_reset, "MAP_BRICK answered OK after an IN_RESET");
+  ctx.note(std::to_string(in_reset) + " IN_RESET answers, " + std::to_string(in_reset_mid_packet) +
+           " with the MAP_BRICK half sent");
+
+  // Resend as the host does after IN_RESET: map A and its unanswered poses,
+  // then the whole load of map B and poses against it
+  std::vector<uint32_t> resent = ctx.unanswered(0, 6);
+  ctx.load(first, kMapA, frame);
+  for (uint32_t sequence : resent) host.send(traffic[sequence]);
+  ctx.load(second, kMapB, frame);
+  for (uint32_t sequence = 6; sequence < 12; ++sequence)
+    ctx.pose(kMapB, sequence, random_boxes(ctx, frame, 28, 36));
+  ctx.wait("poses after the reload");
+  ctx.check(ctx.unanswered(0, 12).empty(), "poses left without a result");
+  ctx.check(chip.resets == resets, "link dropped after the core reset");
+}
+
 // ----------------------------------------------------------------------------
 // Each domain reset alone in mid-traffic
 // ----------------------------------------------------------------------------
@@ -863,6 +954,7 @@ const std::vector<CaseInfo>& all_cases() {
       {"s4_core_reset_reads", "S4", "ci", case_s4_core_reset_reads},
       {"r7_core_reset_mid_packet", "R7", "ci", case_r7_core_reset_mid_packet},
       {"r8_resend", "R8", "ci", case_r8_resend},
+      {"core_reset_mid_map_brick", "M3", "ci", case_core_reset_mid_map_brick},
       {"r1_clock_exact", "R1", "ci", case_r1_clock_exact},
       {"r1_clock_fast", "R1", "ci", case_r1_clock_fast},
       {"r1_clock_slow", "R1", "ci", case_r1_clock_slow},

@@ -51,6 +51,7 @@ HostDriver::HostDriver(Harness& harness, vcc::Checker& checker, Failures& failur
 // ----------------------------------------------------------------------------
 
 void HostDriver::send(const std::vector<uint32_t>& words) {
+  complete_packet();
   for (uint32_t word : words) {
     harness_.chip.host_to_chip.push_back(word);
     for (vcc::Response& response : checker_.push(word)) {
@@ -63,7 +64,18 @@ void HostDriver::send(const std::vector<uint32_t>& words) {
 }
 
 void HostDriver::send_raw(const std::vector<uint32_t>& words) {
+  complete_packet();
   for (uint32_t word : words) harness_.chip.host_to_chip.push_back(word);
+}
+
+void HostDriver::begin_packet(const std::vector<uint32_t>& words, size_t first) {
+  send_raw(std::vector<uint32_t>(words.begin(), words.begin() + first));
+  rest_.assign(words.begin() + first, words.end());
+}
+
+void HostDriver::complete_packet() {
+  for (uint32_t word : rest_) harness_.chip.host_to_chip.push_back(word);
+  rest_.clear();
 }
 
 void HostDriver::expect(const Expectation& expectation) { expected_.push_back(expectation); }
@@ -129,6 +141,7 @@ void HostDriver::check(const std::vector<uint32_t>& received) {
 }
 
 bool HostDriver::wait_all(double timeout_ns, const std::string& step) {
+  complete_packet();
   bool done = harness_.run_until(
       [this] {
         poll();
@@ -139,7 +152,7 @@ bool HostDriver::wait_all(double timeout_ns, const std::string& step) {
     failures_.add(step + ": " + std::to_string(expected_.size()) +
                   " responses missing after " + std::to_string(static_cast<int>(timeout_ns / 1000)) +
                   " us, next is " + expected_.front().what + ", " +
-                  std::to_string(harness_.chip.host_to_chip.size()) + " words unsent");
+                  std::to_string(harness_.chip.host_to_chip.size() + rest_.size()) + " words unsent");
     expected_.clear();
   }
   return done;
@@ -153,6 +166,7 @@ void HostDriver::link_lost(bool keep_unsent) {
   poll();
   partial_.clear();
   expected_.clear();
+  rest_.clear();
   if (!keep_unsent) harness_.chip.host_to_chip.clear();
   checker_.link_lost();
 }

@@ -49,6 +49,14 @@ class HostDriver {
   void send_raw(const std::vector<uint32_t>& words);
   void expect(const Expectation& expectation);
 
+  // A packet begun: its first words go now, unseen by the checker, and the
+  // rest is held back. The host completes it before any later word and
+  // before it waits for a response, because the bridge lists a request only
+  // at its last word.
+  void begin_packet(const std::vector<uint32_t>& words, size_t first);
+  void complete_packet();
+  bool packet_begun() const { return !rest_.empty(); }
+
   // Take what the chip has passed to the host and check it
   void poll();
 
@@ -70,8 +78,9 @@ class HostDriver {
   // Called for every packet received, before it is checked
   std::function<void(const std::vector<uint32_t>&)> on_packet;
 
-  // Link recovery on the host side. Pending expectations and the partial
-  // response are dropped, and so are unsent words unless keep_unsent is set.
+  // Link recovery on the host side. Pending expectations, the partial
+  // response and a begun packet are dropped, and so are unsent words unless
+  // keep_unsent is set.
   void link_lost(bool keep_unsent = false);
   void sync();
 
@@ -83,4 +92,5 @@ class HostDriver {
   Failures&               failures_;
   std::deque<Expectation> expected_;
   std::vector<uint32_t>   partial_;
+  std::vector<uint32_t>   rest_;
 };
