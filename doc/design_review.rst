@@ -209,7 +209,8 @@ its make target and its case names.
      - high
      - A box retires only when no window slot holds a word of it and every
        issued word has returned.
-     - make model (gather model). The testbench case is not yet written
+     - make model (gather model). make lane-test:
+       retire_with_word_in_window
    * - M2
      - A pose was in a lane when the link was lost, and the link came back up
        before it finished. Its result followed the SYNC response and answered
@@ -225,7 +226,7 @@ its make target and its case names.
      - high
      - The host completes a packet that it has begun before it pauses for
        anything else.
-     - make model (link model). The testbench case is not yet written
+     - make model (link model). make tb: core_reset_mid_map_brick
    * - T1
      - A status snapshot held for eight SDRAM cycles lasts exactly three core
        cycles, so a core that loads it on a synchronized toggle can take the
