@@ -9,8 +9,8 @@ FAULTS = {
     # Odd slices take the even slice's row values
     "slice-step": (
         "vcc_lane_span.sv",
-        "pair_value[1][j][b] <= base[j][b] + 24'($signed(slice_step[j][{base_first, 1'b1}]));",
-        "pair_value[1][j][b] <= base[j][b] + 24'($signed(slice_step[j][{base_first, 1'b0}]));",
+        "pair_value[w][j][b] <= base[j][b] + 24'($signed(slice_step[j][{base_first, 1'(w)}]));",
+        "pair_value[w][j][b] <= base[j][b] + 24'($signed(slice_step[j][{base_first, 1'b0}]));",
     ),
     # The upper half of a node is dropped at its last brick
     "node-range": (
