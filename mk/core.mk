@@ -28,7 +28,7 @@ CORE_TB_RTL     := $(RTL_PKG) rtl/wrap/asic/vcc_sram_1r1w.sv \
 CORE_TB_STUBS   := tb/core/lane_stub.sv tb/core/memory_stubs.sv
 CORE_TB_HEADERS := tb/core/core_requests.svh
 CORE_TB_CLOCKS   = rtl/wrap/$(1)/vcc_clock_div.sv rtl/wrap/$(1)/vcc_clock_gate.sv
-CORE_TB_BUILD    = verilator --binary --timing -j 1 -Itb/core --top-module $(2) -o $(2) \
+CORE_TB_BUILD    = verilator --binary --timing -j 4 -Itb/core --top-module $(2) -o $(2) \
                    -Mdir $(CORE_BUILD)/$(1)/$(2) $(call CORE_TB_CLOCKS,$(1)) $(CORE_TB_RTL) \
                    $(CORE_TB_STUBS) tb/core/$(2).sv
 

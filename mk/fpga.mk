@@ -73,7 +73,7 @@ $(FPGA_BUILD)/floorplan.log: $(FPGA_BUILD)/floorplan.sha
 # ---------------------------------------------------------------------------
 # Place and route
 # ---------------------------------------------------------------------------
-# One directory per seed, so fpga-seeds can run two of them side by side
+# One directory per seed, so fpga-seeds can run them side by side
 fpga-pnr: $(FPGA_BUILD)/seed-$(FPGA_SEED)/crossings.txt
 
 # Pattern stamps and routed results would otherwise count as intermediate
@@ -109,9 +109,10 @@ $(FPGA_BUILD)/seed-%/crossings.txt: $(FPGA_BUILD)/seed-%/crossings.sha
 	python3 tools/crossing_check.py $(@D) > $@.tmp || { cat $@.tmp; mv $@.tmp $@; rm $<; exit 1; }
 	mv $@.tmp $@
 
-# Every seed is reported, so a failing one does not stop the others
+# Every seed is reported, so a failing one does not stop the others. nextpnr
+# uses one core, so the four seeds run side by side.
 fpga-seeds: $(FPGA_BUILD)/$(FPGA_TOP).json
-	-$(MAKE) -k -j2 $(foreach seed,$(FPGA_SEEDS),$(FPGA_BUILD)/seed-$(seed)/crossings.txt)
+	-$(MAKE) -k -j4 $(foreach seed,$(FPGA_SEEDS),$(FPGA_BUILD)/seed-$(seed)/crossings.txt)
 	python3 tools/pnr_summary.py $(foreach seed,$(FPGA_SEEDS),$(FPGA_BUILD)/seed-$(seed))
 
 # ---------------------------------------------------------------------------
