@@ -79,6 +79,23 @@ exactly this line changed.
 The same change in the decoder itself would speed up every Verilator run of
 the core.
 
+## Rerun with the trace unit
+
+`make rate-run` was run again on commit c77b8a9, whose scheduler reads the
+pose sequence number from the slot memory (one more word for box 0 of every
+pose) for the trace unit's sequence trigger and pose marks. The run took 11
+minutes 51 seconds on a machine shared with four place-and-route runs.
+
+| Workload          | Before (45c62af) | After (c77b8a9) | Lane cycles a box |
+|-------------------|------------------|-----------------|-------------------|
+| Axis-aligned      | 101,214          | 101,210         | 247.0             |
+| Random rotation   | 59,659           | 59,658          | 419.1             |
+| Worst orientation | 69,813           | 69,871          | 358.0             |
+| Worst box         | 51,760           | 51,760          | 483.0             |
+
+The extra word costs one cycle per pose, well below one part in a thousand
+of the rate, and every response was again checked against the model.
+
 ## Checks and what was not run
 
 `make rate-smoke` runs 200 poses of each workload against the same bar of
