@@ -132,19 +132,19 @@ write address and the dropped count return to zero, and records are written
 from address 0 upward. The first record of a capture is that of the cycle in
 which the arm takes effect. When bits 0 and 1 are set in one write, the arm
 acts and the stop is ignored. TRACE_POST_COUNT is taken when the trigger
-fires, so a later write changes only the next capture. An armed capture wraps from address 2^24 - 1 to 0 and
-overwrites its oldest records, and TRACE_STATUS reports that it has wrapped.
+fires, so a later write changes only the next capture. An armed capture
+wraps from address 2^24 - 1 to 0 and overwrites its oldest records, and
+TRACE_STATUS reports that it has wrapped.
 
 After the trigger record, exactly TRACE_POST_COUNT further records are
 formed, and capture stops when all of them have reached the SDRAM or been
 dropped. TRACE_TRIGGER_ADDR then holds the address of the trigger record, or
 of the first record written after it where the trigger record was dropped,
-and its bit 30 is set in the latter case.
-The post-trigger count is 24 bits wide, so the trigger record is never
-overwritten. A write of TRACE_CONTROL with bit 1 set stops capture at once in
-the armed or triggered state, and the records formed before it are still
-written. TRACE_STATUS keeps reporting armed or triggered until capture has
-stopped. A write that sets bits 0 and 1 together arms capture.
+and its bit 30 is set in the latter case. The post-trigger count is 24 bits
+wide, so the trigger record is never overwritten. A write of TRACE_CONTROL
+with bit 1 set stops capture at once in the armed or triggered state, and
+the records formed before it are still written. TRACE_STATUS keeps reporting
+armed or triggered until capture has stopped.
 
 When capture has stopped, TRACE_WRITE_ADDR holds the address that the next
 record would take. If capture has wrapped, the oldest record is at that
