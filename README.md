@@ -205,7 +205,10 @@ with its reason.
     path is the pop from the capture FIFO into the controller's request
     queue, which waits on the same cycle's command decision, seven LUTs
     with 5.6 ns of routing (runs/2026-12-21-full-pnr-trace.md). Out of
-    context the same logic reaches 185 to 190 MHz. The host clock also fell
+    context the same logic reaches 185 to 190 MHz. A change that took the
+    pop off that decision moved the worst path to the row compare of the
+    next request and raised the least margin only to 0.21 ns on three
+    seeds, so it was not merged (runs/2026-12-21-sdram-ooc.md, step 10). The host clock also fell
     from 122 to 133 MHz before the trace unit to 111 to 122 MHz, in the
     bridge's packet parser, as the larger netlist moved its placement.
 18. Keeping a wire in the gather decoder holds that net but not the logic

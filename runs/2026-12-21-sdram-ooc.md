@@ -81,12 +81,43 @@ On seeds 3 and 4 it is the FIFO pop into the request queue's enable, four
 LUTs with 4.1 ns of routing in 5.4 ns. The crossing arcs into the synchronizers are
 1.1 to 1.3 ns.
 
+## Step 10, not merged: the pop from registers only
+
+On the full device (runs/2026-12-21-full-pnr-trace.md, a04f1f0) the SDRAM
+clock kept only 0.05 ns on seed 4. On every seed the worst path ran from the
+command decision through `head_issue` and `queue_pop` into the clock
+enables of the two queue places and the head register, 57 flops each, seven
+LUTs with 5.6 ns of routing. A change made `head_issue` a flop, decided a
+cycle early from the next values of the flags it reads, and loaded each
+queue place whenever it was free, so that the pop was one LUT of registers.
+The testbench (`make tb`, 390 runs) passed, and a copy of the controller
+that kept the old queue beside the new one and compared them every cycle
+reported no difference in the same runs.
+
+Out of context the enables then arrived at 3.0 to 3.4 ns instead of 4.2 to
+5.1 ns, but seed 1 fell from 186.25 to 180.96 MHz, because the 13-bit row
+compare of the request in place 0 now fed the early flag, six LUTs into one
+flop. The full device was placed and routed with it on four seeds side by
+side, with the following SDRAM-clock results in MHz.
+
+| Seed | a04f1f0 | With step 10 |
+|---|---|---|
+| 1 | 135.72 | 137.10 (row compare into the early flag, 7.29 ns) |
+| 2 | 151.47 | 149.37 |
+| 3 | 161.26 | still routing after 36 minutes, not finished |
+| 4 | 134.28 | 144.20 |
+
+The core clock on the same seeds fell to 58.77 to 61.95 MHz from 63.88 to
+66.01 MHz as the placement moved. The least SDRAM margin rose only from
+0.05 to 0.21 ns, because the path moved to the row compare rather than going
+away, so the change was not merged. The next step is to compare a request's
+row with the open rows when it enters the queue, so that neither the pop nor
+the early flag waits on that compare.
+
 ## Not checked
 
 The run places the pin registers in the fabric, so the paths into the I/O
 cells, the CKE and CS_N reset net and the read capture of the interface
-budget (specification, section 8.9) are not timed here. The full device has
-not been placed and routed with the trace unit, so README item 17 (the SDRAM
-pin reset as the worst SDRAM-clock path) is expected to be gone but is not
-shown. The bridge testbench (`make fpga-tb`, 9 of 9) passed after the FIFO
+budget (specification, section 8.9) are not timed here. The full device with
+the trace unit is recorded in runs/2026-12-21-full-pnr-trace.md. The bridge testbench (`make fpga-tb`, 9 of 9) passed after the FIFO
 changes.
