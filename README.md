@@ -76,9 +76,8 @@ their inputs changes, not their dates.
 
 ## Status
 
-`make test` on a clean clone of commit e89d36d, run as CI runs it with an
-empty HOME, ended with `3951 passed, 0 failed` in 17 minutes 5 seconds, on
-a machine shared with other runs. The figures below name the run record and
+`make test` on a clean clone of commit 07ed1b8, run as CI runs it with an
+empty HOME, ended with `3951 passed, 0 failed` in 14 minutes 39 seconds. The figures below name the run record and
 the commit that produced them.
 
 | Requirement | State | Figure | Run and commit |
