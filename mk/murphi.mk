@@ -2,12 +2,13 @@
 # murphi.mk: protocol models checked with rumur
 # ----------------------------------------------------------------------------
 
-MODEL_DIR   = $(BUILD)/model
-RUMUR       = rumur
-RUMUR_FLAGS = --threads 2 --deadlock-detection stuck --pack-state off --colour off
-PLANT_FLAGS = --threads 1 --deadlock-detection stuck --pack-state off --colour off
-MODEL_CC    = cc -O2 -mcx16
-MODEL_LIMIT = 300
+MODEL_DIR    = $(BUILD)/model
+RUMUR        = rumur
+RUMUR_CHECKS = --deadlock-detection stuck --pack-state off --colour off
+RUMUR_FLAGS  = --threads 2 $(RUMUR_CHECKS)
+PLANT_FLAGS  = --threads 1 $(RUMUR_CHECKS)
+MODEL_CC     = cc -O2 -mcx16
+MODEL_LIMIT  = 300
 
 .PHONY: model
 model: rumur-present $(MODEL_DIR)/link $(MODEL_DIR)/gather $(MODEL_DIR)/trace \
