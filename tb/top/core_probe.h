@@ -57,7 +57,8 @@ class TraceBuffer {
   static constexpr uint32_t kRecords = 1u << 24;
 
   TraceBuffer();
-  void take(uint64_t entry);
+  // A record entry stores the given record at the write address
+  void take(uint64_t entry, uint32_t record);
   void reset_state();
   void forget();
   bool record(uint32_t address, uint32_t* value) const;
@@ -77,6 +78,15 @@ class TraceBuffer {
     bool     known[kPage];
   };
   std::vector<std::unique_ptr<Page>> pages_;
+};
+
+// Record of one core cycle as the crossbar and lanes show it
+struct CrossbarSample {
+  uint64_t cycle      = ~0ull;
+  uint32_t record     = 0;
+  bool     first_box  = false;
+  uint32_t sequence   = 0;
+  bool     marks      = false;
 };
 
 struct TraceProbe {
@@ -110,7 +120,24 @@ struct TraceProbe {
   std::vector<std::pair<uint64_t, uint64_t>> read_commands;   // cycle, command
   uint64_t records_received   = 0;
 
+  // Records against the crossbar and lanes two cycles before their offer
+  CrossbarSample crossbar[8];
+  uint64_t records_compared   = 0;
+  uint64_t records_differing  = 0;
+  uint64_t crossbar_cycles    = 0;
+  uint64_t codes_compared[8]  = {};
+  uint64_t states_compared[4] = {};
+
+  // Capture FIFO: places filled as its write side sees them, and in fact
+  uint64_t fifo_cycles        = 0;
+  int      fifo_peak_seen     = 0;
+  int      fifo_peak          = 0;
+  uint64_t fifo_full_offers   = 0;
+
   TraceBuffer buffer;
+
+  // The record that the entry offered in the given core cycle must carry
+  bool expected_record(uint64_t cycle, uint32_t* record) const;
 
   void error(const std::string& text);
   // trace_up at some cycle of [from, to]

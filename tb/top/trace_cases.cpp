@@ -423,9 +423,19 @@ Capture check_stopped(Context& ctx, int source, bool post_check, uint32_t post_c
                   ", one cycle after the core output rising at " + std::to_string(rises.empty() ? 0 : rises.back()) +
                   " expected");
   }
+  // The records also came from the crossbar and lanes of their cycles
+  ctx.check(trace_probe.records_compared >= capture.records && capture.records > 0,
+            std::to_string(trace_probe.records_compared) + " records compared with the crossbar, " +
+                std::to_string(capture.records) + " offered");
   ctx.note(std::to_string(capture.records) + " records offered, " + std::to_string(trace_probe.refused_records) +
            " refused, write address " + std::to_string(buffer.write_address) + ", trigger at " +
-           std::to_string(buffer.trigger_address));
+           std::to_string(buffer.trigger_address) + ", " + std::to_string(trace_probe.records_compared) +
+           " records of the case compared with the crossbar");
+  std::string tally = "bank codes 0 to 5:";
+  for (int code = 0; code < 6; ++code) tally += " " + std::to_string(trace_probe.codes_compared[code]);
+  tally += ", lane states 0 to 3:";
+  for (int state = 0; state < 4; ++state) tally += " " + std::to_string(trace_probe.states_compared[state]);
+  ctx.note(tally);
   return capture;
 }
 

@@ -70,7 +70,7 @@ bool TraceBuffer::record(uint32_t address, uint32_t* value) const {
   return true;
 }
 
-void TraceBuffer::take(uint64_t entry) {
+void TraceBuffer::take(uint64_t entry, uint32_t record) {
   bool trigger = entry & kEntryTrigger;
   if (entry & kEntryRecord) {
     std::unique_ptr<Page>& page = pages_[write_address / kPage];
@@ -78,7 +78,7 @@ void TraceBuffer::take(uint64_t entry) {
       page.reset(new Page);
       std::fill(page->known, page->known + kPage, false);
     }
-    page->data[write_address % kPage]  = static_cast<uint32_t>(entry);
+    page->data[write_address % kPage]  = record;
     page->known[write_address % kPage] = true;
     if (trigger) {
       trigger_address = write_address;
@@ -165,8 +165,10 @@ void tb_trace_edge(svBit trigger_in, svBit trigger_out, svBit trace_up, svBit ca
   }
   if (!trace_up && capture_valid && capture_ready) probe.error("capture entry taken while trace_up is low");
 
-  // Capture stream
-  uint64_t entry = static_cast<uint64_t>(capture_entry);
+  // Capture stream. The buffer holds the records rebuilt from the crossbar,
+  // so that readback is compared with them rather than with the entries.
+  uint64_t entry    = static_cast<uint64_t>(capture_entry);
+  uint32_t expected = static_cast<uint32_t>(entry);
   if (capture_valid && rst_n) {
     CaptureOffer offer{cycle, entry, static_cast<bool>(capture_ready)};
     bool         record = entry & kEntryRecord;
@@ -194,6 +196,22 @@ void tb_trace_edge(svBit trigger_in, svBit trigger_out, svBit trace_up, svBit ca
       std::string fault = record_fault(static_cast<uint32_t>(entry), probe.pose_marks);
       if (!fault.empty()) probe.error("record " + hex(entry) + ": " + fault);
       if (!offer.taken) ++probe.refused_records;
+
+      if (!probe.expected_record(cycle, &expected)) {
+        probe.error("record " + hex(entry) + " offered with no crossbar sample of core cycle " +
+                    std::to_string(cycle - 2));
+      } else {
+        ++probe.records_compared;
+        if ((expected & 7) != 7) {
+          for (int bank = 0; bank < 8; ++bank) ++probe.codes_compared[expected >> (3 * bank) & 7];
+          for (int lane = 0; lane < 4; ++lane) ++probe.states_compared[expected >> (24 + 2 * lane) & 3];
+        }
+        if (expected != static_cast<uint32_t>(entry)) {
+          ++probe.records_differing;
+          probe.error("record " + hex(entry) + " offered, the crossbar and lanes of core cycle " +
+                      std::to_string(cycle - 2) + " give " + hex(expected));
+        }
+      }
     } else if (!is_end(entry)) {
       probe.error("marker " + hex(entry) + " neither start nor end");
     }
@@ -206,7 +224,7 @@ void tb_trace_edge(svBit trigger_in, svBit trigger_out, svBit trace_up, svBit ca
     }
 
     if (probe.capturing && probe.offers.size() < probe.offers_limit) probe.offers.push_back(offer);
-    if (offer.taken) probe.buffer.take(entry);
+    if (offer.taken) probe.buffer.take(entry, expected);
     if (is_end(entry) && offer.taken) {
       probe.capturing = false;
       ++probe.ends;
@@ -254,4 +272,92 @@ void tb_trace_edge(svBit trigger_in, svBit trigger_out, svBit trace_up, svBit ca
     probe.read_commands.emplace_back(cycle, static_cast<uint64_t>(read_command));
   }
   if (record_valid && record_ready) ++probe.records_received;
+}
+
+// ----------------------------------------------------------------------------
+// Crossbar and lanes
+// ----------------------------------------------------------------------------
+
+bool TraceProbe::expected_record(uint64_t cycle, uint32_t* record) const {
+  if (cycle < 2) return false;
+  const CrossbarSample& grant_cycle = crossbar[(cycle - 2) % 8];
+  const CrossbarSample& form_cycle  = crossbar[(cycle - 1) % 8];
+  if (grant_cycle.cycle != cycle - 2 || form_cycle.cycle != cycle - 1) return false;
+
+  // The marks bit acts in the cycle in which the record is formed
+  if (grant_cycle.first_box && form_cycle.marks)
+    *record = grant_cycle.sequence << 8 | 7;
+  else
+    *record = grant_cycle.record;
+  return true;
+}
+
+void tb_crossbar_edge(int bank_request, int bank_grant, int lane_offer, int lane_grant, char lane_idle,
+                      char lane_first_box, int scheduler_sequence, svBit marks_enabled) {
+  TraceProbe&    probe   = trace_probe;
+  const uint64_t cycle   = core_probe.cycles;
+  const uint32_t request = static_cast<uint32_t>(bank_request);
+  const uint32_t grant   = static_cast<uint32_t>(bank_grant);
+  const uint32_t offer   = static_cast<uint32_t>(lane_offer);
+  const uint32_t granted = static_cast<uint32_t>(lane_grant);
+  ++probe.crossbar_cycles;
+
+  // Bank codes from each bank's own requests
+  uint32_t record     = 0;
+  uint32_t lane_wins  = 0;
+  bool     consistent = true;
+  for (int bank = 0; bank < 8; ++bank) {
+    uint32_t requests = request >> (4 * bank) & 15;
+    uint32_t grants   = grant >> (4 * bank) & 15;
+    int      count    = __builtin_popcount(requests);
+    uint32_t code     = count == 0 ? 0 : count == 1 ? __builtin_ctz(requests) + 1 : 5;
+    record |= code << (3 * bank);
+    if ((grants & ~requests) || __builtin_popcount(grants) != (count ? 1 : 0)) consistent = false;
+    for (int lane = 0; lane < 4; ++lane) {
+      if ((requests >> lane & 1) != (offer >> (8 * lane + bank) & 1)) consistent = false;
+      if ((grants >> lane & 1) != (granted >> (8 * lane + bank) & 1)) consistent = false;
+      lane_wins |= (grants >> lane & 1) << (8 * lane + bank);
+    }
+  }
+
+  // Lane states from each lane's own offers and the banks' grants
+  for (int lane = 0; lane < 4; ++lane) {
+    uint32_t offers = offer >> (8 * lane) & 0xFF;
+    uint32_t wins   = lane_wins >> (8 * lane) & 0xFF;
+    uint32_t state  = (lane_idle >> lane & 1) ? 0 : offers == 0 ? 1 : (offers & wins) ? 2 : 3;
+    record |= state << (24 + 2 * lane);
+  }
+
+  if (!consistent && core_probe.rst_n && cycle > 1)
+    probe.error("crossbar grants " + hex(grant) + " for requests " + hex(request) + ", lanes offer " +
+                hex(offer) + " and see grants " + hex(granted));
+
+  CrossbarSample& sample = probe.crossbar[cycle % 8];
+  sample.cycle     = cycle;
+  sample.record    = record;
+  sample.first_box = lane_first_box != 0;
+  sample.sequence  = static_cast<uint32_t>(scheduler_sequence) & 0xFFFFFF;
+  sample.marks     = marks_enabled;
+}
+
+// ----------------------------------------------------------------------------
+// Capture FIFO
+// ----------------------------------------------------------------------------
+
+void tb_capture_fifo_edge(svBit running, int write_pointer, int read_gray_seen, int read_pointer, svBit full,
+                          svBit offered) {
+  TraceProbe& probe = trace_probe;
+  if (!running) return;
+
+  uint32_t read_seen = 0;
+  for (uint32_t gray = static_cast<uint32_t>(read_gray_seen); gray; gray >>= 1) read_seen ^= gray;
+  int seen = static_cast<int>((static_cast<uint32_t>(write_pointer) - read_seen) & 1023);
+  int fill = static_cast<int>((static_cast<uint32_t>(write_pointer) - static_cast<uint32_t>(read_pointer)) & 1023);
+  if (seen > 512 || fill > 512) probe.error("capture FIFO holds " + std::to_string(fill) + " entries, " +
+                                            std::to_string(seen) + " as its write side sees them");
+
+  ++probe.fifo_cycles;
+  probe.fifo_peak_seen = std::max(probe.fifo_peak_seen, seen);
+  probe.fifo_peak      = std::max(probe.fifo_peak, fill);
+  if (full && offered) ++probe.fifo_full_offers;
 }
