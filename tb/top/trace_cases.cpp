@@ -430,7 +430,8 @@ Capture check_stopped(Context& ctx, int source, bool post_check, uint32_t post_c
   ctx.note(std::to_string(capture.records) + " records offered, " + std::to_string(trace_probe.refused_records) +
            " refused, write address " + std::to_string(buffer.write_address) + ", trigger at " +
            std::to_string(buffer.trigger_address) + ", " + std::to_string(trace_probe.records_compared) +
-           " records of the case compared with the crossbar");
+           " records of the case compared with the crossbar, capture FIFO at most " +
+           std::to_string(trace_probe.fifo_peak) + " places");
   std::string tally = "bank codes 0 to 5:";
   for (int code = 0; code < 6; ++code) tally += " " + std::to_string(trace_probe.codes_compared[code]);
   tally += ", lane states 0 to 3:";
@@ -975,6 +976,8 @@ void case_trace_wrap_full(Context& ctx) {
   Workload work;
   start_with_trace(ctx, work);
   trace_probe.offers_limit = 4096;
+  uint64_t refreshes = ctx.harness().sdram.refreshes;
+  uint64_t writes    = ctx.harness().sdram.write_commands;
   arm(ctx, 0, 0);
 
   // 2^24 records at one a core cycle, and some more
@@ -992,6 +995,25 @@ void case_trace_wrap_full(Context& ctx) {
   ctx.check(status.wrapped && trace_probe.buffer.wrapped, "TRACE_STATUS does not show the wrap");
   uint32_t write_address = read_register(ctx, kTraceWriteAddr);
   ctx.check(write_address == trace_probe.buffer.write_address, "TRACE_WRITE_ADDR " + std::to_string(write_address));
+
+  // One record every core cycle reached the SDRAM with refresh running
+  const TraceProbe& probe   = trace_probe;
+  uint32_t          dropped = read_register(ctx, kTraceDropped);
+  refreshes = ctx.harness().sdram.refreshes - refreshes;
+  writes    = ctx.harness().sdram.write_commands - writes;
+  ctx.check(dropped == 0, "TRACE_DROPPED " + std::to_string(dropped) + " at the stop of a full wrap");
+  ctx.check(probe.refused_records == 0 && probe.marker_wait_cycles == 0 && probe.gaps == 0,
+            std::to_string(probe.refused_records) + " records refused, " + std::to_string(probe.marker_wait_cycles) +
+                " cycles of start marker wait and " + std::to_string(probe.gaps) + " cycles without a record");
+  ctx.check(probe.buffer.records > TraceBuffer::kRecords, std::to_string(probe.buffer.records) + " records written");
+  ctx.check(refreshes > 0, "no refresh during the capture");
+  ctx.check(probe.fifo_cycles > 0, "capture FIFO probe never sampled");
+  ctx.check(probe.fifo_full_offers == 0, "capture FIFO full in " + std::to_string(probe.fifo_full_offers) +
+                                             " cycles with an entry offered");
+  ctx.note(std::to_string(probe.buffer.records) + " records in " + std::to_string(writes) + " SDRAM writes, " +
+           std::to_string(refreshes) + " refreshes during the capture, TRACE_DROPPED " + std::to_string(dropped) +
+           ", capture FIFO at most " + std::to_string(probe.fifo_peak) + " of 512 places (" +
+           std::to_string(probe.fifo_peak_seen) + " as its write side sees them)");
 
   // Oldest records, and a read across the end of the buffer
   read_back(ctx, trace_probe.buffer.write_address, 512);
