@@ -1422,6 +1422,53 @@ module tb_trace;
     finish_test("SDRAM reset in a capture", baseline);
   endtask
 
+  // TRACE_DROPPED stops at 2^32 - 1. Drops alone would take 2^32 core
+  // cycles to get there, more than four hours of this bench, so the count is
+  // forced to just below its limit while every record is being refused, and
+  // released at once. One drop a cycle is taken past the limit, then two in
+  // one cycle from one below it: a refused record as trace_up falls.
+  bit saw_double_drop = 0;
+
+  always @(posedge clk)
+    if (rst_n && dut.u_trace_capture.drops == 2'd2)
+      saw_double_drop = 1;
+
+  task automatic test_dropped_saturation();
+    int    baseline = errors;
+    word_t value;
+    ready_mode = 0;
+    set_trigger(0, 0, 0, 0);
+    arm(0);
+    idle(40);
+    ready_mode = 3;
+    idle(10);
+    @(negedge clk);
+    force dut.u_trace_capture.dropped = 32'hFFFF_FFF0;
+    @(negedge clk);
+    release dut.u_trace_capture.dropped;
+    idle(40);
+    reg_expect(TRACE_DROPPED, 32'hFFFF_FFFF, "one drop a cycle past the limit");
+
+    saw_double_drop = 0;
+    @(negedge clk);
+    force dut.u_trace_capture.dropped = 32'hFFFF_FFFE;
+    #1 release dut.u_trace_capture.dropped;
+    trace_up = 1'b0;
+    sdram_forget(0);
+    idle(5);
+    check(saw_double_drop, "no cycle with two drops as trace_up fell");
+    reg_expect(TRACE_DROPPED, 32'hFFFF_FFFF, "two drops in one cycle from the limit minus one");
+    trace_up = 1'b1;
+    idle(20);
+
+    ready_mode = 0;
+    arm(0);
+    reg_expect(TRACE_DROPPED, 0, "arm after a saturated count");
+    write_control(STOP);
+    wait_stopped(value);
+    finish_test("TRACE_DROPPED saturates", baseline);
+  endtask
+
   // A capture past the end of the buffer, stopped by bit 1
   task automatic test_wrap();
     int    baseline = errors;
@@ -1931,6 +1978,7 @@ module tb_trace;
     test_read_cut();
     test_read_link_loss();
     test_sdram_reset_capture();
+    test_dropped_saturation();
     test_core_reset();
 
     test_drain_sdram_reset();

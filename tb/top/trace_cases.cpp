@@ -618,6 +618,116 @@ void case_trace_pin(Context& ctx) {
   read_around_trigger(ctx);
 }
 
+// A pin pulse of the given width, starting the given time after a core
+// edge, with the core edges that sampled it high and the trigger_in pulses
+// that followed
+struct PinPulse {
+  uint64_t first_edge = 0;
+  uint64_t high_edges = 0;
+  size_t   seen       = 0;
+  uint64_t seen_cycle = 0;
+};
+
+PinPulse pin_pulse(Context& ctx, double after_edge_ns, double width_ns) {
+  Harness& harness = ctx.harness();
+  uint64_t edge    = core_probe.cycles;
+  harness.run_until([edge] { return core_probe.cycles > edge; }, 100);
+  harness.run_ns(after_edge_ns);
+
+  PinPulse pulse;
+  size_t   before  = trace_probe.trigger_in_cycles.size();
+  pulse.first_edge = core_probe.cycles + 1;
+  harness.set_trigger(true);
+  harness.run_ns(width_ns);
+  harness.set_trigger(false);
+  pulse.high_edges = core_probe.cycles + 1 - pulse.first_edge;
+
+  // Synchronizer and edge detector, then the low level held
+  harness.run_ns(10 * harness.core_period_ns());
+  pulse.seen = trace_probe.trigger_in_cycles.size() - before;
+  if (pulse.seen) pulse.seen_cycle = trace_probe.trigger_in_cycles[before];
+  return pulse;
+}
+
+std::string describe_pulse(const PinPulse& pulse, double width_ns) {
+  char text[96];
+  std::snprintf(text, sizeof text, "pin pulse of %.1f ns sampled high by %llu core edges, seen %zu times", width_ns,
+                static_cast<unsigned long long>(pulse.high_edges), pulse.seen);
+  return text;
+}
+
+// A pulse shorter than two core cycles is seen at most once. In a two-state
+// simulation the synchronizer is never metastable, so a pulse is seen
+// exactly when a core edge samples it high, two to three cycles later.
+bool check_short_pulse(Context& ctx, const PinPulse& pulse, double width_ns) {
+  std::string what = describe_pulse(pulse, width_ns);
+  ctx.check(pulse.seen == (pulse.high_edges ? 1u : 0u), what);
+  if (pulse.seen == 1) {
+    uint64_t delay = pulse.seen_cycle - pulse.first_edge;
+    ctx.check(delay == 2, "trigger_in pulse " + std::to_string(delay) +
+                              " core edges after the first edge that sampled the pin, expected 2");
+  }
+  return pulse.seen == 1;
+}
+
+void case_trace_pin_short(Context& ctx) {
+  Workload work;
+  start_with_trace(ctx, work);
+  double   period     = ctx.harness().core_period_ns();
+  uint32_t post_count = random_between(ctx, 64, 1500);
+  arm(ctx, kEnablePin, post_count);
+  send_poses(ctx, work, 4);
+  ctx.harness().run_ns(random_between(ctx, 2000, 6000));
+
+  // Pulses between two core edges are never seen and capture stays armed
+  std::uniform_real_distribution<double> fraction(0.0, 1.0);
+  int unseen = 0;
+  for (int index = 0; index < 4; ++index) {
+    double   width = 1 + 0.5 * period * fraction(ctx.random);
+    PinPulse pulse = pin_pulse(ctx, 0.1 * period, width);
+    check_short_pulse(ctx, pulse, width);
+    unseen += pulse.seen == 0;
+  }
+  ctx.check(unseen > 0, "no pulse fell between two core edges");
+  Status status = read_status(ctx);
+  ctx.check(status.state == kArmed && !trace_probe.trigger_out,
+            "pulses that no core edge sampled changed the state to " + std::to_string(status.state));
+
+  // One pulse that an edge samples: shorter than a cycle across an edge, or
+  // between one and two cycles long, which one or two edges sample
+  bool     across = random_between(ctx, 0, 1);
+  PinPulse firing;
+  for (int attempt = 0; attempt < 4 && firing.seen == 0; ++attempt) {
+    double width  = across ? 0.3 * period + 0.6 * period * fraction(ctx.random)
+                           : 1.05 * period + 0.9 * period * fraction(ctx.random);
+    double offset = across ? period - 0.2 * width : 0.1 * period;
+    firing        = pin_pulse(ctx, offset, width);
+    ctx.note(describe_pulse(firing, width));
+    check_short_pulse(ctx, firing, width);
+  }
+  if (firing.seen == 0) {
+    ctx.fail("no short pulse sampled by a core edge in four attempts");
+    return;
+  }
+  if (!wait_state(ctx, kStopped, 2000)) return;
+  Capture capture = check_stopped(ctx, kSourcePin, true, post_count);
+  if (capture.triggered) {
+    uint64_t offered = trace_probe.offers[capture.trigger].cycle;
+    ctx.check(offered == firing.seen_cycle + 2, "trigger record offered " +
+                                                    std::to_string(static_cast<int64_t>(offered - firing.seen_cycle)) +
+                                                    " cycles after the trigger_in pulse, expected 2");
+  }
+
+  // A later short pulse is seen but ignored
+  uint32_t trigger_address = read_register(ctx, kTraceTriggerAddr);
+  PinPulse late            = pin_pulse(ctx, 0.9 * period, 0.3 * period);
+  check_short_pulse(ctx, late, 0.3 * period);
+  status = read_status(ctx);
+  ctx.check(status.state == kStopped && status.source == kSourcePin, "a later short pulse changed TRACE_STATUS");
+  ctx.check(read_register(ctx, kTraceTriggerAddr) == trigger_address, "a later short pulse moved TRACE_TRIGGER_ADDR");
+  read_around_trigger(ctx);
+}
+
 void case_trace_register(Context& ctx) {
   Workload work;
   start_with_trace(ctx, work);
@@ -1031,6 +1141,7 @@ std::vector<CaseInfo> trace_cases() {
       {"trace_pattern", "trace, pattern trigger", "ci", case_trace_pattern},
       {"trace_sequence", "trace, sequence trigger and marks", "ci", case_trace_sequence},
       {"trace_pin", "trace, pin trigger", "ci", case_trace_pin},
+      {"trace_pin_short", "trace, pin pulses shorter than two cycles", "ci", case_trace_pin_short},
       {"trace_register", "trace, register trigger, read across the end", "ci", case_trace_register},
       {"trace_stop_rearm", "trace, stop, re-arm, reads while armed", "ci", case_trace_stop_rearm},
       {"trace_read_early", "trace, reads before and after initialization", "ci", case_trace_read_early},
