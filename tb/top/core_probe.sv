@@ -2,9 +2,11 @@
 // core_probe.sv: core port monitor bound into vcc_core
 // ----------------------------------------------------------------------------
 
-module tb_core_probe
-  import vcc_pkg::*;
-(
+// Sizes given here, because a netlist build has no vcc_pkg
+module tb_core_probe #(
+  parameter int LANES = 4,
+  parameter int BANKS = 8
+) (
   input logic        clk,
   input logic        rst_n,
   input logic        req_valid,
