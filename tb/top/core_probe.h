@@ -123,8 +123,6 @@ struct TraceProbe {
   // Records against the crossbar and lanes two cycles before their offer
   CrossbarSample crossbar[8];
   uint64_t records_compared   = 0;
-  uint64_t records_differing  = 0;
-  uint64_t crossbar_cycles    = 0;
   uint64_t codes_compared[8]  = {};
   uint64_t states_compared[4] = {};
 

@@ -207,7 +207,6 @@ void tb_trace_edge(svBit trigger_in, svBit trigger_out, svBit trace_up, svBit ca
           for (int lane = 0; lane < 4; ++lane) ++probe.states_compared[expected >> (24 + 2 * lane) & 3];
         }
         if (expected != static_cast<uint32_t>(entry)) {
-          ++probe.records_differing;
           probe.error("record " + hex(entry) + " offered, the crossbar and lanes of core cycle " +
                       std::to_string(cycle - 2) + " give " + hex(expected));
         }
@@ -300,7 +299,6 @@ void tb_crossbar_edge(int bank_request, int bank_grant, int lane_offer, int lane
   const uint32_t grant   = static_cast<uint32_t>(bank_grant);
   const uint32_t offer   = static_cast<uint32_t>(lane_offer);
   const uint32_t granted = static_cast<uint32_t>(lane_grant);
-  ++probe.crossbar_cycles;
 
   // Bank codes from each bank's own requests
   uint32_t record     = 0;
