@@ -15,6 +15,7 @@ below.
 | trace_wrap_full (make tb-long) | wrap and readback checked, drops not read | TRACE_DROPPED 0, capture FIFO at most 6 of 512 places |
 | make core-test, trace bench | 35 cases passed on seeds 1 to 5, both wrapper sets | 36 cases passed, TRACE_DROPPED saturation among them |
 | Pin pulse shorter than two core cycles | not tested | trace_pin_short on seeds 1 to 10 |
+| make tb-coverage, whole RTL | 96.51% (2,215 of 2,295 lines) | 96.51%, unchanged |
 
 ## 1. Records against the crossbar and lanes
 
@@ -76,25 +77,27 @@ edges and can read up to three places low.
 PASS trace_wrap_full (trace, full wrap of the buffer) seed 1, 336407 us simulated in 396.0 s
 ```
 
-| Figure | Value |
-|---|---|
-| Records written, one per core cycle | 16,799,390 (2^24 + 22,174) |
-| TRACE_DROPPED at the stop | 0 |
-| Refreshes during the capture | 46,665, one per 7.2 us |
-| Capture FIFO, highest fill seen by the write side | 6 of 512 places |
-| Capture FIFO, highest exact fill at a core edge | 4 of 512 places |
-| make tb-long, three cases side by side | 6 min 37 s |
+The case was also run alone on seed 2, whose clocks have other offsets.
+The following table gives both seeds.
+
+| Figure | Seed 1 | Seed 2 |
+|---|---|---|
+| Records written, one per core cycle | 16,799,390 | 16,800,692 |
+| TRACE_DROPPED at the stop | 0 | 0 |
+| Refreshes during the capture | 46,665 | 46,669 |
+| Capture FIFO, highest fill seen by the write side | 6 of 512 places | 6 of 512 places |
+| Capture FIFO, highest exact fill at a core edge | 4 of 512 places | 4 of 512 places |
+| Run time | 396 s, in make tb-long (6 min 37 s) | 455 s |
 
 This is the 200 MB/s of specification section 8.4 (32 bits every 20 ns
 core cycle), and it is met in simulation. The FIFO keeps 506 of its 512
 places free, so the SDRAM side writes each record within a few SDRAM cycles
 of its arrival even across refresh and row changes. The SDRAM chip model
-checks the -7 grade figures given in known issue 19, not a named part.
+checks the usual figures of a -7 grade part, not those of a named part.
 
 The check was seen to fail on a planted fault. In a copy of commit 36a5a79,
 which has the same checks, the capture FIFO was popped only on every third
-SDRAM cycle (44.4 million
-records/s, below the 50 million a capture forms):
+SDRAM cycle (44.4 million records/s, below the 50 million a capture forms):
 
 ```
 check failed: TRACE_DROPPED 2052618 at the stop of a full wrap
