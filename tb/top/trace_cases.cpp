@@ -658,7 +658,8 @@ std::string describe_pulse(const PinPulse& pulse, double width_ns) {
 
 // A pulse shorter than two core cycles is seen at most once. In a two-state
 // simulation the synchronizer is never metastable, so a pulse is seen
-// exactly when a core edge samples it high, two to three cycles later.
+// exactly when a core edge samples it high, and trigger_in follows two
+// edges after the first such edge.
 bool check_short_pulse(Context& ctx, const PinPulse& pulse, double width_ns) {
   std::string what = describe_pulse(pulse, width_ns);
   ctx.check(pulse.seen == (pulse.high_edges ? 1u : 0u), what);

@@ -6,7 +6,8 @@ from the capture's input. The full-wrap capture of make tb-long checks the
 drop count and the capture FIFO's fill at the stop, and two edge cases of
 specification section 8 have cases of their own. All runs used Verilator
 5.046 on commit b6ba66c, except the planted faults, whose copies are named
-below.
+below. make tb passed again (400 of 400) at 3e4f4eb, after two unread
+counters were removed from the probe.
 
 | Check | Before | After |
 |---|---|---|
@@ -15,7 +16,7 @@ below.
 | trace_wrap_full (make tb-long) | wrap and readback checked, drops not read | TRACE_DROPPED 0, capture FIFO at most 6 of 512 places |
 | make core-test, trace bench | 35 cases passed on seeds 1 to 5, both wrapper sets | 36 cases passed, TRACE_DROPPED saturation among them |
 | Pin pulse shorter than two core cycles | not tested | trace_pin_short on seeds 1 to 10 |
-| make tb-coverage, whole RTL | 96.51% (2,215 of 2,295 lines) | 96.51%, unchanged |
+| make tb-coverage, whole RTL | 96.51% (2,215 of 2,295 lines) at 588f235 | 96.51%, unchanged |
 
 ## 1. Records against the crossbar and lanes
 
