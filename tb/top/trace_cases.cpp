@@ -423,9 +423,20 @@ Capture check_stopped(Context& ctx, int source, bool post_check, uint32_t post_c
                   ", one cycle after the core output rising at " + std::to_string(rises.empty() ? 0 : rises.back()) +
                   " expected");
   }
+  // The records also came from the crossbar and lanes of their cycles
+  ctx.check(trace_probe.records_compared >= capture.records && capture.records > 0,
+            std::to_string(trace_probe.records_compared) + " records compared with the crossbar, " +
+                std::to_string(capture.records) + " offered");
   ctx.note(std::to_string(capture.records) + " records offered, " + std::to_string(trace_probe.refused_records) +
            " refused, write address " + std::to_string(buffer.write_address) + ", trigger at " +
-           std::to_string(buffer.trigger_address));
+           std::to_string(buffer.trigger_address) + ", " + std::to_string(trace_probe.records_compared) +
+           " records of the case compared with the crossbar, capture FIFO at most " +
+           std::to_string(trace_probe.fifo_peak) + " places");
+  std::string tally = "bank codes 0 to 5:";
+  for (int code = 0; code < 6; ++code) tally += " " + std::to_string(trace_probe.codes_compared[code]);
+  tally += ", lane states 0 to 3:";
+  for (int state = 0; state < 4; ++state) tally += " " + std::to_string(trace_probe.states_compared[state]);
+  ctx.note(tally);
   return capture;
 }
 
@@ -604,6 +615,117 @@ void case_trace_pin(Context& ctx) {
   Status status = read_status(ctx);
   ctx.check(status.state == kStopped && status.source == kSourcePin, "second pin edge changed TRACE_STATUS");
   ctx.check(read_register(ctx, kTraceTriggerAddr) == trigger_address, "second pin edge moved TRACE_TRIGGER_ADDR");
+  read_around_trigger(ctx);
+}
+
+// A pin pulse of the given width, starting the given time after a core
+// edge, with the core edges that sampled it high and the trigger_in pulses
+// that followed
+struct PinPulse {
+  uint64_t first_edge = 0;
+  uint64_t high_edges = 0;
+  size_t   seen       = 0;
+  uint64_t seen_cycle = 0;
+};
+
+PinPulse pin_pulse(Context& ctx, double after_edge_ns, double width_ns) {
+  Harness& harness = ctx.harness();
+  uint64_t edge    = core_probe.cycles;
+  harness.run_until([edge] { return core_probe.cycles > edge; }, 100);
+  harness.run_ns(after_edge_ns);
+
+  PinPulse pulse;
+  size_t   before  = trace_probe.trigger_in_cycles.size();
+  pulse.first_edge = core_probe.cycles + 1;
+  harness.set_trigger(true);
+  harness.run_ns(width_ns);
+  harness.set_trigger(false);
+  pulse.high_edges = core_probe.cycles + 1 - pulse.first_edge;
+
+  // Synchronizer and edge detector, then the low level held
+  harness.run_ns(10 * harness.core_period_ns());
+  pulse.seen = trace_probe.trigger_in_cycles.size() - before;
+  if (pulse.seen) pulse.seen_cycle = trace_probe.trigger_in_cycles[before];
+  return pulse;
+}
+
+std::string describe_pulse(const PinPulse& pulse, double width_ns) {
+  char text[96];
+  std::snprintf(text, sizeof text, "pin pulse of %.1f ns sampled high by %llu core edges, seen %zu times", width_ns,
+                static_cast<unsigned long long>(pulse.high_edges), pulse.seen);
+  return text;
+}
+
+// A pulse shorter than two core cycles is seen at most once. In a two-state
+// simulation the synchronizer is never metastable, so a pulse is seen
+// exactly when a core edge samples it high, and trigger_in follows two
+// edges after the first such edge.
+bool check_short_pulse(Context& ctx, const PinPulse& pulse, double width_ns) {
+  std::string what = describe_pulse(pulse, width_ns);
+  ctx.check(pulse.seen == (pulse.high_edges ? 1u : 0u), what);
+  if (pulse.seen == 1) {
+    uint64_t delay = pulse.seen_cycle - pulse.first_edge;
+    ctx.check(delay == 2, "trigger_in pulse " + std::to_string(delay) +
+                              " core edges after the first edge that sampled the pin, expected 2");
+  }
+  return pulse.seen == 1;
+}
+
+void case_trace_pin_short(Context& ctx) {
+  Workload work;
+  start_with_trace(ctx, work);
+  double   period     = ctx.harness().core_period_ns();
+  uint32_t post_count = random_between(ctx, 64, 1500);
+  arm(ctx, kEnablePin, post_count);
+  send_poses(ctx, work, 4);
+  ctx.harness().run_ns(random_between(ctx, 2000, 6000));
+
+  // Pulses between two core edges are never seen and capture stays armed
+  std::uniform_real_distribution<double> fraction(0.0, 1.0);
+  int unseen = 0;
+  for (int index = 0; index < 4; ++index) {
+    double   width = 1 + 0.5 * period * fraction(ctx.random);
+    PinPulse pulse = pin_pulse(ctx, 0.1 * period, width);
+    check_short_pulse(ctx, pulse, width);
+    unseen += pulse.seen == 0;
+  }
+  ctx.check(unseen > 0, "no pulse fell between two core edges");
+  Status status = read_status(ctx);
+  ctx.check(status.state == kArmed && !trace_probe.trigger_out,
+            "pulses that no core edge sampled changed the state to " + std::to_string(status.state));
+
+  // One pulse that an edge samples: shorter than a cycle across an edge, or
+  // between one and two cycles long, which one or two edges sample
+  bool     across = random_between(ctx, 0, 1);
+  PinPulse firing;
+  for (int attempt = 0; attempt < 4 && firing.seen == 0; ++attempt) {
+    double width  = across ? 0.3 * period + 0.6 * period * fraction(ctx.random)
+                           : 1.05 * period + 0.9 * period * fraction(ctx.random);
+    double offset = across ? period - 0.2 * width : 0.1 * period;
+    firing        = pin_pulse(ctx, offset, width);
+    ctx.note(describe_pulse(firing, width));
+    check_short_pulse(ctx, firing, width);
+  }
+  if (firing.seen == 0) {
+    ctx.fail("no short pulse sampled by a core edge in four attempts");
+    return;
+  }
+  if (!wait_state(ctx, kStopped, 2000)) return;
+  Capture capture = check_stopped(ctx, kSourcePin, true, post_count);
+  if (capture.triggered) {
+    uint64_t offered = trace_probe.offers[capture.trigger].cycle;
+    ctx.check(offered == firing.seen_cycle + 2, "trigger record offered " +
+                                                    std::to_string(static_cast<int64_t>(offered - firing.seen_cycle)) +
+                                                    " cycles after the trigger_in pulse, expected 2");
+  }
+
+  // A later short pulse is seen but ignored
+  uint32_t trigger_address = read_register(ctx, kTraceTriggerAddr);
+  PinPulse late            = pin_pulse(ctx, 0.9 * period, 0.3 * period);
+  check_short_pulse(ctx, late, 0.3 * period);
+  status = read_status(ctx);
+  ctx.check(status.state == kStopped && status.source == kSourcePin, "a later short pulse changed TRACE_STATUS");
+  ctx.check(read_register(ctx, kTraceTriggerAddr) == trigger_address, "a later short pulse moved TRACE_TRIGGER_ADDR");
   read_around_trigger(ctx);
 }
 
@@ -965,6 +1087,8 @@ void case_trace_wrap_full(Context& ctx) {
   Workload work;
   start_with_trace(ctx, work);
   trace_probe.offers_limit = 4096;
+  uint64_t refreshes = ctx.harness().sdram.refreshes;
+  uint64_t writes    = ctx.harness().sdram.write_commands;
   arm(ctx, 0, 0);
 
   // 2^24 records at one a core cycle, and some more
@@ -983,6 +1107,25 @@ void case_trace_wrap_full(Context& ctx) {
   uint32_t write_address = read_register(ctx, kTraceWriteAddr);
   ctx.check(write_address == trace_probe.buffer.write_address, "TRACE_WRITE_ADDR " + std::to_string(write_address));
 
+  // One record every core cycle reached the SDRAM with refresh running
+  const TraceProbe& probe   = trace_probe;
+  uint32_t          dropped = read_register(ctx, kTraceDropped);
+  refreshes = ctx.harness().sdram.refreshes - refreshes;
+  writes    = ctx.harness().sdram.write_commands - writes;
+  ctx.check(dropped == 0, "TRACE_DROPPED " + std::to_string(dropped) + " at the stop of a full wrap");
+  ctx.check(probe.refused_records == 0 && probe.marker_wait_cycles == 0 && probe.gaps == 0,
+            std::to_string(probe.refused_records) + " records refused, " + std::to_string(probe.marker_wait_cycles) +
+                " cycles of start marker wait and " + std::to_string(probe.gaps) + " cycles without a record");
+  ctx.check(probe.buffer.records > TraceBuffer::kRecords, std::to_string(probe.buffer.records) + " records written");
+  ctx.check(refreshes > 0, "no refresh during the capture");
+  ctx.check(probe.fifo_cycles > 0, "capture FIFO probe never sampled");
+  ctx.check(probe.fifo_full_offers == 0, "capture FIFO full in " + std::to_string(probe.fifo_full_offers) +
+                                             " cycles with an entry offered");
+  ctx.note(std::to_string(probe.buffer.records) + " records in " + std::to_string(writes) + " SDRAM writes, " +
+           std::to_string(refreshes) + " refreshes during the capture, TRACE_DROPPED " + std::to_string(dropped) +
+           ", capture FIFO at most " + std::to_string(probe.fifo_peak) + " of 512 places (" +
+           std::to_string(probe.fifo_peak_seen) + " as its write side sees them)");
+
   // Oldest records, and a read across the end of the buffer
   read_back(ctx, trace_probe.buffer.write_address, 512);
   read_back(ctx, TraceBuffer::kRecords - 300, 600);
@@ -999,6 +1142,7 @@ std::vector<CaseInfo> trace_cases() {
       {"trace_pattern", "trace, pattern trigger", "ci", case_trace_pattern},
       {"trace_sequence", "trace, sequence trigger and marks", "ci", case_trace_sequence},
       {"trace_pin", "trace, pin trigger", "ci", case_trace_pin},
+      {"trace_pin_short", "trace, pin pulses shorter than two cycles", "ci", case_trace_pin_short},
       {"trace_register", "trace, register trigger, read across the end", "ci", case_trace_register},
       {"trace_stop_rearm", "trace, stop, re-arm, reads while armed", "ci", case_trace_stop_rearm},
       {"trace_read_early", "trace, reads before and after initialization", "ci", case_trace_read_early},
