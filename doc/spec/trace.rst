@@ -103,7 +103,9 @@ of the sequence number. When several enabled sources are seen in the trigger
 cycle, TRACE_STATUS reports every one of them. The trigger input passes through a
 two-flop synchronizer in the core clock and an edge detector, so its edge is
 seen two to three core cycles after it reaches the pin. The input must hold
-each level for at least two core cycles (40 ns) to be seen. The register
+each level for at least two core cycles (40 ns) to be seen. A shorter
+pulse may be missed. A pulse is seen at most once, and a pulse that is seen
+fires the trigger as a longer one would. The register
 source takes effect in the core cycle in which the write reaches the core
 clock. The core decides the trigger in the cycle after the trigger record's
 cycle t, and drives trigger_out high from cycle t + 2, the cycle in which the
