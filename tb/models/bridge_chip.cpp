@@ -22,9 +22,17 @@ void BridgeChip::purge() {
   tx_buffer_.clear();
 }
 
+// The specification resets the chip to empty it, so the model takes RESET_N as
+// clearing the receive FIFO as well. Until then the rest of a packet cut by a
+// link loss stays in the buffer, because the chip does not see the loss.
 void BridgeChip::reset_pin(bool low) {
   if (!low) return;
-  if (!in_reset) ++resets;
+  if (!in_reset) {
+    ++resets;
+    rx_at_reset.assign(rx_buffer_.begin(), rx_buffer_.end());
+    read_at_reset     = words_read;
+    received_at_reset = words_received;
+  }
   in_reset    = true;
   reset_left_ = config_.reset_hold;
   purge();
@@ -95,6 +103,7 @@ void BridgeChip::edge(const Inputs& in) {
       rx_buffer_.size() < config_.rx_capacity) {
     rx_buffer_.push_back(host_to_chip.front());
     host_to_chip.pop_front();
+    ++words_received;
   }
   if (service_step(tx_service_) && host_reads && !tx_buffer_.empty()) {
     chip_to_host.push_back(tx_buffer_.front());

@@ -44,7 +44,8 @@ class BridgeChip {
   // Rising edge of CLK
   void edge(const Inputs& in);
 
-  // RESET_N acts at once, with or without a clock
+  // RESET_N acts at once, with or without a clock. It empties both buffers
+  // but not the host's pipe.
   void reset_pin(bool low);
 
   // Chip outputs after the last edge
@@ -52,7 +53,8 @@ class BridgeChip {
   bool     txe_n() const { return txe_n_; }
   uint32_t read_data() const;
 
-  // Host side
+  // Host side. host_to_chip is the host's USB pipe, whose words keep arriving
+  // after a chip reset until the host itself drops them.
   std::deque<uint32_t> host_to_chip;
   std::deque<uint32_t> chip_to_host;
   bool                 host_reads   = true;
@@ -65,6 +67,7 @@ class BridgeChip {
 
   // Counters
   uint64_t words_read      = 0;
+  uint64_t words_received  = 0;
   uint64_t words_written   = 0;
   uint64_t words_lost      = 0;
   uint64_t words_purged    = 0;
@@ -74,6 +77,11 @@ class BridgeChip {
   uint64_t rxf_toggles     = 0;
   bool     in_reset        = false;
   std::vector<std::string> violations;
+
+  // Receive buffer and counters as the last reset found them
+  std::vector<uint32_t> rx_at_reset;
+  uint64_t              read_at_reset     = 0;
+  uint64_t              received_at_reset = 0;
 
  private:
   struct Service {
