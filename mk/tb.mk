@@ -46,6 +46,7 @@ $(TB_TOP_BIN): $(TB_DEPS)
 	  $(TB_DUT) tb/top/core_probe.sv tb/top/tb_top.sv \
 	  $(CURDIR)/tb/top/tb_main.cpp $(CURDIR)/tb/top/harness.cpp $(CURDIR)/tb/top/host_driver.cpp \
 	  $(CURDIR)/tb/top/scenario.cpp $(CURDIR)/tb/top/cases.cpp \
+	  $(CURDIR)/tb/top/link_cases.cpp \
 	  $(CURDIR)/tb/top/trace_cases.cpp $(CURDIR)/tb/top/trace_probe.cpp $(TB_MODELS_SRC) $(TB_MODEL_SRC)
 
 tb: tb-build
