@@ -121,6 +121,14 @@ queued result. The host-domain reset is released when the host clock has run
 for 1,024 cycles without a gap, and link_up is asserted once both sides of
 the FIFOs are out of reset.
 
+Until the reset the chip keeps the rest of a packet cut by the loss in its
+receive buffer, because it does not see the loss. The reset is assumed to
+empty both of its buffers, which has not been checked on the chip. Words that
+the host had already passed to its USB pipe are not emptied with them. They
+can reach the chip after the reset, ahead of the host's sync run, and may be
+any words of the interrupted stream, including headers of every opcode and
+runs of 0xFFFFFFFF.
+
 After every release of the host domain, at power-up as well as after a loss,
 the parser discards its input until it has seen a sync run of at least 96
 words of 0xFFFFFFFF followed by a SYNC header (0x7F000000). The longest
