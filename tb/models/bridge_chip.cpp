@@ -30,7 +30,6 @@ void BridgeChip::reset_pin(bool low) {
   if (!in_reset) {
     ++resets;
     rx_at_reset.assign(rx_buffer_.begin(), rx_buffer_.end());
-    read_at_reset     = words_read;
     received_at_reset = words_received;
   }
   in_reset    = true;

@@ -78,9 +78,8 @@ class BridgeChip {
   bool     in_reset        = false;
   std::vector<std::string> violations;
 
-  // Receive buffer and counters as the last reset found them
+  // Receive buffer and words received when RESET_N last fell
   std::vector<uint32_t> rx_at_reset;
-  uint64_t              read_at_reset     = 0;
   uint64_t              received_at_reset = 0;
 
  private:
