@@ -546,18 +546,16 @@ void case_s3_drain_sync(Context& ctx) {
   for (int sequence = 0; sequence < 60; ++sequence)
     ctx.pose(kMapA, sequence, random_boxes(ctx, frame, 28, 36));
   uint64_t taken = 0;
-  size_t   left  = 0;
   bool     lost  = ctx.harness().run_until(
       [&] {
         taken = chip.words_read - start;
-        left  = chip.rx_level();
         return chip.resets > resets;
       },
       1000000);
   ctx.check(lost, "no link loss within 1 ms with results blocked");
   if (!lost) return;
   ctx.note("drain timeout after " + std::to_string(taken) + " pose words, " +
-           std::to_string(taken % 82) + " into a packet, " + std::to_string(left) +
+           std::to_string(taken % 82) + " into a packet, " + std::to_string(chip.rx_at_reset.size()) +
            " words left in the chip");
   ctx.check(taken % 82 != 0, "the loss fell on a packet boundary, so no half packet was tested");
 

@@ -18,6 +18,9 @@ constexpr uint32_t kTracePattern   = 0x022;
 constexpr uint32_t kTracePostCount = 0x025;
 constexpr uint32_t kTraceLast      = 0x028;
 
+// Sync words that end a decoy pose
+constexpr int kTailRun = 21;
+
 using Registers = std::map<uint32_t, uint32_t>;
 
 // One packet of every opcode, as payload words that a parser out of step
@@ -45,7 +48,7 @@ std::vector<uint32_t> decoy_pose(uint32_t sequence) {
   for (uint32_t word : decoy_words()) words.push_back(word);
   words.resize(words.size() + 20, vcc::SYNC_WORD);
   words.push_back(header(vcc::OP_SYNC, 0, 0));
-  words.resize(82, vcc::SYNC_WORD);
+  words.resize(words.size() + kTailRun, vcc::SYNC_WORD);
   return words;
 }
 
@@ -111,6 +114,8 @@ void write_raw(Context& ctx, uint32_t address, uint32_t value) {
 // reset and before the host's sync run. They contain a header of every opcode
 // and a sync run one word short, followed by a SYNC header.
 void case_s3_old_words_after_reset(Context& ctx) {
+  // A receive buffer this small leaves the tail of the cut packet in the
+  // host's pipe on some seeds
   std::uniform_int_distribution<int> capacity(40, 200);
   ctx.config.chip.tx_capacity = 16;
   ctx.config.chip.rx_capacity = capacity(ctx.random);
@@ -146,8 +151,10 @@ void case_s3_old_words_after_reset(Context& ctx) {
       batch.push_back(header(vcc::OP_MAP_NODES, 0, static_cast<uint16_t>(1 + count)));
       batch.resize(batch.size() + 1 + count, 0);
     }
+
+    // Idle fill that makes a run one short of SYNC_RUN, then a SYNC request
     if (sequence >= 32 && sequence % 4 == 0) {
-      batch.resize(batch.size() + vcc::SYNC_RUN - 1 - 21, vcc::SYNC_WORD);
+      batch.resize(batch.size() + vcc::SYNC_RUN - 1 - kTailRun, vcc::SYNC_WORD);
       packet_start.push_back(batch.size());
       batch.push_back(header(vcc::OP_SYNC, 0, 0));
     }
@@ -183,9 +190,9 @@ void case_s3_old_words_after_reset(Context& ctx) {
             "chip's receive buffer at the reset is not the batch from the cut on");
   std::vector<uint32_t> late(batch.begin() + std::min(batch.size(), cut + held), batch.end());
   ctx.note("link lost " + std::to_string(into) + " words into packet " +
-           std::to_string(packet - packet_start.begin()) + " (" + opcode_name(batch[*packet] >> 24) + "), " + std::to_string(std::min(rest, held)) +
-           " of its " + std::to_string(rest) + " remaining words in the chip, " +
-           std::to_string(late.size()) + " words left in the pipe");
+           std::to_string(packet - packet_start.begin()) + " (" + opcode_name(batch[*packet] >> 24) +
+           "), " + std::to_string(std::min(rest, held)) + " of its " + std::to_string(rest) +
+           " remaining words in the chip, " + std::to_string(late.size()) + " words left in the pipe");
 
   // The late words must hold a header of every opcode
   const uint32_t headers[] = {
@@ -219,7 +226,7 @@ void case_s3_old_words_after_reset(Context& ctx) {
   ctx.wait("SYNC after the loss", 500);
   ctx.check(chip.words_received - chip.received_at_reset >= late.size() + vcc::SYNC_RUN + 1,
             "the old words and the sync run did not all pass through the chip");
-  ctx.note(std::to_string(after_reset) + " old words in the chip after the reset when the sync run was sent");
+  ctx.note(std::to_string(after_reset) + " old words had reached the chip after its reset when the sync run was sent");
 
   // First read gets its own answer, and no register has moved
   uint32_t timeout = ctx.read(vcc::REG_PACKET_TIMEOUT);
@@ -237,11 +244,13 @@ void case_s3_old_words_after_reset(Context& ctx) {
       case vcc::REG_RESULTS_WRITTEN:
       case vcc::REG_RESULTS_DROPPED:
       case vcc::REG_PACKETS_DROPPED:
-        ctx.check(now >= value, "register " + hex(address) + " fell from " + hex(value) + " to " + hex(now));
+        ctx.check(now >= value,
+                  "register " + hex(address) + " fell from " + hex(value) + " to " + hex(now));
         break;
       case vcc::REG_STATUS:
         // Bits 31:24 count the poses queued at the time
-        ctx.check((now & 0x00FFFFFF) == (value & 0x00FFFFFF), "STATUS went from " + hex(value) + " to " + hex(now));
+        ctx.check((now & 0x00FFFFFF) == (value & 0x00FFFFFF),
+                  "STATUS went from " + hex(value) + " to " + hex(now));
         break;
       default:
         ctx.check(now == value, "register " + hex(address) + " went from " + hex(value) + " to " + hex(now));
@@ -310,7 +319,14 @@ void case_m3_brick_after_core_reset(Context& ctx) {
 
   // Responses are taken as they come, so that the brick's answer is seen on
   // the side of the reset's end at which it arrived
-  auto run_polling = [&](double ns) { ctx.harness().run_until([&] { host.poll(); return false; }, ns); };
+  auto run_polling = [&](double ns) {
+    ctx.harness().run_until(
+        [&] {
+          host.poll();
+          return false;
+        },
+        ns);
+  };
   ctx.harness().reset_domain("core", true);
   run_polling(500);
   host.send_raw(std::vector<uint32_t>(brick.begin() + cut, brick.begin() + split));
@@ -327,7 +343,8 @@ void case_m3_brick_after_core_reset(Context& ctx) {
       10000);
   ctx.check(ended, "core reset did not end");
   run_polling(std::uniform_real_distribution<double>(200, 3000)(ctx.random));
-  ctx.check(chip.host_to_chip.empty() && chip.rx_level() == 0, "words of the brick still unread after the reset");
+  ctx.check(chip.host_to_chip.empty() && chip.rx_level() == 0,
+            "words of the brick still unread after the reset");
   uint64_t accepted_after = core_probe.accepts;
   host.send_raw(std::vector<uint32_t>(brick.begin() + split, brick.end()));
   ctx.note("brick cut after " + std::to_string(cut) + " words, " + std::to_string(split - cut) +
