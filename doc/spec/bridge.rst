@@ -134,8 +134,11 @@ the parser discards its input until it has seen a sync run of at least 96
 words of 0xFFFFFFFF followed by a SYNC header (0x7F000000). The longest
 legal packet has 81 payload words and 0xFF is not an opcode, so no packet can
 contain a sync run. The response to that SYNC, one header word with status
-OK, is the first word that the bridge sends. Outside a resynchronization a
-sync run is idle fill followed by an ordinary SYNC request.
+OK, is the first word that the bridge sends. Outside a resynchronization
+the host sends no run of 96 or more words of 0xFFFFFFFF. A longer run of old
+words still in the pipe at a loss would otherwise end the discard early and
+let the rest of the interrupted stream be carried out. A shorter run is idle
+fill, and a SYNC request outside a resynchronization is answered in order.
 
 7.7 Resending after a link loss
 -------------------------------

@@ -108,4 +108,5 @@ The rules below settle the cases where requests meet.
 * Index fields are taken modulo their width (11 bits for a brick, 13 for a
   node).
 * A header word of 0xFFFFFFFF is idle fill. The parser drops it wherever a
-  header is expected, so a sync run outside a link loss is harmless.
+  header is expected. Outside a resynchronization the host keeps such runs
+  shorter than 96 words (section 7.6).
