@@ -235,6 +235,20 @@ number mismatch). A pose never waits for a map, because the map data lie
 behind it in the stream. After a link loss, the host reloads the map that a
 pose was planned against before it resends the pose.
 
+The dispatcher takes the next header only after the map loader has given the
+status of a map packet, so a pose sent between the packets of a load is
+answered as map not valid, and a pose sent after a MAP_COMMIT with status OK
+is checked against the new map. A LOAD_BEGIN sent while a load is open
+starts the load again. The load counts return to zero, and words already
+written stay in the memories until they are written again.
+
+Map packets are written in stream order, so when two MAP_BRICK packets give
+the same brick index, or two MAP_NODES packets cover the same node, the later
+one holds. BRICKS_LOADED counts every complete MAP_BRICK packet and
+NODES_LOADED every node payload, repeated ones included, and MAP_COMMIT
+compares its counts with these. A MAP_BRICK cut short is answered BAD_PACKET
+and is not counted, but the slices that it completed stay written.
+
 5.4 Register accesses
 ---------------------
 
@@ -242,7 +256,12 @@ A register access is carried out when it is parsed, and the parser takes the
 next packet only once the access is done. Register accesses and map data
 packets are therefore carried out in stream order among themselves. A read of
 BRICKS_LOADED or NODES_LOADED counts every map packet before it, and a write
-of INJECT applies to the first word that the loader writes after it.
+of INJECT applies to the first word that the loader writes after it. The
+loader clears INJECT bit 31 in the half-rate cycle in which it writes the
+flipped word, before it can take the next map word and before any later
+register access is carried out. A second map word therefore never takes the
+same flip, a read of INJECT after the packet shows bit 31 clear, and a write
+of INJECT after the packet arms a new flip.
 
 Poses wait in the pose queue, so a register access that follows poses without
 a LOAD_BEGIN between them can be carried out before those poses are checked.
@@ -254,8 +273,15 @@ is carried out, to every wait in progress and to every later one. The
 responses of poses sent ahead of the write can be timed with either value, so
 that order is free.
 
+A REG_READ returns the value that the register held at the half-rate edge
+at which the access was carried out, whichever side last wrote it. The
+counters and status fields are updated by the core on edges of the same
+clock, so a read never shows a value partly updated.
+
 A counter that is cleared through CONTROL in the same cycle as an event that
-it counts reads zero afterwards, and the event is not counted. When several
+it counts reads zero afterwards, and the event is not counted. Likewise a
+failing read in the cycle in which BANK_LAST_FAIL or NODE_LAST_FAIL is
+cleared is counted nowhere and not kept. When several
 reads fail in one cycle, the counters add every one of them, BANK_LAST_FAIL
 keeps the lowest bank with an uncorrectable read, or else the lowest bank
 with a corrected read, and NODE_LAST_FAIL keeps an uncorrectable read ahead
@@ -272,10 +298,50 @@ TRACE_READ until the read has passed on its last record or been cut, so a
 TRACE_CONTROL write that follows a TRACE_READ in the stream takes effect
 after that read.
 
+A stop takes capture to the stopped state only once every record formed
+before it has been written to the SDRAM, and TRACE_STATUS shows armed or
+triggered until then. A TRACE_READ sent right after the stop can therefore
+be answered ABORTED, and the host waits for TRACE_STATUS to show stopped
+(3) before it reads. Capture writes the SDRAM only while armed or triggered,
+and a read is carried out only while capture is idle or stopped and holds
+every later request until its last record has been passed on, so a read and
+a capture write never meet on one buffer address.
+
+The TRACE_CONTROL bits act as follows when they meet capture in a given
+state. A write takes effect in the core cycle after the half-rate edge at
+which it is carried out, and the trigger bit acts only with bit 7 set in the
+same write or before it.
+
+========================  ==================================================
+Write                     Outcome
+========================  ==================================================
+arm (bit 0), trace_up     capture restarts in any state with the next
+high                      capture number, address 0 and TRACE_DROPPED 0
+arm, trace_up low         ignored, answered OK, TRACE_STATUS shows idle
+stop (bit 1) while idle   ignored
+or stopped
+trigger (bit 2) while     ignored, and not kept for a later arm
+idle, stopped,
+triggered or after a
+stop
+arm and stop              capture is armed, the stop is ignored
+arm and trigger           capture is armed and fires on its first record,
+                          which is written at address 0 unless it is dropped
+stop and trigger          capture stops without a trigger, because the stop
+                          makes the record before the trigger record the
+                          last one, and TRACE_TRIGGER_ADDR bit 31 stays clear
+bits 8:4                  the enables and pose marks change from that cycle,
+                          in the middle of a capture too
+========================  ==================================================
+
 When two trigger sources are seen in one cycle, the trigger fires once and
-TRACE_STATUS bits 7:4 show every source seen in that cycle. An arm and a
-stop in one write arm capture. A write of TRACE_POST_COUNT while triggered
-acts on the next capture.
+TRACE_STATUS bits 7:4 show every source seen in that cycle. A write of
+TRACE_POST_COUNT while triggered acts on the next capture. TRACE_PATTERN,
+TRACE_MASK and TRACE_SEQUENCE are compared from the cycle in which their
+write takes effect, also while armed. The pattern and the mask are written
+one at a time, so an armed capture with the pattern source enabled can fire
+on the new pattern with the old mask. To avoid this, the host writes them
+while capture is idle or stopped, or while the pattern source is disabled.
 
 5.6 Resets and link loss
 ------------------------
@@ -291,10 +357,14 @@ passing and discards its remaining words. A response that had wholly crossed
 into the host domain before the reset is sent unchanged, and a TRACE_READ
 response whose header has been sent is completed with filler words. Every other request in
 the list, and every request that arrives before the core side is out of
-reset, is answered with status IN_RESET in list order. The reset clears the
-map valid flag and the map number and closes any open load, so the host must
-load a map again before it resends its poses. An IN_RESET response is one
-word, except for TRACE_READ, whose response always has 1 + count words.
+reset, is answered with status IN_RESET in list order. The reset
+returns every register of section 4 to its reset value, counters and
+read-write registers included. It clears the map valid flag and the map
+number and closes any open load. The occupancy banks and the node store keep
+their words, but the host must load and commit a map again before it resends
+its poses, and it must write again every register that it had set. An
+IN_RESET response is one word, except for TRACE_READ, whose response always
+has 1 + count words.
 
 An SDRAM reset alone cuts a trace read in progress, and the core's response
 writer completes its response with filler words, under status ABORTED when
@@ -310,3 +380,16 @@ PACKETS_DROPPED. The core finishes the boxes in flight and discards their
 results. After reconnection the host resends every pose whose result it has
 not itself received, from the first, and discards a result whose sequence
 number it has already seen.
+
+A request whose response was lost in a link loss may or may not have been
+carried out. A register access is carried out when its packet was complete
+in the core and had been passed to the register bus by the cycle in which the
+core saw link_up low, and is dropped otherwise. The map words that reached the loader stay written, and
+an open load is closed with the map not valid. The host therefore reads back
+every register that it wrote after its last answered request, and reloads
+the map when a load was open.
+
+A core reset and a link loss can come in either order or together. Each
+takes its own course, and the order between them is free. Every answer still owed is lost either way, and the bridge first
+sends the SYNC response after the host's sync run. A reset through the reset
+pin resets every domain at once and brings the link up as after a loss.
