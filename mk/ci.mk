@@ -2,7 +2,7 @@
 # ci.mk: the regression that CI runs
 # ----------------------------------------------------------------------------
 
-CI_TARGETS ?= core-lint fpga-lint handoff-tables model-test lane-test gather-test core-test fpga-tb tb-sdram tb tb-lockstep tb-fourstate rate-smoke fpga-pack timing-probes mutants
+CI_TARGETS ?= core-lint fpga-lint handoff-tables interface-cases model-test lane-test gather-test core-test fpga-tb tb-sdram tb tb-lockstep tb-fourstate rate-smoke fpga-pack timing-probes mutants
 CI_PARALLEL ?= 6
 
 .PHONY: test lint
