@@ -102,6 +102,11 @@ module tb_trace_control;
     fire_toggle ^= fire;
   endtask
 
+  task automatic clear_log();
+    kinds.delete();
+    flags.delete();
+  endtask
+
   task automatic settle(int cycles);
     repeat (cycles) @(posedge clk);
   endtask
@@ -123,13 +128,19 @@ module tb_trace_control;
   // ==========================================================================
 
   initial begin
+    #100us;
+    $display("FAIL time limit");
+    $display("%0d passed, %0d failed", passed, failed + 1);
+    $finish;
+  end
+
+  initial begin
     settle(3);
     rst_n = 1'b1;
     settle(3);
 
     // Arm and trigger in one write fire on the first record
-    kinds.delete();
-    flags.delete();
+    clear_log();
     request(1, 0, 1);
     settle(10);
     check("arm_and_trigger",
@@ -140,8 +151,7 @@ module tb_trace_control;
     // Stop and trigger in one write stop without a trigger
     request(1, 0, 0);
     settle(5);
-    kinds.delete();
-    flags.delete();
+    clear_log();
     request(0, 1, 1);
     settle(8);
     check("stop_and_trigger",
@@ -153,8 +163,7 @@ module tb_trace_control;
     // A trigger with no capture forming is not kept for the next arm
     request(0, 0, 1);
     settle(20);
-    kinds.delete();
-    flags.delete();
+    clear_log();
     request(1, 0, 0);
     settle(8);
     check("trigger_not_kept",
@@ -162,7 +171,7 @@ module tb_trace_control;
           $sformatf("state %0d, fired %b", capture_state, fired));
 
     // Arm and stop in one write arm capture
-    kinds.delete();
+    clear_log();
     request(1, 1, 0);
     settle(8);
     check("arm_and_stop", capture_state == ARMED && count(START) == 1 && count(END) == 0,
@@ -172,7 +181,7 @@ module tb_trace_control;
     // An arm while the SDRAM side is in reset is dropped
     trace_up = 1'b0;
     settle(4);
-    kinds.delete();
+    clear_log();
     request(1, 0, 0);
     settle(4);
     trace_up = 1'b1;
