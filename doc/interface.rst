@@ -273,20 +273,19 @@ is carried out, to every wait in progress and to every later one. The
 responses of poses sent ahead of the write can be timed with either value, so
 that order is free.
 
-A REG_READ returns the value that the register held at the half-rate edge
-at which the access was carried out, whichever side last wrote it. The
-counters and status fields are updated by the core on edges of the same
-clock, so a read never shows a value partly updated.
+A REG_READ returns the value that the register held at the half-rate edge at
+which the access was carried out, whichever side last wrote it. The counters
+and status fields are updated by the core on edges of the same clock, so a
+read never shows a value partly updated.
 
 A counter that is cleared through CONTROL in the same cycle as an event that
 it counts reads zero afterwards, and the event is not counted. Likewise a
 failing read in the cycle in which BANK_LAST_FAIL or NODE_LAST_FAIL is
-cleared is counted nowhere and not kept. When several
-reads fail in one cycle, the counters add every one of them, BANK_LAST_FAIL
-keeps the lowest bank with an uncorrectable read, or else the lowest bank
-with a corrected read, and NODE_LAST_FAIL keeps an uncorrectable read ahead
-of a corrected one and port A ahead of port B. A write to a read-only
-register is ignored.
+cleared is counted nowhere and not kept. When several reads fail in one
+cycle, the counters add every one of them, BANK_LAST_FAIL keeps the lowest
+bank with an uncorrectable read, or else the lowest bank with a corrected
+read, and NODE_LAST_FAIL keeps an uncorrectable read ahead of a corrected one
+and port A ahead of port B. A write to a read-only register is ignored.
 
 5.5 Trace readback and capture
 ------------------------------
@@ -355,10 +354,10 @@ yet answered, with their response lengths. A core reset alone loses every
 answer that the core still owed. The bridge finishes the packet that it is
 passing and discards its remaining words. A response that had wholly crossed
 into the host domain before the reset is sent unchanged, and a TRACE_READ
-response whose header has been sent is completed with filler words. Every other request in
-the list, and every request that arrives before the core side is out of
-reset, is answered with status IN_RESET in list order. The reset
-returns every register of section 4 to its reset value, counters and
+response whose header has been sent is completed with filler words. Every
+other request in the list, and every request that arrives before the core
+side is out of reset, is answered with status IN_RESET in list order. The
+reset returns every register of section 4 to its reset value, counters and
 read-write registers included. It clears the map valid flag and the map
 number and closes any open load. The occupancy banks and the node store keep
 their words, but the host must load and commit a map again before it resends
@@ -368,9 +367,9 @@ has 1 + count words.
 
 An SDRAM reset alone cuts a trace read in progress, and the core's response
 writer completes its response with filler words, under status ABORTED when
-the header has not yet entered the core's output slice. The bridge does not see SDRAM resets and
-passes the response on unchanged. A TRACE_READ taken by the core during an
-SDRAM reset is answered with status IN_RESET.
+the header has not yet entered the core's output slice. The bridge does not
+see SDRAM resets and passes the response on unchanged. A TRACE_READ taken by
+the core during an SDRAM reset is answered with status IN_RESET.
 
 A link loss meets a response in progress when the host clock stops or a
 timeout expires while a response is being sent. The host domain is then
@@ -382,14 +381,15 @@ not itself received, from the first, and discards a result whose sequence
 number it has already seen.
 
 A request whose response was lost in a link loss may or may not have been
-carried out. A register access is carried out when its packet was complete
-in the core and had been passed to the register bus by the cycle in which the
-core saw link_up low, and is dropped otherwise. The map words that reached the loader stay written, and
-an open load is closed with the map not valid. The host therefore reads back
-every register that it wrote after its last answered request, and reloads
-the map when a load was open.
+carried out. A register access is carried out when its packet was complete in
+the core and had been passed to the register bus by the cycle in which the
+core saw link_up low, and is dropped otherwise. The map words that reached
+the loader stay written, and an open load is closed with the map not valid.
+The host therefore reads back every register that it wrote after its last
+answered request, and reloads the map when a load was open.
 
-A core reset and a link loss can come in either order or together. Each
-takes its own course, and the order between them is free. Every answer still owed is lost either way, and the bridge first
-sends the SYNC response after the host's sync run. A reset through the reset
-pin resets every domain at once and brings the link up as after a loss.
+A core reset and a link loss can come in either order or together. Each takes
+its own course, and the order between them is free. Every answer still owed
+is lost either way, and the bridge first sends the SYNC response after the
+host's sync run. A reset through the reset pin resets every domain at once
+and brings the link up as after a loss.
