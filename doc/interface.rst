@@ -371,6 +371,11 @@ the header has not yet entered the core's output slice. The bridge does not
 see SDRAM resets and passes the response on unchanged. A TRACE_READ taken by
 the core during an SDRAM reset is answered with status IN_RESET.
 
+An SDRAM reset during a capture returns capture to idle, and the records that
+it loses are dropped and counted as the specification gives (section 8.6). A
+core reset returns capture to idle with the other registers, and a link loss
+does not affect capture.
+
 A link loss meets a response in progress when the host clock stops or a
 timeout expires while a response is being sent. The host domain is then
 reset, so the response and every result held in the core are lost and counted
