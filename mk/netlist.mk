@@ -101,8 +101,8 @@ $(NET_TB): $(NET_SIM) tb/top/netlist_cells.sv $$(TB_DEPS)
 	  rtl/wrap/fpga/dp16kd_model.sv tb/top/netlist_cells.sv $(NET_SIM) tb/top/core_probe.sv tb/top/tb_top.sv \
 	  $(CURDIR)/tb/top/tb_main.cpp $(CURDIR)/tb/top/harness.cpp $(CURDIR)/tb/top/host_driver.cpp \
 	  $(CURDIR)/tb/top/scenario.cpp $(CURDIR)/tb/top/cases.cpp \
-	  $(CURDIR)/tb/top/trace_cases.cpp $(CURDIR)/tb/top/trace_probe.cpp $(TB_MODELS_SRC) $(TB_MODEL_SRC) \
-	  > $(NET_TB_BUILD)/build.log 2>&1 || { grep -E '%Error' $(NET_TB_BUILD)/build.log | head -20; tail -5 $(NET_TB_BUILD)/build.log; exit 1; }
+	  $(CURDIR)/tb/top/trace_cases.cpp $(CURDIR)/tb/top/trace_probe.cpp $(CURDIR)/tb/top/reset_cases.cpp \
+	  $(TB_MODELS_SRC) $(TB_MODEL_SRC) > $(NET_TB_BUILD)/build.log 2>&1 || { grep -E '%Error' $(NET_TB_BUILD)/build.log | head -20; tail -5 $(NET_TB_BUILD)/build.log; exit 1; }
 
 # The smoke case itself must pass, so a suite that lists no such case fails
 tb-netlist: netlist-tools $(NET_TB)

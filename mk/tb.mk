@@ -43,10 +43,11 @@ $(TB_TOP_BIN): $(TB_DEPS)
 	@mkdir -p $(TB_BUILD)/top
 	$(TB_VERILATOR) --trace-fst --top-module tb_top -Mdir $(TB_BUILD)/top -o Vtb_top \
 	  -CFLAGS "$(TB_CFLAGS)" rtl/lint.vlt $(ECP5_SIM) \
-	  $(TB_DUT) tb/top/core_probe.sv tb/top/tb_top.sv \
+	  $(TB_DUT) tb/top/core_probe.sv tb/top/reset_probe.sv tb/top/tb_top.sv \
 	  $(CURDIR)/tb/top/tb_main.cpp $(CURDIR)/tb/top/harness.cpp $(CURDIR)/tb/top/host_driver.cpp \
 	  $(CURDIR)/tb/top/scenario.cpp $(CURDIR)/tb/top/cases.cpp \
-	  $(CURDIR)/tb/top/trace_cases.cpp $(CURDIR)/tb/top/trace_probe.cpp $(TB_MODELS_SRC) $(TB_MODEL_SRC)
+	  $(CURDIR)/tb/top/trace_cases.cpp $(CURDIR)/tb/top/trace_probe.cpp $(CURDIR)/tb/top/reset_cases.cpp \
+	  $(TB_MODELS_SRC) $(TB_MODEL_SRC)
 
 tb: tb-build
 	python3 tb/top/run_cases.py --binary $(TB_TOP_BIN) --jobs $(TB_JOBS) --seed $(TB_CI_SEEDS) \

@@ -690,8 +690,10 @@ void case_s4_core_reset_reads(Context& ctx) {
   ctx.host().on_packet = [&](const std::vector<uint32_t>& packet) { in_reset += count_in_reset(packet); };
   const uint32_t addresses[3] = {vcc::REG_ID, vcc::REG_VERSION, vcc::REG_PACKET_TIMEOUT};
 
+  std::vector<uint32_t> before;
   for (int offset = 0; offset < 8; ++offset) {
     ctx.write(vcc::REG_PACKET_TIMEOUT, 40000 + offset);
+    if (offset == 0) before = prepare_core_reset(ctx);
     for (uint32_t address : addresses) {
       std::vector<uint32_t> packet = vcc::reg_read_packet(address);
       ctx.host().expect(either_state(ctx.checker(), packet, true));
@@ -701,6 +703,8 @@ void case_s4_core_reset_reads(Context& ctx) {
     core_reset_pulse(ctx, 2000);
     ctx.checker().reset();
     ctx.harness().run_ns(3000);
+    ctx.wait("reads across the core reset");
+    if (offset == 0) check_after_core_reset(ctx, before);
     ctx.read(vcc::REG_ID);
     ctx.read(vcc::REG_PACKET_TIMEOUT);
   }
@@ -714,6 +718,7 @@ void case_r7_core_reset_mid_packet(Context& ctx) {
   ctx.load(random_map(ctx.random, 3, 0.02, 30, 34), kMapA, frame);
   ctx.write(vcc::REG_PACKET_TIMEOUT, 40000);
   ctx.write(vcc::REG_DRAIN_TIMEOUT, 400000);
+  std::vector<uint32_t> before = prepare_core_reset(ctx);
 
   // Payload words that read as REG_WRITE PACKET_TIMEOUT 7 if taken as headers
   std::vector<uint32_t> pose = vcc::pose_packet(kMapA, 5, idle_boxes(frame));
@@ -744,6 +749,7 @@ void case_r7_core_reset_mid_packet(Context& ctx) {
   ctx.wait("requests across the core reset");
   ctx.note("first request word accepted " + std::to_string(core_probe.first_accept_after) +
            " core cycles after the reset ended");
+  check_after_core_reset(ctx, before);
 
   // Every register at its reset value
   for (uint32_t address = 0; address < vcc::REG_COUNT; ++address) ctx.host().send(vcc::reg_read_packet(address));
@@ -761,6 +767,7 @@ void case_core_reset_mid_map_brick(Context& ctx) {
   vcc::MapBuilder first   = random_map(ctx.random, 4, 0.02, 28, 36);
   vcc::MapBuilder second  = random_map(ctx.random, 4, 0.02, 28, 36);
   ctx.load(first, kMapA, frame);
+  std::vector<uint32_t> before = prepare_core_reset(ctx);
   HostDriver& host   = ctx.host();
   BridgeChip& chip   = ctx.harness().chip;
   uint64_t    resets = chip.resets;
@@ -823,6 +830,7 @@ void case_core_reset_mid_map_brick(Context& ctx) {
   ctx.harness().reset_domain("core", false);
   ctx.checker().reset();
   ctx.wait("access after the core reset");
+  check_after_core_reset(ctx, before);
   ctx.check(chip.resets == resets, "link dropped across the core reset");
   ctx.check(!brick_after_reset, "MAP_BRICK answered OK after an IN_RESET");
   ctx.note(std::to_string(in_reset) + " IN_RESET answers, " + std::to_string(in_reset_mid_packet) +
@@ -851,9 +859,11 @@ void domain_reset(Context& ctx, const std::string& domain) {
   vcc::MapBuilder builder = random_map(ctx.random, 4, 0.02, 28, 36);
   ctx.load(builder, kMapA, frame);
   ctx.write(vcc::REG_DRAIN_TIMEOUT, 123456);
+  bool                  core_side = domain == "core" || domain == "board";
+  std::vector<uint32_t> before;
+  if (core_side) before = prepare_core_reset(ctx);
 
   // Traffic in flight, every response allowed either state or IN_RESET
-  bool                 core_side = domain == "core" || domain == "board";
   std::vector<std::vector<uint32_t>> traffic;
   for (int sequence = 0; sequence < 12; ++sequence) {
     traffic.push_back(vcc::pose_packet(kMapA, sequence, random_boxes(ctx, frame, 28, 36)));
@@ -905,6 +915,7 @@ void domain_reset(Context& ctx, const std::string& domain) {
     ctx.harness().reset_domain(domain, false);
   }
   ctx.wait("traffic across the reset", 3000);
+  if (core_side) check_after_core_reset(ctx, before);
 
   // Normal service afterwards
   if (core_side) ctx.load(builder, kMapA, frame);
@@ -967,6 +978,7 @@ const std::vector<CaseInfo>& all_cases() {
       {"r1_clock_long", "R1, 20 ms", "long", case_r1_clock_long},
     };
     for (CaseInfo& info : trace_cases()) list.push_back(info);
+    for (CaseInfo& info : reset_cases()) list.push_back(info);
     return list;
   }();
   return cases;

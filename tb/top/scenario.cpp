@@ -306,4 +306,5 @@ void Context::finish() {
   if (memory.violation_count > memory.violations.size())
     check(false, std::to_string(memory.violation_count) + " SDRAM violations in all");
   for (const std::string& error : trace_probe.errors) check(false, "trace port: " + error);
+  for (const std::string& fault : reset_transfer_faults()) check(false, fault);
 }

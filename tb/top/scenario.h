@@ -132,6 +132,16 @@ struct CaseInfo {
 
 const std::vector<CaseInfo>& all_cases();
 std::vector<CaseInfo>        trace_cases();
+std::vector<CaseInfo>        reset_cases();
+
+// Register map around a core reset: writable registers are moved off their
+// reset values and read, and after the reset every register must read as
+// the reset leaves it
+std::vector<uint32_t> prepare_core_reset(Context& ctx);
+void                  check_after_core_reset(Context& ctx, const std::vector<uint32_t>& before);
+
+// Transfers that a port took while the logic behind it was in reset
+std::vector<std::string> reset_transfer_faults();
 
 // TRACE_READ answered IN_RESET or OK as trace_up stood while it could have
 // been taken, with records compared where the expected buffer knows them
