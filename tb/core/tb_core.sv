@@ -527,6 +527,64 @@ module tb_core;
     finish_test("link_loss_with_pose_in_lane", baseline);
   endtask
 
+  // A core reset alone with poses in the lanes, responses held and a packet
+  // half sent. The next header is held on the port from the release, so it
+  // is presented at the first edge at which req_ready is high.
+  task automatic test_core_reset_first_request();
+    int baseline = errors;
+    int edges    = 0;
+    logic [7:0][15:0] script = '0;
+    packet_t partial;
+    for (int box = 0; box < 8; box++)
+      script[box] = {8'd150, 8'h01};
+    load_map(8'd21, 32'h0000_0401);
+    reg_write(32'h004, 32'd40000);
+    wait_responses();
+    hold_mode = 1;
+    for (int index = 0; index < 4; index++)
+      pose(8'd21, 32'h7000 + index, script, pose_result(8'd21, script, 1'b1));
+    partial = pose_packet(8'd21, 32'h7100, script);
+    send_words(partial, 40);
+
+    // Reset
+    @(negedge clk);
+    rst_n = 1'b0;
+    expect_words.delete();
+    expect_last.delete();
+    hold_mode = 0;
+    repeat (7) begin
+      req_valid = 1'b1;
+      #1;
+      check(!req_ready, "request port ready in reset");
+      check(!rsp_valid, "response offered in reset");
+      @(negedge clk);
+    end
+
+    // Release with a SYNC waiting, and a register read behind it
+    req_data  = header(OP_SYNC, 0, 0);
+    req_first = 1'b1;
+    req_last  = 1'b1;
+    rst_n     = 1'b1;
+    #1;
+    while (!req_ready) begin
+      @(negedge clk);
+      #1;
+      edges++;
+    end
+    @(posedge clk);
+    $display("  SYNC taken at edge %0d after the release", edges + 1);
+    @(negedge clk);
+    req_valid = 1'b0;
+    req_first = 1'b0;
+    req_last  = 1'b0;
+    expect_packet('{header(OP_SYNC, ST_OK, 0)});
+    reg_read(32'h004, 32'd50000);
+    reg_read(32'h002, 32'h0001_0000);
+    reg_read(32'h010, 32'd0);
+    pose(8'd21, 32'h7200, script, invalid_result(8'd21, REASON_INVALID));
+    finish_test("core_reset_first_request", baseline);
+  endtask
+
   // ==========================================================================
   // Sequence
   // ==========================================================================
@@ -561,6 +619,7 @@ module tb_core;
     test_packet_timeout();
     test_drain_timeout();
     test_link_loss_with_pose_in_lane();
+    test_core_reset_first_request();
 
     if (trace_wrong) begin
       failed++;

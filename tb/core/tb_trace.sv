@@ -1829,6 +1829,48 @@ module tb_trace;
     finish_test("trace_arm_after_core_reset", baseline);
   endtask
 
+  // The dispatcher takes the last word of a TRACE_READ in the last cycle
+  // before trace_up rises, then in the first cycle with trace_up high. The
+  // take is found on the dispatcher itself, because the request slice holds
+  // each word for a cycle after the port.
+  task automatic test_read_first_cycle_after_sdram_reset();
+    int         baseline = errors;
+    expectation item;
+    packet_t    records;
+    hold_mode      = 0;
+    record_percent = 70;
+    for (int round = 0; round < 2; round++) begin
+      sdram_down();
+      idle(40);
+      records.delete();
+      for (int i = 0; i < 12; i++)
+        records.push_back(stored(24'(300 + 20 * round + i)));
+      if (round == 1)
+        command_queue.push_back({9'd12, 24'(300 + 20 * round)});
+      item = expect_words(EXPECT_READ, round == 0 ? "read taken as trace_up rises"
+                                                  : "read taken in the first cycle of trace_up",
+                          records);
+      item.status_code = round == 0 ? ST_IN_RESET : ST_OK;
+
+      send_now('{header(OP_TRACE_READ, 0, 2), 300 + 20 * round, 12});
+      #1;
+      while (!(dut.u_dispatch.payload_take && dut.u_dispatch.req_last)) begin
+        @(negedge clk);
+        #1;
+      end
+      if (round == 1) begin
+        trace_up = 1'b1;
+        #1;
+        check(dut.u_dispatch.read_start, "read not started in the first cycle of trace_up");
+      end else begin
+        @(negedge clk);
+        trace_up = 1'b1;
+      end
+      wait_responses();
+    end
+    finish_test("trace_read_first_cycle_after_sdram_reset", baseline);
+  endtask
+
   // The arm that follows a read at once must leave the buffer under it alone
   task automatic test_arm_behind_read();
     int         baseline = errors;
@@ -1934,6 +1976,7 @@ module tb_trace;
     test_core_reset();
 
     test_drain_sdram_reset();
+    test_read_first_cycle_after_sdram_reset();
     test_stop_while_start_waits();
     test_arm_while_end_waits();
     test_arm_after_last_record();
