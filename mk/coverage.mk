@@ -22,11 +22,12 @@ $(COV_BIN): $$(TB_DEPS) mk/coverage.mk
 	@mkdir -p $(COV_BUILD)/top
 	$(TB_VERILATOR) --coverage-line --trace-fst --top-module tb_top -Mdir $(COV_BUILD)/top -o Vtb_top \
 	  -CFLAGS "$(TB_CFLAGS)" rtl/lint.vlt $(ECP5_SIM) \
-	  $(RTL_PKG) $(RTL_WRAP_FPGA) $(TB_CORE) $(RTL_FPGA) tb/top/core_probe.sv tb/top/tb_top.sv \
+	  $(RTL_PKG) $(RTL_WRAP_FPGA) $(TB_CORE) $(RTL_FPGA) tb/top/core_probe.sv tb/top/reset_probe.sv \
+	  tb/top/tb_top.sv \
 	  $(CURDIR)/tb/top/tb_main.cpp $(CURDIR)/tb/top/harness.cpp $(CURDIR)/tb/top/host_driver.cpp \
 	  $(CURDIR)/tb/top/scenario.cpp $(CURDIR)/tb/top/cases.cpp \
-	  $(CURDIR)/tb/top/trace_cases.cpp $(CURDIR)/tb/top/trace_probe.cpp $(TB_MODELS_SRC) $(TB_MODEL_SRC) \
-	  > $(COV_BUILD)/build.log 2>&1 || { tail -20 $(COV_BUILD)/build.log; exit 1; }
+	  $(CURDIR)/tb/top/trace_cases.cpp $(CURDIR)/tb/top/trace_probe.cpp $(CURDIR)/tb/top/reset_cases.cpp \
+	  $(TB_MODELS_SRC) $(TB_MODEL_SRC) > $(COV_BUILD)/build.log 2>&1 || { tail -20 $(COV_BUILD)/build.log; exit 1; }
 
 # ----------------------------------------------------------------------------
 # CI suite, merge and report

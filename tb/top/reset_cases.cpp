@@ -273,10 +273,13 @@ void case_reset_core_first_word(Context& ctx) {
   ctx.wait("pose after the core reset");
 }
 
-// Board reset or link loss. The sync run and an access are placed in the
-// chip once its own reset has ended, while the host domain is still held,
-// so RXF_N is low at the first host edge after the release.
-void first_word_after_link_reset(Context& ctx, bool board) {
+enum class LinkReset { host, board, start_lock };
+
+// Board reset, link loss, or a board reset whose start-up hold is broken by
+// each PLL lock in turn. The sync run and an access are placed in the chip
+// once its own reset has ended, while the host domain is still held, so
+// RXF_N is low at the first host edge after the release.
+void first_word_after_link_reset(Context& ctx, LinkReset kind) {
   ctx.start();
   vcc::Frame      frame   = default_frame();
   vcc::MapBuilder builder = random_map(ctx.random, 3, 0.02, 30, 34);
@@ -286,8 +289,10 @@ void first_word_after_link_reset(Context& ctx, bool board) {
     ctx.pose(kMap, sequence, random_boxes(ctx.random, frame, 30, 34));
   ctx.harness().run_ns(std::uniform_real_distribution<double>(500, 3000)(ctx.random));
 
-  BridgeChip& chip   = ctx.harness().chip;
-  uint64_t    resets = chip.resets;
+  BridgeChip& chip     = ctx.harness().chip;
+  uint64_t    resets   = chip.resets;
+  uint64_t    lock_end = 0;
+  bool        board    = kind != LinkReset::host;
   if (board) {
     ctx.harness().reset_domain("board", true);
     ctx.harness().run_ns(2000);
@@ -300,9 +305,21 @@ void first_word_after_link_reset(Context& ctx, bool board) {
     ctx.harness().run_ns(5000);
     ctx.harness().start_host_clock();
   }
+
+  // Each lock lost for 3 us within the 41 us hold restarts the hold
+  if (kind == LinkReset::start_lock) {
+    for (const char* domain : {"core", "sdram"}) {
+      ctx.harness().run_ns(20000);
+      ctx.harness().reset_domain(domain, true);
+      ctx.harness().run_ns(3000);
+      ctx.harness().reset_domain(domain, false);
+    }
+    lock_end = core_probe.cycles;
+  }
+
   bool chip_reset = ctx.harness().run_until([&] { return chip.resets > resets; }, 100000);
-  ctx.check(chip_reset, "bridge chip not reset after the " + std::string(board ? "board reset" : "link loss"));
-  bool released = ctx.harness().run_until([&] { return !chip.in_reset; }, 100000);
+  ctx.check(chip_reset, "bridge chip not reset by the board reset or link loss");
+  bool released = ctx.harness().run_until([&] { return !chip.in_reset; }, 200000);
   ctx.check(released, "bridge chip reset never released");
   ctx.host().link_lost();
 
@@ -314,6 +331,16 @@ void first_word_after_link_reset(Context& ctx, bool board) {
   const PortOpen* open = last_open("host pins");
   ctx.check(open && open->cycle > queued, "host domain left reset before the access was placed in the chip");
   if (open) ctx.check(open->presented, "RXF_N high at the first host edge after the release");
+
+  // The hold of 1,024 oscillator cycles and the chip reset of 1,024 core
+  // cycles both follow the last lock
+  if (open && kind == LinkReset::start_lock) {
+    double after_us = (open->cycle - lock_end) * ctx.harness().core_period_ns() / 1000;
+    ctx.note("host domain released " + std::to_string(after_us) + " us after the last lock returned");
+    ctx.check(after_us > 40.96 + 20.48, "host domain released " + std::to_string(after_us) +
+                                            " us after the last lock, the start-up hold was not restarted");
+  }
+
   if (board) {
     check_after_core_reset(ctx, before);
   } else {
@@ -326,8 +353,9 @@ void first_word_after_link_reset(Context& ctx, bool board) {
   ctx.wait("poses after the reset");
 }
 
-void case_reset_host_first_word(Context& ctx) { first_word_after_link_reset(ctx, false); }
-void case_reset_board_first_word(Context& ctx) { first_word_after_link_reset(ctx, true); }
+void case_reset_host_first_word(Context& ctx) { first_word_after_link_reset(ctx, LinkReset::host); }
+void case_reset_board_first_word(Context& ctx) { first_word_after_link_reset(ctx, LinkReset::board); }
+void case_reset_start_lock(Context& ctx) { first_word_after_link_reset(ctx, LinkReset::start_lock); }
 
 }  // namespace
 
@@ -336,5 +364,6 @@ std::vector<CaseInfo> reset_cases() {
       {"reset_core_first_word", "core reset, first request word", "ci", case_reset_core_first_word},
       {"reset_host_first_word", "host reset, first word at the pins", "ci", case_reset_host_first_word},
       {"reset_board_first_word", "board reset, first word at the pins", "ci", case_reset_board_first_word},
+      {"reset_start_lock", "both PLL locks lost in the start-up hold", "ci", case_reset_start_lock},
   };
 }
