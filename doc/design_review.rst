@@ -13,9 +13,12 @@ and D2 were found while the specification was written, and rows M1 to M3 by
 its protocol models (Voxel Collision Checker Prototype: Specification, section
 11). Rows T1 to T12 come from a review of the trace readback change, which
 moved the read records from a direct SDRAM-to-host crossing into the core's
-response writer. Every row has a fix in the plan or the specification, or the reason why
-it needs none. A high fault can lose a hit or stop the checker, and a medium
-one costs rate, closure or the cycle-for-cycle match with the ASIC.
+response writer. Every row has a fix in the plan or the specification, or
+the reason why it needs none. A high fault can lose a hit or stop the
+checker, and a medium one costs rate, closure or the cycle-for-cycle match
+with the ASIC. The make targets named in the last column run in CI (make
+test), except make model, make model-rates, make rate-run, make tb-long, make
+gather-ooc and make fpga-seeds.
 
 1 Findings
 ==========
@@ -40,7 +43,9 @@ its make target and its case names.
      - The host domain flips the flag every eight host cycles. The watchdog
        stays at 64 core cycles.
      - make fpga-tb: watchdog_exact, watchdog_fast, watchdog_slow (2 ms
-       each), clock_stop
+       each), clock_stop. make tb: r1_clock_exact, r1_clock_fast,
+       r1_clock_slow (2 ms each), r1_clock_stop. make tb-long: r1_clock_long
+       (20 ms)
    * - R2
      - A 24-voxel box yawed 1 degree has a 24.4-voxel AABB and was reported
        oversize. At 45 degrees over a brick corner it needs 600 words, and
@@ -50,7 +55,8 @@ its make target and its case names.
        Empty words and separated bricks are skipped, each bank arbitrates on
        its own and evaluators give two words a cycle per lane.
      - make lane-test: 24-voxel box at 45 degrees in free space, box just
-       over the cap. make model-rates. Verilator rate runs not yet written
+       over the cap. make tb: r2_size_cap. make model-rates. make rate-run on
+       the core alone, recorded in runs/2026-12-21-rate-runs.md
    * - R3
      - A new box with nothing issued retired clear before its first brick
        arrived, a miss. A box that hit on its first word never retired and
@@ -60,7 +66,8 @@ its make target and its case names.
        marker is seen and every issued word has returned, and a hit flushes
        the box to its marker.
      - make lane-test: hit in the first word, box after a first-word hit,
-       hit in the last word, hit after a six-level descent
+       hit in the last word, hit after a six-level descent. make tb:
+       hit_first_word, hit_last_word, r3_deep_descent, r3_hit_then_same_lane
    * - R4
      - At a 3 cm pitch the centre can be rounded down by e. A face at
        18 + d voxels with 0 < d < e drops voxel 18, and an occupied voxel 18
@@ -76,7 +83,7 @@ its make target and its case names.
      - high
      - LOAD_BEGIN enters the pose queue as a barrier, and dispatch stops when
        it reaches the head.
-     - make core-test: load barrier
+     - make core-test: load barrier. make tb: r5_load_barrier
    * - R6
      - An SDRAM reset in mid-readback left the response open, so no later
        response was sent. After a link loss the next readback began with
@@ -93,15 +100,20 @@ its make target and its case names.
      - high
      - Every asynchronous FIFO is reset on both sides together. During a core
        reset the bridge stops at a packet boundary and answers IN_RESET.
-     - make fpga-tb: core_reset. The check that no register changed is not
-       yet written
+     - make fpga-tb: core_reset. make tb: r7_core_reset_mid_packet, whose
+       payload words read as register writes, then every register read back
+       and compared with its value before the reset or with its reset value.
+       The same register check follows the reset in s4_core_reset_reads,
+       core_reset_mid_map_brick, reset_core_alone, reset_board,
+       reset_core_first_word, reset_board_first_word and reset_start_lock.
+       make core-test: core_reset_first_request
    * - R8
      - Results 100 to 130 were in the bridge chip when the link dropped. The
        host resent from 131, and poses 100 to 130 were never answered.
      - high
      - The host resends from the first pose whose result it has not itself
        received. The core's count is kept for diagnosis only.
-     - not yet written
+     - make tb: r8_resend
    * - R9
      - TXE seen two edges late through I/O registers let two words be
        written into a full chip and lost at every USB service gap. RXF had
@@ -109,7 +121,7 @@ its make target and its case names.
      - high
      - The bridge resends the words written while TXE was high and stops
        reading with room left for the words in flight.
-     - make fpga-tb: stream
+     - make fpga-tb: stream. make tb: stalls_txe_rxf
    * - R10
      - A flop-made divided clock edges a simulation step after the core
        flops, so the ASIC-side build took a core request two cycles before
@@ -117,7 +129,8 @@ its make target and its case names.
      - medium
      - The ASIC-side divider passes the core clock through the clock-gate
        model on the alternating phase.
-     - make gather-test: lockstep_asic_fpga, lockstep_catches_flop_divider
+     - make gather-test: lockstep_asic_fpga, lockstep_catches_flop_divider.
+       make tb-lockstep
    * - R11
      - The gather read path summed to 18.6 ns of 20, and a bank-only
        out-of-context run could not see the return across the die.
@@ -146,7 +159,7 @@ its make target and its case names.
      - high
      - Pitch and origin travel in LOAD_BEGIN and take effect at the barrier
        with every lane idle. The frame registers are read-only.
-     - make core-test: load barrier
+     - make core-test: load barrier. make tb: s1_frame_barrier
    * - S2
      - Poses 8 to 10 for map A were resent after map B was committed. Pose 9
        collides only in A and was returned free.
@@ -154,7 +167,7 @@ its make target and its case names.
      - Maps are numbered in LOAD_BEGIN, poses and results. A pose for another
        map is an all-hit error (map mismatch), and the host reloads before it
        resends.
-     - make core-test: map number mismatch
+     - make core-test: map number mismatch. make tb: s2_map_mismatch
    * - S3
      - After a drain timeout at word 30 of 82, 52 words stayed in the bridge
        chip, and word 31 was taken as a header.
@@ -162,7 +175,8 @@ its make target and its case names.
      - The FPGA resets the chip through its reset pin and discards input
        until 96 sync words and a SYNC header. The SYNC response is sent
        first.
-     - make fpga-tb: drain_timeout
+     - make fpga-tb: drain_timeout. make tb: s3_drain_sync, with the rest of
+       the cut packet in the host's queue rather than in the bridge chip
    * - S4
      - A core reset deleted R1 and R2 from the FIFO, and R3's IN_RESET
        answer was taken as R1's.
@@ -170,7 +184,7 @@ its make target and its case names.
      - The host domain lists unanswered requests with their lengths. On a
        core reset it completes a cut response with filler and an error
        status and answers every other request with IN_RESET.
-     - make fpga-tb: core_reset
+     - make fpga-tb: core_reset. make tb: s4_core_reset_reads
    * - S5
      - The error bound was added before the cap, so a legal 24-voxel box
        measured 24 + 2e and was reported oversize.
@@ -178,7 +192,7 @@ its make target and its case names.
      - The cap applies to the half extent before the bound, with 8/256 voxel
        of tolerance for the host's rounding.
      - make model-test: 24-voxel box at 45 degrees clear, box just over the
-       cap is oversize. make lane-test: box at the cap
+       cap is oversize. make lane-test: box at the cap. make tb: r2_size_cap
    * - D1
      - A response status travels in the header, ahead of the data. A
        256-record read sent under OK and cut by an SDRAM reset after 100
@@ -192,7 +206,8 @@ its make target and its case names.
        answers not yet started, and those are answered IN_RESET. A trace
        read can still be cut after its header, and its filler is told from
        records because no record can equal the filler word.
-     - make fpga-tb: core_reset, core_reset_cut
+     - make fpga-tb: core_reset, core_reset_cut. make tb:
+       s4_core_reset_reads, trace_core_reset_readback
    * - D2
      - The plan's worst case of 600 words a box is exceeded. A cube at 176.5
        degrees about (-0.382, 0.924, -0.015) issues 672 words, and randomly
@@ -219,14 +234,15 @@ its make target and its case names.
      - Results of poses in a lane at the loss are dropped, and the core takes
        no request until every such pose has finished.
      - make model (link model). make core-test: link loss with poses in
-       flight, link_loss_with_pose_in_lane
+       flight, link_loss_with_pose_in_lane. make tb: r8_resend
    * - M3
      - The host received IN_RESET after sending half of a MAP_BRICK and paused
        to resend. The packet never completed and the link stalled.
      - high
      - The host completes a packet that it has begun before it pauses for
        anything else.
-     - make model (link model). make tb: core_reset_mid_map_brick
+     - make model (link model). make tb: core_reset_mid_map_brick, with the
+       brick completed while the core is still in reset
    * - T1
      - A status snapshot held for eight SDRAM cycles lasts exactly three core
        cycles, so a core that loads it on a synchronized toggle can take the

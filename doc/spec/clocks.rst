@@ -150,3 +150,112 @@ side in those cycles are discarded with the rest of the FIFO contents.
 
 No port accepts a transfer while the logic behind it is in reset, because a
 FIFO side in reset shows neither valid nor ready.
+
+9.4 Reset tests
+---------------
+
+Each reset is tested alone in mid-traffic, with an access in the first cycle
+after it ends, and with a check that no port takes a transfer while the logic
+behind it is held. After start-up each PLL lock resets only its own domain,
+so the core and SDRAM rows are those of the two locks. A lock lost before
+start-up has ended restarts the hold for every domain, as the board reset
+does, and shares the board's row. The half-rate domain has no reset of its
+own. The divider restarts at phase 0 with the core, so half_en is low in the
+first core cycle after the release and high in the second. The release is
+therefore never on an unknown phase, and the half-rate ports are covered by
+the core's cases.
+
+The first cycle after a release is found at the port itself. At the host pins
+it is the first host edge at which the host domain is out of reset, and the
+sync run and a register read already wait in the chip, so host_rxf_n is low
+at that edge. At the core's request port it is the first edge at which
+req_ready is high. The bridge's request FIFO opens later than that port,
+because it waits for its host side to be seen in reset, so only the
+core-level bench can present a word there in the first cycle. The core
+offers no capture entry or read command while trace_up is low (section
+8.6), so after an SDRAM reset the first access is a TRACE_READ that the
+dispatcher takes in the first core cycle with trace_up high. It is timed in
+the core-level bench, which drives trace_up.
+
+The transfer checks run in every top-level case. A probe bound into the top
+level fails the case on any transfer at the host pins while the host domain
+is in reset, at either side of the two host crossing FIFOs while that side is
+in reset, at the core's request, response, capture, read and record ports
+while the core or its FIFO side is in reset, and at the SDRAM sides of the
+three trace FIFOs while the SDRAM side is in reset. The SDRAM chip model fails
+a case on CKE high or CS_N low while the SDRAM side is in reset. The tests are
+given in the following table, each named by its make target and case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 16 20 18 16
+
+   * - Reset
+     - Clears
+     - Runs on
+     - Alone in mid-traffic
+     - Access in the first cycle after
+     - Nothing accepted during it
+   * - Board (reset pin, or the PLLs before start-up ends)
+     - every domain and the bridge link control, every register, the SDRAM
+       contents
+     - the reset sequencer in the oscillator domain
+     - make tb: reset_board, reset_board_first_word, reset_start_lock (each
+       lock lost for 3 us in the start-up hold, which must restart)
+     - make tb: reset_board_first_word, reset_start_lock (a word waits at
+       the host pins)
+     - make tb: reset probe at the host pins, FIFOs and core ports, SDRAM
+       chip model on the SDRAM pins
+   * - Core (core PLL lock)
+     - the checker core with every register, both sides of the two host
+       FIFOs and of the three trace FIFOs, the SDRAM side's capture state
+       and read engine
+     - the host domain, which answers IN_RESET with the link up, the
+       bridge link control, the SDRAM controller and its refresh
+     - make tb: reset_core_alone, r7_core_reset_mid_packet,
+       s4_core_reset_reads, reset_core_first_word, trace_core_reset_readback.
+       make fpga-tb: core_reset
+     - make core-test: core_reset_first_request (core request port, because
+       the bridge cannot present a word in that cycle). make tb:
+       reset_core_first_word checks the first word the bridge offers
+     - make tb: reset probe and core probe at the core ports. make
+       core-test: core_reset_first_request. make fpga-tb: every test at the
+       bridge's core port
+   * - Half-rate domain (map loader and register bus)
+     - as the core, with the divider at phase 0
+     - as the core
+     - as the core
+     - make core-test: core_reset_first_request (a register read follows
+       the first word at once and crosses the half-rate handshake)
+     - as the core
+   * - Host domain (link loss)
+     - the PHY, parser, responder and request list, both sides of the two
+       host FIFOs, the bridge chip through host_reset_n
+     - the core, which drops its queues and finishes the boxes in its lanes
+       (section 6.7), trace capture, the SDRAM side, the link control
+     - make tb: reset_host_alone, r8_resend, s3_drain_sync. make fpga-tb:
+       clock_stop, drain_timeout
+     - make tb: reset_host_first_word (a word waits at the host pins)
+     - make tb: reset probe at the host pins and the host FIFO sides
+   * - SDRAM side (SDRAM PLL lock)
+     - the controller, which initializes the SDRAM again, both sides of the
+       three trace FIFOs, the capture state, the buffer contents
+     - the core and the host link, with trace_up low
+     - make tb: reset_sdram_alone, r6_sdram_reset_readback,
+       trace_sdram_reset_capture
+     - make core-test: trace_read_first_cycle_after_sdram_reset (a
+       TRACE_READ taken in the first cycle of trace_up, and one in the
+       cycle before it)
+     - make tb: reset probe at the capture, read and record ports and the
+       SDRAM FIFO sides, SDRAM chip model on the SDRAM pins
+   * - Trace FIFOs (handshake after a core or SDRAM reset)
+     - both sides of the capture, command and record FIFOs, the SDRAM
+       side's capture state and read engine
+     - the SDRAM controller and refresh, the core once its own reset has
+       ended
+     - make tb: trace_core_reset_readback, trace_core_reset_capture,
+       r6_sdram_reset_readback. make core-test: tb_trace core reset
+     - make core-test: trace_arm_after_core_reset (start marker kept as the
+       first entry after a core reset)
+     - make tb: reset probe at the capture, read and record ports and the
+       SDRAM FIFO sides
