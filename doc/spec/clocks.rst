@@ -255,7 +255,8 @@ given in the following table, each named by its make target and case.
        ended
      - make tb: trace_core_reset_readback, trace_core_reset_capture,
        r6_sdram_reset_readback. make core-test: tb_trace core reset
-     - make core-test: trace_arm_after_core_reset (start marker kept as the
-       first entry after a core reset)
+     - make core-test: trace_arm_after_core_reset (an arm presented in the
+       first cycle after a core reset with trace_up high, whose start
+       marker must be the first entry), trace_read_first_cycle_after_sdram_reset
      - make tb: reset probe at the capture, read and record ports and the
        SDRAM FIFO sides
