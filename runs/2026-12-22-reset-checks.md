@@ -52,6 +52,7 @@ copy was then discarded.
 |---|---|
 | make tb (43 cases, seeds 1 to 10) | 430 passed, 0 failed, 3 min 5 s with 3 jobs |
 | make core-test | 396 passed, 0 failed |
+| make test at 2fe54a7, two checks at a time on a machine shared with other runs | 4003 passed, 0 failed, 31 min 19 s |
 | register check, cases that write registers before the reset | 15 or 17 of 33 registers changed by the reset, all as expected |
 
 The four new top-level cases take 32.5 s of run time over their 40 runs, or
