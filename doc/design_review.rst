@@ -174,9 +174,15 @@ its make target and its case names.
      - high
      - The FPGA resets the chip through its reset pin and discards input
        until 96 sync words and a SYNC header. The SYNC response is sent
-       first.
-     - make fpga-tb: drain_timeout. make tb: s3_drain_sync, with the rest of
-       the cut packet in the host's queue rather than in the bridge chip
+       first. The chip reset is assumed to empty its buffers, and words of
+       the old stream that reach the chip later from the host's pipe are
+       discarded by the same rule, because the host sends no run of 96 sync
+       words outside a resynchronization.
+     - make fpga-tb: drain_timeout. make tb: s3_drain_sync,
+       s3_old_words_after_reset (the rest of the cut packet in the chip's
+       receive buffer at the loss, then a header of every opcode and a
+       95-word sync run from the host's pipe after the chip reset, the first
+       read answered in turn, every register compared before and after)
    * - S4
      - A core reset deleted R1 and R2 from the FIFO, and R3's IN_RESET
        answer was taken as R1's.
@@ -240,9 +246,12 @@ its make target and its case names.
        to resend. The packet never completed and the link stalled.
      - high
      - The host completes a packet that it has begun before it pauses for
-       anything else.
-     - make model (link model). make tb: core_reset_mid_map_brick, with the
-       brick completed while the core is still in reset
+       anything else. A packet cut by a core reset is discarded to its end
+       and answered IN_RESET, also when its rest arrives after the reset.
+     - make model (link model). make tb: core_reset_mid_map_brick (brick
+       completed while the core is in reset), m3_brick_after_core_reset
+       (brick completed after the reset has ended, the rest of the load
+       answered NOT_LOADING as the model gives it)
    * - T1
      - A status snapshot held for eight SDRAM cycles lasts exactly three core
        cycles, so a core that loads it on a synchronized toggle can take the
@@ -270,7 +279,9 @@ its make target and its case names.
      - The reason is the bank 3 code of 7 in a word that is not a mark record.
        Filler is told from records only within the written part of the buffer.
      - make core-test: tb_trace fails on a bank code of 6 or 7 in any cycle
-       record
+       record. make tb: every trace case rebuilds each record from the
+       gather banks and lanes and compares it at the capture port and on
+       readback
    * - T4
      - With only the level trace_up to see, a writer stalled across a whole
        SDRAM reset, or a drain after a link loss followed by an SDRAM reset,
