@@ -50,3 +50,45 @@ $(GATHER_OOC)/slice.json: $(GATHER_RTL) $(RTL_WRAP_FPGA)
 	  synth_ecp5 -top vcc_gather_slice -nowidelut -json $@.tmp; \
 	  tee -q -o $(GATHER_OOC)/stat.txt stat"
 	mv $@.tmp $@
+
+# ============================================================================
+# SECDED decoder equivalence
+# ============================================================================
+
+# Both codes of the decoder are proved equal to a plain reference decoder by
+# ABC's combinational equivalence check on a miter of the two. Undefined
+# values become free inputs. A copy of the decoder that takes one stored
+# bit's neighbour into the syndrome must be found different in both codes
+# before the proof of the committed decoder counts.
+SECDED_EQUIV   := $(GATHER_BUILD)/secded
+SECDED_DECODE  := rtl/core/gather/vcc_secded_decode.sv
+
+CI_TARGETS     += secded-equiv
+
+.PHONY: secded-equiv
+
+define secded_prove
+	@mkdir -p $(1)
+	for code in 72 36; do \
+	  yosys -q -l $(1)/yosys$$code.log -p "\
+	    read_slang -G CODE=$$code --top vcc_secded_compare rtl/pkg/secded_pkg.sv $(2) \
+	      tb/gather/secded_reference.sv; \
+	    flatten; techmap; opt -fast; opt_clean -purge; setundef -anyseq; aigmap; \
+	    write_aiger $(1)/miter$$code.aig" || exit 1; \
+	  yosys-abc -c "read_aiger $(1)/miter$$code.aig; print_stats; &get; &cec -m" > $(1)/cec$$code.log || exit 1; \
+	done
+endef
+
+secded-equiv: $(SECDED_DECODE) tb/gather/secded_reference.sv rtl/pkg/secded_pkg.sv
+	@mkdir -p $(SECDED_EQUIV)/planted
+	sed 's/word\[MEMBER\]/word[MEMBER ^ 1]/' $(SECDED_DECODE) > $(SECDED_EQUIV)/planted/vcc_secded_decode.sv
+	! cmp -s $(SECDED_DECODE) $(SECDED_EQUIV)/planted/vcc_secded_decode.sv
+	$(call secded_prove,$(SECDED_EQUIV)/planted,$(SECDED_EQUIV)/planted/vcc_secded_decode.sv)
+	grep -q 'Networks are NOT EQUIVALENT' $(SECDED_EQUIV)/planted/cec72.log
+	grep -q 'Networks are NOT EQUIVALENT' $(SECDED_EQUIV)/planted/cec36.log
+	@echo "planted decoder found different in both codes"
+	$(call secded_prove,$(SECDED_EQUIV)/committed,$(SECDED_DECODE))
+	grep -h 'i/o =' $(SECDED_EQUIV)/committed/cec72.log $(SECDED_EQUIV)/committed/cec36.log
+	grep -q 'Networks are equivalent' $(SECDED_EQUIV)/committed/cec72.log
+	grep -q 'Networks are equivalent' $(SECDED_EQUIV)/committed/cec36.log
+	@echo "PASS secded-equiv: both codes of the decoder equal the reference"
