@@ -39,3 +39,24 @@ rate-smoke: $(RATE_BIN)
 	@echo "planted slow-down and wrong result both caught"
 	@status=0; $(RATE_BIN) --poses 200 --worst-poses 0 > $(RATE_BUILD)/smoke.log || status=1; \
 	cat $(RATE_BUILD)/smoke.log; exit $$status
+
+# ============================================================================
+# Rate at the top-level ports
+# ============================================================================
+
+# The rate cases of the top-level testbench, outside CI. Both planted faults
+# must fail before the runs count.
+RATE_TOP_POSES ?= 5000
+
+.PHONY: rate-top
+
+rate-top: tb-build
+	@mkdir -p $(RATE_BUILD)
+	! RATE_TOP_POSES=200 RATE_TOP_PLANT_SLOW=1 $(TB_TOP_BIN) --case rate_top_axis > $(RATE_BUILD)/top-slow.log
+	grep -q '^FAIL rate_top_axis .*below the bar' $(RATE_BUILD)/top-slow.log
+	! RATE_TOP_POSES=50 RATE_TOP_PLANT_WRONG=1 $(TB_TOP_BIN) --case rate_top_axis > $(RATE_BUILD)/top-wrong.log
+	grep -q '^FAIL rate_top_axis .*planted pose 3' $(RATE_BUILD)/top-wrong.log
+	@echo "planted slow host and wrong result both caught"
+	@status=0; RATE_TOP_POSES=$(RATE_TOP_POSES) python3 tb/top/run_cases.py --binary $(TB_TOP_BIN) \
+	  --jobs 2 --seed $(TB_SEED) --suite rate --timeout 3600 > $(RATE_BUILD)/top.log || status=1; \
+	cat $(RATE_BUILD)/top.log; exit $$status

@@ -19,7 +19,6 @@ namespace {
 // Rate workloads
 // ----------------------------------------------------------------------------
 
-constexpr int    RATE_BOXES   = 4000;
 constexpr int    SEARCH_TURNS = 1500;
 constexpr double BOX_BUDGET   = 500;   // lane cycles
 constexpr double POSE_RATE    = 50000;
@@ -105,7 +104,7 @@ std::string describe(const Quaternion& q) {
 }
 
 int rates() {
-  std::mt19937_64 random(2024);
+  std::mt19937_64 random(RATE_SEED);
   const Scene scene = make_scene(random);
   std::printf("map: %d bricks allocated, %zu voxels occupied, pitch 1 cm, 24-voxel cubes\n\n",
               scene.map.brick_count, scene.occupied.size());

@@ -197,4 +197,27 @@ bool collides(const Scene& scene, const ExactBox& box) {
   return false;
 }
 
+std::vector<BoxRecord> draw_boxes(const Scene& scene, std::mt19937_64& random, bool turned, size_t count) {
+  std::vector<BoxRecord> boxes;
+  while (boxes.size() < count) {
+    Quaternion q   = turned ? random_rotation(random) : identity_rotation();
+    ExactBox   box = place_box(scene, random, q);
+    if (!collides(scene, box)) boxes.push_back(box.record());
+  }
+  return boxes;
+}
+
+RateWorkloads rate_workloads(size_t boxes) {
+  RateWorkloads   work;
+  std::mt19937_64 random(RATE_SEED);
+  work.scene = make_scene(random);
+
+  std::mt19937_64 turned_random = random;
+  draw_boxes(work.scene, turned_random, false, RATE_BOXES);
+
+  work.axis   = draw_boxes(work.scene, random, false, boxes);
+  work.turned = draw_boxes(work.scene, turned_random, true, boxes);
+  return work;
+}
+
 }  // namespace vcc

@@ -79,4 +79,21 @@ ExactBox place_box(const Scene& scene, std::mt19937_64& random, const Quaternion
 
 bool collides(const Scene& scene, const ExactBox& box);
 
+// Collision-free boxes in the order the model draws them
+std::vector<BoxRecord> draw_boxes(const Scene& scene, std::mt19937_64& random, bool turned, size_t count);
+
+// Scene of seed 2024 and both workloads of the rate runs. The turned draw
+// starts where the model's axis-aligned draw of 4,000 boxes ends, so the
+// first 4,000 boxes of each workload are those of the model's figures.
+constexpr uint64_t RATE_SEED  = 2024;
+constexpr int      RATE_BOXES = 4000;
+
+struct RateWorkloads {
+  Scene                  scene;
+  std::vector<BoxRecord> axis;
+  std::vector<BoxRecord> turned;
+};
+
+RateWorkloads rate_workloads(size_t boxes);
+
 }  // namespace vcc

@@ -32,23 +32,8 @@ constexpr int    MAP_NUMBER = 1;
 constexpr uint64_t STALL_LIMIT = 200000;
 
 // ============================================================================
-// Workloads
+// Worst orientation
 // ============================================================================
-
-// Same scene, seed and placement as the model's rate figures
-constexpr uint64_t SCENE_SEED    = 2024;
-constexpr int      MODEL_BOXES   = 4000;
-
-// Collision-free boxes in the order the model draws them
-std::vector<BoxRecord> draw_boxes(const Scene& scene, std::mt19937_64& random, bool turned, size_t count) {
-  std::vector<BoxRecord> boxes;
-  while (boxes.size() < count) {
-    Quaternion q   = turned ? random_rotation(random) : identity_rotation();
-    ExactBox   box = place_box(scene, random, q);
-    if (!collides(scene, box)) boxes.push_back(box.record());
-  }
-  return boxes;
-}
 
 // Placements of one orientation, every other one with its centre on a brick
 // edge parallel to z
@@ -490,14 +475,11 @@ int main(int argc, char** argv) {
   }
 
   // Scene and the two workloads
-  std::mt19937_64 random(SCENE_SEED);
-  const Scene     scene = make_scene(random);
-  std::mt19937_64 turned_random = random;
-  draw_boxes(scene, turned_random, false, MODEL_BOXES);
-
+  RateWorkloads     work  = rate_workloads(POSE_BOXES * options.poses);
+  const Scene&      scene = work.scene;
   std::vector<Plan> plans;
-  plans.push_back({"axis-aligned", draw_boxes(scene, random, false, POSE_BOXES * options.poses), true});
-  plans.push_back({"random rotation", draw_boxes(scene, turned_random, true, POSE_BOXES * options.poses), true});
+  plans.push_back({"axis-aligned", std::move(work.axis), true});
+  plans.push_back({"random rotation", std::move(work.turned), true});
 
   // Worst orientation of the model's search, at its worst placement and at
   // placements like those of the search

@@ -931,6 +931,8 @@ void case_long_random(Context& ctx) {
 // Registry
 // ----------------------------------------------------------------------------
 
+std::vector<CaseInfo> rate_cases();
+
 const std::vector<CaseInfo>& all_cases() {
   static const std::vector<CaseInfo> cases = [] {
     std::vector<CaseInfo> list = {
@@ -967,6 +969,7 @@ const std::vector<CaseInfo>& all_cases() {
       {"r1_clock_long", "R1, 20 ms", "long", case_r1_clock_long},
     };
     for (CaseInfo& info : trace_cases()) list.push_back(info);
+    for (CaseInfo& info : rate_cases()) list.push_back(info);
     return list;
   }();
   return cases;
