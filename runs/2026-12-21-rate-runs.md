@@ -77,7 +77,8 @@ exactly this line changed.
 | Decoder index as a localparam      | about 2.4 s               | about 50 k cycles/s |
 
 The same change in the decoder itself would speed up every Verilator run of
-the core.
+the core. It was made at commit c5efeeb, and since then the rate build
+compiles the decoder as committed (runs/2026-12-22-rate-top.md).
 
 ## Rerun with the trace unit
 
