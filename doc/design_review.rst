@@ -56,7 +56,8 @@ its make target and its case names.
        its own and evaluators give two words a cycle per lane.
      - make lane-test: 24-voxel box at 45 degrees in free space, box just
        over the cap. make tb: r2_size_cap. make model-rates. make rate-run on
-       the core alone, recorded in runs/2026-12-21-rate-runs.md
+       the core alone and make rate-top at the top-level ports, recorded in
+       runs/2026-12-21-rate-runs.md and runs/2026-12-22-rate-top.md
    * - R3
      - A new box with nothing issued retired clear before its first brick
        arrived, a miss. A box that hit on its first word never retired and
@@ -150,8 +151,8 @@ its make target and its case names.
      - medium
      - No span table. Span coefficients per box feed evaluators that make
        two words' spans a cycle.
-     - make model-rates, and make rate-run, recorded in
-       runs/2026-12-21-rate-runs.md
+     - make model-rates, make rate-run and make rate-top, recorded in
+       runs/2026-12-21-rate-runs.md and runs/2026-12-22-rate-top.md
    * - S1
      - Poses 1 to 16 for map A were queued when the origin of map B was
        written. Pose 10's box at x = 200 was looked up at x = 100 and

@@ -19,6 +19,10 @@ TB_CFLAGS     := -std=c++17 -I$(CURDIR)/tb/models -I$(CURDIR)/tb/top -I$(CURDIR)
 TB_MODEL_SRC  := $(addprefix $(CURDIR)/,$(MODEL_SOURCES))
 TB_MODELS_SRC := $(CURDIR)/tb/models/clock_gen.cpp $(CURDIR)/tb/models/bridge_chip.cpp \
                  $(CURDIR)/tb/models/sdram_chip.cpp
+TB_TOP_CPP    := $(addprefix $(CURDIR)/tb/top/,tb_main.cpp harness.cpp host_driver.cpp scenario.cpp \
+                   cases.cpp link_cases.cpp trace_cases.cpp trace_probe.cpp reset_cases.cpp \
+                   rate_cases.cpp) \
+                 $(TB_MODELS_SRC) $(TB_MODEL_SRC)
 TB_DEPS       := $(wildcard tb/top/*.h tb/top/*.cpp tb/top/*.sv tb/models/*) $(MODEL_SOURCES) \
                  $(wildcard model/*.h) $(RTL_PKG) $(RTL_CORE) $(RTL_WRAP_FPGA) $(RTL_FPGA)
 
@@ -44,11 +48,7 @@ $(TB_TOP_BIN): $(TB_DEPS)
 	$(TB_VERILATOR) --trace-fst --top-module tb_top -Mdir $(TB_BUILD)/top -o Vtb_top \
 	  -CFLAGS "$(TB_CFLAGS)" rtl/lint.vlt $(ECP5_SIM) \
 	  $(TB_DUT) tb/top/core_probe.sv tb/top/reset_probe.sv tb/top/tb_top.sv \
-	  $(CURDIR)/tb/top/tb_main.cpp $(CURDIR)/tb/top/harness.cpp $(CURDIR)/tb/top/host_driver.cpp \
-	  $(CURDIR)/tb/top/scenario.cpp $(CURDIR)/tb/top/cases.cpp \
-	  $(CURDIR)/tb/top/link_cases.cpp \
-	  $(CURDIR)/tb/top/trace_cases.cpp $(CURDIR)/tb/top/trace_probe.cpp $(CURDIR)/tb/top/reset_cases.cpp \
-	  $(TB_MODELS_SRC) $(TB_MODEL_SRC)
+	  $(TB_TOP_CPP)
 
 tb: tb-build
 	python3 tb/top/run_cases.py --binary $(TB_TOP_BIN) --jobs $(TB_JOBS) --seed $(TB_CI_SEEDS) \

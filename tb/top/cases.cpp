@@ -940,6 +940,8 @@ void case_long_random(Context& ctx) {
 // Registry
 // ----------------------------------------------------------------------------
 
+std::vector<CaseInfo> rate_cases();
+
 const std::vector<CaseInfo>& all_cases() {
   static const std::vector<CaseInfo> cases = [] {
     std::vector<CaseInfo> list = {
@@ -978,6 +980,7 @@ const std::vector<CaseInfo>& all_cases() {
     for (CaseInfo& info : trace_cases()) list.push_back(info);
     for (CaseInfo& info : link_cases()) list.push_back(info);
     for (CaseInfo& info : reset_cases()) list.push_back(info);
+    for (CaseInfo& info : rate_cases()) list.push_back(info);
     return list;
   }();
   return cases;
