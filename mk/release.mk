@@ -1,0 +1,19 @@
+# ----------------------------------------------------------------------------
+# release.mk: full-size runs of a release, outside CI
+# ----------------------------------------------------------------------------
+
+RELEASE_LOGS ?= $(BUILD)/release
+RELEASE_RUNS ?= fpga-seeds rate-run rate-top tb-long tb-coverage tb-netlist model lane-fault \
+                sdram-ooc
+
+.PHONY: release-runs
+
+# The routed seeds run four nextpnr processes and the simulations about eight
+# more, so the list fits the machine's cores. The bitstream is packed from the
+# committed seed once its route has finished.
+release-runs:
+	@status=0; \
+	SDRAM_SEEDS="1 2 3 4" CHECK_JOBS=4 python3 tools/run_checks.py --parallel 9 --timeout 10800 --logs $(RELEASE_LOGS) \
+	  $(RELEASE_RUNS) || status=1; \
+	python3 tools/run_checks.py --timeout 600 --logs $(RELEASE_LOGS) fpga-bit || status=1; \
+	exit $$status
