@@ -116,6 +116,22 @@ fpga-seeds: $(FPGA_BUILD)/$(FPGA_TOP).json
 	python3 tools/pnr_summary.py $(foreach seed,$(FPGA_SEEDS),$(FPGA_BUILD)/seed-$(seed))
 
 # ---------------------------------------------------------------------------
+# Host interface budget
+# ---------------------------------------------------------------------------
+# The budget is read from a routed seed by nextpnr's own timing model. It is
+# not part of fpga-seeds, so give the seeds in HOST_SEEDS.
+HOST_SEEDS ?= $(FPGA_SEED)
+
+.PHONY: host-budget
+host-budget: $(HOST_SEEDS:%=$(FPGA_BUILD)/seed-%/host_budget.txt)
+
+$(FPGA_BUILD)/seed-%/host_budget.txt: $(FPGA_BUILD)/seed-%/routed.config tools/host_budget.py
+	HOST_BUDGET=$@.tmp nextpnr-ecp5 $(FPGA_DEVICE) --json $(@D)/routed.json --run tools/host_budget.py \
+	  > $(@D)/host_budget.log 2>&1 || { grep -h "host_budget\|^host budget" $@.tmp $(@D)/host_budget.log; exit 1; }
+	mv $@.tmp $@
+	cat $@
+
+# ---------------------------------------------------------------------------
 # Bitstream
 # ---------------------------------------------------------------------------
 fpga-bit: $(FPGA_BUILD)/$(FPGA_TOP).bit
