@@ -5,6 +5,7 @@
 
 # Host and core clocks, each a third above its own rate
 ctx.addClock("host_clk", 133.33)
+ctx.addClock("host_pin_clk", 133.33)
 ctx.addClock("core_clk", 66.67)
 
 # An out-of-context run has no pads, so an I/O flop cannot be packed into

@@ -31,6 +31,8 @@ FIXED = {"osc_clk": "URC_GPLL1T_IN", "host_clk": "PCLKT6_0"}
 CLOCKS = [
     ("PORT", "osc_clk", 25.0),
     ("PORT", "host_clk", 100.0),
+    ("NET", "host_pin_clock", 100.0),
+    ("NET", "host_clock", 100.0),
     ("NET", "core_clk", 50.0),
     ("NET", "sdram_clock", 133.333),
     ("NET", "sdram_clock_shifted", 133.333),

@@ -95,13 +95,14 @@ RD_N and WR_N sampled                           rising edge     chip
 7.5 Link-loss detection
 -----------------------
 
-The host domain toggles a flag every eight host cycles, and the core domain
-watches it through a two-flop synchronizer. The link is lost when any of the
+The host_clk pin's own clock (host_pin_clock, section 9.1) toggles a flag
+every eight cycles while the host PLL is locked, and the core domain watches
+it through a two-flop synchronizer. The link is lost when any of the
 following occurs.
 
 * The flag shows no change for 64 core cycles, because the host clock has
-  stopped. The loss is seen at most 72 core cycles (1.44 us) after the last
-  host clock edge.
+  stopped or the host PLL has lost its lock. The loss is seen at most 72 core
+  cycles (1.44 us) after the last host clock edge.
 * A started packet is not completed within PACKET_TIMEOUT core cycles.
 * A response waits on the bridge for longer than DRAIN_TIMEOUT core cycles.
 
@@ -118,8 +119,8 @@ sides of its crossing FIFOs in reset, and pulls the chip's RESET_N low for
 1,024 core cycles (20.5 us) to empty the chip. The core drops its partial
 packet, finishes the boxes in flight, and discards their results and every
 queued result. The host-domain reset is released when the host clock has run
-for 1,024 cycles without a gap, and link_up is asserted once both sides of
-the FIFOs are out of reset.
+for 1,024 cycles without a gap with the host PLL locked, and link_up is
+asserted once both sides of the FIFOs are out of reset.
 
 After every release of the host domain, at power-up as well as after a loss,
 the parser discards its input until it has seen a sync run of at least 96

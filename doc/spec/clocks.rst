@@ -8,39 +8,70 @@
 9.1 Clocks
 ----------
 
-The FPGA build has four clock domains and one forwarded clock, listed in the
-following table. The half-rate domain of the map loader and register bus is
-the core clock with a phase enable and adds no clock net.
+The FPGA build has five clock nets from three sources and one forwarded
+clock, listed in the following table. The half-rate domain of the map loader
+and register bus is the core clock with a phase enable and adds no clock net.
 
-==============  ==========  ===================================  ===========================
-Clock           Frequency   Source                               Logic
-==============  ==========  ===================================  ===========================
-osc_clk         25 MHz      pin A24 (URC_GPLL1T_IN)              reset sequencer
-core_clk        50 MHz      core PLL                             checker core, bridge link
-                                                                 control
-host_clk        100 MHz     pin H2 (PCLKT6_0) from the chip      FIFO bus, parser, responder
-sdram_clock     133.33 MHz  SDRAM PLL, CLKOP                     SDRAM controller and pins
-sdram_clk pin   133.33 MHz  SDRAM PLL, CLKOS at 180 degrees,     SDRAM device
-                            through an ODDRX1F
-==============  ==========  ===================================  ===========================
+===============  ==========  ===================================  ===========================
+Clock            Frequency   Source                               Logic
+===============  ==========  ===================================  ===========================
+osc_clk          25 MHz      pin A24 (URC_GPLL1T_IN)              reset sequencer
+core_clk         50 MHz      core PLL                             checker core, bridge link
+                                                                  control
+host_clock       100 MHz     host PLL, CLKOS, from pin H2         FIFO bus, parser, responder
+                             (PCLKT6_0)
+host_pin_clock   100 MHz     pin H2 through its own global        clock-present beat, host
+                             buffer                               system reset
+sdram_clock      133.33 MHz  SDRAM PLL, CLKOP                     SDRAM controller and pins
+sdram_clk pin    133.33 MHz  SDRAM PLL, CLKOS at 180 degrees,     SDRAM device
+                             through an ODDRX1F
+===============  ==========  ===================================  ===========================
 
-The PLL settings are given in the following table. Both VCOs stay at least
-133 MHz inside the 400 to 800 MHz range. A single PLL would need a VCO
-frequency that is a multiple of both 50 and 133.33 MHz, which is 400 or
-800 MHz, both at the edge of the range, so two PLLs are used.
+The PLL settings are given in the following table. Every VCO stays at least
+133 MHz inside the 400 to 800 MHz range. A single PLL for the oscillator's
+clocks would need a VCO frequency that is a multiple of both 50 and
+133.33 MHz, which is 400 or 800 MHz, both at the edge of the range, so two
+PLLs are used.
 
-===========  ========  =========  =========  ======  ===========  ==========
-PLL          CLKI_DIV  CLKFB_DIV  CLKOP_DIV  PFD     VCO          Output
-===========  ========  =========  =========  ======  ===========  ==========
-Core         1         2          12         25 MHz  600 MHz      50 MHz
-SDRAM        3         16         4          8.33    533.33 MHz   133.33 MHz
-===========  ========  =========  =========  ======  ===========  ==========
+===========  ========  =========  =========  =======  ===========  ==========
+PLL          CLKI_DIV  CLKFB_DIV  CLKOP_DIV  PFD      VCO          Output
+===========  ========  =========  =========  =======  ===========  ==========
+Core         1         2          12         25 MHz   600 MHz      50 MHz
+SDRAM        3         16         4          8.33     533.33 MHz   133.33 MHz
+Host         1         1          6          100 MHz  600 MHz      100 MHz
+===========  ========  =========  =========  =======  ===========  ==========
+
+The host PLL cancels the delay from the host_clk pin to the I/O registers of
+the FIFO bus (section 7.9). It is placed at the lower left (EHXPLL_LL),
+because of the two PLLs left free it is the one that takes pin H2 on
+dedicated routing, through the reference clock select beside it. CLKOP runs
+through a global buffer of its own back to CLKFB, so the feedback passes the
+same global network as the logic clock. CLKOS has the same divider with
+CLKOS_CPHASE 10 and CLKOS_FPHASE 2, so it lags CLKOP by 5.25 VCO cycles. Its
+edges therefore come 1.25 ns ahead of the chip's clock at the PLL input,
+which cancels the pad's input buffer and the path to CLKI as well. CLKOS
+drives host_clock through a second global buffer.
+
+The clock-present beat of section 7.5 runs on host_pin_clock, the pin's own
+clock on a third global buffer, and only while the host PLL's lock,
+synchronized in that clock, is high. The beat therefore stops when the
+chip's clock stops, whatever the PLL does without its input, and the link
+cannot come up before the PLL has locked. The global buffers are
+instantiated in the RTL. nextpnr would otherwise leave the feedback on local
+routing, and it would move the PLL input onto the global net that it makes
+for the pin clock, from which there is no route to CLKI.
 
 With SIMULATION defined, dunbar_top has four more inputs in place of the
-PLLs: sim_core_clk, sim_sdram_clk, sim_core_locked and sim_sdram_locked. The
-forwarded SDRAM clock is then the inverted sim_sdram_clk, and osc_clk drives
-only the reset sequencer. A testbench can therefore set each clock's rate and
-drift and take either lock away.
+core and SDRAM PLLs: sim_core_clk, sim_sdram_clk, sim_core_locked and
+sim_sdram_locked. The forwarded SDRAM clock is then the inverted
+sim_sdram_clk. A testbench can therefore set each clock's rate and drift and
+take either lock away. The host PLL becomes a zero-delay buffer, so
+host_clock and host_pin_clock are host_clk itself. Its lock is modelled from
+a flag that host_clk toggles every eight cycles. It falls once osc_clk has
+seen no change of the flag for four of its cycles, within 240 ns of the last
+host_clk edge, and rises 16 host_clk cycles after the flag is seen to change
+again. The link therefore sees the lock fall and return whenever a testbench
+stops and restarts the host clock.
 
 9.2 Crossings
 -------------
@@ -56,7 +87,10 @@ Signal                From      To        Method                           Bound
 ====================  ========  ========  ===============================  ==================================
 Requests              host      core      FIFO, 512 x 34, EBR              pointer skew below 10 ns
 Responses             core      host      FIFO, 512 x 33, EBR              pointer skew below 10 ns
-Clock-present flag    host      core      two-flop synchronizer            flips every 80 ns
+Clock-present flag    host pin  core      two-flop synchronizer            flips every 80 ns
+Host PLL lock         PLL       host pin  two-flop synchronizer            level
+Host system reset     host pin  host      asynchronous assert, two-flop    reset release
+                                          release
 Host running          host      core      two-flop synchronizer            level
 Host FIFO side reset  host      core      two-flop synchronizer            level, acknowledges a FIFO reset
 FIFO reset request    core      host      two-flop synchronizer            level

@@ -1,9 +1,10 @@
 // ----------------------------------------------------------------------------
-// dunbar_clocks.sv: core and SDRAM PLLs
+// dunbar_clocks.sv: core, SDRAM and host PLLs
 // ----------------------------------------------------------------------------
 
 module dunbar_clocks (
   input  logic osc_clk,
+  input  logic host_clk,
 `ifdef SIMULATION
   input  logic sim_core_clk,
   input  logic sim_sdram_clk,
@@ -14,7 +15,10 @@ module dunbar_clocks (
   output logic core_locked,
   output logic sdram_clk,
   output logic sdram_clk_shifted,
-  output logic sdram_locked
+  output logic sdram_locked,
+  output logic host_clock,
+  output logic host_pin_clock,
+  output logic host_locked
 );
 
 `ifdef SIMULATION
@@ -25,8 +29,38 @@ module dunbar_clocks (
   assign sdram_clk_shifted = !sim_sdram_clk;
   assign sdram_locked      = sim_sdram_locked;
 
-  logic unused;
-  assign unused = osc_clk;
+  // The host PLL is a zero-delay buffer here. Its lock falls once the
+  // oscillator has seen no change of an eighth-rate host flag for four of its
+  // cycles, and rises again after sixteen host cycles.
+  logic       host_seen, host_heard;
+  logic [2:0] host_count;
+  logic [1:0] host_quiet;
+  logic [4:0] host_edges;
+
+  assign host_clock     = host_clk;
+  assign host_pin_clock = host_clk;
+  assign host_locked    = host_edges[4] && host_quiet != 2'd3;
+
+  initial begin
+    host_seen  = 1'b0;
+    host_heard = 1'b0;
+    host_count = '0;
+    host_quiet = 2'd3;
+    host_edges = '0;
+  end
+
+  always_ff @(posedge host_clk) begin
+    host_count <= host_count + 1'b1;
+    if (host_count == 3'd7)  host_seen  <= !host_seen;
+    if (host_quiet == 2'd3)  host_edges <= '0;
+    else if (!host_edges[4]) host_edges <= host_edges + 1'b1;
+  end
+
+  always_ff @(posedge osc_clk) begin
+    host_heard <= host_seen;
+    if (host_heard != host_seen) host_quiet <= '0;
+    else if (host_quiet != 2'd3) host_quiet <= host_quiet + 1'b1;
+  end
 `else
   // ---------------------------------------------------------------------------
   // Core PLL
@@ -99,6 +133,58 @@ module dunbar_clocks (
     .ENCLKOP(1'b0), .ENCLKOS(1'b0), .ENCLKOS2(1'b0), .ENCLKOS3(1'b0),
     .LOCK(sdram_locked), .INTLOCK(), .REFCLK()
   );
+
+  // ---------------------------------------------------------------------------
+  // Host PLL
+  // ---------------------------------------------------------------------------
+  // 100 MHz / 1 x 1, VCO 600 MHz. CLKOP runs through a global buffer back to
+  // CLKFB, so the PLL cancels the global network's insertion delay. CLKOS
+  // lags CLKOP by 5.25 VCO cycles, which puts the I/O registers' edge 1.25 ns
+  // ahead and cancels the pad's input buffer and its path to CLKI as well.
+  // Only the PLL at the lower left takes the host_clk pin on dedicated
+  // routing, so it is placed there.
+  logic host_feedback_out, host_feedback, host_clock_out;
+
+  (* FREQUENCY_PIN_CLKI = "100" *)
+  (* FREQUENCY_PIN_CLKOP = "100" *)
+  (* FREQUENCY_PIN_CLKOS = "100" *)
+  (* ICP_CURRENT = "12" *) (* LPF_RESISTOR = "8" *)
+  (* MFG_ENABLE_FILTEROPAMP = "1" *) (* MFG_GMCREF_SEL = "2" *)
+  (* BEL = "X2/Y94/EHXPLL_LL" *)
+  EHXPLLL #(
+    .PLLRST_ENA      ("DISABLED"),
+    .INTFB_WAKE      ("DISABLED"),
+    .STDBY_ENABLE    ("DISABLED"),
+    .DPHASE_SOURCE   ("DISABLED"),
+    .OUTDIVIDER_MUXA ("DIVA"),
+    .OUTDIVIDER_MUXB ("DIVB"),
+    .OUTDIVIDER_MUXC ("DIVC"),
+    .OUTDIVIDER_MUXD ("DIVD"),
+    .CLKI_DIV        (1),
+    .CLKFB_DIV       (1),
+    .CLKOP_ENABLE    ("ENABLED"),
+    .CLKOP_DIV       (6),
+    .CLKOP_CPHASE    (5),
+    .CLKOP_FPHASE    (0),
+    .CLKOS_ENABLE    ("ENABLED"),
+    .CLKOS_DIV       (6),
+    .CLKOS_CPHASE    (10),
+    .CLKOS_FPHASE    (2),
+    .FEEDBK_PATH     ("CLKOP")
+  ) host_pll (
+    .RST(1'b0), .STDBY(1'b0), .CLKI(host_clk), .CLKFB(host_feedback),
+    .CLKOP(host_feedback_out), .CLKOS(host_clock_out), .CLKOS2(), .CLKOS3(), .CLKINTFB(),
+    .PHASESEL0(1'b0), .PHASESEL1(1'b0), .PHASEDIR(1'b1), .PHASESTEP(1'b1),
+    .PHASELOADREG(1'b1), .PLLWAKESYNC(1'b0),
+    .ENCLKOP(1'b0), .ENCLKOS(1'b0), .ENCLKOS2(1'b0), .ENCLKOS3(1'b0),
+    .LOCK(host_locked), .INTLOCK(), .REFCLK()
+  );
+
+  // Global buffers are placed by hand so that nextpnr does not move the PLL
+  // input onto a global net, which has no route to CLKI.
+  DCCA host_feedback_buffer (.CLKI(host_feedback_out), .CE(1'b1), .CLKO(host_feedback));
+  DCCA host_clock_buffer    (.CLKI(host_clock_out),    .CE(1'b1), .CLKO(host_clock));
+  DCCA host_pin_buffer      (.CLKI(host_clk),          .CE(1'b1), .CLKO(host_pin_clock));
 `endif
 
 endmodule

@@ -5,8 +5,11 @@
 module dunbar_host_bridge #(
   parameter int CHIP_RESET_CYCLES = 1024
 ) (
-  // Host clock and its system reset
+  // Host clock from the PLL, the pin's own clock for the watchdog, and the
+  // system reset in the pin clock
   input  logic        host_clk,
+  input  logic        host_pin_clk,
+  input  logic        host_locked,
   input  logic        host_rst_n,
 
   // Core clock: bridge reset and checker reset
@@ -45,22 +48,26 @@ module dunbar_host_bridge #(
   // Host domain resets
   // ---------------------------------------------------------------------------
   // The beat runs on the system reset alone, so the watchdog sees the host
-  // clock while the link holds the rest of the domain in reset.
+  // clock while the link holds the rest of the domain in reset. It runs on
+  // the pin's clock, which stops with the chip's, and only while the PLL is
+  // locked, because an unlocked PLL may keep running without its input.
   logic       link_down, fifo_reset_core;
   logic       link_rst_n, fifo_reset_sync;
   logic       host_running, host_fifo_reset, core_up;
   logic [2:0] beat_count;
-  logic       host_beat;
+  logic       host_beat, locked;
 
   dunbar_reset_sync link_reset_sync (
     .clk(host_clk), .arst_n(host_rst_n && !link_down), .rst_n(link_rst_n)
   );
 
-  always_ff @(posedge host_clk or negedge host_rst_n)
+  dunbar_sync lock_sync (.clk(host_pin_clk), .rst_n(host_rst_n), .d(host_locked), .q(locked));
+
+  always_ff @(posedge host_pin_clk or negedge host_rst_n)
     if (!host_rst_n) begin
       beat_count <= '0;
       host_beat  <= 1'b0;
-    end else begin
+    end else if (locked) begin
       beat_count <= beat_count + 1'b1;
       if (beat_count == 3'd7) host_beat <= !host_beat;
     end

@@ -49,20 +49,22 @@ module dunbar_top #(
   // Clocks and resets
   // ---------------------------------------------------------------------------
   logic core_clk, core_locked, sdram_clock, sdram_clock_shifted, sdram_locked;
+  logic host_clock, host_pin_clock, host_locked;
   logic bridge_rst_n, core_rst_n, host_rst_n, sdram_rst_n;
 
   dunbar_clocks clocks (
-    .osc_clk,
+    .osc_clk, .host_clk,
 `ifdef SIMULATION
     .sim_core_clk, .sim_sdram_clk, .sim_core_locked, .sim_sdram_locked,
 `endif
     .core_clk, .core_locked,
-    .sdram_clk(sdram_clock), .sdram_clk_shifted(sdram_clock_shifted), .sdram_locked
+    .sdram_clk(sdram_clock), .sdram_clk_shifted(sdram_clock_shifted), .sdram_locked,
+    .host_clock, .host_pin_clock, .host_locked
   );
 
   dunbar_reset resets (
     .osc_clk, .button_n(reset_n), .core_locked, .sdram_locked,
-    .core_clk, .host_clk, .sdram_clk(sdram_clock),
+    .core_clk, .host_clk(host_pin_clock), .sdram_clk(sdram_clock),
     .bridge_rst_n, .core_rst_n, .host_rst_n, .sdram_rst_n
   );
 
@@ -87,7 +89,7 @@ module dunbar_top #(
   end
 
   dunbar_host_bridge bridge (
-    .host_clk, .host_rst_n,
+    .host_clk(host_clock), .host_pin_clk(host_pin_clock), .host_locked, .host_rst_n,
     .core_clk, .bridge_rst_n, .core_rst_n,
     .pin_data_in(data_in), .pin_data_out(data_out), .pin_data_t(data_t),
     .pin_be_out(be_out), .pin_be_t(be_t),
@@ -104,11 +106,12 @@ module dunbar_top #(
   assign unused_be = ^be_in;
 
   // The FPGA never asks for immediate send or remote wakeup. GPIO low
-  // selects the chip's single-channel 245 mode.
-  dunbar_io_reg #(.RESET(1'b1)) siwu_flop   (.clk(host_clk), .rst(!host_rst_n), .d(1'b1), .q(host_siwu_n));
-  dunbar_io_reg #(.RESET(1'b1)) wakeup_flop (.clk(host_clk), .rst(!host_rst_n), .d(1'b1), .q(host_wakeup_n));
+  // selects the chip's single-channel 245 mode. These levels never change,
+  // so their flops run in the clock of the reset that clears them.
+  dunbar_io_reg #(.RESET(1'b1)) siwu_flop   (.clk(host_pin_clock), .rst(!host_rst_n), .d(1'b1), .q(host_siwu_n));
+  dunbar_io_reg #(.RESET(1'b1)) wakeup_flop (.clk(host_pin_clock), .rst(!host_rst_n), .d(1'b1), .q(host_wakeup_n));
   for (genvar bit_index = 0; bit_index < 2; bit_index++) begin : gpio_flop
-    dunbar_io_reg flop (.clk(host_clk), .rst(!host_rst_n), .d(1'b0), .q(host_gpio[bit_index]));
+    dunbar_io_reg flop (.clk(host_pin_clock), .rst(!host_rst_n), .d(1'b0), .q(host_gpio[bit_index]));
   end
 
   // ---------------------------------------------------------------------------

@@ -138,6 +138,7 @@ struct Bench {
         : context(new VerilatedContext), random(seed), name(test_name) {
         dut.reset(new Vdunbar_host_bridge(context.get(), "bridge"));
         dut->host_rst_n = 0;
+        dut->host_locked = 1;
         dut->bridge_rst_n = 0;
         dut->core_rst_n = 0;
         dut->pin_rxf_n = 1;
@@ -441,6 +442,7 @@ struct Bench {
         if (host_now) {
             host_level = !host_level;
             dut->host_clk = host_level;
+            dut->host_pin_clk = host_level;
             next_host += host_period / 2;
         }
         if (core_now) {

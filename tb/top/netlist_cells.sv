@@ -17,7 +17,8 @@
 
 // The testbench drives the core and SDRAM clocks and the lock inputs, as the
 // SIMULATION build of dunbar_clocks does, so their ratio and drift stay under
-// its control. The two PLLs are told apart by their divider settings.
+// its control. The host PLL passes host_clk through and stays locked. The
+// three PLLs are told apart by their divider settings.
 module EHXPLLL #(
   parameter CLKI_DIV         = 1,
   parameter CLKFB_DIV        = 1,
@@ -63,23 +64,38 @@ module EHXPLLL #(
 
   localparam bit CORE  = CLKI_DIV == 1 && CLKFB_DIV == 2 && CLKOP_DIV == 12;
   localparam bit SDRAM = CLKI_DIV == 3 && CLKFB_DIV == 16 && CLKOP_DIV == 4 && CLKOS_DIV == 4;
+  localparam bit HOST  = CLKI_DIV == 1 && CLKFB_DIV == 1 && CLKOP_DIV == 6 && CLKOS_DIV == 6;
 
   initial
-    if (!CORE && !SDRAM)
-      $fatal(1, "EHXPLLL stand-in: divider settings %0d/%0d/%0d match neither PLL",
+    if (!CORE && !SDRAM && !HOST)
+      $fatal(1, "EHXPLLL stand-in: divider settings %0d/%0d/%0d match no PLL",
              CLKI_DIV, CLKFB_DIV, CLKOP_DIV);
 
   if (CORE) begin : core_pll
     assign CLKOP = $root.tb_top.core_clk;
     assign CLKOS = 1'b0;
     assign LOCK  = !$root.tb_top.core_reset_req;
-  end else begin : sdram_pll
+  end else if (SDRAM) begin : sdram_pll
     assign CLKOP = $root.tb_top.sdram_clk;
     assign CLKOS = !$root.tb_top.sdram_clk;
     assign LOCK  = !$root.tb_top.sdram_reset_req;
+  end else begin : host_pll
+    assign CLKOP = CLKI;
+    assign CLKOS = CLKI;
+    assign LOCK  = 1'b1;
   end
 
   assign {CLKOS2, CLKOS3, INTLOCK, REFCLK, CLKINTFB} = '0;
+
+endmodule
+
+// Global clock buffer
+module DCCA (
+  input  CLKI, CE,
+  output CLKO
+);
+
+  assign CLKO = CLKI;
 
 endmodule
 
