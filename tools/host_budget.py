@@ -198,9 +198,9 @@ elif source is not None and source.type == "EHXPLLL":
         text = params.get(name, "0").strip()
         return int(text, 2) if len(text) > 8 and set(text) <= {"0", "1"} else int(text)
 
+    # FPHASE steps an eighth of a VCO cycle
     def lag(output):
-        name = {"CLKOP": "CLKOP", "CLKOS": "CLKOS", "CLKOS2": "CLKOS2", "CLKOS3": "CLKOS3"}[output]
-        return parameter(name + "_CPHASE") - (parameter(name + "_DIV") - 1) + parameter(name + "_FPHASE") / 8.0
+        return parameter(output + "_CPHASE") - (parameter(output + "_DIV") - 1) + parameter(output + "_FPHASE") / 8.0
 
     vco_period = PERIOD * parameter("CLKI_DIV") / (parameter("CLKFB_DIV") * parameter(feedback_output + "_DIV"))
     offset = ((lag(io_output) - lag(feedback_output)) * vco_period) % PERIOD

@@ -163,3 +163,120 @@ Clock-present watchdog           64 cycles              core
 Chip reset pulse                 1,024 cycles           core
 Steady clock before link up      1,024 cycles           host
 ===============================  =====================  ==========
+
+7.9 Interface timing budget
+---------------------------
+
+The chip drives CLK and launches and samples every other signal on its
+rising edge. Every bus signal passes through an I/O register clocked by
+host_clock, which the host PLL makes from the host_clk pin (section 9.1).
+Times are taken from the rising edge of CLK at the chip's pin. The figures in
+the following table are used in the budget. Those marked Trellis are the
+speed 8 figures of the Trellis timing database, and those marked routed come
+from nextpnr's model of the routed design (make host-budget, which runs
+tools/host_budget.py). Those marked assumed have not been measured.
+
+==================================================  ================  =========
+Figure                                              Value             Source
+==================================================  ================  =========
+Clock period                                        10 ns             chip
+Chip clock to output, DATA, BE, RXF_N, TXE_N        1.0 to 7.0 ns     assumed
+Chip input setup and hold, DATA, BE, RD_N, WR_N,    1.0 ns, 1.0 ns    assumed
+OE_N
+Chip releases DATA after the edge that samples      7.0 ns max        assumed
+OE_N high
+Board delay of CLK and of each signal net           0.3 to 0.6 ns     assumed
+PLL static phase offset and jitter                  0.3 ns either     assumed
+                                                    way
+Pad to PADDI, LVCMOS33                              0.92 to 0.97 ns   Trellis
+PADDO to pad, LVCMOS33                              1.82 to 2.19 ns   Trellis
+PADDT to pad, LVCMOS33                              2.11 to 2.54 ns   Trellis
+Input register setup and hold                       0.32 ns, 0.26 ns  Trellis
+Output register clock to IOLDO                      1.02 ns           Trellis
+Enable register clock to IOLTO                      0.76 ns           Trellis
+I/O register to pad and back, each arc              0.05 to 0.10 ns   routed
+Clock at the I/O registers after CLK at the         -0.48 to 0.17 ns  routed
+FPGA pin
+==================================================  ================  =========
+
+The last line is the insertion delay of the host clock. Without the PLL it is
+the pad's input buffer and the path through the global network,
+1.27 to 1.32 ns in the model. The Trellis database has no measured figure
+for the global network, so nextpnr gives each of its pips a default of
+50 ps, and the real figure will be larger. The host PLL takes CLK on
+dedicated routing and compares its feedback, which passes the same global
+network as the I/O registers' clock, with it. Only the difference between
+the two branches of the network remains, and CLKOS leads by 1.25 ns to cancel
+the input buffer and the path to CLKI as well. The insertion delay is
+therefore -0.48 to 0.17 ns, a spread that is almost all the assumed phase
+error of the PLL.
+
+Words from the chip are launched on edge k and captured on edge k + 1. Their
+setup margin is the period plus the early clock, less the chip's latest
+output, the board, the input buffer and arc, and the register's setup. Their
+hold margin is the chip's earliest output, the board and the input buffer,
+less the late clock and the register's hold. Words to the chip leave the I/O
+register on edge k and are sampled on edge k + 1, so the latest arrival
+counts against the chip's setup and the earliest against its hold. The
+margins are given in the following table, with the pin's clock on a global
+net as on the four seeds of a04f1f0, and with the host PLL as on seeds
+1 and 2 of c056b3c (runs/2026-12-22-host-budget.md).
+
+==========================  ==============  ==============  ==============  ==============
+Path                        Setup, pin      Hold, pin       Setup, PLL      Hold, PLL
+                            clock           clock
+==========================  ==============  ==============  ==============  ==============
+DATA, BE, RXF_N, TXE_N in   2.63 ns         0.09 ns         0.88 ns         1.24 ns
+DATA, BE out                3.17 ns         3.81 ns         4.32 ns         2.06 ns
+RD_N, WR_N, OE_N out        3.17 ns         3.81 ns         4.32 ns         2.06 ns
+==========================  ==============  ==============  ==============  ==============
+
+Without the PLL the input hold margin of 0.09 ns rests on the default pip
+delay of the global network, so any real insertion delay above 1.41 ns
+would make it negative. With the PLL the inputs keep 0.88 ns of setup and
+1.24 ns of hold and the outputs at least 2 ns, and the routed design enters
+only through the difference between the two branches of the global network.
+
+Bus turnaround
+~~~~~~~~~~~~~~
+
+The bus turns towards a read as follows. The I/O registers release DATA and
+BE on edge k + 1 after the sequencer leaves its write phase on edge k, and
+OE_N falls on edge k + 2. The chip samples OE_N on edge k + 3 and drives
+DATA from then on. The FPGA's drivers are off 4.73 ns after edge k + 1,
+counted to the chip's end of the board, and the chip's first drive reaches
+the FPGA 21.3 ns after that edge at the earliest, which leaves 16.58 ns.
+
+The bus turns towards a write as follows. OE_N rises on edge k + 1 after the
+sequencer leaves its read phase on edge k, and the chip samples it on edge
+k + 2 and releases DATA by 7.6 ns after that edge at the FPGA's pins. The
+sequencer passes its turn phase and enters its write phase on edge k + 3 at
+the earliest, and the I/O registers drive the bus from edge k + 4, reaching
+the chip 3.05 ns after it at the earliest. This leaves 15.45 ns. The OE_N pin
+itself has the margins of the strobes above.
+
+RXF_N and TXE_N loop
+~~~~~~~~~~~~~~~~~~~~
+
+A change of TXE_N or RXF_N that the chip launches on edge k is captured on
+edge k + 1 with the input margins above. The sequencer's decision then runs
+from the flag's I/O register through the fabric to the RD_N or WR_N output
+register, which changes on edge k + 2, and the chip samples the strobe on
+edge k + 3. The chip therefore sees the strobes of edges k + 1 and k + 2
+after the flag has changed, which is the case that the replay buffer and the
+read room of section 7.4 cover. The fabric stage is timed by nextpnr with
+the rest of the host clock domain, which met 108.07 MHz at the least. With
+the I/O registers' Trellis figures and a LUT delay of 0.18 ns its margin is
+1.63 ns at the least (RXF_N, seed 2).
+
+Trigger and status pins
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The pins of banks 0 and 1 other than osc_clk have no timing relation to a
+clock outside the FPGA. reset_n and trigger_in pass through two-flop
+synchronizers, so their only rule is the time for which a level is held.
+trigger_in must hold each level for at least two core cycles (section 8.2),
+and reset_n acts for as long as it is low (section 9.3). trigger_out and the
+eight LEDs leave I/O registers on the core clock, 2.94 to 3.31 ns after its
+edge at the register. A receiver must synchronize trigger_out, which holds
+its level until capture is armed again, and the LEDs are read by eye.

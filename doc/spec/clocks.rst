@@ -58,8 +58,8 @@ synchronized in that clock, is high. The beat therefore stops when the
 chip's clock stops, whatever the PLL does without its input, and the link
 cannot come up before the PLL has locked. The global buffers are
 instantiated in the RTL. nextpnr would otherwise leave the feedback on local
-routing, and it would move the PLL input onto the global net that it makes
-for the pin clock, from which there is no route to CLKI.
+routing, and it would move the PLL input off its dedicated route onto the
+global net that it makes for the pin clock.
 
 With SIMULATION defined, dunbar_top has four more inputs in place of the
 core and SDRAM PLLs: sim_core_clk, sim_sdram_clk, sim_core_locked and
