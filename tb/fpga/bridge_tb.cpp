@@ -671,26 +671,27 @@ int test_watchdog(Bench &bench, double host_period) {
     return bench.errors;
 }
 
-int test_clock_stop(Bench &bench) {
+// The loss is timed from the cut, and the link may come back only after
+// 1,024 steady host cycles, with the chip reset and nothing sent before the sync
+int lose_and_recover(Bench &bench, const char *cut_name, double bound,
+                     const std::function<void(Bench &)> &cut, const std::function<void(Bench &)> &restore) {
     bench.start();
     bench.run_for(50e6, [](Bench &b) { b.keep_busy(50); });
 
-    // Stop the host clock and time the loss
-    double stopped = bench.now;
-    bench.host_running = false;
+    double cut_time = bench.now;
+    cut(bench);
     int drops = bench.link_drops;
     bench.run_until([drops](Bench &b) { return b.link_drops > drops; }, 20e6, "link loss");
-    double detect = (bench.last_drop_time - stopped) / bench.core_period;
-    if (detect > 72) bench.fail("loss seen after %.1f core cycles", detect);
-    std::printf("%s: loss seen %.1f core cycles after the clock stopped\n", bench.name.c_str(), detect);
+    double detect = (bench.last_drop_time - cut_time) / bench.core_period;
+    if (detect > bound) bench.fail("loss seen after %.1f core cycles", detect);
+    std::printf("%s: loss seen %.1f core cycles after the %s\n", bench.name.c_str(), detect, cut_name);
 
-    // The host restarts, purges what it held and resynchronizes
+    // The host purges what it held and resynchronizes
     bench.run_for(20e6);
     bench.outstanding.clear();
     bench.host_words.clear();
     bench.chip_in.clear();
-    bench.next_host = bench.now + bench.host_period / 2;
-    bench.host_running = true;
+    restore(bench);
     double restart = bench.now;
     bench.run_until([](Bench &b) { return bool(b.dut->link_up); }, 100e6, "link up after restart");
     double cycles = (bench.now - restart) / bench.host_period;
@@ -702,6 +703,23 @@ int test_clock_stop(Bench &bench) {
     for (int round = 0; round < 200; round++) bench.send_random_good();
     bench.drain(5e9);
     return bench.errors;
+}
+
+int test_clock_stop(Bench &bench) {
+    return lose_and_recover(
+        bench, "clock stopped", 72, [](Bench &b) { b.host_running = false; },
+        [](Bench &b) {
+            b.next_host = b.now + b.host_period / 2;
+            b.host_running = true;
+        });
+}
+
+// The host PLL drops its lock while the pin clock runs on, and the lock
+// synchronizer adds a core cycle to the loss
+int test_lock_loss(Bench &bench) {
+    return lose_and_recover(
+        bench, "lock fell", 73, [](Bench &b) { b.dut->host_locked = 0; },
+        [](Bench &b) { b.dut->host_locked = 1; });
 }
 
 int test_drain_timeout(Bench &bench) {
@@ -751,6 +769,7 @@ int main(int argc, char **argv) {
         {"clock_stop", test_clock_stop},
         {"drain_timeout", test_drain_timeout},
         {"core_reset_cut", test_core_reset_cut},
+        {"lock_loss", test_lock_loss},
     };
     int passed = 0, failed = 0;
     uint32_t seed = 1;
