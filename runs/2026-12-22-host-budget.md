@@ -104,13 +104,24 @@ The loop rows run from the flag's I/O register to the strobe registers.
 trigger_out and the LEDs leave their I/O registers 2.94 to 3.31 ns after
 the core clock's edge there.
 
+## Tests
+
+The bridge bench gained lock_loss (2f259e4), in which the lock falls while
+the pin clock runs on. The loss is seen 67 core cycles after the lock falls,
+as after a clock stop, and the link returns only after 1,024 steady host
+cycles. With the beat left ungated by the lock, planted by hand and taken
+out again, the case failed with no link loss seen. `make test` at 2f259e4,
+run with CI_PARALLEL=3 beside other jobs, ended with `3952 passed, 0 failed`
+in 16 minutes 36 seconds, one case more than before. make tb-netlist passed
+on the netlist of c056b3c (37 responses checked).
+
 ## The check fails on bad designs
 
 The script was run on two planted variants of the small test design, and
 both failed as they must.
 
 * CLKOS lagging CLKOP by one VCO cycle (CLKOS_CPHASE 6, CLKOS_FPHASE 0) moved
-  the clock to 2.44 to 3.09 ns after CLKI and gave an input hold margin of
+  the registers' clock to 2.44 to 3.09 ns after the pin's and gave an input hold margin of
   -1.67 ns: `RuntimeError: host_budget: negative margin in DATA, BE in
   (read), RXF_N, TXE_N in`, and nextpnr exited with status 125.
 * A data input captured by a fabric flop instead of its I/O register:
@@ -124,8 +135,9 @@ no part number is named for the chip. The global network's delay in the
 model is a default for every pip, so the PLL's cancellation is shown only
 in the model's terms. The FPHASE step is taken as an eighth of a VCO cycle.
 The PLL's behaviour without an input clock, and how long it takes to lock,
-are not known; the design does not rely on either beyond holding the link
-down until the lock is seen. In simulation the PLL is a zero-delay buffer
-with a modelled lock, and the netlist stand-in is always locked. The netlist
-smoke test (make tb-netlist) passed on the netlist of c056b3c with the
-stand-in PLL (37 responses checked), but its PLL stand-in is always locked.
+are not known. The design relies on neither, beyond holding the link down
+until the lock is seen. In simulation the PLL is a zero-delay buffer
+with a modelled lock, and the netlist stand-in is always locked. While the
+lock is low and the pin clock runs, the host domain runs on the unlocked
+PLL clock until the watchdog takes the link down, at most 1.44 us. Seeds 3
+and 4 were not run after the change, and host-budget is not part of CI.
