@@ -8,7 +8,7 @@
 9.1 Clocks
 ----------
 
-The FPGA build has five clock nets from three sources and one forwarded
+The FPGA build has five clock nets from two board clocks and one forwarded
 clock, listed in the following table. The half-rate domain of the map loader
 and register bus is the core clock with a phase enable and adds no clock net.
 
