@@ -23,7 +23,8 @@ and the SDRAM on the right.
 
 The host FIFO chip is a 245-style synchronous FIFO bridge. Its pins are given
 in the following table. They are placed in banks 6 and 7 and timed against
-host_clk.
+host_clk, whose pin feeds the host PLL that clocks the bus registers
+(specification, sections 7.9 and 9.1).
 
 ==============  =========  =====  ==========================================================
 Port            Direction  Width  Function

@@ -108,6 +108,14 @@ def read_plls(clocks_path, top_path):
         raise InputError(f"{top_path}: no dunbar_clocks instance")
     top_net = connections(instance.group(1))
 
+    # A PLL output that reaches the logic through a global buffer takes the
+    # name of the buffer's output, which is the constrained net
+    buffered = {}
+    for ports in re.findall(r"\bDCCA\s+\w+\s*\((.*?)\);", text, re.S):
+        wiring = connections(ports)
+        if "CLKI" in wiring and "CLKO" in wiring:
+            buffered[wiring["CLKI"]] = wiring["CLKO"]
+
     plls = []
     pattern = re.compile(r"((?:\(\*[^*]*\*\)\s*)*)EHXPLLL\s*#\((.*?)\)\s*(\w+)\s*\((.*?)\);", re.S)
     for attributes, parameters, name, ports in pattern.findall(text):
@@ -115,8 +123,10 @@ def read_plls(clocks_path, top_path):
                   re.findall(r"\.(\w+)\s*\(\s*(\"[^\"]*\"|\d+)\s*\)", parameters)}
         attrs = dict(re.findall(r"(\w+)\s*=\s*\"([^\"]*)\"", attributes))
         wiring = connections(ports)
+        outputs = {port: buffered.get(net, net) if port.startswith("CLKO") else net
+                   for port, net in wiring.items()}
         plls.append({"name": name, "params": params, "attrs": attrs,
-                     "ports": {port: top_net.get(net, net) for port, net in wiring.items()}})
+                     "ports": {port: top_net.get(net, net) for port, net in outputs.items()}})
     if not plls:
         raise InputError(f"{clocks_path}: no EHXPLLL instance")
     return plls
@@ -351,7 +361,8 @@ def pll_figures(pll, frequency):
         degrees = (coarse - (divide - 1) + fine / 8) * 360 / divide
         if net in frequency and abs(frequency[net][1] - mhz) > 0.001:
             raise InputError(f"{net}: FREQUENCY {frequency[net][1]} MHz, the PLL gives {mhz:.3f}")
-        if net not in frequency:
+        # An output used only as the feedback clock drives no logic
+        if net not in frequency and net != ports.get("CLKFB"):
             raise InputError(f"{net}: no FREQUENCY constraint")
         outputs.append((output, net, divide, coarse, fine, mhz, degrees))
     return f_in, pfd, vco, feedback, outputs
