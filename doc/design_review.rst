@@ -9,7 +9,7 @@ Voxel Collision Checker Prototype: Design Review
 The plan (Voxel Collision Checker Prototype: Architecture) was reviewed before
 any design work by working concrete cases through it. Rows R1 to R12 come from
 the first review and rows S1 to S5 from a second review of the plan. Rows D1
-and D2 were found while the specification was written, and rows M1 to M3 by
+to D3 were found while the specification was written, and rows M1 to M3 by
 its protocol models (Voxel Collision Checker Prototype: Specification, section
 11). Rows T1 to T12 come from a review of the trace readback change, which
 moved the read records from a direct SDRAM-to-host crossing into the core's
@@ -224,6 +224,18 @@ its make target and its case names.
        largest random box loads the evaluators to 83%, both within the
        budget.
      - make model-rates
+   * - D3
+     - With host_clk on a global net straight from its pin, the FIFO bus
+       inputs kept 0.09 ns of hold margin on four routed seeds, and that
+       figure rests on a default of 50 ps a pip for the global network,
+       which the timing data does not give. Any insertion delay above
+       1.41 ns makes the hold negative.
+     - medium
+     - A PLL on host_clk with its feedback through the global network
+       cancels the insertion delay, and its bus clock runs 1.25 ns ahead of
+       the pin (specification, section 7.9).
+     - make host-budget on seeds 1 and 2, recorded in
+       runs/2026-12-22-host-budget.md. make fpga-tb: lock_loss
    * - M1
      - A box has words for banks 0 and 1, another lane holds bank 1, and the
        marker reaches the window. The box retired when the bank-0 word
