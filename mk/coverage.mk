@@ -26,6 +26,7 @@ $(COV_BIN): $$(TB_DEPS) mk/coverage.mk
 	  $(CURDIR)/tb/top/tb_main.cpp $(CURDIR)/tb/top/harness.cpp $(CURDIR)/tb/top/host_driver.cpp \
 	  $(CURDIR)/tb/top/scenario.cpp $(CURDIR)/tb/top/cases.cpp \
 	  $(CURDIR)/tb/top/trace_cases.cpp $(CURDIR)/tb/top/trace_probe.cpp $(TB_MODELS_SRC) $(TB_MODEL_SRC) \
+	  $(CURDIR)/tb/top/netlist_cases.cpp \
 	  > $(COV_BUILD)/build.log 2>&1 || { tail -20 $(COV_BUILD)/build.log; exit 1; }
 
 # ----------------------------------------------------------------------------

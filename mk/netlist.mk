@@ -102,15 +102,21 @@ $(NET_TB): $(NET_SIM) tb/top/netlist_cells.sv $$(TB_DEPS)
 	  $(CURDIR)/tb/top/tb_main.cpp $(CURDIR)/tb/top/harness.cpp $(CURDIR)/tb/top/host_driver.cpp \
 	  $(CURDIR)/tb/top/scenario.cpp $(CURDIR)/tb/top/cases.cpp \
 	  $(CURDIR)/tb/top/trace_cases.cpp $(CURDIR)/tb/top/trace_probe.cpp $(TB_MODELS_SRC) $(TB_MODEL_SRC) \
+	  $(CURDIR)/tb/top/netlist_cases.cpp \
 	  > $(NET_TB_BUILD)/build.log 2>&1 || { grep -E '%Error' $(NET_TB_BUILD)/build.log | head -20; tail -5 $(NET_TB_BUILD)/build.log; exit 1; }
 
-# The smoke case itself must pass, so a suite that lists no such case fails
+# The smoke case and the trace case of the netlist suite must each pass, so
+# a suite that lists no such case fails
 tb-netlist: netlist-tools $(NET_TB)
 	@status=0; \
 	python3 tb/top/run_cases.py --binary $(NET_TB) --jobs 1 --seed $(TB_SEED) --suite smoke \
 	  --timeout $(NET_TIMEOUT) > $(NET_TB_BUILD)/smoke.log 2>&1 || status=1; \
 	cat $(NET_TB_BUILD)/smoke.log; \
 	grep -q '^PASS smoke ' $(NET_TB_BUILD)/smoke.log || { echo "FAIL tb-netlist: smoke case did not pass"; status=1; }; \
+	python3 tb/top/run_cases.py --binary $(NET_TB) --jobs 1 --seed $(TB_SEED) --suite netlist \
+	  --timeout $(NET_TIMEOUT) > $(NET_TB_BUILD)/trace.log 2>&1 || status=1; \
+	cat $(NET_TB_BUILD)/trace.log; \
+	grep -q '^PASS netlist_trace ' $(NET_TB_BUILD)/trace.log || { echo "FAIL tb-netlist: trace case did not pass"; status=1; }; \
 	exit $$status
 
 # ----------------------------------------------------------------------------

@@ -46,7 +46,8 @@ $(TB_TOP_BIN): $(TB_DEPS)
 	  $(TB_DUT) tb/top/core_probe.sv tb/top/tb_top.sv \
 	  $(CURDIR)/tb/top/tb_main.cpp $(CURDIR)/tb/top/harness.cpp $(CURDIR)/tb/top/host_driver.cpp \
 	  $(CURDIR)/tb/top/scenario.cpp $(CURDIR)/tb/top/cases.cpp \
-	  $(CURDIR)/tb/top/trace_cases.cpp $(CURDIR)/tb/top/trace_probe.cpp $(TB_MODELS_SRC) $(TB_MODEL_SRC)
+	  $(CURDIR)/tb/top/trace_cases.cpp $(CURDIR)/tb/top/trace_probe.cpp $(TB_MODELS_SRC) $(TB_MODEL_SRC) \
+	  $(CURDIR)/tb/top/netlist_cases.cpp
 
 tb: tb-build
 	python3 tb/top/run_cases.py --binary $(TB_TOP_BIN) --jobs $(TB_JOBS) --seed $(TB_CI_SEEDS) \

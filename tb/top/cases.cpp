@@ -967,6 +967,7 @@ const std::vector<CaseInfo>& all_cases() {
       {"r1_clock_long", "R1, 20 ms", "long", case_r1_clock_long},
     };
     for (CaseInfo& info : trace_cases()) list.push_back(info);
+    for (CaseInfo& info : netlist_cases()) list.push_back(info);
     return list;
   }();
   return cases;

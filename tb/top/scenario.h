@@ -132,6 +132,7 @@ struct CaseInfo {
 
 const std::vector<CaseInfo>& all_cases();
 std::vector<CaseInfo>        trace_cases();
+std::vector<CaseInfo>        netlist_cases();
 
 // TRACE_READ answered IN_RESET or OK as trace_up stood while it could have
 // been taken, with records compared where the expected buffer knows them
