@@ -6,6 +6,7 @@ import argparse
 import collections
 import concurrent.futures
 import difflib
+import fnmatch
 import hashlib
 import os
 import random
@@ -42,7 +43,7 @@ POOLS = {
                     ("rtl/core/gather/", ["gather-test", "tb"]),
                     ("rtl/core/", ["core-test", "tb"]),
                     ("rtl/fpga/dunbar_host_", ["fpga-tb", "tb"]),
-                    ("rtl/", ["tb"])],
+                    ("rtl/", ["tb-first", "tb"])],
         "build":   [("rtl/core/lane/", ["lane-lint", "lint"]),
                     ("rtl/core/gather/", ["gather-lint", "lint"]),
                     ("rtl/core/", ["core-lint", "lint", "fpga-lint"]),
@@ -51,8 +52,17 @@ POOLS = {
         "comment": "//",
     },
     "constraints": {
-        "globs":   ["constraints/*.lpf", "constraints/*.pdc", "constraints/*.py"],
+        "globs":   ["constraints/*.lpf", "constraints/*.pdc"],
         "checks":  [("constraints/", ["fpga-pins", "fpga-check-constraints"])],
+        "build":   None,
+        "comment": "#",
+    },
+    # Flow settings that CI runs. The out-of-context scripts and the place
+    # and route rules run only outside CI, so no CI check could catch a
+    # fault in them, and they are not drawn.
+    "flow": {
+        "globs":   ["constraints/floorplan*.py"],
+        "checks":  [("constraints/floorplan", ["fpga-pack"])],
         "build":   None,
         "comment": "#",
     },
@@ -67,7 +77,10 @@ def pool_files(name, root):
 
 
 def pool_of(path):
-    return "constraints" if path.startswith("constraints/") else "rtl"
+    for name in ("flow", "constraints"):
+        if any(fnmatch.fnmatch(path, glob) for glob in POOLS[name]["globs"]):
+            return name
+    return "rtl"
 
 
 def by_prefix(path, table, targets):
@@ -90,13 +103,20 @@ def check_target(path, targets):
 
 
 def make_targets(root):
-    targets = set()
+    return set(make_rules(root))
+
+
+def make_rules(root):
+    """Each target of mk/*.mk with the plain names among its prerequisites."""
+    rules = {}
     for makefile in sorted((root / "mk").glob("*.mk")):
         for line in makefile.read_text().splitlines():
-            match = re.match(r"^([A-Za-z0-9_.\- ]+?)\s*:(?!=)", line)
+            match = re.match(r"^([A-Za-z0-9_.\- ]+?)\s*:(?!=)(.*)", line)
             if match:
-                targets.update(match.group(1).split())
-    return targets
+                for target in match.group(1).split():
+                    rules.setdefault(target, []).extend(
+                        name for name in match.group(2).split() if re.fullmatch(r"[\w.\-]+", name))
+    return rules
 
 
 def first_target(candidates, targets):
@@ -229,6 +249,12 @@ def op_io_type(code):
         yield code[:match.start()] + "IO_TYPE=LVCMOS25" + code[match.end():]
 
 
+def op_swap_boolean(code):
+    for match in re.finditer(r"\b(and|or)\b", code):
+        other = "or" if match.group(1) == "and" else "and"
+        yield code[:match.start()] + other + code[match.end():]
+
+
 def op_drop_constraint(code):
     if re.match(r"\s*(LOCATE|IOBUF|FREQUENCY|create_clock|set_false_path|MULTICYCLE|BLOCK)\b", code):
         yield "# " + code
@@ -247,6 +273,11 @@ OPERATORS = {
         "slow_clock": op_slow_clock,
         "io_type": op_io_type,
         "drop_constraint": op_drop_constraint,
+    },
+    "flow": {
+        "off_by_one": op_off_by_one,
+        "swap_compare": op_swap_compare,
+        "swap_boolean": op_swap_boolean,
     },
 }
 
@@ -415,9 +446,11 @@ def run_make(tree, target, timeout, jobs):
 # Commands
 # ============================================================================
 
-def candidate_sites(pool, targets, root):
+def candidate_sites(pool, targets, root, within=None):
     sites = []
     for path in pool_files(pool, root):
+        if within and not fnmatch.fnmatch(path, within):
+            continue
         if build_target(path, targets) is None or check_target(path, targets) is None:
             continue
         lines = (root / path).read_text().splitlines()
@@ -466,14 +499,21 @@ def command_draw(args):
     taken = {(row["file"], row["fingerprint"], row["operator"], row["site"]) for row in rows}
     number = max([int(row["id"][1:]) for row in rows] + [0])
     rng = random.Random(args.seed)
-    wanted = [("constraints", args.constraints), ("rtl", args.count - args.constraints)]
+
+    # With --within, one RTL row is drawn from the files of each pattern
+    wanted = [("constraints", args.constraints, None), ("flow", args.flow, None)]
+    if args.within:
+        wanted += [("rtl", 1, pattern) for pattern in args.within]
+    else:
+        wanted.append(("rtl", args.count - args.constraints - args.flow, None))
     added = []
-    for pool, count in wanted:
+    for pool, count, within in wanted:
         if count <= 0:
             continue
-        sites = candidate_sites(pool, targets, head)
+        sites = candidate_sites(pool, targets, head, within)
         if not sites:
-            sys.exit(f"mutate: no {pool} file has a check and a passing build target in mk/*.mk")
+            sys.exit(f"mutate: no {pool} file{' in ' + within if within else ''} has a check "
+                     f"and a passing build target in mk/*.mk")
         rng.shuffle(sites)
         drawn_lines = set()
         for path, line_number, line, operator, site, mutated in sites:
@@ -549,12 +589,22 @@ def command_run(args):
 
     # Each check first runs on the unmutated tree, because a check that
     # already fails would count every fault as caught.
+    # A check that makes another check of the run first (fpga-pack makes
+    # fpga-pins) starts from that one's baseline build, so that the design
+    # is synthesized once.
     baseline = {}
     checks = sorted({row["check"] for row in rows if not row["note"].startswith("equivalent")})
+    rules = make_rules(ROOT)
+    after = {check: next((other for other in rules.get(check, []) if other in checks), None)
+             for check in checks}
+    order = sorted(checks, key=lambda check: after[check] is not None)
     with concurrent.futures.ThreadPoolExecutor(args.parallel) as pool:
-        jobs = {check: pool.submit(baseline_run, check, args.timeout, args.jobs) for check in checks}
-        for check, job in jobs.items():
-            baseline[check] = job.result()
+        jobs = {}
+        for check in order:
+            jobs[check] = pool.submit(baseline_run, check, args.timeout, args.jobs, jobs.get(after[check]),
+                                      after[check])
+        for check in checks:
+            baseline[check] = jobs[check].result()
             print(f"baseline  make {check}: exit {baseline[check]}", flush=True)
 
     passed = failed = 0
@@ -571,9 +621,14 @@ def command_run(args):
     return 0 if failed == 0 else 1
 
 
-def baseline_run(check, timeout, jobs):
+def baseline_run(check, timeout, jobs, first=None, first_check=None):
+    if first is not None:
+        first.result()
     tree = work_root() / f"baseline-{check}"
     copy_tree(tree)
+    first_build = work_root() / f"baseline-{first_check}" / "build"
+    if first_check and first_build.is_dir():
+        shutil.copytree(first_build, tree / "build", symlinks=True)
     code, _ = run_make(tree, check, timeout, jobs)
     return code
 
@@ -595,10 +650,11 @@ def command_equivalent(args):
         sys.exit(f"mutate: no row {args.id}")
     row["note"] = f"equivalent: {args.reason}"
     write_table(rows)
-    print(f"{row['id']} marked equivalent, drawing a replacement")
-    in_constraints = pool_of(row["file"]) == "constraints"
-    command_draw(argparse.Namespace(seed=args.seed, count=1, constraints=int(in_constraints),
-                                    jobs=args.jobs))
+    print(f"{row['id']} marked equivalent, drawing a replacement from the same file")
+    pool = pool_of(row["file"])
+    command_draw(argparse.Namespace(seed=args.seed, count=1, constraints=int(pool == "constraints"),
+                                    flow=int(pool == "flow"),
+                                    within=[row["file"]] if pool == "rtl" else None, jobs=args.jobs))
 
 
 def command_list(args):
@@ -617,6 +673,9 @@ def main():
     draw.add_argument("--seed", type=int, required=True)
     draw.add_argument("--count", type=int, default=3)
     draw.add_argument("--constraints", type=int, default=1)
+    draw.add_argument("--flow", type=int, default=0)
+    draw.add_argument("--within", action="append",
+                      help="draw one RTL row from the files matching this pattern (repeatable)")
     draw.add_argument("--jobs", type=int, default=4)
     draw.set_defaults(handler=command_draw)
 
