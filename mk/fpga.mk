@@ -60,15 +60,30 @@ $(FPGA_BUILD)/pack.log: $(FPGA_BUILD)/pack.sha
 	mv $@.tmp $@
 
 # The floorplan is applied to the packed design, so that a renamed block
-# fails here rather than an hour into place and route
+# fails here rather than an hour into place and route. Its fixed sites and
+# regions must also equal the committed listing, which make
+# floorplan-listing rewrites after an intended change.
+FPGA_PLAN_LIST := tests/cases/floorplan/$(FPGA_TOP).txt
+
 $(FPGA_BUILD)/floorplan.sha: $(FPGA_BUILD)/$(FPGA_TOP).json FORCE
-	$(call input_hash,$(FPGA_BUILD)/$(FPGA_TOP).json $(FPGA_LPF) $(FPGA_PLAN_IN) tools/floorplan_check.py mk/fpga.mk)
+	$(call input_hash,$(FPGA_BUILD)/$(FPGA_TOP).json $(FPGA_LPF) $(FPGA_PLAN_IN) $(FPGA_PLAN_LIST) \
+	  tools/floorplan_check.py mk/fpga.mk)
 
 $(FPGA_BUILD)/floorplan.log: $(FPGA_BUILD)/floorplan.sha
-	$(NEXTPNR) --json $(FPGA_BUILD)/$(FPGA_TOP).json --run tools/floorplan_check.py > $@.tmp 2>&1 \
+	FLOORPLAN_LISTING=$(FPGA_BUILD)/floorplan.txt \
+	  $(NEXTPNR) --json $(FPGA_BUILD)/$(FPGA_TOP).json --run tools/floorplan_check.py > $@.tmp 2>&1 \
 	  || { tail -5 $@.tmp; exit 1; }
 	grep "^floorplan: [0-9]* blocks fixed" $@.tmp
+	diff $(FPGA_PLAN_LIST) $(FPGA_BUILD)/floorplan.txt > $(FPGA_BUILD)/floorplan.diff \
+	  || { echo "FAIL floorplan: sites or regions differ from $(FPGA_PLAN_LIST)"; head -10 $(FPGA_BUILD)/floorplan.diff; exit 1; }
 	mv $@.tmp $@
+
+.PHONY: floorplan-listing
+floorplan-listing: $(FPGA_BUILD)/$(FPGA_TOP).json
+	@mkdir -p $(dir $(FPGA_PLAN_LIST))
+	FLOORPLAN_LISTING=$(FPGA_PLAN_LIST) \
+	  $(NEXTPNR) --json $< --run tools/floorplan_check.py > $(FPGA_BUILD)/floorplan-listing.log 2>&1 \
+	  || { tail -5 $(FPGA_BUILD)/floorplan-listing.log; exit 1; }
 
 # ---------------------------------------------------------------------------
 # Place and route

@@ -1,7 +1,46 @@
 # ----------------------------------------------------------------------------
 # floorplan_check.py: apply the floorplan to the packed design
 # ----------------------------------------------------------------------------
-# Run by nextpnr-ecp5 --run, in place of the normal flow.
+# Run by nextpnr-ecp5 --run, in place of the normal flow. The fixed sites and
+# regions that the floorplan hands to the placer are listed in the file named
+# by FLOORPLAN_LISTING, so that the listing can be compared with the committed
+# one.
+import os
+
+
+class RegionLog:
+    """The placer context, with region calls recorded on their way through."""
+
+    def __init__(self, context):
+        self.context = context
+        self.boxes = {}
+        self.members = {}
+
+    def createRectangularRegion(self, name, x0, y0, x1, y1):
+        self.boxes[name] = (x0, y0, x1, y1)
+        self.context.createRectangularRegion(name, x0, y0, x1, y1)
+
+    def constrainCellToRegion(self, cell, region):
+        self.members[region] = self.members.get(region, 0) + 1
+        self.context.constrainCellToRegion(cell, region)
+
+    def __getattr__(self, name):
+        return getattr(self.context, name)
+
 
 ctx.pack()
-exec(open("constraints/floorplan.py").read())
+regions = RegionLog(ctx)
+plan = {"ctx": regions, "__name__": "floorplan"}
+exec(open("constraints/floorplan.py").read(), plan)
+
+# Listing
+lines = ["# fixed sites and regions, written by tools/floorplan_check.py"]
+for name, cell in sorted(plan["cell_map"]().items()):
+    if "BEL" in cell.attrs:
+        lines.append(f"site    {name} {cell.attrs['BEL']}")
+for name, box in sorted(regions.boxes.items()):
+    lines.append(f"region  {name} {' '.join(str(value) for value in box)} "
+                 f"{regions.members.get(name, 0)} cells")
+with open(os.environ.get("FLOORPLAN_LISTING", "floorplan.txt"), "w") as listing:
+    listing.write("\n".join(lines) + "\n")
+print(f"floorplan: {len(lines)} lines listed")
