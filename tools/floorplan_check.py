@@ -28,16 +28,23 @@ class RegionLog:
         return getattr(self.context, name)
 
 
+def fixed_sites(cells):
+    return {name: str(cell.attrs["BEL"]) for name, cell in cells.items() if "BEL" in cell.attrs}
+
+
 ctx.pack()
 regions = RegionLog(ctx)
 plan = {"ctx": regions, "__name__": "floorplan"}
+exec(open("constraints/floorplan_common.py").read(), plan)
+before = fixed_sites(plan["cell_map"]())
 exec(open("constraints/floorplan.py").read(), plan)
 
-# Listing
+# Listing of what the floorplan added, so that sites fixed by the pin
+# constraints are left to the pin check
 lines = ["# fixed sites and regions, written by tools/floorplan_check.py"]
-for name, cell in sorted(plan["cell_map"]().items()):
-    if "BEL" in cell.attrs:
-        lines.append(f"site    {name} {cell.attrs['BEL']}")
+for name, site in sorted(fixed_sites(plan["cell_map"]()).items()):
+    if before.get(name) != site:
+        lines.append(f"site    {name} {site}")
 for name, box in sorted(regions.boxes.items()):
     lines.append(f"region  {name} {' '.join(str(value) for value in box)} "
                  f"{regions.members.get(name, 0)} cells")
