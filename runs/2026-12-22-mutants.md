@@ -28,7 +28,13 @@ found, so a floorplan edit that still found its cells passed unseen. It now
 also lists every fixed site and region that the floorplan hands to the
 placer and compares the list with tests/cases/floorplan/dunbar_top.txt
 (commit 0aa8d61). Because the placer gets nothing else from the floorplan,
-a fault that leaves the list equal is shown to be equivalent.
+a fault that leaves the list equal is shown to be equivalent. After the
+run below, the listing was narrowed to the 156 sites and 8 regions that the
+floorplan itself adds (commit 31b979e), because it also held the PLL and
+I/O sites of the pin constraints, which the pin check covers and which
+other work changes. With BANK_X set to (31, 90) in the working tree,
+`make fpga-pack` then failed with `FAIL floorplan: sites or regions differ`,
+and the copy of M009 still gave a listing equal to the committed one.
 
 ## 2. Draw
 
