@@ -6,7 +6,7 @@ NET_BUILD    := $(BUILD)/netlist
 NET_VERILOG  := $(NET_BUILD)/$(FPGA_TOP).v
 NET_DECL     := $(NET_BUILD)/dp16kd.v
 
-.PHONY: tb-netlist tb-netlist-planted netlist-synth netlist-tools
+.PHONY: tb-netlist tb-netlist-planted tb-netlist-planted-trace netlist-synth netlist-tools
 
 # ----------------------------------------------------------------------------
 # Tools
@@ -137,3 +137,25 @@ $(NET_PLANT)/$(FPGA_TOP).v: $(NET_VERILOG)
 tb-netlist-planted: $(NET_PLANT)/$(FPGA_TOP).v
 	! $(MAKE) --no-print-directory NET_DUT=$< NET_TB_BUILD=$(NET_PLANT)/tb tb-netlist > $(NET_PLANT)/run.log 2>&1
 	grep '^FAIL smoke ' $(NET_PLANT)/run.log
+
+# The copy for the trace case has the LUT that feeds bit 4 of the core's
+# capture entry register inverted, which is bit 1 of bank 1's code in every
+# record. The smoke case does not reach it.
+NET_PLANT_TRACE := $(NET_BUILD)/planted-trace
+
+$(NET_PLANT_TRACE)/$(FPGA_TOP).v: $(NET_VERILOG)
+	@mkdir -p $(@D)
+	perl -0777 -p \
+	  -e '/\.DI\((\S+(?: \[\d+\])?)\),\n    \.LSR\(.*\),\n    \.Q\(\\core\.u_trace_capture\.capture_entry \[4\]\)/' \
+	  -e '  or die "planted fault: no capture entry flop\n";' \
+	  -e '$$net = quotemeta $$1;' \
+	  -e '$$count = s/(  LUT4 #\(\n    \.INIT\(16.h)([0-9a-f]{4})(\)\n  \) \S+  \(\n(?:    \.[A-D]\(.*\),\n)*    \.Z\($$net\)\n)/$$1 . sprintf("%04x", 0xFFFF ^ hex $$2) . $$3/ge;' \
+	  -e 'die "planted fault: $$count matching LUTs\n" unless $$count == 1;' $< > $@.tmp
+	mv $@.tmp $@
+
+# The smoke case must still pass on the copy and the trace case fail
+tb-netlist-planted-trace: $(NET_PLANT_TRACE)/$(FPGA_TOP).v
+	! $(MAKE) --no-print-directory NET_DUT=$< NET_TB_BUILD=$(NET_PLANT_TRACE)/tb tb-netlist \
+	  > $(NET_PLANT_TRACE)/run.log 2>&1
+	grep '^PASS smoke ' $(NET_PLANT_TRACE)/run.log
+	grep '^FAIL netlist_trace ' $(NET_PLANT_TRACE)/run.log
