@@ -143,6 +143,7 @@ void                  check_after_core_reset(Context& ctx, const std::vector<uin
 
 // Transfers that a port took while the logic behind it was in reset
 std::vector<std::string> reset_transfer_faults();
+std::vector<CaseInfo>        netlist_cases();
 
 // TRACE_READ answered IN_RESET or OK as trace_up stood while it could have
 // been taken, with records compared where the expected buffer knows them
