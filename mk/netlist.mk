@@ -2,7 +2,10 @@
 # netlist.mk: top-level smoke test on the synthesized netlist
 # ----------------------------------------------------------------------------
 
-NET_BUILD    := $(BUILD)/netlist
+# Set from BUILD alone, because the declaration rule below calls make again
+# with BUILD pointed here, and a NET_BUILD from the command line would make
+# that call its own target
+override NET_BUILD := $(BUILD)/netlist
 NET_VERILOG  := $(NET_BUILD)/$(FPGA_TOP).v
 NET_DECL     := $(NET_BUILD)/dp16kd.v
 
