@@ -43,11 +43,11 @@ model-fault: $(MODEL_BUILD)/fault/test_model
 	grep '^FAIL' $(MODEL_BUILD)/fault/test.log | sed 's/^/planted fault caught: /'
 
 # The committed cases must be what the model writes now. The timing probes
-# beside them are written by hand.
+# and the floorplan listing beside them are written by other tools.
 model-test: model-fault $(MODEL_BUILD)/test_model $(MODEL_BUILD)/vcc_model
 	rm -rf $(MODEL_BUILD)/cases && mkdir -p $(MODEL_BUILD)/cases
 	$(MODEL_BUILD)/vcc_model cases $(MODEL_BUILD)/cases > /dev/null
-	diff -r -x README.rst -x timing tests/cases $(MODEL_BUILD)/cases
+	diff -r -x README.rst -x timing -x floorplan tests/cases $(MODEL_BUILD)/cases
 	$(MODEL_BUILD)/test_model --seconds $(MODEL_SECONDS)
 
 model-rates: $(MODEL_BUILD)/vcc_model

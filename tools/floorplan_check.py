@@ -6,6 +6,7 @@
 # by FLOORPLAN_LISTING, so that the listing can be compared with the committed
 # one.
 import os
+import re
 
 
 class RegionLog:
@@ -32,6 +33,15 @@ def fixed_sites(cells):
     return {name: str(cell.attrs["BEL"]) for name, cell in cells.items() if "BEL" in cell.attrs}
 
 
+# Synthesis numbers the cells it makes from one signal afresh whenever any
+# part of the design changes, so a cell is listed by its RTL name alone
+SYNTHESIZED = re.compile(r"(_TRELLIS_|_MULT18X18D|_DP16KD|\$).*$")
+
+
+def rtl_name(name):
+    return SYNTHESIZED.sub("", name)
+
+
 ctx.pack()
 regions = RegionLog(ctx)
 plan = {"ctx": regions, "__name__": "floorplan"}
@@ -42,9 +52,9 @@ exec(open("constraints/floorplan.py").read(), plan)
 # Listing of what the floorplan added, so that sites fixed by the pin
 # constraints are left to the pin check
 lines = ["# fixed sites and regions, written by tools/floorplan_check.py"]
-for name, site in sorted(fixed_sites(plan["cell_map"]()).items()):
-    if before.get(name) != site:
-        lines.append(f"site    {name} {site}")
+sites = sorted((rtl_name(name), site) for name, site in fixed_sites(plan["cell_map"]()).items()
+               if before.get(name) != site)
+lines += [f"site    {name} {site}" for name, site in sites]
 for name, box in sorted(regions.boxes.items()):
     lines.append(f"region  {name} {' '.join(str(value) for value in box)} "
                  f"{regions.members.get(name, 0)} cells")
