@@ -147,16 +147,11 @@ module dunbar_sdram #(
   // ---------------------------------------------------------------------------
   // Capture entries and read commands
   // ---------------------------------------------------------------------------
-  typedef struct packed {
-    logic        read;
-    logic [23:0] address;
-    logic [31:0] data;
-  } request_t;
+  localparam int PLACES = 4;
 
-  request_t    queue [2];
-  request_t    incoming;
-  logic [1:0]  queued;
-  logic        room, queue_push, queue_pop;
+  logic        incoming_read;
+  logic [23:0] incoming_address;
+  logic        room, queue_push;
   logic        head_valid, head_issue;
 
   logic [23:0] write_address, trigger_address;
@@ -182,11 +177,8 @@ module dunbar_sdram #(
   assign read_push     = reading && room && !entry_valid;
   assign queue_push    = (entry_valid && entry_ready && is_record) || read_push;
 
-  always_comb begin
-    incoming.read    = !(entry_valid && is_record);
-    incoming.address = incoming.read ? read_address : write_address;
-    incoming.data    = entry[31:0];
-  end
+  assign incoming_read    = !(entry_valid && is_record);
+  assign incoming_address = incoming_read ? read_address : write_address;
 
   // Capture state
   always_ff @(posedge clk or negedge trace_rst_n)
@@ -243,89 +235,168 @@ module dunbar_sdram #(
       if (read_left == 9'd1) reading <= 1'b0;
     end
 
-  // Two-place queue, so that the pop from the crossing FIFO depends only on
-  // registered flags and not on this cycle's command
-  assign queue_pop = queued != 2'd0 && (!head_valid || head_issue);
-
-  always_ff @(posedge clk or negedge trace_rst_n)
-    if (!trace_rst_n) begin
-      queued  <= '0;
-      room    <= 1'b1;
-      drained <= 1'b1;
-    end else begin
-      queued  <= queued + 2'(queue_push) - 2'(queue_pop);
-      room    <= queued + 2'(queue_push) - 2'(queue_pop) != 2'd2;
-      drained <= queued + 2'(queue_push) - 2'(queue_pop) == 2'd0 && !queue_pop && !(head_valid && !head_issue);
-    end
-
-  always_ff @(posedge clk) begin
-    if (queue_pop)  queue[0] <= queue[1];
-    if (queue_push) queue[queued[0] ^ queue_pop] <= incoming;
-  end
-
   // ---------------------------------------------------------------------------
-  // Head request and open rows
+  // Request queue
   // ---------------------------------------------------------------------------
   // Address 23:11 is the row, 10:9 the bank and 8:0 the column, so a
   // sequential capture fills a whole row before it moves to the next bank.
-  request_t    head, queue_head;
-  logic [1:0]  head_bank, queue_bank;
-  logic [12:0] head_row, queue_row;
-  logic        head_open, head_match;
-  logic [3:0]  open, queue_rows;
+  // A request stays in its place from push to issue, and the head is the
+  // place under the read pointer, so no command loads a request register.
+  logic [PLACES-1:0]    place_reads, filled, ready, bank_open, row_match;
+  logic [PLACES*24-1:0] place_addresses;
+  logic [PLACES*32-1:0] place_data;
+  logic [2:0]           write_pointer, read_pointer, count_after_push;
+  logic [1:0]           write_place, head_place, next_place;
+  logic [3:0]           open;
+  logic [4*13-1:0]      open_rows;
+  logic                 closed_all;
+  logic [23:0]          head_address;
+  logic [31:0]          head_data;
+  logic [1:0]           head_bank;
+  logic [12:0]          head_row;
+  logic                 head_open, head_match, head_read;
 
-  assign head_bank  = head.address[10:9];
-  assign head_row   = head.address[23:11];
-  assign queue_head = queue[0];
-  assign queue_bank = queue_head.address[10:9];
-  assign queue_row  = queue_head.address[23:11];
+  assign write_place  = write_pointer[1:0];
+  assign head_place   = read_pointer[1:0];
+  assign next_place   = head_place + 1'b1;
+  assign head_bank    = head_address[10:9];
+  assign head_row     = head_address[23:11];
+  assign head_issue   = issue.read || issue.write;
 
-  assign head_issue = issue.read || issue.write;
+  // Places and banks are selected with constant part selects, because a
+  // part select at a variable offset is synthesized with a multiplier
+  function automatic logic [12:0] row_of(input logic [4*13-1:0] rows, input logic [1:0] bank);
+    row_of = rows[12:0];
+    for (int index = 1; index < 4; index++)
+      if (bank == 2'(index)) row_of = rows[13*index +: 13];
+  endfunction
 
-  // The state of the head's bank is registered. A request entering the head
-  // is compared with the open rows, which no command of the same cycle can
-  // change except a PRECHARGE ALL. The head's own bank changes only through
-  // the head's own ACTIVATE or PRECHARGE, whose outcome is known without a
-  // compare.
-  for (genvar bank = 0; bank < 4; bank++) begin : open_row
-    logic [12:0] row;
-
-    always_ff @(posedge clk)
-      if (issue.activate && head_bank == 2'(bank)) row <= head_row;
-
-    assign queue_rows[bank] = row == queue_row;
+  always_comb begin
+    head_address = place_addresses[23:0];
+    head_data    = place_data[31:0];
+    for (int place = 1; place < PLACES; place++)
+      if (head_place == 2'(place)) begin
+        head_address = place_addresses[24*place +: 24];
+        head_data    = place_data[32*place +: 32];
+      end
   end
 
+  always_ff @(posedge clk)
+    for (int place = 0; place < PLACES; place++)
+      if (queue_push && write_place == 2'(place)) begin
+        place_reads[place]                <= incoming_read;
+        place_addresses[24*place +: 24]   <= incoming_address;
+        place_data[32*place +: 32]        <= entry[31:0];
+      end
+
+  // The room flag counts the head as leaving only through its own issue, and
+  // the drained flag not at all, so the capture FIFO's pop reads registers
+  // that the command decision reaches through one LUT at most
+  assign count_after_push = write_pointer + 3'(queue_push) - read_pointer;
+
+  always_ff @(posedge clk or negedge trace_rst_n)
+    if (!trace_rst_n) begin
+      write_pointer <= '0;
+      read_pointer  <= '0;
+      filled        <= '0;
+      ready         <= '0;
+      room          <= 1'b1;
+      drained       <= 1'b1;
+    end else begin
+      if (queue_push) begin
+        write_pointer        <= write_pointer + 1'b1;
+        filled[write_place]  <= 1'b1;
+      end
+      if (head_issue) begin
+        read_pointer         <= read_pointer + 1'b1;
+        filled[head_place]   <= 1'b0;
+      end
+      ready   <= filled & ~({PLACES{head_issue}} & (PLACES'(1) << head_place));
+      room    <= count_after_push != 3'(PLACES) || head_issue;
+      drained <= write_pointer == read_pointer && !queue_push;
+    end
+
+  // ---------------------------------------------------------------------------
+  // Open rows and the flags of waiting requests
+  // ---------------------------------------------------------------------------
+  // Each place compares its own row and bank with the registered open rows
+  // in every cycle, so its flags show the banks as they were one cycle
+  // earlier, and a place is ready one cycle after its push. ACTIVATE,
+  // PRECHARGE and PRECHARGE ALL are each followed by at least two cycles
+  // without a decision (tRCD, tRP), so the flags are current whenever a
+  // decision reads them. Only the head's own commands and a PRECHARGE ALL
+  // change the head's bank while it waits, and the head flags follow them
+  // directly.
+  for (genvar place = 0; place < PLACES; place++) begin : waiting
+    logic [1:0]  bank;
+    logic [12:0] row;
+
+    assign bank = place_addresses[24*place + 9 +: 2];
+    assign row  = place_addresses[24*place + 11 +: 13];
+
+    always_ff @(posedge clk) begin
+      bank_open[place] <= open[bank];
+      row_match[place] <= row_of(open_rows, bank) == row;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      open       <= '0;
+      closed_all <= 1'b0;
+    end else begin
+      if (issue.activate)      open[head_bank] <= 1'b1;
+      if (issue.precharge)     open[head_bank] <= 1'b0;
+      if (issue.precharge_all) open            <= '0;
+      closed_all <= issue.precharge_all;
+    end
+
+  always_ff @(posedge clk)
+    for (int bank = 0; bank < 4; bank++)
+      if (issue.activate && head_bank == 2'(bank)) open_rows[13*bank +: 13] <= head_row;
+
+  // Head flags. A place that becomes the head after a PRECHARGE ALL of this
+  // or the last cycle holds flags from before it, so its bank is taken as
+  // closed.
   always_ff @(posedge clk or negedge trace_rst_n)
     if (!trace_rst_n) begin
       head_valid <= 1'b0;
       head_open  <= 1'b0;
       head_match <= 1'b0;
-    end else begin
-      if (queue_pop)       head_valid <= 1'b1;
-      else if (head_issue) head_valid <= 1'b0;
-      if (queue_pop) begin
-        head_open  <= open[queue_bank] && !issue.precharge_all;
-        head_match <= queue_rows[queue_bank];
-      end else if (issue.activate) begin
-        head_open  <= 1'b1;
-        head_match <= 1'b1;
-      end else if (issue.precharge || issue.precharge_all) begin
-        head_open  <= 1'b0;
-      end
+    end else if (head_issue) begin
+      head_valid <= ready[next_place];
+      head_open  <= bank_open[next_place];
+      head_match <= row_match[next_place];
+    end else if (!head_valid) begin
+      head_valid <= ready[head_place];
+      head_open  <= bank_open[head_place] && !issue.precharge_all && !closed_all;
+      head_match <= row_match[head_place];
+    end else if (issue.activate) begin
+      head_open  <= 1'b1;
+      head_match <= 1'b1;
+    end else if (issue.precharge || issue.precharge_all) begin
+      head_open  <= 1'b0;
     end
 
   always_ff @(posedge clk)
-    if (queue_pop) head <= queue_head;
+    head_read <= head_issue ? place_reads[next_place] : place_reads[head_place];
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
-      open <= '0;
-    end else begin
-      if (issue.activate)      open[head_bank] <= 1'b1;
-      if (issue.precharge)     open[head_bank] <= 1'b0;
-      if (issue.precharge_all) open            <= '0;
+`ifdef SIMULATION
+  // Head flags against the open rows, from the second edge on, when the
+  // resets have reached the flops
+  logic checking;
+
+  initial checking = 1'b0;
+
+  always_ff @(posedge clk) begin
+    checking <= 1'b1;
+    if (checking && head_valid) begin
+      if (head_open != open[head_bank] || head_read != place_reads[head_place] || !filled[head_place]
+          || (head_open && head_match != (row_of(open_rows, head_bank) == head_row)))
+        $error("SDRAM request queue: head flags differ from the open rows");
     end
+  end
+`endif
 
   // ---------------------------------------------------------------------------
   // Command timers
@@ -379,8 +450,8 @@ module dunbar_sdram #(
   always_comb begin
     issue.activate      = head_step && !head_open;
     issue.precharge     = head_step && head_open && !head_match && precharge_ok;
-    issue.read          = head_hit && head.read;
-    issue.write         = head_hit && !head.read && write_ok;
+    issue.read          = head_hit && head_read;
+    issue.write         = head_hit && !head_read && write_ok;
     issue.precharge_all = (init_step && init == INIT_PRECHARGE)
                        || (refresh_step && open != '0 && precharge_ok);
     issue.refresh       = (init_step && init == INIT_REFRESH) || (refresh_step && open == '0);
@@ -417,7 +488,7 @@ module dunbar_sdram #(
       end
       if (issue.read || issue.write) begin
         command_bits <= issue.read ? 4'b0101 : 4'b0100;
-        address_bits <= {4'b0000, head.address[8:0]};
+        address_bits <= {4'b0000, head_address[8:0]};
         bank_bits    <= head_bank;
       end
       if (issue.precharge || issue.precharge_all) begin
@@ -463,7 +534,7 @@ module dunbar_sdram #(
     dunbar_sdram_lane byte_lane (
       .clk, .rst_n,
       .drive     (issue.write),
-      .write_data(head.data[8*lane +: 8]),
+      .write_data(head_data[8*lane +: 8]),
       .read_data (read_word[8*lane +: 8]),
       .pin_dq_in (pin_dq_in[8*lane +: 8]),
       .pin_dq_out(pin_dq_out[8*lane +: 8]),

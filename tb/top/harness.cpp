@@ -201,6 +201,9 @@ void Harness::board_reset(bool asserted) {
   top_->board_reset_n = !asserted;
   sdram_reset(asserted);
 }
+
+bool Harness::rtl_error() const { return context_->gotError(); }
+
 void Harness::stop_host_clock() { clocks_.stop(host_); }
 void Harness::start_host_clock() { clocks_.start(host_); }
 void Harness::set_trigger(bool level) { top_->trigger_in = level; }

@@ -40,6 +40,7 @@ class Harness {
   void   run_ns(double ns);
   bool   run_until(const std::function<bool()>& done, double timeout_ns);
   double now_ns() const { return clocks_.now_ns(); }
+  bool   rtl_error() const;
   uint64_t host_cycles() const { return clocks_.rising_edges(host_); }
   uint64_t core_cycles() const { return clocks_.rising_edges(core_); }
   uint64_t osc_cycles() const { return clocks_.rising_edges(osc_); }

@@ -288,6 +288,7 @@ void Context::finish() {
        std::to_string(core_probe.response_offers) + " offered cycles, link_up " +
        std::to_string(core_probe.link_up) + ", LEDs " + std::to_string(harness_->leds()));
   check(host_->outstanding() == 0, std::to_string(host_->outstanding()) + " responses never came");
+  check(!harness_->rtl_error(), "an RTL assertion failed");
   for (const std::string& violation : harness_->chip.violations)
     check(false, "bridge chip bus rule broken, " + violation);
   check(core_probe.accepts_in_reset == 0,
