@@ -11,6 +11,12 @@ from pathlib import Path
 SYNCHRONIZERS = ("rtl/fpga/dunbar_sync.sv", "rtl/fpga/dunbar_reset_sync.sv")
 POINTER_SYNC = "rtl/fpga/dunbar_sync.sv"
 
+# The first flop of each synchronizer, as the RTL signal it drives and the
+# bit of that signal (None for every bit)
+FIRST_FLOPS = {"rtl/fpga/dunbar_sync.sv": ("meta", None),
+               "rtl/fpga/dunbar_reset_sync.sv": ("stages", 0)}
+DATA_PORTS = ("DI", "M")
+
 # The gray pointers of the crossing FIFOs pass through dunbar_sync. Their bits
 # leave flops on one edge, so the skew between two bits is at most the larger
 # arrival. Every arc into dunbar_sync is held below 10 ns, which bounds it.
@@ -69,6 +75,29 @@ def synchronizer_of(cell):
     return found.pop() if len(found) == 1 else None
 
 
+def first_flops(module):
+    """Flops that drive the first stage signal of a synchronizer, found by the
+    RTL name of the net, because a flop merged with another keeps that net
+    but not a source list of the synchronizer alone"""
+    stages = {}
+    for name, net in module.get("netnames", {}).items():
+        hdlname = net.get("attributes", {}).get("hdlname", "").split()
+        for sync, (signal, bit) in FIRST_FLOPS.items():
+            if hdlname and hdlname[-1] == signal:
+                for index, value in enumerate(net.get("bits", [])):
+                    if isinstance(value, int) and bit in (None, index):
+                        stages[value] = (" ".join(hdlname[:-1]) or "(top)", sync)
+    found = {}
+    for name, cell in module["cells"].items():
+        if cell.get("type") != "TRELLIS_FF":
+            continue
+        for value in cell.get("connections", {}).get("Q", []):
+            instance, sync = stages.get(value, (None, None))
+            if sync and any(path.endswith(sync) for path, _ in rtl_sources(cell)):
+                found[name] = (instance, sync)
+    return found
+
+
 def periods(report):
     result = {}
     for clock, figures in report["fmax"].items():
@@ -102,10 +131,14 @@ def check(seed_dir):
     modules = routed.get("modules", {})
     if len(modules) != 1:
         raise CheckError(f"routed.json holds {len(modules)} modules, expected one")
-    cells = next(iter(modules.values())).get("cells")
+    module = next(iter(modules.values()))
+    cells = module.get("cells")
     if not cells:
         raise CheckError("routed.json has no cells")
     clock_periods = periods(report)
+    firsts = first_flops(module)
+    if any(synchronizer_of(cell) for cell in cells.values()) and not firsts:
+        raise CheckError("no synchronizer's first flop found by its signal name in routed.json")
 
     # Crossing arcs
     problems = []
@@ -176,8 +209,38 @@ def check(seed_dir):
         print(f"{source:{widths[0]}}  {capture:{widths[1]}}  {instance:{widths[2]}}  "
               f"{location:{widths[3]}}  {count:4d}  {worst:6.2f}  {bound:8.2f}")
     print()
+    # First flops. Every path from the first flop of a synchronizer is timed
+    # in its own clock, and it may only reach the second flop of the same
+    # synchronizer, because anything else would use a value that can still be
+    # metastable. nextpnr reports only the last net of a path, so the sinks
+    # are taken from the routed netlist.
+    sinks = defaultdict(list)
+    for name, cell in cells.items():
+        directions = cell.get("port_directions", {})
+        for port, bits in cell.get("connections", {}).items():
+            if directions.get(port) not in ("input", "output", "inout"):
+                problems.append(f"{name}.{port}: no port direction in routed.json")
+            elif directions[port] != "output":
+                for value in bits:
+                    if isinstance(value, int):
+                        sinks[value].append((name, port))
+    first_paths = 0
+    for name, (instance, sync) in sorted(firsts.items()):
+        flop = cells[name]
+        for value in flop["connections"].get("Q", []):
+            for sink, port in sinks.get(value, []):
+                first_paths += 1
+                cell = cells[sink]
+                second = cell.get("type") == "TRELLIS_FF" and port in DATA_PORTS and sink not in firsts \
+                    and cell["connections"].get("CLK") == flop["connections"].get("CLK") \
+                    and synchronizer_of(cell) == sync
+                if not second:
+                    problems.append(f"{name} leaves the first flop of synchronizer {instance} for "
+                                    f"{sink}.{port} ({cell.get('type')}), not its second flop")
+
     judged = sum(len(group) for group in groups.values())
     print(f"crossing arcs: {judged} in {len(groups)} groups, {pin_arcs} more to output pins not judged")
+    print(f"synchronizer first flops: {len(firsts)}, driving {first_paths} inputs")
     if all(arc["capture"] == ASYNC for arc in arcs):
         problems.append("no clock crossing found")
     return problems

@@ -28,6 +28,10 @@ PROBES = {
         ("crossings", r"^crossings: PASS$", 0),
         ("summary", r"^crossing_sync: PASS$", 0),
     ]),
+    "crossing_meta": ("crossing_meta", 0, [
+        ("crossings", r"^FAIL .* leaves the first flop of synchronizer receiver for .*, not its second flop$", 1),
+        ("summary", r"^  crossings: FAIL$", 1),
+    ]),
     "crossing_slow": ("crossing_slow", 0, [
         ("crossings", r"^FAIL .*over its 5\.00 ns bound$", 1),
         ("summary", r"^  crossings: FAIL$", 1),
