@@ -2,6 +2,7 @@
 # ----------------------------------------------------------------------------
 # pnr_summary.py: timing and crossing results of place-and-route seeds
 # ----------------------------------------------------------------------------
+import json
 import re
 import sys
 from pathlib import Path
@@ -13,6 +14,8 @@ HOLD_PATH = re.compile(r"^ERROR: Hold/min time violation for", re.MULTILINE)
 COUNTS = re.compile(r"^(\d+) warnings?, (\d+) errors?\s*$", re.MULTILINE)
 FINISHED = "Program finished normally."
 VERDICT = re.compile(r"^crossings: (PASS|FAIL)", re.MULTILINE)
+EVENT = re.compile(r"^posedge (\S+)$")
+LIBRARY = "/share/yosys/"
 
 
 def final_fmax(log_text):
@@ -35,6 +38,71 @@ def crossing_verdict(seed_dir):
     if not verdicts:
         return "no verdict in crossings.txt", False
     return verdicts[-1], verdicts[-1] == "PASS"
+
+
+def clock_name(event):
+    return EVENT.match(event).group(1).removeprefix("$glbnet$").removesuffix("$TRELLIS_IO_IN")
+
+
+def cell_sources(seed_dir):
+    routed = seed_dir / "routed.json"
+    try:
+        modules = json.loads(routed.read_text()).get("modules", {})
+    except (OSError, json.JSONDecodeError):
+        return {}
+    sources = {}
+    for module in modules.values():
+        # A flop is named by the RTL signal that it drives where one survives
+        signals = {}
+        for net in module.get("netnames", {}).values():
+            name = net.get("attributes", {}).get("hdlname")
+            for index, bit in enumerate(net.get("bits", [])):
+                if name and isinstance(bit, int):
+                    signals[bit] = ".".join(name.split()) + (f"[{index}]" if len(net["bits"]) > 1 else "")
+        for name, cell in module.get("cells", {}).items():
+            locations = [location for location in cell.get("attributes", {}).get("src", "").split("|")
+                         if location and LIBRARY not in location]
+            source = locations[0] if locations else "library cell"
+            driven = [signals[bit] for port in ("Q", "F") for bit in cell.get("connections", {}).get(port, [])
+                      if bit in signals]
+            sources[name] = f"{source}, drives {driven[0]}" if driven else source
+    return sources
+
+
+# The names are printed whole, because synthesis names a cell after a chain
+# of the nets around it, and a shortened name can point at the wrong flop
+def worst_paths(seed_dir):
+    report = seed_dir / "report.json"
+    if not report.exists():
+        return None, "no report.json"
+    try:
+        paths = json.loads(report.read_text()).get("critical_paths")
+    except json.JSONDecodeError as error:
+        return None, f"report.json is not JSON: {error}"
+    if not isinstance(paths, list):
+        return None, "report.json has no critical_paths section"
+    sources = cell_sources(seed_dir)
+    lines = []
+    for path in paths:
+        steps = path.get("path") if isinstance(path, dict) else None
+        if not steps or not isinstance(path.get("from"), str) or path.get("from") != path.get("to"):
+            continue
+        if not EVENT.match(path["from"]):
+            return None, f"unparsed clock event '{path['from']}' in critical_paths"
+        try:
+            total = sum(float(step["delay"]) for step in steps)
+            levels = sum(step["type"] == "logic" for step in steps)
+            start, end = steps[0]["from"], steps[-1]["to"]
+            ends = [(start["cell"], start["port"]), (end["cell"], end["port"])]
+        except (KeyError, TypeError, ValueError):
+            return None, f"unparsed path of {path['from']} in critical_paths"
+        lines.append(f"  worst path of {clock_name(path['from'])}: {total:.2f} ns, {levels} logic levels")
+        for label, (cell, port) in zip(("from", "to"), ends):
+            lines.append(f"    {label:4} {cell}.{port}")
+            lines.append(f"         at {sources.get(cell, 'source not known, no routed.json')}")
+    if not lines:
+        return None, "no clock path in critical_paths"
+    return lines, None
 
 
 def summarize(seed_dir):
@@ -63,13 +131,17 @@ def summarize(seed_dir):
     else:
         hold = "no violation reported"
 
-    ok = finished and errors == 0 and holds == 0 and clocks_met and routed and crossings_met
+    paths, path_problem = worst_paths(seed_dir)
+
+    ok = finished and errors == 0 and holds == 0 and clocks_met and routed and crossings_met \
+        and paths is not None
     print(f"{seed_dir.name}: {'PASS' if ok else 'FAIL'}")
     for clock, (fmax, status, target) in sorted(results.items()):
         print(f"  {clock:40} {fmax:8.2f} MHz  target {target:8.2f}  {status}")
     if not results:
         print("  no clock results")
     print(f"  hold: {hold}")
+    print("\n".join(paths) if paths else f"  worst paths: not known, {path_problem}")
     print(f"  crossings: {crossings}")
     print(f"  errors: {errors}, routed.config {'written' if routed else 'missing'}, "
           f"{'finished normally' if finished else 'did not finish'}")
