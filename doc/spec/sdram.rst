@@ -10,8 +10,8 @@ takes capture entries and read commands from their crossing FIFOs, writes
 records into a 64 MB, 32-bit SDR SDRAM of 4 banks, 8,192 rows and 512
 columns, returns the records of each read command on the record FIFO, and
 sends the status snapshots of section 8.8. One command register feeds the
-pins, and a single request at a time is in the command stage, so commands
-leave in request order.
+pins, and only the head request of the queue is in the command stage, so
+commands leave in request order.
 
 Address map
 ~~~~~~~~~~~
@@ -66,6 +66,64 @@ record FIFO holds two reads of 256 records, so it is never full while the
 core keeps to the rule of section 8.8. A record that found it full would be
 lost, and a read command with a count of zero is taken and answered with no
 record.
+
+Request queue
+~~~~~~~~~~~~~
+
+Requests wait in four places in arrival order. A request is written into a
+free place when it leaves the capture FIFO or the read generator, and it
+stays in that place until its READ or WRITE is decided, so a decision moves
+a pointer and loads no request register. The head request is the place under
+the read pointer. Each place holds the fields in the following table.
+
+==========  =====  ==========================================================
+Field       Bits   Meaning
+==========  =====  ==========================================================
+read        1      the request is a read
+address     24     record address
+data        32     record of a write
+filled      1      set by the push, cleared by the READ or WRITE decision
+ready       1      filled in the cycle before, so the two flags below hold
+bank open   1      the request's bank holds an open row
+row match   1      the open row of the request's bank is the request's row
+==========  =====  ==========================================================
+
+Each place compares its own row and bank with the open rows in every cycle
+and registers the result, so its flags show the banks as they stood one
+cycle earlier. The decision reads three head flags of its own (bank open,
+row match and read). They are loaded from the next place in a cycle that
+decides the head's READ or WRITE, and from the head place while no request
+is at the head.
+
+Only ACTIVATE, PRECHARGE and PRECHARGE ALL change the banks, and each of
+them is followed by tRCD or tRP, in which no command is decided for two
+cycles. The flags are kept exact as follows:
+
+* The head is loaded from the next place only in a cycle that decides a
+  READ or WRITE. The wait rules out a bank command in the cycle before, and
+  the cycle's own command is not one, so the flags are current before and
+  after the load.
+* A head loaded while no request was at the head can follow a PRECHARGE
+  ALL of a refresh in the same or the cycle before, but no ACTIVATE or
+  PRECHARGE, which only a head request is given. Its bank is then taken as
+  closed.
+* While a request is at the head, its bank changes only through its own
+  ACTIVATE or PRECHARGE or a PRECHARGE ALL, and the head flags follow those
+  commands directly.
+
+In simulation the head flags are compared with the open rows in every
+cycle, and a difference fails the testbench.
+
+The capture FIFO is popped, and the read generator pushes, only while the
+registered room flag is set. The flag is cleared when all four places will
+be filled after the cycle's push, unless the cycle also decides the head's
+READ or WRITE. The drained flag that an end marker waits for is set one
+cycle after a cycle in which no place was filled and no request was pushed.
+Neither flag depends on more of the command decision than the head's issue,
+so the pop from the capture FIFO does not wait on the decision. A request
+pushed in cycle n is ready in cycle n + 2 and at the head in cycle n + 3, so
+a stream of requests on open rows keeps three places filled and still takes
+one command a cycle.
 
 Timing parameters
 ~~~~~~~~~~~~~~~~~
@@ -135,9 +193,8 @@ which are cleared at once through a release stage of their own. The other
 pin registers have no reset, because the command registers behind them
 reset to the idle values, so no reset net runs to 54 pin registers across
 banks 2 and 3. The trace reset of section 9.3 clears the capture state, the
-read in progress, the requests in the command stage and the records still
-on their way from the pins, while initialization, refresh and the open-row
-state run on.
+read in progress, the queued requests and the records still on their way
+from the pins, while initialization, refresh and the open-row state run on.
 
 Interface timing budget
 ~~~~~~~~~~~~~~~~~~~~~~~
