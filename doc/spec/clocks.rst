@@ -98,7 +98,10 @@ must end in a flop of ``dunbar_sync`` or ``dunbar_reset_sync``, with a
 maximum delay below the receiving clock's period. Arcs into ``dunbar_sync``,
 which carries the pointers, must also stay below 10 ns. The bits of a
 pointer leave their flops on one edge, so this bounds their skew as well.
-Arcs to output pins belong to the interface budgets, and the PLL lock
+The first flop of a synchronizer may drive only the second flop of the same
+synchronizer, because any other logic would read a value that can still be
+metastable. The script finds the first flop by its signal name in the routed
+netlist and fails on any other input that it drives. Arcs to output pins belong to the interface budgets, and the PLL lock
 outputs are not timed by nextpnr, so neither is judged by the script.
 
 9.3 Resets
