@@ -351,9 +351,23 @@ module dunbar_sdram #(
       closed_all <= issue.precharge_all;
     end
 
-  always_ff @(posedge clk)
+  // The open row is written in the cycle after its ACTIVATE from a copy of
+  // the head's bank and row, so that the decision drives no row enables. The
+  // flags that it feeds are read only after tRCD.
+  logic        activated;
+  logic [1:0]  activated_bank;
+  logic [12:0] activated_row;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) activated <= 1'b0;
+    else        activated <= issue.activate;
+
+  always_ff @(posedge clk) begin
+    activated_bank <= head_bank;
+    activated_row  <= head_row;
     for (int bank = 0; bank < 4; bank++)
-      if (issue.activate && head_bank == 2'(bank)) open_rows[13*bank +: 13] <= head_row;
+      if (activated && activated_bank == 2'(bank)) open_rows[13*bank +: 13] <= activated_row;
+  end
 
   // Head flags. A place that becomes the head after a PRECHARGE ALL of this
   // or the last cycle holds flags from before it, so its bank is taken as
@@ -383,7 +397,8 @@ module dunbar_sdram #(
 
 `ifdef SIMULATION
   // Head flags against the open rows, from the second edge on, when the
-  // resets have reached the flops
+  // resets have reached the flops. The row is compared where a decision can
+  // read it.
   logic checking;
 
   initial checking = 1'b0;
@@ -392,7 +407,7 @@ module dunbar_sdram #(
     checking <= 1'b1;
     if (checking && head_valid) begin
       if (head_open != open[head_bank] || head_read != place_reads[head_place] || !filled[head_place]
-          || (head_open && head_match != (row_of(open_rows, head_bank) == head_row)))
+          || (wait_done && head_open && head_match != (row_of(open_rows, head_bank) == head_row)))
         $error("SDRAM request queue: head flags differ from the open rows");
     end
   end
@@ -468,7 +483,6 @@ module dunbar_sdram #(
   logic [12:0] address_bits;
   logic [1:0]  bank_bits;
   logic [3:0]  mask_bits;
-  logic        clock_enable;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -476,9 +490,7 @@ module dunbar_sdram #(
       address_bits <= '0;
       bank_bits    <= '0;
       mask_bits    <= 4'hF;
-      clock_enable <= 1'b0;
     end else begin
-      clock_enable <= 1'b1;
       mask_bits    <= {4{!initialized}};
       command_bits <= 4'b1111;
       if (issue.activate) begin
@@ -510,10 +522,14 @@ module dunbar_sdram #(
   logic        pins_rst_n;
   logic [31:0] read_word;
 
-  // A release stage of its own keeps the reset net of CKE and CS_N short
+  // A release stage of its own keeps the reset net of CKE and CS_N short.
+  // CKE takes a constant and rises at the first edge after the release. A
+  // fabric flop set one edge after the domain reset would equal the release
+  // stage's first flop, which synthesis then merges into it, so that the
+  // pin would read a synchronizer's first flop.
   dunbar_reset_sync pins_reset (.clk, .arst_n(rst_n), .rst_n(pins_rst_n));
 
-  dunbar_io_reg                 cke_flop (.clk, .rst(!pins_rst_n), .d(clock_enable),    .q(pin_cke));
+  dunbar_io_reg                 cke_flop (.clk, .rst(!pins_rst_n), .d(1'b1),            .q(pin_cke));
   dunbar_io_reg #(.RESET(1'b1)) cs_flop  (.clk, .rst(!pins_rst_n), .d(command_bits[3]), .q(pin_cs_n));
   dunbar_io_reg #(.RESET(1'b1)) ras_flop (.clk, .rst(1'b0),        .d(command_bits[2]), .q(pin_ras_n));
   dunbar_io_reg #(.RESET(1'b1)) cas_flop (.clk, .rst(1'b0),        .d(command_bits[1]), .q(pin_cas_n));
