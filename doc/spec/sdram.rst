@@ -97,12 +97,16 @@ is at the head.
 
 Only ACTIVATE, PRECHARGE and PRECHARGE ALL change the banks, and each of
 them is followed by tRCD or tRP, in which no command is decided for two
-cycles. The flags are kept exact as follows:
+cycles. The open row of an ACTIVATE is written in the cycle after it, from a
+copy of the head's bank and row, so that the decision drives no row enables.
+The row flags show it from the third cycle after the ACTIVATE decision,
+the first in which tRCD allows a decision. The flags are kept exact as
+follows:
 
 * The head is loaded from the next place only in a cycle that decides a
-  READ or WRITE. The wait rules out a bank command in the cycle before, and
-  the cycle's own command is not one, so the flags are current before and
-  after the load.
+  READ or WRITE. The wait rules out a bank command in the two cycles
+  before, and the cycle's own command is not one, so the flags are current
+  before and after the load.
 * A head loaded while no request was at the head can follow a PRECHARGE
   ALL of a refresh in the same or the cycle before, but no ACTIVATE or
   PRECHARGE, which only a head request is given. Its bank is then taken as
@@ -112,7 +116,8 @@ cycles. The flags are kept exact as follows:
   commands directly.
 
 In simulation the head flags are compared with the open rows in every
-cycle, and a difference fails the testbench.
+cycle, the row flag in every cycle that allows a decision, and a difference
+fails the testbench.
 
 The capture FIFO is popped, and the read generator pushes, only while the
 registered room flag is set. The flag is cleared when all four places will
