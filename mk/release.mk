@@ -9,9 +9,12 @@ RELEASE_RUNS ?= fpga-seeds rate-run rate-top tb-long tb-coverage tb-netlist mode
 .PHONY: release-runs
 
 # The routed seeds run four nextpnr processes and the simulations about eight
-# more, so the list fits the machine's cores. The bitstream is packed from the
-# committed seed once its route has finished.
+# more, so the list fits the machine's cores. The top-level testbench that
+# several runs share is built first, because two runs building it at once
+# corrupt it. The bitstream is packed from the committed seed once its route
+# has finished.
 release-runs:
+	$(MAKE) model-lib tb-build
 	@status=0; \
 	SDRAM_SEEDS="1 2 3 4" CHECK_JOBS=4 python3 tools/run_checks.py --parallel 9 --timeout 10800 --logs $(RELEASE_LOGS) \
 	  $(RELEASE_RUNS) || status=1; \
