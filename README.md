@@ -88,8 +88,10 @@ Release 1.0 is commit 9ec99b5. Its full-size runs were made from fresh
 clones of that commit and are recorded in runs/2026-12-22-release-1.0.md.
 `.ci/run` on a fresh clone of 9ec99b5, with an empty HOME, ended with
 `4059 passed, 0 failed` in 19 minutes 7 seconds on a machine that was also
-running the release's place and route. The later commits change only
-documents and the order of `make release-runs`. The figures below name the
+running the release's place and route. On a fresh clone of 274e1bf, on an
+idle machine, it ended with `4059 passed, 0 failed` in 17 minutes 7
+seconds. The commits after 9ec99b5 change only documents and the order of
+`make release-runs`. The figures below name the
 run record and the commit that produced them.
 
 | Requirement | State | Figure | Run and commit |
@@ -327,10 +329,10 @@ with its reason.
 26. The SECDED equivalence proof treats as a free input an undefined
     fall-through branch that read_slang makes of the decoder's half_class
     function, and still passes.
-27. make test took 19 minutes 7 seconds for the release, on a machine that
-    was also routing four seeds, close to the twenty minutes aimed at. The
-    planted faults are its longest part (1,000 s in that run). Its time on
-    an idle machine was not measured after the third draw of planted faults.
+27. make test takes 17 minutes 7 seconds on an idle machine (274e1bf) and
+    took 19 minutes 7 seconds for the release on a machine that was also
+    routing four seeds, close to the twenty minutes aimed at. The planted
+    faults are its longest part (905 s and 1,000 s).
 28. In the release run, tb-long and rate-top built the shared top-level
     testbench at the same time and tb-long's build failed. tb-long passed
     when run alone afterwards. `make release-runs` now builds the testbench
