@@ -334,6 +334,7 @@ with its reason.
     routing four seeds, close to the twenty minutes aimed at. The planted
     faults are its longest part (905 s and 1,000 s).
 28. In the release run, tb-long and rate-top built the shared top-level
-    testbench at the same time and tb-long's build failed. tb-long passed
-    when run alone afterwards. `make release-runs` now builds the testbench
-    first (b82a52d), and that order has not been run in full.
+    testbench at the same time and tb-long's build failed; it passed when
+    run alone. `make release-runs` now builds the testbench first (b82a52d),
+    and a second run of it at 4d0838a passed every run in 46 minutes
+    (runs/2026-12-22-release-1.0.md).

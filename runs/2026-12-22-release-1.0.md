@@ -39,7 +39,25 @@ header half written:
 rate-top's build finished and its runs passed. `make tb-long` was then run
 alone in the same clone, on the testbench that rate-top had built, and
 passed. `make release-runs` now builds the shared testbench before the runs
-start (b82a52d), which was not run again.
+start (b82a52d).
+
+`make release-runs` was then run once more, on a fresh clone of 4d0838a on
+an idle machine. That commit differs from 9ec99b5 only in documents and in
+that order. Every run passed (63 passed, 0 failed, and fpga-bit), tb-long
+among them, in 46 minutes 17 seconds. The four seeds gave the same clock
+figures as in section 2, to the last digit.
+
+| Run | Time at 4d0838a |
+|---|---|
+| `make fpga-seeds` | 44 min 56 s |
+| `make rate-run` | 12 min |
+| `make rate-top` | 4 min |
+| `make tb-long` | 7 min 25 s |
+| `make tb-coverage` | 2 min 15 s |
+| `make tb-netlist` | 18 min |
+| `make model` | 3 min |
+| `make lane-fault` | 1 min 28 s |
+| `make sdram-ooc` | 1 min 27 s |
 
 ## 2. Place and route
 
@@ -107,4 +125,4 @@ logic in grey, EBRs in blue, multipliers in dark red and I/O in green.
 context, `make tb-netlist-planted` and `make tb-netlist-planted-trace` were
 not part of the release run. The top-level cases ran on seeds 1 to 10 only,
 and the netlist cases on seed 1. make test took 19 minutes on the loaded
-machine, so its time on an idle machine is not measured here.
+machine and 17 minutes 7 seconds on an idle one, at 274e1bf.
