@@ -7,6 +7,8 @@ import re
 import sys
 from pathlib import Path
 
+from crossing_check import rtl_sources, short_name
+
 # nextpnr prints one line per clock after routing
 FMAX = re.compile(r"Max frequency for clock\s+'([^']+)':\s+([\d.]+) MHz \((PASS|FAIL) at ([\d.]+) MHz\)")
 HOLD = re.compile(r"^Info: (\d+) Hold/min time violations?", re.MULTILINE)
@@ -15,7 +17,6 @@ COUNTS = re.compile(r"^(\d+) warnings?, (\d+) errors?\s*$", re.MULTILINE)
 FINISHED = "Program finished normally."
 VERDICT = re.compile(r"^crossings: (PASS|FAIL)", re.MULTILINE)
 EVENT = re.compile(r"^posedge (\S+)$")
-LIBRARY = "/share/yosys/"
 
 
 def final_fmax(log_text):
@@ -40,10 +41,6 @@ def crossing_verdict(seed_dir):
     return verdicts[-1], verdicts[-1] == "PASS"
 
 
-def clock_name(event):
-    return EVENT.match(event).group(1).removeprefix("$glbnet$").removesuffix("$TRELLIS_IO_IN")
-
-
 def cell_sources(seed_dir):
     routed = seed_dir / "routed.json"
     try:
@@ -60,9 +57,8 @@ def cell_sources(seed_dir):
                 if name and isinstance(bit, int):
                     signals[bit] = ".".join(name.split()) + (f"[{index}]" if len(net["bits"]) > 1 else "")
         for name, cell in module.get("cells", {}).items():
-            locations = [location for location in cell.get("attributes", {}).get("src", "").split("|")
-                         if location and LIBRARY not in location]
-            source = locations[0] if locations else "library cell"
+            locations = rtl_sources(cell)
+            source = locations[0][1] if locations else "library cell"
             driven = [signals[bit] for port in ("Q", "F") for bit in cell.get("connections", {}).get(port, [])
                       if bit in signals]
             sources[name] = f"{source}, drives {driven[0]}" if driven else source
@@ -96,7 +92,7 @@ def worst_paths(seed_dir):
             ends = [(start["cell"], start["port"]), (end["cell"], end["port"])]
         except (KeyError, TypeError, ValueError):
             return None, f"unparsed path of {path['from']} in critical_paths"
-        lines.append(f"  worst path of {clock_name(path['from'])}: {total:.2f} ns, {levels} logic levels")
+        lines.append(f"  worst path of {short_name(path['from'])}: {total:.2f} ns, {levels} logic levels")
         for label, (cell, port) in zip(("from", "to"), ends):
             lines.append(f"    {label:4} {cell}.{port}")
             lines.append(f"         at {sources.get(cell, 'source not known, no routed.json')}")
