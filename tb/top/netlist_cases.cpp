@@ -6,32 +6,13 @@
 #include <memory>
 
 #include "scenario.h"
+#include "trace_registers.h"
 
 namespace {
 
 using vcc::header;
 
-// ----------------------------------------------------------------------------
-// Registers and fields
-// ----------------------------------------------------------------------------
-
-constexpr uint32_t kTraceControl     = 0x020;
-constexpr uint32_t kTraceStatus      = 0x021;
-constexpr uint32_t kTracePostCount   = 0x025;
-constexpr uint32_t kTraceTriggerAddr = 0x026;
-constexpr uint32_t kTraceWriteAddr   = 0x027;
-constexpr uint32_t kTraceDropped     = 0x028;
-
-constexpr uint32_t kArm             = 1u << 0;
-constexpr uint32_t kFire            = 1u << 2;
-constexpr uint32_t kEnableRegister  = 1u << 7;
-constexpr uint32_t kValid           = 1u << 31;
-constexpr uint32_t kTriggerDropped  = 1u << 30;
-constexpr uint32_t kAddressMask     = (1u << 24) - 1;
-
-constexpr int      kArmed           = 1;
-constexpr int      kStopped         = 3;
-constexpr int      kSourceRegister  = 8;
+using namespace trace_registers;
 
 constexpr uint8_t  kMap             = 1;
 constexpr int      kBanks           = 8;
