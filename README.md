@@ -90,9 +90,12 @@ clones of that commit and are recorded in runs/2026-12-22-release-1.0.md.
 `4059 passed, 0 failed` in 19 minutes 7 seconds on a machine that was also
 running the release's place and route. On a fresh clone of 274e1bf, on an
 idle machine, it ended with `4059 passed, 0 failed` in 17 minutes 7
-seconds. The commits after 9ec99b5 change only documents and the order of
-`make release-runs`. The figures below name the
-run record and the commit that produced them.
+seconds. On a fresh clone of 10b1723, on another machine of the same kind,
+it ended with `4059 passed, 0 failed` in 16 minutes 35 seconds. The commits
+after 9ec99b5 change only documents, the order of `make release-runs`, and
+two testbench and script mends that share code instead of copying it
+(090f00f, 10b1723). The figures below name the run record and the commit
+that produced them.
 
 | Requirement | State | Figure | Run and commit |
 |---|---|---|---|
@@ -128,6 +131,7 @@ run record and the commit that produced them.
 | Smoke test on the synthesized netlist | pass | smoke case, 37 responses checked; trace case: SDRAM initialized, 1,383 records read back equal to the SDRAM model, each bank's grants equal to the model's words; planted faults caught (result LUT, capture-entry LUT) | make tb-netlist at 9ec99b5, make tb-netlist-planted-trace at 128ac33, runs/2026-12-22-netlist-trace.md |
 | Planted faults caught by CI | met | 13 of 14 rows caught, 1 shown equivalent, in 11 files (lanes, control, SECDED decode, host stream, SDRAM controller, trace capture, pin constraints, floorplan) | make mutants in make test at 9ec99b5, runs/2026-12-22-mutants.md |
 | Bitstream packs | met | 1.43 MB, seed 1 | make fpga-bit at 9ec99b5 |
+| Per-link safety inflation margin, set by register and capped at 24 voxels a side, and the design closed again | not built | none | none (known issue 29) |
 
 ## Known issues
 
@@ -338,3 +342,11 @@ with its reason.
     run alone. `make release-runs` now builds the testbench first (b82a52d),
     and a second run of it at 4d0838a passed every run in 46 minutes
     (runs/2026-12-22-release-1.0.md).
+29. The per-link safety inflation margin that the requirements add after
+    the first release is not built. The specification, the model and the
+    RTL have no margin register, and the rasterizer applies only the error
+    bound of specification section 3.3 to each half extent. The link number
+    of a box record (specification section 2.2) is still reported in the
+    trace only. Once the margin is added, the design must be closed again
+    on the full device, because the half extents feed the lanes' slab and
+    AABB arithmetic.
