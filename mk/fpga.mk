@@ -209,8 +209,8 @@ fpga-bridge-ooc: $(BRIDGE_SEEDS:%=$(BRIDGE_OOC)/seed%.log)
 	@grep -E "(TRELLIS_COMB|TRELLIS_FF|TRELLIS_RAMW|DP16KD): +[0-9]+/" $(BRIDGE_OOC)/seed$(firstword $(BRIDGE_SEEDS)).log \
 	  | sed 's/^Info: *//'
 	@failed=0; for seed in $(BRIDGE_SEEDS); do \
-	  for clock in host_clk core_clk; do \
-	    result=$$(grep "Max frequency for clock '$$clock'" $(BRIDGE_OOC)/seed$$seed.log | tail -1); \
+	  for clock in host_pin_clk host_clk core_clk; do \
+	    result=$$(grep -E "Max frequency for clock +'$$clock'" $(BRIDGE_OOC)/seed$$seed.log | tail -1); \
 	    echo "seed $$seed: $${result#*: }"; \
 	    case "$$result" in *PASS*) ;; *) failed=1 ;; esac; \
 	  done; \
