@@ -203,9 +203,10 @@ with its reason.
    Trellis database, which has no figure for the global clock network, so
    nextpnr gives each of its pips 50 ps. The I/O register figures are single
    values, and the PLL's fine phase step is taken as an eighth of a VCO
-   cycle. None of this has been measured on a board. The budget was made
-   from seeds 1 and 2 at c056b3c (runs/2026-12-22-host-budget.md), not from
-   the release seeds.
+   cycle. None of this has been measured on a board. The figures in the
+   status table come from `make host-budget HOST_SEEDS="1 2 3 4"` on the
+   release seeds at 9ec99b5 (runs/2026-12-22-release-1.0.md). The first
+   budget, from seeds 1 and 2 at c056b3c, is in runs/2026-12-22-host-budget.md.
 10. Each response waits two idle host cycles before its header, because
     core responses are now gathered whole before they leave. This costs
     far less than the rate needs.
