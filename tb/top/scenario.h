@@ -148,3 +148,30 @@ std::vector<CaseInfo>        netlist_cases();
 // TRACE_READ answered IN_RESET or OK as trace_up stood while it could have
 // been taken, with records compared where the expected buffer knows them
 void trace_read_any(Context& ctx, uint32_t first, uint32_t count);
+
+// ----------------------------------------------------------------------------
+// Pose load at the ports
+// ----------------------------------------------------------------------------
+
+// The USB host of the rate cases, and its service of the chip for the time
+// of a core edge: no service in the last 125 us of every 1 ms frame
+BridgeChip::Config usb_host(bool slow);
+void               serve_usb(Harness& harness);
+size_t             env_count(const char* name, size_t fallback);
+
+// Chip counters at the start of a pose stream, and the port times of its
+// first pose word read and of every result written into the chip
+struct PortRun {
+  size_t              poses = 0;
+  double              first_in_ns = -1;
+  std::vector<double> result_out_ns;
+  uint64_t            read_before = 0, written_before = 0, rxf_before = 0, txe_before = 0, refused_before = 0;
+};
+
+// Queues the first run.poses poses of the boxes at once, numbered from 0,
+// and runs until every response has come, calling during after each step
+bool stream_poses(Context& ctx, uint8_t map, const std::vector<vcc::BoxRecord>& boxes, PortRun& run,
+                  const std::function<void()>& during, bool plant_wrong = false);
+
+// Every pose answered once and the rate at the ports against the bar, in poses/s
+double check_port_rate(Context& ctx, const PortRun& run);
