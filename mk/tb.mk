@@ -60,6 +60,20 @@ tb-smoke: tb-build
 tb-long: tb-build
 	$(TB_RUN) --suite long --timeout 7200
 
+# Trace capture under full pose load, outside CI. Both planted faults must
+# fail before the run counts.
+TRACE_LOAD_POSES ?= 2000
+
+.PHONY: tb-trace-load
+
+tb-trace-load: tb-build
+	! TRACE_LOAD_POSES=200 TRACE_LOAD_PLANT=record $(TB_TOP_BIN) --case trace_load > $(TB_BUILD)/trace-load-record.log
+	grep -q '^FAIL trace_load .*records from the buffer' $(TB_BUILD)/trace-load-record.log
+	! TRACE_LOAD_POSES=200 TRACE_LOAD_PLANT=dropped $(TB_TOP_BIN) --case trace_load > $(TB_BUILD)/trace-load-dropped.log
+	grep -q '^FAIL trace_load .*TRACE_DROPPED 0 under load, expected 1' $(TB_BUILD)/trace-load-dropped.log
+	@echo "planted record and dropped count both caught"
+	TRACE_LOAD_POSES=$(TRACE_LOAD_POSES) $(TB_RUN) --suite load --timeout 3600
+
 # ----------------------------------------------------------------------------
 # SDRAM chip model
 # ----------------------------------------------------------------------------

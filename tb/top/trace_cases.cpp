@@ -3,10 +3,12 @@
 // ----------------------------------------------------------------------------
 #include <algorithm>
 #include <cstdio>
+#include <cstdlib>
 #include <memory>
 
 #include "scenario.h"
 #include "trace_registers.h"
+#include "workload.h"
 
 namespace {
 
@@ -89,12 +91,16 @@ vcc::Response filled(uint8_t status, uint32_t count) {
   return response;
 }
 
+// Planted fault: the record at this address is expected with bit 0 flipped
+int64_t planted_record = -1;
+
 // Records as the buffer must hold them; a word it does not know is free
 vcc::Response from_buffer(uint32_t first, uint32_t count, int* unknown = nullptr) {
   vcc::Response response = filled(vcc::ST_OK, count);
   for (uint32_t index = 0; index < count; ++index) {
     uint32_t value = 0;
     if (trace_probe.buffer.record(first + index, &value)) {
+      if (((first + index) & kAddressMask) == planted_record) value ^= 1;
       response.words[1 + index] = value;
     } else {
       response.dontcare[1 + index] = ~0u;
@@ -227,6 +233,13 @@ namespace {
 
 // Core cycles at which the trigger_out pin rose, counted as the probe counts
 std::vector<uint64_t> pin_rises;
+
+std::function<void()> watch_pin(Harness& harness) {
+  return [&harness, level = false]() mutable {
+    if (harness.trigger_out() && !level) pin_rises.push_back(core_probe.cycles);
+    level = harness.trigger_out();
+  };
+}
 
 struct Workload {
   vcc::Frame            frame = default_frame();
@@ -449,11 +462,7 @@ void register_capture(Context& ctx, Workload& work, uint32_t post_count) {
 
 void start_with_trace(Context& ctx, Workload& work) {
   ctx.start();
-  Harness& harness     = ctx.harness();
-  harness.on_core_edge = [&harness, level = false]() mutable {
-    if (harness.trigger_out() && !level) pin_rises.push_back(core_probe.cycles);
-    level = harness.trigger_out();
-  };
+  ctx.harness().on_core_edge = watch_pin(ctx.harness());
   load_workload(ctx, work);
   wait_trace_up(ctx, kTraceUpUs);
 }
@@ -500,6 +509,23 @@ void case_trace_pattern(Context& ctx) {
   read_around_trigger(ctx);
 }
 
+// Marks name sent poses in dispatch order. Returns their number, with the
+// offer of the first sent pose's mark in first_offer where there is one.
+size_t check_marks(Context& ctx, const std::vector<uint32_t>& sent, size_t* first_offer) {
+  const std::vector<CaptureOffer>& offers = trace_probe.offers;
+  size_t next = 0, marks = 0;
+  for (size_t index = 0; index < offers.size(); ++index) {
+    uint32_t record = static_cast<uint32_t>(offers[index].entry);
+    if (!(offers[index].entry & kEntryRecord) || (record & 7) != 7) continue;
+    ++marks;
+    while (next < sent.size() && (sent[next] & 0xFFFFFF) != record >> 8) ++next;
+    ctx.check(next < sent.size(), "mark record " + hex(record) + " names no pose sent after the last mark");
+    if (next == 0) *first_offer = index;
+    if (next < sent.size()) ++next;
+  }
+  return marks;
+}
+
 void case_trace_sequence(Context& ctx) {
   Workload work;
   start_with_trace(ctx, work);
@@ -517,19 +543,11 @@ void case_trace_sequence(Context& ctx) {
   if (!wait_state(ctx, kStopped, 2000)) return;
   Capture capture = check_stopped(ctx, kSourceSequence, true, post_count);
 
-  // Marks name sent poses in dispatch order, and the trigger record is the
-  // mark of the target pose, not of the earlier one with the same low bits
+  // The trigger record is the mark of the target pose, not of the earlier
+  // one with the same low bits
   const std::vector<CaptureOffer>& offers = trace_probe.offers;
-  size_t next = 0, marks = 0, alias = offers.size();
-  for (size_t index = 0; index < offers.size(); ++index) {
-    uint32_t record = static_cast<uint32_t>(offers[index].entry);
-    if (!(offers[index].entry & kEntryRecord) || (record & 7) != 7) continue;
-    ++marks;
-    while (next < work.sent.size() && (work.sent[next] & 0xFFFFFF) != record >> 8) ++next;
-    ctx.check(next < work.sent.size(), "mark record " + hex(record) + " names no pose sent after the last mark");
-    if (next == 0) alias = index;
-    if (next < work.sent.size()) ++next;
-  }
+  size_t alias = offers.size();
+  size_t marks = check_marks(ctx, work.sent, &alias);
   if (capture.triggered) {
     uint32_t record = static_cast<uint32_t>(offers[capture.trigger].entry);
     ctx.check(record == (((target & 0xFFFFFF) << 8) | 7),
@@ -1102,6 +1120,127 @@ void case_trace_wrap_full(Context& ctx) {
   read_back(ctx, TraceBuffer::kRecords - 300, 600);
 }
 
+// ----------------------------------------------------------------------------
+// Capture under full pose load
+// ----------------------------------------------------------------------------
+
+// Core cycles of capture after the trigger for each pose still to come, fewer
+// than a pose takes at 100,000 poses/s, so that capture ends under load
+constexpr uint32_t kPostCyclesPerPose = 400;
+
+// The rate scene streamed through the USB host with capture armed from the
+// first pose. The sequence trigger fires at the middle pose and pose marks
+// are on. TRACE_LOAD_POSES sets the pose count. TRACE_LOAD_PLANT=record
+// expects one record of the readback altered, and TRACE_LOAD_PLANT=dropped
+// expects TRACE_DROPPED to read 1.
+void trace_under_load(Context& ctx, size_t default_poses) {
+  const char*       plant_text = std::getenv("TRACE_LOAD_PLANT");
+  const std::string plant      = plant_text ? plant_text : "";
+  PortRun           run;
+  run.poses = env_count("TRACE_LOAD_POSES", default_poses);
+
+  ctx.config.chip = usb_host(false);
+  ctx.start();
+  Harness& harness     = ctx.harness();
+  auto     usb         = std::make_shared<bool>(true);
+  harness.on_core_edge = [&harness, usb, pin = watch_pin(harness)]() mutable {
+    if (*usb) serve_usb(harness);
+    pin();
+  };
+
+  vcc::RateWorkloads work = vcc::rate_workloads(vcc::POSE_BOXES * run.poses);
+  ctx.host().send(vcc::map_load_packets(work.scene.map, kMap, work.scene.frame));
+  if (!ctx.wait("map load", 20000) || !wait_trace_up(ctx, kTraceUpUs)) return;
+
+  // Arm
+  const uint32_t trigger_pose = static_cast<uint32_t>(run.poses / 2);
+  const uint32_t post_count   = static_cast<uint32_t>(run.poses - trigger_pose) * kPostCyclesPerPose;
+  write_register(ctx, kTraceSequence, trigger_pose);
+  arm(ctx, kEnableSequence | kPoseMarks, post_count);
+  const double   armed_ns  = harness.now_ns();
+  const uint64_t refreshes = harness.sdram.refreshes;
+  const uint64_t ends      = trace_probe.ends;
+
+  // Poses, noting the results out when the trigger and the end marker pass
+  double   end_ns = -1;
+  uint64_t end_refreshes = 0;
+  size_t   results_at_trigger = 0, results_at_end = 0;
+  bool     triggered = false;
+  bool done = stream_poses(ctx, kMap, work.axis, run, [&] {
+    if (!triggered && trace_probe.trigger_out) {
+      triggered          = true;
+      results_at_trigger = run.result_out_ns.size();
+    }
+    if (end_ns < 0 && trace_probe.ends > ends) {
+      end_ns         = harness.now_ns();
+      end_refreshes  = harness.sdram.refreshes - refreshes;
+      results_at_end = run.result_out_ns.size();
+    }
+  });
+  if (!done) return;
+  double rate = check_port_rate(ctx, run);
+  size_t least = std::min<size_t>(500, run.poses / 4);
+  ctx.check(triggered && results_at_trigger >= least,
+            "trigger " + std::string(triggered ? "" : "not ") + "seen, " + std::to_string(results_at_trigger) +
+                " results out before it, expected at least " + std::to_string(least));
+  ctx.check(end_ns > 0 && results_at_end < run.poses, "capture did not end under load, " +
+                                                          std::to_string(results_at_end) + " results out before it");
+  if (end_ns < 0) return;
+
+  // Readback goes at the default host's pace, since the USB gaps only make
+  // it longer to simulate
+  *usb = false;
+  harness.chip.configure(BridgeChip::Config());
+  harness.chip.host_reads  = true;
+  harness.chip.host_writes = true;
+  if (!wait_state(ctx, kStopped, 400)) return;
+  Capture capture = check_stopped(ctx, kSourceSequence, true, post_count);
+
+  // Marks and trigger record
+  std::vector<uint32_t> sent(run.poses);
+  for (size_t pose = 0; pose < run.poses; ++pose) sent[pose] = static_cast<uint32_t>(pose);
+  size_t first_mark = trace_probe.offers.size();
+  size_t marks      = check_marks(ctx, sent, &first_mark);
+  if (capture.triggered) {
+    uint32_t record = static_cast<uint32_t>(trace_probe.offers[capture.trigger].entry);
+    ctx.check(record == (trigger_pose << 8 | 7),
+              "trigger record " + hex(record) + ", expected the mark of pose " + std::to_string(trigger_pose));
+  }
+
+  // Nothing dropped, with refresh running through the capture
+  uint32_t dropped  = read_register(ctx, kTraceDropped);
+  uint32_t expected = plant == "dropped" ? 1 : 0;
+  ctx.check(dropped == expected, "TRACE_DROPPED " + std::to_string(dropped) + " under load, expected " +
+                                     std::to_string(expected));
+  double   capture_us = (end_ns - armed_ns) / 1000;
+  uint64_t owed       = static_cast<uint64_t>(capture_us * 1000 / sdram::kRefreshIntervalNs);
+  uint64_t debt       = static_cast<uint64_t>(ctx.config.sdram_refresh_debt);
+  ctx.check(end_refreshes > 0 && end_refreshes + debt >= owed,
+            std::to_string(end_refreshes) + " refreshes in " + std::to_string(capture_us) + " us of capture");
+
+  // Every record read back
+  uint32_t records = trace_probe.buffer.write_address;
+  if (plant == "record") planted_record = (trace_probe.buffer.trigger_address + 1) & kAddressMask;
+  read_back(ctx, 0, records);
+  planted_record = -1;
+
+  char text[240];
+  std::snprintf(text, sizeof text,
+                "%zu poses at %.0f poses/s, trigger at pose %u with %zu results out, capture of %.0f us ended "
+                "with %zu results out",
+                run.poses, rate, trigger_pose, results_at_trigger, capture_us, results_at_end);
+  ctx.note(text);
+  std::snprintf(text, sizeof text,
+                "%u records read back and compared, %zu mark records, TRACE_DROPPED %u, %llu refreshes during "
+                "the capture with %llu owed at one per %.1f ns",
+                records, marks, dropped, static_cast<unsigned long long>(end_refreshes),
+                static_cast<unsigned long long>(owed), sdram::kRefreshIntervalNs);
+  ctx.note(text);
+}
+
+void case_trace_load(Context& ctx) { trace_under_load(ctx, 2000); }
+void case_trace_load_short(Context& ctx) { trace_under_load(ctx, 200); }
+
 }  // namespace
 
 // ----------------------------------------------------------------------------
@@ -1123,5 +1262,7 @@ std::vector<CaseInfo> trace_cases() {
       {"trace_core_reset_capture", "trace, core reset in capture", "ci", case_trace_core_reset_capture},
       {"trace_core_reset_readback", "trace, core reset in readback", "ci", case_trace_core_reset_readback},
       {"trace_wrap_full", "trace, full wrap of the buffer", "long", case_trace_wrap_full},
+      {"trace_load", "trace, capture under full pose load", "load", case_trace_load, nullptr, 1},
+      {"trace_load_short", "trace, capture under full pose load, 200 poses", "ci", case_trace_load_short, nullptr, 3},
   };
 }
