@@ -4,7 +4,7 @@
 
 RELEASE_LOGS ?= $(BUILD)/release
 RELEASE_RUNS ?= fpga-seeds rate-run rate-top tb-long tb-coverage tb-netlist model lane-fault \
-                sdram-ooc
+                sdram-ooc tb-trace-load
 
 .PHONY: release-runs
 
