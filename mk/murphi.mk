@@ -12,7 +12,8 @@ MODEL_LIMIT  = 300
 
 .PHONY: model
 model: rumur-present $(MODEL_DIR)/link $(MODEL_DIR)/gather $(MODEL_DIR)/trace \
-       $(MODEL_DIR)/link-planted $(MODEL_DIR)/gather-planted $(MODEL_DIR)/trace-planted
+       $(MODEL_DIR)/link-planted $(MODEL_DIR)/link-restore-planted \
+       $(MODEL_DIR)/link-reconnect-planted $(MODEL_DIR)/gather-planted $(MODEL_DIR)/trace-planted
 	@echo "model: link"
 	timeout $(MODEL_LIMIT) $(MODEL_DIR)/link > $(MODEL_DIR)/link.log 2>&1
 	grep -q "No error found" $(MODEL_DIR)/link.log
@@ -26,6 +27,10 @@ model: rumur-present $(MODEL_DIR)/link $(MODEL_DIR)/gather $(MODEL_DIR)/trace \
 	@echo "model: planted bugs must be caught"
 	timeout $(MODEL_LIMIT) $(MODEL_DIR)/link-planted > $(MODEL_DIR)/link-planted.log 2>&1; test $$? -eq 1
 	grep -q "result from the wrong map" $(MODEL_DIR)/link-planted.log
+	timeout $(MODEL_LIMIT) $(MODEL_DIR)/link-restore-planted > $(MODEL_DIR)/link-restore-planted.log 2>&1; test $$? -eq 1
+	grep -q "result checked with less margin than the host set" $(MODEL_DIR)/link-restore-planted.log
+	timeout $(MODEL_LIMIT) $(MODEL_DIR)/link-reconnect-planted > $(MODEL_DIR)/link-reconnect-planted.log 2>&1; test $$? -eq 1
+	grep -q "result checked with less margin than the host set" $(MODEL_DIR)/link-reconnect-planted.log
 	timeout $(MODEL_LIMIT) $(MODEL_DIR)/gather-planted > $(MODEL_DIR)/gather-planted.log 2>&1; test $$? -eq 1
 	grep -q "word issued after its box retired" $(MODEL_DIR)/gather-planted.log
 	timeout $(MODEL_LIMIT) $(MODEL_DIR)/trace-planted > $(MODEL_DIR)/trace-planted.log 2>&1; test $$? -eq 1
@@ -35,12 +40,26 @@ model: rumur-present $(MODEL_DIR)/link $(MODEL_DIR)/gather $(MODEL_DIR)/trace \
 
 # Planted bugs
 # The load barrier no longer waits for idle lanes, and a box retires with a
-# word still in its window. The trace dispatcher takes a TRACE_CONTROL write
-# while a read is in progress. The cmp fails if the edit stops matching.
+# word still in its window. The host resends without writing the margin back,
+# or writes it back only after a reconnect. The trace dispatcher takes a
+# TRACE_CONTROL write while a read is in progress. The cmp fails if the edit
+# stops matching.
 $(MODEL_DIR)/link-planted.m: model/murphi/link.m
 	@mkdir -p $(MODEL_DIR)
 	sed 's/queue\[0\]\.barrier & flying = 0 &/queue[0].barrier \&/' $< > $@
 	! cmp -s $< $@
+
+$(MODEL_DIR)/link-restore-planted.m: model/murphi/link.m
+	@mkdir -p $(MODEL_DIR)
+	sed '/^  restore := step < STEPS;$$/d' $< > $@
+	! cmp -s $< $@
+
+$(MODEL_DIR)/link-reconnect-planted.m: model/murphi/link.m
+	@mkdir -p $(MODEL_DIR)
+	sed -e '/^  restore := step < STEPS;$$/d' \
+	    -e 's/^      start_replay();$$/&\n      restore := step < STEPS;/' $< > $@
+	! cmp -s $< $@
+	grep -q '^      restore := step < STEPS;$$' $@
 
 $(MODEL_DIR)/gather-planted.m: model/murphi/gather.m
 	@mkdir -p $(MODEL_DIR)

@@ -22,9 +22,12 @@ type
   map_t    : 1..MAPS;
   step_t   : 0..STEPS;
 
-  opcode_t : enum { POSE, REG_READ, LOAD_BEGIN, MAP_BRICK, MAP_COMMIT, SYNC };
+  opcode_t : enum { POSE, REG_WRITE, LOAD_BEGIN, MAP_BRICK, MAP_COMMIT, SYNC };
   status_t : enum { OK, IN_RESET, BAD_COUNT, NOT_LOADING };
   part_t   : enum { WHOLE, HEAD, TAIL, SYNC_RUN };
+
+  -- LINK_MARGIN0 values. WIDE stands for the reset value 0xC00.
+  margin_t : enum { ZERO, WIDE };
 
   -- A request packet, or one part of it on the wire. The sync run stands
   -- for the 96 words of 0xFFFFFFFF.
@@ -33,6 +36,7 @@ type
     opcode : opcode_t;
     map    : map_t;
     seq    : seq_t;
+    margin : margin_t;
   end;
 
   response_t : record
@@ -41,6 +45,7 @@ type
     seq    : seq_t;
     map    : map_t;
     hit    : boolean;
+    graze  : boolean;
     error_flag : boolean;
     reason : enum { NONE, INVALID, MISMATCH };
   end;
@@ -56,10 +61,12 @@ type
     barrier : boolean;
     map     : map_t;
     seq     : seq_t;
+    margin  : margin_t;
   end;
 
   flight_t : record
     done   : boolean;
+    margin : margin_t;
     result : response_t;
   end;
 
@@ -75,6 +82,7 @@ var
   received      : array [seq_t] of boolean;
   known_map     : 0..MAPS;      -- 0 when the host cannot tell
   replay        : boolean;
+  restore       : boolean;      -- margin write-back still to send
 
   -- bridge chip
   chip_rx       : array [0..FIFO_DEPTH-1] of request_t;
@@ -108,6 +116,7 @@ var
   loading       : boolean;
   bricks        : 0..1;
   contents      : map_t;        -- map whose bricks are in the banks
+  margin        : margin_t;
 
   losses        : 0..LOSSES;
   core_resets   : 0..CORE_RESETS;
@@ -116,14 +125,16 @@ var
 -- Host program
 -- ============================================================================
 
--- Map 1 is loaded before the program starts. A pose hits in map 1 and is
--- clear in map 2, so a pose checked against the wrong map gives a wrong bit.
+-- Map 1 is loaded before the program starts. A pose has two boxes. The
+-- first hits in map 1 and is clear in map 2, so a pose checked against the
+-- wrong map gives a wrong hit bit. The second grazes an occupied voxel in
+-- both maps and hits only with the wide margin.
 
 function program_opcode(s : step_t) : opcode_t;
 begin
   switch s
     case 0: return POSE;
-    case 1: return REG_READ;
+    case 1: return REG_WRITE;
     case 2: return LOAD_BEGIN;
     case 3: return MAP_BRICK;
     case 4: return MAP_COMMIT;
@@ -145,6 +156,12 @@ end;
 function pose_step(q : seq_t) : step_t;
 begin
   return (q = 0 ? 0 : 5);
+end;
+
+-- Margin in force before step s of the program, starting from the reset value
+function program_margin(s : step_t) : margin_t;
+begin
+  return (s <= 1 ? WIDE : ZERO);
 end;
 
 function expected_hit(m : map_t) : boolean;
@@ -245,7 +262,10 @@ begin
 end;
 
 -- Resend from the first pose without a result of its own, reloading the map
--- that it was sent for unless that map is known to be current.
+-- that it was sent for unless that map is known to be current. The margin in
+-- force at the resend point is written back first on every resend. The core
+-- keeps the margin written last across a link loss, and a write that follows
+-- a pose answered IN_RESET can still take effect after the core reset.
 procedure start_replay();
 var first : step_t;
 begin
@@ -263,6 +283,7 @@ begin
     reload := 3;
     reload_map := program_map(step);
   end;
+  restore := step < STEPS;
   replay := false;
 end;
 
@@ -282,6 +303,7 @@ begin
   for q : seq_t do received[q] := false; end;
   known_map := 1;
   replay := false;
+  restore := false;
 
   undefine chip_rx;
   rx_count := 0;
@@ -304,6 +326,7 @@ begin
   loading := false;
   bricks := 0;
   contents := 1;
+  margin := WIDE;
 
   losses := LOSSES;
   core_resets := CORE_RESETS;
@@ -314,21 +337,28 @@ end;
 -- ============================================================================
 
 rule "host sends"
-  host = LINKED & (half_sent | (!replay & (reload > 0 | step < STEPS)))
+  host = LINKED & (half_sent | (!replay & (restore | reload > 0 | step < STEPS)))
   & rx_count < FIFO_DEPTH & out_count < LIST_DEPTH
 ==>
 var r : request_t;
 var e : entry_t;
 begin
   undefine r;
-  if reload > 0 then
+  if restore then
+    r.opcode := REG_WRITE;
+    r.margin := program_margin(step);
+  elsif reload > 0 then
     r.opcode := (reload = 3 ? LOAD_BEGIN : (reload = 2 ? MAP_BRICK : MAP_COMMIT));
     r.map := reload_map;
   else
     r.opcode := program_opcode(step);
-    r.map := program_map(step);
+    if r.opcode != REG_WRITE then
+      r.map := program_map(step);
+    end;
     if r.opcode = POSE then
       r.seq := program_seq(step);
+    elsif r.opcode = REG_WRITE then
+      r.margin := program_margin(step + 1);
     end;
   end;
 
@@ -345,7 +375,7 @@ begin
   if r.part != TAIL then
     undefine e;
     e.opcode := r.opcode;
-    e.map := r.map;
+    if !isundefined(r.map) then e.map := r.map; end;
     if r.opcode = POSE then e.seq := r.seq; end;
     e.in_reset := false;
     outstanding[out_count] := e;
@@ -356,7 +386,9 @@ begin
   end;
 
   if !half_sent then
-    if reload > 0 then
+    if restore then
+      restore := false;
+    elsif reload > 0 then
       reload := reload - 1;
     else
       step := step + 1;
@@ -386,6 +418,10 @@ begin
       assert r.seq = outstanding[0].seq "result for another pose";
       assert r.map = outstanding[0].map "result for another map";
       assert r.error_flag | r.hit = expected_hit(r.map) "result from the wrong map";
+      assert r.error_flag | r.graze | program_margin(pose_step(r.seq)) = ZERO
+        "result checked with less margin than the host set";
+      cover "result checked with more margin than the host set"
+        !r.error_flag & r.graze & program_margin(pose_step(r.seq)) = ZERO;
       if r.reason != NONE then
         known_map := 0;
         replay := true;
@@ -425,6 +461,7 @@ begin
   out_count := 0;
   known_map := 0;
   replay := false;
+  restore := false;
 end;
 
 -- The host may start this before the bridge has come back up, so the sync
@@ -468,7 +505,7 @@ begin
 
       undefine e;
       e.opcode := r.opcode;
-      e.map := r.map;
+      if !isundefined(r.map) then e.map := r.map; end;
       if r.opcode = POSE then e.seq := r.seq; end;
       e.in_reset := in_reset;
       list[list_count] := e;
@@ -582,6 +619,7 @@ begin
   map_valid := false;
   loading := false;
   bricks := 0;
+  margin := WIDE;
   core_resets := core_resets - 1;
 end;
 
@@ -608,6 +646,7 @@ begin
         queue[queued].map := r.map;
         if r.opcode = POSE then
           queue[queued].seq := r.seq;
+          queue[queued].margin := margin;
         else
           reader_held := true;
         end;
@@ -631,8 +670,9 @@ begin
           loading := false;
           push_reply(MAP_COMMIT, BAD_COUNT);
         end;
-      case REG_READ:
-        push_reply(REG_READ, OK);
+      case REG_WRITE:
+        margin := r.margin;
+        push_reply(REG_WRITE, OK);
     end;
   end;
   shift_requests(to_core, to_core_count);
@@ -652,10 +692,12 @@ begin
   r.map := queue[0].map;
   if !map_valid then
     r.hit := true;
+    r.graze := true;
     r.error_flag := true;
     r.reason := INVALID;
   elsif map_number != queue[0].map then
     r.hit := true;
+    r.graze := true;
     r.error_flag := true;
     r.reason := MISMATCH;
   else
@@ -663,6 +705,7 @@ begin
     r.reason := NONE;
   end;
   flight[flying].done := false;
+  flight[flying].margin := queue[0].margin;
   flight[flying].result := r;
   flying := flying + 1;
 
@@ -700,7 +743,9 @@ begin
   flight[lane].done := true;
   if flight[lane].result.reason = NONE then
     flight[lane].result.hit := expected_hit(contents);
+    flight[lane].result.graze := flight[lane].margin = WIDE;
   end;
+  undefine flight[lane].margin;
 end;
 end;
 
@@ -725,12 +770,12 @@ end;
 -- ============================================================================
 
 rule "finished"
-  host = LINKED & step = STEPS & reload = 0 & !replay & out_count = 0 & tx_count = 0
+  host = LINKED & step = STEPS & !restore & reload = 0 & !replay & out_count = 0 & tx_count = 0
   & forall q : seq_t do received[q] end
 ==>
 begin
 end;
 
 invariant "every pose answered when the host is done"
-  (host = LINKED & step = STEPS & reload = 0 & !replay & out_count = 0)
+  (host = LINKED & step = STEPS & !restore & reload = 0 & !replay & out_count = 0)
   -> forall q : seq_t do received[q] end;
