@@ -15,12 +15,16 @@ models had to make. The RTL follows them.
 
 The link model contains the host, the bridge chip's two buffers, the bridge
 in the host domain and the core's queues. The host runs a fixed program with
-map 1 already loaded: POSE 0 for map 1, REG_READ, LOAD_BEGIN for map 2,
-MAP_BRICK, MAP_COMMIT and POSE 1 for map 2. A pose hits in map 1 and is clear
-in map 2, so a pose checked against the wrong map gives a wrong hit bit. POSE
-and MAP_BRICK travel in two parts, so that a link loss can fall inside a
-packet. Up to two link losses and two core resets can happen at any point.
-The sizes are given in the following table.
+map 1 already loaded and LINK_MARGIN0 at its reset value: POSE 0 for map 1,
+REG_WRITE of LINK_MARGIN0 = 0, LOAD_BEGIN for map 2, MAP_BRICK, MAP_COMMIT
+and POSE 1 for map 2. Each pose has two boxes on link 0. The
+first hits in map 1 and is clear in map 2, so a pose checked against the
+wrong map gives a wrong hit bit. The second grazes an occupied voxel in both
+maps, so it hits with a margin of 0xC00 and is clear with zero. These are the
+only two margin values in the model. POSE and MAP_BRICK travel in two parts,
+so that a link loss can fall inside a packet. Up to two link losses and two
+core resets can happen at any point. The sizes are given in the following
+table.
 
 ===================================  =====
 Size                                 Value
@@ -35,7 +39,10 @@ Core resets                          2
 ===================================  =====
 
 With FIFOs of two entries the reply FIFO filled before the barrier could be
-passed, which hid a barrier fault, so the FIFOs hold three.
+passed, which hid a barrier fault, so the FIFOs hold three. For the same
+reason the margin write takes the place of the REG_READ that the program
+held before. With both, the three replies filled the FIFO ahead of MAP_BRICK
+and the planted barrier fault passed.
 
 The checks are the following. A message that the receiving state does not
 expect stops the run.
@@ -48,6 +55,9 @@ Order                 a response's opcode or sequence number differs from
                       the oldest outstanding request
 Data                  a result without an error differs from the map the
                       pose was sent for, or carries another map number
+Margin                a result without an error is clear on the grazing
+                      box although the margin in force when the pose was
+                      first sent was 0xC00
 Framing               a header inside a packet, a tail without a header, or
                       a sync run or SYNC while the link is up
 Reconnect             any response other than SYNC's reaches a host that has
@@ -56,12 +66,17 @@ Deadlock              a state with no rule enabled before the host has a
                       result for every pose
 ====================  =====================================================
 
+A hit on the grazing box of a pose sent with a margin of zero is a false hit
+and is allowed, because the box was checked with more margin than the host
+set. The model must reach such a result (after a core reset has returned the
+margin to 0xC00), or the run fails.
+
 The rules of the link are the following.
 
 1. The bridge lists a request when its last word has been parsed. It takes
    the answer from the source that the opcode names: pose results from the
    result FIFO, other core replies from the reply FIFO, and SYNC and IN_RESET
-   answers from the bridge itself. A register read is answered without
+   answers from the bridge itself. A register access is answered without
    waiting for the pose queue, and the list restores request order.
 2. LOAD_BEGIN enters the pose queue as a barrier, and the core stops reading
    the host stream behind it until the barrier has been taken. The barrier is
@@ -74,8 +89,8 @@ The rules of the link are the following.
    the map not valid.
 5. On a link loss the bridge drops the partial packet and its list, and the
    host-to-core FIFO, the pose queue with any barrier not yet taken, and both
-   core-to-host FIFOs are cleared. The map state is kept, so an open load
-   stays open with the map not valid.
+   core-to-host FIFOs are cleared. The map state and the margin are kept, so
+   an open load stays open with the map not valid.
 6. Poses in a lane at the loss run to the end, and their results are dropped
    even when they finish after the link is back up. The model holds the link
    down until no such pose is left.
@@ -84,7 +99,8 @@ The rules of the link are the following.
    listed request, so its response is the first output.
 8. During a core reset every listed request, and every packet parsed while
    the core is held, is answered IN_RESET in list order. The reset clears
-   map-valid and the map number and closes any open load.
+   map-valid and the map number, closes any open load and returns
+   LINK_MARGIN0 to 0xC00.
 9. The model moves each core response into the bridge whole, as the bridge
    gathers every core response other than a trace answer before it sends the
    header (section 7.3). A core reset therefore never cuts a response.
@@ -106,10 +122,32 @@ The rules of the link are the following.
     no later LOAD_BEGIN sent. A result whose sequence number already has a
     result is discarded.
 
+The margin adds the following two rules.
+
+33. A REG_WRITE of a margin takes effect when the core reads it from the host
+    stream, and a pose binds the margin when the core reads it into the pose
+    queue. A pose therefore uses the value written last before it in the
+    stream, however long it waits in the queue.
+34. Before every resend of rule 13, whether after a reconnect, an IN_RESET
+    answer, a failed load reply or a result with reason bit 3 or 4, the host
+    writes back the margins in force at the point of its program from which
+    it resends. When that point is a pose, these are the margins in force when
+    the pose was first sent. Margin writes of the program that lie after that
+    point are resent among the other requests in their order. A write-back
+    after a reconnect alone is not enough. When a core reset answers a pose
+    IN_RESET and a later REG_WRITE in the stream reaches the core after the
+    reset has ended, the write takes effect, and the resent pose binds the new
+    margin although it was first sent with the old one.
+
 The link model leaves out the word level (TXE and RXF resends, packet
-lengths, BAD_PACKET), register writes, trace readback and the padding of a
-cut trace answer, SDRAM resets, the values of the timeouts and the 1,024-cycle count.
-It runs two poses and two maps only.
+lengths, BAD_PACKET), register reads and every register write other than
+LINK_MARGIN0, trace readback
+and the padding of a cut trace answer, SDRAM resets, the values of the
+timeouts and the 1,024-cycle count. It runs two poses, two maps, one link and
+two margin values only, so it leaves out the other seven margin registers,
+the choice for link numbers of 8 and above and the cap arithmetic, which the
+bit-exact model checks. At these sizes it explores 939,981 states in about
+6 s on two threads.
 
 11.2 Gather model
 -----------------
@@ -325,6 +363,15 @@ Testbench case                     Failing case and rule
 ``core_reset_mid_map_brick``       The host receives IN_RESET while it has sent half of a
                                    MAP_BRICK and pauses to resend. The packet never completes
                                    and the link stalls (rule 12).
+``n2_margin_resend``               LINK_MARGIN0 is 0xC00, POSE 0 (a graze) is read into the
+                                   pose queue, REG_WRITE LINK_MARGIN0 = 0 is carried out and
+                                   the link is lost. Without the write-back the resent POSE 0
+                                   binds zero and its graze comes back clear (rule 34).
+``n2_margin_resend_core_reset``    LINK_MARGIN0 is 0xC00, and a core reset answers POSE 0
+                                   IN_RESET. The REG_WRITE LINK_MARGIN0 = 0 behind it is
+                                   parsed after the reset and carried out. The host
+                                   reloads map 1 and resends POSE 0, which binds zero unless
+                                   the margin is written back first (rule 34).
 ``trace_drain_sdram_reset``        A TRACE_READ is taken with capture idle or stopped, and
                                    the SDRAM side is reset and the link lost before its last
                                    record reaches the core, in either order. The core must end
@@ -364,7 +411,9 @@ Testbench case                     Failing case and rule
 
 ``make model`` also checks that each model catches a planted fault. The
 barrier is taken with a pose still in a lane, which the link model reports
-as a result from the wrong map. A box retires with a word still in its
+as a result from the wrong map. The host resends without writing the margin
+back, or writes it back only after a reconnect, and the link model reports
+a result checked with less margin than the host set. A box retires with a word still in its
 window, which the gather model reports as a word issued after its box
 retired. The trace dispatcher takes a TRACE_CONTROL write while a read is in
 progress, which the trace model reports as a record written while a read
