@@ -10,7 +10,7 @@ following table.
 Address  Name                   Access  Reset        Contents
 =======  =====================  ======  ===========  ==============================================
 0x000    ID                     RO      0x564F5843   identifier
-0x001    VERSION                RO      0x00010000   major 31:16, minor 15:0
+0x001    VERSION                RO      0x00010001   major 31:16, minor 15:0
 0x002    STATUS                 RO      0            0 map valid, 1 loading, 15:8 map number,
                                                       16 link up, 31:24 poses in queue
 0x003    CONTROL                RW      0            0 clear error counters (self-clearing),
@@ -35,7 +35,18 @@ Address  Name                   Access  Reset        Contents
 0x015    INJECT                 RW      0            error injection, below
 0x016    BRICKS_LOADED          RO      0            brick packets taken since load-begin
 0x017    NODES_LOADED           RO      0            node payloads taken since load-begin
+0x018+n  LINK_MARGINn           RW      0xC00        11:0 margin of link n (n from 0 to 7),
+                                                      UQ4.8 voxels
 =======  =====================  ======  ===========  ==============================================
+
+LINK_MARGIN0 to LINK_MARGIN7 hold the safety margin that the rasterizer adds
+to each half extent of a box (specification, section 3.1), in voxels with
+eight fraction bits. A box whose link number (specification, section 2.2) is
+n below 8 takes LINK_MARGINn, and a box with a link number of 8 or more takes
+the largest of the eight. Bits 31:12 are ignored on write and read as zero.
+The margin counts in voxels of the current frame, so a host that loads a map
+with a new pitch writes the margins again. Each box takes the value in force
+when its pose enters the pose queue (specification, section 6.1).
 
 INJECT flips stored bits of the next word that the map loader writes, after
 the check bits are computed. Bit 31 arms it, bit 30 selects a node (1) or a
