@@ -53,6 +53,14 @@ address and the count only when the status is OK, and it then takes no
 header until the read engine reports the read finished. The order entry
 holds the response length of 1 + count in every case.
 
+A box's margin is bound when the dispatcher writes the box's record into the
+pose queue. With word 9 it writes the margin of the box's link (section 3.1)
+in bits 27:16 and zero in bits 31:28, in place of the field that the host
+reserves, and the margin travels with the record to the lane. A register
+access is finished before the dispatcher takes the next header, so a pose
+sent after a REG_WRITE to a margin register uses the new value and a pose
+sent before it uses the old one, however many poses the queue holds.
+
 Map data that arrive while no load is in progress are answered NOT_LOADING
 and their payload is discarded. A register access is carried out as soon as
 its packet is complete, and the dispatcher takes the next header only after
@@ -116,7 +124,8 @@ The pose queue has 16 slots (POSE_SLOTS). A slot holds a pose or a load
 barrier. Its payload is kept in one vcc_sram_1r1w of 2,048 words of 32 bits,
 addressed by slot (10:7), box (6:4) and word (3:0). Word 10 of box 0 holds
 the pose's sequence number, the other words from 10 to 15 are unused, and a
-barrier keeps its four frame words in box 0. The slot
+barrier keeps its four frame words in box 0. Word 9 of each box holds the
+bound margin in bits 27:16 (section 6.1). The slot
 state, its map number and its per-box results are kept in flops.
 
 The scheduler works on one slot at a time, in queue order. For each box it
@@ -234,6 +243,7 @@ map loader command and word              core to half     held, request toggle
 register answer, loader status           half to core     acknowledge toggle
 map valid, loading, load counts          half to core     level
 PACKET_TIMEOUT, DRAIN_TIMEOUT            half to core     level
+LINK_MARGIN0 to LINK_MARGIN7             half to core     level
 counter clear requests                   half to core     toggle, one clear per change
 counters, frame, status fields           core to half     level, read by the register bus
 trace arm, stop and trigger requests     half to core     toggle, one request per change
@@ -271,7 +281,7 @@ It then does the following.
 Recovery ends when link_up is high again, every discarded slot has retired,
 every lane is idle and no trace read is in progress. The input slice is then ready again, and the first
 request is answered normally. The map stays valid through a link loss unless
-a load was in progress.
+a load was in progress, and the margin registers keep their values.
 
 6.8 Timeouts
 ------------

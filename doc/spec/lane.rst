@@ -35,7 +35,8 @@ map_inv_pitch      in   18     inverse pitch of the current frame, UQ8.10
 box_valid          in   1      a box record is offered
 box_ready          out  1      the transform is free and takes the offered box
 box_tag            in   7      tag returned with the box's result
-box_record         in   320    box record of section 2.2, word 0 in bits 31:0
+box_record         in   320    box record of section 2.2, word 0 in bits 31:0,
+                               with the bound margin in word 9 bits 27:16
 done_valid         out  1      result of one box, a one-cycle pulse
 done_tag           out  7      tag of that box
 done_hit           out  1      the box may touch an occupied voxel
@@ -67,7 +68,9 @@ computed in a fixed schedule that works on one world axis or one slab at a
 time through one set of adders. Only the centre offsets C_k - O_k are formed
 for all three axes at once, when the record is taken. Two 18x18
 multipliers are used. The first multiplies by the inverse pitch and forms the
-half extents h_i and then the two partial products of each centre. The second
+record's half extents q_i and then the two partial products of each centre.
+Each q_i is inflated to h_i (section 3.1) by one compare and one adder in
+the schedule. The second
 forms the nine terms h_j abs(R_kj) of the AABB half widths and then the three
 gate-mode terms abs(R_0j) (W_x + 256). A column register holds the rotation
 column of one slab with its magnitudes, and the values of a slab are formed
@@ -78,7 +81,8 @@ cycle apart and share the divisor and dividend, and each computes ky, kz and
 the span-mode w of its slab in turn. ky or kz is then formed with its
 multiples by 3, 5 and 7 for one slab a cycle, and so are the two bases. The
 three divisions in series set the length of the schedule, while the size cap
-and the map edge are decided within its first 17 cycles.
+and the map edge are decided within its first 17 cycles. The margin adds no
+cycle, so the timing below holds for every margin.
 
 The transform's timing is given in the following table. Cycles are counted
 from the cycle in which box_valid and box_ready are both high.

@@ -10,14 +10,18 @@ taken on the exact rational value, and trunc rounds toward zero.
 -------------
 
 The inputs are the record's centre C_k, half extents A_i and rotation entries
-R_ki, and the map's origin O_k and inverse pitch S, as integers in their
-units. k is a world axis and i a box axis.
+R_ki, the map's origin O_k and inverse pitch S, as integers in their units,
+and the margin m bound to the box (section 6.1). m is bits 11:0 of the
+box's LINK_MARGIN register, in UQ4.8 voxels, so it is a Q.8 value as it
+stands. k is a world axis and i a box axis.
 
 ======================  ====================================================  =========
 Value                   Definition                                            Format
 ======================  ====================================================  =========
 c_k (centre)            floor((C_k - O_k) * S / 2^18), saturated to 20 bits   Q.8
-h_i (half extent)       ceil(A_i * S / 2^14)                                  Q.8
+q_i (record extent)     ceil(A_i * S / 2^14)                                  Q.8
+d_i (added margin)      min(m, 3072 - q_i) when q_i < 3072, otherwise 0       Q.8
+h_i (half extent)       q_i + d_i                                             Q.8
 e (error bound)         4                                                     Q.8
 W_k (AABB half width)   e + sum over i of ceil(h_i * abs(R_ki) / 2^14)        Q.8
 lo_k                    floor((c_k - W_k) / 256)                              integer
@@ -28,27 +32,43 @@ The centre is saturated to the range from -2^19 to 2^19 - 1, which holds every
 centre of a box inside the map. W_k is computed only for a box within the
 size cap.
 
+q_i is the record's own half extent, and h_i is the inflated half extent that
+every later step uses (W_k, H_j, w_j, brick culling, lo_k and hi_k). d_i is
+never negative, so h_i is max(q_i, min(q_i + m, 3072)). The simpler
+min(q_i + m, 3072) would be wrong for a record with q_i above 3,072, because
+it cuts the half extent below the record's own and the checker would then
+test a box smaller than the host's.
+
 3.2 Size cap and map edge
 -------------------------
 
-The cap applies to the box's own edges, before the error bound is added. A
-box is oversize when any h_i exceeds 3,080 (12 + 8/256 voxels). The eight
-counts above 12 voxels are a tolerance for the host's rounding of a 24-voxel
-edge to the record's 2^-12 m unit, which moves h_i by at most 2^-13 m times S,
-or 8/256 voxel at the largest S. A box is outside when any lo_k is below 0 or
+The cap applies to the box's own edges, before the margin and the error
+bound are added. A box is oversize when any q_i exceeds 3,080 (12 + 8/256
+voxels). The eight counts above 12 voxels are a tolerance for the host's
+rounding of a 24-voxel edge to the record's 2^-12 m unit, which moves q_i by
+at most 2^-13 m times S, or 8/256 voxel at the largest S. A box is outside when any lo_k is below 0 or
 any hi_k is above 511. An oversize or outside box is not rasterized. It is
 reported as a hit with its error flag and the reason bit set (section 7.1).
 Oversize is tested first, and an oversize box does not test the map edge.
+The map edge is tested on the inflated box, so a margin can make a box near
+the edge of the map outside.
 
-A box within the cap has an AABB half width of at most
+The margin never takes a half extent above 3,072 (12 voxels), and it adds
+nothing to a record whose q_i is 3,072 or more. An inflated box within the
+cap is therefore at most 24 voxels a side, or the record's own size when q_i
+lies between 3,072 and 3,080, and every h_i is at most 3,080 as before. A box
+within the cap has an AABB half width of at most
 sqrt(3) x 12.04 + 0.02, or 20.9 voxels, so its AABB spans at most 43 voxels
-and 7 bricks an axis. Every coordinate field is sized for 44 voxels.
+and 7 bricks an axis. Every coordinate field is sized for 44 voxels, and no
+field changes with the margin.
 
 3.3 Error bound
 ---------------
 
-e covers the difference between the box the host means and the box the
-checker tests. It must be at least the sum of the following terms, in voxels.
+e covers the difference between the exact inflated box and the box the
+checker tests. The exact inflated box has the host's centre and rotation and
+the half extents A_i * S / 2^14 + d_i in Q.8. e must be at least the sum of
+the following terms, in voxels.
 
 * The centre is rounded down by less than 2^-8 on each axis. Along a slab
   normal u this moves the box by less than the 1-norm of u times 2^-8, at most
@@ -62,6 +82,12 @@ checker tests. It must be at least the sum of the following terms, in voxels.
 The slab sum is 0.0087 voxel, so e is 4/256 (0.0156) voxel. The half extents
 and every product are rounded outward, so they add nothing. The inverse pitch
 adds nothing because it defines the frame (section 2.1).
+
+The terms are taken with the inflated half extents. Every h_i is at most
+3,080, or 12.04 voxels (section 3.2), so h0 + h1 + h2 is at most 36.1 voxels
+with any margin, as without one. The rotation term stays at
+36.1 x 1.7321 x 2^-15 = 0.0019 and the AABB term at
+0.0039 + 36.1 x 2^-15 = 0.0050, and e holds unchanged.
 
 3.4 Slabs
 ---------
@@ -131,10 +157,14 @@ it too.
 3.7 Conservativeness
 --------------------
 
-If voxel V touches the box the host means, then with the rounded centre and
-rotation V passes every exact slab test with bound H_j and lies within lo to
-hi on every axis (section 3.3). Its brick then passes section 3.6, and its row
-span contains it (section 3.5). A box that touches an occupied voxel is
-therefore always reported as a hit. The converse is not true: the unused
-separating axes, e, r_j and the outward rounding add false hits, whose rate
-is measured by the model (section 10).
+The guarantee is stated against the exact inflated box of section 3.3. If
+voxel V touches that box, then with the rounded centre and rotation V passes
+every exact slab test with bound H_j and lies within lo to hi on every axis
+(section 3.3). Its brick then passes section 3.6, and its row span contains it
+(section 3.5). A box whose exact inflated box touches an occupied voxel is
+therefore always reported as a hit. d_i is never negative, so the exact
+inflated box contains the host's box as sent, and a box that touches an
+occupied voxel is reported as a hit with any margin. The converse is not
+true: the unused separating axes, e, r_j and the outward rounding add false
+hits, whose rate against the exact inflated box is measured by the model
+(section 10).
