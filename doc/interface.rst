@@ -274,6 +274,14 @@ is carried out, to every wait in progress and to every later one. The
 responses of poses sent ahead of the write can be timed with either value, so
 that order is free.
 
+A write of a LINK_MARGIN register is not free in this way. Every box takes
+the margin in force when its pose entered the pose queue, and a pose enters
+the queue before any later request is carried out. A pose sent before the
+write therefore keeps the old value, even when it is still queued or in a
+lane after the write, and a pose sent after the write uses the new one. A
+read of 0x018 to 0x01F returns the margin in bits 11:0 and zero above, and
+VERSION reads 0x00010001.
+
 A REG_READ returns the value that the register held at the half-rate edge at
 which the access was carried out, whichever side last wrote it. The counters
 and status fields are updated by the core on edges of the same clock, so a
@@ -393,6 +401,15 @@ core saw link_up low, and is dropped otherwise. The map words that reached
 the loader stay written, and an open load is closed with the map not valid.
 The host therefore reads back every register that it wrote after its last
 answered request, and reloads the map when a load was open.
+
+A margin write whose answer a core reset loses, or that arrives during the
+reset, is answered IN_RESET and has no effect, because the reset leaves every
+margin at its reset value of 0xC00. A margin write whose answer a link loss loses may or may not
+have been carried out, by the rule above, and the margins keep their values
+through the loss. The host writes back the margins in force when the
+first resent pose was first sent, and resends its later margin writes among
+the other requests in their order (specification, section 7.2), so every
+resent pose uses the margins it was first sent with.
 
 A core reset and a link loss can come in either order or together. Each takes
 its own course, and the order between them is free. Every answer still owed

@@ -168,6 +168,13 @@ A core reset alone also resets both sides of the three trace FIFOs and
 makes the SDRAM side forget its capture state and stop a read in progress,
 while the controller goes on refreshing the SDRAM.
 
+A board reset and a core reset set every LINK_MARGIN register to 0xC00
+(12 voxels), which brings every box to the size cap. A pose that reaches the
+pose queue after a core reset and before the host writes the margins again,
+such as one already in the host stream when the reset began, is then never
+checked with less margin than the host had set. A margin write during a core
+reset is answered IN_RESET and has no effect. A link loss keeps the margins.
+
 A crossing FIFO is never reset on one side alone. Both sides are reset when
 either domain is, and the core side leaves reset only after the host side
 has been seen in reset and the link is up, through a request and
@@ -238,7 +245,8 @@ given in the following table, each named by its make target and case.
        contents
      - the reset sequencer in the oscillator domain
      - make tb: reset_board, reset_board_first_word, reset_start_lock (each
-       lock lost for 3 us in the start-up hold, which must restart)
+       lock lost for 3 us in the start-up hold, which must restart),
+       margin_after_resets (margins 0xC00 after power-up)
      - make tb: reset_board_first_word, reset_start_lock (a word waits at
        the host pins)
      - make tb: reset probe at the host pins, FIFOs and core ports, SDRAM
@@ -250,14 +258,17 @@ given in the following table, each named by its make target and case.
      - the host domain, which answers IN_RESET with the link up, the
        bridge link control, the SDRAM controller and its refresh
      - make tb: reset_core_alone, r7_core_reset_mid_packet,
-       s4_core_reset_reads, reset_core_first_word, trace_core_reset_readback.
-       make fpga-tb: core_reset
+       s4_core_reset_reads, reset_core_first_word, trace_core_reset_readback,
+       margin_after_resets (margins 0xC00 after each core reset),
+       n1_margin_core_reset (a graze after a core reset ahead of LOAD_BEGIN
+       must hit). make fpga-tb: core_reset
      - make core-test: core_reset_first_request (core request port, because
        the bridge cannot present a word in that cycle). make tb:
        reset_core_first_word checks the first word the bridge offers
-     - make tb: reset probe and core probe at the core ports. make
-       core-test: core_reset_first_request. make fpga-tb: every test at the
-       bridge's core port
+     - make tb: reset probe and core probe at the core ports,
+       margin_write_in_reset (a margin write answered IN_RESET has no
+       effect). make core-test: core_reset_first_request. make fpga-tb:
+       every test at the bridge's core port
    * - Half-rate domain (map loader and register bus)
      - as the core, with the divider at phase 0
      - as the core
@@ -270,7 +281,8 @@ given in the following table, each named by its make target and case.
        host FIFOs, the bridge chip through host_reset_n
      - the core, which drops its queues and finishes the boxes in its lanes
        (section 6.7), trace capture, the SDRAM side, the link control
-     - make tb: reset_host_alone, r8_resend, s3_drain_sync. make fpga-tb:
+     - make tb: reset_host_alone, r8_resend, s3_drain_sync,
+       margin_after_resets (margins kept), n2_margin_resend. make fpga-tb:
        clock_stop, drain_timeout
      - make tb: reset_host_first_word (a word waits at the host pins)
      - make tb: reset probe at the host pins and the host FIFO sides
