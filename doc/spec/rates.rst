@@ -10,6 +10,12 @@ lanes, so at 50,000 poses per second and a 50 MHz core clock each box may use
 workloads of section 10.2, whose boxes are collision-free 24-voxel cubes among
 allocated bricks, because such a box is never skipped and never stops early.
 
+The margin changes nothing in this arithmetic. An inflated box is at most 24
+voxels a side, or the record's own size when that is already above 24 voxels
+(section 3.2), so no margin takes a box beyond the size cap. The 24-voxel
+cubes of the workloads remain the largest boxes, and the budgets below hold
+for every margin.
+
 10.2 Words per box
 ------------------
 
@@ -91,13 +97,17 @@ node store is not a limit.
 ---------------
 
 The false-hit rate is the fraction of collision-free boxes that the checker
-reports as a hit. For the map and workloads of section 10.2 it is 0.25% for
-axis-aligned cubes (10 of 4,000) and 1.65% for rotated ones (66 of 4,000). The
-rate grows with the density of occupied voxels near the boxes, so a second
-figure that does not depend on the map is given as well. The voxels that the
-rasterizer reports but the box does not touch amount to 0.39% of the touched
-voxels for axis-aligned cubes and 3.29% for rotated ones. No box of either
-workload missed a touching voxel.
+reports as a hit. A box is collision-free, and a voxel touched, by the exact
+test against the exact inflated box (section 3.7), so the voxels that a
+margin adds are not counted as false hits. For the map and workloads of
+section 10.2, without margins, the rate is 0.25% for axis-aligned cubes (10
+of 4,000) and 1.65% for rotated ones (66 of 4,000). The rate grows with the
+density of occupied voxels near the boxes, so a second figure that does not
+depend on the map is given as well. The voxels that the rasterizer reports
+but the box does not touch amount to 0.39% of the touched voxels for
+axis-aligned cubes and 3.29% for rotated ones. No box of either workload
+missed a touching voxel. With every margin zero the exact inflated box is
+the host's box, so these figures hold for zero margins.
 
 ``make model-test`` compares boxes against the exact test in the same way.
 At commit 5ad257c it ran 98,000 random boxes in 60 s at five pitches, three
