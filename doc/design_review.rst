@@ -13,7 +13,9 @@ to D3 were found while the specification was written, and rows M1 to M3 by
 its protocol models (Voxel Collision Checker Prototype: Specification, section
 11). Rows T1 to T12 come from a review of the trace readback change, which
 moved the read records from a direct SDRAM-to-host crossing into the core's
-response writer. Every row has a fix in the plan or the specification, or
+response writer. Rows N1 to N4 come from a review of the per-link inflation
+margin (specification, sections 3.1, 6.1 and 9.3). Every row has a fix in the
+plan or the specification, or
 the reason why it needs none. A high fault can lose a hit or stop the
 checker, and a medium one costs rate, closure or the cycle-for-cycle match
 with the ASIC. The make targets named in the last column run in CI (make
@@ -360,3 +362,54 @@ its make target and its case names.
      - low
      - Sections 6, 9.2 and 9.3 describe the built unit.
      - None needed (documents)
+   * - N1
+     - LINK_MARGIN0 is set to 2 voxels, and poses, LOAD_BEGIN, the map and a
+       pose of the new map follow. The core PLL loses lock while early poses
+       are in the bridge, so they are answered IN_RESET, but LOAD_BEGIN and
+       the last pose arrive after the reset. With margins reset to zero, a
+       link-0 box 1.5 voxels from an occupied voxel was answered clear with
+       status OK.
+     - high
+     - Every margin resets to 0xC00 (12 voxels), which brings every box to
+       the cap, so a pose checked before the host writes the margins again
+       never has less margin than the host set.
+     - make tb: n1_margin_core_reset, margin_after_resets,
+       margin_write_in_reset
+   * - N2
+     - LINK_MARGIN0 is 2 voxels. The host sends POSE 100, a graze at 1.5
+       voxels, then a write of 0 to LINK_MARGIN0, then POSE 101. POSE 100
+       hits, its result reaches the bridge chip and the link drops. Resent
+       from POSE 100, the pose bound margin zero and came back clear.
+     - medium
+     - Before it resends, the host writes back the margins in force when the
+       first resent pose was first sent, and resends the margin writes in
+       their order among the other requests (specification, section 7.2).
+     - make tb: n2_margin_resend, margin_write_queued, margin_links,
+       margin_graze. make model (link model, with a margin write on which a
+       pose's result depends). make mutants: planted faults in the link
+       select and the binding
+   * - N3
+     - With S = 256,000 and A = 197, q = 3,079, and the plan's exact
+       inflated half extent 3,078.125 + (3,072 - 3,079) = 3,071.125 was
+       smaller than the host's box. A transform computing min(q + m, 3,072)
+       left out voxel 113 of an axis-aligned box at c_x = 25,851, and a
+       no-miss test against that exact box passed it.
+     - medium
+     - The added margin is min(m, 3,072 - q) below 3,072 and zero otherwise,
+       never negative, so the inflated box contains the host's box. The
+       no-miss test checks against both.
+     - make model-test: margin cap, margin no-miss (q from 3,060 to 3,090,
+       links 0 to 255, random margins, grazing voxels at the inflated
+       faces). make tb: margin_cap. make mutants: the planted fault
+       h = min(q + m, 3,072) in the lane transform
+   * - N4
+     - VERSION changes, and 0x018 to 0x01F were read as unmapped by a
+       first-release core bench case, so a rerun of the first release's
+       tests with every margin zero failed on those reads.
+     - low
+     - The equality with the first release at zero margins excludes VERSION
+       and the eight new addresses, and the unmapped-address probes move to
+       0x029.
+     - make tb: margin_registers, and every first-release case with every
+       margin written to zero first. make tb-lockstep with nonzero margins on
+       several links
