@@ -14,7 +14,8 @@ The margin changes nothing in this arithmetic. An inflated box is at most 24
 voxels a side, or the record's own size when that is already above 24 voxels
 (section 3.2), so no margin takes a box beyond the size cap. The 24-voxel
 cubes of the workloads remain the largest boxes, and the budgets below hold
-for every margin.
+for every margin. Section 10.5 gives the words per box of cubes that margins
+bring to the cap.
 
 10.2 Words per box
 ------------------
@@ -25,7 +26,8 @@ with 43 voxels occupied at random (one in 20,000). Each box is a cube whose
 edges are 24 voxels rounded by the host to the record unit. Its AABB lies
 among the allocated bricks, and a box that touches an occupied voxel by the
 exact test is drawn again, so that every box counted is collision-free. Each
-workload has 4,000 boxes.
+workload has 4,000 boxes. The same command at commit a897e92, whose model has
+the margins, gives the same figures with every margin zero.
 
 The measured figures are given in the following table. A word is an issued
 word, whose mask is not empty. A slice is a z-slice of a brick that passes the
@@ -108,6 +110,37 @@ but the box does not touch amount to 0.39% of the touched voxels for
 axis-aligned cubes and 3.29% for rotated ones. No box of either workload
 missed a touching voxel. With every margin zero the exact inflated box is
 the host's box, so these figures hold for zero margins.
+
+The figures with margins come from the same command at commit a897e92.
+Smaller cubes are given margins that bring them to the cap: 20-voxel cubes
+with 0x200 (2 voxels) and 16-voxel cubes with 0xFFF, of which the cap leaves
+4 voxels. Every link has the same margin, and box i takes link i mod 8. The
+boxes are drawn collision-free against the exact inflated box from another
+seed than in section 10.2, so 24-voxel cubes without a margin are drawn again
+beside them. Each row has 4,000 boxes, and extra voxels are those reported
+but not touched, as a share of the touched voxels of the inflated box.
+
+=====  ======  ===========  ==========  =====  ============  ==========  =============
+Edge   Margin  Orientation  False hits  Rate   Extra voxels  Words mean  Words largest
+=====  ======  ===========  ==========  =====  ============  ==========  =============
+24     none    axis         9           0.23%  0.35%         402.2       625
+24     none    random       59          1.48%  3.27%         505.6       591
+20     none    axis         3           0.07%  0.48%         264.5       352
+20     none    random       47          1.18%  3.47%         333.4       389
+20     0x200   axis         10          0.25%  0.42%         401.4       500
+20     0x200   random       61          1.52%  3.32%         504.5       591
+16     none    axis         3           0.07%  0.53%         154.0       272
+16     none    random       37          0.93%  3.73%         204.4       242
+16     0xFFF   axis         9           0.23%  0.37%         401.4       500
+16     0xFFF   random       61          1.52%  3.27%         504.5       591
+=====  ======  ===========  ==========  =====  ============  ==========  =============
+
+A cube brought to the cap by its margin issues as many words as a 24-voxel
+cube and has the same false-hit rate against its inflated box, to within a
+box or two of the draw. No box missed a voxel of its inflated box or of the
+host's box. The largest axis-aligned box of this draw without a margin
+issues 625 words, more than the 520 of section 10.2, and needs 62.5% of the
+bank and evaluator budget of section 10.3.
 
 ``make model-test`` compares boxes against the exact test in the same way.
 At commit 5ad257c it ran 98,000 random boxes in 60 s at five pitches, three
