@@ -385,9 +385,10 @@ its make target and its case names.
        first resent pose was first sent, and resends the margin writes in
        their order among the other requests (specification, section 7.2).
      - make tb: n2_margin_resend, margin_write_queued, margin_links,
-       margin_graze. make model (link model, with a margin write on which a
-       pose's result depends). make mutants: planted faults in the link
-       select and the binding
+       margin_graze. make model-test: margin registers and binding. make
+       model (link model, with a margin write on which a pose's result
+       depends). make mutants: planted faults in the link select and the
+       binding
    * - N3
      - With S = 256,000 and A = 197, q = 3,079, and the plan's exact
        inflated half extent 3,078.125 + (3,072 - 3,079) = 3,071.125 was
@@ -400,8 +401,9 @@ its make target and its case names.
        no-miss test checks against both.
      - make model-test: margin cap, margin no-miss (q from 3,060 to 3,090,
        links 0 to 255, random margins, grazing voxels at the inflated
-       faces). make tb: margin_cap. make mutants: the planted fault
-       h = min(q + m, 3,072) in the lane transform
+       faces), which must both fail on a model built with
+       h = min(q + m, 3,072). make tb: margin_cap. make mutants: the same
+       fault planted in the lane transform
    * - N4
      - VERSION changes, and 0x018 to 0x01F were read as unmapped by a
        first-release core bench case, so a rerun of the first release's
