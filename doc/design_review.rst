@@ -14,7 +14,8 @@ its protocol models (Voxel Collision Checker Prototype: Specification, section
 11). Rows T1 to T12 come from a review of the trace readback change, which
 moved the read records from a direct SDRAM-to-host crossing into the core's
 response writer. Rows N1 to N4 come from a review of the per-link inflation
-margin (specification, sections 3.1, 6.1 and 9.3). Every row has a fix in the
+margin (specification, sections 3.1, 6.1 and 9.3), and row M4 from the link
+protocol model with that margin. Every row has a fix in the
 plan or the specification, or
 the reason why it needs none. A high fault can lose a hit or stop the
 checker, and a medium one costs rate, closure or the cycle-for-cycle match
@@ -415,3 +416,16 @@ its make target and its case names.
      - make tb: margin_registers, and every first-release case with every
        margin written to zero first. make tb-lockstep with nonzero margins on
        several links
+   * - M4
+     - LINK_MARGIN0 is 0xC00. The host sends POSE 0, a graze, then a write of
+       0 to LINK_MARGIN0. A core reset answers POSE 0 IN_RESET, but the write
+       arrives after the reset has ended and is carried out. The host resends
+       POSE 0, which binds margin zero and comes back clear with status OK.
+       The recovery rule of N2 wrote the margins back after a link loss only.
+     - high
+     - Before every resend, after a link loss, an IN_RESET answer, a failed
+       load or a pose with reason bit 3 or 4, the host writes back the
+       margins in force when the first resent pose was first sent
+       (specification, section 7.2).
+     - make model (link model, planted variants without the write-back and
+       with it after a link loss only). make tb: n2_margin_resend_core_reset

@@ -406,10 +406,12 @@ A margin write whose answer a core reset loses, or that arrives during the
 reset, is answered IN_RESET and has no effect, because the reset leaves every
 margin at its reset value of 0xC00. A margin write whose answer a link loss loses may or may not
 have been carried out, by the rule above, and the margins keep their values
-through the loss. The host writes back the margins in force when the
-first resent pose was first sent, and resends its later margin writes among
-the other requests in their order (specification, section 7.2), so every
-resent pose uses the margins it was first sent with.
+through the loss. A margin write that follows a pose answered IN_RESET can
+arrive after the reset has ended and take effect. Before every resend the host
+writes back the margins in force when the first resent pose was first sent,
+and resends its later margin writes among the other requests in their order
+(specification, section 7.2), so every resent pose uses the margins it was
+first sent with.
 
 A core reset and a link loss can come in either order or together. Each takes
 its own course, and the order between them is free. Every answer still owed

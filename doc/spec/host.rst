@@ -89,13 +89,16 @@ After a link loss the host must not resend a pose against a map other than
 the one it was sent for. It reloads that map first, or the mismatch rule
 reports the pose as a hit with an error.
 
-A link loss keeps the margin registers, and a resent pose binds the margins
-in force when it enters the pose queue again, not those of its first
-sending. Before it resends, the host therefore writes back the margins that
-were in force when the first resent pose was first sent. It resends the
-margin writes that followed that pose in their original places among the
-other requests, so every resent pose binds the margins it was first sent
-with, whether or not a margin write was carried out before the loss.
+A resent pose binds the margins in force when it enters the pose queue again,
+not those of its first sending. A link loss keeps the margin registers, a core
+reset returns them to 0xC00, and a margin write that followed the pose in the
+stream may have been carried out before the pose is resent, even when the pose
+itself was answered IN_RESET. Before every resend, whether after a link loss,
+an IN_RESET answer, a failed load or a pose answered with reason bit 3 or 4,
+the host therefore writes back the margins that were in force when the first
+resent pose was first sent. It resends the margin writes that followed that
+pose in their original places among the other requests, so every resent pose
+binds the margins it was first sent with.
 
 The rules below settle the cases where requests meet.
 
