@@ -7,8 +7,9 @@
 
 #include "scenario.h"
 #include "trace_registers.h"
+#include "trace_steps.h"
 
-namespace {
+namespace trace_steps {
 
 using vcc::header;
 
@@ -20,13 +21,6 @@ constexpr uint8_t  kMap         = 1;
 
 // Initialization takes 200 us from the release of the SDRAM side
 constexpr double   kTraceUpUs   = 400;
-
-struct Status {
-  int  state   = 0;
-  bool wrapped = false;
-  bool reading = false;
-  int  source  = 0;
-};
 
 Status decode_status(uint32_t value) {
   return {static_cast<int>(value & 3), static_cast<bool>(value >> 2 & 1), static_cast<bool>(value >> 3 & 1),
@@ -90,7 +84,7 @@ vcc::Response filled(uint8_t status, uint32_t count) {
 }
 
 // Records as the buffer must hold them; a word it does not know is free
-vcc::Response from_buffer(uint32_t first, uint32_t count, int* unknown = nullptr) {
+vcc::Response from_buffer(uint32_t first, uint32_t count, int* unknown) {
   vcc::Response response = filled(vcc::ST_OK, count);
   for (uint32_t index = 0; index < count; ++index) {
     uint32_t value = 0;
@@ -183,7 +177,9 @@ void read_cut(Context& ctx, uint32_t first, uint32_t count, uint8_t unsent_statu
   send_trace_read(ctx, first, count, expectation);
 }
 
-}  // namespace
+}  // namespace trace_steps
+
+using namespace trace_steps;
 
 // A read whose status follows trace_up while the dispatcher could have taken
 // it: IN_RESET with filler, or OK with records compared where known.
@@ -219,7 +215,7 @@ void trace_read_any(Context& ctx, uint32_t first, uint32_t count) {
   send_trace_read(ctx, first, count, expectation);
 }
 
-namespace {
+namespace trace_steps {
 
 // ----------------------------------------------------------------------------
 // Steps
@@ -227,12 +223,6 @@ namespace {
 
 // Core cycles at which the trigger_out pin rose, counted as the probe counts
 std::vector<uint64_t> pin_rises;
-
-struct Workload {
-  vcc::Frame            frame = default_frame();
-  uint32_t              sequence = 0;
-  std::vector<uint32_t> sent;
-};
 
 // A solid block of allocated bricks with sparse voxels, so that nearly every
 // box gathers words and every lane is granted some
@@ -300,15 +290,6 @@ void arm(Context& ctx, uint32_t control, uint32_t post_count) {
             "TRACE_STATUS state " + std::to_string(status.state) + " after arming");
   ctx.check(!trace_probe.trigger_out || status.state != kArmed, "trigger_out high while armed");
 }
-
-// The capture as offered: start marker first, end marker last
-struct Capture {
-  bool   complete = false;
-  size_t trigger  = 0;      // offer of the trigger record
-  bool   triggered = false;
-  uint64_t records = 0;
-  uint64_t after_trigger = 0;
-};
 
 Capture view_capture(Context& ctx) {
   Capture                          capture;
@@ -457,6 +438,10 @@ void start_with_trace(Context& ctx, Workload& work) {
   load_workload(ctx, work);
   wait_trace_up(ctx, kTraceUpUs);
 }
+
+}  // namespace trace_steps
+
+namespace {
 
 // ----------------------------------------------------------------------------
 // Trigger sources
