@@ -134,6 +134,7 @@ const std::vector<CaseInfo>& all_cases();
 std::vector<CaseInfo>        trace_cases();
 std::vector<CaseInfo>        link_cases();
 std::vector<CaseInfo>        reset_cases();
+std::vector<CaseInfo>        interface_cases();
 
 // Register map around a core reset: writable registers are moved off their
 // reset values and read, and after the reset every register must read as
