@@ -239,16 +239,20 @@ pose was planned against before it resends the pose.
 The dispatcher takes the next header only after the map loader has given the
 status of a map packet, so a pose sent between the packets of a load is
 answered as map not valid, and a pose sent after a MAP_COMMIT with status OK
-is checked against the new map. A LOAD_BEGIN sent while a load is open
-starts the load again. The load counts return to zero, and words already
-written stay in the memories until they are written again.
+is checked against the new map (case contend_pose_after_commit). A
+LOAD_BEGIN sent while a load is open starts the load again. The load counts
+return to zero, and words already written stay in the memories until they
+are written again (case contend_load_restart).
 
 Map packets are written in stream order, so when two MAP_BRICK packets give
 the same brick index, or two MAP_NODES packets cover the same node, the later
 one holds. BRICKS_LOADED counts every complete MAP_BRICK packet and
 NODES_LOADED every node payload, repeated ones included, and MAP_COMMIT
-compares its counts with these. A MAP_BRICK cut short is answered BAD_PACKET
-and is not counted, but the slices that it completed stay written.
+compares its counts with these (case contend_repeated_map_words). A
+MAP_BRICK cut short is answered BAD_PACKET and is not counted, but the
+slices that it completed stay written. At the pins only a link loss or a
+core reset can cut a packet, and the slices are checked after each (cases
+contend_cut_brick_link_loss and contend_cut_brick_core_reset).
 
 5.4 Register accesses
 ---------------------
@@ -262,7 +266,7 @@ loader clears INJECT bit 31 in the half-rate cycle in which it writes the
 flipped word, before it can take the next map word and before any later
 register access is carried out. A second map word therefore never takes the
 same flip, a read of INJECT after the packet shows bit 31 clear, and a write
-of INJECT after the packet arms a new flip.
+of INJECT after the packet arms a new flip (case contend_inject_next_access).
 
 Poses wait in the pose queue, so a register access that follows poses without
 a LOAD_BEGIN between them can be carried out before those poses are checked.
@@ -301,8 +305,8 @@ after that read.
 A stop takes capture to the stopped state only once every record formed
 before it has been written to the SDRAM, and TRACE_STATUS shows armed or
 triggered until then. A TRACE_READ sent right after the stop can therefore
-be answered ABORTED, and the host waits for TRACE_STATUS to show stopped
-(3) before it reads. Capture writes the SDRAM only while armed or triggered,
+be answered ABORTED (case contend_read_after_stop), and the host waits for
+TRACE_STATUS to show stopped (3) before it reads. Capture writes the SDRAM only while armed or triggered,
 and a read is carried out only while capture is idle or stopped and holds
 every later request until its last record has been passed on, so a read and
 a capture write never meet on one buffer address.
@@ -340,8 +344,9 @@ TRACE_POST_COUNT while triggered acts on the next capture. TRACE_PATTERN,
 TRACE_MASK and TRACE_SEQUENCE are compared from the cycle in which their
 write takes effect, also while armed. The pattern and the mask are written
 one at a time, so an armed capture with the pattern source enabled can fire
-on the new pattern with the old mask. To avoid this, the host writes them
-while capture is idle or stopped, or while the pattern source is disabled.
+on the new pattern with the old mask (case contend_pattern_then_mask). To
+avoid this, the host writes them while capture is idle or stopped, or while
+the pattern source is disabled.
 
 5.6 Resets and link loss
 ------------------------
@@ -397,5 +402,5 @@ answered request, and reloads the map when a load was open.
 A core reset and a link loss can come in either order or together. Each takes
 its own course, and the order between them is free. Every answer still owed
 is lost either way, and the bridge first sends the SYNC response after the
-host's sync run. A reset through the reset pin resets every domain at once
+host's sync run (case contend_core_reset_link_loss). A reset through the reset pin resets every domain at once
 and brings the link up as after a loss.
