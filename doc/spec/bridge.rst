@@ -149,7 +149,8 @@ the host, because the chip is reset. After the SYNC response the host resends
 the batch from the first pose whose result it has not itself received. The
 core's count of results written (RESULTS_WRITTEN) is kept for diagnosis only
 and must not be used to choose the restart point. Results carry sequence
-numbers, so the host discards any duplicate.
+numbers, so the host discards any duplicate. Before it resends, the host
+writes back the link margins as section 7.2 requires.
 
 7.8 Timeouts
 ------------

@@ -28,7 +28,8 @@ request is answered in stream order. A pose is a sequence number, the number
 of the map it was planned against and eight box records. The query scheduler
 queues up to 16 poses and hands each box to the first free lane of four.
 
-A lane transforms its box into voxel units, enlarges it by the transform's
+A lane transforms its box into voxel units, inflates it by the safety margin
+of its link up to 12 voxels a half extent, enlarges it by the transform's
 error bound and reduces it to span coefficients. Its walker descends the
 octree to the allocated bricks that the box may touch, dropping every empty
 subtree at the level where it first shows. Its span evaluator turns each of
