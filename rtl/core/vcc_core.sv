@@ -268,6 +268,9 @@ module vcc_core
   logic [7:0]  reg_status;
   logic [31:0] reg_rdata;
 
+  logic [7:0][11:0] link_margin;
+  logic [11:0]      margin_largest;
+
   logic        order_push;
   logic [1:0]  order_kind;
   logic [7:0]  order_opcode;
@@ -341,6 +344,8 @@ module vcc_core
     .reg_write       (reg_write),
     .reg_address     (reg_address),
     .reg_data        (reg_wdata),
+    .link_margin     (link_margin),
+    .margin_largest  (margin_largest),
     .reg_done        (reg_done),
     .reg_status      (reg_status),
     .reg_rdata       (reg_rdata),
@@ -557,7 +562,9 @@ module vcc_core
     .map_origin          (map_origin),
     .counters            (counters),
     .bricks_loaded       (bricks_loaded),
-    .nodes_loaded        (nodes_loaded)
+    .nodes_loaded        (nodes_loaded),
+    .link_margin         (link_margin),
+    .margin_largest      (margin_largest)
   );
 
   vcc_counters u_counters (

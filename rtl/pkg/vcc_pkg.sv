@@ -20,6 +20,7 @@ package vcc_pkg;
   // Fixed-point constants
   localparam int ERROR_BOUND  = 4;
   localparam int HALF_CAP     = 3080;
+  localparam int MARGIN_CAP   = 3072;
 
   // Request opcodes
   localparam logic [7:0] OP_POSE       = 8'h10;

@@ -55,6 +55,10 @@ module vcc_dispatch
   input  logic [7:0]  reg_status,
   input  logic [31:0] reg_rdata,
 
+  // Link margins
+  input  logic [7:0][11:0] link_margin,
+  input  logic [11:0]      margin_largest,
+
   // Trace reads
   input  logic        trace_up,
   input  logic        capture_running,
@@ -74,6 +78,8 @@ module vcc_dispatch
 );
 
   localparam logic [3:0] SEQUENCE_WORD = 4'd10;
+  localparam logic [3:0] LINK_WORD     = 4'd7;
+  localparam logic [3:0] MARGIN_WORD   = 4'd9;
 
   localparam logic [1:0] KIND_PLAIN   = 2'd0;
   localparam logic [1:0] KIND_POSE    = 2'd1;
@@ -221,6 +227,31 @@ module vcc_dispatch
   assign read_count   = record_count[8:0];
 
   // ==========================================================================
+  // Margin binding
+  // ==========================================================================
+
+  // Word 9 of a box carries the margin of its link into the queue, in place
+  // of the reserved field. The link comes from word 7, two words earlier.
+  logic [7:0]  box_link;
+  logic [11:0] bound_margin;
+  logic        link_take;
+  logic        margin_take;
+
+  assign link_take   = payload_take && packet_class == C_POSE && index != 0 && box_word == LINK_WORD;
+  assign margin_take = payload_take && packet_class == C_POSE && index != 0 && box_word == MARGIN_WORD;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      box_link     <= '0;
+      bound_margin <= '0;
+    end else begin
+      if (link_take)
+        box_link <= req_data[23:16];
+      bound_margin <= box_link[7:3] != 0 ? margin_largest : link_margin[box_link[2:0]];
+    end
+  end
+
+  // ==========================================================================
   // Routing
   // ==========================================================================
 
@@ -231,7 +262,7 @@ module vcc_dispatch
   assign queue_waddr   = packet_class == C_BARRIER ? {3'b000, index[3:0]} :
                          index == 0                ? {3'b000, SEQUENCE_WORD} :
                                                      {box, box_word};
-  assign queue_wdata   = req_data;
+  assign queue_wdata   = margin_take ? {4'd0, bound_margin, req_data[15:0]} : req_data;
   assign queue_commit  = payload_take && req_last && length_ok &&
                          (packet_class == C_POSE || packet_class == C_BARRIER);
   assign queue_barrier = packet_class == C_BARRIER;

@@ -48,7 +48,11 @@ module vcc_reg_bus
   input  logic [2:0][31:0]  map_origin,
   input  logic [10:0][31:0] counters,
   input  logic [31:0]       bricks_loaded,
-  input  logic [31:0]       nodes_loaded
+  input  logic [31:0]       nodes_loaded,
+
+  // Link margins
+  output logic [7:0][11:0]  link_margin,
+  output logic [11:0]       margin_largest
 );
 
   // Addresses
@@ -66,6 +70,8 @@ module vcc_reg_bus
   localparam logic [31:0] A_INJECT         = 32'h015;
   localparam logic [31:0] A_BRICKS_LOADED  = 32'h016;
   localparam logic [31:0] A_NODES_LOADED   = 32'h017;
+  localparam logic [31:0] A_MARGIN_FIRST   = 32'h018;
+  localparam logic [31:0] A_MARGIN_LAST    = 32'h01F;
   localparam logic [31:0] A_TRACE_CONTROL  = 32'h020;
   localparam logic [31:0] A_TRACE_STATUS   = 32'h021;
   localparam logic [31:0] A_TRACE_PATTERN  = 32'h022;
@@ -78,9 +84,10 @@ module vcc_reg_bus
 
   // Reset values
   localparam logic [31:0] ID_VALUE         = 32'h564F5843;
-  localparam logic [31:0] VERSION_VALUE    = 32'h00010000;
+  localparam logic [31:0] VERSION_VALUE    = 32'h00010001;
   localparam logic [31:0] PACKET_DEFAULT   = 32'd50000;
   localparam logic [31:0] DRAIN_DEFAULT    = 32'd500000;
+  localparam logic [11:0] MARGIN_DEFAULT   = 12'hC00;
 
   // ==========================================================================
   // Request crossing
@@ -141,6 +148,8 @@ module vcc_reg_bus
           read_value = map_origin[2'(held_address - A_MAP_ORIGIN_X)];
         else if (held_address >= A_COUNTER_FIRST && held_address <= A_COUNTER_LAST)
           read_value = counters[4'(held_address - A_COUNTER_FIRST)];
+        else if (held_address >= A_MARGIN_FIRST && held_address <= A_MARGIN_LAST)
+          read_value = {20'd0, link_margin[held_address[2:0]]};
         else
           known = 1'b0;
       end
@@ -175,6 +184,7 @@ module vcc_reg_bus
       trace_mask           <= '0;
       trace_sequence       <= '0;
       trace_post_count     <= '0;
+      link_margin          <= {8{MARGIN_DEFAULT}};
     end else if (half_en) begin
       if (inject_applied)
         inject[31] <= 1'b0;
@@ -207,10 +217,36 @@ module vcc_reg_bus
           A_TRACE_MASK:     trace_mask       <= held_data;
           A_TRACE_SEQUENCE: trace_sequence   <= held_data;
           A_TRACE_POST:     trace_post_count <= held_data[23:0];
-          default: ;
+          default:
+            if (held_address >= A_MARGIN_FIRST && held_address <= A_MARGIN_LAST)
+              link_margin[held_address[2:0]] <= held_data[11:0];
         endcase
       end
     end
   end
+
+  // ==========================================================================
+  // Largest margin
+  // ==========================================================================
+
+  // Loaded on the core clock in the cycle after a margin write, together with
+  // the dispatcher's return to its header state, so the next pose sees it.
+  logic [3:0][11:0] margin_pair;
+  logic [1:0][11:0] margin_quad;
+  logic [11:0]      margin_max;
+
+  always_comb begin
+    for (int n = 0; n < 4; n++)
+      margin_pair[n] = link_margin[2*n] > link_margin[2*n+1] ? link_margin[2*n] : link_margin[2*n+1];
+    for (int n = 0; n < 2; n++)
+      margin_quad[n] = margin_pair[2*n] > margin_pair[2*n+1] ? margin_pair[2*n] : margin_pair[2*n+1];
+    margin_max = margin_quad[0] > margin_quad[1] ? margin_quad[0] : margin_quad[1];
+  end
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      margin_largest <= MARGIN_DEFAULT;
+    else
+      margin_largest <= margin_max;
 
 endmodule

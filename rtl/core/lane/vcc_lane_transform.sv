@@ -83,6 +83,7 @@ module vcc_lane_transform
 
   logic [2:0][32:0]           offset;         // centre less origin, plus 2^32
   logic [2:0][15:0]           half_world;
+  logic [11:0]                margin;
   logic [2:0][32:0]           difference;
 
   for (genvar k = 0; k < 3; k++) begin : g_offset
@@ -99,6 +100,7 @@ module vcc_lane_transform
       half_world[0] <= box_record[8][15:0];
       half_world[1] <= box_record[8][31:16];
       half_world[2] <= box_record[9][15:0];
+      margin        <= box_record[9][27:16];
       out_coef.normal[0][0] <= box_record[3][15:0];
       out_coef.normal[1][0] <= box_record[3][31:16];
       out_coef.normal[2][0] <= box_record[4][15:0];
@@ -207,10 +209,26 @@ module vcc_lane_transform
     end
   end
 
+  // Inflation by the bound margin
+  // The margin is added a step after the product, which still lands half[0]
+  // before its first use at STEP_SLAB.
+  logic [11:0]                record_half;
+  logic [12:0]                inflated;
+  logic [11:0]                inflated_half;
+
+  assign inflated      = 13'(record_half) + 13'(margin);
+  assign inflated_half = record_half >= 12'(MARGIN_CAP) ? record_half
+                       : inflated > 13'(MARGIN_CAP)     ? 12'(MARGIN_CAP)
+                       :                                  inflated[11:0];
+
+  always_ff @(posedge clk)
+    if (enable && step >= 7'd2 && step <= 7'd4)
+      record_half <= centre_ceil[11:0];
+
   for (genvar i = 0; i < 3; i++) begin : g_half
     always_ff @(posedge clk)
-      if (enable && step == 7'(2 + i))
-        half[i] <= centre_ceil[11:0];
+      if (enable && step == 7'(3 + i))
+        half[i] <= inflated_half;
   end
 
   always_ff @(posedge clk) begin
