@@ -1,6 +1,8 @@
 // ----------------------------------------------------------------------------
 // checker.cpp: packet-level model of the checker
 // ----------------------------------------------------------------------------
+#include <algorithm>
+
 #include "vcc_model.h"
 
 namespace vcc {
@@ -8,7 +10,7 @@ namespace vcc {
 namespace {
 
 constexpr uint32_t ID_VALUE      = 0x564F5843u;
-constexpr uint32_t VERSION_VALUE = 0x00010000u;
+constexpr uint32_t VERSION_VALUE = 0x00010001u;
 constexpr uint32_t INJECT_ARMED  = 1u << 31;
 constexpr uint32_t INJECT_NODE   = 1u << 30;
 constexpr uint32_t INJECT_SECOND = 1u << 15;
@@ -96,6 +98,11 @@ std::vector<Response> Checker::run(const std::vector<uint32_t>& words) {
   for (uint32_t word : words)
     for (Response& response : push(word)) out.push_back(std::move(response));
   return out;
+}
+
+uint32_t Checker::margin_for_link(uint8_t link) const {
+  if (link < LINK_MARGINS) return margins_[link];
+  return *std::max_element(margins_.begin(), margins_.end());
 }
 
 void Checker::link_lost() {
@@ -190,7 +197,8 @@ Response Checker::pose(const std::vector<uint32_t>& packet) {
       box.hit = box.error_required = box.error_allowed = true;
       box.reason = map_valid_ ? REASON_MISMATCH : REASON_INVALID;
     } else {
-      box = check_box(map_, frame_, unpack_box(&packet[2 + n * BOX_WORDS]));
+      const BoxRecord record = unpack_box(&packet[2 + n * BOX_WORDS]);
+      box = check_box(map_, frame_, record, margin_for_link(record.link));
     }
 
     hit |= uint8_t(box.hit) << n;
@@ -275,6 +283,8 @@ uint32_t Checker::read_register(uint32_t address, uint32_t* dontcare, bool* know
       // Error and link counters depend on timing and on where a box stops.
       if (address >= REG_BANK_CORRECTED && address <= REG_PACKETS_DROPPED)
         free = 0xFFFFFFFFu;
+      else if (address >= REG_LINK_MARGIN0 && address < REG_LINK_MARGIN0 + LINK_MARGINS)
+        value = margins_[address - REG_LINK_MARGIN0];
       else
         found = false;
   }
@@ -289,7 +299,10 @@ bool Checker::write_register(uint32_t address, uint32_t data) {
     case REG_PACKET_TIMEOUT: packet_timeout_ = data; return true;
     case REG_DRAIN_TIMEOUT:  drain_timeout_ = data; return true;
     case REG_INJECT:         inject_ = data; return true;
-    default:                 return address < REG_COUNT;
+    default:
+      if (address >= REG_LINK_MARGIN0 && address < REG_LINK_MARGIN0 + LINK_MARGINS)
+        margins_[address - REG_LINK_MARGIN0] = data & MARGIN_MASK;
+      return address < REG_COUNT;
   }
 }
 

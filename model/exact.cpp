@@ -88,7 +88,9 @@ BoxRecord ExactBox::record() const {
 }
 
 // Everything is scaled to units of 2^-26 voxel and multiplied through by the
-// rotation denominator, so the test is exact. Touching counts as overlap.
+// rotation denominator, so the test is exact. A half extent A x S x 2^-14 in
+// Q.8 is A x S x 2^4 of these units, and the Q.8 inflation is shifted up by
+// 18. Touching counts as overlap.
 ExactTester::ExactTester(const Frame& frame, const ExactBox& box) {
   const wide S = frame.inv_pitch & 0x3FFFF;
   const wide n = box.denominator;
@@ -97,7 +99,7 @@ ExactTester::ExactTester(const Frame& frame, const ExactBox& box) {
   wide half[3];
   for (int k = 0; k < 3; ++k) {
     centre[k] = (wide(box.centre[k]) - frame.origin[k]) * S;
-    half[k] = wide(box.half[k]) * S * 16;
+    half[k] = wide(box.half[k]) * S * 16 + wide(box.inflation[k]) * (1 << 18);
     for (int i = 0; i < 3; ++i) axis[i][k] = box.axis[k][i];
   }
 

@@ -1,6 +1,7 @@
 // ----------------------------------------------------------------------------
 // raster.cpp: pose transform, row spans, brick culling and walk
 // ----------------------------------------------------------------------------
+#include <algorithm>
 #include <cstdlib>
 
 #include "vcc_model.h"
@@ -16,6 +17,17 @@ constexpr int64_t error_bound = 0;
 #else
 constexpr int64_t error_bound = ERROR_BOUND;
 #endif
+
+// Building with VCC_FAULT_MARGIN_CAP caps the inflated half extent at
+// MARGIN_CAP, which shrinks a record already above the cap. The margin
+// no-miss test must catch it.
+int64_t margin_added(int64_t record_h, int64_t margin) {
+#ifdef VCC_FAULT_MARGIN_CAP
+  return std::min(record_h + margin, MARGIN_CAP) - record_h;
+#else
+  return record_h < MARGIN_CAP ? std::min(margin, MARGIN_CAP - record_h) : 0;
+#endif
+}
 
 constexpr int64_t W_LIMIT = (int64_t(1) << 20) - 1;
 
@@ -36,17 +48,20 @@ int64_t saturate(int64_t value, int64_t low, int64_t high) {
 // Transform
 // ----------------------------------------------------------------------------
 
-Transform rasterize_box(const Frame& frame, const BoxRecord& box) {
+Transform rasterize_box(const Frame& frame, const BoxRecord& box, uint32_t margin) {
   Transform t;
   const int64_t S = frame.inv_pitch & 0x3FFFF;
+  const int64_t m = margin & MARGIN_MASK;
   t.e = error_bound;
 
-  // Centre and half extents
+  // Centre and inflated half extents
   for (int k = 0; k < 3; ++k) {
     int64_t offset = int64_t(box.centre[k]) - int64_t(frame.origin[k]);
     t.c[k] = saturate(floor_div(offset * S, int64_t(1) << 18), -(int64_t(1) << 19),
                       (int64_t(1) << 19) - 1);
-    t.h[k] = ceil_div(int64_t(box.half[k]) * S, int64_t(1) << 14);
+    t.record_h[k] = ceil_div(int64_t(box.half[k]) * S, int64_t(1) << 14);
+    t.d[k] = margin_added(t.record_h[k], m);
+    t.h[k] = t.record_h[k] + t.d[k];
   }
 
   // AABB
@@ -58,9 +73,9 @@ Transform rasterize_box(const Frame& frame, const BoxRecord& box) {
     t.hi[k] = floor_div(t.c[k] + t.W[k], 256);
   }
 
-  // Size cap, then map edge
+  // Size cap on the record, then map edge
   for (int i = 0; i < 3; ++i)
-    if (t.h[i] > HALF_CAP) t.oversize = true;
+    if (t.record_h[i] > HALF_CAP) t.oversize = true;
   if (!t.oversize)
     for (int k = 0; k < 3; ++k)
       if (t.lo[k] < 0 || t.hi[k] > MAP_VOXELS - 1) t.outside = true;
@@ -235,9 +250,9 @@ struct Walker {
 
 }  // namespace
 
-Walk walk_box(const Map& map, const Frame& frame, const BoxRecord& box) {
+Walk walk_box(const Map& map, const Frame& frame, const BoxRecord& box, uint32_t margin) {
   Walk walk;
-  walk.transform = rasterize_box(frame, box);
+  walk.transform = rasterize_box(frame, box, margin);
   if (!walk.transform.rasterized()) return walk;
 
   const int root[3] = {0, 0, 0};
@@ -245,17 +260,18 @@ Walk walk_box(const Map& map, const Frame& frame, const BoxRecord& box) {
   return walk;
 }
 
-std::vector<Word> words_for_box(const Map& map, const Frame& frame, const BoxRecord& box) {
-  return walk_box(map, frame, box).words;
+std::vector<Word> words_for_box(const Map& map, const Frame& frame, const BoxRecord& box,
+                                uint32_t margin) {
+  return walk_box(map, frame, box, margin).words;
 }
 
 // ----------------------------------------------------------------------------
 // Box result
 // ----------------------------------------------------------------------------
 
-BoxResult check_box(const Map& map, const Frame& frame, const BoxRecord& box) {
+BoxResult check_box(const Map& map, const Frame& frame, const BoxRecord& box, uint32_t margin) {
   BoxResult result;
-  Walk walk = walk_box(map, frame, box);
+  Walk walk = walk_box(map, frame, box, margin);
   const Transform& t = walk.transform;
 
   if (!t.rasterized()) {

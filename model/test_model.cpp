@@ -504,8 +504,15 @@ void test_checker() {
 
   // Registers at reset
   expect("id", reg_read_packet(REG_ID), {{status(OP_REG_READ, ST_OK, 1), 0x564F5843u}});
-  expect("version", reg_read_packet(REG_VERSION), {{status(OP_REG_READ, ST_OK, 1), 0x00010000u}});
+  expect("version", reg_read_packet(REG_VERSION), {{status(OP_REG_READ, ST_OK, 1), 0x00010001u}});
   expect("bad address", reg_read_packet(0x123), {{status(OP_REG_READ, ST_BAD_ADDRESS, 1), 0}});
+  expect("past the trace registers", reg_read_packet(0x029),
+         {{status(OP_REG_READ, ST_BAD_ADDRESS, 1), 0}});
+  for (uint32_t n = 0; n < LINK_MARGINS; ++n) {
+    expect("margin at reset", reg_read_packet(REG_LINK_MARGIN0 + n),
+           {{status(OP_REG_READ, ST_OK, 1), MARGIN_RESET}});
+    expect("margin zero", reg_write_packet(REG_LINK_MARGIN0 + n, 0), {{status(OP_REG_WRITE, ST_OK, 0)}});
+  }
   expect("timeout", reg_write_packet(REG_PACKET_TIMEOUT, 1234), {{status(OP_REG_WRITE, ST_OK, 0)}});
   expect("timeout back", reg_read_packet(REG_PACKET_TIMEOUT), {{status(OP_REG_READ, ST_OK, 1), 1234}});
 

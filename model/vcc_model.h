@@ -25,6 +25,10 @@ constexpr int      BOX_WORDS    = 10;
 constexpr int      POSE_BOXES   = 8;
 constexpr int64_t  ERROR_BOUND  = 4;
 constexpr int64_t  HALF_CAP     = 3080;
+constexpr int      LINK_MARGINS = 8;
+constexpr uint32_t MARGIN_RESET = 0xC00;
+constexpr uint32_t MARGIN_MASK  = 0xFFF;
+constexpr int64_t  MARGIN_CAP   = 3072;
 constexpr uint32_t FILLER_WORD  = 0xDEADDEADu;
 constexpr uint32_t SYNC_WORD    = 0xFFFFFFFFu;
 constexpr int      SYNC_RUN     = 96;
@@ -85,7 +89,8 @@ enum Register : uint32_t {
   REG_INJECT             = 0x015,
   REG_BRICKS_LOADED      = 0x016,
   REG_NODES_LOADED       = 0x017,
-  REG_COUNT              = 0x018,
+  REG_LINK_MARGIN0       = 0x018,
+  REG_COUNT              = 0x020,
 };
 
 // ----------------------------------------------------------------------------
@@ -146,8 +151,12 @@ struct Slab {
   int64_t                w  = 0;
 };
 
+// record_h is the record's half extent q_i, d the margin added to it and h
+// the inflated half extent that every later step uses.
 struct Transform {
   std::array<int64_t, 3> c{};
+  std::array<int64_t, 3> record_h{};
+  std::array<int64_t, 3> d{};
   std::array<int64_t, 3> h{};
   int64_t                e = ERROR_BOUND;
   std::array<int64_t, 3> W{};
@@ -166,9 +175,10 @@ struct Span {
   bool empty() const { return first > last; }
 };
 
-// W, lo, hi and the slabs are filled for an oversize box too, but carry no
-// meaning there. outside is false for an oversize box.
-Transform rasterize_box(const Frame& frame, const BoxRecord& box);
+// margin is the bound LINK_MARGIN value (UQ4.8 voxels, bits 11:0). W, lo,
+// hi and the slabs are filled for an oversize box too, but carry no meaning
+// there. outside is false for an oversize box.
+Transform rasterize_box(const Frame& frame, const BoxRecord& box, uint32_t margin = 0);
 
 // Row span clipped to lo_x..hi_x, empty outside the y and z range.
 Span row_span(const Transform& transform, int64_t y, int64_t z);
@@ -285,9 +295,10 @@ struct Walk {
   int                   slices_examined = 0;   // their slices within lo_z..hi_z
 };
 
-Walk walk_box(const Map& map, const Frame& frame, const BoxRecord& box);
+Walk walk_box(const Map& map, const Frame& frame, const BoxRecord& box, uint32_t margin = 0);
 
-std::vector<Word> words_for_box(const Map& map, const Frame& frame, const BoxRecord& box);
+std::vector<Word> words_for_box(const Map& map, const Frame& frame, const BoxRecord& box,
+                                uint32_t margin = 0);
 
 // The error flag is exact unless the box has both an error and a clean hit.
 // The lane then stops at whichever it meets first, so the flag and reason
@@ -301,17 +312,20 @@ struct BoxResult {
   bool error_dontcare() const { return error_allowed && !error_required; }
 };
 
-BoxResult check_box(const Map& map, const Frame& frame, const BoxRecord& box);
+BoxResult check_box(const Map& map, const Frame& frame, const BoxRecord& box, uint32_t margin = 0);
 
 // ----------------------------------------------------------------------------
 // Exact box-voxel overlap
 // ----------------------------------------------------------------------------
 
 // A box with an exact rational rotation axis / denominator (column i is box
-// axis i). Centre and half extents are exact in the record's units.
+// axis i). Centre and half extents are exact in the record's units, and
+// inflation (Q.8 voxels) is added to each half extent, so that with d_i there
+// the box is the exact inflated box.
 struct ExactBox {
   std::array<int64_t, 3>                 centre{};
   std::array<int64_t, 3>                 half{};
+  std::array<int64_t, 3>                 inflation{};
   std::array<std::array<int64_t, 3>, 3>  axis{};
   int64_t                                denominator = 1;
 
@@ -325,6 +339,7 @@ struct ExactBox {
   static ExactBox from_record(const BoxRecord& box);
 
   // Centre and half extents copied, rotation rounded to the nearest 2^-14.
+  // The inflation is not part of the record.
   BoxRecord record() const;
 };
 
@@ -366,6 +381,7 @@ class Checker {
   Checker();
 
   // Power-on state: empty memories, map 0 not valid, registers at reset.
+  // A core reset is the same.
   void reset();
 
   // Takes one request word and returns the responses it completes.
@@ -373,8 +389,12 @@ class Checker {
   std::vector<Response> run(const std::vector<uint32_t>& words);
 
   // The parser drops a partial packet and discards input until a run of at
-  // least SYNC_RUN sync words followed by a SYNC header.
+  // least SYNC_RUN sync words followed by a SYNC header. Registers, the
+  // margins among them, are kept.
   void link_lost();
+
+  // Margin a box of this link number takes from the registers now in force
+  uint32_t margin_for_link(uint8_t link) const;
 
   // Register value as a REG_READ would return it. known is false for an
   // address not in the map, dontcare marks bits that depend on timing.
@@ -405,6 +425,9 @@ class Checker {
   uint32_t              packet_timeout_ = 50000;
   uint32_t              drain_timeout_  = 500000;
   uint32_t              inject_         = 0;
+  std::array<uint32_t, LINK_MARGINS> margins_ = {MARGIN_RESET, MARGIN_RESET, MARGIN_RESET,
+                                                 MARGIN_RESET, MARGIN_RESET, MARGIN_RESET,
+                                                 MARGIN_RESET, MARGIN_RESET};
   std::vector<uint32_t> packet_;
   uint32_t              expected_   = 0;
   uint32_t              discard_    = 0;

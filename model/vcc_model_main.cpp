@@ -178,12 +178,15 @@ class CaseWriter {
  public:
   explicit CaseWriter(std::string directory) : directory_(std::move(directory)) {}
 
+  // Every case starts with the margins written to zero, so that its
+  // responses are those of the first release.
   void begin(const std::string& name, const std::string& description) {
     name_ = name;
     description_ = description;
     checker_.reset();
     requests_.clear();
     responses_.clear();
+    for (uint32_t n = 0; n < LINK_MARGINS; ++n) send(reg_write_packet(REG_LINK_MARGIN0 + n, 0));
   }
 
   void send(const std::vector<uint32_t>& words) {
@@ -292,12 +295,13 @@ int cases(const std::string& directory) {
                            REG_DRAIN_TIMEOUT, REG_MAP_INV_PITCH, REG_MAP_ORIGIN_X, REG_INJECT,
                            REG_BRICKS_LOADED, REG_NODES_LOADED})
     writer.send(reg_read_packet(address));
+  for (uint32_t n = 0; n < LINK_MARGINS; ++n) writer.send(reg_read_packet(REG_LINK_MARGIN0 + n));
   writer.send(reg_write_packet(REG_PACKET_TIMEOUT, 1000));
   writer.send(reg_write_packet(REG_DRAIN_TIMEOUT, 20000));
   writer.send(reg_read_packet(REG_PACKET_TIMEOUT));
   writer.send(reg_read_packet(REG_DRAIN_TIMEOUT));
-  writer.send(reg_read_packet(0x100));
-  writer.send(reg_write_packet(0x100, 5));
+  writer.send(reg_read_packet(0x029));
+  writer.send(reg_write_packet(0x029, 5));
   writer.send({header(0x55, 0, 3), 1, 2, 3});
   writer.send({header(OP_REG_READ, 0, 2), REG_ID, REG_ID});
   writer.send({header(OP_MAP_NODES, 0, 66)});
