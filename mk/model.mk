@@ -30,17 +30,26 @@ $(MODEL_BUILD)/test_model: model/test_model.cpp $(MODEL_LIB)
 $(MODEL_BUILD)/vcc_model: model/vcc_model_main.cpp $(MODEL_LIB)
 	$(MODEL_CXX) $(MODEL_CXXFLAGS) $< $(MODEL_LIB) -o $@
 
-# Same tests on a rasterizer built without the error bound
+# Same tests on a rasterizer built without the error bound, and on one that
+# caps the inflated half extent at 3,072 even above it
 $(MODEL_BUILD)/fault/test_model: model/test_model.cpp $(MODEL_SOURCES) $(MODEL_HEADERS)
 	@mkdir -p $(MODEL_BUILD)/fault
 	$(MODEL_CXX) $(MODEL_CXXFLAGS) -DVCC_FAULT_DROP_E $< $(MODEL_SOURCES) -o $@
 
-# The planted fault must make the miss tests fail, and only them.
-model-fault: $(MODEL_BUILD)/fault/test_model
-	! $< --seconds 10 > $(MODEL_BUILD)/fault/test.log
+$(MODEL_BUILD)/fault_cap/test_model: model/test_model.cpp $(MODEL_SOURCES) $(MODEL_HEADERS)
+	@mkdir -p $(MODEL_BUILD)/fault_cap
+	$(MODEL_CXX) $(MODEL_CXXFLAGS) -DVCC_FAULT_MARGIN_CAP $< $(MODEL_SOURCES) -o $@
+
+# Each planted fault must make the miss tests fail.
+model-fault: $(MODEL_BUILD)/fault/test_model $(MODEL_BUILD)/fault_cap/test_model
+	! $< --seconds 10 --margin-rounds 20 > $(MODEL_BUILD)/fault/test.log
 	grep -q '^FAIL random boxes against exact overlap' $(MODEL_BUILD)/fault/test.log
 	grep -q '^FAIL grazing' $(MODEL_BUILD)/fault/test.log
 	grep '^FAIL' $(MODEL_BUILD)/fault/test.log | sed 's/^/planted fault caught: /'
+	! $(MODEL_BUILD)/fault_cap/test_model --seconds 2 --margin-rounds 20 > $(MODEL_BUILD)/fault_cap/test.log
+	grep -q '^FAIL margin cap' $(MODEL_BUILD)/fault_cap/test.log
+	grep -q '^FAIL margin no-miss: .* [1-9][0-9]* against the host' $(MODEL_BUILD)/fault_cap/test.log
+	grep '^FAIL' $(MODEL_BUILD)/fault_cap/test.log | sed 's/^/planted cap fault caught: /'
 
 # The committed cases must be what the model writes now. The timing probes
 # and the floorplan listing beside them are written by other tools.

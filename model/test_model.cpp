@@ -1,6 +1,7 @@
 // ----------------------------------------------------------------------------
 // test_model.cpp: unit tests of the checker model
 // ----------------------------------------------------------------------------
+#include <algorithm>
 #include <chrono>
 #include <cstdarg>
 #include <cmath>
@@ -20,6 +21,7 @@ namespace {
 
 int passed = 0, failed = 0;
 double random_seconds = 60.0;
+int    margin_rounds  = 100;
 
 void report(const std::string& name, bool ok, const std::string& detail) {
   std::printf("%s %s%s%s\n", ok ? "PASS" : "FAIL", name.c_str(), detail.empty() ? "" : ": ",
@@ -585,11 +587,244 @@ void test_checker() {
   report("packet-level checker", failures.empty(), detail);
 }
 
+// ----------------------------------------------------------------------------
+// Per-link inflation margin
+// ----------------------------------------------------------------------------
+
+// Smallest record half extent whose q_i is exactly q, or 0 when the pitch
+// steps over q
+uint16_t half_for_q(const Frame& frame, int64_t q) {
+  const int64_t S = frame.inv_pitch & 0x3FFFF;
+  for (int64_t half = std::max<int64_t>(0, (q - 1) * 16384 / S - 1); half < 65536; ++half) {
+    const int64_t found = (half * S + 16383) / 16384;
+    if (found == q) return uint16_t(half);
+    if (found > q) break;
+  }
+  return 0;
+}
+
+void test_margin_cap() {
+  // Inflated half extent for each margin, 0 for an oversize record
+  struct Row {
+    int64_t q;
+    int64_t h[4];
+  };
+  const uint32_t margins[4] = {0, 1, 256, 0xFFF};
+  const Row rows[] = {{3071, {3071, 3072, 3072, 3072}}, {3072, {3072, 3072, 3072, 3072}},
+                      {3073, {3073, 3073, 3073, 3073}}, {3080, {3080, 3080, 3080, 3080}},
+                      {3081, {0, 0, 0, 0}}};
+  long checked = 0, wrong = 0;
+  std::string detail;
+
+  for (double pitch : {0.0625, 0.1}) {
+    const Frame frame = make_frame(pitch, -1.0, -1.0, -0.5);
+    for (const Row& row : rows)
+      for (int axis = 0; axis < 3; ++axis)
+        for (int column = 0; column < 4; ++column) {
+          ExactBox box = make_box(frame, {256.0, 256.0, 256.0}, {4, 5, 6}, axis_rotation(1, 2, 3, 0.4));
+          box.half[axis] = half_for_q(frame, row.q);
+          const BoxRecord record = box.record();
+          const uint32_t m = margins[column];
+          const Transform t = rasterize_box(frame, record, m);
+          const BoxResult result = check_box(Map{}, frame, record, m);
+          const bool oversize = row.h[column] == 0;
+          const int64_t h = oversize ? row.q : row.h[column];
+          bool good = box.half[axis] != 0 && t.record_h[axis] == row.q && t.h[axis] == h &&
+                      t.d[axis] == h - row.q && t.oversize == oversize &&
+                      result.hit == oversize && result.reason == (oversize ? REASON_OVERSIZE : 0);
+
+          // The small axes take the whole margin up to the cap
+          for (int other = 0; other < 3; ++other)
+            if (other != axis)
+              good &= t.d[other] == std::min<int64_t>(m, MARGIN_CAP - t.record_h[other]) &&
+                      t.h[other] == t.record_h[other] + t.d[other];
+          if (!good && wrong++ < 4)
+            detail += format("pitch %g q %lld m 0x%X axis %d gave h %lld d %lld oversize %d; ", pitch,
+                             (long long)row.q, m, axis, (long long)t.h[axis], (long long)t.d[axis],
+                             int(t.oversize));
+          checked++;
+        }
+  }
+  report("margin cap", wrong == 0, format("%ld of %ld cases wrong", wrong, checked) + (detail.empty() ? "" : "; ") + detail);
+}
+
+// A 4-voxel half extent with faces at 204.5, and voxel 206 occupied 1.5
+// voxels beyond. A 2-voxel margin reaches it and a 1-voxel margin does not.
+void test_margin_binding() {
+  const Frame frame = make_frame(0.0625, 0, 0, 0);
+  MapBuilder builder;
+  for (int b = 23; b <= 27; ++b)
+    for (int c = 23; c <= 27; ++c)
+      for (int a = 23; a <= 27; ++a) builder.allocate_brick(a, b, c);
+  builder.set_voxel(206, 200, 200);
+  const Map map = builder.build();
+
+  auto graze = [&](uint8_t link) {
+    BoxRecord box = make_box(frame, {200.5, 200.5, 200.5}, {4, 4, 4}, identity_rotation()).record();
+    box.link = link;
+    return box;
+  };
+  auto pose_of = [&](uint32_t sequence, const std::array<uint8_t, POSE_BOXES>& links) {
+    std::array<BoxRecord, POSE_BOXES> boxes;
+    for (int n = 0; n < POSE_BOXES; ++n) boxes[n] = graze(links[n]);
+    return pose_packet(1, sequence, boxes);
+  };
+  auto hits = [](const Response& response) { return uint8_t(response.words.at(2)); };
+
+  Checker checker;
+  std::vector<std::string> failures;
+  auto margins_read = [&](const char* name, const std::array<uint32_t, LINK_MARGINS>& expected) {
+    for (uint32_t n = 0; n < LINK_MARGINS; ++n) {
+      auto responses = checker.run(reg_read_packet(REG_LINK_MARGIN0 + n));
+      if (responses.size() != 1 || !responses[0].matches({header(OP_REG_READ, ST_OK, 1), expected[n]}))
+        failures.push_back(format("%s margin %u", name, n));
+    }
+  };
+  std::array<uint32_t, LINK_MARGINS> at_reset;
+  at_reset.fill(MARGIN_RESET);
+  margins_read("power-up", at_reset);
+  checker.run(map_load_packets(map, 1, frame));
+
+  // Link 0 two voxels, the rest one voxel, upper bits ignored
+  checker.run(reg_write_packet(REG_LINK_MARGIN0, 0xFFFFF200u));
+  for (uint32_t n = 1; n < LINK_MARGINS; ++n) checker.run(reg_write_packet(REG_LINK_MARGIN0 + n, 0x0ABCD100u));
+  margins_read("written", {0x200, 0x100, 0x100, 0x100, 0x100, 0x100, 0x100, 0x100});
+
+  auto first = checker.run(pose_of(1, {0, 1, 2, 7, 8, 9, 128, 255}));
+  if (first.size() != 1 || hits(first[0]) != 0xF1)
+    failures.push_back(format("links 0-7 and above 7 gave hits 0x%02X", first.empty() ? 0 : hits(first[0])));
+
+  // A pose before a write keeps the old margin, one after it takes the new
+  std::vector<uint32_t> stream = pose_of(2, {0, 0, 0, 0, 8, 8, 8, 8});
+  for (uint32_t word : reg_write_packet(REG_LINK_MARGIN0, 0x100)) stream.push_back(word);
+  for (uint32_t word : pose_of(3, {0, 0, 0, 0, 8, 8, 8, 8})) stream.push_back(word);
+  auto ordered = checker.run(stream);
+  if (ordered.size() != 3 || hits(ordered[0]) != 0xFF || hits(ordered[2]) != 0x00)
+    failures.push_back("pose before and after a margin write");
+
+  // A link loss keeps the margins, a reset restores 0xC00
+  checker.link_lost();
+  checker.run(sync_packet());
+  margins_read("after link loss", {0x100, 0x100, 0x100, 0x100, 0x100, 0x100, 0x100, 0x100});
+  int kept = 0;
+  for (int link = 0; link < 256; ++link) kept += checker.margin_for_link(uint8_t(link)) == 0x100;
+  if (kept != 256) failures.push_back(format("%d of 256 links kept their margin", kept));
+  checker.reset();
+  margins_read("after reset", at_reset);
+
+  std::string detail;
+  for (const std::string& name : failures) detail += name + "; ";
+  report("margin registers and binding", failures.empty(), detail);
+}
+
+// Random boxes whose q_i lie around the cap, and smaller ones, with random
+// margins written through the register path and every link number. Each
+// voxel of the exact inflated box and of the host's box must be covered.
+void test_margin_no_miss() {
+  std::mt19937_64 random(13);
+  std::uniform_real_distribution<double> unit(0.0, 1.0);
+  const double pitches[] = {0.03, 0.1, 0.0123, 0.05, 0.0625};
+  Checker checker;
+  Comparison total, graze;
+  long boxes = 0, capped = 0, oversize = 0, wrong_links = 0, wrong_d = 0;
+  std::array<long, 256> per_link{};
+
+  for (int round = 0; round < margin_rounds; ++round) {
+    // Margins with random upper bits
+    std::array<uint32_t, LINK_MARGINS> margins;
+    for (uint32_t n = 0; n < LINK_MARGINS; ++n) {
+      double choice = unit(random);
+      uint32_t value = choice < 0.15 ? 0 : choice < 0.3 ? 0xFFF : choice < 0.4 ? 1 : uint32_t(random()) & 0xFFF;
+      margins[n] = value;
+      checker.run(reg_write_packet(REG_LINK_MARGIN0 + n, value | (uint32_t(random()) & 0xFFFFF000u)));
+    }
+    const uint32_t largest = *std::max_element(margins.begin(), margins.end());
+    for (int link = 0; link < 256; ++link)
+      if (checker.margin_for_link(uint8_t(link)) != (link < LINK_MARGINS ? margins[link] : largest))
+        wrong_links++;
+
+    const Frame frame = make_frame(pitches[round % 5], -2 + 4 * unit(random), -2 + 4 * unit(random),
+                                   -1 + 2 * unit(random));
+    for (int n = 0; n < 16; ++n, ++boxes) {
+      const uint8_t link = uint8_t(boxes % 256);
+      const uint32_t margin = checker.margin_for_link(link);
+      per_link[link]++;
+
+      // Half extents near the cap, or smaller
+      std::array<double, 3> half, centre;
+      for (int i = 0; i < 3; ++i) {
+        half[i] = 0.3 + 11 * unit(random);
+        centre[i] = 40 + 430 * unit(random);
+      }
+      Quaternion q = unit(random) < 0.2 ? identity_rotation() : random_rotation(random);
+      ExactBox box = make_box(frame, centre, half, q);
+      const bool near_cap = unit(random) < 0.75;
+      if (near_cap)
+        for (int i = 0; i < 3; ++i)
+          if (i == 0 || unit(random) < 0.5) {
+            uint16_t at = half_for_q(frame, 3060 + int64_t(random() % 31));
+            box.half[i] = at ? at : half_for_q(frame, 3070);
+            if (!box.half[i]) box.half[i] = uint16_t((3072 << 14) / (frame.inv_pitch & 0x3FFFF));
+          }
+
+      const Transform t = rasterize_box(frame, box.record(), margin);
+      const auto added = margin_added(frame, box.record(), margin);
+      for (int i = 0; i < 3; ++i) {
+        if (t.d[i] != added[i] || t.h[i] != t.record_h[i] + added[i]) wrong_d++;
+        if (t.h[i] == MARGIN_CAP && t.d[i] > 0) capped++;
+      }
+      if (t.oversize) {
+        oversize++;
+        continue;
+      }
+      compare_box(frame, box, total, -1, 0, 0, margin);
+
+      // Inflated face grazing a voxel plane, swept across it
+      if (n % 4 == 0) {
+        const int axis = int(random() % 3);
+        const int sign = random() & 1 ? 1 : -1;
+        const ExactBox grown = inflated(frame, box, margin);
+        const double S = (frame.inv_pitch & 0x3FFFF) / 1024.0;
+        double reach = 0;
+        for (int i = 0; i < 3; ++i)
+          reach += (box.half[i] / 4096.0 * S + grown.inflation[i] / 256.0) *
+                   std::fabs(rotation_entry(box, axis, i));
+        const int plane = 256;
+        std::array<double, 3> at = box_centre_voxels(frame, box);
+        at[axis] = plane - sign * reach;
+        ExactBox placed = make_box(frame, at, {1, 1, 1}, q);
+        placed.half = box.half;
+        const int near = sign > 0 ? plane : plane - 1;
+        for (int offset = -6; offset <= 6; ++offset) {
+          ExactBox moved = placed;
+          moved.centre[axis] += offset;
+          compare_box(frame, moved, graze, axis, near - 1, near + 1, margin);
+        }
+      }
+    }
+  }
+
+  long unused = std::count(per_link.begin(), per_link.end(), 0L);
+  bool ok = total.misses == 0 && total.host_misses == 0 && graze.misses == 0 && graze.host_misses == 0 &&
+            wrong_links == 0 && wrong_d == 0 && unused == 0 && capped > 0 && oversize > 0;
+  report("margin no-miss", ok,
+         format("%ld boxes (%ld oversize, %ld axes at the cap), %ld misses against the inflated box "
+                "and %ld against the host's box in %ld touching voxels, %ld extra voxels; grazing "
+                "faces %ld and %ld misses in %ld voxels; %ld wrong link margins, %ld wrong d, %ld "
+                "links unused",
+                boxes, oversize, capped, total.misses, total.host_misses, total.true_voxels,
+                total.false_voxels, graze.misses, graze.host_misses, graze.true_voxels, wrong_links,
+                wrong_d, unused));
+}
+
 }  // namespace
 
 int main(int argc, char** argv) {
   for (int i = 1; i < argc; ++i)
-    if (!std::strcmp(argv[i], "--seconds") && i + 1 < argc) random_seconds = std::atof(argv[++i]);
+    if (!std::strcmp(argv[i], "--seconds") && i + 1 < argc)
+      random_seconds = std::atof(argv[++i]);
+    else if (!std::strcmp(argv[i], "--margin-rounds") && i + 1 < argc)
+      margin_rounds = std::atoi(argv[++i]);
 
   test_secded();
   test_size_cap();
@@ -597,8 +832,11 @@ int main(int argc, char** argv) {
   test_walk();
   test_errors();
   test_checker();
+  test_margin_cap();
+  test_margin_binding();
   test_grazing();
   test_random();
+  test_margin_no_miss();
 
   std::printf("%d passed, %d failed\n", passed, failed);
   return failed == 0 ? 0 : 1;

@@ -89,9 +89,29 @@ Quaternion random_rotation(std::mt19937_64& random) {
   return out;
 }
 
-uint16_t half_for_cap(const Frame& frame) {
+uint16_t half_for_cap(const Frame& frame) { return half_for_edge(frame, 24); }
+
+uint16_t half_for_edge(const Frame& frame, double edge) {
   const double S = frame.inv_pitch & 0x3FFFF;
-  return uint16_t(std::lround(12.0 * 4096.0 * 1024.0 / S));
+  return uint16_t(std::lround(edge / 2 * 4096.0 * 1024.0 / S));
+}
+
+std::array<int64_t, 3> margin_added(const Frame& frame, const BoxRecord& record, uint32_t margin) {
+  const int64_t S = frame.inv_pitch & 0x3FFFF;
+  const int64_t m = margin & MARGIN_MASK;
+  std::array<int64_t, 3> added{};
+  for (int i = 0; i < 3; ++i) {
+    const int64_t product = int64_t(record.half[i]) * S;
+    const int64_t q = (product + (1 << 14) - 1) >> 14;
+    added[i] = q < MARGIN_CAP ? std::min(m, MARGIN_CAP - q) : 0;
+  }
+  return added;
+}
+
+ExactBox inflated(const Frame& frame, const ExactBox& box, uint32_t margin) {
+  ExactBox out = box;
+  out.inflation = margin_added(frame, box.record(), margin);
+  return out;
 }
 
 // ----------------------------------------------------------------------------
@@ -99,12 +119,19 @@ uint16_t half_for_cap(const Frame& frame) {
 // ----------------------------------------------------------------------------
 
 void compare_box(const Frame& frame, const ExactBox& box, Comparison& out, int axis,
-                 int limit_first, int limit_last) {
-  const Transform t = rasterize_box(frame, box.record());
+                 int limit_first, int limit_last, uint32_t margin) {
+  const Transform t = rasterize_box(frame, box.record(), margin);
   if (!t.rasterized()) return;
 
+  // Inflated and host boxes
+  const ExactBox grown = inflated(frame, box, margin);
+  ExactBox host = box;
+  host.inflation = {0, 0, 0};
+  const bool inflating = grown.inflation != host.inflation;
+  const int64_t widest = *std::max_element(grown.inflation.begin(), grown.inflation.end());
+
   std::array<int, 3> first, last;
-  box_voxel_range(frame, box, 1.5, first, last);
+  box_voxel_range(frame, box, 1.5 + 2.0 * double(widest) / 256, first, last);
   for (int k = 0; k < 3; ++k) {
     first[k] = std::max(0, std::min(first[k], int(t.lo[k])));
     last[k] = std::min(MAP_VOXELS - 1, std::max(last[k], int(t.hi[k])));
@@ -114,7 +141,8 @@ void compare_box(const Frame& frame, const ExactBox& box, Comparison& out, int a
     last[axis] = std::min(last[axis], limit_last);
   }
 
-  const ExactTester exact_box(frame, box);
+  const ExactTester exact_box(frame, grown);
+  const ExactTester host_box(frame, host);
   std::map<uint32_t, bool> passes;
   auto brick_ok = [&](int x, int y, int z) {
     uint32_t key = (z >> 3) << 12 | (y >> 3) << 6 | (x >> 3);
@@ -132,6 +160,7 @@ void compare_box(const Frame& frame, const ExactBox& box, Comparison& out, int a
         bool covered = x >= span.first && x <= span.last && brick_ok(x, y, z);
         bool exact = exact_box.overlaps(x, y, z);
         if (exact && !covered) out.misses++;
+        if (!covered && inflating && host_box.overlaps(x, y, z)) out.host_misses++;
         if (covered && !exact) out.false_voxels++;
         if (exact) out.true_voxels++;
       }
@@ -181,11 +210,16 @@ Scene make_scene(std::mt19937_64& random) {
   return scene;
 }
 
-ExactBox place_box(const Scene& scene, std::mt19937_64& random, const Quaternion& rotation) {
+bool MarginPlan::any() const {
+  return std::any_of(margins.begin(), margins.end(), [](uint32_t margin) { return margin != 0; });
+}
+
+ExactBox place_box(const Scene& scene, std::mt19937_64& random, const Quaternion& rotation, double edge) {
   std::uniform_real_distribution<double> place(8.0 * SCENE_FIRST_BRICK + 22, 8.0 * (SCENE_LAST_BRICK + 1) - 22);
-  ExactBox box = make_box(scene.frame, {place(random), place(random), place(random)}, {12, 12, 12},
-                          rotation);
-  const uint16_t half = half_for_cap(scene.frame);
+  const double half_voxels = edge / 2;
+  ExactBox box = make_box(scene.frame, {place(random), place(random), place(random)},
+                          {half_voxels, half_voxels, half_voxels}, rotation);
+  const uint16_t half = half_for_edge(scene.frame, edge);
   box.half = {half, half, half};
   return box;
 }
@@ -197,26 +231,38 @@ bool collides(const Scene& scene, const ExactBox& box) {
   return false;
 }
 
-std::vector<BoxRecord> draw_boxes(const Scene& scene, std::mt19937_64& random, bool turned, size_t count) {
-  std::vector<BoxRecord> boxes;
+std::vector<ExactBox> draw_exact_boxes(const Scene& scene, std::mt19937_64& random, bool turned,
+                                       size_t count, const MarginPlan& plan) {
+  std::vector<ExactBox> boxes;
   while (boxes.size() < count) {
     Quaternion q   = turned ? random_rotation(random) : identity_rotation();
-    ExactBox   box = place_box(scene, random, q);
-    if (!collides(scene, box)) boxes.push_back(box.record());
+    ExactBox   box = inflated(scene.frame, place_box(scene, random, q, plan.edge), plan.margin(boxes.size()));
+    if (!collides(scene, box)) boxes.push_back(box);
   }
   return boxes;
 }
 
-RateWorkloads rate_workloads(size_t boxes) {
+std::vector<BoxRecord> draw_boxes(const Scene& scene, std::mt19937_64& random, bool turned, size_t count,
+                                  const MarginPlan& plan) {
+  std::vector<BoxRecord> records;
+  for (const ExactBox& box : draw_exact_boxes(scene, random, turned, count, plan)) {
+    records.push_back(box.record());
+    records.back().link = plan.link(records.size() - 1);
+  }
+  return records;
+}
+
+RateWorkloads rate_workloads(size_t boxes, const MarginPlan& plan) {
   RateWorkloads   work;
   std::mt19937_64 random(RATE_SEED);
   work.scene = make_scene(random);
+  work.plan  = plan;
 
   std::mt19937_64 turned_random = random;
-  draw_boxes(work.scene, turned_random, false, RATE_BOXES);
+  draw_boxes(work.scene, turned_random, false, RATE_BOXES, plan);
 
-  work.axis   = draw_boxes(work.scene, random, false, boxes);
-  work.turned = draw_boxes(work.scene, turned_random, true, boxes);
+  work.axis   = draw_boxes(work.scene, random, false, boxes, plan);
+  work.turned = draw_boxes(work.scene, turned_random, true, boxes, plan);
   return work;
 }
 

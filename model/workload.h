@@ -34,24 +34,34 @@ Quaternion axis_rotation(double x, double y, double z, double angle);
 Quaternion random_rotation(std::mt19937_64& random);
 
 // Largest half extent, in record units, that a host rounding a 24-voxel edge
-// to the nearest 2^-12 m can send.
+// to the nearest 2^-12 m can send, and the same for any edge in voxels.
 uint16_t half_for_cap(const Frame& frame);
+uint16_t half_for_edge(const Frame& frame, double edge);
+
+// The margin d_i that the specification adds to each half extent of the
+// record, worked out here apart from the transform, and the box with it.
+std::array<int64_t, 3> margin_added(const Frame& frame, const BoxRecord& record, uint32_t margin);
+ExactBox inflated(const Frame& frame, const ExactBox& box, uint32_t margin);
 
 // ----------------------------------------------------------------------------
 // Exact comparison and workload maps
 // ----------------------------------------------------------------------------
 
+// Voxels are counted against the exact inflated box. host_misses counts the
+// voxels of the host's box as sent that the lane leaves out.
 struct Comparison {
   long misses       = 0;
   long false_voxels = 0;
   long true_voxels  = 0;
+  long host_misses  = 0;
 };
 
-// Tests every voxel in the union of the lane's AABB and the exact one, as if
-// every brick were allocated. A limit axis >= 0 keeps only voxels whose
-// coordinate on that axis lies in limit_first..limit_last.
+// Tests every voxel in the union of the lane's AABB and the exact inflated
+// one, as if every brick were allocated. The lane takes box's record with
+// margin. A limit axis >= 0 keeps only voxels whose coordinate on that axis
+// lies in limit_first..limit_last.
 void compare_box(const Frame& frame, const ExactBox& box, Comparison& out, int axis = -1,
-                 int limit_first = 0, int limit_last = 0);
+                 int limit_first = 0, int limit_last = 0, uint32_t margin = 0);
 
 // Every brick within 8 voxels of the box's AABB is allocated, and the voxels
 // on a shell clearance voxels outside that AABB are occupied.
@@ -74,13 +84,32 @@ struct Scene {
 
 Scene make_scene(std::mt19937_64& random);
 
-// A 24-voxel cube whose AABB stays among the allocated bricks
-ExactBox place_box(const Scene& scene, std::mt19937_64& random, const Quaternion& rotation);
+// Cube edge and margins of a rate workload. Box i of a workload takes link
+// i mod 8 and that link's margin. With every margin zero the links stay zero,
+// so the records are those of the first release.
+struct MarginPlan {
+  double                             edge = 24;   // voxels
+  std::array<uint32_t, LINK_MARGINS> margins{};
 
+  bool     any() const;
+  uint8_t  link(size_t box) const { return any() ? uint8_t(box % LINK_MARGINS) : 0; }
+  uint32_t margin(size_t box) const { return margins[box % LINK_MARGINS]; }
+};
+
+// A cube of the given edge whose AABB stays among the allocated bricks. An
+// edge of 24 voxels takes half_for_cap.
+ExactBox place_box(const Scene& scene, std::mt19937_64& random, const Quaternion& rotation,
+                   double edge = 24);
+
+// Exact test of the box with its inflation against the occupied voxels
 bool collides(const Scene& scene, const ExactBox& box);
 
-// Collision-free boxes in the order the model draws them
-std::vector<BoxRecord> draw_boxes(const Scene& scene, std::mt19937_64& random, bool turned, size_t count);
+// Collision-free boxes in the order the model draws them, each inflated by
+// its own margin and tested as such
+std::vector<ExactBox> draw_exact_boxes(const Scene& scene, std::mt19937_64& random, bool turned,
+                                       size_t count, const MarginPlan& plan = {});
+std::vector<BoxRecord> draw_boxes(const Scene& scene, std::mt19937_64& random, bool turned, size_t count,
+                                  const MarginPlan& plan = {});
 
 // Scene of seed 2024 and both workloads of the rate runs. The turned draw
 // starts where the model's axis-aligned draw of 4,000 boxes ends, so the
@@ -90,10 +119,13 @@ constexpr int      RATE_BOXES = 4000;
 
 struct RateWorkloads {
   Scene                  scene;
+  MarginPlan             plan;
   std::vector<BoxRecord> axis;
   std::vector<BoxRecord> turned;
 };
 
-RateWorkloads rate_workloads(size_t boxes);
+// A host running these writes plan.margins to LINK_MARGIN0-7 before the
+// first pose.
+RateWorkloads rate_workloads(size_t boxes, const MarginPlan& plan = {});
 
 }  // namespace vcc
