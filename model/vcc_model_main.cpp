@@ -38,11 +38,11 @@ struct Tally {
   Comparison voxels;
 };
 
-void measure(const Scene& scene, const ExactBox& box, Tally& tally) {
+void measure(const Scene& scene, const ExactBox& box, Tally& tally, uint32_t margin = 0) {
   const BoxRecord record = box.record();
-  const Walk walk = walk_box(scene.map, scene.frame, record);
-  const BoxResult result = check_box(scene.map, scene.frame, record);
-  compare_box(scene.frame, box, tally.voxels);
+  const Walk walk = walk_box(scene.map, scene.frame, record, margin);
+  const BoxResult result = check_box(scene.map, scene.frame, record, margin);
+  compare_box(scene.frame, box, tally.voxels, -1, 0, 0, margin);
 
   const long words = long(walk.words.size());
   tally.boxes++;
@@ -60,7 +60,7 @@ double bank_load(double words) { return words * POSE_BOXES * POSE_RATE / (BANK_C
 void print_tally(const char* name, const Tally& t) {
   const double n = double(t.boxes);
   const double words = t.words / n, slices = t.slices / n;
-  std::printf("%-13s %5ld %5ld %5.2f%% %6.2f%% %7.1f %5ld %7.1f %5ld %6.1f %5.1f %6.1f %5.1f%%\n", name,
+  std::printf("%-19s %5ld %5ld %5.2f%% %6.2f%% %7.1f %5ld %7.1f %5ld %6.1f %5.1f %6.1f %5.1f%%\n", name,
               t.boxes, t.false_hits, 100.0 * t.false_hits / n,
               100.0 * t.voxels.false_voxels / double(t.voxels.true_voxels), words, t.max_words,
               slices, t.max_slices, t.bricks / n, t.nodes / n, std::ceil(slices / 2) / BOX_BUDGET * 100,
@@ -103,6 +103,43 @@ std::string describe(const Quaternion& q) {
   return text;
 }
 
+// Smaller cubes with margins that bring them to the cap, beside the same
+// cubes without a margin. Boxes are drawn collision-free against the exact
+// inflated box, so every hit is a false hit against it.
+int margin_rates(const Scene& scene) {
+  struct Row {
+    const char* name;
+    double      edge;
+    uint32_t    margin;
+  };
+  const Row rows[] = {{"24, none", 24, 0},    {"20, none", 20, 0}, {"20, 0x200", 20, 0x200},
+                      {"16, none", 16, 0},    {"16, 0xFFF", 16, 0xFFF}};
+
+  std::printf("\nmargins: cube edge in voxels and LINK_MARGIN of every link, false hits and extra voxels "
+              "against the exact inflated box\n");
+  std::printf("%-19s %5s %5s %6s %7s %7s %5s %7s %5s %6s %5s %6s %6s\n", "workload", "boxes", "false",
+              "rate", "extra", "words", "max", "slices", "max", "bricks", "nodes", "budget", "banks");
+  for (const Row& row : rows)
+    for (bool turned : {false, true}) {
+      MarginPlan plan;
+      plan.edge = row.edge;
+      plan.margins.fill(row.margin);
+      std::mt19937_64 random(RATE_SEED + 1);
+      Tally tally;
+      const auto boxes = draw_exact_boxes(scene, random, turned, RATE_BOXES, plan);
+      for (size_t i = 0; i < boxes.size(); ++i) measure(scene, boxes[i], tally, plan.margin(i));
+
+      const std::string name = std::string(row.name) + (turned ? " random" : " axis");
+      print_tally(name.c_str(), tally);
+      if (tally.voxels.misses != 0 || tally.voxels.host_misses != 0) {
+        std::printf("error: %ld missed voxels of the inflated box, %ld of the host's box\n",
+                    tally.voxels.misses, tally.voxels.host_misses);
+        return 1;
+      }
+    }
+  return 0;
+}
+
 int rates() {
   std::mt19937_64 random(RATE_SEED);
   const Scene scene = make_scene(random);
@@ -110,7 +147,7 @@ int rates() {
               scene.map.brick_count, scene.occupied.size());
 
   // Both workloads, collision-free boxes only
-  std::printf("%-13s %5s %5s %6s %7s %7s %5s %7s %5s %6s %5s %6s %6s\n", "workload", "boxes", "false",
+  std::printf("%-19s %5s %5s %6s %7s %7s %5s %7s %5s %6s %5s %6s %6s\n", "workload", "boxes", "false",
               "rate", "extra", "words", "max", "slices", "max", "bricks", "nodes", "budget", "banks");
   for (bool turned : {false, true}) {
     Tally tally;
@@ -167,7 +204,7 @@ int rates() {
   std::printf("worst orientation at two words a cycle: %.0f%% of budget, banks %.1f%%\n",
               std::ceil(best_worst.slices / 2.0) / BOX_BUDGET * 100,
               100.0 * bank_load(double(best_worst.words)));
-  return 0;
+  return margin_rates(scene);
 }
 
 // ----------------------------------------------------------------------------
