@@ -36,7 +36,7 @@ lane-test: $(LANE_TB)
 	$(LANE_TB) --seed $(LANE_SEED) --boxes $(LANE_BOXES)
 
 # Each planted fault must make the testbench fail
-LANE_FAULTS := slice-step node-range base-clamp box-slot
+LANE_FAULTS := slice-step node-range base-clamp box-slot margin-cap margin-field
 
 $(LANE_BUILD)/fault/%/Vvcc_lane: tb/lane/plant_fault.py $(LANE_TB_DEPS)
 	python3 tb/lane/plant_fault.py $* rtl/core/lane $(LANE_BUILD)/fault/$*/rtl

@@ -30,6 +30,18 @@ FAULTS = {
         "granted[0][k]      <= win_valid[k] && win_grant[k] && !box[k];",
         "granted[0][k]      <= win_valid[k] && win_grant[k];",
     ),
+    # The cap also lowers a record half extent above 3072
+    "margin-cap": (
+        "vcc_lane_transform.sv",
+        "  assign inflated_half = record_half >= 12'(MARGIN_CAP) ? record_half",
+        "  assign inflated_half = 1'b0                           ? record_half",
+    ),
+    # The margin is taken one bit low in word 9
+    "margin-field": (
+        "vcc_lane_transform.sv",
+        "      margin        <= box_record[9][27:16];",
+        "      margin        <= box_record[9][26:15];",
+    ),
 }
 
 

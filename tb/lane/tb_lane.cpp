@@ -67,13 +67,28 @@ std::string describe(const BoxResult& expect) {
   return text;
 }
 
+// Word 9 as the dispatcher queues it, the margin in place of the reserved field
+std::array<uint32_t, BOX_WORDS> queued_words(const BoxRecord& record, uint32_t margin) {
+  auto words = pack_box(record);
+  words[9] = (words[9] & 0xFFFF) | (margin & 0xFFF) << 16;
+  return words;
+}
+
 // ----------------------------------------------------------------------------
 // Boxes in flight
 // ----------------------------------------------------------------------------
 
+// A box as offered, with the margin the dispatcher bound to it
+struct Offer {
+  std::string name;
+  BoxRecord   record;
+  uint32_t    margin = 0;
+};
+
 struct Box {
   std::string       name;
   BoxRecord         record;
+  uint32_t          margin = 0;
   BoxResult         expect;
   Walk              walk;
   uint8_t           tag  = 0;
@@ -111,7 +126,7 @@ class Bench {
 
   // Runs the boxes to completion and checks every result. Returns the boxes
   // for further checks by the caller.
-  std::vector<Box> run(const std::vector<std::pair<std::string, BoxRecord>>& records);
+  std::vector<Box> run(const std::vector<Offer>& records);
 
  private:
   void reset();
@@ -191,7 +206,7 @@ void Bench::finish(Box& box) {
   }
   if (!ok) {
     char text[160];
-    auto words = pack_box(box.record);
+    auto words = queued_words(box.record, box.margin);
     std::snprintf(text, sizeof text, "; frame %05x %08x %08x %08x record", frame.inv_pitch,
                   uint32_t(frame.origin[0]), uint32_t(frame.origin[1]), uint32_t(frame.origin[2]));
     detail += text;
@@ -214,13 +229,14 @@ void Bench::finish(Box& box) {
   tally.words += long(box.issued.size());
 }
 
-std::vector<Box> Bench::run(const std::vector<std::pair<std::string, BoxRecord>>& records) {
+std::vector<Box> Bench::run(const std::vector<Offer>& records) {
   std::vector<Box> boxes(records.size());
   for (size_t i = 0; i < records.size(); ++i) {
-    boxes[i].name = records[i].first;
-    boxes[i].record = records[i].second;
-    boxes[i].walk = walk_box(map, frame, boxes[i].record);
-    boxes[i].expect = check_box(map, frame, boxes[i].record);
+    boxes[i].name = records[i].name;
+    boxes[i].record = records[i].record;
+    boxes[i].margin = records[i].margin;
+    boxes[i].walk = walk_box(map, frame, boxes[i].record, boxes[i].margin);
+    boxes[i].expect = check_box(map, frame, boxes[i].record, boxes[i].margin);
   }
 
   first_request = -1;
@@ -261,7 +277,7 @@ std::vector<Box> Bench::run(const std::vector<std::pair<std::string, BoxRecord>>
         Box& box = boxes[next];
         box.tag = next_tag_;
         next_tag_ = (next_tag_ + 1) & 0x7F;
-        auto words = pack_box(box.record);
+        auto words = queued_words(box.record, box.margin);
         for (int w = 0; w < BOX_WORDS; ++w) dut_->box_record[w] = words[w];
         dut_->box_tag = box.tag;
       }
@@ -413,13 +429,13 @@ BoxRecord box_at(const Frame& frame, std::array<double, 3> centre, std::array<do
   return make_box(frame, centre, half, rotation).record();
 }
 
-// Allocates every brick that meets the box's AABB widened by margin voxels
+// Allocates every brick that meets the box's AABB widened by border voxels
 void allocate_around(MapBuilder& builder, const Frame& frame, const BoxRecord& record,
-                     int margin) {
-  Transform t = rasterize_box(frame, record);
-  for (int bz = std::max<int64_t>(0, (t.lo[2] - margin) >> 3); bz <= std::min<int64_t>(63, (t.hi[2] + margin) >> 3); ++bz)
-    for (int by = std::max<int64_t>(0, (t.lo[1] - margin) >> 3); by <= std::min<int64_t>(63, (t.hi[1] + margin) >> 3); ++by)
-      for (int bx = std::max<int64_t>(0, (t.lo[0] - margin) >> 3); bx <= std::min<int64_t>(63, (t.hi[0] + margin) >> 3); ++bx)
+                     int border, uint32_t margin = 0) {
+  Transform t = rasterize_box(frame, record, margin);
+  for (int bz = std::max<int64_t>(0, (t.lo[2] - border) >> 3); bz <= std::min<int64_t>(63, (t.hi[2] + border) >> 3); ++bz)
+    for (int by = std::max<int64_t>(0, (t.lo[1] - border) >> 3); by <= std::min<int64_t>(63, (t.hi[1] + border) >> 3); ++by)
+      for (int bx = std::max<int64_t>(0, (t.lo[0] - border) >> 3); bx <= std::min<int64_t>(63, (t.hi[0] + border) >> 3); ++bx)
         builder.allocate_brick(bx, by, bz);
 }
 
@@ -538,6 +554,52 @@ void size_cap(Bench& bench) {
   report(boxes[0].expect.reason == REASON_OVERSIZE && boxes[2].expect.reason == REASON_OVERSIZE &&
              boxes[1].walk.transform.rasterized(),
          "cap case set up");
+}
+
+// Record half extents of 3071 to 3081 with margins up to 0xFFF. At an inverse
+// pitch of 2^14 the record's half extent is q itself. The upper x face and the
+// lower y face each end exactly on a voxel boundary, so an inflated half
+// extent one too small drops the x = 100 column and one too large adds the
+// y = 99 row, and the word masks differ from the model's.
+void margin_cap(Bench& bench) {
+  bench.frame.inv_pitch = 0x4000;
+  bench.frame.origin = {0, 0, 0};
+  static const int64_t records[] = {3071, 3072, 3073, 3080, 3081};
+  static const uint32_t margins[] = {0, 1, 256, 0xFFF};
+
+  std::vector<Offer> offers;
+  MapBuilder builder;
+  bool set_up = true;
+  for (int64_t q : records) {
+    for (uint32_t margin : margins) {
+      const int64_t h = q < MARGIN_CAP ? std::min<int64_t>(q + margin, MARGIN_CAP) : q;
+      BoxRecord record;
+      for (int k = 0; k < 3; ++k) {
+        record.half[k] = uint16_t(q);
+        record.rotation[k][k] = 1 << 14;
+      }
+      const int64_t reach = ERROR_BOUND + h;
+      record.centre = {int32_t(16 * (100 * 256 - reach)), int32_t(16 * (100 * 256 + reach)),
+                       int32_t(16 * (100 * 256 + 128))};
+      char name[64];
+      std::snprintf(name, sizeof name, "margin cap q %lld margin 0x%03x", (long long)q, margin);
+      offers.push_back({name, record, margin});
+
+      const Transform t = rasterize_box(bench.frame, record, margin);
+      if (q > HALF_CAP) {
+        set_up = set_up && t.oversize;
+        continue;
+      }
+      for (int k = 0; k < 3; ++k) set_up = set_up && t.h[k] == h;
+      set_up = set_up && t.rasterized() && t.hi[0] == 100 && t.lo[1] == 100;
+      allocate_around(builder, bench.frame, record, 2, margin);
+    }
+  }
+  bench.map = builder.build();
+  auto boxes = bench.run(offers);
+  bool clear = true;
+  for (const Box& box : boxes) clear = clear && (box.walk.transform.oversize || !box.expect.hit);
+  report(set_up && clear, "margin cap case set up");
 }
 
 // A steep slab (ky and kz near 8 voxels a row) whose upper base lies past
@@ -671,22 +733,23 @@ void retire_with_word_in_window(Bench& bench) {
               failed == failed_before ? "PASS" : "FAIL", name.c_str(), released, finished);
 }
 
-// Back-to-back collision-free 24-voxel cubes with every bank granting at
-// once, which is the lane's own share of the pose rate of 500 cycles a box.
-void lane_rate(Bench& bench, std::mt19937_64& random) {
+// Back-to-back collision-free cubes with every bank granting at once, which
+// is the lane's own share of the pose rate of 500 cycles a box. The margin
+// brings every cube to the 24-voxel cap.
+void lane_rate(Bench& bench, std::mt19937_64& random, double side, uint32_t margin) {
   bench.frame = make_frame(0.01, 0.0, 0.0, 0.0);
   const uint16_t half = half_for_cap(bench.frame);
   std::uniform_real_distribution<double> uniform(0.0, 1.0);
-  std::vector<std::pair<std::string, BoxRecord>> records;
+  std::vector<Offer> records;
   MapBuilder builder;
   for (int i = 0; i < 40; ++i) {
     std::array<double, 3> centre = {200 + 16 * uniform(random), 200 + 16 * uniform(random),
                                     200 + 16 * uniform(random)};
-    ExactBox exact = make_box(bench.frame, centre, {12.0, 12.0, 12.0},
+    ExactBox exact = make_box(bench.frame, centre, {side / 2, side / 2, side / 2},
                               i % 2 ? random_rotation(random) : identity_rotation());
-    exact.half = {half, half, half};
-    records.push_back({"rate box " + std::to_string(i), exact.record()});
-    allocate_around(builder, bench.frame, records.back().second, 0);
+    if (margin == 0) exact.half = {half, half, half};
+    records.push_back({"rate box " + std::to_string(i), exact.record(), margin});
+    allocate_around(builder, bench.frame, records.back().record, 0, margin);
   }
   bench.map = builder.build();
 
@@ -696,14 +759,19 @@ void lane_rate(Bench& bench, std::mt19937_64& random) {
   auto boxes = bench.run(records);
   const double per_box = double(bench.cycles - start) / double(boxes.size());
   long words = 0;
-  for (const Box& box : boxes) words += long(box.issued.size());
+  bool capped = true;
+  for (const Box& box : boxes) {
+    words += long(box.issued.size());
+    for (int k = 0; k < 3; ++k) capped = capped && box.walk.transform.h[k] == MARGIN_CAP;
+  }
   bench.stubs = saved;
 
-  char text[96];
-  std::snprintf(text, sizeof text, "%.1f cycles a box, %.1f words a box", per_box,
-                double(words) / double(boxes.size()));
+  char text[128];
+  std::snprintf(text, sizeof text, "%g-voxel cubes, margin 0x%03x: %.1f cycles a box, %.1f words a box",
+                side, margin, per_box, double(words) / double(boxes.size()));
   std::printf("lane: rate %s\n", text);
   report(per_box <= 500.0, "lane rate within 500 cycles a box", text);
+  report(margin == 0 || capped, "rate boxes at the cap", text);
 }
 
 // ----------------------------------------------------------------------------
@@ -727,7 +795,7 @@ void random_boxes(Bench& bench, std::mt19937_64& random, int count) {
 
     // Boxes
     const int group = 4 + int(random() % 13);
-    std::vector<std::pair<std::string, BoxRecord>> records;
+    std::vector<Offer> records;
     for (int i = 0; i < group && made < count; ++i, ++made) {
       std::array<double, 3> centre, half;
       for (int k = 0; k < 3; ++k) {
@@ -743,14 +811,17 @@ void random_boxes(Bench& bench, std::mt19937_64& random, int count) {
       else
         rotation = axis_rotation(between(-1, 1), between(-1, 1), between(-1, 1) + 2.1,
                                  M_PI / (1 + random() % 4));
-      records.push_back({"random box " + std::to_string(made), box_at(bench.frame, centre, half, rotation)});
+      const double draw = uniform(random);
+      const uint32_t margin = draw < 0.4 ? 0 : draw < 0.5 ? 0xFFF : uint32_t(random() % 0x1000);
+      records.push_back({"random box " + std::to_string(made), box_at(bench.frame, centre, half, rotation),
+                         margin});
     }
 
     // Map: bricks around the boxes, some left out, sparse occupancy
     MapBuilder builder;
     const double keep = between(0.3, 1.0);
     for (auto& record : records) {
-      Transform t = rasterize_box(bench.frame, record.second);
+      Transform t = rasterize_box(bench.frame, record.record, record.margin);
       if (t.oversize) continue;
       for (int64_t bz = std::max<int64_t>(0, (t.lo[2] - 4) >> 3); bz <= std::min<int64_t>(63, (t.hi[2] + 4) >> 3); ++bz)
         for (int64_t by = std::max<int64_t>(0, (t.lo[1] - 4) >> 3); by <= std::min<int64_t>(63, (t.hi[1] + 4) >> 3); ++by)
@@ -819,13 +890,16 @@ int main(int argc, char** argv) {
   deep_descent(bench);
   rotated_clear(bench);
   size_cap(bench);
+  margin_cap(bench);
   clamped_base(bench);
   map_edge(bench);
   data_errors(bench);
   retire_with_word_in_window(bench);
 
   std::mt19937_64 random(seed);
-  lane_rate(bench, random);
+  lane_rate(bench, random, 24.0, 0);
+  lane_rate(bench, random, 20.0, 0x200);
+  lane_rate(bench, random, 16.0, 0xFFF);
   random_boxes(bench, random, count);
 
   std::printf("lane: seed %llu, %ld cycles, %ld words issued\n", (unsigned long long)seed,
