@@ -251,6 +251,24 @@ module vcc_dispatch
     end
   end
 
+`ifdef SIMULATION
+  // The bound margin must equal the registers in force at word 9
+  logic [11:0] margin_expected;
+
+  always_comb begin
+    margin_expected = link_margin[box_link[2:0]];
+    if (box_link[7:3] != 0)
+      for (int n = 0; n < 8; n++)
+        if (link_margin[n] > margin_expected)
+          margin_expected = link_margin[n];
+  end
+
+  always_ff @(posedge clk)
+    if (margin_take && bound_margin != margin_expected)
+      $error("margin %03x bound for link %0d, registers give %03x", bound_margin, box_link,
+             margin_expected);
+`endif
+
   // ==========================================================================
   // Routing
   // ==========================================================================
