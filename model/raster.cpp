@@ -21,7 +21,7 @@ constexpr int64_t error_bound = ERROR_BOUND;
 // Building with VCC_FAULT_MARGIN_CAP caps the inflated half extent at
 // MARGIN_CAP, which shrinks a record already above the cap. The margin
 // no-miss test must catch it.
-int64_t margin_added(int64_t record_h, int64_t margin) {
+int64_t inflation(int64_t record_h, int64_t margin) {
 #ifdef VCC_FAULT_MARGIN_CAP
   return std::min(record_h + margin, MARGIN_CAP) - record_h;
 #else
@@ -60,7 +60,7 @@ Transform rasterize_box(const Frame& frame, const BoxRecord& box, uint32_t margi
     t.c[k] = saturate(floor_div(offset * S, int64_t(1) << 18), -(int64_t(1) << 19),
                       (int64_t(1) << 19) - 1);
     t.record_h[k] = ceil_div(int64_t(box.half[k]) * S, int64_t(1) << 14);
-    t.d[k] = margin_added(t.record_h[k], m);
+    t.d[k] = inflation(t.record_h[k], m);
     t.h[k] = t.record_h[k] + t.d[k];
   }
 
