@@ -980,6 +980,7 @@ const std::vector<CaseInfo>& all_cases() {
     for (CaseInfo& info : trace_cases()) list.push_back(info);
     for (CaseInfo& info : link_cases()) list.push_back(info);
     for (CaseInfo& info : reset_cases()) list.push_back(info);
+    for (CaseInfo& info : margin_cases()) list.push_back(info);
     for (CaseInfo& info : rate_cases()) list.push_back(info);
     for (CaseInfo& info : netlist_cases()) list.push_back(info);
     return list;

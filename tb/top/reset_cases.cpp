@@ -1,6 +1,7 @@
 // ----------------------------------------------------------------------------
 // reset_cases.cpp: resets alone, first access after each, register check
 // ----------------------------------------------------------------------------
+#include <algorithm>
 #include <cstdio>
 #include <string>
 #include <vector>
@@ -85,7 +86,7 @@ struct RegisterRule {
 // reset leaves up.
 const std::vector<RegisterRule> kRegisterRules = {
     {0x000, "ID", 0x564F5843, ~0u},
-    {0x001, "VERSION", 0x00010000, ~0u},
+    {0x001, "VERSION", 0x00010001, ~0u},
     {0x002, "STATUS", 0, 1u << 16},
     {0x003, "CONTROL", 0, 0},
     {0x004, "PACKET_TIMEOUT", 50000, 0},
@@ -108,6 +109,14 @@ const std::vector<RegisterRule> kRegisterRules = {
     {0x015, "INJECT", 0, 0},
     {0x016, "BRICKS_LOADED", 0, 0},
     {0x017, "NODES_LOADED", 0, 0},
+    {0x018, "LINK_MARGIN0", 0xC00, 0},
+    {0x019, "LINK_MARGIN1", 0xC00, 0},
+    {0x01A, "LINK_MARGIN2", 0xC00, 0},
+    {0x01B, "LINK_MARGIN3", 0xC00, 0},
+    {0x01C, "LINK_MARGIN4", 0xC00, 0},
+    {0x01D, "LINK_MARGIN5", 0xC00, 0},
+    {0x01E, "LINK_MARGIN6", 0xC00, 0},
+    {0x01F, "LINK_MARGIN7", 0xC00, 0},
     {0x020, "TRACE_CONTROL", 0, 0},
     {0x021, "TRACE_STATUS", 0, 0},
     {0x022, "TRACE_PATTERN", 0, 0},
@@ -167,6 +176,9 @@ std::vector<uint32_t> prepare_core_reset(Context& ctx) {
   if (ctx.read(vcc::REG_PACKET_TIMEOUT) == 50000) ctx.write(vcc::REG_PACKET_TIMEOUT, 60000);
   if (ctx.read(vcc::REG_DRAIN_TIMEOUT) == 500000) ctx.write(vcc::REG_DRAIN_TIMEOUT, 600000);
   ctx.write(vcc::REG_INJECT, 0x00050102);
+  for (uint32_t link = 0; link < vcc::LINK_MARGINS; ++link)
+    if (ctx.read(vcc::REG_LINK_MARGIN0 + link) == vcc::MARGIN_RESET)
+      ctx.write(vcc::REG_LINK_MARGIN0 + link, 0x3A5 + 0x111 * link);
   for (const auto& setting : kTraceSettings) write_raw(ctx, setting.first, setting.second);
 
   std::vector<uint32_t> before;
@@ -194,6 +206,13 @@ void check_after_core_reset(Context& ctx, const std::vector<uint32_t>& before) {
   }
   ctx.note(std::to_string(cleared) + " of " + std::to_string(kRegisterRules.size()) +
            " registers changed by the core reset, " + std::to_string(poses) + " poses after it");
+
+  // A first-release case goes on with the margins it started with
+  if (ctx.zero_margins) write_margins(ctx, 0);
+}
+
+void write_margins(Context& ctx, uint32_t value) {
+  for (uint32_t link = 0; link < vcc::LINK_MARGINS; ++link) ctx.write(vcc::REG_LINK_MARGIN0 + link, value);
 }
 
 namespace {
@@ -357,6 +376,120 @@ void case_reset_host_first_word(Context& ctx) { first_word_after_link_reset(ctx,
 void case_reset_board_first_word(Context& ctx) { first_word_after_link_reset(ctx, LinkReset::board); }
 void case_reset_start_lock(Context& ctx) { first_word_after_link_reset(ctx, LinkReset::start_lock); }
 
+// ----------------------------------------------------------------------------
+// Margins across resets
+// ----------------------------------------------------------------------------
+
+void expect_margins(Context& ctx, const std::vector<uint32_t>& want, const std::string& when) {
+  for (uint32_t link = 0; link < vcc::LINK_MARGINS; ++link) {
+    uint32_t value = ctx.read(vcc::REG_LINK_MARGIN0 + link);
+    ctx.check(value == want[link], "LINK_MARGIN" + std::to_string(link) + " reads " + hex(value) + " " +
+                                       when + ", expected " + hex(want[link]));
+  }
+}
+
+// Distinct values, none of them the reset value
+std::vector<uint32_t> set_margins(Context& ctx) {
+  std::vector<uint32_t> values;
+  std::uniform_int_distribution<uint32_t> pick(0, 0xFFF);
+  while (values.size() < vcc::LINK_MARGINS) {
+    uint32_t value = pick(ctx.random);
+    if (value != vcc::MARGIN_RESET && std::find(values.begin(), values.end(), value) == values.end())
+      values.push_back(value);
+  }
+  for (uint32_t link = 0; link < vcc::LINK_MARGINS; ++link)
+    ctx.write(vcc::REG_LINK_MARGIN0 + link, values[link]);
+  return values;
+}
+
+void case_margin_after_resets(Context& ctx) {
+  ctx.zero_margins = false;
+  ctx.start();
+  const std::vector<uint32_t> reset(vcc::LINK_MARGINS, vcc::MARGIN_RESET);
+  expect_margins(ctx, reset, "after power-up");
+  std::vector<uint32_t> values = set_margins(ctx);
+  expect_margins(ctx, values, "after the writes");
+
+  // Link loss
+  BridgeChip& chip   = ctx.harness().chip;
+  uint64_t    resets = chip.resets;
+  ctx.harness().stop_host_clock();
+  ctx.harness().run_ns(10000);
+  ctx.harness().start_host_clock();
+  bool lost = ctx.wait_chip_reset(100, resets);
+  ctx.check(lost, "no link loss after the host clock stopped");
+  if (!lost) return;
+  ctx.reconnect();
+  uint32_t losses = ctx.read(vcc::REG_LINK_LOSSES);
+  ctx.check(losses == 1, "LINK_LOSSES is " + std::to_string(losses) + " after one link loss");
+  expect_margins(ctx, values, "after a link loss");
+
+  // SDRAM side alone
+  ctx.harness().reset_domain("sdram", true);
+  ctx.harness().run_ns(2000);
+  ctx.harness().reset_domain("sdram", false);
+  ctx.harness().run_ns(2000);
+  expect_margins(ctx, values, "after an SDRAM reset");
+
+  // Core alone
+  ctx.harness().reset_domain("core", true);
+  ctx.harness().run_ns(2000);
+  ctx.harness().reset_domain("core", false);
+  ctx.checker().reset();
+  ctx.harness().run_ns(3000);
+  expect_margins(ctx, reset, "after a core reset");
+
+  // Board
+  values = set_margins(ctx);
+  ctx.harness().reset_domain("board", true);
+  ctx.harness().run_ns(2000);
+  ctx.host().link_lost();
+  ctx.checker().reset();
+  ctx.checker().link_lost();
+  chip.purge();
+  ctx.harness().reset_domain("board", false);
+  bool up = ctx.harness().run_until([&] { return (ctx.harness().leds() >> 2) & 1; }, 300000);
+  ctx.check(up, "link not up again within 300 us of the board reset");
+  ctx.host().sync();
+  ctx.wait("SYNC after the board reset", 500);
+  expect_margins(ctx, reset, "after a board reset");
+}
+
+// Writes and reads met by a held core reset are answered IN_RESET and leave
+// no trace once it ends
+void case_margin_write_in_reset(Context& ctx) {
+  ctx.zero_margins = false;
+  ctx.start();
+  std::vector<uint32_t> values = set_margins(ctx);
+  expect_margins(ctx, values, "before the core reset");
+
+  ctx.harness().reset_domain("core", true);
+  ctx.harness().run_ns(2000);
+  for (uint32_t link = 0; link < vcc::LINK_MARGINS; ++link) {
+    Expectation expectation;
+    expectation.what = "REG_WRITE LINK_MARGIN" + std::to_string(link) + " in a core reset";
+    expectation.alternatives.push_back(single(vcc::OP_REG_WRITE, vcc::ST_IN_RESET));
+    ctx.host().expect(expectation);
+    ctx.host().send_raw(vcc::reg_write_packet(vcc::REG_LINK_MARGIN0 + link, values[link] ^ 0x5A5));
+  }
+  Expectation in_reset;
+  in_reset.what = "REG_READ LINK_MARGIN0 in a core reset";
+  in_reset.alternatives.push_back(single(vcc::OP_REG_READ, vcc::ST_IN_RESET));
+  ctx.host().expect(in_reset);
+  ctx.host().send_raw(vcc::reg_read_packet(vcc::REG_LINK_MARGIN0));
+  ctx.wait("margin writes in the core reset", 100);
+  ctx.check(!core_probe.rst_n, "core reset ended before the writes were answered, case not set up");
+
+  ctx.harness().reset_domain("core", false);
+  ctx.checker().reset();
+  ctx.harness().run_ns(3000);
+  expect_margins(ctx, std::vector<uint32_t>(vcc::LINK_MARGINS, vcc::MARGIN_RESET), "after writes in reset");
+
+  // Writes take effect again
+  values = set_margins(ctx);
+  expect_margins(ctx, values, "after the core reset");
+}
+
 }  // namespace
 
 std::vector<CaseInfo> reset_cases() {
@@ -365,5 +498,7 @@ std::vector<CaseInfo> reset_cases() {
       {"reset_host_first_word", "host reset, first word at the pins", "ci", case_reset_host_first_word},
       {"reset_board_first_word", "board reset, first word at the pins", "ci", case_reset_board_first_word},
       {"reset_start_lock", "both PLL locks lost in the start-up hold", "ci", case_reset_start_lock},
+      {"margin_write_in_reset", "margin write in a core reset", "ci", case_margin_write_in_reset},
+      {"margin_after_resets", "N1, margins after each reset", "ci", case_margin_after_resets},
   };
 }

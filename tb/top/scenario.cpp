@@ -203,6 +203,7 @@ void Context::start() {
   host_->sync();
   wait("first SYNC", 200);
   read(vcc::REG_ID);
+  if (zero_margins) write_margins(*this, 0);
 }
 
 void Context::check(bool condition, const std::string& text) {

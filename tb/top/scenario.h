@@ -73,6 +73,7 @@ class Context {
   Context(const std::string& name, uint64_t seed);
 
   HarnessConfig config;
+  bool          zero_margins = true;   // every margin written to zero at start and after a reset check
 
   // Builds the harness with config, resets the board and waits for the link.
   void start();
@@ -134,12 +135,14 @@ const std::vector<CaseInfo>& all_cases();
 std::vector<CaseInfo>        trace_cases();
 std::vector<CaseInfo>        link_cases();
 std::vector<CaseInfo>        reset_cases();
+std::vector<CaseInfo>        margin_cases();
 
 // Register map around a core reset: writable registers are moved off their
 // reset values and read, and after the reset every register must read as
 // the reset leaves it
 std::vector<uint32_t> prepare_core_reset(Context& ctx);
 void                  check_after_core_reset(Context& ctx, const std::vector<uint32_t>& before);
+void                  write_margins(Context& ctx, uint32_t value);
 
 // Transfers that a port took while the logic behind it was in reset
 std::vector<std::string> reset_transfer_faults();
