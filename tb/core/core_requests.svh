@@ -58,7 +58,7 @@
     words.push_back(sequence_number);
     for (int box = 0; box < 8; box++)
       for (int index = 0; index < BOX_WORDS; index++)
-        words.push_back(index == 9 ? {script[box], 16'($urandom)} : $urandom);
+        words.push_back(index == 8 ? {script[box], 16'($urandom)} : $urandom);
     return words;
   endfunction
 

@@ -41,9 +41,10 @@ module vcc_lane
   output logic                                  idle
 );
 
-  // Word 9 bits 31:16 of a box record script the lane: 31:24 delay in
-  // cycles, 16 hit, 17 error, 20:18 reason, and 21 XORs the hit with bit 0
-  // of the inverse pitch so that a test can tell which frame a box ran under.
+  // Word 8 bits 31:16 of a box record (h1, which the stub does not use)
+  // script the lane: 31:24 delay in cycles, 16 hit, 17 error, 20:18 reason,
+  // and 21 XORs the hit with bit 0 of the inverse pitch so that a test can
+  // tell which frame a box ran under. Word 9 bits 31:16 carry the bound margin.
   logic        busy;
   logic [7:0]  remaining;
   logic [15:0] script;
@@ -80,8 +81,8 @@ module vcc_lane
           offer[bank] <= (offer[bank] && !win_grant[bank]) || $urandom % 100 < offer_percent;
       if (box_valid && box_ready) begin
         busy      <= 1'b1;
-        remaining <= box_record[9][31:24];
-        script    <= box_record[9][31:16];
+        remaining <= box_record[8][31:24];
+        script    <= box_record[8][31:16];
         done_tag  <= box_tag;
       end else if (busy) begin
         if (remaining == 0) begin
