@@ -169,6 +169,8 @@ vcc::BoxRecord random_box(std::mt19937_64& random, const vcc::Frame& frame) {
                            {2 * (b * d - a * c), 2 * (c * d + a * b), a * a - b * b - c * c + d * d}};
   vcc::BoxRecord box;
   double         scale = frame.inv_pitch / 1024.0;
+  int            link  = std::uniform_int_distribution<int>(0, 11)(random);
+  box.link             = static_cast<uint8_t>(link < 8 ? link : link == 8 ? 255 : 8 + link);
   for (int k = 0; k < 3; ++k) {
     box.centre[k] = frame.origin[k] + static_cast<int32_t>(std::lround(position(random) / scale * 65536));
     box.half[k]   = static_cast<uint16_t>(std::lround(half(random) / scale * 4096));
@@ -178,8 +180,10 @@ vcc::BoxRecord random_box(std::mt19937_64& random, const vcc::Frame& frame) {
 }
 
 // Map load, register traffic and poses. Registers reach the half-rate
-// domain at both phases because the gaps between packets are random.
-std::vector<Packet> stimulus(std::mt19937_64& random, int poses) {
+// domain at both phases because the gaps between packets are random. Margins
+// are written at the start and changed between poses when margins is given,
+// and left as they stand otherwise.
+std::vector<Packet> stimulus(std::mt19937_64& random, int poses, const std::vector<uint32_t>& margins) {
   std::vector<Packet> packets;
   auto                add = [&](std::vector<uint32_t> words) { packets.push_back({std::move(words)}); };
 
@@ -200,6 +204,8 @@ std::vector<Packet> stimulus(std::mt19937_64& random, int poses) {
   for (uint32_t address = kTraceControl; address <= kTraceDropped; ++address) add(vcc::reg_read_packet(address));
   add(vcc::reg_write_packet(vcc::REG_PACKET_TIMEOUT, 45000));
   add(vcc::reg_read_packet(vcc::REG_PACKET_TIMEOUT));
+  for (size_t link = 0; link < margins.size(); ++link)
+    add(vcc::reg_write_packet(vcc::REG_LINK_MARGIN0 + link, margins[link]));
 
   std::vector<uint32_t> load = vcc::map_load_packets(builder.build(), 1, frame);
   for (size_t index = 0; index < load.size();) {
@@ -213,6 +219,8 @@ std::vector<Packet> stimulus(std::mt19937_64& random, int poses) {
     std::array<vcc::BoxRecord, vcc::POSE_BOXES> boxes;
     for (auto& box : boxes) box = random_box(random, frame);
     add(vcc::pose_packet(1, sequence, boxes));
+    if (!margins.empty() && sequence % 3 == 1)
+      add(vcc::reg_write_packet(vcc::REG_LINK_MARGIN0 + sequence % 8, margins[(sequence + 3) % 8]));
     if (sequence % 5 == 0) add(vcc::reg_read_packet(vcc::REG_BRICKS_LOADED + sequence % 2));
 
     // Capture on lane 0 granted alone, a pose sequence or the pin, then a
@@ -264,7 +272,7 @@ class Bench {
  private:
   void cycle();
   void fail(const std::string& text);
-  void next_stream(int poses, bool after_reset);
+  void next_stream(int poses, bool after_reset, const std::vector<uint32_t>& margins = {});
   void expect(const std::vector<uint32_t>& request, vcc::Response response);
   void check_trace_read(const std::vector<uint32_t>& words, uint32_t first, uint32_t count);
 
@@ -293,8 +301,8 @@ void Bench::fail(const std::string& text) {
 
 // The model is reset only together with the core. A stream that follows a
 // completed one continues from the state that the earlier stream left.
-void Bench::next_stream(int poses, bool after_reset) {
-  packets_ = stimulus(random_, poses);
+void Bench::next_stream(int poses, bool after_reset, const std::vector<uint32_t>& margins) {
+  packets_ = stimulus(random_, poses, margins);
   packet_ = word_ = 0;
   if (!after_reset) return;
   expected_.clear();
@@ -455,9 +463,14 @@ int Bench::run() {
   // Reset falls after time zero so that asynchronous resets see an edge.
   // Without it only flops whose clock runs in reset would be reset, and the
   // ASIC divider gives the half-rate domain no edge while the phase is held.
+  // Nonzero margins on several links first, then every margin zero, and
+  // after the core reset the reset value on every link
+  std::vector<uint32_t> margins(vcc::LINK_MARGINS, 0);
+  for (uint32_t& margin : margins)
+    if (random_() % 3 != 0) margin = random_() % 0x1000;
   core.rst_n = 0;
   core.eval();
-  next_stream(24, true);
+  next_stream(24, true, margins);
 
   for (int index = 0; index < 8; ++index) cycle();
   core.rst_n   = 1;
@@ -468,7 +481,7 @@ int Bench::run() {
 
   // Core reset in mid-stream, then a request offered in the first cycle
   // after the reset ends
-  next_stream(12, false);
+  next_stream(12, false, std::vector<uint32_t>(vcc::LINK_MARGINS, 0));
   for (int index = 0; index < 3000; ++index) cycle();
   // The reset is asynchronous, so its outputs settle before the next edge
   core.rst_n = 0;
