@@ -390,6 +390,9 @@ void case_cut_brick_core_reset(Context& ctx) {
   // The bridge passes requests again a few host cycles after the release
   ctx.harness().run_ns(1000);
   ctx.read(vcc::REG_STATUS);
+
+  // The reset leaves every margin at 0xC00, which would cover every slice
+  write_margins(ctx, 0);
   probe_cut_brick(ctx, cut);
 }
 

@@ -675,7 +675,9 @@ void case_trace_pin_short(Context& ctx) {
   for (int attempt = 0; attempt < 4 && firing.seen == 0; ++attempt) {
     double width  = across ? 0.3 * period + 0.6 * period * fraction(ctx.random)
                            : 1.05 * period + 0.9 * period * fraction(ctx.random);
-    double offset = across ? period - 0.2 * width : 0.1 * period;
+    // Each attempt starts earlier, because the probe's count of an edge can
+    // reach the case a few nanoseconds after the edge itself
+    double offset = across ? std::max(0.05 * period, period - (0.2 + 0.25 * attempt) * width) : 0.1 * period;
     firing        = pin_pulse(ctx, offset, width);
     ctx.note(describe_pulse(firing, width));
     check_short_pulse(ctx, firing, width);
