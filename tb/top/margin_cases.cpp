@@ -586,6 +586,54 @@ void case_n2_margin_resend(Context& ctx) {
   check_results(ctx, poses, 100, "resent");
 }
 
+// The core is reset while POSE 100, a graze at 1.5 voxels under 2 voxels of
+// margin on link 0, is in the bridge, so it is answered IN_RESET. The write
+// of zero to LINK_MARGIN0 behind it arrives after the reset and is carried
+// out. Before resending, the host writes back the margin in force when
+// POSE 100 was first sent and reloads the map.
+void case_n2_margin_resend_core_reset(Context& ctx) {
+  ctx.start();
+  vcc::Frame frame = default_frame();
+  ctx.write(margin_address(0), 0x200);
+  std::vector<std::vector<Probe>> poses   = graze_poses(ctx, frame, {0x200, 0});
+  vcc::MapBuilder                 builder = probe_map(poses[0]);
+  ctx.load(builder, kMap, frame);
+
+  Boxes boxes;
+  for (int box = 0; box < 8; ++box) boxes[box] = poses[0][box].box;
+  std::vector<uint32_t> first = vcc::pose_packet(kMap, 100, boxes);
+  std::vector<uint32_t> write = vcc::reg_write_packet(margin_address(0), 0);
+  std::vector<uint32_t> later = vcc::pose_packet(kMap, 101, boxes);
+
+  Expectation in_reset;
+  in_reset.what = describe_packet(first, 3) + " in a core reset";
+  in_reset.alternatives.push_back({{header(vcc::OP_POSE, vcc::ST_IN_RESET, 0)}, {0}});
+  ctx.host().expect(in_reset);
+  ctx.host().send_raw(first);
+  ctx.harness().run_ns(200);
+  ctx.harness().reset_domain("core", true);
+  ctx.harness().run_ns(3000);
+  ctx.harness().reset_domain("core", false);
+  ctx.checker().reset();
+  ctx.harness().run_ns(1000);
+
+  // The write behind POSE 100 takes effect after the reset
+  ctx.host().send(write);
+  ctx.wait("margin write after the core reset");
+  uint32_t margin = ctx.read(margin_address(0));
+  ctx.check(margin == 0, "LINK_MARGIN0 reads " + hex(margin) + " after the write behind the reset, case not set up");
+
+  // Recovery rule, then the requests again in their order
+  ctx.write(margin_address(0), 0x200);
+  ctx.load(builder, kMap, frame);
+  std::vector<uint32_t> stream = first;
+  stream.insert(stream.end(), write.begin(), write.end());
+  stream.insert(stream.end(), later.begin(), later.end());
+  ctx.host().send(stream);
+  ctx.wait("resent stream", 2000);
+  check_results(ctx, poses, 100, "resent");
+}
+
 }  // namespace
 
 std::vector<CaseInfo> margin_cases() {
@@ -597,5 +645,6 @@ std::vector<CaseInfo> margin_cases() {
       {"margin_graze", "graze and margin", "ci", case_margin_graze},
       {"n1_margin_core_reset", "N1", "ci", case_n1_margin_core_reset},
       {"n2_margin_resend", "N2", "ci", case_n2_margin_resend},
+      {"n2_margin_resend_core_reset", "link model counterexample M4", "ci", case_n2_margin_resend_core_reset},
   };
 }
