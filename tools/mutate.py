@@ -446,7 +446,24 @@ def run_make(tree, target, timeout, jobs):
 # Commands
 # ============================================================================
 
-def candidate_sites(pool, targets, root, within=None):
+def region_lines(lines, region):
+    """Numbers of the lines in a region: each line that matches its first
+    expression, or with a second, every line from one that matches the first
+    to the next that matches the second."""
+    start = re.compile(region[0])
+    end = re.compile(region[1]) if len(region) == 2 else None
+    numbers, open_from = set(), None
+    for number, line in enumerate(lines):
+        if open_from is None and start.search(line):
+            open_from = number
+        if open_from is not None:
+            numbers.add(number)
+            if end is None or (number > open_from and end.search(line)):
+                open_from = None
+    return numbers
+
+
+def candidate_sites(pool, targets, root, within=None, region=None):
     sites = []
     for path in pool_files(pool, root):
         if within and not fnmatch.fnmatch(path, within):
@@ -455,7 +472,10 @@ def candidate_sites(pool, targets, root, within=None):
             continue
         lines = (root / path).read_text().splitlines()
         prints = collections.Counter(fingerprint(line, pool) for line in lines)
+        allowed = region_lines(lines, region) if region else range(len(lines))
         for number, line in enumerate(lines):
+            if number not in allowed:
+                continue
             if not normalize(line, pool) or prints[fingerprint(line, pool)] > 1:
                 continue
             for operator in sorted(OPERATORS[pool]):
@@ -493,6 +513,11 @@ def usable_targets(head, jobs):
 
 
 def command_draw(args):
+    for region in getattr(args, "region", None) or []:
+        if len(region) not in (2, 3):
+            sys.exit(f"mutate: --region takes a file pattern and one or two expressions, not {region}")
+        for expression in region[1:]:
+            re.compile(expression)
     rows = read_table()
     head = snapshot()
     targets = usable_targets(head, args.jobs)
@@ -500,19 +525,27 @@ def command_draw(args):
     number = max([int(row["id"][1:]) for row in rows] + [0])
     rng = random.Random(args.seed)
 
-    # With --within, one RTL row is drawn from the files of each pattern
-    wanted = [("constraints", args.constraints, None), ("flow", args.flow, None)]
-    if args.within:
-        wanted += [("rtl", 1, pattern) for pattern in args.within]
+    # With --within, one RTL row is drawn from the files of each pattern, and
+    # with --region, one from the lines of each region
+    regions = getattr(args, "region", None) or []
+    wanted = [("constraints", args.constraints, None, None), ("flow", args.flow, None, None)]
+    if args.within or regions:
+        wanted += [("rtl", 1, pattern, None) for pattern in args.within or []]
+        wanted += [("rtl", 1, region[0], region[1:]) for region in regions]
     else:
-        wanted.append(("rtl", args.count - args.constraints - args.flow, None))
+        wanted.append(("rtl", args.count - args.constraints - args.flow, None, None))
+    chosen_check = getattr(args, "check", None)
+    if chosen_check and chosen_check not in targets:
+        sys.exit(f"mutate: no make target {chosen_check}")
     added = []
-    for pool, count, within in wanted:
+    for pool, count, within, region in wanted:
         if count <= 0:
             continue
-        sites = candidate_sites(pool, targets, head, within)
+        sites = candidate_sites(pool, targets, head, within, region)
         if not sites:
-            sys.exit(f"mutate: no {pool} file{' in ' + within if within else ''} has a check "
+            where = f" in {within}" if within else ""
+            where += f" on lines matching {' to '.join(region)}" if region else ""
+            sys.exit(f"mutate: no {pool} line{where} has a fault, a check "
                      f"and a passing build target in mk/*.mk")
         rng.shuffle(sites)
         drawn_lines = set()
@@ -522,7 +555,7 @@ def command_draw(args):
             key = (path, fingerprint(line, pool), operator, str(site))
             if key in taken or (path, line_number) in drawn_lines:
                 continue
-            check = check_target(path, targets)
+            check = check_target(path, targets) if pool != "rtl" or not chosen_check else chosen_check
             row = {"id": f"M{number + 1:03d}", "file": path, "fingerprint": key[1],
                    "operator": operator, "site": str(site), "check": check,
                    "original": line, "mutated": mutated, "note": ""}
@@ -644,6 +677,8 @@ def command_drop(args):
 
 
 def command_equivalent(args):
+    if args.region and len(args.region) > 2:
+        sys.exit(f"mutate: --region takes one or two expressions, not {len(args.region)}")
     rows = read_table()
     row = next((other for other in rows if other["id"] == args.id), None)
     if row is None:
@@ -652,9 +687,11 @@ def command_equivalent(args):
     write_table(rows)
     print(f"{row['id']} marked equivalent, drawing a replacement from the same file")
     pool = pool_of(row["file"])
+    region = [[row["file"]] + args.region] if args.region and pool == "rtl" else None
     command_draw(argparse.Namespace(seed=args.seed, count=1, constraints=int(pool == "constraints"),
                                     flow=int(pool == "flow"),
-                                    within=[row["file"]] if pool == "rtl" else None, jobs=args.jobs))
+                                    within=[row["file"]] if pool == "rtl" and not region else None,
+                                    region=region, check=args.check, jobs=args.jobs))
 
 
 def command_list(args):
@@ -676,6 +713,11 @@ def main():
     draw.add_argument("--flow", type=int, default=0)
     draw.add_argument("--within", action="append",
                       help="draw one RTL row from the files matching this pattern (repeatable)")
+    draw.add_argument("--region", action="append", nargs="+", type=str, metavar="PATTERN",
+                      help="draw one RTL row from the files matching the first pattern, on lines that "
+                           "match the expression that follows, or from a line matching it to the next "
+                           "line matching a second expression (repeatable)")
+    draw.add_argument("--check", help="judge the drawn RTL rows with this make target")
     draw.add_argument("--jobs", type=int, default=4)
     draw.set_defaults(handler=command_draw)
 
@@ -700,6 +742,9 @@ def main():
     equivalent.add_argument("id")
     equivalent.add_argument("--reason", required=True)
     equivalent.add_argument("--seed", type=int, required=True)
+    equivalent.add_argument("--region", nargs="+", metavar="EXPRESSION",
+                            help="draw the replacement from these lines of the row's file, as draw --region")
+    equivalent.add_argument("--check", help="judge the replacement with this make target")
     equivalent.add_argument("--jobs", type=int, default=4)
     equivalent.set_defaults(handler=command_equivalent)
 
