@@ -289,6 +289,77 @@ def mutants_of(line, pool, operator):
     return [mutated + comment for mutated in OPERATORS[pool][operator](code)]
 
 
+# A fault that no operator makes is written by hand as one edit of one line.
+# It follows its line as the operators do, by making the same edit there.
+BY_HAND = "by_hand"
+
+
+def hand_edit(original, mutated):
+    """The text that the edit replaces and its replacement, each widened to
+    whole words."""
+    start = 0
+    while start < min(len(original), len(mutated)) and original[start] == mutated[start]:
+        start += 1
+    end = 0
+    while (end < min(len(original), len(mutated)) - start
+           and original[len(original) - 1 - end] == mutated[len(mutated) - 1 - end]):
+        end += 1
+    while start > 0 and re.match(r"\w", original[start - 1]):
+        start -= 1
+    while end > 0 and re.match(r"\w", original[len(original) - end]):
+        end -= 1
+    return original[start:len(original) - end], mutated[start:len(mutated) - end]
+
+
+def whole_matches(code, text):
+    """Where text starts in code without cutting a word at either end."""
+    pattern = (r"(?<!\w)" if re.match(r"\w", text) else "") + re.escape(text) + \
+              (r"(?!\w)" if re.search(r"\w$", text) else "")
+    return [match.start() for match in re.finditer(pattern, code)]
+
+
+def tokens(code):
+    return [(match.group(0), match.start(), match.end()) for match in re.finditer(r"\w+|\S", code)]
+
+
+def row_mutants(row, line, pool):
+    if row["operator"] != BY_HAND:
+        return mutants_of(line, pool, row["operator"])
+    code, comment = split_comment(line, POOLS[pool]["comment"])
+    old, new = hand_edit(row["original"], row["mutated"])
+    if not old:
+        return []
+    places = whole_matches(code, old)
+    if len(places) == 1:
+        return [code[:places[0]] + new + code[places[0] + len(old):] + comment]
+
+    # Renamed signals: the edited tokens are matched one to one with those of
+    # the line, and the new names are used in the replacement too
+    start = row["original"].find(old)
+    before = tokens(row["original"])
+    after = tokens(code)
+    edited = [index for index, (_, first, last) in enumerate(before)
+              if first < start + len(old) and last > start]
+    place, renames = {}, {}
+    matcher = difflib.SequenceMatcher(None, [text for text, _, _ in before], [text for text, _, _ in after],
+                                      autojunk=False)
+    for tag, i1, i2, j1, j2 in matcher.get_opcodes():
+        if tag in ("equal", "replace") and i2 - i1 == j2 - j1:
+            for offset in range(i2 - i1):
+                place[i1 + offset] = j1 + offset
+                if tag == "replace":
+                    renames[before[i1 + offset][0]] = after[j1 + offset][0]
+    if not edited or any(index not in place for index in edited):
+        return []
+    first, last = place[edited[0]], place[edited[-1]]
+    if last - first != edited[-1] - edited[0]:
+        return []
+    if any(not re.fullmatch(r"\w+", name) for name in renames):
+        return []
+    replacement = re.sub(r"\w+", lambda match: renames.get(match.group(0), match.group(0)), new)
+    return [code[:after[first][1]] + replacement + code[after[last][2]:] + comment]
+
+
 # ============================================================================
 # Table
 # ============================================================================
@@ -355,7 +426,7 @@ def locate(row, root):
     for path in ordered:
         for number, line in enumerate((root / path).read_text().splitlines()):
             text = normalize(line, pool)
-            if not text or len(mutants_of(line, pool, row["operator"])) <= site:
+            if not text or len(row_mutants(row, line, pool)) <= site:
                 continue
             ratio = difflib.SequenceMatcher(None, target, text).ratio()
             if ratio >= FOLLOW_RATIO and (best is None or ratio > best[0]):
@@ -368,7 +439,7 @@ def locate(row, root):
 def found_line(row, pool, path, number, line, site, how):
     if line == row["original"]:
         return path, number, row["mutated"], how
-    mutants = mutants_of(line, pool, row["operator"])
+    mutants = row_mutants(row, line, pool)
     if len(mutants) <= site:
         return None
     return path, number, mutants[site], how
@@ -573,6 +644,53 @@ def command_draw(args):
     write_table(rows + added)
 
 
+def command_add(args):
+    pool = pool_of(args.file)
+    if pool != "rtl":
+        sys.exit(f"mutate: {args.file} is not an RTL file")
+    head = snapshot()
+    if args.file not in pool_files(pool, head):
+        sys.exit(f"mutate: {args.file} is not in the RTL files at {head_commit()[:7]}")
+    lines = (head / args.file).read_text().splitlines()
+    matches = [number for number, line in enumerate(lines) if re.search(args.line, line)]
+    if len(matches) != 1:
+        sys.exit(f"mutate: {len(matches)} lines of {args.file} match {args.line}, not one")
+    line = lines[matches[0]]
+    prints = collections.Counter(fingerprint(other, pool) for other in lines)
+    if prints[fingerprint(line, pool)] > 1:
+        sys.exit(f"mutate: line {matches[0] + 1} of {args.file} is not the only one with its text")
+
+    code, comment = split_comment(line, POOLS[pool]["comment"])
+    old, new = args.replace
+    places = whole_matches(code, old)
+    if len(places) != 1:
+        sys.exit(f"mutate: line {matches[0] + 1} holds {old!r} {len(places)} times, not once")
+    mutated = code[:places[0]] + new + code[places[0] + len(old):] + comment
+    probe = {"operator": BY_HAND, "original": line, "mutated": mutated}
+    if row_mutants(probe, line, pool) != [mutated]:
+        sys.exit(f"mutate: the edit of line {matches[0] + 1} cannot be found again on its own")
+
+    # Hand-written faults are checked against the operators, so that one
+    # that an operator makes is drawn instead
+    for operator in OPERATORS[pool]:
+        if mutated in mutants_of(line, pool, operator):
+            sys.exit(f"mutate: the operator {operator} makes this fault, so it is drawn")
+
+    targets = usable_targets(head, args.jobs)
+    check = args.check or check_target(args.file, targets)
+    if check not in targets:
+        sys.exit(f"mutate: no make target {check}")
+    rows = read_table()
+    number = max([int(row["id"][1:]) for row in rows] + [0]) + 1
+    row = {"id": f"M{number:03d}", "file": args.file, "fingerprint": fingerprint(line, pool),
+           "operator": BY_HAND, "site": "0", "check": check,
+           "original": line, "mutated": mutated, "note": args.note}
+    if not builds(row, targets, args.jobs):
+        sys.exit(f"mutate: {args.file}:{matches[0] + 1} does not build with the edit")
+    write_table(rows + [row])
+    print(f"{row['id']}  {args.file}:{matches[0] + 1}  {BY_HAND}  ->  {check}")
+
+
 def command_apply(args):
     row = find_row(args.id)
     dest = Path(args.dest) if args.dest else work_root() / row["id"]
@@ -720,6 +838,16 @@ def main():
     draw.add_argument("--check", help="judge the drawn RTL rows with this make target")
     draw.add_argument("--jobs", type=int, default=4)
     draw.set_defaults(handler=command_draw)
+
+    add = commands.add_parser("add", help="append a fault that no operator makes, written by hand")
+    add.add_argument("--file", required=True)
+    add.add_argument("--line", required=True, help="an expression that matches the line and no other")
+    add.add_argument("--replace", nargs=2, required=True, metavar=("OLD", "NEW"),
+                     help="the text that the fault replaces, once on the line, and its replacement")
+    add.add_argument("--check", help="the make target that judges the fault")
+    add.add_argument("--note", required=True, help="what the fault is and why no operator makes it")
+    add.add_argument("--jobs", type=int, default=4)
+    add.set_defaults(handler=command_add)
 
     apply = commands.add_parser("apply", help="make a mutated copy of the tree")
     apply.add_argument("id")
