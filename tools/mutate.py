@@ -289,6 +289,77 @@ def mutants_of(line, pool, operator):
     return [mutated + comment for mutated in OPERATORS[pool][operator](code)]
 
 
+# A fault that no operator makes is written by hand as one edit of one line.
+# It follows its line as the operators do, by making the same edit there.
+BY_HAND = "by_hand"
+
+
+def hand_edit(original, mutated):
+    """The text that the edit replaces and its replacement, each widened to
+    whole words."""
+    start = 0
+    while start < min(len(original), len(mutated)) and original[start] == mutated[start]:
+        start += 1
+    end = 0
+    while (end < min(len(original), len(mutated)) - start
+           and original[len(original) - 1 - end] == mutated[len(mutated) - 1 - end]):
+        end += 1
+    while start > 0 and re.match(r"\w", original[start - 1]):
+        start -= 1
+    while end > 0 and re.match(r"\w", original[len(original) - end]):
+        end -= 1
+    return original[start:len(original) - end], mutated[start:len(mutated) - end]
+
+
+def whole_matches(code, text):
+    """Where text starts in code without cutting a word at either end."""
+    pattern = (r"(?<!\w)" if re.match(r"\w", text) else "") + re.escape(text) + \
+              (r"(?!\w)" if re.search(r"\w$", text) else "")
+    return [match.start() for match in re.finditer(pattern, code)]
+
+
+def tokens(code):
+    return [(match.group(0), match.start(), match.end()) for match in re.finditer(r"\w+|\S", code)]
+
+
+def row_mutants(row, line, pool):
+    if row["operator"] != BY_HAND:
+        return mutants_of(line, pool, row["operator"])
+    code, comment = split_comment(line, POOLS[pool]["comment"])
+    old, new = hand_edit(row["original"], row["mutated"])
+    if not old:
+        return []
+    places = whole_matches(code, old)
+    if len(places) == 1:
+        return [code[:places[0]] + new + code[places[0] + len(old):] + comment]
+
+    # Renamed signals: the edited tokens are matched one to one with those of
+    # the line, and the new names are used in the replacement too
+    start = row["original"].find(old)
+    before = tokens(row["original"])
+    after = tokens(code)
+    edited = [index for index, (_, first, last) in enumerate(before)
+              if first < start + len(old) and last > start]
+    place, renames = {}, {}
+    matcher = difflib.SequenceMatcher(None, [text for text, _, _ in before], [text for text, _, _ in after],
+                                      autojunk=False)
+    for tag, i1, i2, j1, j2 in matcher.get_opcodes():
+        if tag in ("equal", "replace") and i2 - i1 == j2 - j1:
+            for offset in range(i2 - i1):
+                place[i1 + offset] = j1 + offset
+                if tag == "replace":
+                    renames[before[i1 + offset][0]] = after[j1 + offset][0]
+    if not edited or any(index not in place for index in edited):
+        return []
+    first, last = place[edited[0]], place[edited[-1]]
+    if last - first != edited[-1] - edited[0]:
+        return []
+    if any(not re.fullmatch(r"\w+", name) for name in renames):
+        return []
+    replacement = re.sub(r"\w+", lambda match: renames.get(match.group(0), match.group(0)), new)
+    return [code[:after[first][1]] + replacement + code[after[last][2]:] + comment]
+
+
 # ============================================================================
 # Table
 # ============================================================================
@@ -355,7 +426,7 @@ def locate(row, root):
     for path in ordered:
         for number, line in enumerate((root / path).read_text().splitlines()):
             text = normalize(line, pool)
-            if not text or len(mutants_of(line, pool, row["operator"])) <= site:
+            if not text or len(row_mutants(row, line, pool)) <= site:
                 continue
             ratio = difflib.SequenceMatcher(None, target, text).ratio()
             if ratio >= FOLLOW_RATIO and (best is None or ratio > best[0]):
@@ -368,7 +439,7 @@ def locate(row, root):
 def found_line(row, pool, path, number, line, site, how):
     if line == row["original"]:
         return path, number, row["mutated"], how
-    mutants = mutants_of(line, pool, row["operator"])
+    mutants = row_mutants(row, line, pool)
     if len(mutants) <= site:
         return None
     return path, number, mutants[site], how
@@ -446,7 +517,24 @@ def run_make(tree, target, timeout, jobs):
 # Commands
 # ============================================================================
 
-def candidate_sites(pool, targets, root, within=None):
+def region_lines(lines, region):
+    """Numbers of the lines in a region: each line that matches its first
+    expression, or with a second, every line from one that matches the first
+    to the next that matches the second."""
+    start = re.compile(region[0])
+    end = re.compile(region[1]) if len(region) == 2 else None
+    numbers, open_from = set(), None
+    for number, line in enumerate(lines):
+        if open_from is None and start.search(line):
+            open_from = number
+        if open_from is not None:
+            numbers.add(number)
+            if end is None or (number > open_from and end.search(line)):
+                open_from = None
+    return numbers
+
+
+def candidate_sites(pool, targets, root, within=None, region=None):
     sites = []
     for path in pool_files(pool, root):
         if within and not fnmatch.fnmatch(path, within):
@@ -455,7 +543,10 @@ def candidate_sites(pool, targets, root, within=None):
             continue
         lines = (root / path).read_text().splitlines()
         prints = collections.Counter(fingerprint(line, pool) for line in lines)
+        allowed = region_lines(lines, region) if region else range(len(lines))
         for number, line in enumerate(lines):
+            if number not in allowed:
+                continue
             if not normalize(line, pool) or prints[fingerprint(line, pool)] > 1:
                 continue
             for operator in sorted(OPERATORS[pool]):
@@ -493,6 +584,11 @@ def usable_targets(head, jobs):
 
 
 def command_draw(args):
+    for region in getattr(args, "region", None) or []:
+        if len(region) not in (2, 3):
+            sys.exit(f"mutate: --region takes a file pattern and one or two expressions, not {region}")
+        for expression in region[1:]:
+            re.compile(expression)
     rows = read_table()
     head = snapshot()
     targets = usable_targets(head, args.jobs)
@@ -500,19 +596,27 @@ def command_draw(args):
     number = max([int(row["id"][1:]) for row in rows] + [0])
     rng = random.Random(args.seed)
 
-    # With --within, one RTL row is drawn from the files of each pattern
-    wanted = [("constraints", args.constraints, None), ("flow", args.flow, None)]
-    if args.within:
-        wanted += [("rtl", 1, pattern) for pattern in args.within]
+    # With --within, one RTL row is drawn from the files of each pattern, and
+    # with --region, one from the lines of each region
+    regions = getattr(args, "region", None) or []
+    wanted = [("constraints", args.constraints, None, None), ("flow", args.flow, None, None)]
+    if args.within or regions:
+        wanted += [("rtl", 1, pattern, None) for pattern in args.within or []]
+        wanted += [("rtl", 1, region[0], region[1:]) for region in regions]
     else:
-        wanted.append(("rtl", args.count - args.constraints - args.flow, None))
+        wanted.append(("rtl", args.count - args.constraints - args.flow, None, None))
+    chosen_check = getattr(args, "check", None)
+    if chosen_check and chosen_check not in targets:
+        sys.exit(f"mutate: no make target {chosen_check}")
     added = []
-    for pool, count, within in wanted:
+    for pool, count, within, region in wanted:
         if count <= 0:
             continue
-        sites = candidate_sites(pool, targets, head, within)
+        sites = candidate_sites(pool, targets, head, within, region)
         if not sites:
-            sys.exit(f"mutate: no {pool} file{' in ' + within if within else ''} has a check "
+            where = f" in {within}" if within else ""
+            where += f" on lines matching {' to '.join(region)}" if region else ""
+            sys.exit(f"mutate: no {pool} line{where} has a fault, a check "
                      f"and a passing build target in mk/*.mk")
         rng.shuffle(sites)
         drawn_lines = set()
@@ -522,7 +626,7 @@ def command_draw(args):
             key = (path, fingerprint(line, pool), operator, str(site))
             if key in taken or (path, line_number) in drawn_lines:
                 continue
-            check = check_target(path, targets)
+            check = check_target(path, targets) if pool != "rtl" or not chosen_check else chosen_check
             row = {"id": f"M{number + 1:03d}", "file": path, "fingerprint": key[1],
                    "operator": operator, "site": str(site), "check": check,
                    "original": line, "mutated": mutated, "note": ""}
@@ -538,6 +642,53 @@ def command_draw(args):
         if count:
             sys.exit(f"mutate: only {len(sites)} sites in {pool}, {count} rows short")
     write_table(rows + added)
+
+
+def command_add(args):
+    pool = pool_of(args.file)
+    if pool != "rtl":
+        sys.exit(f"mutate: {args.file} is not an RTL file")
+    head = snapshot()
+    if args.file not in pool_files(pool, head):
+        sys.exit(f"mutate: {args.file} is not in the RTL files at {head_commit()[:7]}")
+    lines = (head / args.file).read_text().splitlines()
+    matches = [number for number, line in enumerate(lines) if re.search(args.line, line)]
+    if len(matches) != 1:
+        sys.exit(f"mutate: {len(matches)} lines of {args.file} match {args.line}, not one")
+    line = lines[matches[0]]
+    prints = collections.Counter(fingerprint(other, pool) for other in lines)
+    if prints[fingerprint(line, pool)] > 1:
+        sys.exit(f"mutate: line {matches[0] + 1} of {args.file} is not the only one with its text")
+
+    code, comment = split_comment(line, POOLS[pool]["comment"])
+    old, new = args.replace
+    places = whole_matches(code, old)
+    if len(places) != 1:
+        sys.exit(f"mutate: line {matches[0] + 1} holds {old!r} {len(places)} times, not once")
+    mutated = code[:places[0]] + new + code[places[0] + len(old):] + comment
+    probe = {"operator": BY_HAND, "original": line, "mutated": mutated}
+    if row_mutants(probe, line, pool) != [mutated]:
+        sys.exit(f"mutate: the edit of line {matches[0] + 1} cannot be found again on its own")
+
+    # Hand-written faults are checked against the operators, so that one
+    # that an operator makes is drawn instead
+    for operator in OPERATORS[pool]:
+        if mutated in mutants_of(line, pool, operator):
+            sys.exit(f"mutate: the operator {operator} makes this fault, so it is drawn")
+
+    targets = usable_targets(head, args.jobs)
+    check = args.check or check_target(args.file, targets)
+    if check not in targets:
+        sys.exit(f"mutate: no make target {check}")
+    rows = read_table()
+    number = max([int(row["id"][1:]) for row in rows] + [0]) + 1
+    row = {"id": f"M{number:03d}", "file": args.file, "fingerprint": fingerprint(line, pool),
+           "operator": BY_HAND, "site": "0", "check": check,
+           "original": line, "mutated": mutated, "note": args.note}
+    if not builds(row, targets, args.jobs):
+        sys.exit(f"mutate: {args.file}:{matches[0] + 1} does not build with the edit")
+    write_table(rows + [row])
+    print(f"{row['id']}  {args.file}:{matches[0] + 1}  {BY_HAND}  ->  {check}")
 
 
 def command_apply(args):
@@ -644,6 +795,8 @@ def command_drop(args):
 
 
 def command_equivalent(args):
+    if args.region and len(args.region) > 2:
+        sys.exit(f"mutate: --region takes one or two expressions, not {len(args.region)}")
     rows = read_table()
     row = next((other for other in rows if other["id"] == args.id), None)
     if row is None:
@@ -652,9 +805,11 @@ def command_equivalent(args):
     write_table(rows)
     print(f"{row['id']} marked equivalent, drawing a replacement from the same file")
     pool = pool_of(row["file"])
+    region = [[row["file"]] + args.region] if args.region and pool == "rtl" else None
     command_draw(argparse.Namespace(seed=args.seed, count=1, constraints=int(pool == "constraints"),
                                     flow=int(pool == "flow"),
-                                    within=[row["file"]] if pool == "rtl" else None, jobs=args.jobs))
+                                    within=[row["file"]] if pool == "rtl" and not region else None,
+                                    region=region, check=args.check, jobs=args.jobs))
 
 
 def command_list(args):
@@ -676,8 +831,23 @@ def main():
     draw.add_argument("--flow", type=int, default=0)
     draw.add_argument("--within", action="append",
                       help="draw one RTL row from the files matching this pattern (repeatable)")
+    draw.add_argument("--region", action="append", nargs="+", type=str, metavar="PATTERN",
+                      help="draw one RTL row from the files matching the first pattern, on lines that "
+                           "match the expression that follows, or from a line matching it to the next "
+                           "line matching a second expression (repeatable)")
+    draw.add_argument("--check", help="judge the drawn RTL rows with this make target")
     draw.add_argument("--jobs", type=int, default=4)
     draw.set_defaults(handler=command_draw)
+
+    add = commands.add_parser("add", help="append a fault that no operator makes, written by hand")
+    add.add_argument("--file", required=True)
+    add.add_argument("--line", required=True, help="an expression that matches the line and no other")
+    add.add_argument("--replace", nargs=2, required=True, metavar=("OLD", "NEW"),
+                     help="the text that the fault replaces, once on the line, and its replacement")
+    add.add_argument("--check", help="the make target that judges the fault")
+    add.add_argument("--note", required=True, help="what the fault is and why no operator makes it")
+    add.add_argument("--jobs", type=int, default=4)
+    add.set_defaults(handler=command_add)
 
     apply = commands.add_parser("apply", help="make a mutated copy of the tree")
     apply.add_argument("id")
@@ -700,6 +870,9 @@ def main():
     equivalent.add_argument("id")
     equivalent.add_argument("--reason", required=True)
     equivalent.add_argument("--seed", type=int, required=True)
+    equivalent.add_argument("--region", nargs="+", metavar="EXPRESSION",
+                            help="draw the replacement from these lines of the row's file, as draw --region")
+    equivalent.add_argument("--check", help="judge the replacement with this make target")
     equivalent.add_argument("--jobs", type=int, default=4)
     equivalent.set_defaults(handler=command_equivalent)
 
