@@ -18,27 +18,32 @@ RATE_RTL     := $(RTL_PKG) $(RTL_WRAP_FPGA) $(filter %_pkg.sv,$(RTL_CORE)) \
 
 rate-build: $(RATE_BIN)
 
-$(RATE_BIN): tb/rate/rate_main.cpp tb/rate/rate_probe.sv $(RATE_RTL) $(MODEL_LIB) $(MODEL_HEADERS)
+$(RATE_BIN): tb/rate/rate_main.cpp tb/rate/rate_plans.h tb/rate/rate_probe.sv $(RATE_RTL) $(MODEL_LIB) $(MODEL_HEADERS)
 	@mkdir -p $(RATE_BUILD)/obj
 	verilator --cc --exe --build -j $(RATE_JOBS) -O3 $(RATE_OPT) --x-assign unique --x-initial unique \
 	  -Wno-fatal -Wno-lint -Wno-style -Wno-MULTITOP --top-module vcc_core --prefix Vcore \
 	  -Mdir $(RATE_BUILD)/obj -o Vcore -CFLAGS "-std=c++17 -O2 -I$(CURDIR)/model" rtl/lint.vlt \
 	  $(RATE_RTL) tb/rate/rate_probe.sv $(CURDIR)/tb/rate/rate_main.cpp $(abspath $(MODEL_LIB))
 
-# Release run, outside CI
+# Release run, outside CI: the release workloads with every margin zero,
+# then 20- and 16-voxel cubes brought to the cap by their margins
 rate-run: $(RATE_BIN)
 	@status=0; $(RATE_BIN) --poses $(RATE_POSES) > $(RATE_BUILD)/run.log || status=1; \
 	cat $(RATE_BUILD)/run.log; exit $$status
 
-# Both planted faults must fail before the short run counts.
+# Every planted fault must fail before the short run counts. A wrong margin
+# in the model must fail both with zero margins and at the cap.
 rate-smoke: $(RATE_BIN)
 	! $(RATE_BIN) --poses 80 --worst-poses 0 --only axis --plant-slow 1200 > $(RATE_BUILD)/slow.log
 	grep -q '^FAIL axis-aligned: .*below the bar' $(RATE_BUILD)/slow.log
 	! $(RATE_BIN) --poses 40 --worst-poses 0 --only axis --plant-wrong > $(RATE_BUILD)/wrong.log
 	grep -q '^FAIL axis-aligned: .*wrong responses' $(RATE_BUILD)/wrong.log
-	@echo "planted slow-down and wrong result both caught"
-	@status=0; $(RATE_BIN) --poses 200 --worst-poses 0 > $(RATE_BUILD)/smoke.log || status=1; \
-	cat $(RATE_BUILD)/smoke.log; exit $$status
+	! $(RATE_BIN) --poses 40 --worst-poses 0 --only axis,axis-16 --plant-margin > $(RATE_BUILD)/margin.log
+	grep -q '^FAIL axis-aligned: .*wrong responses' $(RATE_BUILD)/margin.log
+	grep -q '^FAIL axis-aligned, 16 voxels, margin 0xFFF: .*wrong responses' $(RATE_BUILD)/margin.log
+	@echo "planted slow-down, wrong result and wrong model margin all caught"
+	@status=0; $(RATE_BIN) --poses 200 --worst-poses 0 --only axis,random,random-16 > $(RATE_BUILD)/smoke.log \
+	  || status=1; cat $(RATE_BUILD)/smoke.log; exit $$status
 
 # ============================================================================
 # Rate at the top-level ports

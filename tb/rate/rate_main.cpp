@@ -14,6 +14,7 @@
 #include <vector>
 
 #include "Vcore.h"
+#include "rate_plans.h"
 #include "svdpi.h"
 #include "verilated.h"
 #include "workload.h"
@@ -177,9 +178,11 @@ namespace {
 // ============================================================================
 
 struct Plan {
+  std::string            key;
   std::string            name;
   std::vector<BoxRecord> boxes;        // eight a pose
   bool                   rated = true; // judged against the pose bar
+  MarginPlan             margins;
 };
 
 struct Outcome {
@@ -193,9 +196,14 @@ struct Options {
   size_t poses       = 5000;
   size_t worst_poses = 300;
   double bar         = POSE_BAR;
-  int    slow_gap    = 0;    // planted idle cycles after every pose
-  bool   plant_wrong = false;
-  std::string only;
+  int    slow_gap     = 0;    // planted idle cycles after every pose
+  bool   plant_wrong  = false;
+  bool   plant_margin = false;
+  std::vector<std::string> only;
+
+  bool selected(const std::string& key) const {
+    return only.empty() || std::find(only.begin(), only.end(), key) != only.end();
+  }
 };
 
 class Bench {
@@ -210,6 +218,7 @@ class Bench {
   Outcome run(const Scene& scene, const Plan& plan);
 
  private:
+  bool set_margins(const Scene& scene, const Plan& plan);
   void cycle();
   bool stream(std::vector<std::vector<uint32_t>> packets, bool plant);
   void fail(const std::string& text);
@@ -354,12 +363,32 @@ bool Bench::load_map(const Scene& scene) {
   return done && wrong_ == 0 && checker_.map_valid();
 }
 
+// Margins written and read back through the request port, then the witness
+// pose. A planted margin reaches the model alone, after the read-back.
+bool Bench::set_margins(const Scene& scene, const Plan& plan) {
+  std::array<BoxRecord, POSE_BOXES> witness;
+  uint8_t                           hits = 0;
+  if (!rate::witness_pose(scene, plan.margins, witness, hits)) {
+    std::printf("  no witness placement found for the margins\n");
+    return false;
+  }
+
+  bool done = stream(rate::margin_packets(plan.margins), false);
+  if (options_.plant_margin) checker_.run(reg_write_packet(REG_LINK_MARGIN0, rate::planted_margin(plan.margins)));
+  done = done && stream({pose_packet(MAP_NUMBER, rate::WITNESS_SEQUENCE, witness)}, false);
+
+  std::printf("\n%s: LINK_MARGIN0-7 ", plan.name.c_str());
+  for (uint32_t margin : plan.margins.margins) std::printf("%03X ", margin);
+  std::printf("written and read back, witness pose hits %02X as planned\n", hits);
+  return done;
+}
+
 Outcome Bench::run(const Scene& scene, const Plan& plan) {
   Outcome out;
   out.poses = plan.boxes.size() / POSE_BOXES;
 
   for (const BoxRecord& box : plan.boxes) {
-    Walk walk = walk_box(scene.map, scene.frame, box);
+    Walk walk = walk_box(scene.map, scene.frame, box, plan.margins.margins[box.link % LINK_MARGINS]);
     out.words += double(walk.words.size());
     out.slices += walk.slices_examined;
     out.max_words = std::max(out.max_words, double(walk.words.size()));
@@ -374,8 +403,10 @@ Outcome Bench::run(const Scene& scene, const Plan& plan) {
     packets.push_back(pose_packet(MAP_NUMBER, uint32_t(pose), boxes));
   }
 
-  uint64_t wrong_before = wrong_, hits_before = hits_;
-  out.completed = stream(std::move(packets), options_.plant_wrong);
+  uint64_t wrong_before = wrong_;
+  bool     ready        = set_margins(scene, plan);
+  uint64_t hits_before  = hits_;
+  out.completed = stream(std::move(packets), options_.plant_wrong) && ready;
   out.wrong     = wrong_ - wrong_before;
   out.hits      = hits_ - hits_before;
 
@@ -417,7 +448,7 @@ void print_outcome(const Plan& plan, const Outcome& out, double bar) {
   for (int lane = 0; lane < LANE_COUNT; ++lane)
     for (int code = 0; code < 4; ++code) state[code] += w.lane_state[lane][code];
 
-  std::printf("\n%s: %llu poses, model %.1f words and %.1f slices a box (largest %.0f words)\n",
+  std::printf("%s: %llu poses, model %.1f words and %.1f slices a box (largest %.0f words)\n",
               plan.name.c_str(), (unsigned long long)out.poses, out.words, out.slices, out.max_words);
   std::printf("  steady state       %llu poses in %llu cycles, %.1f cycles a pose\n",
               (unsigned long long)out.window_poses, (unsigned long long)w.cycles,
@@ -465,25 +496,34 @@ int main(int argc, char** argv) {
       options.slow_gap = std::atoi(argv[++index]);
     else if (option == "--plant-wrong")
       options.plant_wrong = true;
-    else if (option == "--only" && more)
-      options.only = argv[++index];
-    else {
-      std::fprintf(stderr, "usage: %s [--poses N] [--worst-poses N] [--bar POSES_PER_SECOND] [--only NAME]"
-                           " [--plant-slow CYCLES] [--plant-wrong]\n", argv[0]);
+    else if (option == "--plant-margin")
+      options.plant_margin = true;
+    else if (option == "--only" && more) {
+      std::string list = argv[++index];
+      for (size_t start = 0, end; start <= list.size(); start = end + 1) {
+        end = std::min(list.find(',', start), list.size());
+        options.only.push_back(list.substr(start, end - start));
+      }
+    } else {
+      std::fprintf(stderr, "usage: %s [--poses N] [--worst-poses N] [--bar POSES_PER_SECOND] [--only KEY,...]"
+                           " [--plant-slow CYCLES] [--plant-wrong] [--plant-margin]\n", argv[0]);
       return 2;
     }
   }
 
-  // Scene and the two workloads
-  RateWorkloads     work  = rate_workloads(POSE_BOXES * options.poses);
-  const Scene&      scene = work.scene;
+  // Scene and the workloads, each drawn against its own margins
+  const Scene       scene = rate_workloads(0).scene;
   std::vector<Plan> plans;
-  plans.push_back({"axis-aligned", std::move(work.axis), true});
-  plans.push_back({"random rotation", std::move(work.turned), true});
+  for (const rate::RatePlan& rate_plan : rate::rate_plans()) {
+    if (!options.selected(rate_plan.key)) continue;
+    RateWorkloads work = rate_workloads(POSE_BOXES * options.poses, rate_plan.margins);
+    plans.push_back({rate_plan.key, rate_plan.name, rate_plan.turned ? std::move(work.turned) : std::move(work.axis),
+                     true, rate_plan.margins});
+  }
 
   // Worst orientation of the model's search, at its worst placement and at
   // placements like those of the search
-  if (options.worst_poses) {
+  if (options.worst_poses && options.selected("worst")) {
     const double       angle = 176.5 * M_PI / 180;
     const Quaternion   q     = axis_rotation(-0.382, 0.924, -0.015, angle);
     std::mt19937_64    worst_random(7);
@@ -497,8 +537,8 @@ int main(int argc, char** argv) {
       size_t words = words_for_box(scene.map, scene.frame, placed.back()).size();
       if (words > worst_words) worst_words = words, worst_box = placed.back();
     }
-    plans.push_back({"worst orientation", placed, false});
-    plans.push_back({"worst box", std::vector<BoxRecord>(placed.size(), worst_box), false});
+    plans.push_back({"worst", "worst orientation", placed, false, {}});
+    plans.push_back({"worst", "worst box", std::vector<BoxRecord>(placed.size(), worst_box), false, {}});
   }
 
   Bench bench(options);
@@ -510,7 +550,6 @@ int main(int argc, char** argv) {
   int                      passed = 0, failed = 0;
   std::vector<std::string> lines;
   for (const Plan& plan : plans) {
-    if (!options.only.empty() && plan.name.find(options.only) == std::string::npos) continue;
     Outcome out = bench.run(scene, plan);
     print_outcome(plan, out, options.bar);
     bool   correct = out.completed && out.wrong == 0 && out.window_poses > 0;
