@@ -49,7 +49,7 @@ rate-smoke: $(RATE_BIN)
 # Rate at the top-level ports
 # ============================================================================
 
-# The rate cases of the top-level testbench, outside CI. Both planted faults
+# The rate cases of the top-level testbench, outside CI. Every planted fault
 # must fail before the runs count.
 RATE_TOP_POSES ?= 5000
 
@@ -61,7 +61,11 @@ rate-top: tb-build
 	grep -q '^FAIL rate_top_axis .*below the bar' $(RATE_BUILD)/top-slow.log
 	! RATE_TOP_POSES=50 RATE_TOP_PLANT_WRONG=1 $(TB_TOP_BIN) --case rate_top_axis > $(RATE_BUILD)/top-wrong.log
 	grep -q '^FAIL rate_top_axis .*planted pose 3' $(RATE_BUILD)/top-wrong.log
-	@echo "planted slow host and wrong result both caught"
+	! RATE_TOP_POSES=50 RATE_TOP_PLANT_MARGIN=1 $(TB_TOP_BIN) --case rate_top_axis > $(RATE_BUILD)/top-margin.log
+	grep -q '^FAIL rate_top_axis .*first: .*margin witness' $(RATE_BUILD)/top-margin.log
+	! RATE_TOP_POSES=50 RATE_TOP_PLANT_MARGIN=1 $(TB_TOP_BIN) --case rate_top_axis_16 > $(RATE_BUILD)/top-margin-16.log
+	grep -q '^FAIL rate_top_axis_16 .*first: .*margin witness' $(RATE_BUILD)/top-margin-16.log
+	@echo "planted slow host, wrong result and wrong model margin all caught"
 	@status=0; RATE_TOP_POSES=$(RATE_TOP_POSES) python3 tb/top/run_cases.py --binary $(TB_TOP_BIN) \
 	  --jobs 2 --seed $(TB_SEED) --suite rate --timeout 3600 > $(RATE_BUILD)/top.log || status=1; \
 	cat $(RATE_BUILD)/top.log; exit $$status

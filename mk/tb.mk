@@ -23,7 +23,7 @@ TB_TOP_CPP    := $(addprefix $(CURDIR)/tb/top/,tb_main.cpp harness.cpp host_driv
                    cases.cpp link_cases.cpp trace_cases.cpp trace_probe.cpp reset_cases.cpp interface_cases.cpp \
                    rate_cases.cpp netlist_cases.cpp) \
                  $(TB_MODELS_SRC) $(TB_MODEL_SRC)
-TB_DEPS       := $(wildcard tb/top/*.h tb/top/*.cpp tb/top/*.sv tb/models/*) $(MODEL_SOURCES) \
+TB_DEPS       := $(wildcard tb/top/*.h tb/top/*.cpp tb/top/*.sv tb/models/*) tb/rate/rate_plans.h $(MODEL_SOURCES) \
                  $(wildcard model/*.h) $(RTL_PKG) $(RTL_CORE) $(RTL_WRAP_FPGA) $(RTL_FPGA)
 
 # Packages ahead of the units that import them

@@ -8,6 +8,7 @@
 #include <string>
 #include <vector>
 
+#include "../rate/rate_plans.h"
 #include "scenario.h"
 #include "workload.h"
 
@@ -161,48 +162,87 @@ namespace {
 // Run
 // ============================================================================
 
+// Margins written and read back through the link, then the witness pose,
+// whose result rests on every link's margin. A planted margin reaches the
+// model alone, after the read-back.
+bool set_margins(Context& ctx, const vcc::Scene& scene, const vcc::MarginPlan& plan, bool plant) {
+  Boxes   witness;
+  uint8_t hits = 0;
+  if (!rate::witness_pose(scene, plan, witness, hits)) {
+    ctx.fail("no witness placement found for the margins");
+    return false;
+  }
+
+  for (const std::vector<uint32_t>& packet : rate::margin_packets(plan)) ctx.host().send(packet);
+  if (!ctx.wait("margin writes")) return false;
+  if (plant) ctx.checker().run(vcc::reg_write_packet(vcc::REG_LINK_MARGIN0, rate::planted_margin(plan)));
+
+  const std::vector<uint32_t> packet = vcc::pose_packet(kMapNumber, rate::WITNESS_SEQUENCE, witness);
+  for (vcc::Response& response : ctx.checker().run(packet)) ctx.host().expect({"margin witness", {response}, nullptr});
+  ctx.host().send_raw(packet);
+  if (!ctx.wait("margin witness")) return false;
+
+  std::string margins;
+  for (uint32_t margin : plan.margins) margins += " " + hex(margin).substr(7);
+  ctx.note("LINK_MARGIN0-7" + margins + " written and read back, witness pose hits " + hex(hits).substr(8) +
+           " as planned");
+  return true;
+}
+
 // RATE_TOP_POSES sets the pose count. RATE_TOP_PLANT_SLOW plants the slow
-// host, and RATE_TOP_PLANT_WRONG alters the sequence number expected of the
-// fourth pose.
-void rate_at_ports(Context& ctx, bool turned) {
-  const bool slow  = env_count("RATE_TOP_PLANT_SLOW", 0) != 0;
-  const bool wrong = env_count("RATE_TOP_PLANT_WRONG", 0) != 0;
+// host, RATE_TOP_PLANT_WRONG alters the sequence number expected of the
+// fourth pose, and RATE_TOP_PLANT_MARGIN gives the model another margin for
+// link 0.
+void rate_at_ports(Context& ctx, const std::string& key) {
+  const bool slow   = env_count("RATE_TOP_PLANT_SLOW", 0) != 0;
+  const bool wrong  = env_count("RATE_TOP_PLANT_WRONG", 0) != 0;
+  const bool margin = env_count("RATE_TOP_PLANT_MARGIN", 0) != 0;
   PortRun    run;
   run.poses = env_count("RATE_TOP_POSES", kPoses);
+
+  rate::RatePlan plan;
+  for (const rate::RatePlan& candidate : rate::rate_plans())
+    if (candidate.key == key) plan = candidate;
 
   ctx.config.chip = usb_host(false);
   ctx.start();
   Harness& harness     = ctx.harness();
   harness.on_core_edge = [&harness] { serve_usb(harness); };
 
-  // Map
-  vcc::RateWorkloads work = vcc::rate_workloads(vcc::POSE_BOXES * run.poses);
+  // Map and margins
+  vcc::RateWorkloads work = vcc::rate_workloads(vcc::POSE_BOXES * run.poses, plan.margins);
   const vcc::Scene& scene = work.scene;
-  const std::vector<vcc::BoxRecord>& boxes = turned ? work.turned : work.axis;
+  const std::vector<vcc::BoxRecord>& boxes = plan.turned ? work.turned : work.axis;
   ctx.host().send(vcc::map_load_packets(scene.map, kMapNumber, scene.frame));
-  if (!ctx.wait("map load", 20000)) return;
+  if (!ctx.wait("map load", 20000) || !set_margins(ctx, scene, plan.margins, margin)) return;
   if (slow) harness.chip.configure(usb_host(true));
 
   double words = 0;
-  for (const vcc::BoxRecord& box : boxes) words += double(vcc::walk_box(scene.map, scene.frame, box).words.size());
+  for (const vcc::BoxRecord& box : boxes)
+    words += double(vcc::walk_box(scene.map, scene.frame, box, plan.margins.margins[box.link]).words.size());
   words /= double(boxes.size());
 
   bool done = stream_poses(ctx, kMapNumber, boxes, run, nullptr, wrong);
   harness.on_core_edge = nullptr;
   if (!done) return;
-  ctx.note(std::string(turned ? "random rotation" : "axis-aligned") + ": " + std::to_string(run.poses) +
+  ctx.note(plan.name + ": " + std::to_string(run.poses) +
            " poses, model " + figure("%.1f", words) + " words a box");
   check_port_rate(ctx, run);
 }
 
-void case_rate_top_axis(Context& ctx) { rate_at_ports(ctx, false); }
-void case_rate_top_random(Context& ctx) { rate_at_ports(ctx, true); }
+CaseInfo rate_case(const char* name, const char* covers, const char* key) {
+  return {name, covers, "rate", [key](Context& ctx) { rate_at_ports(ctx, key); }, nullptr, 1};
+}
 
 }  // namespace
 
 std::vector<CaseInfo> rate_cases() {
   return {
-    {"rate_top_axis", "pose rate at the ports, axis-aligned", "rate", case_rate_top_axis, nullptr, 1},
-    {"rate_top_random", "pose rate at the ports, random rotation", "rate", case_rate_top_random, nullptr, 1},
+    rate_case("rate_top_axis", "pose rate at the ports, axis-aligned", "axis"),
+    rate_case("rate_top_random", "pose rate at the ports, random rotation", "random"),
+    rate_case("rate_top_axis_20", "pose rate at the ports, axis-aligned 20-voxel cubes, margin 0x200", "axis-20"),
+    rate_case("rate_top_random_20", "pose rate at the ports, random 20-voxel cubes, margin 0x200", "random-20"),
+    rate_case("rate_top_axis_16", "pose rate at the ports, axis-aligned 16-voxel cubes, margin 0xFFF", "axis-16"),
+    rate_case("rate_top_random_16", "pose rate at the ports, random 16-voxel cubes, margin 0xFFF", "random-16"),
   };
 }
