@@ -64,86 +64,91 @@ Full-size runs are make targets outside CI.
 | `make fpga-seeds` | the committed seed and three others, side by side, each with its clocks, hold result and crossing check |
 | `make fpga-bit` | bitstream with ecppack |
 | `make gather-ooc` | the gather read path out of context at 75 MHz |
-| `make lane-ooc` | one lane out of context at 75 MHz |
+| `make lane-ooc` | one lane out of context at 75 MHz (`LANE_SEEDS` for more seeds) |
+| `make fpga-bridge-ooc` | the host bridge out of context at 133.33 MHz, seeds 1 and 2 (`BRIDGE_SEEDS`) |
 | `make -j2 sdram-ooc` | the trace SDRAM side (crossings and controller) out of context at 177.78 MHz, seeds 1 and 2 side by side (`SDRAM_SEEDS` for others) |
 | `make host-budget` | the host FIFO interface margins of specification section 7.9 from the routed seeds (`HOST_SEEDS`) |
-| `make rate-run` | full-length Verilator rate runs of the core on both workloads |
-| `make rate-top` | the top-level rate cases through the bridge chip model, both workloads, 5,000 poses each (`RATE_TOP_POSES`), after a planted slow host and a planted wrong result, about 4 minutes |
+| `make rate-run` | full-length Verilator rate runs of the core on the two release workloads with every margin zero, and on 20-voxel cubes with 2-voxel margins and 16-voxel cubes with margin 0xFFF, each axis-aligned and random, about 20 minutes |
+| `make rate-top` | the top-level rate cases through the bridge chip model, the six workloads of rate-run, 5,000 poses each (`RATE_TOP_POSES`), after a planted slow host, a planted wrong result and a planted wrong margin in the model, about 7 minutes |
 | `make model-rates` | false-hit rate and words per box from the model |
 | `make model` | the Murphi protocol models (rumur) |
 | `make tb-long` | the long top-level testbench suite, with a capture that wraps the whole trace buffer |
+| `make tb-trace-load` | a capture under full pose load through the bridge, 2,000 poses with the trigger at pose 1,000, every record read back and compared, after a planted record fault and a planted TRACE_DROPPED fault |
 | `make core-trace-wrap` | the core-level trace bench on a capture past 2^24 records |
 | `make lane-fault` | the lane bench on four planted lane faults, each of which must fail |
 | `make tb-coverage` | line coverage of the RTL by the CI cases, 90% bar |
 | `make tb-netlist` | the smoke case and the trace case on the synthesized netlist (about 20 minutes from scratch) |
 | `make tb-netlist-planted`, `make tb-netlist-planted-trace` | the same cases on a netlist with one inverted LUT, which must fail |
-| `make release-runs` | every full-size run of a release in one command (fpga-seeds, fpga-bit, rate-run, rate-top, tb-long, tb-coverage, tb-netlist, model, lane-fault, sdram-ooc on four seeds), logs under `build/release/`, about an hour |
+| `make release-runs` | every full-size run of a release in one command (fpga-seeds, rate-run, rate-top, tb-long, tb-trace-load, tb-coverage, tb-netlist, model, lane-fault, sdram-ooc on four seeds, lane-ooc on three, fpga-bridge-ooc, then fpga-bit and host-budget on the four routed seeds), logs under `build/release/`, about an hour |
 
 `build/` may be a link to a cache folder. Stages rebuild when the content of
 their inputs changes, not their dates.
 
 ## Status
 
-Release 1.0 is commit 9ec99b5. Its full-size runs were made from fresh
-clones of that commit and are recorded in runs/2026-12-22-release-1.0.md.
-`.ci/run` on a fresh clone of 9ec99b5, with an empty HOME, ended with
-`4059 passed, 0 failed` in 19 minutes 7 seconds on a machine that was also
-running the release's place and route. On a fresh clone of 274e1bf, on an
-idle machine, it ended with `4059 passed, 0 failed` in 17 minutes 7
-seconds. On a fresh clone of 10b1723, on another machine of the same kind,
-it ended with `4059 passed, 0 failed` in 16 minutes 35 seconds. The commits
-after 9ec99b5 change only documents, the order of `make release-runs`, and
-two testbench and script mends that share code instead of copying it
-(090f00f, 10b1723). The figures below name the run record and the commit
+Release 1.1 is commit 4de16b2. It adds the per-link safety inflation margin
+to release 1.0 (9ec99b5, runs/2026-12-22-release-1.0.md). Its full-size runs
+were made from a fresh clone of 4de16b2 and are recorded in
+runs/2026-12-22-release-1.1.md. `.ci/run` on another fresh clone of
+4de16b2, with an empty HOME, ended with `4366 passed, 0 failed` in 21
+minutes 23 seconds on a machine that was also running the release's place
+and route. The commits after 4de16b2 change only documents and the order of
+`make release-runs`. The figures below name the run record and the commit
 that produced them.
 
 | Requirement | State | Figure | Run and commit |
 |---|---|---|---|
-| Whole function at full size: 4 lanes, 8 banks of 2048x72, 8192x36 node store, scheduler, loader, register bus, host bridge, trace capture and SDRAM controller | built, placed and routed | 102 DP16KD, 68 MULT18X18D, 3 EHXPLLL, 55,389 logic cells (66%), 32,602 flops | runs/2026-12-22-release-1.0.md at 9ec99b5 |
-| 50,000 collision-free poses/s at 50 MHz, core alone | met in simulation | 101,210 axis-aligned, 59,658 random orientation | make rate-run at 9ec99b5, runs/2026-12-22-release-1.0.md |
-| 50,000 collision-free poses/s at the top-level ports, through the bridge chip model with a USB-burst host | met in simulation | 101,186 axis-aligned, 59,677 random orientation, first pose word in to last result word out, 5,000 poses each, every result checked | make rate-top at 9ec99b5, runs/2026-12-22-release-1.0.md and runs/2026-12-22-rate-top.md |
-| No missed collision (conservative rasterization) | met in the model and by the lane against the model | 0 misses in 98,000 random boxes and 8,721 grazing placements | make model-test at 5ad257c |
-| Mean words per box (24-voxel cubes) | measured | 402.2 axis-aligned, 505.1 random orientation, 672 at the worst orientation found | specification section 10.2, make model-rates at 5ad257c |
-| False-hit rate against exact overlap | measured | 0.25% axis-aligned, 1.65% random (extra voxels 0.39% and 3.29% of touched) | specification section 10.5, make model-rates at 5ad257c |
-| Every clock met on the device, full design, committed seed and three others | met on seeds 1 to 4 | core 61.43 to 64.66 MHz (50), host_clock 106.20 to 121.07 (100), host_pin_clock 192.05 to 203.96 (100), SDRAM 164.18 to 175.90 (133.33), osc 292.57 to 335.35 (25) | make fpga-seeds at 9ec99b5, runs/2026-12-22-release-1.0.md |
-| Hold timing | met on seeds 1 to 4 as nextpnr analyses it | no hold violation reported; margin not printed | make fpga-seeds at 9ec99b5; make timing-probes shows a violation caught |
-| Every clock crossing listed, synchronized and bounded in the routed delays | met on seeds 1 to 4 | 178 arcs in 29 groups, all into synchronizers, longest 6.78 ns from the reset pin and 2.09 ns between clock domains (bounds 7.5 to 20 ns); 175 synchronizer first flops, each driving only its second flop | make fpga-seeds at 9ec99b5; make timing-probes shows a plain-flop crossing, two bound violations and a first flop feeding logic caught |
-| SDRAM clock at least 140 MHz on the full device | met on seeds 1 to 4 | 164.18 to 175.90 MHz, at least 1.41 ns of margin | make fpga-seeds at 9ec99b5, runs/2026-12-22-sdram-queue.md for the change |
-| Trace SDRAM side out of context at 177.78 MHz | met on seeds 1 to 4 | 191.42, 185.94, 185.01 and 183.49 MHz | make sdram-ooc at 9ec99b5 |
+| Whole function at full size: 4 lanes, 8 banks of 2048x72, 8192x36 node store, scheduler, loader, register bus, host bridge, trace capture and SDRAM controller, per-link inflation margin | built, placed and routed | 102 DP16KD, 68 MULT18X18D, 3 EHXPLLL, 55,876 logic cells (66%), 32,838 flops | runs/2026-12-22-release-1.1.md at 4de16b2 |
+| 50,000 collision-free poses/s at 50 MHz, core alone | met in simulation | 101,210 axis-aligned, 59,658 random orientation at zero margins; 101,416 and 59,782 for 20-voxel cubes with 2-voxel margins; 101,398 and 59,776 for 16-voxel cubes with margin 0xFFF | make rate-run at 4de16b2, runs/2026-12-22-release-1.1.md, runs/2026-12-22-rate-margin.md |
+| 50,000 collision-free poses/s at the top-level ports, through the bridge chip model with a USB-burst host | met in simulation | 101,197 axis-aligned, 59,667 random orientation at zero margins; 101,407 and 59,813 (20 voxels, 0x200); 101,395 and 59,805 (16 voxels, 0xFFF); first pose word in to last result word out, 5,000 poses each, every result checked | make rate-top at 4de16b2, runs/2026-12-22-release-1.1.md |
+| No missed collision (conservative rasterization) | met in the model and by the lane against the model | 0 misses in 110,736 random boxes; with margins, 0 misses against the inflated box and against the host's box in 1,600 boxes near the cap over links 0 to 255 and 884 k grazing voxels | make model-test at 4de16b2 |
+| Mean words per box (24-voxel cubes) | measured | 402.2 axis-aligned, 505.1 random orientation, 672 at the worst orientation found; 401.4 and 504.5 for 20-voxel cubes with 2-voxel margins and for 16-voxel cubes with 0xFFF | specification section 10.2 and 10.5, make model-rates at a897e92 |
+| False-hit rate against exact overlap | measured | 0.25% axis-aligned, 1.65% random (extra voxels 0.39% and 3.29% of touched); against the exact inflated box 0.23% to 0.25% and 1.52% at the cap | specification section 10.5, make model-rates at 5ad257c and a897e92 |
+| Every clock met on the device, full design, committed seed and three others | met on seeds 1 to 4 | core 62.33 to 65.46 MHz (50), host_clock 103.44 to 127.06 (100), host_pin_clock 194.02 to 216.97 (100), SDRAM 159.26 to 169.32 (133.33), osc 270.78 to 296.91 (25) | make fpga-seeds at 4de16b2, runs/2026-12-22-release-1.1.md |
+| Hold timing | met on seeds 1 to 4 as nextpnr analyses it | no hold violation reported; margin not printed | make fpga-seeds at 4de16b2; make timing-probes shows a violation caught |
+| Every clock crossing listed, synchronized and bounded in the routed delays | met on seeds 1 to 4 | 178 arcs in 29 groups, all into synchronizers, longest 7.17 ns from the reset button pin and 2.20 ns between clock domains (bounds 7.5 to 20 ns); 175 synchronizer first flops, each driving only its second flop | make fpga-seeds at 4de16b2; make timing-probes shows a plain-flop crossing, two bound violations and a first flop feeding logic caught |
+| SDRAM clock at least 140 MHz on the full device | met on seeds 1 to 4 | 159.26 to 169.32 MHz, at least 1.22 ns of margin | make fpga-seeds at 4de16b2, runs/2026-12-22-sdram-queue.md for the change |
+| Trace SDRAM side out of context at 177.78 MHz | met on seeds 1 to 4 | 191.42, 185.94, 185.01 and 183.49 MHz | make sdram-ooc at 4de16b2 |
 | Gather read path out of context at 75 MHz | not met | 70.96 MHz best of ten runs, 69.15 MHz for the committed RTL (14.46 ns against the 20 ns core period) | runs/2026-12-21-gather-slice-ooc.md at 4770cb7, runs/2026-12-22-rate-top.md at 0b67c84 (same netlist) |
-| Lane out of context at 75 MHz | met | 89.25 and 92.00 MHz | runs/2026-12-21-lane-ooc.md at 45c62af |
-| Host bridge out of context at 133 MHz | met | host_clk 164.37 and 166.61 MHz, host_pin_clk 594.88 and 635.73 MHz | make fpga-bridge-ooc at cf682ec, runs/2026-12-22-bridge-ooc-host-pll.md |
-| Host FIFO interface timing budget | met in nextpnr's model, with assumed chip, board and PLL figures | inputs 0.88 ns setup and 1.24 ns hold, outputs 4.32 and 2.06, turnaround 16.58 and 15.45, RXF_N and TXE_N loop 2.55 ns at the least | make host-budget on seeds 1 to 4 at 9ec99b5, specification section 7.9, runs/2026-12-22-host-budget.md |
+| Lane out of context at 75 MHz | met on seeds 1 to 3 | 89.42, 93.34 and 85.07 MHz with the margin | make lane-ooc at 4de16b2, runs/2026-12-22-release-1.1.md |
+| Host bridge out of context at 133 MHz | met | host_clk 164.37 and 166.61 MHz, host_pin_clk 594.88 and 635.73 MHz | make fpga-bridge-ooc at 4de16b2, runs/2026-12-22-bridge-ooc-host-pll.md |
+| Host FIFO interface timing budget | met in nextpnr's model, with assumed chip, board and PLL figures | inputs 0.88 ns setup and 1.24 ns hold, outputs 4.32 and 2.06, turnaround 16.58 and 15.45, RXF_N and TXE_N loop 3.15 ns at the least | make host-budget on seeds 1 to 4 at 4de16b2, specification section 7.9, runs/2026-12-22-host-budget.md |
 | SDRAM interface timing budget | derived, with assumed figures | 0.35 ns of read setup margin | specification section 8.9 |
 | Pins: host FIFO left (banks 6, 7), SDRAM right (2, 3), LVCMOS33, I/O register on every interface signal | met | 116 pins, 112 I/O-cell flops | make fpga-pack (pin check) in make test |
 | Hand-off: pin and bank plan, clock and reset plan, floorplan | written | 116 pins in 6 banks, 3 PLLs, 7 global nets, 8 regions; generated tables match the constraints | doc/handoff.rst, make handoff-tables in make test |
-| Interface outcome wherever requests meet on one resource | written | TRACE_CONTROL cases checked on the capture unit, 6 of 6; other outcomes read from the RTL (known issue 25) | doc/interface.rst section 5, make interface-cases in make test |
-| Protocol models (link, gather pipeline, trace capture and readback) | pass | 628,912, 111,228 and 23,574,686 states, planted faults caught | make model at 9ec99b5, runs/2026-12-21-protocol-models.md |
-| ASIC and FPGA wrapper sets cycle for cycle | met in simulation | core ports identical for 17,125 cycles with the model's scoreboard and an SDRAM-side stand-in; gather 30,000 cycles | make tb-lockstep, make gather-test, both in make test at 9ec99b5 |
-| SECDED decoders equal to a plain reference | proved | both codes, a planted difference caught; gather slice netlist unchanged by the foldable index | make secded-equiv in make test at 9ec99b5, runs/2026-12-22-rate-top.md |
-| Top-level testbench against the model (short frames, stalls, errors, resets, drifting clocks) | pass | 46 cases on seeds 1 to 10, 460 runs; every record of a capture compared with the gather banks and lanes; any RTL assertion fails a case; a probe fails any case in which a port takes a transfer while the logic behind it is in reset | make tb in make test at 9ec99b5 |
-| Each reset alone, in mid-traffic, with an access in the first cycle after it | met in simulation, with the limits of known issue 23 | 6 rows in specification section 9.4, each cell a named case at the top, core or bridge level | make tb, make core-test and make fpga-tb at 9ec99b5, runs/2026-12-22-reset-checks.md |
-| Link loss in mid-packet and MAP_BRICK across a core reset, as found in review | pass | s3_old_words_after_reset and m3_brick_after_core_reset on seeds 1 to 20 | make tb at 9ec99b5, seeds 11 to 20 by hand at 1c9da21 |
-| Trace capture and readback against specification section 8 | pass | 12 top-level trace cases, every record rebuilt from the gather banks and lanes; 37 core-level tests on seeds 1 to 5 with both wrapper sets, among them the saturation of TRACE_DROPPED and the eight counterexamples of the trace model | make tb and make core-test at 9ec99b5, runs/2026-12-22-trace-checks.md |
-| Trace bandwidth, one 32-bit record every core cycle (200 MB/s) | met in simulation | 16,799,390 records in as many core cycles through the whole buffer with 46,665 refreshes, TRACE_DROPPED 0, capture FIFO at most 6 of 512 places | make tb-long at 9ec99b5, runs/2026-12-22-release-1.0.md |
-| Four-state run after reset (Icarus) | pass | no unknown control output, trace outputs included | make tb-fourstate in make test at 9ec99b5 |
-| Line coverage of 90% | met | 96.68% (2,269 of 2,347 lines) | make tb-coverage at 9ec99b5 |
-| Smoke test on the synthesized netlist | pass | smoke case, 37 responses checked; trace case: SDRAM initialized, 1,383 records read back equal to the SDRAM model, each bank's grants equal to the model's words; planted faults caught (result LUT, capture-entry LUT) | make tb-netlist at 9ec99b5, make tb-netlist-planted-trace at 128ac33, runs/2026-12-22-netlist-trace.md |
-| Planted faults caught by CI | met | 13 of 14 rows caught, 1 shown equivalent, in 11 files (lanes, control, SECDED decode, host stream, SDRAM controller, trace capture, pin constraints, floorplan) | make mutants in make test at 9ec99b5, runs/2026-12-22-mutants.md |
-| Bitstream packs | met | 1.43 MB, seed 1 | make fpga-bit at 9ec99b5 |
-| Per-link safety inflation margin, set by register and capped at 24 voxels a side, and the design closed again | not built | none | none (known issue 29) |
+| Interface outcome wherever requests meet on one resource | written, with a case for each outcome that the ports reach | TRACE_CONTROL cases on the capture unit, 6 of 6; nine top-level contention cases; two outcomes unreachable at the ports (known issue 25) | doc/interface.rst section 5, make interface-cases and make tb in make test at 4de16b2 |
+| Protocol models (link with the margin write, gather pipeline, trace capture and readback) | pass | 939,981, 111,228 and 23,574,686 states, five planted faults caught; passed alone after a time-out in the combined release run | make model at 4de16b2, runs/2026-12-22-release-1.1.md, runs/2026-12-22-margin-protocol-model.md |
+| ASIC and FPGA wrapper sets cycle for cycle | met in simulation | core ports identical for 17,767 cycles with nonzero margins on most links, links of 8 and above, zero margins and the reset value; gather 30,000 cycles | make tb-lockstep, make gather-test, both in make test at 4de16b2 |
+| SECDED decoders equal to a plain reference | proved | both codes, a planted difference caught; gather slice netlist unchanged by the foldable index | make secded-equiv in make test at 4de16b2, runs/2026-12-22-rate-top.md |
+| Top-level testbench against the model (short frames, stalls, errors, resets, drifting clocks) | pass | 66 cases, 653 runs on seeds 1 to 10; every first-release case with every margin written to zero first; every record of a capture compared with the gather banks and lanes; any RTL assertion fails a case; a probe fails any case in which a port takes a transfer while the logic behind it is in reset | make tb in make test at 4de16b2 |
+| Each reset alone, in mid-traffic, with an access in the first cycle after it | met in simulation, with the limits of known issue 23 | 6 rows in specification section 9.4, each cell a named case at the top, core or bridge level; margins 0xC00 after each reset and a margin write in a core reset without effect | make tb, make core-test and make fpga-tb at 4de16b2, runs/2026-12-22-reset-checks.md |
+| Link loss in mid-packet and MAP_BRICK across a core reset, as found in review | pass | s3_old_words_after_reset and m3_brick_after_core_reset on seeds 1 to 10 at 4de16b2, 1 to 20 at 1c9da21 | make tb at 4de16b2, seeds 11 to 20 by hand at 1c9da21 |
+| Trace capture and readback against specification section 8 | pass | 12 top-level trace cases and trace_load_short, every record rebuilt from the gather banks and lanes; 37 core-level tests on seeds 1 to 5 with both wrapper sets, among them the saturation of TRACE_DROPPED and the eight counterexamples of the trace model | make tb and make core-test at 4de16b2, runs/2026-12-22-trace-checks.md |
+| Trace bandwidth, one 32-bit record every core cycle (200 MB/s) | met in simulation | 16,799,390 records in as many core cycles through the whole buffer with 46,666 refreshes, TRACE_DROPPED 0, capture FIFO at most 4 of 512 places; under full pose load 2,000 poses at 101,074 poses/s, 895,774 records compared, TRACE_DROPPED 0 | make tb-long and make tb-trace-load at 4de16b2, runs/2026-12-22-release-1.1.md |
+| Four-state run after reset (Icarus) | pass | no unknown control output, trace outputs included | make tb-fourstate in make test at 4de16b2 |
+| Line coverage of 90% | met | 96.73% (2,308 of 2,386 lines), the margin logic included | make tb-coverage at 4de16b2 |
+| Smoke test on the synthesized netlist | pass | smoke case and trace case on seed 1: SDRAM initialized, records read back equal to the SDRAM model, each bank's grants equal to the model's words; planted faults caught (result LUT, capture-entry LUT) | make tb-netlist at 4de16b2, make tb-netlist-planted-trace at 128ac33, runs/2026-12-22-netlist-trace.md |
+| Planted faults caught by CI | met | 17 of 18 rows caught, 1 shown equivalent, in 12 files; four rows in the margin logic (cap compare, link select, binding, and the N3 cap fault written by hand) | make mutants in make test at 4de16b2, runs/2026-12-22-mutants.md for the earlier rows |
+| Bitstream packs | met | 1.44 MB, seed 1 | make fpga-bit at 4de16b2 |
+| Per-link safety inflation margin, set by register and capped at 24 voxels a side, and the design closed again | met | LINK_MARGIN0-7 at 0x018-0x01F, reset 0xC00, bound at the pose queue, h = max(q, min(q + m, 3,072)); 9 top-level margin cases on seeds 1 to 10; every clock met on four seeds | specification sections 3.1, 6.1, 7.2 and 9.3, runs/2026-12-22-release-1.1.md |
 
 ## Known issues
 
 Each item is a missed target, a failing or missing check, or a weakness,
 with its reason.
 
-1. The core clock meets 50 MHz on the full device with 3.72 to 4.53 ns of
-   margin on the four seeds of 9ec99b5 (61.43 to 64.66 MHz), less than the
-   third kept in the unit runs (runs/2026-12-22-release-1.0.md). The worst
-   paths run from a request word into the result FIFO and from a lane's
-   bank error bit into the span evaluator, 14 to 15 LUT levels with most
-   of the delay in routing. The design routes only with the floorplan and
+1. The core clock meets 50 MHz on the full device with 3.96 to 4.72 ns of
+   margin on the four seeds of 4de16b2 (62.33 to 65.46 MHz), less than the
+   third kept in the unit runs (runs/2026-12-22-release-1.1.md). The worst
+   paths run from the scheduler's dispatch pointer through the pose memory,
+   from a request word into the result FIFO and from a lane's bank error
+   bit into the span evaluator, 14 to 15 LUT levels with most of the delay
+   in routing. The host clock keeps only 0.33 ns on seed 1 (103.44 MHz),
+   in the packet parser's flush index, 7.47 ns of whose 9.67 ns is routing
+   between the parser at the left edge and the request FIFO's enable logic
+   at column 27. The bridge alone reaches 164.37 MHz, so this is placement
+   on the full device; the bridge's logic has no region of its own in the
+   floorplan. The design routes only with the floorplan and
    router1, and router2 stalled near 200 to 500 overused wires on an
    earlier netlist.
 2. The gather read path misses its out-of-context target of 75 MHz after ten
@@ -167,7 +172,7 @@ with its reason.
    it, and no derating is applied to its delays. It prints nothing about
    hold when there is no violation, so `tools/pnr_summary.py` reads the
    absence as zero only in a log that finished normally. None of the four
-   seeds of 9ec99b5 reported a hold violation. Because passing paths
+   seeds of 4de16b2 reported a hold violation. Because passing paths
    are not printed, the hold margin itself is not known.
 5. The reference model still answers TRACE_READ with status UNBUILT and has
    no trace registers, because the buffer's contents depend on the SDRAM
@@ -177,9 +182,10 @@ with its reason.
    comparison of the two wrapper sets. The SDRAM interface budget rests on
    assumed FPGA, board and SDRAM figures, with 0.35 ns of read setup margin
    (specification, section 8.9), and has not been checked on a board.
-6. CI runs each of the 46 top-level CI cases on seeds 1 to 10 (460 runs).
-   Seeds 11 to 20 were run by hand for the trace cases and the new link
-   cases, not for every case at the release. On the netlist the core, reset
+6. CI runs the 66 top-level CI cases on seeds 1 to 10, or fewer where a
+   case sets its own limit (653 runs). Seeds 11 to 20 were run by hand for
+   the trace cases and the link cases of release 1.0, not for every case at
+   a release. On the netlist the core, reset
    and crossbar probes are not bound, so r1_clock_stop fails there and the
    checks that no port accepts a transfer in reset are not made. The netlist
    simulation has no delays, its flops start at their reset values and its
@@ -205,7 +211,7 @@ with its reason.
    values, and the PLL's fine phase step is taken as an eighth of a VCO
    cycle. None of this has been measured on a board. The figures in the
    status table come from `make host-budget HOST_SEEDS="1 2 3 4"` on the
-   release seeds at 9ec99b5 (runs/2026-12-22-release-1.0.md). The first
+   release seeds at 4de16b2 (runs/2026-12-22-release-1.1.md). The first
    budget, from seeds 1 and 2 at c056b3c, is in runs/2026-12-22-host-budget.md.
 10. Each response waits two idle host cycles before its header, because
     core responses are now gathered whole before they leave. This costs
@@ -253,10 +259,11 @@ with its reason.
     not be judged. Until 420793a the CKE pin register read the first flop
     of the SDRAM pins' reset synchronizer, because synthesis merged the two,
     and the crossing results recorded before that commit did not look for
-    it (runs/2026-12-22-sdram-queue.md). On the four seeds of 9ec99b5 it
+    it (runs/2026-12-22-sdram-queue.md). On the four seeds of 4de16b2 it
     found 178 arcs in 29 groups and 175 first flops, all within the rules.
-17. The SDRAM clock reaches 164.18 to 175.90 MHz on the four seeds of
-    9ec99b5, at least 1.41 ns of margin. Requests wait in four places and the
+17. The SDRAM clock reaches 159.26 to 169.32 MHz on the four seeds of
+    4de16b2, at least 1.22 ns of margin (164.18 to 175.90 MHz at 9ec99b5,
+    with the same SDRAM logic). Requests wait in four places and the
     command decision only moves a pointer (runs/2026-12-22-sdram-queue.md).
     The worst SDRAM paths run from the command timers through the decision
     into a counter's clock enable, and through the per-place row compare,
@@ -322,32 +329,69 @@ with its reason.
     (reset_start_lock), because no traffic can run before the link is up.
 24. The top-level rate cases run on seed 1 with the FPGA wrappers only,
     against an assumed USB host (128-cycle bursts, 3 to 15 us gaps, a 125 us
-    pause every millisecond). The trace unit makes no capture during them,
-    so SDRAM traffic under full pose load is not covered.
-25. Several outcomes of doc/interface.rst section 5, where requests meet on
-    one resource, were read from the RTL and have no case: a pose after
-    MAP_COMMIT, LOAD_BEGIN during an open load, repeated bricks and nodes, a
-    cut MAP_BRICK's completed slices, INJECT's clear against the next
-    access, LAST_FAIL cleared in the cycle of a new failure, a pattern and
-    mask written one at a time, a TRACE_READ right after a stop, and a core
-    reset and a link loss together.
+    pause every millisecond). The trace capture under full pose load
+    (make tb-trace-load) runs the axis-aligned workload on seed 1 only, and
+    reads the capture back after the load at the default host's pace, so
+    the readback itself is not under load. Its refresh check is a lower
+    bound counted from the arm to the end marker.
+25. Two outcomes of doc/interface.rst section 5 cannot be reached at the
+    ports and have no case. A MAP_BRICK cut short is never answered
+    BAD_PACKET at the pins, because the bridge marks the last word by the
+    header's length, so a packet reaches the core cut only by a link loss,
+    which drops it unanswered, or by a core reset, which answers it
+    IN_RESET. Only the slices it completed are tested
+    (contend_cut_brick_link_loss, contend_cut_brick_core_reset). A failing
+    read in the core cycle in which CONTROL clears BANK_LAST_FAIL or
+    NODE_LAST_FAIL is not visible at the ports or to the top-level probes,
+    and the core bench forces its error events ahead of the clear, never in
+    its cycle. Of the cases that exist, contend_read_after_stop saw every
+    read answered ABORTED, so the path of an OK answer with records was
+    taken only in a planted run, contend_pattern_then_mask shows the old
+    mask by timing with idle lanes, and contend_core_reset_link_loss accepts
+    answers that arrive before the loss without checking their content.
 26. The SECDED equivalence proof treats as a free input an undefined
     fall-through branch that read_slang makes of the decoder's half_class
     function, and still passes.
-27. make test takes 17 minutes 7 seconds on an idle machine (274e1bf) and
-    took 19 minutes 7 seconds for the release on a machine that was also
-    routing four seeds, close to the twenty minutes aimed at. The planted
-    faults are its longest part (905 s and 1,000 s).
-28. In the release run, tb-long and rate-top built the shared top-level
-    testbench at the same time and tb-long's build failed; it passed when
-    run alone. `make release-runs` now builds the testbench first (b82a52d),
-    and a second run of it at 4d0838a passed every run in 46 minutes
-    (runs/2026-12-22-release-1.0.md).
-29. The per-link safety inflation margin that the requirements add after
-    the first release is not built. The specification, the model and the
-    RTL have no margin register, and the rasterizer applies only the error
-    bound of specification section 3.3 to each half extent. The link number
-    of a box record (specification section 2.2) is still reported in the
-    trace only. Once the margin is added, the design must be closed again
-    on the full device, because the half extents feed the lanes' slab and
-    AABB arithmetic.
+27. make test took 21 minutes 23 seconds for release 1.1 on a machine that
+    was also making every release run, above the twenty minutes aimed at,
+    and 16 minutes on a less loaded machine at bb49a82, before the four
+    planted faults of the margin were added. The planted faults are its
+    longest part (1,138 s at 4de16b2), of which the three rows judged by
+    the top-level suite on seed 1 take about four minutes each.
+28. In the release run of 1.1, `make model` failed on a time-out: the trace
+    model passed its five-minute limit while four routes and the simulations
+    ran beside it. It passed alone in the same clone in 142 s, and `make
+    release-runs` now runs the protocol models before the others (d27d962).
+    In the release run of 1.0, tb-long and rate-top built the shared
+    testbench at the same time; the testbench has been built first since
+    b82a52d (runs/2026-12-22-release-1.0.md, runs/2026-12-22-release-1.1.md).
+29. The margin's binding to a pose at the queue entry is tested by
+    margin_write_queued through the STATUS queue count (7 to 11 poses queued
+    behind the first write across the seeds), not by a probe on the
+    dispatcher, and no late-binding fault was planted in the RTL. The
+    dispatcher's simulation check compares every bound margin with the
+    registers in force and fires on a planted off-by-one margin.
+30. The rate workloads hold one margin on every link, so a wrong link select
+    would not change their results. The link select is covered by
+    margin_links and planted fault M016. The reset value 0xC00 adds nothing
+    to the release workloads' 24-voxel cubes, whose records round to
+    q = 3,075, above the cap.
+31. The host recovery rule of specification section 7.2 writes the margins
+    back before every resend. The link protocol model found that writing
+    them back only after a link loss lets a margin write behind a pose
+    answered IN_RESET take effect before the resend (design review row M4,
+    case n2_margin_resend_core_reset). In n2_margin_resend and that case
+    the bit-exact model agrees with the RTL when the host skips the
+    write-back, so only the results worked out by hand catch it. The link
+    model has one link, two margin values and no REG_READ, and does not
+    flag a host that writes back more margin than it set.
+32. Cases that go on after a core reset without writing the margins again
+    (m3_brick_after_core_reset, s4_core_reset_reads after its first reset,
+    and the trace cases with a core reset) run at the reset value 0xC00 and
+    are judged by the model only.
+33. The model differs from the RTL in two places that no case reaches
+    through the model: it answers REG_WRITE to the trace registers
+    (0x020 to 0x028) with BAD_ADDRESS where the RTL answers OK, and it keeps
+    a load open after a link loss where the RTL and doc/interface.rst
+    section 5.6 close it. contend_cut_brick_link_loss reads STATUS itself
+    for that reason.
