@@ -92,8 +92,9 @@ were made from a fresh clone of 4de16b2 and are recorded in
 runs/2026-12-22-release-1.1.md. `.ci/run` on another fresh clone of
 4de16b2, with an empty HOME, ended with `4366 passed, 0 failed` in 21
 minutes 23 seconds on a machine that was also running the release's place
-and route. The commits after 4de16b2 change only documents and the order of
-`make release-runs`. The figures below name the run record and the commit
+and route. On a fresh clone of 9344d0b, on an idle machine, it ended with
+`4366 passed, 0 failed` in 18 minutes 48 seconds. The commits after 4de16b2
+change only documents and the order of `make release-runs`. The figures below name the run record and the commit
 that produced them.
 
 | Requirement | State | Figure | Run and commit |
@@ -354,8 +355,7 @@ with its reason.
     function, and still passes.
 27. make test took 21 minutes 23 seconds for release 1.1 on a machine that
     was also making every release run, above the twenty minutes aimed at,
-    and 16 minutes on a less loaded machine at bb49a82, before the four
-    planted faults of the margin were added. The planted faults are its
+    and 18 minutes 48 seconds on an idle machine at 9344d0b. The planted faults are its
     longest part (1,138 s at 4de16b2), of which the three rows judged by
     the top-level suite on seed 1 take about four minutes each.
 28. In the release run of 1.1, `make model` failed on a time-out: the trace
