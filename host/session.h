@@ -85,29 +85,26 @@ class Session {
   static constexpr size_t max_in_flight = 24;
 
  private:
-  enum class Kind : uint8_t { request, pose, check, recovery };
+  enum class Kind : uint8_t { request, pose, verify, probe, recovery };
 
   struct Entry {
-    Request                  request;
-    Kind                     kind      = Kind::request;
-    size_t                   pose      = 0;       // index in the caller's batch
-    uint32_t                 sequence  = 0;
-    std::array<uint16_t, 8>  margins{};           // in force when first sent
-    bool                     answered  = false;
-    bool                     verify    = false;   // readback decides on the next entry
-    std::optional<Response>  response;
+    Request                 request;
+    Kind                    kind     = Kind::request;
+    uint32_t                sequence = 0;
+    size_t                  target   = 0;        // write that a verify read checks
+    std::array<uint16_t, 8> margins{};           // in force when first sent
+    bool                    answered = false;
+    std::optional<Response> response;
   };
 
-  void run(std::vector<Entry>& entries, bool load);
-  void resync();
-  void recover(std::vector<Entry>& entries, std::deque<size_t>& order, bool link_loss, bool load);
-  bool accept(Entry& entry, Response response);
-  void note_sent(Entry& entry);
-
-  std::vector<Entry> register_entries(const std::vector<std::pair<uint32_t, uint32_t>>& writes);
-  Response           single(const Request& request);
-  void               remember_write(uint32_t address, uint32_t value);
-  void               start_recovery();
+  Entry make_entry(Request request, Kind kind = Kind::request);
+  void  add_write(std::vector<Entry>& entries, uint32_t address, uint32_t value);
+  void  run(std::vector<Entry>& entries, bool load = false);
+  bool  accept(std::vector<Entry>& entries, size_t index, Response response);
+  void  recover(std::vector<Entry>& entries, std::deque<size_t>& order, bool link_loss, bool load);
+  void  resync();
+  void  count_recovery(const char* cause);
+  void  require_ok(const std::vector<Entry>& entries);
 
   Transport&                   transport_;
   SessionOptions               options_;
@@ -115,15 +112,16 @@ class Session {
   std::array<uint16_t, 8>      margins_{};
   std::map<uint32_t, uint32_t> registers_;
   std::optional<MapImage>      committed_;
-  uint8_t                      map_number_      = 0;
-  bool                         load_open_       = false;
-  bool                         capture_armed_   = false;
-  bool                         capture_lost_    = false;
-  uint32_t                     trace_control_   = 0;
-  uint32_t                     next_sequence_   = 0;
-  int                          recoveries_      = 0;
-  std::vector<uint32_t>        received_;
-  std::map<uint32_t, uint32_t> results_;
+  uint8_t                      map_number_    = 0;
+  bool                         capture_armed_ = false;
+  bool                         capture_lost_  = false;
+  uint32_t                     trace_control_ = 0;
+  uint32_t                     next_sequence_ = 0;
+  int                          recoveries_    = 0;
+  bool                         replay_owed_   = false;
+
+  // REG_READ of ID repeated until the core side is out of reset
+  static constexpr int reset_probes = 10000;
 };
 
 }  // namespace dunbar::host

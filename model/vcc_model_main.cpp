@@ -478,11 +478,52 @@ int cases(const std::string& directory) {
   return ok ? 0 : 1;
 }
 
+// ----------------------------------------------------------------------------
+// Map file
+// ----------------------------------------------------------------------------
+
+// The scene that the rate workloads draw from the same seed (2024 for the
+// rate runs), as a map file of the host library
+int map_file(const char* seed_text, const std::string& path) {
+  char* end = nullptr;
+  const unsigned long long seed = std::strtoull(seed_text, &end, 0);
+  if (*end || !*seed_text) {
+    std::fprintf(stderr, "map-file: bad seed %s\n", seed_text);
+    return 2;
+  }
+
+  std::mt19937_64 random(seed);
+  const Scene scene = make_scene(random);
+
+  FILE* file = std::fopen(path.c_str(), "w");
+  if (!file) {
+    std::perror(path.c_str());
+    return 1;
+  }
+  std::fprintf(file, "# rate scene of seed %llu: %d bricks, %d nodes\n", seed, scene.map.brick_count, scene.map.node_count);
+  std::fprintf(file, "frame %08X %08X %08X %08X\n", scene.frame.inv_pitch, uint32_t(scene.frame.origin[0]),
+               uint32_t(scene.frame.origin[1]), uint32_t(scene.frame.origin[2]));
+  for (int brick = 0; brick < scene.map.brick_count; ++brick) {
+    std::fprintf(file, "brick %03X", brick);
+    for (uint64_t slice : scene.map.brick_data(brick)) std::fprintf(file, " %016llX", (unsigned long long)slice);
+    std::fprintf(file, "\n");
+  }
+  for (int node = 0; node < scene.map.node_count; ++node)
+    std::fprintf(file, "node %04X %08X\n", node, scene.map.node_data(node));
+
+  if (std::ferror(file) | std::fclose(file)) {
+    std::fprintf(stderr, "%s: write failed\n", path.c_str());
+    return 1;
+  }
+  return 0;
+}
+
 }  // namespace
 
 int main(int argc, char** argv) {
   if (argc >= 2 && !std::strcmp(argv[1], "rates")) return rates();
   if (argc >= 3 && !std::strcmp(argv[1], "cases")) return cases(argv[2]);
-  std::fprintf(stderr, "usage: vcc_model rates | vcc_model cases DIRECTORY\n");
+  if (argc == 4 && !std::strcmp(argv[1], "map-file")) return map_file(argv[2], argv[3]);
+  std::fprintf(stderr, "usage: vcc_model rates | vcc_model cases DIRECTORY | vcc_model map-file SEED FILE\n");
   return 2;
 }

@@ -1,0 +1,700 @@
+// ----------------------------------------------------------------------------
+// host_unit.cpp: unit tests of the host library on the model
+// ----------------------------------------------------------------------------
+#include <algorithm>
+#include <cstdarg>
+#include <cstdio>
+#include <cstring>
+#include <functional>
+#include <string>
+
+#include "fault_transport.h"
+#include "model_transport.h"
+#include "packets.h"
+#include "session.h"
+#include "workload.h"
+
+using namespace dunbar::host;
+
+namespace {
+
+int passed = 0, failed = 0;
+
+void report(const std::string& name, bool ok, const std::string& detail = "") {
+  std::printf("%s %s%s%s\n", ok ? "PASS" : "FAIL", name.c_str(), detail.empty() ? "" : ": ", detail.c_str());
+  (ok ? passed : failed)++;
+}
+
+std::string format(const char* pattern, ...) __attribute__((format(printf, 1, 2)));
+std::string format(const char* pattern, ...) {
+  char buffer[512];
+  va_list args;
+  va_start(args, pattern);
+  std::vsnprintf(buffer, sizeof buffer, pattern, args);
+  va_end(args);
+  return buffer;
+}
+
+// Runs body and reports an escaped Error as a failure of the test
+void guarded(const std::string& name, const std::function<void()>& body) {
+  try {
+    body();
+  } catch (const std::exception& error) {
+    report(name, false, std::string("exception: ") + error.what());
+  }
+}
+
+// Error thrown by body, with its text
+bool throws(const std::function<void()>& body, std::string* text = nullptr) {
+  try {
+    body();
+  } catch (const Error& error) {
+    if (text) *text = error.what();
+    return true;
+  }
+  return false;
+}
+
+// ----------------------------------------------------------------------------
+// Scene and poses
+// ----------------------------------------------------------------------------
+
+MapImage image_of(const vcc::Map& map, const vcc::Frame& frame) {
+  MapImage image;
+  image.inverse_pitch = frame.inv_pitch;
+  for (int k = 0; k < 3; ++k) image.origin[k] = uint32_t(frame.origin[k]);
+  for (int brick = 0; brick < map.brick_count; ++brick)
+    image.bricks.emplace_back(uint32_t(brick), map.brick_data(brick));
+  for (int node = 0; node < map.node_count; ++node) image.nodes.emplace_back(uint32_t(node), map.node_data(node));
+  return image;
+}
+
+bool same_image(const MapImage& a, const MapImage& b) {
+  return a.inverse_pitch == b.inverse_pitch && a.origin == b.origin && a.bricks == b.bricks && a.nodes == b.nodes;
+}
+
+struct Workload {
+  vcc::Scene               scene;
+  MapImage                 image;
+  std::vector<PoseRecords> poses;
+};
+
+// Collision-free turned cubes with every third pose moved onto an occupied
+// voxel, so that the results hold hits and clear boxes
+const Workload& workload() {
+  static Workload work = [] {
+    Workload w;
+    std::mt19937_64 random(vcc::RATE_SEED);
+    w.scene = vcc::make_scene(random);
+    w.image = image_of(w.scene.map, w.scene.frame);
+    const std::vector<vcc::BoxRecord> boxes = vcc::draw_boxes(w.scene, random, true, 120 * 8);
+    for (size_t p = 0; p < 120; ++p) {
+      PoseRecords records{};
+      for (int n = 0; n < pose_boxes; ++n) {
+        vcc::BoxRecord box = boxes[p * 8 + size_t(n)];
+        box.link = uint8_t(n);
+        if (p % 3 == 0 && n == int(p % 8)) {
+          const auto& voxel = w.scene.occupied[p % w.scene.occupied.size()];
+          box = vcc::make_box(w.scene.frame, {voxel[0] + 0.5, voxel[1] + 0.5, voxel[2] + 0.5}, {2, 2, 2},
+                              vcc::identity_rotation()).record();
+          box.link = uint8_t(n);
+        }
+        const auto words = vcc::pack_box(box);
+        std::copy(words.begin(), words.end(), records.begin() + n * box_words);
+      }
+      w.poses.push_back(records);
+    }
+    return w;
+  }();
+  return work;
+}
+
+// Expected result words from a checker of its own, with the given margins
+std::vector<vcc::Response> expected_results(const std::vector<PoseRecords>& poses, uint8_t map_number,
+                                            uint32_t first_sequence, const std::array<uint16_t, 8>& margins) {
+  vcc::Checker checker;
+  const Workload& work = workload();
+  for (int n = 0; n < link_margins; ++n) checker.run(vcc::reg_write_packet(reg_link_margin0 + n, margins[n]));
+  checker.run(vcc::map_load_packets(work.scene.map, map_number, work.scene.frame));
+  std::vector<vcc::Response> expected;
+  for (size_t p = 0; p < poses.size(); ++p) {
+    std::vector<uint32_t> words = pose_request(map_number, first_sequence + uint32_t(p), poses[p]).words;
+    for (vcc::Response& response : checker.run(words)) expected.push_back(std::move(response));
+  }
+  return expected;
+}
+
+// Count of results that differ from the checker's, outside the don't-care bits
+int result_misses(const std::vector<PoseResult>& results, const std::vector<vcc::Response>& expected,
+                  std::string* detail) {
+  if (results.size() != expected.size()) {
+    *detail = format("%zu results for %zu poses", results.size(), expected.size());
+    return int(std::max(results.size(), expected.size()));
+  }
+  int misses = 0;
+  for (size_t p = 0; p < results.size(); ++p) {
+    const std::vector<uint32_t> actual = {expected[p].words[0], results[p].sequence, results[p].word};
+    if (!expected[p].matches(actual)) {
+      if (!misses)
+        *detail = format("pose %zu: sequence %u result %08X, expected %u %08X", p, results[p].sequence,
+                         results[p].word, expected[p].words[1], expected[p].words[2]);
+      misses++;
+    }
+  }
+  return misses;
+}
+
+std::array<uint16_t, 8> model_margins(const ModelTransport& model) {
+  std::array<uint16_t, 8> margins;
+  for (int n = 0; n < link_margins; ++n) margins[n] = uint16_t(model.checker().margin_for_link(uint8_t(n)));
+  return margins;
+}
+
+// ----------------------------------------------------------------------------
+// Stream recorder
+// ----------------------------------------------------------------------------
+
+// Headers of the request packets in the order written, sync words left out
+class RecordingTransport : public Transport {
+ public:
+  explicit RecordingTransport(Transport& inner) : inner_(inner) {}
+  void write(const std::vector<uint32_t>& words) override {
+    for (uint32_t word : words) {
+      if (left_ == 0 && word == sync_word) continue;
+      if (left_ == 0) {
+        headers.push_back(word);
+        payloads.emplace_back();
+        left_ = header_length(word);
+      } else {
+        payloads.back().push_back(word);
+        left_--;
+      }
+    }
+    inner_.write(words);
+  }
+  size_t read(std::vector<uint32_t>& words, size_t max_words, double timeout_us) override {
+    return inner_.read(words, max_words, timeout_us);
+  }
+  LinkState link_state() override { return inner_.link_state(); }
+  void acknowledge_link_loss() override {
+    left_ = 0;
+    inner_.acknowledge_link_loss();
+  }
+  void force_link_loss() override {
+    left_ = 0;
+    inner_.force_link_loss();
+  }
+  bool trace_contents() const override { return inner_.trace_contents(); }
+
+  std::vector<uint32_t>              headers;
+  std::vector<std::vector<uint32_t>> payloads;
+
+ private:
+  Transport& inner_;
+  size_t     left_ = 0;
+};
+
+// Never answers and never loses the link
+class SilentTransport : public Transport {
+ public:
+  void      write(const std::vector<uint32_t>&) override {}
+  size_t    read(std::vector<uint32_t>&, size_t, double) override { return 0; }
+  LinkState link_state() override { return lost_ ? LinkState::lost : LinkState::up; }
+  void      acknowledge_link_loss() override { lost_ = false; }
+  void      force_link_loss() override { lost_ = true; }
+  bool      trace_contents() const override { return false; }
+
+ private:
+  bool lost_ = false;
+};
+
+// ----------------------------------------------------------------------------
+// Packets
+// ----------------------------------------------------------------------------
+
+void test_packet_table() {
+  struct Row {
+    Opcode   opcode;
+    uint16_t min, max;
+    uint32_t answer;   // 0 for 1 + count
+  };
+  const Row rows[] = {
+      {Opcode::pose, 81, 81, 3},       {Opcode::reg_read, 1, 1, 2},     {Opcode::reg_write, 2, 2, 1},
+      {Opcode::load_begin, 4, 4, 1},   {Opcode::map_brick, 17, 17, 1},  {Opcode::map_nodes, 2, 65, 1},
+      {Opcode::map_commit, 2, 2, 1},   {Opcode::trace_read, 2, 2, 0},   {Opcode::sync, 0, 0, 1},
+  };
+  std::string detail;
+  for (const Row& row : rows) {
+    const PacketFormat* entry = find_format(uint8_t(row.opcode));
+    if (!entry) {
+      detail += format("opcode %02X missing ", unsigned(row.opcode));
+      continue;
+    }
+    const bool count_rule = entry->answer == AnswerLength::trace_count;
+    if (entry->min_payload != row.min || entry->max_payload != row.max ||
+        (row.answer ? count_rule || entry->answer_words != row.answer : !count_rule))
+      detail += std::string(entry->name) + " ";
+  }
+  if (packet_table().size() != std::size(rows)) detail += "table size";
+  if (find_format(0x55) || find_format(0xFF)) detail += "unknown opcode found";
+  report("packet table against specification section 7.1", detail.empty(), detail);
+}
+
+// The builders against the model's own packet writers
+void test_builders() {
+  const Workload& work = workload();
+  std::string detail;
+  if (reg_read_request(0x018).words != vcc::reg_read_packet(0x018)) detail += "REG_READ ";
+  if (reg_write_request(0x005, 1234).words != vcc::reg_write_packet(0x005, 1234)) detail += "REG_WRITE ";
+  if (trace_read_request(7, 256).words != vcc::trace_read_packet(7, 256)) detail += "TRACE_READ ";
+  if (sync_sequence() != vcc::sync_packet()) detail += "sync ";
+
+  std::vector<uint32_t> load;
+  for (const Request& request : map_load_requests(9, work.image))
+    load.insert(load.end(), request.words.begin(), request.words.end());
+  if (load != vcc::map_load_packets(work.scene.map, 9, work.scene.frame)) detail += "map load ";
+
+  std::array<vcc::BoxRecord, 8> boxes;
+  for (int n = 0; n < 8; ++n) boxes[n] = vcc::unpack_box(work.poses[1].data() + n * box_words);
+  if (pose_request(9, 77, work.poses[1]).words != vcc::pose_packet(9, 77, boxes)) detail += "POSE ";
+  report("request builders equal the model's packets", detail.empty(), detail);
+
+  // Node runs split at a gap and at 64 payloads
+  MapImage map;
+  for (uint32_t node = 0; node < 70; ++node) map.nodes.emplace_back(node, node);
+  map.nodes.emplace_back(100, 1);
+  const std::vector<Request> requests = map_load_requests(1, map);
+  const bool split = requests.size() == 5 && header_length(requests[1].words[0]) == 65 &&
+                     requests[2].words[1] == 64 && header_length(requests[2].words[0]) == 7 &&
+                     requests[3].words[1] == 100 && requests[4].words[1] == 0 && requests[4].words[2] == 71;
+  report("MAP_NODES runs split at 64 payloads and at an index gap", split);
+
+  std::string text;
+  const bool refused = throws([] { make_request(Opcode::map_nodes, 0, std::vector<uint32_t>(66, 0)); }, &text) &&
+                       throws([] { make_request(Opcode::reg_read, 0, {}); }) &&
+                       throws([] { make_request(Opcode(0x55), 0, {}); });
+  report("builders refuse a payload length that the table does not allow", refused, text);
+}
+
+void test_responses() {
+  const Request pose = pose_request(3, 0x1234, workload().poses[0]);
+  const Request read = reg_read_request(0x004);
+  const Request write = reg_write_request(0x004, 5);
+  const Request trace = trace_read_request(0, 4);
+  const uint32_t pose_ok = make_header(Opcode::pose, 0, 2);
+
+  struct Case {
+    const char*           name;
+    const Request*        request;
+    std::vector<uint32_t> words;
+    bool                  good;
+  };
+  const std::vector<Case> cases = {
+      {"POSE OK", &pose, {pose_ok, 0x1234, 0x00030101}, true},
+      {"POSE IN_RESET", &pose, {make_header(Opcode::pose, 1, 0)}, true},
+      {"POSE other sequence", &pose, {pose_ok, 0x1235, 0x00030000}, false},
+      {"POSE other map", &pose, {pose_ok, 0x1234, 0x00040000}, false},
+      {"POSE error without hit", &pose, {pose_ok, 0x1234, 0x00030100}, false},
+      {"POSE BAD_COUNT", &pose, {make_header(Opcode::pose, 3, 0)}, false},
+      {"POSE short", &pose, {make_header(Opcode::pose, 0, 1), 0x1234}, false},
+      {"REG_READ OK", &read, {make_header(Opcode::reg_read, 0, 1), 50000}, true},
+      {"REG_READ BAD_ADDRESS", &read, {make_header(Opcode::reg_read, 7, 1), 0}, true},
+      {"REG_READ BAD_ADDRESS data", &read, {make_header(Opcode::reg_read, 7, 1), 5}, false},
+      {"REG_READ as REG_WRITE", &read, {make_header(Opcode::reg_write, 0, 1), 0}, false},
+      {"REG_WRITE OK", &write, {make_header(Opcode::reg_write, 0, 0)}, true},
+      {"REG_WRITE with data", &write, {make_header(Opcode::reg_write, 0, 1), 0}, false},
+      {"REG_WRITE status 9", &write, {make_header(Opcode::reg_write, 9, 0)}, false},
+      {"TRACE_READ OK", &trace, {make_header(Opcode::trace_read, 0, 4), 1, 2, 3, 4}, true},
+      {"TRACE_READ IN_RESET", &trace, {make_header(Opcode::trace_read, 1, 4), 0xDEADDEAD, 0xDEADDEAD,
+                                       0xDEADDEAD, 0xDEADDEAD}, true},
+      {"TRACE_READ IN_RESET one word", &trace, {make_header(Opcode::trace_read, 1, 0)}, false},
+      {"TRACE_READ ABORTED", &trace, {make_header(Opcode::trace_read, 5, 4), 0xDEADDEAD, 0xDEADDEAD,
+                                      0xDEADDEAD, 0xDEADDEAD}, true},
+  };
+  std::string detail;
+  for (const Case& c : cases) {
+    std::string text;
+    const bool threw = throws([&] { parse_response(*c.request, c.words); }, &text);
+    if (threw == c.good) detail += std::string(c.name) + (threw ? " (" + text + ") " : " accepted ");
+  }
+  report("response checks of opcode, status, length, sequence and map", detail.empty(), detail);
+
+  const Request bad_count = make_request(Opcode::trace_read, 0, {0, 300});
+  const bool bridge = answer_length(bad_count, make_header(Opcode::trace_read, 2, 0)) == 1 &&
+                      answer_length(trace, make_header(Opcode::trace_read, 6, 4)) == 5;
+  report("TRACE_READ answer lengths: bad count one word, UNBUILT 1 + count", bridge);
+
+  // Every answer of the model to the builders' requests parses
+  vcc::Checker checker;
+  std::vector<Request> requests = {reg_read_request(0x000), reg_read_request(0x029), reg_write_request(0x018, 3),
+                                   map_commit_request(0, 0), trace_read_request(0, 3)};
+  for (const Request& request : map_load_requests(1, workload().image)) requests.push_back(request);
+  requests.push_back(pose_request(1, 5, workload().poses[3]));
+  std::string failure;
+  for (const Request& request : requests) {
+    for (const vcc::Response& response : checker.run(request.words)) {
+      std::vector<uint32_t> words = response.words;
+      for (size_t i = 0; i < words.size(); ++i) words[i] &= ~response.dontcare[i];
+      if (throws([&] { parse_response(request, words); }, &failure)) break;
+    }
+    if (!failure.empty()) break;
+  }
+  report("model answers to every request parse", failure.empty(), failure);
+}
+
+// ----------------------------------------------------------------------------
+// Map file
+// ----------------------------------------------------------------------------
+
+void test_map_file(const std::string& scene_file) {
+  const Workload& work = workload();
+  const MapImage again = parse_map_text(format_map_text(work.image));
+  report("map file text round trip", same_image(again, work.image),
+         format("%zu bricks, %zu nodes", work.image.bricks.size(), work.image.nodes.size()));
+
+  const std::string path = scene_file + ".copy";
+  write_map_file(path, work.image);
+  report("map file written and read back", same_image(read_map_file(path), work.image));
+
+  if (scene_file.empty()) {
+    report("vcc_model map-file 2024 gives the rate scene", false, "no --scene file given");
+  } else {
+    std::string text;
+    MapImage scene;
+    const bool read = !throws([&] { scene = read_map_file(scene_file); }, &text);
+    report("vcc_model map-file 2024 gives the rate scene", read && same_image(scene, work.image),
+           read ? format("%zu bricks, %zu nodes", scene.bricks.size(), scene.nodes.size()) : text);
+  }
+
+  struct Bad {
+    const char* name;
+    const char* text;
+    const char* message;
+  };
+  const Bad bad[] = {
+      {"no frame", "brick 1 0 0 0 0 0 0 0 0\n", "no frame"},
+      {"second frame", "frame 1 2 3 4\nframe 1 2 3 4\n", ":2: second frame"},
+      {"bad hex", "frame 1 2 3 4\nnode 5 12G\n", ":2: bad field"},
+      {"brick index", "frame 1 2 3 4\nbrick 800 0 0 0 0 0 0 0 0\n", ":2: bad field"},
+      {"node payload", "frame 1 2 3 4\nnode 1 20000000\n", ":2: bad field"},
+      {"slice width", "# c\nframe 1 2 3 4\nbrick 1 0 0 0 0 0 0 0 10000000000000000\n", ":3: bad field"},
+      {"brick fields", "frame 1 2 3 4\nbrick 1 0 0 0\n", ":2: brick takes"},
+      {"repeated node", "frame 1 2 3 4\nnode 1 1\nnode 1 2\n", ":3: node given twice"},
+      {"keyword", "frame 1 2 3 4\nvoxel 1 2 3\n", ":2: unknown line"},
+  };
+  std::string detail;
+  for (const Bad& b : bad) {
+    std::string text;
+    if (!throws([&] { parse_map_text(b.text, "case"); }, &text) || text.find(b.message) == std::string::npos)
+      detail += std::string(b.name) + " (" + text + ") ";
+  }
+  const MapImage comment = parse_map_text("# map\nframe 0x400 0 0 0  # frame\n\nnode 0 0x1FFFFFFF\n");
+  if (comment.inverse_pitch != 0x400 || comment.nodes.size() != 1) detail += "comments ";
+  report("map file errors name the line", detail.empty(), detail);
+
+  std::string text;
+  report("missing map file is an error", throws([] { read_map_file("/nonexistent/map"); }, &text), text);
+}
+
+// ----------------------------------------------------------------------------
+// Session on the model
+// ----------------------------------------------------------------------------
+
+SessionOptions test_options() {
+  SessionOptions options;
+  options.margins[0] = 0x000;
+  options.margins[3] = 0x180;
+  return options;
+}
+
+std::array<uint16_t, 8> test_margins() {
+  std::array<uint16_t, 8> margins;
+  margins.fill(margin_reset);
+  margins[0] = 0x000;
+  margins[3] = 0x180;
+  return margins;
+}
+
+// Margins left at zero by an earlier host stay through the forced link loss,
+// so the new session must write every one of them itself.
+void test_session_start() {
+  ModelTransport model;
+  for (int n = 0; n < link_margins; ++n) model.checker().run(vcc::reg_write_packet(reg_link_margin0 + n, 0));
+  RecordingTransport recorder(model);
+  Session session(recorder, test_options());
+
+  report("session start writes 0xC00 where no margin is given", model_margins(model) == test_margins(),
+         format("link 6 %03X", model_margins(model)[6]));
+
+  bool order = recorder.headers.size() == 17 && recorder.headers[0] == make_header(Opcode::sync, 0, 0);
+  for (int n = 0; order && n < link_margins; ++n) {
+    order = recorder.headers[1 + n] == make_header(Opcode::reg_write, 0, 2) &&
+            recorder.payloads[1 + n][0] == reg_link_margin0 + uint32_t(n) &&
+            recorder.headers[9 + n] == make_header(Opcode::reg_read, 0, 1) &&
+            recorder.payloads[9 + n][0] == reg_link_margin0 + uint32_t(n);
+  }
+  report("session start: sync, eight margin writes, eight readbacks", order,
+         format("%zu packets", recorder.headers.size()));
+
+
+  session.check_poses({workload().poses[0]});
+  report("first pose follows the margin readbacks",
+         recorder.headers.size() == 18 && header_opcode(recorder.headers[17]) == uint8_t(Opcode::pose));
+}
+
+// Margin 6 is written as zero whatever the host asks
+class StuckMargin : public ModelTransport {
+ public:
+  void write(const std::vector<uint32_t>& words) override {
+    std::vector<uint32_t> changed = words;
+    for (size_t i = 0; i + 2 < changed.size(); ++i)
+      if (changed[i] == make_header(Opcode::reg_write, 0, 2) && changed[i + 1] == reg_link_margin0 + 6)
+        changed[i + 2] = 0;
+    ModelTransport::write(changed);
+  }
+};
+
+void test_margin_readback() {
+  StuckMargin stuck;
+  std::string text;
+  report("a margin that reads back wrong is an error", throws([&] { Session bad(stuck); }, &text), text);
+}
+
+void test_registers() {
+  ModelTransport model;
+  Session session(model);
+  session.write_register(reg_drain_timeout, 20000);
+  session.set_margin(5, 0x1234);
+  const bool ok = session.read_register(reg_drain_timeout) == 20000 && session.margin(5) == 0x234 &&
+                  session.read_register(reg_id) == 0x564F5843 && session.read_register(reg_version) == 0x00010001;
+  report("register and margin access", ok);
+
+  std::string text;
+  const bool refused = throws([&] { session.read_register(0x0FF); }, &text) &&
+                       throws([&] { session.write_register(0x0FF, 1); }) && throws([&] { session.set_margin(8, 0); });
+  report("BAD_ADDRESS and a ninth margin are errors", refused, text);
+}
+
+// A batch on the model against a checker of its own, pipelined but within
+// the bridge's list
+void test_poses() {
+  ModelTransport model;
+  FaultTransport counter(model);
+  Session session(counter, test_options());
+  session.load_map(workload().image);
+
+  const std::vector<PoseResult> results = session.check_poses(workload().poses);
+  std::string detail;
+  const int misses = result_misses(results, expected_results(workload().poses, 1, 0, test_margins()), &detail);
+  int hits = 0;
+  for (const PoseResult& result : results) hits += result_hits(result.word) != 0;
+  report("120 poses in order, each as the model answers", misses == 0 && hits > 0 && hits < 120,
+         misses ? detail : format("%d poses with a hit", hits));
+
+  report("poses pipelined within the bridge's 32-place list",
+         counter.most_held() > 1 && counter.most_held() <= Session::max_in_flight,
+         format("at most %zu answers owed", counter.most_held()));
+
+  // No map: every box a hit and an error, reason map not valid
+  ModelTransport fresh;
+  Session unloaded(fresh);
+  const PoseResult result = unloaded.check_poses({workload().poses[0]})[0];
+  report("pose without a map is answered map not valid", result.word == 0x08000000u + 0xFFFF,
+         format("%08X", result.word));
+}
+
+// ----------------------------------------------------------------------------
+// Recovery
+// ----------------------------------------------------------------------------
+
+struct Faulted {
+  ModelTransport model;
+  FaultTransport fault{model};
+  Session        session{fault, test_options()};
+};
+
+void check_batch(const std::string& name, Faulted& f, const std::vector<PoseResult>& results) {
+  std::string detail;
+  const int misses = result_misses(results, expected_results(workload().poses, 1, 0, test_margins()), &detail);
+  report(name + ": every result as without the fault", misses == 0, detail);
+  report(name + ": margins as the host set them", model_margins(f.model) == test_margins());
+}
+
+void test_link_loss() {
+  for (size_t words : {size_t(0), size_t(30)}) {
+    const std::string name = words ? "link loss inside a pose" : "link loss between poses";
+    guarded(name, [&] {
+      Faulted f;
+      f.session.load_map(workload().image);
+      f.fault.link_loss_after(37, words);
+      const std::vector<PoseResult> results = f.session.check_poses(workload().poses);
+      const SessionStats& stats = f.session.stats();
+      report(name + ": one loss, poses resent, no reload",
+             stats.link_losses == 1 && stats.resent_poses > 0 && stats.map_reloads == 0 && stats.core_resets == 0,
+             format("losses %d, resent %d, reloads %d", stats.link_losses, stats.resent_poses, stats.map_reloads));
+      check_batch(name, f, results);
+    });
+  }
+
+  guarded("link loss in a load", [&] {
+    Faulted f;
+    f.fault.link_loss_after(500);
+    f.session.load_map(workload().image);
+    const std::vector<PoseResult> results = f.session.check_poses(workload().poses);
+    report("link loss in a load: load restarted", f.session.stats().map_reloads == 1 && f.model.checker().map_valid());
+    check_batch("link loss in a load", f, results);
+  });
+
+  guarded("answers stop", [&] {
+    Faulted f;
+    f.session.load_map(workload().image);
+    f.fault.stall_after(50);
+    const std::vector<PoseResult> results = f.session.check_poses(workload().poses);
+    report("answers stop: the timeout forces a link loss",
+           f.session.stats().link_losses == 1 && f.fault.link_losses() == 2,
+           format("session %d, transport %d", f.session.stats().link_losses, f.fault.link_losses()));
+    check_batch("answers stop", f, results);
+  });
+
+  // A margin write whose answer is lost is sent again after the margins in
+  // force before it are written back
+  guarded("link loss after a margin write", [&] {
+    Faulted f;
+    f.fault.link_loss_after(1);
+    f.session.set_margin(2, 0x0C0);
+    const uint16_t margin = uint16_t(f.model.checker().margin_for_link(2));
+    report("link loss after a margin write: write sent again", margin == 0x0C0 && f.session.margin(2) == 0x0C0,
+           format("%03X", margin));
+  });
+
+  // A register write cut by the loss is read back and written again
+  for (size_t words : {size_t(0), size_t(2)}) {
+    const std::string name = words ? "link loss inside a register write" : "link loss after a register write";
+    guarded(name, [&] {
+      Faulted f;
+      f.fault.link_loss_after(words ? 0 : 1, words);
+      f.session.write_register(reg_packet_timeout, 7777);
+      report(name + ": register holds the value", f.model.checker().read_register(reg_packet_timeout) == 7777);
+    });
+  }
+}
+
+void test_core_reset() {
+  for (size_t in_reset : {size_t(2), size_t(40)}) {
+    const std::string name = format("core reset in a batch, %zu packets in reset", in_reset);
+    guarded(name, [&] {
+      Faulted f;
+      f.session.write_register(reg_drain_timeout, 123456);
+      f.session.load_map(workload().image);
+      f.fault.core_reset_after(45, in_reset);
+      const std::vector<PoseResult> results = f.session.check_poses(workload().poses);
+      const SessionStats& stats = f.session.stats();
+      report(name + ": registers replayed, map reloaded, poses resent",
+             stats.core_resets == 1 && stats.register_replays >= 9 && stats.map_reloads == 1 && stats.resent_poses > 0,
+             format("resets %d, replays %d, reloads %d, resent %d", stats.core_resets, stats.register_replays,
+                    stats.map_reloads, stats.resent_poses));
+      report(name + ": DRAIN_TIMEOUT written again", f.model.checker().read_register(reg_drain_timeout) == 123456);
+      check_batch(name, f, results);
+    });
+  }
+
+  guarded("core reset in a load", [&] {
+    Faulted f;
+    f.fault.core_reset_after(300);
+    f.session.load_map(workload().image);
+    const std::vector<PoseResult> results = f.session.check_poses(workload().poses);
+    report("core reset in a load: load restarted", f.session.stats().map_reloads == 1);
+    check_batch("core reset in a load", f, results);
+  });
+
+  // A reset that meets no request shows only in the next pose's reason bit 3
+  guarded("core reset between calls", [&] {
+    Faulted f;
+    f.session.load_map(workload().image);
+    f.model.reset_core();
+    const std::vector<PoseResult> results = f.session.check_poses(workload().poses);
+    report("core reset between calls: seen by map not valid", f.session.stats().core_resets == 1);
+    check_batch("core reset between calls", f, results);
+  });
+
+  guarded("core reset and link loss together", [&] {
+    Faulted f;
+    f.session.load_map(workload().image);
+    f.fault.core_reset_after(20, 3);
+    f.fault.link_loss_after(22);
+    const std::vector<PoseResult> results = f.session.check_poses(workload().poses);
+    check_batch("core reset and link loss together", f, results);
+  });
+}
+
+// ----------------------------------------------------------------------------
+// Trace
+// ----------------------------------------------------------------------------
+
+void test_trace() {
+  const TraceSetup setup = {0x1A0, 0x12345678, 0xFF00FF00, 42, 1000};
+
+  guarded("trace registers", [&] {
+    Faulted f;
+    f.session.trace_arm(setup);
+    const bool ok = f.session.read_register(reg_trace_control) == 0x1A0 &&
+                    f.session.read_register(reg_trace_mask) == 0xFF00FF00 &&
+                    f.session.read_register(reg_trace_post_count) == 1000;
+    report("trace arm writes the setup", ok);
+
+    std::string text;
+    report("readback refused unless TRACE_STATUS shows stopped with a trigger",
+           throws([&] { f.session.trace_read(0, 16); }, &text), text);
+  });
+
+  guarded("core reset with a capture armed", [&] {
+    Faulted f;
+    f.session.load_map(workload().image);
+    f.session.trace_arm(setup);
+    f.fault.core_reset_after(30);
+    const std::vector<PoseResult> results = f.session.check_poses(workload().poses);
+    report("core reset with a capture armed: capture lost", f.session.capture_lost());
+    report("core reset with a capture armed: enables written again, no arm",
+           f.model.checker().read_register(reg_trace_control) == 0x1A0);
+    std::string text;
+    report("core reset with a capture armed: readback refused",
+           throws([&] { f.session.trace_read(0, 4); }, &text) && text.find("lost") != std::string::npos, text);
+    check_batch("core reset with a capture armed", f, results);
+  });
+}
+
+// ----------------------------------------------------------------------------
+// Limits
+// ----------------------------------------------------------------------------
+
+void test_limits() {
+  SilentTransport silent;
+  SessionOptions options;
+  options.max_recoveries = 3;
+  std::string text;
+  report("a link that never answers ends in an error", throws([&] { Session session(silent, options); }, &text), text);
+}
+
+}  // namespace
+
+int main(int argc, char** argv) {
+  std::string scene_file;
+  for (int i = 1; i < argc; ++i)
+    if (!std::strcmp(argv[i], "--scene") && i + 1 < argc) scene_file = argv[++i];
+
+  guarded("packet table", test_packet_table);
+  guarded("builders", test_builders);
+  guarded("responses", test_responses);
+  guarded("map file", [&] { test_map_file(scene_file); });
+  guarded("session start", test_session_start);
+  guarded("margin readback", test_margin_readback);
+  guarded("registers", test_registers);
+  guarded("poses", test_poses);
+  test_link_loss();
+  test_core_reset();
+  test_trace();
+  guarded("limits", test_limits);
+
+  std::printf("%d passed, %d failed\n", passed, failed);
+  return failed ? 1 : 0;
+}
