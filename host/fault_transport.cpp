@@ -107,7 +107,7 @@ void FaultTransport::packet_done() {
     in_reset_left_--;
   } else if (in_reset_left_ > 0) {
     const Status status = format && format->opcode == Opcode::sync ? Status::ok : Status::bad_packet;
-    answer.words = {(packet_[0] & 0xFF000000u) | (uint32_t(status) << 16)};
+    answer.words.assign(1, (packet_[0] & 0xFF000000u) | (uint32_t(status) << 16));
   } else {
     model_.read(answer.words, SIZE_MAX, 0);
   }

@@ -18,7 +18,6 @@ constexpr uint32_t trace_state_mask  = 0x3;
 constexpr int      trace_stopped     = 3;
 constexpr uint32_t trace_valid_bit   = 1u << 31;
 constexpr uint32_t trace_address     = 0xFFFFFF;
-constexpr uint32_t trace_buffer_mask = 0xFFFFFF;
 constexpr uint32_t inject_armed      = 1u << 31;
 constexpr size_t   receive_chunk     = 4096;
 
@@ -183,7 +182,6 @@ void Session::trace_arm(const TraceSetup& setup) {
   add_write(entries, reg_trace_control, setup.control | trace_arm_bit);
   run(entries);
   require_ok(entries);
-  capture_armed_ = true;
 }
 
 // The trigger bit acts only with the register source enabled, so the
@@ -238,17 +236,24 @@ std::vector<uint32_t> Session::trace_read(uint32_t first, uint32_t count) {
   recoveries_ = 0;
   std::vector<Entry> entries;
   for (uint32_t done = 0; done < count; done += trace_read_limit)
-    entries.push_back(make_entry(trace_read_request((first + done) & trace_buffer_mask,
+    entries.push_back(make_entry(trace_read_request((first + done) & trace_address,
                                                     std::min(trace_read_limit, count - done))));
+  const int resets = stats_.core_resets;
   run(entries);
+  require_ok(entries);
+
+  // A core reset during the readback leaves the trace unit idle, so records
+  // read after it are not trusted.
+  if (stats_.core_resets != resets) {
+    capture_lost_ = true;
+    throw Error("trace readback stopped: the core was reset during it");
+  }
 
   // The first filler word after an OK header ends the records read
   std::vector<uint32_t> records;
   for (const Entry& entry : entries) {
     if (entry.kind != Kind::request) continue;
     const Response& response = *entry.response;
-    if (response.status != Status::ok) throw Error(std::string("TRACE_READ answered ") + status_name(response.status));
-    if (capture_lost_) throw Error("trace readback refused: the capture was lost in a reset");
     for (size_t i = 1; i < response.words.size(); ++i) {
       if (response.words[i] == filler_word) return records;
       records.push_back(response.words[i]);
@@ -405,6 +410,10 @@ void Session::run(std::vector<Entry>& entries, bool load) {
     }
   }
   replay_owed_ = false;
+
+  for (const Entry& entry : entries)
+    if (!entry.answered && (entry.kind == Kind::request || entry.kind == Kind::pose))
+      throw Error(std::string(opcode_name(uint8_t(entry.request.opcode()))) + " left without an answer");
 }
 
 // Returns false when the answer shows a core reset: IN_RESET, a pose against
@@ -426,8 +435,10 @@ bool Session::accept(std::vector<Entry>& entries, size_t index, Response respons
       const uint32_t address = write.request.words[1];
       const uint32_t value = write.request.words[2];
       if (response.status == Status::ok && one_shot_bits(address) == 0 &&
-          ((response.payload(0) ^ value) & readback_bits(address)) == 0)
+          ((response.payload(0) ^ value) & readback_bits(address)) == 0) {
         write.answered = true;
+        write.response = Response{Opcode::reg_write, Status::ok, {make_header(Opcode::reg_write, 0, 0)}};
+      }
       break;
     }
     case Kind::probe:

@@ -536,6 +536,33 @@ void test_link_loss() {
     });
   }
 
+  // Stream after the loss: sync, the eight margins, then the resent poses.
+  // The model answers a whole window at once, and the loss in the second
+  // window takes its answers, so the resend starts at the second window.
+  guarded("link loss stream", [&] {
+    ModelTransport model;
+    FaultTransport fault(model);
+    RecordingTransport recorder(fault);
+    Session session(recorder, test_options());
+    session.load_map(workload().image);
+    const size_t start = recorder.headers.size();
+    fault.link_loss_after(40, 40);
+    session.check_poses(workload().poses);
+
+    size_t sync = start;
+    while (sync < recorder.headers.size() && recorder.headers[sync] != make_header(Opcode::sync, 0, 0)) ++sync;
+    bool order = sync + 9 < recorder.headers.size();
+    for (int n = 0; order && n < link_margins; ++n)
+      order = recorder.headers[sync + 1 + n] == make_header(Opcode::reg_write, 0, 2) &&
+              recorder.payloads[sync + 1 + n][0] == reg_link_margin0 + uint32_t(n) &&
+              recorder.payloads[sync + 1 + n][1] == test_margins()[n];
+    const uint32_t first = order ? recorder.payloads[sync + 9][0] : 0;
+    order = order && header_opcode(recorder.headers[sync + 9]) == uint8_t(Opcode::pose) &&
+            first == Session::max_in_flight;
+    report("link loss: margins written back, then the resend from the first unanswered pose", order,
+           format("sync at packet %zu, first resent sequence %u", sync - start, first));
+  });
+
   guarded("link loss in a load", [&] {
     Faulted f;
     f.fault.link_loss_after(500);
