@@ -83,7 +83,7 @@ using PoseRecords = std::array<uint32_t, pose_boxes * box_words>;
 // How the length of an answer follows from its request and status
 enum class AnswerLength : uint8_t {
   one,              // header only
-  fixed,            // answer_words of the format when OK, else one word
+  fixed,            // answer_words when OK or a REG_READ BAD_ADDRESS, else one word
   trace_count,      // 1 + record count whatever the status
 };
 
@@ -125,7 +125,7 @@ struct Request {
   size_t   answer_words(Status status) const;
 };
 
-// Throw Error on a payload that the table does not allow
+// Throws Error on a payload that the table does not allow
 Request make_request(Opcode opcode, uint8_t tag, const std::vector<uint32_t>& payload);
 
 Request pose_request(uint8_t map_number, uint32_t sequence, const PoseRecords& records);

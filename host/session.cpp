@@ -364,6 +364,7 @@ void Session::run(std::vector<Entry>& entries, bool load) {
       if (entries[index].answered) continue;
       const std::vector<uint32_t>& request = entries[index].request.words;
       words.insert(words.end(), request.begin(), request.end());
+      entries[index].sent = true;
       flight.push_back(index);
     }
     if (!words.empty()) transport_.write(words);
@@ -515,7 +516,7 @@ void Session::recover(std::vector<Entry>& entries, std::deque<size_t>& order, bo
   // a link loss lost, because the write may have been carried out
   for (size_t index : resend) {
     const Entry& entry = entries[index];
-    if (entry.kind == Kind::pose) stats_.resent_poses++;
+    if (entry.kind == Kind::pose && entry.sent) stats_.resent_poses++;
     if (link_loss && !load && entry.request.opcode() == Opcode::reg_write && !is_margin(entry.request.words[1])) {
       Entry verify = make_entry(reg_read_request(entry.request.words[1]), Kind::verify);
       verify.target = index;

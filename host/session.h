@@ -93,6 +93,7 @@ class Session {
     uint32_t                sequence = 0;
     size_t                  target   = 0;        // write that a verify read checks
     std::array<uint16_t, 8> margins{};           // in force when first sent
+    bool                    sent     = false;
     bool                    answered = false;
     std::optional<Response> response;
   };
