@@ -63,7 +63,6 @@ void FaultTransport::reset_core() {
   }
   in_reset_left_ = reset_length_;
   reset_armed_ = false;
-  core_resets_++;
 }
 
 void FaultTransport::write(const std::vector<uint32_t>& words) {

@@ -35,9 +35,7 @@ class FaultTransport : public Transport {
   // Answers stop after packets more packets, until the next link loss
   void stall_after(size_t packets);
 
-  size_t packets() const { return packets_; }
   int    link_losses() const { return link_losses_; }
-  int    core_resets() const { return core_resets_; }
   size_t most_held() const { return most_held_; }   // answers waiting to be read, at most
 
  private:
@@ -68,7 +66,6 @@ class FaultTransport : public Transport {
   bool                  stall_armed_    = false;
   bool                  stalled_        = false;
   int                   link_losses_    = 0;
-  int                   core_resets_    = 0;
   size_t                most_held_      = 0;
 };
 

@@ -26,7 +26,6 @@ class ModelTransport : public Transport {
 
   vcc::Checker&       checker() { return checker_; }
   const vcc::Checker& checker() const { return checker_; }
-  size_t              pending_words() const { return output_.size(); }
 
  private:
   vcc::Checker         checker_;
