@@ -26,6 +26,11 @@ TB_TOP_CPP    := $(addprefix $(CURDIR)/tb/top/,tb_main.cpp harness.cpp host_driv
 TB_DEPS       := $(wildcard tb/top/*.h tb/top/*.cpp tb/top/*.sv tb/models/*) tb/rate/rate_plans.h $(MODEL_SOURCES) \
                  $(wildcard model/*.h) $(RTL_PKG) $(RTL_CORE) $(RTL_WRAP_FPGA) $(RTL_FPGA)
 
+# Server mode for the host library's RTL transport
+TB_TOP_CPP    += $(CURDIR)/tb/top/sim_server.cpp
+TB_CFLAGS     += -I$(CURDIR)/host
+TB_DEPS       += host/sim_protocol.h
+
 # Packages ahead of the units that import them
 TB_CORE       := $(filter %_pkg.sv,$(RTL_CORE)) $(filter-out %_pkg.sv,$(RTL_CORE))
 

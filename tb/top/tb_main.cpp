@@ -9,19 +9,20 @@
 #include <string>
 
 #include "scenario.h"
+#include "sim_server.h"
 #include "verilated.h"
 
 namespace {
 
 int usage() {
-  std::fprintf(stderr, "usage: Vtb_top --list SUITE | --case NAME [--seed N] [--wave FILE]\n");
+  std::fprintf(stderr, "usage: Vtb_top --list SUITE | --case NAME | --serve SOCKET [--seed N] [--wave FILE]\n");
   return 2;
 }
 
 }  // namespace
 
 int main(int argc, char** argv) {
-  std::string list, name, wave;
+  std::string list, name, wave, socket_path;
   uint64_t    seed = 1;
   for (int index = 1; index < argc; ++index) {
     std::string option = argv[index];
@@ -29,6 +30,8 @@ int main(int argc, char** argv) {
       list = argv[++index];
     else if (option == "--case" && index + 1 < argc)
       name = argv[++index];
+    else if (option == "--serve" && index + 1 < argc)
+      socket_path = argv[++index];
     else if (option == "--seed" && index + 1 < argc)
       seed = std::strtoull(argv[++index], nullptr, 0);
     else if (option == "--wave" && index + 1 < argc)
@@ -42,6 +45,15 @@ int main(int argc, char** argv) {
     for (const CaseInfo& info : all_cases())
       if (list == "all" || list == info.suite) std::printf("%s %s %d\n", info.name, info.suite, info.seeds);
     return 0;
+  }
+
+  if (!socket_path.empty()) {
+    try {
+      return serve(socket_path, seed, wave);
+    } catch (const std::exception& error) {
+      std::printf("sim server: %s\n", error.what());
+      return 1;
+    }
   }
 
   const CaseInfo* found = nullptr;
