@@ -79,6 +79,24 @@ tb-trace-load: tb-build
 	@echo "planted record and dropped count both caught"
 	TRACE_LOAD_POSES=$(TRACE_LOAD_POSES) $(TB_RUN) --suite load --timeout 3600
 
+# Server mode driven through the RTL transport, outside CI. The planted
+# record fault must fail before the run counts.
+TB_SERVE       := $(TB_BUILD)/serve
+TB_SERVE_CHECK := $(TB_SERVE)/serve_check
+
+.PHONY: tb-serve
+
+$(TB_SERVE_CHECK): tb/top/serve_check.cpp tb/top/trace_registers.h host/sim_transport.cpp host/sim_transport.h \
+                   host/sim_protocol.h host/transport.h host/error.h $(MODEL_LIB)
+	@mkdir -p $(dir $@)
+	g++ -std=c++17 -O2 -Wall -Wextra -Ihost -Itb/top -Imodel -o $@ tb/top/serve_check.cpp host/sim_transport.cpp $(MODEL_LIB)
+
+tb-serve: tb-build $(TB_SERVE_CHECK)
+	! $(TB_SERVE_CHECK) --binary $(TB_TOP_BIN) --socket $(TB_SERVE)/planted.sock --plant-record > $(TB_SERVE)/planted.log
+	grep -q '^FAIL records equal to the trace probe' $(TB_SERVE)/planted.log
+	@echo "planted record caught"
+	$(TB_SERVE_CHECK) --binary $(TB_TOP_BIN) --socket $(TB_SERVE)/check.sock --seed $(TB_SEED)
+
 # ----------------------------------------------------------------------------
 # SDRAM chip model
 # ----------------------------------------------------------------------------

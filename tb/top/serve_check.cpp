@@ -1,0 +1,366 @@
+// ----------------------------------------------------------------------------
+// serve_check.cpp: server mode driven through the RTL transport
+// ----------------------------------------------------------------------------
+#include <cstdio>
+#include <cstdlib>
+#include <cstring>
+#include <random>
+#include <string>
+#include <vector>
+
+#include "error.h"
+#include "sim_transport.h"
+#include "trace_registers.h"
+#include "vcc_model.h"
+#include "workload.h"
+
+namespace {
+
+using dunbar::host::Error;
+using dunbar::host::LinkState;
+using dunbar::host::SimServer;
+using dunbar::host::SimTransport;
+using vcc::header;
+using namespace trace_registers;
+
+constexpr uint8_t kMap        = 1;
+constexpr int     kBrickFirst = 20;
+constexpr int     kBrickLast  = 23;
+
+int passed = 0;
+int failed = 0;
+
+bool check(bool condition, const std::string& name, const std::string& detail = "") {
+  std::printf("%s %s%s%s\n", condition ? "PASS" : "FAIL", name.c_str(), detail.empty() ? "" : ", ",
+              detail.c_str());
+  ++(condition ? passed : failed);
+  return condition;
+}
+
+std::string hex(uint32_t value) {
+  char text[16];
+  std::snprintf(text, sizeof text, "0x%08X", value);
+  return text;
+}
+
+// ----------------------------------------------------------------------------
+// Host side
+// ----------------------------------------------------------------------------
+
+// Requests go to the RTL and, unless raw, to the model, whose answers the
+// RTL's must match outside their don't-care bits
+class Host {
+ public:
+  explicit Host(SimTransport& transport) : transport_(transport) {}
+
+  void send(const std::vector<uint32_t>& words, bool raw = false) {
+    transport_.write(words);
+    if (raw) return;
+    for (vcc::Response& response : model.run(words)) expected_.push_back(response);
+  }
+
+  // Next whole answer, or empty after the time passes
+  std::vector<uint32_t> answer(double timeout_us = 500) {
+    double end = transport_.now_us() + timeout_us;
+    while (pending_.empty() || pending_.size() < (pending_[0] & 0xFFFF) + 1u) {
+      double left = end - transport_.now_us();
+      if (left <= 0 || transport_.link_state() == LinkState::lost) return {};
+      transport_.read(pending_, 4096, left);
+    }
+    size_t                length = (pending_[0] & 0xFFFF) + 1;
+    std::vector<uint32_t> packet(pending_.begin(), pending_.begin() + length);
+    pending_.erase(pending_.begin(), pending_.begin() + length);
+    return packet;
+  }
+
+  // Every model answer in order, with raw answers passed to the caller
+  bool compare(const std::string& name) {
+    bool same = true;
+    while (!expected_.empty()) {
+      std::vector<uint32_t> packet = answer();
+      vcc::Response         wanted = expected_.front();
+      expected_.erase(expected_.begin());
+      if (!wanted.matches(packet)) {
+        same = check(false, name, "got " + (packet.empty() ? std::string("nothing") : hex(packet[0])) +
+                                      ", the model gives " + hex(wanted.words[0]));
+        break;
+      }
+    }
+    return same;
+  }
+
+  uint32_t read_raw(uint32_t address) {
+    send(vcc::reg_read_packet(address), true);
+    std::vector<uint32_t> packet = answer();
+    return packet.size() == 2 && packet[0] == header(vcc::OP_REG_READ, vcc::ST_OK, 1) ? packet[1] : ~0u;
+  }
+
+  bool write_raw(uint32_t address, uint32_t value) {
+    send(vcc::reg_write_packet(address, value), true);
+    std::vector<uint32_t> packet = answer();
+    return packet.size() == 1 && packet[0] == header(vcc::OP_REG_WRITE, vcc::ST_OK, 0);
+  }
+
+  // Session start after a loss: acknowledge, sync run and its answer
+  bool resync() {
+    transport_.acknowledge_link_loss();
+    pending_.clear();
+    expected_.clear();
+    model.link_lost();
+    send(vcc::sync_packet());
+    std::vector<uint32_t> packet = answer(200);
+    if (!expected_.empty()) expected_.erase(expected_.begin());
+    return packet == std::vector<uint32_t>{header(vcc::OP_SYNC, vcc::ST_OK, 0)};
+  }
+
+  vcc::Checker model;
+
+ private:
+  SimTransport&              transport_;
+  std::vector<uint32_t>      pending_;
+  std::vector<vcc::Response> expected_;
+};
+
+// ----------------------------------------------------------------------------
+// Steps
+// ----------------------------------------------------------------------------
+
+void check_start_failures(const std::string& binary) {
+  std::string text;
+  try {
+    SimServer missing(binary + ".missing", "/tmp/serve-check-missing.sock");
+  } catch (const Error& error) {
+    text = error.what();
+  }
+  check(text.find("missing") != std::string::npos, "missing binary refused", text);
+
+  text.clear();
+  try {
+    SimServer ended("/bin/false", "/tmp/serve-check-false.sock");
+  } catch (const Error& error) {
+    text = error.what();
+  }
+  check(text.find("ended before opening its socket") != std::string::npos, "server that exits refused", text);
+}
+
+void check_link(SimTransport& transport, Host& host) {
+  check(transport.link_state() == LinkState::up, "link up after start");
+
+  double before = transport.now_us();
+  transport.force_link_loss();
+  check(transport.link_state() == LinkState::lost, "link lost after force_link_loss",
+        "at " + std::to_string(transport.now_us() - before) + " us");
+
+  transport.write(vcc::reg_read_packet(vcc::REG_ID));
+  std::vector<uint32_t> words;
+  check(transport.read(words, 16, 30) == 0, "nothing read while lost");
+  check(host.resync(), "SYNC answered after acknowledge and sync run");
+  check(transport.link_state() == LinkState::up, "link up after acknowledge");
+}
+
+void check_registers(SimTransport& transport, Host& host) {
+  host.send(vcc::reg_read_packet(vcc::REG_ID));
+  host.send(vcc::reg_read_packet(vcc::REG_VERSION));
+  host.send(vcc::reg_write_packet(vcc::REG_PACKET_TIMEOUT, 43210));
+  host.send(vcc::reg_read_packet(vcc::REG_PACKET_TIMEOUT));
+  for (uint32_t link = 0; link < vcc::LINK_MARGINS; ++link)
+    host.send(vcc::reg_read_packet(vcc::REG_LINK_MARGIN0 + link));
+  host.send(vcc::reg_write_packet(vcc::REG_LINK_MARGIN0 + 3, 0x123));
+  host.send(vcc::reg_read_packet(vcc::REG_LINK_MARGIN0 + 3));
+  check(host.compare("register answers as the model's"), "register answers as the model's");
+
+  double                before = transport.now_us();
+  std::vector<uint32_t> words;
+  size_t                count  = transport.read(words, 16, 50);
+  double                waited = transport.now_us() - before;
+  check(count == 0 && waited >= 50 && waited < 50.1, "idle read waits its timeout",
+        std::to_string(count) + " words in " + std::to_string(waited) + " us");
+
+  before = transport.now_us();
+  transport.run_us(5);
+  waited = transport.now_us() - before;
+  check(waited >= 5 && waited < 5.1, "run_us advances simulated time", std::to_string(waited) + " us");
+}
+
+std::vector<std::array<vcc::BoxRecord, vcc::POSE_BOXES>> make_poses(std::mt19937_64& random,
+                                                                     const vcc::Frame& frame, int count) {
+  std::uniform_real_distribution<double> place(8.0 * kBrickFirst, 8.0 * (kBrickLast + 1));
+  std::uniform_real_distribution<double> half(1.0, 6.0);
+  std::vector<std::array<vcc::BoxRecord, vcc::POSE_BOXES>> poses(count);
+  for (auto& pose : poses)
+    for (vcc::BoxRecord& box : pose)
+      box = vcc::make_box(frame, {place(random), place(random), place(random)},
+                          {half(random), half(random), half(random)}, vcc::random_rotation(random))
+                .record();
+  return poses;
+}
+
+void check_map_and_poses(Host& host, std::mt19937_64& random, const vcc::Frame& frame) {
+  vcc::MapBuilder                        builder;
+  std::uniform_real_distribution<double> chance(0.0, 1.0);
+  for (int bx = kBrickFirst; bx <= kBrickLast; ++bx)
+    for (int by = kBrickFirst; by <= kBrickLast; ++by)
+      for (int bz = kBrickFirst; bz <= kBrickLast; ++bz) {
+        builder.allocate_brick(bx, by, bz);
+        for (int voxel = 0; voxel < 512; ++voxel)
+          if (chance(random) < 0.003)
+            builder.set_voxel(8 * bx + (voxel & 7), 8 * by + (voxel >> 3 & 7), 8 * bz + (voxel >> 6));
+      }
+  host.send(vcc::map_load_packets(builder.build(), kMap, frame));
+  check(host.compare("map load answered as the model"), "map load answered as the model");
+
+  uint32_t sequence = 0;
+  for (const auto& pose : make_poses(random, frame, 24)) host.send(vcc::pose_packet(kMap, sequence++, pose));
+  check(host.compare("24 pose results as the model's"), "24 pose results as the model's");
+}
+
+// A register-triggered capture as the trace cases run it, read back around
+// the trigger and compared with the probe's records
+void check_trace(SimTransport& transport, Host& host, std::mt19937_64& random, const vcc::Frame& frame,
+                 bool plant) {
+  transport.run_us(400);
+  bool armed = host.write_raw(kTracePostCount, 300) && host.write_raw(kTraceControl, kEnableRegister | kArm);
+  check(armed, "capture armed");
+
+  uint32_t sequence = 100;
+  for (const auto& pose : make_poses(random, frame, 6)) host.send(vcc::pose_packet(kMap, sequence++, pose));
+  transport.run_us(3);
+  host.send(vcc::reg_write_packet(kTraceControl, kEnableRegister | kFire), true);
+  check(host.compare("poses during the capture"), "poses during the capture");
+  check(host.answer() == std::vector<uint32_t>{header(vcc::OP_REG_WRITE, vcc::ST_OK, 0)}, "trigger fired");
+
+  int state = -1;
+  for (int poll = 0; poll < 100 && state != kStopped; ++poll) {
+    state = static_cast<int>(host.read_raw(kTraceStatus) & 3);
+    transport.run_us(4);
+  }
+  uint32_t trigger = host.read_raw(kTraceTriggerAddr);
+  uint32_t written = host.read_raw(kTraceWriteAddr);
+  if (!check(state == kStopped && (trigger & kValid), "capture stopped with a valid trigger",
+             "state " + std::to_string(state) + ", TRACE_TRIGGER_ADDR " + hex(trigger)))
+    return;
+
+  uint32_t address = trigger & kAddressMask;
+  uint32_t first   = address > 200 ? address - 200 : 0;
+  uint32_t count   = std::min<uint32_t>(written - first, 512);
+  std::vector<uint32_t> records;
+  for (uint32_t done = 0; done < count; done += 256) {
+    uint32_t piece = std::min<uint32_t>(256, count - done);
+    host.send(vcc::trace_read_packet(first + done, piece), true);
+    std::vector<uint32_t> packet = host.answer();
+    if (packet.size() != piece + 1 || packet[0] != header(vcc::OP_TRACE_READ, vcc::ST_OK, piece)) break;
+    records.insert(records.end(), packet.begin() + 1, packet.end());
+  }
+  if (!check(records.size() == count, "records read back", std::to_string(records.size()) + " of " +
+                                                               std::to_string(count)))
+    return;
+  if (plant) records[count / 2] ^= 1;
+
+  std::vector<uint32_t> unknown;
+  std::vector<uint32_t> expected = transport.expected_trace_records(first, count, unknown);
+  int                   differ   = 0;
+  int                   free     = 0;
+  for (uint32_t index = 0; index < count; ++index) {
+    if (unknown[index]) ++free;
+    else if (records[index] != expected[index]) ++differ;
+  }
+  check(differ == 0 && free == 0, "records equal to the trace probe's",
+        std::to_string(count) + " from " + std::to_string(first) + ", trigger at " + std::to_string(address) +
+            ", " + std::to_string(differ) + " differ, " + std::to_string(free) + " unknown");
+
+  std::string text;
+  try {
+    transport.expected_trace_records(written, 4);
+  } catch (const Error& error) {
+    text = error.what();
+  }
+  check(text.find("not known") != std::string::npos, "records past the write address refused", text);
+}
+
+void check_resets(SimTransport& transport, Host& host) {
+  transport.reset_domain("core", true);
+  transport.run_us(2);
+  host.send(vcc::reg_read_packet(vcc::REG_ID), true);
+  std::vector<uint32_t> packet = host.answer();
+  check(packet == std::vector<uint32_t>{header(vcc::OP_REG_READ, vcc::ST_IN_RESET, 0)},
+        "IN_RESET answer during a core reset", packet.empty() ? "nothing" : hex(packet[0]));
+  transport.reset_domain("core", false);
+  transport.run_us(20);
+  host.model.reset();
+  host.send(vcc::reg_read_packet(vcc::REG_ID));
+  host.send(vcc::reg_read_packet(vcc::REG_PACKET_TIMEOUT));
+  check(host.compare("registers after the core reset"), "registers after the core reset");
+
+  std::string text;
+  try {
+    transport.reset_domain("lane", true);
+  } catch (const Error& error) {
+    text = error.what();
+  }
+  check(text.find("unknown reset domain") != std::string::npos, "unknown reset domain refused", text);
+
+  // The host PLL lock falls, so the bridge drops the link at once
+  text.clear();
+  try {
+    transport.set_host_unlock(true);
+    transport.run_us(5);
+    LinkState state = transport.link_state();
+    transport.set_host_unlock(false);
+    check(state == LinkState::lost, "link lost with the host PLL unlocked");
+    check(host.resync(), "SYNC answered after the host PLL lock returns");
+  } catch (const Error& error) {
+    check(false, "host PLL unlock", error.what());
+  }
+}
+
+}  // namespace
+
+int main(int argc, char** argv) {
+  std::string binary, socket_path = "/tmp/serve-check.sock";
+  uint64_t    seed  = 1;
+  bool        plant = false;
+  for (int index = 1; index < argc; ++index) {
+    std::string option = argv[index];
+    if (option == "--binary" && index + 1 < argc)
+      binary = argv[++index];
+    else if (option == "--socket" && index + 1 < argc)
+      socket_path = argv[++index];
+    else if (option == "--seed" && index + 1 < argc)
+      seed = std::strtoull(argv[++index], nullptr, 0);
+    else if (option == "--plant-record")
+      plant = true;
+    else
+      binary.clear(), index = argc;
+  }
+  if (binary.empty()) {
+    std::fprintf(stderr, "usage: serve_check --binary VTB_TOP [--socket PATH] [--seed N] [--plant-record]\n");
+    return 2;
+  }
+
+  try {
+    check_start_failures(binary);
+    SimServer       server(binary, socket_path, seed);
+    std::mt19937_64 random(seed);
+    vcc::Frame      frame = vcc::make_frame(0.05, 0, 0, 0);
+    {
+      SimTransport transport(server.socket_path());
+      Host         host(transport);
+      check_link(transport, host);
+      check_registers(transport, host);
+      check_map_and_poses(host, random, frame);
+      check_trace(transport, host, random, frame, plant);
+      check_resets(transport, host);
+    }
+    std::string failure;
+    try {
+      server.stop();
+    } catch (const Error& error) {
+      failure = error.what();
+    }
+    check(failure.empty(), "server end-of-run checks", failure);
+  } catch (const std::exception& error) {
+    check(false, "run", error.what());
+  }
+  std::printf("%d passed, %d failed\n", passed, failed);
+  return failed ? 1 : 0;
+}
