@@ -74,6 +74,7 @@ Full-size runs are make targets outside CI.
 | `make model` | the Murphi protocol models (rumur) |
 | `make tb-long` | the long top-level testbench suite, with a capture that wraps the whole trace buffer |
 | `make tb-trace-load` | a capture under full pose load through the bridge, 2,000 poses with the trigger at pose 1,000, every record read back and compared, after a planted record fault and a planted TRACE_DROPPED fault |
+| `make tb-serve` | the top-level testbench in server mode (`Vtb_top --serve SOCKET`), driven through the host library's RTL transport: link loss, registers, map load and poses against the model, a capture read back and compared with the trace probe, a core reset and a host PLL lock loss, after a planted record fault, a few seconds once `Vtb_top` is built |
 | `make core-trace-wrap` | the core-level trace bench on a capture past 2^24 records |
 | `make lane-fault` | the lane bench on four planted lane faults, each of which must fail |
 | `make tb-coverage` | line coverage of the RTL by the CI cases, 90% bar |
