@@ -10,6 +10,7 @@ module dunbar_clocks (
   input  logic sim_sdram_clk,
   input  logic sim_core_locked,
   input  logic sim_sdram_locked,
+  input  logic sim_host_unlock,
 `endif
   output logic core_clk,
   output logic core_locked,
@@ -31,7 +32,9 @@ module dunbar_clocks (
 
   // The host PLL is a zero-delay buffer here. Its lock falls once the
   // oscillator has seen no change of an eighth-rate host flag for four of its
-  // cycles, and rises again after sixteen host cycles.
+  // cycles, and rises again after sixteen host cycles. sim_host_unlock takes
+  // the lock away while host_clock runs on, as a PLL that loses its lock
+  // without losing its input may do.
   logic       host_seen, host_heard;
   logic [2:0] host_count;
   logic [1:0] host_quiet;
@@ -39,7 +42,7 @@ module dunbar_clocks (
 
   assign host_clock     = host_clk;
   assign host_pin_clock = host_clk;
-  assign host_locked    = host_edges[4] && host_quiet != 2'd3;
+  assign host_locked    = host_edges[4] && host_quiet != 2'd3 && !sim_host_unlock;
 
   initial begin
     host_seen  = 1'b0;

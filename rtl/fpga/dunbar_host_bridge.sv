@@ -3,7 +3,8 @@
 // ----------------------------------------------------------------------------
 
 module dunbar_host_bridge #(
-  parameter int CHIP_RESET_CYCLES = 1024
+  parameter int CHIP_RESET_CYCLES = 1024,
+  parameter int LOCK_HOLD_CYCLES  = 4096
 ) (
   // Host clock from the PLL, the pin's own clock for the watchdog, and the
   // system reset in the pin clock
@@ -45,29 +46,60 @@ module dunbar_host_bridge #(
 );
 
   // ---------------------------------------------------------------------------
+  // Host PLL lock
+  // ---------------------------------------------------------------------------
+  // The lock is held in host_pin_clk, which runs on the chip's clock whatever
+  // the PLL does. These flops start from their configuration value and have
+  // no reset, so the hold also runs while the host domain is held.
+  localparam int LOCK_BITS = $clog2(LOCK_HOLD_CYCLES + 1);
+
+  logic                 locked, lock_lost, strobe_rst_n;
+  logic [LOCK_BITS-1:0] lock_hold;
+
+  dunbar_sync lock_sync (.clk(host_pin_clk), .rst_n(1'b1), .d(host_locked), .q(locked));
+
+  initial begin
+    lock_hold = '0;
+    lock_lost = 1'b1;
+  end
+
+  always_ff @(posedge host_pin_clk)
+    if (!locked) begin
+      lock_hold <= '0;
+      lock_lost <= 1'b1;
+    end else if (lock_hold != LOCK_BITS'(LOCK_HOLD_CYCLES)) begin
+      lock_hold <= lock_hold + 1'b1;
+    end else begin
+      lock_lost <= 1'b0;
+    end
+
+  // A lost lock sets the strobe flops at once. They run on host_clk, which an
+  // unlocked PLL may stop or garble, so a reset taken in that clock would
+  // come too late or not at all.
+  dunbar_reset_sync strobe_reset_sync (.clk(host_clk), .arst_n(!lock_lost), .rst_n(strobe_rst_n));
+
+  // ---------------------------------------------------------------------------
   // Host domain resets
   // ---------------------------------------------------------------------------
   // The beat runs on the system reset alone, so the watchdog sees the host
   // clock while the link holds the rest of the domain in reset. It runs on
-  // the pin's clock, which stops with the chip's, and only while the PLL is
-  // locked, because an unlocked PLL may keep running without its input.
+  // the pin's clock, which stops with the chip's, and only while the PLL's
+  // lock has held, because an unlocked PLL may keep running without its input.
   logic       link_down, fifo_reset_core;
   logic       link_rst_n, fifo_reset_sync;
   logic       host_running, host_fifo_reset, core_up;
   logic [2:0] beat_count;
-  logic       host_beat, locked;
+  logic       host_beat;
 
   dunbar_reset_sync link_reset_sync (
     .clk(host_clk), .arst_n(host_rst_n && !link_down), .rst_n(link_rst_n)
   );
 
-  dunbar_sync lock_sync (.clk(host_pin_clk), .rst_n(host_rst_n), .d(host_locked), .q(locked));
-
   always_ff @(posedge host_pin_clk or negedge host_rst_n)
     if (!host_rst_n) begin
       beat_count <= '0;
       host_beat  <= 1'b0;
-    end else if (locked) begin
+    end else if (!lock_lost) begin
       beat_count <= beat_count + 1'b1;
       if (beat_count == 3'd7) host_beat <= !host_beat;
     end
@@ -97,7 +129,7 @@ module dunbar_host_bridge #(
   logic [32:0] c2h_word;
 
   dunbar_host_phy phy (
-    .clk(host_clk), .rst_n(link_rst_n),
+    .clk(host_clk), .rst_n(link_rst_n), .strobe_rst_n,
     .pin_data_in, .pin_data_out, .pin_data_t, .pin_be_out, .pin_be_t,
     .pin_rxf_n, .pin_txe_n, .pin_rd_n, .pin_wr_n, .pin_oe_n,
     .rx_valid, .rx_data, .rx_room,
@@ -142,7 +174,7 @@ module dunbar_host_bridge #(
 
   dunbar_host_link #(.CHIP_RESET_CYCLES(CHIP_RESET_CYCLES)) link_control (
     .clk(core_clk), .rst_n(bridge_rst_n), .core_rst_n,
-    .host_beat, .host_running, .host_fifo_reset,
+    .host_beat, .host_running, .host_fifo_reset, .host_lock_lost(lock_lost),
     .link_down, .fifo_reset(fifo_reset_core),
     .link_up, .link_fault,
     .chip_reset

@@ -15,6 +15,7 @@ module dunbar_host_link #(
   input  logic host_beat,
   input  logic host_running,
   input  logic host_fifo_reset,
+  input  logic host_lock_lost,
 
   // To the host domain
   output logic link_down,
@@ -30,18 +31,20 @@ module dunbar_host_link #(
   // ---------------------------------------------------------------------------
   // Clock-present watchdog
   // ---------------------------------------------------------------------------
-  logic       beat, beat_seen, running, fifo_ack;
+  logic       beat, beat_seen, running, fifo_ack, lock_lost;
   logic [6:0] idle;
   logic [7:0] beats;
-  logic       clock_lost, clock_steady;
+  logic       beat_lost, clock_lost, clock_steady;
 
-  dunbar_sync #(.WIDTH(3)) host_flags (
+  dunbar_sync #(.WIDTH(4)) host_flags (
     .clk(clk), .rst_n(rst_n),
-    .d({host_beat, host_running, host_fifo_reset}),
-    .q({beat, running, fifo_ack})
+    .d({host_beat, host_running, host_fifo_reset, host_lock_lost}),
+    .q({beat, running, fifo_ack, lock_lost})
   );
 
-  assign clock_lost   = idle == 7'(LOSS_CYCLES);
+  // A lost host PLL lock counts as a stopped beat without the wait
+  assign beat_lost    = idle == 7'(LOSS_CYCLES);
+  assign clock_lost   = beat_lost || lock_lost;
   assign clock_steady = beats == 8'(STEADY_BEATS);
 
   always_ff @(posedge clk or negedge rst_n)
@@ -54,7 +57,7 @@ module dunbar_host_link #(
       if (beat != beat_seen) begin
         idle <= '0;
         if (!clock_steady) beats <= beats + 1'b1;
-      end else if (!clock_lost) begin
+      end else if (!beat_lost) begin
         idle <= idle + 1'b1;
       end
       if (clock_lost || chip_reset) beats <= '0;

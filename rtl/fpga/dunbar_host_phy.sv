@@ -7,6 +7,7 @@ module dunbar_host_phy #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        strobe_rst_n,
 
   // Bridge chip pins, each through an I/O flop
   input  logic [31:0] pin_data_in,
@@ -31,8 +32,9 @@ module dunbar_host_phy #(
   input  logic [31:0] tx_data
 );
 
-  logic rst;
-  assign rst = !rst_n;
+  logic rst, strobe_rst;
+  assign rst        = !rst_n;
+  assign strobe_rst = !rst_n || !strobe_rst_n;
 
   // ---------------------------------------------------------------------------
   // I/O flops
@@ -64,9 +66,9 @@ module dunbar_host_phy #(
 
   dunbar_io_reg #(.RESET(1'b1), .INPUT(1'b1)) rxf_flop (.clk(clk), .rst(rst), .d(pin_rxf_n), .q(rxf_q));
   dunbar_io_reg #(.RESET(1'b1), .INPUT(1'b1)) txe_flop (.clk(clk), .rst(rst), .d(pin_txe_n), .q(txe_q));
-  dunbar_io_reg #(.RESET(1'b1)) rd_flop (.clk(clk), .rst(rst), .d(!rd_d), .q(pin_rd_n));
-  dunbar_io_reg #(.RESET(1'b1)) wr_flop (.clk(clk), .rst(rst), .d(!wr_d), .q(pin_wr_n));
-  dunbar_io_reg #(.RESET(1'b1)) oe_flop (.clk(clk), .rst(rst), .d(!oe_d), .q(pin_oe_n));
+  dunbar_io_reg #(.RESET(1'b1)) rd_flop (.clk(clk), .rst(strobe_rst), .d(!rd_d), .q(pin_rd_n));
+  dunbar_io_reg #(.RESET(1'b1)) wr_flop (.clk(clk), .rst(strobe_rst), .d(!wr_d), .q(pin_wr_n));
+  dunbar_io_reg #(.RESET(1'b1)) oe_flop (.clk(clk), .rst(strobe_rst), .d(!oe_d), .q(pin_oe_n));
 
   // ---------------------------------------------------------------------------
   // Replay buffer

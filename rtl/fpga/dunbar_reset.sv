@@ -20,12 +20,15 @@ module dunbar_reset #(
   output logic sdram_rst_n
 );
 
+  localparam int HOLD_BITS = $clog2(HOLD_CYCLES + 1);
+
   // ---------------------------------------------------------------------------
   // Oscillator domain
   // ---------------------------------------------------------------------------
-  logic        button_synced_n, core_lock_synced, sdram_lock_synced;
-  logic [10:0] hold;
-  logic        system_ready, shell_ready, core_ready, sdram_ready;
+  logic                 button_synced_n, core_lock_synced, sdram_lock_synced;
+  logic [HOLD_BITS-1:0] core_hold, sdram_hold;
+  logic                 core_steady, sdram_steady;
+  logic                 system_ready, shell_ready, core_ready, sdram_ready;
 
   // Pin and lock inputs
   dunbar_sync button_sync     (.clk(osc_clk), .rst_n(1'b1), .d(button_n),     .q(button_synced_n));
@@ -35,27 +38,35 @@ module dunbar_reset #(
   // Flops start from their configuration value, because this domain has no
   // reset of its own
   initial begin
-    hold         = '0;
+    core_hold    = '0;
+    sdram_hold   = '0;
     system_ready = 1'b0;
     shell_ready  = 1'b0;
     core_ready   = 1'b0;
     sdram_ready  = 1'b0;
   end
 
+  assign core_steady  = core_hold == HOLD_BITS'(HOLD_CYCLES);
+  assign sdram_steady = sdram_hold == HOLD_BITS'(HOLD_CYCLES);
+
+  // Lock hold per PLL, restarted by any fall
   always_ff @(posedge osc_clk) begin
-    // Pin and both locks at start, then each lock for its own domain
-    if (!button_synced_n || (!system_ready && !(core_lock_synced && sdram_lock_synced))) begin
-      hold         <= '0;
-      system_ready <= 1'b0;
-    end else if (hold != 11'(HOLD_CYCLES)) begin
-      hold <= hold + 1'b1;
-    end else begin
-      system_ready <= 1'b1;
-    end
+    if (!button_synced_n || !core_lock_synced) core_hold <= '0;
+    else if (!core_steady)                     core_hold <= core_hold + 1'b1;
+
+    if (!button_synced_n || !sdram_lock_synced) sdram_hold <= '0;
+    else if (!sdram_steady)                     sdram_hold <= sdram_hold + 1'b1;
+  end
+
+  // Both locks held at start, then each lock for its own domain. The lock
+  // itself is also taken, so that a fall asserts the reset a cycle sooner.
+  always_ff @(posedge osc_clk) begin
+    if (!button_synced_n)                 system_ready <= 1'b0;
+    else if (core_steady && sdram_steady) system_ready <= 1'b1;
 
     shell_ready <= system_ready;
-    core_ready  <= system_ready && core_lock_synced;
-    sdram_ready <= system_ready && sdram_lock_synced;
+    core_ready  <= system_ready && core_steady && core_lock_synced;
+    sdram_ready <= system_ready && sdram_steady && sdram_lock_synced;
   end
 
   // ---------------------------------------------------------------------------

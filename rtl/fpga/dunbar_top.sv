@@ -32,6 +32,7 @@ module dunbar_top #(
   input  logic        sim_sdram_clk,
   input  logic        sim_core_locked,
   input  logic        sim_sdram_locked,
+  input  logic        sim_host_unlock,
 `endif
   inout  wire  [31:0] sdram_dq,
   output logic [12:0] sdram_a,
@@ -55,7 +56,7 @@ module dunbar_top #(
   dunbar_clocks clocks (
     .osc_clk, .host_clk,
 `ifdef SIMULATION
-    .sim_core_clk, .sim_sdram_clk, .sim_core_locked, .sim_sdram_locked,
+    .sim_core_clk, .sim_sdram_clk, .sim_core_locked, .sim_sdram_locked, .sim_host_unlock,
 `endif
     .core_clk, .core_locked,
     .sdram_clk(sdram_clock), .sdram_clk_shifted(sdram_clock_shifted), .sdram_locked,

@@ -680,6 +680,7 @@ void core_reset_pulse(Context& ctx, double hold_ns) {
   ctx.harness().reset_domain("core", true);
   ctx.harness().run_ns(hold_ns);
   ctx.harness().reset_domain("core", false);
+  ctx.harness().wait_core_release();
 }
 
 void case_s4_core_reset_reads(Context& ctx) {
@@ -743,6 +744,7 @@ void case_r7_core_reset_mid_packet(Context& ctx) {
   ctx.host().expect(either_state(fresh, vcc::reg_read_packet(vcc::REG_PACKET_TIMEOUT), true));
   ctx.host().send_raw(vcc::reg_read_packet(vcc::REG_PACKET_TIMEOUT));
   ctx.harness().reset_domain("core", false);
+  ctx.harness().wait_core_release();
   ctx.checker().reset();
   ctx.wait("requests across the core reset");
   ctx.note("first request word accepted " + std::to_string(core_probe.first_accept_after) +
@@ -826,6 +828,7 @@ void case_core_reset_mid_map_brick(Context& ctx) {
   host.expect(either_state(fresh, access, true));
   host.send_raw(access);
   ctx.harness().reset_domain("core", false);
+  ctx.harness().wait_core_release();
   ctx.checker().reset();
   ctx.wait("access after the core reset");
   check_after_core_reset(ctx, before);
@@ -911,6 +914,7 @@ void domain_reset(Context& ctx, const std::string& domain) {
       ctx.host().send(access);
     }
     ctx.harness().reset_domain(domain, false);
+    if (domain == "core") ctx.harness().wait_core_release();
   }
   ctx.wait("traffic across the reset", 3000);
   if (core_side) check_after_core_reset(ctx, before);

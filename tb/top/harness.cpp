@@ -58,6 +58,7 @@ Harness::Harness(const HarnessConfig& config)
   top_->core_reset_req  = 0;
   top_->host_reset_req  = 0;
   top_->sdram_reset_req = 0;
+  top_->host_unlock_req = 0;
   top_->osc_clk         = 0;
   top_->core_clk        = 0;
   top_->sdram_clk       = 0;
@@ -221,6 +222,12 @@ void Harness::reset_domain(const std::string& domain, bool asserted) {
   else
     throw std::invalid_argument("unknown reset domain " + domain);
 }
+
+bool Harness::wait_core_release(double timeout_ns) {
+  return run_until([] { return bool(core_probe.rst_n); }, timeout_ns);
+}
+
+void Harness::set_host_unlock(bool unlocked) { top_->host_unlock_req = unlocked; }
 
 bool    Harness::chip_reset_n() const { return top_->fpga_chip_reset_n; }
 uint8_t Harness::leds() const { return top_->leds; }

@@ -61,6 +61,13 @@ class Harness {
   // Domain resets alone
   void reset_domain(const std::string& domain, bool asserted);
 
+  // Runs until the core has left reset after its lock returned, which takes
+  // the reset sequencer's lock hold of 1,024 oscillator cycles
+  bool wait_core_release(double timeout_ns = 100000);
+
+  // Host PLL lock held low while host_clk runs on
+  void set_host_unlock(bool unlocked);
+
   // Observed pins
   bool     chip_reset_n() const;
   uint8_t  leds() const;

@@ -384,6 +384,7 @@ void case_cut_brick_core_reset(Context& ctx) {
   ctx.host().send_raw(std::vector<uint32_t>(cut.packet.begin() + cut.sent, cut.packet.end()));
   ctx.harness().run_ns(1500);
   ctx.harness().reset_domain("core", false);
+  ctx.harness().wait_core_release();
   ctx.checker().reset();
   ctx.wait("cut brick answered in reset");
 

@@ -340,7 +340,7 @@ void case_m3_brick_after_core_reset(Context& ctx) {
         host.poll();
         return core_probe.rst_n;
       },
-      10000);
+      100000);
   ctx.check(ended, "core reset did not end");
   run_polling(std::uniform_real_distribution<double>(200, 3000)(ctx.random));
   ctx.check(chip.host_to_chip.empty() && chip.rx_level() == 0,

@@ -529,6 +529,7 @@ void case_n1_margin_core_reset(Context& ctx) {
   ctx.harness().reset_domain("core", true);
   ctx.harness().run_ns(3000);
   ctx.harness().reset_domain("core", false);
+  ctx.harness().wait_core_release();
   ctx.checker().reset();
 
   // The rest of the stream, sent before the host has seen an answer
@@ -614,6 +615,7 @@ void case_n2_margin_resend_core_reset(Context& ctx) {
   ctx.harness().reset_domain("core", true);
   ctx.harness().run_ns(3000);
   ctx.harness().reset_domain("core", false);
+  ctx.harness().wait_core_release();
   ctx.checker().reset();
   ctx.harness().run_ns(1000);
 

@@ -264,14 +264,17 @@ void case_reset_core_first_word(Context& ctx) {
   }
   ctx.harness().run_ns(std::uniform_real_distribution<double>(300, 1500)(ctx.random));
 
+  // The reads go out 3 us before the lock hold of 1,024 oscillator cycles
+  // ends, so that they span the release
   ctx.harness().reset_domain("core", true);
   ctx.harness().run_ns(2000);
+  uint64_t asserted = core_probe.cycles;
+  ctx.harness().reset_domain("core", false);
+  ctx.harness().run_ns(1024 * 40.0 - 3000);
   for (int read = 0; read < 400; ++read) {
     ctx.host().expect(read_near_reset(vcc::REG_VERSION));
     ctx.host().send_raw(vcc::reg_read_packet(vcc::REG_VERSION));
   }
-  uint64_t asserted = core_probe.cycles;
-  ctx.harness().reset_domain("core", false);
   ctx.checker().reset();
   ctx.wait("reads across the core reset", 2000);
 
@@ -435,6 +438,7 @@ void case_margin_after_resets(Context& ctx) {
   ctx.harness().reset_domain("core", true);
   ctx.harness().run_ns(2000);
   ctx.harness().reset_domain("core", false);
+  ctx.harness().wait_core_release();
   ctx.checker().reset();
   ctx.harness().run_ns(3000);
   expect_margins(ctx, reset, "after a core reset");
@@ -481,6 +485,7 @@ void case_margin_write_in_reset(Context& ctx) {
   ctx.check(!core_probe.rst_n, "core reset ended before the writes were answered, case not set up");
 
   ctx.harness().reset_domain("core", false);
+  ctx.harness().wait_core_release();
   ctx.checker().reset();
   ctx.harness().run_ns(3000);
   expect_margins(ctx, std::vector<uint32_t>(vcc::LINK_MARGINS, vcc::MARGIN_RESET), "after writes in reset");

@@ -15,6 +15,9 @@ module tb_top (
   input  logic        host_reset_req,
   input  logic        sdram_reset_req,
 
+  // Host PLL lock taken away while host_clk runs on
+  input  logic        host_unlock_req,
+
   // Bridge chip side of the host pins
   input  logic        chip_rxf_n,
   input  logic        chip_txe_n,
@@ -88,6 +91,7 @@ module tb_top (
     .sim_sdram_clk    (sdram_clk),
     .sim_core_locked  (!core_reset_req),
     .sim_sdram_locked (!sdram_reset_req),
+    .sim_host_unlock  (host_unlock_req),
 `endif
     .sdram_dq         (sdram_dq),
     .sdram_a          (sdram_a),
@@ -105,6 +109,10 @@ module tb_top (
   initial $display("  netlist under test: core port probe not bound, its counts read zero");
 `endif
 
+  `ifdef NETLIST
+  assign unused_outputs = ^{host_reset_req, host_unlock_req, host_wakeup_n, host_gpio};
+`else
   assign unused_outputs = ^{host_reset_req, host_wakeup_n, host_gpio};
+`endif
 
 endmodule

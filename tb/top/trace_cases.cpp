@@ -980,6 +980,7 @@ void core_reset_pulse(Context& ctx, double hold_ns) {
   ctx.harness().reset_domain("core", true);
   ctx.harness().run_ns(hold_ns);
   ctx.harness().reset_domain("core", false);
+  ctx.harness().wait_core_release();
 }
 
 // Every trace register at its reset value after a core reset
@@ -1026,6 +1027,7 @@ void case_trace_core_reset_capture(Context& ctx) {
   ctx.host().expect(first_access);
   ctx.host().send_raw(vcc::reg_read_packet(kTraceStatus));
   ctx.harness().reset_domain("core", false);
+  ctx.harness().wait_core_release();
   ctx.wait("requests across the core reset");
   check_reset_values(ctx);
 
@@ -1048,6 +1050,7 @@ void case_trace_core_reset_readback(Context& ctx) {
   first_read.alternatives = {from_buffer(100, 32), filled(vcc::ST_IN_RESET, 32)};
   send_trace_read(ctx, 100, 32, first_read);
   ctx.harness().reset_domain("core", false);
+  ctx.harness().wait_core_release();
   ctx.wait("read across the core reset");
   ctx.note(describe_cut(cut));
 
