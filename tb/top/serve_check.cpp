@@ -73,20 +73,19 @@ class Host {
     return packet;
   }
 
-  // Every model answer in order, with raw answers passed to the caller
-  bool compare(const std::string& name) {
-    bool same = true;
+  // Every model answer in order. The first difference is named in detail.
+  bool compare(std::string& detail) {
     while (!expected_.empty()) {
       std::vector<uint32_t> packet = answer();
       vcc::Response         wanted = expected_.front();
       expected_.erase(expected_.begin());
       if (!wanted.matches(packet)) {
-        same = check(false, name, "got " + (packet.empty() ? std::string("nothing") : hex(packet[0])) +
-                                      ", the model gives " + hex(wanted.words[0]));
-        break;
+        detail = "got " + (packet.empty() ? std::string("nothing") : hex(packet[0])) + ", the model gives " +
+                 hex(wanted.words[0]);
+        return false;
       }
     }
-    return same;
+    return true;
   }
 
   uint32_t read_raw(uint32_t address) {
@@ -141,6 +140,18 @@ void check_start_failures(const std::string& binary) {
     text = error.what();
   }
   check(text.find("ended before opening its socket") != std::string::npos, "server that exits refused", text);
+
+  // Every response flipped fails the server's own start checks
+  text.clear();
+  ::setenv("TB_PLANT_FLIP", "1", 1);
+  try {
+    SimServer flipped(binary, "/tmp/serve-check-flip.sock");
+  } catch (const Error& error) {
+    text = error.what();
+  }
+  ::unsetenv("TB_PLANT_FLIP");
+  check(text.find("ended before opening its socket, exit status 1") != std::string::npos,
+        "server failing its start checks refused", text);
 }
 
 void check_link(SimTransport& transport, Host& host) {
@@ -167,7 +178,9 @@ void check_registers(SimTransport& transport, Host& host) {
     host.send(vcc::reg_read_packet(vcc::REG_LINK_MARGIN0 + link));
   host.send(vcc::reg_write_packet(vcc::REG_LINK_MARGIN0 + 3, 0x123));
   host.send(vcc::reg_read_packet(vcc::REG_LINK_MARGIN0 + 3));
-  check(host.compare("register answers as the model's"), "register answers as the model's");
+
+  std::string detail;
+  check(host.compare(detail), "register answers as the model's", detail);
 
   double                before = transport.now_us();
   std::vector<uint32_t> words;
@@ -207,11 +220,13 @@ void check_map_and_poses(Host& host, std::mt19937_64& random, const vcc::Frame& 
             builder.set_voxel(8 * bx + (voxel & 7), 8 * by + (voxel >> 3 & 7), 8 * bz + (voxel >> 6));
       }
   host.send(vcc::map_load_packets(builder.build(), kMap, frame));
-  check(host.compare("map load answered as the model"), "map load answered as the model");
+
+  std::string detail;
+  check(host.compare(detail), "map load answered as the model", detail);
 
   uint32_t sequence = 0;
   for (const auto& pose : make_poses(random, frame, 24)) host.send(vcc::pose_packet(kMap, sequence++, pose));
-  check(host.compare("24 pose results as the model's"), "24 pose results as the model's");
+  check(host.compare(detail), "24 pose results as the model's", detail);
 }
 
 // A register-triggered capture as the trace cases run it, read back around
@@ -226,7 +241,9 @@ void check_trace(SimTransport& transport, Host& host, std::mt19937_64& random, c
   for (const auto& pose : make_poses(random, frame, 6)) host.send(vcc::pose_packet(kMap, sequence++, pose));
   transport.run_us(3);
   host.send(vcc::reg_write_packet(kTraceControl, kEnableRegister | kFire), true);
-  check(host.compare("poses during the capture"), "poses during the capture");
+
+  std::string detail;
+  check(host.compare(detail), "poses during the capture", detail);
   check(host.answer() == std::vector<uint32_t>{header(vcc::OP_REG_WRITE, vcc::ST_OK, 0)}, "trigger fired");
 
   int state = -1;
@@ -284,12 +301,16 @@ void check_resets(SimTransport& transport, Host& host) {
   std::vector<uint32_t> packet = host.answer();
   check(packet == std::vector<uint32_t>{header(vcc::OP_REG_READ, vcc::ST_IN_RESET, 0)},
         "IN_RESET answer during a core reset", packet.empty() ? "nothing" : hex(packet[0]));
+
+  // The core domain leaves reset 1,024 oscillator cycles after its lock returns
   transport.reset_domain("core", false);
-  transport.run_us(20);
+  transport.run_us(60);
   host.model.reset();
   host.send(vcc::reg_read_packet(vcc::REG_ID));
   host.send(vcc::reg_read_packet(vcc::REG_PACKET_TIMEOUT));
-  check(host.compare("registers after the core reset"), "registers after the core reset");
+
+  std::string detail;
+  check(host.compare(detail), "registers after the core reset", detail);
 
   std::string text;
   try {

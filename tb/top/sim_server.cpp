@@ -9,7 +9,6 @@
 #include <deque>
 #include <functional>
 #include <stdexcept>
-#include <type_traits>
 #include <utility>
 
 #include <sys/socket.h>
@@ -35,21 +34,6 @@ constexpr double kReleaseWaitNs = 1000000;
 // A read goes on collecting while words keep coming, and returns once none
 // has arrived for this long
 constexpr double kReadQuietNs = 100;
-
-// The host PLL lock input of the testbench, where this build has it
-template <typename Bench, typename = void>
-struct HasHostUnlock : std::false_type {};
-template <typename Bench>
-struct HasHostUnlock<Bench, std::void_t<decltype(std::declval<Bench&>().set_host_unlock(true))>>
-    : std::true_type {};
-
-template <typename Bench>
-void set_host_unlock(Bench& harness, bool unlocked) {
-  if constexpr (HasHostUnlock<Bench>::value)
-    harness.set_host_unlock(unlocked);
-  else
-    throw std::runtime_error("this testbench build has no host PLL lock input");
-}
 
 class Server {
  public:
@@ -241,7 +225,7 @@ bool Server::handle(Message& request, Message& reply) {
       break;
     }
     case Command::host_unlock:
-      set_host_unlock(harness_, request.take());
+      harness_.set_host_unlock(request.take());
       break;
     case Command::trigger_pin:
       harness_.set_trigger(request.take());
