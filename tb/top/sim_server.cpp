@@ -102,8 +102,8 @@ void Server::force_loss() {
     throw std::runtime_error("no chip reset within 100 us of a 10 us host clock stop");
 }
 
-// The chip takes no word before its reset pulse ends, so the sync run that
-// follows is never lost in the reset
+// Waits for the end of the chip's reset pulse, because the chip empties its
+// buffers on every edge of the pulse and the client's sync run must follow it
 void Server::acknowledge_loss() {
   if (!run_until([&] { return !chip_.in_reset; }, kReleaseWaitNs))
     throw std::runtime_error("chip reset not released within 1 ms");
