@@ -47,15 +47,22 @@ $(CORE_BUILD)/%/tb_trace/tb_trace: $(CORE_TB_RTL) $(CORE_TB_STUBS) $(CORE_TB_HEA
 	@mkdir -p $(@D)
 	$(call CORE_TB_BUILD,$*,tb_trace)
 
-# A run name is side/bench or side/bench/seed, and its log is named after it
+# A run name is side/bench or side/bench/seed, and its log is named after it.
+# The runs are independent, so they go side by side.
+CORE_TEST_JOBS ?= 4
+
 core-test: $(foreach side,asic fpga,$(CORE_BUILD)/$(side)/tb_core/tb_core \
                                      $(CORE_BUILD)/$(side)/tb_trace/tb_trace)
+	@rm -f $(CORE_BUILD)/*-tb_*.log $(CORE_BUILD)/*-tb_*.log.exit
+	@printf '%s\n' $(CORE_TB_RUNS) | xargs -P $(CORE_TEST_JOBS) -I RUN sh -c ' \
+	  run=RUN; side=$${run%%/*}; rest=$${run#*/}; bench=$${rest%%/*}; seed=$${rest#$$bench}; seed=$${seed#/}; \
+	  log=$(CORE_BUILD)/$$(echo $$run | tr / -).log; \
+	  $(CORE_BUILD)/$$side/$$bench/$$bench $${seed:++verilator+seed+$$seed} > $$log 2>&1; \
+	  echo $$? > $$log.exit'
 	@result=0; logs=; \
 	for run in $(CORE_TB_RUNS); do \
-	  side=$${run%%/*}; rest=$${run#*/}; bench=$${rest%%/*}; seed=$${rest#$$bench}; seed=$${seed#/}; \
 	  log=$(CORE_BUILD)/$$(echo $$run | tr / -).log; logs="$$logs $$log"; \
-	  $(CORE_BUILD)/$$side/$$bench/$$bench $${seed:++verilator+seed+$$seed} \
-	    > $$log 2>&1 || result=1; \
+	  [ "$$(cat $$log.exit 2>/dev/null)" = 0 ] || result=1; \
 	  grep -E '^(PASS|FAIL) |^  ' $$log | sed "s|^|$$run: |"; \
 	  grep -E '^[0-9]+ passed, [0-9]+ failed' $$log | tail -1 | sed "s|^|$$run: |"; \
 	done; \
