@@ -478,11 +478,59 @@ int cases(const std::string& directory) {
   return ok ? 0 : 1;
 }
 
+// ----------------------------------------------------------------------------
+// Pose file
+// ----------------------------------------------------------------------------
+
+// Poses of the random-orientation rate workload on the scene of the seed. The
+// draw starts where 4,000 axis-aligned boxes end, as in the rate runs, so
+// seed 2024 gives the boxes of the model's figures.
+int pose_file(const char* seed_text, const char* count_text, const std::string& path) {
+  char* end = nullptr;
+  const unsigned long long seed = std::strtoull(seed_text, &end, 0);
+  if (*end || !*seed_text) {
+    std::fprintf(stderr, "pose-file: bad seed %s\n", seed_text);
+    return 2;
+  }
+  const long count = std::strtol(count_text, &end, 0);
+  if (*end || count <= 0 || count > 1000000) {
+    std::fprintf(stderr, "pose-file: pose count %s is not 1 to 1,000,000\n", count_text);
+    return 2;
+  }
+
+  std::mt19937_64 random(seed);
+  const Scene scene = make_scene(random);
+  draw_boxes(scene, random, false, RATE_BOXES);
+  const std::vector<BoxRecord> boxes = draw_boxes(scene, random, true, size_t(count) * POSE_BOXES);
+
+  std::ofstream out(path);
+  out << "# vcc_model pose-file " << seed << " " << count << ": random-orientation rate workload, "
+      << "24-voxel cubes, every margin zero\n";
+  char word_text[16];
+  for (long pose = 0; pose < count; ++pose) {
+    const char* separator = "";
+    for (int n = 0; n < POSE_BOXES; ++n)
+      for (uint32_t word : pack_box(boxes[size_t(pose * POSE_BOXES + n)])) {
+        std::snprintf(word_text, sizeof word_text, "%s%08x", separator, word);
+        out << word_text;
+        separator = " ";
+      }
+    out << "\n";
+  }
+  out.close();
+  if (!out) {
+    std::fprintf(stderr, "pose-file: cannot write %s\n", path.c_str());
+    return 1;
+  }
+  return 0;
+}
+
 }  // namespace
 
 int main(int argc, char** argv) {
   if (argc >= 2 && !std::strcmp(argv[1], "rates")) return rates();
   if (argc >= 3 && !std::strcmp(argv[1], "cases")) return cases(argv[2]);
-  std::fprintf(stderr, "usage: vcc_model rates | vcc_model cases DIRECTORY\n");
+  if (argc == 5 && !std::strcmp(argv[1], "pose-file")) return pose_file(argv[2], argv[3], argv[4]);
+  std::fprintf(stderr, "usage: vcc_model rates | vcc_model cases DIRECTORY | vcc_model pose-file SEED COUNT FILE\n");
   return 2;
 }
