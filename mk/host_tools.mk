@@ -32,8 +32,8 @@ $(HOST_TOOLS_HOST): $(addprefix $(HOST_TOOLS_BUILD)/tools/,dunbar_host.o pose_fi
 
 HOST_TOOLS_CASES := tests/cases/host
 
-host-tools-test: host-tools
+host-tools-test: host-tools $(MODEL_BUILD)/vcc_model
 	python3 host/tools/test_tools.py --trace $(HOST_TOOLS_TRACE) --host $(HOST_TOOLS_HOST) \
-	  --cases $(HOST_TOOLS_CASES) --work $(HOST_TOOLS_BUILD)/test
+	  --vcc-model $(MODEL_BUILD)/vcc_model --cases $(HOST_TOOLS_CASES) --work $(HOST_TOOLS_BUILD)/test
 
 CI_TARGETS += host-tools-test

@@ -172,14 +172,66 @@ def first_difference(expected, got):
 
 
 # ----------------------------------------------------------------------------
+# Command-line program on the model transport
+# ----------------------------------------------------------------------------
+
+def run_host(host, *arguments):
+    return subprocess.run([host, "--model", *arguments], stdout=subprocess.PIPE, stderr=subprocess.PIPE,
+                          text=True, timeout=300)
+
+
+def host_tests(tally, host, vcc_model, work):
+    result = run_host(host, "reg", "read", "ID", "reg", "read", "0x001")
+    tally.check("host reg read", result.returncode == 0 and result.stdout.split("\n")[:2] ==
+                ["0x000 ID 0x564f5843", "0x001 VERSION 0x00010001"], result.stdout + result.stderr)
+
+    # Margins set at the start and by command, the rest at their reset value
+    result = run_host(host, "--margin", "3=0x100", "margin", "5", "0x7ff", "margins")
+    expected = [f"LINK_MARGIN{link} {value}" for link, value in
+                enumerate(["0xc00", "0xc00", "0xc00", "0x100", "0xc00", "0x7ff", "0xc00", "0xc00"])]
+    tally.check("host margins", result.returncode == 0 and result.stdout.splitlines()[1:] == expected,
+                result.stdout + result.stderr)
+
+    # A usage error runs nothing, a library error stops the session
+    result = run_host(host, "reg", "read", "ID", "reg", "raed", "1")
+    tally.check("host bad command", result.returncode == 2 and not result.stdout and "raed" in result.stderr,
+                result.stderr)
+    result = run_host(host, "margin", "8", "0")
+    tally.check("host bad link", result.returncode == 2 and not result.stdout, result.stderr)
+    result = run_host(host, "reg", "read", "0x029", "reg", "read", "ID")
+    tally.check("host library error", result.returncode == 1 and "BAD_ADDRESS" in result.stderr and
+                "ID" not in result.stdout, result.stdout + result.stderr)
+    result = run_host(host, "trace", "read", str(work / "model.trace"))
+    tally.check("host readback refused", result.returncode == 1 and not (work / "model.trace").exists(),
+                result.stderr)
+
+    # Pose file from the model, then a damaged one
+    poses = work / "model.poses"
+    results = work / "model.results"
+    subprocess.run([vcc_model, "pose-file", "7", "12", str(poses)], check=True)
+    result = run_host(host, "poses", str(poses), str(results))
+    lines = results.read_text().splitlines() if results.exists() else []
+    sequences = [int(line.split()[0], 16) for line in lines]
+    well_formed = all(re.fullmatch(r"[0-9a-f]{8} [0-9a-f]{8}", line) for line in lines)
+    tally.check("host poses", result.returncode == 0 and len(lines) == 12 and well_formed and
+                sequences == list(range(sequences[0], sequences[0] + 12)), result.stdout + result.stderr)
+    damaged = work / "damaged.poses"
+    text = poses.read_text().splitlines()
+    text[3] = " ".join(text[3].split()[:79])
+    damaged.write_text("\n".join(text) + "\n")
+    result = run_host(host, "poses", str(damaged), str(work / "damaged.results"))
+    tally.check("host damaged pose file", result.returncode == 1 and ":4: 79 words" in result.stderr, result.stderr)
+
+
+# ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--trace", required=True)
-    parser.add_argument("--host")
-    parser.add_argument("--model")
+    parser.add_argument("--host", required=True)
+    parser.add_argument("--vcc-model", required=True)
     parser.add_argument("--cases", required=True)
     parser.add_argument("--work", required=True)
     args = parser.parse_args()
@@ -192,6 +244,7 @@ def main():
 
     tally = Tally()
     decoder_tests(tally, args.trace, Path(args.cases), work)
+    host_tests(tally, args.host, args.vcc_model, work)
     print(f"{tally.passed} passed, {tally.failed} failed")
     return 1 if tally.failed or not tally.passed else 0
 
