@@ -164,14 +164,13 @@ TraceDecode decode_trace(const TraceFile& file) {
   uint32_t    address = file.first;
   bool        trigger_pending = false;
 
-  // Header trigger address, valid bit required
+  // The header gives the trigger address alone or TRACE_TRIGGER_ADDR as read.
+  // A readback needs a valid trigger, so bit 31 is not checked.
   std::optional<uint32_t> trigger_address;
-  if (file.trigger && (*file.trigger & TRIGGER_VALID)) {
+  if (file.trigger) {
     trigger_address = *file.trigger & TRACE_ADDRESS;
     if (*file.trigger & TRIGGER_DROPPED)
       trace.notes.push_back("the trigger record was dropped, the trigger marks the first record after it");
-  } else if (file.trigger) {
-    trace.notes.push_back("no valid trigger address");
   }
   if (file.dropped && *file.dropped != 0)
     trace.notes.push_back(std::to_string(*file.dropped) +

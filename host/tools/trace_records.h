@@ -14,7 +14,6 @@ namespace dunbar::tools {
 constexpr uint32_t TRACE_RECORDS    = 1u << 24;
 constexpr uint32_t TRACE_ADDRESS    = TRACE_RECORDS - 1;
 constexpr uint32_t TRACE_FILLER     = 0xDEADDEAD;
-constexpr uint32_t TRIGGER_VALID    = 1u << 31;
 constexpr uint32_t TRIGGER_DROPPED  = 1u << 30;
 constexpr int      TRACE_BANKS      = 8;
 constexpr int      TRACE_LANES      = 4;
@@ -41,7 +40,7 @@ struct TraceLine {
 
 struct TraceFile {
   uint32_t                first = 0;
-  std::optional<uint32_t> trigger;        // TRACE_TRIGGER_ADDR as read
+  std::optional<uint32_t> trigger;        // address, or TRACE_TRIGGER_ADDR as read
   std::optional<uint32_t> write_address;  // TRACE_WRITE_ADDR as read
   std::optional<uint32_t> dropped;        // TRACE_DROPPED as read
   std::vector<TraceLine>  lines;
