@@ -51,12 +51,13 @@ model-fault: $(MODEL_BUILD)/fault/test_model $(MODEL_BUILD)/fault_cap/test_model
 	grep -q '^FAIL margin no-miss: .* [1-9][0-9]* against the host' $(MODEL_BUILD)/fault_cap/test.log
 	grep '^FAIL' $(MODEL_BUILD)/fault_cap/test.log | sed 's/^/planted cap fault caught: /'
 
-# The committed cases must be what the model writes now. The timing probes
-# and the floorplan listing beside them are written by other tools.
+# The committed cases must be what the model writes now. The timing probes,
+# the floorplan listing and the host tool cases beside them are written by
+# other tools or by hand.
 model-test: model-fault $(MODEL_BUILD)/test_model $(MODEL_BUILD)/vcc_model
 	rm -rf $(MODEL_BUILD)/cases && mkdir -p $(MODEL_BUILD)/cases
 	$(MODEL_BUILD)/vcc_model cases $(MODEL_BUILD)/cases > /dev/null
-	diff -r -x README.rst -x timing -x floorplan tests/cases $(MODEL_BUILD)/cases
+	diff -r -x README.rst -x timing -x floorplan -x host tests/cases $(MODEL_BUILD)/cases
 	$(MODEL_BUILD)/test_model --seconds $(MODEL_SECONDS)
 
 model-rates: $(MODEL_BUILD)/vcc_model
