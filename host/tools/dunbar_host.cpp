@@ -56,6 +56,9 @@ const char USAGE[] =
     "                           wait for a stopped capture and read it to a record file\n"
     "                           (every record written, or count records before the\n"
     "                           write address)\n"
+    "  trace expect FILE [first=ADDR] [count=N]\n"
+    "                           RTL transport: what the testbench's trace probe expects\n"
+    "                           the same read to give\n"
     "  wait US                  RTL transport: run the simulation\n"
     "  pin LEVEL                RTL transport: level of the trigger input\n"
     "  stats                    recoveries of the session so far\n"
@@ -198,8 +201,11 @@ TraceStatus wait_for_stop(Context& context) {
   return status;
 }
 
+// The probe's records stand in for the chip's with expected set, so that a
+// readback can be compared with a plain diff.
 void trace_read(Context& context, const std::string& path, std::optional<uint32_t> first,
-                std::optional<uint32_t> count) {
+                std::optional<uint32_t> count, bool expected) {
+  if (expected) simulation_only(context);
   if (!context.transport.trace_contents()) throw Error("this transport gives no trace contents");
   const TraceStatus status = wait_for_stop(context);
   if (status.state != 3)
@@ -224,8 +230,10 @@ void trace_read(Context& context, const std::string& path, std::optional<uint32_
   constexpr uint32_t CHUNK = 4096;
   uint32_t           done  = 0;
   while (done < records) {
-    const uint32_t              size = std::min(CHUNK, records - done);
-    const std::vector<uint32_t> part = context.session.trace_read((start + done) & tools::TRACE_ADDRESS, size);
+    const uint32_t              size    = std::min(CHUNK, records - done);
+    const uint32_t              address = (start + done) & tools::TRACE_ADDRESS;
+    const std::vector<uint32_t> part    = expected ? context.simulation->expected_trace_records(address, size)
+                                                   : context.session.trace_read(address, size);
     for (uint32_t record : part) file.lines.push_back({0, false, true, record, ""});
     done += uint32_t(part.size());
     if (part.size() < size) {
@@ -234,8 +242,8 @@ void trace_read(Context& context, const std::string& path, std::optional<uint32_
     }
   }
   tools::write_trace_file(path, file);
-  std::printf("trace read %s: %u records from %s, TRACE_TRIGGER_ADDR %s\n", path.c_str(), records,
-              hex(start, 6).c_str(), hex(*file.trigger).c_str());
+  std::printf("trace %s %s: %u records from %s, TRACE_TRIGGER_ADDR %s\n", expected ? "expect" : "read",
+              path.c_str(), records, hex(start, 6).c_str(), hex(*file.trigger).c_str());
 }
 
 Command parse_trace(Arguments& arguments) {
@@ -280,8 +288,9 @@ Command parse_trace(Arguments& arguments) {
               print_status(context.session.trace_status());
               if (context.session.capture_lost()) std::printf("trace capture lost in a core reset\n");
             }};
-  if (action == "read") {
-    const std::string       path = arguments.take("trace read file");
+  if (action == "read" || action == "expect") {
+    const bool              expected = action == "expect";
+    const std::string       path     = arguments.take("trace " + action + " file");
     std::optional<uint32_t> first, count;
     std::string             key, value;
     while (arguments.take_option(key, value)) {
@@ -290,10 +299,11 @@ Command parse_trace(Arguments& arguments) {
       else if (key == "count")
         count = uint32_t(parse_number(value, "record count", tools::TRACE_RECORDS));
       else
-        throw UsageError("unknown trace read option " + key);
+        throw UsageError("unknown trace " + action + " option " + key);
     }
-    return {"trace read " + path,
-            [path, first, count](Context& context) { trace_read(context, path, first, count); }};
+    return {"trace " + action + " " + path, [path, first, count, expected](Context& context) {
+              trace_read(context, path, first, count, expected);
+            }};
   }
   throw UsageError("unknown trace command " + action);
 }
