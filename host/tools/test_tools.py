@@ -205,16 +205,21 @@ def host_tests(tally, host, vcc_model, work):
     tally.check("host readback refused", result.returncode == 1 and not (work / "model.trace").exists(),
                 result.stderr)
 
-    # Pose file from the model, then a damaged one
+    # Map and pose files of one scene from the model, then a damaged pose file.
+    # The poses are drawn clear of the scene, so no result may carry an error.
+    scene = work / "model.map"
     poses = work / "model.poses"
     results = work / "model.results"
+    subprocess.run([vcc_model, "map-file", "7", str(scene)], check=True)
     subprocess.run([vcc_model, "pose-file", "7", "12", str(poses)], check=True)
-    result = run_host(host, "poses", str(poses), str(results))
+    result = run_host(host, "map", str(scene), "poses", str(poses), str(results))
     lines = results.read_text().splitlines() if results.exists() else []
-    sequences = [int(line.split()[0], 16) for line in lines]
-    well_formed = all(re.fullmatch(r"[0-9a-f]{8} [0-9a-f]{8}", line) for line in lines)
-    tally.check("host poses", result.returncode == 0 and len(lines) == 12 and well_formed and
-                sequences == list(range(sequences[0], sequences[0] + 12)), result.stdout + result.stderr)
+    well_formed = len(lines) == 12 and all(re.fullmatch(r"[0-9a-f]{8} [0-9a-f]{8}", line) for line in lines)
+    words = [[int(field, 16) for field in line.split()] for line in lines] if well_formed else []
+    in_order = [sequence for sequence, _ in words] == list(range(words[0][0], words[0][0] + 12)) if words else False
+    clean = all(word >> 8 & 0xFF == 0 and word >> 16 & 0xFF == 1 and word >> 24 == 0 for _, word in words)
+    tally.check("host map and poses", result.returncode == 0 and well_formed and in_order and clean,
+                result.stdout + result.stderr + "\n".join(lines[:3]))
     damaged = work / "damaged.poses"
     text = poses.read_text().splitlines()
     text[3] = " ".join(text[3].split()[:79])
