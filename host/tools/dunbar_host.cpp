@@ -62,6 +62,8 @@ const char USAGE[] =
     "  wait US                  RTL transport: run the simulation\n"
     "  pin LEVEL                RTL transport: level of the trigger input\n"
     "  stats                    recoveries of the session so far\n"
+    "  shutdown                 RTL transport, last command: end the simulation and its\n"
+    "                           end-of-run checks\n"
     "\n"
     "Numbers are decimal or 0x hex. Exit status 1 on an error of the session,\n"
     "2 on a usage error.\n";
@@ -392,6 +394,14 @@ Command parse_command(Arguments& arguments) {
     return {"pin", [level](Context& context) {
               simulation_only(context).set_trigger_pin(level);
               std::printf("trigger pin %d\n", int(level));
+            }};
+  }
+
+  if (name == "shutdown") {
+    if (!arguments.done()) throw UsageError("shutdown must be the last command");
+    return {"shutdown", [](Context& context) {
+              simulation_only(context).shutdown();
+              std::printf("simulation ended, its end-of-run checks passed\n");
             }};
   }
 
