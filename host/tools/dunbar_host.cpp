@@ -203,6 +203,20 @@ TraceStatus wait_for_stop(Context& context) {
   return status;
 }
 
+// The chip ignores an arm while its SDRAM side is not up, which lasts about
+// 200 us after power-up, so the arm is repeated until the capture leaves idle.
+void arm(Context& context, const TraceSetup& setup) {
+  constexpr int ATTEMPTS = 50;
+  context.session.trace_arm(setup);
+  if (!context.transport.trace_contents()) return;
+
+  for (int attempt = 1; context.session.trace_status().state == 0; ++attempt) {
+    if (attempt == ATTEMPTS) throw Error("capture stays idle after the arm, so the SDRAM side is not up");
+    if (context.simulation) context.simulation->run_us(20);
+    context.session.trace_arm(setup);
+  }
+}
+
 // The probe's records stand in for the chip's with expected set, so that a
 // readback can be compared with a plain diff.
 void trace_read(Context& context, const std::string& path, std::optional<uint32_t> first,
@@ -269,7 +283,7 @@ Command parse_trace(Arguments& arguments) {
         throw UsageError("unknown trace arm option " + key);
     }
     return {"trace arm", [setup](Context& context) {
-              context.session.trace_arm(setup);
+              arm(context, setup);
               std::printf("trace armed: control %s, pattern %s, mask %s, sequence %u, post count %u\n",
                           hex(setup.control, 3).c_str(), hex(setup.pattern).c_str(), hex(setup.mask).c_str(),
                           setup.sequence, setup.post_count);
@@ -288,7 +302,8 @@ Command parse_trace(Arguments& arguments) {
   if (action == "status")
     return {"trace status", [](Context& context) {
               print_status(context.session.trace_status());
-              if (context.session.capture_lost()) std::printf("trace capture lost in a core reset\n");
+              if (context.session.capture_lost())
+                std::printf("trace capture marked lost, readback refused until a new capture stops\n");
             }};
   if (action == "read" || action == "expect") {
     const bool              expected = action == "expect";
