@@ -46,3 +46,7 @@ host-tools-test: host-tools $(HOST_TOOLS_MODEL_BIN)
 	  --vcc-model $(HOST_TOOLS_MODEL_BIN) --cases $(HOST_TOOLS_CASES) --work $(HOST_TOOLS_BUILD)/test
 
 CI_TARGETS += host-tools-test
+
+# The library and the model program are linked by several targets that CI
+# runs side by side, so they are built once before the checks start.
+test: host-lib $(HOST_TOOLS_MODEL_BIN)
