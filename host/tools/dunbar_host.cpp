@@ -238,7 +238,7 @@ void trace_read(Context& context, const std::string& path, std::optional<uint32_
 
   tools::TraceFile file;
   file.first         = start;
-  file.trigger       = context.session.read_register(0x026);
+  file.trigger       = context.session.read_register(reg_trace_trigger_addr);
   file.write_address = status.write_address;
   file.dropped       = status.dropped;
 

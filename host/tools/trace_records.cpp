@@ -359,7 +359,7 @@ void write_vcd(std::ostream& out, const TraceDecode& trace, uint32_t period_ns) 
   for (const TraceStep& step : trace.steps) {
     const Decoded& decoded = step.decoded;
 
-    // Values of this step; the pose sequence and capture number hold
+    // Values of this step, the pose sequence and capture number held
     const bool record_line = step.parsed && (!step.entry || (step.value & ENTRY_RECORD));
     next[record]  = record_line ? bits(decoded.record, 32) : unknown(32);
     next[trigger] = decoded.trigger ? "1" : "0";
