@@ -47,6 +47,6 @@ host-tools-test: host-tools $(HOST_TOOLS_MODEL_BIN)
 
 CI_TARGETS += host-tools-test
 
-# The library and the model program are linked by several targets that CI
-# runs side by side, so they are built once before the checks start.
-test: host-lib $(HOST_TOOLS_MODEL_BIN)
+# The library, the model program and these tools are used by several targets
+# that CI runs side by side, so they are built once before the checks start.
+test: host-lib host-tools $(HOST_TOOLS_MODEL_BIN)
