@@ -8,6 +8,7 @@
 #include <cerrno>
 #include <cstdio>
 #include <cstdlib>
+#include <fstream>
 #include <functional>
 #include <memory>
 #include <optional>
@@ -236,11 +237,13 @@ void trace_read(Context& context, const std::string& path, std::optional<uint32_
   if (first) start = *first;
   if (records == 0) throw Error("the capture holds no record");
 
-  tools::TraceFile file;
-  file.first         = start;
-  file.trigger       = context.session.read_register(reg_trace_trigger_addr);
-  file.write_address = status.write_address;
-  file.dropped       = status.dropped;
+  tools::TraceHeader header;
+  header.first         = start;
+  header.trigger       = context.session.read_register(reg_trace_trigger_addr);
+  header.write_address = status.write_address;
+  header.dropped       = status.dropped;
+  std::ofstream out(path);
+  tools::write_trace_header(out, header);
 
   // Reads of at most 4,096 records, so that a cut read is found early
   constexpr uint32_t CHUNK = 4096;
@@ -250,16 +253,16 @@ void trace_read(Context& context, const std::string& path, std::optional<uint32_
     const uint32_t              address = (start + done) & tools::TRACE_ADDRESS;
     const std::vector<uint32_t> part    = expected ? context.simulation->expected_trace_records(address, size)
                                                    : context.session.trace_read(address, size);
-    for (uint32_t record : part) file.lines.push_back({0, false, true, record, ""});
+    for (uint32_t record : part) tools::write_trace_record(out, record);
     done += uint32_t(part.size());
-    if (part.size() < size) {
-      tools::write_trace_file(path, file);
-      throw Error("the read was cut short after " + std::to_string(done) + " records, kept in " + path);
-    }
+    if (part.size() < size) break;
   }
-  tools::write_trace_file(path, file);
+  out.close();
+  if (!out) throw Error("cannot write " + path);
+  if (done < records)
+    throw Error("the read was cut short after " + std::to_string(done) + " records, kept in " + path);
   std::printf("trace %s %s: %u records from %s, TRACE_TRIGGER_ADDR %s\n", expected ? "expect" : "read",
-              path.c_str(), records, hex(start, 6).c_str(), hex(*file.trigger).c_str());
+              path.c_str(), records, hex(start, 6).c_str(), hex(*header.trigger).c_str());
 }
 
 Command parse_trace(Arguments& arguments) {

@@ -5,6 +5,7 @@
 #include <cstring>
 #include <fstream>
 #include <iostream>
+#include <optional>
 #include <string>
 
 #include "trace_records.h"
@@ -58,30 +59,36 @@ int main(int argc, char** argv) {
   if (input.empty()) return usage_error("no record file");
 
   try {
-    const TraceFile   file  = read_trace_file(input);
-    const TraceDecode trace = decode_trace(file);
-    if (trace.steps.empty()) {
+    const TraceHeader header = read_trace_header(input);
+    if (header.lines == 0) {
       std::fprintf(stderr, "dunbar-trace: %s holds no record\n", input.c_str());
       return 1;
     }
 
-    if (listing.empty()) {
-      write_listing(std::cout, trace);
-    } else {
-      std::ofstream out(listing);
-      write_listing(out, trace);
-      if (!out.flush()) throw std::runtime_error("cannot write " + listing);
-    }
+    std::ofstream listing_file, vcd_file;
+    if (!listing.empty()) listing_file.open(listing);
+    if (!vcd.empty()) vcd_file.open(vcd);
+    std::ostream& listing_out = listing.empty() ? std::cout : listing_file;
 
-    if (!vcd.empty()) {
-      std::ofstream out(vcd);
-      write_vcd(out, trace, uint32_t(period));
-      if (!out.flush()) throw std::runtime_error("cannot write " + vcd);
+    // One pass, one line at a time
+    TraceDecoder             decoder(header);
+    TraceLines               lines(input);
+    ListingWriter            listing_writer(listing_out, header, decoder.notes());
+    std::optional<VcdWriter> vcd_writer;
+    if (!vcd.empty()) vcd_writer.emplace(vcd_file, header, uint32_t(period));
+    TraceLine line;
+    while (lines.next(line)) {
+      const TraceStep step = decoder.decode(line);
+      listing_writer.write(step);
+      if (vcd_writer) vcd_writer->write(step);
     }
+    if (vcd_writer) vcd_writer->finish();
 
-    if (trace.errors) {
-      std::fprintf(stderr, "dunbar-trace: %d of %zu lines are not valid records\n", trace.errors,
-                   trace.steps.size());
+    if (!listing_out.flush()) throw std::runtime_error("cannot write " + (listing.empty() ? "the listing" : listing));
+    if (!vcd.empty() && !vcd_file.flush()) throw std::runtime_error("cannot write " + vcd);
+    if (decoder.errors()) {
+      std::fprintf(stderr, "dunbar-trace: %d of %llu lines are not valid records\n", decoder.errors(),
+                   static_cast<unsigned long long>(header.lines));
       return 1;
     }
   } catch (const std::exception& error) {

@@ -46,53 +46,64 @@ bool parse_hex(const std::string& text, uint64_t& value) {
 // Record file
 // ----------------------------------------------------------------------------
 
-TraceFile read_trace_file(const std::string& path) {
+TraceHeader read_trace_header(const std::string& path) {
   std::ifstream in(path);
   if (!in) throw std::runtime_error("cannot read " + path);
 
-  TraceFile   file;
+  // Header comments name a key and a hex value, other comments are free
+  TraceHeader header;
   std::string text;
-  int         number = 0;
   while (std::getline(in, text)) {
-    ++number;
     const std::string line = trim(text);
     if (line.empty()) continue;
-
-    // Header comments name a key and a hex value, other comments are free
-    if (line[0] == '#') {
-      std::istringstream words(line.substr(1));
-      std::string        key, value_text;
-      uint64_t           value = 0;
-      if (!(words >> key >> value_text) || !parse_hex(value_text, value) || value > 0xFFFFFFFFull) continue;
-      if (key == "first") file.first = uint32_t(value) & TRACE_ADDRESS;
-      if (key == "trigger") file.trigger = uint32_t(value);
-      if (key == "write") file.write_address = uint32_t(value);
-      if (key == "dropped") file.dropped = uint32_t(value);
+    if (line[0] != '#') {
+      header.entries |= line.size() == 9;
+      ++header.lines;
       continue;
     }
 
-    TraceLine entry;
-    entry.number = number;
-    entry.text   = line;
-    entry.entry  = line.size() == 9;
-    entry.parsed = (line.size() == 8 || line.size() == 9) && all_hex(line);
-    if (entry.parsed) entry.value = std::stoull(line, nullptr, 16);
-    file.lines.push_back(entry);
+    std::istringstream words(line.substr(1));
+    std::string        key, value_text;
+    uint64_t           value = 0;
+    if (!(words >> key >> value_text) || !parse_hex(value_text, value) || value > 0xFFFFFFFFull) continue;
+    if (key == "first") header.first = uint32_t(value) & TRACE_ADDRESS;
+    if (key == "trigger") header.trigger = uint32_t(value);
+    if (key == "write") header.write_address = uint32_t(value);
+    if (key == "dropped") header.dropped = uint32_t(value);
   }
-  return file;
+  if (in.bad()) throw std::runtime_error("cannot read " + path);
+  return header;
 }
 
-void write_trace_file(const std::string& path, const TraceFile& file) {
-  std::ofstream out(path);
-  if (!out) throw std::runtime_error("cannot write " + path);
-  out << "# first " << hex(file.first, 6) << "\n";
-  if (file.trigger) out << "# trigger " << hex(*file.trigger, 8) << "\n";
-  if (file.write_address) out << "# write " << hex(*file.write_address, 8) << "\n";
-  if (file.dropped) out << "# dropped " << hex(*file.dropped, 8) << "\n";
-  for (const TraceLine& line : file.lines) out << hex(line.value, line.entry ? 9 : 8) << "\n";
-  out.flush();
-  if (!out) throw std::runtime_error("cannot write " + path);
+TraceLines::TraceLines(const std::string& path) : in_(path) {
+  if (!in_) throw std::runtime_error("cannot read " + path);
 }
+
+bool TraceLines::next(TraceLine& entry) {
+  std::string text;
+  while (std::getline(in_, text)) {
+    ++number_;
+    const std::string line = trim(text);
+    if (line.empty() || line[0] == '#') continue;
+
+    entry.number = number_;
+    entry.entry  = line.size() == 9;
+    entry.parsed = (line.size() == 8 || line.size() == 9) && all_hex(line);
+    entry.value  = entry.parsed ? std::stoull(line, nullptr, 16) : 0;
+    entry.text   = entry.parsed ? "" : line;
+    return true;
+  }
+  return false;
+}
+
+void write_trace_header(std::ostream& out, const TraceHeader& header) {
+  out << "# first " << hex(header.first, 6) << "\n";
+  if (header.trigger) out << "# trigger " << hex(*header.trigger, 8) << "\n";
+  if (header.write_address) out << "# write " << hex(*header.write_address, 8) << "\n";
+  if (header.dropped) out << "# dropped " << hex(*header.dropped, 8) << "\n";
+}
+
+void write_trace_record(std::ostream& out, uint32_t record) { out << hex(record, 8) << "\n"; }
 
 // ----------------------------------------------------------------------------
 // Decoding
@@ -159,63 +170,55 @@ Decoded decode_entry(uint64_t entry) {
   return decoded;
 }
 
-TraceDecode decode_trace(const TraceFile& file) {
-  TraceDecode trace;
-  uint32_t    address = file.first;
-  bool        trigger_pending = false;
-
+TraceDecoder::TraceDecoder(const TraceHeader& header) : address_(header.first) {
   // The header gives the trigger address alone or TRACE_TRIGGER_ADDR as read.
   // A readback needs a valid trigger, so bit 31 is not checked.
-  std::optional<uint32_t> trigger_address;
-  if (file.trigger) {
-    trigger_address = *file.trigger & TRACE_ADDRESS;
-    if (*file.trigger & TRIGGER_DROPPED)
-      trace.notes.push_back("the trigger record was dropped, the trigger marks the first record after it");
+  if (header.trigger) {
+    trigger_address_ = *header.trigger & TRACE_ADDRESS;
+    if (*header.trigger & TRIGGER_DROPPED)
+      notes_.push_back("the trigger record was dropped, the trigger marks the first record after it");
   }
-  if (file.dropped && *file.dropped != 0)
-    trace.notes.push_back(std::to_string(*file.dropped) +
-                          " records were dropped, so time counts records rather than core cycles after a drop");
+  if (header.dropped && *header.dropped != 0)
+    notes_.push_back(std::to_string(*header.dropped) +
+                     " records were dropped, so time counts records rather than core cycles after a drop");
+}
 
-  uint64_t cycle = 0;
-  for (const TraceLine& line : file.lines) {
-    TraceStep step;
-    step.line   = line.number;
-    step.parsed = line.parsed;
-    step.entry  = line.entry;
-    step.value  = line.value;
-    step.cycle  = cycle++;
+TraceStep TraceDecoder::decode(const TraceLine& line) {
+  TraceStep step;
+  step.line   = line.number;
+  step.parsed = line.parsed;
+  step.entry  = line.entry;
+  step.value  = line.value;
+  step.cycle  = cycle_++;
 
-    // An unparsed line stands in the place of a record
-    if (!line.parsed) {
-      step.decoded.error         = "not a record or entry: \"" + line.text + "\"";
-      step.decoded.takes_address = true;
-    } else if (line.entry) {
-      trace.entries = true;
-      step.decoded  = decode_entry(line.value);
-    } else {
-      step.decoded = decode_record(uint32_t(line.value));
-    }
-
-    // Addresses as the SDRAM side takes them. A marker applies start, then
-    // trigger, and its trigger goes to the next record.
-    Decoded& decoded = step.decoded;
-    if (decoded.start) {
-      address         = 0;
-      trigger_pending = false;
-    }
-    if (!decoded.takes_address && decoded.trigger) trigger_pending = true;
-    step.address = address;
-    if (decoded.takes_address) {
-      if (trigger_pending) decoded.trigger = true;
-      trigger_pending = false;
-      if (trigger_address && *trigger_address == address) decoded.trigger = true;
-      address = (address + 1) & TRACE_ADDRESS;
-    }
-
-    if (decoded.kind == RecordKind::error) ++trace.errors;
-    trace.steps.push_back(step);
+  // An unparsed line stands in the place of a record
+  if (!line.parsed) {
+    step.decoded.error         = "not a record or entry: \"" + line.text + "\"";
+    step.decoded.takes_address = true;
+  } else if (line.entry) {
+    step.decoded = decode_entry(line.value);
+  } else {
+    step.decoded = decode_record(uint32_t(line.value));
   }
-  return trace;
+
+  // Addresses as the SDRAM side takes them. A marker applies start, then
+  // trigger, and its trigger goes to the next record.
+  Decoded& decoded = step.decoded;
+  if (decoded.start) {
+    address_         = 0;
+    trigger_pending_ = false;
+  }
+  if (!decoded.takes_address && decoded.trigger) trigger_pending_ = true;
+  step.address = address_;
+  if (decoded.takes_address) {
+    if (trigger_pending_) decoded.trigger = true;
+    trigger_pending_ = false;
+    if (trigger_address_ && *trigger_address_ == address_) decoded.trigger = true;
+    address_ = (address_ + 1) & TRACE_ADDRESS;
+  }
+
+  if (decoded.kind == RecordKind::error) ++errors_;
+  return step;
 }
 
 // ----------------------------------------------------------------------------
@@ -257,23 +260,24 @@ std::string describe(const Decoded& decoded) {
 
 }  // namespace
 
-void write_listing(std::ostream& out, const TraceDecode& trace) {
-  for (const std::string& note : trace.notes) out << "# note: " << note << "\n";
-  const int width = trace.entries ? 9 : 8;
-  out << "# address    cycle  " << std::string(size_t(width - 6), ' ') << "record  type\n";
+ListingWriter::ListingWriter(std::ostream& out, const TraceHeader& header, const std::vector<std::string>& notes)
+    : out_(out), width_(header.entries ? 9 : 8) {
+  for (const std::string& note : notes) out_ << "# note: " << note << "\n";
+  out_ << "# address    cycle  " << std::string(size_t(width_ - 6), ' ') << "record  type\n";
+}
 
-  for (const TraceStep& step : trace.steps) {
-    const Decoded& decoded = step.decoded;
-    char           head[64];
-    const std::string address = decoded.takes_address ? hex(step.address, 6) : "------";
-    std::string       value   = step.parsed ? hex(step.value, step.entry ? 9 : 8) : std::string(size_t(width), '-');
-    value.insert(0, size_t(width) - value.size(), ' ');
-    std::snprintf(head, sizeof head, "  %s %8llu  %s  ", address.c_str(),
-                  static_cast<unsigned long long>(step.cycle), value.c_str());
-    out << head << describe(decoded);
-    if (decoded.kind == RecordKind::error) out << " (line " << step.line << ")";
-    out << "\n";
-  }
+void ListingWriter::write(const TraceStep& step) {
+  const Decoded&    decoded = step.decoded;
+  const std::string address = decoded.takes_address ? hex(step.address, 6) : "------";
+  std::string       value   = step.parsed ? hex(step.value, step.entry ? 9 : 8) : std::string(size_t(width_), '-');
+  value.insert(0, size_t(width_) - value.size(), ' ');
+
+  char head[64];
+  std::snprintf(head, sizeof head, "  %s %8llu  %s  ", address.c_str(), static_cast<unsigned long long>(step.cycle),
+                value.c_str());
+  out_ << head << describe(decoded);
+  if (decoded.kind == RecordKind::error) out_ << " (line " << step.line << ")";
+  out_ << "\n";
 }
 
 // ----------------------------------------------------------------------------
@@ -281,11 +285,6 @@ void write_listing(std::ostream& out, const TraceDecode& trace) {
 // ----------------------------------------------------------------------------
 
 namespace {
-
-struct Signal {
-  std::string scope, name, code, value;
-  int         width = 1;
-};
 
 std::string code_for(size_t index) {
   std::string code;
@@ -306,99 +305,93 @@ std::string unknown(int width) { return std::string(size_t(width), 'x'); }
 
 }  // namespace
 
-void write_vcd(std::ostream& out, const TraceDecode& trace, uint32_t period_ns) {
-  std::vector<Signal> signals;
-  auto add = [&](const std::string& scope, const std::string& name, int width) {
-    signals.push_back({scope, name, code_for(signals.size()), "", width});
-    return signals.size() - 1;
-  };
+size_t VcdWriter::add(const std::string& scope, const std::string& name, int width) {
+  signals_.push_back({scope, name, code_for(signals_.size()), "", width});
+  next_.push_back(unknown(width));
+  return signals_.size() - 1;
+}
 
+VcdWriter::VcdWriter(std::ostream& out, const TraceHeader& header, uint32_t period_ns)
+    : out_(out), entries_(header.entries), period_(period_ns) {
   // Signal table
-  const size_t record   = add("", "record", 32);
-  const size_t trigger  = add("", "trigger", 1);
-  const size_t mark     = add("", "pose_mark", 1);
-  const size_t sequence = add("", "pose_sequence", 24);
-  const size_t error    = add("", "error", 1);
-  size_t       capture = 0, start = 0, end = 0;
-  if (trace.entries) {
-    capture = add("", "capture", 4);
-    start   = add("", "start", 1);
-    end     = add("", "end", 1);
+  record_   = add("", "record", 32);
+  trigger_  = add("", "trigger", 1);
+  mark_     = add("", "pose_mark", 1);
+  sequence_ = add("", "pose_sequence", 24);
+  error_    = add("", "error", 1);
+  if (entries_) {
+    capture_ = add("", "capture", 4);
+    start_   = add("", "start", 1);
+    end_     = add("", "end", 1);
   }
-  size_t grant[TRACE_BANKS], granted_lane[TRACE_BANKS], conflict[TRACE_BANKS], lane_state[TRACE_LANES];
   for (int bank = 0; bank < TRACE_BANKS; ++bank) {
     const std::string scope = "bank" + std::to_string(bank);
-    grant[bank]        = add(scope, "grant", 1);
-    granted_lane[bank] = add(scope, "lane", 2);
-    conflict[bank]     = add(scope, "conflict", 1);
+    grant_[bank]    = add(scope, "grant", 1);
+    lane_[bank]     = add(scope, "lane", 2);
+    conflict_[bank] = add(scope, "conflict", 1);
   }
-  for (int lane = 0; lane < TRACE_LANES; ++lane) lane_state[lane] = add("lane" + std::to_string(lane), "state", 2);
+  for (int lane = 0; lane < TRACE_LANES; ++lane) state_[lane] = add("lane" + std::to_string(lane), "state", 2);
 
   // Header
-  out << "$timescale 1ns $end\n$scope module trace $end\n";
+  out_ << "$timescale 1ns $end\n$scope module trace $end\n";
   std::string scope;
-  for (const Signal& signal : signals) {
+  for (const Signal& signal : signals_) {
     if (signal.scope != scope) {
-      if (!scope.empty()) out << "$upscope $end\n";
-      if (!signal.scope.empty()) out << "$scope module " << signal.scope << " $end\n";
+      if (!scope.empty()) out_ << "$upscope $end\n";
+      if (!signal.scope.empty()) out_ << "$scope module " << signal.scope << " $end\n";
       scope = signal.scope;
     }
-    out << "$var wire " << signal.width << " " << signal.code << " " << signal.name;
-    if (signal.width > 1) out << " [" << signal.width - 1 << ":0]";
-    out << " $end\n";
+    out_ << "$var wire " << signal.width << " " << signal.code << " " << signal.name;
+    if (signal.width > 1) out_ << " [" << signal.width - 1 << ":0]";
+    out_ << " $end\n";
   }
-  if (!scope.empty()) out << "$upscope $end\n";
-  out << "$upscope $end\n$enddefinitions $end\n";
-
-  std::vector<std::string> next(signals.size());
-  for (size_t i = 0; i < signals.size(); ++i) next[i] = unknown(signals[i].width);
-  next[sequence] = unknown(24);
-  if (trace.entries) next[capture] = unknown(4);
-
-  uint64_t time = 0;
-  for (const TraceStep& step : trace.steps) {
-    const Decoded& decoded = step.decoded;
-
-    // Values of this step, the pose sequence and capture number held
-    const bool record_line = step.parsed && (!step.entry || (step.value & ENTRY_RECORD));
-    next[record]  = record_line ? bits(decoded.record, 32) : unknown(32);
-    next[trigger] = decoded.trigger ? "1" : "0";
-    next[mark]    = decoded.kind == RecordKind::mark ? "1" : "0";
-    next[error]   = decoded.kind == RecordKind::error ? "1" : "0";
-    if (decoded.kind == RecordKind::mark) next[sequence] = bits(decoded.sequence, 24);
-    if (trace.entries) {
-      next[start] = decoded.start ? "1" : "0";
-      next[end]   = decoded.end ? "1" : "0";
-      if (decoded.capture >= 0) next[capture] = bits(uint64_t(decoded.capture), 4);
-    }
-
-    // Grants and lane states exist only in cycle records
-    const bool cycle = decoded.kind == RecordKind::cycle;
-    for (int bank = 0; bank < TRACE_BANKS; ++bank) {
-      const int code = decoded.bank[bank];
-      next[grant[bank]]        = !cycle ? "x" : code ? "1" : "0";
-      next[conflict[bank]]     = !cycle ? "x" : code == 5 ? "1" : "0";
-      next[granted_lane[bank]] = !cycle ? "xx" : code == 0 ? "zz" : code == 5 ? "xx" : bits(uint64_t(code - 1), 2);
-    }
-    for (int lane = 0; lane < TRACE_LANES; ++lane)
-      next[lane_state[lane]] = cycle ? bits(uint64_t(decoded.lane[lane]), 2) : "xx";
-
-    // Changes only, every value at time zero
-    std::string changes;
-    for (size_t i = 0; i < signals.size(); ++i) {
-      if (next[i] == signals[i].value) continue;
-      signals[i].value = next[i];
-      changes += signals[i].width == 1 ? next[i] + signals[i].code + "\n"
-                                       : "b" + next[i] + " " + signals[i].code + "\n";
-    }
-    if (time == 0) {
-      out << "#0\n$dumpvars\n" << changes << "$end\n";
-    } else if (!changes.empty()) {
-      out << "#" << time << "\n" << changes;
-    }
-    time += period_ns;
-  }
-  out << "#" << time << "\n";
+  if (!scope.empty()) out_ << "$upscope $end\n";
+  out_ << "$upscope $end\n$enddefinitions $end\n";
 }
+
+void VcdWriter::write(const TraceStep& step) {
+  const Decoded& decoded = step.decoded;
+
+  // Values of this step, the pose sequence and capture number held
+  const bool record_line = step.parsed && (!step.entry || (step.value & ENTRY_RECORD));
+  next_[record_]  = record_line ? bits(decoded.record, 32) : unknown(32);
+  next_[trigger_] = decoded.trigger ? "1" : "0";
+  next_[mark_]    = decoded.kind == RecordKind::mark ? "1" : "0";
+  next_[error_]   = decoded.kind == RecordKind::error ? "1" : "0";
+  if (decoded.kind == RecordKind::mark) next_[sequence_] = bits(decoded.sequence, 24);
+  if (entries_) {
+    next_[start_] = decoded.start ? "1" : "0";
+    next_[end_]   = decoded.end ? "1" : "0";
+    if (decoded.capture >= 0) next_[capture_] = bits(uint64_t(decoded.capture), 4);
+  }
+
+  // Grants and lane states exist only in cycle records
+  const bool cycle = decoded.kind == RecordKind::cycle;
+  for (int bank = 0; bank < TRACE_BANKS; ++bank) {
+    const int code = decoded.bank[bank];
+    next_[grant_[bank]]    = !cycle ? "x" : code ? "1" : "0";
+    next_[conflict_[bank]] = !cycle ? "x" : code == 5 ? "1" : "0";
+    next_[lane_[bank]]     = !cycle ? "xx" : code == 0 ? "zz" : code == 5 ? "xx" : bits(uint64_t(code - 1), 2);
+  }
+  for (int lane = 0; lane < TRACE_LANES; ++lane)
+    next_[state_[lane]] = cycle ? bits(uint64_t(decoded.lane[lane]), 2) : "xx";
+
+  // Changes only, every value at time zero
+  std::string changes;
+  for (size_t i = 0; i < signals_.size(); ++i) {
+    if (next_[i] == signals_[i].value) continue;
+    signals_[i].value = next_[i];
+    changes += signals_[i].width == 1 ? next_[i] + signals_[i].code + "\n"
+                                      : "b" + next_[i] + " " + signals_[i].code + "\n";
+  }
+  if (time_ == 0) {
+    out_ << "#0\n$dumpvars\n" << changes << "$end\n";
+  } else if (!changes.empty()) {
+    out_ << "#" << time_ << "\n" << changes;
+  }
+  time_ += period_;
+}
+
+void VcdWriter::finish() { out_ << "#" << time_ << "\n"; }
 
 }  // namespace dunbar::tools

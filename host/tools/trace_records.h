@@ -4,6 +4,7 @@
 #pragma once
 
 #include <cstdint>
+#include <fstream>
 #include <optional>
 #include <ostream>
 #include <string>
@@ -28,6 +29,15 @@ constexpr uint64_t ENTRY_END     = 1ull << 35;
 // Record file
 // ----------------------------------------------------------------------------
 
+struct TraceHeader {
+  uint32_t                first   = 0;
+  std::optional<uint32_t> trigger;         // address, or TRACE_TRIGGER_ADDR as read
+  std::optional<uint32_t> write_address;   // TRACE_WRITE_ADDR as read
+  std::optional<uint32_t> dropped;         // TRACE_DROPPED as read
+  bool                    entries = false; // a line holds a capture entry
+  uint64_t                lines   = 0;     // lines that are not comments
+};
+
 // A line of eight hex digits is a buffer record, a line of nine a capture
 // entry of 36 bits. Anything else is kept as text and decodes to an error.
 struct TraceLine {
@@ -38,16 +48,22 @@ struct TraceLine {
   std::string text;
 };
 
-struct TraceFile {
-  uint32_t                first = 0;
-  std::optional<uint32_t> trigger;        // address, or TRACE_TRIGGER_ADDR as read
-  std::optional<uint32_t> write_address;  // TRACE_WRITE_ADDR as read
-  std::optional<uint32_t> dropped;        // TRACE_DROPPED as read
-  std::vector<TraceLine>  lines;
+// A first pass over the file gives the header, so that the lines can then be
+// decoded one at a time whatever the size of the capture.
+TraceHeader read_trace_header(const std::string& path);
+
+class TraceLines {
+ public:
+  explicit TraceLines(const std::string& path);
+  bool next(TraceLine& line);
+
+ private:
+  std::ifstream in_;
+  int           number_ = 0;
 };
 
-TraceFile read_trace_file(const std::string& path);
-void      write_trace_file(const std::string& path, const TraceFile& file);
+void write_trace_header(std::ostream& out, const TraceHeader& header);
+void write_trace_record(std::ostream& out, uint32_t record);
 
 // ----------------------------------------------------------------------------
 // Decoding
@@ -86,16 +102,58 @@ struct TraceStep {
   Decoded  decoded;
 };
 
-struct TraceDecode {
-  std::vector<TraceStep> steps;
-  bool                   entries = false;
-  int                    errors  = 0;
-  std::vector<std::string> notes;
+class TraceDecoder {
+ public:
+  explicit TraceDecoder(const TraceHeader& header);
+  TraceStep decode(const TraceLine& line);
+
+  int                             errors() const { return errors_; }
+  const std::vector<std::string>& notes() const { return notes_; }
+
+ private:
+  std::optional<uint32_t>  trigger_address_;
+  uint32_t                 address_         = 0;
+  bool                     trigger_pending_ = false;
+  uint64_t                 cycle_           = 0;
+  int                      errors_          = 0;
+  std::vector<std::string> notes_;
 };
 
-TraceDecode decode_trace(const TraceFile& file);
+// ----------------------------------------------------------------------------
+// Listing and VCD
+// ----------------------------------------------------------------------------
 
-void write_listing(std::ostream& out, const TraceDecode& trace);
-void write_vcd(std::ostream& out, const TraceDecode& trace, uint32_t period_ns);
+class ListingWriter {
+ public:
+  ListingWriter(std::ostream& out, const TraceHeader& header, const std::vector<std::string>& notes);
+  void write(const TraceStep& step);
+
+ private:
+  std::ostream& out_;
+  int           width_;
+};
+
+class VcdWriter {
+ public:
+  VcdWriter(std::ostream& out, const TraceHeader& header, uint32_t period_ns);
+  void write(const TraceStep& step);
+  void finish();
+
+ private:
+  struct Signal {
+    std::string scope, name, code, value;
+    int         width = 1;
+  };
+  size_t add(const std::string& scope, const std::string& name, int width);
+
+  std::ostream&            out_;
+  bool                     entries_;
+  uint32_t                 period_;
+  uint64_t                 time_ = 0;
+  std::vector<Signal>      signals_;
+  std::vector<std::string> next_;
+  size_t record_ = 0, trigger_ = 0, mark_ = 0, sequence_ = 0, error_ = 0, capture_ = 0, start_ = 0, end_ = 0;
+  size_t grant_[TRACE_BANKS]{}, lane_[TRACE_BANKS]{}, conflict_[TRACE_BANKS]{}, state_[TRACE_LANES]{};
+};
 
 }  // namespace dunbar::tools
