@@ -110,6 +110,12 @@ void Checker::link_lost() {
   discard_ = 0;
   syncing_ = true;
   sync_count_ = 0;
+
+  // The load counts stay as the loader left them
+  if (loading_) {
+    loading_ = false;
+    map_valid_ = false;
+  }
 }
 
 Response Checker::simple(uint8_t opcode, uint8_t status) const {
@@ -171,13 +177,16 @@ Response Checker::handle(const std::vector<uint32_t>& packet) {
       return simple(opcode, map_valid_ ? ST_OK : ST_BAD_COUNT);
     }
 
+    // Status and records follow the trace unit, which the model leaves out
     case OP_TRACE_READ: {
       const uint32_t count = packet[2];
       if (count < 1 || count > 256) return simple(opcode, ST_BAD_PACKET);
       Response response;
-      response.words.assign(1 + count, FILLER_WORD);
-      response.words[0] = header(opcode, ST_UNBUILT, uint16_t(count));
-      response.dontcare.assign(1 + count, 0);
+      response.words.assign(1 + count, 0);
+      response.words[0] = header(opcode, 0, uint16_t(count));
+      response.dontcare.assign(1 + count, ~0u);
+      response.dontcare[0] = 0x00FF0000u;
+      response.contents_known = false;
       return response;
     }
 
@@ -262,23 +271,37 @@ uint32_t Checker::read_register(uint32_t address, uint32_t* dontcare, bool* know
   bool found = true;
 
   switch (address) {
-    case REG_ID:             value = ID_VALUE; break;
-    case REG_VERSION:        value = VERSION_VALUE; break;
+    case REG_ID:               value = ID_VALUE; break;
+    case REG_VERSION:          value = VERSION_VALUE; break;
     case REG_STATUS:
       value = uint32_t(map_valid_) | (uint32_t(loading_) << 1) | (uint32_t(map_number_) << 8) |
               (1u << 16);
       free = 0xFF000000u;
       break;
-    case REG_CONTROL:        value = 0; break;
-    case REG_PACKET_TIMEOUT: value = packet_timeout_; break;
-    case REG_DRAIN_TIMEOUT:  value = drain_timeout_; break;
-    case REG_MAP_INV_PITCH:  value = frame_.inv_pitch; break;
-    case REG_MAP_ORIGIN_X:   value = uint32_t(frame_.origin[0]); break;
-    case REG_MAP_ORIGIN_Y:   value = uint32_t(frame_.origin[1]); break;
-    case REG_MAP_ORIGIN_Z:   value = uint32_t(frame_.origin[2]); break;
-    case REG_INJECT:         value = inject_; break;
-    case REG_BRICKS_LOADED:  value = bricks_loaded_; break;
-    case REG_NODES_LOADED:   value = nodes_loaded_; break;
+    case REG_CONTROL:          value = 0; break;
+    case REG_PACKET_TIMEOUT:   value = packet_timeout_; break;
+    case REG_DRAIN_TIMEOUT:    value = drain_timeout_; break;
+    case REG_MAP_INV_PITCH:    value = frame_.inv_pitch; break;
+    case REG_MAP_ORIGIN_X:     value = uint32_t(frame_.origin[0]); break;
+    case REG_MAP_ORIGIN_Y:     value = uint32_t(frame_.origin[1]); break;
+    case REG_MAP_ORIGIN_Z:     value = uint32_t(frame_.origin[2]); break;
+    case REG_INJECT:           value = inject_; break;
+    case REG_BRICKS_LOADED:    value = bricks_loaded_; break;
+    case REG_NODES_LOADED:     value = nodes_loaded_; break;
+    case REG_TRACE_CONTROL:    value = trace_control_; break;
+    case REG_TRACE_PATTERN:    value = trace_pattern_; break;
+    case REG_TRACE_MASK:       value = trace_mask_; break;
+    case REG_TRACE_SEQUENCE:   value = trace_sequence_; break;
+    case REG_TRACE_POST_COUNT: value = trace_post_count_; break;
+
+    // Capture state and counters
+    case REG_TRACE_STATUS:
+    case REG_TRACE_TRIGGER_ADDR:
+    case REG_TRACE_WRITE_ADDR:
+    case REG_TRACE_DROPPED:
+      free = 0xFFFFFFFFu;
+      break;
+
     default:
       // Error and link counters depend on timing and on where a box stops.
       if (address >= REG_BANK_CORRECTED && address <= REG_PACKETS_DROPPED)
@@ -294,15 +317,21 @@ uint32_t Checker::read_register(uint32_t address, uint32_t* dontcare, bool* know
   return value;
 }
 
+// A write to a read-only register is answered OK and has no effect.
 bool Checker::write_register(uint32_t address, uint32_t data) {
   switch (address) {
-    case REG_PACKET_TIMEOUT: packet_timeout_ = data; return true;
-    case REG_DRAIN_TIMEOUT:  drain_timeout_ = data; return true;
-    case REG_INJECT:         inject_ = data; return true;
+    case REG_PACKET_TIMEOUT:   packet_timeout_ = data; return true;
+    case REG_DRAIN_TIMEOUT:    drain_timeout_ = data; return true;
+    case REG_INJECT:           inject_ = data; return true;
+    case REG_TRACE_CONTROL:    trace_control_ = data & TRACE_CONTROL_KEPT; return true;
+    case REG_TRACE_PATTERN:    trace_pattern_ = data; return true;
+    case REG_TRACE_MASK:       trace_mask_ = data; return true;
+    case REG_TRACE_SEQUENCE:   trace_sequence_ = data; return true;
+    case REG_TRACE_POST_COUNT: trace_post_count_ = data & TRACE_POST_MASK; return true;
     default:
       if (address >= REG_LINK_MARGIN0 && address < REG_LINK_MARGIN0 + LINK_MARGINS)
         margins_[address - REG_LINK_MARGIN0] = data & MARGIN_MASK;
-      return address < REG_COUNT;
+      return address <= REG_LAST;
   }
 }
 

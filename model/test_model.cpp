@@ -29,6 +29,13 @@ void report(const std::string& name, bool ok, const std::string& detail) {
   (ok ? passed : failed)++;
 }
 
+// The first few failures by name
+void report_failures(const std::string& name, const std::vector<std::string>& failures) {
+  std::string detail = failures.empty() ? "" : std::to_string(failures.size()) + " failed";
+  for (size_t index = 0; index < failures.size() && index < 6; ++index) detail += "; " + failures[index];
+  report(name, failures.empty(), detail);
+}
+
 std::string format(const char* pattern, ...) __attribute__((format(printf, 1, 2)));
 std::string format(const char* pattern, ...) {
   char buffer[512];
@@ -566,9 +573,7 @@ void test_checker() {
   const uint32_t result = responses.at(0).words.at(2);
   if ((result & 0x7F) != 0x7F || !(result & 0x80)) failures.push_back("pose hit");
 
-  // Trace and resynchronization
-  expect("trace", trace_read_packet(0, 3),
-         {{status(OP_TRACE_READ, ST_UNBUILT, 3), FILLER_WORD, FILLER_WORD, FILLER_WORD}});
+  // Resynchronization
   checker.run({header(OP_POSE, 9, 81), 1, 2});
   checker.link_lost();
   std::vector<uint32_t> resync = {1, 2, header(OP_SYNC, 0, 0)};
@@ -582,9 +587,181 @@ void test_checker() {
   expect("sync while up", sync_packet(), {{status(OP_SYNC, ST_OK, 0)}});
   expect("after idle fill", reg_read_packet(REG_ID), {{status(OP_REG_READ, ST_OK, 1), 0x564F5843u}});
 
-  std::string detail;
-  for (const std::string& name : failures) detail += name + " ";
-  report("packet-level checker", failures.empty(), detail);
+  report_failures("packet-level checker", failures);
+}
+
+// ----------------------------------------------------------------------------
+// Trace registers, link loss in a load, TRACE_READ
+// ----------------------------------------------------------------------------
+
+// Read-write trace registers as the register bus keeps them, and the
+// read-only ones left free
+void test_trace_registers() {
+  Checker checker;
+  std::vector<std::string> failures;
+  const uint32_t read_write[] = {REG_TRACE_CONTROL, REG_TRACE_PATTERN, REG_TRACE_MASK, REG_TRACE_SEQUENCE,
+                                 REG_TRACE_POST_COUNT};
+  const uint32_t read_only[] = {REG_TRACE_STATUS, REG_TRACE_TRIGGER_ADDR, REG_TRACE_WRITE_ADDR,
+                                REG_TRACE_DROPPED};
+
+  auto read = [&](uint32_t address, uint32_t* dontcare) -> uint32_t {
+    auto responses = checker.run(reg_read_packet(address));
+    if (responses.size() != 1 || responses[0].words.size() != 2 ||
+        responses[0].words[0] != header(OP_REG_READ, ST_OK, 1) || responses[0].dontcare[0] != 0) {
+      failures.push_back(format("read of 0x%03X not answered OK", address));
+      return 0;
+    }
+    *dontcare = responses[0].dontcare[1];
+    return responses[0].words[1];
+  };
+  auto write = [&](uint32_t address, uint32_t value) {
+    auto responses = checker.run(reg_write_packet(address, value));
+    if (responses.size() != 1 || !responses[0].matches({header(OP_REG_WRITE, ST_OK, 0)}))
+      failures.push_back(format("write of 0x%03X not answered OK", address));
+  };
+  auto expect_values = [&](const char* step, const std::array<uint32_t, 5>& values) {
+    for (int n = 0; n < 5; ++n) {
+      uint32_t dontcare = 0;
+      const uint32_t value = read(read_write[n], &dontcare);
+      if (value != values[n] || dontcare != 0)
+        failures.push_back(format("%s: 0x%03X reads 0x%08X mask 0x%08X, expected 0x%08X", step, read_write[n],
+                                  value, dontcare, values[n]));
+    }
+    for (uint32_t address : read_only) {
+      uint32_t dontcare = 0;
+      read(address, &dontcare);
+      if (dontcare != ~0u) failures.push_back(format("%s: 0x%03X mask 0x%08X", step, address, dontcare));
+    }
+  };
+
+  expect_values("reset", {0, 0, 0, 0, 0});
+
+  // Every address of the block takes a write, the read-only ones without effect
+  write(REG_TRACE_CONTROL, 0xFFFFFFFFu);
+  write(REG_TRACE_PATTERN, 0x5A5A0F0Fu);
+  write(REG_TRACE_MASK, 0x00FF00FFu);
+  write(REG_TRACE_SEQUENCE, 0xC0FFEE01u);
+  write(REG_TRACE_POST_COUNT, 0xAB123456u);
+  for (uint32_t address : read_only) write(address, 0x12345678u);
+  expect_values("written", {0x1F0, 0x5A5A0F0F, 0x00FF00FF, 0xC0FFEE01, 0x123456});
+  auto past = checker.run(reg_write_packet(REG_LAST + 1, 1));
+  if (past.size() != 1 || !past[0].matches({header(OP_REG_WRITE, ST_BAD_ADDRESS, 0)}))
+    failures.push_back("write past the trace registers not answered BAD_ADDRESS");
+
+  // Arm, stop and fire read as zero, and each write replaces bits 8:4
+  write(REG_TRACE_CONTROL, 0x0000010Fu);
+  expect_values("arm, stop and fire with pose marks", {0x100, 0x5A5A0F0F, 0x00FF00FF, 0xC0FFEE01, 0x123456});
+  write(REG_TRACE_CONTROL, 0x00000004u);
+  expect_values("fire alone", {0, 0x5A5A0F0F, 0x00FF00FF, 0xC0FFEE01, 0x123456});
+  write(REG_TRACE_CONTROL, 0x000000B1u);
+
+  // A link loss keeps them, a core reset clears them
+  checker.link_lost();
+  checker.run(sync_packet());
+  expect_values("after a link loss", {0xB0, 0x5A5A0F0F, 0x00FF00FF, 0xC0FFEE01, 0x123456});
+  checker.reset();
+  expect_values("after a core reset", {0, 0, 0, 0, 0});
+
+  report_failures("trace registers", failures);
+}
+
+// The loader's counts and the frame stay, the load is closed and map-data
+// packets are refused until the next LOAD_BEGIN
+void test_link_loss_load() {
+  const Frame frame = make_frame(0.02, -2, -2, -2);
+  ExactBox box = make_box(frame, {100.5, 150.5, 90.5}, {6, 6, 6}, axis_rotation(0, 0, 1, 0.4));
+  Map map = map_around(frame, box, 2.0);
+  std::array<BoxRecord, POSE_BOXES> boxes;
+  boxes.fill(box.record());
+
+  Checker checker;
+  std::vector<std::string> failures;
+  auto expect = [&](const char* name, const std::vector<uint32_t>& request,
+                    const std::vector<uint32_t>& expected) {
+    auto responses = checker.run(request);
+    if (responses.size() != 1 || !responses[0].matches(expected)) failures.push_back(name);
+  };
+  auto reconnect = [&] {
+    checker.link_lost();
+    expect("sync", sync_packet(), {header(OP_SYNC, ST_OK, 0)});
+  };
+
+  // Loss with a valid map and no load open changes nothing
+  checker.run(map_load_packets(map, 2, frame));
+  reconnect();
+  expect("valid map kept", reg_read_packet(REG_STATUS), {header(OP_REG_READ, ST_OK, 1), 0x00010201u});
+
+  // Loss inside a load of map 5 after its first brick
+  auto load = map_load_packets(map, 5, frame);
+  const size_t first_brick_end = 5 + 18;
+  checker.run(std::vector<uint32_t>(load.begin(), load.begin() + first_brick_end));
+  expect("load open", reg_read_packet(REG_STATUS), {header(OP_REG_READ, ST_OK, 1), 0x00010502u});
+  reconnect();
+  if (checker.loading() || checker.map_valid()) failures.push_back("load still open after the loss");
+  expect("load closed", reg_read_packet(REG_STATUS), {header(OP_REG_READ, ST_OK, 1), 0x00010500u});
+  expect("bricks counted", reg_read_packet(REG_BRICKS_LOADED), {header(OP_REG_READ, ST_OK, 1), 1});
+  expect("pitch kept", reg_read_packet(REG_MAP_INV_PITCH), {header(OP_REG_READ, ST_OK, 1), frame.inv_pitch});
+
+  // The rest of the load is refused and poses see no map
+  std::vector<uint32_t> brick(load.begin() + first_brick_end, load.begin() + first_brick_end + 18);
+  if (map.brick_count < 2 || (brick[0] >> 24) != OP_MAP_BRICK) failures.push_back("second brick not found");
+  expect("brick refused", brick, {header(OP_MAP_BRICK, ST_NOT_LOADING, 0)});
+  expect("commit refused", {header(OP_MAP_COMMIT, 0, 2), uint32_t(map.brick_count), uint32_t(map.node_count)},
+         {header(OP_MAP_COMMIT, ST_NOT_LOADING, 0)});
+  expect("pose after the loss", pose_packet(5, 7, boxes),
+         {header(OP_POSE, ST_OK, 2), 7, 0xFFFF | (5u << 16) | (uint32_t(REASON_INVALID) << 24)});
+
+  // A whole reload makes the map valid again
+  checker.run(load);
+  expect("reloaded", reg_read_packet(REG_STATUS), {header(OP_REG_READ, ST_OK, 1), 0x00010501u});
+
+  report_failures("link loss in a load", failures);
+}
+
+// The answer gives opcode and length and leaves status and records free
+void test_trace_read() {
+  Checker checker;
+  std::vector<std::string> failures;
+  for (uint32_t count : {1u, 3u, 256u}) {
+    auto responses = checker.run(trace_read_packet(0xFFFFF0, count));
+    if (responses.size() != 1) {
+      failures.push_back(format("%u records: %zu responses", count, responses.size()));
+      continue;
+    }
+    const Response& response = responses[0];
+    bool shape = !response.contents_known && response.words.size() == 1 + count &&
+                 response.dontcare.size() == 1 + count && response.dontcare[0] == 0x00FF0000u &&
+                 response.words[0] == header(OP_TRACE_READ, 0, uint16_t(count));
+    for (uint32_t index = 1; shape && index <= count; ++index)
+      shape = response.dontcare[index] == ~0u && response.words[index] == 0;
+    if (!shape) failures.push_back(format("%u records: answer not marked as outside the model", count));
+
+    // Every status of the trace unit with any records, and nothing else
+    for (uint8_t status : {ST_OK, ST_ABORTED, ST_IN_RESET}) {
+      std::vector<uint32_t> actual(1 + count, FILLER_WORD);
+      actual[0] = header(OP_TRACE_READ, status, uint16_t(count));
+      if (count > 1) actual[1] = 0x01000009u;
+      if (!response.matches(actual)) failures.push_back(format("%u records: status %u refused", count, unsigned(status)));
+    }
+    std::vector<uint32_t> shorter(count, FILLER_WORD);
+    shorter[0] = header(OP_TRACE_READ, ST_OK, uint16_t(count - 1));
+    if (response.matches(shorter)) failures.push_back(format("%u records: shorter answer taken", count));
+    std::vector<uint32_t> other(1 + count, 0);
+    other[0] = header(OP_REG_READ, ST_OK, uint16_t(count));
+    if (response.matches(other)) failures.push_back(format("%u records: other opcode taken", count));
+  }
+
+  // A bad count and every other answer stay exact
+  for (uint32_t count : {0u, 257u}) {
+    auto responses = checker.run(trace_read_packet(0, count));
+    if (responses.size() != 1 || !responses[0].contents_known ||
+        !responses[0].matches({header(OP_TRACE_READ, ST_BAD_PACKET, 0)}))
+      failures.push_back(format("count %u not answered BAD_PACKET", count));
+  }
+  auto id = checker.run(reg_read_packet(REG_ID));
+  if (id.size() != 1 || !id[0].contents_known) failures.push_back("register answer marked as outside the model");
+
+  report_failures("trace read outside the model", failures);
 }
 
 // ----------------------------------------------------------------------------
@@ -712,9 +889,7 @@ void test_margin_binding() {
   checker.reset();
   margins_read("after reset", at_reset);
 
-  std::string detail;
-  for (const std::string& name : failures) detail += name + "; ";
-  report("margin registers and binding", failures.empty(), detail);
+  report_failures("margin registers and binding", failures);
 }
 
 // Random boxes whose q_i lie around the cap, and smaller ones, with random
@@ -832,6 +1007,9 @@ int main(int argc, char** argv) {
   test_walk();
   test_errors();
   test_checker();
+  test_trace_registers();
+  test_link_loss_load();
+  test_trace_read();
   test_margin_cap();
   test_margin_binding();
   test_grazing();

@@ -91,7 +91,22 @@ enum Register : uint32_t {
   REG_NODES_LOADED       = 0x017,
   REG_LINK_MARGIN0       = 0x018,
   REG_COUNT              = 0x020,
+  REG_TRACE_CONTROL      = 0x020,
+  REG_TRACE_STATUS       = 0x021,
+  REG_TRACE_PATTERN      = 0x022,
+  REG_TRACE_MASK         = 0x023,
+  REG_TRACE_SEQUENCE     = 0x024,
+  REG_TRACE_POST_COUNT   = 0x025,
+  REG_TRACE_TRIGGER_ADDR = 0x026,
+  REG_TRACE_WRITE_ADDR   = 0x027,
+  REG_TRACE_DROPPED      = 0x028,
+  REG_LAST               = 0x028,
 };
+
+// TRACE_CONTROL keeps its enables and pose marks. Arm, stop and fire act
+// once and read as zero.
+constexpr uint32_t TRACE_CONTROL_KEPT = 0x1F0;
+constexpr uint32_t TRACE_POST_MASK    = 0xFFFFFF;
 
 // ----------------------------------------------------------------------------
 // SECDED
@@ -367,11 +382,14 @@ class ExactTester {
 
 // A response with the bits whose value the model cannot fix. dontcare has one
 // mask per word. For a POSE response error_dontcare marks the boxes whose
-// error bit is free.
+// error bit is free. contents_known is false for a TRACE_READ answer, whose
+// status and records depend on the trace unit: only its opcode and length
+// are given, and every other bit is don't-care and zero.
 struct Response {
   std::vector<uint32_t> words;
   std::vector<uint32_t> dontcare;
   uint8_t               error_dontcare = 0;
+  bool                  contents_known = true;
 
   bool matches(const std::vector<uint32_t>& actual) const;
 };
@@ -389,8 +407,9 @@ class Checker {
   std::vector<Response> run(const std::vector<uint32_t>& words);
 
   // The parser drops a partial packet and discards input until a run of at
-  // least SYNC_RUN sync words followed by a SYNC header. Registers, the
-  // margins among them, are kept.
+  // least SYNC_RUN sync words followed by a SYNC header. An open load is
+  // closed with the map not valid. Registers, the margins and the trace
+  // registers among them, are kept.
   void link_lost();
 
   // Margin a box of this link number takes from the registers now in force
@@ -428,6 +447,11 @@ class Checker {
   std::array<uint32_t, LINK_MARGINS> margins_ = {MARGIN_RESET, MARGIN_RESET, MARGIN_RESET,
                                                  MARGIN_RESET, MARGIN_RESET, MARGIN_RESET,
                                                  MARGIN_RESET, MARGIN_RESET};
+  uint32_t              trace_control_    = 0;
+  uint32_t              trace_pattern_    = 0;
+  uint32_t              trace_mask_       = 0;
+  uint32_t              trace_sequence_   = 0;
+  uint32_t              trace_post_count_ = 0;
   std::vector<uint32_t> packet_;
   uint32_t              expected_   = 0;
   uint32_t              discard_    = 0;

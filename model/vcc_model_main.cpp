@@ -318,6 +318,19 @@ std::array<int, 3> word_voxel(const MapBuilder& builder, const Word& word, int b
   return {-1, -1, -1};
 }
 
+// Trace registers with capture left idle. A stop in the idle state is
+// ignored, and a write to a read-only register has no effect.
+void trace_register_requests(CaseWriter& writer) {
+  writer.send(reg_write_packet(REG_TRACE_CONTROL, 0xFFFFFFF2u));
+  writer.send(reg_write_packet(REG_TRACE_PATTERN, 0x5A5A0F0Fu));
+  writer.send(reg_write_packet(REG_TRACE_MASK, 0x00FF00FFu));
+  writer.send(reg_write_packet(REG_TRACE_SEQUENCE, 0xC0FFEE01u));
+  writer.send(reg_write_packet(REG_TRACE_POST_COUNT, 0xAB123456u));
+  writer.send(reg_write_packet(REG_TRACE_STATUS, 0x12345678u));
+  writer.send(reg_write_packet(REG_TRACE_DROPPED, 0x12345678u));
+  for (uint32_t address = REG_TRACE_CONTROL; address <= REG_LAST; ++address) writer.send(reg_read_packet(address));
+}
+
 int cases(const std::string& directory) {
   std::remove((directory + "/cases.txt").c_str());
   CaseWriter writer(directory);
@@ -337,6 +350,7 @@ int cases(const std::string& directory) {
   writer.send(reg_write_packet(REG_DRAIN_TIMEOUT, 20000));
   writer.send(reg_read_packet(REG_PACKET_TIMEOUT));
   writer.send(reg_read_packet(REG_DRAIN_TIMEOUT));
+  trace_register_requests(writer);
   writer.send(reg_read_packet(0x029));
   writer.send(reg_write_packet(0x029, 5));
   writer.send({header(0x55, 0, 3), 1, 2, 3});
