@@ -13,7 +13,8 @@ MODEL_LIMIT  = 300
 .PHONY: model
 model: rumur-present $(MODEL_DIR)/link $(MODEL_DIR)/gather $(MODEL_DIR)/trace \
        $(MODEL_DIR)/link-planted $(MODEL_DIR)/link-restore-planted \
-       $(MODEL_DIR)/link-reconnect-planted $(MODEL_DIR)/gather-planted $(MODEL_DIR)/trace-planted
+       $(MODEL_DIR)/link-reconnect-planted $(MODEL_DIR)/link-begin-planted \
+       $(MODEL_DIR)/gather-planted $(MODEL_DIR)/trace-planted
 	@echo "model: link"
 	timeout $(MODEL_LIMIT) $(MODEL_DIR)/link > $(MODEL_DIR)/link.log 2>&1
 	grep -q "No error found" $(MODEL_DIR)/link.log
@@ -31,6 +32,8 @@ model: rumur-present $(MODEL_DIR)/link $(MODEL_DIR)/gather $(MODEL_DIR)/trace \
 	grep -q "result checked with less margin than the host set" $(MODEL_DIR)/link-restore-planted.log
 	timeout $(MODEL_LIMIT) $(MODEL_DIR)/link-reconnect-planted > $(MODEL_DIR)/link-reconnect-planted.log 2>&1; test $$? -eq 1
 	grep -q "result checked with less margin than the host set" $(MODEL_DIR)/link-reconnect-planted.log
+	timeout $(MODEL_LIMIT) $(MODEL_DIR)/link-begin-planted > $(MODEL_DIR)/link-begin-planted.log 2>&1; test $$? -eq 1
+	grep -q "an open load has no valid map" $(MODEL_DIR)/link-begin-planted.log
 	timeout $(MODEL_LIMIT) $(MODEL_DIR)/gather-planted > $(MODEL_DIR)/gather-planted.log 2>&1; test $$? -eq 1
 	grep -q "word issued after its box retired" $(MODEL_DIR)/gather-planted.log
 	timeout $(MODEL_LIMIT) $(MODEL_DIR)/trace-planted > $(MODEL_DIR)/trace-planted.log 2>&1; test $$? -eq 1
@@ -39,9 +42,9 @@ model: rumur-present $(MODEL_DIR)/link $(MODEL_DIR)/gather $(MODEL_DIR)/trace \
 	@echo "model: passed"
 
 # Planted bugs
-# The load barrier no longer waits for idle lanes, and a box retires with a
-# word still in its window. The host resends without writing the margin back,
-# or writes it back only after a reconnect. The trace dispatcher takes a
+# The load barrier no longer waits for idle lanes, or leaves the old map
+# valid, and a box retires with a word still in its window. The host resends
+# without writing the margin back, or writes it back only after a reconnect. The trace dispatcher takes a
 # TRACE_CONTROL write while a read is in progress. The cmp fails if the edit
 # stops matching.
 $(MODEL_DIR)/link-planted.m: model/murphi/link.m
@@ -60,6 +63,11 @@ $(MODEL_DIR)/link-reconnect-planted.m: model/murphi/link.m
 	    -e 's/^      start_replay();$$/&\n      restore := step < STEPS;/' $< > $@
 	! cmp -s $< $@
 	grep -q '^      restore := step < STEPS;$$' $@
+
+$(MODEL_DIR)/link-begin-planted.m: model/murphi/link.m
+	@mkdir -p $(MODEL_DIR)
+	sed '/^  map_number := queue\[0\]\.map;$$/{n;/^  map_valid := false;$$/d}' $< > $@
+	! cmp -s $< $@
 
 $(MODEL_DIR)/gather-planted.m: model/murphi/gather.m
 	@mkdir -p $(MODEL_DIR)

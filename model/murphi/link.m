@@ -245,6 +245,8 @@ begin
 end;
 
 -- Poses already in a lane run to the end, and draining drops their results.
+-- The loader abandons an open load, so the map stays not valid until the
+-- host loads it again.
 procedure lose_link();
 begin
   link := LOST;
@@ -253,6 +255,7 @@ begin
   list_count := 0;
   clear_core_queues();
   draining := flying > 0;
+  loading := false;
   undefine chip_rx;
   rx_count := 0;
   undefine chip_tx;
@@ -775,6 +778,9 @@ rule "finished"
 ==>
 begin
 end;
+
+invariant "an open load has no valid map"
+  loading -> !map_valid;
 
 invariant "every pose answered when the host is done"
   (host = LINKED & step = STEPS & !restore & reload = 0 & !replay & out_count = 0)
