@@ -62,6 +62,7 @@ Framing               a header inside a packet, a tail without a header, or
                       a sync run or SYNC while the link is up
 Reconnect             any response other than SYNC's reaches a host that has
                       just sent the sync run
+Load                  a valid map while a load is open
 Deadlock              a state with no rule enabled before the host has a
                       result for every pose
 ====================  =====================================================
@@ -89,8 +90,11 @@ The rules of the link are the following.
    the map not valid.
 5. On a link loss the bridge drops the partial packet and its list, and the
    host-to-core FIFO, the pose queue with any barrier not yet taken, and both
-   core-to-host FIFOs are cleared. The map state and the margin are kept, so
-   an open load stays open with the map not valid.
+   core-to-host FIFOs are cleared. The margin and a committed map are kept.
+   An open load is closed with the map not valid, as the loader does at a
+   loss (interface, section 5.6), so MAP_BRICK and MAP_COMMIT are answered
+   NOT_LOADING until the next LOAD_BEGIN. A barrier already taken has opened
+   its load, and the loss closes it.
 6. Poses in a lane at the loss run to the end, and their results are dropped
    even when they finish after the link is back up. The model holds the link
    down until no such pose is left.
@@ -146,8 +150,11 @@ and the padding of a cut trace answer, SDRAM resets, the values of the
 timeouts and the 1,024-cycle count. It runs two poses, two maps, one link and
 two margin values only, so it leaves out the other seven margin registers,
 the choice for link numbers of 8 and above and the cap arithmetic, which the
-bit-exact model checks. At these sizes it explores 939,981 states in about
-6 s on two threads.
+bit-exact model checks. At these sizes it explores 954,855 states in about
+7 s on two threads. Closing the load at a loss changes no answer that the
+host sees, because the host resends a cut load from its LOAD_BEGIN (rule 13),
+and it added 14,874 states to the 939,981 of the rule that kept the load
+open.
 
 11.2 Gather model
 -----------------
@@ -411,10 +418,81 @@ Testbench case                     Failing case and rule
 
 ``make model`` also checks that each model catches a planted fault. The
 barrier is taken with a pose still in a lane, which the link model reports
-as a result from the wrong map. The host resends without writing the margin
+as a result from the wrong map. The barrier leaves the old map valid, which
+the link model reports as a valid map while a load is open. The host resends without writing the margin
 back, or writes it back only after a reconnect, and the link model reports
 a result checked with less margin than the host set. A box retires with a word still in its
 window, which the gather model reports as a word issued after its box
 retired. The trace dispatcher takes a TRACE_CONTROL write while a read is in
 progress, which the trace model reports as a record written while a read
 holds the buffer. The run fails if any planted fault passes.
+
+11.5 Bit-exact model
+--------------------
+
+The bit-exact model (model/checker.cpp) takes request words in stream order
+and gives every response with a don't-care mask for each word. It carries out
+a request when its last word arrives. The top-level testbench, the lockstep
+run and the word-stream cases compare each response with it outside the
+masks. The answers that are not exact in every bit are given in the
+following table.
+
+==================================  ===============================  ===========================================
+Answer                              Don't-care bits                  Reason
+==================================  ===============================  ===========================================
+POSE                                error bit of a box, and reason   the lane stops at a clean hit or an
+                                    bit 2, when the box has a clean  uncorrectable word or node, whichever it
+                                    hit and an uncorrectable word    meets first
+                                    or node
+REG_READ of STATUS                  31:24                            poses in the queue depend on timing
+REG_READ of 0x00A to 0x014          all                              the counters depend on timing and on
+                                                                     where a box stops
+REG_READ of TRACE_STATUS,           all                              capture state and SDRAM progress
+TRACE_TRIGGER_ADDR,
+TRACE_WRITE_ADDR, TRACE_DROPPED
+TRACE_READ with a count of 1-256    header bits 23:16 (status) and   the records depend on the cycle of every
+                                    every record                     grant
+==================================  ===============================  ===========================================
+
+The model keeps the read-write trace registers as the register bus does:
+TRACE_CONTROL bits 8:4, TRACE_PATTERN, TRACE_MASK and TRACE_SEQUENCE whole,
+and TRACE_POST_COUNT bits 23:0. The arm, stop and trigger bits act only in
+the trace unit and read as zero, and a write replaces bits 8:4 whatever its
+other bits. A REG_WRITE to any address up to 0x028 is answered OK, and a
+write to a read-only register has no effect. A core reset returns the trace
+registers to zero with the rest of the map, and a link loss keeps them.
+
+A TRACE_READ answer carries the flag contents_known = false, which no other
+answer carries. Its header gives the opcode and the count exactly. The
+status and the records are given as zero under a full mask, so a caller
+that needs them, such as a trace testbench case or the host library's
+model transport, must take them from elsewhere. A TRACE_READ with a count
+of 0 or above 256 is answered BAD_PACKET exactly.
+
+At a link loss the model drops the partial packet, hunts for the sync run,
+keeps every register and closes an open load with the map not valid.
+BRICKS_LOADED and NODES_LOADED keep their counts. The RTL may drop a
+complete request that is still queued at the loss (interface, section 5.6),
+which the model has already carried out, so the testbench compares the
+model with the RTL after a loss only where every request before it was
+answered.
+
+The following testbench cases reach these answers through the model.
+
+=================================  ===========================================================
+Case or run                        Answers compared with the model
+=================================  ===========================================================
+``contend_cut_brick_link_loss``    STATUS after a MAP_BRICK cut short by a link loss
+``contend_load_link_loss``         STATUS, the load counts and the frame after a link loss
+                                   between the packets of a load, the rest of the load
+                                   answered NOT_LOADING, poses for either map answered map
+                                   not valid, and a reload
+``trace_registers_model``          every trace register written with bits that it drops,
+                                   read back, armed, triggered and stopped, TRACE_READ,
+                                   across a link loss and a core reset
+``tb-lockstep``                    the trace registers of both wrapper sets during and after
+                                   captures
+=================================  ===========================================================
+
+The word-stream case ``registers`` holds trace register writes and reads as
+well. No testbench replays the word-stream cases against the RTL.

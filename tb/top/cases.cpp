@@ -492,6 +492,8 @@ void case_s1_frame_barrier(Context& ctx) { barrier_case(ctx, true); }
 // Link losses: S2, S3, R8 and R1
 // ----------------------------------------------------------------------------
 
+}  // namespace
+
 bool stop_host_clock(Context& ctx, double stop_us) {
   uint64_t resets = ctx.harness().chip.resets;
   ctx.harness().stop_host_clock();
@@ -501,6 +503,8 @@ bool stop_host_clock(Context& ctx, double stop_us) {
   ctx.check(lost, "no chip reset after the host clock stopped for " + std::to_string(stop_us) + " us");
   return lost;
 }
+
+namespace {
 
 void case_s2_map_mismatch(Context& ctx) {
   ctx.start();

@@ -76,21 +76,6 @@ Expectation any_answer(const std::vector<uint32_t>& packet) {
   return expectation;
 }
 
-// STATUS bits 1:0 (map valid, loading) read raw, where the model keeps a load
-// open across a link loss
-void expect_map_flags(Context& ctx, uint32_t flags, const std::string& step) {
-  Expectation expectation;
-  expectation.what = "STATUS " + step;
-  expectation.rule = [flags](const std::vector<uint32_t>& answer, std::string& reason) {
-    if (answer.size() != 2 || answer[0] != header(vcc::OP_REG_READ, vcc::ST_OK, 1)) return false;
-    reason = "map valid and loading bits " + std::to_string(answer[1] & 3) + ", expected " + std::to_string(flags);
-    return (answer[1] & 3) == flags;
-  };
-  ctx.host().expect(expectation);
-  ctx.host().send_raw(vcc::reg_read_packet(vcc::REG_STATUS));
-  ctx.wait("STATUS " + step);
-}
-
 // ----------------------------------------------------------------------------
 // 5.3: a pose between the packets of a load and right after MAP_COMMIT
 // ----------------------------------------------------------------------------
@@ -355,7 +340,8 @@ void case_cut_brick_link_loss(Context& ctx) {
   ctx.reconnect();
 
   // The load is closed with the map not valid, and the brick is dropped
-  expect_map_flags(ctx, 0, "after the link loss");
+  uint32_t status = ctx.read(vcc::REG_STATUS);
+  ctx.check((status & 3) == 0, "STATUS reads " + hex(status) + " after the link loss, map valid or load open");
   uint32_t dropped = ctx.read(vcc::REG_PACKETS_DROPPED);
   ctx.check(dropped == 1, "PACKETS_DROPPED is " + std::to_string(dropped) + " after one cut brick");
   probe_cut_brick(ctx, cut);
@@ -596,6 +582,121 @@ void case_read_after_stop(Context& ctx) {
 }
 
 // ----------------------------------------------------------------------------
+// 5.6: a link loss between the packets of a load
+// ----------------------------------------------------------------------------
+
+// Map B is partly loaded over map A when the host clock stops, with every
+// answer in. The model predicts each later answer: the load is closed with
+// map B's number and no valid map, the counts and frame stay, the rest of
+// the load is refused and poses see no map until B is loaded again.
+void case_load_link_loss(Context& ctx) {
+  ctx.start();
+  vcc::Frame              frame  = default_frame();
+  vcc::MapBuilder         first  = random_map(ctx.random, 4, 0.02, 28, 36);
+  vcc::MapBuilder         second = random_map(ctx.random, 4, 0.02, 28, 36);
+  std::vector<LoadPacket> stream = load_stream(second.build(), kMapB, frame, 16);
+  ctx.load(first, kMapA, frame);
+
+  size_t cut = std::uniform_int_distribution<size_t>(1, stream.size() - 1)(ctx.random);
+  for (size_t index = 0; index < cut; ++index) ctx.host().send(stream[index].words);
+  ctx.wait("map B up to the cut");
+  uint32_t open = ctx.read(vcc::REG_STATUS);
+  ctx.check((open & 3) == 2, "STATUS reads " + hex(open) + " with the load of map B open");
+  if (!stop_host_clock(ctx, 10)) return;
+  ctx.reconnect();
+
+  // Registers after the loss, then the rest of the load and poses for both maps
+  uint32_t status = ctx.read(vcc::REG_STATUS);
+  ctx.check((status & 0xFF03) == (uint32_t(kMapB) << 8),
+            "STATUS reads " + hex(status) + " after the link loss, not map B closed and not valid");
+  for (uint32_t address : {vcc::REG_BRICKS_LOADED, vcc::REG_NODES_LOADED, vcc::REG_MAP_INV_PITCH})
+    ctx.read(address);
+  int refused = 0;
+  ctx.host().on_packet = [&refused](const std::vector<uint32_t>& packet) {
+    refused += ((packet[0] >> 16) & 0xFF) == vcc::ST_NOT_LOADING;
+  };
+  for (size_t index = cut; index < stream.size(); ++index) ctx.host().send(stream[index].words);
+  ctx.pose(kMapB, 0, random_boxes(ctx.random, frame, 28, 36));
+  ctx.pose(kMapA, 1, random_boxes(ctx.random, frame, 28, 36));
+  ctx.wait("rest of the load and poses after the loss");
+  ctx.host().on_packet = nullptr;
+  ctx.check(refused == static_cast<int>(stream.size() - cut),
+            std::to_string(refused) + " of " + std::to_string(stream.size() - cut) +
+                " load packets after the loss answered NOT_LOADING");
+  for (uint32_t sequence : {0u, 1u})
+    ctx.check((ctx.host().pose_results[sequence] >> 24) & vcc::REASON_INVALID,
+              "pose " + std::to_string(sequence) + " after the loss gave " +
+                  hex(ctx.host().pose_results[sequence]) + ", not map invalid");
+  ctx.note("link lost after " + std::to_string(cut) + " of " + std::to_string(stream.size()) + " load packets");
+
+  // Normal service after a whole load
+  ctx.load(second, kMapB, frame);
+  for (uint32_t sequence = 2; sequence < 8; ++sequence)
+    ctx.pose(kMapB, sequence, random_boxes(ctx.random, frame, 28, 36));
+  ctx.wait("poses for map B after the reload");
+}
+
+// ----------------------------------------------------------------------------
+// Trace registers through the model
+// ----------------------------------------------------------------------------
+
+// Every trace register written and read through the model, which keeps the
+// read-write ones and leaves status and counters free. Arm, stop and fire act
+// and read as zero. A TRACE_READ is answered with its opcode and length. A
+// link loss keeps the registers and a core reset clears them.
+void case_trace_registers_model(Context& ctx) {
+  ctx.start();
+  HostDriver& host = ctx.host();
+  auto read_all = [&](const std::string& step) {
+    for (uint32_t address = vcc::REG_TRACE_CONTROL; address <= vcc::REG_LAST; ++address)
+      host.send(vcc::reg_read_packet(address));
+    ctx.wait("trace registers " + step);
+  };
+  read_all("at the start");
+
+  // Values with bits that the registers drop, and writes to read-only ones
+  std::uniform_int_distribution<uint32_t> any;
+  host.send(vcc::reg_write_packet(kTracePattern, any(ctx.random)));
+  host.send(vcc::reg_write_packet(kTraceMask, any(ctx.random)));
+  host.send(vcc::reg_write_packet(kTraceSequence, any(ctx.random)));
+  host.send(vcc::reg_write_packet(kTracePostCount, any(ctx.random) | 0xFF000000u));
+  host.send(vcc::reg_write_packet(kTraceControl, (any(ctx.random) & ~0xFFu) | kEnablePattern | kStop));
+  for (uint32_t address : {kTraceStatus, kTraceTriggerAddr, kTraceWriteAddr, kTraceDropped})
+    host.send(vcc::reg_write_packet(address, any(ctx.random)));
+  read_all("written");
+
+  // Arm, fire and stop once the SDRAM is up, each read back at once
+  if (!wait_trace_up(ctx, 400)) return;
+  host.send(vcc::reg_write_packet(kTracePostCount, 64));
+  for (uint32_t control : {kArm | kEnableRegister | kPoseMarks, kFire | kEnableRegister, kStop | kEnableSequence}) {
+    host.send(vcc::reg_write_packet(kTraceControl, control));
+    host.send(vcc::reg_read_packet(kTraceControl));
+    host.send(vcc::trace_read_packet(0, 4));
+  }
+  ctx.wait("arm, fire and stop");
+  uint32_t control = ctx.read(kTraceControl);
+  ctx.check(control == kEnableSequence, "TRACE_CONTROL reads " + hex(control) + " after a stop with the sequence enable");
+  if (!wait_state(ctx, kStopped, 400)) return;
+  host.send(vcc::trace_read_packet(0, 16));
+  ctx.wait("TRACE_READ after the stop");
+
+  // A link loss keeps them, a core reset clears them
+  host.send(vcc::reg_write_packet(kTraceControl, kEnablePin | kPoseMarks));
+  ctx.wait("enables before the loss");
+  if (!stop_host_clock(ctx, 10)) return;
+  ctx.reconnect();
+  read_all("after the link loss");
+  ctx.harness().reset_domain("core", true);
+  ctx.harness().run_ns(2000);
+  ctx.harness().reset_domain("core", false);
+  ctx.checker().reset();
+  ctx.harness().run_ns(1000);
+  read_all("after the core reset");
+  uint32_t pattern = ctx.read(kTracePattern);
+  ctx.check(pattern == 0, "TRACE_PATTERN reads " + hex(pattern) + " after the core reset");
+}
+
+// ----------------------------------------------------------------------------
 // 5.6: a core reset and a link loss together
 // ----------------------------------------------------------------------------
 
@@ -689,5 +790,8 @@ std::vector<CaseInfo> interface_cases() {
       {"contend_pattern_then_mask", "interface 5.5, pattern and mask", "ci", case_pattern_then_mask},
       {"contend_read_after_stop", "interface 5.5, TRACE_READ after a stop", "ci", case_read_after_stop},
       {"contend_core_reset_link_loss", "interface 5.6, core reset and link loss", "ci", case_core_reset_link_loss},
+      {"contend_load_link_loss", "interface 5.6, open load closed by a link loss", "ci", case_load_link_loss},
+      {"trace_registers_model", "specification 8.7, trace registers through the model", "ci",
+       case_trace_registers_model},
   };
 }

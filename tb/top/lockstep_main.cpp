@@ -29,9 +29,8 @@ const char* kFlagNames[] = {"req_ready", "rsp_valid", "rsp_last", "link_fault", 
                             "capture_valid", "read_valid", "record_ready"};
 const int   kFlags       = 8;
 
-// Trace registers, which the model does not hold
+// Trace registers
 const uint32_t kTraceControl  = 0x020;
-const uint32_t kTraceStatus   = 0x021;
 const uint32_t kTracePattern  = 0x022;
 const uint32_t kTraceMask     = 0x023;
 const uint32_t kTraceSequence = 0x024;
@@ -243,13 +242,13 @@ std::vector<Packet> stimulus(std::mt19937_64& random, int poses, const std::vect
     }
     if (sequence == 20) add(vcc::reg_write_packet(kTraceControl, 0x002));
     if (sequence % 4 == 2)
-      for (uint32_t address = kTraceStatus; address <= kTraceDropped; ++address) add(vcc::reg_read_packet(address));
+      for (uint32_t address = kTraceControl; address <= kTraceDropped; ++address) add(vcc::reg_read_packet(address));
   }
   add(vcc::trace_read_packet(0, 3));
   add(vcc::trace_read_packet(0xFFFFF0, 40));
   add(vcc::trace_read_packet(5, 256));
   add(vcc::trace_read_packet(100, 1));
-  for (uint32_t address = kTraceStatus; address <= kTraceDropped; ++address) add(vcc::reg_read_packet(address));
+  for (uint32_t address = kTraceControl; address <= kTraceDropped; ++address) add(vcc::reg_read_packet(address));
   add(vcc::reg_read_packet(vcc::REG_ID));
   return packets;
 }
@@ -312,25 +311,13 @@ void Bench::next_stream(int poses, bool after_reset, const std::vector<uint32_t>
   checker_.reset();
 }
 
-// The model answers TRACE_READ and the trace registers as not built, so
-// their expectations are replaced here. A read's words are checked against
-// the stand-in's records, and a trace register's data is left to the
-// comparison of the two builds.
+// The model gives only the opcode and length of a TRACE_READ answer, so its
+// words are checked here against the stand-in's records.
 void Bench::expect(const std::vector<uint32_t>& request, vcc::Response response) {
-  uint32_t opcode   = request[0] >> 24;
-  bool     register_ = (opcode == vcc::OP_REG_READ || opcode == vcc::OP_REG_WRITE) && request.size() > 1;
-  if (opcode == vcc::OP_TRACE_READ && request.size() == 3) {
+  if (!response.contents_known) {
     response.words.clear();
     response.dontcare.clear();
     trace_reads_.push_back(request);
-  } else if (register_ && request[1] >= kTraceControl && request[1] <= kTraceDropped) {
-    bool read         = opcode == vcc::OP_REG_READ;
-    response.words    = {vcc::header(uint8_t(opcode), vcc::ST_OK, read ? 1 : 0)};
-    response.dontcare = {0};
-    if (read) {
-      response.words.push_back(0);
-      response.dontcare.push_back(0xFFFFFFFF);
-    }
   }
   char text[48];
   std::snprintf(text, sizeof text, " to %08X %08X", request[0], request.size() > 1 ? request[1] : 0);

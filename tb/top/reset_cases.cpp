@@ -128,8 +128,7 @@ const std::vector<RegisterRule> kRegisterRules = {
     {0x028, "TRACE_DROPPED", 0, 0},
 };
 
-// Writable registers that the model does not hold, with a value that leaves
-// capture and injection idle
+// Trace register values that leave capture idle
 const std::vector<std::pair<uint32_t, uint32_t>> kTraceSettings = {
     {0x020, 0x1F0}, {0x022, 0x5A5A0F0F}, {0x023, 0x00FF00FF}, {0x024, 0x00C0FFEE}, {0x025, 0x123456},
 };
@@ -148,8 +147,8 @@ vcc::Response any_read_data() {
   return response;
 }
 
-// Register read outside the model, which has no trace registers and leaves
-// the counters free
+// Register read outside the model, which leaves the counters and the trace
+// status free
 uint32_t read_raw(Context& ctx, uint32_t address) {
   Expectation expectation;
   expectation.what = "REG_READ " + hex(address);
@@ -158,15 +157,6 @@ uint32_t read_raw(Context& ctx, uint32_t address) {
   ctx.host().send_raw(vcc::reg_read_packet(address));
   if (!ctx.wait("register read " + hex(address), 400) || ctx.host().last.size() < 2) return 0xFFFFFFFFu;
   return ctx.host().last[1];
-}
-
-void write_raw(Context& ctx, uint32_t address, uint32_t value) {
-  Expectation expectation;
-  expectation.what = "REG_WRITE " + hex(address);
-  expectation.alternatives.push_back(single(vcc::OP_REG_WRITE, vcc::ST_OK));
-  ctx.host().expect(expectation);
-  ctx.host().send_raw(vcc::reg_write_packet(address, value));
-  ctx.wait("register write " + hex(address), 400);
 }
 
 }  // namespace
@@ -179,7 +169,8 @@ std::vector<uint32_t> prepare_core_reset(Context& ctx) {
   for (uint32_t link = 0; link < vcc::LINK_MARGINS; ++link)
     if (ctx.read(vcc::REG_LINK_MARGIN0 + link) == vcc::MARGIN_RESET)
       ctx.write(vcc::REG_LINK_MARGIN0 + link, 0x3A5 + 0x111 * link);
-  for (const auto& setting : kTraceSettings) write_raw(ctx, setting.first, setting.second);
+  for (const auto& setting : kTraceSettings) ctx.write(setting.first, setting.second);
+  for (const auto& setting : kTraceSettings) ctx.read(setting.first);
 
   std::vector<uint32_t> before;
   for (const RegisterRule& rule : kRegisterRules) before.push_back(read_raw(ctx, rule.address));

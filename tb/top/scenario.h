@@ -145,6 +145,9 @@ std::vector<uint32_t> prepare_core_reset(Context& ctx);
 void                  check_after_core_reset(Context& ctx, const std::vector<uint32_t>& before);
 void                  write_margins(Context& ctx, uint32_t value);
 
+// Link loss from a stopped host clock, seen as a chip reset within 100 us
+bool stop_host_clock(Context& ctx, double stop_us);
+
 // Transfers that a port took while the logic behind it was in reset
 std::vector<std::string> reset_transfer_faults();
 std::vector<CaseInfo>        netlist_cases();

@@ -47,6 +47,7 @@ void          send_trace_read(Context& ctx, uint32_t first, uint32_t count, Expe
 void          read_back(Context& ctx, uint32_t first, uint32_t count);
 
 // Capture
+bool     wait_trace_up(Context& ctx, double timeout_us);
 void     start_with_trace(Context& ctx, Workload& work);
 void     send_poses(Context& ctx, Workload& work, int count);
 void     arm(Context& ctx, uint32_t control, uint32_t post_count);
