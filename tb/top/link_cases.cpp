@@ -68,8 +68,8 @@ int longest_sync_run(const std::vector<uint32_t>& words, bool& short_run_then_sy
   return longest;
 }
 
-// Every register, read raw so that the trace registers, which the model does
-// not hold, are read as well
+// Every register, read raw so that the counters and the trace status, which
+// the model leaves free, are compared as well
 Registers read_registers(Context& ctx, const std::string& step) {
   auto values = std::make_shared<Registers>();
   std::vector<uint32_t> addresses;
@@ -92,14 +92,6 @@ Registers read_registers(Context& ctx, const std::string& step) {
   }
   ctx.wait(step);
   return *values;
-}
-
-void write_raw(Context& ctx, uint32_t address, uint32_t value) {
-  Expectation expectation;
-  expectation.what = "REG_WRITE " + hex(address);
-  expectation.alternatives.push_back({{header(vcc::OP_REG_WRITE, vcc::ST_OK, 0)}, {0}});
-  ctx.host().expect(expectation);
-  ctx.host().send_raw(vcc::reg_write_packet(address, value));
 }
 
 // ----------------------------------------------------------------------------
@@ -131,7 +123,7 @@ void case_s3_old_words_after_reset(Context& ctx) {
   ctx.write(vcc::REG_DRAIN_TIMEOUT, 3000);
   ctx.write(vcc::REG_INJECT, 0x00070503);
   for (uint32_t address = kTracePattern; address <= kTracePostCount; ++address)
-    write_raw(ctx, address, any(ctx.random) & (address == kTracePostCount ? 0xFFFFFF : 0xFFFFFFFF));
+    host.send(vcc::reg_write_packet(address, any(ctx.random)));
   ctx.wait("register writes");
   Registers before = read_registers(ctx, "registers before the loss");
 
