@@ -44,9 +44,9 @@ model: rumur-present $(MODEL_DIR)/link $(MODEL_DIR)/gather $(MODEL_DIR)/trace \
 # Planted bugs
 # The load barrier no longer waits for idle lanes, or leaves the old map
 # valid, and a box retires with a word still in its window. The host resends
-# without writing the margin back, or writes it back only after a reconnect. The trace dispatcher takes a
-# TRACE_CONTROL write while a read is in progress. The cmp fails if the edit
-# stops matching.
+# without writing the margin back, or writes it back only after a reconnect.
+# The trace dispatcher takes a TRACE_CONTROL write while a read is in
+# progress. The cmp fails if the edit stops matching.
 $(MODEL_DIR)/link-planted.m: model/murphi/link.m
 	@mkdir -p $(MODEL_DIR)
 	sed 's/queue\[0\]\.barrier & flying = 0 &/queue[0].barrier \&/' $< > $@

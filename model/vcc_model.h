@@ -383,7 +383,7 @@ class ExactTester {
 // A response with the bits whose value the model cannot fix. dontcare has one
 // mask per word. For a POSE response error_dontcare marks the boxes whose
 // error bit is free. contents_known is false for a TRACE_READ answer, whose
-// status and records depend on the trace unit: only its opcode and length
+// status and records depend on the trace unit. Only its opcode and length
 // are given, and every other bit is don't-care and zero.
 struct Response {
   std::vector<uint32_t> words;
