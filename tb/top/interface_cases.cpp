@@ -679,6 +679,9 @@ void case_trace_registers_model(Context& ctx) {
   if (!wait_state(ctx, kStopped, 400)) return;
   host.send(vcc::trace_read_packet(0, 16));
   ctx.wait("TRACE_READ after the stop");
+  uint32_t answer = ctx.host().last.empty() ? 0 : ctx.host().last[0];
+  ctx.check(answer == header(vcc::OP_TRACE_READ, vcc::ST_OK, 16),
+            "TRACE_READ of a stopped capture answered " + hex(answer));
 
   // A link loss keeps them, a core reset clears them
   host.send(vcc::reg_write_packet(kTraceControl, kEnablePin | kPoseMarks));
