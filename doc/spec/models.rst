@@ -490,9 +490,9 @@ Case or run                        Answers compared with the model
 ``trace_registers_model``          every trace register written with bits that it drops,
                                    read back, armed, triggered and stopped, TRACE_READ,
                                    across a link loss and a core reset
+``word_streams``                   the five word-stream cases that the model writes, each
+                                   after a core reset, among them writes and reads of every
+                                   trace register and a TRACE_READ
 ``tb-lockstep``                    the trace registers of both wrapper sets during and after
                                    captures
 =================================  ===========================================================
-
-The word-stream case ``registers`` holds trace register writes and reads as
-well. No testbench replays the word-stream cases against the RTL.

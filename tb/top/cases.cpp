@@ -3,6 +3,8 @@
 // ----------------------------------------------------------------------------
 #include <algorithm>
 #include <cstdio>
+#include <cstdlib>
+#include <fstream>
 
 #include "scenario.h"
 
@@ -105,6 +107,78 @@ void case_smoke(Context& ctx) {
   ctx.start();
   ctx.read(vcc::REG_VERSION);
   poses_against_random_map(ctx, 6, 4);
+}
+
+// ----------------------------------------------------------------------------
+// Word streams written by the model
+// ----------------------------------------------------------------------------
+
+bool read_hex_words(const std::string& path, std::vector<uint32_t>& words) {
+  std::ifstream in(path);
+  std::string   line;
+  while (in && std::getline(in, line)) {
+    if (line.empty() || line.rfind("//", 0) == 0) continue;
+    size_t used = 0;
+    words.push_back(static_cast<uint32_t>(std::stoul(line, &used, 16)));
+    if (used != line.size()) return false;
+  }
+  return in.eof();
+}
+
+// Every case of the folder, each after a core reset as the model starts each
+// from reset, with every response compared outside its mask. The folder is
+// tests/cases unless TB_WORD_CASES names another.
+void case_word_streams(Context& ctx) {
+  ctx.start();
+  const char*   folder    = std::getenv("TB_WORD_CASES");
+  std::string   directory = folder ? folder : "tests/cases";
+  std::ifstream list(directory + "/cases.txt");
+  ctx.check(list.good(), "no case list " + directory + "/cases.txt");
+
+  std::string name;
+  size_t      request_count = 0, response_count = 0, word_count = 0;
+  int         cases = 0;
+  while (list >> name >> request_count >> response_count >> word_count) {
+    std::vector<uint32_t> requests, responses, masks;
+    std::string           base = directory + "/" + name;
+    bool read = read_hex_words(base + ".req.hex", requests) && read_hex_words(base + ".rsp.hex", responses) &&
+                read_hex_words(base + ".mask.hex", masks);
+    if (!read || requests.size() != request_count || responses.size() != word_count || masks.size() != word_count) {
+      ctx.fail("word-stream case " + name + " unreadable or not as long as its list entry");
+      return;
+    }
+
+    ctx.harness().reset_domain("core", true);
+    ctx.harness().run_ns(2000);
+    ctx.harness().reset_domain("core", false);
+    ctx.harness().run_ns(1000);
+
+    // Responses split by their length fields
+    size_t expected = 0;
+    for (size_t first = 0; first < responses.size(); ++expected) {
+      size_t        end = first + 1 + (responses[first] & 0xFFFFu);
+      Expectation   expectation;
+      vcc::Response response;
+      if (end > responses.size()) break;
+      response.words.assign(responses.begin() + first, responses.begin() + end);
+      response.dontcare.assign(masks.begin() + first, masks.begin() + end);
+      expectation.what = name + " response " + std::to_string(expected) + ", " + describe_packet(response.words, 3);
+      expectation.alternatives.push_back(response);
+      ctx.host().expect(expectation);
+      first = end;
+    }
+    if (expected != response_count) {
+      ctx.fail("word-stream case " + name + " splits into " + std::to_string(expected) + " responses, not " +
+               std::to_string(response_count));
+      return;
+    }
+    ctx.host().send_raw(requests);
+    ctx.wait(name + " word stream", 20000);
+    ++cases;
+  }
+  ctx.check(cases > 0 && list.eof(), "case list " + directory + "/cases.txt read as " + std::to_string(cases) +
+                                         " cases");
+  ctx.note(std::to_string(cases) + " word-stream cases from " + directory);
 }
 
 // ----------------------------------------------------------------------------
@@ -952,6 +1026,7 @@ const std::vector<CaseInfo>& all_cases() {
       {"smoke", "link up, map load, a few poses", "smoke", case_smoke},
       {"map_poses_random", "map load and random boxes", "ci", case_map_poses_random},
       {"short_packets", "malformed and cut packets", "ci", case_short_packets},
+      {"word_streams", "the model's word-stream cases", "ci", case_word_streams},
       {"stalls_txe_rxf", "R9", "ci", case_stalls_txe_rxf},
       {"ecc_bank_single", "corrected brick word", "ci", case_ecc_bank_single},
       {"ecc_bank_double", "uncorrectable brick word", "ci", case_ecc_bank_double},
