@@ -28,7 +28,9 @@ def main():
     parser.add_argument("--logs", default="build/ci")
     parser.add_argument("--timeout", type=int, default=3600)
     parser.add_argument("--parallel", type=int, default=1)
-    parser.add_argument("targets", nargs="+")
+    parser.add_argument("targets", nargs="+",
+                        help="make targets, longest first; TARGET:BUILD waits for the build target BUILD, "
+                             "which runs once beside the others and is not counted")
     args = parser.parse_args()
 
     logs = Path(args.logs)
@@ -54,13 +56,27 @@ def main():
         log.write_text(output)
         return output, code, time.monotonic() - start
 
+    # Builds that several targets share run once, so that two makes never
+    # write the same files at the same time
+    names = [target.split(":")[0] for target in args.targets]
+    needs = {target.split(":")[0]: target.split(":")[1:] for target in args.targets}
+    builds = sorted({build for wanted in needs.values() for build in wanted})
+    builder = concurrent.futures.ThreadPoolExecutor(max_workers=max(1, len(builds)))
+    built = {build: builder.submit(run_target, build) for build in builds}
+
+    def run_after_builds(target):
+        for build in needs[target]:
+            built[build].result()
+        return run_target(target)
+
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.parallel) as pool:
-        futures = {target: pool.submit(run_target, target) for target in args.targets}
+        futures = {pool.submit(run_after_builds, target): target for target in names}
 
         total_passed = 0
         total_failed = 0
-        for target in args.targets:
-            output, code, seconds = futures[target].result()
+        for future in concurrent.futures.as_completed(futures):
+            target = futures[future]
+            output, code, seconds = future.result()
             counts = last_counts(output)
             if counts is None:
                 # A target without a count line counts as one check, judged by exit code
@@ -76,6 +92,11 @@ def main():
             if state == "FAIL":
                 tail = "\n".join(output.splitlines()[-25:])
                 print(f"---- last lines of {logs / (target + '.log')}\n{tail}\n----", flush=True)
+
+    for build in builds:
+        output, code, seconds = built[build].result()
+        print(f"{'ok' if code == 0 else 'FAIL':4}  {build:28} {'build':>6}              {seconds:7.1f} s", flush=True)
+    builder.shutdown()
 
     print(f"{total_passed} passed, {total_failed} failed")
     return 0 if total_failed == 0 else 1
