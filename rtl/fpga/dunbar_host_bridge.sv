@@ -87,7 +87,7 @@ module dunbar_host_bridge #(
   // lock has held, because an unlocked PLL may keep running without its input.
   logic       link_down, fifo_reset_core;
   logic       link_rst_n, fifo_reset_sync;
-  logic       host_running, host_fifo_reset, core_up;
+  logic       host_running, host_fifo_reset, fifo_open, core_up;
   logic [2:0] beat_count;
   logic       host_beat;
 
@@ -108,15 +108,19 @@ module dunbar_host_bridge #(
     .clk(host_clk), .rst_n(link_rst_n), .d(fifo_reset_core), .q(fifo_reset_sync)
   );
 
+  // fifo_open is host_fifo_reset inverted in a flop of its own, because that
+  // one also drives the FIFO resets. It gives the parser core_up a cycle early.
   always_ff @(posedge host_clk or negedge link_rst_n)
     if (!link_rst_n) begin
       host_running    <= 1'b0;
       host_fifo_reset <= 1'b1;
+      fifo_open       <= 1'b0;
       core_up         <= 1'b0;
     end else begin
       host_running    <= 1'b1;
       host_fifo_reset <= fifo_reset_sync;
-      core_up         <= !host_fifo_reset;
+      fifo_open       <= !fifo_reset_sync;
+      core_up         <= fifo_open;
     end
 
   // ---------------------------------------------------------------------------
@@ -138,7 +142,7 @@ module dunbar_host_bridge #(
 
   dunbar_host_stream stream (
     .clk(host_clk), .rst_n(link_rst_n),
-    .core_up,
+    .core_up, .core_up_next(fifo_open),
     .rx_valid, .rx_data, .rx_room,
     .req_valid(h2c_valid), .req_ready(h2c_ready), .req_word(h2c_word),
     .rsp_valid(c2h_valid), .rsp_ready(c2h_ready), .rsp_word(c2h_word),

@@ -10,8 +10,9 @@ module dunbar_host_stream
   input  logic        clk,
   input  logic        rst_n,
 
-  // Core path state, a registered level
+  // Core path state, a registered level, and its next value
   input  logic        core_up,
+  input  logic        core_up_next,
 
   // Words from the bus sequencer
   input  logic        rx_valid,
@@ -35,79 +36,123 @@ module dunbar_host_stream
 );
 
   // ---------------------------------------------------------------------------
+  // Header decode
+  // ---------------------------------------------------------------------------
+  // Each word is decoded as it is written into the receive buffer, and the
+  // flags are stored beside it, so that the parser starts from flops and the
+  // buffer's read is the only logic ahead of them.
+  typedef struct packed {
+    logic       header_ok;
+    logic       header_core;
+    logic       op_sync;
+    logic       op_trace;
+    logic       length_zero;
+    logic       length_one;
+    logic       fill_word;
+    logic       sync_header;
+    logic       count_good;
+    logic [1:0] answer_length;
+    logic [8:0] trace_length;
+  } decode_t;
+
+  decode_t     rx_decode;
+  logic        rx_known, rx_length_ok;
+  logic [15:0] rx_length;
+
+  assign rx_length = rx_data[15:0];
+
+  always_comb begin
+    rx_known                = 1'b1;
+    rx_length_ok            = 1'b0;
+    rx_decode.answer_length = 2'd1;
+    case (rx_data[31:24])
+      OP_POSE:       begin rx_length_ok = rx_length == 16'd81; rx_decode.answer_length = 2'd3; end
+      OP_REG_READ:   begin rx_length_ok = rx_length == 16'd1;  rx_decode.answer_length = 2'd2; end
+      OP_REG_WRITE:  rx_length_ok = rx_length == 16'd2;
+      OP_LOAD_BEGIN: rx_length_ok = rx_length == 16'd4;
+      OP_MAP_BRICK:  rx_length_ok = rx_length == 16'd17;
+      OP_MAP_NODES:  rx_length_ok = rx_length >= 16'd2 && rx_length <= 16'd65;
+      OP_MAP_COMMIT: rx_length_ok = rx_length == 16'd2;
+      OP_TRACE_READ: rx_length_ok = rx_length == 16'd2;
+      OP_SYNC:       rx_length_ok = rx_length == 16'd0;
+      default:       rx_known = 1'b0;
+    endcase
+
+    rx_decode.header_ok   = rx_known && rx_length_ok;
+    rx_decode.op_sync     = rx_data[31:24] == OP_SYNC;
+    rx_decode.op_trace    = rx_data[31:24] == OP_TRACE_READ;
+    rx_decode.length_zero = rx_length == 16'd0;
+    rx_decode.length_one  = rx_length == 16'd1;
+    rx_decode.fill_word   = rx_data == SYNC_WORD;
+    rx_decode.sync_header = rx_data == {OP_SYNC, 24'd0};
+    rx_decode.count_good  = rx_length >= 16'd1 && rx_length <= 16'd256;
+    rx_decode.trace_length = 9'd1 + rx_data[8:0];
+    rx_decode.header_core = rx_decode.header_ok && !rx_decode.fill_word
+                         && !rx_decode.op_sync && !rx_decode.op_trace;
+  end
+
+  // ---------------------------------------------------------------------------
   // Receive buffer
   // ---------------------------------------------------------------------------
   logic [31:0] rx_buffer [16];
-  logic [4:0]  rx_head, rx_tail;
+  decode_t     rx_flags [16];
+  logic [4:0]  rx_head, rx_tail, rx_count;
   logic        rx_any, load, word_valid, take;
   logic [31:0] next_word, word;
+  decode_t     next_flags;
 
-  assign rx_room   = (rx_tail - rx_head) <= 5'd12;
-  assign rx_any    = rx_tail != rx_head;
-  assign next_word = rx_buffer[rx_head[3:0]];
-  assign load      = rx_any && (!word_valid || take);
+  // The fill is counted rather than taken from the pointers, so that the bus
+  // sequencer's read decision does not wait for a subtraction
+  assign rx_room    = rx_count <= 5'd12;
+  assign rx_any     = rx_count != 5'd0;
+  assign next_word  = rx_buffer[rx_head[3:0]];
+  assign next_flags = rx_flags[rx_head[3:0]];
+  assign load       = rx_any && (!word_valid || take);
 
   always_ff @(posedge clk)
-    if (rx_valid) rx_buffer[rx_tail[3:0]] <= rx_data;
+    if (rx_valid) begin
+      rx_buffer[rx_tail[3:0]] <= rx_data;
+      rx_flags[rx_tail[3:0]]  <= rx_decode;
+    end
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       rx_head    <= '0;
       rx_tail    <= '0;
+      rx_count   <= '0;
       word_valid <= 1'b0;
     end else begin
       if (rx_valid) rx_tail <= rx_tail + 1'b1;
       if (load)     rx_head <= rx_head + 1'b1;
+      rx_count <= rx_count + 5'(rx_valid) - 5'(load);
       if (load)      word_valid <= 1'b1;
       else if (take) word_valid <= 1'b0;
     end
 
   // ---------------------------------------------------------------------------
-  // Header check
+  // Current word
   // ---------------------------------------------------------------------------
-  // The word is decoded as it leaves the buffer, so the parser sees flops
-  logic [7:0]  opcode;
-  logic        header_ok, op_sync, op_trace, length_zero, length_one;
-  logic        fill_word, sync_header, count_good;
-  logic [8:0]  answer_length, trace_length;
-  logic        next_known, next_length_ok;
-  logic [8:0]  next_answer_length;
-  logic [15:0] next_length;
+  logic [7:0] opcode;
+  logic       header_ok, header_core, op_sync, op_trace, length_zero, length_one;
+  logic       fill_word, sync_header, count_good;
+  logic [8:0] answer_length, trace_length;
 
-  assign opcode      = word[31:24];
-  assign next_length = next_word[15:0];
-
-  always_comb begin
-    next_known         = 1'b1;
-    next_length_ok     = 1'b0;
-    next_answer_length = 9'd1;
-    case (next_word[31:24])
-      OP_POSE:       begin next_length_ok = next_length == 16'd81; next_answer_length = 9'd3; end
-      OP_REG_READ:   begin next_length_ok = next_length == 16'd1;  next_answer_length = 9'd2; end
-      OP_REG_WRITE:  next_length_ok = next_length == 16'd2;
-      OP_LOAD_BEGIN: next_length_ok = next_length == 16'd4;
-      OP_MAP_BRICK:  next_length_ok = next_length == 16'd17;
-      OP_MAP_NODES:  next_length_ok = next_length >= 16'd2 && next_length <= 16'd65;
-      OP_MAP_COMMIT: next_length_ok = next_length == 16'd2;
-      OP_TRACE_READ: next_length_ok = next_length == 16'd2;
-      OP_SYNC:       next_length_ok = next_length == 16'd0;
-      default:       next_known = 1'b0;
-    endcase
-  end
+  assign opcode = word[31:24];
 
   always_ff @(posedge clk)
     if (load) begin
       word          <= next_word;
-      header_ok     <= next_known && next_length_ok;
-      op_sync       <= next_word[31:24] == OP_SYNC;
-      op_trace      <= next_word[31:24] == OP_TRACE_READ;
-      length_zero   <= next_length == 16'd0;
-      length_one    <= next_length == 16'd1;
-      answer_length <= next_answer_length;
-      fill_word     <= next_word == SYNC_WORD;
-      sync_header   <= next_word == {OP_SYNC, 24'd0};
-      count_good    <= next_length >= 16'd1 && next_length <= 16'd256;
-      trace_length  <= 9'd1 + 9'(next_word[8:0]);
+      header_ok     <= next_flags.header_ok;
+      header_core   <= next_flags.header_core;
+      op_sync       <= next_flags.op_sync;
+      op_trace      <= next_flags.op_trace;
+      length_zero   <= next_flags.length_zero;
+      length_one    <= next_flags.length_one;
+      answer_length <= 9'(next_flags.answer_length);
+      fill_word     <= next_flags.fill_word;
+      sync_header   <= next_flags.sync_header;
+      count_good    <= next_flags.count_good;
+      trace_length  <= next_flags.trace_length;
     end
 
   // ---------------------------------------------------------------------------
@@ -149,7 +194,8 @@ module dunbar_host_stream
   logic        final_word, last_word, idle_fill, header_good, header_bad;
   logic [31:0] held [3];
   logic [1:0]  flush_index;
-  logic        flush_done;
+  logic        flush_done, flush_enter, flush_stay, flush_next;
+  logic        flush_offer, flush_drop, to_core_next, full_next;
 
   assign core_lost   = core_was_up && !core_up;
   assign last_word   = parse == BODY && final_word;
@@ -164,7 +210,7 @@ module dunbar_host_stream
     if (word_valid && !list_full) begin
       case (parse)
         HUNT:    take = 1'b1;
-        HEADER:  take = !(header_good && core_up && !op_sync && !op_trace) || req_ready;
+        HEADER:  take = !(header_core && core_up) || req_ready;
         BODY:    take = !(to_core && core_up && !trace) || req_ready;
         default: take = 1'b0;
       endcase
@@ -176,20 +222,38 @@ module dunbar_host_stream
     req_word  = {1'b1, 1'b0, word};
     case (parse)
       HEADER:
-        req_valid = word_valid && !list_full && core_up && header_good && !op_sync && !op_trace;
+        req_valid = word_valid && !list_full && core_up && header_core;
       BODY: begin
         req_valid = word_valid && !list_full && core_up && to_core && !trace;
         req_word  = {1'b0, last_word, word};
       end
       FLUSH: begin
-        req_valid = core_up && to_core && !list_full;
+        req_valid = flush_offer;
         req_word  = {flush_index == 2'd0, flush_index == 2'd2, held[flush_index]};
       end
       default: ;
     endcase
   end
 
-  assign flush_done = parse == FLUSH && req_valid && req_ready && flush_index == 2'd2;
+  // Flush decision a cycle ahead. flush_offer and flush_drop are registered
+  // from the next values of the parse state, the core path and the list
+  // count, so that only the FIFO's ready is left in the flush cycle itself.
+  assign full_next    = list_count >= (LIST_BITS+1)'((1 << LIST_BITS) - 3);
+  assign to_core_next = to_core && !core_lost;
+  assign flush_enter  = parse == BODY && word_valid && !list_full && final_word
+                     && trace && count_good && to_core && core_up;
+  assign flush_stay   = parse == FLUSH && !flush_drop && !flush_done;
+  assign flush_next   = flush_enter || flush_stay;
+  assign flush_done   = flush_offer && req_ready && flush_index == 2'd2;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      flush_offer <= 1'b0;
+      flush_drop  <= 1'b0;
+    end else begin
+      flush_offer <= flush_next && to_core_next && core_up_next && !full_next;
+      flush_drop  <= flush_next && !(to_core_next && core_up_next) && !full_next;
+    end
 
   // List entries are pushed when a packet ends, or at a bad header
   always_comb begin
@@ -227,7 +291,7 @@ module dunbar_host_stream
         end
       default: begin
         push_entry.length = packet_length;
-        if (!(to_core && core_up) && !list_full) begin
+        if (flush_drop) begin
           push              = 1'b1;
           push_entry.status = ST_IN_RESET[2:0];
         end else if (flush_done) begin
@@ -289,14 +353,15 @@ module dunbar_host_stream
               if (trace && count_good && to_core && core_up) begin
                 parse         <= FLUSH;
                 packet_length <= trace_length;
-                flush_index   <= '0;
               end
             end
           end
         default:
-          if (push) parse <= HEADER;
-          else if (req_valid && req_ready) flush_index <= flush_index + 1'b1;
+          if (flush_drop || flush_done) parse <= HEADER;
       endcase
+
+      if (parse != FLUSH)               flush_index <= '0;
+      else if (flush_offer && req_ready) flush_index <= flush_index + 1'b1;
     end
 
   // ---------------------------------------------------------------------------
@@ -323,7 +388,7 @@ module dunbar_host_stream
       // held entry, so up to three pushes are not yet counted when it is read
       list_count <= count_next;
       list_any   <= count_next != '0;
-      list_full  <= list_count >= (LIST_BITS+1)'((1 << LIST_BITS) - 3);
+      list_full  <= full_next;
 
       if (core_lost) begin
         stale_active <= 1'b1;
