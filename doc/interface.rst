@@ -390,8 +390,11 @@ it loses are dropped and counted as the specification gives (section 8.6). A
 core reset returns capture to idle with the other registers, and a link loss
 does not affect capture.
 
-A link loss meets a response in progress when the host clock stops or a
-timeout expires while a response is being sent. The host domain is then
+A link loss meets a response in progress when the host clock stops, the host
+PLL loses its lock or a timeout expires while a response is being sent. After
+a lost host lock the strobes are held inactive within the bound of
+specification section 7.5, so every word that the chip took was sent on a
+locked clock. The host domain is then
 reset, so the response and every result held in the core are lost and counted
 in RESULTS_DROPPED, and a partial request packet is dropped and counted in
 PACKETS_DROPPED. The core finishes the boxes in flight and discards their

@@ -95,14 +95,22 @@ RD_N and WR_N sampled                           rising edge     chip
 7.5 Link-loss detection
 -----------------------
 
-The host_clk pin's own clock (host_pin_clock, section 9.1) toggles a flag
-every eight cycles while the host PLL is locked, and the core domain watches
+The host PLL's lock is synchronized into the host_clk pin's own clock
+(host_pin_clock, section 9.1) by two flops and held for 4,096 host_pin_clock
+cycles (40.96 us at 100 MHz). The hold counts while the synchronized lock is
+high and restarts from zero whenever it is seen low. Its flops start from
+their configuration values and have no reset, so at power-up the hold runs
+beside the reset sequencer's own. While the lock has been held,
+host_pin_clock toggles a flag every eight cycles, and the core domain watches
 it through a two-flop synchronizer. The link is lost when any of the
 following occurs.
 
+* The synchronized host lock is seen low. The loss is declared at once,
+  without the watchdog's wait, as for a stopped flag. It was seen 4 core
+  cycles after the lock fell in the bridge testbench.
 * The flag shows no change for 64 core cycles, because the host clock has
-  stopped or the host PLL has lost its lock. The loss is seen at most 72 core
-  cycles (1.44 us) after the last host clock edge.
+  stopped. The loss is seen at most 72 core cycles (1.44 us) after the last
+  host clock edge.
 * A started packet is not completed within PACKET_TIMEOUT core cycles.
 * A response waits on the bridge for longer than DRAIN_TIMEOUT core cycles.
 
@@ -110,6 +118,18 @@ The core detects the last two and raises link_fault, which the bridge takes
 only while link_up is asserted. Toggling every eight cycles keeps the flag
 well below the core clock rate, so a host clock 100 ppm away from its nominal
 rate cannot alias into a steady value.
+
+A lost host lock also sets the strobes RD_N, WR_N and OE_N inactive (high)
+from the second rising edge of host_pin_clock after the synchronized lock is
+seen low, and they stay inactive until the link returns, whatever host_clock
+does. Their I/O flops run on host_clock, which an unlocked PLL may stop or
+garble, so they are set asynchronously. The host_pin_clock flag of the lost
+lock drives a reset synchronizer in host_clock (bridge.strobe_reset_sync)
+whose output presets the three flops at once and releases them on host_clock
+edges after the lock has been held again. The host-domain reset of the loss
+holds them from then on. No word is therefore taken from or given to the
+chip on an unlocked clock. At the pins, no strobe is low from the fourth
+rising edge of host_clk after the lock output falls.
 
 7.6 Recovery and resynchronization
 ----------------------------------
@@ -119,8 +139,11 @@ sides of its crossing FIFOs in reset, and pulls the chip's RESET_N low for
 1,024 core cycles (20.5 us) to empty the chip. The core drops its partial
 packet, finishes the boxes in flight, and discards their results and every
 queued result. The host-domain reset is released when the host clock has run
-for 1,024 cycles without a gap with the host PLL locked, and link_up is
-asserted once both sides of the FIFOs are out of reset.
+for 1,024 cycles without a gap after the host lock has been held (section
+7.5), and link_up is asserted once both sides of the FIFOs are out of reset.
+After a host lock loss the link therefore returns about 5,120 host cycles
+(51 us) after the lock does, the 4,096 of the hold and then the 1,024 of the
+flag. The chip reset runs during the hold.
 
 Until the reset the chip keeps the rest of a packet cut by the loss in its
 receive buffer, because it does not see the loss. The reset is assumed to

@@ -54,16 +54,16 @@ drives host_clock through a second global buffer.
 
 The clock-present beat of section 7.5 runs on host_pin_clock, the pin's own
 clock on a third global buffer, and only while the host PLL's lock,
-synchronized in that clock, is high. The beat therefore stops when the
-chip's clock stops, whatever the PLL does without its input, and the link
-cannot come up before the PLL has locked. The global buffers are
+synchronized in that clock, has been held for 4,096 cycles (section 7.5).
+The beat therefore stops when the chip's clock stops, whatever the PLL does
+without its input, and the link cannot come up before the PLL has locked. The global buffers are
 instantiated in the RTL. nextpnr would otherwise leave the feedback on local
 routing, and it would move the PLL input off its dedicated route onto the
 global net that it makes for the pin clock.
 
-With SIMULATION defined, dunbar_top has four more inputs in place of the
-core and SDRAM PLLs: sim_core_clk, sim_sdram_clk, sim_core_locked and
-sim_sdram_locked. The forwarded SDRAM clock is then the inverted
+With SIMULATION defined, dunbar_top has five more inputs: sim_core_clk,
+sim_sdram_clk, sim_core_locked and sim_sdram_locked in place of the core and
+SDRAM PLLs, and sim_host_unlock for the host PLL. The forwarded SDRAM clock is then the inverted
 sim_sdram_clk. A testbench can therefore set each clock's rate and drift and
 take either lock away. The host PLL becomes a zero-delay buffer, so
 host_clock and host_pin_clock are host_clk itself. Its lock is modelled from
@@ -71,7 +71,9 @@ a flag that host_clk toggles every eight cycles. It falls once osc_clk has
 seen no change of the flag for four of its cycles, within 240 ns of the last
 host_clk edge, and rises 16 host_clk cycles after the flag is seen to change
 again. The link therefore sees the lock fall and return whenever a testbench
-stops and restarts the host clock.
+stops and restarts the host clock. While sim_host_unlock is high the lock is
+low and host_clock runs on, as an unlocked PLL's output may, so that a case
+can check that no strobe reaches the pins after the lock falls.
 
 9.2 Crossings
 -------------
@@ -89,6 +91,9 @@ Requests              host      core      FIFO, 512 x 34, EBR              point
 Responses             core      host      FIFO, 512 x 33, EBR              pointer skew below 10 ns
 Clock-present flag    host pin  core      two-flop synchronizer            flips every 80 ns
 Host PLL lock         PLL       host pin  two-flop synchronizer            level
+Host lock lost        host pin  core      two-flop synchronizer            level, held 4,096 host cycles
+Strobe reset          host pin  host      asynchronous assert, two-flop    reset release
+                                          release
 Host system reset     host pin  host      asynchronous assert, two-flop    reset release
                                           release
 Host running          host      core      two-flop synchronizer            level
@@ -142,25 +147,34 @@ outputs are not timed by nextpnr, so neither is judged by the script.
 ----------
 
 The reset sequencer runs in the oscillator domain, whose flops start from
-their configuration values. It holds every domain in reset while the reset
-pin is low, and at power-up until both PLLs have locked, and then for a
-further 1,024 oscillator cycles (41 us). Each domain's reset is asserted
-asynchronously and released by a two-flop synchronizer in its own clock.
-What a reset of each domain does is given in the following table.
+their configuration values. It synchronizes the lock outputs of the core and
+SDRAM PLLs and holds each one for 1,024 oscillator cycles (41 us). A hold
+counter runs while its lock is high and restarts from zero whenever the lock
+is seen low or the reset pin is low, so a lock is taken only after it has
+been high without a break for the whole hold. At power-up and after the
+reset pin, every domain stays in reset until both locks have been held.
+After that, the core domain is in reset whenever the core lock is low or not
+yet held again, and the SDRAM domain likewise with the SDRAM lock, so a lock
+that chatters keeps its domain in reset until it has been steady for 41 us.
+A fall of either lock asserts its domain's reset within three oscillator
+cycles. Each domain's reset is asserted asynchronously and released by a
+two-flop synchronizer in its own clock. What a reset of each domain does is
+given in the following table.
 
 ==============  ===========================  ================================================
 Reset           Source                       Effect
 ==============  ===========================  ================================================
 Everything      reset pin, PLLs at power-up  every domain, the bridge link control included,
                                              then the link comes up as after a loss
-Core alone      core PLL loses lock          checker core; both sides of both crossing FIFOs;
-                                             the bridge answers IN_RESET (section 7.3)
-Host alone      link loss (section 7.5)      host domain and both sides of both crossing
-                                             FIFOs; the chip is reset and the link
+Core alone      core PLL lock low or not     checker core; both sides of both crossing FIFOs;
+                held for 1,024 oscillator    the bridge answers IN_RESET (section 7.3)
+                cycles
+Host alone      link loss (section 7.5),     host domain and both sides of both crossing
+                host PLL lock loss included  FIFOs; the chip is reset and the link
                                              resynchronized (section 7.6)
-SDRAM alone     SDRAM PLL loses lock         SDRAM pins held inactive (CKE low, CS_N high,
-                                             DQ released); both sides of the three trace
-                                             FIFOs; the SDRAM is initialized again; trace as
+SDRAM alone     SDRAM PLL lock low or not    SDRAM pins held inactive (CKE low, CS_N high,
+                held for 1,024 oscillator    DQ released); both sides of the three trace
+                cycles                       FIFOs; the SDRAM is initialized again; trace as
                                              in section 8.6
 ==============  ===========================  ================================================
 
@@ -201,7 +215,9 @@ FIFO side in reset shows neither valid nor ready.
 Each reset is tested alone in mid-traffic, with an access in the first cycle
 after it ends, and with a check that no port takes a transfer while the logic
 behind it is held. After start-up each PLL lock resets only its own domain,
-so the core and SDRAM rows are those of the two locks. A lock lost before
+so the core and SDRAM rows are those of the two locks. Their release comes
+1,024 oscillator cycles after the lock returns, so a testbench case that
+releases a lock waits for the hold before it counts on the domain. A lock lost before
 start-up has ended restarts the hold for every domain, as the board reset
 does, and shares the board's row. The half-rate domain has no reset of its
 own. The divider restarts at phase 0 with the core, so half_en is low in the

@@ -112,7 +112,7 @@ that produced them.
 | Trace SDRAM side out of context at 177.78 MHz | met on seeds 1 to 4 | 191.42, 185.94, 185.01 and 183.49 MHz | make sdram-ooc at 4de16b2 |
 | Gather read path out of context at 75 MHz | not met | 70.96 MHz best of ten runs, 69.15 MHz for the committed RTL (14.46 ns against the 20 ns core period) | runs/2026-12-21-gather-slice-ooc.md at 4770cb7, runs/2026-12-22-rate-top.md at 0b67c84 (same netlist) |
 | Lane out of context at 75 MHz | met on seeds 1 to 3 | 89.42, 93.34 and 85.07 MHz with the margin | make lane-ooc at 4de16b2, runs/2026-12-22-release-1.1.md |
-| Host bridge out of context at 133 MHz | met | host_clk 164.37 and 166.61 MHz, host_pin_clk 594.88 and 635.73 MHz | make fpga-bridge-ooc at 4de16b2, runs/2026-12-22-bridge-ooc-host-pll.md |
+| Host bridge out of context at 133 MHz | met | host_clk 178.44 and 176.27 MHz, host_pin_clk 311.33 and 315.66 MHz | make fpga-bridge-ooc at a538a7a, runs/2026-12-22-bridge-flush-ahead.md |
 | Host FIFO interface timing budget | met in nextpnr's model, with assumed chip, board and PLL figures | inputs 0.88 ns setup and 1.24 ns hold, outputs 4.32 and 2.06, turnaround 16.58 and 15.45, RXF_N and TXE_N loop 3.15 ns at the least | make host-budget on seeds 1 to 4 at 4de16b2, specification section 7.9, runs/2026-12-22-host-budget.md |
 | SDRAM interface timing budget | derived, with assumed figures | 0.35 ns of read setup margin | specification section 8.9 |
 | Pins: host FIFO left (banks 6, 7), SDRAM right (2, 3), LVCMOS33, I/O register on every interface signal | met | 116 pins, 112 I/O-cell flops | make fpga-pack (pin check) in make test |
@@ -235,13 +235,13 @@ with its reason.
 13. After start-up, a lost PLL lock resets only that PLL's clock domain, so
     that a core reset alone can be exercised. The plan reset everything on
     PLL lock. When a core or SDRAM PLL locks again, its domain is released
-    about three oscillator cycles later with no settle time, so a lock
-    output that chatters would reset the domain each time. A lost host PLL
-    lock does not reset the host domain at once. It stops the clock-present
-    beat, and the host domain runs on the unlocked PLL clock for up to
-    1.44 us until the watchdog takes the link down. The PLL's behaviour
-    without an input clock and its lock time are not known, and the
-    simulated lock is a model. The core and SDRAM PLLs take the oscillator
+    only after the lock has held for 1,024 oscillator cycles (41 us). A lost
+    host PLL lock sets RD_N, WR_N and OE_N high from host_pin_clock within
+    two host cycles and starts the link loss at once, and the link returns
+    after the lock has held for 4,096 host_pin_clock cycles. The PLL's
+    behaviour without an input clock and its lock time are not known, and
+    the simulated lock is a model. The netlist simulation's host PLL
+    stand-in is always locked, so the lock loss runs on the RTL only. The core and SDRAM PLLs take the oscillator
     from its global network, not on the dedicated path from A24, and their
     placement is not constrained.
 14. A host that restarts while the link stays up has its partial packet
