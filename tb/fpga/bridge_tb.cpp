@@ -722,6 +722,99 @@ int test_lock_loss(Bench &bench) {
         [](Bench &b) { b.dut->host_locked = 1; });
 }
 
+// The host PLL loses lock in mid-transfer while host_clk runs on. From the
+// fourth host edge after the fall until the link is back no strobe may be
+// low, the loss must be declared at once, and the link may return only after
+// 4,096 host cycles of unbroken lock. A short return of the lock restarts the
+// count. Words wait in the chip throughout, so RXF_N invites a read.
+constexpr uint64_t LOCK_STROBE_EDGE = 4;
+constexpr uint64_t LOCK_HOLD_CYCLES = 4096;
+
+// Two host and two core synchronizer flops and the link state, each with a
+// cycle of phase
+constexpr double LOCK_LOSS_CYCLES = 10;
+
+int test_lock_strobes(Bench &bench) {
+    bench.start();
+    bench.run_for(20e6, [](Bench &b) { b.keep_busy(50); });
+    bench.run_until([](Bench &b) {
+        b.keep_busy(50);
+        return !b.dut->pin_rd_n || !b.dut->pin_wr_n;
+    }, 1e6, "a strobe");
+
+    uint64_t fall_edge = bench.host_cycles;
+    double fall_time = bench.now;
+    int drops = bench.link_drops;
+    int rises = bench.link_rises;
+    uint64_t rise_edge = 0;
+    bool strobed = false, early = false;
+    bench.dut->host_locked = 0;
+
+    // Steps until done, or for the time alone without a name, checking the
+    // pins after every edge
+    auto run_watching = [&](const std::function<bool()> &done, double limit, const char *what) {
+        double end = bench.now + limit;
+        while (!done()) {
+            if (bench.now >= end) {
+                if (what) bench.fail("timed out waiting for %s", what);
+                return false;
+            }
+            bench.step();
+            bench.check_answers();
+            if (!bench.chip_in_reset && bench.chip_in.size() < 8)
+                for (int index = 0; index < 8; index++) bench.chip_in.push_back(payload_word(99, index) & 0x7FFFFFFF);
+            bool back = bench.link_rises > rises;
+            if (back && rise_edge == 0 && !early) {
+                early = true;
+                bench.fail("link back %llu host cycles after the lock fell, before its final return",
+                           (unsigned long long)(bench.host_cycles - fall_edge));
+            }
+            if (!back && !strobed && bench.host_cycles >= fall_edge + LOCK_STROBE_EDGE &&
+                (!bench.dut->pin_rd_n || !bench.dut->pin_wr_n || !bench.dut->pin_oe_n)) {
+                strobed = true;
+                bench.fail("strobe low %llu host edges after the lock fell (RD_N %d, WR_N %d, OE_N %d)",
+                           (unsigned long long)(bench.host_cycles - fall_edge), int(bench.dut->pin_rd_n),
+                           int(bench.dut->pin_wr_n), int(bench.dut->pin_oe_n));
+            }
+        }
+        return true;
+    };
+
+    // Loss at once, then the host gives up what it had sent
+    run_watching([&] { return bench.link_drops > drops; }, 5e6, "link loss");
+    double detect = (bench.last_drop_time - fall_time) / bench.core_period;
+    std::printf("%s: loss seen %.1f core cycles after the lock fell\n", bench.name.c_str(), detect);
+    if (detect > LOCK_LOSS_CYCLES) bench.fail("loss seen %.1f core cycles after the lock fell", detect);
+    run_watching([] { return false; }, bench.pick(2000, 10000) * 1e3, nullptr);
+    bench.outstanding.clear();
+    bench.host_words.clear();
+
+    // Short return of the lock, lost again, then steady
+    bench.dut->host_locked = 1;
+    uint64_t short_hold = uint64_t(bench.pick(500, int(LOCK_HOLD_CYCLES) - 500));
+    uint64_t short_rise = bench.host_cycles;
+    run_watching([&] { return bench.host_cycles >= short_rise + short_hold; }, 100e6, "the short return");
+    bench.dut->host_locked = 0;
+    run_watching([] { return false; }, bench.pick(20, 200) * bench.host_period, nullptr);
+    bench.dut->host_locked = 1;
+    rise_edge = bench.host_cycles;
+    run_watching([&] { return bench.link_rises > rises; }, 200e6, "link back after the lock returned");
+    uint64_t held = bench.host_cycles - rise_edge;
+    std::printf("%s: link back %llu host cycles after the lock returned, short return %llu\n", bench.name.c_str(),
+                (unsigned long long)held, (unsigned long long)short_hold);
+    if (held < LOCK_HOLD_CYCLES) bench.fail("link back after only %llu host cycles of lock", (unsigned long long)held);
+
+    // Resynchronization and traffic
+    bench.run_until([](Bench &b) { return bool(b.dut->link_up); }, 10e6, "link_up");
+    bench.run_for(1e6);
+    if (!bench.host_words.empty()) bench.fail("%zu words came out before the sync", bench.host_words.size());
+    if (bench.chip_resets < 2) bench.fail("chip reset was not pulsed");
+    bench.send_sync(23);
+    for (int round = 0; round < 200; round++) bench.send_random_good();
+    bench.drain(5e9);
+    return bench.errors;
+}
+
 int test_drain_timeout(Bench &bench) {
     bench.start();
     bench.drain(2e9);
@@ -770,6 +863,7 @@ int main(int argc, char **argv) {
         {"drain_timeout", test_drain_timeout},
         {"core_reset_cut", test_core_reset_cut},
         {"lock_loss", test_lock_loss},
+        {"lock_strobes", test_lock_strobes},
     };
     int passed = 0, failed = 0;
     uint32_t seed = 1;

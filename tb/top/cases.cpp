@@ -38,7 +38,8 @@ void allocate_range(vcc::MapBuilder& builder, const vcc::Frame& frame, const vcc
         builder.allocate_brick(static_cast<int>(bx), static_cast<int>(by), static_cast<int>(bz));
 }
 
-// Responses that a request may get from either of two checker states, or IN_RESET
+}  // namespace
+
 Expectation either_state(const vcc::Checker& before, const std::vector<uint32_t>& packet,
                          bool allow_in_reset) {
   Expectation  expectation;
@@ -68,6 +69,8 @@ Expectation either_state(const vcc::Checker& before, const std::vector<uint32_t>
   expectation.what = describe_packet(packet, 3) + " near a reset";
   return expectation;
 }
+
+namespace {
 
 int count_in_reset(const std::vector<uint32_t>& packet) {
   return packet.size() == 1 && ((packet[0] >> 16) & 0xFF) == vcc::ST_IN_RESET;
@@ -982,6 +985,7 @@ const std::vector<CaseInfo>& all_cases() {
     for (CaseInfo& info : reset_cases()) list.push_back(info);
     for (CaseInfo& info : interface_cases()) list.push_back(info);
     for (CaseInfo& info : margin_cases()) list.push_back(info);
+    for (CaseInfo& info : bringup_cases()) list.push_back(info);
     for (CaseInfo& info : rate_cases()) list.push_back(info);
     for (CaseInfo& info : netlist_cases()) list.push_back(info);
     return list;

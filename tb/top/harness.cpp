@@ -58,6 +58,7 @@ Harness::Harness(const HarnessConfig& config)
   top_->core_reset_req  = 0;
   top_->host_reset_req  = 0;
   top_->sdram_reset_req = 0;
+  top_->host_unlock_req = 0;
   top_->osc_clk         = 0;
   top_->core_clk        = 0;
   top_->sdram_clk       = 0;
@@ -222,9 +223,17 @@ void Harness::reset_domain(const std::string& domain, bool asserted) {
     throw std::invalid_argument("unknown reset domain " + domain);
 }
 
+void Harness::set_host_unlock(bool unlocked) { top_->host_unlock_req = unlocked; }
+
 bool    Harness::chip_reset_n() const { return top_->fpga_chip_reset_n; }
 uint8_t Harness::leds() const { return top_->leds; }
 bool    Harness::trigger_out() const { return top_->trigger_out; }
+
+BridgeChip::Inputs Harness::chip_pins() const {
+  BridgeChip::Inputs pins;
+  sample_chip_inputs(pins);
+  return pins;
+}
 
 // ----------------------------------------------------------------------------
 // Core port probe

@@ -61,10 +61,14 @@ class Harness {
   // Domain resets alone
   void reset_domain(const std::string& domain, bool asserted);
 
+  // Host PLL lock held low while host_clk runs on
+  void set_host_unlock(bool unlocked);
+
   // Observed pins
   bool     chip_reset_n() const;
   uint8_t  leds() const;
   bool     trigger_out() const;
+  BridgeChip::Inputs chip_pins() const;
 
   BridgeChip  chip;
   sdram::Chip sdram;

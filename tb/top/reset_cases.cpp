@@ -17,12 +17,6 @@ using vcc::header;
 // Reset probe
 // ----------------------------------------------------------------------------
 
-struct PortOpen {
-  std::string port;
-  uint64_t    cycle     = 0;   // core cycles, as counted by the core probe
-  bool        presented = false;
-};
-
 struct ResetProbe {
   std::vector<std::string> transfers;
   uint64_t                 transfer_count = 0;
@@ -32,6 +26,8 @@ struct ResetProbe {
   uint64_t release         = ~0ull;
   uint64_t poses_retired   = 0;
   uint64_t results_written = 0;
+
+  bool sdram_rst_n = false;
 };
 
 ResetProbe reset_probe;
@@ -59,6 +55,36 @@ extern "C" void tb_reset_core_event(svBit pose_retired, svBit result_written) {
   }
   reset_probe.poses_retired += pose_retired;
   reset_probe.results_written += result_written;
+}
+
+extern "C" void tb_reset_sdram_domain(svBit rst_n) { reset_probe.sdram_rst_n = rst_n; }
+
+bool sdram_domain_in_reset() { return !reset_probe.sdram_rst_n; }
+
+const PortOpen* last_open(const std::string& port) {
+  for (auto open = reset_probe.opens.rbegin(); open != reset_probe.opens.rend(); ++open)
+    if (open->port == port) return &*open;
+  return nullptr;
+}
+
+size_t open_count(const std::string& port) {
+  return std::count_if(reset_probe.opens.begin(), reset_probe.opens.end(),
+                       [&port](const PortOpen& open) { return open.port == port; });
+}
+
+// First edge with req_ready high and first edge with a word offered, both
+// after the given core cycle
+void check_first_request_word(Context& ctx, uint64_t asserted) {
+  const PortOpen* port = last_open("core request port");
+  const PortOpen* word = last_open("core request word");
+  ctx.check(port && port->cycle > asserted, "core request port never opened after the reset");
+  ctx.check(word && word->cycle > asserted, "no request word reached the core after the reset");
+  if (port && word) {
+    ctx.note("request port ready " + std::to_string(port->cycle - core_probe.reset_release) +
+             " core cycles after the release, first word offered after " +
+             std::to_string(word->cycle - core_probe.reset_release));
+    ctx.check(word->presented, "first request word after the reset not taken in the cycle it was offered");
+  }
 }
 
 std::vector<std::string> reset_transfer_faults() {
@@ -223,12 +249,6 @@ namespace {
 
 constexpr uint8_t kMap = 1;
 
-const PortOpen* last_open(const std::string& port) {
-  for (auto open = reset_probe.opens.rbegin(); open != reset_probe.opens.rend(); ++open)
-    if (open->port == port) return &*open;
-  return nullptr;
-}
-
 // Every request word that meets the reset is a register read, answered with
 // data or IN_RESET
 Expectation read_near_reset(uint32_t address) {
@@ -275,17 +295,7 @@ void case_reset_core_first_word(Context& ctx) {
   ctx.checker().reset();
   ctx.wait("reads across the core reset", 2000);
 
-  // First edge with req_ready high, and first edge with a word offered
-  const PortOpen* port = last_open("core request port");
-  const PortOpen* word = last_open("core request word");
-  ctx.check(port && port->cycle > asserted, "core request port never opened after the reset");
-  ctx.check(word && word->cycle > asserted, "no request word reached the core after the reset");
-  if (port && word) {
-    ctx.note("request port ready " + std::to_string(port->cycle - core_probe.reset_release) +
-             " core cycles after the release, first word offered after " +
-             std::to_string(word->cycle - core_probe.reset_release));
-    ctx.check(word->presented, "first request word after the reset not taken in the cycle it was offered");
-  }
+  check_first_request_word(ctx, asserted);
   check_after_core_reset(ctx, before);
   ctx.load(random_map(ctx.random, 3, 0.02, 30, 34), kMap, frame);
   ctx.pose(kMap, 100, random_boxes(ctx.random, frame, 30, 34));

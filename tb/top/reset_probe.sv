@@ -13,6 +13,7 @@ module tb_reset_probe (
   input logic bridge_fifo_rst_n,
   input logic core_rst_n,
   input logic trace_fifo_rst_n,
+  input logic sdram_rst_n,
   input logic sdram_side_rst_n,
 
   // Host pins and the host sides of the crossing FIFOs
@@ -52,6 +53,7 @@ module tb_reset_probe (
   import "DPI-C" function void tb_reset_transfer(input string port);
   import "DPI-C" function void tb_reset_open(input string port, input bit presented);
   import "DPI-C" function void tb_reset_core_event(input bit pose_retired, input bit result_written);
+  import "DPI-C" function void tb_reset_sdram_domain(input bit rst_n);
 
   // ---------------------------------------------------------------------------
   // Host clock
@@ -114,9 +116,13 @@ module tb_reset_probe (
   // ---------------------------------------------------------------------------
   // SDRAM clock
   // ---------------------------------------------------------------------------
+  logic sdram_domain_n = 1'b0;
+
   always @(posedge sdram_clk) begin
     if (sdram_edges != 2'd3) sdram_edges <= sdram_edges + 1'b1;
     else begin
+      if (sdram_rst_n != sdram_domain_n) tb_reset_sdram_domain(sdram_rst_n);
+      sdram_domain_n <= sdram_rst_n;
       if (!sdram_side_rst_n && entry_valid && entry_ready) tb_reset_transfer("capture FIFO, SDRAM side");
       if (!sdram_side_rst_n && command_valid && command_ready) tb_reset_transfer("command FIFO, SDRAM side");
       if (!sdram_side_rst_n && sdram_record_valid && sdram_record_ready)
@@ -131,7 +137,7 @@ bind dunbar_top tb_reset_probe reset_probe (
   .host_clk, .core_clk, .sdram_clk(sdram_clock),
   .link_rst_n(bridge.link_rst_n), .host_fifo_rst_n(bridge.host_fifo_rst_n),
   .bridge_fifo_rst_n(bridge.core_fifo_rst_n), .core_rst_n,
-  .trace_fifo_rst_n(trace.core_fifo_rst_n), .sdram_side_rst_n(trace.sdram_side_rst_n),
+  .trace_fifo_rst_n(trace.core_fifo_rst_n), .sdram_rst_n, .sdram_side_rst_n(trace.sdram_side_rst_n),
   .host_rxf_n, .host_rd_n, .host_wr_n,
   .h2c_valid(bridge.h2c_valid), .h2c_ready(bridge.h2c_ready),
   .c2h_valid(bridge.c2h_valid), .c2h_ready(bridge.c2h_ready),

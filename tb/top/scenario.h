@@ -137,6 +137,7 @@ std::vector<CaseInfo>        link_cases();
 std::vector<CaseInfo>        reset_cases();
 std::vector<CaseInfo>        interface_cases();
 std::vector<CaseInfo>        margin_cases();
+std::vector<CaseInfo>        bringup_cases();
 
 // Register map around a core reset: writable registers are moved off their
 // reset values and read, and after the reset every register must read as
@@ -147,6 +148,22 @@ void                  write_margins(Context& ctx, uint32_t value);
 
 // Transfers that a port took while the logic behind it was in reset
 std::vector<std::string> reset_transfer_faults();
+
+// First edges at which the logic behind a port was out of reset, from the
+// reset probe
+struct PortOpen {
+  std::string port;
+  uint64_t    cycle     = 0;   // core cycles, as counted by the core probe
+  bool        presented = false;
+};
+const PortOpen* last_open(const std::string& port);
+size_t          open_count(const std::string& port);
+void            check_first_request_word(Context& ctx, uint64_t asserted);
+bool            sdram_domain_in_reset();
+
+// Responses that a request may get from either of two checker states, or IN_RESET
+Expectation either_state(const vcc::Checker& before, const std::vector<uint32_t>& packet,
+                         bool allow_in_reset);
 std::vector<CaseInfo>        netlist_cases();
 
 // TRACE_READ answered IN_RESET or OK as trace_up stood while it could have

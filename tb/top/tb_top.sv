@@ -14,6 +14,7 @@ module tb_top (
   input  logic        core_reset_req,
   input  logic        host_reset_req,
   input  logic        sdram_reset_req,
+  input  logic        host_unlock_req,
 
   // Bridge chip side of the host pins
   input  logic        chip_rxf_n,
@@ -105,6 +106,6 @@ module tb_top (
   initial $display("  netlist under test: core port probe not bound, its counts read zero");
 `endif
 
-  assign unused_outputs = ^{host_reset_req, host_wakeup_n, host_gpio};
+  assign unused_outputs = ^{host_reset_req, host_unlock_req, host_wakeup_n, host_gpio};
 
 endmodule

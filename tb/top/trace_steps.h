@@ -50,6 +50,7 @@ void          read_back(Context& ctx, uint32_t first, uint32_t count);
 void     start_with_trace(Context& ctx, Workload& work);
 void     send_poses(Context& ctx, Workload& work, int count);
 void     arm(Context& ctx, uint32_t control, uint32_t post_count);
+void     register_capture(Context& ctx, Workload& work, uint32_t post_count);
 Capture  view_capture(Context& ctx);
 Capture  check_stopped(Context& ctx, int source, bool post_check, uint32_t post_count);
 uint32_t random_between(Context& ctx, uint32_t lo, uint32_t hi);
