@@ -223,6 +223,10 @@ void Harness::reset_domain(const std::string& domain, bool asserted) {
     throw std::invalid_argument("unknown reset domain " + domain);
 }
 
+bool Harness::wait_core_release(double timeout_ns) {
+  return run_until([] { return bool(core_probe.rst_n); }, timeout_ns);
+}
+
 void Harness::set_host_unlock(bool unlocked) { top_->host_unlock_req = unlocked; }
 
 bool    Harness::chip_reset_n() const { return top_->fpga_chip_reset_n; }

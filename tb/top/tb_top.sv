@@ -14,6 +14,8 @@ module tb_top (
   input  logic        core_reset_req,
   input  logic        host_reset_req,
   input  logic        sdram_reset_req,
+
+  // Host PLL lock taken away while host_clk runs on
   input  logic        host_unlock_req,
 
   // Bridge chip side of the host pins
@@ -89,6 +91,7 @@ module tb_top (
     .sim_sdram_clk    (sdram_clk),
     .sim_core_locked  (!core_reset_req),
     .sim_sdram_locked (!sdram_reset_req),
+    .sim_host_unlock  (host_unlock_req),
 `endif
     .sdram_dq         (sdram_dq),
     .sdram_a          (sdram_a),
@@ -106,6 +109,10 @@ module tb_top (
   initial $display("  netlist under test: core port probe not bound, its counts read zero");
 `endif
 
+  `ifdef NETLIST
   assign unused_outputs = ^{host_reset_req, host_unlock_req, host_wakeup_n, host_gpio};
+`else
+  assign unused_outputs = ^{host_reset_req, host_wakeup_n, host_gpio};
+`endif
 
 endmodule
