@@ -739,8 +739,8 @@ int test_lock_strobes(Bench &bench) {
     bench.run_for(20e6, [](Bench &b) { b.keep_busy(50); });
     bench.run_until([](Bench &b) {
         b.keep_busy(50);
-        return !b.dut->pin_rd_n || !b.dut->pin_wr_n;
-    }, 1e6, "a strobe");
+        return !b.dut->pin_rd_n && !b.rxf_n;
+    }, 1e6, "a read burst");
 
     uint64_t fall_edge = bench.host_cycles;
     double fall_time = bench.now;

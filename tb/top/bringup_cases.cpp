@@ -349,15 +349,16 @@ void case_host_lock_loss(Context& ctx) {
     sent.push_back(random_boxes(ctx.random, frame, 26, 38));
     ctx.pose(kMap, sequence, sent.back());
   }
+  // The fall comes in a read burst with words left in the chip
   uint32_t answered = random_between(ctx, 4, 20);
   bool     busy     = harness.run_until(
       [&] {
         host.poll();
         BridgeChip::Inputs pins = harness.chip_pins();
-        return host.pose_answers.size() >= answered && (!pins.rd_n || !pins.wr_n);
+        return host.pose_answers.size() >= answered && !pins.rd_n && chip.rx_level() >= 32;
       },
       500000);
-  ctx.check(busy, "no strobe after " + std::to_string(answered) + " poses were answered, case not set up");
+  ctx.check(busy, "no read burst after " + std::to_string(answered) + " poses were answered, case not set up");
   if (!busy) return;
 
   // Fall, with the strobes watched until the link is back
