@@ -350,7 +350,7 @@ void case_host_lock_loss(Context& ctx) {
     ctx.pose(kMap, sequence, sent.back());
   }
   // The fall comes in a read burst with words left in the chip
-  uint32_t answered = random_between(ctx, 4, 20);
+  uint32_t answered = random_between(ctx, 2, 10);
   bool     busy     = harness.run_until(
       [&] {
         host.poll();
