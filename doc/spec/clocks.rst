@@ -261,10 +261,14 @@ given in the following table, each named by its make target and case.
        s4_core_reset_reads, reset_core_first_word, trace_core_reset_readback,
        margin_after_resets (margins 0xC00 after each core reset),
        n1_margin_core_reset (a graze after a core reset ahead of LOAD_BEGIN
-       must hit). make fpga-tb: core_reset
+       must hit), core_lock_chatter (the lock returns three to five times for
+       less than the hold with poses in flight, and the release must come
+       1,024 to 1,032 oscillator cycles after the last return). make fpga-tb:
+       core_reset
      - make core-test: core_reset_first_request (core request port, because
        the bridge cannot present a word in that cycle). make tb:
-       reset_core_first_word checks the first word the bridge offers
+       reset_core_first_word and core_lock_chatter check the first word the
+       bridge offers
      - make tb: reset probe and core probe at the core ports,
        margin_write_in_reset (a margin write answered IN_RESET has no
        effect). make core-test: core_reset_first_request. make fpga-tb:
@@ -282,8 +286,12 @@ given in the following table, each named by its make target and case.
      - the core, which drops its queues and finishes the boxes in its lanes
        (section 6.7), trace capture, the SDRAM side, the link control
      - make tb: reset_host_alone, r8_resend, s3_drain_sync,
-       margin_after_resets (margins kept), n2_margin_resend. make fpga-tb:
-       clock_stop, drain_timeout
+       margin_after_resets (margins kept), n2_margin_resend, host_lock_loss
+       (host PLL lock lost in mid-batch, no strobe from the fourth host edge
+       after the fall, link_up low within 12 core cycles, link back no sooner
+       than 4,096 host cycles after the lock returns). make fpga-tb:
+       clock_stop, drain_timeout, lock_loss, lock_strobes (the same bars at
+       the bridge, the loss within 10 core cycles)
      - make tb: reset_host_first_word (a word waits at the host pins)
      - make tb: reset probe at the host pins and the host FIFO sides
    * - SDRAM side (SDRAM PLL lock)
@@ -291,10 +299,15 @@ given in the following table, each named by its make target and case.
        three trace FIFOs, the capture state, the buffer contents
      - the core and the host link, with trace_up low
      - make tb: reset_sdram_alone, r6_sdram_reset_readback,
-       trace_sdram_reset_capture
+       trace_sdram_reset_capture, sdram_lock_chatter (the lock chatters in
+       mid-capture with poses flowing, and the release must come 1,024 to
+       1,032 oscillator cycles after the last return)
      - make core-test: trace_read_first_cycle_after_sdram_reset (a
        TRACE_READ taken in the first cycle of trace_up, and one in the
-       cycle before it)
+       cycle before it). make tb: sdram_lock_chatter keeps TRACE_READs
+       queued in the chip as trace_up rises, and the first must reach the
+       SDRAM side within 40 core cycles, because the bridge turns the bus
+       round after bursts of up to 64 words
      - make tb: reset probe at the capture, read and record ports and the
        SDRAM FIFO sides, SDRAM chip model on the SDRAM pins
    * - Trace FIFOs (handshake after a core or SDRAM reset)
