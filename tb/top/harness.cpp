@@ -233,6 +233,12 @@ bool    Harness::chip_reset_n() const { return top_->fpga_chip_reset_n; }
 uint8_t Harness::leds() const { return top_->leds; }
 bool    Harness::trigger_out() const { return top_->trigger_out; }
 
+BridgeChip::Inputs Harness::chip_pins() const {
+  BridgeChip::Inputs pins;
+  sample_chip_inputs(pins);
+  return pins;
+}
+
 // ----------------------------------------------------------------------------
 // Core port probe
 // ----------------------------------------------------------------------------

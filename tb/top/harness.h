@@ -72,6 +72,7 @@ class Harness {
   bool     chip_reset_n() const;
   uint8_t  leds() const;
   bool     trigger_out() const;
+  BridgeChip::Inputs chip_pins() const;
 
   BridgeChip  chip;
   sdram::Chip sdram;
