@@ -15,13 +15,16 @@ its protocol models (Voxel Collision Checker Prototype: Specification, section
 moved the read records from a direct SDRAM-to-host crossing into the core's
 response writer. Rows N1 to N4 come from a review of the per-link inflation
 margin (specification, sections 3.1, 6.1 and 9.3), and row M4 from the link
-protocol model with that margin. Every row has a fix in the
+protocol model with that margin. Rows B1 to B5 come from a review of the
+plan for release 1.2, which adds the lock qualification of every PLL, the
+host PLL's lock loss, the model's agreement with the RTL, the host library
+and a margin of 10% on every clock and interface. Every row has a fix in the
 plan or the specification, or
 the reason why it needs none. A high fault can lose a hit or stop the
 checker, and a medium one costs rate, closure or the cycle-for-cycle match
 with the ASIC. The make targets named in the last column run in CI (make
 test), except make model, make model-rates, make rate-run, make tb-long, make
-gather-ooc and make fpga-seeds.
+gather-ooc, make fpga-seeds and make host-budget.
 
 1 Findings
 ==========
@@ -429,3 +432,69 @@ its make target and its case names.
        (specification, section 7.2).
      - make model (link model, planted variants without the write-back and
        with it after a link loss only). make tb: n2_margin_resend_core_reset
+   * - B1
+     - host_clk keeps running and the host PLL's lock falls. The beat stops,
+       but the watchdog declared the loss only after 64 core cycles (73 in
+       the bridge bench, about 1.46 us), and RD_N and WR_N strobed on CLKOS
+       of an unlocked PLL for about 140 host cycles outside the budget of
+       specification section 7.9. A result word sampled wrongly by the chip
+       is kept by the host, which resends only results not received, so a
+       flipped hit bit is a miss.
+     - high
+     - The lock's fall, seen in host_pin_clock, sets RD_N, WR_N and OE_N
+       inactive within two host cycles and starts the link loss at once.
+       The beat and the link return after 4,096 host_pin_clock cycles of
+       steady lock (specification, sections 7.5 and 9.3). The simulated host
+       PLL keeps host_clock running after its lock falls.
+     - make fpga-tb: lock_strobes. make tb: host_lock_loss. make mutants:
+       a fault in the lock-loss path of the bridge
+   * - B2
+     - A host runs with every LINK_MARGIN at zero and exits. The next host
+       forces a link loss, which keeps the margins, sets LINK_MARGIN0 only
+       and relies on the documented 0xC00 for link 6. A link-6 box 5 voxels
+       from an obstacle comes back clear.
+     - high
+     - At session start, after the forced link loss and the sync run, the
+       host library writes every LINK_MARGIN (0xC00 for any that the caller
+       did not give) and reads them back before the first pose.
+     - make host-test: new_session_margins_rtl, new_session_margins_model.
+       make host-unit: the session's start order
+   * - B3
+     - The model answered a trace arm with OK, but nothing moved
+       TRACE_STATUS, so a session waiting for a stopped capture hung. A model
+       that kept every written trace register would read back values from
+       read-only registers that the RTL ignores.
+     - medium
+     - The model keeps only the read-write trace registers and answers
+       reads of the read-only ones with a full don't-care mask. Its
+       TRACE_READ answer is marked as not modelled (specification, section
+       11.5). Capture and readback run on the RTL transport only, and the
+       two transports are compared on pose results and register answers
+       outside the masks.
+     - make tb: trace_registers_model, word_streams. make host-test:
+       two_transports, trace_model
+   * - B4
+     - The host arms a capture and sets DRAIN_TIMEOUT, and the core lock
+       chatters. The reset returns capture to idle and the registers to
+       their reset values. The host resends only unanswered poses, so the
+       arm is never sent again, and a readback in the idle state returns an
+       empty or stale capture as good.
+     - medium
+     - The host library applies doc/interface.rst section 5.6. After an
+       IN_RESET answer every register that the host set is written again
+       and a capture in progress is lost, and a readback is refused unless
+       TRACE_STATUS shows a stopped capture with a valid trigger address.
+     - make host-test: core_reset_capture. make host-unit: the core reset
+       cases. make mutants: a fault in the library's recovery
+   * - B5
+     - nextpnr's maximum frequency does not time the pins. The host inputs
+       kept 0.88 ns of setup (8.8% of 10 ns) and the SDRAM read 0.35 ns (4.7%
+       of 7.5 ns), so every clock with its 10% would have been signed off
+       while both budgets fell short.
+     - medium
+     - Each interface budget keeps 10% of its period where the assumed
+       figures allow it, the host's by the host PLL's fine phase. The SDRAM
+       read window cannot, so its best balance is listed as not met with
+       its limiting figures.
+     - make host-budget on the four release seeds with its 1.0 ns bar, and
+       the SDRAM budget of specification section 8.9

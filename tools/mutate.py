@@ -36,19 +36,22 @@ FOLLOW_RATIO = 0.75
 # A file without both is not drawn, because a fault that breaks its compile
 # would look caught and one that no check runs could not be caught.
 POOLS = {
+    # The host library shares the RTL's operators, which are C-like
     "rtl": {
-        "globs":   ["rtl/core/**/*.sv", "rtl/wrap/fpga/*.sv", "rtl/fpga/*.sv"],
+        "globs":   ["rtl/core/**/*.sv", "rtl/wrap/fpga/*.sv", "rtl/fpga/*.sv", "host/*.cpp"],
         "checks":  [("rtl/core/ctrl/", ["core-test", "tb"]),
                     ("rtl/core/lane/", ["lane-test", "tb"]),
                     ("rtl/core/gather/", ["gather-test", "tb"]),
                     ("rtl/core/", ["core-test", "tb"]),
                     ("rtl/fpga/dunbar_host_", ["fpga-tb", "tb"]),
-                    ("rtl/", ["tb-first", "tb"])],
+                    ("rtl/", ["tb-first", "tb"]),
+                    ("host/", ["host-unit", "host-test"])],
         "build":   [("rtl/core/lane/", ["lane-lint", "lint"]),
                     ("rtl/core/gather/", ["gather-lint", "lint"]),
                     ("rtl/core/", ["core-lint", "lint", "fpga-lint"]),
                     ("rtl/fpga/", ["fpga-lint", "tb-build"]),
-                    ("rtl/", ["lint"])],
+                    ("rtl/", ["lint"]),
+                    ("host/", ["host-lib"])],
         "comment": "//",
     },
     "constraints": {
