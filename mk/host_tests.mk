@@ -23,3 +23,5 @@ host-test: $(HOST_TEST_BIN) host-tools tb-build $(MODEL_BUILD)/vcc_model
 	HOST_TEST_HOST=$(abspath $(BUILD)/host/dunbar-host) HOST_TEST_TRACE=$(abspath $(BUILD)/host/dunbar-trace) \
 	HOST_TEST_WORK=$(abspath $(HOST_TEST_BUILD)/work) \
 	  python3 tb/top/run_cases.py --binary $(HOST_TEST_BIN) --suite ci --jobs $(HOST_TEST_JOBS) --seed 1 --timeout 240
+
+CI_TARGETS += host-test

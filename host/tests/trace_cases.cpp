@@ -18,10 +18,11 @@ constexpr uint32_t POST_COUNT     = 400;
 constexpr uint32_t RECORDS_BEFORE = 100;
 constexpr uint32_t READ_COUNT     = 256;
 
+// Header comments give the first record number and TRACE_TRIGGER_ADDR as read
 void write_record_file(const std::string& path, uint32_t first, uint32_t trigger, const std::vector<uint32_t>& records) {
   std::ofstream file(path);
   char line[64];
-  std::snprintf(line, sizeof line, "# first %08x\n# trigger %08x\n", first, trigger);
+  std::snprintf(line, sizeof line, "# first %06x\n# trigger %08x\n", first, trigger);
   file << line;
   for (uint32_t record : records) {
     std::snprintf(line, sizeof line, "%08x\n", record);
@@ -31,7 +32,7 @@ void write_record_file(const std::string& path, uint32_t first, uint32_t trigger
 
 // Listing and VCD must both be written, and nothing in the output may
 // report an error
-void decode_records(Case& test, const std::string& records, const std::string& stem) {
+void decode_records(Case& test, const std::string& records, size_t count, const std::string& stem) {
   std::string listing = test.scratch(stem + ".txt"), vcd = test.scratch(stem + ".vcd"), log = test.scratch(stem + ".log");
   std::remove(listing.c_str());
   std::remove(vcd.c_str());
@@ -49,8 +50,20 @@ void decode_records(Case& test, const std::string& records, const std::string& s
     for (char& c : lower) c = char(std::tolower(static_cast<unsigned char>(c)));
     test.check(lower.find("error") == std::string::npos, "decoder line: " + line);
   }
-  test.note("decoded " + records + ": listing of " + std::to_string(std::count(text.begin(), text.end(), '\n')) +
-            " lines, VCD of " + std::to_string(waves.size()) + " bytes");
+
+  // One listing line a record, a pose mark among them and the trigger marked
+  std::istringstream listed(text);
+  size_t rows = 0, marks = 0, triggers = 0;
+  for (std::string line; std::getline(listed, line);) {
+    if (line.empty() || line[0] == '#') continue;
+    rows++;
+    marks += line.find("mark") != std::string::npos;
+    triggers += line.find("trigger") != std::string::npos;
+  }
+  test.check(rows == count, "listing has " + std::to_string(rows) + " record lines for " + std::to_string(count) + " records");
+  test.check(marks > 0, "listing shows no pose mark");
+  test.check(triggers == 1, "listing marks " + std::to_string(triggers) + " trigger records");
+  test.note("decoded " + records + ": " + std::to_string(rows) + " listing lines, VCD of " + std::to_string(waves.size()) + " bytes");
 }
 
 void case_trace_capture(Case& test) {
@@ -88,14 +101,28 @@ void case_trace_capture(Case& test) {
                "trigger record " + hex(records[trigger - first]) + " is not a mark record");
 
   std::string file = test.scratch("capture.records");
-  write_record_file(file, first, trigger, records);
-  decode_records(test, file, "capture");
+  write_record_file(file, first, (1u << 31) | trigger, records);
+  decode_records(test, file, records.size(), "capture");
+}
+
+// The model transport gives no trace contents and never moves TRACE_STATUS,
+// so a readback must be refused rather than waited for
+void case_trace_model(Case& test) {
+  ModelTransport model;
+  Session        session(model);
+  test.check(!model.trace_contents(), "model transport claims trace contents");
+  session.trace_arm({(1u << 7), 0, 0, 0, 16});
+  session.trace_fire();
+  TraceStatus status = session.trace_status();
+  test.check(status.state == 0 && !status.trigger_valid, "model TRACE_STATUS " + hex(status.raw) + ", expected idle");
+  test.check(trace_read_refused(session, 0, 16), "trace_read accepted on the model transport");
 }
 
 }  // namespace
 
 std::vector<CaseInfo> trace_cases() {
-  return {{"trace_capture", "pattern trigger, readback, decoding and the trace probe", case_trace_capture}};
+  return {{"trace_capture", "pattern trigger, readback, decoding and the trace probe", case_trace_capture},
+          {"trace_model", "capture requests on the model transport", case_trace_model}};
 }
 
 }  // namespace dunbar::host::test
