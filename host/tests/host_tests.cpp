@@ -61,6 +61,7 @@ int main(int argc, char** argv) {
   } catch (const std::exception& error) {
     test.check(false, std::string("exception: ") + error.what());
   }
+  test.finish();
   double seconds = std::chrono::duration<double>(std::chrono::steady_clock::now() - start).count();
 
   for (const std::string& text : test.notes) std::printf("  %s\n", text.c_str());

@@ -50,14 +50,29 @@ std::string Case::scratch(const std::string& file) const {
   return folder + "/" + name + "-" + std::to_string(seed) + "-" + file;
 }
 
-SimTransport& Case::sim() {
-  if (!sim_) {
+SimServer& Case::server() {
+  if (!server_) {
     // Socket paths are limited to 107 bytes, so the socket goes in /tmp
     std::string socket = "/tmp/dunbar-host-test-" + std::to_string(getpid()) + ".sock";
     server_ = std::make_unique<SimServer>(tool("HOST_TEST_VTB"), socket, seed);
-    sim_    = std::make_unique<SimTransport>(server_->socket_path());
   }
+  return *server_;
+}
+
+SimTransport& Case::sim() {
+  if (!sim_) sim_ = std::make_unique<SimTransport>(server().socket_path());
   return *sim_;
+}
+
+void Case::finish() {
+  sim_.reset();
+  if (!server_) return;
+  try {
+    server_->stop();
+  } catch (const std::exception& error) {
+    check(false, std::string("server: ") + error.what());
+  }
+  server_.reset();
 }
 
 int run_command(const std::string& command, const std::string& output) {

@@ -40,8 +40,13 @@ class Case {
   std::string tool(const char* variable) const;
   std::string scratch(const std::string& file) const;
 
-  // An RTL server of this case's own, started on first use
+  // An RTL server of this case's own, started on first use, and the
+  // library's connection to it
+  SimServer&    server();
   SimTransport& sim();
+
+  // Stops the server, whose own end-of-run checks count as checks here
+  void finish();
 
   std::string              name;
   uint64_t                 seed;
