@@ -5,21 +5,23 @@
 HOST_TEST_BUILD := $(BUILD)/host/tests
 HOST_TEST_BIN   := $(HOST_TEST_BUILD)/host_tests
 HOST_TEST_JOBS  ?= 3
-HOST_TEST_SRC   := $(wildcard host/tests/*.cpp)
-HOST_TEST_LIBS  := $(BUILD)/host/libdunbar_host.a $(MODEL_LIB)
+HOST_TEST_LIBS  := $(HOST_LIB) $(HOST_MODEL_LIB)
+
+# The RTL transport is compiled here unless the library archive holds it
+HOST_TEST_SRC   := $(wildcard host/tests/*.cpp) $(filter-out $(HOST_SOURCES),host/sim_transport.cpp)
 
 .PHONY: host-test host-test-build
 
 host-test-build: $(HOST_TEST_BIN)
 
-$(HOST_TEST_BIN): $(HOST_TEST_SRC) $(wildcard host/tests/*.h host/*.h model/*.h) $(HOST_TEST_LIBS)
+$(HOST_TEST_BIN): $(HOST_TEST_SRC) $(wildcard host/tests/*.h) $(HOST_HEADERS) $(HOST_TEST_LIBS)
 	@mkdir -p $(HOST_TEST_BUILD)
 	g++ -std=c++17 -O2 -Wall -Wextra -pthread -Ihost -Ihost/tests -Imodel -o $@ $(HOST_TEST_SRC) $(HOST_TEST_LIBS)
 
 # Each RTL case starts its own server, so three cases run side by side
-host-test: $(HOST_TEST_BIN) host-tools tb-build $(MODEL_BUILD)/vcc_model
+host-test: $(HOST_TEST_BIN) host-tools tb-build $(HOST_MODEL_BIN)
 	@mkdir -p $(HOST_TEST_BUILD)/work
-	HOST_TEST_VTB=$(abspath $(TB_TOP_BIN)) HOST_TEST_MODEL=$(abspath $(MODEL_BUILD)/vcc_model) \
+	HOST_TEST_VTB=$(abspath $(TB_TOP_BIN)) HOST_TEST_MODEL=$(abspath $(HOST_MODEL_BIN)) \
 	HOST_TEST_HOST=$(abspath $(BUILD)/host/dunbar-host) HOST_TEST_TRACE=$(abspath $(BUILD)/host/dunbar-trace) \
 	HOST_TEST_WORK=$(abspath $(HOST_TEST_BUILD)/work) \
 	  python3 tb/top/run_cases.py --binary $(HOST_TEST_BIN) --suite ci --jobs $(HOST_TEST_JOBS) --seed 1 --timeout 240

@@ -78,6 +78,10 @@ void check_resend_stream(Case& test, const Tap& tap) {
              "first pose after the loss is " + (resent.empty() ? std::string("none") : hex(resent.front())) +
                  ", first unanswered " + (owed.empty() ? std::string("none") : hex(owed.front())));
   std::set<uint32_t> resent_set(resent.begin(), resent.end());
+  size_t again = 0;
+  for (uint32_t sequence : owed) again += resent_set.count(sequence);
+  test.note(count_text(again, "owed poses") + " and " + count_text(resent.size() - again, "new poses") +
+            " sent after the SYNC");
   for (uint32_t sequence : owed)
     test.check(resent_set.count(sequence), "unanswered pose " + hex(sequence) + " never resent");
   for (uint32_t sequence : resent)

@@ -336,11 +336,13 @@ void compare_records(Case& test, const std::vector<uint32_t>& records, const std
 // Stream tap
 // ----------------------------------------------------------------------------
 
+// A write reaches the transport before any action, so every pose that the
+// session has written counts as sent
 void Tap::write(const std::vector<uint32_t>& words) {
-  fire_if_due();
   if (inner_.link_state() == LinkState::up)
     for (uint32_t word : words) take_request_word(word);
   inner_.write(words);
+  fire_if_due();
 }
 
 size_t Tap::read(std::vector<uint32_t>& words, size_t max_words, double timeout_us) {
