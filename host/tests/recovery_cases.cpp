@@ -46,12 +46,10 @@ struct Setup {
 // for, the first of them first, with every margin written back between the
 // SYNC and that pose
 void check_resend_stream(Case& test, const Tap& tap) {
-  std::set<uint32_t> answered(tap.sequences_answered_before.begin(), tap.sequences_answered_before.end());
-  std::vector<uint32_t> owed;
-  for (uint32_t sequence : tap.sequences_sent_before)
-    if (!answered.count(sequence)) owed.push_back(sequence);
+  std::set<uint32_t>    answered(tap.sequences_answered_before.begin(), tap.sequences_answered_before.end());
+  std::vector<uint32_t> owed = tap.owed();
   test.note(count_text(tap.sequences_sent_before.size(), "poses sent") + " and " +
-            count_text(answered.size(), "answered") + " before the loss");
+            count_text(answered.size(), "answered") + " before the loss, " + count_text(owed.size(), "owed"));
 
   size_t index = 0;
   while (index < tap.requests.size() && !tap.requests[index].after_action) index++;
@@ -111,9 +109,7 @@ void link_loss(Case& test, Transport& transport, bool rtl, const std::string& la
   if (tap.fired()) check_resend_stream(test, tap);
 
   SessionStats after = session.stats();
-  std::set<uint32_t> answered(tap.sequences_answered_before.begin(), tap.sequences_answered_before.end());
-  size_t owed = 0;
-  for (uint32_t sequence : tap.sequences_sent_before) owed += !answered.count(sequence);
+  size_t       owed  = tap.owed().size();
   test.check(after.link_losses - before.link_losses == 1,
              "stats show " + std::to_string(after.link_losses - before.link_losses) + " link losses in the batch");
   test.check(size_t(after.resent_poses - before.resent_poses) == owed,

@@ -194,7 +194,8 @@ std::vector<PoseRecords> graze_poses(Case& test, const MapImage& image,
   std::uniform_real_distribution<double> half(1.5, 6.0);
 
   // Each box sits half a voxel inside or outside the reach of its own
-  // margin, and is kept only if 0xC00 or zero would give another result
+  // margin, which the cap of 3,072 (12 voxels) on the inflated half extent
+  // can shorten, and is kept only if 0xC00 or zero would give another result
   std::vector<PoseRecords> poses;
   while (poses.size() < count) {
     std::array<vcc::BoxRecord, vcc::POSE_BOXES> boxes;
@@ -202,11 +203,12 @@ std::vector<PoseRecords> graze_poses(Case& test, const MapImage& image,
       for (int attempt = 0;; ++attempt) {
         if (attempt == 100) throw std::logic_error("no margin-sensitive box found");
         uint8_t n      = uint8_t(link(test.random));
-        double  reach  = margins[n] / 256.0;
+        double  size   = half(test.random);
+        double  reach  = std::min(margins[n] / 256.0, vcc::MARGIN_CAP / 256.0 - size);
         double  inside = std::uniform_int_distribution<int>(0, 1)(test.random) ? -0.5 : 0.5;
         if (reach + inside < 0.25) continue;
         box = beside_voxel(frame, voxels[pick(test.random)], axis(test.random), side(test.random) ? 1 : -1,
-                           reach + inside, half(test.random), n);
+                           reach + inside, size, n);
         bool set   = vcc::check_box(map, frame, box, margins[n]).hit;
         bool reset = vcc::check_box(map, frame, box, vcc::MARGIN_RESET).hit;
         bool zero  = vcc::check_box(map, frame, box, 0).hit;
@@ -339,8 +341,8 @@ void compare_records(Case& test, const std::vector<uint32_t>& records, const std
 // A write reaches the transport before any action, so every pose that the
 // session has written counts as sent
 void Tap::write(const std::vector<uint32_t>& words) {
-  if (inner_.link_state() == LinkState::up)
-    for (uint32_t word : words) take_request_word(word);
+  bool lost = inner_.link_state() == LinkState::lost;
+  for (uint32_t word : words) take_request_word(word, lost);
   inner_.write(words);
   fire_if_due();
 }
@@ -377,21 +379,39 @@ void Tap::force_link_loss() {
 void Tap::arm(std::function<bool()> when, std::function<void()> action) {
   armed_  = true;
   fired_  = false;
+  first_request_ = requests.size();
   when_   = std::move(when);
   action_ = std::move(action);
   sequences_answered_before.clear();
   sequences_sent_before.clear();
 }
 
-void Tap::take_request_word(uint32_t word) {
+std::vector<uint32_t> Tap::owed() const {
+  std::set<uint32_t>    answered(sequences_answered_before.begin(), sequences_answered_before.end()), listed;
+  std::vector<uint32_t> sequences;
+  bool                  synced = false;
+  for (size_t index = first_request_; index < requests.size(); ++index) {
+    const Request& request = requests[index];
+    if (request.after_action && request.words[0] == vcc::header(vcc::OP_SYNC, 0, 0)) synced = true;
+    bool pose = request.words[0] >> 24 == vcc::OP_POSE && request.words.size() > 1;
+    if (!pose || synced || answered.count(request.words[1]) || listed.count(request.words[1])) continue;
+    if (!request.after_action || request.discarded) {
+      sequences.push_back(request.words[1]);
+      listed.insert(request.words[1]);
+    }
+  }
+  return sequences;
+}
+
+void Tap::take_request_word(uint32_t word, bool discarded) {
   if (request_.empty() && word == vcc::SYNC_WORD) return;
   request_.push_back(word);
   if (request_.size() == 1) request_left_ = word & 0xFFFF;
   else request_left_--;
   if (request_left_ != 0) return;
 
-  requests.push_back({request_, fired_});
-  if (request_[0] >> 24 == vcc::OP_POSE && request_.size() > 1 && !fired_)
+  requests.push_back({request_, fired_, discarded});
+  if (request_[0] >> 24 == vcc::OP_POSE && request_.size() > 1 && !fired_ && !discarded)
     sequences_sent_before.push_back(request_[1]);
   request_.clear();
 }

@@ -166,19 +166,26 @@ class Tap : public Transport {
   void arm(std::function<bool()> when, std::function<void()> action);
   bool fired() const { return fired_; }
 
-  // A request as written, with the pose results read before the action
+  // Every request as written, and whether the transport discarded it
+  // because the link was lost
   struct Request {
     std::vector<uint32_t> words;
     bool                  after_action = false;
+    bool                  discarded    = false;
   };
   std::vector<Request>  requests;
   std::vector<uint32_t> sequences_answered_before;   // pose results read before the action
   std::vector<uint32_t> sequences_sent_before;       // poses written before the action
   int                   forced_losses = 0;           // by the session
 
+  // Poses that the session has sent and has no result for, in the order of
+  // their first sending: those in flight at the action and those written
+  // into the lost link after it
+  std::vector<uint32_t> owed() const;
+
  private:
   void fire_if_due();
-  void take_request_word(uint32_t word);
+  void take_request_word(uint32_t word, bool discarded);
   void take_response_word(uint32_t word);
 
   Transport&            inner_;
@@ -186,6 +193,7 @@ class Tap : public Transport {
   size_t                request_left_  = 0;
   std::vector<uint32_t> response_;
   size_t                response_left_ = 0;
+  size_t                first_request_ = 0;   // of the armed batch
   bool                  armed_         = false;
   bool                  fired_         = false;
   std::function<bool()> when_;
