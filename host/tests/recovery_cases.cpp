@@ -148,10 +148,14 @@ void case_core_reset_capture(Case& test) {
   setup.reference.write_register(vcc::REG_PACKET_TIMEOUT, PACKET_TIMEOUT);
   setup.reference.write_register(vcc::REG_DRAIN_TIMEOUT, DRAIN_TIMEOUT);
 
-  // Register trigger enabled and never fired, so capture stays armed
+  // Register trigger enabled and never fired, so capture stays armed. The
+  // SDRAM side is given time to initialize first, because the session takes
+  // an arm that reads back idle as a lost capture.
+  sim.run_us(300);
   TraceSetup trace{(1u << 7) | (1u << 8), 0x00012345, 0x000FFFFF, 0x777, 1000};
   TraceStatus armed = arm_capture(test, session, sim, trace);
   test.check(armed.state == 1, "capture not armed before the batch, TRACE_STATUS " + hex(armed.raw));
+  test.check(!session.capture_lost(), "capture_lost() already true before the core reset");
 
   // Core held in reset for 5 us, then the lock qualification's 41 us
   SessionStats before = session.stats();
