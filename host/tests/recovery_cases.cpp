@@ -136,6 +136,7 @@ constexpr uint32_t REG_TRACE_PATTERN    = 0x022;
 constexpr uint32_t REG_TRACE_MASK       = 0x023;
 constexpr uint32_t REG_TRACE_SEQUENCE   = 0x024;
 constexpr uint32_t REG_TRACE_POST_COUNT = 0x025;
+constexpr uint32_t CAPTURE_LIMIT        = 16384;
 
 void case_core_reset_capture(Case& test) {
   SimTransport& sim = test.sim();
@@ -202,19 +203,22 @@ void case_core_reset_capture(Case& test) {
   armed = arm_capture(test, session, sim, trace);
   test.check(armed.state == 1, "capture not armed again, TRACE_STATUS " + hex(armed.raw));
   test.check(trace_read_refused(session, 0, 16), "trace_read accepted while the new capture is armed");
-  session.trace_fire();
-  TraceStatus stopped = wait_for_stop(test, session, sim);
-  test.check(stopped.state == 3 && stopped.trigger_valid,
-             "new capture did not stop with a trigger, TRACE_STATUS " + hex(stopped.raw));
-  if (stopped.state == 3 && stopped.trigger_valid) {
-    uint32_t first   = stopped.trigger_address >= 64 ? stopped.trigger_address - 64 : 0;
-    auto     records = session.trace_read(first, 128);
-    auto     probe   = sim.expected_trace_records(first, 128);
-    compare_records(test, records, probe, first);
-  }
 
+  // A batch under the new capture, then the whole capture read back
   auto later = graze_poses(test, setup.scene.image, setup.scene.voxels, BATCH_MARGINS, 8);
   check_results(test, setup.reference, setup.number, later, session.check_poses(later), "RTL after recovery");
+  session.trace_fire();
+  TraceStatus stopped = wait_for_stop(test, session, sim);
+  test.check(stopped.state == 3 && stopped.trigger_valid && stopped.write_address <= CAPTURE_LIMIT,
+             "new capture did not stop with a trigger, TRACE_STATUS " + hex(stopped.raw) + ", write address " +
+                 hex(stopped.write_address));
+  if (stopped.state == 3 && stopped.trigger_valid && stopped.write_address <= CAPTURE_LIMIT) {
+    auto records = session.trace_read(0, stopped.write_address);
+    compare_records(test, records, sim.expected_trace_records(0, stopped.write_address), 0);
+    size_t marks = std::count_if(records.begin(), records.end(), [](uint32_t record) { return (record & 7) == 7; });
+    test.check(marks >= later.size(), std::to_string(marks) + " pose marks in the capture, " +
+                                          std::to_string(later.size()) + " poses were checked");
+  }
 }
 
 // ----------------------------------------------------------------------------

@@ -220,6 +220,37 @@ std::vector<PoseRecords> graze_poses(Case& test, const MapImage& image,
   return poses;
 }
 
+// Random boxes over the occupied region, with some oversize and outside
+std::vector<PoseRecords> random_poses(Case& test, const MapImage& image, size_t count) {
+  vcc::Frame frame  = frame_of(image);
+  auto       voxels = occupied_voxels(image);
+  std::array<int, 3> low = voxels.front(), high = voxels.front();
+  for (const auto& voxel : voxels)
+    for (int axis = 0; axis < 3; ++axis) {
+      low[axis]  = std::min(low[axis], voxel[axis]);
+      high[axis] = std::max(high[axis], voxel[axis]);
+    }
+
+  std::uniform_real_distribution<double> unit(0, 1);
+  std::vector<PoseRecords> poses;
+  for (size_t pose = 0; pose < count; ++pose) {
+    std::array<vcc::BoxRecord, vcc::POSE_BOXES> boxes;
+    for (int box = 0; box < vcc::POSE_BOXES; ++box) {
+      std::array<double, 3> centre, half;
+      for (int axis = 0; axis < 3; ++axis) {
+        centre[axis] = low[axis] + unit(test.random) * (high[axis] - low[axis] + 1);
+        half[axis]   = 1 + unit(test.random) * 10;
+      }
+      if (box == 7 && pose % 4 == 1) half[0] = 14;
+      if (box == 6 && pose % 4 == 2) centre[2] = 530;
+      boxes[box] = vcc::make_box(frame, centre, half, vcc::random_rotation(test.random)).record();
+      boxes[box].link = uint8_t(std::uniform_int_distribution<int>(0, 11)(test.random));
+    }
+    poses.push_back(pose_records(boxes));
+  }
+  return poses;
+}
+
 // ----------------------------------------------------------------------------
 // Reference model
 // ----------------------------------------------------------------------------

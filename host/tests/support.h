@@ -109,6 +109,10 @@ std::vector<PoseRecords> graze_poses(Case& test, const MapImage& image,
                                      const std::vector<std::array<int, 3>>& voxels,
                                      const std::array<uint16_t, 8>& margins, size_t count);
 
+// Random boxes over the occupied region of the image, a few of them
+// oversize or outside the map, on links 0 to 11
+std::vector<PoseRecords> random_poses(Case& test, const MapImage& image, size_t count);
+
 // ----------------------------------------------------------------------------
 // Reference model fed what the host asked for
 // ----------------------------------------------------------------------------

@@ -109,6 +109,12 @@ void case_trace_capture(Case& test) {
 // Command-line program on the RTL transport
 // ----------------------------------------------------------------------------
 
+std::string hex_digits(uint32_t word) {
+  char text[16];
+  std::snprintf(text, sizeof text, "%08x", word);
+  return text;
+}
+
 std::vector<std::string> data_lines(const std::string& path) {
   std::vector<std::string> lines;
   std::istringstream text(read_text(path));
@@ -174,7 +180,8 @@ RecordFile read_record_file(const std::string& path) {
 
 constexpr uint32_t PROGRAM_POST  = 100;
 constexpr uint32_t PROGRAM_COUNT = 256;
-constexpr size_t   PROGRAM_POSES = 40;
+constexpr size_t   PROGRAM_POSES = 32;
+constexpr size_t   PROGRAM_EXTRA = 8;
 
 void case_program(Case& test) {
   std::string model    = test.tool("HOST_TEST_MODEL");
@@ -185,6 +192,15 @@ void case_program(Case& test) {
   test.check(run_command(model + " pose-file 2024 " + std::to_string(PROGRAM_POSES) + " " + pose_file, log) == 0,
              "vcc_model pose-file failed: " + read_text(log));
   if (test.failures()) return;
+
+  // Poses of the test's own with oversize and outside boxes follow the
+  // workload's, so that the results file carries error bits
+  std::ofstream poses_out(pose_file, std::ios::app);
+  for (const PoseRecords& pose : random_poses(test, read_map_file(map_file), PROGRAM_EXTRA)) {
+    for (uint32_t word : pose) poses_out << hex_digits(word) << ' ';
+    poses_out << '\n';
+  }
+  poses_out.close();
 
   // Map, margins, poses, then a register-triggered capture with the
   // trigger inside the last records read
@@ -202,12 +218,18 @@ void case_program(Case& test) {
   test.check(code == 0, "dunbar-host exited with " + std::to_string(code) + ": " + read_text(log).substr(0, 400));
   if (code != 0) return;
 
+  // The program's map is still current when the library connects, so
+  // STATUS gives its number
+  SessionOptions options;
+  for (int link = 0; link < 8; ++link) options.margins[link] = margins[link];
+  Session session(test.sim(), options);
+  uint8_t number = session_map_number(session);
+
   // Results against the model
   std::vector<PoseRecords> poses   = read_pose_file(pose_file);
   std::vector<PoseResult>  results = read_result_file(results_file);
-  test.check(poses.size() == PROGRAM_POSES, "pose file holds " + std::to_string(poses.size()) + " poses");
-  uint8_t   number = results.empty() ? 0 : uint8_t(results.front().word >> 16);
-  MapImage  image  = read_map_file(map_file);
+  test.check(poses.size() == PROGRAM_POSES + PROGRAM_EXTRA, "pose file holds " + std::to_string(poses.size()) + " poses");
+  MapImage  image = read_map_file(map_file);
   Reference reference;
   for (int link = 0; link < 8; ++link) reference.set_margin(link, margins[link]);
   reference.load_map(image, number);
@@ -222,10 +244,8 @@ void case_program(Case& test) {
                   records.first);
   decode_records(test, records_file, records.records.size(), false, "program");
 
-  // The library on the same server must give the file's results
-  SessionOptions options;
-  for (int link = 0; link < 8; ++link) options.margins[link] = margins[link];
-  Session session(test.sim(), options);
+  // The library on the same server must give the file's results, apart
+  // from the map number, which each session chooses
   session.load_map(image);
   std::vector<PoseResult> own = session.check_poses(poses);
   test.check(own.size() == results.size(), "library gave " + std::to_string(own.size()) + " results, the program " +
