@@ -8,6 +8,7 @@
 #include <cerrno>
 #include <cstdio>
 #include <cstdlib>
+#include <fstream>
 #include <functional>
 #include <memory>
 #include <optional>
@@ -56,9 +57,14 @@ const char USAGE[] =
     "                           wait for a stopped capture and read it to a record file\n"
     "                           (every record written, or count records before the\n"
     "                           write address)\n"
+    "  trace expect FILE [first=ADDR] [count=N]\n"
+    "                           RTL transport: what the testbench's trace probe expects\n"
+    "                           the same read to give\n"
     "  wait US                  RTL transport: run the simulation\n"
     "  pin LEVEL                RTL transport: level of the trigger input\n"
     "  stats                    recoveries of the session so far\n"
+    "  shutdown                 RTL transport, last command: end the simulation and its\n"
+    "                           end-of-run checks\n"
     "\n"
     "Numbers are decimal or 0x hex. Exit status 1 on an error of the session,\n"
     "2 on a usage error.\n";
@@ -198,8 +204,25 @@ TraceStatus wait_for_stop(Context& context) {
   return status;
 }
 
+// The chip ignores an arm while its SDRAM side is not up, which lasts about
+// 200 us after power-up, so the arm is repeated until the capture leaves idle.
+void arm(Context& context, const TraceSetup& setup) {
+  constexpr int ATTEMPTS = 50;
+  context.session.trace_arm(setup);
+  if (!context.transport.trace_contents()) return;
+
+  for (int attempt = 1; context.session.trace_status().state == 0; ++attempt) {
+    if (attempt == ATTEMPTS) throw Error("capture stays idle after the arm, so the SDRAM side is not up");
+    if (context.simulation) context.simulation->run_us(20);
+    context.session.trace_arm(setup);
+  }
+}
+
+// The probe's records stand in for the chip's with expected set, so that a
+// readback can be compared with a plain diff.
 void trace_read(Context& context, const std::string& path, std::optional<uint32_t> first,
-                std::optional<uint32_t> count) {
+                std::optional<uint32_t> count, bool expected) {
+  if (expected) simulation_only(context);
   if (!context.transport.trace_contents()) throw Error("this transport gives no trace contents");
   const TraceStatus status = wait_for_stop(context);
   if (status.state != 3)
@@ -214,28 +237,32 @@ void trace_read(Context& context, const std::string& path, std::optional<uint32_
   if (first) start = *first;
   if (records == 0) throw Error("the capture holds no record");
 
-  tools::TraceFile file;
-  file.first         = start;
-  file.trigger       = context.session.read_register(0x026);
-  file.write_address = status.write_address;
-  file.dropped       = status.dropped;
+  tools::TraceHeader header;
+  header.first         = start;
+  header.trigger       = context.session.read_register(reg_trace_trigger_addr);
+  header.write_address = status.write_address;
+  header.dropped       = status.dropped;
+  std::ofstream out(path);
+  tools::write_trace_header(out, header);
 
   // Reads of at most 4,096 records, so that a cut read is found early
   constexpr uint32_t CHUNK = 4096;
   uint32_t           done  = 0;
   while (done < records) {
-    const uint32_t              size = std::min(CHUNK, records - done);
-    const std::vector<uint32_t> part = context.session.trace_read((start + done) & tools::TRACE_ADDRESS, size);
-    for (uint32_t record : part) file.lines.push_back({0, false, true, record, ""});
+    const uint32_t              size    = std::min(CHUNK, records - done);
+    const uint32_t              address = (start + done) & tools::TRACE_ADDRESS;
+    const std::vector<uint32_t> part    = expected ? context.simulation->expected_trace_records(address, size)
+                                                   : context.session.trace_read(address, size);
+    for (uint32_t record : part) tools::write_trace_record(out, record);
     done += uint32_t(part.size());
-    if (part.size() < size) {
-      tools::write_trace_file(path, file);
-      throw Error("the read was cut short after " + std::to_string(done) + " records, kept in " + path);
-    }
+    if (part.size() < size) break;
   }
-  tools::write_trace_file(path, file);
-  std::printf("trace read %s: %u records from %s, TRACE_TRIGGER_ADDR %s\n", path.c_str(), records,
-              hex(start, 6).c_str(), hex(*file.trigger).c_str());
+  out.close();
+  if (!out) throw Error("cannot write " + path);
+  if (done < records)
+    throw Error("the read was cut short after " + std::to_string(done) + " records, kept in " + path);
+  std::printf("trace %s %s: %u records from %s, TRACE_TRIGGER_ADDR %s\n", expected ? "expect" : "read",
+              path.c_str(), records, hex(start, 6).c_str(), hex(*header.trigger).c_str());
 }
 
 Command parse_trace(Arguments& arguments) {
@@ -259,7 +286,7 @@ Command parse_trace(Arguments& arguments) {
         throw UsageError("unknown trace arm option " + key);
     }
     return {"trace arm", [setup](Context& context) {
-              context.session.trace_arm(setup);
+              arm(context, setup);
               std::printf("trace armed: control %s, pattern %s, mask %s, sequence %u, post count %u\n",
                           hex(setup.control, 3).c_str(), hex(setup.pattern).c_str(), hex(setup.mask).c_str(),
                           setup.sequence, setup.post_count);
@@ -278,10 +305,12 @@ Command parse_trace(Arguments& arguments) {
   if (action == "status")
     return {"trace status", [](Context& context) {
               print_status(context.session.trace_status());
-              if (context.session.capture_lost()) std::printf("trace capture lost in a core reset\n");
+              if (context.session.capture_lost())
+                std::printf("trace capture marked lost, readback refused until a new capture stops\n");
             }};
-  if (action == "read") {
-    const std::string       path = arguments.take("trace read file");
+  if (action == "read" || action == "expect") {
+    const bool              expected = action == "expect";
+    const std::string       path     = arguments.take("trace " + action + " file");
     std::optional<uint32_t> first, count;
     std::string             key, value;
     while (arguments.take_option(key, value)) {
@@ -290,10 +319,11 @@ Command parse_trace(Arguments& arguments) {
       else if (key == "count")
         count = uint32_t(parse_number(value, "record count", tools::TRACE_RECORDS));
       else
-        throw UsageError("unknown trace read option " + key);
+        throw UsageError("unknown trace " + action + " option " + key);
     }
-    return {"trace read " + path,
-            [path, first, count](Context& context) { trace_read(context, path, first, count); }};
+    return {"trace " + action + " " + path, [path, first, count, expected](Context& context) {
+              trace_read(context, path, first, count, expected);
+            }};
   }
   throw UsageError("unknown trace command " + action);
 }
@@ -382,6 +412,14 @@ Command parse_command(Arguments& arguments) {
     return {"pin", [level](Context& context) {
               simulation_only(context).set_trigger_pin(level);
               std::printf("trigger pin %d\n", int(level));
+            }};
+  }
+
+  if (name == "shutdown") {
+    if (!arguments.done()) throw UsageError("shutdown must be the last command");
+    return {"shutdown", [](Context& context) {
+              simulation_only(context).shutdown();
+              std::printf("simulation ended, its end-of-run checks passed\n");
             }};
   }
 
