@@ -5,6 +5,7 @@
 HOST_TEST_BUILD := $(BUILD)/host/tests
 HOST_TEST_BIN   := $(HOST_TEST_BUILD)/host_tests
 HOST_TEST_JOBS  ?= 3
+HOST_TEST_SEEDS ?= 1 2 3
 HOST_TEST_LIBS  := $(HOST_LIB) $(HOST_MODEL_LIB)
 
 # The RTL transport is compiled here unless the library archive holds it
@@ -24,6 +25,6 @@ host-test: $(HOST_TEST_BIN) host-tools tb-build $(HOST_MODEL_BIN)
 	HOST_TEST_VTB=$(abspath $(TB_TOP_BIN)) HOST_TEST_MODEL=$(abspath $(HOST_MODEL_BIN)) \
 	HOST_TEST_HOST=$(abspath $(BUILD)/host/dunbar-host) HOST_TEST_TRACE=$(abspath $(BUILD)/host/dunbar-trace) \
 	HOST_TEST_WORK=$(abspath $(HOST_TEST_BUILD)/work) \
-	  python3 tb/top/run_cases.py --binary $(HOST_TEST_BIN) --suite ci --jobs $(HOST_TEST_JOBS) --seed 1 --timeout 240
+	  python3 tb/top/run_cases.py --binary $(HOST_TEST_BIN) --suite ci --jobs $(HOST_TEST_JOBS) --seed $(HOST_TEST_SEEDS) --timeout 240
 
 CI_TARGETS += host-test

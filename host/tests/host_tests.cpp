@@ -13,6 +13,8 @@ using namespace dunbar::host::test;
 
 namespace {
 
+constexpr int SEEDS = 3;
+
 std::vector<CaseInfo> all_cases() {
   std::vector<CaseInfo> cases;
   for (auto group : {session_cases, recovery_cases, trace_cases})
@@ -42,9 +44,9 @@ int main(int argc, char** argv) {
       return usage();
   }
 
-  // Every case belongs to the CI suite and runs on one seed
+  // Every case belongs to the CI suite and runs on the first seeds given
   if (!list.empty()) {
-    for (const CaseInfo& info : all_cases()) std::printf("%s ci 1\n", info.name);
+    for (const CaseInfo& info : all_cases()) std::printf("%s ci %d\n", info.name, SEEDS);
     return 0;
   }
 
