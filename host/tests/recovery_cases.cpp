@@ -2,6 +2,7 @@
 // recovery_cases.cpp: link loss, core reset and a new host's margins
 // ----------------------------------------------------------------------------
 #include <algorithm>
+#include <functional>
 #include <set>
 
 #include "support.h"
@@ -86,7 +87,8 @@ void check_resend_stream(Case& test, const Tap& tap) {
     test.check(!answered.count(sequence), "pose " + hex(sequence) + " resent after its result was read");
 }
 
-void link_loss(Case& test, Transport& transport, bool rtl, const std::string& label) {
+void link_loss(Case& test, Transport& transport, bool rtl, const std::string& label,
+               const std::function<void()>& action) {
   Tap     tap(transport);
   Session session(tap, batch_options());
   Setup   setup;
@@ -101,8 +103,11 @@ void link_loss(Case& test, Transport& transport, bool rtl, const std::string& la
 
   // The model answers as it is written, so its loss comes after a number of
   // poses written; the RTL's comes after the first results are read
-  tap.arm([&] { return rtl ? tap.sequences_answered_before.size() >= 4 : tap.sequences_sent_before.size() >= 20; },
-          [&] { transport.force_link_loss(); });
+  tap.arm([&] {
+            return tap.poses_in_flight() &&
+                   (rtl ? tap.sequences_answered_before.size() >= 4 : tap.sequences_sent_before.size() >= 20);
+          },
+          action);
   auto results = session.check_poses(poses);
   test.check(tap.fired(), "the loss was never forced while poses were in flight");
   check_results(test, setup.reference, setup.number, poses, results, label + " with the loss");
@@ -123,10 +128,85 @@ void link_loss(Case& test, Transport& transport, bool rtl, const std::string& la
 
 void case_link_loss_model(Case& test) {
   ModelTransport model;
-  link_loss(test, model, false, "model");
+  link_loss(test, model, false, "model", [&] { model.force_link_loss(); });
 }
 
-void case_link_loss_rtl(Case& test) { link_loss(test, test.sim(), true, "RTL"); }
+void case_link_loss_rtl(Case& test) {
+  SimTransport& sim = test.sim();
+  link_loss(test, sim, true, "RTL", [&] { sim.force_link_loss(); });
+}
+
+// The host PLL loses its lock for 2 us while host_clk runs on
+void case_host_unlock(Case& test) {
+  SimTransport& sim = test.sim();
+  link_loss(test, sim, true, "RTL", [&] {
+    sim.set_host_unlock(true);
+    sim.run_us(2);
+    sim.set_host_unlock(false);
+  });
+}
+
+// ----------------------------------------------------------------------------
+// Link loss in the middle of a map load
+// ----------------------------------------------------------------------------
+
+constexpr size_t BRICKS_BEFORE_LOSS  = 20;
+constexpr size_t ANSWERS_BEFORE_LOSS = 8;
+
+void loss_in_load(Case& test, Transport& transport, const std::string& label) {
+  Tap          tap(transport);
+  Session      session(tap, batch_options());
+  GrazeScene   scene = graze_scene(48);
+  Reference    reference;
+  SessionStats before = session.stats();
+  for (int link = 0; link < 8; ++link) reference.set_margin(link, BATCH_MARGINS[link]);
+
+  // The loss comes once LOAD_BEGIN has been answered, so that the load is
+  // open in the chip and must be begun again
+  tap.arm([&] {
+            return tap.requests_written(vcc::OP_MAP_BRICK) >= BRICKS_BEFORE_LOSS &&
+                   tap.responses_read >= ANSWERS_BEFORE_LOSS;
+          },
+          [&] { transport.force_link_loss(); });
+  session.load_map(scene.image);
+  test.check(tap.fired(), "the loss was never forced during the load");
+
+  // The load must start again after the SYNC and carry every brick
+  std::set<uint32_t> bricks;
+  bool synced = false, begun = false;
+  for (const auto& request : tap.requests) {
+    if (!request.after_action || request.discarded) continue;
+    uint8_t opcode = uint8_t(request.words[0] >> 24);
+    synced |= request.words[0] == vcc::header(vcc::OP_SYNC, 0, 0);
+    begun |= synced && opcode == vcc::OP_LOAD_BEGIN;
+    if (begun && opcode == vcc::OP_MAP_BRICK && request.words.size() > 1) bricks.insert(request.words[1]);
+  }
+  test.check(begun, "no LOAD_BEGIN sent after the loss");
+  test.check(bricks.size() == scene.image.bricks.size(), std::to_string(bricks.size()) + " of " +
+                                                             std::to_string(scene.image.bricks.size()) +
+                                                             " bricks sent after the new LOAD_BEGIN");
+
+  uint32_t status = session.read_register(vcc::REG_STATUS);
+  test.check((status & 3) == 1, label + ": STATUS " + hex(status) + " after the load, expected map valid and not loading");
+  uint32_t loaded = session.read_register(vcc::REG_BRICKS_LOADED);
+  test.check(loaded == scene.image.bricks.size(), label + ": BRICKS_LOADED " + std::to_string(loaded));
+  SessionStats after = session.stats();
+  test.check(after.link_losses - before.link_losses == 1 && after.map_reloads > before.map_reloads,
+             label + ": stats show " + std::to_string(after.link_losses - before.link_losses) + " link losses and " +
+                 std::to_string(after.map_reloads - before.map_reloads) + " map reloads");
+
+  uint8_t number = session_map_number(session);
+  reference.load_map(scene.image, number);
+  auto poses = graze_poses(test, scene.image, scene.voxels, BATCH_MARGINS, 16);
+  check_results(test, reference, number, poses, session.check_poses(poses), label + " after the load");
+}
+
+void case_load_loss_model(Case& test) {
+  ModelTransport model;
+  loss_in_load(test, model, "model");
+}
+
+void case_load_loss_rtl(Case& test) { loss_in_load(test, test.sim(), "RTL"); }
 
 // ----------------------------------------------------------------------------
 // Core reset in mid-batch with a capture armed
@@ -161,7 +241,7 @@ void case_core_reset_capture(Case& test) {
   // Core held in reset for 5 us, then the lock qualification's 41 us
   SessionStats before = session.stats();
   auto poses = graze_poses(test, setup.scene.image, setup.scene.voxels, BATCH_MARGINS, BATCH_POSES);
-  tap.arm([&] { return tap.sequences_answered_before.size() >= 4; },
+  tap.arm([&] { return tap.poses_in_flight() && tap.sequences_answered_before.size() >= 4; },
           [&] {
             sim.reset_domain("core", true);
             sim.run_us(5);
@@ -291,6 +371,9 @@ std::vector<CaseInfo> recovery_cases() {
   return {
       {"link_loss_model", "forced link loss in mid-batch on the model transport", case_link_loss_model},
       {"link_loss_rtl", "forced link loss in mid-batch on the RTL transport", case_link_loss_rtl},
+      {"host_unlock_rtl", "host PLL lock loss in mid-batch on the RTL transport", case_host_unlock},
+      {"load_loss_model", "forced link loss in a map load on the model transport", case_load_loss_model},
+      {"load_loss_rtl", "forced link loss in a map load on the RTL transport", case_load_loss_rtl},
       {"core_reset_capture", "core reset in mid-batch with a capture armed and DRAIN_TIMEOUT set",
        case_core_reset_capture},
       {"new_session_margins_model", "margins left at zero by an earlier session, model transport",

@@ -388,7 +388,7 @@ size_t Tap::read(std::vector<uint32_t>& words, size_t max_words, double timeout_
 }
 
 void Tap::fire_if_due() {
-  if (!armed_ || sequences_sent_before.size() <= sequences_answered_before.size() || !when_()) return;
+  if (!armed_ || !when_()) return;
   armed_ = false;
   fired_ = true;
   action_();
@@ -411,10 +411,20 @@ void Tap::arm(std::function<bool()> when, std::function<void()> action) {
   armed_  = true;
   fired_  = false;
   first_request_ = requests.size();
+  responses_read = 0;
   when_   = std::move(when);
   action_ = std::move(action);
   sequences_answered_before.clear();
   sequences_sent_before.clear();
+}
+
+bool Tap::poses_in_flight() const { return sequences_sent_before.size() > sequences_answered_before.size(); }
+
+size_t Tap::requests_written(uint8_t opcode) const {
+  size_t count = 0;
+  for (size_t index = first_request_; index < requests.size(); ++index)
+    count += requests[index].words[0] >> 24 == opcode;
+  return count;
 }
 
 std::vector<uint32_t> Tap::owed() const {
@@ -453,6 +463,7 @@ void Tap::take_response_word(uint32_t word) {
   else response_left_--;
   if (response_left_ != 0) return;
 
+  responses_read++;
   bool pose_ok = response_[0] >> 24 == vcc::OP_POSE && (response_[0] >> 16 & 0xFF) == vcc::ST_OK;
   if (pose_ok && response_.size() == 3 && !fired_) sequences_answered_before.push_back(response_[1]);
   response_.clear();

@@ -155,7 +155,7 @@ void        compare_records(Case& test, const std::vector<uint32_t>& records, co
 
 // Passes every call to the transport below and parses both streams. An
 // action can be armed to run once, at the first write or read at which its
-// condition holds while poses are in flight.
+// condition holds.
 class Tap : public Transport {
  public:
   explicit Tap(Transport& inner) : inner_(inner) {}
@@ -169,6 +169,11 @@ class Tap : public Transport {
 
   void arm(std::function<bool()> when, std::function<void()> action);
   bool fired() const { return fired_; }
+
+  // Since the action was armed
+  bool   poses_in_flight() const;
+  size_t requests_written(uint8_t opcode) const;
+  size_t responses_read = 0;
 
   // Every request as written, and whether the transport discarded it
   // because the link was lost
