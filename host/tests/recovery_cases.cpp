@@ -87,7 +87,9 @@ void check_resend_stream(Case& test, const Tap& tap) {
     test.check(!answered.count(sequence), "pose " + hex(sequence) + " resent after its result was read");
 }
 
-void link_loss(Case& test, Transport& transport, bool rtl, const std::string& label,
+// On the RTL transport the loss comes after the fourth result has been read,
+// either within that read or at the next write
+void link_loss(Case& test, Transport& transport, bool rtl, bool at_write, const std::string& label,
                const std::function<void()>& action) {
   Tap     tap(transport);
   Session session(tap, batch_options());
@@ -104,7 +106,7 @@ void link_loss(Case& test, Transport& transport, bool rtl, const std::string& la
   // The model answers as it is written, so its loss comes after a number of
   // poses written; the RTL's comes after the first results are read
   tap.arm([&] {
-            return tap.poses_in_flight() &&
+            return tap.poses_in_flight() && (tap.writing() || !at_write) &&
                    (rtl ? tap.sequences_answered_before.size() >= 4 : tap.sequences_sent_before.size() >= 20);
           },
           action);
@@ -128,18 +130,18 @@ void link_loss(Case& test, Transport& transport, bool rtl, const std::string& la
 
 void case_link_loss_model(Case& test) {
   ModelTransport model;
-  link_loss(test, model, false, "model", [&] { model.force_link_loss(); });
+  link_loss(test, model, false, true, "model", [&] { model.force_link_loss(); });
 }
 
 void case_link_loss_rtl(Case& test) {
   SimTransport& sim = test.sim();
-  link_loss(test, sim, true, "RTL", [&] { sim.force_link_loss(); });
+  link_loss(test, sim, true, false, "RTL", [&] { sim.force_link_loss(); });
 }
 
 // The host PLL loses its lock for 2 us while host_clk runs on
 void case_host_unlock(Case& test) {
   SimTransport& sim = test.sim();
-  link_loss(test, sim, true, "RTL", [&] {
+  link_loss(test, sim, true, true, "RTL", [&] {
     sim.set_host_unlock(true);
     sim.run_us(2);
     sim.set_host_unlock(false);
@@ -161,10 +163,10 @@ void loss_in_load(Case& test, Transport& transport, const std::string& label) {
   SessionStats before = session.stats();
   for (int link = 0; link < 8; ++link) reference.set_margin(link, BATCH_MARGINS[link]);
 
-  // The loss comes once LOAD_BEGIN has been answered, so that the load is
-  // open in the chip and must be begun again
+  // The loss comes at a write after the session has taken the answer to
+  // LOAD_BEGIN, so that the load is open in the chip and must be begun again
   tap.arm([&] {
-            return tap.requests_written(vcc::OP_MAP_BRICK) >= BRICKS_BEFORE_LOSS &&
+            return tap.writing() && tap.requests_written(vcc::OP_MAP_BRICK) >= BRICKS_BEFORE_LOSS &&
                    tap.responses_read >= ANSWERS_BEFORE_LOSS;
           },
           [&] { transport.force_link_loss(); });

@@ -375,7 +375,9 @@ void Tap::write(const std::vector<uint32_t>& words) {
   bool lost = inner_.link_state() == LinkState::lost;
   for (uint32_t word : words) take_request_word(word, lost);
   inner_.write(words);
+  writing_ = true;
   fire_if_due();
+  writing_ = false;
 }
 
 size_t Tap::read(std::vector<uint32_t>& words, size_t max_words, double timeout_us) {

@@ -170,7 +170,9 @@ class Tap : public Transport {
   void arm(std::function<bool()> when, std::function<void()> action);
   bool fired() const { return fired_; }
 
-  // Since the action was armed
+  // Since the action was armed, and whether the condition is being tested
+  // after a write rather than around a read
+  bool   writing() const { return writing_; }
   bool   poses_in_flight() const;
   size_t requests_written(uint8_t opcode) const;
   size_t responses_read = 0;
@@ -204,6 +206,7 @@ class Tap : public Transport {
   size_t                response_left_ = 0;
   size_t                first_request_ = 0;   // of the armed batch
   bool                  armed_         = false;
+  bool                  writing_       = false;
   bool                  fired_         = false;
   std::function<bool()> when_;
   std::function<void()> action_;
