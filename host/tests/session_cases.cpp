@@ -4,16 +4,15 @@
 #include <algorithm>
 
 #include "support.h"
-#include "workload.h"
 
 namespace dunbar::host::test {
 
 namespace {
 
-constexpr uint64_t MAP_SEED          = 2024;
-constexpr uint32_t LAST_REGISTER     = 0x028;
-constexpr uint32_t PACKET_TIMEOUT    = 60000;
-constexpr uint32_t DRAIN_TIMEOUT     = 400000;
+constexpr uint64_t MAP_SEED       = 2024;
+constexpr uint32_t LAST_REGISTER  = 0x028;
+constexpr uint32_t PACKET_TIMEOUT = 60000;
+constexpr uint32_t DRAIN_TIMEOUT  = 400000;
 
 // Link 3 is left to the session's default
 const std::array<std::optional<uint16_t>, 8> SESSION_MARGINS = {0x000, 0x200, 0x500, std::nullopt,
