@@ -410,12 +410,12 @@ void Tap::force_link_loss() {
 }
 
 void Tap::arm(std::function<bool()> when, std::function<void()> action) {
-  armed_  = true;
-  fired_  = false;
+  armed_         = true;
+  fired_         = false;
   first_request_ = requests.size();
   responses_read = 0;
-  when_   = std::move(when);
-  action_ = std::move(action);
+  when_          = std::move(when);
+  action_        = std::move(action);
   sequences_answered_before.clear();
   sequences_sent_before.clear();
 }
