@@ -348,6 +348,7 @@ void Session::run(std::vector<Entry>& entries, bool load) {
       resync();
       flight.clear();
       received.clear();
+      if (reset_seen) replay_owed_ = true;
       reset_seen = false;
       recover(entries, order, true, load);
       continue;
@@ -371,9 +372,11 @@ void Session::run(std::vector<Entry>& entries, bool load) {
     if (flight.empty()) continue;
 
     // Receive
+    // Answers that arrived whole before a link loss are kept, so that
+    // their requests are not resent
     const size_t count = transport_.read(received, receive_chunk, options_.response_timeout_us);
-    if (transport_.link_state() == LinkState::lost) continue;
-    if (count == 0) {
+    const bool lost = transport_.link_state() == LinkState::lost;
+    if (count == 0 && !lost) {
       transport_.force_link_loss();
       continue;
     }
@@ -399,6 +402,7 @@ void Session::run(std::vector<Entry>& entries, bool load) {
       if (!accept(entries, index, std::move(response))) reset_seen = true;
     }
     received.erase(received.begin(), received.begin() + long(used));
+    if (lost) continue;
     if (flight.empty() && !received.empty())
       throw Error(std::to_string(received.size()) + " words received beyond every answer owed");
 
