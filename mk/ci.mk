@@ -2,8 +2,14 @@
 # ci.mk: the regression that CI runs
 # ----------------------------------------------------------------------------
 
-CI_TARGETS ?= core-lint fpga-lint handoff-tables interface-cases model-test lane-test gather-test core-test fpga-tb tb-sdram tb tb-lockstep tb-fourstate rate-smoke fpga-pack timing-probes mutants
-CI_PARALLEL ?= 6
+# Longest first, so that the planted faults and synthesis start at once. A
+# target written TARGET:BUILD waits for BUILD, which runs once beside the
+# others, because several targets share the top-level testbench binary.
+CI_TARGETS  ?= mutants fpga-pack core-test tb:tb-build host-test:tb-build rate-smoke tb-lockstep \
+               model-test gather-test fpga-tb tb-serve:tb-build lane-test secded-equiv timing-probes \
+               host-tools-test host-unit interface-cases core-lint fpga-lint tb-fourstate tb-sdram \
+               handoff-tables
+CI_PARALLEL ?= 8
 
 .PHONY: test lint
 lint: core-lint fpga-lint

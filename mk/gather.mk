@@ -63,8 +63,6 @@ $(GATHER_OOC)/slice.json: $(GATHER_RTL) $(RTL_WRAP_FPGA)
 SECDED_EQUIV   := $(GATHER_BUILD)/secded
 SECDED_DECODE  := rtl/core/gather/vcc_secded_decode.sv
 
-CI_TARGETS     += secded-equiv
-
 .PHONY: secded-equiv
 
 define secded_prove

@@ -7,7 +7,7 @@ HOST_CXX      := g++
 HOST_CXXFLAGS := -O2 -std=c++17 -Wall -Wextra -Ihost -Imodel
 HOST_HEADERS  := $(wildcard host/*.h) $(wildcard model/*.h)
 HOST_SOURCES  := host/packets.cpp host/map_file.cpp host/session.cpp host/model_transport.cpp \
-                 host/fault_transport.cpp
+                 host/fault_transport.cpp host/sim_transport.cpp
 HOST_OBJECTS  := $(HOST_SOURCES:host/%.cpp=$(HOST_BUILD)/%.o)
 HOST_LIB      := $(HOST_BUILD)/libdunbar_host.a
 

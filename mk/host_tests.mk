@@ -8,8 +8,7 @@ HOST_TEST_JOBS  ?= 3
 HOST_TEST_SEEDS ?= 1 2 3
 HOST_TEST_LIBS  := $(HOST_LIB) $(HOST_MODEL_LIB)
 
-# The RTL transport is compiled here unless the library archive holds it
-HOST_TEST_SRC   := $(wildcard host/tests/*.cpp) $(filter-out $(HOST_SOURCES),host/sim_transport.cpp)
+HOST_TEST_SRC   := $(wildcard host/tests/*.cpp)
 
 .PHONY: host-test host-test-build
 
@@ -27,4 +26,3 @@ host-test: $(HOST_TEST_BIN) host-tools tb-build $(HOST_MODEL_BIN)
 	HOST_TEST_WORK=$(abspath $(HOST_TEST_BUILD)/work) \
 	  python3 tb/top/run_cases.py --binary $(HOST_TEST_BIN) --suite ci --jobs $(HOST_TEST_JOBS) --seed $(HOST_TEST_SEEDS) --timeout 240
 
-CI_TARGETS += host-test

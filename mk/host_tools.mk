@@ -25,15 +25,10 @@ $(HOST_TOOLS_BUILD)/tools/%.o: host/tools/%.cpp $(HOST_TOOLS_HEADERS)
 $(HOST_TOOLS_TRACE): $(addprefix $(HOST_TOOLS_BUILD)/tools/,dunbar_trace.o trace_records.o)
 	$(HOST_TOOLS_CXX) $(HOST_TOOLS_CXXFLAGS) $^ -o $@
 
-# The RTL transport is not part of the library archive. The archive calls
-# the model, so the model library comes last.
+# The archive calls the model, so the model library comes last
 $(HOST_TOOLS_HOST): $(addprefix $(HOST_TOOLS_BUILD)/tools/,dunbar_host.o pose_file.o trace_records.o) \
-                    $(HOST_TOOLS_BUILD)/tools/sim_transport.o $(HOST_TOOLS_LIBRARY) $(HOST_TOOLS_MODEL_LIB)
+                    $(HOST_TOOLS_LIBRARY) $(HOST_TOOLS_MODEL_LIB)
 	$(HOST_TOOLS_CXX) $(HOST_TOOLS_CXXFLAGS) $^ -o $@
-
-$(HOST_TOOLS_BUILD)/tools/sim_transport.o: host/sim_transport.cpp $(HOST_TOOLS_HEADERS)
-	@mkdir -p $(HOST_TOOLS_BUILD)/tools
-	$(HOST_TOOLS_CXX) $(HOST_TOOLS_CXXFLAGS) -c $< -o $@
 
 # ----------------------------------------------------------------------------
 # Tests
@@ -44,8 +39,6 @@ HOST_TOOLS_CASES := tests/cases/host
 host-tools-test: host-tools $(HOST_TOOLS_MODEL_BIN)
 	python3 host/tools/test_tools.py --trace $(HOST_TOOLS_TRACE) --host $(HOST_TOOLS_HOST) \
 	  --vcc-model $(HOST_TOOLS_MODEL_BIN) --cases $(HOST_TOOLS_CASES) --work $(HOST_TOOLS_BUILD)/test
-
-CI_TARGETS += host-tools-test
 
 # The library, the model program and these tools are used by several targets
 # that CI runs side by side, so they are built once before the checks start.

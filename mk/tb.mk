@@ -86,10 +86,9 @@ TB_SERVE_CHECK := $(TB_SERVE)/serve_check
 
 .PHONY: tb-serve
 
-$(TB_SERVE_CHECK): tb/top/serve_check.cpp tb/top/trace_registers.h host/sim_transport.cpp host/sim_transport.h \
-                   host/sim_protocol.h host/transport.h host/error.h $(MODEL_LIB)
+$(TB_SERVE_CHECK): tb/top/serve_check.cpp tb/top/trace_registers.h $(HOST_HEADERS) $(HOST_LIB) $(MODEL_LIB)
 	@mkdir -p $(dir $@)
-	g++ -std=c++17 -O2 -Wall -Wextra -Ihost -Itb/top -Imodel -o $@ tb/top/serve_check.cpp host/sim_transport.cpp $(MODEL_LIB)
+	g++ -std=c++17 -O2 -Wall -Wextra -Ihost -Itb/top -Imodel -o $@ tb/top/serve_check.cpp $(HOST_LIB) $(MODEL_LIB)
 
 tb-serve: tb-build $(TB_SERVE_CHECK)
 	! $(TB_SERVE_CHECK) --binary $(TB_TOP_BIN) --socket $(TB_SERVE)/planted.sock --plant-record > $(TB_SERVE)/planted.log
