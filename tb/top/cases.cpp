@@ -154,7 +154,7 @@ void case_word_streams(Context& ctx) {
     ctx.harness().reset_domain("core", true);
     ctx.harness().run_ns(2000);
     ctx.harness().reset_domain("core", false);
-    ctx.harness().run_ns(1000);
+    ctx.harness().wait_core_release();
 
     // Responses split by their length fields
     size_t expected = 0;

@@ -694,7 +694,7 @@ void case_trace_registers_model(Context& ctx) {
   ctx.harness().run_ns(2000);
   ctx.harness().reset_domain("core", false);
   ctx.checker().reset();
-  ctx.harness().run_ns(1000);
+  ctx.harness().wait_core_release();
   read_all("after the core reset");
   uint32_t pattern = ctx.read(kTracePattern);
   ctx.check(pattern == 0, "TRACE_PATTERN reads " + hex(pattern) + " after the core reset");
