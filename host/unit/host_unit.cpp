@@ -513,9 +513,10 @@ struct Faulted {
   Session        session{fault, test_options()};
 };
 
-void check_batch(const std::string& name, Faulted& f, const std::vector<PoseResult>& results) {
+void check_batch(const std::string& name, Faulted& f, const std::vector<PoseResult>& results, int map_number = 1) {
   std::string detail;
-  const int misses = result_misses(results, expected_results(workload().poses, 1, 0, test_margins()), &detail);
+  const int misses =
+      result_misses(results, expected_results(workload().poses, map_number, 0, test_margins()), &detail);
   report(name + ": every result as without the fault", misses == 0, detail);
   report(name + ": margins as the host set them", model_margins(f.model) == test_margins());
 }
@@ -632,6 +633,19 @@ void test_core_reset() {
     const std::vector<PoseResult> results = f.session.check_poses(workload().poses);
     report("core reset in a load: load restarted", f.session.stats().map_reloads == 1);
     check_batch("core reset in a load", f, results);
+  });
+
+  // The map committed before the load must not be loaded again, because the
+  // restarted load replaces it
+  guarded("core reset in a second load", [&] {
+    Faulted f;
+    f.session.load_map(workload().image);
+    f.fault.core_reset_after(300);
+    f.session.load_map(workload().image);
+    const std::vector<PoseResult> results = f.session.check_poses(workload().poses);
+    report("core reset in a second load: only the new load restarted", f.session.stats().map_reloads == 1,
+           format("reloads %d", f.session.stats().map_reloads));
+    check_batch("core reset in a second load", f, results, 2);
   });
 
   // A reset that meets no request shows only in the next pose's reason bit 3
