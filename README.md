@@ -254,14 +254,15 @@ with its reason.
    absence as zero only in a log that finished normally. None of the four
    seeds of 4de16b2 reported a hold violation. Because passing paths
    are not printed, the hold margin itself is not known.
-5. The reference model still answers TRACE_READ with status UNBUILT and has
-   no trace registers, because the buffer's contents depend on the SDRAM
-   side. The top-level and core-level testbenches build their expectations
-   for trace reads and registers from the capture entries that they probe
-   at the core, and the lockstep run leaves trace register data to the
-   comparison of the two wrapper sets. The SDRAM interface budget rests on
-   assumed FPGA, board and SDRAM figures, with 0.35 ns of read setup margin
-   (specification, section 8.9), and has not been checked on a board.
+5. The model answers TRACE_READ with its opcode and length only, its status
+   and records don't-care, and marks the answer as not modelled
+   (specification, section 11.5), because the records depend on the cycle
+   of every grant and on the SDRAM side. The trace testbenches build their
+   expectations for records and TRACE_STATUS from the capture entries that
+   they probe at the core. The read-write trace registers are compared with
+   the model (trace_registers_model, word_streams, the core-reset register
+   check and the lockstep run). The SDRAM interface budget rests on assumed
+   FPGA, board and SDRAM figures and has not been checked on a board.
 6. CI runs the 66 top-level CI cases on seeds 1 to 10, or fewer where a
    case sets its own limit (653 runs). Seeds 11 to 20 were run by hand for
    the trace cases and the link cases of release 1.0, not for every case at
@@ -468,9 +469,12 @@ with its reason.
     (m3_brick_after_core_reset, s4_core_reset_reads after its first reset,
     and the trace cases with a core reset) run at the reset value 0xC00 and
     are judged by the model only.
-33. The model differs from the RTL in two places that no case reaches
-    through the model: it answers REG_WRITE to the trace registers
-    (0x020 to 0x028) with BAD_ADDRESS where the RTL answers OK, and it keeps
-    a load open after a link loss where the RTL and doc/interface.rst
-    section 5.6 close it. contend_cut_brick_link_loss reads STATUS itself
-    for that reason.
+33. The model answers REG_WRITE to the trace registers and closes an open
+    load at a link loss as the RTL does (contend_cut_brick_link_loss,
+    contend_load_link_loss, trace_registers_model). It still carries out
+    each complete request when its last word arrives, so after a link loss
+    it cannot tell whether a request whose answer was lost was carried out
+    (doc/interface.rst section 5.6). The testbench compares it with the RTL
+    after a loss only where every earlier request was answered. Deleting the
+    new load rule from the link protocol model still passes, because its
+    host always resends a cut load from LOAD_BEGIN.
