@@ -38,57 +38,61 @@ module dunbar_host_stream
   // ---------------------------------------------------------------------------
   // Header decode
   // ---------------------------------------------------------------------------
-  // Each word is decoded as it is written into the receive buffer, and the
-  // flags are stored beside it, so that the parser starts from flops and the
-  // buffer's read is the only logic ahead of them.
+  // Each word is compared as it is written into the receive buffer, and the
+  // results are stored beside it. The opcode and length matches are combined
+  // only after the buffer's read, so that neither the pin side nor the parser
+  // side carries the whole decode.
   typedef struct packed {
-    logic       header_ok;
-    logic       header_core;
-    logic       op_sync;
+    logic       op_pose;
+    logic       op_reg_read;
+    logic       op_reg_write;
+    logic       op_load_begin;
+    logic       op_map_brick;
+    logic       op_map_nodes;
+    logic       op_map_commit;
     logic       op_trace;
-    logic       length_zero;
-    logic       length_one;
+    logic       op_sync;
+    logic       length_0;
+    logic       length_1;
+    logic       length_2;
+    logic       length_4;
+    logic       length_17;
+    logic       length_81;
+    logic       length_nodes;
+    logic       count_good;
     logic       fill_word;
     logic       sync_header;
-    logic       count_good;
-    logic [1:0] answer_length;
     logic [8:0] trace_length;
   } decode_t;
 
   decode_t     rx_decode;
-  logic        rx_known, rx_length_ok;
+  logic [7:0]  rx_opcode;
   logic [15:0] rx_length;
 
+  assign rx_opcode = rx_data[31:24];
   assign rx_length = rx_data[15:0];
 
   always_comb begin
-    rx_known                = 1'b1;
-    rx_length_ok            = 1'b0;
-    rx_decode.answer_length = 2'd1;
-    case (rx_data[31:24])
-      OP_POSE:       begin rx_length_ok = rx_length == 16'd81; rx_decode.answer_length = 2'd3; end
-      OP_REG_READ:   begin rx_length_ok = rx_length == 16'd1;  rx_decode.answer_length = 2'd2; end
-      OP_REG_WRITE:  rx_length_ok = rx_length == 16'd2;
-      OP_LOAD_BEGIN: rx_length_ok = rx_length == 16'd4;
-      OP_MAP_BRICK:  rx_length_ok = rx_length == 16'd17;
-      OP_MAP_NODES:  rx_length_ok = rx_length >= 16'd2 && rx_length <= 16'd65;
-      OP_MAP_COMMIT: rx_length_ok = rx_length == 16'd2;
-      OP_TRACE_READ: rx_length_ok = rx_length == 16'd2;
-      OP_SYNC:       rx_length_ok = rx_length == 16'd0;
-      default:       rx_known = 1'b0;
-    endcase
-
-    rx_decode.header_ok   = rx_known && rx_length_ok;
-    rx_decode.op_sync     = rx_data[31:24] == OP_SYNC;
-    rx_decode.op_trace    = rx_data[31:24] == OP_TRACE_READ;
-    rx_decode.length_zero = rx_length == 16'd0;
-    rx_decode.length_one  = rx_length == 16'd1;
-    rx_decode.fill_word   = rx_data == SYNC_WORD;
-    rx_decode.sync_header = rx_data == {OP_SYNC, 24'd0};
-    rx_decode.count_good  = rx_length >= 16'd1 && rx_length <= 16'd256;
-    rx_decode.trace_length = 9'd1 + rx_data[8:0];
-    rx_decode.header_core = rx_decode.header_ok && !rx_decode.fill_word
-                         && !rx_decode.op_sync && !rx_decode.op_trace;
+    rx_decode.op_pose       = rx_opcode == OP_POSE;
+    rx_decode.op_reg_read   = rx_opcode == OP_REG_READ;
+    rx_decode.op_reg_write  = rx_opcode == OP_REG_WRITE;
+    rx_decode.op_load_begin = rx_opcode == OP_LOAD_BEGIN;
+    rx_decode.op_map_brick  = rx_opcode == OP_MAP_BRICK;
+    rx_decode.op_map_nodes  = rx_opcode == OP_MAP_NODES;
+    rx_decode.op_map_commit = rx_opcode == OP_MAP_COMMIT;
+    rx_decode.op_trace      = rx_opcode == OP_TRACE_READ;
+    rx_decode.op_sync       = rx_opcode == OP_SYNC;
+    rx_decode.length_0      = rx_length == 16'd0;
+    rx_decode.length_1      = rx_length == 16'd1;
+    rx_decode.length_2      = rx_length == 16'd2;
+    rx_decode.length_4      = rx_length == 16'd4;
+    rx_decode.length_17     = rx_length == 16'd17;
+    rx_decode.length_81     = rx_length == 16'd81;
+    rx_decode.length_nodes  = rx_length[15:7] == '0 && rx_length[6:0] >= 7'd2 && rx_length[6:0] <= 7'd65;
+    rx_decode.count_good    = rx_length[15:9] == '0 && (rx_length[8] ? rx_length[7:0] == '0 : rx_length[7:0] != '0);
+    rx_decode.fill_word     = rx_data == SYNC_WORD;
+    rx_decode.sync_header   = rx_data == {OP_SYNC, 24'd0};
+    rx_decode.trace_length  = 9'd1 + rx_data[8:0];
   end
 
   // ---------------------------------------------------------------------------
@@ -136,19 +140,32 @@ module dunbar_host_stream
   logic       header_ok, header_core, op_sync, op_trace, length_zero, length_one;
   logic       fill_word, sync_header, count_good;
   logic [8:0] answer_length, trace_length;
+  logic       next_core_ok, next_header_ok;
 
   assign opcode = word[31:24];
+
+  // Header checks that go to the core, then the two that the bridge answers
+  assign next_core_ok   = next_flags.op_pose       && next_flags.length_81
+                       || next_flags.op_reg_read   && next_flags.length_1
+                       || next_flags.op_reg_write  && next_flags.length_2
+                       || next_flags.op_load_begin && next_flags.length_4
+                       || next_flags.op_map_brick  && next_flags.length_17
+                       || next_flags.op_map_nodes  && next_flags.length_nodes
+                       || next_flags.op_map_commit && next_flags.length_2;
+  assign next_header_ok = next_core_ok
+                       || next_flags.op_trace && next_flags.length_2
+                       || next_flags.op_sync  && next_flags.length_0;
 
   always_ff @(posedge clk)
     if (load) begin
       word          <= next_word;
-      header_ok     <= next_flags.header_ok;
-      header_core   <= next_flags.header_core;
+      header_ok     <= next_header_ok;
+      header_core   <= next_core_ok;
       op_sync       <= next_flags.op_sync;
       op_trace      <= next_flags.op_trace;
-      length_zero   <= next_flags.length_zero;
-      length_one    <= next_flags.length_one;
-      answer_length <= 9'(next_flags.answer_length);
+      length_zero   <= next_flags.length_0;
+      length_one    <= next_flags.length_1;
+      answer_length <= next_flags.op_pose ? 9'd3 : next_flags.op_reg_read ? 9'd2 : 9'd1;
       fill_word     <= next_flags.fill_word;
       sync_header   <= next_flags.sync_header;
       count_good    <= next_flags.count_good;
