@@ -112,7 +112,7 @@ that produced them.
 | Trace SDRAM side out of context at 177.78 MHz | met on seeds 1 to 4 | 191.42, 185.94, 185.01 and 183.49 MHz | make sdram-ooc at 4de16b2 |
 | Gather read path out of context at 75 MHz | not met | 70.96 MHz best of ten runs, 69.15 MHz for the committed RTL (14.46 ns against the 20 ns core period) | runs/2026-12-21-gather-slice-ooc.md at 4770cb7, runs/2026-12-22-rate-top.md at 0b67c84 (same netlist) |
 | Lane out of context at 75 MHz | met on seeds 1 to 3 | 89.42, 93.34 and 85.07 MHz with the margin | make lane-ooc at 4de16b2, runs/2026-12-22-release-1.1.md |
-| Host bridge out of context at 133 MHz | met | host_clk 178.44 and 176.27 MHz, host_pin_clk 311.33 and 315.66 MHz | make fpga-bridge-ooc at a538a7a, runs/2026-12-22-bridge-flush-ahead.md |
+| Host bridge out of context at 133 MHz | met | host_clk 176.37 and 182.15 MHz, host_pin_clk 348.43 and 351.74 MHz | make fpga-bridge-ooc at ba8c345, runs/2026-12-22-bridge-flush-ahead.md |
 | Host FIFO interface timing budget | met in nextpnr's model, with assumed chip, board and PLL figures | inputs 0.88 ns setup and 1.24 ns hold, outputs 4.32 and 2.06, turnaround 16.58 and 15.45, RXF_N and TXE_N loop 3.15 ns at the least | make host-budget on seeds 1 to 4 at 4de16b2, specification section 7.9, runs/2026-12-22-host-budget.md |
 | SDRAM interface timing budget | derived, with assumed figures | 0.35 ns of read setup margin | specification section 8.9 |
 | Pins: host FIFO left (banks 6, 7), SDRAM right (2, 3), LVCMOS33, I/O register on every interface signal | met | 116 pins, 112 I/O-cell flops | make fpga-pack (pin check) in make test |
