@@ -26,6 +26,17 @@ PFD_RANGE = (3.125, 400.0)
 VCO_RANGE = (400.0, 800.0)
 OUTPUT_MAX = 400.0
 
+# Pins that reach each PLL site's CLKI on dedicated routing, by database
+# function, as found by a search of nextpnr-ecp5's routing graph back from
+# CLKI (five pips through the reference clock select). No pin reaches two
+# sites, and every other input comes from the fabric or a global net.
+DEDICATED_INPUTS = {
+    "X1/Y4/EHXPLL_UL":    ("ULC_GPLL0T_IN", "ULC_GPLL1T_IN", "PCLKT7_0", "PCLKT7_1", "PCLKT0_0", "PCLKT0_1"),
+    "X125/Y4/EHXPLL_UR":  ("URC_GPLL0T_IN", "URC_GPLL1T_IN", "PCLKT2_0", "PCLKT2_1", "PCLKT1_0", "PCLKT1_1"),
+    "X2/Y94/EHXPLL_LL":   ("LLC_GPLL0T_IN", "PCLKT6_0", "PCLKT6_1"),
+    "X124/Y94/EHXPLL_LR": ("LRC_GPLL0T_IN", "PCLKT3_0", "PCLKT3_1"),
+}
+
 
 class InputError(Exception):
     pass
@@ -123,10 +134,12 @@ def read_plls(clocks_path, top_path):
                   re.findall(r"\.(\w+)\s*\(\s*(\"[^\"]*\"|\d+)\s*\)", parameters)}
         attrs = dict(re.findall(r"(\w+)\s*=\s*\"([^\"]*)\"", attributes))
         wiring = connections(ports)
+        buffer_input = {output: source for source, output in buffered.items()}.get(wiring.get("CLKI"))
         outputs = {port: buffered.get(net, net) if port.startswith("CLKO") else net
                    for port, net in wiring.items()}
         plls.append({"name": name, "params": params, "attrs": attrs,
-                     "ports": {port: top_net.get(net, net) for port, net in outputs.items()}})
+                     "ports": {port: top_net.get(net, net) for port, net in outputs.items()},
+                     "global_input": top_net.get(buffer_input, buffer_input)})
     if not plls:
         raise InputError(f"{clocks_path}: no EHXPLLL instance")
     return plls
@@ -368,9 +381,27 @@ def pll_figures(pll, frequency):
     return f_in, pfd, vco, feedback, outputs
 
 
-def pll_tables(plls, frequency):
-    pll_rows, output_rows = [], []
+def input_path(pll, pins, locate):
+    """Site and route of a PLL's input: a dedicated pin or a global net."""
+    site = pll["attrs"].get("BEL")
+    if site not in DEDICATED_INPUTS:
+        raise InputError(f"{pll['name']}: no BEL attribute naming a PLL site")
+    source = pll["ports"].get("CLKI")
+    if pll["global_input"]:
+        return site, f"global net from {pll['global_input']}"
+    pin = locate.get(source)
+    if pin is None:
+        raise InputError(f"{pll['name']}: CLKI net {source} is neither a pin nor a global buffer output")
+    function = pins[pin]["function"]
+    if function not in DEDICATED_INPUTS[site]:
+        raise InputError(f"{pll['name']}: pin {pin} ({function or 'no function'}) has no dedicated route to {site}")
+    return site, f"dedicated from {pin} ({function})"
+
+
+def pll_tables(plls, frequency, pins, locate):
+    pll_rows, output_rows, site_rows = [], [], []
     for pll in plls:
+        site_rows.append([pll["name"], *input_path(pll, pins, locate)])
         f_in, pfd, vco, feedback, outputs = pll_figures(pll, frequency)
         pll_rows.append([pll["name"], pll["ports"]["CLKI"], f"{f_in:.3f}", pll["params"]["CLKI_DIV"],
                          pll["params"]["CLKFB_DIV"], feedback, f"{pfd:.3f}", f"{vco:.3f}",
@@ -379,6 +410,11 @@ def pll_tables(plls, frequency):
             output_rows.append([pll["name"], output, net, divide, coarse, fine,
                                 f"{mhz:.3f}", f"{degrees:g}"])
     return "\n".join([
+        "Each PLL is placed by its BEL attribute. The sites and the route of each",
+        "input are given in the following table.",
+        "",
+        simple_table(["PLL", "Site", "Input path"], site_rows),
+        "",
         "The PLLs are given in the following table, with the frequencies in MHz that",
         "their parameters give. The VCO runs at the input frequency divided by",
         "CLKI_DIV and multiplied by CLKFB_DIV and by the divide of the feedback output.",
@@ -409,7 +445,7 @@ def generate(args):
                    pin_tables(pins, lpf, ports),
         args.plls: banner("plls.rst", "PLL settings of dunbar_clocks",
                           [args.clocks, args.top, args.lpf]) + "\n" +
-                   pll_tables(plls, lpf[2]),
+                   pll_tables(plls, lpf[2], pins, lpf[0]),
     }
 
 

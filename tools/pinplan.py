@@ -30,6 +30,7 @@ INTERFACES = [
 FIXED = {"osc_clk": "URC_GPLL1T_IN", "host_clk": "PCLKT6_0"}
 CLOCKS = [
     ("PORT", "osc_clk", 25.0),
+    ("NET", "osc_clock", 25.0),
     ("PORT", "host_clk", 100.0),
     ("NET", "host_pin_clock", 100.0),
     ("NET", "host_clock", 100.0),

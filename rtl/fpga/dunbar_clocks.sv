@@ -11,6 +11,7 @@ module dunbar_clocks (
   input  logic sim_core_locked,
   input  logic sim_sdram_locked,
 `endif
+  output logic osc_clock,
   output logic core_clk,
   output logic core_locked,
   output logic sdram_clk,
@@ -23,6 +24,7 @@ module dunbar_clocks (
 
 `ifdef SIMULATION
   // The testbench drives the clocks, so it can set their ratio and drift
+  assign osc_clock         = osc_clk;
   assign core_clk          = sim_core_clk;
   assign core_locked       = sim_core_locked;
   assign sdram_clk         = sim_sdram_clk;
@@ -63,13 +65,24 @@ module dunbar_clocks (
   end
 `else
   // ---------------------------------------------------------------------------
+  // Oscillator
+  // ---------------------------------------------------------------------------
+  // The pin net keeps only the SDRAM PLL input and this buffer, so that
+  // nextpnr does not promote it and move the PLL input onto the global net.
+  // A24 reaches the upper right PLL on dedicated routing and no other PLL.
+  DCCA osc_buffer (.CLKI(osc_clk), .CE(1'b1), .CLKO(osc_clock));
+
+  // ---------------------------------------------------------------------------
   // Core PLL
   // ---------------------------------------------------------------------------
-  // 25 MHz / 1 x 2 = 50 MHz, VCO 600 MHz
+  // 25 MHz / 1 x 2 = 50 MHz, VCO 600 MHz. The input comes from the
+  // oscillator's global net, because the pin's dedicated route serves the
+  // SDRAM PLL.
   (* FREQUENCY_PIN_CLKI = "25" *)
   (* FREQUENCY_PIN_CLKOP = "50" *)
   (* ICP_CURRENT = "12" *) (* LPF_RESISTOR = "8" *)
   (* MFG_ENABLE_FILTEROPAMP = "1" *) (* MFG_GMCREF_SEL = "2" *)
+  (* BEL = "X124/Y94/EHXPLL_LR" *)
   EHXPLLL #(
     .PLLRST_ENA      ("DISABLED"),
     .INTFB_WAKE      ("DISABLED"),
@@ -87,7 +100,7 @@ module dunbar_clocks (
     .CLKOP_FPHASE    (0),
     .FEEDBK_PATH     ("CLKOP")
   ) core_pll (
-    .RST(1'b0), .STDBY(1'b0), .CLKI(osc_clk), .CLKFB(core_clk),
+    .RST(1'b0), .STDBY(1'b0), .CLKI(osc_clock), .CLKFB(core_clk),
     .CLKOP(core_clk), .CLKOS(), .CLKOS2(), .CLKOS3(), .CLKINTFB(),
     .PHASESEL0(1'b0), .PHASESEL1(1'b0), .PHASEDIR(1'b1), .PHASESTEP(1'b1),
     .PHASELOADREG(1'b1), .PLLWAKESYNC(1'b0),
@@ -98,13 +111,17 @@ module dunbar_clocks (
   // ---------------------------------------------------------------------------
   // SDRAM PLL
   // ---------------------------------------------------------------------------
-  // 25 MHz / 3 x 16 = 133.33 MHz, VCO 533.33 MHz. CLKOS lags CLKOP by two
-  // VCO cycles of its divide-by-four, which is 180 degrees.
+  // 25 MHz / 3 x 16 = 133.33 MHz, VCO 666.67 MHz. CLKOS, the forwarded
+  // SDRAM clock, lags CLKOP by 2.25 VCO cycles of its divide-by-five, which
+  // is 162 degrees. Two fine steps short of half a cycle move the read data
+  // 0.375 ns earlier, so that the DQ capture keeps 0.725 ns of setup and
+  // 0.675 ns of hold.
   (* FREQUENCY_PIN_CLKI = "25" *)
   (* FREQUENCY_PIN_CLKOP = "133.333333" *)
   (* FREQUENCY_PIN_CLKOS = "133.333333" *)
   (* ICP_CURRENT = "12" *) (* LPF_RESISTOR = "8" *)
   (* MFG_ENABLE_FILTEROPAMP = "1" *) (* MFG_GMCREF_SEL = "2" *)
+  (* BEL = "X125/Y4/EHXPLL_UR" *)
   EHXPLLL #(
     .PLLRST_ENA      ("DISABLED"),
     .INTFB_WAKE      ("DISABLED"),
@@ -117,13 +134,13 @@ module dunbar_clocks (
     .CLKI_DIV        (3),
     .CLKFB_DIV       (16),
     .CLKOP_ENABLE    ("ENABLED"),
-    .CLKOP_DIV       (4),
-    .CLKOP_CPHASE    (3),
+    .CLKOP_DIV       (5),
+    .CLKOP_CPHASE    (4),
     .CLKOP_FPHASE    (0),
     .CLKOS_ENABLE    ("ENABLED"),
-    .CLKOS_DIV       (4),
-    .CLKOS_CPHASE    (5),
-    .CLKOS_FPHASE    (0),
+    .CLKOS_DIV       (5),
+    .CLKOS_CPHASE    (6),
+    .CLKOS_FPHASE    (2),
     .FEEDBK_PATH     ("CLKOP")
   ) sdram_pll (
     .RST(1'b0), .STDBY(1'b0), .CLKI(osc_clk), .CLKFB(sdram_clk),
@@ -139,10 +156,11 @@ module dunbar_clocks (
   // ---------------------------------------------------------------------------
   // 100 MHz / 1 x 1, VCO 600 MHz. CLKOP runs through a global buffer back to
   // CLKFB, so the PLL cancels the global network's insertion delay. CLKOS
-  // lags CLKOP by 5.25 VCO cycles, which puts the I/O registers' edge 1.25 ns
-  // ahead and cancels the pad's input buffer and its path to CLKI as well.
-  // Only the PLL at the lower left takes the host_clk pin on dedicated
-  // routing, so it is placed there.
+  // lags CLKOP by 5.375 VCO cycles, which puts the I/O registers' edge
+  // 1.04 ns ahead of the pin. That cancels the pad's input buffer and its
+  // path to CLKI, and the fine step left over balances the input setup and
+  // hold margins. Only the PLL at the lower left takes the host_clk pin on
+  // dedicated routing, so it is placed there.
   logic host_feedback_out, host_feedback, host_clock_out;
 
   (* FREQUENCY_PIN_CLKI = "100" *)
@@ -169,7 +187,7 @@ module dunbar_clocks (
     .CLKOS_ENABLE    ("ENABLED"),
     .CLKOS_DIV       (6),
     .CLKOS_CPHASE    (10),
-    .CLKOS_FPHASE    (2),
+    .CLKOS_FPHASE    (3),
     .FEEDBK_PATH     ("CLKOP")
   ) host_pll (
     .RST(1'b0), .STDBY(1'b0), .CLKI(host_clk), .CLKFB(host_feedback),

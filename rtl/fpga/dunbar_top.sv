@@ -48,7 +48,7 @@ module dunbar_top #(
   // ---------------------------------------------------------------------------
   // Clocks and resets
   // ---------------------------------------------------------------------------
-  logic core_clk, core_locked, sdram_clock, sdram_clock_shifted, sdram_locked;
+  logic osc_clock, core_clk, core_locked, sdram_clock, sdram_clock_shifted, sdram_locked;
   logic host_clock, host_pin_clock, host_locked;
   logic bridge_rst_n, core_rst_n, host_rst_n, sdram_rst_n;
 
@@ -57,13 +57,13 @@ module dunbar_top #(
 `ifdef SIMULATION
     .sim_core_clk, .sim_sdram_clk, .sim_core_locked, .sim_sdram_locked,
 `endif
-    .core_clk, .core_locked,
+    .osc_clock, .core_clk, .core_locked,
     .sdram_clk(sdram_clock), .sdram_clk_shifted(sdram_clock_shifted), .sdram_locked,
     .host_clock, .host_pin_clock, .host_locked
   );
 
   dunbar_reset resets (
-    .osc_clk, .button_n(reset_n), .core_locked, .sdram_locked,
+    .osc_clk(osc_clock), .button_n(reset_n), .core_locked, .sdram_locked,
     .core_clk, .host_clk(host_pin_clock), .sdram_clk(sdram_clock),
     .bridge_rst_n, .core_rst_n, .host_rst_n, .sdram_rst_n
   );
