@@ -99,7 +99,8 @@ fpga-pnr: $(FPGA_BUILD)/seed-$(FPGA_SEED)/crossings.txt
 $(FPGA_BUILD)/seed-%/pnr.sha: $(FPGA_BUILD)/$(FPGA_TOP).json FORCE
 	$(call input_hash,$(FPGA_BUILD)/$(FPGA_TOP).json $(FPGA_LPF) $(FPGA_PLAN_IN) mk/fpga.mk)
 
-# The floorplan fixes the banks, node store and lane blocks before the static
+# The floorplan fixes the banks, node store, lane and bridge FIFO blocks and
+# holds the bridge's host-clock logic at the left edge before the static
 # placer runs. router2 stalls near 500 overused wires on this placement, where
 # router1 finishes. The results of the last run are removed first, so that a
 # run that stops early leaves none behind to be read as its own.
@@ -125,10 +126,11 @@ $(FPGA_BUILD)/seed-%/crossings.txt: $(FPGA_BUILD)/seed-%/crossings.sha
 	mv $@.tmp $@
 
 # Every seed is reported, so a failing one does not stop the others. nextpnr
-# uses one core, so the four seeds run side by side.
+# uses one core, so the four seeds run side by side. Each clock must run 10%
+# above its constraint.
 fpga-seeds: $(FPGA_BUILD)/$(FPGA_TOP).json
 	-$(MAKE) -k -j4 $(foreach seed,$(FPGA_SEEDS),$(FPGA_BUILD)/seed-$(seed)/crossings.txt)
-	python3 tools/pnr_summary.py $(foreach seed,$(FPGA_SEEDS),$(FPGA_BUILD)/seed-$(seed))
+	python3 tools/pnr_summary.py --margin 10 $(foreach seed,$(FPGA_SEEDS),$(FPGA_BUILD)/seed-$(seed))
 
 # ---------------------------------------------------------------------------
 # Host interface budget

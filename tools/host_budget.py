@@ -22,6 +22,9 @@ BOARD_CLOCK     = (0.3, 0.6)   # chip CLK pin to FPGA pin
 BOARD_SIGNAL    = (0.3, 0.6)
 PLL_PHASE_ERROR = 0.3          # static phase offset and jitter, either way
 
+# Every margin must keep a tenth of the period
+BAR = 0.1 * PERIOD
+
 # ---------------------------------------------------------------------------
 # Trellis figures
 # ---------------------------------------------------------------------------
@@ -354,20 +357,20 @@ lines.append(f"  {'PADDT to pad, LVCMOS33':36s} {pair(PAD_ENABLE)}")
 lines.append("Routed arcs between pad and I/O register")
 for label, values in routes.items():
     lines.append(f"  {label:36s} {pair(values)}")
-lines.append("Margins at 100 MHz (setup, hold)")
+lines.append(f"Margins at 100 MHz (setup, hold), each at least {BAR:.2f} ns")
 failed = []
 for label, (setup, hold) in margins:
     lines.append(f"  {label:36s} {setup:6.2f} {hold:6.2f} ns")
-    if setup < 0 or hold < 0:
+    if setup < BAR or hold < BAR:
         failed.append(label)
 lines.append(f"  {'Turnaround to read (OE_N low)':36s} {turn_to_read:6.2f} ns")
 lines.append(f"  {'Turnaround to write (OE_N high)':36s} {turn_to_write:6.2f} ns")
 for label, value in (("turnaround to read", turn_to_read), ("turnaround to write", turn_to_write)):
-    if value < 0:
+    if value < BAR:
         failed.append(label)
 for name, slack in sorted(loop_slack.items()):
     lines.append(f"  {name + ' register to strobe register':36s} {slack:6.2f} ns")
-    if slack < 0:
+    if slack < BAR:
         failed.append(name + " loop")
 lines.append("Board pins, core clock at the I/O register to pad")
 for port, pio in sorted(board_pins.items()):
@@ -383,4 +386,4 @@ with open(REPORT, "w") as report:
     report.write("\n".join(lines) + "\n")
 print("\n".join(lines))
 if failed:
-    raise RuntimeError("host_budget: negative margin in " + ", ".join(failed))
+    raise RuntimeError(f"host_budget: margin below {BAR:.2f} ns in " + ", ".join(failed))

@@ -2,6 +2,7 @@
 # ----------------------------------------------------------------------------
 # pnr_summary.py: timing and crossing results of place-and-route seeds
 # ----------------------------------------------------------------------------
+import argparse
 import json
 import re
 import sys
@@ -101,7 +102,7 @@ def worst_paths(seed_dir):
     return lines, None
 
 
-def summarize(seed_dir):
+def summarize(seed_dir, margin):
     log = seed_dir / "pnr.log"
     if not log.exists():
         print(f"{seed_dir.name}: FAIL")
@@ -112,7 +113,9 @@ def summarize(seed_dir):
     finished = bool(lines) and lines[-1].endswith(FINISHED)
     counts = COUNTS.findall(text)
     errors = int(counts[-1][1]) if counts else 0
-    results = final_fmax(text)
+    # A clock must beat its constraint by the margin as well
+    results = {clock: (fmax, status if fmax >= target * (1 + margin / 100) else "FAIL", target)
+               for clock, (fmax, status, target) in final_fmax(text).items()}
     clocks_met = bool(results) and all(status == "PASS" for _, status, _ in results.values())
     routed = (seed_dir / "routed.config").exists()
     crossings, crossings_met = crossing_verdict(seed_dir)
@@ -133,7 +136,7 @@ def summarize(seed_dir):
         and paths is not None
     print(f"{seed_dir.name}: {'PASS' if ok else 'FAIL'}")
     for clock, (fmax, status, target) in sorted(results.items()):
-        print(f"  {clock:40} {fmax:8.2f} MHz  target {target:8.2f}  {status}")
+        print(f"  {clock:40} {fmax:8.2f} MHz  target {target * (1 + margin / 100):8.2f}  {status}")
     if not results:
         print("  no clock results")
     print(f"  hold: {hold}")
@@ -145,10 +148,12 @@ def summarize(seed_dir):
 
 
 def main():
-    seeds = [Path(arg) for arg in sys.argv[1:]]
-    if not seeds:
-        sys.exit("usage: pnr_summary.py SEED_DIR...")
-    passed = [summarize(seed_dir) for seed_dir in seeds]
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--margin", type=float, default=0.0, metavar="PERCENT",
+                        help="frequency margin above every clock constraint")
+    parser.add_argument("seeds", nargs="+", type=Path, metavar="SEED_DIR")
+    args = parser.parse_args()
+    passed = [summarize(seed_dir, args.margin) for seed_dir in args.seeds]
 
     # The committed seed comes first and must pass with one of the others
     committed, others = passed[0], passed[1:]
