@@ -112,6 +112,144 @@ for lane in range(LANES):
         fix(names, take(kind, row, centre, len(names)))
 
 # ----------------------------------------------------------------------------
+# Host bridge
+# ----------------------------------------------------------------------------
+# The host-clock logic of the bridge is held in a strip at the left edge,
+# beside its pins in banks 6 and 7 (rows 11 to 77), with the host side of
+# both crossing FIFOs. Without it the parser sat at the edge and the request
+# FIFO's write enable at column 27, and the host clock lost 7 ns to routing.
+# A cell belongs to the host side when every register that it feeds runs on
+# a host clock. The FIFO blocks take the EBR sites nearest the strip.
+HOST_CLOCKS = {"host_clock", "host_pin_clock"}
+HOST_ROWS   = (11, 77)
+HOST_ROOM   = 3
+
+for unit, row in (("to_core", EBR_ROWS[1]), ("to_host", EBR_ROWS[0])):
+    names = cells_of(f"bridge.{unit}.", "DP16KD")
+    if len(names) != 2:
+        raise RuntimeError(f"floorplan: {len(names)} blocks in bridge.{unit}")
+    fix(names, take("DP16KD", row, 2, len(names)))
+
+SEQUENTIAL = {"TRELLIS_FF": "CLK", "IOLOGIC": "CLK", "SIOLOGIC": "CLK"}
+PASSING    = ("TRELLIS_COMB", "TRELLIS_RAMW")
+
+
+def ports_of(cell):
+    return {str(item.first): item.second for item in stepped(cell.ports)}
+
+
+def net_name(port):
+    return str(port.net.name) if port.net is not None else None
+
+
+def sink_clocks(cell):
+    """Input ports of a clocked cell with the clock net of each."""
+    ports = ports_of(cell)
+    kind = str(cell.type)
+    if kind == "DP16KD":
+        sides = {name: "CLK" + name.rstrip("0123456789")[-1] for name in ports
+                 if not name.startswith(("CLK", "DO"))}
+        return {name: net_name(ports[clock]) if clock in ports else None for name, clock in sides.items()}
+    if kind in SEQUENTIAL:
+        clock = net_name(ports[SEQUENTIAL[kind]]) if SEQUENTIAL[kind] in ports else None
+        return {name: clock for name, port in ports.items()
+                if name != SEQUENTIAL[kind] and str(port.type).endswith("IN")}
+    if kind == "TRELLIS_COMB" and "WCK" in ports and ports["WCK"].net is not None:
+        clock = net_name(ports["WCK"])
+        return {name: clock for name in ports if name.startswith(("WAD", "WD", "WRE"))}
+    return {}
+
+
+def bridge_logic(port):
+    """The bridge's LUT or RAM cell that drives a port, if any. Carry chains
+    start from a cell that nextpnr adds and names itself."""
+    driver = port.net.driver.cell if port.net is not None else None
+    if driver is None or str(driver.type) not in PASSING \
+            or not str(driver.name).startswith(("bridge.", "$nextpnr_CCU2C")):
+        return None
+    return driver
+
+
+# Domains of the registers that each bridge cell feeds, walked back from
+# every clocked input through LUTs and RAM
+domains = {}
+
+
+def claim(cell, domain):
+    stack = [cell]
+    while stack:
+        cell = stack.pop()
+        seen = domains.setdefault(str(cell.name), set())
+        if domain in seen:
+            continue
+        seen.add(domain)
+        for port in ports_of(cell).values():
+            if str(port.type).endswith("IN") and bridge_logic(port) is not None:
+                stack.append(bridge_logic(port))
+
+
+for name, cell in cells.items():
+    for port, clock in sink_clocks(cell).items():
+        if clock is None:
+            continue
+        domain = "host" if clock in HOST_CLOCKS else "other"
+        if name.startswith("bridge.") and str(cell.type) == "TRELLIS_FF":
+            domains.setdefault(name, set()).add(domain)
+        driver = bridge_logic(ports_of(cell)[port])
+        if driver is not None:
+            claim(driver, domain)
+
+# Carry chains and RAM cells with their write ports are placed as one
+# group, so a group goes into the region whole or not at all
+group_of = {}
+
+
+def root(name):
+    while group_of.get(name, name) != name:
+        name = group_of[name]
+    return name
+
+
+for name, cell in cells.items():
+    if not name.startswith(("bridge.", "$nextpnr_CCU2C")) or str(cell.type) not in PASSING:
+        continue
+    for port_name, port in ports_of(cell).items():
+        if port_name in ("FCI",) or port_name.startswith(("WD", "WAD")):
+            driver = bridge_logic(port)
+            if driver is not None:
+                group_of[root(name)] = root(str(driver.name))
+    if name.endswith("$CCU2_COMB1"):
+        group_of[root(name)] = root(name[:-1] + "0")
+    if "$RAMW_BLOCK" in name:
+        group_of[root(name)] = root(name.split("$")[0] + "$RAMW_SLICE")
+
+members = {}
+for name in group_of:
+    members.setdefault(root(name), set()).add(name)
+for group in members.values():
+    group.add(root(next(iter(group))))
+    union = set().union(*(domains.get(name, set()) for name in group))
+    for name in group:
+        domains[name] = union
+
+host_cells = sorted(name for name, seen in domains.items() if seen == {"host"})
+if not any(name.startswith("bridge.stream.") for name in host_cells):
+    raise RuntimeError("floorplan: no host-clock cells in bridge.stream")
+
+# Width from the cell count, HOST_ROOM times the logic cells and flops
+logic_rows = sorted({ctx.getBelLocation(bel).y for bel in stepped(ctx.getBels())
+                     if str(ctx.getBelType(bel)) == "TRELLIS_COMB" and ctx.getBelLocation(bel).x == 2
+                     and HOST_ROWS[0] <= ctx.getBelLocation(bel).y <= HOST_ROWS[1]})
+needed = max(sum(str(cells[name].type) == kind for name in host_cells) for kind in PASSING + ("TRELLIS_FF",))
+columns = -(-HOST_ROOM * needed // (8 * len(logic_rows)))
+host_box = (2, HOST_ROWS[0], 1 + columns, HOST_ROWS[1])
+if host_box[2] >= min(x0 for x0, _ in bank_columns) - 2:
+    raise RuntimeError(f"floorplan: host bridge region {host_box} reaches the bank regions")
+ctx.createRectangularRegion("host", *host_box)
+for name in host_cells:
+    ctx.constrainCellToRegion(name, "host")
+
+# ----------------------------------------------------------------------------
 # Lane accumulator bits
 # ----------------------------------------------------------------------------
 # Each lane's sticky hit and error bits of a bank end the gather read path.
@@ -127,3 +265,4 @@ for bank in range(BANKS):
 
 print(f"floorplan: {len(used)} blocks fixed")
 print(f"floorplan: {bits} accumulator cells beside their banks")
+print(f"floorplan: {len(host_cells)} host bridge cells in columns 2 to {host_box[2]}")

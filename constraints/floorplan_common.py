@@ -4,17 +4,20 @@
 # Read by the floorplan scripts with exec, inside nextpnr, which provides ctx.
 
 
-def cell_map():
-    """The design's cells by name."""
-    # The cell map's iterator does not support a plain for loop, so step it.
-    cells = {}
-    iterator = iter(ctx.cells)
+def stepped(container):
+    """The items of a nextpnr container, which a plain for loop cannot walk."""
+    items = []
+    iterator = iter(container)
     while True:
         try:
-            item = next(iterator)
+            items.append(next(iterator))
         except StopIteration:
-            return cells
-        cells[item.first] = item.second
+            return items
+
+
+def cell_map():
+    """The design's cells by name."""
+    return {item.first: item.second for item in stepped(ctx.cells)}
 
 
 def hold_in_region(cells, region, box, prefixes):
