@@ -127,10 +127,13 @@ $(FPGA_BUILD)/seed-%/crossings.txt: $(FPGA_BUILD)/seed-%/crossings.sha
 
 # Every seed is reported, so a failing one does not stop the others. nextpnr
 # uses one core, so the four seeds run side by side. Each clock must run 10%
-# above its constraint.
+# above its constraint, and a PLL that its input pin reaches on dedicated
+# routing must be routed that way.
 fpga-seeds: $(FPGA_BUILD)/$(FPGA_TOP).json
 	-$(MAKE) -k -j4 $(foreach seed,$(FPGA_SEEDS),$(FPGA_BUILD)/seed-$(seed)/crossings.txt)
-	python3 tools/pnr_summary.py --margin 10 $(foreach seed,$(FPGA_SEEDS),$(FPGA_BUILD)/seed-$(seed))
+	python3 tools/pll_inputs.py $(foreach seed,$(FPGA_SEEDS),$(FPGA_BUILD)/seed-$(seed)); \
+	  plls=$$?; python3 tools/pnr_summary.py --margin 10 $(foreach seed,$(FPGA_SEEDS),$(FPGA_BUILD)/seed-$(seed)) \
+	  && exit $$plls
 
 # ---------------------------------------------------------------------------
 # Host interface budget
