@@ -27,13 +27,17 @@ def top_module(routed_path):
 def check(seed_dir, pins, locate):
     module = top_module(seed_dir / "routed.json")
     cells = module.get("cells", {})
-    drivers, routes = {}, {}
+    drivers, routes, names = {}, {}, {}
     for name, cell in cells.items():
         for port, bits in cell.get("connections", {}).items():
             if cell.get("port_directions", {}).get(port) == "output":
                 for bit in bits:
                     drivers[bit] = (name, port)
-    for net in module.get("netnames", {}).values():
+    for net_name, net in module.get("netnames", {}).items():
+        # A port keeps its own name beside the names of the nets it feeds
+        for bit in net.get("bits", []):
+            if "." not in net_name or bit not in names:
+                names[bit] = net_name
         routing = net.get("attributes", {}).get("ROUTING")
         if routing and len(net.get("bits", [])) == 1:
             routes[net["bits"][0]] = routing.split(";")[0::3]
@@ -56,7 +60,7 @@ def check(seed_dir, pins, locate):
             source, _ = drivers.get(cells[source]["connections"]["CLKI"][0], (None, None))
         if source is None or cells[source]["type"] != "TRELLIS_IO":
             raise CheckError(f"{name}: CLKI does not come from a pin")
-        port = source.split("$")[0]
+        port = names.get(cells[source]["connections"].get("B", [None])[0])
         pin = locate.get(port)
         if pin is None:
             raise CheckError(f"{name}: port {port} has no LOCATE")
