@@ -15,7 +15,9 @@ and register bus is the core clock with a phase enable and adds no clock net.
 ===============  ==========  ===================================  ===========================
 Clock            Frequency   Source                               Logic
 ===============  ==========  ===================================  ===========================
-osc_clk          25 MHz      pin A24 (URC_GPLL1T_IN)              reset sequencer
+osc_clk          25 MHz      pin A24 (URC_GPLL1T_IN)              SDRAM PLL input
+osc_clock        25 MHz      osc_clk through a global buffer      reset sequencer, core PLL
+                                                                  input
 core_clk         50 MHz      core PLL                             checker core, bridge link
                                                                   control
 host_clock       100 MHz     host PLL, CLKOS, from pin H2         FIFO bus, parser, responder
@@ -23,7 +25,7 @@ host_clock       100 MHz     host PLL, CLKOS, from pin H2         FIFO bus, pars
 host_pin_clock   100 MHz     pin H2 through its own global        clock-present beat, host
                              buffer                               system reset
 sdram_clock      133.33 MHz  SDRAM PLL, CLKOP                     SDRAM controller and pins
-sdram_clk pin    133.33 MHz  SDRAM PLL, CLKOS at 180 degrees,     SDRAM device
+sdram_clk pin    133.33 MHz  SDRAM PLL, CLKOS at 162 degrees,     SDRAM device
                              through an ODDRX1F
 ===============  ==========  ===================================  ===========================
 
@@ -37,7 +39,7 @@ PLLs are used.
 PLL          CLKI_DIV  CLKFB_DIV  CLKOP_DIV  PFD      VCO          Output
 ===========  ========  =========  =========  =======  ===========  ==========
 Core         1         2          12         25 MHz   600 MHz      50 MHz
-SDRAM        3         16         4          8.33     533.33 MHz   133.33 MHz
+SDRAM        3         16         5          8.33     666.67 MHz   133.33 MHz
 Host         1         1          6          100 MHz  600 MHz      100 MHz
 ===========  ========  =========  =========  =======  ===========  ==========
 
@@ -47,10 +49,19 @@ because of the two PLLs left free it is the one that takes pin H2 on
 dedicated routing, through the reference clock select beside it. CLKOP runs
 through a global buffer of its own back to CLKFB, so the feedback passes the
 same global network as the logic clock. CLKOS has the same divider with
-CLKOS_CPHASE 10 and CLKOS_FPHASE 2, so it lags CLKOP by 5.25 VCO cycles. Its
-edges therefore come 1.25 ns ahead of the chip's clock at the PLL input,
-which cancels the pad's input buffer and the path to CLKI as well. CLKOS
-drives host_clock through a second global buffer.
+CLKOS_CPHASE 10 and CLKOS_FPHASE 3, so it lags CLKOP by 5.375 VCO cycles.
+Its edges therefore come 1.04 ns ahead of the chip's clock at the PLL input,
+which cancels the pad's input buffer and the path to CLKI and leaves the
+input setup and hold margins balanced (section 7.9). CLKOS drives host_clock
+through a second global buffer.
+
+Pin A24 reaches only the upper right PLL on dedicated routing, and no pin
+reaches two PLLs, so the SDRAM PLL is placed there (EHXPLL_UR) and takes
+the oscillator from the pin. The core PLL is placed at the lower right
+(EHXPLL_LR) and takes the oscillator from its global buffer, osc_clock,
+which also clocks the reset sequencer. The SDRAM PLL is given the dedicated
+path because the forwarded SDRAM clock has the narrowest budget (section
+8.9), while the core clock keeps several nanoseconds of slack.
 
 The clock-present beat of section 7.5 runs on host_pin_clock, the pin's own
 clock on a third global buffer, and only while the host PLL's lock,

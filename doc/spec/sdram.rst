@@ -205,15 +205,18 @@ Interface timing budget
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 Every SDRAM signal leaves through a flop in its I/O cell on the rising edge
-of the SDRAM clock. The forwarded clock is the PLL output CLKOS, 180 degrees
-after the SDRAM clock, through an ODDRX1F, so the SDRAM samples each command
-half a cycle after it leaves. The figures in the following table are used in
-the budget, and those marked assumed have not been measured.
+of the SDRAM clock. The forwarded clock is the PLL output CLKOS through an
+ODDRX1F. It lags the SDRAM clock by 2.25 VCO cycles of 1.5 ns (VCO
+666.67 MHz, CLKOS_DIV 5, CPHASE 6, FPHASE 2), which is 162 degrees or
+3.375 ns, so the SDRAM samples each command 0.375 ns short of half a cycle
+after it leaves. The figures in the following table are used in the budget,
+and those marked assumed have not been measured.
 
 ==================================================  ==============  =========
 Figure                                              Value           Source
 ==================================================  ==============  =========
 Clock period                                        7.5 ns          design
+Forwarded clock after the SDRAM clock               3.375 ns        design
 FPGA clock to pad, I/O flop or ODDRX1F, LVCMOS33    2.5 to 4.0 ns   assumed
 Skew between two SDRAM outputs of the FPGA          0.5 ns          assumed
 FPGA input flop setup and hold at the pad           0.5 ns, 1.0 ns  assumed
@@ -226,35 +229,45 @@ SDRAM tHZ                                           5.4 ns max      assumed
 ==================================================  ==============  =========
 
 Commands, addresses and write data leave on the same edge as the clock and
-reach the SDRAM half a cycle ahead of its rising edge. Only the skews count,
-so the setup margin is 3.75 - 0.5 - 0.2 - 1.5 = 1.55 ns and the hold margin
-is 3.75 - 0.5 - 0.2 - 0.8 = 2.25 ns.
+reach the SDRAM 3.375 ns ahead of its rising edge. Only the skews count, so
+the setup margin is 3.375 - 0.5 - 0.2 - 1.5 = 1.175 ns and the hold margin
+is 4.125 - 0.5 - 0.2 - 0.8 = 2.625 ns.
 
 Read data return over the full path from the FPGA clock through the
 forwarded clock, the SDRAM and back, so the range of each delay counts. For
 a READ that leaves the FPGA on edge m, times are taken from edge m + 3. The
-SDRAM's edge m + 2 reaches it at -7.5 + 3.75 + 2.8 to 4.5 ns, and its data
+SDRAM's edge m + 2 reaches it at -7.5 + 3.375 + 2.8 to 4.5 ns, and its data
 are valid from that edge plus tAC and the return delay until its next edge
-plus tOH, which is from 6.65 ns at the latest to 9.55 ns at the earliest.
+plus tOH, which is from 6.275 ns at the latest to 9.175 ns at the earliest.
 The margins of the three candidate edges are given in the following table.
 
 ======================================  ===========  ===========
 Capture edge                            Setup        Hold
 ======================================  ===========  ===========
 Falling edge after m + 3 (3.75 ns)      fails        fails
-Rising edge m + 4 (7.50 ns)             0.35 ns      1.05 ns
-Falling edge after m + 4 (11.25 ns)     4.10 ns      fails
+Rising edge m + 4 (7.50 ns)             0.725 ns     0.675 ns
+Falling edge after m + 4 (11.25 ns)     4.475 ns     fails
 ======================================  ===========  ===========
 
 The DQ input flops therefore capture on the rising edge of the SDRAM clock,
 four cycles after the READ left the command pins, and no falling-edge path
-is needed. The setup margin of 0.35 ns rests on the assumed clock-to-pad
-range, and a part or board with a slower read path would need a capture a
-fraction of a cycle later than the clock nets allow. The bus turns from a
-read to a write with 3.85 ns to spare, since the SDRAM releases DQ by
-13.65 ns after edge m + 3 and the FPGA drives it from edge m + 5.
+is needed. The bus turns from a read to a write with 4.225 ns to spare,
+since the SDRAM releases DQ by 13.275 ns after edge m + 3 and the FPGA
+drives it from edge m + 5.
 
-In simulation the pins have no delay, so the forwarded clock is exactly
+The read window cannot keep a tenth of the period (0.75 ns) on both sides
+with these figures. The data are valid for 7.5 - 5.4 + 2.7 = 4.8 ns at the
+SDRAM, less 1.5 ns for the spread of the FPGA's clock to pad on the
+forwarded clock and 0.4 ns for the spread of the board delay on the clock
+and on DQ, which leaves 2.9 ns. The input flop needs 1.5 ns of it, so the
+two margins add to 1.4 ns, 0.7 ns each at best. The forwarded clock's phase
+moves in steps of an eighth of a VCO cycle, and at 666.67 MHz the best
+step gives 0.725 ns of setup and 0.675 ns of hold, against 0.35 ns and
+1.05 ns with the clock at exactly half a cycle. The margin would reach
+0.75 ns on both sides with a clock to pad spread of 1.4 ns or less, or
+with a part whose tAC and tOH leave 0.1 ns more.
+
+In simulation the pins have no delay and the forwarded clock is exactly
 half a cycle after the SDRAM clock. An SDRAM model must then present the
 data of a READ from its rising clock edge three cycles after the command to
 the edge after that, as a cycle model does, and not only from tAC after the
