@@ -18,6 +18,7 @@ COLORS = {
     "lane2": (120, 140, 225),
     "lane3": (215, 185, 90),
     "gather": (40, 40, 40),
+    "bridge": (150, 60, 170),
     "ebr": (30, 90, 200),
     "dsp": (200, 40, 40),
     "io": (30, 150, 60),
@@ -32,6 +33,8 @@ def kind(cell_type, name):
             return "lane" + lane.group(1)
         if name.startswith(("core.u_gather.", "core.u_node_store.")):
             return "gather"
+        if name.startswith("bridge."):
+            return "bridge"
         return "slice"
     if cell_type == "DP16KD":
         return "ebr"
