@@ -112,26 +112,19 @@ for lane in range(LANES):
         fix(names, take(kind, row, centre, len(names)))
 
 # ----------------------------------------------------------------------------
-# Host bridge
+# Interface strips
 # ----------------------------------------------------------------------------
-# The host-clock logic of the bridge is held in a strip at the left edge,
-# beside its pins in banks 6 and 7 (rows 11 to 77), with the host side of
-# both crossing FIFOs. Without it the parser sat at the edge and the request
-# FIFO's write enable at column 27, and the host clock lost 7 ns to routing.
-# A cell belongs to the host side when every register that it feeds runs on
-# a host clock. The FIFO blocks take the EBR sites nearest the strip.
-HOST_CLOCKS = {"host_clock", "host_pin_clock"}
-HOST_ROWS   = (11, 77)
-HOST_ROOM   = 3
-
-for unit, row in (("to_core", EBR_ROWS[1]), ("to_host", EBR_ROWS[0])):
-    names = cells_of(f"bridge.{unit}.", "DP16KD")
-    if len(names) != 2:
-        raise RuntimeError(f"floorplan: {len(names)} blocks in bridge.{unit}")
-    fix(names, take("DP16KD", row, 2, len(names)))
-
+# The logic of each fast interface clock is held in a strip at the die edge
+# beside its pins, with its side of the crossing FIFOs, whose blocks take
+# the EBR sites nearest the strip. A cell belongs to a strip when every
+# register that it feeds runs on one of the interface's clocks. Carry chains
+# and RAM cells with their write ports are placed as one group, so a group
+# goes into a strip whole or not at all. The strip is as wide as STRIP_ROOM
+# times its LUT cells need at eight to a tile.
+STRIP_ROOM = 3
 SEQUENTIAL = {"TRELLIS_FF": "CLK", "IOLOGIC": "CLK", "SIOLOGIC": "CLK"}
 PASSING    = ("TRELLIS_COMB", "TRELLIS_RAMW")
+CHAIN_HEAD = "$nextpnr_CCU2C"
 
 
 def ports_of(cell):
@@ -160,94 +153,116 @@ def sink_clocks(cell):
     return {}
 
 
-def bridge_logic(port):
-    """The bridge's LUT or RAM cell that drives a port, if any. Carry chains
+def unit_logic(port, prefix):
+    """The unit's LUT or RAM cell that drives a port, if any. Carry chains
     start from a cell that nextpnr adds and names itself."""
     driver = port.net.driver.cell if port.net is not None else None
     if driver is None or str(driver.type) not in PASSING \
-            or not str(driver.name).startswith(("bridge.", "$nextpnr_CCU2C")):
+            or not str(driver.name).startswith((prefix, CHAIN_HEAD)):
         return None
     return driver
 
 
-# Domains of the registers that each bridge cell feeds, walked back from
-# every clocked input through LUTs and RAM
-domains = {}
+def clock_side(prefix, clocks):
+    """Cells under a prefix whose registers all run on the given clocks."""
+    domains = {}
 
+    def claim(cell, domain):
+        stack = [cell]
+        while stack:
+            cell = stack.pop()
+            seen = domains.setdefault(str(cell.name), set())
+            if domain in seen:
+                continue
+            seen.add(domain)
+            for port in ports_of(cell).values():
+                if str(port.type).endswith("IN") and unit_logic(port, prefix) is not None:
+                    stack.append(unit_logic(port, prefix))
 
-def claim(cell, domain):
-    stack = [cell]
-    while stack:
-        cell = stack.pop()
-        seen = domains.setdefault(str(cell.name), set())
-        if domain in seen:
-            continue
-        seen.add(domain)
-        for port in ports_of(cell).values():
-            if str(port.type).endswith("IN") and bridge_logic(port) is not None:
-                stack.append(bridge_logic(port))
-
-
-for name, cell in cells.items():
-    for port, clock in sink_clocks(cell).items():
-        if clock is None:
-            continue
-        domain = "host" if clock in HOST_CLOCKS else "other"
-        if name.startswith("bridge.") and str(cell.type) == "TRELLIS_FF":
-            domains.setdefault(name, set()).add(domain)
-        driver = bridge_logic(ports_of(cell)[port])
-        if driver is not None:
-            claim(driver, domain)
-
-# Carry chains and RAM cells with their write ports are placed as one
-# group, so a group goes into the region whole or not at all
-group_of = {}
-
-
-def root(name):
-    while group_of.get(name, name) != name:
-        name = group_of[name]
-    return name
-
-
-for name, cell in cells.items():
-    if not name.startswith(("bridge.", "$nextpnr_CCU2C")) or str(cell.type) not in PASSING:
-        continue
-    for port_name, port in ports_of(cell).items():
-        if port_name in ("FCI",) or port_name.startswith(("WD", "WAD")):
-            driver = bridge_logic(port)
+    for name, cell in cells.items():
+        for port, clock in sink_clocks(cell).items():
+            if clock is None:
+                continue
+            # nextpnr renames a clock net that it promotes to a global
+            domain = "inside" if clock.removeprefix("$glbnet$") in clocks else "outside"
+            if name.startswith(prefix) and str(cell.type) == "TRELLIS_FF":
+                domains.setdefault(name, set()).add(domain)
+            driver = unit_logic(ports_of(cell)[port], prefix)
             if driver is not None:
-                group_of[root(name)] = root(str(driver.name))
-    if name.endswith("$CCU2_COMB1"):
-        group_of[root(name)] = root(name[:-1] + "0")
-    if "$RAMW_BLOCK" in name:
-        group_of[root(name)] = root(name.split("$")[0] + "$RAMW_SLICE")
+                claim(driver, domain)
 
-members = {}
-for name in group_of:
-    members.setdefault(root(name), set()).add(name)
-for group in members.values():
-    group.add(root(next(iter(group))))
-    union = set().union(*(domains.get(name, set()) for name in group))
-    for name in group:
-        domains[name] = union
+    group_of = {}
 
-host_cells = sorted(name for name, seen in domains.items() if seen == {"host"})
-if not any(name.startswith("bridge.stream.") for name in host_cells):
-    raise RuntimeError("floorplan: no host-clock cells in bridge.stream")
+    def root(name):
+        while group_of.get(name, name) != name:
+            name = group_of[name]
+        return name
 
-# Width from the cell count, HOST_ROOM times the logic cells and flops
-logic_rows = sorted({ctx.getBelLocation(bel).y for bel in stepped(ctx.getBels())
-                     if str(ctx.getBelType(bel)) == "TRELLIS_COMB" and ctx.getBelLocation(bel).x == 2
-                     and HOST_ROWS[0] <= ctx.getBelLocation(bel).y <= HOST_ROWS[1]})
-needed = max(sum(str(cells[name].type) == kind for name in host_cells) for kind in PASSING + ("TRELLIS_FF",))
-columns = -(-HOST_ROOM * needed // (8 * len(logic_rows)))
-host_box = (2, HOST_ROWS[0], 1 + columns, HOST_ROWS[1])
-if host_box[2] >= min(x0 for x0, _ in bank_columns) - 2:
-    raise RuntimeError(f"floorplan: host bridge region {host_box} reaches the bank regions")
-ctx.createRectangularRegion("host", *host_box)
-for name in host_cells:
-    ctx.constrainCellToRegion(name, "host")
+    for name, cell in cells.items():
+        if not name.startswith((prefix, CHAIN_HEAD)) or str(cell.type) not in PASSING:
+            continue
+        for port_name, port in ports_of(cell).items():
+            if port_name == "FCI" or port_name.startswith(("WD", "WAD")):
+                driver = unit_logic(port, prefix)
+                if driver is not None:
+                    group_of[root(name)] = root(str(driver.name))
+        if name.endswith("$CCU2_COMB1"):
+            group_of[root(name)] = root(name[:-1] + "0")
+        if "$RAMW_BLOCK" in name:
+            group_of[root(name)] = root(name.split("$")[0] + "$RAMW_SLICE")
+
+    members = {}
+    for name in group_of:
+        members.setdefault(root(name), {root(name)}).add(name)
+    for group in members.values():
+        union = set().union(*(domains.get(name, set()) for name in group))
+        for name in group:
+            domains[name] = union
+    return sorted(name for name, seen in domains.items() if seen == {"inside"})
+
+
+def hold_in_strip(region, prefix, clocks, rows, edge):
+    """Constrain one clock side to a strip at the left or right edge."""
+    names = clock_side(prefix, clocks)
+    if not names:
+        raise RuntimeError(f"floorplan: no cells of {sorted(clocks)} under {prefix}")
+    column = 2 if edge == "left" else X_LAST
+    logic_rows = {ctx.getBelLocation(bel).y for bel in stepped(ctx.getBels())
+                  if str(ctx.getBelType(bel)) == "TRELLIS_COMB" and ctx.getBelLocation(bel).x == column
+                  and rows[0] <= ctx.getBelLocation(bel).y <= rows[1]}
+    luts = sum(str(cells[name].type) == "TRELLIS_COMB" for name in names)
+    width = -(-STRIP_ROOM * luts // (8 * len(logic_rows)))
+    x0, x1 = (2, 1 + width) if edge == "left" else (X_LAST + 1 - width, X_LAST)
+    banks = [x for pair in bank_columns for x in pair]
+    if x1 >= min(banks) - 2 and x0 <= max(banks) + 2:
+        raise RuntimeError(f"floorplan: strip {region} ({x0} to {x1}) reaches the bank regions")
+    ctx.createRectangularRegion(region, x0, rows[0], x1, rows[1])
+    for name in names:
+        ctx.constrainCellToRegion(name, region)
+    return len(names), luts, (x0, x1)
+
+
+def fix_blocks(prefix, row, column):
+    names = cells_of(prefix, "DP16KD")
+    if len(names) != 2:
+        raise RuntimeError(f"floorplan: {len(names)} blocks in {prefix}")
+    fix(names, take("DP16KD", row, column, len(names)))
+
+
+# Host bridge, pins in banks 6 and 7 on rows 11 to 77. Without the strip
+# the parser sat at the edge and the request FIFO's write enable at column
+# 27, and the host clock lost 7 ns to routing.
+fix_blocks("bridge.to_core.", EBR_ROWS[1], 2)
+fix_blocks("bridge.to_host.", EBR_ROWS[0], 2)
+host = hold_in_strip("host", "bridge.", {"host_clock", "host_pin_clock"}, (11, 77), "left")
+
+# Trace SDRAM side, pins in banks 2 and 3 on rows 11 to 89. Without the
+# strip lane 1 spread into rows 40 to 65 at the right edge, and the SDRAM
+# controller's request compare lost 1.5 ns to detours.
+fix_blocks("trace.capture_fifo.", EBR_ROWS[1], X_LAST)
+fix_blocks("trace.command_fifo.", EBR_ROWS[1], X_LAST)
+fix_blocks("trace.record_fifo.", EBR_ROWS[2], X_LAST)
+sdram = hold_in_strip("sdram", "trace.", {"sdram_clock", "sdram_clock_shifted"}, (11, 89), "right")
 
 # ----------------------------------------------------------------------------
 # Lane accumulator bits
@@ -265,4 +280,5 @@ for bank in range(BANKS):
 
 print(f"floorplan: {len(used)} blocks fixed")
 print(f"floorplan: {bits} accumulator cells beside their banks")
-print(f"floorplan: {len(host_cells)} host bridge cells in columns 2 to {host_box[2]}")
+for region, (count, luts, (x0, x1)) in (("host", host), ("sdram", sdram)):
+    print(f"floorplan: {count} cells ({luts} LUTs) in strip {region}, columns {x0} to {x1}")
