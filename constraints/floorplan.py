@@ -256,13 +256,16 @@ fix_blocks("bridge.to_core.", EBR_ROWS[1], 2)
 fix_blocks("bridge.to_host.", EBR_ROWS[0], 2)
 host = hold_in_strip("host", "bridge.", {"host_clock", "host_pin_clock"}, (11, 77), "left")
 
-# Trace SDRAM side, pins in banks 2 and 3 on rows 11 to 89. Without the
-# strip lane 1 spread into rows 40 to 65 at the right edge, and the SDRAM
-# controller's request compare lost 1.5 ns to detours.
+# Trace SDRAM side, beside banks 2 and 3. Without the strip lane 1 spread
+# into rows 40 to 65 at the right edge, and the SDRAM controller's request
+# compare lost 1.5 ns to detours. The strip starts at row 40 rather than at
+# the first DQ pin on row 11, because the issue logic spread over the whole
+# height of a strip from row 11 and lost 4.7 ns between rows 44 and 85. The
+# DQ pins are one register stage from the strip.
 fix_blocks("trace.capture_fifo.", EBR_ROWS[1], X_LAST)
 fix_blocks("trace.command_fifo.", EBR_ROWS[1], X_LAST)
 fix_blocks("trace.record_fifo.", EBR_ROWS[2], X_LAST)
-sdram = hold_in_strip("sdram", "trace.", {"sdram_clock", "sdram_clock_shifted"}, (11, 89), "right")
+sdram = hold_in_strip("sdram", "trace.", {"sdram_clock", "sdram_clock_shifted"}, (40, 89), "right")
 
 # ----------------------------------------------------------------------------
 # Lane accumulator bits
