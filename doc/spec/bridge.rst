@@ -230,7 +230,7 @@ Input register setup and hold                       0.32 ns, 0.26 ns  Trellis
 Output register clock to IOLDO                      1.02 ns           Trellis
 Enable register clock to IOLTO                      0.76 ns           Trellis
 I/O register to pad and back, each arc              0.05 to 0.10 ns   routed
-Clock at the I/O registers after CLK at the         -0.48 to 0.17 ns  routed
+Clock at the I/O registers after CLK at the         -0.27 to 0.38 ns  routed
 FPGA pin
 ==================================================  ================  =========
 
@@ -241,9 +241,10 @@ for the global network, so nextpnr gives each of its pips a default of
 50 ps, and the real figure will be larger. The host PLL takes CLK on
 dedicated routing and compares its feedback, which passes the same global
 network as the I/O registers' clock, with it. Only the difference between
-the two branches of the network remains, and CLKOS leads by 1.25 ns to cancel
-the input buffer and the path to CLKI as well. The insertion delay is
-therefore -0.48 to 0.17 ns, a spread that is almost all the assumed phase
+the two branches of the network remains. CLKOS leads by 1.04 ns, which
+cancels the input buffer and the path to CLKI and sets the capture edge
+where the input setup and hold margins are balanced. The insertion delay is
+therefore -0.27 to 0.38 ns, a spread that is almost all the assumed phase
 error of the PLL.
 
 Words from the chip are launched on edge k and captured on edge k + 1. Their
@@ -252,25 +253,31 @@ output, the board, the input buffer and arc, and the register's setup. Their
 hold margin is the chip's earliest output, the board and the input buffer,
 less the late clock and the register's hold. Words to the chip leave the I/O
 register on edge k and are sampled on edge k + 1, so the latest arrival
-counts against the chip's setup and the earliest against its hold. The
-margins are given in the following table, with the pin's clock on a global
-net as on the four seeds of a04f1f0, and with the host PLL as on seeds
-1 and 2 of c056b3c (runs/2026-12-22-host-budget.md).
+counts against the chip's setup and the earliest against its hold. Every
+margin must keep a tenth of the period, 1.0 ns, and make host-budget fails
+below it. The margins are given in the following table, with the pin's
+clock on a global net as on the four seeds of a04f1f0, and with the host
+PLL as on seeds 1 to 4 of the release 1.2 runs
+(runs/2026-12-23-release-1.2-margin.md).
 
 ==========================  ==============  ==============  ==============  ==============
 Path                        Setup, pin      Hold, pin       Setup, PLL      Hold, PLL
                             clock           clock
 ==========================  ==============  ==============  ==============  ==============
-DATA, BE, RXF_N, TXE_N in   2.63 ns         0.09 ns         0.88 ns         1.24 ns
-DATA, BE out                3.17 ns         3.81 ns         4.32 ns         2.06 ns
-RD_N, WR_N, OE_N out        3.17 ns         3.81 ns         4.32 ns         2.06 ns
+DATA, BE, RXF_N, TXE_N in   2.63 ns         0.09 ns         1.09 ns         1.03 ns
+DATA, BE out                3.17 ns         3.81 ns         4.11 ns         2.27 ns
+RD_N, WR_N, OE_N out        3.17 ns         3.81 ns         4.11 ns         2.27 ns
 ==========================  ==============  ==============  ==============  ==============
 
 Without the PLL the input hold margin of 0.09 ns rests on the default pip
 delay of the global network, so any real insertion delay above 1.41 ns
-would make it negative. With the PLL the inputs keep 0.88 ns of setup and
-1.24 ns of hold and the outputs at least 2 ns, and the routed design enters
-only through the difference between the two branches of the global network.
+would make it negative. With the PLL the routed design enters only through
+the difference between the two branches of the global network. The sum of
+the input margins is fixed at 2.12 ns by the assumed figures, and the fine
+phase of CLKOS moves the capture edge in steps of an eighth of a VCO cycle
+(0.208 ns at 600 MHz). CLKOS_FPHASE 3 gives 1.09 ns of setup and 1.03 ns of
+hold, where FPHASE 2 gave 0.88 ns and 1.24 ns, and no step keeps both
+margins further above 1.0 ns.
 
 Bus turnaround
 ~~~~~~~~~~~~~~
@@ -278,16 +285,16 @@ Bus turnaround
 The bus turns towards a read as follows. The I/O registers release DATA and
 BE on edge k + 1 after the sequencer leaves its write phase on edge k, and
 OE_N falls on edge k + 2. The chip samples OE_N on edge k + 3 and drives
-DATA from then on. The FPGA's drivers are off 4.73 ns after edge k + 1,
+DATA from then on. The FPGA's drivers are off 4.94 ns after edge k + 1,
 counted to the chip's end of the board, and the chip's first drive reaches
-the FPGA 21.3 ns after that edge at the earliest, which leaves 16.58 ns.
+the FPGA 21.3 ns after that edge at the earliest, which leaves 16.37 ns.
 
 The bus turns towards a write as follows. OE_N rises on edge k + 1 after the
 sequencer leaves its read phase on edge k, and the chip samples it on edge
 k + 2 and releases DATA by 7.6 ns after that edge at the FPGA's pins. The
 sequencer passes its turn phase and enters its write phase on edge k + 3 at
 the earliest, and the I/O registers drive the bus from edge k + 4, reaching
-the chip 3.05 ns after it at the earliest. This leaves 15.45 ns. The OE_N pin
+the chip 3.26 ns after it at the earliest. This leaves 15.66 ns. The OE_N pin
 itself has the margins of the strobes above.
 
 RXF_N and TXE_N loop
@@ -300,9 +307,9 @@ register, which changes on edge k + 2, and the chip samples the strobe on
 edge k + 3. The chip therefore sees the strobes of edges k + 1 and k + 2
 after the flag has changed, which is the case that the replay buffer and the
 read room of section 7.4 cover. The fabric stage is timed by nextpnr with
-the rest of the host clock domain, which met 108.07 MHz at the least. With
-the I/O registers' Trellis figures and a LUT delay of 0.18 ns its margin is
-1.63 ns at the least (RXF_N, seed 2).
+the rest of the host clock domain, which met 117.22 MHz at the least on the
+release 1.2 seeds. With the I/O registers' Trellis figures and a LUT delay
+of 0.18 ns its margin is 3.76 ns at the least (RXF_N, seed 1).
 
 Trigger and status pins
 ~~~~~~~~~~~~~~~~~~~~~~~
