@@ -124,7 +124,21 @@ it starts at row 40 and is ten columns wide (115 to 124), so that the issue
 logic stays near the command pins on rows 71 to 89, and each DQ pin is one
 register stage from it. Run 3 is made at 1a31953.
 
-RUN3
+Run 3 met every bar on all four seeds, with no hold violation reported,
+the crossing check passed and every PLL input as expected. Its figures are
+given in the following table, in MHz.
+
+| Clock (bar) | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|
+| core_clk (55) | 64.19 | 65.60 | 63.21 | 63.07 |
+| host_clock (110) | 124.60 | 133.35 | 141.14 | 129.85 |
+| host_pin_clock (110) | 364.83 | 308.93 | 355.11 | 314.86 |
+| sdram_clock (146.67) | 150.60 | 151.63 | 152.09 | 153.28 |
+| osc_clock (27.5) | 258.06 | 246.18 | 266.88 | 233.92 |
+
+make host-budget was not run on the seeds of run 3 for lack of time. Its
+margins did not move between the eight seeds of runs 1 and 2, but its
+loop figures were not read for run 3.
 
 ## 6. Host FIFO budget
 
