@@ -28,8 +28,8 @@ attribute.
 
 ## 2. Fixes
 
-The shell's own changes were merged from its branch before run 1: the PLL
-lock hold and host lock loss, and the parser's flush decision registered a
+The shell's own changes were in place before run 1: the PLL lock hold and
+host lock loss, and the parser's flush decision registered a
 cycle ahead (bridge alone 178.44 and 176.27 MHz, from 164.37 and 166.61).
 
 * Host strip. The floorplan holds every bridge cell whose registers all run
@@ -55,7 +55,7 @@ cycle ahead (bridge alone 178.44 and 176.27 MHz, from 164.37 and 166.61).
 
 ## 3. Run 1
 
-Run 1 (48b1298, the h/shell lock and flush commits merged) met host_clock on every seed, but the SDRAM
+Run 1 (48b1298, with the lock and flush changes) met host_clock on every seed, but the SDRAM
 clock fell from 159.26 to 169.32 MHz at release 1.1 to 137.57 to 150.15 MHz,
 three seeds below 146.67. Its worst paths stayed in the controller's request
 compare, with the same eight levels as before and 0.45 to 0.93 ns hops
