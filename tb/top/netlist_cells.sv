@@ -63,7 +63,7 @@ module EHXPLLL #(
 );
 
   localparam bit CORE  = CLKI_DIV == 1 && CLKFB_DIV == 2 && CLKOP_DIV == 12;
-  localparam bit SDRAM = CLKI_DIV == 3 && CLKFB_DIV == 16 && CLKOP_DIV == 4 && CLKOS_DIV == 4;
+  localparam bit SDRAM = CLKI_DIV == 3 && CLKFB_DIV == 16 && CLKOP_DIV == 5 && CLKOS_DIV == 5;
   localparam bit HOST  = CLKI_DIV == 1 && CLKFB_DIV == 1 && CLKOP_DIV == 6 && CLKOS_DIV == 6;
 
   initial
