@@ -318,12 +318,17 @@ with its reason.
     only after the lock has held for 1,024 oscillator cycles (41 us). A lost
     host PLL lock sets RD_N, WR_N and OE_N high from host_pin_clock within
     two host cycles and starts the link loss at once, and the link returns
-    after the lock has held for 4,096 host_pin_clock cycles. The PLL's
-    behaviour without an input clock and its lock time are not known, and
-    the simulated lock is a model. The netlist simulation's host PLL
-    stand-in is always locked, so the lock loss runs on the RTL only. The core and SDRAM PLLs take the oscillator
-    from its global network, not on the dedicated path from A24, and their
-    placement is not constrained.
+    after the lock has held for 4,096 host_pin_clock cycles. The data and
+    byte-enable drivers are not forced off by the lock loss. They follow
+    the link reset a few core cycles later, while no strobe is active. The
+    PLL's behaviour without an input clock and its lock time are not known,
+    and the simulated lock is a model. The netlist simulation's host PLL
+    stand-in is always locked, so the lock loss runs on the RTL only. No pin
+    reaches two PLL sites, so only the SDRAM PLL takes the oscillator pin
+    A24 on its dedicated input. The core PLL takes it from the oscillator's
+    global buffer (doc/handoff.rst). The new host and SDRAM PLL phases are
+    checked by the budget arithmetic only, because the simulation uses an
+    ideal forwarded clock.
 14. A host that restarts while the link stays up has its partial packet
     completed by the sync run. The host must force a link loss first
     (specification section 11, rule 10).
@@ -478,3 +483,52 @@ with its reason.
     after a loss only where every earlier request was answered. Deleting the
     new load rule from the link protocol model still passes, because its
     host always resends a cut load from LOAD_BEGIN.
+34. The SDRAM read budget of specification section 8.9 misses the 10% bar
+    of 0.75 ns on each side (finding B5). Its best balance, with the
+    forwarded clock at 162 degrees, is 0.725 ns of setup and 0.675 ns of
+    hold. The read data is valid for 2.9 ns at the FPGA, and the input
+    flop's setup and hold take 1.5 ns of it, so no phase step leaves more
+    than 0.7 ns on both sides. Reaching 0.75 ns needs a clock-to-pad spread
+    of 1.4 ns or less against the assumed 1.5 ns. The figures are assumed
+    and unchecked on a board (runs/2026-12-23-release-1.2-margin.md).
+35. The lock cases (core_lock_chatter, sdram_lock_chatter, host_lock_loss,
+    and lock_strobes in the bridge bench) take their release windows from
+    the hold and the synchronizers: a release 1,024 to 1,032 oscillator
+    cycles after the last return, the link loss within 12 core cycles. At
+    the top level a TRACE_READ is shown reaching the SDRAM side within 40
+    core cycles of trace_up rising (1 to 3 seen), and the first cycle after
+    an SDRAM release is covered only by the core bench
+    (trace_read_first_cycle_after_sdram_reset). The lock falls in a read
+    burst in every case, so the strobe bar is met at its boundary on RD_N
+    only. Whether a second lock fall before the link returns pulses the
+    chip's reset again is not specified, and one pulse is seen.
+36. The host library cannot read back the one-shot bits (TRACE_CONTROL's
+    arm, stop and fire, the CONTROL clear bits and INJECT bit 31). A write
+    holding them whose answer a link loss took is sent again, so a resent
+    arm restarts a capture and a resent INJECT can flip a second word, and
+    the bits are left out of the register replay after a core reset. A core
+    reset that meets no request shows only in the next pose (reason bit 3)
+    or an armed capture reading idle, so a session of register accesses
+    alone does not replay its registers. An arm that the trace unit ignores
+    because its SDRAM side is not yet up is taken as a capture lost in a
+    reset; dunbar-host arms again until TRACE_STATUS leaves idle. At most 24
+    requests are in flight, a figure chosen below the bridge's list rather
+    than measured, and each call waits for all of its answers. Answers come
+    in order, so the discard of a duplicate result is never exercised.
+37. The server mode of the testbench takes one client at a time, and drops
+    the words still in the host's pipe at a link loss, which the top-level
+    cases cover instead (s3_old_words_after_reset). It cannot see what the
+    client writes to TRACE_CONTROL, so it allows pose marks throughout, and
+    its expected trace records describe the latest capture that the probe
+    has seen.
+38. The parser's flush decision, taken a cycle ahead, gives pins and core
+    ports identical to release 1.1 in every bridge bench case, but the bench
+    never fills the request list or resets the core during a flush. A
+    bounded proof at reduced size found both planted faults in those terms
+    and timed out on the real RTL at 16 and 24 cycles, so those two corners
+    rest on the derivation in runs/2026-12-22-bridge-flush-ahead.md.
+39. Two rows drawn in the host library's recovery were shown equivalent and
+    replaced (M021 and M022 in tests/mutations.tsv): the term that each
+    drops is always true where the row's line runs, because a load clears
+    the committed map and its resend list holds no register write. M023 was
+    drawn in their place and is caught by make host-unit.
