@@ -66,13 +66,13 @@ Full-size runs are make targets outside CI.
 | Target | Run |
 |---|---|
 | `make fpga-pnr` | place and route of the whole device on the committed seed (`constraints/nextpnr.seed`) with the floorplan of `constraints/floorplan.py`, about 40 minutes, and the crossing check of the routed seed |
-| `make fpga-seeds` | the committed seed and three others, side by side, each with its clocks, hold result and crossing check |
+| `make fpga-seeds` | the committed seed and three others, side by side, each with its clocks against their frequency with 10%, hold result, crossing check and the routed input of every PLL |
 | `make fpga-bit` | bitstream with ecppack |
 | `make gather-ooc` | the gather read path out of context at 75 MHz |
 | `make lane-ooc` | one lane out of context at 75 MHz (`LANE_SEEDS` for more seeds) |
 | `make fpga-bridge-ooc` | the host bridge out of context at 133.33 MHz, seeds 1 and 2 (`BRIDGE_SEEDS`) |
 | `make -j2 sdram-ooc` | the trace SDRAM side (crossings and controller) out of context at 177.78 MHz, seeds 1 and 2 side by side (`SDRAM_SEEDS` for others) |
-| `make host-budget` | the host FIFO interface margins of specification section 7.9 from the routed seeds (`HOST_SEEDS`) |
+| `make host-budget` | the host FIFO interface margins of specification section 7.9 from the routed seeds (`HOST_SEEDS`), each at least 1.0 ns |
 | `make rate-run` | full-length Verilator rate runs of the core on the two release workloads with every margin zero, and on 20-voxel cubes with 2-voxel margins and 16-voxel cubes with margin 0xFFF, each axis-aligned and random, about 20 minutes |
 | `make rate-top` | the top-level rate cases through the bridge chip model, the six workloads of rate-run, 5,000 poses each (`RATE_TOP_POSES`), after a planted slow host, a planted wrong result and a planted wrong margin in the model, about 7 minutes |
 | `make model-rates` | false-hit rate and words per box from the model |
@@ -85,7 +85,7 @@ Full-size runs are make targets outside CI.
 | `make tb-coverage` | line coverage of the RTL by the CI cases, 90% bar |
 | `make tb-netlist` | the smoke case and the trace case on the synthesized netlist (about 20 minutes from scratch) |
 | `make tb-netlist-planted`, `make tb-netlist-planted-trace` | the same cases on a netlist with one inverted LUT, which must fail |
-| `make release-runs` | every full-size run of a release in one command (fpga-seeds, rate-run, rate-top, tb-long, tb-trace-load, tb-coverage, tb-netlist, model, lane-fault, sdram-ooc on four seeds, lane-ooc on three, fpga-bridge-ooc, then fpga-bit and host-budget on the four routed seeds), logs under `build/release/`, about an hour |
+| `make release-runs` | every full-size run of a release in one command (fpga-seeds, rate-run, rate-top, tb-long, tb-trace-load, tb-coverage, tb-netlist, model, lane-fault, sdram-ooc on four seeds, lane-ooc on three, fpga-bridge-ooc, then fpga-bit and host-budget on the four routed seeds), logs under `build/release/`, about 80 minutes |
 
 `build/` may be a link to a cache folder. Stages rebuild when the content of
 their inputs changes, not their dates.
@@ -165,72 +165,79 @@ pose's sequence number and result word (specification, section 7.1).
 
 ## Status
 
-Release 1.1 is commit 4de16b2. It adds the per-link safety inflation margin
-to release 1.0 (9ec99b5, runs/2026-12-22-release-1.0.md). Its full-size runs
-were made from a fresh clone of 4de16b2 and are recorded in
-runs/2026-12-22-release-1.1.md. `.ci/run` on another fresh clone of
-4de16b2, with an empty HOME, ended with `4366 passed, 0 failed` in 21
-minutes 23 seconds on a machine that was also running the release's place
-and route. On a fresh clone of 9344d0b, on an idle machine, it ended with
-`4366 passed, 0 failed` in 18 minutes 48 seconds. The commits after 4de16b2
-change only documents and the order of `make release-runs`. The figures below name the run record and the commit
-that produced them.
+Release 1.2 is commit 4d8ab83. It adds to release 1.1 (4de16b2,
+runs/2026-12-22-release-1.1.md) the lock qualification of every PLL, the
+host PLL's lock loss at the pins, the model's agreement with the RTL, the
+host library with its two transports and tools, and a margin of 10% on every
+clock. Its full-size runs were made from a fresh clone of f9a3d13, whose
+design sources, constraints and flow are those of 4d8ab83, and tb-netlist
+from a fresh clone of 4d8ab83 (runs/2026-12-23-release-1.2.md). `.ci/run` on a fresh clone of 9e698d6, which adds only README text to
+4d8ab83, ended with `4604 passed, 0 failed` in 17 minutes 25 seconds on an
+idle machine, and in 23 minutes 27 seconds on another fresh clone while the
+release's four routes ran beside it for its first twelve minutes.
+The commits after 4d8ab83 change only documents. The figures below name the
+run record and the commit that produced them.
 
 | Requirement | State | Figure | Run and commit |
 |---|---|---|---|
-| Whole function at full size: 4 lanes, 8 banks of 2048x72, 8192x36 node store, scheduler, loader, register bus, host bridge, trace capture and SDRAM controller, per-link inflation margin | built, placed and routed | 102 DP16KD, 68 MULT18X18D, 3 EHXPLLL, 55,876 logic cells (66%), 32,838 flops | runs/2026-12-22-release-1.1.md at 4de16b2 |
-| 50,000 collision-free poses/s at 50 MHz, core alone | met in simulation | 101,210 axis-aligned, 59,658 random orientation at zero margins; 101,416 and 59,782 for 20-voxel cubes with 2-voxel margins; 101,398 and 59,776 for 16-voxel cubes with margin 0xFFF | make rate-run at 4de16b2, runs/2026-12-22-release-1.1.md, runs/2026-12-22-rate-margin.md |
-| 50,000 collision-free poses/s at the top-level ports, through the bridge chip model with a USB-burst host | met in simulation | 101,197 axis-aligned, 59,667 random orientation at zero margins; 101,407 and 59,813 (20 voxels, 0x200); 101,395 and 59,805 (16 voxels, 0xFFF); first pose word in to last result word out, 5,000 poses each, every result checked | make rate-top at 4de16b2, runs/2026-12-22-release-1.1.md |
-| No missed collision (conservative rasterization) | met in the model and by the lane against the model | 0 misses in 110,736 random boxes; with margins, 0 misses against the inflated box and against the host's box in 1,600 boxes near the cap over links 0 to 255 and 884 k grazing voxels | make model-test at 4de16b2 |
-| Mean words per box (24-voxel cubes) | measured | 402.2 axis-aligned, 505.1 random orientation, 672 at the worst orientation found; 401.4 and 504.5 for 20-voxel cubes with 2-voxel margins and for 16-voxel cubes with 0xFFF | specification section 10.2 and 10.5, make model-rates at a897e92 |
+| Whole function at full size: 4 lanes, 8 banks of 2048x72, 8192x36 node store, scheduler, loader, register bus, host bridge, trace capture and SDRAM controller, per-link inflation margin | built, placed and routed | 102 DP16KD, 68 MULT18X18D, 3 EHXPLLL, 55,848 logic cells (66%), 32,874 flops | make fpga-seeds at f9a3d13, runs/2026-12-23-release-1.2.md |
+| 50,000 collision-free poses/s at 50 MHz, core alone | met in simulation | 101,210 axis-aligned, 59,658 random orientation at zero margins; 101,416 and 59,782 for 20-voxel cubes with 2-voxel margins; 101,398 and 59,776 for 16-voxel cubes with margin 0xFFF | make rate-run at f9a3d13, runs/2026-12-23-release-1.2.md |
+| 50,000 collision-free poses/s at the top-level ports, through the bridge chip model with a USB-burst host | met in simulation | 101,197 axis-aligned, 59,667 random orientation at zero margins; 101,407 and 59,813 (20 voxels, 0x200); 101,395 and 59,805 (16 voxels, 0xFFF); 5,000 poses each, every result checked | make rate-top at f9a3d13, runs/2026-12-23-release-1.2.md |
+| No missed collision (conservative rasterization) | met in the model and by the lane against the model | 0 misses in 110,736 random boxes; with margins, 0 misses against the inflated box and against the host's box in 1,600 boxes near the cap over links 0 to 255 and 884 k grazing voxels | make model-test, in make test at 9e698d6 |
+| Mean words per box (24-voxel cubes) | measured | 402.2 axis-aligned, 505.1 random orientation, 672 at the worst orientation found; 401.4 and 504.5 for 20-voxel cubes with 2-voxel margins and for 16-voxel cubes with 0xFFF | specification sections 10.2 and 10.5, make model-rates at a897e92 |
 | False-hit rate against exact overlap | measured | 0.25% axis-aligned, 1.65% random (extra voxels 0.39% and 3.29% of touched); against the exact inflated box 0.23% to 0.25% and 1.52% at the cap | specification section 10.5, make model-rates at 5ad257c and a897e92 |
-| Every clock met on the device, full design, committed seed and three others | met on seeds 1 to 4 | core 62.33 to 65.46 MHz (50), host_clock 103.44 to 127.06 (100), host_pin_clock 194.02 to 216.97 (100), SDRAM 159.26 to 169.32 (133.33), osc 270.78 to 296.91 (25) | make fpga-seeds at 4de16b2, runs/2026-12-22-release-1.1.md |
-| Hold timing | met on seeds 1 to 4 as nextpnr analyses it | no hold violation reported; margin not printed | make fpga-seeds at 4de16b2; make timing-probes shows a violation caught |
-| Every clock crossing listed, synchronized and bounded in the routed delays | met on seeds 1 to 4 | 178 arcs in 29 groups, all into synchronizers, longest 7.17 ns from the reset button pin and 2.20 ns between clock domains (bounds 7.5 to 20 ns); 175 synchronizer first flops, each driving only its second flop | make fpga-seeds at 4de16b2; make timing-probes shows a plain-flop crossing, two bound violations and a first flop feeding logic caught |
-| SDRAM clock at least 140 MHz on the full device | met on seeds 1 to 4 | 159.26 to 169.32 MHz, at least 1.22 ns of margin | make fpga-seeds at 4de16b2, runs/2026-12-22-sdram-queue.md for the change |
-| Trace SDRAM side out of context at 177.78 MHz | met on seeds 1 to 4 | 191.42, 185.94, 185.01 and 183.49 MHz | make sdram-ooc at 4de16b2 |
+| Every clock 10% above its frequency on the full design, committed seed and three others | met on seeds 1 to 4 | core 62.38 to 63.89 MHz (bar 55), host_clock 135.32 to 150.42 (110), host_pin_clock 312.21 to 361.53 (110), SDRAM 157.78 to 167.56 (146.67), osc 232.56 to 247.34 (27.5) | make fpga-seeds at f9a3d13, runs/2026-12-23-release-1.2.md |
+| Hold timing | met on seeds 1 to 4 as nextpnr analyses it | no hold violation reported; margin not printed | make fpga-seeds at f9a3d13; make timing-probes shows a violation caught |
+| Every clock crossing listed, synchronized and bounded in the routed delays | met on seeds 1 to 4 | 181 arcs in 30 groups, all into synchronizers, longest 9.06 ns from the reset button pin against its bound of 10 ns and 3.42 ns between clock domains; 177 synchronizer first flops, each driving only its second flop | make fpga-seeds at f9a3d13; make timing-probes shows a plain-flop crossing, two bound violations and a first flop feeding logic caught |
+| Every PLL placed by a constraint, the oscillator on a dedicated PLL input where the device allows | met, checked in the routed design | host PLL at EHXPLL_LL from H2 and SDRAM PLL at EHXPLL_UR from A24, both on dedicated routing; core PLL at EHXPLL_LR from the oscillator's global buffer, because no pin reaches two PLL sites | make fpga-seeds (tools/pll_inputs.py) at f9a3d13, doc/handoff.rst |
+| Trace SDRAM side out of context at 177.78 MHz | met on seeds 1 to 4 | 191.42, 185.94, 185.01 and 183.49 MHz | make sdram-ooc at f9a3d13 |
 | Gather read path out of context at 75 MHz | not met | 70.96 MHz best of ten runs, 69.15 MHz for the committed RTL (14.46 ns against the 20 ns core period) | runs/2026-12-21-gather-slice-ooc.md at 4770cb7, runs/2026-12-22-rate-top.md at 0b67c84 (same netlist) |
-| Lane out of context at 75 MHz | met on seeds 1 to 3 | 89.42, 93.34 and 85.07 MHz with the margin | make lane-ooc at 4de16b2, runs/2026-12-22-release-1.1.md |
-| Host bridge out of context at 133 MHz | met | host_clk 176.37 and 182.15 MHz, host_pin_clk 348.43 and 351.74 MHz | make fpga-bridge-ooc at ba8c345, runs/2026-12-22-bridge-flush-ahead.md |
-| Host FIFO interface timing budget | met in nextpnr's model, with assumed chip, board and PLL figures | inputs 0.88 ns setup and 1.24 ns hold, outputs 4.32 and 2.06, turnaround 16.58 and 15.45, RXF_N and TXE_N loop 3.15 ns at the least | make host-budget on seeds 1 to 4 at 4de16b2, specification section 7.9, runs/2026-12-22-host-budget.md |
-| SDRAM interface timing budget | derived, with assumed figures | 0.35 ns of read setup margin | specification section 8.9 |
-| Pins: host FIFO left (banks 6, 7), SDRAM right (2, 3), LVCMOS33, I/O register on every interface signal | met | 116 pins, 112 I/O-cell flops | make fpga-pack (pin check) in make test |
-| Hand-off: pin and bank plan, clock and reset plan, floorplan | written | 116 pins in 6 banks, 3 PLLs, 7 global nets, 8 regions; generated tables match the constraints | doc/handoff.rst, make handoff-tables in make test |
-| Interface outcome wherever requests meet on one resource | written, with a case for each outcome that the ports reach | TRACE_CONTROL cases on the capture unit, 6 of 6; nine top-level contention cases; two outcomes unreachable at the ports (known issue 25) | doc/interface.rst section 5, make interface-cases and make tb in make test at 4de16b2 |
-| Protocol models (link with the margin write, gather pipeline, trace capture and readback) | pass | 939,981, 111,228 and 23,574,686 states, five planted faults caught; passed alone after a time-out in the combined release run | make model at 4de16b2, runs/2026-12-22-release-1.1.md, runs/2026-12-22-margin-protocol-model.md |
-| ASIC and FPGA wrapper sets cycle for cycle | met in simulation | core ports identical for 17,767 cycles with nonzero margins on most links, links of 8 and above, zero margins and the reset value; gather 30,000 cycles | make tb-lockstep, make gather-test, both in make test at 4de16b2 |
-| SECDED decoders equal to a plain reference | proved | both codes, a planted difference caught; gather slice netlist unchanged by the foldable index | make secded-equiv in make test at 4de16b2, runs/2026-12-22-rate-top.md |
-| Top-level testbench against the model (short frames, stalls, errors, resets, drifting clocks) | pass | 66 cases, 653 runs on seeds 1 to 10; every first-release case with every margin written to zero first; every record of a capture compared with the gather banks and lanes; any RTL assertion fails a case; a probe fails any case in which a port takes a transfer while the logic behind it is in reset | make tb in make test at 4de16b2 |
-| Each reset alone, in mid-traffic, with an access in the first cycle after it | met in simulation, with the limits of known issue 23 | 6 rows in specification section 9.4, each cell a named case at the top, core or bridge level; margins 0xC00 after each reset and a margin write in a core reset without effect | make tb, make core-test and make fpga-tb at 4de16b2, runs/2026-12-22-reset-checks.md |
-| Link loss in mid-packet and MAP_BRICK across a core reset, as found in review | pass | s3_old_words_after_reset and m3_brick_after_core_reset on seeds 1 to 10 at 4de16b2, 1 to 20 at 1c9da21 | make tb at 4de16b2, seeds 11 to 20 by hand at 1c9da21 |
-| Trace capture and readback against specification section 8 | pass | 12 top-level trace cases and trace_load_short, every record rebuilt from the gather banks and lanes; 37 core-level tests on seeds 1 to 5 with both wrapper sets, among them the saturation of TRACE_DROPPED and the eight counterexamples of the trace model | make tb and make core-test at 4de16b2, runs/2026-12-22-trace-checks.md |
-| Trace bandwidth, one 32-bit record every core cycle (200 MB/s) | met in simulation | 16,799,390 records in as many core cycles through the whole buffer with 46,666 refreshes, TRACE_DROPPED 0, capture FIFO at most 4 of 512 places; under full pose load 2,000 poses at 101,074 poses/s, 895,774 records compared, TRACE_DROPPED 0 | make tb-long and make tb-trace-load at 4de16b2, runs/2026-12-22-release-1.1.md |
-| Four-state run after reset (Icarus) | pass | no unknown control output, trace outputs included | make tb-fourstate in make test at 4de16b2 |
-| Line coverage of 90% | met | 96.73% (2,308 of 2,386 lines), the margin logic included | make tb-coverage at 4de16b2 |
-| Smoke test on the synthesized netlist | pass | smoke case and trace case on seed 1: SDRAM initialized, records read back equal to the SDRAM model, each bank's grants equal to the model's words; planted faults caught (result LUT, capture-entry LUT) | make tb-netlist at 4de16b2, make tb-netlist-planted-trace at 128ac33, runs/2026-12-22-netlist-trace.md |
-| Planted faults caught by CI | met | 17 of 18 rows caught, 1 shown equivalent, in 12 files; four rows in the margin logic (cap compare, link select, binding, and the N3 cap fault written by hand) | make mutants in make test at 4de16b2, runs/2026-12-22-mutants.md for the earlier rows |
-| Bitstream packs | met | 1.44 MB, seed 1 | make fpga-bit at 4de16b2 |
-| Per-link safety inflation margin, set by register and capped at 24 voxels a side, and the design closed again | met | LINK_MARGIN0-7 at 0x018-0x01F, reset 0xC00, bound at the pose queue, h = max(q, min(q + m, 3,072)); 9 top-level margin cases on seeds 1 to 10; every clock met on four seeds | specification sections 3.1, 6.1, 7.2 and 9.3, runs/2026-12-22-release-1.1.md |
+| Lane out of context at 75 MHz | met on seeds 1 to 3 | 89.42, 93.34 and 85.07 MHz | make lane-ooc at f9a3d13 |
+| Host bridge out of context at 133 MHz | met | host_clk 176.37 and 182.15 MHz, host_pin_clk 348.43 and 351.74 MHz | make fpga-bridge-ooc at f9a3d13 |
+| Host FIFO interface timing budget, 1.0 ns on every margin | met in nextpnr's model on seeds 1 to 4, with assumed chip, board and PLL figures | inputs 1.09 ns setup and 1.03 ns hold, outputs 4.11 and 2.27, turnaround 16.37 and 15.66; RXF_N and TXE_N register to strobe register 2.73 to 3.96 ns | make host-budget on seeds 1 to 4 at f9a3d13, specification section 7.9 |
+| SDRAM interface timing budget, 0.75 ns on each side of the read window | not met (known issue 34) | 0.725 ns setup and 0.675 ns hold at the best phase, with assumed figures | specification section 8.9, runs/2026-12-23-release-1.2-margin.md |
+| Pins: host FIFO left (banks 6, 7), SDRAM right (2, 3), LVCMOS33, I/O register on every interface signal | met | 116 pins, 112 I/O-cell flops | make fpga-pack (pin check) in make test at 9e698d6 |
+| Hand-off: pin and bank plan, clock and reset plan, floorplan | written | 116 pins in 6 banks, 3 PLLs with sites and input paths, reset table and release order with the lock hold, host and SDRAM strips; generated tables match the constraints | doc/handoff.rst, make handoff-tables in make test at 9e698d6 |
+| PLL lock qualification: a domain leaves reset after its lock has held 1,024 oscillator cycles, after start-up as at power-up | met in simulation | core and SDRAM released 1,027 to 1,028 oscillator cycles after the last of five short returns, an access in the first cycles after the release, every result against the model | make tb (core_lock_chatter, sdram_lock_chatter) in make test at 9e698d6, runs/2026-12-22-lock-cases.md |
+| Host PLL lock loss: strobes inactive within two host cycles, link loss at once, link back after the hold | met in simulation | last strobe at the second host edge, loss seen 4 core cycles after the fall (73 before), link back about 5,130 host cycles after the lock returns | make fpga-tb (lock_strobes), make tb (host_lock_loss), make host-test (host_unlock_rtl) at 9e698d6 |
+| Bit-exact model agrees with the RTL | met where the model can judge (known issues 5 and 33) | trace register writes answered OK and kept, read-only trace registers masked, TRACE_READ marked as not modelled, a load closed by a link loss; the five word-stream cases run against the RTL | make tb (word_streams, trace_registers_model, contend_load_link_loss) and make model-test at 9e698d6 |
+| Host library, transports and tools | built and tested | 64 unit checks; 12 cases on seeds 1 to 3 on both transports from doc/interface.rst, among them a link loss and a core reset in mid-batch with a capture armed, a new session after zeroed margins and a capture compared with the trace probe; 45 checks of the program and decoder | make host-unit, make host-test, make host-tools-test and make tb-serve at 9e698d6 |
+| Interface outcome wherever requests meet on one resource | written, with a case for each outcome that the ports reach | TRACE_CONTROL cases on the capture unit, 6 of 6; ten top-level contention cases; two outcomes unreachable at the ports (known issue 25) | doc/interface.rst section 5, make interface-cases and make tb in make test at 9e698d6 |
+| Protocol models (link with the margin write and the load closed at a loss, gather pipeline, trace capture and readback) | pass | 954,855, 111,228 and 23,574,686 states, six planted faults caught | make model at f9a3d13, runs/2026-12-23-release-1.2.md |
+| ASIC and FPGA wrapper sets cycle for cycle | met in simulation | core ports identical with nonzero margins on most links; gather 30,000 cycles | make tb-lockstep, make gather-test, both in make test at 9e698d6 |
+| SECDED decoders equal to a plain reference | proved | both codes, a planted difference caught | make secded-equiv in make test at 9e698d6 |
+| Top-level testbench against the model (short frames, stalls, errors, resets, drifting clocks) | pass | 72 cases, 713 runs on seeds 1 to 10; any RTL assertion fails a case; a probe fails any case in which a port takes a transfer while the logic behind it is in reset | make tb in make test at 9e698d6 |
+| Each reset alone, in mid-traffic, with an access in the first cycle after it | met in simulation, with the limits of known issues 23 and 35 | the rows of specification section 9.4 with the lock cases, each cell a named case at the top, core or bridge level | make tb, make core-test and make fpga-tb at 9e698d6, runs/2026-12-22-reset-checks.md |
+| Trace capture and readback against specification section 8 | pass | 12 top-level trace cases and trace_load_short; 37 core-level tests on seeds 1 to 5 with both wrapper sets | make tb and make core-test at 9e698d6 |
+| Trace bandwidth, one 32-bit record every core cycle (200 MB/s) | met in simulation | 16,799,390 records in as many core cycles, TRACE_DROPPED 0; under full pose load 2,000 poses at 101,074 poses/s, 895,204 records compared, TRACE_DROPPED 0 | make tb-long and make tb-trace-load at f9a3d13, runs/2026-12-23-release-1.2.md |
+| Four-state run after reset (Icarus) | pass | no unknown control output, trace outputs included | make tb-fourstate in make test at 9e698d6 |
+| Line coverage of 90% | met | 96.94% (2,344 of 2,418 lines) | make tb-coverage at f9a3d13 |
+| Smoke test on the synthesized netlist | pass | smoke case and trace case on seed 1, SDRAM initialized, records read back equal to the SDRAM model | make tb-netlist at 4d8ab83, runs/2026-12-23-release-1.2.md |
+| Planted faults caught by CI | met | 20 of 23 rows caught, 3 shown equivalent, in 15 files; rows in the lock hold (M019), the host lock-loss path (M020) and the host library's recovery (M023) | make mutants in make test at 9e698d6 |
+| Bitstream packs | met | 1.44 MB (1,438,717 bytes), seed 1 | make fpga-bit at f9a3d13 |
+| Per-link safety inflation margin, set by register and capped at 24 voxels a side | met | LINK_MARGIN0-7 at 0x018-0x01F, reset 0xC00, bound at the pose queue, h = max(q, min(q + m, 3,072)); 9 top-level margin cases on seeds 1 to 10 | specification sections 3.1, 6.1, 7.2 and 9.3, runs/2026-12-22-release-1.1.md |
 
 ## Known issues
 
 Each item is a missed target, a failing or missing check, or a weakness,
 with its reason.
 
-1. The core clock meets 50 MHz on the full device with 3.96 to 4.72 ns of
-   margin on the four seeds of 4de16b2 (62.33 to 65.46 MHz), less than the
-   third kept in the unit runs (runs/2026-12-22-release-1.1.md). The worst
-   paths run from the scheduler's dispatch pointer through the pose memory,
-   from a request word into the result FIFO and from a lane's bank error
-   bit into the span evaluator, 14 to 15 LUT levels with most of the delay
-   in routing. The host clock keeps only 0.33 ns on seed 1 (103.44 MHz),
-   in the packet parser's flush index, 7.47 ns of whose 9.67 ns is routing
-   between the parser at the left edge and the request FIFO's enable logic
-   at column 27. The bridge alone reaches 164.37 MHz, so this is placement
-   on the full device; the bridge's logic has no region of its own in the
-   floorplan. The design routes only with the floorplan and
-   router1, and router2 stalled near 200 to 500 overused wires on an
-   earlier netlist.
+1. The core clock meets 55 MHz, its frequency with 10%, on the full device
+   with 3.97 to 4.35 ns of margin against 50 MHz on the four seeds of
+   f9a3d13 (62.38 to 63.89 MHz), less than the third kept in the unit runs
+   (runs/2026-12-23-release-1.2.md). The worst paths run from the
+   scheduler's dispatch pointer through the pose memory, from a request word
+   into the result FIFO and from a lane's bank error bit into the span
+   evaluator, 14 to 15 LUT levels with most of the delay in routing. The
+   host clock now keeps at least 2.61 ns against 100 MHz (135.32 MHz), with
+   the bridge's host-clock logic held in a strip beside its pins and the
+   parser's flush decision taken a cycle ahead. The SDRAM clock's margin
+   over its 146.67 MHz bar rests on a second strip for the trace unit's
+   SDRAM-clock logic. A route of 289a6fc without either strip gave the
+   SDRAM clock 134.16 MHz and host_clock 106.50 MHz on one seed each
+   (runs/2026-12-23-release-1.2.md, section 2). The design routes only
+   with the floorplan and router1, and router2 stalled near 200 to 500
+   overused wires on an earlier netlist.
 2. The gather read path misses its out-of-context target of 75 MHz after ten
    runs with five different fixes (decoder structure, floorplan,
    accumulator form, an error class from the syndrome half weights, the
@@ -263,8 +270,8 @@ with its reason.
    the model (trace_registers_model, word_streams, the core-reset register
    check and the lockstep run). The SDRAM interface budget rests on assumed
    FPGA, board and SDRAM figures and has not been checked on a board.
-6. CI runs the 66 top-level CI cases on seeds 1 to 10, or fewer where a
-   case sets its own limit (653 runs). Seeds 11 to 20 were run by hand for
+6. CI runs the 72 top-level CI cases on seeds 1 to 10, or fewer where a
+   case sets its own limit (713 runs). Seeds 11 to 20 were run by hand for
    the trace cases and the link cases of release 1.0, not for every case at
    a release. On the netlist the core, reset
    and crossbar probes are not bound, so r1_clock_stop fails there and the
@@ -347,16 +354,15 @@ with its reason.
     and the crossing results recorded before that commit did not look for
     it (runs/2026-12-22-sdram-queue.md). On the four seeds of 4de16b2 it
     found 178 arcs in 29 groups and 175 first flops, all within the rules.
-17. The SDRAM clock reaches 159.26 to 169.32 MHz on the four seeds of
-    4de16b2, at least 1.22 ns of margin (164.18 to 175.90 MHz at 9ec99b5,
-    with the same SDRAM logic). Requests wait in four places and the
-    command decision only moves a pointer (runs/2026-12-22-sdram-queue.md).
-    The worst SDRAM paths run from the command timers through the decision
+17. The SDRAM clock reaches 157.78 to 167.56 MHz on the four seeds of
+    f9a3d13, above its bar of 146.67 MHz with the trace unit's SDRAM-clock
+    logic held in a strip at the right edge (159.26 to 169.32 MHz at
+    release 1.1 without it). Requests wait in four places and the command
+    decision only moves a pointer (runs/2026-12-22-sdram-queue.md). The
+    worst SDRAM paths run from the command timers through the decision
     into a counter's clock enable, and through the per-place row compare,
-    seven to eight LUTs. An empty queue now takes three cycles from push to
-    head instead of two; a stream of requests still issues one command a
-    cycle. The host clock with its PLL reaches 106.20 to 121.07 MHz, and
-    its worst paths are in the packet parser (9.42 ns on seed 3).
+    seven to eight LUTs. An empty queue takes three cycles from push to
+    head; a stream of requests still issues one command a cycle.
 18. Keeping a wire in the gather decoder holds that net but not the logic
     depth around it, because ABC maps the pieces between kept wires for
     area. Kept levels of the 64-bit OR made the read path one level deeper
@@ -438,11 +444,13 @@ with its reason.
 26. The SECDED equivalence proof treats as a free input an undefined
     fall-through branch that read_slang makes of the decoder's half_class
     function, and still passes.
-27. make test took 21 minutes 23 seconds for release 1.1 on a machine that
-    was also making every release run, above the twenty minutes aimed at,
-    and 18 minutes 48 seconds on an idle machine at 9344d0b. The planted faults are its
-    longest part (1,138 s at 4de16b2), of which the three rows judged by
-    the top-level suite on seed 1 take about four minutes each.
+27. make test took 17 minutes 25 seconds on an idle machine at 9e698d6,
+    with the host library, its tests and three new planted faults in it,
+    because its targets run eight at a time, longest first, and the core
+    benches run side by side. Beside the release's routes it took 23
+    minutes 27 seconds. The planted faults are its longest part (1,364 s
+    beside the routes), of which the four rows judged by the top-level
+    suite on seed 1 take two to three minutes each.
 28. In the release run of 1.1, `make model` failed on a time-out: the trace
     model passed its five-minute limit while four routes and the simulations
     ran beside it. It passed alone in the same clone in 142 s, and `make
@@ -450,6 +458,11 @@ with its reason.
     In the release run of 1.0, tb-long and rate-top built the shared
     testbench at the same time; the testbench has been built first since
     b82a52d (runs/2026-12-22-release-1.0.md, runs/2026-12-22-release-1.1.md).
+   In the release run of 1.2 the models passed alone first in 189 s, the
+   trace model in 150 s. tb-netlist failed in that run on the netlist
+   stand-in's check of the SDRAM PLL's new dividers, a testbench fault, and
+   passed from a fresh clone after the stand-in was mended
+   (runs/2026-12-23-release-1.2.md).
 29. The margin's binding to a pose at the queue entry is tested by
     margin_write_queued through the STATUS queue count (7 to 11 poses queued
     behind the first write across the seeds), not by a probe on the
