@@ -6,7 +6,8 @@ RTL_PKG        := rtl/pkg/vcc_pkg.sv rtl/pkg/secded_pkg.sv
 RTL_CORE       := $(sort $(wildcard rtl/core/lane/*.sv rtl/core/gather/*.sv rtl/core/ctrl/*.sv rtl/core/trace/*.sv)) rtl/core/vcc_core.sv
 RTL_WRAP_ASIC  := $(sort $(wildcard rtl/wrap/asic/*.sv))
 RTL_WRAP_FPGA  := $(sort $(wildcard rtl/wrap/fpga/*.sv))
-RTL_FPGA       := $(sort $(wildcard rtl/fpga/*.sv))
+# The shell package comes ahead of the modules that import it
+RTL_FPGA       := rtl/fpga/dunbar_shell_pkg.sv $(filter-out rtl/fpga/dunbar_shell_pkg.sv,$(sort $(wildcard rtl/fpga/*.sv)))
 
 # Some areas read this file ahead of the top Makefile's own include
 ifndef DP16KD_DECL
