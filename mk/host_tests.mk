@@ -10,7 +10,7 @@ HOST_TEST_LIBS  := $(HOST_LIB) $(HOST_MODEL_LIB)
 
 HOST_TEST_SRC   := $(wildcard host/tests/*.cpp)
 
-.PHONY: host-test host-test-build
+.PHONY: host-test host-test-build host-selftest
 
 host-test-build: $(HOST_TEST_BIN)
 
@@ -26,3 +26,9 @@ host-test: $(HOST_TEST_BIN) host-tools tb-build $(HOST_MODEL_BIN)
 	HOST_TEST_WORK=$(abspath $(HOST_TEST_BUILD)/work) \
 	  python3 tb/top/run_cases.py --binary $(HOST_TEST_BIN) --suite ci --jobs $(HOST_TEST_JOBS) --seed $(HOST_TEST_SEEDS) --timeout 240
 
+
+# dunbar-host's self-test commands, each session on a server of its own
+# with the board fault that it must find
+host-selftest: host-tools tb-build
+	python3 host/tools/test_tools.py --vtb $(abspath $(TB_TOP_BIN)) --host $(abspath $(BUILD)/host/dunbar-host) \
+	  --work $(HOST_TEST_BUILD)/selftest

@@ -13,11 +13,9 @@ using namespace dunbar::host::test;
 
 namespace {
 
-constexpr int SEEDS = 3;
-
 std::vector<CaseInfo> all_cases() {
   std::vector<CaseInfo> cases;
-  for (auto group : {session_cases, recovery_cases, trace_cases})
+  for (auto group : {session_cases, recovery_cases, trace_cases, stream_cases, rate_cases})
     for (CaseInfo& info : group()) cases.push_back(info);
   return cases;
 }
@@ -44,9 +42,8 @@ int main(int argc, char** argv) {
       return usage();
   }
 
-  // Every case belongs to the CI suite and runs on the first seeds given
   if (!list.empty()) {
-    for (const CaseInfo& info : all_cases()) std::printf("%s ci %d\n", info.name, SEEDS);
+    for (const CaseInfo& info : all_cases()) std::printf("%s %s %d\n", info.name, info.suite, info.seeds);
     return 0;
   }
 

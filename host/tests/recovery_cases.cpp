@@ -24,21 +24,6 @@ SessionOptions batch_options() {
 
 std::string count_text(size_t count, const char* what) { return std::to_string(count) + " " + what; }
 
-// Session with the batch margins and the graze map loaded, and the same in
-// the reference
-struct Setup {
-  GrazeScene scene = graze_scene(48);
-  Reference  reference;
-  uint8_t    number = 0;
-
-  void start(Session& session) {
-    for (int link = 0; link < 8; ++link) reference.set_margin(link, BATCH_MARGINS[link]);
-    session.load_map(scene.image);
-    number = session_map_number(session);
-    reference.load_map(scene.image, number);
-  }
-};
-
 // ----------------------------------------------------------------------------
 // Link loss in mid-batch
 // ----------------------------------------------------------------------------
@@ -93,8 +78,8 @@ void link_loss(Case& test, Transport& transport, bool rtl, bool at_write, const 
                const std::function<void()>& action) {
   Tap     tap(transport);
   Session session(tap, batch_options());
-  Setup   setup;
-  setup.start(session);
+  GrazeSetup setup;
+  setup.start(session, BATCH_MARGINS);
 
   // Warm-up batch, then the batch with the loss
   auto warm = graze_poses(test, setup.scene.image, setup.scene.voxels, BATCH_MARGINS, 8);
@@ -224,8 +209,8 @@ void case_core_reset_capture(Case& test) {
   SimTransport& sim = test.sim();
   Tap           tap(sim);
   Session       session(tap, batch_options());
-  Setup         setup;
-  setup.start(session);
+  GrazeSetup    setup;
+  setup.start(session, BATCH_MARGINS);
   session.write_register(vcc::REG_PACKET_TIMEOUT, PACKET_TIMEOUT);
   session.write_register(vcc::REG_DRAIN_TIMEOUT, DRAIN_TIMEOUT);
   setup.reference.write_register(vcc::REG_PACKET_TIMEOUT, PACKET_TIMEOUT);

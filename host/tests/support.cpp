@@ -286,6 +286,13 @@ uint8_t session_map_number(Session& session) {
   return uint8_t(session.read_register(vcc::REG_STATUS) >> 8);
 }
 
+void GrazeSetup::start(Session& session, const std::array<uint16_t, 8>& margins) {
+  for (int link = 0; link < 8; ++link) reference.set_margin(link, margins[link]);
+  session.load_map(scene.image);
+  number = session_map_number(session);
+  reference.load_map(scene.image, number);
+}
+
 std::vector<uint32_t> check_results(Case& test, Reference& reference, uint8_t number,
                                     const std::vector<PoseRecords>& poses, const std::vector<PoseResult>& results,
                                     const std::string& step) {

@@ -60,15 +60,20 @@ class Case {
   std::unique_ptr<SimTransport> sim_;
 };
 
+// The rate runs form a suite of their own on one seed
 struct CaseInfo {
   const char*                name;
   const char*                covers;
   std::function<void(Case&)> run;
+  const char*                suite = "ci";
+  int                        seeds = 3;
 };
 
 std::vector<CaseInfo> session_cases();
 std::vector<CaseInfo> recovery_cases();
 std::vector<CaseInfo> trace_cases();
+std::vector<CaseInfo> stream_cases();
+std::vector<CaseInfo> rate_cases();
 
 // Runs a command through the shell, output to a file; returns the exit code
 int run_command(const std::string& command, const std::string& output);
@@ -130,6 +135,16 @@ class Reference {
 
 // Number the session gave the map it loaded last, from STATUS 15:8
 uint8_t session_map_number(Session& session);
+
+// Session with the given margins and a graze map of 48 voxels loaded, and
+// the same in the reference
+struct GrazeSetup {
+  GrazeScene scene = graze_scene(48);
+  Reference  reference;
+  uint8_t    number = 0;
+
+  void start(Session& session, const std::array<uint16_t, 8>& margins);
+};
 
 // Results in pose order against the reference, with the sequence numbers
 // distinct and the map field that of the loaded map. Returns the model's

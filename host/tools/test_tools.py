@@ -3,9 +3,12 @@
 # test_tools.py: decoder and command-line program tests
 # ----------------------------------------------------------------------------
 import argparse
+import os
 import re
+import socket
 import subprocess
 import sys
+import time
 from pathlib import Path
 
 PERIOD = 20
@@ -227,6 +230,218 @@ def host_tests(tally, host, vcc_model, work):
     result = run_host(host, "poses", str(damaged), str(work / "damaged.results"))
     tally.check("host damaged pose file", result.returncode == 1 and ":4: 79 words" in result.stderr, result.stderr)
 
+    # Self-test commands refuse bad options before the session starts
+    for name, arguments in [("memtest pattern", ["memtest", "--pattern", "diagonal"]),
+                            ("memtest count", ["memtest", "--count", "many"]),
+                            ("memtest seed", ["memtest", "--seed"]),
+                            ("sweep count", ["sweep", "--count", "-4"]),
+                            ("link-test argument", ["link-test", "--fast"])]:
+        result = run_host(host, *arguments)
+        tally.check(f"host bad {name}", result.returncode == 2 and not result.stdout, result.stdout + result.stderr)
+
+
+# ----------------------------------------------------------------------------
+# Self-test commands on the RTL server with board faults
+# ----------------------------------------------------------------------------
+
+SHELL_VERSION = 0x00010003
+STATUS_DONE = 1 << 1
+STATUS_FAILED = 1 << 2
+STATUS_FLAGS = 0x1F
+PHASE_CONFIGURED = 18
+PHASE_STEPS = 40
+SERVER_START = 300
+SHELL_NAMES = ["SHELL_VERSION", "LINK_STATE", "HOST_LOCK_LOSSES", "CORE_LOCK_LOSSES", "SDRAM_LOCK_LOSSES",
+               "SDRAM_TEST_CONTROL", "SDRAM_TEST_START", "SDRAM_TEST_COUNT", "SDRAM_TEST_SEED",
+               "SDRAM_TEST_STATUS", "SDRAM_TEST_MASK", "SDRAM_TEST_ERRORS", "SDRAM_TEST_FIRST_ADDRESS",
+               "SDRAM_TEST_EXPECTED", "SDRAM_TEST_READ", "SDRAM_TEST_WRITE_CYCLES", "SDRAM_TEST_READ_CYCLES",
+               "SDRAM_PHASE", "SDRAM_PHASE_STEPS"]
+NUMBER = r"(0x[0-9a-fA-F]+|\d+)"
+
+
+class Server:
+    """Vtb_top --serve with board faults, ended by the last command of a session."""
+
+    def __init__(self, vtb, work, name, faults):
+        self.socket = f"/tmp/dunbar-selftest-{os.getpid()}-{name}.sock"
+        self.log = work / f"{name}.server.log"
+        if os.path.exists(self.socket):
+            os.unlink(self.socket)
+        with open(self.log, "w") as log:
+            self.process = subprocess.Popen([vtb, "--serve", self.socket, "--seed", "1", *faults],
+                                            stdout=log, stderr=subprocess.STDOUT)
+        deadline = time.monotonic() + SERVER_START
+        while not self.listening():
+            if self.process.poll() is not None:
+                raise RuntimeError(f"server ended before opening its socket: {self.log.read_text()[-400:]}")
+            if time.monotonic() > deadline:
+                self.process.kill()
+                raise RuntimeError(f"server did not open {self.socket} within {SERVER_START} s")
+            time.sleep(0.05)
+
+    def listening(self):
+        probe = socket.socket(socket.AF_UNIX, socket.SOCK_STREAM)
+        try:
+            probe.connect(self.socket)
+            return True
+        except OSError:
+            return False
+        finally:
+            probe.close()
+
+    # The session's last command shuts the server down, whose exit status
+    # carries its end-of-run checks
+    def finish(self):
+        try:
+            code = self.process.wait(timeout=120)
+        except subprocess.TimeoutExpired:
+            self.process.kill()
+            self.process.wait()
+            return False, "server still running after the session"
+        return code == 0, f"server exit {code}: {self.log.read_text()[-400:]}"
+
+
+def run_sessions(tally, vtb, host, work, name, faults, sessions, timeout=900):
+    """dunbar-host sessions in turn on a server of their own, the last one
+    ending it. None when the server could not run."""
+    try:
+        server = Server(vtb, work, name, faults)
+    except RuntimeError as error:
+        tally.check(f"{name} server", False, str(error))
+        return None
+    results = []
+    for index, commands in enumerate(sessions):
+        last = ["shutdown"] if index == len(sessions) - 1 else []
+        result = subprocess.run([host, "--connect", server.socket, *commands, *last], stdout=subprocess.PIPE,
+                                stderr=subprocess.PIPE, text=True, timeout=timeout)
+        (work / f"{name}-{index}.out").write_text(result.stdout + result.stderr)
+        results.append(result)
+    clean, detail = server.finish()
+    tally.check(f"{name} server end-of-run checks", clean, detail)
+    return results
+
+
+def run_session(tally, vtb, host, work, name, faults, commands):
+    results = run_sessions(tally, vtb, host, work, name, faults, [commands])
+    return results[0] if results else None
+
+
+def register_values(text):
+    """Shell registers by name, as the shell and memtest commands print them."""
+    values = {}
+    for line in text.splitlines():
+        for name in SHELL_NAMES:
+            found = re.search(rf"\b{name}\b\s*[:=]?\s*{NUMBER}", line)
+            if found:
+                values[name] = int(found.group(1), 0)
+    return values
+
+
+def link_masks(text):
+    return [int(mask, 16) for mask in re.findall(r"(?i)mask\S*\s*[:=]?\s*(0x[0-9a-f]+)", text)]
+
+
+def memtest_expected(tally, name, text, mask, errors, first, expected, read):
+    """The test ended done and failed, with the failing bits and first failure given."""
+    values = register_values(text)
+    want = {"SDRAM_TEST_STATUS": STATUS_DONE | STATUS_FAILED, "SDRAM_TEST_MASK": mask, "SDRAM_TEST_ERRORS": errors,
+            "SDRAM_TEST_FIRST_ADDRESS": first, "SDRAM_TEST_EXPECTED": expected, "SDRAM_TEST_READ": read}
+    if "SDRAM_TEST_STATUS" in values:
+        values["SDRAM_TEST_STATUS"] &= STATUS_FLAGS
+    wrong = [f"{key} {hex(values[key]) if key in values else 'missing'}, expected {hex(value)}"
+             for key, value in want.items() if values.get(key) != value]
+    tally.check(name, not wrong, "; ".join(wrong) + ": " + text[-300:])
+
+
+def passing_centres(passing):
+    """Centres of the longest circular runs of passing steps: both middle
+    steps of a run of even length, and every run when several are longest."""
+    steps = len(passing)
+    runs = []
+    for start in range(steps):
+        if passing[start] and not passing[start - 1]:
+            length = 0
+            while passing[(start + length) % steps]:
+                length += 1
+            runs.append((length, start))
+    if not runs:
+        return set()
+    longest = max(length for length, _ in runs)
+    return {(start + middle) % steps for length, start in runs if length == longest
+            for middle in {(length - 1) // 2, length // 2}}
+
+
+def selftest_tests(tally, vtb, host, work):
+    # Clean board: the shell, the link and the memory pass
+    results = run_sessions(tally, vtb, host, work, "clean", [],
+                           [["shell", "reg", "read", "0x100"], ["link-test"],
+                            ["memtest", "--count", "4096", "--pattern", "address",
+                             "memtest", "--count", "1024", "--pattern", "walking",
+                             "memtest", "--count", "2048", "--pattern", "random", "--seed", "0x2024"]])
+    if results:
+        shell, link, memory = results
+        values = register_values(shell.stdout)
+        tally.check("shell SHELL_VERSION", shell.returncode == 0 and values.get("SHELL_VERSION") == SHELL_VERSION,
+                    shell.stdout[:600] + shell.stderr)
+        tally.check("shell every register", all(name in values for name in SHELL_NAMES),
+                    "missing " + " ".join(name for name in SHELL_NAMES if name not in values))
+        tally.check("shell SDRAM_PHASE", values.get("SDRAM_PHASE") == PHASE_CONFIGURED, str(values.get("SDRAM_PHASE")))
+        tally.check("reg read 0x100", re.search(r"(?m)^0x100\b.*\b0x00010003$", shell.stdout) is not None,
+                    shell.stdout[:600])
+        masks = link_masks(link.stdout)
+        tally.check("link-test clean", link.returncode == 0 and masks and not any(masks),
+                    link.stdout[-600:] + link.stderr)
+        statuses = [int(value, 0) for value in re.findall(rf"SDRAM_TEST_STATUS\s*[:=]?\s*{NUMBER}", memory.stdout)]
+        errors = [int(value, 0) for value in re.findall(rf"SDRAM_TEST_ERRORS\s*[:=]?\s*{NUMBER}", memory.stdout)]
+        done = len(statuses) == 3 and all((status & STATUS_FLAGS) == STATUS_DONE for status in statuses)
+        tally.check("memtest clean", memory.returncode == 0 and done and errors == [0, 0, 0],
+                    memory.stdout[-600:] + memory.stderr)
+
+    # Bridge data lines: each fault reported by its own bits
+    for name, fault, expected in [("stuck", "stuck:13:0", 1 << 13), ("swap", "swap:9:13", 1 << 9 | 1 << 13)]:
+        result = run_session(tally, vtb, host, work, f"bridge-{name}", ["--bridge-fault", fault], ["link-test"])
+        if result:
+            masks = link_masks(result.stdout)
+            combined = 0
+            for mask in masks:
+                combined |= mask
+            tally.check(f"link-test {fault}", masks and combined == expected,
+                        f"masks {[hex(mask) for mask in masks]}, expected {hex(expected)}: {result.stdout[-400:]}"
+                        f"{result.stderr[-400:]}")
+
+    # SDRAM data line stuck low under walking ones: every 32nd word from
+    # word 5 fails. Stuck high under address in data: bit 22 is zero in
+    # every word below 4,096, so each of them fails.
+    result = run_session(tally, vtb, host, work, "sdram-low", ["--sdram-fault", "stuck_dq:5:0"],
+                         ["memtest", "--count", "1024", "--pattern", "walking"])
+    if result:
+        memtest_expected(tally, "memtest stuck_dq:5:0", result.stdout, 1 << 5, 32, 1 << 31 | 5, 1 << 5, 0)
+    result = run_session(tally, vtb, host, work, "sdram-high", ["--sdram-fault", "stuck_dq:22:1"],
+                         ["memtest", "--count", "4096", "--pattern", "address"])
+    if result:
+        memtest_expected(tally, "memtest stuck_dq:22:1", result.stdout, 1 << 22, 4096, 1 << 31, 0, 1 << 22)
+
+    # Sweep: one line a step, the centre of the longest passing run, and
+    # the phase left there by --set
+    result = run_session(tally, vtb, host, work, "sweep", [],
+                         ["sweep", "--count", "256", "--set", "reg", "read", "0x118"])
+    if result:
+        steps = {}
+        for line in result.stdout.splitlines():
+            found = re.match(r"(?i)\s*(?:step\s+)?(\d+)\b.*\b(pass|fail)", line)
+            if found:
+                steps[int(found.group(1))] = found.group(2).lower() == "pass"
+        passing = [steps.get(step, False) for step in range(PHASE_STEPS)]
+        centres = passing_centres(passing)
+        printed = re.search(r"(?i)centre\D*(\d+)", result.stdout)
+        centre = int(printed.group(1)) if printed else None
+        phase = re.search(r"(?m)^0x118\b.*\b(0x[0-9a-fA-F]+)$", result.stdout)
+        tally.check("sweep every step", sorted(steps) == list(range(PHASE_STEPS)), result.stdout[-600:])
+        tally.check("sweep passes the configured phase", steps.get(PHASE_CONFIGURED, False), result.stdout[-600:])
+        tally.check("sweep centre", centre in centres, f"printed {centre}, longest passing runs centred on {centres}")
+        tally.check("sweep --set", phase is not None and int(phase.group(1), 16) == centre,
+                    f"SDRAM_PHASE {phase.group(1) if phase else 'not read'}, centre {centre}")
+
 
 # ----------------------------------------------------------------------------
 # Main
@@ -234,12 +449,15 @@ def host_tests(tally, host, vcc_model, work):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--trace", required=True)
+    parser.add_argument("--trace")
     parser.add_argument("--host", required=True)
-    parser.add_argument("--vcc-model", required=True)
-    parser.add_argument("--cases", required=True)
+    parser.add_argument("--vcc-model")
+    parser.add_argument("--cases")
     parser.add_argument("--work", required=True)
+    parser.add_argument("--vtb", help="RTL server binary: run the self-test commands against it alone")
     args = parser.parse_args()
+    if not args.vtb and not (args.trace and args.vcc_model and args.cases):
+        parser.error("--trace, --vcc-model and --cases are needed unless --vtb is given")
 
     work = Path(args.work)
     work.mkdir(parents=True, exist_ok=True)
@@ -248,8 +466,11 @@ def main():
             old.unlink()
 
     tally = Tally()
-    decoder_tests(tally, args.trace, Path(args.cases), work)
-    host_tests(tally, args.host, args.vcc_model, work)
+    if args.vtb:
+        selftest_tests(tally, args.vtb, args.host, work)
+    else:
+        decoder_tests(tally, args.trace, Path(args.cases), work)
+        host_tests(tally, args.host, args.vcc_model, work)
     print(f"{tally.passed} passed, {tally.failed} failed")
     return 1 if tally.failed or not tally.passed else 0
 
