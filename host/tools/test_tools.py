@@ -260,7 +260,7 @@ NUMBER = r"(0x[0-9a-fA-F]+|\d+)"
 
 
 class Server:
-    """Vtb_top --serve with board faults, ended by the last command of a session."""
+    """Vtb_top --serve with board faults."""
 
     def __init__(self, vtb, work, name, faults):
         self.socket = f"/tmp/dunbar-selftest-{os.getpid()}-{name}.sock"
@@ -289,21 +289,22 @@ class Server:
         finally:
             probe.close()
 
-    # The session's last command shuts the server down, whose exit status
-    # carries its end-of-run checks
-    def finish(self):
+    # The shutdown carries the server's end-of-run checks in its exit status
+    def finish(self, host):
+        subprocess.run([host, "--connect", self.socket, "shutdown"], stdout=subprocess.DEVNULL,
+                       stderr=subprocess.DEVNULL, timeout=120)
         try:
-            code = self.process.wait(timeout=120)
+            code = self.process.wait(timeout=60)
         except subprocess.TimeoutExpired:
             self.process.kill()
             self.process.wait()
-            return False, "server still running after the session"
+            return False, "server still running after its shutdown"
         return code == 0, f"server exit {code}: {self.log.read_text()[-400:]}"
 
 
 def run_sessions(tally, vtb, host, work, name, faults, sessions, timeout=900):
-    """dunbar-host sessions in turn on a server of their own, the last one
-    ending it. None when the server could not run."""
+    """dunbar-host sessions in turn on a server of their own. None when the
+    server could not start."""
     try:
         server = Server(vtb, work, name, faults)
     except RuntimeError as error:
@@ -311,12 +312,11 @@ def run_sessions(tally, vtb, host, work, name, faults, sessions, timeout=900):
         return None
     results = []
     for index, commands in enumerate(sessions):
-        last = ["shutdown"] if index == len(sessions) - 1 else []
-        result = subprocess.run([host, "--connect", server.socket, *commands, *last], stdout=subprocess.PIPE,
+        result = subprocess.run([host, "--connect", server.socket, *commands], stdout=subprocess.PIPE,
                                 stderr=subprocess.PIPE, text=True, timeout=timeout)
         (work / f"{name}-{index}.out").write_text(result.stdout + result.stderr)
         results.append(result)
-    clean, detail = server.finish()
+    clean, detail = server.finish(host)
     tally.check(f"{name} server end-of-run checks", clean, detail)
     return results
 
@@ -397,8 +397,12 @@ def selftest_tests(tally, vtb, host, work):
         tally.check("memtest clean", memory.returncode == 0 and done and errors == [0, 0, 0],
                     memory.stdout[-600:] + memory.stderr)
 
-    # Bridge data lines: each fault reported by its own bits
-    for name, fault, expected in [("stuck", "stuck:13:0", 1 << 13), ("swap", "swap:9:13", 1 << 9 | 1 << 13)]:
+    # Bridge data lines, one direction each: bit 13 is zero in every answer
+    # header, and bits 9 and 13 in every request header, so the session
+    # still starts and only the echo sees the fault. Lines crossed in both
+    # directions would cancel in an echo.
+    for name, fault, expected in [("stuck", "stuck:13:0:fpga_to_host", 1 << 13),
+                                  ("swap", "swap:9:13:host_to_fpga", 1 << 9 | 1 << 13)]:
         result = run_session(tally, vtb, host, work, f"bridge-{name}", ["--bridge-fault", fault], ["link-test"])
         if result:
             masks = link_masks(result.stdout)
@@ -420,6 +424,15 @@ def selftest_tests(tally, vtb, host, work):
                          ["memtest", "--count", "4096", "--pattern", "address"])
     if result:
         memtest_expected(tally, "memtest stuck_dq:22:1", result.stdout, 1 << 22, 4096, 1 << 31, 0, 1 << 22)
+
+    # Address line A0 tied low: each odd word is written over its even
+    # neighbour, so every even word reads back the odd one's data, which
+    # differs from its own in bits 0 and 24
+    result = run_session(tally, vtb, host, work, "sdram-address", ["--sdram-fault", "tied_address:0:0"],
+                         ["memtest", "--count", "4096", "--pattern", "address"])
+    if result:
+        memtest_expected(tally, "memtest tied_address:0:0", result.stdout, 1 << 24 | 1, 2048, 1 << 31, 0,
+                         1 << 24 | 1)
 
     # Sweep: one line a step, the centre of the longest passing run, and
     # the phase left there by --set
