@@ -8,6 +8,7 @@
 #include <cstdio>
 #include <cstdlib>
 #include <limits>
+#include <stdexcept>
 
 namespace sdram {
 
@@ -51,10 +52,78 @@ const char* command_name(Command command) {
 Chip::Chip() : rows_(kBanks * kRows) {}
 
 // ----------------------------------------------------------------------------
+// Board faults
+// ----------------------------------------------------------------------------
+
+Fault parse_fault(const std::string& text) {
+  struct KindName {
+    Fault::Kind kind;
+    const char* name;
+    int         width;
+  };
+  static const KindName kinds[] = {
+      {Fault::Kind::stuck_dq, "stuck_dq", 32},
+      {Fault::Kind::tied_address, "tied_address", 13},
+      {Fault::Kind::bank_address, "bank_address", 2},
+  };
+  size_t first  = text.find(':');
+  size_t second = first == std::string::npos ? first : text.find(':', first + 1);
+  if (second == std::string::npos)
+    throw std::invalid_argument("SDRAM fault '" + text + "' is not KIND:BIT:LEVEL");
+  std::string name  = text.substr(0, first);
+  std::string bit   = text.substr(first + 1, second - first - 1);
+  std::string level = text.substr(second + 1);
+  for (const KindName& kind : kinds) {
+    if (name != kind.name) continue;
+    char* end   = nullptr;
+    long  index = std::strtol(bit.c_str(), &end, 10);
+    if (bit.empty() || *end || index < 0 || index >= kind.width)
+      throw std::invalid_argument("SDRAM fault '" + text + "': bit must be 0 to " +
+                                  std::to_string(kind.width - 1));
+    if (level != "0" && level != "1")
+      throw std::invalid_argument("SDRAM fault '" + text + "': level must be 0 or 1");
+    Fault fault;
+    fault.kind  = kind.kind;
+    fault.bit   = static_cast<int>(index);
+    fault.level = level == "1";
+    return fault;
+  }
+  throw std::invalid_argument("SDRAM fault '" + text + "': kind must be stuck_dq, tied_address or bank_address");
+}
+
+std::string fault_text(const Fault& fault) {
+  const char* name = fault.kind == Fault::Kind::stuck_dq       ? "stuck_dq"
+                     : fault.kind == Fault::Kind::tied_address ? "tied_address"
+                                                               : "bank_address";
+  return std::string(name) + ":" + std::to_string(fault.bit) + ":" + (fault.level ? "1" : "0");
+}
+
+Pins Chip::tied(const Pins& pins) const {
+  Pins result = pins;
+  for (const Fault& fault : faults) {
+    if (fault.kind == Fault::Kind::tied_address)
+      result.a = static_cast<uint16_t>(fault.level ? result.a | 1u << fault.bit : result.a & ~(1u << fault.bit));
+    else if (fault.kind == Fault::Kind::bank_address)
+      result.ba = static_cast<uint8_t>(fault.level ? result.ba | 1u << fault.bit : result.ba & ~(1u << fault.bit));
+  }
+  return result;
+}
+
+uint32_t Chip::stuck(uint32_t value) const {
+  for (const Fault& fault : faults)
+    if (fault.kind == Fault::Kind::stuck_dq) value = fault.level ? value | 1u << fault.bit : value & ~(1u << fault.bit);
+  return value;
+}
+
+// ----------------------------------------------------------------------------
 // Reports
 // ----------------------------------------------------------------------------
 
 void Chip::violation(const std::string& text) {
+  if (sweep && upset_) {
+    ++violations_after_upset;
+    return;
+  }
   ++violation_count;
   if (violations.size() < kViolationsKept) {
     char stamp[64];
@@ -62,6 +131,22 @@ void Chip::violation(const std::string& text) {
                   static_cast<long long>(edge_));
     violations.push_back(stamp + text);
   }
+}
+
+// Returns true when the group missed its setup or hold at this edge
+bool Chip::timing_violation(const char* group, double before_ns, double after_ns) {
+  if (before_ns >= timing.setup_ns && after_ns >= timing.hold_ns) return false;
+  ++setup_hold_violations;
+  if (sweep) {
+    upset_ = true;
+    ++corrupted_inputs;
+    return true;
+  }
+  char text[128];
+  std::snprintf(text, sizeof text, "%s pins changed %.3f ns before and %.3f ns after the edge, tIS %.2f ns, tIH %.2f ns",
+                group, before_ns, after_ns, timing.setup_ns, timing.hold_ns);
+  violation(text);
+  return true;
 }
 
 bool Chip::since(double then_ns, double minimum_ns) const {
@@ -94,11 +179,26 @@ void Chip::restart(double now_ns) {
   reads_.clear();
   write_        = Burst();
   drive_        = 0;
+  upset_        = false;
+  if (held_.lanes) drives.push_back({now_ns, 0, 0, false});
+  held_ = Word();
 }
 
-void Chip::edge(const Pins& pins, double now_ns) {
+void Chip::edge(const Pins& sampled, double now_ns, const Margins& margins) {
   ++edge_;
   now_ns_ = now_ns;
+
+  // Board faults and the chip's own input timing
+  Pins pins = tied(sampled);
+  if (timing_violation("control", margins.control_before_ns, margins.control_after_ns) && sweep) {
+    pins.cs_n = true;
+    pins.dqm  = 0xF;
+  }
+  if (pins.cke && !pins.cs_n && decode(pins) != Command::nop &&
+      timing_violation("address", margins.address_before_ns, margins.address_after_ns) && sweep) {
+    pins.a  = static_cast<uint16_t>(~pins.a & 0x1FFF);
+    pins.ba = static_cast<uint8_t>(~pins.ba & 3);
+  }
 
   // Clock period against the CAS latency in use
   if (mode_loaded_ && last_edge_ns_ >= 0) {
@@ -140,19 +240,19 @@ void Chip::edge(const Pins& pins, double now_ns) {
     command(pins);
   }
 
-  write_beat(pins);
+  write_beat(pins, margins);
   if (pins.cke && cke_previous_) check_refresh();
   update_output();
   cke_previous_ = pins.cke;
 }
 
-void Chip::bus_seen(uint32_t value) {
+void Chip::bus_seen(uint32_t bus, uint32_t driven, uint8_t lanes) {
   uint32_t mask = 0;
   for (int byte = 0; byte < 4; ++byte)
-    if (drive_ >> byte & 1) mask |= 0xFFu << (8 * byte);
-  if ((value ^ dq_out_) & mask) {
+    if (lanes >> byte & 1) mask |= 0xFFu << (8 * byte);
+  if ((bus ^ driven) & mask) {
     char text[96];
-    std::snprintf(text, sizeof text, "DQ contention, chip drove %08X and the bus read %08X", dq_out_, value);
+    std::snprintf(text, sizeof text, "DQ contention, chip drove %08X and the bus read %08X", driven, bus);
     violation(text);
   }
 }
@@ -403,7 +503,7 @@ int Chip::burst_column(const Burst& burst, int64_t beat) const {
   return base | offset;
 }
 
-void Chip::write_beat(const Pins& pins) {
+void Chip::write_beat(const Pins& pins, const Margins& margins) {
   if (!write_.active) return;
   if (edge_ >= write_.end_edge) {
     write_.active = false;
@@ -411,25 +511,26 @@ void Chip::write_beat(const Pins& pins) {
   }
   if (edge_ < write_.first_edge) return;
 
+  uint32_t data = stuck(pins.dq);
+  if (timing_violation("write data", margins.data_before_ns, margins.data_after_ns) && sweep) data = ~data;
+
   Bank& bank   = banks_[write_.bank];
   int   column = burst_column(write_, edge_ - write_.first_edge);
   Row&  row    = row_storage(write_.bank, write_.row);
   for (int byte = 0; byte < 4; ++byte) {
     if (pins.dqm >> byte & 1) continue;
     uint32_t mask   = 0xFFu << (8 * byte);
-    row.data[column] = (row.data[column] & ~mask) | (pins.dq & mask);
+    row.data[column] = (row.data[column] & ~mask) | (data & mask);
     row.written[column] |= 1 << byte;
   }
   bank.last_write_ns = now_ns_;
   ++words_written;
 }
 
-// Read data of edge d are valid from kAccessNs after edge d - 1 to
-// kOutputHoldNs after edge d, shifted by the board's round trip. The FPGA
-// samples DQ half a cycle after each edge of sdram_clk, and at 7.5 ns for
-// any round trip from 1.1 to 5.8 ns only the sample half a cycle after edge d
-// falls in that window. The model therefore drives the data of edge d from
-// edge d to edge d + 1.
+// The data of edge d are valid from access time after edge d - 1 to output
+// hold after edge d, and drive() and dq() give them from edge d to edge d + 1
+// as a cycle model would. The timed output in drives is made one edge ahead,
+// because its window opens before edge d.
 const Chip::Burst* Chip::read_beat(int64_t data_edge) {
   reads_.erase(std::remove_if(reads_.begin(), reads_.end(),
                               [data_edge](const Burst& burst) { return data_edge >= burst.end_edge; }),
@@ -439,23 +540,50 @@ const Chip::Burst* Chip::read_beat(int64_t data_edge) {
   return nullptr;
 }
 
-void Chip::update_output() {
-  drive_             = 0;
-  const Burst* burst = read_beat(edge_);
-  if (!burst) return;
+// DQM masks read data two edges later
+Chip::Word Chip::read_word(int64_t data_edge, uint8_t dqm, bool count) {
+  Word         word;
+  const Burst* burst = read_beat(data_edge);
+  if (!burst) return word;
+  word.lanes = ~dqm & 0xF;
+  if (!word.lanes) return word;
 
-  // DQM masks read data two edges later
-  drive_ = ~dqm_history_[2] & 0xF;
-  if (!drive_) return;
-
-  int      column = burst_column(*burst, edge_ - burst->first_edge);
-  uint32_t value  = kUnwrittenWord;
-  if (!peek(burst->bank, burst->row, column, &value)) {
-    value = kUnwrittenWord;
-    ++uninitialized_reads;
+  int column = burst_column(*burst, data_edge - burst->first_edge);
+  if (!peek(burst->bank, burst->row, column, &word.value)) {
+    word.value = kUnwrittenWord;
+    if (count) ++uninitialized_reads;
   }
-  dq_out_ = value;
-  ++words_read;
+  word.value = stuck(word.value);
+  if (count) ++words_read;
+  return word;
+}
+
+void Chip::update_output() {
+  Word word = read_word(edge_, dqm_history_[2], true);
+  drive_    = word.lanes;
+  if (word.lanes) dq_out_ = word.value;
+  schedule_drives(read_word(edge_ + 1, dqm_history_[1], false));
+}
+
+// A part whose access time is not above its output hold goes from one word
+// straight to the next
+void Chip::schedule_drives(const Word& next) {
+  const double hold_at   = now_ns_ + timing.output_hold_ns;
+  const double access_at = now_ns_ + std::max(timing.access_ns, timing.output_hold_ns);
+  const bool   direct    = timing.access_ns <= timing.output_hold_ns;
+  if (next.lanes) {
+    if (!direct) {
+      uint8_t lanes = held_.lanes ? held_.lanes : next.lanes;
+      uint32_t value = held_.lanes ? ~held_.value : ~next.value;
+      drives.push_back({hold_at, lanes, value, false});
+    }
+    drives.push_back({access_at, next.lanes, next.value, true});
+  } else if (held_.lanes) {
+    double release_at = now_ns_ + std::max(timing.high_z_ns, timing.output_hold_ns);
+    if (release_at > hold_at) drives.push_back({hold_at, held_.lanes, ~held_.value, false});
+    drives.push_back({release_at, 0, 0, false});
+  }
+  held_ = next;
 }
 
 void Chip::check_refresh() {

@@ -5,6 +5,7 @@
 
 #include <array>
 #include <cstdint>
+#include <limits>
 #include <memory>
 #include <string>
 #include <vector>
@@ -33,6 +34,9 @@ constexpr double   kWriteRecoveryNs = 14.0;       // tWR
 constexpr double   kRefreshCycleNs  = 63.0;       // tRFC
 constexpr double   kAccessNs        = 5.4;        // tAC at CAS latency 3
 constexpr double   kOutputHoldNs    = 2.7;        // tOH
+constexpr double   kHighZNs         = 5.4;        // tHZ
+constexpr double   kInputSetupNs    = 1.5;        // tIS
+constexpr double   kInputHoldNs     = 0.8;        // tIH
 constexpr int      kModeCycles      = 2;          // tMRD
 constexpr double   kPowerUpWaitNs   = 200000.0;
 constexpr int      kRefreshRows     = 8192;
@@ -46,8 +50,57 @@ constexpr double   kRefreshIntervalNs = kRefreshPeriodNs / kRefreshRows;
 constexpr double   kToleranceNs = 0.01;
 
 // ----------------------------------------------------------------------------
+// Board faults
+// ----------------------------------------------------------------------------
+
+// A pin held at one level on the board: a DQ line (stuck_dq), an address
+// line (tied_address), so that rows or columns alias, or a bank address line
+// (bank_address)
+struct Fault {
+  enum class Kind { stuck_dq, tied_address, bank_address };
+  Kind kind  = Kind::stuck_dq;
+  int  bit   = 0;
+  bool level = false;
+};
+
+// Takes stuck_dq:BIT:LEVEL, tied_address:BIT:LEVEL or bank_address:BIT:LEVEL
+// and throws std::invalid_argument for any other text
+Fault       parse_fault(const std::string& text);
+std::string fault_text(const Fault& fault);
+
+// ----------------------------------------------------------------------------
 // Chip
 // ----------------------------------------------------------------------------
+
+// Pin timing of the part
+struct Timing {
+  double access_ns      = kAccessNs;
+  double output_hold_ns = kOutputHoldNs;
+  double high_z_ns      = kHighZNs;
+  double setup_ns       = kInputSetupNs;
+  double hold_ns        = kInputHoldNs;
+};
+
+// Time from the last change of each pin group to the clock edge (before) and
+// from the edge to its next change (after), as seen at the chip. Control is
+// CKE, CS_N, RAS_N, CAS_N, WE_N and DQM, address is A and BA.
+struct Margins {
+  static constexpr double kSettled = std::numeric_limits<double>::infinity();
+  double control_before_ns = kSettled;
+  double control_after_ns  = kSettled;
+  double address_before_ns = kSettled;
+  double address_after_ns  = kSettled;
+  double data_before_ns    = kSettled;
+  double data_after_ns     = kSettled;
+};
+
+// A change of the chip's DQ output, made by the last edge for a time after it
+struct Drive {
+  double   at_ns = 0;
+  uint8_t  lanes = 0;
+  uint32_t value = 0;
+  bool     word  = false;   // read data, not the undefined value around it
+};
 
 // FPGA outputs, sampled just before a rising edge of sdram_clk
 struct Pins {
@@ -71,8 +124,28 @@ class Chip {
   // exceed this limit. The datasheet allows all 8,192 rows in a burst.
   int refresh_debt_limit = kRefreshRows;
 
-  // Rising edge of sdram_clk
-  void edge(const Pins& pins, double now_ns);
+  // Rising edge of sdram_clk. The margins are checked against the timing
+  // only for the pins that the edge takes.
+  void edge(const Pins& pins, double now_ns, const Margins& margins);
+  void edge(const Pins& pins, double now_ns) { edge(pins, now_ns, Margins()); }
+
+  Timing             timing;
+  std::vector<Fault> faults;
+
+  // In sweep mode a setup or hold violation corrupts what the chip takes
+  // instead of being reported: control pins are taken as a NOP with every
+  // byte masked, an address with every A and BA bit inverted and write data
+  // inverted. The protocol violations that follow are only counted, until
+  // the next restart.
+  bool     sweep                 = false;
+  uint64_t setup_hold_violations = 0;
+  uint64_t corrupted_inputs      = 0;
+  uint64_t violations_after_upset = 0;
+
+  // DQ output in time, from access time after the edge before a word's data
+  // edge to output hold after it, and the inverted word outside that window
+  // while the output is on. The caller takes the changes and empties it.
+  std::vector<Drive> drives;
 
   // The clock has become stable again after a reset of the SDRAM side, so
   // the contents are lost and a new initialization is required. While
@@ -84,8 +157,12 @@ class Chip {
   uint8_t  drive() const { return drive_; }
   uint32_t dq() const { return dq_out_; }
 
-  // Bus value seen on DQ while the chip drove it, for a contention check
-  void bus_seen(uint32_t value);
+  // Bus value seen on DQ while the chip drove the given lanes with the given
+  // value, for a contention check
+  void bus_seen(uint32_t bus, uint32_t driven, uint8_t lanes);
+
+  // A violation found outside the chip, reported with the chip's own
+  void report(const std::string& text) { violation(text); }
 
   // Violations and statistics
   std::vector<std::string> violations;
@@ -136,7 +213,17 @@ class Chip {
     std::array<uint8_t, kColumns>  written{};
   };
 
+  struct Word {
+    uint8_t  lanes = 0;
+    uint32_t value = 0;
+  };
+
   void     violation(const std::string& text);
+  bool     timing_violation(const char* group, double before_ns, double after_ns);
+  Pins     tied(const Pins& pins) const;
+  uint32_t stuck(uint32_t value) const;
+  Word     read_word(int64_t data_edge, uint8_t dqm, bool count);
+  void     schedule_drives(const Word& next);
   void     command(const Pins& pins);
   void     activate(const Pins& pins);
   void     read_write(const Pins& pins, bool write);
@@ -144,7 +231,7 @@ class Chip {
   void     refresh();
   void     load_mode(const Pins& pins);
   void     cut_bursts(int64_t read_from, int64_t write_from, int bank);
-  void     write_beat(const Pins& pins);
+  void     write_beat(const Pins& pins, const Margins& margins);
   void     update_output();
   const Burst* read_beat(int64_t data_edge);
   void     auto_precharges();
@@ -171,8 +258,10 @@ class Chip {
   double   last_activate_ns_   = -1e18;
   bool     cke_previous_  = false;
   bool     holding_       = false;
+  bool     upset_         = false;    // a corrupted input since the last restart
   uint8_t  drive_         = 0;        // byte lanes driven
   uint32_t dq_out_        = 0;
+  Word     held_;                     // word on the pins up to output hold after this edge
   std::array<uint8_t, 3> dqm_history_{};   // DQM at this edge and the two before
 
   // Mode register
