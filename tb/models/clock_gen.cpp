@@ -28,10 +28,20 @@ double ClockSet::period_fs(int index) const {
   return clock.period_fs * (1.0 - 1e-6 * (clock.offset_ppm + clock.drift_ppm));
 }
 
-uint32_t ClockSet::step() {
+double ClockSet::next_edge_fs() const {
   double next = std::numeric_limits<double>::infinity();
   for (const Clock& clock : clocks_)
     if (clock.running && clock.next_edge_fs < next) next = clock.next_edge_fs;
+  return next;
+}
+
+void ClockSet::advance_to(double time_fs) {
+  if (time_fs > now_fs_) now_fs_ = time_fs;
+  toggled_ = 0;
+}
+
+uint32_t ClockSet::step() {
+  double next = next_edge_fs();
   if (std::isinf(next)) return 0;
   now_fs_ = next;
 

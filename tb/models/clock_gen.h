@@ -33,6 +33,11 @@ class ClockSet {
   // edge falls at that time. Returns a mask of the clocks that rose.
   uint32_t step();
 
+  // Earliest pending edge of any running clock, and a move of the time to a
+  // point before it for events that are not clock edges
+  double next_edge_fs() const;
+  void   advance_to(double time_fs);
+
   void stop(int index);
   void start(int index);
   void set_offset(int index, double ppm) { clocks_[index].offset_ppm = ppm; }

@@ -3,6 +3,8 @@
 // ----------------------------------------------------------------------------
 #include "harness.h"
 
+#include <algorithm>
+#include <cmath>
 #include <cstdio>
 #include <cstdlib>
 #include <stdexcept>
@@ -25,6 +27,26 @@ constexpr double kHostHz  = 100e6;
 // The SDRAM reset is asserted through the reset sequencer in the oscillator
 // domain, so the pins may take a few oscillator cycles to go inactive
 constexpr double kSdramPinGraceNs = 200;
+
+constexpr double kFsPerNs = 1e6;
+
+// Pin history and pad states are kept this far back
+constexpr double kSdramHistoryFs = 40 * kFsPerNs;
+
+uint32_t lane_bits(uint8_t lanes) {
+  uint32_t bits = 0;
+  for (int lane = 0; lane < 4; ++lane)
+    if (lanes >> lane & 1) bits |= 0xFFu << (8 * lane);
+  return bits;
+}
+
+bool same_control(const sdram::Pins& a, const sdram::Pins& b) {
+  return a.cke == b.cke && a.cs_n == b.cs_n && a.ras_n == b.ras_n && a.cas_n == b.cas_n && a.we_n == b.we_n &&
+         a.dqm == b.dqm;
+}
+
+bool same_address(const sdram::Pins& a, const sdram::Pins& b) { return a.a == b.a && a.ba == b.ba; }
+bool same_data(const sdram::Pins& a, const sdram::Pins& b) { return a.dq == b.dq; }
 }
 
 Harness::Harness(const HarnessConfig& config)
@@ -63,9 +85,27 @@ Harness::Harness(const HarnessConfig& config)
   top_->core_clk        = 0;
   top_->sdram_clk       = 0;
   top_->host_clk        = 0;
-  top_->sdram_chip_drive = 0;
-  top_->sdram_chip_dq    = 0;
+  top_->sdram_chip_drive  = 0;
+  top_->sdram_chip_dq     = 0;
+  top_->sdram_clk_forward = 0;
   sdram.refresh_debt_limit = config.sdram_refresh_debt;
+  sdram.faults             = config.sdram_faults;
+
+  // TB_SDRAM_CORNER (early, late, early_slower or late_slower) and
+  // TB_SDRAM_SWEEP=1 override the case's choice, so that any case can be run
+  // at another corner
+  sdram_timing::Corner corner = config.sdram_corner;
+  sdram_timing::Part   part   = config.sdram_part;
+  if (const char* name = std::getenv("TB_SDRAM_CORNER")) {
+    std::string text = name;
+    if (text != "early" && text != "late" && text != "early_slower" && text != "late_slower")
+      throw std::invalid_argument("TB_SDRAM_CORNER " + text + " is not early, late, early_slower or late_slower");
+    corner = text.rfind("early", 0) == 0 ? sdram_timing::Corner::early : sdram_timing::Corner::late;
+    part   = text.find("slower") != std::string::npos ? sdram_timing::Part::slower : sdram_timing::Part::assumed;
+  }
+  set_sdram_timing(corner, part);
+  const char* sweep = std::getenv("TB_SDRAM_SWEEP");
+  set_sdram_sweep(config.sdram_sweep || (sweep && std::string(sweep) == "1"));
   sdram_reset(true);
   drive_chip_outputs();
   top_->eval();
@@ -115,11 +155,11 @@ void Harness::sample_sdram_pins(sdram::Pins& pins) const {
 }
 
 void Harness::step() {
+  if (!events_.empty() && events_.begin()->first < clocks_.next_edge_fs()) {
+    run_event();
+    return;
+  }
   uint32_t rose = clocks_.step();
-
-  // The SDRAM samples the pins as they stood before its clock pin rose
-  sdram::Pins sdram_pins;
-  sample_sdram_pins(sdram_pins);
 
   // The chip samples the FPGA's pins as they stood before the edge, and its
   // own new outputs are applied only after the FPGA has taken the edge.
@@ -130,12 +170,21 @@ void Harness::step() {
     chip.edge(in);
   }
 
+  context_->time(static_cast<uint64_t>(clocks_.now_fs() / 1000));
+  bool presented = (rose & (1u << sdram_)) && present_capture();
+
   top_->osc_clk   = clocks_.level(osc_);
   top_->core_clk  = clocks_.level(core_);
   top_->sdram_clk = clocks_.level(sdram_);
   top_->host_clk  = clocks_.level(host_);
-  context_->time(static_cast<uint64_t>(clocks_.now_fs() / 1000));
   top_->eval();
+
+  // Read data stay on the FPGA's DQ inputs only for the capture, so that a
+  // write burst that follows is seen at the chip as the FPGA drove it
+  if (presented) {
+    top_->sdram_chip_drive = 0;
+    top_->eval();
+  }
 
   if (host_edge || (clocks_.toggled() & (1u << host_))) {
     drive_chip_outputs();
@@ -147,21 +196,8 @@ void Harness::step() {
     top_->eval();
   }
 
-  bool pin = top_->sdram_clk_pin;
-  if (pin && !sdram_pin_) {
-    bool holding = sdram_in_reset_ && now_ns() > sdram_reset_ns_ + kSdramPinGraceNs;
-    if (holding && !sdram_holding_) sdram.restart(now_ns());
-    sdram_holding_ = holding;
-    sdram.hold_inactive(holding);
-    sdram.edge(sdram_pins, now_ns());
-    if (top_->sdram_chip_drive != sdram.drive() || (sdram.drive() && top_->sdram_chip_dq != sdram.dq())) {
-      top_->sdram_chip_drive = sdram.drive();
-      top_->sdram_chip_dq    = sdram.dq();
-      top_->eval();
-    }
-    if (sdram.drive()) sdram.bus_seen(top_->sdram_bus);
-  }
-  sdram_pin_ = pin;
+  if (clocks_.toggled() & (1u << sdram_)) schedule_forward(clocks_.level(sdram_));
+  record_sdram_pins();
   if (wave_) wave_->dump(context_->time());
 
   if ((rose & (1u << core_)) && on_core_edge) on_core_edge();
@@ -178,6 +214,185 @@ bool Harness::run_until(const std::function<bool()>& done, double timeout_ns) {
     if (now_ns() >= end) return false;
     step();
   }
+  return true;
+}
+
+// ----------------------------------------------------------------------------
+// SDRAM pin timing
+// ----------------------------------------------------------------------------
+
+int Harness::sdram_phase() const { return top_->sdram_phase % sdram_timing::kPhaseSteps; }
+
+void Harness::set_sdram_timing(sdram_timing::Corner corner, sdram_timing::Part part) {
+  figures_     = sdram_timing::figures(corner, part);
+  sdram.timing = figures_.chip;
+  if (figures_.clock_to_pad_ns + figures_.board_ns + figures_.skew_ns <= 0 ||
+      figures_.chip.output_hold_ns <= figures_.chip.hold_ns)
+    throw std::invalid_argument("SDRAM timing " + sdram_timing::name(corner, part) +
+                                " has an output path of no delay or output hold within input hold");
+}
+
+void Harness::set_sdram_sweep(bool sweep) { sdram.sweep = sweep; }
+
+// Forwarded clock edges are copies of the SDRAM clock's, so the two stay
+// locked however the clock drifts. A later edge scheduled before a pending
+// one, as when the phase wraps from 39 to 0, replaces it, and the chip then
+// sees a short cycle. It is restarted at every phase change for that reason.
+void Harness::schedule_forward(bool level) {
+  int phase = sdram_phase();
+  if (phase != phase_seen_) {
+    phase_seen_ = phase;
+    sdram.restart(now_ns());
+    take_chip_drives();
+  }
+
+  double pin_fs = clocks_.now_fs() + (phase * sdram_timing::kPhaseStepNs + figures_.clock_to_pad_ns) * kFsPerNs;
+  double chip_fs = pin_fs + figures_.board_ns * kFsPerNs;
+  for (auto event = events_.begin(); event != events_.end();) {
+    bool later = event->second.chip_edge ? event->second.clock_fs >= chip_fs : event->first >= pin_fs;
+    event      = later ? events_.erase(event) : std::next(event);
+  }
+
+  Event pin;
+  pin.level = level;
+  events_.emplace(pin_fs, pin);
+  if (!level) return;
+
+  // The chip takes the edge once its hold time has passed, so that a change
+  // inside the hold window is known
+  Event edge;
+  edge.chip_edge = true;
+  edge.clock_fs  = chip_fs;
+  events_.emplace(chip_fs + sdram.timing.hold_ns * kFsPerNs, edge);
+}
+
+void Harness::run_event() {
+  auto  next  = events_.begin();
+  Event event = next->second;
+  clocks_.advance_to(next->first);
+  events_.erase(next);
+  if (event.chip_edge) {
+    sdram_chip_edge(event.clock_fs);
+    return;
+  }
+  top_->sdram_clk_forward = event.level;
+  if (wave_) {
+    context_->time(static_cast<uint64_t>(clocks_.now_fs() / 1000));
+    top_->eval();
+    wave_->dump(context_->time());
+  }
+}
+
+void Harness::record_sdram_pins() {
+  sdram::Pins pins;
+  sample_sdram_pins(pins);
+  const sdram::Pins* last = pin_history_.empty() ? nullptr : &pin_history_.back().second;
+  if (last && same_control(pins, *last) && same_address(pins, *last) && same_data(pins, *last)) return;
+  pin_history_.emplace_back(clocks_.now_fs(), pins);
+  while (pin_history_.size() > 2 && pin_history_[1].first < clocks_.now_fs() - kSdramHistoryFs)
+    pin_history_.pop_front();
+}
+
+// The pins that the chip takes at clock_fs left the FPGA one output delay
+// earlier. Each group's margins are measured from that point in the history.
+void Harness::sdram_chip_edge(double clock_fs) {
+  double output_ns = figures_.clock_to_pad_ns + figures_.board_ns + figures_.skew_ns;
+  double sample_fs = clock_fs - output_ns * kFsPerNs;
+
+  size_t at = 0;
+  while (at + 1 < pin_history_.size() && pin_history_[at + 1].first <= sample_fs) ++at;
+  sdram::Pins    pins;
+  sdram::Margins margins;
+  if (!pin_history_.empty()) {
+    pins = pin_history_[at].second;
+    auto before = [&](bool (*same)(const sdram::Pins&, const sdram::Pins&)) {
+      for (size_t index = at; index > 0; --index)
+        if (!same(pin_history_[index].second, pin_history_[index - 1].second))
+          return (sample_fs - pin_history_[index].first) / kFsPerNs;
+      return sdram::Margins::kSettled;
+    };
+    auto after = [&](bool (*same)(const sdram::Pins&, const sdram::Pins&)) {
+      for (size_t index = at + 1; index < pin_history_.size(); ++index)
+        if (!same(pin_history_[index].second, pins)) return (pin_history_[index].first - sample_fs) / kFsPerNs;
+      return sdram::Margins::kSettled;
+    };
+    margins.control_before_ns = before(same_control);
+    margins.control_after_ns  = after(same_control);
+    margins.address_before_ns = before(same_address);
+    margins.address_after_ns  = after(same_address);
+    margins.data_before_ns    = before(same_data);
+    margins.data_after_ns     = after(same_data);
+  }
+
+  double clock_ns = clock_fs / kFsPerNs;
+  bool   holding  = sdram_in_reset_ && clock_ns > sdram_reset_ns_ + kSdramPinGraceNs;
+  if (holding && !sdram_holding_) sdram.restart(clock_ns);
+  sdram_holding_ = holding;
+  sdram.hold_inactive(holding);
+  sdram.edge(pins, clock_ns, margins);
+  take_chip_drives();
+}
+
+// Chip output changes reach the FPGA's pads after the board delay. A change
+// earlier than one already known replaces what follows it.
+void Harness::take_chip_drives() {
+  for (const sdram::Drive& drive : sdram.drives) {
+    PadState state;
+    state.from_fs = (drive.at_ns + figures_.board_ns) * kFsPerNs;
+    state.lanes   = drive.lanes;
+    state.value   = drive.value;
+    state.word    = drive.word;
+    while (!pad_.empty() && pad_.back().from_fs >= state.from_fs) pad_.pop_back();
+    pad_.push_back(state);
+  }
+  sdram.drives.clear();
+}
+
+// DQ as the input flop takes it at this SDRAM clock edge. A change of a read
+// word inside the flop's setup and hold window is reported, or in sweep mode
+// every bit that changes in the window is taken inverted. Returns true when
+// the chip drives DQ at the edge.
+bool Harness::present_capture() {
+  double edge_fs = clocks_.now_fs();
+  while (pad_.size() > 1 && pad_[1].from_fs < edge_fs - kSdramHistoryFs) pad_.pop_front();
+
+  double   open_fs  = edge_fs - sdram_timing::kFpgaSetupNs * kFsPerNs;
+  double   close_fs = edge_fs + sdram_timing::kFpgaHoldNs * kFsPerNs;
+  PadState state;
+  uint32_t changed = 0;
+  double   nearest = sdram::Margins::kSettled;
+  for (size_t index = 0; index < pad_.size(); ++index) {
+    const PadState& now = pad_[index];
+    if (now.from_fs <= edge_fs) state = now;
+    if (index == 0 || now.from_fs <= open_fs || now.from_fs >= close_fs) continue;
+    const PadState& before = pad_[index - 1];
+    if (!before.word && !now.word) continue;
+    uint32_t both = lane_bits(before.lanes & now.lanes);
+    changed |= ((before.value ^ now.value) & both) | (lane_bits(before.lanes ^ now.lanes));
+    nearest = std::min(nearest, std::abs(now.from_fs - edge_fs) / kFsPerNs);
+  }
+
+  uint32_t value = state.value;
+  if (changed) {
+    if (sdram.sweep) {
+      value ^= changed;
+      ++dq_captures_corrupted;
+    } else {
+      ++dq_capture_violations;
+      char text[160];
+      std::snprintf(text, sizeof text,
+                    "FPGA DQ capture at %.3f us: read data bits %08X changed %.3f ns from the SDRAM clock edge, "
+                    "inside %.1f ns setup and %.1f ns hold",
+                    edge_fs / 1e9, changed, nearest, sdram_timing::kFpgaSetupNs, sdram_timing::kFpgaHoldNs);
+      sdram.report(text);
+    }
+  }
+  if (!state.lanes) return false;
+
+  top_->sdram_chip_drive = state.lanes;
+  top_->sdram_chip_dq    = value;
+  top_->eval();
+  sdram.bus_seen(top_->sdram_bus, value, state.lanes);
   return true;
 }
 

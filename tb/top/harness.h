@@ -4,13 +4,18 @@
 #pragma once
 
 #include <cstdint>
+#include <deque>
 #include <functional>
+#include <map>
 #include <memory>
 #include <string>
+#include <utility>
+#include <vector>
 
 #include "bridge_chip.h"
 #include "clock_gen.h"
 #include "sdram_chip.h"
+#include "sdram_timing.h"
 
 class VerilatedContext;
 class VerilatedFstC;
@@ -28,6 +33,14 @@ struct HarnessConfig {
   // spread out: at most eight refreshes owed at any time (70 us between two)
   int                sdram_refresh_debt = 8;
   std::string        wave_file;
+
+  // SDRAM pin timing. Every existing case runs at the late corner with the
+  // assumed part, at which the configured phase of 18 keeps 0.725 ns of read
+  // setup, the least margin of the budget.
+  sdram_timing::Corner      sdram_corner = sdram_timing::Corner::late;
+  sdram_timing::Part        sdram_part   = sdram_timing::Part::assumed;
+  bool                      sdram_sweep  = false;
+  std::vector<sdram::Fault> sdram_faults;
 };
 
 class Harness {
@@ -68,6 +81,25 @@ class Harness {
   // Host PLL lock held low while host_clk runs on
   void set_host_unlock(bool unlocked);
 
+  // SDRAM pin timing. The forwarded clock follows each edge of the SDRAM
+  // clock by the phase that the design reports times 187.5 ps plus the clock
+  // to pad, and the chip sees it after the board delay. The other outputs
+  // reach the chip after clock to pad, board delay and skew, and read data
+  // reach the DQ input flop after the board delay, where they must meet its
+  // setup and hold around the SDRAM clock edge. A corner or part set here
+  // applies from the next SDRAM clock edge.
+  //
+  // In sweep mode a setup or hold miss at either end corrupts the word or
+  // command instead of failing the case (sdram::Chip::sweep gives the chip's
+  // rule, and the input flop takes every DQ bit that changes in its window
+  // inverted). The counts below and the chip's show how often.
+  int  sdram_phase() const;
+  void set_sdram_timing(sdram_timing::Corner corner, sdram_timing::Part part);
+  void set_sdram_sweep(bool sweep);
+  const sdram_timing::Figures& sdram_figures() const { return figures_; }
+  uint64_t dq_capture_violations = 0;   // reported, normal mode
+  uint64_t dq_captures_corrupted = 0;   // sweep mode
+
   // Observed pins
   bool     chip_reset_n() const;
   uint8_t  leds() const;
@@ -83,6 +115,31 @@ class Harness {
   void sample_sdram_pins(sdram::Pins& pins) const;
   void sdram_reset(bool asserted);
 
+  // SDRAM pin timing
+  struct Event {
+    bool   chip_edge = false;   // else a forwarded clock pin edge
+    bool   level     = false;
+    double clock_fs  = 0;       // chip clock edge of a chip_edge event
+  };
+  struct PadState {
+    double   from_fs = 0;
+    uint8_t  lanes   = 0;
+    uint32_t value   = 0;
+    bool     word    = false;
+  };
+  void run_event();
+  void schedule_forward(bool level);
+  void record_sdram_pins();
+  void sdram_chip_edge(double clock_fs);
+  void take_chip_drives();
+  bool present_capture();
+
+  sdram_timing::Figures                      figures_;
+  std::multimap<double, Event>               events_;
+  std::deque<std::pair<double, sdram::Pins>> pin_history_;
+  std::deque<PadState>                       pad_;
+  int                                        phase_seen_ = sdram_timing::kConfiguredPhase;
+
   HarnessConfig                      config_;
   std::unique_ptr<VerilatedContext>  context_;
   std::unique_ptr<Vtb_top>           top_;
@@ -92,7 +149,6 @@ class Harness {
   int                                core_  = 0;
   int                                sdram_ = 0;
   int                                host_  = 0;
-  bool                               sdram_pin_      = false;
   bool                               sdram_in_reset_ = false;
   bool                               sdram_holding_  = false;
   double                             sdram_reset_ns_ = 0;

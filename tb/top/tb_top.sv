@@ -18,6 +18,11 @@ module tb_top (
   // Host PLL lock taken away while host_clk runs on
   input  logic        host_unlock_req,
 
+  // Forwarded SDRAM clock at the pad, made by the harness at the phase that
+  // the design reports
+  input  logic        sdram_clk_forward,
+  output logic [5:0]  sdram_phase,
+
   // Bridge chip side of the host pins
   input  logic        chip_rxf_n,
   input  logic        chip_txe_n,
@@ -92,6 +97,8 @@ module tb_top (
     .sim_core_locked  (!core_reset_req),
     .sim_sdram_locked (!sdram_reset_req),
     .sim_host_unlock  (host_unlock_req),
+    .sim_sdram_phase  (sdram_phase),
+    .sim_sdram_clk_forward (sdram_clk_forward),
 `endif
     .sdram_dq         (sdram_dq),
     .sdram_a          (sdram_a),
@@ -109,8 +116,10 @@ module tb_top (
   initial $display("  netlist under test: core port probe not bound, its counts read zero");
 `endif
 
+  // A netlist has no phase trim stand-in, so it stays at the configured phase
   `ifdef NETLIST
-  assign unused_outputs = ^{host_reset_req, host_unlock_req, host_wakeup_n, host_gpio};
+  assign sdram_phase    = 6'd18;
+  assign unused_outputs = ^{host_reset_req, host_unlock_req, host_wakeup_n, host_gpio, sdram_clk_forward};
 `else
   assign unused_outputs = ^{host_reset_req, host_wakeup_n, host_gpio};
 `endif
