@@ -4,6 +4,8 @@
 #include "bridge_chip.h"
 
 #include <cstdio>
+#include <cstdlib>
+#include <stdexcept>
 
 namespace {
 constexpr uint32_t kIdleBus = 0xBAADF00Du;
@@ -12,8 +14,81 @@ constexpr uint32_t kIdleBus = 0xBAADF00Du;
 BridgeChip::BridgeChip(const Config& config, uint64_t seed) : config_(config), random_(seed) {}
 
 uint32_t BridgeChip::read_data() const {
-  if (!rxf_n_ && !rx_buffer_.empty()) return rx_buffer_.front();
-  return kIdleBus;
+  if (!rxf_n_ && !rx_buffer_.empty()) return faulted(rx_buffer_.front(), Fault::Direction::host_to_fpga);
+  return faulted(kIdleBus, Fault::Direction::host_to_fpga);
+}
+
+// ----------------------------------------------------------------------------
+// Data line faults
+// ----------------------------------------------------------------------------
+
+BridgeChip::Fault BridgeChip::parse_fault(const std::string& text) {
+  std::vector<std::string> fields;
+  for (size_t start = 0;;) {
+    size_t end = text.find(':', start);
+    fields.push_back(text.substr(start, end == std::string::npos ? std::string::npos : end - start));
+    if (end == std::string::npos) break;
+    start = end + 1;
+  }
+  auto fail = [&](const std::string& why) {
+    throw std::invalid_argument("bridge fault '" + text + "': " + why);
+  };
+  auto line = [&](const std::string& field) {
+    char* end   = nullptr;
+    long  value = std::strtol(field.c_str(), &end, 10);
+    if (field.empty() || *end || value < 0 || value > 31) fail("a data line is 0 to 31");
+    return static_cast<int>(value);
+  };
+
+  Fault fault;
+  if (fields.size() < 3 || fields.size() > 4) fail("not stuck:BIT:LEVEL or swap:BIT:BIT with an optional direction");
+  if (fields[0] == "stuck") {
+    fault.kind = Fault::Kind::stuck;
+    fault.bit  = line(fields[1]);
+    if (fields[2] != "0" && fields[2] != "1") fail("level must be 0 or 1");
+    fault.level = fields[2] == "1";
+  } else if (fields[0] == "swap") {
+    fault.kind  = Fault::Kind::swap;
+    fault.bit   = line(fields[1]);
+    fault.other = line(fields[2]);
+    if (fault.bit == fault.other) fail("a swap needs two different lines");
+  } else {
+    fail("kind must be stuck or swap");
+  }
+  if (fields.size() == 4) {
+    if (fields[3] == "fpga_to_host")
+      fault.direction = Fault::Direction::fpga_to_host;
+    else if (fields[3] == "host_to_fpga")
+      fault.direction = Fault::Direction::host_to_fpga;
+    else
+      fail("direction must be fpga_to_host or host_to_fpga");
+  }
+  return fault;
+}
+
+std::string BridgeChip::fault_text(const Fault& fault) {
+  std::string text = fault.kind == Fault::Kind::stuck
+                         ? "stuck:" + std::to_string(fault.bit) + ":" + (fault.level ? "1" : "0")
+                         : "swap:" + std::to_string(fault.bit) + ":" + std::to_string(fault.other);
+  if (fault.direction == Fault::Direction::fpga_to_host) text += ":fpga_to_host";
+  if (fault.direction == Fault::Direction::host_to_fpga) text += ":host_to_fpga";
+  return text;
+}
+
+uint32_t BridgeChip::faulted(uint32_t data, Fault::Direction direction) const {
+  for (const Fault& fault : config_.faults) {
+    if (fault.direction != Fault::Direction::both && fault.direction != direction) continue;
+    uint32_t bit = 1u << fault.bit;
+    if (fault.kind == Fault::Kind::stuck) {
+      data = fault.level ? data | bit : data & ~bit;
+    } else {
+      uint32_t other = 1u << fault.other;
+      bool     first = data & bit;
+      bool     second = data & other;
+      data = (data & ~(bit | other)) | (first ? other : 0) | (second ? bit : 0);
+    }
+  }
+  return data;
 }
 
 void BridgeChip::purge() {
@@ -90,7 +165,7 @@ void BridgeChip::edge(const Inputs& in) {
   }
   if (!in.wr_n) {
     if (!txe_n_) {
-      tx_buffer_.push_back(in.data);
+      tx_buffer_.push_back(faulted(in.data, Fault::Direction::fpga_to_host));
       ++words_written;
     } else {
       ++words_lost;

@@ -22,6 +22,25 @@ class BridgeChip {
     uint8_t  be      = 0xF;
   };
 
+  // A data line held at a level (stuck) or two data lines crossed (swap) on
+  // the board, in one direction or both. Crossed lines in both directions
+  // undo each other on a round trip, so an echo does not see them.
+  struct Fault {
+    enum class Kind { stuck, swap };
+    enum class Direction { both, fpga_to_host, host_to_fpga };
+    Kind      kind      = Kind::stuck;
+    Direction direction = Direction::both;
+    int       bit       = 0;
+    int       other     = 0;       // second line of a swap
+    bool      level     = false;   // level of a stuck line
+  };
+
+  // Takes stuck:BIT:LEVEL or swap:BIT:BIT, each with an optional
+  // :fpga_to_host or :host_to_fpga, and throws std::invalid_argument for any
+  // other text
+  static Fault       parse_fault(const std::string& text);
+  static std::string fault_text(const Fault& fault);
+
   // USB service of the two buffers. A burst moves one word a cycle, and a gap
   // moves none. With stall set, both buffers are small and the gaps long, so
   // RXF_N and TXE_N toggle often.
@@ -34,6 +53,7 @@ class BridgeChip {
     int    gap_max     = 4;
     int    reset_hold  = 32;
     bool   stall       = false;
+    std::vector<Fault> faults;
   };
 
   BridgeChip(const Config& config, uint64_t seed);
@@ -87,8 +107,9 @@ class BridgeChip {
     int  left    = 0;
     bool in_gap  = true;
   };
-  bool service_step(Service& service);
-  void violation(const std::string& text);
+  bool     service_step(Service& service);
+  void     violation(const std::string& text);
+  uint32_t faulted(uint32_t data, Fault::Direction direction) const;
 
   Config                config_;
   std::mt19937_64       random_;
