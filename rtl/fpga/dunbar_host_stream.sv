@@ -221,13 +221,16 @@ module dunbar_host_stream
   assign header_bad  = parse == HEADER && !idle_fill && !header_ok;
 
   // A trace read is held until its count has been checked, because a bad
-  // count is answered here and never reaches the core
+  // count is answered here and never reaches the core.
+  // Room in the list is checked only before a header. A packet that has
+  // started is always finished, so that the core never waits inside one
+  // while the host has stopped reading.
   always_comb begin
     take = 1'b0;
-    if (word_valid && !list_full) begin
+    if (word_valid) begin
       case (parse)
-        HUNT:    take = 1'b1;
-        HEADER:  take = !(header_core && core_up) || req_ready;
+        HUNT:    take = !list_full;
+        HEADER:  take = !list_full && (!(header_core && core_up) || req_ready);
         BODY:    take = !(to_core && core_up && !trace) || req_ready;
         default: take = 1'b0;
       endcase
@@ -241,7 +244,7 @@ module dunbar_host_stream
       HEADER:
         req_valid = word_valid && !list_full && core_up && header_core;
       BODY: begin
-        req_valid = word_valid && !list_full && core_up && to_core && !trace;
+        req_valid = word_valid && core_up && to_core && !trace;
         req_word  = {1'b0, last_word, word};
       end
       FLUSH: begin
@@ -253,11 +256,11 @@ module dunbar_host_stream
   end
 
   // Flush decision a cycle ahead. flush_offer and flush_drop are registered
-  // from the next values of the parse state, the core path and the list
-  // count, so that only the FIFO's ready is left in the flush cycle itself.
+  // from the next values of the parse state and the core path, so that only
+  // the FIFO's ready is left in the flush cycle itself.
   assign full_next    = list_count >= (LIST_BITS+1)'((1 << LIST_BITS) - 3);
   assign to_core_next = to_core && !core_lost;
-  assign flush_enter  = parse == BODY && word_valid && !list_full && final_word
+  assign flush_enter  = parse == BODY && word_valid && final_word
                      && trace && count_good && to_core && core_up;
   assign flush_stay   = parse == FLUSH && !flush_drop && !flush_done;
   assign flush_next   = flush_enter || flush_stay;
@@ -268,8 +271,8 @@ module dunbar_host_stream
       flush_offer <= 1'b0;
       flush_drop  <= 1'b0;
     end else begin
-      flush_offer <= flush_next && to_core_next && core_up_next && !full_next;
-      flush_drop  <= flush_next && !(to_core_next && core_up_next) && !full_next;
+      flush_offer <= flush_next && to_core_next && core_up_next;
+      flush_drop  <= flush_next && !(to_core_next && core_up_next);
     end
 
   // List entries are pushed when a packet ends, or at a bad header
@@ -414,6 +417,20 @@ module dunbar_host_stream
         stale_active <= 1'b0;
       end
     end
+
+`ifdef SIMULATION
+  // List overflow
+  logic [LIST_BITS:0] list_used;
+
+  assign list_used = list_tail - list_head;
+
+  always_ff @(posedge clk) begin
+    if (list_used > (LIST_BITS+1)'(1 << LIST_BITS))
+      $error("request list holds %0d entries", list_used);
+    if (push_held && list_used == (LIST_BITS+1)'(1 << LIST_BITS))
+      $error("entry pushed into a full request list");
+  end
+`endif
 
   // ---------------------------------------------------------------------------
   // Responder

@@ -134,6 +134,10 @@ struct Bench {
     int link_rises = 0;
     double last_drop_time = 0.0;
 
+    // Pin trace, written on every change when +dump=FILE is given
+    FILE *dump = nullptr;
+    std::string dump_last;
+
     explicit Bench(const std::string &test_name, uint32_t seed)
         : context(new VerilatedContext), random(seed), name(test_name) {
         dut.reset(new Vdunbar_host_bridge(context.get(), "bridge"));
@@ -461,6 +465,19 @@ struct Bench {
             observe_link();
         }
         dut->eval();
+        if (dump) dump_pins();
+    }
+
+    void dump_pins() {
+        char line[160];
+        std::snprintf(line, sizeof line, "%08x %08x %x %x %d%d%d%d %d %08x %d%d %d %d %d\n", dut->pin_data_out,
+                      dut->pin_data_t, dut->pin_be_out, dut->pin_be_t, int(dut->pin_rd_n), int(dut->pin_wr_n),
+                      int(dut->pin_oe_n), int(dut->pin_reset_n), int(dut->req_valid), dut->req_data,
+                      int(dut->req_first), int(dut->req_last), int(dut->rsp_ready), int(dut->link_up),
+                      int(dut->rootp->dunbar_host_bridge__DOT__stream__DOT__list_full));
+        if (dump_last == line) return;
+        dump_last = line;
+        std::fprintf(dump, "%s %.0f %s", name.c_str(), now, line);
     }
 
     // A loss is the host domain being put in reset, which a core reset never does
@@ -865,18 +882,22 @@ int main(int argc, char **argv) {
         {"lock_loss", test_lock_loss},
         {"lock_strobes", test_lock_strobes},
     };
+    const char *dump_option = Verilated::commandArgsPlusMatch("dump=");
+    FILE *dump = dump_option[0] ? std::fopen(dump_option + 6, "w") : nullptr;
     int passed = 0, failed = 0;
     uint32_t seed = 1;
     for (const auto &test : cases) {
         seed++;
         if (only && std::strcmp(only, test.name) != 0) continue;
         Bench bench(test.name, seed);
+        bench.dump = dump;
         int errors = test.run(bench);
         bench.dut->final();
         std::printf("%s: %s (%d errors, %llu answers)\n", test.name, errors ? "FAIL" : "PASS", errors,
                     (unsigned long long)bench.answers);
         (errors ? failed : passed)++;
     }
+    if (dump) std::fclose(dump);
     std::printf("%d passed, %d failed\n", passed, failed);
     return failed ? 1 : 0;
 }
