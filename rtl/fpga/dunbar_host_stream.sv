@@ -4,6 +4,7 @@
 
 module dunbar_host_stream
   import vcc_pkg::*;
+  import dunbar_shell_pkg::*;
 #(
   parameter int LIST_BITS = 5
 ) (
@@ -52,6 +53,7 @@ module dunbar_host_stream
     logic       op_map_commit;
     logic       op_trace;
     logic       op_sync;
+    logic       op_echo;
     logic       length_0;
     logic       length_1;
     logic       length_2;
@@ -59,10 +61,12 @@ module dunbar_host_stream
     logic       length_17;
     logic       length_81;
     logic       length_nodes;
+    logic       length_echo;
     logic       count_good;
     logic       fill_word;
     logic       sync_header;
     logic [8:0] trace_length;
+    logic [6:0] ring_need;
   } decode_t;
 
   decode_t     rx_decode;
@@ -82,6 +86,7 @@ module dunbar_host_stream
     rx_decode.op_map_commit = rx_opcode == OP_MAP_COMMIT;
     rx_decode.op_trace      = rx_opcode == OP_TRACE_READ;
     rx_decode.op_sync       = rx_opcode == OP_SYNC;
+    rx_decode.op_echo       = rx_opcode == OP_ECHO;
     rx_decode.length_0      = rx_length == 16'd0;
     rx_decode.length_1      = rx_length == 16'd1;
     rx_decode.length_2      = rx_length == 16'd2;
@@ -89,10 +94,14 @@ module dunbar_host_stream
     rx_decode.length_17     = rx_length == 16'd17;
     rx_decode.length_81     = rx_length == 16'd81;
     rx_decode.length_nodes  = rx_length[15:7] == '0 && rx_length[6:0] >= 7'd2 && rx_length[6:0] <= 7'd65;
+    rx_decode.length_echo   = rx_length[15:7] == '0 && rx_length[6:0] != '0 && rx_length[6:0] <= 7'(ECHO_MAX);
     rx_decode.count_good    = rx_length[15:9] == '0 && (rx_length[8] ? rx_length[7:0] == '0 : rx_length[7:0] != '0);
     rx_decode.fill_word     = rx_data == SYNC_WORD;
     rx_decode.sync_header   = rx_data == {OP_SYNC, 24'd0};
     rx_decode.trace_length  = 9'd1 + rx_data[8:0];
+
+    // Ring words that a header reserves
+    rx_decode.ring_need     = rx_decode.op_echo && rx_decode.length_echo ? rx_length[6:0] : 7'd0;
   end
 
   // ---------------------------------------------------------------------------
@@ -137,14 +146,15 @@ module dunbar_host_stream
   // Current word
   // ---------------------------------------------------------------------------
   logic [7:0] opcode;
-  logic       header_ok, header_core, op_sync, op_trace, length_zero, length_one;
+  logic       header_ok, header_core, op_sync, op_trace, op_echo, length_zero, length_one;
   logic       fill_word, sync_header, count_good;
   logic [8:0] answer_length, trace_length;
+  logic [9:0] ring_limit;
   logic       next_core_ok, next_header_ok;
 
   assign opcode = word[31:24];
 
-  // Header checks that go to the core, then the two that the bridge answers
+  // Header checks that go to the core, then those that the bridge answers
   assign next_core_ok   = next_flags.op_pose       && next_flags.length_81
                        || next_flags.op_reg_read   && next_flags.length_1
                        || next_flags.op_reg_write  && next_flags.length_2
@@ -154,7 +164,8 @@ module dunbar_host_stream
                        || next_flags.op_map_commit && next_flags.length_2;
   assign next_header_ok = next_core_ok
                        || next_flags.op_trace && next_flags.length_2
-                       || next_flags.op_sync  && next_flags.length_0;
+                       || next_flags.op_sync  && next_flags.length_0
+                       || next_flags.op_echo  && next_flags.length_echo;
 
   always_ff @(posedge clk)
     if (load) begin
@@ -163,22 +174,29 @@ module dunbar_host_stream
       header_core   <= next_core_ok;
       op_sync       <= next_flags.op_sync;
       op_trace      <= next_flags.op_trace;
+      op_echo       <= next_flags.op_echo;
       length_zero   <= next_flags.length_0;
       length_one    <= next_flags.length_1;
-      answer_length <= next_flags.op_pose ? 9'd3 : next_flags.op_reg_read ? 9'd2 : 9'd1;
+      answer_length <= next_flags.op_pose     ? 9'd3
+                     : next_flags.op_reg_read ? 9'd2
+                     : next_flags.op_echo     ? 9'd1 + 9'(next_flags.ring_need)
+                     :                          9'd1;
       fill_word     <= next_flags.fill_word;
       sync_header   <= next_flags.sync_header;
       count_good    <= next_flags.count_good;
       trace_length  <= next_flags.trace_length;
+      ring_limit    <= 10'd512 - 10'(next_flags.ring_need);
     end
 
   // ---------------------------------------------------------------------------
   // Request list
   // ---------------------------------------------------------------------------
   // An entry is answered by the bridge when bridge is set, otherwise by the core.
-  // Core entries up to stale_end lost their answer in a core reset.
+  // Core entries up to stale_end lost their answer in a core reset. An echo
+  // entry's payload waits in the ring.
   typedef struct packed {
     logic       bridge;
+    logic       echo;
     logic [2:0] status;
     logic [7:0] opcode;
     logic [8:0] length;
@@ -205,10 +223,11 @@ module dunbar_host_stream
   parse_t      parse;
   logic [6:0]  sync_run;
   logic [15:0] remaining;
-  logic        to_core, discard, trace, core_was_up, core_lost;
+  logic        to_core, discard, trace, echo, core_was_up, core_lost;
   logic [7:0]  packet_opcode;
   logic [8:0]  packet_length;
   logic        final_word, last_word, idle_fill, header_good, header_bad;
+  logic        ring_write, ring_fits;
   logic [31:0] held [3];
   logic [1:0]  flush_index;
   logic        flush_done, flush_enter, flush_stay, flush_next;
@@ -222,15 +241,15 @@ module dunbar_host_stream
 
   // A trace read is held until its count has been checked, because a bad
   // count is answered here and never reaches the core.
-  // Room in the list is checked only before a header. A packet that has
-  // started is always finished, so that the core never waits inside one
-  // while the host has stopped reading.
+  // Room in the list and in the ring is checked only before a header. A
+  // packet that has started is always finished, so that the core never waits
+  // inside one while the host has stopped reading.
   always_comb begin
     take = 1'b0;
     if (word_valid) begin
       case (parse)
         HUNT:    take = !list_full;
-        HEADER:  take = !list_full && (!(header_core && core_up) || req_ready);
+        HEADER:  take = !list_full && ring_fits && (!(header_core && core_up) || req_ready);
         BODY:    take = !(to_core && core_up && !trace) || req_ready;
         default: take = 1'b0;
       endcase
@@ -277,8 +296,12 @@ module dunbar_host_stream
 
   // List entries are pushed when a packet ends, or at a bad header
   always_comb begin
-    push       = 1'b0;
-    push_entry = '{bridge: 1'b1, status: ST_OK[2:0], opcode: packet_opcode, length: 9'd1};
+    push              = 1'b0;
+    push_entry        = '0;
+    push_entry.bridge = 1'b1;
+    push_entry.status = ST_OK[2:0];
+    push_entry.opcode = packet_opcode;
+    push_entry.length = 9'd1;
     case (parse)
       HUNT: begin
         push_entry.opcode = OP_SYNC;
@@ -302,6 +325,9 @@ module dunbar_host_stream
             push              = !(to_core && core_up);
             push_entry.status = ST_IN_RESET[2:0];
             push_entry.length = trace_length;
+          end else if (echo) begin
+            push_entry.echo   = 1'b1;
+            push_entry.length = packet_length;
           end else if (to_core && core_up) begin
             push_entry.bridge = 1'b0;
             push_entry.length = packet_length;
@@ -334,6 +360,7 @@ module dunbar_host_stream
       to_core       <= 1'b0;
       discard       <= 1'b0;
       trace         <= 1'b0;
+      echo          <= 1'b0;
       core_was_up   <= 1'b0;
       packet_opcode <= '0;
       packet_length <= '0;
@@ -359,9 +386,10 @@ module dunbar_host_stream
             packet_length <= answer_length;
             remaining     <= word[15:0];
             final_word    <= length_one;
-            to_core       <= header_good && core_up && !op_sync;
+            to_core       <= header_good && core_up && !op_sync && !op_echo;
             discard       <= header_bad;
             trace         <= header_good && op_trace;
+            echo          <= header_good && op_echo;
             if (!length_zero) parse <= BODY;
           end
         BODY:
@@ -382,6 +410,38 @@ module dunbar_host_stream
 
       if (parse != FLUSH)               flush_index <= '0;
       else if (flush_offer && req_ready) flush_index <= flush_index + 1'b1;
+    end
+
+  // ---------------------------------------------------------------------------
+  // Payload ring
+  // ---------------------------------------------------------------------------
+  // One EBR holds ECHO payloads in list order. A header is taken only while
+  // the ring has room for what it reserves, and the fill already counts every
+  // word of earlier packets, because those were written at takes before this one.
+  logic [31:0] ring [512];
+  logic [31:0] ring_word;
+  logic [8:0]  ring_head, ring_tail;
+  logic [9:0]  ring_used;
+  logic        ring_read;
+
+  assign ring_write = take && parse == BODY && echo;
+  assign ring_fits  = ring_used <= ring_limit;
+
+  always_ff @(posedge clk)
+    if (ring_write) ring[ring_tail] <= word;
+
+  always_ff @(posedge clk)
+    if (ring_read) ring_word <= ring[ring_head];
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      ring_head <= '0;
+      ring_tail <= '0;
+      ring_used <= '0;
+    end else begin
+      if (ring_write) ring_tail <= ring_tail + 1'b1;
+      if (ring_read)  ring_head <= ring_head + 1'b1;
+      ring_used <= ring_used + 10'(ring_write) - 10'(ring_read);
     end
 
   // ---------------------------------------------------------------------------
@@ -453,13 +513,19 @@ module dunbar_host_stream
   assign gather_word = answer == GATHER && core_up && rsp_valid;
   assign stream_word = answer == STREAM && core_up && rsp_valid;
 
+  // The ring is read ahead, once as the entry is examined and then as each
+  // payload word leaves, so ring_word always holds the next word to send
+  assign ring_read = answer == DECIDE && current.echo
+                  || answer == LOCAL && current.echo && tx_ready && !header_due && left != 9'd0;
+
   always_comb begin
     tx_valid = 1'b0;
     tx_data  = FILLER_WORD;
     case (answer)
       LOCAL: begin
         tx_valid = 1'b1;
-        if (header_due) tx_data = header_word;
+        if (header_due)        tx_data = header_word;
+        else if (current.echo) tx_data = ring_word;
       end
       SEND: begin
         tx_valid = 1'b1;

@@ -26,6 +26,8 @@ constexpr uint32_t FILLER = 0xDEADDEAD;
 constexpr uint32_t SYNC_WORD = 0xFFFFFFFF;
 constexpr int SYNC_RUN = 96;
 enum Status { OK = 0, IN_RESET = 1, BAD_PACKET = 2 };
+constexpr int OP_ECHO = 0x50;
+constexpr int ECHO_MAX = 64;
 
 struct Opcode {
     int code;
@@ -62,6 +64,7 @@ struct Request {
     uint32_t serial;
     int response;       // words of a complete OK answer
     bool reset_window;  // a core reset may have taken its answer
+    std::vector<uint32_t> answer = {};  // exact answer of a request that the bridge answers
 };
 
 struct Bench;
@@ -127,6 +130,7 @@ struct Bench {
     int drain_limit = 0;
     int drain_wait = 0;
     uint64_t core_packets = 0;
+    uint64_t exact_answers = 0;
 
     // Link observation
     bool link_was_up = false;
@@ -219,6 +223,26 @@ struct Bench {
         send_words(words);
     }
 
+    void send_echo(int length) {
+        std::vector<uint32_t> words{header(OP_ECHO, 0, length)};
+        std::vector<uint32_t> answer{header(OP_ECHO, OK, length)};
+        for (int index = 0; index < length; index++) {
+            uint32_t word = chance(0.1) ? SYNC_WORD : uint32_t(random());
+            words.push_back(word);
+            answer.push_back(word);
+        }
+        outstanding.push_back({Kind::Good, OP_ECHO, 0, length + 1, reset_window, answer});
+        send_words(words);
+    }
+
+    void send_bad_echo() {
+        int length = chance(0.3) ? 0 : pick(ECHO_MAX + 1, 100);
+        std::vector<uint32_t> words{header(OP_ECHO, 0, length)};
+        for (int index = 0; index < length; index++) words.push_back(payload_word(0x5A5A, index) | 1u);
+        outstanding.push_back({Kind::Bad, OP_ECHO, 0, 1, reset_window});
+        send_words(words);
+    }
+
     void send_sync(int junk) {
         std::vector<uint32_t> words;
         for (int index = 0; index < junk; index++) words.push_back(payload_word(77, index) & 0x7FFFFFFF);
@@ -247,12 +271,19 @@ struct Bench {
             int needed = 1;
             if (status == OK && request.kind == Kind::Good) needed = request.response;
             if (status == IN_RESET && request.opcode == 0x40) needed = request.response;
+            if (!request.answer.empty()) needed = int(request.answer.size());
             if (int(host_words.size()) < needed) return;
 
             if (opcode != request.opcode) {
                 fail("answer opcode %02x, expected %02x (serial %u)", opcode, request.opcode, request.serial);
             } else if (length != needed - 1) {
                 fail("answer length %d, expected %d", length, needed - 1);
+            } else if (!request.answer.empty()) {
+                for (int index = 0; index < needed; index++)
+                    if (host_words[index] != request.answer[index])
+                        fail("answer word %d is %08x, expected %08x (opcode %02x)", index, host_words[index],
+                             request.answer[index], request.opcode);
+                exact_answers++;
             } else if (request.kind == Kind::Bad) {
                 if (status != BAD_PACKET) fail("bad header answered with status %d", status);
                 bad_answers++;
@@ -860,6 +891,57 @@ int test_drain_timeout(Bench &bench) {
     return bench.errors;
 }
 
+// ECHO among core traffic, with bad lengths, a core reset, and the host not
+// reading while the ring fills
+int test_echo(Bench &bench) {
+    auto *root = bench.dut->rootp;
+    int ring_most = 0, read_in_reset = 0;
+    auto watch = [&](Bench &b) {
+        ring_most = std::max(ring_most, int(root->dunbar_host_bridge__DOT__stream__DOT__ring_used));
+        if (b.core_reset && root->dunbar_host_bridge__DOT__stream__DOT__ring_read) read_in_reset++;
+    };
+    bench.start();
+    auto mixed = [&bench](int rounds) {
+        for (int round = 0; round < rounds; round++) {
+            if (bench.chance(0.4))
+                bench.send_echo(bench.chance(0.2) ? ECHO_MAX : bench.pick(1, ECHO_MAX));
+            else if (bench.chance(0.05))
+                bench.send_bad_echo();
+            else
+                bench.send_random_good();
+            bench.run_for(bench.pick(0, 3) * bench.host_period);
+        }
+    };
+    mixed(400);
+    bench.drain(5e9);
+
+    // Echoes still queued in the chip are answered during the reset
+    for (int round = 0; round < 40; round++) bench.send_echo(bench.pick(1, ECHO_MAX));
+    bench.run_for(200 * bench.host_period);
+    bench.reset_window = true;
+    bench.core_reset = true;
+    bench.dut->core_rst_n = 0;
+    bench.run_for(2000 * bench.core_period, watch);
+    bench.core_reset = false;
+    bench.dut->core_rst_n = 1;
+    bench.window_end = bench.core_cycles + 200;
+    bench.drain(5e9);
+
+    bench.txe_forced_high = true;
+    for (int round = 0; round < 40; round++) bench.send_echo(ECHO_MAX);
+    mixed(100);
+    bench.run_for(200e6, watch);
+    bench.txe_forced_high = false;
+    bench.drain(5e9);
+    if (bench.exact_answers < 250) bench.fail("only %llu echo answers", (unsigned long long)bench.exact_answers);
+    if (ring_most < 512 - ECHO_MAX) bench.fail("ring filled only to %d words", ring_most);
+    if (read_in_reset == 0) bench.fail("no echo answered during the core reset");
+    if (bench.link_drops) bench.fail("link dropped %d times", bench.link_drops);
+    std::printf("%s: %llu echo answers, ring filled to %d words, %d ring reads in the core reset\n",
+                bench.name.c_str(), (unsigned long long)bench.exact_answers, ring_most, read_in_reset);
+    return bench.errors;
+}
+
 }  // namespace
 
 int main(int argc, char **argv) {
@@ -881,6 +963,7 @@ int main(int argc, char **argv) {
         {"core_reset_cut", test_core_reset_cut},
         {"lock_loss", test_lock_loss},
         {"lock_strobes", test_lock_strobes},
+        {"echo", test_echo},
     };
     const char *dump_option = Verilated::commandArgsPlusMatch("dump=");
     FILE *dump = dump_option[0] ? std::fopen(dump_option + 6, "w") : nullptr;
