@@ -2,25 +2,35 @@
 // dunbar_clocks.sv: core, SDRAM and host PLLs
 // ----------------------------------------------------------------------------
 
-module dunbar_clocks (
-  input  logic osc_clk,
-  input  logic host_clk,
+module dunbar_clocks
+  import dunbar_shell_pkg::*;
+(
+  input  logic       osc_clk,
+  input  logic       host_clk,
 `ifdef SIMULATION
-  input  logic sim_core_clk,
-  input  logic sim_sdram_clk,
-  input  logic sim_core_locked,
-  input  logic sim_sdram_locked,
-  input  logic sim_host_unlock,
+  input  logic       sim_core_clk,
+  input  logic       sim_sdram_clk,
+  input  logic       sim_sdram_clk_forward,
+  input  logic       sim_core_locked,
+  input  logic       sim_sdram_locked,
+  input  logic       sim_host_unlock,
+  output logic [5:0] sim_sdram_phase,
 `endif
-  output logic osc_clock,
-  output logic core_clk,
-  output logic core_locked,
-  output logic sdram_clk,
-  output logic sdram_clk_shifted,
-  output logic sdram_locked,
-  output logic host_clock,
-  output logic host_pin_clock,
-  output logic host_locked
+
+  // SDRAM PLL dynamic phase, oscillator domain
+  input  logic       phase_step,
+  input  logic       phase_direction,
+  input  logic [1:0] phase_select,
+
+  output logic       osc_clock,
+  output logic       core_clk,
+  output logic       core_locked,
+  output logic       sdram_clk,
+  output logic       sdram_clk_shifted,
+  output logic       sdram_locked,
+  output logic       host_clock,
+  output logic       host_pin_clock,
+  output logic       host_locked
 );
 
 `ifdef SIMULATION
@@ -29,8 +39,22 @@ module dunbar_clocks (
   assign core_clk          = sim_core_clk;
   assign core_locked       = sim_core_locked;
   assign sdram_clk         = sim_sdram_clk;
-  assign sdram_clk_shifted = !sim_sdram_clk;
+  assign sdram_clk_shifted = sim_sdram_clk_forward;
   assign sdram_locked      = sim_sdram_locked;
+
+  // The testbench makes the forwarded clock at the phase counted here from
+  // the PHASESTEP falls that select CLKOS, one VCO step each
+  logic [5:0] trim_phase;
+
+  initial trim_phase = PHASE_CONFIGURED;
+
+  always_ff @(negedge phase_step)
+    if (phase_select == 2'b00) begin
+      if (!phase_direction) trim_phase <= trim_phase == 6'(PHASE_STEPS - 1) ? '0 : trim_phase + 1'b1;
+      else                  trim_phase <= trim_phase == '0 ? 6'(PHASE_STEPS - 1) : trim_phase - 1'b1;
+    end
+
+  assign sim_sdram_phase = trim_phase;
 
   // The host PLL is a zero-delay buffer here. Its lock falls once the
   // oscillator has seen no change of an eighth-rate host flag for four of its
@@ -118,7 +142,10 @@ module dunbar_clocks (
   // SDRAM clock, lags CLKOP by 2.25 VCO cycles of its divide-by-five, which
   // is 162 degrees. Two fine steps short of half a cycle move the read data
   // 0.375 ns earlier, so that the DQ capture keeps 0.725 ns of setup and
-  // 0.675 ns of hold.
+  // 0.675 ns of hold. That is the configured phase, and the dynamic phase
+  // ports move CLKOS from it in steps of 187.5 ps. PHASELOADREG stays high,
+  // because the trim counts steps from the configured phase and never
+  // reloads it.
   (* FREQUENCY_PIN_CLKI = "25" *)
   (* FREQUENCY_PIN_CLKOP = "133.333333" *)
   (* FREQUENCY_PIN_CLKOS = "133.333333" *)
@@ -129,7 +156,7 @@ module dunbar_clocks (
     .PLLRST_ENA      ("DISABLED"),
     .INTFB_WAKE      ("DISABLED"),
     .STDBY_ENABLE    ("DISABLED"),
-    .DPHASE_SOURCE   ("DISABLED"),
+    .DPHASE_SOURCE   ("ENABLED"),
     .OUTDIVIDER_MUXA ("DIVA"),
     .OUTDIVIDER_MUXB ("DIVB"),
     .OUTDIVIDER_MUXC ("DIVC"),
@@ -148,8 +175,8 @@ module dunbar_clocks (
   ) sdram_pll (
     .RST(1'b0), .STDBY(1'b0), .CLKI(osc_clk), .CLKFB(sdram_clk),
     .CLKOP(sdram_clk), .CLKOS(sdram_clk_shifted), .CLKOS2(), .CLKOS3(), .CLKINTFB(),
-    .PHASESEL0(1'b0), .PHASESEL1(1'b0), .PHASEDIR(1'b1), .PHASESTEP(1'b1),
-    .PHASELOADREG(1'b1), .PLLWAKESYNC(1'b0),
+    .PHASESEL0(phase_select[0]), .PHASESEL1(phase_select[1]), .PHASEDIR(phase_direction),
+    .PHASESTEP(phase_step), .PHASELOADREG(1'b1), .PLLWAKESYNC(1'b0),
     .ENCLKOP(1'b0), .ENCLKOS(1'b0), .ENCLKOS2(1'b0), .ENCLKOS3(1'b0),
     .LOCK(sdram_locked), .INTLOCK(), .REFCLK()
   );

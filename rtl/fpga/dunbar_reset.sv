@@ -9,6 +9,7 @@ module dunbar_reset #(
   input  logic button_n,
   input  logic core_locked,
   input  logic sdram_locked,
+  input  logic sdram_trim_hold,
 
   input  logic core_clk,
   input  logic host_clk,
@@ -17,7 +18,11 @@ module dunbar_reset #(
   output logic bridge_rst_n,
   output logic core_rst_n,
   output logic host_rst_n,
-  output logic sdram_rst_n
+  output logic sdram_rst_n,
+
+  // Synchronized locks for the lock-loss counts
+  output logic core_lock_seen,
+  output logic sdram_lock_seen
 );
 
   localparam int HOLD_BITS = $clog2(HOLD_CYCLES + 1);
@@ -49,13 +54,17 @@ module dunbar_reset #(
   assign core_steady  = core_hold == HOLD_BITS'(HOLD_CYCLES);
   assign sdram_steady = sdram_hold == HOLD_BITS'(HOLD_CYCLES);
 
-  // Lock hold per PLL, restarted by any fall
+  assign core_lock_seen  = core_lock_synced;
+  assign sdram_lock_seen = sdram_lock_synced;
+
+  // Lock hold per PLL, restarted by any fall. A phase trim holds the SDRAM
+  // side as a lost lock would, so it is released a full hold after the trim.
   always_ff @(posedge osc_clk) begin
     if (!button_synced_n || !core_lock_synced) core_hold <= '0;
     else if (!core_steady)                     core_hold <= core_hold + 1'b1;
 
-    if (!button_synced_n || !sdram_lock_synced) sdram_hold <= '0;
-    else if (!sdram_steady)                     sdram_hold <= sdram_hold + 1'b1;
+    if (!button_synced_n || !sdram_lock_synced || sdram_trim_hold) sdram_hold <= '0;
+    else if (!sdram_steady)                                        sdram_hold <= sdram_hold + 1'b1;
   end
 
   // Both locks held at start, then each lock for its own domain. The lock
@@ -66,7 +75,7 @@ module dunbar_reset #(
 
     shell_ready <= system_ready;
     core_ready  <= system_ready && core_steady && core_lock_synced;
-    sdram_ready <= system_ready && sdram_steady && sdram_lock_synced;
+    sdram_ready <= system_ready && sdram_steady && sdram_lock_synced && !sdram_trim_hold;
   end
 
   // ---------------------------------------------------------------------------

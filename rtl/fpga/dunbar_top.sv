@@ -30,9 +30,11 @@ module dunbar_top #(
 `ifdef SIMULATION
   input  logic        sim_core_clk,
   input  logic        sim_sdram_clk,
+  input  logic        sim_sdram_clk_forward,
   input  logic        sim_core_locked,
   input  logic        sim_sdram_locked,
   input  logic        sim_host_unlock,
+  output logic [5:0]  sim_sdram_phase,
 `endif
   inout  wire  [31:0] sdram_dq,
   output logic [12:0] sdram_a,
@@ -52,21 +54,26 @@ module dunbar_top #(
   logic osc_clock, core_clk, core_locked, sdram_clock, sdram_clock_shifted, sdram_locked;
   logic host_clock, host_pin_clock, host_locked;
   logic bridge_rst_n, core_rst_n, host_rst_n, sdram_rst_n;
+  logic phase_step, phase_direction, sdram_trim_hold, core_lock_seen, sdram_lock_seen;
+  logic [1:0] phase_select;
 
   dunbar_clocks clocks (
     .osc_clk, .host_clk,
 `ifdef SIMULATION
-    .sim_core_clk, .sim_sdram_clk, .sim_core_locked, .sim_sdram_locked, .sim_host_unlock,
+    .sim_core_clk, .sim_sdram_clk, .sim_sdram_clk_forward,
+    .sim_core_locked, .sim_sdram_locked, .sim_host_unlock, .sim_sdram_phase,
 `endif
+    .phase_step, .phase_direction, .phase_select,
     .osc_clock, .core_clk, .core_locked,
     .sdram_clk(sdram_clock), .sdram_clk_shifted(sdram_clock_shifted), .sdram_locked,
     .host_clock, .host_pin_clock, .host_locked
   );
 
   dunbar_reset resets (
-    .osc_clk(osc_clock), .button_n(reset_n), .core_locked, .sdram_locked,
+    .osc_clk(osc_clock), .button_n(reset_n), .core_locked, .sdram_locked, .sdram_trim_hold,
     .core_clk, .host_clk(host_pin_clock), .sdram_clk(sdram_clock),
-    .bridge_rst_n, .core_rst_n, .host_rst_n, .sdram_rst_n
+    .bridge_rst_n, .core_rst_n, .host_rst_n, .sdram_rst_n,
+    .core_lock_seen, .sdram_lock_seen
   );
 
   // ---------------------------------------------------------------------------
@@ -78,6 +85,10 @@ module dunbar_top #(
   logic        rsp_valid, rsp_ready, rsp_last;
   logic [31:0] req_data, rsp_data;
   logic        link_up, link_fault;
+  logic        shell_valid, shell_write, shell_done, shell_bad_address;
+  logic [4:0]  shell_address;
+  logic [31:0] shell_write_data, shell_read_data;
+  logic        host_core_up, host_link_up, host_lock_held;
 
   for (genvar bit_index = 0; bit_index < 32; bit_index++) begin : host_data_pad
     dunbar_pad buffer (.pad(host_data[bit_index]), .out(data_out[bit_index]),
@@ -99,7 +110,10 @@ module dunbar_top #(
     .pin_reset_n(host_reset_n),
     .req_valid, .req_ready, .req_data, .req_first, .req_last,
     .rsp_valid, .rsp_ready, .rsp_data, .rsp_last,
-    .link_up, .link_fault
+    .link_up, .link_fault,
+    .shell_valid, .shell_write, .shell_address, .shell_write_data,
+    .shell_done, .shell_read_data, .shell_bad_address,
+    .host_core_up, .host_link_up, .host_lock_held
   );
 
   // Whole words only, so the byte enables are not read
@@ -157,6 +171,9 @@ module dunbar_top #(
   // Trace SDRAM
   // ---------------------------------------------------------------------------
   logic [31:0] dq_in, dq_out, dq_t;
+  logic        test_access, test_write, test_running, sdram_initialized;
+  logic [4:0]  test_address;
+  logic [31:0] test_write_data, test_read_data;
 
   for (genvar bit_index = 0; bit_index < 32; bit_index++) begin : sdram_dq_pad
     dunbar_pad buffer (.pad(sdram_dq[bit_index]), .out(dq_out[bit_index]),
@@ -171,10 +188,27 @@ module dunbar_top #(
     .snapshot_valid, .snapshot,
     .read_valid, .read_ready, .read_command,
     .record_valid, .record_ready, .record_data,
+    .test_access, .test_write, .test_address, .test_write_data,
+    .test_read_data, .test_running, .sdram_initialized,
     .pin_dq_in(dq_in), .pin_dq_out(dq_out), .pin_dq_t(dq_t),
     .pin_a(sdram_a), .pin_ba(sdram_ba), .pin_dqm(sdram_dqm),
     .pin_cke(sdram_cke), .pin_cs_n(sdram_cs_n),
     .pin_ras_n(sdram_ras_n), .pin_cas_n(sdram_cas_n), .pin_we_n(sdram_we_n)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Shell registers
+  // ---------------------------------------------------------------------------
+  dunbar_shell shell (
+    .host_clk(host_clock),
+    .shell_valid, .shell_write, .shell_address, .shell_write_data,
+    .shell_done, .shell_read_data, .shell_bad_address,
+    .host_core_up, .host_link_up, .host_lock_held,
+    .osc_clk(osc_clock), .host_locked, .core_lock_seen, .sdram_lock_seen,
+    .sdram_trim_hold, .phase_step, .phase_direction, .phase_select,
+    .sdram_clk(sdram_clock),
+    .test_access, .test_write, .test_address, .test_write_data,
+    .test_read_data, .test_running, .sdram_initialized
   );
 
   // Forwarded SDRAM clock

@@ -133,6 +133,7 @@ void Harness::step() {
   top_->osc_clk   = clocks_.level(osc_);
   top_->core_clk  = clocks_.level(core_);
   top_->sdram_clk = clocks_.level(sdram_);
+  top_->sim_sdram_clk_forward = !clocks_.level(sdram_);
   top_->host_clk  = clocks_.level(host_);
   context_->time(static_cast<uint64_t>(clocks_.now_fs() / 1000));
   top_->eval();

@@ -18,7 +18,9 @@
 // The testbench drives the core and SDRAM clocks and the lock inputs, as the
 // SIMULATION build of dunbar_clocks does, so their ratio and drift stay under
 // its control. The host PLL passes host_clk through and stays locked. The
-// three PLLs are told apart by their divider settings.
+// three PLLs are told apart by their divider settings. CLKOS of the SDRAM
+// PLL is the testbench's forwarded clock at the configured phase, and a
+// dynamic phase step stops the run, because the phase is not counted here.
 module EHXPLLL #(
   parameter CLKI_DIV         = 1,
   parameter CLKFB_DIV        = 1,
@@ -77,8 +79,16 @@ module EHXPLLL #(
     assign LOCK  = !$root.tb_top.core_reset_req;
   end else if (SDRAM) begin : sdram_pll
     assign CLKOP = $root.tb_top.sdram_clk;
-    assign CLKOS = !$root.tb_top.sdram_clk;
+    assign CLKOS = $root.tb_top.sim_sdram_clk_forward;
     assign LOCK  = !$root.tb_top.sdram_reset_req;
+
+    initial
+      if (DPHASE_SOURCE != "ENABLED")
+        $fatal(1, "EHXPLLL stand-in: SDRAM PLL without its dynamic phase ports");
+
+    always @(negedge PHASESTEP)
+      if ($time > 0)
+        $fatal(1, "EHXPLLL stand-in: SDRAM phase step at %0t is not modelled", $time);
   end else begin : host_pll
     assign CLKOP = CLKI;
     assign CLKOS = CLKI;

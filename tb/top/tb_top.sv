@@ -7,6 +7,11 @@ module tb_top (
   input  logic        core_clk,
   input  logic        sdram_clk,
   input  logic        host_clk,
+
+  // Forwarded SDRAM clock made at the trimmed phase, and that phase
+  input  logic        sim_sdram_clk_forward,
+  output logic [5:0]  sim_sdram_phase,
+
   input  logic        board_reset_n,
   input  logic        trigger_in,
 
@@ -89,9 +94,11 @@ module tb_top (
 `ifndef NETLIST
     .sim_core_clk     (core_clk),
     .sim_sdram_clk    (sdram_clk),
+    .sim_sdram_clk_forward (sim_sdram_clk_forward),
     .sim_core_locked  (!core_reset_req),
     .sim_sdram_locked (!sdram_reset_req),
     .sim_host_unlock  (host_unlock_req),
+    .sim_sdram_phase  (sim_sdram_phase),
 `endif
     .sdram_dq         (sdram_dq),
     .sdram_a          (sdram_a),
@@ -107,6 +114,10 @@ module tb_top (
 
 `ifdef NETLIST
   initial $display("  netlist under test: core port probe not bound, its counts read zero");
+
+  // The PLL stand-in forwards sim_sdram_clk_forward and stops the run on a
+  // phase step, so the phase stays the configured one (18)
+  assign sim_sdram_phase = 6'd18;
 `endif
 
   `ifdef NETLIST
