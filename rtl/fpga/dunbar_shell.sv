@@ -106,21 +106,23 @@ module dunbar_shell
   // ---------------------------------------------------------------------------
   // Host clock: access sequence
   // ---------------------------------------------------------------------------
-  // A write to a read-only register is answered here at once. An access that
-  // the bridge gives up in mid-flight (shell_valid falls, as in a host-domain
-  // reset) still runs to its acknowledge, and its answer is dropped, so the
-  // next request never takes the old one's answer.
+  // A write to a read-only register is answered here at once. When the
+  // bridge gives up an access in mid-flight (shell_valid falls, as in a
+  // host-domain reset), the block returns to IDLE while the port runs on to
+  // its acknowledge. A later access to that port waits for it, and its late
+  // answer arrives while no access to the port is open, so it is dropped.
+  // Local registers and the other port answer meanwhile, even if the SDRAM
+  // clock has stopped.
   typedef enum logic [1:0] {IDLE, REMOTE, ANSWERED} shell_state_t;
 
   shell_state_t state;
-  logic         abandoned, to_osc;
+  logic         to_osc;
   logic         osc_request, sdram_request;
   logic         osc_busy, sdram_busy, osc_answer, sdram_answer;
   logic [31:0]  osc_answer_data, sdram_answer_data;
 
   initial begin
     state             = IDLE;
-    abandoned         = 1'b0;
     to_osc            = 1'b0;
     shell_done        = 1'b0;
     shell_read_data   = '0;
@@ -138,9 +140,8 @@ module dunbar_shell
         if (shell_valid) begin
           if (osc_request || sdram_request) begin
             if (!(osc_request ? osc_busy : sdram_busy)) begin
-              state     <= REMOTE;
-              to_osc    <= osc_request;
-              abandoned <= 1'b0;
+              state  <= REMOTE;
+              to_osc <= osc_request;
             end
           end else begin
             state             <= ANSWERED;
@@ -150,15 +151,15 @@ module dunbar_shell
           end
         end
 
-      REMOTE: begin
-        if (!shell_valid) abandoned <= 1'b1;
-        if (to_osc ? osc_answer : sdram_answer) begin
+      REMOTE:
+        if (!shell_valid) begin
+          state <= IDLE;
+        end else if (to_osc ? osc_answer : sdram_answer) begin
           state             <= ANSWERED;
-          shell_done        <= shell_valid && !abandoned;
+          shell_done        <= 1'b1;
           shell_bad_address <= 1'b0;
           shell_read_data   <= to_osc ? osc_answer_data : sdram_answer_data;
         end
-      end
 
       // shell_valid is still high in the cycle of shell_done
       ANSWERED:
