@@ -185,6 +185,17 @@ registers, from address 0x020, are given in the specification (section 8.7).
 
 .. include:: spec/registers.rst
 
+Shell registers
+---------------
+
+The shell's own registers at 0x100 to 0x11F are answered by the bridge and
+never reach the core. Their handshakes, the lock-loss counts and the phase
+trim are given in the specification (section 12).
+
+.. include:: spec/shell.rst
+   :start-after: .. shell-register-table-start
+   :end-before: .. shell-register-table-end
+
 5 Contending requests
 =====================
 

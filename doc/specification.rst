@@ -20,3 +20,4 @@ Voxel Collision Checker Prototype: Specification
 .. include:: spec/wrappers.rst
 .. include:: spec/rates.rst
 .. include:: spec/models.rst
+.. include:: spec/shell.rst

@@ -381,6 +381,26 @@ def pll_figures(pll, frequency):
     return f_in, pfd, vco, feedback, outputs
 
 
+def dynamic_phase(pll, vco, outputs):
+    """Step and port nets of a PLL whose dynamic phase ports are enabled."""
+    ports = pll["ports"]
+    enabled = pll["params"].get("DPHASE_SOURCE", "DISABLED") == "ENABLED"
+    step = ports.get("PHASESTEP", "")
+    tied = not step or re.fullmatch(r"\d*'[bdh]\w+|\d+", step) is not None
+    if enabled and tied:
+        raise InputError(f"{pll['name']}: DPHASE_SOURCE ENABLED with PHASESTEP tied to '{step}'")
+    if not enabled and not tied:
+        raise InputError(f"{pll['name']}: PHASESTEP driven by {step} with DPHASE_SOURCE DISABLED")
+    if not enabled:
+        return None
+
+    # A step is an eighth of the VCO period, so an output of divide N has 8N
+    steps = ", ".join(f"{output} {8 * divide}" for output, _, divide, *_ in outputs)
+    select = " ".join(ports.get(port, "open") for port in ("PHASESEL1", "PHASESEL0"))
+    return [pll["name"], f"{1e6 / vco / 8:g}", steps, step, ports.get("PHASEDIR", "open"),
+            select, ports.get("PHASELOADREG", "open")]
+
+
 def input_path(pll, pins, locate):
     """Site and route of a PLL's input: a dedicated pin or a global net."""
     site = pll["attrs"].get("BEL")
@@ -399,10 +419,13 @@ def input_path(pll, pins, locate):
 
 
 def pll_tables(plls, frequency, pins, locate):
-    pll_rows, output_rows, site_rows = [], [], []
+    pll_rows, output_rows, site_rows, phase_rows = [], [], [], []
     for pll in plls:
         site_rows.append([pll["name"], *input_path(pll, pins, locate)])
         f_in, pfd, vco, feedback, outputs = pll_figures(pll, frequency)
+        phase = dynamic_phase(pll, vco, outputs)
+        if phase:
+            phase_rows.append(phase)
         pll_rows.append([pll["name"], pll["ports"]["CLKI"], f"{f_in:.3f}", pll["params"]["CLKI_DIV"],
                          pll["params"]["CLKFB_DIV"], feedback, f"{pfd:.3f}", f"{vco:.3f}",
                          pll["ports"].get("LOCK", "none")])
@@ -428,6 +451,15 @@ def pll_tables(plls, frequency, pins, locate):
         simple_table(["PLL", "Output", "Net", "DIV", "CPHASE", "FPHASE", "MHz", "Phase"],
                      output_rows),
         "",
+        *(["The PLLs whose dynamic phase ports are enabled (DPHASE_SOURCE ENABLED) are",
+           "given in the following table, with the nets on their ports. A step is an",
+           "eighth of the VCO period, and each output's cycle holds eight steps for every",
+           "VCO cycle of its divide.",
+           "",
+           simple_table(["PLL", "Step ps", "Steps a cycle", "PHASESTEP", "PHASEDIR",
+                         "PHASESEL1 PHASESEL0", "PHASELOADREG"], phase_rows),
+           ""] if phase_rows else
+          ["No PLL has its dynamic phase ports enabled.", ""]),
     ])
 
 

@@ -25,8 +25,9 @@ host_clock       100 MHz     host PLL, CLKOS, from pin H2         FIFO bus, pars
 host_pin_clock   100 MHz     pin H2 through its own global        clock-present beat, host
                              buffer                               system reset
 sdram_clock      133.33 MHz  SDRAM PLL, CLKOP                     SDRAM controller and pins
-sdram_clk pin    133.33 MHz  SDRAM PLL, CLKOS at 162 degrees,     SDRAM device
-                             through an ODDRX1F
+sdram_clk pin    133.33 MHz  SDRAM PLL, CLKOS at 162 degrees      SDRAM device
+                             after configuration, trimmed by
+                             SDRAM_PHASE, through an ODDRX1F
 ===============  ==========  ===================================  ===========================
 
 The PLL settings are given in the following table. Every VCO stays at least
@@ -72,11 +73,18 @@ instantiated in the RTL. nextpnr would otherwise leave the feedback on local
 routing, and it would move the PLL input off its dedicated route onto the
 global net that it makes for the pin clock.
 
-With SIMULATION defined, dunbar_top has five more inputs: sim_core_clk,
-sim_sdram_clk, sim_core_locked and sim_sdram_locked in place of the core and
-SDRAM PLLs, and sim_host_unlock for the host PLL. The forwarded SDRAM clock is then the inverted
-sim_sdram_clk. A testbench can therefore set each clock's rate and drift and
-take either lock away. The host PLL becomes a zero-delay buffer, so
+The SDRAM PLL has its dynamic phase ports enabled, and the oscillator domain
+moves CLKOS in steps of 187.5 ps when SDRAM_PHASE is written (section 12.4).
+The other two PLLs keep their static phases.
+
+With SIMULATION defined, dunbar_top has six more inputs and one output:
+sim_core_clk, sim_sdram_clk, sim_core_locked and sim_sdram_locked in place
+of the core and SDRAM PLLs, sim_host_unlock for the host PLL, and
+sim_sdram_clk_forward and sim_sdram_phase for the phase trim. The forwarded
+SDRAM clock is then sim_sdram_clk_forward, which the testbench makes at the
+phase that sim_sdram_phase gives, and sim_sdram_phase counts the PHASESTEP
+pulses from 18 (section 12.4). A testbench can therefore set each clock's
+rate and drift and take either lock away. The host PLL becomes a zero-delay buffer, so
 host_clock and host_pin_clock are host_clk itself. Its lock is modelled from
 a flag that host_clk toggles every eight cycles. It falls once osc_clk has
 seen no change of the flag for four of its cycles, within 240 ns of the last
@@ -128,6 +136,18 @@ Snapshot answer       core      sdram     two-flop synchronizer            toggl
 Trace reset request   core      sdram     two-flop synchronizer            level
 SDRAM side reset      sdram     core      two-flop synchronizer            level, acknowledges a trace reset
 trace_up              sdram     core      two-flop synchronizer            level
+Shell request word    host      osc,      two-flop synchronizers, held     loaded 20 ns before the request
+                                sdram     while a toggle is answered       toggle, held until the answer
+Shell request         host      osc,      two-flop synchronizer            toggle, level
+                                sdram
+Shell read word       osc,      host      two-flop synchronizers, held     loaded 40 ns (osc) or 15 ns
+                      sdram               while a toggle is answered       (sdram) before the acknowledge,
+                                                                           held until the next request
+Shell acknowledge     osc,      host      two-flop synchronizer            toggle, level
+                      sdram
+Host lock held        host pin  host      two-flop synchronizer            level
+SDRAM state levels    sdram     host      two-flop synchronizers           level
+Host PLL lock         PLL       osc       two-flop synchronizer            level, counted at its falls
 ====================  ========  ========  ===============================  ==================================
 
 The status snapshot is loaded into a holding register, and its request
@@ -137,6 +157,14 @@ snapshot one core cycle after it sees the request, and its data
 synchronizers have then held the new value for at least 20 ns, because their
 arcs, like every arc into ``dunbar_sync``, stay below 10 ns. A round trip
 takes more than 15 SDRAM cycles, so snapshots are at least that far apart.
+
+The shell's handshakes follow the same rule as the status snapshot. A word
+is loaded into its holding register at least 15 ns before its toggle moves,
+and every arc into ``dunbar_sync`` stays below 10 ns, so the word has
+settled at its receiving synchronizer when the toggle is first seen there
+(section 12.2). The PHASESTEP, PHASEDIR and PHASESEL inputs of the SDRAM PLL
+are driven from oscillator-domain flops and are not timed by nextpnr. The
+pulse widths of section 12.4 are counted in oscillator cycles.
 
 Each crossing path must have a routed delay below the receiving clock's
 period, and the bits of a gray-coded pointer a skew below 10 ns. nextpnr
@@ -185,8 +213,11 @@ Host alone      link loss (section 7.5),     host domain and both sides of both 
                                              resynchronized (section 7.6)
 SDRAM alone     SDRAM PLL lock low or not    SDRAM pins held inactive (CKE low, CS_N high,
                 held for 1,024 oscillator    DQ released); both sides of the three trace
-                cycles                       FIFOs; the SDRAM is initialized again; trace as
-                                             in section 8.6
+                cycles, or an SDRAM_PHASE    FIFOs; the SDRAM is initialized again; trace as
+                write (section 12.4)         in section 8.6
+Shell block     none                         the shell registers, their handshakes, the
+                                             lock-loss counts and SDRAM_PHASE start from
+                                             configuration values only (section 12)
 ==============  ===========================  ================================================
 
 A core reset alone also resets both sides of the three trace FIFOs and
@@ -199,6 +230,13 @@ pose queue after a core reset and before the host writes the margins again,
 such as one already in the host stream when the reset began, is then never
 checked with less margin than the host had set. A margin write during a core
 reset is answered IN_RESET and has no effect. A link loss keeps the margins.
+
+An SDRAM_PHASE write holds the SDRAM side in reset through an input of the
+reset sequencer that restarts the SDRAM lock hold, as a fall of the lock
+does. The SDRAM side is released 1,024 oscillator cycles after the trim
+ends. The shell block has no reset, so the reset pin leaves SDRAM_PHASE
+naming the phase at which the PLL still runs, while it ends a running memory
+test through the SDRAM reset.
 
 A crossing FIFO is never reset on one side alone. Both sides are reset when
 either domain is, and the core side leaves reset only after the host side
