@@ -8,6 +8,7 @@ module dunbar_sdram #(
   input  logic        clk,
   input  logic        rst_n,
   input  logic        trace_rst_n,
+  input  logic        capture_rst_n,
   output logic        initialized,
 
   // Capture entries
@@ -25,6 +26,16 @@ module dunbar_sdram #(
 
   // Capture status for the snapshot
   output logic [54:0] status,
+
+  // Memory test requests, their read words on record_data
+  input  logic        test_running,
+  input  logic        test_request_valid,
+  output logic        test_request_ready,
+  input  logic        test_request_read,
+  input  logic [23:0] test_request_address,
+  input  logic [31:0] test_request_data,
+  output logic        test_word_valid,
+  output logic        queue_empty,
 
   // Pins, each through an I/O register
   input  logic [31:0] pin_dq_in,
@@ -151,7 +162,8 @@ module dunbar_sdram #(
 
   logic        incoming_read;
   logic [23:0] incoming_address;
-  logic        room, queue_push;
+  logic [31:0] incoming_data;
+  logic        room, queue_push, test_push;
   logic        head_valid, head_issue;
 
   logic [23:0] write_address, trigger_address;
@@ -173,16 +185,30 @@ module dunbar_sdram #(
   // marker also waits for room, which keeps the pop a single LUT deep.
   assign entry_ready = room && (!is_end || drained);
 
-  assign command_ready = trace_rst_n && !reading;
+  assign command_ready = capture_rst_n && !reading;
   assign read_push     = reading && room && !entry_valid;
-  assign queue_push    = (entry_valid && entry_ready && is_record) || read_push;
+  assign test_push     = test_request_valid && room;
+  assign queue_push    = (entry_valid && entry_ready && is_record) || read_push || test_push;
 
-  assign incoming_read    = !(entry_valid && is_record);
-  assign incoming_address = incoming_read ? read_address : write_address;
+  assign test_request_ready = room;
+  assign queue_empty        = drained;
+
+  // During a memory test the capture side is held in reset, so the test is
+  // the only source
+  always_comb
+    if (test_running) begin
+      incoming_read    = test_request_read;
+      incoming_address = test_request_address;
+      incoming_data    = test_request_data;
+    end else begin
+      incoming_read    = !(entry_valid && is_record);
+      incoming_address = incoming_read ? read_address : write_address;
+      incoming_data    = entry[31:0];
+    end
 
   // Capture state
-  always_ff @(posedge clk or negedge trace_rst_n)
-    if (!trace_rst_n) begin
+  always_ff @(posedge clk or negedge capture_rst_n)
+    if (!capture_rst_n) begin
       write_address   <= '0;
       trigger_address <= '0;
       trigger_valid   <= 1'b0;
@@ -220,8 +246,8 @@ module dunbar_sdram #(
   assign status = {ended, number, wrapped, trigger_valid, trigger_address, write_address};
 
   // Read generator, which yields to capture entries
-  always_ff @(posedge clk or negedge trace_rst_n)
-    if (!trace_rst_n) begin
+  always_ff @(posedge clk or negedge capture_rst_n)
+    if (!capture_rst_n) begin
       reading      <= 1'b0;
       read_address <= '0;
       read_left    <= '0;
@@ -286,7 +312,7 @@ module dunbar_sdram #(
       if (queue_push && write_place == 2'(place)) begin
         place_reads[place]                <= incoming_read;
         place_addresses[24*place +: 24]   <= incoming_address;
-        place_data[32*place +: 32]        <= entry[31:0];
+        place_data[32*place +: 32]        <= incoming_data;
       end
 
   // The room flag counts the head as leaving only through its own issue, and
@@ -567,11 +593,13 @@ module dunbar_sdram #(
 
   always_ff @(posedge clk or negedge trace_rst_n)
     if (!trace_rst_n) begin
-      read_pipe    <= '0;
-      record_valid <= 1'b0;
+      read_pipe       <= '0;
+      record_valid    <= 1'b0;
+      test_word_valid <= 1'b0;
     end else begin
-      read_pipe    <= {read_pipe[READ_PIPE-2:0], issue.read};
-      record_valid <= read_pipe[READ_PIPE-1];
+      read_pipe       <= {read_pipe[READ_PIPE-2:0], issue.read};
+      record_valid    <= read_pipe[READ_PIPE-1] && !test_running;
+      test_word_valid <= read_pipe[READ_PIPE-1] && test_running;
     end
 
   always_ff @(posedge clk)

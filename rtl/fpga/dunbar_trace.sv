@@ -27,6 +27,15 @@ module dunbar_trace #(
   input  logic        record_ready,
   output logic [31:0] record_data,
 
+  // Memory test registers
+  input  logic        test_access,
+  input  logic        test_write,
+  input  logic [4:0]  test_address,
+  input  logic [31:0] test_write_data,
+  output logic [31:0] test_read_data,
+  output logic        test_running,
+  output logic        sdram_initialized,
+
   // SDRAM pins
   input  logic [31:0] pin_dq_in,
   output logic [31:0] pin_dq_out,
@@ -46,7 +55,9 @@ module dunbar_trace #(
   // ---------------------------------------------------------------------------
   // The core asks for a reset of the SDRAM side and releases its own FIFO
   // sides only after the SDRAM side has been seen in reset and out of it
-  // again, so that no FIFO runs on one side alone.
+  // again, so that no FIFO runs on one side alone. A running core that sees
+  // the SDRAM side in reset resets its FIFO sides without asking, because a
+  // memory test would take the request for a trace reset and end.
   typedef enum logic [1:0] {RESETTING, RELEASING, RUNNING} link_t;
   link_t link;
   logic  reset_request, sdram_in_reset, core_fifo_rst_n;
@@ -74,8 +85,7 @@ module dunbar_trace #(
           end
         default:
           if (sdram_in_reset) begin
-            link            <= RESETTING;
-            reset_request   <= 1'b1;
+            link            <= RELEASING;
             core_fifo_rst_n <= 1'b0;
           end
       endcase
@@ -86,8 +96,16 @@ module dunbar_trace #(
   // ---------------------------------------------------------------------------
   // The SDRAM side of the trace is held in reset until the SDRAM has been
   // initialized, and whenever the core asks. Init and refresh run on. Each
-  // crossing and the local reset leave flops of their own.
+  // crossing and the local reset leave flops of their own. A memory test
+  // holds the capture side and the FIFOs in reset as well, but not the
+  // request queue and the read path that it uses.
   logic core_request, initialized;
+
+  // The memory test also reads the queue reset as data, through a
+  // synchronizer of its own
+  // verilator lint_off SYNCASYNCNET
+  logic queue_rst_n;
+  // verilator lint_on SYNCASYNCNET
 
   dunbar_sync #(.RESET(1'b1)) request_sync (
     .clk(sdram_clk), .rst_n(sdram_rst_n), .d(reset_request), .q(core_request)
@@ -98,11 +116,15 @@ module dunbar_trace #(
       sdram_fifo_reset <= 1'b1;
       sdram_up         <= 1'b0;
       sdram_side_rst_n <= 1'b0;
+      queue_rst_n      <= 1'b0;
     end else begin
-      sdram_fifo_reset <= core_request || !initialized;
-      sdram_up         <= !core_request && initialized;
-      sdram_side_rst_n <= !core_request && initialized;
+      sdram_fifo_reset <= core_request || !initialized || test_running;
+      sdram_up         <= !core_request && initialized && !test_running;
+      sdram_side_rst_n <= !core_request && initialized && !test_running;
+      queue_rst_n      <= !core_request && initialized;
     end
+
+  assign sdram_initialized = initialized;
 
   // ---------------------------------------------------------------------------
   // Crossing FIFOs
@@ -209,14 +231,73 @@ module dunbar_trace #(
   assign snapshot_valid = snapshot_shown && trace_up;
 
   // ---------------------------------------------------------------------------
+  // Capture and readback activity for the memory test
+  // ---------------------------------------------------------------------------
+  // A start is refused while a capture is open, an entry or read command is
+  // on its way or a record is owed to the core. The core side's flag is held
+  // for BUSY_HOLD cycles after each transfer, so that the entry is shown by
+  // the FIFO's SDRAM side before the flag falls there.
+  localparam int BUSY_HOLD = 8;
+
+  logic       capture_taken, read_taken, record_taken, capture_open, core_busy, busy_seen;
+  logic [8:0] taken_count;
+  logic [9:0] records_owed;
+  logic [3:0] busy_hold;
+
+  assign capture_taken = capture_valid && capture_ready;
+  assign read_taken    = read_valid && read_ready;
+  assign record_taken  = record_valid && record_ready && records_owed != '0;
+  assign taken_count   = read_taken ? read_command[32:24] : 9'd0;
+
+  always_ff @(posedge core_clk or negedge core_fifo_rst_n)
+    if (!core_fifo_rst_n) begin
+      capture_open <= 1'b0;
+      records_owed <= '0;
+      busy_hold    <= '0;
+      core_busy    <= 1'b0;
+    end else begin
+      if (capture_taken && !capture_entry[32]) begin
+        if (capture_entry[35])      capture_open <= 1'b0;
+        else if (capture_entry[34]) capture_open <= 1'b1;
+      end
+      records_owed <= records_owed + 10'(taken_count) - 10'(record_taken);
+      if (capture_taken || read_taken) busy_hold <= 4'(BUSY_HOLD - 1);
+      else if (busy_hold != '0)        busy_hold <= busy_hold - 1'b1;
+      core_busy <= capture_open || capture_valid || read_valid || records_owed != '0 || busy_hold != '0;
+    end
+
+  dunbar_sync #(.RESET(1'b1)) busy_sync (.clk(sdram_clk), .rst_n(sdram_rst_n), .d(core_busy), .q(busy_seen));
+
+  // ---------------------------------------------------------------------------
+  // Memory test
+  // ---------------------------------------------------------------------------
+  logic        test_request_valid, test_request_ready, test_request_read;
+  logic [23:0] test_request_address;
+  logic [31:0] test_request_data;
+  logic        queue_empty, test_word_valid;
+
+  dunbar_sdram_test memory_test (
+    .clk(sdram_clk), .trace_rst_n(queue_rst_n),
+    .test_access, .test_write, .test_address, .test_write_data, .test_read_data, .test_running,
+    .trace_busy(busy_seen || entry_valid || command_valid),
+    .request_valid(test_request_valid), .request_ready(test_request_ready),
+    .request_read(test_request_read), .request_address(test_request_address),
+    .request_data(test_request_data), .queue_empty,
+    .word_valid(test_word_valid), .word(sdram_record)
+  );
+
+  // ---------------------------------------------------------------------------
   // SDRAM controller
   // ---------------------------------------------------------------------------
   dunbar_sdram #(.POWER_UP_CYCLES(POWER_UP_CYCLES)) controller (
-    .clk(sdram_clk), .rst_n(sdram_rst_n), .trace_rst_n(sdram_side_rst_n), .initialized,
+    .clk(sdram_clk), .rst_n(sdram_rst_n), .trace_rst_n(queue_rst_n), .capture_rst_n(sdram_side_rst_n),
+    .initialized,
     .entry_valid, .entry_ready, .entry,
     .command_valid, .command_ready, .command,
     .record_valid(sdram_record_valid), .record_ready(sdram_record_ready), .record_data(sdram_record),
     .status,
+    .test_running, .test_request_valid, .test_request_ready, .test_request_read,
+    .test_request_address, .test_request_data, .test_word_valid, .queue_empty,
     .pin_dq_in, .pin_dq_out, .pin_dq_t, .pin_a, .pin_ba, .pin_dqm,
     .pin_cke, .pin_cs_n, .pin_ras_n, .pin_cas_n, .pin_we_n
   );
