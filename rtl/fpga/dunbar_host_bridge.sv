@@ -42,7 +42,21 @@ module dunbar_host_bridge #(
   input  logic [31:0] rsp_data,
   input  logic        rsp_last,
   output logic        link_up,
-  input  logic        link_fault
+  input  logic        link_fault,
+
+  // Shell register block, in host_clk
+  output logic        shell_valid,
+  output logic        shell_write,
+  output logic [4:0]  shell_address,
+  output logic [31:0] shell_write_data,
+  input  logic        shell_done,
+  input  logic [31:0] shell_read_data,
+  input  logic        shell_bad_address,
+
+  // Link state for the shell, host_lock_held in host_pin_clk
+  output logic        host_core_up,
+  output logic        host_link_up,
+  output logic        host_lock_held
 );
 
   // ---------------------------------------------------------------------------
@@ -146,8 +160,14 @@ module dunbar_host_bridge #(
     .rx_valid, .rx_data, .rx_room,
     .req_valid(h2c_valid), .req_ready(h2c_ready), .req_word(h2c_word),
     .rsp_valid(c2h_valid), .rsp_ready(c2h_ready), .rsp_word(c2h_word),
-    .tx_valid, .tx_ready, .tx_data
+    .tx_valid, .tx_ready, .tx_data,
+    .shell_valid, .shell_write, .shell_address, .shell_write_data,
+    .shell_done, .shell_read_data, .shell_bad_address
   );
+
+  assign host_core_up   = core_up;
+  assign host_link_up   = host_running;
+  assign host_lock_held = !lock_lost;
 
   // ---------------------------------------------------------------------------
   // Crossings

@@ -33,7 +33,16 @@ module dunbar_host_stream
   // Words to the bus sequencer
   output logic        tx_valid,
   input  logic        tx_ready,
-  output logic [31:0] tx_data
+  output logic [31:0] tx_data,
+
+  // Shell register block
+  output logic        shell_valid,
+  output logic        shell_write,
+  output logic [4:0]  shell_address,
+  output logic [31:0] shell_write_data,
+  input  logic        shell_done,
+  input  logic [31:0] shell_read_data,
+  input  logic        shell_bad_address
 );
 
   // ---------------------------------------------------------------------------
@@ -63,6 +72,7 @@ module dunbar_host_stream
     logic       length_nodes;
     logic       length_echo;
     logic       count_good;
+    logic       shell_page;
     logic       fill_word;
     logic       sync_header;
     logic [8:0] trace_length;
@@ -96,12 +106,16 @@ module dunbar_host_stream
     rx_decode.length_nodes  = rx_length[15:7] == '0 && rx_length[6:0] >= 7'd2 && rx_length[6:0] <= 7'd65;
     rx_decode.length_echo   = rx_length[15:7] == '0 && rx_length[6:0] != '0 && rx_length[6:0] <= 7'(ECHO_MAX);
     rx_decode.count_good    = rx_length[15:9] == '0 && (rx_length[8] ? rx_length[7:0] == '0 : rx_length[7:0] != '0);
+    rx_decode.shell_page    = rx_data[31:5] == SHELL_PAGE;
     rx_decode.fill_word     = rx_data == SYNC_WORD;
     rx_decode.sync_header   = rx_data == {OP_SYNC, 24'd0};
     rx_decode.trace_length  = 9'd1 + rx_data[8:0];
 
-    // Ring words that a header reserves
-    rx_decode.ring_need     = rx_decode.op_echo && rx_decode.length_echo ? rx_length[6:0] : 7'd0;
+    // Ring words that a header reserves: the ECHO payload, or the data of a
+    // REG_WRITE, whose address is not known yet
+    rx_decode.ring_need     = '0;
+    if (rx_decode.op_echo && rx_decode.length_echo) rx_decode.ring_need = rx_length[6:0];
+    if (rx_decode.op_reg_write)                     rx_decode.ring_need = 7'd1;
   end
 
   // ---------------------------------------------------------------------------
@@ -146,26 +160,28 @@ module dunbar_host_stream
   // Current word
   // ---------------------------------------------------------------------------
   logic [7:0] opcode;
-  logic       header_ok, header_core, op_sync, op_trace, op_echo, length_zero, length_one;
-  logic       fill_word, sync_header, count_good;
+  logic       header_ok, header_core, op_sync, op_trace, op_echo, op_held, op_reg_write;
+  logic       length_zero, length_one;
+  logic       fill_word, sync_header, count_good, shell_word;
   logic [8:0] answer_length, trace_length;
   logic [9:0] ring_limit;
-  logic       next_core_ok, next_header_ok;
+  logic       next_core_ok, next_held_ok, next_header_ok;
 
   assign opcode = word[31:24];
 
-  // Header checks that go to the core, then those that the bridge answers
+  // Headers passed to the core at once, those held until their words have
+  // been checked, then those that the bridge answers alone
   assign next_core_ok   = next_flags.op_pose       && next_flags.length_81
-                       || next_flags.op_reg_read   && next_flags.length_1
-                       || next_flags.op_reg_write  && next_flags.length_2
                        || next_flags.op_load_begin && next_flags.length_4
                        || next_flags.op_map_brick  && next_flags.length_17
                        || next_flags.op_map_nodes  && next_flags.length_nodes
                        || next_flags.op_map_commit && next_flags.length_2;
-  assign next_header_ok = next_core_ok
-                       || next_flags.op_trace && next_flags.length_2
-                       || next_flags.op_sync  && next_flags.length_0
-                       || next_flags.op_echo  && next_flags.length_echo;
+  assign next_held_ok   = next_flags.op_reg_read   && next_flags.length_1
+                       || next_flags.op_reg_write  && next_flags.length_2
+                       || next_flags.op_trace      && next_flags.length_2;
+  assign next_header_ok = next_core_ok || next_held_ok
+                       || next_flags.op_sync && next_flags.length_0
+                       || next_flags.op_echo && next_flags.length_echo;
 
   always_ff @(posedge clk)
     if (load) begin
@@ -175,6 +191,8 @@ module dunbar_host_stream
       op_sync       <= next_flags.op_sync;
       op_trace      <= next_flags.op_trace;
       op_echo       <= next_flags.op_echo;
+      op_held       <= next_flags.op_trace || next_flags.op_reg_read || next_flags.op_reg_write;
+      op_reg_write  <= next_flags.op_reg_write;
       length_zero   <= next_flags.length_0;
       length_one    <= next_flags.length_1;
       answer_length <= next_flags.op_pose     ? 9'd3
@@ -184,6 +202,7 @@ module dunbar_host_stream
       fill_word     <= next_flags.fill_word;
       sync_header   <= next_flags.sync_header;
       count_good    <= next_flags.count_good;
+      shell_word    <= next_flags.shell_page;
       trace_length  <= next_flags.trace_length;
       ring_limit    <= 10'd512 - 10'(next_flags.ring_need);
     end
@@ -193,10 +212,13 @@ module dunbar_host_stream
   // ---------------------------------------------------------------------------
   // An entry is answered by the bridge when bridge is set, otherwise by the core.
   // Core entries up to stale_end lost their answer in a core reset. An echo
-  // entry's payload waits in the ring.
+  // entry's payload and a shell write's data wait in the ring.
   typedef struct packed {
     logic       bridge;
     logic       echo;
+    logic       shell;
+    logic       write;
+    logic [4:0] address;
     logic [2:0] status;
     logic [7:0] opcode;
     logic [8:0] length;
@@ -223,13 +245,14 @@ module dunbar_host_stream
   parse_t      parse;
   logic [6:0]  sync_run;
   logic [15:0] remaining;
-  logic        to_core, discard, trace, echo, core_was_up, core_lost;
+  logic        to_core, discard, trace, hold, echo, reg_write, shell, core_was_up, core_lost;
   logic [7:0]  packet_opcode;
   logic [8:0]  packet_length;
+  logic [4:0]  packet_address;
   logic        final_word, last_word, idle_fill, header_good, header_bad;
-  logic        ring_write, ring_fits;
+  logic        shell_now, held_to_core, ring_write, ring_fits;
   logic [31:0] held [3];
-  logic [1:0]  flush_index;
+  logic [1:0]  held_index, flush_index, flush_last;
   logic        flush_done, flush_enter, flush_stay, flush_next;
   logic        flush_offer, flush_drop, to_core_next, full_next;
 
@@ -239,8 +262,14 @@ module dunbar_host_stream
   assign header_good = parse == HEADER && !idle_fill && header_ok;
   assign header_bad  = parse == HEADER && !idle_fill && !header_ok;
 
-  // A trace read is held until its count has been checked, because a bad
-  // count is answered here and never reaches the core.
+  // A held register request goes to the shell if its address word, the
+  // first after the header, is in the shell page
+  assign shell_now    = hold && !trace && (held_index == 2'd1 ? shell_word : shell);
+  assign held_to_core = trace ? count_good : !shell_now;
+
+  // Requests that are held in the bridge until their words have been
+  // checked: a trace read for its count, because a bad count is answered
+  // here and never reaches the core, and a register access for its address.
   // Room in the list and in the ring is checked only before a header. A
   // packet that has started is always finished, so that the core never waits
   // inside one while the host has stopped reading.
@@ -250,7 +279,7 @@ module dunbar_host_stream
       case (parse)
         HUNT:    take = !list_full;
         HEADER:  take = !list_full && ring_fits && (!(header_core && core_up) || req_ready);
-        BODY:    take = !(to_core && core_up && !trace) || req_ready;
+        BODY:    take = !(to_core && core_up && !hold) || req_ready;
         default: take = 1'b0;
       endcase
     end
@@ -263,12 +292,12 @@ module dunbar_host_stream
       HEADER:
         req_valid = word_valid && !list_full && core_up && header_core;
       BODY: begin
-        req_valid = word_valid && core_up && to_core && !trace;
+        req_valid = word_valid && core_up && to_core && !hold;
         req_word  = {1'b0, last_word, word};
       end
       FLUSH: begin
         req_valid = flush_offer;
-        req_word  = {flush_index == 2'd0, flush_index == 2'd2, held[flush_index]};
+        req_word  = {flush_index == 2'd0, flush_index == flush_last, held[flush_index]};
       end
       default: ;
     endcase
@@ -280,10 +309,10 @@ module dunbar_host_stream
   assign full_next    = list_count >= (LIST_BITS+1)'((1 << LIST_BITS) - 3);
   assign to_core_next = to_core && !core_lost;
   assign flush_enter  = parse == BODY && word_valid && final_word
-                     && trace && count_good && to_core && core_up;
+                     && hold && held_to_core && to_core && core_up;
   assign flush_stay   = parse == FLUSH && !flush_drop && !flush_done;
   assign flush_next   = flush_enter || flush_stay;
-  assign flush_done   = flush_offer && req_ready && flush_index == 2'd2;
+  assign flush_done   = flush_offer && req_ready && flush_index == flush_last;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -321,13 +350,16 @@ module dunbar_host_stream
           push = 1'b1;
           if (trace && !count_good) begin
             push_entry.status = ST_BAD_PACKET[2:0];
-          end else if (trace) begin
+          end else if (echo || shell_now) begin
+            push_entry.echo    = echo;
+            push_entry.shell   = shell_now;
+            push_entry.write   = reg_write;
+            push_entry.address = held_index == 2'd1 ? word[4:0] : packet_address;
+            push_entry.length  = packet_length;
+          end else if (hold) begin
             push              = !(to_core && core_up);
             push_entry.status = ST_IN_RESET[2:0];
-            push_entry.length = trace_length;
-          end else if (echo) begin
-            push_entry.echo   = 1'b1;
-            push_entry.length = packet_length;
+            push_entry.length = trace ? trace_length : 9'd1;
           end else if (to_core && core_up) begin
             push_entry.bridge = 1'b0;
             push_entry.length = packet_length;
@@ -349,22 +381,28 @@ module dunbar_host_stream
   end
 
   always_ff @(posedge clk)
-    if (take && (parse == HEADER || trace)) held[parse == HEADER ? 2'd0 : 2'd3 - 2'(remaining)] <= word;
+    if (take && (parse == HEADER || hold)) held[parse == HEADER ? 2'd0 : held_index] <= word;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      parse         <= HUNT;
-      sync_run      <= '0;
-      remaining     <= '0;
-      final_word    <= 1'b0;
-      to_core       <= 1'b0;
-      discard       <= 1'b0;
-      trace         <= 1'b0;
-      echo          <= 1'b0;
-      core_was_up   <= 1'b0;
-      packet_opcode <= '0;
-      packet_length <= '0;
-      flush_index   <= '0;
+      parse          <= HUNT;
+      sync_run       <= '0;
+      remaining      <= '0;
+      final_word     <= 1'b0;
+      to_core        <= 1'b0;
+      discard        <= 1'b0;
+      trace          <= 1'b0;
+      hold           <= 1'b0;
+      echo           <= 1'b0;
+      reg_write      <= 1'b0;
+      shell          <= 1'b0;
+      core_was_up    <= 1'b0;
+      packet_opcode  <= '0;
+      packet_length  <= '0;
+      packet_address <= '0;
+      held_index     <= '0;
+      flush_last     <= '0;
+      flush_index    <= '0;
     end else begin
       core_was_up <= core_up;
       if (core_lost) to_core <= 1'b0;
@@ -389,18 +427,27 @@ module dunbar_host_stream
             to_core       <= header_good && core_up && !op_sync && !op_echo;
             discard       <= header_bad;
             trace         <= header_good && op_trace;
+            hold          <= header_good && op_held;
             echo          <= header_good && op_echo;
+            reg_write     <= op_reg_write;
+            held_index    <= 2'd1;
+            flush_last    <= op_trace || op_reg_write ? 2'd2 : 2'd1;
             if (!length_zero) parse <= BODY;
           end
         BODY:
           if (take) begin
             remaining  <= remaining - 1'b1;
             final_word <= remaining == 16'd2;
+            held_index <= held_index + 1'b1;
+            if (held_index == 2'd1) begin
+              shell          <= shell_word;
+              packet_address <= word[4:0];
+            end
             if (last_word) begin
               parse <= HEADER;
-              if (trace && count_good && to_core && core_up) begin
-                parse         <= FLUSH;
-                packet_length <= trace_length;
+              if (hold && held_to_core && to_core && core_up) begin
+                parse <= FLUSH;
+                if (trace) packet_length <= trace_length;
               end
             end
           end
@@ -415,16 +462,17 @@ module dunbar_host_stream
   // ---------------------------------------------------------------------------
   // Payload ring
   // ---------------------------------------------------------------------------
-  // One EBR holds ECHO payloads in list order. A header is taken only while
-  // the ring has room for what it reserves, and the fill already counts every
-  // word of earlier packets, because those were written at takes before this one.
+  // One EBR holds ECHO payloads and shell write data in list order. A header
+  // is taken only while the ring has room for what it reserves, and the fill
+  // already counts every word of earlier packets, because those were written
+  // at takes before this one.
   logic [31:0] ring [512];
   logic [31:0] ring_word;
   logic [8:0]  ring_head, ring_tail;
   logic [9:0]  ring_used;
   logic        ring_read;
 
-  assign ring_write = take && parse == BODY && echo;
+  assign ring_write = take && parse == BODY && (echo || reg_write && shell_now && held_index == 2'd2);
   assign ring_fits  = ring_used <= ring_limit;
 
   always_ff @(posedge clk)
@@ -499,12 +547,12 @@ module dunbar_host_stream
   // is sent, because a core reset empties the crossing FIFO. A reset can then
   // only cut an answer that has not started, and that one is answered
   // IN_RESET. Trace answers are too long to gather and are streamed.
-  typedef enum logic [2:0] {IDLE, DECIDE, LOCAL, GATHER, SEND, STREAM} answer_t;
+  typedef enum logic [2:0] {IDLE, DECIDE, LOCAL, GATHER, SEND, STREAM, SHELL} answer_t;
   answer_t     answer;
   entry_t      current;
   logic        current_stale, header_due, answer_done;
   logic [8:0]  left, streamed;
-  logic [31:0] header_word;
+  logic [31:0] header_word, shell_data;
   logic [31:0] gathered [3];
   logic [1:0]  gather_count, send_index;
   logic        gather_word, stream_word;
@@ -515,8 +563,14 @@ module dunbar_host_stream
 
   // The ring is read ahead, once as the entry is examined and then as each
   // payload word leaves, so ring_word always holds the next word to send
-  assign ring_read = answer == DECIDE && current.echo
+  assign ring_read = answer == DECIDE && (current.echo || current.shell && current.write)
                   || answer == LOCAL && current.echo && tx_ready && !header_due && left != 9'd0;
+
+  // Shell access at the head of the list
+  assign shell_valid      = answer == SHELL;
+  assign shell_write      = current.write;
+  assign shell_address    = current.address;
+  assign shell_write_data = ring_word;
 
   always_comb begin
     tx_valid = 1'b0;
@@ -524,8 +578,9 @@ module dunbar_host_stream
     case (answer)
       LOCAL: begin
         tx_valid = 1'b1;
-        if (header_due)        tx_data = header_word;
-        else if (current.echo) tx_data = ring_word;
+        if (header_due)         tx_data = header_word;
+        else if (current.echo)  tx_data = ring_word;
+        else if (current.shell) tx_data = shell_data;
       end
       SEND: begin
         tx_valid = 1'b1;
@@ -555,6 +610,7 @@ module dunbar_host_stream
       current_stale <= 1'b0;
       header_due    <= 1'b0;
       header_word   <= '0;
+      shell_data    <= '0;
       left          <= '0;
       streamed      <= '0;
       gather_count  <= '0;
@@ -570,7 +626,9 @@ module dunbar_host_stream
         // The entry is read into flops first, so the choice starts from them
         DECIDE: begin
           header_due    <= 1'b1;
-          if (current.bridge || current_stale || core_lost) begin
+          if (current.shell) begin
+            answer      <= SHELL;
+          end else if (current.bridge || current_stale || core_lost) begin
             answer      <= LOCAL;
             left        <= (current.bridge || current.opcode == OP_TRACE_READ) ? current.length - 9'd1 : 9'd0;
             header_word <= {current.opcode, 5'd0, current.bridge ? current.status : ST_IN_RESET[2:0], 7'd0,
@@ -587,6 +645,15 @@ module dunbar_host_stream
             header_due <= 1'b0;
             left       <= left - 1'b1;
             if (answer_done) answer <= IDLE;
+          end
+
+        SHELL:
+          if (shell_done) begin
+            answer      <= LOCAL;
+            shell_data  <= shell_read_data;
+            left        <= 9'(!current.write && !shell_bad_address);
+            header_word <= {current.opcode, 5'd0, shell_bad_address ? ST_BAD_ADDRESS[2:0] : ST_OK[2:0], 7'd0,
+                            9'(!current.write && !shell_bad_address)};
           end
 
         GATHER:

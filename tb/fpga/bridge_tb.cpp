@@ -8,6 +8,7 @@
 #include <cstring>
 #include <deque>
 #include <functional>
+#include <map>
 #include <memory>
 #include <random>
 #include <string>
@@ -25,7 +26,7 @@ namespace {
 constexpr uint32_t FILLER = 0xDEADDEAD;
 constexpr uint32_t SYNC_WORD = 0xFFFFFFFF;
 constexpr int SYNC_RUN = 96;
-enum Status { OK = 0, IN_RESET = 1, BAD_PACKET = 2 };
+enum Status { OK = 0, IN_RESET = 1, BAD_PACKET = 2, BAD_ADDRESS = 7 };
 constexpr int OP_ECHO = 0x50;
 constexpr int ECHO_MAX = 64;
 
@@ -130,7 +131,23 @@ struct Bench {
     int drain_limit = 0;
     int drain_wait = 0;
     uint64_t core_packets = 0;
-    uint64_t exact_answers = 0;
+
+    // Shell register model, by address bits 4:0, with a random delay of up
+    // to shell_delay_max host cycles before shell_done
+    struct ShellRegister {
+        uint32_t value;
+        bool read_only;
+    };
+    std::map<uint32_t, ShellRegister> shell_registers = {
+        {0x00, {0x00010003, true}}, {0x01, {0x00000005, true}}, {0x08, {0, false}},
+        {0x09, {0, false}},         {0x0A, {0x01000000, false}}, {0x0B, {1, false}},
+        {0x18, {18, false}},
+    };
+    std::map<uint32_t, ShellRegister> shell_expected = shell_registers;
+    int shell_delay_max = 0;
+    int shell_wait = -1;
+    uint32_t shell_access[3] = {};
+    uint64_t shell_accesses = 0, exact_answers = 0;
 
     // Link observation
     bool link_was_up = false;
@@ -157,6 +174,9 @@ struct Bench {
         dut->rsp_data = 0;
         dut->rsp_last = 0;
         dut->link_fault = 0;
+        dut->shell_done = 0;
+        dut->shell_read_data = 0;
+        dut->shell_bad_address = 0;
         dut->eval();
     }
 
@@ -185,6 +205,8 @@ struct Bench {
     void send_good(int opcode_index) {
         const Opcode &op = OPCODES[opcode_index];
         int length = pick(op.min_length, op.max_length);
+        // A register request's serial is its address, so serials skip the shell page
+        if ((next_serial >> 5) == 8) next_serial = 0x120;
         uint32_t serial = next_serial++;
         std::vector<uint32_t> words{header(op.code, 0, length), serial};
         int response = op.response;
@@ -243,6 +265,31 @@ struct Bench {
         send_words(words);
     }
 
+    // Shell page addresses are answered by the model as the earlier requests
+    // left it. Others go to the core, which answers with the address.
+    void send_register(bool write, uint32_t address, uint32_t data) {
+        int opcode = write ? 0x21 : 0x20;
+        std::vector<uint32_t> words{header(opcode, 0, write ? 2 : 1), address};
+        if (write) words.push_back(data);
+        if ((address >> 5) != 8) {
+            outstanding.push_back({Kind::Good, opcode, address, write ? 1 : 2, reset_window});
+            send_words(words);
+            return;
+        }
+        std::vector<uint32_t> answer;
+        auto found = shell_expected.find(address & 31);
+        if (found == shell_expected.end()) {
+            answer = {header(opcode, BAD_ADDRESS, 0)};
+        } else if (write) {
+            answer = {header(opcode, OK, 0)};
+            if (!found->second.read_only) found->second.value = data;
+        } else {
+            answer = {header(opcode, OK, 1), found->second.value};
+        }
+        outstanding.push_back({Kind::Good, opcode, address, int(answer.size()), reset_window, answer});
+        send_words(words);
+    }
+
     void send_sync(int junk) {
         std::vector<uint32_t> words;
         for (int index = 0; index < junk; index++) words.push_back(payload_word(77, index) & 0x7FFFFFFF);
@@ -281,8 +328,8 @@ struct Bench {
             } else if (!request.answer.empty()) {
                 for (int index = 0; index < needed; index++)
                     if (host_words[index] != request.answer[index])
-                        fail("answer word %d is %08x, expected %08x (opcode %02x)", index, host_words[index],
-                             request.answer[index], request.opcode);
+                        fail("answer word %d is %08x, expected %08x (opcode %02x, address %03x)", index,
+                             host_words[index], request.answer[index], request.opcode, request.serial);
                 exact_answers++;
             } else if (request.kind == Kind::Bad) {
                 if (status != BAD_PACKET) fail("bad header answered with status %d", status);
@@ -489,6 +536,7 @@ struct Bench {
         if (host_now && host_level) {
             host_cycles++;
             chip_outputs();
+            shell_edge();
         }
         if (core_now && core_level) {
             core_cycles++;
@@ -509,6 +557,40 @@ struct Bench {
         if (dump_last == line) return;
         dump_last = line;
         std::fprintf(dump, "%s %.0f %s", name.c_str(), now, line);
+    }
+
+    // Shell port, one host clock edge. The access must stay unchanged until
+    // shell_done, and the read data and bad address are random outside it.
+    void shell_edge() {
+        bool link_held = dut->rootp->dunbar_host_bridge__DOT__link_down;
+        dut->shell_done = 0;
+        dut->shell_read_data = uint32_t(random());
+        dut->shell_bad_address = chance(0.5);
+        uint32_t access[3] = {uint32_t(dut->shell_write), uint32_t(dut->shell_address), dut->shell_write_data};
+        if (!dut->shell_valid) {
+            if (shell_wait >= 0 && !link_held) fail("shell_valid fell before shell_done");
+            shell_wait = -1;
+            return;
+        }
+        if (shell_wait == -2) fail("shell_valid held after shell_done");
+        if (shell_wait < 0) {
+            shell_wait = pick(0, shell_delay_max);
+            std::memcpy(shell_access, access, sizeof access);
+        } else if (std::memcmp(shell_access, access, sizeof access) != 0) {
+            fail("shell access changed before shell_done");
+        }
+        if (shell_wait-- > 0) return;
+
+        auto found = shell_registers.find(access[1]);
+        bool listed = found != shell_registers.end();
+        dut->shell_done = 1;
+        dut->shell_bad_address = !listed;
+        if (listed) {
+            dut->shell_read_data = found->second.value;
+            if (access[0] && !found->second.read_only) found->second.value = access[2];
+        }
+        shell_accesses++;
+        shell_wait = -2;
     }
 
     // A loss is the host domain being put in reset, which a core reset never does
@@ -942,6 +1024,51 @@ int test_echo(Bench &bench) {
     return bench.errors;
 }
 
+// Shell page reads and writes among core traffic and core register requests
+// next to the page, with shell delays, and a core reset
+int test_shell(Bench &bench) {
+    bench.start();
+    auto mixed = [&bench](int rounds) {
+        for (int round = 0; round < rounds; round++) {
+            if (bench.chance(0.4)) {
+                uint32_t address = 0x100 + uint32_t(bench.pick(0, 31));
+                bench.send_register(bench.chance(0.5), address, uint32_t(bench.random()));
+            } else if (bench.chance(0.1)) {
+                bench.send_register(bench.chance(0.5), bench.chance(0.5) ? 0x0FF : 0x120, uint32_t(bench.random()));
+            } else {
+                bench.send_random_good();
+            }
+            bench.run_for(bench.pick(0, 3) * bench.host_period);
+        }
+    };
+    mixed(300);
+    bench.drain(5e9);
+    bench.shell_delay_max = 20;
+    mixed(300);
+    bench.drain(5e9);
+
+    // Shell requests still queued in the chip are carried out during the reset
+    uint64_t before = 0;
+    for (int round = 0; round < 60; round++) bench.send_register(round % 2, 0x108 + uint32_t(round % 4), uint32_t(round));
+    bench.run_for(100 * bench.host_period);
+    bench.reset_window = true;
+    bench.core_reset = true;
+    bench.dut->core_rst_n = 0;
+    before = bench.shell_accesses;
+    bench.run_for(2000 * bench.core_period);
+    uint64_t in_reset = bench.shell_accesses - before;
+    bench.core_reset = false;
+    bench.dut->core_rst_n = 1;
+    bench.window_end = bench.core_cycles + 200;
+    bench.drain(5e9);
+    if (bench.shell_accesses < 200) bench.fail("only %llu shell accesses", (unsigned long long)bench.shell_accesses);
+    if (in_reset == 0) bench.fail("no shell access during the core reset");
+    if (bench.link_drops) bench.fail("link dropped %d times", bench.link_drops);
+    std::printf("%s: %llu shell accesses, %llu in the core reset\n", bench.name.c_str(),
+                (unsigned long long)bench.shell_accesses, (unsigned long long)in_reset);
+    return bench.errors;
+}
+
 }  // namespace
 
 int main(int argc, char **argv) {
@@ -964,6 +1091,7 @@ int main(int argc, char **argv) {
         {"lock_loss", test_lock_loss},
         {"lock_strobes", test_lock_strobes},
         {"echo", test_echo},
+        {"shell", test_shell},
     };
     const char *dump_option = Verilated::commandArgsPlusMatch("dump=");
     FILE *dump = dump_option[0] ? std::fopen(dump_option + 6, "w") : nullptr;
