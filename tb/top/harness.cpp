@@ -350,8 +350,9 @@ void Harness::take_chip_drives() {
 
 // DQ as the input flop takes it at this SDRAM clock edge. A change of a read
 // word inside the flop's setup and hold window is reported, or in sweep mode
-// every bit that changes in the window is taken inverted. Returns true when
-// the chip drives DQ at the edge.
+// the bits that change are taken from the wrong side: from the undefined
+// value where there is one, else from the word that is not on the pad at
+// the edge. Returns true when the chip drives DQ at the edge.
 bool Harness::present_capture() {
   double edge_fs = clocks_.now_fs();
   while (pad_.size() > 1 && pad_[1].from_fs < edge_fs - kSdramHistoryFs) pad_.pop_front();
@@ -359,25 +360,35 @@ bool Harness::present_capture() {
   double   open_fs  = edge_fs - sdram_timing::kFpgaSetupNs * kFsPerNs;
   double   close_fs = edge_fs + sdram_timing::kFpgaHoldNs * kFsPerNs;
   PadState state;
+  for (const PadState& change : pad_)
+    if (change.from_fs <= edge_fs) state = change;
+
+  uint32_t value   = state.value;
   uint32_t changed = 0;
   double   nearest = sdram::Margins::kSettled;
-  for (size_t index = 0; index < pad_.size(); ++index) {
-    const PadState& now = pad_[index];
-    if (now.from_fs <= edge_fs) state = now;
-    if (index == 0 || now.from_fs <= open_fs || now.from_fs >= close_fs) continue;
+  for (size_t index = 1; index < pad_.size(); ++index) {
     const PadState& before = pad_[index - 1];
-    if (!before.word && !now.word) continue;
-    uint32_t both = lane_bits(before.lanes & now.lanes);
-    changed |= ((before.value ^ now.value) & both) | (lane_bits(before.lanes ^ now.lanes));
-    nearest = std::min(nearest, std::abs(now.from_fs - edge_fs) / kFsPerNs);
+    const PadState& after  = pad_[index];
+    if (after.from_fs <= open_fs || after.from_fs >= close_fs || (!before.word && !after.word)) continue;
+    uint32_t bits = ((before.value ^ after.value) & lane_bits(before.lanes & after.lanes)) |
+                    lane_bits(before.lanes ^ after.lanes);
+    const PadState& word  = before.word ? before : after;
+    const PadState& other = before.word ? after : before;
+    uint32_t wrong;
+    if (!other.word)
+      wrong = other.lanes ? other.value : ~word.value;
+    else
+      wrong = after.from_fs <= edge_fs ? before.value : after.value;
+    value   = (value & ~bits) | (wrong & bits);
+    changed |= bits;
+    nearest = std::min(nearest, std::abs(after.from_fs - edge_fs) / kFsPerNs);
   }
 
-  uint32_t value = state.value;
   if (changed) {
     if (sdram.sweep) {
-      value ^= changed;
       ++dq_captures_corrupted;
     } else {
+      value = state.value;
       ++dq_capture_violations;
       char text[160];
       std::snprintf(text, sizeof text,
