@@ -3,25 +3,18 @@
 // ----------------------------------------------------------------------------
 #include <cstdio>
 #include <functional>
+#include <stdexcept>
 #include <string>
 #include <vector>
 
 #include "sdram_chip.h"
+#include "unit_check.h"
 
 namespace {
 
 constexpr double kPeriodNs = 7.5;
 
-int checks   = 0;
-int failures = 0;
-
-void expect(bool condition, const std::string& text) {
-  ++checks;
-  if (!condition) {
-    ++failures;
-    std::printf("FAIL %s\n", text.c_str());
-  }
-}
+using unit_check::expect;
 
 // ----------------------------------------------------------------------------
 // Controller stand-in
@@ -36,6 +29,11 @@ class Driver {
   int64_t     edges      = 0;
   int64_t     read_edge  = -1;
   int64_t     first_data = -1;
+  double      read_ns    = 0;
+
+  // Margins for the next edge only, and the timed output of every edge
+  sdram::Margins             margins;
+  std::vector<sdram::Drive>  drives;
 
   Driver() {
     chip.restart(0);
@@ -45,8 +43,14 @@ class Driver {
   void edge() {
     now_ns += kPeriodNs;
     ++edges;
-    if (!pins.cs_n && pins.ras_n && !pins.cas_n && pins.we_n) read_edge = edges;
-    chip.edge(pins, now_ns);
+    if (!pins.cs_n && pins.ras_n && !pins.cas_n && pins.we_n) {
+      read_edge = edges;
+      read_ns   = now_ns;
+    }
+    chip.edge(pins, now_ns, margins);
+    margins = sdram::Margins();
+    drives.insert(drives.end(), chip.drives.begin(), chip.drives.end());
+    chip.drives.clear();
     pins.cs_n = true;
     pins.ras_n = pins.cas_n = pins.we_n = true;
     if (chip.drive()) {
@@ -176,6 +180,214 @@ const std::vector<Planted> planted = {
      }},
 };
 
+
+// ----------------------------------------------------------------------------
+// Timed output, input timing and faults
+// ----------------------------------------------------------------------------
+
+// DQ output at a time, from the timed changes
+sdram::Drive output_at(const std::vector<sdram::Drive>& drives, double at_ns) {
+  sdram::Drive state;
+  for (const sdram::Drive& drive : drives)
+    if (drive.at_ns <= at_ns) state = drive;
+  return state;
+}
+
+// Four words written and read back in one burst
+void burst_read(Driver& driver, const std::vector<uint32_t>& words) {
+  driver.initialize();
+  driver.active(0, 100);
+  driver.idle(2);
+  driver.write(0, 8, words);
+  driver.idle(2);
+  driver.read(0, 8);
+  driver.idle(8);
+}
+
+// Word k is valid from access time after edge READ + 2 + k to output hold
+// after the edge that follows, and neither word is on DQ in between
+void read_window() {
+  const std::vector<uint32_t> words = {0x11111111, 0x22222222, 0x33333333, 0x44444444};
+  Driver driver;
+  burst_read(driver, words);
+  const sdram::Timing& timing = driver.chip.timing;
+  const double         small  = 0.01;
+  bool                 inside = true, outside = true;
+  for (size_t beat = 0; beat < words.size(); ++beat) {
+    double access = driver.read_ns + (2 + beat) * kPeriodNs + timing.access_ns;
+    double hold   = driver.read_ns + (3 + beat) * kPeriodNs + timing.output_hold_ns;
+    for (double at : {access + small, (access + hold) / 2, hold - small}) {
+      sdram::Drive state = output_at(driver.drives, at);
+      inside &= state.word && state.lanes == 0xF && state.value == words[beat];
+    }
+    for (double at : {access - small, hold + small}) {
+      sdram::Drive state = output_at(driver.drives, at);
+      outside &= !state.word && state.value != words[beat];
+    }
+  }
+  double release = driver.read_ns + 6 * kPeriodNs + timing.high_z_ns;
+  expect(inside, "read burst not driven over its whole window from tAC to tOH");
+  expect(outside, "read word driven outside its window");
+  expect(output_at(driver.drives, release + small).lanes == 0 && output_at(driver.drives, release - small).lanes,
+         "DQ not released at tHZ after the last data edge");
+  expect(driver.data_seen == words, "cycle view of the burst changed by the timed output");
+
+  // A part whose access time equals its output hold goes from word to word
+  Driver fast;
+  fast.chip.timing.access_ns = fast.chip.timing.output_hold_ns;
+  burst_read(fast, words);
+  bool direct = true;
+  for (size_t beat = 0; beat < words.size(); ++beat) {
+    double hold = fast.read_ns + (3 + beat) * kPeriodNs + fast.chip.timing.output_hold_ns;
+    direct &= output_at(fast.drives, hold - small).value == words[beat];
+    if (beat + 1 < words.size()) direct &= output_at(fast.drives, hold + small).value == words[beat + 1];
+  }
+  expect(direct, "part with tAC equal to tOH does not switch straight from word to word");
+}
+
+bool reported(const Driver& driver, const std::string& text) {
+  for (const std::string& violation : driver.chip.violations)
+    if (violation.find(text) != std::string::npos) return true;
+  return false;
+}
+
+// A command whose control pins changed 1.0 ns before the edge, against tIS 1.5 ns
+void setup_violation() {
+  Driver normal;
+  normal.initialize();
+  normal.margins.control_before_ns = 1.0;
+  normal.active(0, 100);
+  expect(normal.chip.setup_hold_violations == 1 && reported(normal, "control pins changed 1.000 ns before"),
+         "control setup violation not reported in normal mode");
+
+  Driver address;
+  address.initialize();
+  address.margins.address_after_ns = 0.5;
+  address.active(0, 100);
+  expect(reported(address, "address pins changed"), "address hold violation not reported in normal mode");
+
+  Driver data;
+  data.initialize();
+  data.active(0, 100);
+  data.idle(2);
+  data.margins.data_before_ns = 1.2;
+  data.write(0, 0, {1, 2, 3, 4});
+  expect(reported(data, "write data pins changed 1.200 ns before"), "write data setup violation not reported");
+
+  // Sweep mode: the ACTIVE is lost, so the READ finds its bank closed, which
+  // is counted and not reported
+  Driver sweep;
+  sweep.chip.sweep = true;
+  sweep.initialize();
+  sweep.margins.control_before_ns = 1.0;
+  sweep.active(0, 100);
+  sweep.idle(2);
+  sweep.read(0, 0);
+  sweep.idle(4);
+  expect(sweep.chip.violation_count == 0, "sweep mode reported " + std::to_string(sweep.chip.violation_count) +
+                                              " violations, first: " +
+                                              (sweep.chip.violations.empty() ? "none" : sweep.chip.violations[0]));
+  expect(sweep.chip.setup_hold_violations == 1 && sweep.chip.corrupted_inputs == 1,
+         "sweep mode did not count the setup violation as one corrupted input");
+  expect(sweep.chip.violations_after_upset >= 1, "READ of the bank whose ACTIVE was lost not counted");
+
+  // Sweep mode write data are stored inverted
+  Driver flipped;
+  flipped.chip.sweep = true;
+  flipped.initialize(0x030);
+  flipped.active(1, 7);
+  flipped.idle(2);
+  flipped.margins.data_after_ns = 0.3;
+  flipped.write(1, 5, {0x12345678});
+  flipped.idle(2);
+  uint32_t word = 0;
+  expect(flipped.chip.peek(1, 7, 5, &word) && word == ~0x12345678u,
+         "write data with a hold violation not stored inverted in sweep mode");
+
+  // After a restart the chip reports again
+  flipped.chip.restart(flipped.now_ns);
+  flipped.chip.report("after restart");
+  expect(flipped.chip.violation_count == 1, "restart did not end the counting of consequences");
+}
+
+uint32_t read_single(Driver& driver, int bank, int row, int column) {
+  driver.active(bank, row);
+  driver.idle(2);
+  driver.data_seen.clear();
+  driver.read(bank, column);
+  driver.idle(4);
+  driver.precharge(bank);
+  driver.idle(3);
+  return driver.data_seen.empty() ? 0xDEADDEADu : driver.data_seen[0];
+}
+
+void write_single(Driver& driver, int bank, int row, int column, uint32_t value) {
+  driver.active(bank, row);
+  driver.idle(2);
+  driver.write(bank, column, {value});
+  driver.idle(3);
+  driver.precharge(bank);
+  driver.idle(3);
+}
+
+void faults() {
+  Driver stuck;
+  stuck.chip.faults.push_back(sdram::parse_fault("stuck_dq:3:1"));
+  stuck.initialize(0x030);
+  write_single(stuck, 0, 1, 0, 0x00000000);
+  write_single(stuck, 0, 1, 1, 0xFFFFFFFF);
+  expect(read_single(stuck, 0, 1, 0) == 0x00000008 && read_single(stuck, 0, 1, 1) == 0xFFFFFFFF,
+         "stuck_dq:3:1 does not hold DQ3 high");
+
+  Driver low;
+  low.chip.faults.push_back(sdram::parse_fault("stuck_dq:31:0"));
+  low.initialize(0x030);
+  write_single(low, 2, 9, 4, 0xFFFFFFFF);
+  expect(read_single(low, 2, 9, 4) == 0x7FFFFFFF, "stuck_dq:31:0 does not hold DQ31 low");
+
+  // Rows 4096 apart alias with A12 tied low
+  Driver tied;
+  tied.chip.faults.push_back(sdram::parse_fault("tied_address:12:0"));
+  tied.initialize(0x030);
+  write_single(tied, 1, 4096 + 7, 3, 0xAAAA0001);
+  expect(read_single(tied, 1, 7, 3) == 0xAAAA0001, "tied_address:12:0 does not alias row 4103 onto row 7");
+
+  // With A0 tied high a burst of two given column 2 starts at column 3. The
+  // mode register takes A0 too, so the burst length code 1 is used.
+  Driver column;
+  column.chip.faults.push_back(sdram::parse_fault("tied_address:0:1"));
+  column.initialize(0x031);
+  column.active(0, 3);
+  column.idle(2);
+  column.write(0, 2, {5, 6});
+  column.idle(4);
+  uint32_t second = 0, third = 0;
+  expect(column.chip.peek(0, 3, 2, &second) && column.chip.peek(0, 3, 3, &third) && second == 6 && third == 5,
+         "tied_address:0:1 does not move column 2 onto column 3");
+
+  // Bank 2 lands in bank 0 with BA1 tied low
+  Driver bank;
+  bank.chip.faults.push_back(sdram::parse_fault("bank_address:1:0"));
+  bank.initialize(0x030);
+  write_single(bank, 2, 5, 0, 0x55AA55AA);
+  expect(read_single(bank, 0, 5, 0) == 0x55AA55AA, "bank_address:1:0 does not alias bank 2 onto bank 0");
+  expect(bank.chip.violation_count == 0, "bank fault run gave a violation");
+
+  // Parser
+  for (const char* text : {"stuck_dq:7:0", "tied_address:12:1", "bank_address:0:1"})
+    expect(sdram::fault_text(sdram::parse_fault(text)) == text, std::string("fault ") + text + " does not read back");
+  for (const char* text : {"stuck_dq:32:1", "stuck_dq:1:2", "tied_address:13:0", "bank_address:2:0", "tied_address:3",
+                           "flipped_dq:1:1", "stuck_dq:x:1", ""}) {
+    bool refused = false;
+    try {
+      sdram::parse_fault(text);
+    } catch (const std::invalid_argument&) {
+      refused = true;
+    }
+    expect(refused, std::string("fault '") + text + "' taken");
+  }
+}
+
 }  // namespace
 
 int main() {
@@ -233,6 +445,10 @@ int main() {
   }
 
   std::printf("%d planted faults caught of %zu\n", caught, planted.size());
-  std::printf("%d passed, %d failed\n", checks - failures, failures);
-  return failures == 0 ? 0 : 1;
+
+  read_window();
+  setup_violation();
+  faults();
+
+  return unit_check::summary();
 }
