@@ -163,3 +163,37 @@ result queue must hold a result for every pose in flight, which is at most
 the 16 pose slots, so that a stall of the bridge output never holds back
 dispatch before the pose queue is full. A result is a sequence number and a
 result word.
+
+10.7 SDRAM bandwidth
+--------------------
+
+The trace's rate arithmetic assumes 70% of the SDRAM's peak, or about
+370 MB/s of the 533 MB/s that 32 bits at 133.33 MHz give, against the
+200 MB/s that capture writes at most (section 8.4). The memory test's write
+pass measures what the controller sustains on a sequential stream, which is
+the pattern of a capture. The figures below come from ``make
+memtest-tb-full``, which runs the pseudo-random pattern over the whole
+SDRAM in the memory test bench against the SDRAM chip model. They are given
+in the following table.
+
+=====  ==========  ==========  =============  ==========
+Pass   Words       Cycles      Words a cycle  Bandwidth
+=====  ==========  ==========  =============  ==========
+Write  16,777,216  17,180,069  0.9766         520.8 MB/s
+Read   16,777,216  17,161,692  0.9776         521.4 MB/s
+=====  ==========  ==========  =============  ==========
+
+The 402,853 cycles above one a word are accounted for by two costs. A
+refresh falls due every 960 cycles and takes about 17, which are tWR before
+the PRECHARGE ALL, tRP, tRFC and tRCD of the row that the next request
+opens again. A stream moves to the next bank every 512 words and comes back
+to a bank every 2,048 words, by which time about two refreshes have closed
+every bank, so a row change costs only the ACTIVATE and its tRCD of 3
+cycles. A refresh every 960 cycles gives 17,896 refreshes in the write
+pass, and 2^24 words fill 32,768 rows, so 17,896 x 17 + 32,768 x 3 =
+402,536 cycles, and the efficiency is
+1 - 17/960 - 3/515 = 97.6%. The write pass sustains 520.8 MB/s, 1.41 times
+the assumed 370 MB/s and 2.6 times the capture rate, so the 70% of the rate
+arithmetic holds with room. The read pass is slightly faster, because a
+READ needs no tWR before a PRECHARGE ALL. A whole test of both passes takes
+34.3 million cycles, or 0.26 s.

@@ -9,9 +9,10 @@ The SDRAM side of the trace unit runs in the SDRAM clock of 133.33 MHz. It
 takes capture entries and read commands from their crossing FIFOs, writes
 records into a 64 MB, 32-bit SDR SDRAM of 4 banks, 8,192 rows and 512
 columns, returns the records of each read command on the record FIFO, and
-sends the status snapshots of section 8.8. One command register feeds the
-pins, and only the head request of the queue is in the command stage, so
-commands leave in request order.
+sends the status snapshots of section 8.8. It also runs the memory test
+described at the end of this section. One command register feeds the pins,
+and only the head request of the queue is in the command stage, so commands
+leave in request order.
 
 Address map
 ~~~~~~~~~~~
@@ -71,10 +72,11 @@ Request queue
 ~~~~~~~~~~~~~
 
 Requests wait in four places in arrival order. A request is written into a
-free place when it leaves the capture FIFO or the read generator, and it
-stays in that place until its READ or WRITE is decided, so a decision moves
-a pointer and loads no request register. The head request is the place under
-the read pointer. Each place holds the fields in the following table.
+free place when it leaves the capture FIFO, the read generator or the memory
+test, and it stays in that place until its READ or WRITE is decided, so a
+decision moves a pointer and loads no request register. The head request is
+the place under the read pointer. Each place holds the fields in the
+following table.
 
 ==========  =====  ==========================================================
 Field       Bits   Meaning
@@ -192,14 +194,166 @@ testbench can shorten it.
 Resets
 ~~~~~~
 
-The controller has two resets. The SDRAM domain reset clears everything,
+The controller has three resets. The SDRAM domain reset clears everything,
 and the pins go inactive at the next clock edge, apart from CKE and CS_N,
 which are cleared at once through a release stage of their own. The other
 pin registers have no reset, because the command registers behind them
 reset to the idle values, so no reset net runs to 54 pin registers across
-banks 2 and 3. The trace reset of section 9.3 clears the capture state, the
-read in progress, the queued requests and the records still on their way
-from the pins, while initialization, refresh and the open-row state run on.
+banks 2 and 3. The trace reset of section 9.3 clears the queued requests
+and the records still on their way from the pins, while initialization,
+refresh and the open-row state run on. The capture reset is asserted with
+the trace reset and also while a memory test runs. It clears the capture
+state, the read in progress, the status snapshot logic and the SDRAM sides
+of the three trace FIFOs.
+
+The core side asks for a trace reset only from its own reset onwards. When
+a running core side sees the SDRAM side enter reset by itself, after an
+SDRAM reset or at the start of a memory test, it resets its own FIFO sides
+without asking, because the request would reach a running test as a trace
+reset and end it.
+
+Memory test
+~~~~~~~~~~~
+
+The memory test writes a range of SDRAM words through the request queue and
+reads them back, so that a board's SDRAM wiring and part can be checked
+from the host. It is controlled through the shell registers
+SDRAM_TEST_CONTROL to SDRAM_TEST_READ_CYCLES (0x108 to 0x113), which are
+kept in the SDRAM clock domain. They start from their configuration values,
+and no reset changes them.
+
+A write of SDRAM_TEST_CONTROL starts a test with the pattern in its bits 1:0
+over SDRAM_TEST_COUNT words from SDRAM_TEST_START. A start that is taken
+clears the status, the mask, the error count, the first-failure registers
+and both cycle counts, sets running and begins the write pass. The write
+pass pushes one write request per word in address order whenever the queue
+has room, and it ends in the cycle in which the queue is seen empty after
+the last push. The read pass then pushes one read request per word in
+address order. The words come back in order on the controller's read path,
+seven cycles after each READ decision, and go to the test's compare instead
+of the record FIFO. Each word is compared with the word that the pattern
+gives for its address, regenerated as it arrives. The test ends when the
+last word has been compared, and running clears and done sets whether or
+not a word differed. Refresh runs through both passes with the rules above,
+and rows are opened and closed by the same command decision as for trace
+requests. Writes to SDRAM_TEST_START, SDRAM_TEST_COUNT and SDRAM_TEST_SEED
+during a test take effect at the next start.
+
+The patterns are given in the following table for the word address a.
+
+=======  =============  ====================================================
+Pattern  Name           Word written at address a
+=======  =============  ====================================================
+0        address        a[7:0] in bits 31:24 and a[23:0] in bits 23:0
+1        pseudo-random  state of a 32-bit Galois LFSR
+2        walking ones   a 1 in bit a mod 32
+3        none           the start is refused
+=======  =============  ====================================================
+
+The address pattern repeats the low address byte in the top byte, so DQ
+31:24 toggle as fast as DQ 7:0 rather than staying low. The LFSR has the polynomial
+x^32 + x^22 + x^2 + x + 1 in its right-shifting form. Each step shifts the
+state right by one and, when the bit shifted out was set, XORs it with
+0x80200003. The first word of the range holds SDRAM_TEST_SEED (a seed of 0
+is taken as 1) and every later word the next state, so the sequence follows
+the range rather than the address. From a seed of 1 the first words are
+0x00000001, 0x80200003, 0xC0300002, 0x60180001 and 0xB02C0003.
+
+The compare is pipelined. The first stage registers the XOR of the read
+word and the expected word, the second ORs it into SDRAM_TEST_MASK and
+reduces it to one mismatch flag, and the third counts the word and keeps the
+first failure. The results are given in the following table.
+
+========================  ==================================================
+Register                  Contents at the end of a test
+========================  ==================================================
+SDRAM_TEST_MASK           OR of expected XOR read over every compared word
+SDRAM_TEST_ERRORS         words that differed in any bit, saturating at
+                          0xFFFFFFFF
+SDRAM_TEST_FIRST_ADDRESS  address of the first word that differed, with
+                          bit 31 set
+SDRAM_TEST_EXPECTED       expected word at that address
+SDRAM_TEST_READ           word read at that address
+SDRAM_TEST_WRITE_CYCLES   SDRAM cycles from the cycle after the start to the
+                          end of the write pass
+SDRAM_TEST_READ_CYCLES    SDRAM cycles from the end of the write pass to the
+                          compare of the last word
+========================  ==================================================
+
+A pass of n words on open rows with no refresh in it takes n + 5 cycles for
+the writes and n + 12 cycles for the reads, whose count includes the words'
+way back from the pins and through the compare. Over the whole SDRAM the
+write pass measures the controller's sustained write bandwidth, which
+section 10.7 compares with the efficiency assumed for the trace.
+
+The status bits change as in the following table.
+
+=======  ========================================  =========================
+Bit      Set                                       Cleared
+=======  ========================================  =========================
+running  by a start that is taken                  when the last word has
+                                                   been compared, or by an
+                                                   abort
+done     when the last word has been compared      by a start that is taken
+failed   when a compared word differs              by a start that is taken
+aborted  when a reset ends a running test          by a start that is taken
+refused  by a start that is refused                by a start that is taken
+pass     1 by a start that is taken, 2 at the end  never, so it names the
+         of the write pass                         last pass after the end
+                                                   or an abort
+=======  ========================================  =========================
+
+A start is refused in each of the following cases, and a refused start
+changes nothing but the refused bit. SDRAM_TEST_CONTROL takes the written
+value whether or not the start is taken.
+
+* The SDRAM side is not initialized, or a trace reset is asserted.
+* A test is running.
+* The capture unit is busy or a TRACE_READ is in progress, as defined below.
+* The pattern is 3.
+* SDRAM_TEST_COUNT is 0, or SDRAM_TEST_START plus SDRAM_TEST_COUNT exceeds
+  2^24.
+
+The core side of the trace FIFOs keeps a busy level while the core has sent
+a start marker and not yet its end marker, while it offers a capture entry
+or a read command, while it is owed a record of a read command it has sent,
+and for 8 core cycles after each entry or command it hands over. The level
+reaches the SDRAM clock through a two-flop synchronizer. The SDRAM side
+also counts an entry or read command waiting at its side of either FIFO as
+busy. The 8 cycles cover the FIFO's crossing, so an entry or command is
+seen at the SDRAM side before the level falls there. A TRACE_READ therefore
+counts as in progress from its read command until the core has taken its
+last record. The bridge can pass a TRACE_READ that follows the start in the
+host stream to the core before it carries out the start, which waits at the
+head of its list. Either the read command arrives first and the start is
+refused, or the start is first and the read is answered as during an SDRAM
+reset.
+
+While a test runs, the capture reset is held and trace_up is low, as during
+an SDRAM reset, while the request queue, the read path, initialization and
+refresh run on. trace_up falls two to three core cycles after the start and
+rises two to three core cycles after the end. The core then acts as in
+section 8.6, so an arm is ignored, a TRACE_READ is answered IN_RESET and
+capture returns to idle. After the test the capture state is that of a
+fresh SDRAM reset, with capture number 0, ended clear, write address 0 and
+no trigger. The snapshot logic sends that state once trace_up is high, so
+TRACE_STATUS reads idle with wrapped clear and TRACE_WRITE_ADDR reads 0.
+The buffer holds the test's words.
+
+A reset of the SDRAM domain (the reset button, a loss of the SDRAM PLL lock
+or a write of SDRAM_PHASE) or a trace reset (asked for by a core reset)
+during a test clears the queue and the read words on their way, as it does
+for trace requests. The test's requests are not kept out of the trace
+reset. The test samples the trace reset through a two-flop synchronizer,
+because a domain reset asserts it asynchronously and the registers have no
+reset. Within three cycles it stops its requests, clears running and sets
+aborted. The mask, error count, first failure and cycle counts keep the
+values that they had, and pass names the pass that was cut. trace_up then
+returns with the SDRAM side as after any such reset, once the core's reset
+has ended and the handshake of section 9.3 is done, or once the SDRAM has
+been initialized again. While the SDRAM clock is stopped the registers do
+not change, and the abort is shown within three edges once the clock runs
+again.
 
 Interface timing budget
 ~~~~~~~~~~~~~~~~~~~~~~~

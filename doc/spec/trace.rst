@@ -244,6 +244,20 @@ command after the reset can reach them, and a start marker offered in the
 first cycle after the reset is kept. The capture number resets to 0 with
 ended clear. A link loss does not affect capture.
 
+A memory test (section 8.9) holds the SDRAM side's FIFOs and capture state
+in reset while it runs and shows trace_up low, so the core treats the test
+as an SDRAM reset. An arm during the test is ignored, a TRACE_READ taken
+during it is answered IN_RESET, and capture returns to idle. A test is
+started only while no capture is open and no read is in progress, so no
+capture or read is cut by it, apart from a TRACE_READ that reaches the core
+in the cycles in which the start takes effect. That read is cut as by an
+SDRAM reset. When the test ends, trace_up rises again, the core sees the
+SDRAM side leave reset, and the next snapshot shows the cleared capture
+state. Unlike an SDRAM reset, a test leaves defined buffer contents, the
+words of its pattern. A core reset during a test ends the test (section
+8.9), and trace_up returns once the core's reset has ended, as after any
+core reset.
+
 8.7 Registers
 -------------
 
@@ -352,7 +366,7 @@ first. The record FIFO holds 512 records, and the core issues a read only
 when the previous read has been taken whole, so the SDRAM side never waits
 on it for longer than the core's response writer does.
 
-trace_up is high while the SDRAM side is out of reset and its SDRAM has been
-initialized. While it is low, the capture and status streams are held empty,
+trace_up is high while the SDRAM side is out of reset, its SDRAM has been
+initialized and no memory test runs. While it is low, the capture and status streams are held empty,
 capture_ready and read_ready are low, and no record arrives.
 
