@@ -79,7 +79,7 @@ module EHXPLLL #(
     assign LOCK  = !$root.tb_top.core_reset_req;
   end else if (SDRAM) begin : sdram_pll
     assign CLKOP = $root.tb_top.sdram_clk;
-    assign CLKOS = $root.tb_top.sim_sdram_clk_forward;
+    assign CLKOS = $root.tb_top.sdram_clk_forward;
     assign LOCK  = !$root.tb_top.sdram_reset_req;
 
     initial
