@@ -26,6 +26,7 @@ bool length_allowed(uint8_t opcode, uint32_t length) {
     case OP_MAP_NODES:  return length >= 2 && length <= 65;
     case OP_MAP_COMMIT: return length == 2;
     case OP_TRACE_READ: return length == 2;
+    case OP_ECHO:       return length >= 1 && length <= ECHO_LIMIT;
     case OP_SYNC:       return length == 0;
     default:            return false;
   }
@@ -42,7 +43,11 @@ bool Response::matches(const std::vector<uint32_t>& actual) const {
 
 Checker::Checker() = default;
 
-void Checker::reset() { *this = Checker(); }
+void Checker::reset() {
+  const Shell shell = shell_;
+  *this = Checker();
+  shell_ = shell;
+}
 
 // ----------------------------------------------------------------------------
 // Parser
@@ -190,6 +195,14 @@ Response Checker::handle(const std::vector<uint32_t>& packet) {
       return response;
     }
 
+    case OP_ECHO: {
+      Response response;
+      response.words = packet;
+      response.words[0] = header(opcode, ST_OK, uint16_t(packet.size() - 1));
+      response.dontcare.assign(packet.size(), 0);
+      return response;
+    }
+
     case OP_SYNC:
     default:
       return simple(OP_SYNC, ST_OK);
@@ -267,6 +280,7 @@ void Checker::load_nodes(const std::vector<uint32_t>& packet) {
 // ----------------------------------------------------------------------------
 
 uint32_t Checker::read_register(uint32_t address, uint32_t* dontcare, bool* known) const {
+  if (shell_address(address)) return read_shell(address, dontcare, known);
   uint32_t value = 0, free = 0;
   bool found = true;
 
@@ -319,6 +333,7 @@ uint32_t Checker::read_register(uint32_t address, uint32_t* dontcare, bool* know
 
 // A write to a read-only register is answered OK and has no effect.
 bool Checker::write_register(uint32_t address, uint32_t data) {
+  if (shell_address(address)) return write_shell(address, data);
   switch (address) {
     case REG_PACKET_TIMEOUT:   packet_timeout_ = data; return true;
     case REG_DRAIN_TIMEOUT:    drain_timeout_ = data; return true;
@@ -332,6 +347,65 @@ bool Checker::write_register(uint32_t address, uint32_t data) {
       if (address >= REG_LINK_MARGIN0 && address < REG_LINK_MARGIN0 + LINK_MARGINS)
         margins_[address - REG_LINK_MARGIN0] = data & MARGIN_MASK;
       return address <= REG_LAST;
+  }
+}
+
+}  // namespace vcc
+
+namespace vcc {
+
+// ----------------------------------------------------------------------------
+// Shell block
+// ----------------------------------------------------------------------------
+
+// The link state, the lock-loss counts and the memory test's results depend
+// on the clocks and the SDRAM, so they are read under a full mask.
+uint32_t Checker::read_shell(uint32_t address, uint32_t* dontcare, bool* known) const {
+  uint32_t value = 0, free = 0;
+  bool found = true;
+
+  switch (address) {
+    case SHELL_VERSION:           value = SHELL_VERSION_VALUE; break;
+    case SHELL_TEST_CONTROL:      value = shell_.test_control; break;
+    case SHELL_TEST_START:        value = shell_.test_start; break;
+    case SHELL_TEST_COUNT:        value = shell_.test_count; break;
+    case SHELL_TEST_SEED:         value = shell_.test_seed; break;
+    case SHELL_SDRAM_PHASE:       value = shell_.phase; break;
+    case SHELL_SDRAM_PHASE_STEPS: value = shell_.phase_steps; break;
+    default:
+      if ((address >= SHELL_LINK_STATE && address <= SHELL_SDRAM_LOCK_LOSSES) ||
+          (address >= SHELL_TEST_STATUS && address <= SHELL_TEST_READ_CYCLES))
+        free = 0xFFFFFFFFu;
+      else
+        found = false;
+  }
+
+  if (dontcare) *dontcare = free;
+  if (known) *known = found;
+  return value;
+}
+
+// A phase write steps the PLL forward from the present phase, and a value
+// above the last step is ignored.
+bool Checker::write_shell(uint32_t address, uint32_t data) {
+  switch (address) {
+    case SHELL_TEST_CONTROL: shell_.test_control = data; return true;
+    case SHELL_TEST_START:   shell_.test_start = data & 0xFFFFFFu; return true;
+    case SHELL_TEST_COUNT:   shell_.test_count = data & 0x1FFFFFFu; return true;
+    case SHELL_TEST_SEED:    shell_.test_seed = data; return true;
+    case SHELL_SDRAM_PHASE: {
+      const uint32_t phase = data & 0x3F;
+      if (phase < PHASE_STEPS) {
+        shell_.phase_steps += (phase + PHASE_STEPS - shell_.phase) % PHASE_STEPS;
+        shell_.phase = phase;
+      }
+      return true;
+    }
+    default: {
+      bool known = false;
+      read_shell(address, nullptr, &known);
+      return known;
+    }
   }
 }
 

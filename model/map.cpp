@@ -179,6 +179,12 @@ std::vector<uint32_t> trace_read_packet(uint32_t first, uint32_t count) {
   return {header(OP_TRACE_READ, 0, 2), first, count};
 }
 
+std::vector<uint32_t> echo_packet(const std::vector<uint32_t>& payload) {
+  std::vector<uint32_t> words = {header(OP_ECHO, 0, uint16_t(payload.size()))};
+  words.insert(words.end(), payload.begin(), payload.end());
+  return words;
+}
+
 std::vector<uint32_t> sync_packet() {
   std::vector<uint32_t> words(SYNC_RUN, SYNC_WORD);
   words.push_back(header(OP_SYNC, 0, 0));

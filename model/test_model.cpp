@@ -3,7 +3,6 @@
 // ----------------------------------------------------------------------------
 #include <algorithm>
 #include <chrono>
-#include <cstdarg>
 #include <cmath>
 #include <cstdio>
 #include <cstdlib>
@@ -13,6 +12,7 @@
 #include <stdexcept>
 #include <string>
 
+#include "text_format.h"
 #include "workload.h"
 
 using namespace vcc;
@@ -34,16 +34,6 @@ void report_failures(const std::string& name, const std::vector<std::string>& fa
   std::string detail = failures.empty() ? "" : std::to_string(failures.size()) + " failed";
   for (size_t index = 0; index < failures.size() && index < 6; ++index) detail += "; " + failures[index];
   report(name, failures.empty(), detail);
-}
-
-std::string format(const char* pattern, ...) __attribute__((format(printf, 1, 2)));
-std::string format(const char* pattern, ...) {
-  char buffer[512];
-  va_list args;
-  va_start(args, pattern);
-  std::vsnprintf(buffer, sizeof buffer, pattern, args);
-  va_end(args);
-  return buffer;
 }
 
 // Brick lookup through the tree, ignoring check bits
@@ -665,6 +655,95 @@ void test_trace_registers() {
   report_failures("trace registers", failures);
 }
 
+// The bridge's own answers: ECHO, and the shell block, which no reset of the
+// core touches
+void test_shell_registers() {
+  Checker checker;
+  std::vector<std::string> failures;
+  auto answer = [&](const std::vector<uint32_t>& packet) {
+    auto responses = checker.run(packet);
+    if (responses.size() != 1) {
+      failures.push_back(format("%zu answers to %08X", responses.size(), packet[0]));
+      return Response{};
+    }
+    return responses[0];
+  };
+  auto expect_read = [&](const char* step, uint32_t address, uint32_t value, uint32_t mask) {
+    const Response response = answer(reg_read_packet(address));
+    if (!response.matches({header(OP_REG_READ, ST_OK, 1), value}) || response.dontcare[1] != mask)
+      failures.push_back(format("%s: 0x%03X reads %08X mask %08X, expected %08X mask %08X", step, address,
+                                response.words.size() > 1 ? response.words[1] : 0,
+                                response.dontcare.size() > 1 ? response.dontcare[1] : 0, value, mask));
+  };
+  auto expect_write = [&](uint32_t address, uint32_t value, uint8_t status) {
+    if (!answer(reg_write_packet(address, value)).matches({header(OP_REG_WRITE, status, 0)}))
+      failures.push_back(format("write of 0x%03X not answered status %u", address, status));
+  };
+
+  // Configuration values, and the read-only registers under a full mask
+  expect_read("configured", SHELL_VERSION, 0x00010003, 0);
+  expect_read("configured", SHELL_TEST_COUNT, 0x01000000, 0);
+  expect_read("configured", SHELL_TEST_SEED, 1, 0);
+  expect_read("configured", SHELL_SDRAM_PHASE, 18, 0);
+  expect_read("configured", SHELL_SDRAM_PHASE_STEPS, 0, 0);
+  for (uint32_t address : {0x101u, 0x104u, 0x10Cu, 0x113u}) expect_read("configured", address, 0, ~0u);
+
+  // Kept bits, a write to a read-only register ignored, unlisted addresses
+  expect_write(SHELL_TEST_CONTROL, 0x12345671, ST_OK);
+  expect_write(SHELL_TEST_START, 0xFF123456, ST_OK);
+  expect_write(SHELL_TEST_COUNT, 0xFFFFFFFF, ST_OK);
+  expect_write(SHELL_TEST_SEED, 0, ST_OK);
+  expect_write(SHELL_VERSION, 0, ST_OK);
+  expect_read("written", SHELL_TEST_CONTROL, 0x12345671, 0);
+  expect_read("written", SHELL_TEST_START, 0x123456, 0);
+  expect_read("written", SHELL_TEST_COUNT, 0x1FFFFFF, 0);
+  expect_read("written", SHELL_TEST_SEED, 0, 0);
+  expect_read("written", SHELL_VERSION, 0x00010003, 0);
+  for (uint32_t address : {0x105u, 0x114u, 0x11Au, 0x11Fu}) {
+    expect_write(address, 1, ST_BAD_ADDRESS);
+    if (!answer(reg_read_packet(address)).matches({header(OP_REG_READ, ST_BAD_ADDRESS, 1), 0}))
+      failures.push_back(format("read of unlisted 0x%03X not answered BAD_ADDRESS", address));
+  }
+  expect_write(0x120, 1, ST_BAD_ADDRESS);
+
+  // Phase steps forward from the present phase, modulo 40
+  expect_write(SHELL_SDRAM_PHASE, 35, ST_OK);
+  expect_write(SHELL_SDRAM_PHASE, 2, ST_OK);
+  expect_write(SHELL_SDRAM_PHASE, 2, ST_OK);
+  expect_write(SHELL_SDRAM_PHASE, 40, ST_OK);
+  expect_read("phase", SHELL_SDRAM_PHASE, 2, 0);
+  expect_read("phase", SHELL_SDRAM_PHASE_STEPS, 17 + 7, 0);
+
+  // Kept through a link loss and a core reset
+  checker.link_lost();
+  checker.run(sync_packet());
+  checker.reset();
+  expect_read("after a core reset", SHELL_SDRAM_PHASE, 2, 0);
+  expect_read("after a core reset", SHELL_TEST_START, 0x123456, 0);
+  expect_read("after a core reset", SHELL_SDRAM_PHASE_STEPS, 24, 0);
+
+  // ECHO of 1 and 64 words, and lengths 0 and 65 refused with the payload
+  // discarded
+  for (uint32_t length : {1u, 64u}) {
+    std::vector<uint32_t> payload(length);
+    for (uint32_t n = 0; n < length; ++n) payload[n] = 0x9E3779B9u * (n + 1);
+    std::vector<uint32_t> expected = echo_packet(payload);
+    expected[0] = header(OP_ECHO, ST_OK, uint16_t(length));
+    if (!answer(echo_packet(payload)).matches(expected)) failures.push_back(format("ECHO of %u words", length));
+  }
+  for (uint32_t length : {0u, 65u}) {
+    std::vector<uint32_t> packet(1 + length, 0x20000000u);
+    packet[0] = header(OP_ECHO, 0, uint16_t(length));
+    auto responses = checker.run(packet);
+    responses.push_back(answer(reg_read_packet(SHELL_VERSION)));
+    if (responses.size() != 2 || !responses[0].matches({header(OP_ECHO, ST_BAD_PACKET, 0)}) ||
+        !responses[1].matches({header(OP_REG_READ, ST_OK, 1), 0x00010003}))
+      failures.push_back(format("ECHO of %u words not refused with its payload discarded", length));
+  }
+
+  report_failures("shell registers and ECHO", failures);
+}
+
 // The loader's counts and the frame stay, the load is closed and map-data
 // packets are refused until the next LOAD_BEGIN
 void test_link_loss_load() {
@@ -1008,6 +1087,7 @@ int main(int argc, char** argv) {
   test_errors();
   test_checker();
   test_trace_registers();
+  test_shell_registers();
   test_link_loss_load();
   test_trace_read();
   test_margin_cap();

@@ -42,6 +42,7 @@ enum Opcode : uint8_t {
   OP_MAP_NODES  = 0x32,
   OP_MAP_COMMIT = 0x33,
   OP_TRACE_READ = 0x40,
+  OP_ECHO       = 0x50,
   OP_SYNC       = 0x7F,
 };
 
@@ -102,6 +103,29 @@ enum Register : uint32_t {
   REG_TRACE_DROPPED      = 0x028,
   REG_LAST               = 0x028,
 };
+
+// Shell block at 0x100 to 0x11F, answered by the bridge
+enum ShellRegister : uint32_t {
+  SHELL_VERSION            = 0x100,
+  SHELL_LINK_STATE         = 0x101,
+  SHELL_HOST_LOCK_LOSSES   = 0x102,
+  SHELL_CORE_LOCK_LOSSES   = 0x103,
+  SHELL_SDRAM_LOCK_LOSSES  = 0x104,
+  SHELL_TEST_CONTROL       = 0x108,
+  SHELL_TEST_START         = 0x109,
+  SHELL_TEST_COUNT         = 0x10A,
+  SHELL_TEST_SEED          = 0x10B,
+  SHELL_TEST_STATUS        = 0x10C,
+  SHELL_TEST_READ_CYCLES   = 0x113,
+  SHELL_SDRAM_PHASE        = 0x118,
+  SHELL_SDRAM_PHASE_STEPS  = 0x119,
+};
+
+constexpr uint32_t SHELL_VERSION_VALUE = 0x00010003u;
+constexpr uint32_t ECHO_LIMIT          = 64;
+constexpr uint32_t PHASE_STEPS         = 40;
+
+inline bool shell_address(uint32_t address) { return (address >> 5) == 8; }
 
 // TRACE_CONTROL keeps its enables and pose marks. Arm, stop and fire act
 // once and read as zero.
@@ -281,6 +305,7 @@ std::vector<uint32_t> pose_packet(uint8_t map_number, uint32_t sequence,
 std::vector<uint32_t> reg_read_packet(uint32_t address);
 std::vector<uint32_t> reg_write_packet(uint32_t address, uint32_t data);
 std::vector<uint32_t> trace_read_packet(uint32_t first, uint32_t count);
+std::vector<uint32_t> echo_packet(const std::vector<uint32_t>& payload);
 
 // SYNC_RUN sync words and the SYNC header.
 std::vector<uint32_t> sync_packet();
@@ -399,7 +424,7 @@ class Checker {
   Checker();
 
   // Power-on state: empty memories, map 0 not valid, registers at reset.
-  // A core reset is the same.
+  // A core reset is the same, except that the shell block keeps its values.
   void reset();
 
   // Takes one request word and returns the responses it completes.
@@ -433,7 +458,20 @@ class Checker {
   bool     write_register(uint32_t address, uint32_t data);
   void     load_brick(const std::vector<uint32_t>& packet);
   void     load_nodes(const std::vector<uint32_t>& packet);
+  uint32_t read_shell(uint32_t address, uint32_t* dontcare, bool* known) const;
+  bool     write_shell(uint32_t address, uint32_t data);
 
+  // Read-write shell registers at their configuration values
+  struct Shell {
+    uint32_t test_control = 0;
+    uint32_t test_start   = 0;
+    uint32_t test_count   = 0x01000000;
+    uint32_t test_seed    = 1;
+    uint32_t phase        = 18;
+    uint32_t phase_steps  = 0;
+  };
+
+  Shell                 shell_;
   Map                   map_;
   Frame                 frame_;
   uint8_t               map_number_ = 0;

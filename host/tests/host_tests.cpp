@@ -7,6 +7,7 @@
 #include <exception>
 #include <string>
 
+#include "case_options.h"
 #include "support.h"
 
 using namespace dunbar::host::test;
@@ -30,19 +31,11 @@ int usage() {
 }  // namespace
 
 int main(int argc, char** argv) {
-  std::string list, name;
-  uint64_t    seed = 1;
-  for (int index = 1; index < argc; ++index) {
-    std::string option = argv[index];
-    if (option == "--list" && index + 1 < argc)
-      list = argv[++index];
-    else if (option == "--case" && index + 1 < argc)
-      name = argv[++index];
-    else if (option == "--seed" && index + 1 < argc)
-      seed = std::strtoull(argv[++index], nullptr, 0);
-    else
-      return usage();
-  }
+  case_runner::CaseOptions options;
+  if (!case_runner::parse_case_options(argc, argv, {}, options)) return usage();
+  const std::string& list = options.list;
+  const std::string& name = options.name;
+  const uint64_t     seed = options.seed;
 
   // Every case belongs to the CI suite and runs on the first seeds given
   if (!list.empty()) {

@@ -6,8 +6,10 @@
 #include <cstdlib>
 #include <cstring>
 #include <exception>
+#include <set>
 #include <string>
 
+#include "case_options.h"
 #include "scenario.h"
 #include "sim_server.h"
 #include "verilated.h"
@@ -15,29 +17,32 @@
 namespace {
 
 int usage() {
-  std::fprintf(stderr, "usage: Vtb_top --list SUITE | --case NAME | --serve SOCKET [--seed N] [--wave FILE]\n");
+  std::fprintf(stderr,
+               "usage: Vtb_top --list SUITE | --case NAME | --serve SOCKET [--latency-us N] [--bridge-fault F]\n"
+               "               [--sdram-fault F] [--seed N] [--wave FILE]\n");
   return 2;
 }
 
 }  // namespace
 
 int main(int argc, char** argv) {
-  std::string list, name, wave, socket_path;
-  uint64_t    seed = 1;
-  for (int index = 1; index < argc; ++index) {
-    std::string option = argv[index];
-    if (option == "--list" && index + 1 < argc)
-      list = argv[++index];
-    else if (option == "--case" && index + 1 < argc)
-      name = argv[++index];
-    else if (option == "--serve" && index + 1 < argc)
-      socket_path = argv[++index];
-    else if (option == "--seed" && index + 1 < argc)
-      seed = std::strtoull(argv[++index], nullptr, 0);
-    else if (option == "--wave" && index + 1 < argc)
-      wave = argv[++index];
-    else if (option.rfind("+verilator", 0) != 0)
-      return usage();
+  case_runner::CaseOptions options;
+  const std::set<std::string> extra = {"--serve", "--wave", "--latency-us", "--bridge-fault", "--sdram-fault"};
+  if (!case_runner::parse_case_options(argc, argv, extra, options, "+verilator")) return usage();
+  const std::string& list = options.list;
+  const std::string& name = options.name;
+  const uint64_t     seed = options.seed;
+  std::string        wave = options.values["--wave"];
+  std::string        socket_path = options.values["--serve"];
+
+  ServeOptions serving;
+  serving.bridge_fault = options.values["--bridge-fault"];
+  serving.sdram_fault  = options.values["--sdram-fault"];
+  if (options.values.count("--latency-us")) {
+    const std::string& text = options.values["--latency-us"];
+    char*              end  = nullptr;
+    serving.latency_us      = std::strtod(text.c_str(), &end);
+    if (text.empty() || *end) return usage();
   }
   Verilated::commandArgs(argc, argv);
 
@@ -49,7 +54,7 @@ int main(int argc, char** argv) {
 
   if (!socket_path.empty()) {
     try {
-      return serve(socket_path, seed, wave);
+      return serve(socket_path, seed, wave, serving);
     } catch (const std::exception& error) {
       std::printf("sim server: %s\n", error.what());
       return 1;
