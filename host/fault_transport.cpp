@@ -92,18 +92,26 @@ void FaultTransport::packet_done() {
   Answer answer;
   const PacketFormat* format = find_format(header_opcode(packet_[0]));
   const uint16_t length = header_length(packet_[0]);
-  answer.from_core = format && format->opcode != Opcode::sync && length >= format->min_payload &&
-                     length <= format->max_payload;
+  answer.from_core = format && format->opcode != Opcode::sync && format->opcode != Opcode::echo &&
+                     length >= format->min_payload && length <= format->max_payload;
+  const bool shell = format && (format->opcode == Opcode::reg_read || format->opcode == Opcode::reg_write) &&
+                     answer.from_core && is_shell_address(packet_[1]);
+  if (shell) answer.from_core = false;
+  const bool bridge = shell || (format && format->opcode == Opcode::echo);
   if (format && format->opcode == Opcode::trace_read && answer.from_core) {
     const uint32_t count = packet_[2];
     answer.from_core = count >= 1 && count <= trace_read_limit;
     answer.in_reset_words = 1 + count;
   }
 
-  // While the core is in reset the bridge answers every packet itself
+  // While the core is in reset the bridge answers every packet itself, and
+  // passes ECHO and the shell block's accesses on as at any other time
   if (in_reset_left_ > 0 && answer.from_core) {
     answer.words = in_reset_answer(packet_[0], answer.in_reset_words);
     in_reset_left_--;
+  } else if (in_reset_left_ > 0 && bridge) {
+    model_.write(packet_);
+    model_.read(answer.words, SIZE_MAX, 0);
   } else if (in_reset_left_ > 0) {
     const Status status = format && format->opcode == Opcode::sync ? Status::ok : Status::bad_packet;
     answer.words.assign(1, (packet_[0] & 0xFF000000u) | (uint32_t(status) << 16));

@@ -41,7 +41,7 @@ class FaultTransport : public Transport {
  private:
   struct Answer {
     std::vector<uint32_t> words;
-    bool                  from_core = false;   // IN_RESET replaces it
+    bool                  from_core = false;   // IN_RESET replaces it, never for ECHO or the shell block
     uint32_t              in_reset_words = 1;
   };
 

@@ -47,10 +47,43 @@ const std::vector<PacketFormat>& packet_table() {
        uint8_t(bit(Status::ok) | bit(Status::bad_count) | not_loading | in_reset | bad_packet)},
       {Opcode::trace_read, "TRACE_READ", 2,  2,  AnswerLength::trace_count, 0,
        uint8_t(bit(Status::ok) | bit(Status::aborted) | bit(Status::unbuilt) | in_reset | bad_packet)},
+      {Opcode::echo,       "ECHO",       1,  64, AnswerLength::payload,     0,
+       uint8_t(bit(Status::ok) | bad_packet)},
       {Opcode::sync,       "SYNC",       0,  0,  AnswerLength::one,         1,
        uint8_t(bit(Status::ok))},
   };
   return table;
+}
+
+const std::vector<ShellRegister>& shell_registers() {
+  static const std::vector<ShellRegister> table = {
+      {reg_shell_version,       "SHELL_VERSION",            shell_version_value, 0},
+      {reg_link_state,          "LINK_STATE",               0,                   0},
+      {reg_host_lock_losses,    "HOST_LOCK_LOSSES",         0,                   0},
+      {reg_core_lock_losses,    "CORE_LOCK_LOSSES",         0,                   0},
+      {reg_sdram_lock_losses,   "SDRAM_LOCK_LOSSES",        0,                   0},
+      {reg_sdram_test_control,  "SDRAM_TEST_CONTROL",       0,                   0xFFFFFFFF},
+      {reg_sdram_test_start,    "SDRAM_TEST_START",         0,                   0x00FFFFFF},
+      {reg_sdram_test_count,    "SDRAM_TEST_COUNT",         0x01000000,          0x01FFFFFF},
+      {reg_sdram_test_seed,     "SDRAM_TEST_SEED",          1,                   0xFFFFFFFF},
+      {reg_sdram_test_status,   "SDRAM_TEST_STATUS",        0,                   0},
+      {reg_sdram_test_mask,     "SDRAM_TEST_MASK",          0,                   0},
+      {reg_sdram_test_errors,   "SDRAM_TEST_ERRORS",        0,                   0},
+      {reg_sdram_test_first,    "SDRAM_TEST_FIRST_ADDRESS", 0,                   0},
+      {reg_sdram_test_expected, "SDRAM_TEST_EXPECTED",      0,                   0},
+      {reg_sdram_test_read,     "SDRAM_TEST_READ",          0,                   0},
+      {reg_sdram_write_cycles,  "SDRAM_TEST_WRITE_CYCLES",  0,                   0},
+      {reg_sdram_read_cycles,   "SDRAM_TEST_READ_CYCLES",   0,                   0},
+      {reg_sdram_phase,         "SDRAM_PHASE",              sdram_phase_default, 0x3F},
+      {reg_sdram_phase_steps,   "SDRAM_PHASE_STEPS",        0,                   0},
+  };
+  return table;
+}
+
+const ShellRegister* find_shell_register(uint32_t address) {
+  for (const ShellRegister& entry : shell_registers())
+    if (entry.address == address) return &entry;
+  return nullptr;
 }
 
 const PacketFormat* find_format(uint8_t opcode) {
@@ -85,6 +118,7 @@ size_t Request::answer_words(Status status) const {
     if (status == Status::bad_packet || count == 0 || count > trace_read_limit) return 1;
     return 1 + count;
   }
+  if (format->answer == AnswerLength::payload) return status == Status::ok ? words.size() : 1;
   if (format->answer == AnswerLength::fixed &&
       (status == Status::ok || (status == Status::bad_address && opcode() == Opcode::reg_read)))
     return format->answer_words;
@@ -146,6 +180,8 @@ Request map_commit_request(uint32_t bricks, uint32_t nodes) {
 Request trace_read_request(uint32_t first, uint32_t count) {
   return make_request(Opcode::trace_read, 0, {first, count});
 }
+
+Request echo_request(const std::vector<uint32_t>& payload) { return make_request(Opcode::echo, 0, payload); }
 
 Request sync_request() { return make_request(Opcode::sync, 0, {}); }
 
@@ -216,6 +252,12 @@ Response parse_response(const Request& request, const std::vector<uint32_t>& wor
   }
   if (response.opcode == Opcode::reg_read && response.status == Status::bad_address && words[1] != 0)
     throw Error("REG_READ BAD_ADDRESS answer with data " + hex(words[1]));
+
+  // The bridge answers the shell block and ECHO while the core is in reset
+  const bool register_access = response.opcode == Opcode::reg_read || response.opcode == Opcode::reg_write;
+  if (register_access && is_shell_address(request.words[1]) && response.status == Status::in_reset)
+    throw Error(std::string(opcode_name(uint8_t(request.opcode()))) + " " + hex(request.words[1]) +
+                " of the shell block answered IN_RESET");
   return response;
 }
 

@@ -27,6 +27,7 @@ enum class Opcode : uint8_t {
   map_nodes  = 0x32,
   map_commit = 0x33,
   trace_read = 0x40,
+  echo       = 0x50,
   sync       = 0x7F,
 };
 
@@ -48,6 +49,7 @@ constexpr int      pose_boxes       = 8;
 constexpr int      box_words        = 10;
 constexpr int      nodes_per_packet = 64;
 constexpr uint32_t trace_read_limit = 256;
+constexpr uint32_t echo_limit       = 64;
 
 constexpr uint32_t reg_id                 = 0x000;
 constexpr uint32_t reg_version            = 0x001;
@@ -69,6 +71,33 @@ constexpr uint32_t reg_trace_trigger_addr = 0x026;
 constexpr uint32_t reg_trace_write_addr   = 0x027;
 constexpr uint32_t reg_trace_dropped      = 0x028;
 
+// Shell block, answered by the bridge and never by the core
+constexpr uint32_t reg_shell_version        = 0x100;
+constexpr uint32_t reg_link_state           = 0x101;
+constexpr uint32_t reg_host_lock_losses     = 0x102;
+constexpr uint32_t reg_core_lock_losses     = 0x103;
+constexpr uint32_t reg_sdram_lock_losses    = 0x104;
+constexpr uint32_t reg_sdram_test_control   = 0x108;
+constexpr uint32_t reg_sdram_test_start     = 0x109;
+constexpr uint32_t reg_sdram_test_count     = 0x10A;
+constexpr uint32_t reg_sdram_test_seed      = 0x10B;
+constexpr uint32_t reg_sdram_test_status    = 0x10C;
+constexpr uint32_t reg_sdram_test_mask      = 0x10D;
+constexpr uint32_t reg_sdram_test_errors    = 0x10E;
+constexpr uint32_t reg_sdram_test_first     = 0x10F;
+constexpr uint32_t reg_sdram_test_expected  = 0x110;
+constexpr uint32_t reg_sdram_test_read      = 0x111;
+constexpr uint32_t reg_sdram_write_cycles   = 0x112;
+constexpr uint32_t reg_sdram_read_cycles    = 0x113;
+constexpr uint32_t reg_sdram_phase          = 0x118;
+constexpr uint32_t reg_sdram_phase_steps    = 0x119;
+
+constexpr uint32_t shell_version_value = 0x00010003;
+constexpr uint32_t sdram_phase_steps   = 40;
+constexpr uint32_t sdram_phase_default = 18;
+
+inline bool is_shell_address(uint32_t address) { return (address >> 5) == 8; }
+
 constexpr int      link_margins = 8;
 constexpr uint16_t margin_reset = 0xC00;
 constexpr uint16_t margin_mask  = 0xFFF;
@@ -85,6 +114,7 @@ enum class AnswerLength : uint8_t {
   one,              // header only
   fixed,            // answer_words when OK or a REG_READ BAD_ADDRESS, else one word
   trace_count,      // 1 + record count whatever the status
+  payload,          // 1 + request payload when OK, else one word
 };
 
 struct PacketFormat {
@@ -98,6 +128,20 @@ struct PacketFormat {
 };
 
 const std::vector<PacketFormat>& packet_table();
+
+// Registers of the shell block. kept holds the bits that a read shows of
+// the last value written, zero for a read-only register.
+struct ShellRegister {
+  uint32_t    address;
+  const char* name;
+  uint32_t    configured;   // value after configuration, where fixed
+  uint32_t    kept;
+};
+
+const std::vector<ShellRegister>& shell_registers();
+
+// nullptr for an address that the shell block does not list
+const ShellRegister* find_shell_register(uint32_t address);
 
 // nullptr for an opcode not in the table
 const PacketFormat* find_format(uint8_t opcode);
@@ -136,6 +180,7 @@ Request map_brick_request(uint32_t index, const std::array<uint64_t, 8>& slices)
 Request map_nodes_request(uint32_t first, const std::vector<uint32_t>& payloads);
 Request map_commit_request(uint32_t bricks, uint32_t nodes);
 Request trace_read_request(uint32_t first, uint32_t count);
+Request echo_request(const std::vector<uint32_t>& payload);
 Request sync_request();
 
 // The sync run of sync_run all-ones words followed by the SYNC header

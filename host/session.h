@@ -7,6 +7,7 @@
 #include <cstddef>
 #include <cstdint>
 #include <deque>
+#include <functional>
 #include <map>
 #include <optional>
 #include <vector>
@@ -18,10 +19,20 @@
 
 namespace dunbar::host {
 
+// Loop that the window of poses in flight must cover
+struct StreamOptions {
+  double round_trip_us   = 1000;     // USB host, response to the request it frees (assumed)
+  double rate            = 60000;    // poses a second to sustain
+  double service_gap_us  = 125;      // host service gap in every 1 ms frame
+  double fpga_latency_us = 50;       // one pose, request to answer, no pipe latency (measured 44.4)
+  size_t hold_limit      = 4096;     // poses submitted and not collected
+};
+
 struct SessionOptions {
   std::array<std::optional<uint16_t>, 8> margins;   // unset -> 0xC00 written
-  double response_timeout_us = 2000;                 // link time before a forced link loss
-  int    max_recoveries      = 8;                    // per call, then Error
+  double        response_timeout_us = 2000;          // link time without a word before a forced link loss
+  int           max_recoveries      = 8;             // per call, then Error
+  StreamOptions stream;
 };
 
 struct PoseResult {
@@ -64,8 +75,26 @@ class Session {
   // LOAD_BEGIN to MAP_COMMIT under the next map number
   void load_map(const MapImage& map);
 
-  // Results in pose order
+  // Results in pose order, on the stream below. Error while the stream
+  // holds poses.
   std::vector<PoseResult> check_poses(const std::vector<PoseRecords>& poses);
+
+  // Requests in flight at most, poses included
+  static size_t derive_window(const StreamOptions& options);
+  void          set_window(size_t requests);   // 24 gives release 1.2
+  size_t        window() const { return window_; }
+
+  // Streaming: poses submitted as planned and collected in pose order. Every
+  // call sends what the window and the transport take and reads whatever
+  // answers wait, and never blocks in a write.
+  void   submit(const PoseRecords& pose);                  // Error at hold_limit
+  bool   collect(PoseResult& result, double timeout_us);   // false when the next result is not in
+  void   finish();                                         // returns once every submitted pose is answered
+  size_t outstanding() const { return poses_.size(); }     // submitted, not collected
+
+  // ECHO answered by the bridge. The payloads are kept in flight together.
+  std::vector<uint32_t>              echo(const std::vector<uint32_t>& payload);
+  std::vector<std::vector<uint32_t>> echo(const std::vector<std::vector<uint32_t>>& payloads);
 
   void        trace_arm(const TraceSetup& setup);
   void        trace_fire();                                    // TRACE_CONTROL trigger bit
@@ -81,34 +110,52 @@ class Session {
   uint8_t map_number() const { return map_number_; }
   bool    map_loaded() const { return committed_.has_value(); }
 
-  // Requests kept in the bridge at once, below the 30 that its parser takes
-  static constexpr size_t max_in_flight = 24;
-
  private:
   enum class Kind : uint8_t { request, pose, verify, probe, recovery };
 
   struct Entry {
     Request                 request;
-    Kind                    kind     = Kind::request;
-    uint32_t                sequence = 0;
-    size_t                  target   = 0;        // write that a verify read checks
+    Kind                    kind      = Kind::request;
+    uint32_t                sequence  = 0;
+    uint64_t                target    = 0;       // write that a verify read checks
     std::array<uint16_t, 8> margins{};           // in force when first sent
-    bool                    sent     = false;
-    bool                    answered = false;
+    bool                    sent      = false;
+    bool                    answered  = false;
+    bool                    uncertain = false;   // a start that a link loss may have cut
     std::optional<Response> response;
   };
 
-  Entry make_entry(Request request, Kind kind = Kind::request);
-  void  add_write(std::vector<Entry>& entries, uint32_t address, uint32_t value);
-  void  run(std::vector<Entry>& entries, bool load = false);
-  bool  accept(std::vector<Entry>& entries, size_t index, Response response);
-  void  recover(std::vector<Entry>& entries, std::deque<size_t>& order, bool link_loss, bool load);
+  // Entries by number, in the order made. The caller's requests stay until
+  // their call returns and poses until they are collected.
+  using Entries = std::map<uint64_t, Entry>;
+
+  uint64_t add(Request request, Kind kind = Kind::request);
+  uint64_t add_write(uint32_t address, uint32_t value);
+  std::vector<Response> call(const std::vector<uint64_t>& requests, bool load = false);
+  void  pump(const std::function<bool()>& done, double timeout_us);
+  void  send();
+  bool  receive(double timeout_us);
+  bool  accept(uint64_t id, Response response);
+  void  recover(bool link_loss);
   void  resync();
+  void  lose_link();
   void  count_recovery(const char* cause);
-  void  require_ok(const std::vector<Entry>& entries);
+  void  require_ok(const std::vector<uint64_t>& requests);
+  bool  pose_answered() const;
 
   Transport&                   transport_;
   SessionOptions               options_;
+  size_t                       window_;
+  Entries                      entries_;
+  uint64_t                     next_id_ = 0;
+  std::deque<uint64_t>         order_;          // to be sent
+  std::deque<uint64_t>         flight_;         // sent, answer owed
+  std::deque<uint64_t>         poses_;          // submitted, not collected
+  std::vector<uint32_t>        received_;
+  bool                         reset_seen_ = false;
+  bool                         loading_    = false;
+  double                       quiet_us_   = 0;   // link time without a word while answers are owed
+  int                          probes_     = 0;
   SessionStats                 stats_{};
   std::array<uint16_t, 8>      margins_{};
   std::map<uint32_t, uint32_t> registers_;
@@ -120,6 +167,9 @@ class Session {
   uint32_t                     next_sequence_ = 0;
   int                          recoveries_    = 0;
   bool                         replay_owed_   = false;
+  bool                         restart_       = false;   // an Error left answers owed
+  size_t                       replays_left_  = 0;       // recovery and probe entries not answered
+  size_t                       poses_waiting_ = 0;       // submitted, not answered
 
   // REG_READ of ID repeated until the core side is out of reset
   static constexpr int reset_probes = 10000;

@@ -30,6 +30,8 @@ enum class Command : uint32_t {
   trigger_pin      = 10,
   expected_records = 11,
   shutdown         = 12,
+  offer            = 13,
+  room             = 14,
 };
 
 // First word of every reply; a failed reply carries only its text

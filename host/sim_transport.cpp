@@ -88,6 +88,14 @@ void SimTransport::write(const std::vector<uint32_t>& words) {
   call(message);
 }
 
+bool SimTransport::offer(const std::vector<uint32_t>& words) {
+  Message message = request(Command::offer);
+  message.put_words(words);
+  return call(message).take() != 0;
+}
+
+size_t SimTransport::room() { return call(request(Command::room)).take(); }
+
 size_t SimTransport::read(std::vector<uint32_t>& words, size_t max_words, double timeout_us) {
   Message message = request(Command::read);
   message.put(static_cast<uint32_t>(std::min<size_t>(max_words, std::numeric_limits<uint32_t>::max())));
@@ -164,7 +172,7 @@ void SimTransport::shutdown() {
 // ----------------------------------------------------------------------------
 
 SimServer::SimServer(const std::string& binary, const std::string& socket_path, uint64_t seed,
-                     double start_timeout_s)
+                     double start_timeout_s, const std::vector<std::string>& options)
     : socket_path_(socket_path) {
   if (::access(binary.c_str(), X_OK) != 0)
     throw Error("RTL server binary " + binary + " is missing or not executable (make tb-build)");
@@ -174,7 +182,9 @@ SimServer::SimServer(const std::string& binary, const std::string& socket_path, 
   std::string       seed_text = std::to_string(seed);
   std::vector<char*> argv = {const_cast<char*>(binary.c_str()), const_cast<char*>("--serve"),
                              const_cast<char*>(socket_path.c_str()), const_cast<char*>("--seed"),
-                             const_cast<char*>(seed_text.c_str()), nullptr};
+                             const_cast<char*>(seed_text.c_str())};
+  for (const std::string& option : options) argv.push_back(const_cast<char*>(option.c_str()));
+  argv.push_back(nullptr);
   pid_t parent = ::getpid();
   pid_         = ::fork();
   if (pid_ < 0) throw Error("fork: " + std::string(std::strerror(errno)));

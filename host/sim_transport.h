@@ -26,6 +26,8 @@ class SimTransport : public Transport {
   SimTransport& operator=(const SimTransport&) = delete;
 
   void      write(const std::vector<uint32_t>& words) override;
+  bool      offer(const std::vector<uint32_t>& request) override;
+  size_t    room() override;
   size_t    read(std::vector<uint32_t>& words, size_t max_words, double timeout_us) override;
   LinkState link_state() override;
   void      acknowledge_link_loss() override;
@@ -54,12 +56,13 @@ class SimTransport : public Transport {
   int socket_ = -1;
 };
 
-// Starts `binary --serve path --seed seed` as a child process and waits for
-// its socket
+// Starts `binary --serve path --seed seed` with the further server options
+// (--latency-us N, --bridge-fault F, --sdram-fault F) as a child process and
+// waits for its socket
 class SimServer {
  public:
   SimServer(const std::string& binary, const std::string& socket_path, uint64_t seed = 1,
-            double start_timeout_s = 300);
+            double start_timeout_s = 300, const std::vector<std::string>& options = {});
   ~SimServer();   // stop, with any failure printed
   SimServer(const SimServer&)            = delete;
   SimServer& operator=(const SimServer&) = delete;

@@ -5,6 +5,7 @@
 
 #include <cstddef>
 #include <cstdint>
+#include <limits>
 #include <vector>
 
 namespace dunbar::host {
@@ -17,6 +18,17 @@ class Transport {
 
   // Words to the chip in stream order
   virtual void write(const std::vector<uint32_t>& words) = 0;
+
+  // Takes the whole request or refuses it and takes nothing, so the caller
+  // never waits in a write while answers wait to be read
+  virtual bool offer(const std::vector<uint32_t>& request) {
+    if (request.size() > room()) return false;
+    write(request);
+    return true;
+  }
+
+  // Words that offer() takes now without waiting
+  virtual size_t room() { return std::numeric_limits<size_t>::max(); }
 
   // Appends up to max_words received words and waits at most timeout_us of
   // link time (wall time on a board, simulated time on the RTL transport).

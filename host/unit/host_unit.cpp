@@ -2,7 +2,6 @@
 // host_unit.cpp: unit tests of the host library on the model
 // ----------------------------------------------------------------------------
 #include <algorithm>
-#include <cstdarg>
 #include <cstdio>
 #include <cstring>
 #include <functional>
@@ -12,6 +11,7 @@
 #include "model_transport.h"
 #include "packets.h"
 #include "session.h"
+#include "text_format.h"
 #include "workload.h"
 
 using namespace dunbar::host;
@@ -23,16 +23,6 @@ int passed = 0, failed = 0;
 void report(const std::string& name, bool ok, const std::string& detail = "") {
   std::printf("%s %s%s%s\n", ok ? "PASS" : "FAIL", name.c_str(), detail.empty() ? "" : ": ", detail.c_str());
   (ok ? passed : failed)++;
-}
-
-std::string format(const char* pattern, ...) __attribute__((format(printf, 1, 2)));
-std::string format(const char* pattern, ...) {
-  char buffer[512];
-  va_list args;
-  va_start(args, pattern);
-  std::vsnprintf(buffer, sizeof buffer, pattern, args);
-  va_end(args);
-  return buffer;
 }
 
 // Runs body and reports an escaped Error as a failure of the test
@@ -216,12 +206,13 @@ void test_packet_table() {
   struct Row {
     Opcode   opcode;
     uint16_t min, max;
-    uint32_t answer;   // 0 for 1 + count
+    uint32_t answer;   // 0 for 1 + count, or 1 + payload for ECHO
   };
   const Row rows[] = {
       {Opcode::pose, 81, 81, 3},       {Opcode::reg_read, 1, 1, 2},     {Opcode::reg_write, 2, 2, 1},
       {Opcode::load_begin, 4, 4, 1},   {Opcode::map_brick, 17, 17, 1},  {Opcode::map_nodes, 2, 65, 1},
-      {Opcode::map_commit, 2, 2, 1},   {Opcode::trace_read, 2, 2, 0},   {Opcode::sync, 0, 0, 1},
+      {Opcode::map_commit, 2, 2, 1},   {Opcode::trace_read, 2, 2, 0},   {Opcode::echo, 1, 64, 0},
+      {Opcode::sync, 0, 0, 1},
   };
   std::string detail;
   for (const Row& row : rows) {
@@ -230,7 +221,8 @@ void test_packet_table() {
       detail += format("opcode %02X missing ", unsigned(row.opcode));
       continue;
     }
-    const bool count_rule = entry->answer == AnswerLength::trace_count;
+    const AnswerLength rule = row.opcode == Opcode::echo ? AnswerLength::payload : AnswerLength::trace_count;
+    const bool count_rule = entry->answer == rule;
     if (entry->min_payload != row.min || entry->max_payload != row.max ||
         (row.answer ? count_rule || entry->answer_words != row.answer : !count_rule))
       detail += std::string(entry->name) + " ";
@@ -491,8 +483,8 @@ void test_poses() {
   report("120 poses in order, each as the model answers", misses == 0 && hits > 0 && hits < 120,
          misses ? detail : format("%d poses with a hit", hits));
 
-  report("poses pipelined within the bridge's 32-place list",
-         counter.most_held() > 1 && counter.most_held() <= Session::max_in_flight,
+  report("poses pipelined within the window",
+         counter.most_held() > 1 && counter.most_held() <= session.window(),
          format("at most %zu answers owed", counter.most_held()));
 
   // No map: every box a hit and an error, reason map not valid
@@ -538,8 +530,8 @@ void test_link_loss() {
   }
 
   // Stream after the loss: sync, the eight margins, then the resent poses.
-  // The model answers a whole window at once, and the loss in the second
-  // window takes its answers, so the resend starts at the second window.
+  // The session reads every answer that waits before it sends on, so the
+  // loss inside pose 40 leaves that pose the first without an answer.
   guarded("link loss stream", [&] {
     ModelTransport model;
     FaultTransport fault(model);
@@ -559,7 +551,7 @@ void test_link_loss() {
               recorder.payloads[sync + 1 + n][1] == test_margins()[n];
     const uint32_t first = order ? recorder.payloads[sync + 9][0] : 0;
     order = order && header_opcode(recorder.headers[sync + 9]) == uint8_t(Opcode::pose) &&
-            first == Session::max_in_flight;
+            first == 40;
     report("link loss: margins written back, then the resend from the first unanswered pose", order,
            format("sync at packet %zu, first resent sequence %u", sync - start, first));
   });
@@ -705,6 +697,225 @@ void test_trace() {
 }
 
 // ----------------------------------------------------------------------------
+// Streaming
+// ----------------------------------------------------------------------------
+
+// Counts refused offers, and fails a write that goes past the room, which a
+// board's driver would block on while answers wait
+class RoomCheck : public Transport {
+ public:
+  explicit RoomCheck(ModelTransport& inner) : inner_(inner) {}
+  void write(const std::vector<uint32_t>& words) override {
+    if (words.size() > inner_.room()) overruns++;
+    inner_.write(words);
+  }
+  bool offer(const std::vector<uint32_t>& request) override {
+    offers++;
+    const bool taken = inner_.offer(request);
+    refused += !taken;
+    return taken;
+  }
+  size_t    room() override { return inner_.room(); }
+  size_t    read(std::vector<uint32_t>& words, size_t max_words, double timeout_us) override {
+    return inner_.read(words, max_words, timeout_us);
+  }
+  LinkState link_state() override { return inner_.link_state(); }
+  void      acknowledge_link_loss() override { inner_.acknowledge_link_loss(); }
+  void      force_link_loss() override { inner_.force_link_loss(); }
+  bool      trace_contents() const override { return false; }
+
+  int offers = 0, refused = 0, overruns = 0;
+
+ private:
+  ModelTransport& inner_;
+};
+
+void test_window() {
+  const StreamOptions release{1000, 24000, 0, 0, 4096};
+  const StreamOptions loop{1000, 60000, 125, 50, 4096};
+  const size_t derived = Session::derive_window(StreamOptions{});
+  const bool ok = Session::derive_window(release) == 24 && Session::derive_window(loop) == 71 &&
+                  derived == Session::derive_window(loop);
+  report("window from the loop: 24,000 poses/s over 1 ms is 24, 60,000 over 1,175 us is 71", ok,
+         format("default %zu", derived));
+
+  ModelTransport model;
+  Session session(model);
+  const size_t first = session.window();
+  session.set_window(24);
+  std::string text;
+  report("window defaults to the derived one and can be set", first == derived && session.window() == 24 &&
+         throws([&] { session.set_window(0); }, &text), text);
+}
+
+void test_offer() {
+  ModelTransport model(ModelLink{500, 200, 64});
+  const PoseRecords& pose = workload().poses[0];
+  const std::vector<uint32_t> words = pose_request(0, 1, pose).words;
+  const bool first = model.offer(words), second = model.offer(words);
+  const size_t room = model.room();
+  const bool third = model.offer(words);
+  report("offer takes a whole request or refuses it and takes nothing",
+         first && second && !third && room == 200 - 2 * words.size() && model.room() == room,
+         format("room %zu after two poses", room));
+
+  std::vector<uint32_t> answers;
+  model.read(answers, 100, 999);
+  const bool early = answers.empty();
+  model.read(answers, 100, 2);
+  report("model transport answers after twice its latency", early && answers.size() == 6 &&
+         model.now_us() >= 1000 && model.now_us() < 1001, format("%zu words at %.1f us", answers.size(), model.now_us()));
+}
+
+// Poses streamed through a pipe that holds four poses and three answers,
+// so offers are refused and answers wait while the session sends
+void test_stream_order() {
+  ModelTransport model(ModelLink{500, 4 * 82, 9});
+  RoomCheck check(model);
+  Session session(check, test_options());
+  session.load_map(workload().image);
+
+  std::vector<PoseResult> results;
+  PoseResult result;
+  for (const PoseRecords& pose : workload().poses) {
+    session.submit(pose);
+    if (session.outstanding() > 30 && session.collect(result, 500)) results.push_back(result);
+  }
+  const size_t held = session.outstanding();
+  session.finish();
+  const bool finished = session.outstanding() == held;
+  while (session.collect(result, 0)) results.push_back(result);
+
+  std::string detail;
+  const int misses = result_misses(results, expected_results(workload().poses, 1, 0, test_margins()), &detail);
+  report("stream: results in pose order through a full pipe", misses == 0 && session.outstanding() == 0, detail);
+  report("stream: offers refused, no write past the room", check.refused > 0 && check.overruns == 0,
+         format("%d of %d offers refused, %d writes past the room", check.refused, check.offers, check.overruns));
+  report("stream: finish answers every pose and keeps its results", finished && held > 0,
+         format("%zu held", held));
+
+  // A pause in reading of 20 ms with a full window
+  for (size_t p = 0; p < 40; ++p) session.submit(workload().poses[p]);
+  model.run_us(20000);
+  results.clear();
+  while (session.collect(result, 5000)) results.push_back(result);
+  const std::vector<PoseResult> first(results.begin(), results.end());
+  const std::vector<vcc::Response> expected = expected_results(workload().poses, 1, 120, test_margins());
+  const int late = result_misses(first, std::vector<vcc::Response>(expected.begin(), expected.begin() + 40), &detail);
+  report("stream: a 20 ms pause in reading, then every result and no link loss",
+         late == 0 && session.stats().link_losses == 0, detail);
+}
+
+// Little's law in the model transport's own time: 1 ms round trip and an
+// FPGA that answers at once
+void test_stream_rate() {
+  auto rate = [](size_t window) {
+    ModelTransport model(ModelLink{500});
+    Session session(model);
+    session.load_map(workload().image);
+    session.set_window(window);
+    const double start = model.now_us();
+    std::vector<PoseRecords> poses;
+    for (int round = 0; round < 5; ++round) poses.insert(poses.end(), workload().poses.begin(), workload().poses.end());
+    const size_t count = session.check_poses(poses).size();
+    return count == poses.size() ? double(count) * 1e6 / (model.now_us() - start) : 0.0;
+  };
+  const double derived = rate(Session::derive_window(StreamOptions{}));
+  const double release = rate(24);
+  report("stream rate over a 1 ms round trip: derived window above 60,000 poses/s, window 24 below 24,001",
+         derived >= 60000 && release > 0 && release <= 24001, format("%.0f and %.0f poses/s", derived, release));
+}
+
+void test_hold_limit() {
+  ModelTransport model(ModelLink{500});
+  SessionOptions options = test_options();
+  options.stream.hold_limit = 10;
+  Session session(model, options);
+  session.load_map(workload().image);
+  for (size_t p = 0; p < 10; ++p) session.submit(workload().poses[p]);
+  std::string text;
+  const bool refused = throws([&] { session.submit(workload().poses[10]); }, &text) && session.outstanding() == 10;
+  PoseResult result{};
+  const bool freed = session.collect(result, 5000) && result.sequence == 0;
+  session.submit(workload().poses[10]);
+  report("hold limit: submit refused at 10 held, taken after a collect", refused && freed &&
+         session.outstanding() == 10, text);
+  report("check_poses refused while the stream holds poses", throws([&] { session.check_poses({workload().poses[0]}); }));
+
+  while (session.collect(result, 5000)) {
+  }
+  const std::vector<PoseResult> results = session.check_poses(workload().poses);
+  std::string detail;
+  const int misses = result_misses(results, expected_results(workload().poses, 1, 11, test_margins()), &detail);
+  report("check_poses of 120 poses within a hold limit of 10", misses == 0, detail);
+}
+
+// ----------------------------------------------------------------------------
+// Echo and shell registers
+// ----------------------------------------------------------------------------
+
+void test_shell() {
+  guarded("echo", [&] {
+    ModelTransport model(ModelLink{500});
+    Session session(model);
+    std::vector<std::vector<uint32_t>> payloads;
+    for (uint32_t length : {1u, 17u, 64u}) {
+      std::vector<uint32_t> payload(length);
+      for (uint32_t n = 0; n < length; ++n) payload[n] = 1u << (n % 32);
+      payloads.push_back(payload);
+    }
+    report("echo of 1, 17 and 64 words", session.echo(payloads) == payloads && session.echo(payloads[1]) == payloads[1]);
+    std::string text;
+    report("echo of 65 words refused", throws([&] { session.echo(std::vector<uint32_t>(65, 0)); }, &text), text);
+  });
+
+  guarded("shell registers", [&] {
+    Faulted f;
+    f.session.write_register(reg_sdram_phase, 30);
+    f.session.write_register(reg_sdram_test_start, 0x1000);
+    const bool ok = f.session.read_register(reg_shell_version) == shell_version_value &&
+                    f.session.read_register(reg_sdram_phase) == 30 &&
+                    f.session.read_register(reg_sdram_phase_steps) == 12;
+    report("shell registers through read_register and write_register", ok);
+    std::string text;
+    report("unlisted shell address is an error", throws([&] { f.session.read_register(0x11F); }, &text), text);
+
+    // A core reset in a batch replays the core's registers only
+    f.session.load_map(workload().image);
+    f.fault.core_reset_after(45, 4);
+    const int before = f.session.stats().register_replays;
+    const std::vector<PoseResult> results = f.session.check_poses(workload().poses);
+    report("core reset: shell writes not replayed", f.session.stats().register_replays - before == 8 &&
+           f.model.checker().read_register(reg_sdram_phase) == 30,
+           format("%d replays", f.session.stats().register_replays - before));
+    check_batch("core reset with shell writes", f, results);
+  });
+
+  guarded("shell access in reset", [&] {
+    Faulted f;
+    f.fault.core_reset_after(0, 3);
+    const bool ok = f.session.read_register(reg_shell_version) == shell_version_value &&
+                    f.session.echo(std::vector<uint32_t>{7}) == std::vector<uint32_t>{7} &&
+                    f.session.stats().core_resets == 0;
+    report("shell read and echo answered while the core is in reset", ok);
+  });
+
+  // A start that a link loss cut is not sent again, a phase write is read
+  // back and sent again
+  guarded("link loss after shell writes", [&] {
+    Faulted f;
+    f.fault.link_loss_after(1);
+    f.session.write_register(reg_sdram_phase, 25);
+    report("link loss after an SDRAM_PHASE write: phase holds", f.model.checker().read_register(reg_sdram_phase) == 25);
+    f.fault.link_loss_after(1);
+    std::string text;
+    const bool refused = throws([&] { f.session.write_register(reg_sdram_test_control, 1); }, &text);
+    report("link loss after a memory test start: an error, not sent again",
+           refused && text.find("may or may not") != std::string::npos, text);
+  });
+}
+
+// ----------------------------------------------------------------------------
 // Limits
 // ----------------------------------------------------------------------------
 
@@ -734,6 +945,12 @@ int main(int argc, char** argv) {
   test_link_loss();
   test_core_reset();
   test_trace();
+  guarded("window", test_window);
+  guarded("offer", test_offer);
+  guarded("stream order", test_stream_order);
+  guarded("stream rate", test_stream_rate);
+  guarded("hold limit", test_hold_limit);
+  test_shell();
   guarded("limits", test_limits);
 
   std::printf("%d passed, %d failed\n", passed, failed);

@@ -1,6 +1,8 @@
 // ----------------------------------------------------------------------------
 // serve_check.cpp: server mode driven through the RTL transport
 // ----------------------------------------------------------------------------
+#include <algorithm>
+#include <cmath>
 #include <cstdio>
 #include <cstdlib>
 #include <cstring>
@@ -9,6 +11,7 @@
 #include <vector>
 
 #include "error.h"
+#include "session.h"
 #include "sim_transport.h"
 #include "trace_registers.h"
 #include "vcc_model.h"
@@ -23,9 +26,10 @@ using dunbar::host::SimTransport;
 using vcc::header;
 using namespace trace_registers;
 
-constexpr uint8_t kMap        = 1;
-constexpr int     kBrickFirst = 20;
-constexpr int     kBrickLast  = 23;
+constexpr uint8_t kMap           = 1;
+constexpr size_t  kLatencyPoses  = 48;
+constexpr int     kBrickFirst    = 20;
+constexpr int     kBrickLast     = 23;
 
 int passed = 0;
 int failed = 0;
@@ -334,6 +338,92 @@ void check_resets(SimTransport& transport, Host& host) {
   }
 }
 
+// Single poses of the random-orientation release workload, each sent alone
+// with no latency in the pipe, from the write to the whole answer. A pose
+// whose time meets the host's 125 us service gap is left out of the figure,
+// because the window counts that gap on its own.
+void check_pose_latency(SimTransport& transport, Host& host) {
+  std::mt19937_64   random(vcc::RATE_SEED);
+  const vcc::Scene  scene = vcc::make_scene(random);
+  const std::vector<vcc::BoxRecord> boxes = vcc::draw_boxes(scene, random, true, 8 * kLatencyPoses);
+  for (uint32_t link = 0; link < vcc::LINK_MARGINS; ++link) host.send(vcc::reg_write_packet(vcc::REG_LINK_MARGIN0 + link, 0));
+  host.send(vcc::map_load_packets(scene.map, 2, scene.frame));
+  std::string detail;
+  if (!check(host.compare(detail), "rate scene loaded as the model", detail)) return;
+
+  std::vector<double> clear;
+  int                 gap = 0;
+  for (uint32_t pose = 0; pose < kLatencyPoses; ++pose) {
+    std::array<vcc::BoxRecord, vcc::POSE_BOXES> record;
+    std::copy_n(boxes.begin() + 8 * pose, vcc::POSE_BOXES, record.begin());
+    const double start = transport.now_us();
+    host.send(vcc::pose_packet(2, 1000 + pose, record));
+    if (!host.compare(detail)) break;
+    const double end = transport.now_us();
+    const bool met = std::fmod(start, 1000) >= 875 || std::fmod(end, 1000) >= 875 || end - start > 125;
+    if (met)
+      ++gap;
+    else
+      clear.push_back(end - start);
+
+    // Spread the starts over the frame
+    transport.run_us(std::fmod(pose * 37.0, 50));
+  }
+  if (!check(clear.size() + gap == kLatencyPoses, std::to_string(kLatencyPoses) + " single poses answered as the model",
+             detail))
+    return;
+
+  std::sort(clear.begin(), clear.end());
+  const double bound = dunbar::host::StreamOptions{}.fpga_latency_us;
+  char         text[160];
+  std::snprintf(text, sizeof text, "%zu poses clear of the service gap, %.1f us median, %.1f us longest, %d met it",
+                clear.size(), clear[clear.size() / 2], clear.back(), gap);
+  check(!clear.empty() && clear.back() <= bound,
+        "pose latency within the library's fpga_latency_us of " + std::to_string(int(bound)) + " us", text);
+}
+
+// A second server with the default latency of 500 us each way
+void check_latency(const std::string& binary, const std::string& socket_path, uint64_t seed) {
+  SimServer server(binary, socket_path + ".latency", seed);
+  {
+    SimTransport transport(server.socket_path());
+    Host         host(transport);
+    transport.force_link_loss();
+    transport.acknowledge_link_loss();
+    host.send(vcc::sync_packet(), true);
+    check(host.answer(3000) == std::vector<uint32_t>{header(vcc::OP_SYNC, vcc::ST_OK, 0)},
+          "SYNC answered with the latency");
+
+    const double start = transport.now_us();
+    host.send(vcc::reg_read_packet(vcc::REG_ID), true);
+    std::vector<uint32_t> packet = host.answer(3000);
+    const double round_trip = transport.now_us() - start;
+    check(packet.size() == 2 && round_trip >= 1000 && round_trip < 1200, "REG_READ round trip of twice the latency",
+          std::to_string(round_trip) + " us");
+
+    const size_t room = transport.room();
+    check(!transport.offer(std::vector<uint32_t>(room + 1, vcc::SYNC_WORD)) && transport.room() == room,
+          "offer larger than the room refused and nothing taken", std::to_string(room) + " words of room");
+    check(transport.offer(vcc::reg_read_packet(vcc::REG_VERSION)) && transport.room() == room - 2,
+          "offer within the room taken whole");
+    packet = host.answer(3000);
+    check(packet.size() == 2 && packet[1] == 0x00010001u, "offered REG_READ answered");
+  }
+  server.stop();
+}
+
+void check_fault_options(const std::string& binary) {
+  for (const char* option : {"--bridge-fault", "--sdram-fault"}) {
+    std::string text;
+    try {
+      SimServer faulty(binary, "/tmp/serve-check-fault.sock", 1, 300, {option, "stuck:3:0"});
+    } catch (const Error& error) {
+      text = error.what();
+    }
+    check(text.find("exit status 2") != std::string::npos, std::string(option) + " refused by this build", text);
+  }
+}
+
 }  // namespace
 
 int main(int argc, char** argv) {
@@ -360,7 +450,8 @@ int main(int argc, char** argv) {
 
   try {
     check_start_failures(binary);
-    SimServer       server(binary, socket_path, seed);
+    check_fault_options(binary);
+    SimServer       server(binary, socket_path, seed, 300, {"--latency-us", "0"});
     std::mt19937_64 random(seed);
     vcc::Frame      frame = vcc::make_frame(0.05, 0, 0, 0);
     {
@@ -371,6 +462,7 @@ int main(int argc, char** argv) {
       check_map_and_poses(host, random, frame);
       check_trace(transport, host, random, frame, plant);
       check_resets(transport, host);
+      check_pose_latency(transport, host);
     }
     std::string failure;
     try {
@@ -379,6 +471,7 @@ int main(int argc, char** argv) {
       failure = error.what();
     }
     check(failure.empty(), "server end-of-run checks", failure);
+    check_latency(binary, socket_path, seed);
   } catch (const std::exception& error) {
     check(false, "run", error.what());
   }

@@ -35,9 +35,17 @@ constexpr double kReleaseWaitNs = 1000000;
 // has arrived for this long
 constexpr double kReadQuietNs = 100;
 
+// Host side of the USB pipe. Words written wait in the host's transmit
+// buffer until the chip takes them, and the host stops reading from the
+// chip once the words it has received and the client has not read fill one
+// 512-byte bulk packet, so a client that stops reading backs the chip up.
+constexpr size_t kTransmitWords = 16384;
+constexpr size_t kReceiveWords  = 128;
+
 class Server {
  public:
-  explicit Server(Context& ctx) : ctx_(ctx), harness_(ctx.harness()), chip_(ctx.harness().chip) {
+  Server(Context& ctx, double latency_us)
+      : ctx_(ctx), harness_(ctx.harness()), chip_(ctx.harness().chip), latency_ns_(latency_us * 1000) {
     resets_seen_ = chip_.resets;
   }
 
@@ -47,21 +55,33 @@ class Server {
   bool passed() const { return passed_; }
 
  private:
+  struct Timed {
+    double   at_ns;
+    uint32_t word;
+  };
+
   void watch_link();
+  void carry();
+  void drop_pipes();
   bool run_until(const std::function<bool()>& done, double timeout_ns);
 
+  void write(const std::vector<uint32_t>& words);
   void read(Message& request, Message& reply);
   void force_loss();
   void acknowledge_loss();
   void expected_records(Message& request, Message& reply);
   void finish(Message& reply);
 
-  Context&    ctx_;
-  Harness&    harness_;
-  BridgeChip& chip_;
-  uint64_t    resets_seen_ = 0;
-  bool        lost_        = false;
-  bool        passed_      = false;
+  Context&          ctx_;
+  Harness&          harness_;
+  BridgeChip&       chip_;
+  double            latency_ns_;
+  std::deque<Timed> outgoing_;   // written, on the way to the chip
+  std::deque<Timed> incoming_;   // from the chip, on the way to the client
+  size_t            arrived_     = 0;   // of incoming_, through the pipe and not read
+  uint64_t          resets_seen_ = 0;
+  bool              lost_        = false;
+  bool              passed_      = false;
 };
 
 // ----------------------------------------------------------------------------
@@ -75,16 +95,39 @@ void Server::watch_link() {
     resets_seen_ = chip_.resets;
     lost_        = true;
   }
-  if (lost_) {
-    chip_.host_to_chip.clear();
-    chip_.chip_to_host.clear();
+  if (lost_) drop_pipes();
+}
+
+void Server::drop_pipes() {
+  chip_.host_to_chip.clear();
+  chip_.chip_to_host.clear();
+  outgoing_.clear();
+  incoming_.clear();
+  arrived_ = 0;
+}
+
+// Each word takes the one-way latency between the client and the chip's
+// USB side. The USB host serves the chip in bursts and leaves it alone for
+// 125 us of every 1 ms frame, as in the rate cases.
+void Server::carry() {
+  const double now = harness_.now_ns();
+  while (!outgoing_.empty() && outgoing_.front().at_ns <= now) {
+    chip_.host_to_chip.push_back(outgoing_.front().word);
+    outgoing_.pop_front();
   }
+  for (uint32_t word : chip_.chip_to_host) incoming_.push_back({now + latency_ns_, word});
+  chip_.chip_to_host.clear();
+
+  while (arrived_ < incoming_.size() && incoming_[arrived_].at_ns <= now) ++arrived_;
+  serve_usb(harness_);
+  if (arrived_ >= kReceiveWords) chip_.host_reads = false;
 }
 
 bool Server::run_until(const std::function<bool()>& done, double timeout_ns) {
   bool reached = harness_.run_until(
       [&] {
         watch_link();
+        carry();
         return done();
       },
       timeout_ns);
@@ -108,27 +151,32 @@ void Server::acknowledge_loss() {
   if (!run_until([&] { return !chip_.in_reset; }, kReleaseWaitNs))
     throw std::runtime_error("chip reset not released within 1 ms");
   lost_ = false;
-  chip_.host_to_chip.clear();
-  chip_.chip_to_host.clear();
+  drop_pipes();
 }
 
 // ----------------------------------------------------------------------------
 // Words
 // ----------------------------------------------------------------------------
 
+void Server::write(const std::vector<uint32_t>& words) {
+  if (lost_) return;
+  const double at = harness_.now_ns() + latency_ns_;
+  for (uint32_t word : words) outgoing_.push_back({at, word});
+}
+
+// Words that have come through the pipe by now
 void Server::read(Message& request, Message& reply) {
   size_t limit = request.take();
   double end   = harness_.now_ns() + request.take_double() * 1000;
-  std::deque<uint32_t>& incoming = chip_.chip_to_host;
 
   if (limit > 0) {
-    run_until([&] { return lost_ || !incoming.empty(); }, end - harness_.now_ns());
-    size_t size   = incoming.size();
+    run_until([&] { return lost_ || arrived_ > 0; }, end - harness_.now_ns());
+    size_t size   = arrived_;
     double change = harness_.now_ns();
     run_until(
         [&] {
-          if (incoming.size() != size) {
-            size   = incoming.size();
+          if (arrived_ != size) {
+            size   = arrived_;
             change = harness_.now_ns();
           }
           return lost_ || size >= limit || harness_.now_ns() >= change + kReadQuietNs;
@@ -137,9 +185,10 @@ void Server::read(Message& request, Message& reply) {
   }
 
   std::vector<uint32_t> words;
-  while (!incoming.empty() && words.size() < limit) {
-    words.push_back(incoming.front());
-    incoming.pop_front();
+  while (arrived_ > 0 && words.size() < limit) {
+    words.push_back(incoming_.front().word);
+    incoming_.pop_front();
+    --arrived_;
   }
   reply.put_words(words);
 }
@@ -176,9 +225,8 @@ void Server::expected_records(Message& request, Message& reply) {
 // The common end-of-case checks, with the host side emptied first so that
 // words the client left unread are not taken as responses
 void Server::finish(Message& reply) {
+  drop_pipes();
   chip_.host_reads = false;
-  chip_.host_to_chip.clear();
-  chip_.chip_to_host.clear();
   ctx_.finish();
   passed_ = !ctx_.failures().any();
   if (passed_) {
@@ -196,9 +244,19 @@ bool Server::handle(Message& request, Message& reply) {
   auto command = static_cast<Command>(request.take());
 
   switch (command) {
-    case Command::write: {
+    case Command::write:
+      write(request.take_words());
+      break;
+    case Command::offer: {
       std::vector<uint32_t> words = request.take_words();
-      if (!lost_) chip_.host_to_chip.insert(chip_.host_to_chip.end(), words.begin(), words.end());
+      bool taken = outgoing_.size() + chip_.host_to_chip.size() + words.size() <= kTransmitWords;
+      if (taken) write(words);
+      answer.put(taken);
+      break;
+    }
+    case Command::room: {
+      size_t held = outgoing_.size() + chip_.host_to_chip.size();
+      answer.put(static_cast<uint32_t>(held < kTransmitWords ? kTransmitWords - held : 0));
       break;
     }
     case Command::read:
@@ -286,9 +344,23 @@ bool serve_client(Server& server, int client) {
 
 }  // namespace
 
-int serve(const std::string& socket_path, uint64_t seed, const std::string& wave_file) {
+int serve(const std::string& socket_path, uint64_t seed, const std::string& wave_file,
+          const ServeOptions& options) {
+  if (!options.bridge_fault.empty() || !options.sdram_fault.empty()) {
+    std::printf("sim server: --%s %s refused, the %s chip model has no faults in this build\n",
+                options.bridge_fault.empty() ? "sdram-fault" : "bridge-fault",
+                (options.bridge_fault.empty() ? options.sdram_fault : options.bridge_fault).c_str(),
+                options.bridge_fault.empty() ? "SDRAM" : "bridge");
+    return 2;
+  }
+  if (options.latency_us < 0) {
+    std::printf("sim server: --latency-us %g refused, the latency cannot be negative\n", options.latency_us);
+    return 2;
+  }
+
   Context ctx("serve", seed);
   ctx.config.wave_file = wave_file;
+  ctx.config.chip      = usb_host(false);
   ctx.zero_margins     = false;
   ctx.start();
   if (ctx.failures().any()) {
@@ -302,10 +374,11 @@ int serve(const std::string& socket_path, uint64_t seed, const std::string& wave
   // the core has marks off, since it differs from the crossbar's record.
   trace_probe.pose_marks = true;
 
-  Server server(ctx);
+  Server server(ctx, options.latency_us);
   int    listener = listen_on(socket_path);
-  std::printf("sim server: serving %s, seed %llu, link up at %.1f us\n", socket_path.c_str(),
-              static_cast<unsigned long long>(seed), ctx.harness().now_ns() / 1000);
+  std::printf("sim server: serving %s, seed %llu, latency %.0f us each way, link up at %.1f us\n",
+              socket_path.c_str(), static_cast<unsigned long long>(seed), options.latency_us,
+              ctx.harness().now_ns() / 1000);
   std::fflush(stdout);
 
   bool serving = true;

@@ -6,6 +6,13 @@
 #include <cstdint>
 #include <string>
 
+struct ServeOptions {
+  double      latency_us = 500;   // one way, in simulated time
+  std::string bridge_fault;       // data-line fault of the bridge chip model
+  std::string sdram_fault;        // fault of the SDRAM chip model
+};
+
 // Runs until a client asks for shutdown. Returns the exit code, 0 when the
 // end-of-run checks pass.
-int serve(const std::string& socket_path, uint64_t seed, const std::string& wave_file);
+int serve(const std::string& socket_path, uint64_t seed, const std::string& wave_file,
+          const ServeOptions& options);
