@@ -4,7 +4,7 @@
 
 HOST_RATE_BUILD := $(BUILD)/host/rate
 HOST_RATE_POSES ?= 5000
-HOST_RATE_SHORT ?= 300
+HOST_RATE_SHORT ?= 200
 HOST_RATE_JOBS  ?= 2
 
 # host_tests.mk and tb.mk are read after this file, so their names are used

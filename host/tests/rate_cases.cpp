@@ -18,6 +18,7 @@ constexpr size_t   OVERALL_POSES   = 2000;    // fewest poses for which the fill
 constexpr size_t   STEADY_TAIL     = 8;
 constexpr size_t   RELEASE_WINDOW  = 24;
 constexpr double   PAUSE_US        = 20000;
+constexpr double   COLLECT_TIMEOUT_US = 50000;
 constexpr uint32_t SHELL_LINK_STATE = 0x101;
 
 std::string figure(const char* format, double value) {
@@ -89,32 +90,34 @@ struct StreamRun {
   double                  end_us   = 0;
 };
 
-void collect_waiting(Session& session, SimTransport& sim, StreamRun& run) {
-  PoseResult result{};
-  bool       first = true;
-  double     now   = 0;
-  while (session.collect(result, 0)) {
-    if (first) now = sim.now_us();
-    first = false;
-    run.results.push_back(result);
-    run.collected_us.push_back(now);
-  }
-}
-
-// during runs after every submit with the count submitted
-StreamRun stream(Session& session, SimTransport& sim, const std::vector<PoseRecords>& poses,
-                 const std::function<void(size_t)>& during) {
+// The planner keeps two windows of poses submitted ahead of the results, so
+// the session always has a pose for a free place. Each result is stamped
+// with the simulated time at which collect() gave it. during runs after
+// every collect with the count collected.
+StreamRun stream(Case& test, Session& session, SimTransport& sim, const std::vector<PoseRecords>& poses,
+                 size_t submitted, double start_us, const std::function<void(size_t)>& during) {
   StreamRun run;
-  run.start_us = sim.now_us();
-  for (size_t index = 0; index < poses.size(); ++index) {
-    session.submit(poses[index]);
-    if (during) during(index + 1);
-    collect_waiting(session, sim, run);
+  run.start_us = start_us;
+  size_t     lead = 2 * session.window();
+  PoseResult result{};
+  while (run.results.size() < poses.size()) {
+    while (submitted < poses.size() && session.outstanding() < lead) session.submit(poses[submitted++]);
+    if (!session.collect(result, COLLECT_TIMEOUT_US)) {
+      test.check(false, "no result within " + figure("%.0f", COLLECT_TIMEOUT_US) + " us after " +
+                            std::to_string(run.results.size()) + " results");
+      break;
+    }
+    run.results.push_back(result);
+    run.collected_us.push_back(sim.now_us());
+    if (during) during(run.results.size());
   }
-  session.finish();
-  collect_waiting(session, sim, run);
   run.end_us = sim.now_us();
   return run;
+}
+
+StreamRun stream(Case& test, Session& session, SimTransport& sim, const std::vector<PoseRecords>& poses,
+                 const std::function<void(size_t)>& during = nullptr) {
+  return stream(test, session, sim, poses, 0, sim.now_us(), during);
 }
 
 // HOST_RATE_PLANT_WRONG alters the fourth result before it is checked
@@ -167,14 +170,14 @@ void case_rate_workloads(Case& test) {
   for (bool turned : {false, true}) {
     const std::vector<PoseRecords>& poses = turned ? setup.turned : setup.axis;
     std::string step = turned ? "random orientation" : "axis-aligned";
-    StreamRun   run  = stream(session, sim, poses, nullptr);
+    StreamRun   run  = stream(test, session, sim, poses);
     check_stream(test, setup, poses, run, step);
     check_rate(test, run, session.window(), true, step);
   }
   test.check(session.stats().link_losses == 0, std::to_string(session.stats().link_losses) + " link losses in the runs");
 }
 
-// A forced loss once half the poses have been submitted, then release 1.2's
+// A forced loss once half the results have been collected, then release 1.2's
 // window for the figure before the change
 void case_rate_loss_window_24(Case& test) {
   SimTransport& sim = test.sim();
@@ -182,8 +185,8 @@ void case_rate_loss_window_24(Case& test) {
   RateSetup     setup  = rate_setup(test, session, sim);
   SessionStats  before = session.stats();
   size_t        half   = setup.turned.size() / 2;
-  StreamRun     run    = stream(session, sim, setup.turned, [&](size_t submitted) {
-    if (submitted == half) sim.force_link_loss();
+  StreamRun     run    = stream(test, session, sim, setup.turned, [&](size_t collected) {
+    if (collected == half) sim.force_link_loss();
   });
   check_stream(test, setup, setup.turned, run, "link loss");
   check_rate(test, run, session.window(), false, "link loss");
@@ -195,7 +198,7 @@ void case_rate_loss_window_24(Case& test) {
   test.note("link loss: " + std::to_string(after.resent_poses - before.resent_poses) + " poses resent");
 
   session.set_window(RELEASE_WINDOW);
-  run = stream(session, sim, setup.axis, nullptr);
+  run = stream(test, session, sim, setup.axis);
   check_stream(test, setup, setup.axis, run, "window 24");
   check_rate(test, run, session.window(), false, "window 24");
 }
@@ -213,8 +216,7 @@ void case_read_pause(Case& test) {
   size_t        window       = session.window();
   test.check(poses.size() > 2 * window, "too few poses for a pause with a full window");
 
-  StreamRun run;
-  run.start_us = sim.now_us();
+  double start = sim.now_us();
   for (size_t index = 0; index < window; ++index) session.submit(poses[index]);
   test.check(session.outstanding() == window, "outstanding() " + std::to_string(session.outstanding()) +
                                                   " with a full window of " + std::to_string(window));
@@ -222,15 +224,7 @@ void case_read_pause(Case& test) {
   sim.run_us(PAUSE_US);
   test.note("read pause of " + figure("%.1f", (sim.now_us() - paused) / 1000) + " ms with " +
             std::to_string(session.outstanding()) + " poses outstanding");
-
-  for (size_t index = window; index < poses.size(); ++index) {
-    session.submit(poses[index]);
-    collect_waiting(session, sim, run);
-  }
-  session.finish();
-  collect_waiting(session, sim, run);
-  run.end_us = sim.now_us();
-
+  StreamRun run = stream(test, session, sim, poses, window, start, nullptr);
   check_stream(test, setup, poses, run, "read pause");
   SessionStats after = session.stats();
   test.check(after.link_losses == before.link_losses && after.resent_poses == before.resent_poses,
@@ -241,12 +235,13 @@ void case_read_pause(Case& test) {
 
 }  // namespace
 
+// Longest first, so that two side by side end together
 std::vector<CaseInfo> rate_cases() {
   return {
-      {"rate_workloads", "streaming rate of both release workloads", case_rate_workloads, "rate", 1},
+      {"read_pause", "20 ms without a read behind a full window", case_read_pause, "rate", 1},
       {"rate_loss_window_24", "link loss in mid-stream, then release 1.2's window of 24", case_rate_loss_window_24,
        "rate", 1},
-      {"read_pause", "20 ms without a read behind a full window", case_read_pause, "rate", 1},
+      {"rate_workloads", "streaming rate of both release workloads", case_rate_workloads, "rate", 1},
   };
 }
 

@@ -227,17 +227,28 @@ void case_echo_rtl(Case& test) {
   check_echo(test, session, zeros, "walking zeros");
 
   // Bad lengths end the call and leave the session usable
-  test.check(refused([&] { session.echo({}); }), "ECHO of no word was accepted");
+  test.check(refused([&] { session.echo(std::vector<uint32_t>{}); }), "ECHO of no word was accepted");
   test.check(refused([&] { session.echo(random_payload(test, ECHO_LIMIT + 1)); }), "ECHO of 65 words was accepted");
   check_echo(test, session, random_payload(test, 9), "after the bad lengths");
 
-  // Shell block: a read-only write is ignored, an unlisted address in the
-  // block and the first address above it are refused
+  // Shell block: a read-only write is ignored, and an unlisted address in
+  // the block and the first address above it are refused as any unmapped
+  // register, so the session must go on without a link loss
   session.write_register(SHELL_VERSION_ADDRESS, 0x12345678);
   uint32_t version = session.read_register(SHELL_VERSION_ADDRESS);
   test.check(version == SHELL_VERSION, "SHELL_VERSION reads " + hex(version) + " after a write to it");
-  test.check(refused([&] { session.read_register(SHELL_UNLISTED); }), "register 0x11F answered, not BAD_ADDRESS");
-  test.check(refused([&] { session.read_register(CORE_UNMAPPED); }), "register 0x120 answered, not BAD_ADDRESS");
+  const std::vector<std::pair<std::string, std::function<void()>>> unmapped = {
+      {"REG_READ of 0x11F", [&] { session.read_register(SHELL_UNLISTED); }},
+      {"REG_WRITE of 0x11F", [&] { session.write_register(SHELL_UNLISTED, 1); }},
+      {"REG_READ of 0x120", [&] { session.read_register(CORE_UNMAPPED); }}};
+  for (const auto& [request, call] : unmapped) {
+    int losses = session.stats().link_losses;
+    test.check(refused(call), request + " answered, not BAD_ADDRESS");
+    version = session.read_register(SHELL_VERSION_ADDRESS);
+    test.check(session.stats().link_losses == losses && version == SHELL_VERSION,
+               request + ": SHELL_VERSION then reads " + hex(version) + " after " +
+                   std::to_string(session.stats().link_losses - losses) + " link losses");
+  }
   uint32_t state = session.read_register(SHELL_LINK_STATE);
   test.check((state & 0x3) == 0x3, "LINK_STATE " + hex(state) + " shows the host lock or the core side down");
 

@@ -377,11 +377,22 @@ void compare_records(Case& test, const std::vector<uint32_t>& records, const std
 // ----------------------------------------------------------------------------
 
 // A write reaches the transport before any action, so every pose that the
-// session has written counts as sent
+// session has written counts as sent. A refused offer sent nothing.
 void Tap::write(const std::vector<uint32_t>& words) {
   bool lost = inner_.link_state() == LinkState::lost;
-  for (uint32_t word : words) take_request_word(word, lost);
   inner_.write(words);
+  take_written(words, lost);
+}
+
+bool Tap::offer(const std::vector<uint32_t>& request) {
+  bool lost = inner_.link_state() == LinkState::lost;
+  if (!inner_.offer(request)) return false;
+  take_written(request, lost);
+  return true;
+}
+
+void Tap::take_written(const std::vector<uint32_t>& words, bool discarded) {
+  for (uint32_t word : words) take_request_word(word, discarded);
   writing_ = true;
   fire_if_due();
   writing_ = false;

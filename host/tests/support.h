@@ -176,6 +176,8 @@ class Tap : public Transport {
   explicit Tap(Transport& inner) : inner_(inner) {}
 
   void      write(const std::vector<uint32_t>& words) override;
+  bool      offer(const std::vector<uint32_t>& request) override;
+  size_t    room() override { return inner_.room(); }
   size_t    read(std::vector<uint32_t>& words, size_t max_words, double timeout_us) override;
   LinkState link_state() override { return inner_.link_state(); }
   void      acknowledge_link_loss() override;
@@ -211,6 +213,7 @@ class Tap : public Transport {
 
  private:
   void fire_if_due();
+  void take_written(const std::vector<uint32_t>& words, bool discarded);
   void take_request_word(uint32_t word, bool discarded);
   void take_response_word(uint32_t word);
 
