@@ -68,15 +68,16 @@ RateSetup rate_setup(Case& test, Session& session, SimTransport& sim) {
   setup.turned = workload_poses(work.turned, count);
   MapImage image = map_image(work.scene.map, work.scene.frame);
 
-  // HOST_RATE_WINDOW plants another window, as release 1.2's 24
-  size_t window = environment("HOST_RATE_WINDOW", 0);
-  if (window) session.set_window(window);
-
   double before = sim.now_us();
   session.load_map(image);
   setup.number = session_map_number(session);
   for (int link = 0; link < 8; ++link) setup.reference.set_margin(link, 0);
   setup.reference.load_map(image, setup.number);
+
+  // HOST_RATE_WINDOW plants another window, as release 1.2's 24, after the
+  // load so that the load takes no longer
+  size_t window = environment("HOST_RATE_WINDOW", 0);
+  if (window) session.set_window(window);
   test.note(std::to_string(count) + " poses a run, window " + std::to_string(session.window()) + ", map of " +
             std::to_string(image.bricks.size()) + " bricks loaded in " +
             figure("%.2f", (sim.now_us() - before) / 1000) + " ms");
