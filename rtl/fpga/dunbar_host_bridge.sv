@@ -101,7 +101,7 @@ module dunbar_host_bridge #(
   // lock has held, because an unlocked PLL may keep running without its input.
   logic       link_down, fifo_reset_core;
   logic       link_rst_n, fifo_reset_sync;
-  logic       host_running, host_fifo_reset, fifo_open, core_up;
+  logic       host_running, host_fifo_reset, fifo_open, core_up, core_up_copy;
   logic [2:0] beat_count;
   logic       host_beat;
 
@@ -130,11 +130,13 @@ module dunbar_host_bridge #(
       host_fifo_reset <= 1'b1;
       fifo_open       <= 1'b0;
       core_up         <= 1'b0;
+      core_up_copy    <= 1'b0;
     end else begin
       host_running    <= 1'b1;
       host_fifo_reset <= fifo_reset_sync;
       fifo_open       <= !fifo_reset_sync;
       core_up         <= fifo_open;
+      core_up_copy    <= core_up;
     end
 
   // ---------------------------------------------------------------------------
@@ -165,7 +167,9 @@ module dunbar_host_bridge #(
     .shell_done, .shell_read_data, .shell_bad_address
   );
 
-  assign host_core_up   = core_up;
+  // The shell reads its own copy of core_up, a cycle later, so that the
+  // parser's flop keeps its placement
+  assign host_core_up   = core_up_copy;
   assign host_link_up   = host_running;
   assign host_lock_held = !lock_lost;
 

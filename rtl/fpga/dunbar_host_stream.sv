@@ -76,7 +76,6 @@ module dunbar_host_stream
     logic       fill_word;
     logic       sync_header;
     logic [8:0] trace_length;
-    logic [6:0] ring_need;
   } decode_t;
 
   decode_t     rx_decode;
@@ -110,12 +109,6 @@ module dunbar_host_stream
     rx_decode.fill_word     = rx_data == SYNC_WORD;
     rx_decode.sync_header   = rx_data == {OP_SYNC, 24'd0};
     rx_decode.trace_length  = 9'd1 + rx_data[8:0];
-
-    // Ring words that a header reserves: the ECHO payload, or the data of a
-    // REG_WRITE, whose address is not known yet
-    rx_decode.ring_need     = '0;
-    if (rx_decode.op_echo && rx_decode.length_echo) rx_decode.ring_need = rx_length[6:0];
-    if (rx_decode.op_reg_write)                     rx_decode.ring_need = 7'd1;
   end
 
   // ---------------------------------------------------------------------------
@@ -162,7 +155,7 @@ module dunbar_host_stream
   logic [7:0] opcode;
   logic       header_ok, header_core, op_sync, op_trace, op_echo, op_held, op_reg_write;
   logic       length_zero, length_one;
-  logic       fill_word, sync_header, count_good, shell_word;
+  logic       fill_word, sync_header, count_good, shell_word, ring_header, next_ring_header;
   logic [8:0] answer_length, trace_length;
   logic [9:0] ring_limit;
   logic       next_core_ok, next_held_ok, next_header_ok;
@@ -171,17 +164,18 @@ module dunbar_host_stream
 
   // Headers passed to the core at once, those held until their words have
   // been checked, then those that the bridge answers alone
-  assign next_core_ok   = next_flags.op_pose       && next_flags.length_81
-                       || next_flags.op_load_begin && next_flags.length_4
-                       || next_flags.op_map_brick  && next_flags.length_17
-                       || next_flags.op_map_nodes  && next_flags.length_nodes
-                       || next_flags.op_map_commit && next_flags.length_2;
-  assign next_held_ok   = next_flags.op_reg_read   && next_flags.length_1
-                       || next_flags.op_reg_write  && next_flags.length_2
-                       || next_flags.op_trace      && next_flags.length_2;
-  assign next_header_ok = next_core_ok || next_held_ok
-                       || next_flags.op_sync && next_flags.length_0
-                       || next_flags.op_echo && next_flags.length_echo;
+  assign next_core_ok     = next_flags.op_pose       && next_flags.length_81
+                         || next_flags.op_load_begin && next_flags.length_4
+                         || next_flags.op_map_brick  && next_flags.length_17
+                         || next_flags.op_map_nodes  && next_flags.length_nodes
+                         || next_flags.op_map_commit && next_flags.length_2;
+  assign next_held_ok     = next_flags.op_reg_read   && next_flags.length_1
+                         || next_flags.op_reg_write  && next_flags.length_2
+                         || next_flags.op_trace      && next_flags.length_2;
+  assign next_header_ok   = next_core_ok || next_held_ok
+                         || next_flags.op_sync && next_flags.length_0
+                         || next_flags.op_echo && next_flags.length_echo;
+  assign next_ring_header = next_flags.op_echo && next_flags.length_echo || next_flags.op_reg_write;
 
   always_ff @(posedge clk)
     if (load) begin
@@ -197,14 +191,15 @@ module dunbar_host_stream
       length_one    <= next_flags.length_1;
       answer_length <= next_flags.op_pose     ? 9'd3
                      : next_flags.op_reg_read ? 9'd2
-                     : next_flags.op_echo     ? 9'd1 + 9'(next_flags.ring_need)
+                     : next_flags.op_echo     ? 9'd1 + 9'(next_word[6:0])
                      :                          9'd1;
       fill_word     <= next_flags.fill_word;
       sync_header   <= next_flags.sync_header;
       count_good    <= next_flags.count_good;
       shell_word    <= next_flags.shell_page;
       trace_length  <= next_flags.trace_length;
-      ring_limit    <= 10'd512 - 10'(next_flags.ring_need);
+      ring_limit    <= 10'd512 - (next_flags.op_echo ? 10'(next_word[6:0]) : 10'd1);
+      ring_header   <= next_ring_header;
     end
 
   // ---------------------------------------------------------------------------
@@ -234,9 +229,10 @@ module dunbar_host_stream
   always_ff @(posedge clk)
     if (push_held) list[list_tail[LIST_BITS-1:0]] <= entry_held;
 
-  // Entries are written a cycle after the parser decides them
+  // Entries are written a cycle after the parser decides them. The entry is
+  // loaded on every cycle, so that take does not reach its enable.
   always_ff @(posedge clk)
-    if (push) entry_held <= push_entry;
+    entry_held <= push_entry;
 
   // ---------------------------------------------------------------------------
   // Parser
@@ -323,7 +319,8 @@ module dunbar_host_stream
       flush_drop  <= flush_next && !(to_core_next && core_up_next);
     end
 
-  // List entries are pushed when a packet ends, or at a bad header
+  // List entries are pushed when a packet ends, or at a bad header. The
+  // entry's fields do not depend on take, only the push does.
   always_comb begin
     push              = 1'b0;
     push_entry        = '0;
@@ -338,35 +335,31 @@ module dunbar_host_stream
       end
       HEADER: begin
         push_entry.opcode = opcode;
-        if (take && header_bad) begin
-          push              = 1'b1;
-          push_entry.status = ST_BAD_PACKET[2:0];
-        end else if (take && header_good && op_sync) begin
-          push = 1'b1;
-        end
+        if (header_bad) push_entry.status = ST_BAD_PACKET[2:0];
+        push = take && (header_bad || header_good && op_sync);
       end
-      BODY:
-        if (take && last_word && !discard) begin
-          push = 1'b1;
-          if (trace && !count_good) begin
-            push_entry.status = ST_BAD_PACKET[2:0];
-          end else if (echo || shell_now) begin
-            push_entry.echo    = echo;
-            push_entry.shell   = shell_now;
-            push_entry.write   = reg_write;
-            push_entry.address = held_index == 2'd1 ? word[4:0] : packet_address;
-            push_entry.length  = packet_length;
-          end else if (hold) begin
-            push              = !(to_core && core_up);
-            push_entry.status = ST_IN_RESET[2:0];
-            push_entry.length = trace ? trace_length : 9'd1;
-          end else if (to_core && core_up) begin
-            push_entry.bridge = 1'b0;
-            push_entry.length = packet_length;
-          end else begin
-            push_entry.status = ST_IN_RESET[2:0];
-          end
+      BODY: begin
+        if (trace && !count_good) begin
+          push_entry.status = ST_BAD_PACKET[2:0];
+        end else if (echo || shell_now) begin
+          push_entry.echo    = echo;
+          push_entry.shell   = shell_now;
+          push_entry.write   = reg_write;
+          push_entry.address = held_index == 2'd1 ? word[4:0] : packet_address;
+          push_entry.length  = packet_length;
+        end else if (hold) begin
+          push_entry.status = ST_IN_RESET[2:0];
+          push_entry.length = trace ? trace_length : 9'd1;
+        end else if (to_core && core_up) begin
+          push_entry.bridge = 1'b0;
+          push_entry.length = packet_length;
+        end else begin
+          push_entry.status = ST_IN_RESET[2:0];
         end
+
+        // A held packet bound for the core is pushed after its flush
+        push = take && last_word && !discard && !(hold && held_to_core && to_core && core_up);
+      end
       default: begin
         push_entry.length = packet_length;
         if (flush_drop) begin
@@ -462,34 +455,42 @@ module dunbar_host_stream
   // ---------------------------------------------------------------------------
   // Payload ring
   // ---------------------------------------------------------------------------
-  // One EBR holds ECHO payloads and shell write data in list order. A header
-  // is taken only while the ring has room for what it reserves, and the fill
-  // already counts every word of earlier packets, because those were written
-  // at takes before this one.
+  // One EBR holds ECHO payloads and shell write data in list order. An ECHO
+  // header reserves its payload and every REG_WRITE header one word, because
+  // its address is not known yet. The fill counts every word of earlier
+  // packets, since those were written at earlier takes. The room is compared
+  // from flops and used only once the header has stayed a cycle in the
+  // current word, so such a header is taken a cycle late. This keeps the
+  // compare out of take, which sees ring_fits as one flop.
   logic [31:0] ring [512];
-  logic [31:0] ring_word;
-  logic [8:0]  ring_head, ring_tail;
-  logic [9:0]  ring_used;
-  logic        ring_read;
+  logic [31:0] ring_out, ring_word;
+  logic [9:0]  ring_head, ring_tail, ring_used;
+  logic        ring_read, ring_advance;
+
+  assign ring_used  = ring_tail - ring_head;
 
   assign ring_write = take && parse == BODY && (echo || reg_write && shell_now && held_index == 2'd2);
-  assign ring_fits  = ring_used <= ring_limit;
 
   always_ff @(posedge clk)
-    if (ring_write) ring[ring_tail] <= word;
+    if (ring_write) ring[ring_tail[8:0]] <= word;
+
+  // The EBR output is 4.1 ns after the clock, so it is registered again in
+  // the fabric before it reaches the answer mux. Both stages advance together.
+  always_ff @(posedge clk)
+    if (ring_read) ring_out <= ring[ring_head[8:0]];
 
   always_ff @(posedge clk)
-    if (ring_read) ring_word <= ring[ring_head];
+    if (ring_advance) ring_word <= ring_out;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      ring_head <= '0;
-      ring_tail <= '0;
-      ring_used <= '0;
+      ring_head    <= '0;
+      ring_tail    <= '0;
+      ring_fits    <= 1'b0;
     end else begin
       if (ring_write) ring_tail <= ring_tail + 1'b1;
       if (ring_read)  ring_head <= ring_head + 1'b1;
-      ring_used <= ring_used + 10'(ring_write) - 10'(ring_read);
+      ring_fits    <= load ? !next_ring_header : !ring_header || ring_used <= ring_limit;
     end
 
   // ---------------------------------------------------------------------------
@@ -550,7 +551,8 @@ module dunbar_host_stream
   typedef enum logic [2:0] {IDLE, DECIDE, LOCAL, GATHER, SEND, STREAM, SHELL} answer_t;
   answer_t     answer;
   entry_t      current;
-  logic        current_stale, header_due, answer_done;
+  logic        current_stale, header_due, answer_done, ring_primed;
+  logic [6:0]  ring_reads;
   logic [8:0]  left, streamed;
   logic [31:0] header_word, shell_data;
   logic [31:0] gathered [3];
@@ -561,13 +563,19 @@ module dunbar_host_stream
   assign gather_word = answer == GATHER && core_up && rsp_valid;
   assign stream_word = answer == STREAM && core_up && rsp_valid;
 
-  // The ring is read ahead, once as the entry is examined and then as each
-  // payload word leaves, so ring_word always holds the next word to send
-  assign ring_read = answer == DECIDE && (current.echo || current.shell && current.write)
-                  || answer == LOCAL && current.echo && tx_ready && !header_due && left != 9'd0;
+  // The ring is read ahead through its two stages: once as the entry is
+  // examined, once more in the first cycle of LOCAL or SHELL, and then as
+  // each payload word leaves, so ring_word always holds the next word to
+  // send. The header takes at least that first cycle. Reads stop at the
+  // entry's own words.
+  assign ring_advance = answer == DECIDE
+                     || (answer == LOCAL || answer == SHELL) && !ring_primed
+                     || answer == LOCAL && current.echo && tx_ready && !header_due && left != 9'd0;
+  assign ring_read    = answer == DECIDE ? current.echo || current.shell && current.write
+                                         : ring_advance && ring_reads != 7'd0;
 
   // Shell access at the head of the list
-  assign shell_valid      = answer == SHELL;
+  assign shell_valid      = answer == SHELL && ring_primed;
   assign shell_write      = current.write;
   assign shell_address    = current.address;
   assign shell_write_data = ring_word;
@@ -609,6 +617,8 @@ module dunbar_host_stream
       answer        <= IDLE;
       current_stale <= 1'b0;
       header_due    <= 1'b0;
+      ring_primed   <= 1'b0;
+      ring_reads    <= '0;
       header_word   <= '0;
       shell_data    <= '0;
       left          <= '0;
@@ -616,6 +626,9 @@ module dunbar_host_stream
       gather_count  <= '0;
       send_index    <= '0;
     end else begin
+      if (ring_advance && answer != DECIDE) ring_primed <= 1'b1;
+      if (ring_read && answer != DECIDE)    ring_reads  <= ring_reads - 1'b1;
+
       case (answer)
         IDLE:
           if (fetch) begin
@@ -626,6 +639,8 @@ module dunbar_host_stream
         // The entry is read into flops first, so the choice starts from them
         DECIDE: begin
           header_due    <= 1'b1;
+          ring_primed   <= 1'b0;
+          ring_reads    <= current.echo ? 7'(current.length - 9'd2) : 7'd0;
           if (current.shell) begin
             answer      <= SHELL;
           end else if (current.bridge || current_stale || core_lost) begin
