@@ -160,6 +160,14 @@ word are given in the specification (Voxel Collision Checker Prototype:
 Specification, section 7). Every request is answered by exactly one response,
 and the responses return in request order.
 
+The bridge answers some requests itself, and those answers keep their place
+in the response order. They are SYNC, ECHO, every request with a bad header
+or a TRACE_READ count of 0 or above 256, REG_READ and REG_WRITE at 0x100 to
+0x11F (the shell registers), and every other request that arrives while the
+core is in reset, which is answered IN_RESET. ECHO and the shell registers
+are answered as usual during a core reset. Every other request is answered
+by the core (specification, section 7.3).
+
 The bridge sends the header of a core response only once the whole response
 has crossed into the host domain, so a reset of the core never cuts a pose,
 register or map response. A TRACE_READ response is sent as it is read, and

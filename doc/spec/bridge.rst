@@ -17,24 +17,58 @@ Request                                     Status       Answer length
 Unknown opcode, or a length not allowed     BAD_PACKET   1 word
 TRACE_READ with a count of 0 or above 256   BAD_PACKET   1 word
 SYNC                                        OK           1 word
+ECHO                                        OK           1 + length words, the payload
+REG_READ of a listed shell register         OK           2 words, the value
+REG_WRITE of a listed shell register        OK           1 word
+Shell page address not listed               BAD_ADDRESS  1 word
 Any other request while the core is reset   IN_RESET     1 word, TRACE_READ 1 + count words
 ==========================================  ===========  ==================================
+
+The shell page is 0x100 to 0x11F (address bits 31:5 equal to 8). ECHO and
+shell register requests are answered in the same way while the core is in
+reset. A write of a read-only shell register is ignored and answered OK.
 
 A request with a bad header is followed by the number of words that its
 length field gives, and the bridge discards them. A header word of
 0xFFFFFFFF is idle fill and gets no answer. The core receives only
 well-formed packets, with req_first on the header and req_last on the last
 word. A TRACE_READ is held in the bridge until its count word has been
-checked, so a bad count never reaches the core.
+checked, so a bad count never reaches the core. REG_READ and REG_WRITE are
+held in the same way until their address word has been seen. An address in
+the shell page makes a bridge entry, and any other address is passed to the
+core with the held words in consecutive cycles, so 0x120 and above still get
+the core's BAD_ADDRESS.
 
-The list has 32 places. When fewer than three are free, the parser stops
-taking words, and the bridge chip holds the rest of the stream.
+An ECHO payload and the data word of a shell REG_WRITE wait in a ring of 512
+words in the host domain (one EBR) until their entry reaches the head of the
+list. A shell access is carried out on the shell port only then, after every
+earlier answer has been sent, so a read carries the value as it was at that
+time and a write is answered once the shell register block has carried it
+out in the register's own domain. The shell port is given in the following
+table, and every signal is in host_clock.
+
+==================  =========  =====  ==============================================
+Signal              Direction  Width  Meaning
+==================  =========  =====  ==============================================
+shell_valid         out        1      access requested, held until shell_done
+shell_write         out        1      write when set, read otherwise
+shell_address       out        5      address bits 4:0
+shell_write_data    out        32     write data, held with shell_valid
+shell_done          in         1      access carried out, for one cycle
+shell_read_data     in         32     read value, with shell_done
+shell_bad_address   in         1      address not listed, with shell_done
+host_core_up        out        1      parser passes requests to the core
+host_link_up        out        1      host domain out of its link reset
+host_lock_held      out        1      host PLL lock held (host_pin_clock)
+==================  =========  =====  ==============================================
 
 A core answer other than a TRACE_READ answer (at most three words) is
 gathered whole in the host domain before its header is sent, because a core
 reset empties the crossing FIFO. A TRACE_READ answer is sent as it arrives.
 Two host cycles pass between the last word of one answer and the first word
-of the next, in which the next list entry is read and examined.
+of the next, in which the next list entry is read and examined. A shell
+answer waits one more cycle before shell_valid is asserted, and then for
+shell_done.
 
 While the core is in reset, the bridge finishes the packet that it is
 passing at the time, discarding its remaining words, and answers that packet
@@ -91,6 +125,20 @@ Data driven by the chip after OE_N low          next edge       assumed
 Data released by the chip after OE_N high       next edge       assumed
 RD_N and WR_N sampled                           rising edge     chip
 ==============================================  ==============  =========
+
+The list has 32 places. The parser checks for room only before it takes a
+header, and it takes one only while a list count a cycle old shows at least
+four free places. That count can miss the two entries pushed last, and the
+packet pushes one more. An ECHO header is also taken only while the ring has
+room for its whole payload, and a REG_WRITE header only while the ring has
+room for one word, because its address is not yet known. Such a header is
+taken one host cycle later than others. Every packet whose header has been
+taken is finished, and a held TRACE_READ or register request is passed to
+the core, whatever the list does. When the host stops reading, the stream
+therefore stops between packets and the bridge chip holds the rest. A pause
+in reading never leaves the core inside a packet, so it cannot end in
+PACKET_TIMEOUT. In simulation an assertion fails if the list ever holds
+more than 32 entries or an entry is pushed into a full list.
 
 7.5 Link-loss detection
 -----------------------
@@ -157,11 +205,12 @@ After every release of the host domain, at power-up as well as after a loss,
 the parser discards its input until it has seen a sync run of at least 96
 words of 0xFFFFFFFF followed by a SYNC header (0x7F000000). The longest
 legal packet has 81 payload words and 0xFF is not an opcode, so no packet can
-contain a sync run. The response to that SYNC, one header word with status
-OK, is the first word that the bridge sends. Outside a resynchronization
-the host sends no run of 96 or more words of 0xFFFFFFFF. A longer run of old
-words still in the pipe at a loss would otherwise end the discard early and
-let the rest of the interrupted stream be carried out. A shorter run is idle
+contain a sync run. An ECHO payload may hold any words, and its limit of 64
+words keeps it below the run. The response to that SYNC, one header word
+with status OK, is the first word that the bridge sends. Outside a
+resynchronization the host sends no run of 96 or more words of 0xFFFFFFFF.
+A longer run of old words still in the pipe at a loss would otherwise end
+the discard early and let the rest of the interrupted stream be carried out. A shorter run is idle
 fill, and a SYNC request outside a resynchronization is answered in order.
 
 7.7 Resending after a link loss

@@ -33,6 +33,7 @@ Opcode    Name             Length  Payload                                      
 0x32      MAP_NODES        2-65    first node index, then 1 to 64 node payloads   1
 0x33      MAP_COMMIT       2       brick count, node count                        1
 0x40      TRACE_READ       2       first record, record count (1 to 256)          1 + count
+0x50      ECHO             1-64    any words, returned unchanged                  1 + length
 0x7F      SYNC             0       none (follows the sync run, section 7.6)       1
 ========  ===============  ======  =============================================  ========
 
@@ -40,6 +41,8 @@ A header with an unknown opcode, or a length that the opcode does not allow,
 is answered by a one-word response with status BAD_PACKET, and the words that
 its length field counts are discarded. A response header carries the
 request's opcode and length field set to the response length less one.
+ECHO, and REG_READ and REG_WRITE at addresses 0x100 to 0x11F (the shell
+registers), are answered by the bridge and never reach the core (section 7.3).
 
 The POSE response is the header, the sequence number and a result word.
 
