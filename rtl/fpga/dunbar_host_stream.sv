@@ -663,7 +663,7 @@ module dunbar_host_stream
           end
 
         SHELL:
-          if (shell_done) begin
+          if (shell_valid && shell_done) begin
             answer      <= LOCAL;
             shell_data  <= shell_read_data;
             left        <= 9'(!current.write && !shell_bad_address);
