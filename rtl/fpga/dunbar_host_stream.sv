@@ -360,11 +360,13 @@ module dunbar_host_stream
         // A held packet bound for the core is pushed after its flush
         push = take && last_word && !discard && !(hold && held_to_core && to_core && core_up);
       end
+      // Only a trace read keeps its answer length when answered IN_RESET
       default: begin
         push_entry.length = packet_length;
         if (flush_drop) begin
           push              = 1'b1;
           push_entry.status = ST_IN_RESET[2:0];
+          if (!trace) push_entry.length = 9'd1;
         end else if (flush_done) begin
           push              = 1'b1;
           push_entry.bridge = 1'b0;
