@@ -35,9 +35,10 @@ well-formed packets, with req_first on the header and req_last on the last
 word. A TRACE_READ is held in the bridge until its count word has been
 checked, so a bad count never reaches the core. REG_READ and REG_WRITE are
 held in the same way until their address word has been seen. An address in
-the shell page makes a bridge entry, and any other address is passed to the
-core with the held words in consecutive cycles, so 0x120 and above still get
-the core's BAD_ADDRESS.
+the shell page makes a bridge entry. The held words of any other address are
+passed to the core as those of a TRACE_READ are, so 0x120 and above still
+get the core's BAD_ADDRESS. A core reset during that flush gets a one-word
+IN_RESET answer.
 
 An ECHO payload and the data word of a shell REG_WRITE wait in a ring of 512
 words in the host domain (one EBR) until their entry reaches the head of the
