@@ -197,7 +197,7 @@ void Harness::step() {
   }
 
   if (clocks_.toggled() & (1u << sdram_)) schedule_forward(clocks_.level(sdram_));
-  record_sdram_pins();
+  record_sdram_pins(rose & (1u << sdram_));
   if (wave_) wave_->dump(context_->time());
 
   if ((rose & (1u << core_)) && on_core_edge) on_core_edge();
@@ -283,13 +283,19 @@ void Harness::run_event() {
   }
 }
 
-void Harness::record_sdram_pins() {
-  sdram::Pins pins;
-  sample_sdram_pins(pins);
-  const sdram::Pins* last = pin_history_.empty() ? nullptr : &pin_history_.back().second;
-  if (last && same_control(pins, *last) && same_address(pins, *last) && same_data(pins, *last)) return;
-  pin_history_.emplace_back(clocks_.now_fs(), pins);
-  while (pin_history_.size() > 2 && pin_history_[1].first < clocks_.now_fs() - kSdramHistoryFs)
+// A change away from an SDRAM clock edge that leaves CKE low and CS_N high
+// comes from the side's asynchronous reset. It is not timed, because the
+// SDRAM is initialized again after any SDRAM reset.
+void Harness::record_sdram_pins(bool sdram_edge) {
+  PinRecord record;
+  record.from_fs = clocks_.now_fs();
+  sample_sdram_pins(record.pins);
+  const sdram::Pins* last = pin_history_.empty() ? nullptr : &pin_history_.back().pins;
+  if (last && same_control(record.pins, *last) && same_address(record.pins, *last) && same_data(record.pins, *last))
+    return;
+  record.untimed = !sdram_edge && !record.pins.cke && record.pins.cs_n;
+  pin_history_.push_back(record);
+  while (pin_history_.size() > 2 && pin_history_[1].from_fs < clocks_.now_fs() - kSdramHistoryFs)
     pin_history_.pop_front();
 }
 
@@ -300,20 +306,21 @@ void Harness::sdram_chip_edge(double clock_fs) {
   double sample_fs = clock_fs - output_ns * kFsPerNs;
 
   size_t at = 0;
-  while (at + 1 < pin_history_.size() && pin_history_[at + 1].first <= sample_fs) ++at;
+  while (at + 1 < pin_history_.size() && pin_history_[at + 1].from_fs <= sample_fs) ++at;
   sdram::Pins    pins;
   sdram::Margins margins;
   if (!pin_history_.empty()) {
-    pins = pin_history_[at].second;
+    pins = pin_history_[at].pins;
     auto before = [&](bool (*same)(const sdram::Pins&, const sdram::Pins&)) {
       for (size_t index = at; index > 0; --index)
-        if (!same(pin_history_[index].second, pin_history_[index - 1].second))
-          return (sample_fs - pin_history_[index].first) / kFsPerNs;
+        if (!pin_history_[index].untimed && !same(pin_history_[index].pins, pin_history_[index - 1].pins))
+          return (sample_fs - pin_history_[index].from_fs) / kFsPerNs;
       return sdram::Margins::kSettled;
     };
     auto after = [&](bool (*same)(const sdram::Pins&, const sdram::Pins&)) {
       for (size_t index = at + 1; index < pin_history_.size(); ++index)
-        if (!same(pin_history_[index].second, pins)) return (pin_history_[index].first - sample_fs) / kFsPerNs;
+        if (!pin_history_[index].untimed && !same(pin_history_[index].pins, pins))
+          return (pin_history_[index].from_fs - sample_fs) / kFsPerNs;
       return sdram::Margins::kSettled;
     };
     margins.control_before_ns = before(same_control);

@@ -34,12 +34,16 @@ struct HarnessConfig {
   int                sdram_refresh_debt = 8;
   std::string        wave_file;
 
-  // SDRAM pin timing. Every existing case runs at the late corner with the
-  // assumed part, at which the configured phase of 18 keeps 0.725 ns of read
-  // setup, the least margin of the budget.
+  // SDRAM pin timing. Cases run at the late corner with the assumed part by
+  // default, where phase 18 keeps 0.725 ns of read setup and every read word
+  // has undefined data on either side. The early corner passes at phase 18
+  // too, with 0.675 ns of read hold.
   sdram_timing::Corner      sdram_corner = sdram_timing::Corner::late;
   sdram_timing::Part        sdram_part   = sdram_timing::Part::assumed;
   bool                      sdram_sweep  = false;
+
+  // Board faults, from sdram::parse_fault and BridgeChip::parse_fault (into
+  // chip.faults) for the server's --sdram-fault and --bridge-fault
   std::vector<sdram::Fault> sdram_faults;
 };
 
@@ -90,9 +94,10 @@ class Harness {
   // applies from the next SDRAM clock edge.
   //
   // In sweep mode a setup or hold miss at either end corrupts the word or
-  // command instead of failing the case (sdram::Chip::sweep gives the chip's
-  // rule, and the input flop takes every DQ bit that changes in its window
-  // inverted). The counts below and the chip's show how often.
+  // command instead of failing the case. sdram::Chip::sweep gives the chip's
+  // rule, and the input flop takes each DQ bit that changes in its window
+  // from the wrong side of the change. The counts below and the chip's show
+  // how often.
   int  sdram_phase() const;
   void set_sdram_timing(sdram_timing::Corner corner, sdram_timing::Part part);
   void set_sdram_sweep(bool sweep);
@@ -121,6 +126,11 @@ class Harness {
     bool   level     = false;
     double clock_fs  = 0;       // chip clock edge of a chip_edge event
   };
+  struct PinRecord {
+    double      from_fs = 0;
+    sdram::Pins pins;
+    bool        untimed = false;
+  };
   struct PadState {
     double   from_fs = 0;
     uint8_t  lanes   = 0;
@@ -129,14 +139,14 @@ class Harness {
   };
   void run_event();
   void schedule_forward(bool level);
-  void record_sdram_pins();
+  void record_sdram_pins(bool sdram_edge);
   void sdram_chip_edge(double clock_fs);
   void take_chip_drives();
   bool present_capture();
 
   sdram_timing::Figures                      figures_;
   std::multimap<double, Event>               events_;
-  std::deque<std::pair<double, sdram::Pins>> pin_history_;
+  std::deque<PinRecord>                      pin_history_;
   std::deque<PadState>                       pad_;
   int                                        phase_seen_ = sdram_timing::kConfiguredPhase;
 
