@@ -116,10 +116,11 @@ module tb_top (
   initial $display("  netlist under test: core port probe not bound, its counts read zero");
 `endif
 
-  // A netlist has no phase trim stand-in, so it stays at the configured phase
+  // The netlist's PLL stand-in forwards sdram_clk_forward and stops the run
+  // on a phase step, so a netlist stays at the configured phase
   `ifdef NETLIST
   assign sdram_phase    = 6'd18;
-  assign unused_outputs = ^{host_reset_req, host_unlock_req, host_wakeup_n, host_gpio, sdram_clk_forward};
+  assign unused_outputs = ^{host_reset_req, host_unlock_req, host_wakeup_n, host_gpio};
 `else
   assign unused_outputs = ^{host_reset_req, host_wakeup_n, host_gpio};
 `endif
