@@ -573,7 +573,7 @@ void Chip::schedule_drives(const Word& next) {
   const bool   direct    = timing.access_ns <= timing.output_hold_ns;
   if (next.lanes) {
     if (!direct) {
-      uint8_t lanes = held_.lanes ? held_.lanes : next.lanes;
+      uint8_t  lanes = held_.lanes ? held_.lanes : next.lanes;
       uint32_t value = held_.lanes ? ~held_.value : ~next.value;
       drives.push_back({hold_at, lanes, value, false});
     }
