@@ -153,6 +153,10 @@ class Chip {
   void restart(double now_ns);
   void hold_inactive(bool holding) { holding_ = holding; }
 
+  // The clock pin moved once, as at a change of the board's delays, so the
+  // next edge is not held to the clock period
+  void clock_moved() { last_edge_ns_ = -1; }
+
   // Chip output after the last edge
   uint8_t  drive() const { return drive_; }
   uint32_t dq() const { return dq_out_; }

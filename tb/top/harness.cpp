@@ -224,7 +224,9 @@ bool Harness::run_until(const std::function<bool()>& done, double timeout_ns) {
 int Harness::sdram_phase() const { return top_->sdram_phase % sdram_timing::kPhaseSteps; }
 
 void Harness::set_sdram_timing(sdram_timing::Corner corner, sdram_timing::Part part) {
-  figures_     = sdram_timing::figures(corner, part);
+  sdram_timing::Figures figures = sdram_timing::figures(corner, part);
+  timing_moved_ |= figures.clock_to_pad_ns != figures_.clock_to_pad_ns || figures.board_ns != figures_.board_ns;
+  figures_     = figures;
   sdram.timing = figures_.chip;
   if (figures_.clock_to_pad_ns + figures_.board_ns + figures_.skew_ns <= 0 ||
       figures_.chip.output_hold_ns <= figures_.chip.hold_ns)
@@ -263,6 +265,8 @@ void Harness::schedule_forward(bool level) {
   Event edge;
   edge.chip_edge = true;
   edge.clock_fs  = chip_fs;
+  edge.moved     = timing_moved_;
+  timing_moved_  = false;
   events_.emplace(chip_fs + sdram.timing.hold_ns * kFsPerNs, edge);
 }
 
@@ -272,6 +276,7 @@ void Harness::run_event() {
   clocks_.advance_to(next->first);
   events_.erase(next);
   if (event.chip_edge) {
+    if (event.moved) sdram.clock_moved();
     sdram_chip_edge(event.clock_fs);
     return;
   }

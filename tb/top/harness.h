@@ -91,7 +91,8 @@ class Harness {
   // reach the chip after clock to pad, board delay and skew, and read data
   // reach the DQ input flop after the board delay, where they must meet its
   // setup and hold around the SDRAM clock edge. A corner or part set here
-  // applies from the next SDRAM clock edge.
+  // applies from the next SDRAM clock edge. It moves the chip's clock once,
+  // so it should be set while the SDRAM is idle.
   //
   // In sweep mode a setup or hold miss at either end corrupts the word or
   // command instead of failing the case. sdram::Chip::sweep gives the chip's
@@ -124,6 +125,7 @@ class Harness {
   struct Event {
     bool   chip_edge = false;   // else a forwarded clock pin edge
     bool   level     = false;
+    bool   moved     = false;   // first chip edge after a change of timing
     double clock_fs  = 0;       // chip clock edge of a chip_edge event
   };
   struct PinRecord {
@@ -149,6 +151,7 @@ class Harness {
   std::deque<PinRecord>                      pin_history_;
   std::deque<PadState>                       pad_;
   int                                        phase_seen_ = sdram_timing::kConfiguredPhase;
+  bool                                       timing_moved_ = false;
 
   HarnessConfig                      config_;
   std::unique_ptr<VerilatedContext>  context_;
