@@ -39,8 +39,9 @@ constexpr double kSlowerOutputHoldNs = 2.5;
 
 // The early corner has the least clock to pad and board delay and the
 // fastest part that the figures allow, whose data change once, at output
-// hold. The late corner has the largest delays and the part's full access
-// time. Output hold is a minimum and keeps its figure at both.
+// hold, and which releases DQ then. The late corner has the largest delays
+// and the part's full access and release times. Output hold is a minimum and
+// keeps its figure at both.
 enum class Corner { early, late };
 enum class Part { assumed, slower };
 
