@@ -34,24 +34,22 @@ module dunbar_sdram_test
   // Patterns
   // ---------------------------------------------------------------------------
   // One generator gives the words that the write pass stores, another the
-  // words that the read pass expects
+  // words that the read pass expects. The count of words left runs from
+  // the range's count less 2 and is negative at the last word, so that its
+  // sign flags the last word without a compare.
   typedef struct packed {
     logic [23:0] address;
-    logic [24:0] left;
-    logic        last;
+    logic [25:0] left;
     logic [31:0] lfsr;
     logic [31:0] walking;
   } generator_t;
 
-  // verilator lint_off UNUSEDSIGNAL
   function automatic generator_t generator_step(input generator_t state);
     generator_step.address = state.address + 1'b1;
     generator_step.left    = state.left - 1'b1;
-    generator_step.last    = state.left == 25'd2;
     generator_step.lfsr    = {1'b0, state.lfsr[31:1]} ^ (state.lfsr[0] ? PATTERN_TAPS : 32'd0);
     generator_step.walking = {state.walking[30:0], state.walking[31]};
   endfunction
-  // verilator lint_on UNUSEDSIGNAL
 
   function automatic logic [31:0] pattern_word(input logic [1:0]  pattern,
                                                input logic [23:0] address,
@@ -112,21 +110,39 @@ module dunbar_sdram_test
   // ---------------------------------------------------------------------------
   // Start
   // ---------------------------------------------------------------------------
-  // Shell accesses are many cycles apart, so the range and idle flags are
-  // registered ahead of the write that starts a test
-  logic start_write, starting, range_ok, start_allowed;
+  // The range check and the first word are registered from the registers in
+  // every cycle, and a start takes effect one cycle after its write. Each
+  // shell access waits for the last one's acknowledgement to cross to the
+  // host clock, so accesses are further apart than the three cycles that a
+  // register write takes to reach these flags.
+  logic        start_write, start_ok, start_taken, range_ok, count_nonzero, start_allowed;
+  logic [25:0] range_end;
+  generator_t  first_word;
+
+  initial start_taken = 1'b0;
 
   always_ff @(posedge clk) begin
-    range_ok      <= range_count != '0 && 26'(range_start) + 26'(range_count) <= 26'(TEST_WORDS);
-    start_allowed <= side_up && !test_running && !trace_busy;
+    range_end          <= 26'(range_start) + 26'(range_count);
+    count_nonzero      <= range_count != '0;
+    range_ok           <= count_nonzero && range_end <= 26'(TEST_WORDS);
+    start_allowed      <= side_up && !test_running && !trace_busy;
+
+    first_word.address <= range_start;
+    first_word.left    <= 26'(range_count) - 26'd2;
+    first_word.lfsr    <= seed == '0 ? 32'd1 : seed;
+    first_word.walking <= 32'd1 << range_start[4:0];
   end
 
   assign start_write = test_access && test_write && test_address == SH_TEST_CONTROL;
-  assign starting    = start_write && start_allowed && side_up && range_ok && test_write_data[1:0] != 2'd3;
+  assign start_ok    = start_write && start_allowed && side_up && range_ok && test_write_data[1:0] != 2'd3;
+
+  always_ff @(posedge clk) start_taken <= start_ok;
 
   // ---------------------------------------------------------------------------
   // Request and compare generators
   // ---------------------------------------------------------------------------
+  // The compare generator is loaded at the start and moves only in the read
+  // pass, so the request generator is loaded from it before each pass
   typedef enum logic [1:0] {IDLE, WRITING, READING} phase_t;
 
   logic        word_checked, word_last, check_valid, check_last, check_mismatch, finishing;
@@ -135,57 +151,51 @@ module dunbar_sdram_test
 
   phase_t      phase;
   logic [1:0]  pattern;
-  logic        request_push, write_finished;
+  logic        reload, request_push, write_finished;
   logic [31:0] expected;
-  generator_t  first_word, request, compare;
+  generator_t  request, compare;
 
   initial begin
     phase        = IDLE;
+    reload       = 1'b0;
     word_checked = 1'b0;
     check_valid  = 1'b0;
   end
 
   assign request_push    = request_valid && request_ready;
-  assign write_finished  = phase == WRITING && !request_valid && queue_empty;
+  assign write_finished  = phase == WRITING && !reload && !request_valid && queue_empty;
   assign request_address = request.address;
   assign request_data    = pattern_word(pattern, request.address, request.lfsr, request.walking);
   assign expected        = pattern_word(pattern, compare.address, compare.lfsr, compare.walking);
 
-  assign first_word.address = range_start;
-  assign first_word.left    = range_count;
-  assign first_word.last    = range_count == 25'd1;
-  assign first_word.lfsr    = seed == '0 ? 32'd1 : seed;
-  assign first_word.walking = 32'd1 << range_start[4:0];
-
   always_ff @(posedge clk)
     if (!side_up) begin
       phase         <= IDLE;
+      reload        <= 1'b0;
       request_valid <= 1'b0;
-    end else if (starting) begin
-      phase         <= WRITING;
-      request_valid <= 1'b1;
-      request_read  <= 1'b0;
     end else begin
-      if (request_push && request.last) request_valid <= 1'b0;
-      if (write_finished) begin
-        phase         <= READING;
-        request_valid <= 1'b1;
-        request_read  <= 1'b1;
+      reload <= start_taken || write_finished;
+      if (start_taken) begin
+        phase        <= WRITING;
+        request_read <= 1'b0;
       end
+      if (write_finished) begin
+        phase        <= READING;
+        request_read <= 1'b1;
+      end
+      if (reload)                                request_valid <= 1'b1;
+      else if (request_push && request.left[25]) request_valid <= 1'b0;
       if (finishing) phase <= IDLE;
     end
 
-  // The read pass starts from the compare generator, which has not moved
-  // during the write pass
   always_ff @(posedge clk) begin
-    if (starting)            pattern <= test_write_data[1:0];
+    if (start_taken)       pattern <= control[1:0];
 
-    if (starting)            request <= first_word;
-    else if (write_finished) request <= compare;
-    else if (request_push)   request <= generator_step(request);
+    if (reload)            request <= compare;
+    else if (request_push) request <= generator_step(request);
 
-    if (starting)            compare <= first_word;
-    else if (word_valid)     compare <= generator_step(compare);
+    if (start_taken)       compare <= first_word;
+    else if (word_valid)   compare <= generator_step(compare);
   end
 
   // ---------------------------------------------------------------------------
@@ -204,7 +214,7 @@ module dunbar_sdram_test
     difference     <= word ^ expected;
     word_read      <= word;
     word_address   <= compare.address;
-    word_last      <= compare.last;
+    word_last      <= compare.left[25];
 
     check_mismatch <= difference != '0;
     check_expected <= word_read ^ difference;
@@ -226,7 +236,7 @@ module dunbar_sdram_test
         default: ;
       endcase
 
-    if (starting) begin
+    if (start_taken) begin
       test_running   <= 1'b1;
       done           <= 1'b0;
       failed         <= 1'b0;
@@ -242,7 +252,7 @@ module dunbar_sdram_test
       write_cycles   <= '0;
       read_cycles    <= '0;
     end else begin
-      if (start_write) refused <= 1'b1;
+      if (start_write && !start_ok) refused <= 1'b1;
 
       if (!side_up) begin
         if (test_running) aborted <= 1'b1;
