@@ -179,21 +179,21 @@ in the following table.
 =====  ==========  ==========  =============  ==========
 Pass   Words       Cycles      Words a cycle  Bandwidth
 =====  ==========  ==========  =============  ==========
-Write  16,777,216  17,180,069  0.9766         520.8 MB/s
-Read   16,777,216  17,161,692  0.9776         521.4 MB/s
+Write  16,777,216  17,180,072  0.9766         520.8 MB/s
+Read   16,777,216  17,161,693  0.9776         521.4 MB/s
 =====  ==========  ==========  =============  ==========
 
-The 402,853 cycles above one a word are accounted for by two costs. A
-refresh falls due every 960 cycles and takes about 17, which are tWR before
-the PRECHARGE ALL, tRP, tRFC and tRCD of the row that the next request
-opens again. A stream moves to the next bank every 512 words and comes back
-to a bank every 2,048 words, by which time about two refreshes have closed
-every bank, so a row change costs only the ACTIVATE and its tRCD of 3
-cycles. A refresh every 960 cycles gives 17,896 refreshes in the write
-pass, and 2^24 words fill 32,768 rows, so 17,896 x 17 + 32,768 x 3 =
-402,536 cycles, and the efficiency is
-1 - 17/960 - 3/515 = 97.6%. The write pass sustains 520.8 MB/s, 1.41 times
-the assumed 370 MB/s and 2.6 times the capture rate, so the 70% of the rate
-arithmetic holds with room. The read pass is slightly faster, because a
-READ needs no tWR before a PRECHARGE ALL. A whole test of both passes takes
-34.3 million cycles, or 0.26 s.
+The 402,856 cycles above one a word come from two costs. A refresh falls
+due every 960 cycles and takes about 17, which are tWR before the PRECHARGE
+ALL, tRP, tRFC and the tRCD of the row that the next request opens again. A
+stream moves to the next bank every 512 words and comes back to a bank
+every 2,048 words, by which time at least two refreshes have closed every
+bank, so a row change costs only the ACTIVATE and its tRCD of 3 cycles. A
+refresh every 960 cycles gives 17,896 refreshes in the write pass, and 2^24
+words fill 32,768 rows, so 17,896 x 17 + 32,768 x 3 = 402,536 cycles, and
+the efficiency is 1 - 17/960 - 3/515 = 97.6%. The write pass sustains
+520.8 MB/s, 1.41 times the assumed 370 MB/s and 2.6 times the capture
+rate, so the 70% of the rate arithmetic holds with room. The read pass is
+slightly faster, because a READ needs no tWR before a PRECHARGE ALL. A
+whole test of both passes takes 34,341,765 cycles, or 0.26 s, with 35,772
+refreshes.

@@ -280,8 +280,8 @@ SDRAM_TEST_READ_CYCLES    SDRAM cycles from the end of the write pass to the
                           compare of the last word
 ========================  ==================================================
 
-A pass of n words on open rows with no refresh in it takes n + 5 cycles for
-the writes and n + 12 cycles for the reads, whose count includes the words'
+A pass of n words on open rows with no refresh in it takes n + 6 cycles for
+the writes and n + 13 cycles for the reads, whose count includes the words'
 way back from the pins and through the compare. Over the whole SDRAM the
 write pass measures the controller's sustained write bandwidth, which
 section 10.7 compares with the efficiency assumed for the trace.
