@@ -187,10 +187,12 @@ module dunbar_sdram #(
 
   assign command_ready = capture_rst_n && !reading;
   assign read_push     = reading && room && !entry_valid;
-  assign test_push     = test_request_valid && room;
+  assign test_push     = test_request_valid && test_request_ready;
   assign queue_push    = (entry_valid && entry_ready && is_record) || read_push || test_push;
 
-  assign test_request_ready = room;
+  // The test sees a trace reset a few cycles late, so its requests are
+  // refused here while the queue is held
+  assign test_request_ready = room && trace_rst_n;
   assign queue_empty        = drained;
 
   // During a memory test the capture side is held in reset, so the test is

@@ -532,7 +532,23 @@ void abort_trace_reset(Bench& bench) {
     bench.core_reset(true);
     bench.run(40);
     bench.expect(bench.read(kStatus), kAborted | pass_field(2), "SDRAM_TEST_STATUS after a core reset");
+    bench.write(kControl, kRandom);
+    bench.expect(bench.read(kStatus), kAborted | kRefused | pass_field(2), "SDRAM_TEST_STATUS of a start in the core reset");
     bench.core_reset(false);
+
+    // Starts from the release on, refused until the trace reset has ended
+    uint32_t status = 0;
+    int starts = 0;
+    while (!(status & kRunning) && starts < 20) {
+        bench.write(kControl, kRandom);
+        status = bench.read(kStatus);
+        ++starts;
+    }
+    if (!(status & kRunning)) bench.fail("no start taken after the core reset");
+    std::printf("     start %d after the core reset taken\n", starts);
+    status = bench.wait_end(20000);
+    bench.expect(status, kDone | pass_field(2), "SDRAM_TEST_STATUS of the first test after the core reset");
+    bench.check_contents(kRandom, 0x200000, 3000, 7);
     if (!bench.wait_up()) bench.fail("trace_up not back after the core reset");
     run_pattern(bench, kRandom, 0x200000, 3000, 7);
     bench.check_chip();
