@@ -347,7 +347,7 @@ for trace requests. The test's requests are not kept out of the trace
 reset. The test samples the trace reset through a two-flop synchronizer,
 because a domain reset asserts it asynchronously and the registers have no
 reset. Within three cycles it stops its requests, clears running and sets
-aborted. The mask, error count, first failure and cycle counts keep the
+aborted, and in the meantime the queue takes none of its requests. The mask, error count, first failure and cycle counts keep the
 values that they had, and pass names the pass that was cut. trace_up then
 returns with the SDRAM side as after any such reset, once the core's reset
 has ended and the handshake of section 9.3 is done, or once the SDRAM has
