@@ -280,8 +280,8 @@ SDRAM_TEST_READ_CYCLES    SDRAM cycles from the end of the write pass to the
                           compare of the last word
 ========================  ==================================================
 
-A pass of n words on open rows with no refresh in it takes n + 5 cycles for
-the writes and n + 12 cycles for the reads, whose count includes the words'
+A pass of n words on open rows with no refresh in it takes n + 6 cycles for
+the writes and n + 13 cycles for the reads, whose count includes the words'
 way back from the pins and through the compare. Over the whole SDRAM the
 write pass measures the controller's sustained write bandwidth, which
 section 10.7 compares with the efficiency assumed for the trace.
@@ -347,7 +347,7 @@ for trace requests. The test's requests are not kept out of the trace
 reset. The test samples the trace reset through a two-flop synchronizer,
 because a domain reset asserts it asynchronously and the registers have no
 reset. Within three cycles it stops its requests, clears running and sets
-aborted. The mask, error count, first failure and cycle counts keep the
+aborted, and in the meantime the queue takes none of its requests. The mask, error count, first failure and cycle counts keep the
 values that they had, and pass names the pass that was cut. trace_up then
 returns with the SDRAM side as after any such reset, once the core's reset
 has ended and the handshake of section 9.3 is done, or once the SDRAM has
