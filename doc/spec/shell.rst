@@ -59,33 +59,24 @@ Address  Name                      Access  Config value  Contents
 .. shell-register-table-end
 
 The memory test registers (0x108 to 0x113) belong to the SDRAM side and are
-described with the memory test. The rest of the block is described here.
+described with the memory test (section 8.9). The rest of the block is
+described here.
 
 12.2 Access and handshake
 -------------------------
 
-The bridge presents one access at a time on its shell port (shell_valid,
-shell_write, shell_address and shell_write_data, held until shell_done) when
-the entry reaches the head of its list. SHELL_VERSION, LINK_STATE, unlisted
-addresses and writes to read-only registers are answered in the next host
-cycle. Every other access is carried out in the register's own domain, so a
-read carries the value as it was when the read was carried out there and a
-write is answered once it has taken effect. The ports of the block are given
-in the following table.
+The bridge presents one access at a time on its shell port (section 7.3)
+when the entry reaches the head of its list, and holds it until shell_done.
+SHELL_VERSION, LINK_STATE, unlisted addresses and writes to read-only
+registers are answered in the next host cycle. Every other access is carried
+out in the register's own domain, so a read carries the value as it was when
+the read was carried out there and a write is answered once it has taken
+effect. Beside the bridge's shell port and its three link levels, the block
+has the ports given in the following table.
 
 ==================  ======  ======  ==========  ===============================================
 Signal              Dir     Width   Clock       Function
 ==================  ======  ======  ==========  ===============================================
-shell_valid         in      1       host        access waiting, held until shell_done
-shell_write         in      1       host        write, else read
-shell_address       in      5       host        address bits 4:0
-shell_write_data    in      32      host        value to write
-shell_done          out     1       host        one cycle, with the two outputs below
-shell_read_data     out     32      host        value read
-shell_bad_address   out     1       host        address not in the block
-host_core_up        in      1       host        the parser's core path is up
-host_link_up        in      1       host        link up, falls at a link loss
-host_lock_held      in      1       host pin    host PLL lock held after its hold
 host_locked         in      1       PLL         host PLL lock output
 core_lock_seen      in      1       osc         core PLL lock, synchronized
 sdram_lock_seen     in      1       osc         SDRAM PLL lock, synchronized
