@@ -14,7 +14,7 @@ module dunbar_shell_port #(
   input  logic [31:0] request_write_data,
   output logic        busy,
   output logic        answer,
-  output logic [31:0] answer_data,
+  output logic [31:0] answer_data,      // held until the next request
 
   // Register side
   input  logic        remote_clk,
@@ -40,7 +40,7 @@ module dunbar_shell_port #(
   logic                   launching, waiting, answering;
   logic                   held_write;
   logic [4:0]             held_address;
-  logic [31:0]            held_write_data, held_read_data, synced_read_data;
+  logic [31:0]            held_write_data, held_read_data;
 
   initial begin
     request_toggle     = 1'b0;
@@ -57,7 +57,6 @@ module dunbar_shell_port #(
     held_write_data    = '0;
     held_read_data     = '0;
     answer             = 1'b0;
-    answer_data        = '0;
     remote_access      = 1'b0;
   end
 
@@ -90,7 +89,6 @@ module dunbar_shell_port #(
     if (acknowledge_seen != acknowledge_last) begin
       acknowledge_last <= acknowledge_seen;
       answer           <= 1'b1;
-      answer_data      <= synced_read_data;
     end
   end
 
@@ -108,7 +106,8 @@ module dunbar_shell_port #(
   // Access and acknowledge
   // ---------------------------------------------------------------------------
   // The read value is held from ANSWER_CYCLES before the acknowledge toggles
-  // until the next access, by the same rule as the request word.
+  // until the next access, by the same rule as the request word, so its
+  // synchronizer output serves as answer_data.
   always_ff @(posedge remote_clk) begin
     remote_access <= 1'b0;
 
@@ -139,7 +138,7 @@ module dunbar_shell_port #(
   );
 
   dunbar_sync #(.WIDTH(32)) read_word_sync (
-    .clk(host_clk), .rst_n(1'b1), .d(held_read_data), .q(synced_read_data)
+    .clk(host_clk), .rst_n(1'b1), .d(held_read_data), .q(answer_data)
   );
 
 endmodule
