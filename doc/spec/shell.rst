@@ -24,7 +24,8 @@ The shell registers are listed in the following table. Every flop of the
 block starts from its configuration value and no reset of any kind clears
 it, so the counts and the phase survive the reset pin, link losses, core
 resets and SDRAM resets. An address of the block that the table does not
-list is answered with status BAD_ADDRESS. A write to a read-only register is
+list is answered with status BAD_ADDRESS, and the block gives zero as its
+read value. A write to a read-only register is
 ignored and answered with status OK.
 
 =======  ========================  ======  ============  ==============================================

@@ -147,7 +147,8 @@ module dunbar_shell
             state             <= ANSWERED;
             shell_done        <= 1'b1;
             shell_bad_address <= !(local_register || osc_register || sdram_register);
-            shell_read_data   <= shell_address == SH_VERSION ? SHELL_VERSION : link_state;
+            shell_read_data   <= shell_address == SH_VERSION    ? SHELL_VERSION
+                               : shell_address == SH_LINK_STATE ? link_state : '0;
           end
         end
 
