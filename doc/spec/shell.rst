@@ -24,7 +24,8 @@ The shell registers are listed in the following table. Every flop of the
 block starts from its configuration value and no reset of any kind clears
 it, so the counts and the phase survive the reset pin, link losses, core
 resets and SDRAM resets. An address of the block that the table does not
-list is answered with status BAD_ADDRESS. A write to a read-only register is
+list is answered with status BAD_ADDRESS, and the block gives zero as its
+read value. A write to a read-only register is
 ignored and answered with status OK.
 
 =======  ========================  ======  ============  ==============================================
@@ -59,33 +60,24 @@ Address  Name                      Access  Config value  Contents
 .. shell-register-table-end
 
 The memory test registers (0x108 to 0x113) belong to the SDRAM side and are
-described with the memory test. The rest of the block is described here.
+described with the memory test (section 8.9). The rest of the block is
+described here.
 
 12.2 Access and handshake
 -------------------------
 
-The bridge presents one access at a time on its shell port (shell_valid,
-shell_write, shell_address and shell_write_data, held until shell_done) when
-the entry reaches the head of its list. SHELL_VERSION, LINK_STATE, unlisted
-addresses and writes to read-only registers are answered in the next host
-cycle. Every other access is carried out in the register's own domain, so a
-read carries the value as it was when the read was carried out there and a
-write is answered once it has taken effect. The ports of the block are given
-in the following table.
+The bridge presents one access at a time on its shell port (section 7.3)
+when the entry reaches the head of its list, and holds it until shell_done.
+SHELL_VERSION, LINK_STATE, unlisted addresses and writes to read-only
+registers are answered in the next host cycle. Every other access is carried
+out in the register's own domain, so a read carries the value as it was when
+the read was carried out there and a write is answered once it has taken
+effect. Beside the bridge's shell port and its three link levels, the block
+has the ports given in the following table.
 
 ==================  ======  ======  ==========  ===============================================
 Signal              Dir     Width   Clock       Function
 ==================  ======  ======  ==========  ===============================================
-shell_valid         in      1       host        access waiting, held until shell_done
-shell_write         in      1       host        write, else read
-shell_address       in      5       host        address bits 4:0
-shell_write_data    in      32      host        value to write
-shell_done          out     1       host        one cycle, with the two outputs below
-shell_read_data     out     32      host        value read
-shell_bad_address   out     1       host        address not in the block
-host_core_up        in      1       host        the parser's core path is up
-host_link_up        in      1       host        link up, falls at a link loss
-host_lock_held      in      1       host pin    host PLL lock held after its hold
 host_locked         in      1       PLL         host PLL lock output
 core_lock_seen      in      1       osc         core PLL lock, synchronized
 sdram_lock_seen     in      1       osc         SDRAM PLL lock, synchronized
@@ -141,7 +133,8 @@ LINK_STATE is formed in host_clock from levels that are synchronized there.
 Bit 0 is host_lock_held, which the bridge holds in host_pin_clock, and bits 2
 and 3 are sdram_initialized and test_running from the SDRAM side. Bit 1 is
 the bridge's host_core_up, already in host_clock. Bits 31:16 count the falls
-of host_link_up, one at every link loss, and stop at 0xFFFF.
+of host_link_up and stop at 0xFFFF. host_link_up falls at every reset of the
+host domain, so a link loss and a press of the reset pin each count one.
 
 The lock-loss counts run in the oscillator domain. Each counts the falls of
 its PLL's lock as synchronized there and stops at 0xFFFF. The core and SDRAM
