@@ -24,7 +24,7 @@ struct StreamOptions {
   double round_trip_us   = 1000;     // USB host, response to the request it frees (assumed)
   double rate            = 60000;    // poses a second to sustain
   double service_gap_us  = 125;      // host service gap in every 1 ms frame
-  double fpga_latency_us = 50;       // one pose, request to answer, no pipe latency (measured 44.4)
+  double fpga_latency_us = 50;       // one pose, request to answer, no pipe latency (measured 42.1)
   size_t hold_limit      = 4096;     // poses submitted and not collected
 };
 
