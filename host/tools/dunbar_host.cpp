@@ -62,6 +62,16 @@ const char USAGE[] =
     "                           the same read to give\n"
     "  wait US                  RTL transport: run the simulation\n"
     "  pin LEVEL                RTL transport: level of the trigger input\n"
+    "  shell                    print every register of the shell block\n"
+    "  link-test [count=N] [seed=S]\n"
+    "                           ECHO of walking ones, walking zeros and N pseudo-random\n"
+    "                           packets of 64 words (256, seed 1), failing bits as a mask\n"
+    "  memtest [--start A] [--count N] [--pattern address|random|walking] [--seed S]\n"
+    "                           run the SDRAM memory test and print its registers\n"
+    "  sweep [--start A] [--count N] [--set]\n"
+    "                           memory test at every SDRAM_PHASE step 0 to 39 (4,096\n"
+    "                           words from 0 by default), the centre of the longest\n"
+    "                           passing run, set with --set\n"
     "  stats                    recoveries of the session so far\n"
     "  shutdown                 RTL transport, last command: end the simulation and its\n"
     "                           end-of-run checks\n"
@@ -113,6 +123,8 @@ uint32_t parse_register(const std::string& text) {
   std::transform(upper.begin(), upper.end(), upper.begin(), [](unsigned char c) { return std::toupper(c); });
   for (const RegisterName& entry : REGISTERS)
     if (upper == entry.name) return entry.address;
+  for (const ShellRegister& entry : shell_registers())
+    if (upper == entry.name) return entry.address;
   if (text.empty() || !std::isdigit(static_cast<unsigned char>(text[0])))
     throw UsageError("unknown register " + text);
   return uint32_t(parse_number(text, "register address", 0xFFFFFFFF));
@@ -124,6 +136,7 @@ std::string register_label(uint32_t address) {
   std::string label = text;
   for (const RegisterName& entry : REGISTERS)
     if (entry.address == address) label += std::string(" ") + entry.name;
+  if (const ShellRegister* shell = find_shell_register(address)) label += std::string(" ") + shell->name;
   return label;
 }
 
@@ -328,6 +341,205 @@ Command parse_trace(Arguments& arguments) {
   throw UsageError("unknown trace command " + action);
 }
 
+// ----------------------------------------------------------------------------
+// Self-tests
+// ----------------------------------------------------------------------------
+
+// 32-bit Galois LFSR, x^32 + x^22 + x^2 + x + 1
+uint32_t next_random(uint32_t& state) {
+  state = (state >> 1) ^ (-(state & 1u) & 0x80200003u);
+  return state;
+}
+
+struct LinkTally {
+  uint64_t words = 0, failing = 0;
+  uint32_t mask = 0, ones = 0, zeros = 0;   // XOR of sent and received, bits seen 1, bits seen 0
+};
+
+// Packets are sent a window at a time so that both directions run at the
+// rate that the link gives
+LinkTally echo_patterns(Context& context, const std::vector<std::vector<uint32_t>>& payloads) {
+  LinkTally tally;
+  const size_t group = std::max<size_t>(1, context.session.window());
+  for (size_t first = 0; first < payloads.size(); first += group) {
+    const std::vector<std::vector<uint32_t>> part(payloads.begin() + long(first),
+                                                  payloads.begin() + long(std::min(payloads.size(), first + group)));
+    const std::vector<std::vector<uint32_t>> answers = context.session.echo(part);
+    for (size_t packet = 0; packet < part.size(); ++packet)
+      for (size_t word = 0; word < part[packet].size(); ++word) {
+        const uint32_t sent = part[packet][word], back = answers[packet][word];
+        tally.words++;
+        tally.failing += sent != back;
+        tally.mask |= sent ^ back;
+        tally.ones |= back;
+        tally.zeros |= ~back;
+      }
+  }
+  return tally;
+}
+
+void link_test(Context& context, uint32_t count, uint32_t seed) {
+  std::vector<std::vector<uint32_t>> walking;
+  for (int repeat = 0; repeat < 4; ++repeat) {
+    std::vector<uint32_t> ones, zeros;
+    for (uint32_t bit = 0; bit < 64; ++bit) {
+      ones.push_back(1u << (bit % 32));
+      zeros.push_back(~(1u << (bit % 32)));
+    }
+    walking.push_back(ones);
+    walking.push_back(zeros);
+  }
+  uint32_t state = seed ? seed : 1;
+  std::vector<std::vector<uint32_t>> random(count, std::vector<uint32_t>(echo_limit));
+  for (std::vector<uint32_t>& payload : random)
+    for (uint32_t& word : payload) word = next_random(state);
+
+  LinkTally all;
+  for (const auto& [name, payloads] : {std::pair<const char*, const std::vector<std::vector<uint32_t>>&>{"walking", walking},
+                                       {"random", random}}) {
+    const LinkTally tally = echo_patterns(context, payloads);
+    std::printf("link-test %s: %zu echoes, %llu words, %llu failing, mask %s\n", name, payloads.size(),
+                static_cast<unsigned long long>(tally.words), static_cast<unsigned long long>(tally.failing),
+                hex(tally.mask).c_str());
+    all.words += tally.words;
+    all.failing += tally.failing;
+    all.mask |= tally.mask;
+    all.ones |= tally.ones;
+    all.zeros |= tally.zeros;
+  }
+  std::printf("link-test: %llu words, failing bits %s, never 1 %s, never 0 %s\n",
+              static_cast<unsigned long long>(all.words), hex(all.mask).c_str(), hex(~all.ones).c_str(),
+              hex(~all.zeros).c_str());
+  if (all.mask) throw Error("failing bits " + hex(all.mask));
+}
+
+struct MemtestSetup {
+  uint32_t start   = 0;
+  uint32_t count   = 0x01000000;
+  uint32_t pattern = 0;
+  uint32_t seed    = 1;
+};
+
+const char* const PATTERN_NAMES[] = {"address", "random", "walking"};
+
+// SDRAM_TEST_STATUS bits and the registers read after a test
+struct MemtestResult {
+  uint32_t status = 0, mask = 0, errors = 0, first = 0, expected = 0, read = 0, write_cycles = 0, read_cycles = 0;
+  bool running() const { return status & 1; }
+  bool passed() const { return (status & 2) && !(status & 0x1C); }
+};
+
+std::string status_text(uint32_t status) {
+  static const char* const BITS[] = {"running", "done", "failed", "aborted", "refused"};
+  static const char* const PASSES[] = {"no pass", "write pass", "read pass", "pass 3"};
+  std::string text;
+  for (int bit = 0; bit < 5; ++bit)
+    if (status >> bit & 1) text += std::string(text.empty() ? "" : " ") + BITS[bit];
+  return (text.empty() ? std::string("idle") : text) + ", " + PASSES[status >> 5 & 3];
+}
+
+// The side is initialized again after every phase write, and a start is
+// refused until it is, so LINK_STATE bit 2 is polled first.
+void wait_sdram_up(Context& context) {
+  constexpr int POLLS = 200;
+  for (int poll = 0; poll < POLLS; ++poll) {
+    if (context.session.read_register(reg_link_state) & 4) return;
+    if (context.simulation) context.simulation->run_us(20);
+  }
+  throw Error("the SDRAM side is not initialized (LINK_STATE bit 2 clear)");
+}
+
+MemtestResult run_memtest(Context& context, const MemtestSetup& setup) {
+  if (!context.transport.trace_contents()) throw Error("this transport has no SDRAM, the RTL transport or a board has");
+  wait_sdram_up(context);
+  context.session.write_register(reg_sdram_test_start, setup.start);
+  context.session.write_register(reg_sdram_test_count, setup.count);
+  context.session.write_register(reg_sdram_test_seed, setup.seed);
+  context.session.write_register(reg_sdram_test_control, setup.pattern);
+
+  // About 16 ns a word for both passes, polled every 1% of that
+  const double expected_us = double(setup.count) * 0.016 + 100;
+  const double poll_us     = std::max(20.0, expected_us / 100);
+  MemtestResult result;
+  for (double waited = 0;; waited += poll_us) {
+    result.status = context.session.read_register(reg_sdram_test_status);
+    if (!result.running()) break;
+    if (waited > 10 * expected_us) throw Error("memory test still running after " + std::to_string(int(waited)) + " us");
+    if (context.simulation) context.simulation->run_us(poll_us);
+  }
+  result.mask         = context.session.read_register(reg_sdram_test_mask);
+  result.errors       = context.session.read_register(reg_sdram_test_errors);
+  result.first        = context.session.read_register(reg_sdram_test_first);
+  result.expected     = context.session.read_register(reg_sdram_test_expected);
+  result.read         = context.session.read_register(reg_sdram_test_read);
+  result.write_cycles = context.session.read_register(reg_sdram_write_cycles);
+  result.read_cycles  = context.session.read_register(reg_sdram_read_cycles);
+  return result;
+}
+
+void print_memtest(const MemtestSetup& setup, const MemtestResult& result) {
+  std::printf("memtest %s: start %s, count %u, seed %s\n", PATTERN_NAMES[setup.pattern & 3], hex(setup.start, 6).c_str(),
+              setup.count, hex(setup.seed).c_str());
+  std::printf("%s %s %s\n", register_label(reg_sdram_test_status).c_str(), hex(result.status).c_str(),
+              status_text(result.status).c_str());
+  std::printf("%s %s\n", register_label(reg_sdram_test_mask).c_str(), hex(result.mask).c_str());
+  std::printf("%s %u\n", register_label(reg_sdram_test_errors).c_str(), result.errors);
+  std::printf("%s %s %s\n", register_label(reg_sdram_test_first).c_str(), hex(result.first).c_str(),
+              (result.first >> 31) ? ("word " + hex(result.first & 0xFFFFFF, 6)).c_str() : "none");
+  std::printf("%s %s\n", register_label(reg_sdram_test_expected).c_str(), hex(result.expected).c_str());
+  std::printf("%s %s\n", register_label(reg_sdram_test_read).c_str(), hex(result.read).c_str());
+  std::printf("%s %u\n", register_label(reg_sdram_write_cycles).c_str(), result.write_cycles);
+  std::printf("%s %u\n", register_label(reg_sdram_read_cycles).c_str(), result.read_cycles);
+}
+
+void memtest(Context& context, const MemtestSetup& setup) {
+  const MemtestResult result = run_memtest(context, setup);
+  print_memtest(setup, result);
+  if (!result.passed()) throw Error("memory test " + status_text(result.status) + ", failing bits " + hex(result.mask));
+  std::printf("memtest passed: %u words, write %.3f and read %.3f words a cycle\n", setup.count,
+              result.write_cycles ? double(setup.count) / result.write_cycles : 0.0,
+              result.read_cycles ? double(setup.count) / result.read_cycles : 0.0);
+}
+
+// Longest run of passing steps round the circle of 40, its first step and
+// length
+std::pair<uint32_t, uint32_t> longest_run(const std::vector<bool>& passing) {
+  const uint32_t steps = uint32_t(passing.size());
+  uint32_t best_first = 0, best_length = 0;
+  for (uint32_t first = 0; first < steps; ++first) {
+    uint32_t length = 0;
+    while (length < steps && passing[(first + length) % steps]) ++length;
+    if (length > best_length) {
+      best_first  = first;
+      best_length = length;
+    }
+  }
+  return {best_first, best_length};
+}
+
+void sweep(Context& context, MemtestSetup setup, bool set) {
+  const uint32_t before = context.session.read_register(reg_sdram_phase);
+  std::vector<bool> passing;
+  for (uint32_t step = 0; step < sdram_phase_steps; ++step) {
+    context.session.write_register(reg_sdram_phase, step);
+    const MemtestResult result = run_memtest(context, setup);
+    passing.push_back(result.passed());
+    std::printf("sweep step %2u: %s, errors %u, mask %s\n", step, result.passed() ? "passed" : "failed",
+                result.errors, hex(result.mask).c_str());
+  }
+
+  const auto [first, length] = longest_run(passing);
+  if (length == 0) {
+    context.session.write_register(reg_sdram_phase, before);
+    throw Error("no step passes, SDRAM_PHASE left at " + std::to_string(before));
+  }
+  const uint32_t centre = (first + (length - 1) / 2) % sdram_phase_steps;
+  const uint32_t phase  = set ? centre : before;
+  context.session.write_register(reg_sdram_phase, phase);
+  std::printf("sweep: longest passing run %u steps from step %u, centre %u, SDRAM_PHASE %s %u\n", length, first,
+              centre, set ? "set to" : "left at", phase);
+}
+
 Command parse_command(Arguments& arguments) {
   const std::string name = arguments.take("command");
 
@@ -421,6 +633,59 @@ Command parse_command(Arguments& arguments) {
               simulation_only(context).shutdown();
               std::printf("simulation ended, its end-of-run checks passed\n");
             }};
+  }
+
+  if (name == "shell")
+    return {"shell", [](Context& context) {
+              for (const ShellRegister& entry : shell_registers())
+                std::printf("%s %s\n", register_label(entry.address).c_str(),
+                            hex(context.session.read_register(entry.address)).c_str());
+            }};
+
+  if (name == "link-test") {
+    uint32_t    count = 256, seed = 1;
+    std::string key, value;
+    while (arguments.take_option(key, value)) {
+      if (key == "count")
+        count = uint32_t(parse_number(value, "echo count", 1u << 20));
+      else if (key == "seed")
+        seed = uint32_t(parse_number(value, "seed", 0xFFFFFFFF));
+      else
+        throw UsageError("unknown link-test option " + key);
+    }
+    return {"link-test", [count, seed](Context& context) { link_test(context, count, seed); }};
+  }
+
+  if (name == "memtest" || name == "sweep") {
+    MemtestSetup setup;
+    bool         set = false;
+    if (name == "sweep") {
+      setup.count   = 4096;
+      setup.pattern = 1;
+    }
+    while (arguments.peek().rfind("--", 0) == 0) {
+      const std::string option = arguments.take("option");
+      if (option == "--set" && name == "sweep") {
+        set = true;
+        continue;
+      }
+      const std::string value = arguments.take(option + " value");
+      if (option == "--start") {
+        setup.start = uint32_t(parse_number(value, "start", 0xFFFFFF));
+      } else if (option == "--count") {
+        setup.count = uint32_t(parse_number(value, "count", 0x1000000));
+      } else if (option == "--seed" && name == "memtest") {
+        setup.seed = uint32_t(parse_number(value, "seed", 0xFFFFFFFF));
+      } else if (option == "--pattern" && name == "memtest") {
+        const auto found = std::find(std::begin(PATTERN_NAMES), std::end(PATTERN_NAMES), value);
+        if (found == std::end(PATTERN_NAMES)) throw UsageError("unknown pattern " + value);
+        setup.pattern = uint32_t(found - std::begin(PATTERN_NAMES));
+      } else {
+        throw UsageError("unknown " + name + " option " + option);
+      }
+    }
+    if (name == "memtest") return {"memtest", [setup](Context& context) { memtest(context, setup); }};
+    return {"sweep", [setup, set](Context& context) { sweep(context, setup, set); }};
   }
 
   if (name == "stats")
