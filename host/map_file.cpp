@@ -120,4 +120,14 @@ void write_map_file(const std::string& path, const MapImage& map) {
   if (!file.flush()) throw Error(path + ": write failed");
 }
 
+MapImage map_image(const vcc::Map& map, const vcc::Frame& frame) {
+  MapImage image;
+  image.inverse_pitch = frame.inv_pitch;
+  for (int k = 0; k < 3; ++k) image.origin[k] = uint32_t(frame.origin[k]);
+  for (int brick = 0; brick < map.brick_count; ++brick)
+    image.bricks.emplace_back(uint32_t(brick), map.brick_data(brick));
+  for (int node = 0; node < map.node_count; ++node) image.nodes.emplace_back(uint32_t(node), map.node_data(node));
+  return image;
+}
+
 }  // namespace dunbar::host

@@ -10,6 +10,7 @@
 #include <vector>
 
 #include "error.h"
+#include "vcc_model.h"
 
 namespace dunbar::host {
 
@@ -30,5 +31,8 @@ void     write_map_file(const std::string& path, const MapImage& map);
 
 MapImage parse_map_text(const std::string& text, const std::string& source = "map");
 std::string format_map_text(const MapImage& map);
+
+// Every brick and node that the model's map holds, in index order
+MapImage map_image(const vcc::Map& map, const vcc::Frame& frame);
 
 }  // namespace dunbar::host

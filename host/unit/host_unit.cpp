@@ -49,16 +49,6 @@ bool throws(const std::function<void()>& body, std::string* text = nullptr) {
 // Scene and poses
 // ----------------------------------------------------------------------------
 
-MapImage image_of(const vcc::Map& map, const vcc::Frame& frame) {
-  MapImage image;
-  image.inverse_pitch = frame.inv_pitch;
-  for (int k = 0; k < 3; ++k) image.origin[k] = uint32_t(frame.origin[k]);
-  for (int brick = 0; brick < map.brick_count; ++brick)
-    image.bricks.emplace_back(uint32_t(brick), map.brick_data(brick));
-  for (int node = 0; node < map.node_count; ++node) image.nodes.emplace_back(uint32_t(node), map.node_data(node));
-  return image;
-}
-
 bool same_image(const MapImage& a, const MapImage& b) {
   return a.inverse_pitch == b.inverse_pitch && a.origin == b.origin && a.bricks == b.bricks && a.nodes == b.nodes;
 }
@@ -76,7 +66,7 @@ const Workload& workload() {
     Workload w;
     std::mt19937_64 random(vcc::RATE_SEED);
     w.scene = vcc::make_scene(random);
-    w.image = image_of(w.scene.map, w.scene.frame);
+    w.image = map_image(w.scene.map, w.scene.frame);
     const std::vector<vcc::BoxRecord> boxes = vcc::draw_boxes(w.scene, random, true, 120 * 8);
     for (size_t p = 0; p < 120; ++p) {
       PoseRecords records{};
@@ -893,8 +883,9 @@ void test_shell() {
 
   guarded("shell access in reset", [&] {
     Faulted f;
-    f.fault.core_reset_after(0, 3);
+    f.fault.core_reset_after(1, 3);
     const bool ok = f.session.read_register(reg_shell_version) == shell_version_value &&
+                    f.session.read_register(reg_shell_version) == shell_version_value &&
                     f.session.echo(std::vector<uint32_t>{7}) == std::vector<uint32_t>{7} &&
                     f.session.stats().core_resets == 0;
     report("shell read and echo answered while the core is in reset", ok);

@@ -28,6 +28,7 @@ using namespace trace_registers;
 
 constexpr uint8_t kMap           = 1;
 constexpr size_t  kLatencyPoses  = 48;
+constexpr size_t  kStreamPoses   = 300;
 constexpr int     kBrickFirst    = 20;
 constexpr int     kBrickLast     = 23;
 
@@ -382,6 +383,53 @@ void check_pose_latency(SimTransport& transport, Host& host) {
         "pose latency within the library's fpga_latency_us of " + std::to_string(int(bound)) + " us", text);
 }
 
+// The random-orientation release workload streamed through the library
+// over the 1 ms round trip, all poses submitted at once and collected as
+// they come, every result against the model. The rate is taken from the
+// 50th result to the last, leaving out the first round trip. A second run
+// forces a link loss after 150 results.
+void check_stream(SimTransport& transport) {
+  namespace host = dunbar::host;
+  std::mt19937_64                   random(vcc::RATE_SEED);
+  const vcc::Scene                  scene = vcc::make_scene(random);
+  const std::vector<vcc::BoxRecord> boxes = vcc::draw_boxes(scene, random, true, 8 * kStreamPoses);
+  std::vector<host::PoseRecords>    poses(kStreamPoses);
+  for (size_t box = 0; box < boxes.size(); ++box) {
+    const auto words = vcc::pack_box(boxes[box]);
+    std::copy(words.begin(), words.end(), poses[box / 8].begin() + (box % 8) * vcc::BOX_WORDS);
+  }
+
+  host::SessionOptions options;
+  for (auto& margin : options.margins) margin = 0;
+  host::Session session(transport, options);
+  session.load_map(host::map_image(scene.map, scene.frame));
+  vcc::Checker model;
+  for (uint32_t link = 0; link < vcc::LINK_MARGINS; ++link) model.run(vcc::reg_write_packet(vcc::REG_LINK_MARGIN0 + link, 0));
+  model.run(vcc::map_load_packets(scene.map, session.map_number(), scene.frame));
+
+  for (bool loss : {false, true}) {
+    const std::string   run = loss ? "stream with a link loss" : "stream";
+    std::vector<double> times;
+    int                 wrong = 0;
+    for (const host::PoseRecords& pose : poses) session.submit(pose);
+    host::PoseResult result{};
+    while (times.size() < poses.size() && session.collect(result, 20000)) {
+      times.push_back(transport.now_us());
+      const std::vector<uint32_t> words = host::pose_request(session.map_number(), result.sequence, poses[times.size() - 1]).words;
+      const std::vector<vcc::Response> expected = model.run(words);
+      wrong += expected.size() != 1 || !expected[0].matches({header(vcc::OP_POSE, vcc::ST_OK, 2), result.sequence, result.word});
+      if (loss && times.size() == 150) transport.force_link_loss();
+    }
+    const double rate = times.size() == poses.size() ? (times.size() - 50) * 1e6 / (times.back() - times[49]) : 0;
+    char text[160];
+    std::snprintf(text, sizeof text, "%zu of %zu results, %d wrong, %.0f poses/s, window %zu, %d link losses, %d resent",
+                  times.size(), poses.size(), wrong, rate, session.window(), session.stats().link_losses,
+                  session.stats().resent_poses);
+    check(times.size() == poses.size() && wrong == 0 && (loss ? session.stats().link_losses == 1 : rate >= 50000),
+          run + (loss ? " recovers with every result right" : " at 50,000 poses/s or more, every result right"), text);
+  }
+}
+
 // A second server with the default latency of 500 us each way
 void check_latency(const std::string& binary, const std::string& socket_path, uint64_t seed) {
   SimServer server(binary, socket_path + ".latency", seed);
@@ -408,6 +456,7 @@ void check_latency(const std::string& binary, const std::string& socket_path, ui
           "offer within the room taken whole");
     packet = host.answer(3000);
     check(packet.size() == 2 && packet[1] == 0x00010001u, "offered REG_READ answered");
+    check_stream(transport);
   }
   server.stop();
 }
