@@ -18,13 +18,18 @@ margin (specification, sections 3.1, 6.1 and 9.3), and row M4 from the link
 protocol model with that margin. Rows B1 to B5 come from a review of the
 plan for release 1.2, which adds the lock qualification of every PLL, the
 host PLL's lock loss, the model's agreement with the RTL, the host library
-and a margin of 10% on every clock and interface. Every row has a fix in the
+and a margin of 10% on every clock and interface. Rows C1 to C4 come from a
+review of the plan for release 1.3, which streams the host library through a
+host round trip of a millisecond and adds the link echo, the shell
+registers, the SDRAM memory test and the trim of the forwarded SDRAM clock's
+phase. Every row has a fix in the
 plan or the specification, or
 the reason why it needs none. A high fault can lose a hit or stop the
 checker, and a medium one costs rate, closure or the cycle-for-cycle match
 with the ASIC. The make targets named in the last column run in CI (make
 test), except make model, make model-rates, make rate-run, make tb-long, make
-gather-ooc, make fpga-seeds and make host-budget.
+gather-ooc, make fpga-seeds, make host-budget, make host-rate, make
+tb-sweep and make tb-memtest-full.
 
 1 Findings
 ==========
@@ -498,3 +503,64 @@ its make target and its case names.
        its limiting figures.
      - make host-budget on the four release seeds with its 1.0 ns bar, and
        the SDRAM budget of specification section 8.9
+   * - C1
+     - The parser checked for room in the request list on every word, and
+       an entry is pushed only at a packet's end. With 60 or more poses in
+       flight and a host that stops reading, the list reached its limit
+       after the next pose's header had gone to the core. The core took it
+       once its pose slots freed, about 0.27 ms later, and PACKET_TIMEOUT
+       expired 1 ms after that, so every pause in reading of about 1.3 ms
+       became a link loss and a resend of the whole window. DRAIN_TIMEOUT
+       cannot fire on a pose stream, because the list keeps the answers far
+       below the response FIFO's 512 words.
+     - high
+     - The parser checks for room only before it takes a header and
+       finishes every packet that it has started, and a simulation check
+       fails if the list overflows (specification, section 7.4). The
+       transport takes or refuses whole requests, the session reads
+       whenever answers wait, and the pause that the streaming calls
+       tolerate is derived from the timeouts that can still fire.
+     - make host-rate: the 20 ms pause with a full window. make fpga-tb:
+       c1_reader_pause. make mutants: a fault in the header-only stop
+   * - C2
+     - The budget of specification section 8.9 passes forwarded-clock lags
+       of about 2.7 to 4.1 ns (steps 15 to 21). A harness with ideal pins
+       and an ideal capture flop, adding only the SDRAM's access and hold
+       times and one board delay, catches read data from about 4.0 to
+       8.8 ns, so a simulated sweep would pass steps 22 to 35 and fail the
+       released phase. The budget's two edges come from opposite corners,
+       so one set of delays gives a window about ten steps wider at one
+       edge, and tuning the model to agree would make the check circular.
+     - high
+     - The harness models the FPGA's clock to pad, the board delays and
+       the input flop's setup and hold at an early and a late corner. The
+       hold edge found at the early corner and the setup edge found at the
+       late corner are each compared with the budget within one step, for
+       the assumed part and a slower part. In a sweep the SDRAM model
+       corrupts what it takes on a violation instead of stopping the case.
+     - make tb-sweep: sweep_corners. make tb: the short form around each
+       predicted edge
+   * - C3
+     - The PLLs' reset is tied off and the dynamic phase ports step only
+       from the present phase. A sweep stopped by the button at step 35
+       left CLKOS at step 35 while a reset SDRAM_PHASE read the default of
+       18, so every later capture read back wrong and every step of a
+       later sweep was off by the same amount.
+     - medium
+     - The shell register block, SDRAM_PHASE and the step count are cleared
+       by configuration only, so SDRAM_PHASE always names the PLL's phase.
+       The button ends a running memory test as aborted. Whether the offset
+       survives a relock of the SDRAM PLL is not known for the device and
+       is listed.
+     - make tb: sweep_button
+   * - C4
+     - A memory test of the whole 64 MB takes about 0.26 s. A core PLL lock
+       loss during it asks the SDRAM side for a trace reset, which empties
+       the request queue and the read data on their way from the pins
+       (specification, section 9.3). The test then waited for reads that
+       never came with trace_up held low, or compared words never written
+       and reported failing DQ bits on a good part.
+     - medium
+     - A trace reset or an SDRAM reset during a test ends it with status
+       aborted and releases trace_up (specification, section 9.4).
+     - make tb: memtest_resets
