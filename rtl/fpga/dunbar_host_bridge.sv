@@ -42,7 +42,21 @@ module dunbar_host_bridge #(
   input  logic [31:0] rsp_data,
   input  logic        rsp_last,
   output logic        link_up,
-  input  logic        link_fault
+  input  logic        link_fault,
+
+  // Shell register block, in host_clk
+  output logic        shell_valid,
+  output logic        shell_write,
+  output logic [4:0]  shell_address,
+  output logic [31:0] shell_write_data,
+  input  logic        shell_done,
+  input  logic [31:0] shell_read_data,
+  input  logic        shell_bad_address,
+
+  // Link state for the shell, host_lock_held in host_pin_clk
+  output logic        host_core_up,
+  output logic        host_link_up,
+  output logic        host_lock_held
 );
 
   // ---------------------------------------------------------------------------
@@ -87,7 +101,7 @@ module dunbar_host_bridge #(
   // lock has held, because an unlocked PLL may keep running without its input.
   logic       link_down, fifo_reset_core;
   logic       link_rst_n, fifo_reset_sync;
-  logic       host_running, host_fifo_reset, fifo_open, core_up;
+  logic       host_running, host_fifo_reset, fifo_open, core_up, core_up_copy;
   logic [2:0] beat_count;
   logic       host_beat;
 
@@ -116,11 +130,13 @@ module dunbar_host_bridge #(
       host_fifo_reset <= 1'b1;
       fifo_open       <= 1'b0;
       core_up         <= 1'b0;
+      core_up_copy    <= 1'b0;
     end else begin
       host_running    <= 1'b1;
       host_fifo_reset <= fifo_reset_sync;
       fifo_open       <= !fifo_reset_sync;
       core_up         <= fifo_open;
+      core_up_copy    <= core_up;
     end
 
   // ---------------------------------------------------------------------------
@@ -146,8 +162,16 @@ module dunbar_host_bridge #(
     .rx_valid, .rx_data, .rx_room,
     .req_valid(h2c_valid), .req_ready(h2c_ready), .req_word(h2c_word),
     .rsp_valid(c2h_valid), .rsp_ready(c2h_ready), .rsp_word(c2h_word),
-    .tx_valid, .tx_ready, .tx_data
+    .tx_valid, .tx_ready, .tx_data,
+    .shell_valid, .shell_write, .shell_address, .shell_write_data,
+    .shell_done, .shell_read_data, .shell_bad_address
   );
+
+  // The shell reads its own copy of core_up, a cycle later, so that the
+  // parser's flop keeps its placement
+  assign host_core_up   = core_up_copy;
+  assign host_link_up   = host_running;
+  assign host_lock_held = !lock_lost;
 
   // ---------------------------------------------------------------------------
   // Crossings
