@@ -263,6 +263,8 @@ void test_responses() {
   const Request read = reg_read_request(0x004);
   const Request write = reg_write_request(0x004, 5);
   const Request trace = trace_read_request(0, 4);
+  const Request shell_read = reg_read_request(0x11F);
+  const Request echo = echo_request({5, 6});
   const uint32_t pose_ok = make_header(Opcode::pose, 0, 2);
 
   struct Case {
@@ -282,6 +284,13 @@ void test_responses() {
       {"REG_READ OK", &read, {make_header(Opcode::reg_read, 0, 1), 50000}, true},
       {"REG_READ BAD_ADDRESS", &read, {make_header(Opcode::reg_read, 7, 1), 0}, true},
       {"REG_READ BAD_ADDRESS data", &read, {make_header(Opcode::reg_read, 7, 1), 5}, false},
+      {"shell REG_READ BAD_ADDRESS", &shell_read, {make_header(Opcode::reg_read, 7, 0)}, true},
+      {"shell REG_READ BAD_ADDRESS two words", &shell_read, {make_header(Opcode::reg_read, 7, 1), 0}, false},
+      {"shell REG_READ IN_RESET", &shell_read, {make_header(Opcode::reg_read, 1, 0)}, false},
+      {"ECHO OK", &echo, {make_header(Opcode::echo, 0, 2), 5, 6}, true},
+      {"ECHO short", &echo, {make_header(Opcode::echo, 0, 1), 5}, false},
+      {"ECHO BAD_PACKET", &echo, {make_header(Opcode::echo, 2, 0)}, true},
+      {"ECHO IN_RESET", &echo, {make_header(Opcode::echo, 1, 0)}, false},
       {"REG_READ as REG_WRITE", &read, {make_header(Opcode::reg_write, 0, 1), 0}, false},
       {"REG_WRITE OK", &write, {make_header(Opcode::reg_write, 0, 0)}, true},
       {"REG_WRITE with data", &write, {make_header(Opcode::reg_write, 0, 1), 0}, false},

@@ -48,6 +48,12 @@ std::string hex(uint32_t value) {
   return text;
 }
 
+// Header and first payload word
+std::string words_text(const std::vector<uint32_t>& words) {
+  if (words.empty()) return "nothing";
+  return hex(words[0]) + (words.size() > 1 ? " " + hex(words[1]) : "");
+}
+
 // ----------------------------------------------------------------------------
 // Host side
 // ----------------------------------------------------------------------------
@@ -85,8 +91,7 @@ class Host {
       vcc::Response         wanted = expected_.front();
       expected_.erase(expected_.begin());
       if (!wanted.matches(packet)) {
-        detail = "got " + (packet.empty() ? std::string("nothing") : hex(packet[0])) + ", the model gives " +
-                 hex(wanted.words[0]);
+        detail = "got " + words_text(packet) + ", the model gives " + words_text(wanted.words);
         return false;
       }
     }
@@ -198,6 +203,32 @@ void check_registers(SimTransport& transport, Host& host) {
   transport.run_us(5);
   waited = transport.now_us() - before;
   check(waited >= 5 && waited < 5.1, "run_us advances simulated time", std::to_string(waited) + " us");
+}
+
+// ECHO and the shell block, which the bridge answers, against the model.
+// The phase is stepped away and back, so the SDRAM side starts again.
+void check_bridge_answers(Host& host) {
+  for (uint32_t length : {1u, 17u, 64u}) {
+    std::vector<uint32_t> payload(length);
+    for (uint32_t n = 0; n < length; ++n) payload[n] = 0x9E3779B9u * (n + length);
+    host.send(vcc::echo_packet(payload));
+  }
+  for (uint32_t length : {0u, 65u}) {
+    std::vector<uint32_t> packet(1 + length, 0x20000000u);
+    packet[0] = header(vcc::OP_ECHO, 0, uint16_t(length));
+    host.send(packet);
+  }
+
+  host.send(vcc::reg_write_packet(vcc::SHELL_VERSION, 0));
+  host.send(vcc::reg_write_packet(vcc::SHELL_TEST_START, 0xFF001234));
+  host.send(vcc::reg_write_packet(vcc::SHELL_TEST_COUNT, 0xFE000100));
+  host.send(vcc::reg_write_packet(vcc::SHELL_TEST_SEED, 0x89ABCDEF));
+  host.send(vcc::reg_write_packet(vcc::SHELL_SDRAM_PHASE, 20));
+  host.send(vcc::reg_write_packet(vcc::SHELL_SDRAM_PHASE, 18));
+  for (uint32_t address = 0x100; address <= 0x120; ++address) host.send(vcc::reg_read_packet(address));
+
+  std::string detail;
+  check(host.compare(detail), "ECHO and shell registers as the model's", detail);
 }
 
 std::vector<std::array<vcc::BoxRecord, vcc::POSE_BOXES>> make_poses(std::mt19937_64& random,
@@ -461,15 +492,16 @@ void check_latency(const std::string& binary, const std::string& socket_path, ui
   server.stop();
 }
 
+// A fault that the models cannot parse is refused at the start
 void check_fault_options(const std::string& binary) {
   for (const char* option : {"--bridge-fault", "--sdram-fault"}) {
     std::string text;
     try {
-      SimServer faulty(binary, "/tmp/serve-check-fault.sock", 1, 300, {option, "stuck:3:0"});
+      SimServer faulty(binary, "/tmp/serve-check-fault.sock", 1, 300, {option, "stuck:40:2"});
     } catch (const Error& error) {
       text = error.what();
     }
-    check(text.find("exit status 2") != std::string::npos, std::string(option) + " refused by this build", text);
+    check(text.find("exit status 2") != std::string::npos, std::string("bad ") + option + " refused", text);
   }
 }
 
@@ -508,6 +540,7 @@ int main(int argc, char** argv) {
       Host         host(transport);
       check_link(transport, host);
       check_registers(transport, host);
+      check_bridge_answers(host);
       check_map_and_poses(host, random, frame);
       check_trace(transport, host, random, frame, plant);
       check_resets(transport, host);

@@ -346,13 +346,6 @@ bool serve_client(Server& server, int client) {
 
 int serve(const std::string& socket_path, uint64_t seed, const std::string& wave_file,
           const ServeOptions& options) {
-  if (!options.bridge_fault.empty() || !options.sdram_fault.empty()) {
-    std::printf("sim server: --%s %s refused, the %s chip model has no faults in this build\n",
-                options.bridge_fault.empty() ? "sdram-fault" : "bridge-fault",
-                (options.bridge_fault.empty() ? options.sdram_fault : options.bridge_fault).c_str(),
-                options.bridge_fault.empty() ? "SDRAM" : "bridge");
-    return 2;
-  }
   if (options.latency_us < 0) {
     std::printf("sim server: --latency-us %g refused, the latency cannot be negative\n", options.latency_us);
     return 2;
@@ -362,6 +355,31 @@ int serve(const std::string& socket_path, uint64_t seed, const std::string& wave
   ctx.config.wave_file = wave_file;
   ctx.config.chip      = usb_host(false);
   ctx.zero_margins     = false;
+
+  // Board faults. A bridge data-line fault is applied once the server's own
+  // start has passed, because the start checks would fail on it.
+  std::vector<BridgeChip::Fault> bridge_faults;
+  try {
+    if (!options.bridge_fault.empty()) bridge_faults.push_back(BridgeChip::parse_fault(options.bridge_fault));
+    if (!options.sdram_fault.empty()) ctx.config.sdram_faults.push_back(sdram::parse_fault(options.sdram_fault));
+  } catch (const std::invalid_argument& error) {
+    std::printf("sim server: %s\n", error.what());
+    return 2;
+  }
+
+  // SDRAM pin timing
+  const bool corner = options.sdram_corner == "early" || options.sdram_corner == "late";
+  const bool part   = options.sdram_part == "assumed" || options.sdram_part == "slower";
+  const bool mode   = options.sdram_mode == "normal" || options.sdram_mode == "sweep";
+  if (!corner || !part || !mode) {
+    std::printf("sim server: SDRAM %s %s refused, expected %s\n", !corner ? "corner" : !part ? "part" : "mode",
+                (!corner ? options.sdram_corner : !part ? options.sdram_part : options.sdram_mode).c_str(),
+                !corner ? "early or late" : !part ? "assumed or slower" : "normal or sweep");
+    return 2;
+  }
+  ctx.config.sdram_corner = options.sdram_corner == "early" ? sdram_timing::Corner::early : sdram_timing::Corner::late;
+  ctx.config.sdram_part   = options.sdram_part == "slower" ? sdram_timing::Part::slower : sdram_timing::Part::assumed;
+  ctx.config.sdram_sweep  = options.sdram_mode == "sweep";
   ctx.start();
   if (ctx.failures().any()) {
     std::printf("sim server: start failed, seed %llu: %s\n", static_cast<unsigned long long>(seed),
@@ -374,11 +392,21 @@ int serve(const std::string& socket_path, uint64_t seed, const std::string& wave
   // the core has marks off, since it differs from the crossbar's record.
   trace_probe.pose_marks = true;
 
+  BridgeChip::Config chip = ctx.harness().chip.config();
+  chip.faults             = bridge_faults;
+  ctx.harness().chip.configure(chip);
+
   Server server(ctx, options.latency_us);
   int    listener = listen_on(socket_path);
   std::printf("sim server: serving %s, seed %llu, latency %.0f us each way, link up at %.1f us\n",
               socket_path.c_str(), static_cast<unsigned long long>(seed), options.latency_us,
               ctx.harness().now_ns() / 1000);
+  for (const BridgeChip::Fault& fault : bridge_faults)
+    std::printf("sim server: bridge chip fault %s\n", BridgeChip::fault_text(fault).c_str());
+  for (const sdram::Fault& fault : ctx.config.sdram_faults)
+    std::printf("sim server: SDRAM fault %s\n", sdram::fault_text(fault).c_str());
+  std::printf("sim server: SDRAM %s corner, %s mode\n",
+              sdram_timing::name(ctx.config.sdram_corner, ctx.config.sdram_part).c_str(), options.sdram_mode.c_str());
   std::fflush(stdout);
 
   bool serving = true;

@@ -7,9 +7,12 @@
 #include <string>
 
 struct ServeOptions {
-  double      latency_us = 500;   // one way, in simulated time
-  std::string bridge_fault;       // data-line fault of the bridge chip model
-  std::string sdram_fault;        // fault of the SDRAM chip model
+  double      latency_us   = 500;         // one way, in simulated time
+  std::string bridge_fault;               // data-line fault of the bridge chip model
+  std::string sdram_fault;                // fault of the SDRAM chip model
+  std::string sdram_corner = "late";      // early or late
+  std::string sdram_part   = "assumed";   // assumed or slower
+  std::string sdram_mode   = "normal";    // sweep: a timing miss corrupts instead of failing
 };
 
 // Runs until a client asks for shutdown. Returns the exit code, 0 when the

@@ -19,7 +19,8 @@ namespace {
 int usage() {
   std::fprintf(stderr,
                "usage: Vtb_top --list SUITE | --case NAME | --serve SOCKET [--latency-us N] [--bridge-fault F]\n"
-               "               [--sdram-fault F] [--seed N] [--wave FILE]\n");
+               "               [--sdram-fault F] [--sdram-corner early|late] [--sdram-part assumed|slower]\n"
+               "               [--sdram-mode normal|sweep] [--seed N] [--wave FILE]\n");
   return 2;
 }
 
@@ -27,7 +28,8 @@ int usage() {
 
 int main(int argc, char** argv) {
   case_runner::CaseOptions options;
-  const std::set<std::string> extra = {"--serve", "--wave", "--latency-us", "--bridge-fault", "--sdram-fault"};
+  const std::set<std::string> extra = {"--serve",       "--wave",         "--latency-us", "--bridge-fault",
+                                       "--sdram-fault", "--sdram-corner", "--sdram-part", "--sdram-mode"};
   if (!case_runner::parse_case_options(argc, argv, extra, options, "+verilator")) return usage();
   const std::string& list = options.list;
   const std::string& name = options.name;
@@ -38,6 +40,10 @@ int main(int argc, char** argv) {
   ServeOptions serving;
   serving.bridge_fault = options.values["--bridge-fault"];
   serving.sdram_fault  = options.values["--sdram-fault"];
+  for (const auto& [option, value] : {std::pair<const char*, std::string*>{"--sdram-corner", &serving.sdram_corner},
+                                      {"--sdram-part", &serving.sdram_part},
+                                      {"--sdram-mode", &serving.sdram_mode}})
+    if (options.values.count(option)) *value = options.values[option];
   if (options.values.count("--latency-us")) {
     const std::string& text = options.values["--latency-us"];
     char*              end  = nullptr;
