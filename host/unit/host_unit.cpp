@@ -49,16 +49,6 @@ bool throws(const std::function<void()>& body, std::string* text = nullptr) {
 // Scene and poses
 // ----------------------------------------------------------------------------
 
-MapImage image_of(const vcc::Map& map, const vcc::Frame& frame) {
-  MapImage image;
-  image.inverse_pitch = frame.inv_pitch;
-  for (int k = 0; k < 3; ++k) image.origin[k] = uint32_t(frame.origin[k]);
-  for (int brick = 0; brick < map.brick_count; ++brick)
-    image.bricks.emplace_back(uint32_t(brick), map.brick_data(brick));
-  for (int node = 0; node < map.node_count; ++node) image.nodes.emplace_back(uint32_t(node), map.node_data(node));
-  return image;
-}
-
 bool same_image(const MapImage& a, const MapImage& b) {
   return a.inverse_pitch == b.inverse_pitch && a.origin == b.origin && a.bricks == b.bricks && a.nodes == b.nodes;
 }
@@ -76,7 +66,7 @@ const Workload& workload() {
     Workload w;
     std::mt19937_64 random(vcc::RATE_SEED);
     w.scene = vcc::make_scene(random);
-    w.image = image_of(w.scene.map, w.scene.frame);
+    w.image = map_image(w.scene.map, w.scene.frame);
     const std::vector<vcc::BoxRecord> boxes = vcc::draw_boxes(w.scene, random, true, 120 * 8);
     for (size_t p = 0; p < 120; ++p) {
       PoseRecords records{};
@@ -273,6 +263,8 @@ void test_responses() {
   const Request read = reg_read_request(0x004);
   const Request write = reg_write_request(0x004, 5);
   const Request trace = trace_read_request(0, 4);
+  const Request shell_read = reg_read_request(0x11F);
+  const Request echo = echo_request({5, 6});
   const uint32_t pose_ok = make_header(Opcode::pose, 0, 2);
 
   struct Case {
@@ -292,6 +284,13 @@ void test_responses() {
       {"REG_READ OK", &read, {make_header(Opcode::reg_read, 0, 1), 50000}, true},
       {"REG_READ BAD_ADDRESS", &read, {make_header(Opcode::reg_read, 7, 1), 0}, true},
       {"REG_READ BAD_ADDRESS data", &read, {make_header(Opcode::reg_read, 7, 1), 5}, false},
+      {"shell REG_READ BAD_ADDRESS", &shell_read, {make_header(Opcode::reg_read, 7, 0)}, true},
+      {"shell REG_READ BAD_ADDRESS two words", &shell_read, {make_header(Opcode::reg_read, 7, 1), 0}, false},
+      {"shell REG_READ IN_RESET", &shell_read, {make_header(Opcode::reg_read, 1, 0)}, false},
+      {"ECHO OK", &echo, {make_header(Opcode::echo, 0, 2), 5, 6}, true},
+      {"ECHO short", &echo, {make_header(Opcode::echo, 0, 1), 5}, false},
+      {"ECHO BAD_PACKET", &echo, {make_header(Opcode::echo, 2, 0)}, true},
+      {"ECHO IN_RESET", &echo, {make_header(Opcode::echo, 1, 0)}, false},
       {"REG_READ as REG_WRITE", &read, {make_header(Opcode::reg_write, 0, 1), 0}, false},
       {"REG_WRITE OK", &write, {make_header(Opcode::reg_write, 0, 0)}, true},
       {"REG_WRITE with data", &write, {make_header(Opcode::reg_write, 0, 1), 0}, false},
@@ -893,8 +892,9 @@ void test_shell() {
 
   guarded("shell access in reset", [&] {
     Faulted f;
-    f.fault.core_reset_after(0, 3);
+    f.fault.core_reset_after(1, 3);
     const bool ok = f.session.read_register(reg_shell_version) == shell_version_value &&
+                    f.session.read_register(reg_shell_version) == shell_version_value &&
                     f.session.echo(std::vector<uint32_t>{7}) == std::vector<uint32_t>{7} &&
                     f.session.stats().core_resets == 0;
     report("shell read and echo answered while the core is in reset", ok);

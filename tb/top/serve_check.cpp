@@ -28,6 +28,7 @@ using namespace trace_registers;
 
 constexpr uint8_t kMap           = 1;
 constexpr size_t  kLatencyPoses  = 48;
+constexpr size_t  kStreamPoses   = 300;
 constexpr int     kBrickFirst    = 20;
 constexpr int     kBrickLast     = 23;
 
@@ -45,6 +46,12 @@ std::string hex(uint32_t value) {
   char text[16];
   std::snprintf(text, sizeof text, "0x%08X", value);
   return text;
+}
+
+// Header and first payload word
+std::string words_text(const std::vector<uint32_t>& words) {
+  if (words.empty()) return "nothing";
+  return hex(words[0]) + (words.size() > 1 ? " " + hex(words[1]) : "");
 }
 
 // ----------------------------------------------------------------------------
@@ -84,8 +91,7 @@ class Host {
       vcc::Response         wanted = expected_.front();
       expected_.erase(expected_.begin());
       if (!wanted.matches(packet)) {
-        detail = "got " + (packet.empty() ? std::string("nothing") : hex(packet[0])) + ", the model gives " +
-                 hex(wanted.words[0]);
+        detail = "got " + words_text(packet) + ", the model gives " + words_text(wanted.words);
         return false;
       }
     }
@@ -197,6 +203,32 @@ void check_registers(SimTransport& transport, Host& host) {
   transport.run_us(5);
   waited = transport.now_us() - before;
   check(waited >= 5 && waited < 5.1, "run_us advances simulated time", std::to_string(waited) + " us");
+}
+
+// ECHO and the shell block, which the bridge answers, against the model.
+// The phase is stepped away and back, so the SDRAM side starts again.
+void check_bridge_answers(Host& host) {
+  for (uint32_t length : {1u, 17u, 64u}) {
+    std::vector<uint32_t> payload(length);
+    for (uint32_t n = 0; n < length; ++n) payload[n] = 0x9E3779B9u * (n + length);
+    host.send(vcc::echo_packet(payload));
+  }
+  for (uint32_t length : {0u, 65u}) {
+    std::vector<uint32_t> packet(1 + length, 0x20000000u);
+    packet[0] = header(vcc::OP_ECHO, 0, uint16_t(length));
+    host.send(packet);
+  }
+
+  host.send(vcc::reg_write_packet(vcc::SHELL_VERSION, 0));
+  host.send(vcc::reg_write_packet(vcc::SHELL_TEST_START, 0xFF001234));
+  host.send(vcc::reg_write_packet(vcc::SHELL_TEST_COUNT, 0xFE000100));
+  host.send(vcc::reg_write_packet(vcc::SHELL_TEST_SEED, 0x89ABCDEF));
+  host.send(vcc::reg_write_packet(vcc::SHELL_SDRAM_PHASE, 20));
+  host.send(vcc::reg_write_packet(vcc::SHELL_SDRAM_PHASE, 18));
+  for (uint32_t address = 0x100; address <= 0x120; ++address) host.send(vcc::reg_read_packet(address));
+
+  std::string detail;
+  check(host.compare(detail), "ECHO and shell registers as the model's", detail);
 }
 
 std::vector<std::array<vcc::BoxRecord, vcc::POSE_BOXES>> make_poses(std::mt19937_64& random,
@@ -382,6 +414,53 @@ void check_pose_latency(SimTransport& transport, Host& host) {
         "pose latency within the library's fpga_latency_us of " + std::to_string(int(bound)) + " us", text);
 }
 
+// The random-orientation release workload streamed through the library
+// over the 1 ms round trip, all poses submitted at once and collected as
+// they come, every result against the model. The rate is taken from the
+// 50th result to the last, leaving out the first round trip. A second run
+// forces a link loss after 150 results.
+void check_stream(SimTransport& transport) {
+  namespace host = dunbar::host;
+  std::mt19937_64                   random(vcc::RATE_SEED);
+  const vcc::Scene                  scene = vcc::make_scene(random);
+  const std::vector<vcc::BoxRecord> boxes = vcc::draw_boxes(scene, random, true, 8 * kStreamPoses);
+  std::vector<host::PoseRecords>    poses(kStreamPoses);
+  for (size_t box = 0; box < boxes.size(); ++box) {
+    const auto words = vcc::pack_box(boxes[box]);
+    std::copy(words.begin(), words.end(), poses[box / 8].begin() + (box % 8) * vcc::BOX_WORDS);
+  }
+
+  host::SessionOptions options;
+  for (auto& margin : options.margins) margin = 0;
+  host::Session session(transport, options);
+  session.load_map(host::map_image(scene.map, scene.frame));
+  vcc::Checker model;
+  for (uint32_t link = 0; link < vcc::LINK_MARGINS; ++link) model.run(vcc::reg_write_packet(vcc::REG_LINK_MARGIN0 + link, 0));
+  model.run(vcc::map_load_packets(scene.map, session.map_number(), scene.frame));
+
+  for (bool loss : {false, true}) {
+    const std::string   run = loss ? "stream with a link loss" : "stream";
+    std::vector<double> times;
+    int                 wrong = 0;
+    for (const host::PoseRecords& pose : poses) session.submit(pose);
+    host::PoseResult result{};
+    while (times.size() < poses.size() && session.collect(result, 20000)) {
+      times.push_back(transport.now_us());
+      const std::vector<uint32_t> words = host::pose_request(session.map_number(), result.sequence, poses[times.size() - 1]).words;
+      const std::vector<vcc::Response> expected = model.run(words);
+      wrong += expected.size() != 1 || !expected[0].matches({header(vcc::OP_POSE, vcc::ST_OK, 2), result.sequence, result.word});
+      if (loss && times.size() == 150) transport.force_link_loss();
+    }
+    const double rate = times.size() == poses.size() ? (times.size() - 50) * 1e6 / (times.back() - times[49]) : 0;
+    char text[160];
+    std::snprintf(text, sizeof text, "%zu of %zu results, %d wrong, %.0f poses/s, window %zu, %d link losses, %d resent",
+                  times.size(), poses.size(), wrong, rate, session.window(), session.stats().link_losses,
+                  session.stats().resent_poses);
+    check(times.size() == poses.size() && wrong == 0 && (loss ? session.stats().link_losses == 1 : rate >= 50000),
+          run + (loss ? " recovers with every result right" : " at 50,000 poses/s or more, every result right"), text);
+  }
+}
+
 // A second server with the default latency of 500 us each way
 void check_latency(const std::string& binary, const std::string& socket_path, uint64_t seed) {
   SimServer server(binary, socket_path + ".latency", seed);
@@ -408,19 +487,21 @@ void check_latency(const std::string& binary, const std::string& socket_path, ui
           "offer within the room taken whole");
     packet = host.answer(3000);
     check(packet.size() == 2 && packet[1] == 0x00010001u, "offered REG_READ answered");
+    check_stream(transport);
   }
   server.stop();
 }
 
+// A fault that the models cannot parse is refused at the start
 void check_fault_options(const std::string& binary) {
   for (const char* option : {"--bridge-fault", "--sdram-fault"}) {
     std::string text;
     try {
-      SimServer faulty(binary, "/tmp/serve-check-fault.sock", 1, 300, {option, "stuck:3:0"});
+      SimServer faulty(binary, "/tmp/serve-check-fault.sock", 1, 300, {option, "stuck:40:2"});
     } catch (const Error& error) {
       text = error.what();
     }
-    check(text.find("exit status 2") != std::string::npos, std::string(option) + " refused by this build", text);
+    check(text.find("exit status 2") != std::string::npos, std::string("bad ") + option + " refused", text);
   }
 }
 
@@ -459,6 +540,7 @@ int main(int argc, char** argv) {
       Host         host(transport);
       check_link(transport, host);
       check_registers(transport, host);
+      check_bridge_answers(host);
       check_map_and_poses(host, random, frame);
       check_trace(transport, host, random, frame, plant);
       check_resets(transport, host);
