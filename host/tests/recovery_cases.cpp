@@ -16,6 +16,10 @@ constexpr size_t                  BATCH_POSES   = 48;
 constexpr uint32_t                PACKET_TIMEOUT = 70000;
 constexpr uint32_t                DRAIN_TIMEOUT  = 300000;
 
+// Release 1.2's window, shorter than the batch and the load, so that the
+// session still writes once the first answers are in
+constexpr size_t                  SHORT_WINDOW   = 24;
+
 SessionOptions batch_options() {
   SessionOptions options;
   for (int link = 0; link < 8; ++link) options.margins[link] = BATCH_MARGINS[link];
@@ -78,6 +82,7 @@ void link_loss(Case& test, Transport& transport, bool rtl, bool at_write, const 
                const std::function<void()>& action) {
   Tap     tap(transport);
   Session session(tap, batch_options());
+  if (at_write) session.set_window(SHORT_WINDOW);
   GrazeSetup setup;
   setup.start(session, BATCH_MARGINS);
 
@@ -143,6 +148,7 @@ constexpr size_t ANSWERS_BEFORE_LOSS = 8;
 void loss_in_load(Case& test, Transport& transport, const std::string& label) {
   Tap          tap(transport);
   Session      session(tap, batch_options());
+  session.set_window(SHORT_WINDOW);
   GrazeScene   scene = graze_scene(48);
   Reference    reference;
   SessionStats before = session.stats();
@@ -205,7 +211,11 @@ constexpr uint32_t REG_TRACE_SEQUENCE   = 0x024;
 constexpr uint32_t REG_TRACE_POST_COUNT = 0x025;
 constexpr uint32_t CAPTURE_LIMIT        = 16384;
 
+// The server passes words at once, because behind a 500 us pipe every pose
+// has left the core before the answer that fires the reset reaches the
+// host, and a reset that meets no request gives the host no IN_RESET
 void case_core_reset_capture(Case& test) {
+  test.server_options = {"--latency-us", "0"};
   SimTransport& sim = test.sim();
   Tap           tap(sim);
   Session       session(tap, batch_options());

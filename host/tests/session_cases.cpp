@@ -89,7 +89,10 @@ SessionRun run_session(Case& test, Transport& transport, const std::string& labe
   return run;
 }
 
+// The comparison needs no pipe latency, so the server passes words at once
+// and the rate map loads in a few milliseconds of simulation
 void case_two_transports(Case& test) {
+  test.server_options = {"--latency-us", "0"};
   std::string map_file = test.scratch("rate.map");
   std::string log      = test.scratch("map-file.log");
   int code = run_command(test.tool("HOST_TEST_MODEL") + " map-file " + std::to_string(MAP_SEED) + " " + map_file, log);

@@ -54,7 +54,7 @@ SimServer& Case::server() {
   if (!server_) {
     // Socket paths are limited to 107 bytes, so the socket goes in /tmp
     std::string socket = "/tmp/dunbar-host-test-" + std::to_string(getpid()) + ".sock";
-    server_ = std::make_unique<SimServer>(tool("HOST_TEST_VTB"), socket, seed);
+    server_ = std::make_unique<SimServer>(tool("HOST_TEST_VTB"), socket, seed, 300, server_options);
   }
   return *server_;
 }

@@ -40,8 +40,8 @@ class Case {
   std::string tool(const char* variable) const;
   std::string scratch(const std::string& file) const;
 
-  // An RTL server of this case's own, started on first use, and the
-  // library's connection to it
+  // An RTL server of this case's own, started on first use with
+  // server_options, and the library's connection to it
   SimServer&    server();
   SimTransport& sim();
 
@@ -52,6 +52,7 @@ class Case {
   uint64_t                 seed;
   std::mt19937_64          random;
   std::vector<std::string> notes;
+  std::vector<std::string> server_options;
 
  private:
   int                           failures_ = 0;

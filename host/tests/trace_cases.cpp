@@ -183,7 +183,9 @@ constexpr uint32_t PROGRAM_COUNT = 256;
 constexpr size_t   PROGRAM_POSES = 32;
 constexpr size_t   PROGRAM_EXTRA = 8;
 
+// No pipe latency, as in two_transports, for the rate map's load
 void case_program(Case& test) {
+  test.server_options = {"--latency-us", "0"};
   std::string model    = test.tool("HOST_TEST_MODEL");
   std::string map_file = test.scratch("rate.map"), pose_file = test.scratch("rate.poses");
   std::string results_file = test.scratch("results.txt"), records_file = test.scratch("capture.records");

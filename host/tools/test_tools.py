@@ -251,12 +251,13 @@ STATUS_FLAGS = 0x1F
 PHASE_CONFIGURED = 18
 PHASE_STEPS = 40
 SERVER_START = 300
-SHELL_NAMES = ["SHELL_VERSION", "LINK_STATE", "HOST_LOCK_LOSSES", "CORE_LOCK_LOSSES", "SDRAM_LOCK_LOSSES",
-               "SDRAM_TEST_CONTROL", "SDRAM_TEST_START", "SDRAM_TEST_COUNT", "SDRAM_TEST_SEED",
-               "SDRAM_TEST_STATUS", "SDRAM_TEST_MASK", "SDRAM_TEST_ERRORS", "SDRAM_TEST_FIRST_ADDRESS",
-               "SDRAM_TEST_EXPECTED", "SDRAM_TEST_READ", "SDRAM_TEST_WRITE_CYCLES", "SDRAM_TEST_READ_CYCLES",
-               "SDRAM_PHASE", "SDRAM_PHASE_STEPS"]
-NUMBER = r"(0x[0-9a-fA-F]+|\d+)"
+SHELL_REGISTERS = [(0x100, "SHELL_VERSION"), (0x101, "LINK_STATE"), (0x102, "HOST_LOCK_LOSSES"),
+                   (0x103, "CORE_LOCK_LOSSES"), (0x104, "SDRAM_LOCK_LOSSES"), (0x108, "SDRAM_TEST_CONTROL"),
+                   (0x109, "SDRAM_TEST_START"), (0x10A, "SDRAM_TEST_COUNT"), (0x10B, "SDRAM_TEST_SEED"),
+                   (0x10C, "SDRAM_TEST_STATUS"), (0x10D, "SDRAM_TEST_MASK"), (0x10E, "SDRAM_TEST_ERRORS"),
+                   (0x10F, "SDRAM_TEST_FIRST_ADDRESS"), (0x110, "SDRAM_TEST_EXPECTED"), (0x111, "SDRAM_TEST_READ"),
+                   (0x112, "SDRAM_TEST_WRITE_CYCLES"), (0x113, "SDRAM_TEST_READ_CYCLES"), (0x118, "SDRAM_PHASE"),
+                   (0x119, "SDRAM_PHASE_STEPS")]
 
 
 class Server:
@@ -326,23 +327,26 @@ def run_session(tally, vtb, host, work, name, faults, commands):
     return results[0] if results else None
 
 
+def register_lines(text):
+    """Address, name and value of every register line (0x100 SHELL_VERSION 0x00010003)."""
+    return [(int(address, 16), name, int(value, 0)) for address, name, value in
+            re.findall(r"(?m)^0x([0-9a-f]{3}) ([A-Z0-9_]+) (0x[0-9a-fA-F]+|\d+)\b", text)]
+
+
 def register_values(text):
-    """Shell registers by name, as the shell and memtest commands print them."""
-    values = {}
-    for line in text.splitlines():
-        for name in SHELL_NAMES:
-            found = re.search(rf"\b{name}\b\s*[:=]?\s*{NUMBER}", line)
-            if found:
-                values[name] = int(found.group(1), 0)
-    return values
+    return {name: value for _, name, value in register_lines(text)}
 
 
-def link_masks(text):
-    return [int(mask, 16) for mask in re.findall(r"(?i)mask\S*\s*[:=]?\s*(0x[0-9a-f]+)", text)]
+def link_summary(text):
+    """Failing bits, bits never 1 and bits never 0 of the link test, or None."""
+    found = re.search(r"(?m)^link-test: \d+ words, failing bits (0x[0-9a-f]+), never 1 (0x[0-9a-f]+), "
+                      r"never 0 (0x[0-9a-f]+)$", text)
+    return tuple(int(value, 16) for value in found.groups()) if found else None
 
 
-def memtest_expected(tally, name, text, mask, errors, first, expected, read):
+def memtest_expected(tally, name, result, mask, errors, first, expected, read):
     """The test ended done and failed, with the failing bits and first failure given."""
+    text = result.stdout
     values = register_values(text)
     want = {"SDRAM_TEST_STATUS": STATUS_DONE | STATUS_FAILED, "SDRAM_TEST_MASK": mask, "SDRAM_TEST_ERRORS": errors,
             "SDRAM_TEST_FIRST_ADDRESS": first, "SDRAM_TEST_EXPECTED": expected, "SDRAM_TEST_READ": read}
@@ -350,13 +354,18 @@ def memtest_expected(tally, name, text, mask, errors, first, expected, read):
         values["SDRAM_TEST_STATUS"] &= STATUS_FLAGS
     wrong = [f"{key} {hex(values[key]) if key in values else 'missing'}, expected {hex(value)}"
              for key, value in want.items() if values.get(key) != value]
-    tally.check(name, not wrong, "; ".join(wrong) + ": " + text[-300:])
+    if result.returncode != 1:
+        wrong.append(f"exit {result.returncode}")
+    tally.check(name, not wrong, "; ".join(wrong) + ": " + text[-300:] + result.stderr[-300:])
 
 
 def passing_centres(passing):
-    """Centres of the longest circular runs of passing steps: both middle
-    steps of a run of even length, and every run when several are longest."""
+    """Centre of each longest circular run of passing steps, the step
+    (length - 1) // 2 after its first. Every step passing is one run from
+    step 0."""
     steps = len(passing)
+    if all(passing):
+        return {(steps - 1) // 2}
     runs = []
     for start in range(steps):
         if passing[start] and not passing[start - 1]:
@@ -367,8 +376,7 @@ def passing_centres(passing):
     if not runs:
         return set()
     longest = max(length for length, _ in runs)
-    return {(start + middle) % steps for length, start in runs if length == longest
-            for middle in {(length - 1) // 2, length // 2}}
+    return {(start + (length - 1) // 2) % steps for length, start in runs if length == longest}
 
 
 def selftest_tests(tally, vtb, host, work):
@@ -380,19 +388,20 @@ def selftest_tests(tally, vtb, host, work):
                              "memtest", "--count", "2048", "--pattern", "random", "--seed", "0x2024"]])
     if results:
         shell, link, memory = results
+        lines = register_lines(shell.stdout)
         values = register_values(shell.stdout)
-        tally.check("shell SHELL_VERSION", shell.returncode == 0 and values.get("SHELL_VERSION") == SHELL_VERSION,
+        listed = [(address, name) for address, name, _ in lines]
+        tally.check("shell every register", shell.returncode == 0 and listed[:len(SHELL_REGISTERS)] == SHELL_REGISTERS,
                     shell.stdout[:600] + shell.stderr)
-        tally.check("shell every register", all(name in values for name in SHELL_NAMES),
-                    "missing " + " ".join(name for name in SHELL_NAMES if name not in values))
+        tally.check("shell SHELL_VERSION", values.get("SHELL_VERSION") == SHELL_VERSION, str(values.get("SHELL_VERSION")))
         tally.check("shell SDRAM_PHASE", values.get("SDRAM_PHASE") == PHASE_CONFIGURED, str(values.get("SDRAM_PHASE")))
-        tally.check("reg read 0x100", re.search(r"(?m)^0x100\b.*\b0x00010003$", shell.stdout) is not None,
-                    shell.stdout[:600])
-        masks = link_masks(link.stdout)
-        tally.check("link-test clean", link.returncode == 0 and masks and not any(masks),
+        tally.check("reg read 0x100", len(lines) == len(SHELL_REGISTERS) + 1 and lines[-1][0] == 0x100 and
+                    lines[-1][2] == SHELL_VERSION, shell.stdout[-300:])
+        summary = link_summary(link.stdout)
+        tally.check("link-test clean", link.returncode == 0 and summary == (0, 0, 0),
                     link.stdout[-600:] + link.stderr)
-        statuses = [int(value, 0) for value in re.findall(rf"SDRAM_TEST_STATUS\s*[:=]?\s*{NUMBER}", memory.stdout)]
-        errors = [int(value, 0) for value in re.findall(rf"SDRAM_TEST_ERRORS\s*[:=]?\s*{NUMBER}", memory.stdout)]
+        statuses = [value for _, name, value in register_lines(memory.stdout) if name == "SDRAM_TEST_STATUS"]
+        errors = [value for _, name, value in register_lines(memory.stdout) if name == "SDRAM_TEST_ERRORS"]
         done = len(statuses) == 3 and all((status & STATUS_FLAGS) == STATUS_DONE for status in statuses)
         tally.check("memtest clean", memory.returncode == 0 and done and errors == [0, 0, 0],
                     memory.stdout[-600:] + memory.stderr)
@@ -400,18 +409,17 @@ def selftest_tests(tally, vtb, host, work):
     # Bridge data lines, one direction each: bit 13 is zero in every answer
     # header, and bits 9 and 13 in every request header, so the session
     # still starts and only the echo sees the fault. Lines crossed in both
-    # directions would cancel in an echo.
-    for name, fault, expected in [("stuck", "stuck:13:0:fpga_to_host", 1 << 13),
-                                  ("swap", "swap:9:13:host_to_fpga", 1 << 9 | 1 << 13)]:
+    # directions would cancel in an echo. A stuck line shows as never 1 or
+    # never 0, crossed lines in the failing bits alone.
+    for name, fault, expected in [("stuck", "stuck:13:0:fpga_to_host", (1 << 13, 1 << 13, 0)),
+                                  ("swap", "swap:9:13:host_to_fpga", (1 << 9 | 1 << 13, 0, 0))]:
         result = run_session(tally, vtb, host, work, f"bridge-{name}", ["--bridge-fault", fault], ["link-test"])
         if result:
-            masks = link_masks(result.stdout)
-            combined = 0
-            for mask in masks:
-                combined |= mask
-            tally.check(f"link-test {fault}", masks and combined == expected,
-                        f"masks {[hex(mask) for mask in masks]}, expected {hex(expected)}: {result.stdout[-400:]}"
-                        f"{result.stderr[-400:]}")
+            summary = link_summary(result.stdout)
+            tally.check(f"link-test {fault}", result.returncode == 1 and summary == expected,
+                        f"exit {result.returncode}, failing, never 1 and never 0 "
+                        f"{[hex(value) for value in summary] if summary else 'not printed'}, expected "
+                        f"{[hex(value) for value in expected]}: {result.stderr[-300:]}")
 
     # SDRAM data line stuck low under walking ones: every 32nd word from
     # word 5 fails. Stuck high under address in data: bit 22 is zero in
@@ -419,11 +427,11 @@ def selftest_tests(tally, vtb, host, work):
     result = run_session(tally, vtb, host, work, "sdram-low", ["--sdram-fault", "stuck_dq:5:0"],
                          ["memtest", "--count", "1024", "--pattern", "walking"])
     if result:
-        memtest_expected(tally, "memtest stuck_dq:5:0", result.stdout, 1 << 5, 32, 1 << 31 | 5, 1 << 5, 0)
+        memtest_expected(tally, "memtest stuck_dq:5:0", result, 1 << 5, 32, 1 << 31 | 5, 1 << 5, 0)
     result = run_session(tally, vtb, host, work, "sdram-high", ["--sdram-fault", "stuck_dq:22:1"],
                          ["memtest", "--count", "4096", "--pattern", "address"])
     if result:
-        memtest_expected(tally, "memtest stuck_dq:22:1", result.stdout, 1 << 22, 4096, 1 << 31, 0, 1 << 22)
+        memtest_expected(tally, "memtest stuck_dq:22:1", result, 1 << 22, 4096, 1 << 31, 0, 1 << 22)
 
     # Address line A0 tied low: each odd word is written over its even
     # neighbour, so every even word reads back the odd one's data, which
@@ -431,25 +439,24 @@ def selftest_tests(tally, vtb, host, work):
     result = run_session(tally, vtb, host, work, "sdram-address", ["--sdram-fault", "tied_address:0:0"],
                          ["memtest", "--count", "4096", "--pattern", "address"])
     if result:
-        memtest_expected(tally, "memtest tied_address:0:0", result.stdout, 1 << 24 | 1, 2048, 1 << 31, 0,
+        memtest_expected(tally, "memtest tied_address:0:0", result, 1 << 24 | 1, 2048, 1 << 31, 0,
                          1 << 24 | 1)
 
     # Sweep: one line a step, the centre of the longest passing run, and
-    # the phase left there by --set
-    result = run_session(tally, vtb, host, work, "sweep", [],
+    # the phase left there by --set. The server's chip model takes a missed
+    # setup or hold as corrupted data, not as a failure of its own checks.
+    result = run_session(tally, vtb, host, work, "sweep", ["--sdram-mode", "sweep"],
                          ["sweep", "--count", "256", "--set", "reg", "read", "0x118"])
     if result:
-        steps = {}
-        for line in result.stdout.splitlines():
-            found = re.match(r"(?i)\s*(?:step\s+)?(\d+)\b.*\b(pass|fail)", line)
-            if found:
-                steps[int(found.group(1))] = found.group(2).lower() == "pass"
+        steps = {int(step): verdict == "passed" for step, verdict in
+                 re.findall(r"(?m)^sweep step (\d+): (passed|failed)", result.stdout)}
         passing = [steps.get(step, False) for step in range(PHASE_STEPS)]
         centres = passing_centres(passing)
-        printed = re.search(r"(?i)centre\D*(\d+)", result.stdout)
+        printed = re.search(r"(?m)^sweep: longest passing run \d+ steps from step \d+, centre (\d+)", result.stdout)
         centre = int(printed.group(1)) if printed else None
-        phase = re.search(r"(?m)^0x118\b.*\b(0x[0-9a-fA-F]+)$", result.stdout)
-        tally.check("sweep every step", sorted(steps) == list(range(PHASE_STEPS)), result.stdout[-600:])
+        phase = re.search(r"(?m)^0x118 SDRAM_PHASE (0x[0-9a-fA-F]+)$", result.stdout)
+        tally.check("sweep every step", result.returncode == 0 and sorted(steps) == list(range(PHASE_STEPS)),
+                    result.stdout[-600:] + result.stderr)
         tally.check("sweep passes the configured phase", steps.get(PHASE_CONFIGURED, False), result.stdout[-600:])
         tally.check("sweep centre", centre in centres, f"printed {centre}, longest passing runs centred on {centres}")
         tally.check("sweep --set", phase is not None and int(phase.group(1), 16) == centre,
