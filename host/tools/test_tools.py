@@ -261,7 +261,9 @@ SHELL_REGISTERS = [(0x100, "SHELL_VERSION"), (0x101, "LINK_STATE"), (0x102, "HOS
 
 
 class Server:
-    """Vtb_top --serve with board faults."""
+    """Vtb_top --serve with board faults. The words pass at once, because a
+    sweep makes about a dozen register accesses a step, and at a 1 ms round
+    trip each step would take over 10 ms of simulation."""
 
     def __init__(self, vtb, work, name, faults):
         self.socket = f"/tmp/dunbar-selftest-{os.getpid()}-{name}.sock"
@@ -269,7 +271,7 @@ class Server:
         if os.path.exists(self.socket):
             os.unlink(self.socket)
         with open(self.log, "w") as log:
-            self.process = subprocess.Popen([vtb, "--serve", self.socket, "--seed", "1", *faults],
+            self.process = subprocess.Popen([vtb, "--serve", self.socket, "--seed", "1", "--latency-us", "0", *faults],
                                             stdout=log, stderr=subprocess.STDOUT)
         deadline = time.monotonic() + SERVER_START
         while not self.listening():
@@ -433,14 +435,16 @@ def selftest_tests(tally, vtb, host, work):
     if result:
         memtest_expected(tally, "memtest stuck_dq:22:1", result, 1 << 22, 4096, 1 << 31, 0, 1 << 22)
 
-    # Address line A0 tied low: each odd word is written over its even
-    # neighbour, so every even word reads back the odd one's data, which
-    # differs from its own in bits 0 and 24
+    # Address line A0 tied low: A0 carries word address bit 11 in ACTIVATE
+    # and bit 0 in READ and WRITE, so each group of words a, a + 1, a + 0x800
+    # and a + 0x801 shares one location, which keeps the last one written.
+    # The other three read it back, differing from their own in bits 0, 11
+    # and 24 at most.
     result = run_session(tally, vtb, host, work, "sdram-address", ["--sdram-fault", "tied_address:0:0"],
                          ["memtest", "--count", "4096", "--pattern", "address"])
     if result:
-        memtest_expected(tally, "memtest tied_address:0:0", result, 1 << 24 | 1, 2048, 1 << 31, 0,
-                         1 << 24 | 1)
+        memtest_expected(tally, "memtest tied_address:0:0", result, 1 << 24 | 1 << 11 | 1, 3072, 1 << 31, 0,
+                         1 << 24 | 1 << 11 | 1)
 
     # Sweep: one line a step, the centre of the longest passing run, and
     # the phase left there by --set. The server's chip model takes a missed
@@ -449,7 +453,7 @@ def selftest_tests(tally, vtb, host, work):
                          ["sweep", "--count", "256", "--set", "reg", "read", "0x118"])
     if result:
         steps = {int(step): verdict == "passed" for step, verdict in
-                 re.findall(r"(?m)^sweep step (\d+): (passed|failed)", result.stdout)}
+                 re.findall(r"(?m)^sweep step +(\d+): (passed|failed)", result.stdout)}
         passing = [steps.get(step, False) for step in range(PHASE_STEPS)]
         centres = passing_centres(passing)
         printed = re.search(r"(?m)^sweep: longest passing run \d+ steps from step \d+, centre (\d+)", result.stdout)
