@@ -12,14 +12,15 @@ namespace dunbar::host::test {
 
 namespace {
 
-constexpr double   POSE_BAR        = 50000;   // poses a second, simulated time
-constexpr size_t   RELEASE_POSES   = 5000;
-constexpr size_t   OVERALL_POSES   = 2000;    // fewest poses for which the fill is barred too
-constexpr size_t   STEADY_TAIL     = 8;
-constexpr size_t   RELEASE_WINDOW  = 24;
-constexpr double   PAUSE_US        = 20000;
+constexpr double   POSE_BAR           = 50000;   // poses a second, simulated time
+constexpr size_t   RELEASE_POSES      = 5000;
+constexpr size_t   OVERALL_POSES      = 2000;    // fewest poses for which the fill is barred too
+constexpr size_t   STEADY_TAIL        = 8;
+constexpr size_t   RELEASE_WINDOW     = 24;
+constexpr size_t   BACKED_UP_WINDOW   = 160;
+constexpr double   PAUSE_US           = 20000;
 constexpr double   COLLECT_TIMEOUT_US = 50000;
-constexpr uint32_t SHELL_LINK_STATE = 0x101;
+constexpr uint32_t SHELL_LINK_STATE   = 0x101;
 
 std::string figure(const char* format, double value) {
   char text[64];
@@ -205,33 +206,43 @@ void case_rate_loss_window_24(Case& test) {
 }
 
 // A full window and then no read for 20 ms, longer than PACKET_TIMEOUT
-// and the session's own response timeout
+// and the session's own response timeout. Behind the derived window every
+// answer fits in the server's pipe and its receive buffer, so the pause is
+// made again with a window that backs answers up into the bridge's list and
+// leaves the parser waiting on it.
+void read_pause(Case& test, Session& session, SimTransport& sim, RateSetup& setup, const std::vector<PoseRecords>& poses,
+                const std::string& step) {
+  uint32_t     core_before  = session.read_register(vcc::REG_LINK_LOSSES);
+  uint32_t     shell_before = session.read_register(SHELL_LINK_STATE) >> 16;
+  SessionStats before       = session.stats();
+  size_t       window       = session.window();
+  test.check(poses.size() > window, step + ": too few poses for a pause with a full window");
+
+  double start = sim.now_us();
+  for (size_t index = 0; index < window; ++index) session.submit(poses[index]);
+  test.check(session.outstanding() == window, step + ": outstanding() " + std::to_string(session.outstanding()) +
+                                                  " with a full window of " + std::to_string(window));
+  double paused = sim.now_us();
+  sim.run_us(PAUSE_US);
+  test.note(step + ": read pause of " + figure("%.1f", (sim.now_us() - paused) / 1000) + " ms with " +
+            std::to_string(session.outstanding()) + " poses outstanding");
+  StreamRun run = stream(test, session, sim, poses, window, start, nullptr);
+
+  check_stream(test, setup, poses, run, step);
+  SessionStats after = session.stats();
+  test.check(after.link_losses == before.link_losses && after.resent_poses == before.resent_poses,
+             step + ": stats show " + std::to_string(after.link_losses - before.link_losses) + " link losses and " +
+                 std::to_string(after.resent_poses - before.resent_poses) + " resent poses");
+  link_losses_unchanged(test, session, core_before, shell_before, step);
+}
+
 void case_read_pause(Case& test) {
   SimTransport& sim = test.sim();
   Session       session(sim, zero_margins());
   RateSetup     setup = rate_setup(test, session, sim);
-  const auto&   poses = setup.turned;
-  uint32_t      core_before  = session.read_register(vcc::REG_LINK_LOSSES);
-  uint32_t      shell_before = session.read_register(SHELL_LINK_STATE) >> 16;
-  SessionStats  before       = session.stats();
-  size_t        window       = session.window();
-  test.check(poses.size() > 2 * window, "too few poses for a pause with a full window");
-
-  double start = sim.now_us();
-  for (size_t index = 0; index < window; ++index) session.submit(poses[index]);
-  test.check(session.outstanding() == window, "outstanding() " + std::to_string(session.outstanding()) +
-                                                  " with a full window of " + std::to_string(window));
-  double paused = sim.now_us();
-  sim.run_us(PAUSE_US);
-  test.note("read pause of " + figure("%.1f", (sim.now_us() - paused) / 1000) + " ms with " +
-            std::to_string(session.outstanding()) + " poses outstanding");
-  StreamRun run = stream(test, session, sim, poses, window, start, nullptr);
-  check_stream(test, setup, poses, run, "read pause");
-  SessionStats after = session.stats();
-  test.check(after.link_losses == before.link_losses && after.resent_poses == before.resent_poses,
-             "read pause: stats show " + std::to_string(after.link_losses - before.link_losses) + " link losses and " +
-                 std::to_string(after.resent_poses - before.resent_poses) + " resent poses");
-  link_losses_unchanged(test, session, core_before, shell_before, "read pause");
+  read_pause(test, session, sim, setup, setup.turned, "read pause");
+  session.set_window(BACKED_UP_WINDOW);
+  read_pause(test, session, sim, setup, setup.axis, "read pause, window " + std::to_string(BACKED_UP_WINDOW));
 }
 
 }  // namespace
