@@ -6,6 +6,7 @@
 #include <cstdlib>
 
 #include "support.h"
+#include "text_format.h"
 #include "workload.h"
 
 namespace dunbar::host::test {
@@ -21,12 +22,6 @@ constexpr size_t   BACKED_UP_WINDOW   = 160;
 constexpr double   PAUSE_US           = 20000;
 constexpr double   COLLECT_TIMEOUT_US = 50000;
 constexpr uint32_t SHELL_LINK_STATE   = 0x101;
-
-std::string figure(const char* format, double value) {
-  char text[64];
-  std::snprintf(text, sizeof text, format, value);
-  return text;
-}
 
 size_t environment(const char* name, size_t fallback) {
   const char* text = std::getenv(name);
@@ -81,7 +76,7 @@ RateSetup rate_setup(Case& test, Session& session, SimTransport& sim) {
   if (window) session.set_window(window);
   test.note(std::to_string(count) + " poses a run, window " + std::to_string(session.window()) + ", map of " +
             std::to_string(image.bricks.size()) + " bricks loaded in " +
-            figure("%.2f", (sim.now_us() - before) / 1000) + " ms");
+            format("%.2f", (sim.now_us() - before) / 1000) + " ms");
   return setup;
 }
 
@@ -105,7 +100,7 @@ StreamRun stream(Case& test, Session& session, SimTransport& sim, const std::vec
   while (run.results.size() < poses.size()) {
     while (submitted < poses.size() && session.outstanding() < lead) session.submit(poses[submitted++]);
     if (!session.collect(result, COLLECT_TIMEOUT_US)) {
-      test.check(false, "no result within " + figure("%.0f", COLLECT_TIMEOUT_US) + " us after " +
+      test.check(false, "no result within " + format("%.0f", COLLECT_TIMEOUT_US) + " us after " +
                             std::to_string(run.results.size()) + " results");
       break;
     }
@@ -142,14 +137,14 @@ void check_rate(Case& test, const StreamRun& run, size_t window, bool barred, co
   size_t last    = poses - 1 - STEADY_TAIL;
   double overall = double(poses) * 1e6 / (run.end_us - run.start_us);
   double steady  = double(last - first) * 1e6 / (run.collected_us[last] - run.collected_us[first]);
-  test.note(step + ": " + std::to_string(poses) + " poses in " + figure("%.3f", (run.end_us - run.start_us) / 1000) +
-            " ms, " + figure("%.0f", overall) + " poses/s overall, " + figure("%.0f", steady) +
+  test.note(step + ": " + std::to_string(poses) + " poses in " + format("%.3f", (run.end_us - run.start_us) / 1000) +
+            " ms, " + format("%.0f", overall) + " poses/s overall, " + format("%.0f", steady) +
             " poses/s steady between results " + std::to_string(first + 1) + " and " + std::to_string(last + 1) +
-            (barred ? " (bar " + figure("%.0f", POSE_BAR) + ")" : " (reported)"));
+            (barred ? " (bar " + format("%.0f", POSE_BAR) + ")" : " (reported)"));
   if (!barred) return;
-  test.check(steady >= POSE_BAR, step + ": steady rate " + figure("%.0f", steady) + " poses/s below the bar");
+  test.check(steady >= POSE_BAR, step + ": steady rate " + format("%.0f", steady) + " poses/s below the bar");
   if (poses >= OVERALL_POSES)
-    test.check(overall >= POSE_BAR, step + ": overall rate " + figure("%.0f", overall) + " poses/s below the bar");
+    test.check(overall >= POSE_BAR, step + ": overall rate " + format("%.0f", overall) + " poses/s below the bar");
 }
 
 void link_losses_unchanged(Case& test, Session& session, uint32_t core_before, uint32_t shell_before,
@@ -224,7 +219,7 @@ void read_pause(Case& test, Session& session, SimTransport& sim, RateSetup& setu
                                                   " with a full window of " + std::to_string(window));
   double paused = sim.now_us();
   sim.run_us(PAUSE_US);
-  test.note(step + ": read pause of " + figure("%.1f", (sim.now_us() - paused) / 1000) + " ms with " +
+  test.note(step + ": read pause of " + format("%.1f", (sim.now_us() - paused) / 1000) + " ms with " +
             std::to_string(session.outstanding()) + " poses outstanding");
   StreamRun run = stream(test, session, sim, poses, window, start, nullptr);
 
