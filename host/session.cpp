@@ -374,6 +374,9 @@ std::vector<Response> Session::call(const std::vector<uint64_t>& requests, bool 
     done.push_back(std::move(entries_.at(id)));
     entries_.erase(id);
   }
+  for (const Entry& entry : done)
+    if (!entry.answered)
+      throw Error(std::string(opcode_name(uint8_t(entry.request.opcode()))) + " left without an answer");
 
   // A write that the chip refuses is not kept for a replay
   std::vector<Response> responses;

@@ -29,6 +29,12 @@ using namespace trace_registers;
 constexpr uint8_t kMap           = 1;
 constexpr size_t  kLatencyPoses  = 48;
 constexpr size_t  kStreamPoses   = 300;
+constexpr size_t  kTransmitWords = 16384;   // the server's transmit buffer
+
+// With the server's receive buffer of 128 words, the chip's 16 and the
+// bridge's list of 32 places, a pause fills the list only past about 80
+// poses in flight
+constexpr size_t  kPauseWindow   = 120;
 constexpr int     kBrickFirst    = 20;
 constexpr int     kBrickLast     = 23;
 
@@ -378,7 +384,8 @@ void check_pose_latency(SimTransport& transport, Host& host) {
   std::mt19937_64   random(vcc::RATE_SEED);
   const vcc::Scene  scene = vcc::make_scene(random);
   const std::vector<vcc::BoxRecord> boxes = vcc::draw_boxes(scene, random, true, 8 * kLatencyPoses);
-  for (uint32_t link = 0; link < vcc::LINK_MARGINS; ++link) host.send(vcc::reg_write_packet(vcc::REG_LINK_MARGIN0 + link, 0));
+  for (uint32_t link = 0; link < vcc::LINK_MARGINS; ++link)
+    host.send(vcc::reg_write_packet(vcc::REG_LINK_MARGIN0 + link, 0));
   host.send(vcc::map_load_packets(scene.map, 2, scene.frame));
   std::string detail;
   if (!check(host.compare(detail), "rate scene loaded as the model", detail)) return;
@@ -418,7 +425,8 @@ void check_pose_latency(SimTransport& transport, Host& host) {
 // over the 1 ms round trip, all poses submitted at once and collected as
 // they come, every result against the model. The rate is taken from the
 // 50th result to the last, leaving out the first round trip. A second run
-// forces a link loss after 150 results.
+// forces a link loss after 150 results, and a third stops reading for 20 ms
+// there with a window that fills the bridge's list.
 void check_stream(SimTransport& transport) {
   namespace host = dunbar::host;
   std::mt19937_64                   random(vcc::RATE_SEED);
@@ -435,29 +443,48 @@ void check_stream(SimTransport& transport) {
   host::Session session(transport, options);
   session.load_map(host::map_image(scene.map, scene.frame));
   vcc::Checker model;
-  for (uint32_t link = 0; link < vcc::LINK_MARGINS; ++link) model.run(vcc::reg_write_packet(vcc::REG_LINK_MARGIN0 + link, 0));
+  for (uint32_t link = 0; link < vcc::LINK_MARGINS; ++link)
+    model.run(vcc::reg_write_packet(vcc::REG_LINK_MARGIN0 + link, 0));
   model.run(vcc::map_load_packets(scene.map, session.map_number(), scene.frame));
 
-  for (bool loss : {false, true}) {
-    const std::string   run = loss ? "stream with a link loss" : "stream";
+  enum class Run { plain, loss, pause };
+  for (Run run : {Run::plain, Run::loss, Run::pause}) {
+    const int           losses = session.stats().link_losses;
+    if (run == Run::pause) session.set_window(kPauseWindow);
     std::vector<double> times;
+    size_t              room  = 0;
     int                 wrong = 0;
     for (const host::PoseRecords& pose : poses) session.submit(pose);
     host::PoseResult result{};
     while (times.size() < poses.size() && session.collect(result, 20000)) {
       times.push_back(transport.now_us());
-      const std::vector<uint32_t> words = host::pose_request(session.map_number(), result.sequence, poses[times.size() - 1]).words;
-      const std::vector<vcc::Response> expected = model.run(words);
-      wrong += expected.size() != 1 || !expected[0].matches({header(vcc::OP_POSE, vcc::ST_OK, 2), result.sequence, result.word});
-      if (loss && times.size() == 150) transport.force_link_loss();
+      const host::Request              request  = host::pose_request(session.map_number(), result.sequence,
+                                                                     poses[times.size() - 1]);
+      const std::vector<vcc::Response> expected = model.run(request.words);
+      const std::vector<uint32_t>      answer   = {header(vcc::OP_POSE, vcc::ST_OK, 2), result.sequence, result.word};
+      wrong += expected.size() != 1 || !expected[0].matches(answer);
+      if (run == Run::loss && times.size() == 150) transport.force_link_loss();
+      if (run == Run::pause && times.size() == 150) {
+        transport.run_us(20000);
+        room = transport.room();
+      }
     }
+    const bool   all  = times.size() == poses.size() && wrong == 0;
     const double rate = times.size() == poses.size() ? (times.size() - 50) * 1e6 / (times.back() - times[49]) : 0;
-    char text[160];
+    char text[200];
     std::snprintf(text, sizeof text, "%zu of %zu results, %d wrong, %.0f poses/s, window %zu, %d link losses, %d resent",
-                  times.size(), poses.size(), wrong, rate, session.window(), session.stats().link_losses,
+                  times.size(), poses.size(), wrong, rate, session.window(), session.stats().link_losses - losses,
                   session.stats().resent_poses);
-    check(times.size() == poses.size() && wrong == 0 && (loss ? session.stats().link_losses == 1 : rate >= 50000),
-          run + (loss ? " recovers with every result right" : " at 50,000 poses/s or more, every result right"), text);
+    if (run == Run::plain)
+      check(all && rate >= 50000 && session.stats().link_losses == losses,
+            "stream at 50,000 poses/s or more, every result right", text);
+    else if (run == Run::loss)
+      check(all && session.stats().link_losses == losses + 1, "stream with a link loss recovers with every result right",
+            text);
+    else
+      check(all && session.stats().link_losses == losses && room < kTransmitWords,
+            "stream paused for 20 ms with the bridge's list full resumes with no link loss, every result right",
+            std::string(text) + ", " + std::to_string(kTransmitWords - room) + " words held back in the host's buffer");
   }
 }
 

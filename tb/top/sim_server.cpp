@@ -36,16 +36,20 @@ constexpr double kReleaseWaitNs = 1000000;
 constexpr double kReadQuietNs = 100;
 
 // Host side of the USB pipe. Words written wait in the host's transmit
-// buffer until the chip takes them, and the host stops reading from the
-// chip once the words it has received and the client has not read fill one
-// 512-byte bulk packet, so a client that stops reading backs the chip up.
+// buffer until the chip takes them. The host reads from the chip only into
+// the receive buffer that it has posted, and a word holds its place from
+// the chip until the client reads it, so a client that stops reading backs
+// the chip up.
 constexpr size_t kTransmitWords = 16384;
-constexpr size_t kReceiveWords  = 128;
 
 class Server {
  public:
-  Server(Context& ctx, double latency_us)
-      : ctx_(ctx), harness_(ctx.harness()), chip_(ctx.harness().chip), latency_ns_(latency_us * 1000) {
+  Server(Context& ctx, double latency_us, size_t receive_words)
+      : ctx_(ctx),
+        harness_(ctx.harness()),
+        chip_(ctx.harness().chip),
+        latency_ns_(latency_us * 1000),
+        receive_words_(receive_words) {
     resets_seen_ = chip_.resets;
   }
 
@@ -76,6 +80,7 @@ class Server {
   Harness&          harness_;
   BridgeChip&       chip_;
   double            latency_ns_;
+  size_t            receive_words_;
   std::deque<Timed> outgoing_;   // written, on the way to the chip
   std::deque<Timed> incoming_;   // from the chip, on the way to the client
   size_t            arrived_     = 0;   // of incoming_, through the pipe and not read
@@ -120,7 +125,7 @@ void Server::carry() {
 
   while (arrived_ < incoming_.size() && incoming_[arrived_].at_ns <= now) ++arrived_;
   serve_usb(harness_);
-  if (arrived_ >= kReceiveWords) chip_.host_reads = false;
+  if (incoming_.size() >= receive_words_) chip_.host_reads = false;
 }
 
 bool Server::run_until(const std::function<bool()>& done, double timeout_ns) {
@@ -346,8 +351,9 @@ bool serve_client(Server& server, int client) {
 
 int serve(const std::string& socket_path, uint64_t seed, const std::string& wave_file,
           const ServeOptions& options) {
-  if (options.latency_us < 0) {
-    std::printf("sim server: --latency-us %g refused, the latency cannot be negative\n", options.latency_us);
+  if (options.latency_us < 0 || options.receive_words < 1) {
+    std::printf("sim server: --latency-us %g or --receive-words %zu refused, the latency cannot be negative and "
+                "the buffer must hold a word\n", options.latency_us, options.receive_words);
     return 2;
   }
 
@@ -396,11 +402,11 @@ int serve(const std::string& socket_path, uint64_t seed, const std::string& wave
   chip.faults             = bridge_faults;
   ctx.harness().chip.configure(chip);
 
-  Server server(ctx, options.latency_us);
+  Server server(ctx, options.latency_us, options.receive_words);
   int    listener = listen_on(socket_path);
-  std::printf("sim server: serving %s, seed %llu, latency %.0f us each way, link up at %.1f us\n",
-              socket_path.c_str(), static_cast<unsigned long long>(seed), options.latency_us,
-              ctx.harness().now_ns() / 1000);
+  std::printf("sim server: serving %s, seed %llu, latency %.0f us each way, receive buffer %zu words, link up at "
+              "%.1f us\n", socket_path.c_str(), static_cast<unsigned long long>(seed), options.latency_us,
+              options.receive_words, ctx.harness().now_ns() / 1000);
   for (const BridgeChip::Fault& fault : bridge_faults)
     std::printf("sim server: bridge chip fault %s\n", BridgeChip::fault_text(fault).c_str());
   for (const sdram::Fault& fault : ctx.config.sdram_faults)

@@ -18,9 +18,9 @@ namespace {
 
 int usage() {
   std::fprintf(stderr,
-               "usage: Vtb_top --list SUITE | --case NAME | --serve SOCKET [--latency-us N] [--bridge-fault F]\n"
-               "               [--sdram-fault F] [--sdram-corner early|late] [--sdram-part assumed|slower]\n"
-               "               [--sdram-mode normal|sweep] [--seed N] [--wave FILE]\n");
+               "usage: Vtb_top --list SUITE | --case NAME | --serve SOCKET [--latency-us N] [--receive-words N]\n"
+               "               [--bridge-fault F] [--sdram-fault F] [--sdram-corner early|late]\n"
+               "               [--sdram-part assumed|slower] [--sdram-mode normal|sweep] [--seed N] [--wave FILE]\n");
   return 2;
 }
 
@@ -28,8 +28,9 @@ int usage() {
 
 int main(int argc, char** argv) {
   case_runner::CaseOptions options;
-  const std::set<std::string> extra = {"--serve",       "--wave",         "--latency-us", "--bridge-fault",
-                                       "--sdram-fault", "--sdram-corner", "--sdram-part", "--sdram-mode"};
+  const std::set<std::string> extra = {"--serve",        "--wave",         "--latency-us",  "--receive-words",
+                                       "--bridge-fault", "--sdram-fault",  "--sdram-corner", "--sdram-part",
+                                       "--sdram-mode"};
   if (!case_runner::parse_case_options(argc, argv, extra, options, "+verilator")) return usage();
   const std::string& list = options.list;
   const std::string& name = options.name;
@@ -48,6 +49,12 @@ int main(int argc, char** argv) {
     const std::string& text = options.values["--latency-us"];
     char*              end  = nullptr;
     serving.latency_us      = std::strtod(text.c_str(), &end);
+    if (text.empty() || *end) return usage();
+  }
+  if (options.values.count("--receive-words")) {
+    const std::string& text = options.values["--receive-words"];
+    char*              end  = nullptr;
+    serving.receive_words   = std::strtoul(text.c_str(), &end, 0);
     if (text.empty() || *end) return usage();
   }
   Verilated::commandArgs(argc, argv);
