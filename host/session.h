@@ -68,7 +68,7 @@ class Session {
   Session(Transport& transport, const SessionOptions& options = {});
 
   uint32_t read_register(uint32_t address);
-  void     write_register(uint32_t address, uint32_t value);   // remembered and replayed after IN_RESET
+  void     write_register(uint32_t address, uint32_t value);   // replayed after IN_RESET, shell block never
   void     set_margin(int link, uint16_t value);               // LINK_MARGIN0 to 7
   uint16_t margin(int link);                                   // read from the chip
 
@@ -140,7 +140,6 @@ class Session {
   void  resync();
   void  lose_link();
   void  count_recovery(const char* cause);
-  void  require_ok(const std::vector<uint64_t>& requests);
   bool  pose_answered() const;
 
   Transport&                   transport_;
