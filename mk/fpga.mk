@@ -170,11 +170,14 @@ FPGA_LINT      = verilator --lint-only -Wall -DSIMULATION rtl/lint.vlt
 
 .PHONY: fpga-lint fpga-tb
 
+# Case files are read into bridge_tb.cpp
+BRIDGE_TB_CASES = tb/fpga/bridge_flow_cases.cpp
+
 fpga-lint:
 	$(FPGA_LINT) --top-module dunbar_host_bridge $(BRIDGE_SOURCES)
 	$(FPGA_LINT) --top-module dunbar_top $(RTL_PKG) $(RTL_CORE) $(RTL_WRAP_ASIC) $(RTL_FPGA)
 
-$(FPGA_BUILD)/tb/Vdunbar_host_bridge: $(BRIDGE_SOURCES) tb/fpga/bridge_tb.cpp
+$(FPGA_BUILD)/tb/Vdunbar_host_bridge: $(BRIDGE_SOURCES) tb/fpga/bridge_tb.cpp $(BRIDGE_TB_CASES)
 	@mkdir -p $(@D)
 	verilator --cc --exe --build -j 2 -O2 -DSIMULATION -GCHIP_RESET_CYCLES=64 --public-flat-rw \
 	  -Wno-fatal -Wno-lint -Wno-style -Mdir $(FPGA_BUILD)/tb --top-module dunbar_host_bridge \

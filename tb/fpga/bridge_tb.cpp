@@ -1,6 +1,7 @@
 // ----------------------------------------------------------------------------
 // bridge_tb.cpp: host bridge testbench with chip, host and core models
 // ----------------------------------------------------------------------------
+#include <algorithm>
 #include <cstdarg>
 #include <cstdint>
 #include <cstdio>
@@ -62,10 +63,12 @@ struct Request {
     uint32_t serial;
     int response;       // words of a complete OK answer
     bool reset_window;  // a core reset may have taken its answer
+    bool from_bridge = false;
 };
 
 struct Bench;
 using Check = std::function<void(Bench &)>;
+using AnswerCheck = std::function<void(Bench &, const Request &, int status)>;
 
 // ---------------------------------------------------------------------------
 // Bench
@@ -112,6 +115,7 @@ struct Bench {
     bool reset_window = false;
     uint64_t window_end = 0;
     bool awaiting_sync = true;
+    AnswerCheck on_answer;
 
     // Core model
     bool core_reset = false;
@@ -126,6 +130,9 @@ struct Bench {
     int response_position = 0;
     int drain_limit = 0;
     int drain_wait = 0;
+    int packet_limit = 0;
+    int packet_open = 0;
+    int longest_packet = 0;
     uint64_t core_packets = 0;
 
     // Link observation
@@ -256,7 +263,8 @@ struct Bench {
                 if (status != OK) fail("SYNC answered with status %d", status);
                 sync_answers++;
             } else if (status == IN_RESET) {
-                if (!request.reset_window) fail("IN_RESET outside a core reset (serial %u)", request.serial);
+                if (!request.reset_window || request.from_bridge)
+                    fail("IN_RESET outside a core reset (opcode %02x, serial %u)", request.opcode, request.serial);
                 for (int index = 1; index < needed; index++)
                     if (host_words[index] != FILLER) fail("IN_RESET filler word %d is %08x", index, host_words[index]);
                 in_reset_answers++;
@@ -280,6 +288,7 @@ struct Bench {
             }
             if (awaiting_sync && request.kind != Kind::Sync) fail("answer before the SYNC answer");
             if (request.kind == Kind::Sync) awaiting_sync = false;
+            if (on_answer) on_answer(*this, request, status);
             answers++;
             host_words.erase(host_words.begin(), host_words.begin() + needed);
             outstanding.pop_front();
@@ -363,6 +372,7 @@ struct Bench {
             core_due.clear();
             response_position = 0;
             drain_wait = 0;
+            packet_open = 0;
             return;
         }
 
@@ -406,6 +416,8 @@ struct Bench {
         }
         bool waiting = !core_out.empty() && !core_due.empty() && core_due.front() <= core_cycles;
         drain_wait = waiting && !dut->rsp_ready ? drain_wait + 1 : 0;
+        packet_open = packet.empty() ? 0 : packet_open + 1;
+        longest_packet = std::max(longest_packet, packet_open);
 
         // Link loss drops queued results
         if (!dut->link_up) {
@@ -414,6 +426,7 @@ struct Bench {
             response_position = 0;
             packet.clear();
             packet_length = -1;
+            packet_open = 0;
         }
     }
 
@@ -424,7 +437,8 @@ struct Bench {
         dut->rsp_data = due ? core_out.front().first : 0;
         dut->rsp_last = due ? core_out.front().second : 0;
         dut->req_ready = !core_reset && chance(core_ready_rate);
-        dut->link_fault = drain_limit > 0 && drain_wait >= drain_limit;
+        dut->link_fault = (drain_limit > 0 && drain_wait >= drain_limit) ||
+                          (packet_limit > 0 && packet_open >= packet_limit);
     }
 
     // -----------------------------------------------------------------------
@@ -734,19 +748,21 @@ constexpr uint64_t LOCK_HOLD_CYCLES = 4096;
 // cycle of phase
 constexpr double LOCK_LOSS_CYCLES = 10;
 
-int test_lock_strobes(Bench &bench) {
+int lock_strobes(Bench &bench, const Check &traffic, const std::function<bool(Bench &)> &in_burst,
+                 const char *burst) {
     bench.start();
-    bench.run_for(20e6, [](Bench &b) { b.keep_busy(50); });
-    bench.run_until([](Bench &b) {
-        b.keep_busy(50);
-        return !b.dut->pin_rd_n && !b.rxf_n;
-    }, 1e6, "a read burst");
+    bench.run_for(20e6, traffic);
+    bench.run_until([&](Bench &b) {
+        traffic(b);
+        return in_burst(b);
+    }, 1e6, burst);
 
     uint64_t fall_edge = bench.host_cycles;
     double fall_time = bench.now;
     int drops = bench.link_drops;
     int rises = bench.link_rises;
     uint64_t rise_edge = 0;
+    uint64_t last_read = 0, last_write = 0;
     bool strobed = false, early = false;
     bench.dut->host_locked = 0;
 
@@ -764,6 +780,8 @@ int test_lock_strobes(Bench &bench) {
             if (!bench.chip_in_reset && bench.chip_in.size() < 8)
                 for (int index = 0; index < 8; index++) bench.chip_in.push_back(payload_word(99, index) & 0x7FFFFFFF);
             bool back = bench.link_rises > rises;
+            if (!back && !bench.dut->pin_rd_n) last_read = bench.host_cycles - fall_edge;
+            if (!back && !bench.dut->pin_wr_n) last_write = bench.host_cycles - fall_edge;
             if (back && rise_edge == 0 && !early) {
                 early = true;
                 bench.fail("link back %llu host cycles after the lock fell, before its final return",
@@ -783,7 +801,8 @@ int test_lock_strobes(Bench &bench) {
     // Loss at once, then the host gives up what it had sent
     run_watching([&] { return bench.link_drops > drops; }, 5e6, "link loss");
     double detect = (bench.last_drop_time - fall_time) / bench.core_period;
-    std::printf("%s: loss seen %.1f core cycles after the lock fell\n", bench.name.c_str(), detect);
+    std::printf("%s: loss seen %.1f core cycles after the lock fell, RD_N last low at edge %llu, WR_N at %llu\n",
+                bench.name.c_str(), detect, (unsigned long long)last_read, (unsigned long long)last_write);
     if (detect > LOCK_LOSS_CYCLES) bench.fail("loss seen %.1f core cycles after the lock fell", detect);
     run_watching([] { return false; }, bench.pick(2000, 10000) * 1e3, nullptr);
     bench.outstanding.clear();
@@ -815,6 +834,12 @@ int test_lock_strobes(Bench &bench) {
     return bench.errors;
 }
 
+int test_lock_strobes(Bench &bench) {
+    return lock_strobes(
+        bench, [](Bench &b) { b.keep_busy(50); }, [](Bench &b) { return !b.dut->pin_rd_n && !b.rxf_n; },
+        "a read burst");
+}
+
 int test_drain_timeout(Bench &bench) {
     bench.start();
     bench.drain(2e9);
@@ -843,6 +868,10 @@ int test_drain_timeout(Bench &bench) {
     return bench.errors;
 }
 
+// Case files use the bench's own types, so they are read into this file
+// rather than compiled on their own
+#include "bridge_flow_cases.cpp"
+
 }  // namespace
 
 int main(int argc, char **argv) {
@@ -864,6 +893,10 @@ int main(int argc, char **argv) {
         {"core_reset_cut", test_core_reset_cut},
         {"lock_loss", test_lock_loss},
         {"lock_strobes", test_lock_strobes},
+        {"c1_reader_pause", test_c1_reader_pause},
+        {"list_full_in_flush", test_list_full_in_flush},
+        {"core_reset_in_flush", test_core_reset_in_flush},
+        {"host_lock_loss_write_burst", test_host_lock_loss_write_burst},
     };
     int passed = 0, failed = 0;
     uint32_t seed = 1;
