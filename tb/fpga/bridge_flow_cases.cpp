@@ -12,6 +12,17 @@ constexpr int CHIP_WORDS            = 64;
 constexpr int TRACE_READ_INDEX      = 7;
 constexpr int REG_WRITE_INDEX       = 2;
 
+// One-word answers from the core (REG_WRITE, LOAD_BEGIN, MAP_COMMIT) and
+// from the bridge (bad headers). A core entry overwritten by another core
+// entry would not show in the answers, so the two kinds are mixed.
+void send_one_word_request(Bench &bench) {
+    constexpr int indexes[] = {2, 3, 6};
+    if (bench.chance(0.3))
+        bench.send_bad();
+    else
+        bench.send_good(indexes[bench.pick(0, 2)]);
+}
+
 // A started packet reaches the core at word rate, within a few hundred core
 // cycles. The bound is kept far below PACKET_TIMEOUT so that a packet held
 // open by a full list is named before the timeout drops the link.
@@ -95,30 +106,30 @@ int test_list_full_in_flush(Bench &bench) {
     bench.start();
     bench.drain(2e9);
 
-    int occupancy_seen[LIST_PLACES + 2] = {};
+    int occupancy_seen[LIST_PLACES + 8] = {};
     for (int round = 0; round < 48; round++) {
         bench.deliver_rate = 0;
         bench.core_ready_rate = round % 2 ? 0.25 : 0.9;
         int ahead = CHIP_WORDS + LIST_PLACES - 12 + round % 16;
-        uint64_t packets_before = bench.core_packets;
-        for (int request = 0; request < ahead; request++) bench.send_good(REG_WRITE_INDEX);
+        for (int request = 0; request < ahead; request++) send_one_word_request(bench);
         bench.run_for(30e6);
 
-        // Entries held when the TRACE_READ header is offered to the core
+        // Requests ahead whose answer the chip has not taken, when the
+        // TRACE_READ header is offered to the core
         int held = -1;
         int resume_delay = round % 4 == 3 ? bench.pick(0, 6) : -1;
         uint64_t resume_at = 0;
         Check watch = [&](Bench &b) {
             if (held < 0 && b.dut->req_valid && b.dut->req_first && trace_header(b.dut->req_data)) {
-                held = int(b.core_packets - packets_before) - int(b.chip_out.size());
+                held = ahead - int(b.chip_out.size());
                 resume_at = b.core_cycles + uint64_t(resume_delay);
             }
             if (held >= 0 && resume_delay >= 0 && b.core_cycles >= resume_at) b.deliver_rate = 0.8;
         };
         send_trace_read(bench, bench.pick(1, 4), round % 3 ? 0.0 : bench.pick(1, 8) * bench.host_period);
-        for (int request = 0; request < 8; request++) bench.send_good(REG_WRITE_INDEX);
+        for (int request = 0; request < 8; request++) send_one_word_request(bench);
         bench.run_for(40e6, watch);
-        if (held >= 0) occupancy_seen[std::min(std::max(held, 0), LIST_PLACES + 1)]++;
+        if (held >= 0) occupancy_seen[std::min(std::max(held, 0), LIST_PLACES + 7)]++;
 
         bench.deliver_rate = 0.8;
         bench.core_ready_rate = 0.9;
@@ -126,8 +137,8 @@ int test_list_full_in_flush(Bench &bench) {
         check_flow(bench);
     }
 
-    std::printf("%s: entries held at the TRACE_READ header:", bench.name.c_str());
-    for (int count = 0; count <= LIST_PLACES + 1; count++)
+    std::printf("%s: answers owed at the TRACE_READ header:", bench.name.c_str());
+    for (int count = 0; count < LIST_PLACES + 8; count++)
         if (occupancy_seen[count]) std::printf(" %d x%d", count, occupancy_seen[count]);
     std::printf("\n");
     return bench.errors;
