@@ -162,7 +162,7 @@ $(FPGA_BUILD)/$(FPGA_TOP).bit: $(FPGA_BUILD)/seed-$(FPGA_SEED)/routed.config
 # ---------------------------------------------------------------------------
 # Bridge lint and testbench
 # ---------------------------------------------------------------------------
-BRIDGE_SOURCES = rtl/pkg/vcc_pkg.sv rtl/wrap/asic/vcc_sram_1r1w.sv \
+BRIDGE_SOURCES = rtl/pkg/vcc_pkg.sv rtl/fpga/dunbar_shell_pkg.sv rtl/wrap/asic/vcc_sram_1r1w.sv \
                  $(addprefix rtl/fpga/,dunbar_sync.sv dunbar_reset_sync.sv dunbar_io_reg.sv \
                    dunbar_async_fifo.sv dunbar_host_phy.sv dunbar_host_stream.sv \
                    dunbar_host_link.sv dunbar_host_bridge.sv)
