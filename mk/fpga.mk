@@ -171,7 +171,7 @@ FPGA_LINT      = verilator --lint-only -Wall -DSIMULATION rtl/lint.vlt
 .PHONY: fpga-lint fpga-tb
 
 # Case files are read into bridge_tb.cpp
-BRIDGE_TB_CASES = tb/fpga/bridge_flow_cases.cpp
+BRIDGE_TB_CASES = tb/fpga/bridge_flow_cases.cpp tb/fpga/bridge_order_cases.cpp
 
 fpga-lint:
 	$(FPGA_LINT) --top-module dunbar_host_bridge $(BRIDGE_SOURCES)

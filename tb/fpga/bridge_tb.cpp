@@ -1095,6 +1095,7 @@ int test_shell(Bench &bench) {
 // Case files use the bench's own types, so they are read into this file
 // rather than compiled on their own
 #include "bridge_flow_cases.cpp"
+#include "bridge_order_cases.cpp"
 
 }  // namespace
 
@@ -1123,6 +1124,9 @@ int main(int argc, char **argv) {
         {"list_full_in_flush", test_list_full_in_flush},
         {"core_reset_in_flush", test_core_reset_in_flush},
         {"host_lock_loss_write_burst", test_host_lock_loss_write_burst},
+        {"echo_order", test_echo_order},
+        {"echo_room", test_echo_room},
+        {"shell_order", test_shell_order},
     };
     const char *dump_option = Verilated::commandArgsPlusMatch("dump=");
     FILE *dump = dump_option[0] ? std::fopen(dump_option + 6, "w") : nullptr;
