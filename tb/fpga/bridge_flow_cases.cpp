@@ -164,59 +164,76 @@ void send_words_of_requests(Bench &bench, int words) {
 // Two ways of holding a flush. A core that takes nothing fills the request
 // FIFO, so that the held words wait in the host domain with none, one or two
 // of them across. Or the words are across and wait at the core port. The
-// TRACE_READ must be answered IN_RESET at its listed length, and the core
-// must see no remainder of it after the reset.
+// held request is a TRACE_READ, or a REG_READ or REG_WRITE outside the shell
+// page, which are held for their address. It must be answered IN_RESET at
+// its listed length, and the core must see no remainder of it after the
+// reset.
 int test_core_reset_in_flush(Bench &bench) {
     bench.start();
     bench.drain(2e9);
 
-    uint32_t trace_serial = 0;
-    int trace_status = -1;
+    uint32_t held_serial = 0;
+    int held_opcode = 0, held_status = -1;
     bench.on_answer = [&](Bench &, const Request &request, int status) {
-        if (request.serial == trace_serial && request.opcode == 0x40) trace_status = status;
+        if (request.serial == held_serial && request.opcode == held_opcode) held_status = status;
     };
 
     const int fifo_words = 512;
-    for (int round = 0; round < 48; round++) {
-        bool in_fifo = round < 24;
-        size_t across = size_t(round % 3);
-        uint64_t packets_before = bench.core_packets;
-        if (in_fifo) {
+    const struct {
+        int index;
+        int rounds;
+    } kinds[] = {{TRACE_READ_INDEX, 48}, {1, 24}, {REG_WRITE_INDEX, 24}};
+    for (const auto &kind : kinds) {
+        const Opcode &op = OPCODES[kind.index];
+        for (int round = 0; round < kind.rounds; round++) {
+            bool in_fifo = round < kind.rounds / 2;
+            size_t across = size_t(round % (op.min_length + 1));
+            uint64_t packets_before = bench.core_packets;
+            if (in_fifo) {
+                bench.core_ready_rate = 0.0;
+                send_words_of_requests(bench, fifo_words - 3 + round % 12);
+            } else {
+                bench.send_random_good();
+                bench.run_until([packets_before](Bench &b) { return b.core_packets > packets_before; }, 50e6,
+                                "the request ahead");
+                bench.core_ready_rate = across == 0 ? 0.0 : 0.3;
+            }
+            if (op.code == 0x40)
+                send_trace_read(bench, bench.pick(1, 8), bench.pick(0, 4) * bench.host_period);
+            else
+                bench.send_good(kind.index);
+            held_serial = bench.outstanding.back().serial;
+            held_opcode = op.code;
+            held_status = -1;
+
+            auto held_header = [&op](uint32_t word) { return int(word >> 24) == op.code; };
+            if (in_fifo) {
+                bench.run_until([](Bench &b) { return b.chip_in.empty(); }, 50e6, "every word read");
+                bench.run_for(bench.pick(20, 60) * bench.host_period);
+                bench.send_random_good();
+            } else if (across == 0) {
+                bench.send_random_good();
+                bench.run_until([&](Bench &b) {
+                    return b.dut->req_valid && b.dut->req_first && held_header(b.dut->req_data);
+                }, 50e6, "the held header offered");
+            } else {
+                bench.send_random_good();
+                bench.run_until([&](Bench &b) { return b.packet.size() == across && held_header(b.packet[0]); },
+                                50e6, "the flush under way");
+            }
+
+            // The ready drawn at the last core edge would let one more word in
             bench.core_ready_rate = 0.0;
-            send_words_of_requests(bench, fifo_words - 3 + round % 12);
-        } else {
-            bench.send_random_good();
-            bench.run_until([packets_before](Bench &b) { return b.core_packets > packets_before; }, 50e6,
-                            "the request ahead");
-            bench.core_ready_rate = across == 0 ? 0.0 : 0.3;
-        }
-        trace_serial = bench.next_serial;
-        trace_status = -1;
-        send_trace_read(bench, bench.pick(1, 8), bench.pick(0, 4) * bench.host_period);
+            bench.dut->req_ready = 0;
+            bench.run_for(bench.pick(0, 5) * bench.core_period);
+            bench.core_reset_pulse(bench.pick(3, 100));
+            bench.core_ready_rate = 0.9;
+            bench.drain(2e9);
 
-        if (in_fifo) {
-            bench.run_until([](Bench &b) { return b.chip_in.empty(); }, 50e6, "every word read");
-            bench.run_for(bench.pick(20, 60) * bench.host_period);
-            bench.send_random_good();
-        } else if (across == 0) {
-            bench.send_random_good();
-            bench.run_until([](Bench &b) {
-                return b.dut->req_valid && b.dut->req_first && trace_header(b.dut->req_data);
-            }, 50e6, "the TRACE_READ header offered");
-        } else {
-            bench.send_random_good();
-            bench.run_until([across](Bench &b) {
-                return b.packet.size() == across && trace_header(b.packet[0]);
-            }, 50e6, "the TRACE_READ flush under way");
+            if (held_status != IN_RESET)
+                bench.fail("round %d: opcode %02x cut in its flush answered with status %d", round, op.code,
+                           held_status);
         }
-        bench.core_ready_rate = 0.0;
-        bench.run_for(bench.pick(0, 5) * bench.core_period);
-        bench.core_reset_pulse(bench.pick(3, 100));
-        bench.core_ready_rate = 0.9;
-        bench.drain(2e9);
-
-        if (trace_status != IN_RESET)
-            bench.fail("round %d: TRACE_READ cut in its flush answered with status %d", round, trace_status);
     }
     if (bench.link_drops) bench.fail("a core reset dropped the link");
     std::printf("%s: %llu answers, %llu in reset\n", bench.name.c_str(), (unsigned long long)bench.answers,
