@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------------------
 
 // ---------------------------------------------------------------------------
-// Limits
+// Limits and helpers
 // ---------------------------------------------------------------------------
 constexpr int PACKET_TIMEOUT_CYCLES = 50000;
 constexpr int DRAIN_TIMEOUT_CYCLES  = 500000;
@@ -11,6 +11,11 @@ constexpr int LIST_PLACES           = 32;
 constexpr int CHIP_WORDS            = 64;
 constexpr int TRACE_READ_INDEX      = 7;
 constexpr int REG_WRITE_INDEX       = 2;
+
+// A started packet reaches the core at word rate, within a few hundred core
+// cycles. The bound is kept far below PACKET_TIMEOUT so that a packet held
+// open by a full list is named before the timeout drops the link.
+constexpr int OPEN_PACKET_LIMIT = 1000;
 
 // One-word answers from the core (REG_WRITE, LOAD_BEGIN, MAP_COMMIT) and
 // from the bridge (bad headers). A core entry overwritten by another core
@@ -23,11 +28,6 @@ void send_one_word_request(Bench &bench) {
         bench.send_good(indexes[bench.pick(0, 2)]);
 }
 
-// A started packet reaches the core at word rate, within a few hundred core
-// cycles. The bound is kept far below PACKET_TIMEOUT so that a packet held
-// open by a full list is named before the timeout drops the link.
-constexpr int OPEN_PACKET_LIMIT = 1000;
-
 bool trace_header(uint32_t word) { return (word >> 24) == 0x40; }
 
 // Packets on the core port stay short and the link stays up
@@ -37,8 +37,7 @@ void check_flow(Bench &bench) {
     if (bench.link_drops) bench.fail("link dropped %d times", bench.link_drops);
 }
 
-// TRACE_READ with a count of 1 to 4, sent in two parts so that the count
-// word can trail the header
+// TRACE_READ sent in two parts, so that the count word can trail the header
 void send_trace_read(Bench &bench, int count, double count_delay) {
     uint32_t serial = bench.next_serial++;
     bench.outstanding.push_back({Kind::Good, 0x40, serial, 1 + count, bench.reset_window});
@@ -97,10 +96,12 @@ int test_c1_reader_pause(Bench &bench) {
 // List filling during a TRACE_READ flush
 // ---------------------------------------------------------------------------
 // With the host not reading, the first CHIP_WORDS one-word answers fill the
-// chip and the rest stay in the list. The number of writes ahead of the
-// TRACE_READ sweeps the list's occupancy across its limit at the flush, and a
-// slow core stretches the flush. Some rounds resume reading as the flush
-// starts, which frees places in the middle of it.
+// chip and the rest stay in the list. The number of requests ahead of the
+// TRACE_READ sweeps the list's occupancy across its limit at the flush, and
+// the count word follows the header at once in most rounds, so that the
+// last entries pushed are not yet counted. A slow core varies the timing at
+// the core port, and some rounds resume reading a few cycles after the
+// TRACE_READ header reaches the core, which frees places during the flush.
 int test_list_full_in_flush(Bench &bench) {
     bench.packet_limit = PACKET_TIMEOUT_CYCLES;
     bench.start();
