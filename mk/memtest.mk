@@ -2,10 +2,13 @@
 # memtest.mk: SDRAM memory test bench and its out-of-context sources
 # ----------------------------------------------------------------------------
 
-# The SDRAM side now holds the memory test, which imports the shell package
-SDRAM_OOC_SOURCES := rtl/fpga/dunbar_shell_pkg.sv $(SDRAM_OOC_SOURCES) rtl/fpga/dunbar_sdram_test.sv
+# The SDRAM side now holds the memory test, which imports the shell package.
+# The package goes first, and neither file is listed twice.
+MEMTEST_RTL       := rtl/fpga/dunbar_shell_pkg.sv rtl/fpga/dunbar_sdram_test.sv
+SDRAM_OOC_SOURCES := rtl/fpga/dunbar_shell_pkg.sv $(filter-out $(MEMTEST_RTL),$(SDRAM_OOC_SOURCES)) \
+                     rtl/fpga/dunbar_sdram_test.sv
 
-$(SDRAM_OOC)/trace.json: rtl/fpga/dunbar_shell_pkg.sv rtl/fpga/dunbar_sdram_test.sv mk/memtest.mk
+$(SDRAM_OOC)/trace.json: $(MEMTEST_RTL) mk/memtest.mk
 
 # ----------------------------------------------------------------------------
 # Unit bench
