@@ -20,7 +20,8 @@ SYNC                                        OK           1 word
 ECHO                                        OK           1 + length words, the payload
 REG_READ of a listed shell register         OK           2 words, the value
 REG_WRITE of a listed shell register        OK           1 word
-Shell page address not listed               BAD_ADDRESS  1 word
+Shell page address not listed               BAD_ADDRESS  REG_READ 2 words, the value zero,
+                                                         REG_WRITE 1 word
 Any other request while the core is reset   IN_RESET     1 word, TRACE_READ 1 + count words
 ==========================================  ===========  ==================================
 

@@ -530,15 +530,21 @@ module dunbar_host_stream
     end
 
 `ifdef SIMULATION
-  // List overflow
+  // List overflow, checked once the pointers have seen a reset, because
+  // the simulator starts them from random values
   logic [LIST_BITS:0] list_used;
+  logic               reset_seen, checking;
 
   assign list_used = list_tail - list_head;
+  assign checking  = reset_seen && rst_n;
+
+  initial reset_seen = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (list_used > (LIST_BITS+1)'(1 << LIST_BITS))
+    if (!rst_n) reset_seen <= 1'b1;
+    if (checking && list_used > (LIST_BITS+1)'(1 << LIST_BITS))
       $error("request list holds %0d entries", list_used);
-    if (push_held && list_used == (LIST_BITS+1)'(1 << LIST_BITS))
+    if (checking && push_held && list_used == (LIST_BITS+1)'(1 << LIST_BITS))
       $error("entry pushed into a full request list");
   end
 `endif
@@ -667,10 +673,10 @@ module dunbar_host_stream
         SHELL:
           if (shell_valid && shell_done) begin
             answer      <= LOCAL;
-            shell_data  <= shell_read_data;
-            left        <= 9'(!current.write && !shell_bad_address);
+            shell_data  <= shell_bad_address ? '0 : shell_read_data;
+            left        <= 9'(!current.write);
             header_word <= {current.opcode, 5'd0, shell_bad_address ? ST_BAD_ADDRESS[2:0] : ST_OK[2:0], 7'd0,
-                            9'(!current.write && !shell_bad_address)};
+                            9'(!current.write)};
           end
 
         GATHER:

@@ -285,7 +285,8 @@ struct Bench {
         std::vector<uint32_t> answer;
         auto found = shell_expected.find(address & 31);
         if (found == shell_expected.end()) {
-            answer = {header(opcode, BAD_ADDRESS, 0)};
+            answer = write ? std::vector<uint32_t>{header(opcode, BAD_ADDRESS, 0)}
+                           : std::vector<uint32_t>{header(opcode, BAD_ADDRESS, 1), 0};
         } else if (write) {
             answer = {header(opcode, OK, 0)};
             if (!found->second.read_only) found->second.value = data;
