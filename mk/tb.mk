@@ -21,7 +21,8 @@ TB_MODELS_SRC := $(CURDIR)/tb/models/clock_gen.cpp $(CURDIR)/tb/models/bridge_ch
                  $(CURDIR)/tb/models/sdram_chip.cpp
 TB_TOP_CPP    := $(addprefix $(CURDIR)/tb/top/,tb_main.cpp harness.cpp host_driver.cpp scenario.cpp \
                    cases.cpp link_cases.cpp trace_cases.cpp trace_probe.cpp reset_cases.cpp interface_cases.cpp \
-                   margin_cases.cpp rate_cases.cpp netlist_cases.cpp bringup_cases.cpp) \
+                   margin_cases.cpp rate_cases.cpp netlist_cases.cpp bringup_cases.cpp selftest_cases.cpp \
+                   memtest_cases.cpp) \
                  $(TB_MODELS_SRC) $(TB_MODEL_SRC)
 TB_DEPS       := $(wildcard tb/top/*.h tb/top/*.cpp tb/top/*.sv tb/models/*) tb/rate/rate_plans.h $(MODEL_SOURCES) \
                  $(wildcard model/*.h) $(RTL_PKG) $(RTL_CORE) $(RTL_WRAP_FPGA) $(RTL_FPGA)

@@ -1069,6 +1069,8 @@ const std::vector<CaseInfo>& all_cases() {
     for (CaseInfo& info : interface_cases()) list.push_back(info);
     for (CaseInfo& info : margin_cases()) list.push_back(info);
     for (CaseInfo& info : bringup_cases()) list.push_back(info);
+    for (CaseInfo& info : selftest_cases()) list.push_back(info);
+    for (CaseInfo& info : memtest_cases()) list.push_back(info);
     for (CaseInfo& info : rate_cases()) list.push_back(info);
     for (CaseInfo& info : netlist_cases()) list.push_back(info);
     return list;

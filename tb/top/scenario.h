@@ -138,6 +138,8 @@ std::vector<CaseInfo>        reset_cases();
 std::vector<CaseInfo>        interface_cases();
 std::vector<CaseInfo>        margin_cases();
 std::vector<CaseInfo>        bringup_cases();
+std::vector<CaseInfo>        selftest_cases();
+std::vector<CaseInfo>        memtest_cases();
 
 // Register map around a core reset: writable registers are moved off their
 // reset values and read, and after the reset every register must read as

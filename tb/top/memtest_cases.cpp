@@ -1,0 +1,457 @@
+// ----------------------------------------------------------------------------
+// memtest_cases.cpp: SDRAM memory test and phase sweep cases
+// ----------------------------------------------------------------------------
+#include <algorithm>
+#include <cstdio>
+#include <cstdlib>
+#include <string>
+#include <vector>
+
+#include "scenario.h"
+#include "shell_steps.h"
+#include "trace_registers.h"
+#include "trace_steps.h"
+
+namespace shell_steps {
+
+// SDRAM clock period and the bus width, for the bandwidth figure
+constexpr double kSdramPeriodNs = 7.5;
+constexpr double kWordBytes     = 4;
+
+// Each row change and each refresh costs the test at most this many SDRAM
+// cycles (tWR, tRP and tRCD, or tRP and tRFC), and a pass gets a fixed
+// allowance for its start and for the CAS latency
+constexpr uint64_t kEventCycles = 16;
+constexpr uint64_t kPassCycles  = 64;
+
+namespace {
+uint64_t activates_at_start = 0;
+uint64_t refreshes_at_start = 0;
+}  // namespace
+
+std::string describe(const TestRange& range) {
+  static const char* names[] = {"address", "random", "walking", "refused"};
+  char text[96];
+  std::snprintf(text, sizeof text, "%s test of %u words from %u, seed %s", names[range.pattern & 3], range.count,
+                range.start, hex(range.seed).c_str());
+  return text;
+}
+
+std::string describe_status(uint32_t status) {
+  std::string text = hex(status) + " (";
+  const char* names[] = {"running", "done", "failed", "aborted", "refused"};
+  for (int bit = 0; bit < 5; ++bit)
+    if (status >> bit & 1) text += std::string(names[bit]) + " ";
+  return text + "pass " + std::to_string(test_pass(status)) + ")";
+}
+
+// ----------------------------------------------------------------------------
+// Patterns
+// ----------------------------------------------------------------------------
+
+uint32_t address_word(uint32_t address) { return (address & 0xFF) << 24 | (address & 0xFFFFFF); }
+
+std::vector<uint32_t> pattern_words(const TestRange& range) {
+  std::vector<uint32_t> words(range.count);
+  uint32_t              state = range.seed ? range.seed : 1;
+  for (uint32_t index = 0; index < range.count; ++index) {
+    uint32_t address = range.start + index;
+    if (range.pattern == kPatternAddress)
+      words[index] = address_word(address);
+    else if (range.pattern == kPatternWalking)
+      words[index] = 1u << (address % 32);
+    else {
+      words[index] = state;
+      state        = (state >> 1) ^ (state & 1 ? kRandomTaps : 0);
+    }
+  }
+  return words;
+}
+
+// ----------------------------------------------------------------------------
+// Steps
+// ----------------------------------------------------------------------------
+
+uint32_t start_test(Context& ctx, const TestRange& range) {
+  send_shell_write(ctx, kTestStart, range.start);
+  send_shell_write(ctx, kTestCount, range.count);
+  send_shell_write(ctx, kTestSeed, range.seed);
+  ctx.wait("range of the " + describe(range), 400);
+  activates_at_start = ctx.harness().sdram.activates;
+  refreshes_at_start = ctx.harness().sdram.refreshes;
+  send_shell_write(ctx, kTestControl, range.pattern);
+  send_shell_read_any(ctx, kTestStatus);
+  if (!ctx.wait("start of the " + describe(range), 400) || ctx.host().last.size() < 2) return 0xFFFFFFFFu;
+  return ctx.host().last[1];
+}
+
+TestResult read_result(Context& ctx) {
+  TestResult result;
+  result.status        = read_shell(ctx, kTestStatus);
+  result.mask          = read_shell(ctx, kTestMask);
+  result.errors        = read_shell(ctx, kTestErrors);
+  result.first_address = read_shell(ctx, kTestFirstAddress);
+  result.expected      = read_shell(ctx, kTestExpected);
+  result.read          = read_shell(ctx, kTestRead);
+  result.write_cycles  = read_shell(ctx, kTestWriteCycles);
+  result.read_cycles   = read_shell(ctx, kTestReadCycles);
+  result.activates     = ctx.harness().sdram.activates - activates_at_start;
+  result.refreshes     = ctx.harness().sdram.refreshes - refreshes_at_start;
+  return result;
+}
+
+// The passes seen while running must not go back
+TestResult wait_test(Context& ctx, double timeout_us) {
+  double   end      = ctx.harness().now_ns() + timeout_us * 1000;
+  double   interval = std::max(5000.0, timeout_us * 1000 / 200);
+  int      pass     = 0;
+  uint32_t status   = 0;
+  while (ctx.harness().now_ns() < end) {
+    status = read_shell(ctx, kTestStatus);
+    if (!(status & kRunning)) break;
+    ctx.check(test_pass(status) >= pass && test_pass(status) != 3,
+              "SDRAM_TEST_STATUS " + describe_status(status) + " after pass " + std::to_string(pass));
+    pass = test_pass(status);
+    ctx.harness().run_ns(interval);
+  }
+  TestResult result = read_result(ctx);
+  result.ended      = !(result.status & kRunning);
+  ctx.check(result.ended, "memory test still running " + std::to_string(static_cast<int>(timeout_us)) +
+                              " us on, status " + describe_status(result.status));
+  return result;
+}
+
+void check_cycles(Context& ctx, const char* pass, uint32_t cycles, const TestRange& range, const TestResult& result) {
+  uint64_t bound = range.count + kEventCycles * (result.activates + result.refreshes) + kPassCycles;
+  ctx.check(cycles >= range.count && cycles <= bound,
+            std::string(pass) + " pass of " + std::to_string(range.count) + " words took " + std::to_string(cycles) +
+                " cycles, outside " + std::to_string(range.count) + " to " + std::to_string(bound) + " with " +
+                std::to_string(result.activates) + " activates and " + std::to_string(result.refreshes) +
+                " refreshes");
+}
+
+void check_clean(Context& ctx, const TestRange& range, const TestResult& result) {
+  std::string what = describe(range);
+  ctx.check((result.status & 0x1F) == kDone, what + " ended with status " + describe_status(result.status));
+  ctx.check(result.mask == 0 && result.errors == 0,
+            what + " found " + std::to_string(result.errors) + " failing words, mask " + hex(result.mask));
+  ctx.check(result.first_address == 0 && result.expected == 0 && result.read == 0,
+            what + " left first failure " + hex(result.first_address) + ", expected " + hex(result.expected) +
+                ", read " + hex(result.read));
+  check_cycles(ctx, "write", result.write_cycles, range, result);
+  check_cycles(ctx, "read", result.read_cycles, range, result);
+}
+
+// Word address to bank, row and column as the controller maps a record
+// address
+void check_storage(Context& ctx, const TestRange& range) {
+  std::vector<uint32_t> words   = pattern_words(range);
+  uint32_t              missing = 0, wrong = 0;
+  for (uint32_t index = 0; index < range.count; ++index) {
+    uint32_t address = range.start + index;
+    uint32_t stored  = 0;
+    if (!ctx.harness().sdram.peek(address >> 9 & 3, address >> 11, address & 511, &stored)) {
+      ++missing;
+    } else if (stored != words[index]) {
+      if (wrong++ == 0)
+        ctx.fail(describe(range) + ": chip holds " + hex(stored) + " at word " + hex(address) + ", pattern " +
+                 hex(words[index]));
+    }
+  }
+  ctx.check(missing == 0 && wrong == 0, describe(range) + ": " + std::to_string(missing) + " words never written, " +
+                                            std::to_string(wrong) + " differ from the pattern");
+}
+
+TestResult run_clean_test(Context& ctx, const TestRange& range) {
+  uint32_t status = start_test(ctx, range);
+  ctx.check((status & 0x1F) == kRunning, describe(range) + ": status " + describe_status(status) +
+                                             " right behind the start, expected running alone");
+  double     expected_us = 2.0 * range.count * kSdramPeriodNs / 1000;
+  TestResult result      = wait_test(ctx, 200 + 2 * expected_us);
+  check_clean(ctx, range, result);
+  check_storage(ctx, range);
+  uint32_t state = read_shell(ctx, kLinkState);
+  ctx.check(!(state & kTestRunning), "LINK_STATE " + hex(state) + " shows a test running after it ended");
+  return result;
+}
+
+}  // namespace shell_steps
+
+namespace {
+
+using namespace shell_steps;
+using namespace trace_registers;
+using trace_steps::random_between;
+
+// A range of the given length at a random place that crosses a row
+TestRange random_range(Context& ctx, uint32_t pattern, uint32_t count) {
+  TestRange range;
+  range.pattern = pattern;
+  range.count   = count;
+  range.start   = random_between(ctx, 0, (kSdramWords - 2 * count) / 512) * 512 + random_between(ctx, 1, 511);
+  range.seed    = static_cast<uint32_t>(ctx.random());
+  return range;
+}
+
+void start_ready(Context& ctx) {
+  ctx.start();
+  wait_sdram_initialized(ctx, 400);
+  ctx.check(trace_steps::wait_trace_up(ctx, 20), "trace_up low with the SDRAM side initialized");
+}
+
+std::string cycles_note(const TestRange& range, const TestResult& result) {
+  return describe(range) + ": write " + std::to_string(result.write_cycles) + " and read " +
+         std::to_string(result.read_cycles) + " cycles, " + std::to_string(result.activates) + " activates, " +
+         std::to_string(result.refreshes) + " refreshes";
+}
+
+// ----------------------------------------------------------------------------
+// Patterns
+// ----------------------------------------------------------------------------
+
+void case_memtest_patterns(Context& ctx) {
+  start_ready(ctx);
+  std::vector<TestRange> ranges = {random_range(ctx, kPatternAddress, random_between(ctx, 1500, 3000)),
+                                   random_range(ctx, kPatternRandom, random_between(ctx, 1500, 3000)),
+                                   random_range(ctx, kPatternWalking, random_between(ctx, 1500, 3000)),
+                                   random_range(ctx, kPatternRandom, random_between(ctx, 200, 600))};
+  ranges.back().seed = 0;
+
+  // The last word of the SDRAM, and a single word
+  TestRange last;
+  last.start = kSdramWords - 700;
+  last.count = 700;
+  ranges.push_back(last);
+  TestRange single = random_range(ctx, kPatternWalking, 1);
+  ranges.push_back(single);
+
+  for (const TestRange& range : ranges) {
+    TestResult result = run_clean_test(ctx, range);
+    ctx.note(cycles_note(range, result));
+  }
+}
+
+// ----------------------------------------------------------------------------
+// Faults
+// ----------------------------------------------------------------------------
+
+struct Failure {
+  uint32_t first, expected, read, errors, mask;
+};
+
+void check_failure(Context& ctx, const std::string& fault, const TestRange& range, const Failure& want) {
+  uint32_t status = start_test(ctx, range);
+  ctx.check(status & kRunning, fault + ": test not running behind its start, status " + describe_status(status));
+  TestResult result = wait_test(ctx, 400);
+  std::string what  = fault + ", " + describe(range);
+  ctx.check((result.status & 0x1F) == (kDone | kFailed), what + " ended with status " + describe_status(result.status));
+  ctx.check(result.mask == want.mask, what + ": mask " + hex(result.mask) + ", expected " + hex(want.mask));
+  ctx.check(result.errors == want.errors,
+            what + ": " + std::to_string(result.errors) + " errors, expected " + std::to_string(want.errors));
+  ctx.check(result.first_address == (kValidFirst | want.first),
+            what + ": first failure " + hex(result.first_address) + ", expected " + hex(kValidFirst | want.first));
+  ctx.check(result.expected == want.expected && result.read == want.read,
+            what + ": expected " + hex(result.expected) + " and read " + hex(result.read) + " at the first failure, " +
+                hex(want.expected) + " and " + hex(want.read) + " fit the fault");
+  ctx.note(what + ": mask " + hex(result.mask) + ", " + std::to_string(result.errors) + " errors, first " +
+           hex(result.first_address));
+}
+
+// ----------------------------------------------------------------------------
+// Contention with the trace unit
+// ----------------------------------------------------------------------------
+
+// A start refused leaves every other register as it was
+void check_refused(Context& ctx, const TestRange& range, const TestResult& before, const std::string& why) {
+  uint32_t   status = start_test(ctx, range);
+  TestResult after  = read_result(ctx);
+  ctx.check(status == (before.status | kRefused) && after.status == status,
+            "start " + why + ": status " + describe_status(status) + ", expected " +
+                describe_status(before.status | kRefused));
+  ctx.check(after.mask == before.mask && after.errors == before.errors &&
+                after.first_address == before.first_address && after.write_cycles == before.write_cycles &&
+                after.read_cycles == before.read_cycles,
+            "start " + why + " changed the results");
+}
+
+void case_memtest_contention(Context& ctx) {
+  trace_steps::Workload work;
+  trace_steps::start_with_trace(ctx, work);
+  wait_sdram_initialized(ctx, 20);
+
+  // Refused for its pattern or range
+  TestResult fresh = read_result(ctx);
+  TestRange  range = random_range(ctx, kPatternAddress, 1024);
+  range.pattern    = kPatternRefused;
+  check_refused(ctx, range, fresh, "with pattern 3");
+  range.pattern = kPatternRandom;
+  range.count   = 0;
+  check_refused(ctx, range, fresh, "of no words");
+  range.start = kSdramWords - 100;
+  range.count = 101;
+  check_refused(ctx, range, fresh, "past the end");
+  range.start = 0;
+  range.count = kSdramWords + 1;
+  check_refused(ctx, range, fresh, "of more words than the SDRAM holds");
+  TestResult done = run_clean_test(ctx, random_range(ctx, kPatternRandom, 1024));
+
+  // Refused while a TRACE_READ is in progress. The start waits in the list
+  // behind a whole read, and the core has taken the next one by the time
+  // the start is carried out.
+  auto read_records = [&] {
+    uint32_t    first = random_between(ctx, 0, kAddressMask);
+    Expectation records;
+    records.alternatives.push_back(trace_steps::from_buffer(first, 256));
+    trace_steps::send_trace_read(ctx, first, 256, records);
+  };
+  read_records();
+  send_shell_write(ctx, kTestControl, kPatternRandom);
+  send_shell_read_any(ctx, kTestStatus);
+  for (int read = 0; read < 3; ++read) read_records();
+  ctx.wait("start behind a TRACE_READ", 400);
+  TestResult during = read_result(ctx);
+  ctx.check(during.status == (done.status | kRefused),
+            "start during a TRACE_READ: status " + describe_status(during.status) + ", expected refused");
+
+  // Refused while a capture is armed, taken once it has stopped
+  trace_steps::arm(ctx, kEnableRegister, random_between(ctx, 64, 400));
+  check_refused(ctx, random_range(ctx, kPatternAddress, 1024), done, "with a capture armed");
+  trace_steps::send_poses(ctx, work, 3);
+  ctx.harness().run_ns(random_between(ctx, 1000, 6000));
+  trace_steps::write_register(ctx, kTraceControl, kEnableRegister | kFire);
+  trace_steps::wait_state(ctx, kStopped, 400);
+  ctx.wait("poses", 1000);
+  uint64_t starts = trace_probe.starts;
+
+  // Arm and TRACE_READ during a test, which shows trace_up low
+  TestRange long_range = random_range(ctx, kPatternAddress, 8192);
+  uint32_t  status     = start_test(ctx, long_range);
+  ctx.check(status & kRunning, "test behind a stopped capture not running, status " + describe_status(status));
+  ctx.harness().run_ns(2000);
+  ctx.check(!trace_probe.trace_up, "trace_up high during a memory test");
+  trace_steps::write_register(ctx, kTraceControl, kEnableRegister | kArm);
+  trace_steps::Status capture = trace_steps::read_status(ctx);
+  ctx.check(capture.state == kIdle, "TRACE_STATUS state " + std::to_string(capture.state) +
+                                        " after an arm during a memory test, expected idle");
+  Expectation in_reset;
+  in_reset.alternatives.push_back(trace_steps::filled(vcc::ST_IN_RESET, 5));
+  trace_steps::send_trace_read(ctx, random_between(ctx, 0, kAddressMask), 5, in_reset);
+  send_shell_read_any(ctx, kTestStatus);
+  ctx.wait("arm and TRACE_READ during a test", 400);
+  ctx.check(ctx.host().last.size() == 2 && (ctx.host().last[1] & kRunning),
+            "memory test over before the arm and TRACE_READ were answered, case not set up");
+  TestResult result = wait_test(ctx, 600);
+  check_clean(ctx, long_range, result);
+
+  // No capture shown after the test, and the trace unit usable again
+  ctx.check(trace_steps::wait_trace_up(ctx, 20), "trace_up not back after the memory test");
+  capture = trace_steps::read_status(ctx);
+  ctx.check(capture.state == kIdle, "TRACE_STATUS state " + std::to_string(capture.state) +
+                                        " after a memory test, expected idle");
+  ctx.check(trace_probe.starts == starts, "a capture started from the arm during the memory test");
+  trace_steps::register_capture(ctx, work, random_between(ctx, 64, 400));
+  trace_steps::read_back(ctx, 0, trace_probe.buffer.write_address);
+}
+
+// ----------------------------------------------------------------------------
+// Resets in mid-test
+// ----------------------------------------------------------------------------
+
+// Runs until the test is in the given pass
+bool reach_pass(Context& ctx, int pass, double timeout_us) {
+  double end = ctx.harness().now_ns() + timeout_us * 1000;
+  while (ctx.harness().now_ns() < end) {
+    uint32_t status = read_shell(ctx, kTestStatus);
+    if ((status & kRunning) && test_pass(status) == pass) return true;
+    if (!(status & kRunning)) break;
+    ctx.harness().run_ns(random_between(ctx, 1000, 4000));
+  }
+  ctx.fail("memory test never seen running in pass " + std::to_string(pass));
+  return false;
+}
+
+void check_aborted(Context& ctx, const std::string& reset, double trace_up_us) {
+  TestResult result = wait_test(ctx, 100);
+  ctx.check((result.status & 0x1F) == kAborted,
+            "memory test ended by " + reset + " with status " + describe_status(result.status));
+  uint32_t state = read_shell(ctx, kLinkState);
+  ctx.check(!(state & kTestRunning), "LINK_STATE " + hex(state) + " shows the test running after " + reset);
+  ctx.check(trace_steps::wait_trace_up(ctx, trace_up_us), "trace_up not back after " + reset);
+  ctx.note(reset + " in pass " + std::to_string(test_pass(result.status)) + ", status " +
+           describe_status(result.status));
+}
+
+void case_memtest_resets(Context& ctx) {
+  start_ready(ctx);
+  Harness& harness = ctx.harness();
+
+  // Core reset
+  TestRange range = random_range(ctx, kPatternRandom, 16384);
+  start_test(ctx, range);
+  reach_pass(ctx, random_between(ctx, 1, 2), 400);
+  harness.reset_domain("core", true);
+  harness.run_ns(random_between(ctx, 500, 3000));
+  ctx.checker().reset();
+  harness.reset_domain("core", false);
+  harness.wait_core_release();
+  check_aborted(ctx, "a core reset", 50);
+  run_clean_test(ctx, random_range(ctx, kPatternWalking, 1024));
+
+  // SDRAM reset
+  range = random_range(ctx, kPatternAddress, 16384);
+  start_test(ctx, range);
+  reach_pass(ctx, random_between(ctx, 1, 2), 400);
+  harness.reset_domain("sdram", true);
+  harness.run_ns(random_between(ctx, 500, 3000));
+  harness.reset_domain("sdram", false);
+  check_aborted(ctx, "an SDRAM reset", 400);
+  run_clean_test(ctx, random_range(ctx, kPatternAddress, 1024));
+
+  // Button
+  range = random_range(ctx, kPatternWalking, 16384);
+  start_test(ctx, range);
+  reach_pass(ctx, random_between(ctx, 1, 2), 400);
+  press_button(ctx, random_between(ctx, 1000, 5000));
+  check_aborted(ctx, "the button", 400);
+  run_clean_test(ctx, random_range(ctx, kPatternRandom, 1024));
+}
+
+// ----------------------------------------------------------------------------
+// Whole SDRAM
+// ----------------------------------------------------------------------------
+
+// Specification section 8.4 assumes 70% of the peak rate once refresh and
+// row changes are paid
+constexpr double kAssumedEfficiency = 0.70;
+
+void case_memtest_full(Context& ctx) {
+  start_ready(ctx);
+  TestRange range;
+  range.pattern = kPatternAddress;
+  range.start   = 0;
+  range.count   = static_cast<uint32_t>(env_count("TB_MEMTEST_WORDS", kSdramWords));
+  TestResult result = run_clean_test(ctx, range);
+
+  double efficiency = static_cast<double>(range.count) / result.write_cycles;
+  double rate       = range.count * kWordBytes / (result.write_cycles * kSdramPeriodNs * 1e-9) / 1e6;
+  double read_rate  = range.count * kWordBytes / (result.read_cycles * kSdramPeriodNs * 1e-9) / 1e6;
+  char   text[160];
+  std::snprintf(text, sizeof text, "write pass %.1f MB/s, %.1f%% of the peak, read pass %.1f MB/s", rate,
+                100 * efficiency, read_rate);
+  ctx.note(cycles_note(range, result));
+  ctx.note(text);
+  ctx.check(efficiency >= kAssumedEfficiency, std::string(text) + ", below the assumed 70%");
+}
+
+}  // namespace
+
+std::vector<CaseInfo> memtest_cases() {
+  return {
+      {"memtest_patterns", "memory test patterns and pass cycles", "ci", case_memtest_patterns},
+      {"memtest_faults", "stuck DQ, tied address and bank pins", "unbuilt", nullptr,
+       "the SDRAM chip model has no faults yet"},
+      {"memtest_contention", "memory test against capture and readback", "ci", case_memtest_contention},
+      {"memtest_resets", "C4, resets in mid-test", "ci", case_memtest_resets},
+      {"memtest_full", "whole SDRAM and write bandwidth", "long", case_memtest_full, nullptr, 1},
+  };
+}
