@@ -7,11 +7,6 @@ module tb_top (
   input  logic        core_clk,
   input  logic        sdram_clk,
   input  logic        host_clk,
-
-  // Forwarded SDRAM clock made at the trimmed phase, and that phase
-  input  logic        sim_sdram_clk_forward,
-  output logic [5:0]  sim_sdram_phase,
-
   input  logic        board_reset_n,
   input  logic        trigger_in,
 
@@ -22,6 +17,11 @@ module tb_top (
 
   // Host PLL lock taken away while host_clk runs on
   input  logic        host_unlock_req,
+
+  // Forwarded SDRAM clock at the pad, made by the harness at the phase that
+  // the design reports
+  input  logic        sdram_clk_forward,
+  output logic [5:0]  sdram_phase,
 
   // Bridge chip side of the host pins
   input  logic        chip_rxf_n,
@@ -94,11 +94,11 @@ module tb_top (
 `ifndef NETLIST
     .sim_core_clk     (core_clk),
     .sim_sdram_clk    (sdram_clk),
-    .sim_sdram_clk_forward (sim_sdram_clk_forward),
     .sim_core_locked  (!core_reset_req),
     .sim_sdram_locked (!sdram_reset_req),
     .sim_host_unlock  (host_unlock_req),
-    .sim_sdram_phase  (sim_sdram_phase),
+    .sim_sdram_phase  (sdram_phase),
+    .sim_sdram_clk_forward (sdram_clk_forward),
 `endif
     .sdram_dq         (sdram_dq),
     .sdram_a          (sdram_a),
@@ -114,14 +114,12 @@ module tb_top (
 
 `ifdef NETLIST
   initial $display("  netlist under test: core port probe not bound, its counts read zero");
-
-  // The PLL stand-in forwards sim_sdram_clk_forward and stops the run on a
-  // phase step, so the phase stays the configured one (18)
-  assign sim_sdram_phase = 6'd18;
 `endif
 
+  // A netlist has no phase trim stand-in, so it stays at the configured phase
   `ifdef NETLIST
-  assign unused_outputs = ^{host_reset_req, host_unlock_req, host_wakeup_n, host_gpio};
+  assign sdram_phase    = 6'd18;
+  assign unused_outputs = ^{host_reset_req, host_unlock_req, host_wakeup_n, host_gpio, sdram_clk_forward};
 `else
   assign unused_outputs = ^{host_reset_req, host_wakeup_n, host_gpio};
 `endif
