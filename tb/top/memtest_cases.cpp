@@ -2,6 +2,7 @@
 // memtest_cases.cpp: SDRAM memory test and phase sweep cases
 // ----------------------------------------------------------------------------
 #include <algorithm>
+#include <cmath>
 #include <cstdio>
 #include <cstdlib>
 #include <string>
@@ -257,6 +258,84 @@ void check_failure(Context& ctx, const std::string& fault, const TestRange& rang
            hex(result.first_address));
 }
 
+// Faults are worked out by hand from the pattern and the address map (column
+// 8:0, bank 10:9, row 23:11), each test writing in address order before it
+// reads back
+void case_memtest_faults(Context& ctx) {
+  start_ready(ctx);
+  sdram::Chip& chip = ctx.harness().sdram;
+
+  // Stuck low under walking ones: only the words that carry the bit fail,
+  // and each reads zero
+  {
+    uint32_t  bit = random_between(ctx, 0, 31);
+    TestRange range;
+    range.pattern = kPatternWalking;
+    range.start   = random_between(ctx, 0, kSdramWords / 64 - 1) * 32 + random_between(ctx, 0, 31);
+    range.count   = 32 * random_between(ctx, 16, 48);
+    uint32_t first = range.start + (bit + 32 - range.start % 32) % 32;
+    chip.faults = {sdram::parse_fault("stuck_dq:" + std::to_string(bit) + ":0")};
+    check_failure(ctx, "DQ" + std::to_string(bit) + " stuck low", range,
+                  {first, 1u << bit, 0, range.count / 32, 1u << bit});
+    chip.faults.clear();
+  }
+
+  // Stuck high under walking ones: every word but those that carry the bit
+  // fail, and each reads its own one with the stuck bit
+  {
+    uint32_t  bit = random_between(ctx, 0, 31);
+    TestRange range;
+    range.pattern  = kPatternWalking;
+    range.start    = random_between(ctx, 0, kSdramWords / 64 - 1) * 32 + random_between(ctx, 0, 31);
+    range.count    = 32 * random_between(ctx, 16, 48);
+    uint32_t first = range.start % 32 == bit ? range.start + 1 : range.start;
+    uint32_t word  = 1u << (first % 32);
+    chip.faults = {sdram::parse_fault("stuck_dq:" + std::to_string(bit) + ":1")};
+    check_failure(ctx, "DQ" + std::to_string(bit) + " stuck high", range,
+                  {first, word, word | 1u << bit, range.count - range.count / 32, 1u << bit});
+    chip.faults.clear();
+  }
+
+  // Column pin tied low over one row of every bank. The words whose column
+  // has the bit clear read their alias with it set, which was written
+  // later. Pins 4 and 5 carry the CAS latency of the mode value and are
+  // left out.
+  {
+    static const uint32_t pins[] = {0, 1, 2, 3, 6, 7, 8};
+    uint32_t              pin    = pins[random_between(ctx, 0, 6)];
+    TestRange             range;
+    range.pattern  = kPatternAddress;
+    range.start    = (random_between(ctx, 0, 8191) & ~(1u << pin)) * 2048;
+    range.count    = 2048;
+    uint32_t alias = range.start + (1u << pin);
+    uint32_t mask  = address_word(range.start) ^ address_word(alias);
+    chip.faults = {sdram::parse_fault("tied_address:" + std::to_string(pin) + ":0")};
+    check_failure(ctx, "A" + std::to_string(pin) + " tied low", range,
+                  {range.start, address_word(range.start), address_word(alias), 1024, mask});
+    chip.faults.clear();
+  }
+
+  // Bank pin stuck over one row of every bank. Of each pair of banks that
+  // alias, the lower is written first and then overwritten, so its words
+  // read those of the higher one, 512 << pin words on.
+  {
+    uint32_t  pin   = random_between(ctx, 0, 1);
+    uint32_t  level = random_between(ctx, 0, 1);
+    TestRange range;
+    range.pattern   = kPatternAddress;
+    range.start     = random_between(ctx, 0, 8191) * 2048;
+    range.count     = 2048;
+    uint32_t offset = 512u << pin;
+    chip.faults = {sdram::parse_fault("bank_address:" + std::to_string(pin) + ":" + std::to_string(level))};
+    check_failure(ctx, "BA" + std::to_string(pin) + " stuck at " + std::to_string(level), range,
+                  {range.start, address_word(range.start), address_word(range.start + offset), 1024, offset});
+    chip.faults.clear();
+  }
+
+  // A sound chip passes again
+  run_clean_test(ctx, random_range(ctx, kPatternRandom, 1024));
+}
+
 // ----------------------------------------------------------------------------
 // Contention with the trace unit
 // ----------------------------------------------------------------------------
@@ -417,6 +496,239 @@ void case_memtest_resets(Context& ctx) {
 }
 
 // ----------------------------------------------------------------------------
+// Phase sweeps
+// ----------------------------------------------------------------------------
+
+using sdram_timing::Corner;
+using sdram_timing::Part;
+
+struct Edges {
+  int hold  = 0;   // lowest passing step
+  int setup = 0;   // highest passing step
+};
+
+// The budget of specification section 8.9 from its own figures. Read data
+// are valid at the pad from the latest tAC to the earliest tOH after the
+// SDRAM's edge, which lags the FPGA's by the phase and the clock to pad and
+// board delays, and must cover the input flop's setup and hold around the
+// edge four cycles after the READ. Commands and write data see only the
+// skews against the forwarded clock.
+Edges predicted_edges(Part part) {
+  using namespace sdram_timing;
+  using sdram_timing::kPhaseSteps;
+  double access = part == Part::slower ? kSlowerAccessNs : sdram::kAccessNs;
+  double hold   = part == Part::slower ? kSlowerOutputHoldNs : sdram::kOutputHoldNs;
+  double skew   = kOutputSkewNs + kBoardMismatchNs;
+  Edges  edges{-1, -1};
+  for (int step = 0; step < kPhaseSteps; ++step) {
+    double lag          = step * kPhaseStepNs;
+    double valid_from   = -kPeriodNs + lag + kClockToPadMaxNs + kBoardMaxNs + access + kBoardMaxNs;
+    double valid_until  = lag + kClockToPadMinNs + kBoardMinNs + hold + kBoardMinNs;
+    bool   read_setup   = kPeriodNs - kFpgaSetupNs - valid_from >= 0;
+    bool   read_hold    = valid_until - kPeriodNs - kFpgaHoldNs >= 0;
+    bool   chip_setup   = lag - skew - sdram::kInputSetupNs >= 0;
+    bool   chip_hold    = kPeriodNs - lag - skew - sdram::kInputHoldNs >= 0;
+    if (!(read_setup && read_hold && chip_setup && chip_hold)) continue;
+    if (edges.hold < 0) edges.hold = step;
+    edges.setup = step;
+  }
+
+  // Planted fault: the prediction moved by two steps, which the sweeps must
+  // report
+  if (std::getenv("TB_SWEEP_PLANT")) {
+    edges.hold += 2;
+    edges.setup += 2;
+  }
+  return edges;
+}
+
+struct Step {
+  uint32_t phase  = 0;
+  bool     passed = false;
+  uint32_t mask   = 0;
+  uint32_t errors = 0;
+};
+
+// One step: the phase written and seen at the PLL, the SDRAM side
+// initialized again and a test on a region
+Step sweep_step(Context& ctx, uint32_t phase) {
+  Step step;
+  step.phase = phase;
+  write_shell(ctx, kSdramPhase, phase);
+  int pll = ctx.harness().sdram_phase();
+  ctx.check(pll == static_cast<int>(phase),
+            "PLL at step " + std::to_string(pll) + " after SDRAM_PHASE " + std::to_string(phase) + " was answered");
+  wait_sdram_initialized(ctx, 400);
+  TestRange range = random_range(ctx, kPatternRandom, 1024);
+  uint32_t  status = start_test(ctx, range);
+  ctx.check(status & kRunning, "test at step " + std::to_string(phase) + " not running behind its start, status " +
+                                   describe_status(status));
+  TestResult result = wait_test(ctx, 400);
+  step.passed       = (result.status & 0x1F) == kDone;
+  step.mask         = result.mask;
+  step.errors       = result.errors;
+  ctx.check(step.passed || (result.status & 0x1F) == (kDone | kFailed),
+            "test at step " + std::to_string(phase) + " ended with status " + describe_status(result.status));
+  return step;
+}
+
+std::string describe_steps(const std::vector<Step>& steps) {
+  std::string text;
+  for (const Step& step : steps) {
+    char item[48];
+    std::snprintf(item, sizeof item, " %u:%s", step.phase, step.passed ? "pass" : hex(step.mask).c_str());
+    text += item;
+  }
+  return text;
+}
+
+// SDRAM_PHASE names the PLL's phase, and the steps issued since
+// configuration lead there from the configured phase
+void check_phase_state(Context& ctx, const std::string& when) {
+  uint32_t phase = read_shell(ctx, kSdramPhase);
+  uint32_t steps = read_shell(ctx, kSdramPhaseSteps);
+  int      pll   = ctx.harness().sdram_phase();
+  ctx.check(static_cast<int>(phase) == pll,
+            "SDRAM_PHASE " + std::to_string(phase) + " " + when + " with the PLL at step " + std::to_string(pll));
+  ctx.check((kPhaseConfigured + steps) % kPhaseSteps == phase,
+            "SDRAM_PHASE_STEPS " + std::to_string(steps) + " " + when + " does not lead from step 18 to " +
+                std::to_string(phase));
+}
+
+void check_edge(Context& ctx, const char* edge, int found, int predicted, const std::string& corner,
+                const std::vector<Step>& steps) {
+  ctx.check(found >= 0 && std::abs(found - predicted) <= 1,
+            std::string(edge) + " edge at step " + std::to_string(found) + " at the " + corner + " corner, " +
+                std::to_string(predicted) + " predicted," + describe_steps(steps));
+  ctx.note(std::string(edge) + " edge at the " + corner + " corner: step " + std::to_string(found) + ", " +
+           std::to_string(predicted) + " predicted");
+}
+
+// Every step of one cycle, and the longest passing run taken circularly
+void sweep_corner(Context& ctx, Corner corner, Part part) {
+  ctx.harness().set_sdram_timing(corner, part);
+  std::vector<Step> steps;
+  for (uint32_t phase = 0; phase < kPhaseSteps; ++phase) steps.push_back(sweep_step(ctx, phase));
+
+  int best_first = -1, best_length = 0;
+  for (int first = 0; first < static_cast<int>(kPhaseSteps); ++first) {
+    if (!steps[first].passed || steps[(first + kPhaseSteps - 1) % kPhaseSteps].passed) continue;
+    int length = 0;
+    while (length < static_cast<int>(kPhaseSteps) && steps[(first + length) % kPhaseSteps].passed) ++length;
+    if (length > best_length) best_first = first, best_length = length;
+  }
+  std::string name  = sdram_timing::name(corner, part);
+  Edges       edges = predicted_edges(part);
+  int         last  = best_first < 0 ? -1 : (best_first + best_length - 1) % kPhaseSteps;
+  ctx.note(name + " corner passes steps " + std::to_string(best_first) + " to " + std::to_string(last) + ";" +
+           describe_steps(steps));
+  if (corner == Corner::early)
+    check_edge(ctx, "hold", best_first, edges.hold, name, steps);
+  else
+    check_edge(ctx, "setup", last, edges.setup, name, steps);
+}
+
+// Two steps either side of the predicted edge. The edge found is the end of
+// the passing run that reaches the far side of the span.
+void sweep_near_edge(Context& ctx, Corner corner, Part part) {
+  ctx.harness().set_sdram_timing(corner, part);
+  Edges             edges   = predicted_edges(part);
+  int               edge    = corner == Corner::early ? edges.hold : edges.setup;
+  std::vector<Step> steps;
+  for (int phase = edge - 2; phase <= edge + 2; ++phase) steps.push_back(sweep_step(ctx, phase));
+
+  int found = -1;
+  if (corner == Corner::early) {
+    for (int index = 4; index >= 0 && steps[index].passed; --index) found = edge - 2 + index;
+    check_edge(ctx, "hold", found, edge, sdram_timing::name(corner, part), steps);
+  } else {
+    for (int index = 0; index <= 4 && steps[index].passed; ++index) found = edge - 2 + index;
+    check_edge(ctx, "setup", found, edge, sdram_timing::name(corner, part), steps);
+  }
+}
+
+void start_sweep(Context& ctx) {
+  ctx.config.sdram_sweep = true;
+  start_ready(ctx);
+}
+
+// Back at the configured phase with the default timing, a test must pass
+// with no miss anywhere
+void end_sweep(Context& ctx) {
+  ctx.harness().set_sdram_timing(ctx.config.sdram_corner, ctx.config.sdram_part);
+  write_shell(ctx, kSdramPhase, kPhaseConfigured);
+  wait_sdram_initialized(ctx, 400);
+  ctx.harness().set_sdram_sweep(false);
+  run_clean_test(ctx, random_range(ctx, kPatternRandom, 1024));
+  check_phase_state(ctx, "after the sweep");
+  ctx.note(std::to_string(ctx.harness().sdram.setup_hold_violations) + " setup and hold misses at the chip, " +
+           std::to_string(ctx.harness().dq_captures_corrupted) + " words corrupted at the input flop");
+}
+
+void case_sweep_edges(Context& ctx) {
+  start_sweep(ctx);
+  for (Part part : {Part::assumed, Part::slower}) {
+    sweep_near_edge(ctx, Corner::early, part);
+    sweep_near_edge(ctx, Corner::late, part);
+  }
+  end_sweep(ctx);
+}
+
+void case_sweep_corners(Context& ctx) {
+  start_sweep(ctx);
+  for (Part part : {Part::assumed, Part::slower}) {
+    sweep_corner(ctx, Corner::early, part);
+    sweep_corner(ctx, Corner::late, part);
+  }
+  end_sweep(ctx);
+}
+
+// The button during a sweep leaves the PLL where it was, and SDRAM_PHASE
+// must say so. The sweep runs at the default corner, one step beyond the
+// window first, then two steps inside it, and the button comes in the test
+// at the last. A second press comes right behind a write of the phase.
+void case_sweep_button(Context& ctx) {
+  start_sweep(ctx);
+  Edges    edges  = predicted_edges(ctx.config.sdram_part);
+  uint32_t beyond = random_between(ctx, edges.setup + 2, edges.setup + 8);
+  uint32_t first  = random_between(ctx, edges.hold + 1, edges.setup - 1);
+  uint32_t second = first;
+  while (second == first) second = random_between(ctx, edges.hold + 1, edges.setup - 1);
+
+  Step outside = sweep_step(ctx, beyond);
+  ctx.check(!outside.passed, "test passed at step " + std::to_string(beyond) + ", beyond the setup edge " +
+                                 std::to_string(edges.setup));
+  ctx.check(sweep_step(ctx, first).passed, "test failed at step " + std::to_string(first) + ", inside the window");
+
+  // Button in mid-test
+  write_shell(ctx, kSdramPhase, second);
+  wait_sdram_initialized(ctx, 400);
+  start_test(ctx, random_range(ctx, kPatternAddress, 16384));
+  ctx.harness().run_ns(random_between(ctx, 10000, 100000));
+  press_button(ctx, random_between(ctx, 1000, 5000));
+  check_phase_state(ctx, "after the button in mid-test");
+  uint32_t status = read_shell(ctx, kTestStatus);
+  ctx.check((status & 0x1F) == kAborted, "test status " + describe_status(status) + " after the button");
+  wait_sdram_initialized(ctx, 400);
+  uint32_t reported = read_shell(ctx, kSdramPhase);
+  run_clean_test(ctx, random_range(ctx, kPatternRandom, 2048));
+  ctx.note("button in the test at step " + std::to_string(second) + ", SDRAM_PHASE reads " +
+           std::to_string(reported));
+
+  // Button right behind a phase write
+  send_shell_write(ctx, kSdramPhase, beyond);
+  ctx.harness().run_ns(random_between(ctx, 50, 3000));
+  press_button(ctx, random_between(ctx, 1000, 5000));
+  check_phase_state(ctx, "after the button behind a phase write");
+  ctx.note("button behind the write of step " + std::to_string(beyond) + ", SDRAM_PHASE reads " +
+           std::to_string(read_shell(ctx, kSdramPhase)));
+
+  // A later write of the configured phase moves the clock there
+  wait_sdram_initialized(ctx, 400);
+  end_sweep(ctx);
+}
+
+// ----------------------------------------------------------------------------
 // Whole SDRAM
 // ----------------------------------------------------------------------------
 
@@ -448,10 +760,12 @@ void case_memtest_full(Context& ctx) {
 std::vector<CaseInfo> memtest_cases() {
   return {
       {"memtest_patterns", "memory test patterns and pass cycles", "ci", case_memtest_patterns},
-      {"memtest_faults", "stuck DQ, tied address and bank pins", "unbuilt", nullptr,
-       "the SDRAM chip model has no faults yet"},
+      {"memtest_faults", "stuck DQ, tied address and bank pins", "ci", case_memtest_faults},
       {"memtest_contention", "memory test against capture and readback", "ci", case_memtest_contention},
       {"memtest_resets", "C4, resets in mid-test", "ci", case_memtest_resets},
+      {"sweep_edges", "C2, phase steps around the budget's edges", "ci", case_sweep_edges},
+      {"sweep_button", "C3, button during a sweep", "ci", case_sweep_button},
+      {"sweep_corners", "C2, every phase step at both corners", "long", case_sweep_corners, nullptr, 1},
       {"memtest_full", "whole SDRAM and write bandwidth", "long", case_memtest_full, nullptr, 1},
   };
 }

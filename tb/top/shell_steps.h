@@ -64,8 +64,8 @@ constexpr uint32_t kSdramWords     = 1u << 24;
 constexpr uint32_t kValidFirst     = 1u << 31;
 
 // Phase trim
-constexpr uint32_t kPhaseSteps      = 40;
-constexpr uint32_t kPhaseConfigured = 18;
+constexpr uint32_t kPhaseSteps      = sdram_timing::kPhaseSteps;
+constexpr uint32_t kPhaseConfigured = sdram_timing::kConfiguredPhase;
 
 // ----------------------------------------------------------------------------
 // Requests outside the model
