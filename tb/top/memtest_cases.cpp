@@ -326,10 +326,23 @@ void case_memtest_faults(Context& ctx) {
     range.start     = random_between(ctx, 0, 8191) * 2048;
     range.count     = 2048;
     uint32_t offset = 512u << pin;
+    size_t   reported = chip.violations.size();
+    uint64_t counted  = chip.violation_count;
     chip.faults = {sdram::parse_fault("bank_address:" + std::to_string(pin) + ":" + std::to_string(level))};
     check_failure(ctx, "BA" + std::to_string(pin) + " stuck at " + std::to_string(level), range,
                   {range.start, address_word(range.start), address_word(range.start + offset), 1024, offset});
     chip.faults.clear();
+
+    // The controller opens the aliased bank while the chip has that bank
+    // open already, which the chip reports. Those reports come from the
+    // fault and are dropped, every other report stays.
+    auto fault_made = [](const std::string& text) { return text.find("ACTIVE to bank") != std::string::npos; };
+    auto first      = chip.violations.begin() + static_cast<std::ptrdiff_t>(reported);
+    auto kept       = std::remove_if(first, chip.violations.end(), fault_made);
+    size_t dropped  = static_cast<size_t>(chip.violations.end() - kept);
+    chip.violations.erase(kept, chip.violations.end());
+    chip.violation_count = counted + (chip.violation_count - counted - dropped);
+    ctx.note(std::to_string(dropped) + " activates of an open bank reported under the bank pin fault");
   }
 
   // A sound chip passes again
