@@ -98,6 +98,28 @@ tb-serve: tb-build $(TB_SERVE_CHECK)
 	$(TB_SERVE_CHECK) --binary $(TB_TOP_BIN) --socket $(TB_SERVE)/check.sock --seed $(TB_SEED)
 
 # ----------------------------------------------------------------------------
+# Memory test and phase sweep on the simulated top
+# ----------------------------------------------------------------------------
+
+# Whole-SDRAM memory test, about 250 ms simulated. A bar above the peak rate
+# on a short range must fail before the run counts.
+.PHONY: tb-memtest-full tb-sweep
+
+tb-memtest-full: tb-build
+	! TB_MEMTEST_WORDS=65536 TB_MEMTEST_PLANT=1 $(TB_TOP_BIN) --case memtest_full > $(TB_BUILD)/memtest-planted.log
+	grep -q '^  check failed: .*below the bar of 101%' $(TB_BUILD)/memtest-planted.log
+	@echo "planted bandwidth bar caught"
+	$(TB_TOP_BIN) --case memtest_full --seed $(TB_SEED)
+
+# Every phase step at the early and the late corner for the assumed and the
+# slower part. The edges predicted two steps off must fail first.
+tb-sweep: tb-build
+	! TB_SWEEP_PLANT=1 $(TB_TOP_BIN) --case sweep_edges > $(TB_BUILD)/sweep-planted.log
+	grep -q '^  check failed: .*edge at step .* predicted' $(TB_BUILD)/sweep-planted.log
+	@echo "planted edge prediction caught"
+	$(TB_TOP_BIN) --case sweep_corners --seed $(TB_SEED)
+
+# ----------------------------------------------------------------------------
 # SDRAM chip model
 # ----------------------------------------------------------------------------
 

@@ -765,7 +765,10 @@ void case_memtest_full(Context& ctx) {
                 100 * efficiency, read_rate);
   ctx.note(cycles_note(range, result));
   ctx.note(text);
-  ctx.check(efficiency >= kAssumedEfficiency, std::string(text) + ", below the assumed 70%");
+
+  // Planted fault: a bar above the peak rate, which no run can meet
+  double bar = std::getenv("TB_MEMTEST_PLANT") ? 1.01 : kAssumedEfficiency;
+  ctx.check(efficiency >= bar, std::string(text) + ", below the bar of " + std::to_string(std::lround(100 * bar)) + "%");
 }
 
 }  // namespace
