@@ -9,6 +9,7 @@
 #include <vector>
 
 #include "scenario.h"
+#include "sdram_budget.h"
 #include "shell_steps.h"
 #include "trace_registers.h"
 #include "trace_steps.h"
@@ -19,11 +20,14 @@ namespace shell_steps {
 constexpr double kSdramPeriodNs = 7.5;
 constexpr double kWordBytes     = 4;
 
-// Each row change and each refresh costs the test at most this many SDRAM
-// cycles (tWR, tRP and tRCD, or tRP and tRFC), and a pass gets a fixed
-// allowance for its start and for the CAS latency
-constexpr uint64_t kEventCycles = 16;
-constexpr uint64_t kPassCycles  = 64;
+// A pass of n words on open rows with no refresh takes n + 5 cycles for the
+// writes and n + 12 for the reads. A row change adds at most tRAS or tWR,
+// tRP and tRCD (under 16 cycles), and a refresh at most its wait for the
+// open rows and tRFC (under 32).
+constexpr uint64_t kWriteExtraCycles = 5;
+constexpr uint64_t kReadExtraCycles  = 12;
+constexpr uint64_t kRowChangeCycles  = 16;
+constexpr uint64_t kRefreshCycles    = 32;
 
 namespace {
 uint64_t activates_at_start = 0;
@@ -122,11 +126,13 @@ TestResult wait_test(Context& ctx, double timeout_us) {
   return result;
 }
 
-void check_cycles(Context& ctx, const char* pass, uint32_t cycles, const TestRange& range, const TestResult& result) {
-  uint64_t bound = range.count + kEventCycles * (result.activates + result.refreshes) + kPassCycles;
-  ctx.check(cycles >= range.count && cycles <= bound,
+void check_cycles(Context& ctx, const char* pass, uint32_t cycles, uint64_t extra, const TestRange& range,
+                  const TestResult& result) {
+  uint64_t least = range.count + extra;
+  uint64_t most  = least + kRowChangeCycles * result.activates + kRefreshCycles * result.refreshes;
+  ctx.check(cycles >= least && cycles <= most,
             std::string(pass) + " pass of " + std::to_string(range.count) + " words took " + std::to_string(cycles) +
-                " cycles, outside " + std::to_string(range.count) + " to " + std::to_string(bound) + " with " +
+                " cycles, outside " + std::to_string(least) + " to " + std::to_string(most) + " with " +
                 std::to_string(result.activates) + " activates and " + std::to_string(result.refreshes) +
                 " refreshes");
 }
@@ -139,8 +145,8 @@ void check_clean(Context& ctx, const TestRange& range, const TestResult& result)
   ctx.check(result.first_address == 0 && result.expected == 0 && result.read == 0,
             what + " left first failure " + hex(result.first_address) + ", expected " + hex(result.expected) +
                 ", read " + hex(result.read));
-  check_cycles(ctx, "write", result.write_cycles, range, result);
-  check_cycles(ctx, "read", result.read_cycles, range, result);
+  check_cycles(ctx, "write", result.write_cycles, kWriteExtraCycles, range, result);
+  check_cycles(ctx, "read", result.read_cycles, kReadExtraCycles, range, result);
 }
 
 // Word address to bank, row and column as the controller maps a record
@@ -167,6 +173,10 @@ TestResult run_clean_test(Context& ctx, const TestRange& range) {
   uint32_t status = start_test(ctx, range);
   ctx.check((status & 0x1F) == kRunning, describe(range) + ": status " + describe_status(status) +
                                              " right behind the start, expected running alone");
+  if (range.count >= 2048) {
+    uint32_t state = read_shell(ctx, kLinkState);
+    ctx.check(state & kTestRunning, "LINK_STATE " + hex(state) + " shows no test running behind the start");
+  }
   double     expected_us = 2.0 * range.count * kSdramPeriodNs / 1000;
   TestResult result      = wait_test(ctx, 200 + 2 * expected_us);
   check_clean(ctx, range, result);
@@ -230,6 +240,23 @@ void case_memtest_patterns(Context& ctx) {
     TestResult result = run_clean_test(ctx, range);
     ctx.note(cycles_note(range, result));
   }
+
+  // Range registers written during a test act only at the next start
+  TestRange running = random_range(ctx, kPatternRandom, 4096);
+  TestRange next    = random_range(ctx, kPatternAddress, 1024);
+  start_test(ctx, running);
+  send_shell_write(ctx, kTestStart, next.start);
+  send_shell_write(ctx, kTestCount, next.count);
+  send_shell_write(ctx, kTestSeed, next.seed);
+  send_shell_read(ctx, kTestCount, next.count);
+  ctx.wait("range written during a test", 400);
+  TestResult result = wait_test(ctx, 400);
+  check_clean(ctx, running, result);
+  check_storage(ctx, running);
+  start_test(ctx, next);
+  result = wait_test(ctx, 400);
+  check_clean(ctx, next, result);
+  check_storage(ctx, next);
 }
 
 // ----------------------------------------------------------------------------
@@ -438,8 +465,10 @@ void case_memtest_contention(Context& ctx) {
   // No capture shown after the test, and the trace unit usable again
   ctx.check(trace_steps::wait_trace_up(ctx, 20), "trace_up not back after the memory test");
   capture = trace_steps::read_status(ctx);
-  ctx.check(capture.state == kIdle, "TRACE_STATUS state " + std::to_string(capture.state) +
-                                        " after a memory test, expected idle");
+  ctx.check(capture.state == kIdle && !capture.wrapped, "TRACE_STATUS state " + std::to_string(capture.state) +
+                                                            " after a memory test, expected idle and not wrapped");
+  uint32_t write_address = trace_steps::read_register(ctx, kTraceWriteAddr);
+  ctx.check(write_address == 0, "TRACE_WRITE_ADDR " + hex(write_address) + " after a memory test, expected 0");
   ctx.check(trace_probe.starts == starts, "a capture started from the arm during the memory test");
   trace_steps::register_capture(ctx, work, random_between(ctx, 64, 400));
   trace_steps::read_back(ctx, 0, trace_probe.buffer.write_address);
@@ -520,31 +549,10 @@ struct Edges {
   int setup = 0;   // highest passing step
 };
 
-// The budget of specification section 8.9 from its own figures. Read data
-// are valid at the pad from the latest tAC to the earliest tOH after the
-// SDRAM's edge, which lags the FPGA's by the phase and the clock to pad and
-// board delays, and must cover the input flop's setup and hold around the
-// edge four cycles after the READ. Commands and write data see only the
-// skews against the forwarded clock.
+// The budget's hold edge is its first passing step at the early corner, and
+// its setup edge its last at the late corner
 Edges predicted_edges(Part part) {
-  using namespace sdram_timing;
-  using sdram_timing::kPhaseSteps;
-  double access = part == Part::slower ? kSlowerAccessNs : sdram::kAccessNs;
-  double hold   = part == Part::slower ? kSlowerOutputHoldNs : sdram::kOutputHoldNs;
-  double skew   = kOutputSkewNs + kBoardMismatchNs;
-  Edges  edges{-1, -1};
-  for (int step = 0; step < kPhaseSteps; ++step) {
-    double lag          = step * kPhaseStepNs;
-    double valid_from   = -kPeriodNs + lag + kClockToPadMaxNs + kBoardMaxNs + access + kBoardMaxNs;
-    double valid_until  = lag + kClockToPadMinNs + kBoardMinNs + hold + kBoardMinNs;
-    bool   read_setup   = kPeriodNs - kFpgaSetupNs - valid_from >= 0;
-    bool   read_hold    = valid_until - kPeriodNs - kFpgaHoldNs >= 0;
-    bool   chip_setup   = lag - skew - sdram::kInputSetupNs >= 0;
-    bool   chip_hold    = kPeriodNs - lag - skew - sdram::kInputHoldNs >= 0;
-    if (!(read_setup && read_hold && chip_setup && chip_hold)) continue;
-    if (edges.hold < 0) edges.hold = step;
-    edges.setup = step;
-  }
+  Edges edges{sdram_budget::hold_edge(part), sdram_budget::setup_edge(part)};
 
   // Planted fault: the prediction moved by two steps, which the sweeps must
   // report
@@ -702,15 +710,15 @@ void case_sweep_corners(Context& ctx) {
 // at the last. A second press comes right behind a write of the phase.
 void case_sweep_button(Context& ctx) {
   start_sweep(ctx);
-  Edges    edges  = predicted_edges(ctx.config.sdram_part);
-  uint32_t beyond = random_between(ctx, edges.setup + 2, edges.setup + 8);
-  uint32_t first  = random_between(ctx, edges.hold + 1, edges.setup - 1);
-  uint32_t second = first;
-  while (second == first) second = random_between(ctx, edges.hold + 1, edges.setup - 1);
+  sdram_budget::Steps window = sdram_budget::passing(ctx.config.sdram_corner, ctx.config.sdram_part);
+  uint32_t            beyond = random_between(ctx, window.last + 2, window.last + 8);
+  uint32_t            first  = random_between(ctx, window.first + 1, window.last - 1);
+  uint32_t            second = first;
+  while (second == first) second = random_between(ctx, window.first + 1, window.last - 1);
 
   Step outside = sweep_step(ctx, beyond);
-  ctx.check(!outside.passed, "test passed at step " + std::to_string(beyond) + ", beyond the setup edge " +
-                                 std::to_string(edges.setup));
+  ctx.check(!outside.passed, "test passed at step " + std::to_string(beyond) + ", beyond the last passing step " +
+                                 std::to_string(window.last));
   ctx.check(sweep_step(ctx, first).passed, "test failed at step " + std::to_string(first) + ", inside the window");
 
   // Button in mid-test
@@ -779,8 +787,8 @@ std::vector<CaseInfo> memtest_cases() {
       {"memtest_faults", "stuck DQ, tied address and bank pins", "ci", case_memtest_faults},
       {"memtest_contention", "memory test against capture and readback", "ci", case_memtest_contention},
       {"memtest_resets", "C4, resets in mid-test", "ci", case_memtest_resets},
-      {"sweep_edges", "C2, phase steps around the budget's edges", "ci", case_sweep_edges},
-      {"sweep_button", "C3, button during a sweep", "ci", case_sweep_button},
+      {"sweep_edges", "C2, phase steps around the budget's edges", "ci", case_sweep_edges, nullptr, 3},
+      {"sweep_button", "C3, button during a sweep", "ci", case_sweep_button, nullptr, 5},
       {"sweep_corners", "C2, every phase step at both corners", "long", case_sweep_corners, nullptr, 1},
       {"memtest_full", "whole SDRAM and write bandwidth", "long", case_memtest_full, nullptr, 1},
   };
