@@ -361,8 +361,10 @@ void case_memtest_faults(Context& ctx) {
     chip.faults.clear();
 
     // The controller opens the aliased bank while the chip has that bank
-    // open already, which the chip reports. Those reports come from the
-    // fault and are dropped, every other report stays.
+    // open already, which the chip reports, and the two disagree on the open
+    // banks until the next refresh closes them all. Those reports come from
+    // the fault and are dropped, every other report stays.
+    ctx.harness().run_ns(2 * 7200);
     auto fault_made = [](const std::string& text) { return text.find("ACTIVE to bank") != std::string::npos; };
     auto first      = chip.violations.begin() + static_cast<std::ptrdiff_t>(reported);
     auto kept       = std::remove_if(first, chip.violations.end(), fault_made);
