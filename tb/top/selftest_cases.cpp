@@ -234,32 +234,31 @@ void case_echo_core_reset(Context& ctx) {
 struct Listed {
   uint32_t address;
   bool     writable;
-  uint32_t configured;   // configuration value, or none for LINK_STATE
-  uint32_t field;        // bits kept by a write
+  uint32_t configured;
 };
 
 // LINK_STATE has no single configuration value and is left out of the
 // value checks
 const std::vector<Listed>& listed() {
   static const std::vector<Listed> registers = {
-      {kShellVersion, false, kVersionValue, 0},
-      {kHostLockLosses, false, 0, 0},
-      {kCoreLockLosses, false, 0, 0},
-      {kSdramLockLosses, false, 0, 0},
-      {kTestControl, true, 0, 0xFFFFFFFF},
-      {kTestStart, true, 0, 0x00FFFFFF},
-      {kTestCount, true, 0x01000000, 0x01FFFFFF},
-      {kTestSeed, true, 1, 0xFFFFFFFF},
-      {kTestStatus, false, 0, 0},
-      {kTestMask, false, 0, 0},
-      {kTestErrors, false, 0, 0},
-      {kTestFirstAddress, false, 0, 0},
-      {kTestExpected, false, 0, 0},
-      {kTestRead, false, 0, 0},
-      {kTestWriteCycles, false, 0, 0},
-      {kTestReadCycles, false, 0, 0},
-      {kSdramPhase, true, kPhaseConfigured, 0x3F},
-      {kSdramPhaseSteps, false, 0, 0},
+      {kShellVersion, false, kVersionValue},
+      {kHostLockLosses, false, 0},
+      {kCoreLockLosses, false, 0},
+      {kSdramLockLosses, false, 0},
+      {kTestControl, true, 0},
+      {kTestStart, true, 0},
+      {kTestCount, true, 0x01000000},
+      {kTestSeed, true, 1},
+      {kTestStatus, false, 0},
+      {kTestMask, false, 0},
+      {kTestErrors, false, 0},
+      {kTestFirstAddress, false, 0},
+      {kTestExpected, false, 0},
+      {kTestRead, false, 0},
+      {kTestWriteCycles, false, 0},
+      {kTestReadCycles, false, 0},
+      {kSdramPhase, true, kPhaseConfigured},
+      {kSdramPhaseSteps, false, 0},
   };
   return registers;
 }
