@@ -434,6 +434,22 @@ void case_memtest_contention(Context& ctx) {
   ctx.check(during.status == (done.status | kRefused),
             "start during a TRACE_READ: status " + describe_status(during.status) + ", expected refused");
 
+  // Refused while a test runs, which then ends as it would have
+  TestRange first = random_range(ctx, kPatternWalking, 4096);
+  start_test(ctx, first);
+  send_shell_write(ctx, kTestControl, kPatternAddress);
+  send_shell_read_any(ctx, kTestStatus);
+  ctx.wait("start during a test", 400);
+  uint32_t second = ctx.host().last.size() == 2 ? ctx.host().last[1] : 0;
+  ctx.check((second & 0x1F) == (kRunning | kRefused),
+            "start during a test: status " + describe_status(second) + ", expected running and refused");
+  TestResult ended = wait_test(ctx, 400);
+  ctx.check((ended.status & 0x1F) == (kDone | kRefused) && ended.errors == 0,
+            "test with a start refused in it ended with status " + describe_status(ended.status) + ", " +
+                std::to_string(ended.errors) + " errors");
+  check_storage(ctx, first);
+  done = ended;
+
   // Refused while a capture is armed, taken once it has stopped
   trace_steps::arm(ctx, kEnableRegister, random_between(ctx, 64, 400));
   check_refused(ctx, random_range(ctx, kPatternAddress, 1024), done, "with a capture armed");
@@ -495,7 +511,7 @@ bool reach_pass(Context& ctx, int pass, double timeout_us) {
 
 void check_aborted(Context& ctx, const std::string& reset, double trace_up_us) {
   TestResult result = wait_test(ctx, 100);
-  ctx.check((result.status & 0x1F) == kAborted,
+  ctx.check((result.status & (kRunning | kDone | kFailed | kAborted)) == kAborted,
             "memory test ended by " + reset + " with status " + describe_status(result.status));
   uint32_t state = read_shell(ctx, kLinkState);
   ctx.check(!(state & kTestRunning), "LINK_STATE " + hex(state) + " shows the test running after " + reset);
@@ -527,6 +543,9 @@ void case_memtest_resets(Context& ctx) {
   harness.reset_domain("sdram", true);
   harness.run_ns(random_between(ctx, 500, 3000));
   harness.reset_domain("sdram", false);
+  harness.run_ns(random_between(ctx, 5000, 100000));
+  check_refused(ctx, random_range(ctx, kPatternRandom, 1024), read_result(ctx),
+                "while the SDRAM is initialized again");
   check_aborted(ctx, "an SDRAM reset", 400);
   run_clean_test(ctx, random_range(ctx, kPatternAddress, 1024));
 

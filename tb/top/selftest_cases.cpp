@@ -416,15 +416,23 @@ void case_shell_registers(Context& ctx) {
   ++counts.core;
   check_counts(ctx, read_counts(ctx), counts, "after one core lock loss");
 
-  // SDRAM lock loss, once the phase writes have let the side initialize
+  // SDRAM lock lost a few times in a row, once the phase writes have let the
+  // side initialize. Every fall is long enough for the oscillator to see.
   wait_sdram_initialized(ctx, 400);
   ctx.harness().reset_domain("sdram", true);
   ctx.harness().run_ns(2000);
   state = read_shell(ctx, kLinkState);
   ctx.check(!(state & kSdramInitialized), "LINK_STATE " + hex(state) + " shows the SDRAM side up in its reset");
+  uint32_t falls = random_between(ctx, 1, 4);
+  for (uint32_t fall = 1; fall < falls; ++fall) {
+    ctx.harness().reset_domain("sdram", false);
+    ctx.harness().run_ns(random_between(ctx, 400, 1000));
+    ctx.harness().reset_domain("sdram", true);
+    ctx.harness().run_ns(random_between(ctx, 400, 1000));
+  }
   ctx.harness().reset_domain("sdram", false);
-  ++counts.sdram;
-  check_counts(ctx, read_counts(ctx), counts, "after one SDRAM lock loss");
+  counts.sdram += falls;
+  check_counts(ctx, read_counts(ctx), counts, "after " + std::to_string(falls) + " SDRAM lock losses");
 
   // Host PLL unlock, a link loss too
   uint64_t resets = ctx.harness().chip.resets;
