@@ -20,12 +20,12 @@ namespace shell_steps {
 constexpr double kSdramPeriodNs = 7.5;
 constexpr double kWordBytes     = 4;
 
-// A pass of n words on open rows with no refresh takes n + 5 cycles for the
-// writes and n + 12 for the reads. A row change adds at most tRAS or tWR,
+// A pass of n words on open rows with no refresh takes n + 6 cycles for the
+// writes and n + 13 for the reads. A row change adds at most tRAS or tWR,
 // tRP and tRCD (under 16 cycles), and a refresh at most its wait for the
 // open rows and tRFC (under 32).
-constexpr uint64_t kWriteExtraCycles = 5;
-constexpr uint64_t kReadExtraCycles  = 12;
+constexpr uint64_t kWriteExtraCycles = 6;
+constexpr uint64_t kReadExtraCycles  = 13;
 constexpr uint64_t kRowChangeCycles  = 16;
 constexpr uint64_t kRefreshCycles    = 32;
 

@@ -283,9 +283,7 @@ LockCounts read_counts(Context& ctx) {
   return counts;
 }
 
-// The button takes the link down too, so its link losses are not compared
-void check_counts(Context& ctx, const LockCounts& counts, const LockCounts& expected, const std::string& when,
-                  bool links = true) {
+void check_counts(Context& ctx, const LockCounts& counts, const LockCounts& expected, const std::string& when) {
   auto one = [&](const char* name, uint32_t value, uint32_t want) {
     ctx.check(value == want, std::string(name) + " " + std::to_string(value) + " " + when + ", expected " +
                                  std::to_string(want));
@@ -293,7 +291,7 @@ void check_counts(Context& ctx, const LockCounts& counts, const LockCounts& expe
   one("HOST_LOCK_LOSSES", counts.host, expected.host);
   one("CORE_LOCK_LOSSES", counts.core, expected.core);
   one("SDRAM_LOCK_LOSSES", counts.sdram, expected.sdram);
-  if (links) one("LINK_STATE link losses", counts.links, expected.links);
+  one("LINK_STATE link losses", counts.links, expected.links);
 }
 
 // A write of the phase is answered once the stepping is done
@@ -448,7 +446,7 @@ void case_shell_registers(Context& ctx) {
   state = read_shell(ctx, kLinkState);
   ctx.check(state & kHostLockHeld, "LINK_STATE " + hex(state) + " shows the host lock not held after its return");
 
-  // The button leaves the whole block as it was
+  // The button leaves the whole block as it was, and takes the link down
   std::vector<std::pair<uint32_t, uint32_t>> kept;
   for (const Listed& entry : listed()) kept.push_back({entry.address, read_shell(ctx, entry.address)});
   press_button(ctx, random_between(ctx, 1000, 5000));
@@ -457,7 +455,8 @@ void case_shell_registers(Context& ctx) {
     ctx.check(after == entry.second, "shell register " + hex(entry.first) + " reads " + hex(after) +
                                          " after the button, " + hex(entry.second) + " before");
   }
-  check_counts(ctx, read_counts(ctx), counts, "after the button", false);
+  ++counts.links;
+  check_counts(ctx, read_counts(ctx), counts, "after the button, a link loss");
   ctx.note("phase " + std::to_string(phase) + " kept across the button, " + std::to_string(steps) +
            " steps issued");
 }
