@@ -245,8 +245,8 @@ first cycle after the reset is kept. The capture number resets to 0 with
 ended clear. A link loss does not affect capture.
 
 A memory test (section 8.9) holds the SDRAM side's FIFOs and capture state
-in reset while it runs and shows trace_up low, so the core treats the test
-as an SDRAM reset. An arm during the test is ignored, a TRACE_READ taken
+in reset while it runs and shows trace_up low, so the core acts as on an
+SDRAM reset. An arm during the test is ignored, a TRACE_READ taken
 during it is answered IN_RESET, and capture returns to idle. A test is
 started only while no capture is open and no read is in progress, so no
 capture or read is cut by it, apart from a TRACE_READ that reaches the core
@@ -367,6 +367,7 @@ when the previous read has been taken whole, so the SDRAM side never waits
 on it for longer than the core's response writer does.
 
 trace_up is high while the SDRAM side is out of reset, its SDRAM has been
-initialized and no memory test runs. While it is low, the capture and status streams are held empty,
-capture_ready and read_ready are low, and no record arrives.
+initialized and no memory test runs. While it is low, the capture and status
+streams are held empty, capture_ready and read_ready are low, and no record
+arrives.
 
