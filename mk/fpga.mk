@@ -162,7 +162,7 @@ $(FPGA_BUILD)/$(FPGA_TOP).bit: $(FPGA_BUILD)/seed-$(FPGA_SEED)/routed.config
 # ---------------------------------------------------------------------------
 # Bridge lint and testbench
 # ---------------------------------------------------------------------------
-BRIDGE_SOURCES = rtl/pkg/vcc_pkg.sv rtl/wrap/asic/vcc_sram_1r1w.sv \
+BRIDGE_SOURCES = rtl/pkg/vcc_pkg.sv rtl/fpga/dunbar_shell_pkg.sv rtl/wrap/asic/vcc_sram_1r1w.sv \
                  $(addprefix rtl/fpga/,dunbar_sync.sv dunbar_reset_sync.sv dunbar_io_reg.sv \
                    dunbar_async_fifo.sv dunbar_host_phy.sv dunbar_host_stream.sv \
                    dunbar_host_link.sv dunbar_host_bridge.sv)
@@ -170,11 +170,14 @@ FPGA_LINT      = verilator --lint-only -Wall -DSIMULATION rtl/lint.vlt
 
 .PHONY: fpga-lint fpga-tb
 
+# Case files are read into bridge_tb.cpp
+BRIDGE_TB_CASES = tb/fpga/bridge_flow_cases.cpp tb/fpga/bridge_order_cases.cpp
+
 fpga-lint:
 	$(FPGA_LINT) --top-module dunbar_host_bridge $(BRIDGE_SOURCES)
 	$(FPGA_LINT) --top-module dunbar_top $(RTL_PKG) $(RTL_CORE) $(RTL_WRAP_ASIC) $(RTL_FPGA)
 
-$(FPGA_BUILD)/tb/Vdunbar_host_bridge: $(BRIDGE_SOURCES) tb/fpga/bridge_tb.cpp
+$(FPGA_BUILD)/tb/Vdunbar_host_bridge: $(BRIDGE_SOURCES) tb/fpga/bridge_tb.cpp $(BRIDGE_TB_CASES)
 	@mkdir -p $(@D)
 	verilator --cc --exe --build -j 2 -O2 -DSIMULATION -GCHIP_RESET_CYCLES=64 --public-flat-rw \
 	  -Wno-fatal -Wno-lint -Wno-style -Mdir $(FPGA_BUILD)/tb --top-module dunbar_host_bridge \
