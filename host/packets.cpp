@@ -119,11 +119,8 @@ size_t Request::answer_words(Status status) const {
     return 1 + count;
   }
   if (format->answer == AnswerLength::payload) return status == Status::ok ? words.size() : 1;
-  // The bridge refuses an unlisted shell address in one word, while the core
-  // gives a REG_READ BAD_ADDRESS its data word of zero
-  const bool shell = opcode() == Opcode::reg_read && is_shell_address(words.at(1));
   if (format->answer == AnswerLength::fixed &&
-      (status == Status::ok || (status == Status::bad_address && opcode() == Opcode::reg_read && !shell)))
+      (status == Status::ok || (status == Status::bad_address && opcode() == Opcode::reg_read)))
     return format->answer_words;
   return 1;
 }
@@ -253,7 +250,7 @@ Response parse_response(const Request& request, const std::vector<uint32_t>& wor
     if ((result_errors(words[2]) & ~result_hits(words[2])) != 0)
       throw Error("POSE " + hex(request.words[1]) + " result " + hex(words[2]) + " has an error without a hit");
   }
-  if (response.opcode == Opcode::reg_read && response.status == Status::bad_address && words.size() > 1 && words[1] != 0)
+  if (response.opcode == Opcode::reg_read && response.status == Status::bad_address && words[1] != 0)
     throw Error("REG_READ BAD_ADDRESS answer with data " + hex(words[1]));
 
   // The bridge answers the shell block and ECHO while the core is in reset

@@ -142,13 +142,11 @@ Response Checker::handle(const std::vector<uint32_t>& packet) {
     case OP_POSE:
       return pose(packet);
 
-    // The bridge refuses an unlisted shell address in one word
     case OP_REG_READ: {
       Response response;
       uint32_t dontcare = 0;
       bool known = false;
       uint32_t value = read_register(packet[1], &dontcare, &known);
-      if (!known && shell_address(packet[1])) return simple(opcode, ST_BAD_ADDRESS);
       response.words = {header(opcode, known ? ST_OK : ST_BAD_ADDRESS, 1), value};
       response.dontcare = {0, dontcare};
       return response;

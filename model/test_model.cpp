@@ -701,7 +701,7 @@ void test_shell_registers() {
   expect_read("written", SHELL_VERSION, 0x00010003, 0);
   for (uint32_t address : {0x105u, 0x114u, 0x11Au, 0x11Fu}) {
     expect_write(address, 1, ST_BAD_ADDRESS);
-    if (!answer(reg_read_packet(address)).matches({header(OP_REG_READ, ST_BAD_ADDRESS, 0)}))
+    if (!answer(reg_read_packet(address)).matches({header(OP_REG_READ, ST_BAD_ADDRESS, 1), 0}))
       failures.push_back(format("read of unlisted 0x%03X not answered BAD_ADDRESS", address));
   }
   expect_write(0x120, 1, ST_BAD_ADDRESS);
