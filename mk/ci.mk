@@ -6,9 +6,10 @@
 # target written TARGET:BUILD waits for BUILD, which runs once beside the
 # others, because several targets share the top-level testbench binary.
 CI_TARGETS  ?= mutants fpga-pack core-test tb:tb-build host-test:tb-build rate-smoke tb-lockstep \
-               model-test gather-test fpga-tb tb-serve:tb-build lane-test secded-equiv timing-probes \
+               model-test gather-test fpga-tb tb-serve:tb-build host-rate-short:tb-build \
+               host-selftest:tb-build lane-test secded-equiv timing-probes memtest-tb \
                host-tools-test host-unit interface-cases core-lint fpga-lint tb-fourstate tb-sdram \
-               handoff-tables
+               tb-bridge-chip handoff-tables
 CI_PARALLEL ?= 8
 
 .PHONY: test lint

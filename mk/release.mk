@@ -4,7 +4,7 @@
 
 RELEASE_LOGS ?= $(BUILD)/release
 RELEASE_RUNS ?= fpga-seeds rate-run rate-top tb-long tb-coverage tb-netlist lane-fault \
-                sdram-ooc tb-trace-load lane-ooc fpga-bridge-ooc
+                sdram-ooc tb-trace-load lane-ooc fpga-bridge-ooc host-rate tb-sweep tb-memtest-full
 
 .PHONY: release-runs
 
