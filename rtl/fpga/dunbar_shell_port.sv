@@ -38,9 +38,9 @@ module dunbar_shell_port #(
   logic [LAUNCH_BITS-1:0] launch_count;
   logic [ANSWER_BITS-1:0] answer_count;
   logic                   launching, waiting, answering;
-  logic                   held_write;
-  logic [4:0]             held_address;
-  logic [31:0]            held_write_data, held_read_data;
+  logic                   held_write, synced_write;
+  logic [4:0]             held_address, synced_address;
+  logic [31:0]            held_write_data, synced_write_data, held_read_data;
 
   initial begin
     request_toggle     = 1'b0;
@@ -58,6 +58,9 @@ module dunbar_shell_port #(
     held_read_data     = '0;
     answer             = 1'b0;
     remote_access      = 1'b0;
+    remote_write       = 1'b0;
+    remote_address     = '0;
+    remote_write_data  = '0;
   end
 
   // ---------------------------------------------------------------------------
@@ -99,22 +102,28 @@ module dunbar_shell_port #(
   dunbar_sync #(.WIDTH(38)) request_word_sync (
     .clk(remote_clk), .rst_n(1'b1),
     .d({held_write, held_address, held_write_data}),
-    .q({remote_write, remote_address, remote_write_data})
+    .q({synced_write, synced_address, synced_write_data})
   );
 
   // ---------------------------------------------------------------------------
   // Access and acknowledge
   // ---------------------------------------------------------------------------
-  // The read value is held from ANSWER_CYCLES before the acknowledge toggles
-  // until the next access, by the same rule as the request word, so its
-  // synchronizer output serves as answer_data.
+  // The access is registered again on the far side, because the placer
+  // keeps the synchronizers beside the requesting side and the wire across
+  // the die would otherwise lead into the register decode there. The read
+  // value is held from ANSWER_CYCLES before the acknowledge toggles until the
+  // next access, by the same rule as the request word, so its synchronizer
+  // output serves as answer_data.
   always_ff @(posedge remote_clk) begin
     remote_access <= 1'b0;
 
     if (request_seen != request_last && !waiting && !answering) begin
-      request_last  <= request_seen;
-      remote_access <= 1'b1;
-      waiting       <= 1'b1;
+      request_last      <= request_seen;
+      remote_access     <= 1'b1;
+      remote_write      <= synced_write;
+      remote_address    <= synced_address;
+      remote_write_data <= synced_write_data;
+      waiting           <= 1'b1;
     end
 
     if (waiting && remote_done) begin
