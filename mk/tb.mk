@@ -21,7 +21,8 @@ TB_MODELS_SRC := $(CURDIR)/tb/models/clock_gen.cpp $(CURDIR)/tb/models/bridge_ch
                  $(CURDIR)/tb/models/sdram_chip.cpp
 TB_TOP_CPP    := $(addprefix $(CURDIR)/tb/top/,tb_main.cpp harness.cpp host_driver.cpp scenario.cpp \
                    cases.cpp link_cases.cpp trace_cases.cpp trace_probe.cpp reset_cases.cpp interface_cases.cpp \
-                   margin_cases.cpp rate_cases.cpp netlist_cases.cpp bringup_cases.cpp) \
+                   margin_cases.cpp rate_cases.cpp netlist_cases.cpp bringup_cases.cpp selftest_cases.cpp \
+                   memtest_cases.cpp) \
                  $(TB_MODELS_SRC) $(TB_MODEL_SRC)
 TB_DEPS       := $(wildcard tb/top/*.h tb/top/*.cpp tb/top/*.sv tb/models/*) tb/rate/rate_plans.h $(MODEL_SOURCES) \
                  $(wildcard model/*.h) $(RTL_PKG) $(RTL_CORE) $(RTL_WRAP_FPGA) $(RTL_FPGA)
@@ -95,6 +96,28 @@ tb-serve: tb-build $(TB_SERVE_CHECK)
 	grep -q '^FAIL records equal to the trace probe' $(TB_SERVE)/planted.log
 	@echo "planted record caught"
 	$(TB_SERVE_CHECK) --binary $(TB_TOP_BIN) --socket $(TB_SERVE)/check.sock --seed $(TB_SEED)
+
+# ----------------------------------------------------------------------------
+# Memory test and phase sweep on the simulated top
+# ----------------------------------------------------------------------------
+
+# Whole-SDRAM memory test, about 250 ms simulated. A bar above the peak rate
+# on a short range must fail before the run counts.
+.PHONY: tb-memtest-full tb-sweep
+
+tb-memtest-full: tb-build
+	! TB_MEMTEST_WORDS=65536 TB_MEMTEST_PLANT=1 $(TB_TOP_BIN) --case memtest_full > $(TB_BUILD)/memtest-planted.log
+	grep -q '^  check failed: .*below the bar of 101%' $(TB_BUILD)/memtest-planted.log
+	@echo "planted bandwidth bar caught"
+	$(TB_TOP_BIN) --case memtest_full --seed $(TB_SEED)
+
+# Every phase step at the early and the late corner for the assumed and the
+# slower part. The edges predicted two steps off must fail first.
+tb-sweep: tb-build
+	! TB_SWEEP_PLANT=1 $(TB_TOP_BIN) --case sweep_edges > $(TB_BUILD)/sweep-planted.log
+	grep -q '^  check failed: .*edge at step .* predicted' $(TB_BUILD)/sweep-planted.log
+	@echo "planted edge prediction caught"
+	$(TB_TOP_BIN) --case sweep_corners --seed $(TB_SEED)
 
 # ----------------------------------------------------------------------------
 # SDRAM chip model
