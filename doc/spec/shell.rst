@@ -133,8 +133,9 @@ LINK_STATE is formed in host_clock from levels that are synchronized there.
 Bit 0 is host_lock_held, which the bridge holds in host_pin_clock, and bits 2
 and 3 are sdram_initialized and test_running from the SDRAM side. Bit 1 is
 the bridge's host_core_up, already in host_clock. Bits 31:16 count the falls
-of host_link_up and stop at 0xFFFF. host_link_up falls at every reset of the
-host domain, so a link loss and a press of the reset pin each count one.
+of host_link_up after its first rise since configuration, and stop at
+0xFFFF. host_link_up falls at every reset of the host domain, so a link loss
+and a press of the reset pin each count one.
 
 The lock-loss counts run in the oscillator domain. Each counts the falls of
 its PLL's lock as synchronized there and stops at 0xFFFF. The core and SDRAM

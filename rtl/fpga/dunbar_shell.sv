@@ -50,7 +50,7 @@ module dunbar_shell
   // Host clock: link state
   // ---------------------------------------------------------------------------
   logic        lock_held_seen, initialized_seen, running_seen;
-  logic        link_up_last;
+  logic        link_up_last, link_was_up;
   logic [15:0] link_losses;
   logic [31:0] link_state;
 
@@ -61,13 +61,17 @@ module dunbar_shell
   );
 
   initial begin
-    link_up_last = 1'b0;
+    link_up_last = 1'b1;
+    link_was_up  = 1'b0;
     link_losses  = '0;
   end
 
+  // A fall counts only after the link has once come up, because the
+  // bridge's link flop may hold any value before its first reset
   always_ff @(posedge host_clk) begin
     link_up_last <= host_link_up;
-    if (link_up_last && !host_link_up && link_losses != 16'hFFFF)
+    if (!link_up_last && host_link_up) link_was_up <= 1'b1;
+    if (link_was_up && link_up_last && !host_link_up && link_losses != 16'hFFFF)
       link_losses <= link_losses + 1'b1;
   end
 
