@@ -99,9 +99,10 @@ Each handshake (dunbar_shell_port) carries the access in a request word of
 an acknowledge toggle, each through two-flop synchronizers. The request word
 is loaded two host cycles (20 ns) before the request toggle moves, and it is
 held until the acknowledge has come back. On the far side the access is
-carried out once the toggle has been seen, and the read value is loaded
-into a holding register one oscillator cycle (40 ns) or two SDRAM cycles
-(15 ns) before the acknowledge toggles, and held until the next access.
+carried out from a register loaded with the synchronized word once the
+toggle has been seen. The read value is loaded into a holding register one
+oscillator cycle (40 ns) or two SDRAM cycles (15 ns) before the acknowledge
+toggles, and held until the next access.
 Every arc into a synchronizer stays below 10 ns (section 9.2), so each word
 has settled at its receiving synchronizer before the toggle can be seen
 there, and the word and the toggle reach the second flops on the same edge.
