@@ -270,7 +270,9 @@ releases a lock waits for the hold before it counts on the domain. A lock lost b
 start-up has ended restarts the hold for every domain, as the board reset
 does, and shares the board's row. The shell block (section 12) has no reset and
 no row, and an SDRAM_PHASE write resets the SDRAM side through the same hold
-as a lost SDRAM lock. The half-rate domain has no reset of its
+as a lost SDRAM lock. make tb: shell_registers and sweep_button press the
+reset pin with the phase trimmed and check that SDRAM_PHASE still names the
+phase afterwards. The half-rate domain has no reset of its
 own. The divider restarts at phase 0 with the core, so half_en is low in the
 first core cycle after the release and high in the second. The release is
 therefore never on an unknown phase, and the half-rate ports are covered by
