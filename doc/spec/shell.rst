@@ -99,9 +99,10 @@ Each handshake (dunbar_shell_port) carries the access in a request word of
 an acknowledge toggle, each through two-flop synchronizers. The request word
 is loaded two host cycles (20 ns) before the request toggle moves, and it is
 held until the acknowledge has come back. On the far side the access is
-carried out once the toggle has been seen, and the read value is loaded
-into a holding register one oscillator cycle (40 ns) or two SDRAM cycles
-(15 ns) before the acknowledge toggles, and held until the next access.
+carried out from a register loaded with the synchronized word once the
+toggle has been seen. The read value is loaded into a holding register one
+oscillator cycle (40 ns) or two SDRAM cycles (15 ns) before the acknowledge
+toggles, and held until the next access.
 Every arc into a synchronizer stays below 10 ns (section 9.2), so each word
 has settled at its receiving synchronizer before the toggle can be seen
 there, and the word and the toggle reach the second flops on the same edge.
@@ -133,8 +134,9 @@ LINK_STATE is formed in host_clock from levels that are synchronized there.
 Bit 0 is host_lock_held, which the bridge holds in host_pin_clock, and bits 2
 and 3 are sdram_initialized and test_running from the SDRAM side. Bit 1 is
 the bridge's host_core_up, already in host_clock. Bits 31:16 count the falls
-of host_link_up and stop at 0xFFFF. host_link_up falls at every reset of the
-host domain, so a link loss and a press of the reset pin each count one.
+of host_link_up after its first rise since configuration, and stop at
+0xFFFF. host_link_up falls at every reset of the host domain, so a link loss
+and a press of the reset pin each count one.
 
 The lock-loss counts run in the oscillator domain. Each counts the falls of
 its PLL's lock as synchronized there and stops at 0xFFFF. The core and SDRAM
