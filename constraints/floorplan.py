@@ -153,18 +153,18 @@ def sink_clocks(cell):
     return {}
 
 
-def unit_logic(port, prefix):
+def unit_logic(port, prefixes):
     """The unit's LUT or RAM cell that drives a port, if any. Carry chains
     start from a cell that nextpnr adds and names itself."""
     driver = port.net.driver.cell if port.net is not None else None
     if driver is None or str(driver.type) not in PASSING \
-            or not str(driver.name).startswith((prefix, CHAIN_HEAD)):
+            or not str(driver.name).startswith((*prefixes, CHAIN_HEAD)):
         return None
     return driver
 
 
-def clock_side(prefix, clocks):
-    """Cells under a prefix whose registers all run on the given clocks."""
+def clock_side(prefixes, clocks):
+    """Cells under the prefixes whose registers all run on the given clocks."""
     domains = {}
 
     def claim(cell, domain):
@@ -176,8 +176,8 @@ def clock_side(prefix, clocks):
                 continue
             seen.add(domain)
             for port in ports_of(cell).values():
-                if str(port.type).endswith("IN") and unit_logic(port, prefix) is not None:
-                    stack.append(unit_logic(port, prefix))
+                if str(port.type).endswith("IN") and unit_logic(port, prefixes) is not None:
+                    stack.append(unit_logic(port, prefixes))
 
     for name, cell in cells.items():
         for port, clock in sink_clocks(cell).items():
@@ -185,9 +185,9 @@ def clock_side(prefix, clocks):
                 continue
             # nextpnr renames a clock net that it promotes to a global
             domain = "inside" if clock.removeprefix("$glbnet$") in clocks else "outside"
-            if name.startswith(prefix) and str(cell.type) == "TRELLIS_FF":
+            if name.startswith(prefixes) and str(cell.type) == "TRELLIS_FF":
                 domains.setdefault(name, set()).add(domain)
-            driver = unit_logic(ports_of(cell)[port], prefix)
+            driver = unit_logic(ports_of(cell)[port], prefixes)
             if driver is not None:
                 claim(driver, domain)
 
@@ -199,11 +199,11 @@ def clock_side(prefix, clocks):
         return name
 
     for name, cell in cells.items():
-        if not name.startswith((prefix, CHAIN_HEAD)) or str(cell.type) not in PASSING:
+        if not name.startswith((*prefixes, CHAIN_HEAD)) or str(cell.type) not in PASSING:
             continue
         for port_name, port in ports_of(cell).items():
             if port_name == "FCI" or port_name.startswith(("WD", "WAD")):
-                driver = unit_logic(port, prefix)
+                driver = unit_logic(port, prefixes)
                 if driver is not None:
                     group_of[root(name)] = root(str(driver.name))
         if name.endswith("$CCU2_COMB1"):
@@ -221,11 +221,11 @@ def clock_side(prefix, clocks):
     return sorted(name for name, seen in domains.items() if seen == {"inside"})
 
 
-def hold_in_strip(region, prefix, clocks, rows, edge):
+def hold_in_strip(region, prefixes, clocks, rows, edge):
     """Constrain one clock side to a strip at the left or right edge."""
-    names = clock_side(prefix, clocks)
+    names = clock_side(prefixes, clocks)
     if not names:
-        raise RuntimeError(f"floorplan: no cells of {sorted(clocks)} under {prefix}")
+        raise RuntimeError(f"floorplan: no cells of {sorted(clocks)} under {prefixes}")
     column = 2 if edge == "left" else X_LAST
     logic_rows = {ctx.getBelLocation(bel).y for bel in stepped(ctx.getBels())
                   if str(ctx.getBelType(bel)) == "TRELLIS_COMB" and ctx.getBelLocation(bel).x == column
@@ -254,18 +254,21 @@ def fix_blocks(prefix, row, column):
 # 27, and the host clock lost 7 ns to routing.
 fix_blocks("bridge.to_core.", EBR_ROWS[1], 2)
 fix_blocks("bridge.to_host.", EBR_ROWS[0], 2)
-host = hold_in_strip("host", "bridge.", {"host_clock", "host_pin_clock"}, (11, 77), "left")
+host = hold_in_strip("host", ("bridge.", "shell."), {"host_clock", "host_pin_clock"}, (11, 77), "left")
 
 # Trace SDRAM side, beside banks 2 and 3. Without the strip lane 1 spread
 # into rows 40 to 65 at the right edge, and the SDRAM controller's request
 # compare lost 1.5 ns to detours. The strip starts at row 40 rather than at
 # the first DQ pin on row 11, because the issue logic spread over the whole
 # height of a strip from row 11 and lost 4.7 ns between rows 44 and 85. The
-# DQ pins are one register stage from the strip.
+# DQ pins are one register stage from the strip. The shell port's SDRAM side
+# joins the strip, because placed beside the bridge it took 4.4 ns across
+# the die into the memory test's register decode.
 fix_blocks("trace.capture_fifo.", EBR_ROWS[1], X_LAST)
 fix_blocks("trace.command_fifo.", EBR_ROWS[1], X_LAST)
 fix_blocks("trace.record_fifo.", EBR_ROWS[2], X_LAST)
-sdram = hold_in_strip("sdram", "trace.", {"sdram_clock", "sdram_clock_shifted"}, (40, 89), "right")
+sdram = hold_in_strip("sdram", ("trace.", "shell.sdram_port."), {"sdram_clock", "sdram_clock_shifted"},
+                      (40, 89), "right")
 
 # ----------------------------------------------------------------------------
 # Lane accumulator bits

@@ -533,18 +533,19 @@ module dunbar_host_stream
   // List overflow, checked once the pointers have seen a reset, because
   // the simulator starts them from random values
   logic [LIST_BITS:0] list_used;
-  logic               reset_seen, checking;
+  logic               reset_seen;
 
   assign list_used = list_tail - list_head;
-  assign checking  = reset_seen && rst_n;
 
   initial reset_seen = 1'b0;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) reset_seen <= 1'b1;
-    if (checking && list_used > (LIST_BITS+1)'(1 << LIST_BITS))
+
+  always_ff @(posedge clk) begin
+    if (reset_seen && list_used > (LIST_BITS+1)'(1 << LIST_BITS))
       $error("request list holds %0d entries", list_used);
-    if (checking && push_held && list_used == (LIST_BITS+1)'(1 << LIST_BITS))
+    if (reset_seen && push_held && list_used == (LIST_BITS+1)'(1 << LIST_BITS))
       $error("entry pushed into a full request list");
   end
 `endif
