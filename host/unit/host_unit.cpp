@@ -738,6 +738,11 @@ void test_window() {
   report("window from the loop: 24,000 poses/s over 1 ms is 24, 60,000 over 1,175 us is 71", ok,
          format("default %zu", derived));
 
+  // A window of none would never send, so no rate gives less than one
+  const StreamOptions idle{1000, 0, 125, 50, 4096};
+  report("window of one request at a rate of zero", Session::derive_window(idle) == 1,
+         format("%zu", Session::derive_window(idle)));
+
   ModelTransport model;
   Session session(model);
   const size_t first = session.window();
