@@ -124,7 +124,7 @@ link_fault      out        1      a packet or drain timeout has expired
 trigger_in      in         1      external trigger, one-cycle pulse, synchronized in the shell
 trigger_out     out        1      trace trigger output
 status          out        8      status LED bits of section 1.3
-trace_up        in         1      SDRAM side out of reset and initialized
+trace_up        in         1      SDRAM side out of reset and initialized, no memory test running
 capture_valid   out        1      a capture entry is offered
 capture_ready   in         1      the capture FIFO takes the entry
 capture_entry   out        36     record or marker (specification, section 8.8)

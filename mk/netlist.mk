@@ -72,15 +72,18 @@ $(NET_TB_BUILD)/rules.sha: FORCE
 # logic alone. The RTL DP16KD model does not declare the initial contents and
 # a few other settings that synthesis writes on every block, and Verilator
 # stops on an unknown parameter, so they are dropped, but only while each
-# holds its default. Names of 65 characters or more are cut to 40 and a
+# holds its default. Blocks that synthesis infers from an array also carry
+# their clock muxes, dropped while they pass the clock uninverted, and an
+# asynchronous reset release, dropped because the model releases a reset at
+# the edge in either case. Names of 65 characters or more are cut to 40 and a
 # serial number after a tilde, which synthesis never writes, because
 # Verilator 5.046 fails with an internal error on the hashed form of such
 # names.
 $(NET_SIM): $(NET_DUT) $(NET_TB_BUILD)/rules.sha | netlist-tools
 	@mkdir -p $(@D)
 	awk '/^  DP16KD #\($$/ {cell = 1} cell && /^  \) / {cell = 0} \
-	     cell && /^    \.(INITVAL_[0-9A-F]+|INIT_DATA|WID|ASYNC_RESET_RELEASE)\(/ { \
-	       if ($$0 !~ /\((320.h0+|"STATIC"|32.d0|"SYNC")\),$$/) { print "unexpected DP16KD setting:" $$0; bad = 1 } \
+	     cell && /^    \.(INITVAL_[0-9A-F]+|INIT_DATA|WID|ASYNC_RESET_RELEASE|CLKAMUX|CLKBMUX)\(/ { \
+	       if ($$0 !~ /\((320.h0+|"STATIC"|32.d0|"SYNC"|"ASYNC"|"CLKA"|"CLKB")\),$$/) { print "unexpected DP16KD setting:" $$0; bad = 1 } \
 	       dropped++; next } \
 	     {print} END {if (bad || !dropped) exit 1}' $< > $@.params
 	perl -pe 's/\\(\S{40})\S{24,}/sprintf("\\%s~%d", $$1, $$short{$$&} \/\/= ++$$count)/ge' $@.params > $@.tmp

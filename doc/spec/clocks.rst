@@ -148,6 +148,8 @@ Shell acknowledge     osc,      host      two-flop synchronizer            toggl
 Host lock held        host pin  host      two-flop synchronizer            level
 SDRAM state levels    sdram     host      two-flop synchronizers           level
 Host PLL lock         PLL       osc       two-flop synchronizer            level, counted at its falls
+Trace busy            core      sdram     two-flop synchronizer            level, held 8 core cycles after
+                                                                           each transfer
 ====================  ========  ========  ===============================  ==================================
 
 The status snapshot is loaded into a holding register, and its request
@@ -254,6 +256,15 @@ side at once. trace_up falls two to three core cycles later and holds
 capture_ready, read_ready, snapshot_valid and record_valid low from then on,
 and the core side is reset within a cycle of it. Entries taken by the core
 side in those cycles are discarded with the rest of the FIFO contents.
+
+A memory test (section 8.9) holds the SDRAM side's capture state, read
+engine and FIFO sides in reset for the whole test, while the request queue
+and the read path run for the test. A running core side that sees the SDRAM
+side enter reset by itself, in an SDRAM reset or at the start of a test,
+resets its own FIFO sides without asking for a trace reset. A core reset or
+an SDRAM reset during a test ends the test with status aborted, because the
+trace reset empties the request queue and the read words on their way from
+the pins, and trace_up returns with the SDRAM side.
 
 No port accepts a transfer while the logic behind it is in reset, because a
 FIFO side in reset shows neither valid nor ready.
@@ -391,3 +402,24 @@ given in the following table, each named by its make target and case.
        marker must be the first entry), trace_read_first_cycle_after_sdram_reset
      - make tb: reset probe at the capture, read and record ports and the
        SDRAM FIFO sides
+   * - Core reset during a memory test
+     - the test's queued requests and the read words on their way; the test
+       ends with status aborted
+     - the memory test registers, the SDRAM controller and its refresh
+     - make tb: memtest_resets (a core reset in mid-test). make memtest-tb:
+       abort_trace_reset
+     - make memtest-tb: abort_trace_reset (a start during the reset is
+       refused, a start after it is taken and the test passes)
+     - make memtest-tb: the queue takes no test request while the trace
+       reset holds it
+   * - SDRAM reset during a memory test (SDRAM lock, reset pin or an
+       SDRAM_PHASE write)
+     - the controller, the queue and the SDRAM contents; the test ends with
+       status aborted
+     - the memory test registers, the core with trace_up low
+     - make tb: memtest_resets (an SDRAM reset and the reset pin in
+       mid-test), sweep_button. make memtest-tb: abort_sdram_reset (during
+       the write pass)
+     - make memtest-tb: abort_sdram_reset (a test after the SDRAM is
+       initialized again passes)
+     - make tb: SDRAM chip model on the SDRAM pins

@@ -452,6 +452,10 @@ TRACE_TRIGGER_ADDR,
 TRACE_WRITE_ADDR, TRACE_DROPPED
 TRACE_READ with a count of 1-256    header bits 23:16 (status) and   the records depend on the cycle of every
                                     every record                     grant
+REG_READ of LINK_STATE and the      all                              clock and link history
+three lock-loss counts
+REG_READ of SDRAM_TEST_STATUS to    all                              SDRAM progress and contents
+SDRAM_TEST_READ_CYCLES
 ==================================  ===============================  ===========================================
 
 The model keeps the read-write trace registers as the register bus does:
@@ -461,6 +465,16 @@ the trace unit and read as zero, and a write replaces bits 8:4 whatever its
 other bits. A REG_WRITE to any address up to 0x028 is answered OK, and a
 write to a read-only register has no effect. A core reset returns the trace
 registers to zero with the rest of the map, and a link loss keeps them.
+
+The model answers ECHO with its payload, and a length of 0 or above 64 with
+BAD_PACKET, the payload discarded. It keeps SDRAM_TEST_CONTROL and
+SDRAM_TEST_SEED whole, SDRAM_TEST_START bits 23:0, SDRAM_TEST_COUNT bits
+24:0 and SDRAM_PHASE bits 5:0. A phase above 39 is ignored, and each phase
+write adds (v - present) mod 40 to SDRAM_PHASE_STEPS. SHELL_VERSION reads
+0x00010003, an unlisted shell address is answered BAD_ADDRESS (a REG_READ
+with data zero), and a write to a read-only shell register is ignored. A
+core reset and a link loss keep the whole block. make tb-serve compares
+these answers with the RTL's.
 
 A TRACE_READ answer carries the flag contents_known = false, which no other
 answer carries. Its header gives the opcode and the count exactly. The

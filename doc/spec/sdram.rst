@@ -421,8 +421,30 @@ step gives 0.725 ns of setup and 0.675 ns of hold, against 0.35 ns and
 0.75 ns on both sides with a clock to pad spread of 1.4 ns or less, or
 with a part whose tAC and tOH leave 0.1 ns more.
 
-In simulation the pins have no delay and the forwarded clock is exactly
-half a cycle after the SDRAM clock. An SDRAM model must then present the
-data of a READ from its rising clock edge three cycles after the command to
-the edge after that, as a cycle model does, and not only from tAC after the
-second edge, which would end before the FPGA samples it.
+In simulation the harness makes the forwarded clock from the SDRAM clock's
+own edges, lagged by the phase that the trim reports in steps of 187.5 ps
+plus the FPGA's clock to pad, and applies the board delays, the output
+skews and the input flop's setup and hold of the table above. The SDRAM
+model drives read data only from tOH after one edge to tAC after the next,
+and checks tIS and tIH on every command, address and write word. Each
+figure is taken at one of two corners. The early corner has the least clock
+to pad and board delay, with the part's data changing at tOH. The late
+corner has the largest, with tAC at its maximum. The budget's hold edge
+comes from the early corner and its setup edge from the late one, so a
+sweep of the phase must find the steps in the following table, within one
+step, for the assumed part and for a slower part (tAC 6.0 ns, tOH 2.5 ns,
+assumed). Every other case runs at the late corner with the assumed part.
+
+==========  ========  ====================  ==============
+Corner      Part      Passing steps         Budget's edge
+==========  ========  ====================  ==============
+early       assumed   15 to 32              15 (hold)
+late        assumed   12 to 21              21 (setup)
+early       slower    16 to 32              16 (hold)
+late        slower    12 to 18              18 (setup)
+==========  ========  ====================  ==============
+
+The step of 18 that configuration sets keeps both edges with the assumed
+part, and with the slower part it is the last step that keeps setup at the
+late corner (0.125 ns). The last passing step at the early corner lies on
+the SDRAM's hold bound, so drift alone decides whether step 32 passes.

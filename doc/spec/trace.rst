@@ -122,7 +122,8 @@ TRACE_STATUS reports.
 =====  ==========  ==============================================================
 Code   State       Meaning
 =====  ==========  ==============================================================
-0      idle        no capture since reset, or the SDRAM side was reset
+0      idle        no capture since reset, or the SDRAM side was reset or
+                   ran a memory test
 1      armed       a record is formed every core cycle, waiting for the trigger
 2      triggered   forming the post-trigger records
 3      stopped     every formed record has been written or dropped
@@ -184,6 +185,7 @@ as in the following table.
 Condition when the read is taken             Status       Words after the header
 ===========================================  ===========  =====================
 SDRAM side in reset or not yet initialized   IN_RESET     count filler words
+Memory test running                          IN_RESET     count filler words
 Capture armed or triggered                   ABORTED      count filler words
 Capture idle or stopped                      OK           count records
 ===========================================  ===========  =====================
