@@ -263,11 +263,13 @@ host = hold_in_strip("host", ("bridge.", "shell."), {"host_clock", "host_pin_clo
 # height of a strip from row 11 and lost 4.7 ns between rows 44 and 85. The
 # DQ pins are one register stage from the strip. The shell port's SDRAM side
 # joins the strip, because placed beside the bridge it took 4.4 ns across
-# the die into the memory test's register decode.
+# the die into the memory test's register decode. So does the SDRAM
+# domain's reset release, whose flop sat at the die's centre and reached a
+# preset synchronizer in the strip through 6 ns of route.
 fix_blocks("trace.capture_fifo.", EBR_ROWS[1], X_LAST)
 fix_blocks("trace.command_fifo.", EBR_ROWS[1], X_LAST)
 fix_blocks("trace.record_fifo.", EBR_ROWS[2], X_LAST)
-sdram = hold_in_strip("sdram", ("trace.", "shell.sdram_port."), {"sdram_clock", "sdram_clock_shifted"},
+sdram = hold_in_strip("sdram", ("trace.", "shell.sdram_port.", "resets.sdram_"), {"sdram_clock", "sdram_clock_shifted"},
                       (40, 89), "right")
 
 # ----------------------------------------------------------------------------

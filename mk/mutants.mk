@@ -2,7 +2,7 @@
 # mutants.mk: planted faults that the checks must catch
 # ----------------------------------------------------------------------------
 
-MUTANT_PARALLEL ?= 4
+MUTANT_PARALLEL ?= 6
 
 .PHONY: mutants
 mutants:

@@ -46,7 +46,7 @@ module DP16KD #(
 
   // Only what the wrappers use is modelled, so stop on anything else
   initial
-    if (DATA_WIDTH_A != DATA_WIDTH_B || !(DATA_WIDTH_A inside {1, 2, 4, 9, 18})
+    if (DATA_WIDTH_A != DATA_WIDTH_B || !(DATA_WIDTH_A inside {1, 2, 4, 9, 18, 36})
         || REGMODE_A != "NOREG" || REGMODE_B != "NOREG"
         || WRITEMODE_A != "NORMAL" || WRITEMODE_B != "NORMAL"
         || CSDECODE_A != "0b000" || CSDECODE_B != "0b000")
@@ -71,35 +71,64 @@ module DP16KD #(
     return {enables[1] ? data[17:9] : old[17:9], enables[0] ? data[8:0] : old[8:0]};
   endfunction
 
-  // Port A. A read of the word that port B writes on the same edge gives X.
-  always @(posedge CLKA)
-    if ({CSA2, CSA1, CSA0} != 3'b000)
-      ;
-    else if (RSTA)
-      {DOA17, DOA16, DOA15, DOA14, DOA13, DOA12, DOA11, DOA10, DOA9, DOA8, DOA7, DOA6, DOA5, DOA4, DOA3, DOA2, DOA1, DOA0} <= '0;
-    else if (CEA) begin
-      if (WEA)
-        mem[word_a] <= merge(DATA_WIDTH_A, mem[word_a], dia, ada[1:0]);
-      else if (CEB && WEB && word_b == word_a)
-        {DOA17, DOA16, DOA15, DOA14, DOA13, DOA12, DOA11, DOA10, DOA9, DOA8, DOA7, DOA6, DOA5, DOA4, DOA3, DOA2, DOA1, DOA0} <= 'x;
-      else
-        {DOA17, DOA16, DOA15, DOA14, DOA13, DOA12, DOA11, DOA10, DOA9, DOA8, DOA7, DOA6, DOA5, DOA4, DOA3, DOA2, DOA1, DOA0} <= mem[word_a];
-    end
+  if (DATA_WIDTH_A == 36) begin : wide
+    // x36, the simple dual-port form that synthesis infers from an array.
+    // Port A writes {DIB, DIA} with its address bits 3:0 as byte enables,
+    // and port B reads {DOB, DOA}. A read of the word written on the same
+    // edge gives X.
+    logic [35:0] words [512];
+    logic [35:0] data_in, data_out;
 
-  // Port B
-  always @(posedge CLKB)
-    if ({CSB2, CSB1, CSB0} != 3'b000)
-      ;
-    else if (RSTB)
-      {DOB17, DOB16, DOB15, DOB14, DOB13, DOB12, DOB11, DOB10, DOB9, DOB8, DOB7, DOB6, DOB5, DOB4, DOB3, DOB2, DOB1, DOB0} <= '0;
-    else if (CEB) begin
-      if (WEB)
-        mem[word_b] <= merge(DATA_WIDTH_B, mem[word_b], dib, adb[1:0]);
-      else if (CEA && WEA && word_a == word_b)
-        {DOB17, DOB16, DOB15, DOB14, DOB13, DOB12, DOB11, DOB10, DOB9, DOB8, DOB7, DOB6, DOB5, DOB4, DOB3, DOB2, DOB1, DOB0} <= 'x;
-      else
-        {DOB17, DOB16, DOB15, DOB14, DOB13, DOB12, DOB11, DOB10, DOB9, DOB8, DOB7, DOB6, DOB5, DOB4, DOB3, DOB2, DOB1, DOB0} <= mem[word_b];
-    end
+    assign data_in = {dib, dia};
+
+    always @(posedge CLKA)
+      if ({CSA2, CSA1, CSA0} == 3'b000 && CEA && WEA)
+        for (int lane = 0; lane < 4; lane++)
+          if (ada[lane]) words[ada[13:5]][9*lane +: 9] <= data_in[9*lane +: 9];
+
+    always @(posedge CLKB)
+      if ({CSB2, CSB1, CSB0} != 3'b000)
+        ;
+      else if (RSTB)
+        data_out <= '0;
+      else if (CEB)
+        data_out <= CEA && WEA && ada[13:5] == adb[13:5] ? 'x : words[adb[13:5]];
+
+    assign {DOB17, DOB16, DOB15, DOB14, DOB13, DOB12, DOB11, DOB10, DOB9, DOB8, DOB7, DOB6, DOB5, DOB4, DOB3, DOB2, DOB1, DOB0,
+            DOA17, DOA16, DOA15, DOA14, DOA13, DOA12, DOA11, DOA10, DOA9, DOA8, DOA7, DOA6, DOA5, DOA4, DOA3, DOA2, DOA1, DOA0} = data_out;
+  end else begin : narrow
+
+    // Port A. A read of the word that port B writes on the same edge gives X.
+    always @(posedge CLKA)
+      if ({CSA2, CSA1, CSA0} != 3'b000)
+        ;
+      else if (RSTA)
+        {DOA17, DOA16, DOA15, DOA14, DOA13, DOA12, DOA11, DOA10, DOA9, DOA8, DOA7, DOA6, DOA5, DOA4, DOA3, DOA2, DOA1, DOA0} <= '0;
+      else if (CEA) begin
+        if (WEA)
+          mem[word_a] <= merge(DATA_WIDTH_A, mem[word_a], dia, ada[1:0]);
+        else if (CEB && WEB && word_b == word_a)
+          {DOA17, DOA16, DOA15, DOA14, DOA13, DOA12, DOA11, DOA10, DOA9, DOA8, DOA7, DOA6, DOA5, DOA4, DOA3, DOA2, DOA1, DOA0} <= 'x;
+        else
+          {DOA17, DOA16, DOA15, DOA14, DOA13, DOA12, DOA11, DOA10, DOA9, DOA8, DOA7, DOA6, DOA5, DOA4, DOA3, DOA2, DOA1, DOA0} <= mem[word_a];
+      end
+
+    // Port B
+    always @(posedge CLKB)
+      if ({CSB2, CSB1, CSB0} != 3'b000)
+        ;
+      else if (RSTB)
+        {DOB17, DOB16, DOB15, DOB14, DOB13, DOB12, DOB11, DOB10, DOB9, DOB8, DOB7, DOB6, DOB5, DOB4, DOB3, DOB2, DOB1, DOB0} <= '0;
+      else if (CEB) begin
+        if (WEB)
+          mem[word_b] <= merge(DATA_WIDTH_B, mem[word_b], dib, adb[1:0]);
+        else if (CEA && WEA && word_a == word_b)
+          {DOB17, DOB16, DOB15, DOB14, DOB13, DOB12, DOB11, DOB10, DOB9, DOB8, DOB7, DOB6, DOB5, DOB4, DOB3, DOB2, DOB1, DOB0} <= 'x;
+        else
+          {DOB17, DOB16, DOB15, DOB14, DOB13, DOB12, DOB11, DOB10, DOB9, DOB8, DOB7, DOB6, DOB5, DOB4, DOB3, DOB2, DOB1, DOB0} <= mem[word_b];
+      end
+
+  end
 
 endmodule
 /* verilator lint_on MULTIDRIVEN */

@@ -47,7 +47,10 @@ comparison of the two wrapper sets, the Icarus four-state run, synthesis and
 pack for the device with the floorplan listing, the timing probes, the host
 library's unit tests, its tests on the model and RTL transports, the tests of
 the command-line program and the trace decoder, the server mode of the
-top-level testbench, and the planted faults of `tests/mutations.tsv`. The
+top-level testbench, the library's short rate run through a 1 ms round trip,
+the self-test commands against planted bridge and SDRAM faults, the memory
+test's unit bench, the bridge chip model's own test, and the planted faults
+of `tests/mutations.tsv`. The
 targets run eight at a time, longest first. The timing probes are small designs in
 `tests/cases/timing/`, routed on the device in seconds each, on which the
 hold and crossing checks of the routed design must fail or pass as
@@ -85,7 +88,11 @@ Full-size runs are make targets outside CI.
 | `make tb-coverage` | line coverage of the RTL by the CI cases, 90% bar |
 | `make tb-netlist` | the smoke case and the trace case on the synthesized netlist (about 20 minutes from scratch) |
 | `make tb-netlist-planted`, `make tb-netlist-planted-trace` | the same cases on a netlist with one inverted LUT, which must fail |
-| `make release-runs` | every full-size run of a release in one command (fpga-seeds, rate-run, rate-top, tb-long, tb-trace-load, tb-coverage, tb-netlist, model, lane-fault, sdram-ooc on four seeds, lane-ooc on three, fpga-bridge-ooc, then fpga-bit and host-budget on the four routed seeds), logs under `build/release/`, about 80 minutes |
+| `make host-rate` | the host library's rate run on the RTL transport with a 1 ms round trip: the two release workloads at 5,000 poses each against the 50,000 poses/s bar, every result against the model, a run with a link loss, the window of release 1.2 for comparison and a 20 ms pause in reading, after a planted slow window and wrong result |
+| `make tb-sweep` | the SDRAM phase sweep on the simulated top, every step at the early and the late corner for the assumed and a slower part, each edge found within one step of the budget's, after a planted prediction two steps off |
+| `make tb-memtest-full` | the memory test over the whole 64 MB on the simulated top with both passes' cycles and the write bandwidth against the 70% efficiency of the rate arithmetic, after a planted bar |
+| `make memtest-tb-full` | the same over the whole SDRAM in the memory test's unit bench |
+| `make release-runs` | every full-size run of a release in one command (fpga-seeds, rate-run, rate-top, tb-long, tb-trace-load, tb-coverage, tb-netlist, model, lane-fault, sdram-ooc on four seeds, lane-ooc on three, fpga-bridge-ooc, host-rate, tb-sweep, tb-memtest-full, then fpga-bit and host-budget on the four routed seeds), logs under `build/release/` |
 
 `build/` may be a link to a cache folder. Stages rebuild when the content of
 their inputs changes, not their dates.
@@ -114,6 +121,27 @@ report the link lost from the moment the FPGA resets the chip through
 host_reset_n, empty the driver's buffers and the words already passed to the
 USB pipe when the loss is acknowledged, and force a loss by stopping or
 resetting the chip (host/README.rst, section 4).
+
+The session streams poses. `submit` takes each pose as it is planned and
+`collect` returns results in pose order as they arrive, with a bound on
+what is held, and `check_poses` is built on the two. The number of poses in
+flight is derived from the whole loop: the rate, times the host's round
+trip (1 ms, assumed), the FPGA's latency from a pose header to its answer
+(50 us, from a measured 42.1 us) and the host's service gap of 125 us, which
+gives 71 at 60,000 poses/s. The transport takes or refuses whole requests,
+and the session reads whenever answers wait, so it never blocks in a write
+while the FPGA waits for it to read (host/README.rst, sections 2.3 to 2.5).
+
+The FPGA answers three self-tests of a board's first day without the core.
+ECHO returns its payload of up to 64 words from the bridge. The shell
+register block at 0x100 to 0x11F holds SHELL_VERSION (0x00010003), a
+lock-loss count for each PLL, the link state, the SDRAM memory test and the
+phase of the forwarded SDRAM clock, which moves at run time in steps of
+187.5 ps. The block is cleared by configuration only (specification,
+section 12). `dunbar-host link-test`, `memtest`, `sweep` and `shell` drive
+them, and the testbench server can plant stuck or swapped bridge data lines
+and SDRAM faults (`--bridge-fault`, `--sdram-fault`) and delay words by a
+one-way latency (`--latency-us`, 500 by default).
 
 `dunbar-host` runs one session of commands from the shell, and `dunbar-trace`
 turns a record file into a listing and a VCD of grants per bank, lane
