@@ -361,9 +361,10 @@ with its reason.
     stand-in is always locked, so the lock loss runs on the RTL only. No pin
     reaches two PLL sites, so only the SDRAM PLL takes the oscillator pin
     A24 on its dedicated input. The core PLL takes it from the oscillator's
-    global buffer (doc/handoff.rst). The new host and SDRAM PLL phases are
-    checked by the budget arithmetic only, because the simulation uses an
-    ideal forwarded clock.
+    global buffer (doc/handoff.rst). The host PLL's phase is checked by the
+    budget arithmetic only. The SDRAM PLL's is also checked by the simulated
+    sweep of make tb-sweep, whose harness lags the forwarded clock by the
+    trimmed phase and applies the budget's figures at two corners (item 42).
 14. A host that restarts while the link stays up has its partial packet
     completed by the sync run. The host must force a link loss first
     (specification section 11, rule 10).
@@ -431,7 +432,8 @@ with its reason.
     are not counted in TRACE_DROPPED (specification, section 8.6).
 22. make lane-fault, the lane bench's own planted faults, and the planted
     netlist runs run outside CI, in the release run. The planted faults of
-    CI judge shell faults through tb-first, on seed 1 only. The place and
+    CI judge shell faults through tb-first, on seed 1 only, or through
+    tb-shell, the shell block's five cases on seed 1. The place and
     route settings of mk/fpga.mk and the out-of-context scripts have no
     planted-fault row, because no CI target runs them, and the floorplan
     listing that fpga-pack compares says nothing about timing.
@@ -531,7 +533,15 @@ with its reason.
     flop's setup and hold take 1.5 ns of it, so no phase step leaves more
     than 0.7 ns on both sides. Reaching 0.75 ns needs a clock-to-pad spread
     of 1.4 ns or less against the assumed 1.5 ns. The figures are assumed
-    and unchecked on a board (runs/2026-12-23-release-1.2-margin.md).
+    and unchecked on a board (runs/2026-12-23-release-1.2-margin.md). The
+    phase trim of specification section 12.4 lets a board find its own
+    window: dunbar-host sweep runs the memory test at each of the 40 steps.
+    The simulated sweep finds the budget's hold edge at step 15 (early
+    corner) and its setup edge at step 21 (late corner) with the assumed
+    part, and 16 and 18 with a slower part (tAC 6.0 ns, tOH 2.5 ns,
+    assumed), each exactly where the budget puts it (make tb-sweep). The
+    harness takes its figures from the same table as the budget, so the
+    sweep checks the arithmetic and the phase steps, not the figures.
 35. The lock cases (core_lock_chatter, sdram_lock_chatter, host_lock_loss,
     and lock_strobes in the bridge bench) take their release windows from
     the hold and the synchronizers: a release 1,024 to 1,032 oscillator
@@ -539,9 +549,10 @@ with its reason.
     the top level a TRACE_READ is shown reaching the SDRAM side within 40
     core cycles of trace_up rising (1 to 3 seen), and the first cycle after
     an SDRAM release is covered only by the core bench
-    (trace_read_first_cycle_after_sdram_reset). The lock falls in a read
-    burst in every case, so the strobe bar is met at its boundary on RD_N
-    only. Whether a second lock fall before the link returns pulses the
+    (trace_read_first_cycle_after_sdram_reset). The bridge bench's
+    host_lock_loss_write_burst makes the lock fall in a write burst: RD_N
+    and WR_N were last low at the second host edge against the bar of the
+    fourth. Whether a second lock fall before the link returns pulses the
     chip's reset again is not specified, and one pulse is seen.
 36. The host library cannot read back the one-shot bits (TRACE_CONTROL's
     arm, stop and fire, the CONTROL clear bits and INJECT bit 31). A write
@@ -552,24 +563,92 @@ with its reason.
     or an armed capture reading idle, so a session of register accesses
     alone does not replay its registers. An arm that the trace unit ignores
     because its SDRAM side is not yet up is taken as a capture lost in a
-    reset; dunbar-host arms again until TRACE_STATUS leaves idle. At most 24
-    requests are in flight, a figure chosen below the bridge's list rather
-    than measured, and each call waits for all of its answers. Answers come
-    in order, so the discard of a duplicate result is never exercised.
+    reset; dunbar-host arms again until TRACE_STATUS leaves idle. Behind a
+    round trip of 1 ms, a core reset that meets no request in flight gives
+    no IN_RESET answer, so the library does not learn of it and the
+    registers that the host set revert unseen. CORE_LOCK_LOSSES in the
+    shell block would show it, and the library does not read it. A blocking
+    call (a register access, a load) waits until every pose submitted
+    before it has been answered. A memory test start whose answer a link
+    loss took ends the call in an error rather than a resend, because a
+    second start would be refused while the test runs. Answers come in
+    order, so the discard of a duplicate result is never exercised.
 37. The server mode of the testbench takes one client at a time, and drops
     the words still in the host's pipe at a link loss, which the top-level
     cases cover instead (s3_old_words_after_reset). It cannot see what the
     client writes to TRACE_CONTROL, so it allows pose marks throughout, and
     its expected trace records describe the latest capture that the probe
     has seen.
-38. The parser's flush decision, taken a cycle ahead, gives pins and core
-    ports identical to release 1.1 in every bridge bench case, but the bench
-    never fills the request list or resets the core during a flush. A
-    bounded proof at reduced size found both planted faults in those terms
-    and timed out on the real RTL at 16 and 24 cycles, so those two corners
-    rest on the derivation in runs/2026-12-22-bridge-flush-ahead.md.
+38. The parser's flush decision, taken a cycle ahead, had rested on a
+    derivation for a request list that fills during a flush and a core
+    reset during a flush (runs/2026-12-22-bridge-flush-ahead.md). The
+    bridge bench now makes both (list_full_in_flush, with 20 to 33 answers
+    owed at the TRACE_READ header, and core_reset_in_flush, with 900 of 921
+    answers in a reset). The second found a REG_READ held for the core and
+    cut by a core reset answered in two words against the one of
+    specification section 7.3, which was mended. The bounded proof was not
+    run again.
 39. Two rows drawn in the host library's recovery were shown equivalent and
     replaced (M021 and M022 in tests/mutations.tsv): the term that each
     drops is always true where the row's line runs, because a load clears
     the committed map and its resend list holds no register write. M023 was
     drawn in their place and is caught by make host-unit.
+40. The shell block reaches its registers in the oscillator and SDRAM
+    domains by handshake (specification, section 12.2). While the SDRAM
+    clock is stopped, an access to 0x108 to 0x113 waits, and the request
+    list behind it stalls until a link loss. An access that the bridge
+    gives up in mid-flight, at a host-domain reset, still takes effect in
+    the other domain. The handshake relies on every arc into a synchronizer
+    staying below 10 ns, which the crossing check measures on each routed
+    seed. A press of the reset pin counts as one link loss in LINK_STATE.
+    The counts' saturation at 0xFFFF and the error count's at 2^32 are not
+    tested, because they take 65,535 lock falls or 2^32 words.
+41. The memory test (specification, section 8.9). A TRACE_READ that reaches
+    the core in the same few cycles as a start can be cut, as in an SDRAM
+    reset. The refusal of a start behind a TRACE_READ in progress held on
+    ten seeds with about 100 ns to spare, because the next read's command
+    must reach the SDRAM side first. On an abort by an SDRAM reset, one word
+    already on its way can still be compared, so an aborted test's results
+    are partial. The test's requests are not kept out of the trace reset, so
+    a core reset ends a test as aborted (finding C4). memtest_faults drops
+    the SDRAM model's reports of an ACTIVE to an open bank while a bank
+    address fault is planted, because the aliasing that the fault causes
+    makes them.
+42. The phase trim drives the SDRAM PLL's PHASESTEP, PHASEDIR and PHASESEL
+    as the notes of Project Trellis's ecppll tool give them (PHASESTEP idles
+    high and steps at its fall, PHASEDIR low delays, PHASESEL 0 selects
+    CLKOS). No vendor document on the dynamic phase ports was found here,
+    so the polarity and the step of 187.5 ps must be confirmed on a board.
+    Whether the offset survives a relock of the SDRAM PLL is not known. The
+    PHASESTEP inputs are not timed by nextpnr, and the pulses are counted in
+    oscillator cycles. The harness restarts the SDRAM model at a phase
+    change, which loses its contents, and a case changes the corner only
+    while the SDRAM is idle, because a change in mid-traffic could trip tRCD
+    or tRP by 1.7 ns. In a host self-test sweep at the late corner, step 4
+    showed 3 errors (mask 0xbfffbfbf) where its neighbours failed every
+    word. It lies far outside the window and was not examined.
+43. The window of 71 derived for 60,000 poses/s rests on an assumed host
+    round trip of 1 ms and an FPGA latency of 50 us, rounded up from the
+    longest of 45 unloaded single poses (42.1 us), so a loaded pipeline's
+    latency is not in it. Behind the server's receive buffer of 128 words,
+    a window of 71 never fills the bridge's request list, so the pause in
+    reading with a full list runs with 120 (make tb-serve) and 160 (make
+    host-test, read_pause) poses in flight. The existing host tests that
+    need a write after an answer or a quick reply now set the window to 24
+    (the load and write-triggered link-loss cases) or run the server
+    without latency (two_transports, program, core_reset_capture), and the
+    self-test commands run without latency, because a sweep through the
+    1 ms round trip took more than seven minutes.
+44. The ECHO ring is inferred by synthesis as one DP16KD in its x36 simple
+    dual-port form. The testbench's DP16KD model gained that form from the
+    port connections that synthesis writes (write data on DIB and DIA,
+    read data on DOB and DOA, byte enables on ADA3 to ADA0), not from a
+    vendor document, and the netlist cases are its only check.
+45. The SDRAM strip holds 4,554 cells and starts at column 105, two
+    columns from the bank regions, and the host strip 2,655 cells (release
+    1.2: 2,346 and 1,676). Both are sized from the netlist's LUT count, so a
+    netlist change moves their edges, and the expected floorplan listing
+    must be written again (make floorplan-listing). tb/top/shell_steps.h
+    repeats the shell register addresses that host/packets.h holds, because
+    the top-level cases were written from the documents without the
+    library.
