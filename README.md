@@ -149,17 +149,19 @@ states, bank conflicts and pose marks (host/tools/README.rst). A session
 against the simulated top level runs as follows, from the repository root.
 
     $ make tb-build host-tools build/model/vcc_model
-    $ build/tb/top/Vtb_top --serve /tmp/dunbar.sock &
-    sim server: serving /tmp/dunbar.sock, seed 1, link up at 75.7 us
+    $ build/tb/top/Vtb_top --serve /tmp/dunbar.sock --latency-us 0 &
+    sim server: serving /tmp/dunbar.sock, seed 1, latency 0 us each way, receive buffer 128 words, link up at 99.5 us
+    sim server: SDRAM late corner, normal mode
     $ mkdir -p build/session
     $ build/model/vcc_model map-file 2024 build/session/scene.map
     $ build/model/vcc_model pose-file 2024 16 build/session/scene.poses
     $ build/host/dunbar-host --connect /tmp/dunbar.sock \
-          reg read VERSION map build/session/scene.map margin 0 0x200 margins \
-          trace arm post=4000 trace fire \
+          reg read VERSION reg read SHELL_VERSION map build/session/scene.map \
+          margin 0 0x200 margins trace arm post=4000 trace fire \
           poses build/session/scene.poses build/session/rtl.results \
           trace status trace read build/session/capture.trace stats
     0x001 VERSION 0x00010001
+    0x100 SHELL_VERSION 0x00010003
     map build/session/scene.map: 1728 bricks, 254 nodes, map number 1
     LINK_MARGIN0 <- 0x200
     LINK_MARGIN0 0x200
@@ -173,19 +175,23 @@ against the simulated top level runs as follows, from the repository root.
     trace armed: control 0x180, pattern 0x00000000, mask 0x00000000, sequence 0, post count 4000
     trace fired
     poses build/session/scene.poses: 16 poses, 5 with a hit, 0 with an error, results in build/session/rtl.results
-    trace stopped, trigger 0x00004a by register, write address 0x000feb, dropped 0, wrapped no
-    trace read build/session/capture.trace: 4075 records from 0x000000, TRACE_TRIGGER_ADDR 0x8000004a
+    trace stopped, trigger 0x000546 by register, write address 0x0014e7, dropped 0, wrapped no
+    trace read build/session/capture.trace: 5351 records from 0x000000, TRACE_TRIGGER_ADDR 0x80000546
     link losses 0, core resets 0, resent poses 0, register replays 0, map reloads 0
     $ build/host/dunbar-trace --vcd build/session/capture.vcd build/session/capture.trace \
           > build/session/capture.lst
-    $ sed -n '1p;76p;193p' build/session/capture.lst
+    $ sed -n '1p;1352p;2040p' build/session/capture.lst
     # address    cycle    record  type
-      00004a       74  00000000  cycle   banks . . . . . . . .  lanes i i i i  trigger
-      0000bf      191  00000007  mark    pose 000000
+      000546     1350  00000000  cycle   banks . . . . . . . .  lanes i i i i  trigger
+      0007f6     2038  00000007  mark    pose 000000
     $ build/host/dunbar-host --connect /tmp/dunbar.sock shutdown
     simulation ended, its end-of-run checks passed
 
-This session took 3.5 s and 2,950 us of simulated time. The rate workload's
+This session took 6.2 s and 4,387 us of simulated time, at commit 3f242b7
+beside a running make test. Without `--latency-us 0` the server delays
+every word by 500 us each way, and the same session takes about 518 ms of
+simulated time, because each of its waits for an answer crosses the round
+trip. The rate workload's
 poses are drawn clear of the scene and all use link 0, so the five hits come
 from the 2-voxel margin of LINK_MARGIN0. The same commands with `--model` in
 place of `--connect` give the same results file, whose lines hold each
@@ -193,56 +199,57 @@ pose's sequence number and result word (specification, section 7.1).
 
 ## Status
 
-Release 1.2 is commit 4d8ab83. It adds to release 1.1 (4de16b2,
-runs/2026-12-22-release-1.1.md) the lock qualification of every PLL, the
-host PLL's lock loss at the pins, the model's agreement with the RTL, the
-host library with its two transports and tools, and a margin of 10% on every
-clock. Its full-size runs were made from a fresh clone of f9a3d13, whose
-design sources, constraints and flow are those of 4d8ab83, and tb-netlist
-from a fresh clone of 4d8ab83 (runs/2026-12-23-release-1.2.md). `.ci/run` on a fresh clone of 9e698d6, which adds only README text to
-4d8ab83, ended with `4604 passed, 0 failed` in 17 minutes 25 seconds on an
-idle machine, and in 23 minutes 27 seconds on another fresh clone while the
-release's four routes ran beside it for its first twelve minutes.
-The commits after 4d8ab83 change only documents. The figures below name the
+Release 1.3 is commit 3f242b7. It adds to release 1.2 (4d8ab83,
+runs/2026-12-23-release-1.2.md) the host library's streaming form with a
+window derived from a 1 ms round trip, the bridge's header-only room check
+(finding C1), the link echo, the shell register block, the SDRAM memory test
+and the run-time trim of the forwarded SDRAM clock with its simulated sweep.
+Its full-size runs were made with `make release-runs` from a fresh clone of
+3f242b7 (runs/2026-12-23-release-1.3.md). `.ci/run` on a fresh clone of
+568e46a, which adds only README text to 3f242b7, ended with `4835 passed, 0
+failed` in 34 minutes 49 seconds beside the release run, and CIIDLE.
+The commits after 3f242b7 change only documents. The figures below name the
 run record and the commit that produced them.
 
 | Requirement | State | Figure | Run and commit |
 |---|---|---|---|
-| Whole function at full size: 4 lanes, 8 banks of 2048x72, 8192x36 node store, scheduler, loader, register bus, host bridge, trace capture and SDRAM controller, per-link inflation margin | built, placed and routed | 102 DP16KD, 68 MULT18X18D, 3 EHXPLLL, 55,848 logic cells (66%), 32,874 flops | make fpga-seeds at f9a3d13, runs/2026-12-23-release-1.2.md |
-| 50,000 collision-free poses/s at 50 MHz, core alone | met in simulation | 101,210 axis-aligned, 59,658 random orientation at zero margins; 101,416 and 59,782 for 20-voxel cubes with 2-voxel margins; 101,398 and 59,776 for 16-voxel cubes with margin 0xFFF | make rate-run at f9a3d13, runs/2026-12-23-release-1.2.md |
-| 50,000 collision-free poses/s at the top-level ports, through the bridge chip model with a USB-burst host | met in simulation | 101,197 axis-aligned, 59,667 random orientation at zero margins; 101,407 and 59,813 (20 voxels, 0x200); 101,395 and 59,805 (16 voxels, 0xFFF); 5,000 poses each, every result checked | make rate-top at f9a3d13, runs/2026-12-23-release-1.2.md |
-| No missed collision (conservative rasterization) | met in the model and by the lane against the model | 0 misses in 110,736 random boxes; with margins, 0 misses against the inflated box and against the host's box in 1,600 boxes near the cap over links 0 to 255 and 884 k grazing voxels | make model-test, in make test at 9e698d6 |
+| Whole function at full size: 4 lanes, 8 banks of 2048x72, 8192x36 node store, scheduler, loader, register bus, host bridge, trace capture and SDRAM controller, per-link inflation margin, shell block with link echo, memory test and phase trim | built, placed and routed | 103 DP16KD, 68 MULT18X18D, 3 EHXPLLL, 57,881 logic cells (69%), 34,780 flops | make fpga-seeds at 3f242b7, runs/2026-12-23-release-1.3.md |
+| 50,000 collision-free poses/s at 50 MHz, core alone | met in simulation | 101,210 axis-aligned, 59,658 random orientation at zero margins; 101,416 and 59,782 for 20-voxel cubes with 2-voxel margins; 101,398 and 59,776 for 16-voxel cubes with margin 0xFFF | make rate-run at 3f242b7, runs/2026-12-23-release-1.3.md |
+| 50,000 collision-free poses/s at the top-level ports, through the bridge chip model with a USB-burst host | met in simulation | 101,197 axis-aligned, 59,667 random orientation at zero margins; 101,407 and 59,813 (20 voxels, 0x200); 101,395 and 59,805 (16 voxels, 0xFFF); 5,000 poses each, every result checked | make rate-top at 3f242b7, runs/2026-12-23-release-1.3.md |
+| 50,000 poses/s through the host library with a 1 ms host round trip | met in simulation, round trip assumed | window 71 from the loop; 67,678 axis-aligned and 58,891 random orientation, 57,565 with a link loss (71 poses resent), 23,216 with release 1.2's window of 24; 5,000 poses each, every result against the model; a 20 ms pause in reading with 71 and 160 poses in flight, no link loss | make host-rate at 3f242b7, runs/2026-12-23-release-1.3.md |
+| No missed collision (conservative rasterization) | met in the model and by the lane against the model | 0 misses in 110,736 random boxes; with margins, 0 misses against the inflated box and against the host's box in 1,600 boxes near the cap over links 0 to 255 and 884 k grazing voxels | make model-test, in make test at 568e46a |
 | Mean words per box (24-voxel cubes) | measured | 402.2 axis-aligned, 505.1 random orientation, 672 at the worst orientation found; 401.4 and 504.5 for 20-voxel cubes with 2-voxel margins and for 16-voxel cubes with 0xFFF | specification sections 10.2 and 10.5, make model-rates at a897e92 |
 | False-hit rate against exact overlap | measured | 0.25% axis-aligned, 1.65% random (extra voxels 0.39% and 3.29% of touched); against the exact inflated box 0.23% to 0.25% and 1.52% at the cap | specification section 10.5, make model-rates at 5ad257c and a897e92 |
-| Every clock 10% above its frequency on the full design, committed seed and three others | met on seeds 1 to 4 | core 62.38 to 63.89 MHz (bar 55), host_clock 135.32 to 150.42 (110), host_pin_clock 312.21 to 361.53 (110), SDRAM 157.78 to 167.56 (146.67), osc 232.56 to 247.34 (27.5) | make fpga-seeds at f9a3d13, runs/2026-12-23-release-1.2.md |
-| Hold timing | met on seeds 1 to 4 as nextpnr analyses it | no hold violation reported; margin not printed | make fpga-seeds at f9a3d13; make timing-probes shows a violation caught |
-| Every clock crossing listed, synchronized and bounded in the routed delays | met on seeds 1 to 4 | 181 arcs in 30 groups, all into synchronizers, longest 9.06 ns from the reset button pin against its bound of 10 ns and 3.42 ns between clock domains; 177 synchronizer first flops, each driving only its second flop | make fpga-seeds at f9a3d13; make timing-probes shows a plain-flop crossing, two bound violations and a first flop feeding logic caught |
-| Every PLL placed by a constraint, the oscillator on a dedicated PLL input where the device allows | met, checked in the routed design | host PLL at EHXPLL_LL from H2 and SDRAM PLL at EHXPLL_UR from A24, both on dedicated routing; core PLL at EHXPLL_LR from the oscillator's global buffer, because no pin reaches two PLL sites | make fpga-seeds (tools/pll_inputs.py) at f9a3d13, doc/handoff.rst |
-| Trace SDRAM side out of context at 177.78 MHz | met on seeds 1 to 4 | 191.42, 185.94, 185.01 and 183.49 MHz | make sdram-ooc at f9a3d13 |
+| Every clock 10% above its frequency on the full design, committed seed and three others | met on seeds 1 to 4, SDRAM clock on seed 4 by 0.05 MHz | core 60.12 to 62.85 MHz (bar 55), host_clock 124.78 to 135.24 (110), host_pin_clock 336.13 to 382.26 (110), SDRAM 146.71 to 162.42 (146.66), osc 147.08 to 157.53 (27.5) | make fpga-seeds at 3f242b7, runs/2026-12-23-release-1.3.md |
+| Hold timing | met on seeds 1 to 4 as nextpnr analyses it | no hold violation reported; margin not printed | make fpga-seeds at 3f242b7; make timing-probes shows a violation caught |
+| Every clock crossing listed, synchronized and bounded in the routed delays | met on seeds 1 to 4 | 329 arcs in 41 groups, all into synchronizers, longest 6.19 ns from the SDRAM state levels into host_clock against 10 ns, the shell port's request word 5.11 ns against 7.5 ns; 327 synchronizer first flops, each driving only its second flop | make fpga-seeds at 3f242b7; make timing-probes shows a plain-flop crossing, two bound violations and a first flop feeding logic caught |
+| Every PLL placed by a constraint, the oscillator on a dedicated PLL input where the device allows | met, checked in the routed design | host PLL at EHXPLL_LL from H2 and SDRAM PLL at EHXPLL_UR from A24, both on dedicated routing; core PLL at EHXPLL_LR from the oscillator's global buffer, because no pin reaches two PLL sites | make fpga-seeds (tools/pll_inputs.py) at 3f242b7, doc/handoff.rst |
+| Trace SDRAM side out of context at 177.78 MHz | met on seeds 1 to 4 | 182.25, 183.59, 181.79 and 184.98 MHz with the memory test | make sdram-ooc at 3f242b7 |
 | Gather read path out of context at 75 MHz | not met | 70.96 MHz best of ten runs, 69.15 MHz for the committed RTL (14.46 ns against the 20 ns core period) | runs/2026-12-21-gather-slice-ooc.md at 4770cb7, runs/2026-12-22-rate-top.md at 0b67c84 (same netlist) |
-| Lane out of context at 75 MHz | met on seeds 1 to 3 | 89.42, 93.34 and 85.07 MHz | make lane-ooc at f9a3d13 |
-| Host bridge out of context at 133 MHz | met | host_clk 176.37 and 182.15 MHz, host_pin_clk 348.43 and 351.74 MHz | make fpga-bridge-ooc at f9a3d13 |
-| Host FIFO interface timing budget, 1.0 ns on every margin | met in nextpnr's model on seeds 1 to 4, with assumed chip, board and PLL figures | inputs 1.09 ns setup and 1.03 ns hold, outputs 4.11 and 2.27, turnaround 16.37 and 15.66; RXF_N and TXE_N register to strobe register 2.73 to 3.96 ns | make host-budget on seeds 1 to 4 at f9a3d13, specification section 7.9 |
-| SDRAM interface timing budget, 0.75 ns on each side of the read window | not met (known issue 34) | 0.725 ns setup and 0.675 ns hold at the best phase, with assumed figures | specification section 8.9, runs/2026-12-23-release-1.2-margin.md |
-| Pins: host FIFO left (banks 6, 7), SDRAM right (2, 3), LVCMOS33, I/O register on every interface signal | met | 116 pins, 112 I/O-cell flops | make fpga-pack (pin check) in make test at 9e698d6 |
-| Hand-off: pin and bank plan, clock and reset plan, floorplan | written | 116 pins in 6 banks, 3 PLLs with sites and input paths, reset table and release order with the lock hold, host and SDRAM strips; generated tables match the constraints | doc/handoff.rst, make handoff-tables in make test at 9e698d6 |
-| PLL lock qualification: a domain leaves reset after its lock has held 1,024 oscillator cycles, after start-up as at power-up | met in simulation | core and SDRAM released 1,027 to 1,028 oscillator cycles after the last of five short returns, an access in the first cycles after the release, every result against the model | make tb (core_lock_chatter, sdram_lock_chatter) in make test at 9e698d6, runs/2026-12-22-lock-cases.md |
-| Host PLL lock loss: strobes inactive within two host cycles, link loss at once, link back after the hold | met in simulation | last strobe at the second host edge, loss seen 4 core cycles after the fall (73 before), link back about 5,130 host cycles after the lock returns | make fpga-tb (lock_strobes), make tb (host_lock_loss), make host-test (host_unlock_rtl) at 9e698d6 |
-| Bit-exact model agrees with the RTL | met where the model can judge (known issues 5 and 33) | trace register writes answered OK and kept, read-only trace registers masked, TRACE_READ marked as not modelled, a load closed by a link loss; the five word-stream cases run against the RTL | make tb (word_streams, trace_registers_model, contend_load_link_loss) and make model-test at 9e698d6 |
-| Host library, transports and tools | built and tested | 64 unit checks; 12 cases on seeds 1 to 3 on both transports from doc/interface.rst, among them a link loss and a core reset in mid-batch with a capture armed, a new session after zeroed margins and a capture compared with the trace probe; 45 checks of the program and decoder | make host-unit, make host-test, make host-tools-test and make tb-serve at 9e698d6 |
-| Interface outcome wherever requests meet on one resource | written, with a case for each outcome that the ports reach | TRACE_CONTROL cases on the capture unit, 6 of 6; ten top-level contention cases; two outcomes unreachable at the ports (known issue 25) | doc/interface.rst section 5, make interface-cases and make tb in make test at 9e698d6 |
-| Protocol models (link with the margin write and the load closed at a loss, gather pipeline, trace capture and readback) | pass | 954,855, 111,228 and 23,574,686 states, six planted faults caught | make model at f9a3d13, runs/2026-12-23-release-1.2.md |
-| ASIC and FPGA wrapper sets cycle for cycle | met in simulation | core ports identical with nonzero margins on most links; gather 30,000 cycles | make tb-lockstep, make gather-test, both in make test at 9e698d6 |
-| SECDED decoders equal to a plain reference | proved | both codes, a planted difference caught | make secded-equiv in make test at 9e698d6 |
-| Top-level testbench against the model (short frames, stalls, errors, resets, drifting clocks) | pass | 72 cases, 713 runs on seeds 1 to 10; any RTL assertion fails a case; a probe fails any case in which a port takes a transfer while the logic behind it is in reset | make tb in make test at 9e698d6 |
-| Each reset alone, in mid-traffic, with an access in the first cycle after it | met in simulation, with the limits of known issues 23 and 35 | the rows of specification section 9.4 with the lock cases, each cell a named case at the top, core or bridge level | make tb, make core-test and make fpga-tb at 9e698d6, runs/2026-12-22-reset-checks.md |
-| Trace capture and readback against specification section 8 | pass | 12 top-level trace cases and trace_load_short; 37 core-level tests on seeds 1 to 5 with both wrapper sets | make tb and make core-test at 9e698d6 |
-| Trace bandwidth, one 32-bit record every core cycle (200 MB/s) | met in simulation | 16,799,390 records in as many core cycles, TRACE_DROPPED 0; under full pose load 2,000 poses at 101,074 poses/s, 895,204 records compared, TRACE_DROPPED 0 | make tb-long and make tb-trace-load at f9a3d13, runs/2026-12-23-release-1.2.md |
-| Four-state run after reset (Icarus) | pass | no unknown control output, trace outputs included | make tb-fourstate in make test at 9e698d6 |
-| Line coverage of 90% | met | 96.94% (2,344 of 2,418 lines) | make tb-coverage at f9a3d13 |
-| Smoke test on the synthesized netlist | pass | smoke case and trace case on seed 1, SDRAM initialized, records read back equal to the SDRAM model | make tb-netlist at 4d8ab83, runs/2026-12-23-release-1.2.md |
-| Planted faults caught by CI | met | 20 of 23 rows caught, 3 shown equivalent, in 15 files; rows in the lock hold (M019), the host lock-loss path (M020) and the host library's recovery (M023) | make mutants in make test at 9e698d6 |
-| Bitstream packs | met | 1.44 MB (1,438,717 bytes), seed 1 | make fpga-bit at f9a3d13 |
+| Lane out of context at 75 MHz | met on seeds 1 to 3 | 89.42, 93.34 and 85.07 MHz | make lane-ooc at 3f242b7 |
+| Host bridge out of context at 133 MHz | met | host_clk 178.44 and 167.79 MHz, host_pin_clk 352.98 and 369.14 MHz, with the ECHO ring and the shell port | make fpga-bridge-ooc at 3f242b7 |
+| Host FIFO interface timing budget, 1.0 ns on every margin | met in nextpnr's model on seeds 1 to 4, with assumed chip, board and PLL figures | inputs 1.09 ns setup and 1.03 ns hold, outputs 4.11 and 2.27 | make host-budget on seeds 1 to 4 at 3f242b7, specification section 7.9 |
+| SDRAM interface timing budget, 0.75 ns on each side of the read window | not met (known issue 34) | 0.725 ns setup and 0.675 ns hold at the best phase, with assumed figures; the simulated sweep finds the budget's hold edge (step 15) and setup edge (step 21) at the predicted steps, 16 and 18 for a slower part | specification section 8.9, make tb-sweep at 3f242b7, runs/2026-12-23-release-1.3.md |
+| Link echo, shell registers, memory test and phase trim for bring-up | built and tested in simulation | ECHO of 1 to 64 words answered in list order and in a core reset; SHELL_VERSION 0x00010003 and the block kept through the button; whole 64 MB written at 520.8 MB/s (97.7% of the peak); stuck DQ, tied address and bank address faults and stuck or swapped bridge lines reported by their bits; button during a sweep leaves SDRAM_PHASE naming the PLL's phase | make tb (selftest and memtest cases), make host-selftest, make fpga-tb, make memtest-tb in make test at 568e46a; make tb-memtest-full at 3f242b7 |
+| Pins: host FIFO left (banks 6, 7), SDRAM right (2, 3), LVCMOS33, I/O register on every interface signal | met | 116 pins, 112 I/O-cell flops | make fpga-pack (pin check) in make test at 568e46a |
+| Hand-off: pin and bank plan, clock and reset plan, floorplan | written | 116 pins in 6 banks, 3 PLLs with sites and input paths, reset table and release order with the lock hold, host and SDRAM strips; generated tables match the constraints | doc/handoff.rst, make handoff-tables in make test at 568e46a |
+| PLL lock qualification: a domain leaves reset after its lock has held 1,024 oscillator cycles, after start-up as at power-up | met in simulation | core and SDRAM released 1,027 to 1,028 oscillator cycles after the last of five short returns, an access in the first cycles after the release, every result against the model | make tb (core_lock_chatter, sdram_lock_chatter) in make test at 568e46a, runs/2026-12-22-lock-cases.md |
+| Host PLL lock loss: strobes inactive within two host cycles, link loss at once, link back after the hold | met in simulation | last strobe at the second host edge, loss seen 4 core cycles after the fall (73 before), link back about 5,130 host cycles after the lock returns | make fpga-tb (lock_strobes), make tb (host_lock_loss), make host-test (host_unlock_rtl) at 568e46a |
+| Bit-exact model agrees with the RTL | met where the model can judge (known issues 5 and 33) | as release 1.2, and ECHO and the shell block answered as the RTL, the clock-history and test result registers masked | make tb-serve and make tb (word_streams, trace_registers_model) in make test at 568e46a |
+| Host library, transports and tools | built and tested | 87 unit checks; 51 host-test runs on both transports from doc/interface.rst, with streaming order, window and hold limit; 22 self-test runs against planted faults; 50 checks of the program and decoder; 40 server checks | make host-unit, make host-test, make host-selftest, make host-tools-test and make tb-serve at 568e46a |
+| Interface outcome wherever requests meet on one resource | written, with a case for each outcome that the ports reach | TRACE_CONTROL cases on the capture unit, 6 of 6; ten top-level contention cases; two outcomes unreachable at the ports (known issue 25) | doc/interface.rst section 5, make interface-cases and make tb in make test at 568e46a |
+| Protocol models (link with the margin write and the load closed at a loss, gather pipeline, trace capture and readback) | pass | 954,855, 111,228 and 23,574,686 states, six planted faults caught | make model at 3f242b7, runs/2026-12-23-release-1.3.md |
+| ASIC and FPGA wrapper sets cycle for cycle | met in simulation | core ports identical with nonzero margins on most links; gather 30,000 cycles | make tb-lockstep, make gather-test, both in make test at 568e46a |
+| SECDED decoders equal to a plain reference | proved | both codes, a planted difference caught | make secded-equiv in make test at 568e46a |
+| Top-level testbench against the model (short frames, stalls, errors, resets, drifting clocks) | pass | 81 cases, 791 runs on seeds 1 to 10; any RTL assertion fails a case; a probe fails any case in which a port takes a transfer while the logic behind it is in reset | make tb in make test at 568e46a |
+| Each reset alone, in mid-traffic, with an access in the first cycle after it | met in simulation, with the limits of known issues 23 and 35 | the rows of specification section 9.4 with the lock cases, each cell a named case at the top, core or bridge level | make tb, make core-test and make fpga-tb at 568e46a, runs/2026-12-22-reset-checks.md |
+| Trace capture and readback against specification section 8 | pass | 12 top-level trace cases and trace_load_short; 37 core-level tests on seeds 1 to 5 with both wrapper sets | make tb and make core-test at 568e46a |
+| Trace bandwidth, one 32-bit record every core cycle (200 MB/s) | met in simulation | 16,799,388 records in as many core cycles, TRACE_DROPPED 0; under full pose load 2,000 poses at 101,074 poses/s, 895,202 records compared, TRACE_DROPPED 0 | make tb-long and make tb-trace-load at 3f242b7, runs/2026-12-23-release-1.3.md |
+| Four-state run after reset (Icarus) | pass | no unknown control output, trace outputs included | make tb-fourstate in make test at 568e46a |
+| Line coverage of 90% | met | 97.01% (2,761 of 2,846 lines) | make tb-coverage at 3f242b7 |
+| Smoke test on the synthesized netlist | pass | smoke case and trace case on seed 1, SDRAM initialized, records read back equal to the SDRAM model | make tb-netlist at 3f242b7, runs/2026-12-23-release-1.3.md |
+| Planted faults caught by CI | met | 25 of 28 rows caught, 3 shown equivalent; rows in the ECHO ring (M024), the parser's take decision (M025), the library's window (M026), the memory test's compare stage (M027) and the phase trim's sequence (M028) | make mutants in make test at 568e46a |
+| Bitstream packs | met | 1.48 MB (1,479,725 bytes), seed 1 | make fpga-bit at 3f242b7 |
 | Per-link safety inflation margin, set by register and capped at 24 voxels a side | met | LINK_MARGIN0-7 at 0x018-0x01F, reset 0xC00, bound at the pose queue, h = max(q, min(q + m, 3,072)); 9 top-level margin cases on seeds 1 to 10 | specification sections 3.1, 6.1, 7.2 and 9.3, runs/2026-12-22-release-1.1.md |
 
 ## Known issues
@@ -251,21 +258,19 @@ Each item is a missed target, a failing or missing check, or a weakness,
 with its reason.
 
 1. The core clock meets 55 MHz, its frequency with 10%, on the full device
-   with 3.97 to 4.35 ns of margin against 50 MHz on the four seeds of
-   f9a3d13 (62.38 to 63.89 MHz), less than the third kept in the unit runs
-   (runs/2026-12-23-release-1.2.md). The worst paths run from the
-   scheduler's dispatch pointer through the pose memory, from a request word
-   into the result FIFO and from a lane's bank error bit into the span
-   evaluator, 14 to 15 LUT levels with most of the delay in routing. The
-   host clock now keeps at least 2.61 ns against 100 MHz (135.32 MHz), with
-   the bridge's host-clock logic held in a strip beside its pins and the
-   parser's flush decision taken a cycle ahead. The SDRAM clock's margin
-   over its 146.67 MHz bar rests on a second strip for the trace unit's
-   SDRAM-clock logic. A route of 289a6fc without either strip gave the
-   SDRAM clock 134.16 MHz and host_clock 106.50 MHz on one seed each
-   (runs/2026-12-23-release-1.2.md, section 2). The design routes only
-   with the floorplan and router1, and router2 stalled near 200 to 500
-   overused wires on an earlier netlist.
+   with 3.37 to 4.09 ns of margin against 50 MHz on the four seeds of
+   3f242b7 (60.12 to 62.85 MHz), less than the third kept in the unit runs
+   (runs/2026-12-23-release-1.3.md). The worst paths run from the core's
+   input skid buffer into the scheduler, from the scheduler's dispatch
+   pointer through the pose memory and from a lane's bank error bit into
+   the span evaluator, 14 to 15 LUT levels with most of the delay in
+   routing. The host clock keeps at least 1.99 ns against 100 MHz (124.78
+   MHz on seed 4), with the bridge's and the shell block's host-clock logic
+   held in a strip beside the bridge's pins. The SDRAM clock's margin over
+   its bar rests on a second strip for the SDRAM-clock logic of the trace
+   unit, the memory test, the shell port and the domain's reset release
+   (item 17). The design routes only with the floorplan and router1, and
+   router2 stalled near 200 to 500 overused wires on an earlier netlist.
 2. The gather read path misses its out-of-context target of 75 MHz after ten
    runs with five different fixes (decoder structure, floorplan,
    accumulator form, an error class from the syndrome half weights, the
@@ -383,15 +388,18 @@ with its reason.
     and the crossing results recorded before that commit did not look for
     it (runs/2026-12-22-sdram-queue.md). On the four seeds of 4de16b2 it
     found 178 arcs in 29 groups and 175 first flops, all within the rules.
-17. The SDRAM clock reaches 157.78 to 167.56 MHz on the four seeds of
-    f9a3d13, above its bar of 146.67 MHz with the trace unit's SDRAM-clock
-    logic held in a strip at the right edge (159.26 to 169.32 MHz at
-    release 1.1 without it). Requests wait in four places and the command
-    decision only moves a pointer (runs/2026-12-22-sdram-queue.md). The
-    worst SDRAM paths run from the command timers through the decision
-    into a counter's clock enable, and through the per-place row compare,
-    seven to eight LUTs. An empty queue takes three cycles from push to
-    head; a stream of requests still issues one command a cycle.
+17. The SDRAM clock reaches 146.71 to 162.42 MHz on the four seeds of
+    3f242b7. Its bar of 146.66 MHz is met on seed 4 by 0.05 MHz only, where
+    the worst path is the request queue's per-place row compare of release
+    1.0 (6.82 ns, 8 LUT levels). The memory test widened the SDRAM strip
+    from 2,346 to 4,554 cells, and the paths inside it grew (157.78 to
+    167.56 MHz at release 1.2). Before the domain's reset release joined the
+    strip, a route of 21876db gave 128.92 to 152.25 MHz, limited by that
+    flop at the die's centre (runs/2026-12-23-release-1.3.md, section 3).
+    Requests wait in four places and the command decision only moves a
+    pointer (runs/2026-12-22-sdram-queue.md). An empty queue takes three
+    cycles from push to head; a stream of requests still issues one command
+    a cycle.
 18. Keeping a wire in the gather decoder holds that net but not the logic
     depth around it, because ABC maps the pieces between kept wires for
     area. Kept levels of the 64-bit OR made the read path one level deeper
