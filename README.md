@@ -207,7 +207,8 @@ and the run-time trim of the forwarded SDRAM clock with its simulated sweep.
 Its full-size runs were made with `make release-runs` from a fresh clone of
 3f242b7 (runs/2026-12-23-release-1.3.md). `.ci/run` on a fresh clone of
 568e46a, which adds only README text to 3f242b7, ended with `4835 passed, 0
-failed` in 34 minutes 49 seconds beside the release run, and CIIDLE.
+failed` in 18 minutes 55 seconds on an idle machine, and in 34 minutes 49 seconds
+on another fresh clone beside the release run.
 The commits after 3f242b7 change only documents. The figures below name the
 run record and the commit that produced them.
 
@@ -482,13 +483,14 @@ with its reason.
 26. The SECDED equivalence proof treats as a free input an undefined
     fall-through branch that read_slang makes of the decoder's half_class
     function, and still passes.
-27. make test took 17 minutes 25 seconds on an idle machine at 9e698d6,
-    with the host library, its tests and three new planted faults in it,
-    because its targets run eight at a time, longest first, and the core
-    benches run side by side. Beside the release's routes it took 23
-    minutes 27 seconds. The planted faults are its longest part (1,364 s
-    beside the routes), of which the four rows judged by the top-level
-    suite on seed 1 take two to three minutes each.
+27. make test took 18 minutes 55 seconds on an idle machine at 568e46a
+    (17 minutes 25 seconds at release 1.2), with the library's short rate
+    run, the self-tests, the memory test bench and five new planted faults
+    in it, because its targets run eight at a time, longest first, and the
+    planted faults run six at a time. Beside the release run it took 34
+    minutes 49 seconds. The planted faults are its longest part, and the
+    rows judged by the top-level suite or the bridge bench take two to
+    eight minutes each.
 28. In the release run of 1.1, `make model` failed on a time-out: the trace
     model passed its five-minute limit while four routes and the simulations
     ran beside it. It passed alone in the same clone in 142 s, and `make

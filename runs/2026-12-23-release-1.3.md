@@ -16,7 +16,8 @@ shell. The checker core is unchanged and VERSION stays 0x00010001.
 passed in 77 minutes. The commits after 3f242b7 change only the README and
 this record. `.ci/run` ran on a fresh clone of 21876db beside the routes of
 section 3 and on a fresh clone of 568e46a, which adds README text to
-3f242b7, beside the release run, and CIIDLE.
+3f242b7, beside the release run, and on another fresh clone of 568e46a on an idle
+machine.
 
 ## 1. Results
 
@@ -42,7 +43,7 @@ The results of each run are given in the following table, beside release
 | `make lane-ooc`, seeds 1 to 3 | pass | 89.42, 93.34 and 85.07 MHz against 75 | the same | 632 s |
 | `make fpga-bridge-ooc`, seeds 1 and 2 | pass | host_clk 178.44 and 167.79 MHz against 133.33 | 176.37 and 182.15 | 103 s |
 | `make sdram-ooc`, seeds 1 to 4 | pass | 182.25, 183.59, 181.79 and 184.98 MHz against 177.78 | 191.42, 185.94, 185.01 and 183.49 | 119 s |
-| `.ci/run` (make test) | pass | 4835 passed, 0 failed | 4604 passed | CITIME |
+| `.ci/run` (make test) | pass | 4835 passed, 0 failed | 4604 passed | 18 min 55 s idle, 34 min 49 s beside the release run |
 
 The line coverage counts 2,846 lines against 2,418, because the shell block,
 the memory test, the ECHO ring and the shell port are new. The bridge alone
