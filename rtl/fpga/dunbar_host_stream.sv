@@ -104,7 +104,7 @@ module dunbar_host_stream
     rx_decode.length_81     = rx_length == 16'd81;
     rx_decode.length_nodes  = rx_length[15:7] == '0 && rx_length[6:0] >= 7'd2 && rx_length[6:0] <= 7'd65;
     rx_decode.length_echo   = rx_length[15:7] == '0 && rx_length[6:0] != '0 && rx_length[6:0] <= 7'(ECHO_MAX);
-    rx_decode.count_good    = rx_length[15:9] == '0 && (rx_length[8] ? rx_length[7:0] == '0 : rx_length[7:0] != '0);
+    rx_decode.count_good    = rx_data[31:9] == '0 && (rx_data[8] ? rx_data[7:0] == '0 : rx_data[7:0] != '0);
     rx_decode.shell_page    = rx_data[31:5] == SHELL_PAGE;
     rx_decode.fill_word     = rx_data == SYNC_WORD;
     rx_decode.sync_header   = rx_data == {OP_SYNC, 24'd0};

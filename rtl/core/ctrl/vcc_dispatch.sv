@@ -186,7 +186,7 @@ module vcc_dispatch
   logic        payload_take;
   logic        finish;
   logic        length_ok;
-  logic [15:0] record_count;
+  logic [31:0] record_count;
   logic        trace_legal;
   logic [7:0]  trace_status;
 
@@ -211,14 +211,14 @@ module vcc_dispatch
   // A packet ends on req_last, and its length is checked there
   assign finish       = (header_take || payload_take) && req_last;
   assign length_ok    = header_take ? header_length == 16'd0 : index + 16'd1 == length;
-  assign record_count = req_data[15:0];
+  assign record_count = req_data;
 
   // ==========================================================================
   // Trace reads
   // ==========================================================================
 
   // The status is decided when the last word of the read is taken
-  assign trace_legal  = length_ok && record_count != 0 && record_count <= 16'd256;
+  assign trace_legal  = length_ok && record_count != 0 && record_count <= 32'd256;
   assign trace_status = !trace_up ? ST_IN_RESET : capture_running ? ST_ABORTED : ST_OK;
 
   assign read_start   = payload_take && req_last && packet_class == C_TRACE && trace_legal &&

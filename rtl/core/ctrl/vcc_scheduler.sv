@@ -96,7 +96,8 @@ module vcc_scheduler
   assign retire_slot   = retire_ptr[POSE_BITS-1:0];
 
   assign slot_free   = write_ptr != {~retire_ptr[POSE_BITS], retire_ptr[POSE_BITS-1:0]};
-  assign queue_count = 8'(write_ptr - retire_ptr);
+  // The difference is taken at the pointers' width, modulo twice the slots
+  assign queue_count = 8'(PTR_BITS'(write_ptr - retire_ptr));
 
   // ==========================================================================
   // Pose memory
@@ -185,7 +186,12 @@ module vcc_scheduler
   // Dispatch state machine
   // ==========================================================================
 
-  assign read_en   = state == D_FETCH || state == D_FRAME;
+  // A link loss ends a fetch or a frame read. The read it issued in that
+  // cycle is not captured, so no word or flag of it outlives the abort.
+  logic                         dispatch_abort;
+
+  assign dispatch_abort = link_drop && state != D_BEGIN;
+  assign read_en        = state == D_FETCH || state == D_FRAME;
   assign last_word = state == D_FRAME ? 4'd3 :
                      read_box == 0    ? SEQUENCE_WORD : 4'(BOX_WORDS - 1);
 
@@ -203,11 +209,11 @@ module vcc_scheduler
       map_origin    <= '0;
       map_inv_pitch <= '0;
     end else begin
-      capture      <= read_en;
+      capture      <= read_en && !dispatch_abort;
       capture_word <= read_word;
-      capture_last <= read_en && read_word == last_word;
+      capture_last <= read_en && !dispatch_abort && read_word == last_word;
 
-      if (link_drop && state != D_BEGIN) begin
+      if (dispatch_abort) begin
         staging_full <= 1'b0;
         state        <= D_IDLE;
         if (state == D_FETCH || state == D_OFFER)
