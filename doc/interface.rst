@@ -148,9 +148,11 @@ request order.
 When link_up falls, the core drops the partial packet, finishes the boxes in
 flight, discards their results and every queued result, and counts what it
 dropped. It takes no request until link_up has risen again and its queues
-are empty. link_fault is asserted when the packet or drain timeout expires
-and stays asserted until link_up falls, and the bridge treats it as a link
-loss.
+are empty. req_valid and rsp_ready must be low while link_up is low,
+because req_ready and rsp_valid are registers and can still be high in the
+first cycle in which link_up is low. link_fault is asserted when the packet
+or drain timeout expires and stays asserted until link_up falls, and the
+bridge treats it as a link loss.
 
 3 Packet interface
 ==================
@@ -280,7 +282,7 @@ A register access is carried out when it is parsed, and the parser takes the
 next packet only once the access is done. Register accesses and map data
 packets are therefore carried out in stream order among themselves. A read of
 BRICKS_LOADED or NODES_LOADED counts every map packet before it, and a write
-of INJECT applies to the first word that the loader writes after it. The
+of INJECT applies to the next word of the type that bit 30 selects. The
 loader clears INJECT bit 31 in the half-rate cycle in which it writes the
 flipped word, before it can take the next map word and before any later
 register access is carried out. A second map word therefore never takes the
@@ -340,8 +342,8 @@ a capture write never meet on one buffer address.
 
 The TRACE_CONTROL bits act as follows when they meet capture in a given
 state. A write takes effect in the core cycle after the half-rate edge at
-which it is carried out, and the trigger bit acts only with bit 7 set in the
-same write or before it.
+which it is carried out, and the trigger bit acts only as bit 7 allows
+(specification, section 8.7).
 
 ========================  ==================================================
 Write                     Outcome
@@ -415,11 +417,11 @@ a lost host lock the strobes are held inactive within the bound of
 specification section 7.5, so every word that the chip took was sent on a
 locked clock. The host domain is then
 reset, so the response and every result held in the core are lost and counted
-in RESULTS_DROPPED, and a partial request packet is dropped and counted in
-PACKETS_DROPPED. The core finishes the boxes in flight and discards their
-results. After reconnection the host resends every pose whose result it has
-not itself received, from the first, and discards a result whose sequence
-number it has already seen.
+in RESULTS_DROPPED, and a partial request packet (specification, section
+6.7) is dropped and counted in PACKETS_DROPPED. The core finishes the boxes
+in flight and discards their results. After reconnection the host resends
+every pose whose result it has not itself received, from the first, and
+discards a result whose sequence number it has already seen.
 
 A request whose response was lost in a link loss may or may not have been
 carried out. A register access is carried out when its packet was complete in

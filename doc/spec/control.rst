@@ -71,8 +71,9 @@ without req_first in that place.
 The bridge answers unknown opcodes, bad lengths and bad trace record counts
 itself, but the dispatcher handles them too. A packet whose req_last does not
 fall on the word that its length gives is answered BAD_PACKET. A pose or
-barrier in that case is not queued. Map words that reached the loader before
-the short or long packet ended stay written.
+barrier in that case is not queued, and a register access is not carried
+out. Map words that reached the loader before the short or long packet ended
+stay written.
 
 6.2 Response order
 ------------------
@@ -197,8 +198,9 @@ arrives, the loader computes the slice's check bits with secded72_check and
 writes bits 71:64 as check bits and 63:0 as data to bank k at the brick
 index, where k is the slice number. A MAP_NODES packet gives a first node
 index, taken modulo 8,192, and up to 64 payloads. Each payload is written
-with its check bits from secded36_check to the next node index. BRICKS_LOADED
-counts complete brick packets, and NODES_LOADED counts node payloads.
+with its check bits from secded36_check to the next node index, and bits
+31:29 of a payload word are ignored. BRICKS_LOADED counts complete brick
+packets, and NODES_LOADED counts node payloads.
 
 INJECT is applied after the check bits are computed. An armed brick
 injection flips bits of the selected slice of the next brick packet, and an
@@ -263,7 +265,10 @@ The core treats the cycle in which link_up is first seen low as a link loss.
 It then does the following.
 
 * The input and output slices are emptied and stay empty until recovery ends.
-* A partial request packet is dropped and counted in PACKETS_DROPPED.
+  Words dropped from the input slice are not counted.
+* A partial request packet is dropped and counted in PACKETS_DROPPED. A
+  packet is partial when the dispatcher has taken its header and not its
+  last word.
 * Slots that are waiting for dispatch are removed, and boxes of the pose
   being dispatched that were not yet handed out count as done.
 * Slots already in the lanes are marked for discard. The lanes finish their

@@ -210,3 +210,8 @@ box_hit and box_err are the OR of the slot's bits. A box_clear in cycle t
 empties the slot and drops the results that return in cycle t, and words
 granted from cycle t on count toward the new box. No register changes while
 enable is low.
+
+vcc_gather_slice joins vcc_gather and four accumulators for out-of-context
+timing. A window slot takes a fill word when it is empty or granted
+(fill_ready), and box_clear and the loader inputs are registered, so each
+reaches the gather and the accumulators a cycle after it is driven.

@@ -114,11 +114,12 @@ The rules below settle the cases where requests meet.
 * REG_READ of an address not in the map is answered with BAD_ADDRESS and a
   data word of zero. REG_WRITE to a read-only register is ignored and answered
   OK.
-* TRACE_READ with a record count of 0 or above 256 is answered by the bridge
-  with a one-word BAD_PACKET and is not passed to the core.
-* A node is malformed as a whole when first child plus its number of
-  allocated children, less one, reaches the node or brick limit, whichever
-  child is visited.
+* TRACE_READ with a record count (the whole second payload word) of 0 or
+  above 256 is answered by the bridge with a one-word BAD_PACKET and is not
+  passed to the core.
+* A node with allocated children is malformed as a whole when first child
+  plus its number of allocated children, less one, reaches the node or brick
+  limit, whichever child is visited.
 * Index fields are taken modulo their width (11 bits for a brick, 13 for a
   node).
 * A header word of 0xFFFFFFFF is idle fill. The parser drops it wherever a

@@ -48,9 +48,9 @@ The margin counts in voxels of the current frame, so a host that loads a map
 with a new pitch writes the margins again. Each box takes the value in force
 when its pose enters the pose queue (specification, section 6.1).
 
-INJECT flips stored bits of the next word that the map loader writes, after
-the check bits are computed. Bit 31 arms it, bit 30 selects a node (1) or a
-brick word (0), bits 6:0 give the first bit position and bits 14:8 the
+INJECT flips stored bits of the next word of the type that bit 30 selects,
+after the check bits are computed. Bit 31 arms it, bit 30 selects a node (1)
+or a brick word (0), bits 6:0 give the first bit position and bits 14:8 the
 second, and bits 18:16 the slice of the next brick packet that is hit. The
-second flip is applied when bit 15 is set. INJECT clears bit 31 when the flip
-has been applied.
+second flip is applied when bit 15 is set. The other bits are kept as written
+and have no effect. INJECT clears bit 31 when the flip has been applied.

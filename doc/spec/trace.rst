@@ -274,8 +274,9 @@ Address  Name                  Access  Reset  Contents
                                               5 enable sequence, 6 enable pin, 7 enable
                                               register trigger, 8 pose marks
 0x021    TRACE_STATUS          RO      0      1:0 state (section 8.3), 2 wrapped,
-                                              7:4 source that fired (pattern,
-                                              sequence, pin, register)
+                                              7:4 sources that fired (pattern,
+                                              sequence, pin, register), kept
+                                              until the next arm or a core reset
 0x022    TRACE_PATTERN         RW      0      record pattern
 0x023    TRACE_MASK            RW      0      record bits that the pattern compares
 0x024    TRACE_SEQUENCE        RW      0      pose sequence number that triggers
@@ -287,11 +288,11 @@ Address  Name                  Access  Reset  Contents
 =======  ====================  ======  =====  =============================================
 
 Bit 2 of TRACE_CONTROL fires the trigger only when bit 7 is set in the same
-write or was set before it. A read of TRACE_CONTROL returns bits 8:4, and the
-self-clearing bits read as zero. TRACE_WRITE_ADDR, TRACE_TRIGGER_ADDR and the
-wrapped bit hold the fields of the last status snapshot, also while the SDRAM
-side is in reset, and they are exact only in the stopped state. TRACE_DROPPED
-saturates at 2^32 - 1.
+write or in the value that the write replaces. A read of TRACE_CONTROL
+returns bits 8:4, and the self-clearing bits read as zero. TRACE_WRITE_ADDR,
+TRACE_TRIGGER_ADDR and the wrapped bit hold the fields of the last status
+snapshot, also while the SDRAM side is in reset, and they are exact only in
+the stopped state. TRACE_DROPPED saturates at 2^32 - 1.
 
 8.8 Capture and readback ports
 ------------------------------
