@@ -10,8 +10,10 @@ from pathlib import Path
 
 from crossing_check import rtl_sources, short_name
 
-# nextpnr prints one line per clock after routing
+# nextpnr prints one line per clock after placement as an estimate, and
+# again after the router's last line for the routed design
 FMAX = re.compile(r"Max frequency for clock\s+'([^']+)':\s+([\d.]+) MHz \((PASS|FAIL) at ([\d.]+) MHz\)")
+ROUTED = re.compile(r"^Info: (Routing complete\.|Router2 time )", re.MULTILINE)
 HOLD = re.compile(r"^Info: (\d+) Hold/min time violations?", re.MULTILINE)
 HOLD_PATH = re.compile(r"^ERROR: Hold/min time violation for", re.MULTILINE)
 COUNTS = re.compile(r"^(\d+) warnings?, (\d+) errors?\s*$", re.MULTILINE)
@@ -20,9 +22,12 @@ VERDICT = re.compile(r"^crossings: (PASS|FAIL)", re.MULTILINE)
 EVENT = re.compile(r"^posedge (\S+)$")
 
 
-def final_fmax(log_text):
+def routed_fmax(log_text):
+    routed = list(ROUTED.finditer(log_text))
+    if not routed:
+        return {}
     results = {}
-    for match in FMAX.finditer(log_text):
+    for match in FMAX.finditer(log_text, routed[-1].end()):
         results[match.group(1)] = (float(match.group(2)), match.group(3), float(match.group(4)))
     return results
 
@@ -115,7 +120,7 @@ def summarize(seed_dir, margin):
     errors = int(counts[-1][1]) if counts else 0
     # A clock must beat its constraint by the margin as well
     results = {clock: (fmax, status if fmax >= target * (1 + margin / 100) else "FAIL", target)
-               for clock, (fmax, status, target) in final_fmax(text).items()}
+               for clock, (fmax, status, target) in routed_fmax(text).items()}
     clocks_met = bool(results) and all(status == "PASS" for _, status, _ in results.values())
     routed = (seed_dir / "routed.config").exists()
     crossings, crossings_met = crossing_verdict(seed_dir)
@@ -138,7 +143,7 @@ def summarize(seed_dir, margin):
     for clock, (fmax, status, target) in sorted(results.items()):
         print(f"  {clock:40} {fmax:8.2f} MHz  target {target * (1 + margin / 100):8.2f}  {status}")
     if not results:
-        print("  no clock results")
+        print("  no clock results after routing")
     print(f"  hold: {hold}")
     print("\n".join(paths) if paths else f"  worst paths: not known, {path_problem}")
     print(f"  crossings: {crossings}")
