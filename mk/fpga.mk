@@ -187,6 +187,27 @@ fpga-tb: $(FPGA_BUILD)/tb/Vdunbar_host_bridge
 	$<
 
 # ---------------------------------------------------------------------------
+# Out-of-context seeds
+# ---------------------------------------------------------------------------
+# A seed's log is moved into place only when nextpnr exits with 0, so a run
+# that fails or stops is routed again by the next make. Its log is left as
+# seedN.log.tmp for the summary, and the report of an earlier run is removed
+# first so that it is never read as this run's.
+define ooc_route
+	rm -f $@ $@.tmp $(@:.log=.json)
+	nextpnr-ecp5 $(FPGA_DEVICE) --out-of-context --placer static --seed $* --json $< \
+	  --report $(@:.log=.json) --detailed-timing-report --log $@.tmp $(1) > /dev/null
+	mv $@.tmp $@
+endef
+
+# Every seed is routed and reported, so a failing one does not stop the
+# others. The summary judges each clock by its routed frequency alone.
+define ooc_seeds
+	-$(MAKE) -k $(addsuffix .log,$(1))
+	python3 tools/ooc_timing.py $(2) $(1)
+endef
+
+# ---------------------------------------------------------------------------
 # Bridge out of context
 # ---------------------------------------------------------------------------
 BRIDGE_OOC         := $(FPGA_BUILD)/bridge-ooc
@@ -207,22 +228,12 @@ $(BRIDGE_OOC)/bridge.json: $(BRIDGE_OOC_SOURCES) mk/fpga.mk | $(DP16KD_DECL)
 	mv $@.tmp $@
 
 $(BRIDGE_OOC)/seed%.log: $(BRIDGE_OOC)/bridge.json constraints/bridge_ooc.py
-	-nextpnr-ecp5 $(FPGA_DEVICE) --out-of-context --placer static --seed $* --threads 1 \
-	  --pre-pack constraints/bridge_ooc.py --json $< --report $(@D)/seed$*.json \
-	  --detailed-timing-report --log $@.tmp > /dev/null
-	mv $@.tmp $@
+	$(call ooc_route,--threads 1 --pre-pack constraints/bridge_ooc.py)
 
-# The last frequency line of a log is the routed one
-fpga-bridge-ooc: $(BRIDGE_SEEDS:%=$(BRIDGE_OOC)/seed%.log)
-	@grep -E "(TRELLIS_COMB|TRELLIS_FF|TRELLIS_RAMW|DP16KD): +[0-9]+/" $(BRIDGE_OOC)/seed$(firstword $(BRIDGE_SEEDS)).log \
-	  | sed 's/^Info: *//'
-	@failed=0; for seed in $(BRIDGE_SEEDS); do \
-	  for clock in host_pin_clk host_clk core_clk; do \
-	    result=$$(grep -E "Max frequency for clock +'$$clock'" $(BRIDGE_OOC)/seed$$seed.log | tail -1); \
-	    echo "seed $$seed: $${result#*: }"; \
-	    case "$$result" in *PASS*) ;; *) failed=1 ;; esac; \
-	  done; \
-	done; exit $$failed
+# Each clock a third above its rate, as in the constraint script
+fpga-bridge-ooc: $(BRIDGE_OOC)/bridge.json
+	$(call ooc_seeds,$(BRIDGE_SEEDS:%=$(BRIDGE_OOC)/seed%),\
+	  --clock host_pin_clk=133.33 --clock host_clk=133.33 --clock core_clk=66.67)
 
 # ---------------------------------------------------------------------------
 # Trace SDRAM side out of context
@@ -246,20 +257,8 @@ $(SDRAM_OOC)/trace.json: $(SDRAM_OOC_SOURCES) mk/fpga.mk | $(DP16KD_DECL)
 	mv $@.tmp $@
 
 $(SDRAM_OOC)/seed%.log: $(SDRAM_OOC)/trace.json constraints/sdram_ooc.py
-	-nextpnr-ecp5 $(FPGA_DEVICE) --out-of-context --placer static --seed $* --threads 1 \
-	  --pre-pack constraints/sdram_ooc.py --json $< --report $(@D)/seed$*.json \
-	  --detailed-timing-report --log $@.tmp > /dev/null
-	mv $@.tmp $@
+	$(call ooc_route,--threads 1 --pre-pack constraints/sdram_ooc.py)
 
-# Run with -j2 to place the seeds side by side. The last frequency line of a
-# log is the routed one.
-sdram-ooc: $(SDRAM_SEEDS:%=$(SDRAM_OOC)/seed%.log)
-	@grep -E "(TRELLIS_COMB|TRELLIS_FF|TRELLIS_RAMW|DP16KD): +[0-9]+/" $(SDRAM_OOC)/seed$(firstword $(SDRAM_SEEDS)).log \
-	  | sed 's/^Info: *//'
-	@failed=0; for seed in $(SDRAM_SEEDS); do \
-	  for clock in sdram_clk core_clk; do \
-	    result=$$(grep -E "Max frequency for clock +'$$clock'" $(SDRAM_OOC)/seed$$seed.log | tail -1); \
-	    echo "seed $$seed: $${result#*: }"; \
-	    case "$$result" in *PASS*) ;; *) failed=1 ;; esac; \
-	  done; \
-	done; exit $$failed
+# Run with -j2 to place the seeds side by side
+sdram-ooc: $(SDRAM_OOC)/trace.json
+	$(call ooc_seeds,$(SDRAM_SEEDS:%=$(SDRAM_OOC)/seed%),--clock sdram_clk=177.78 --clock core_clk=66.67)

@@ -71,18 +71,10 @@ $(LANE_OOC)/vcc_lane.json: $(LANE_FPGA_RTL) mk/lane.mk $(DP16KD_DECL)
 	  tee -q -o $(LANE_OOC)/stat.txt stat"
 	mv $@.tmp $@
 
-$(LANE_OOC)/seed%.log: $(LANE_OOC)/vcc_lane.json
-	-nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer static \
-	  --freq 75 --seed $* --threads 2 --json $< --report $(LANE_OOC)/seed$*.json --log $@.tmp
-	mv $@.tmp $@
+LANE_OOC_MHZ := 75
 
-# The last frequency line of a log is the routed one, earlier ones are
-# estimates during placement.
-lane-ooc: $(LANE_SEEDS:%=$(LANE_OOC)/seed%.log)
-	@grep -E "TRELLIS_COMB|TRELLIS_FF|DP16KD|MULT18X18D" $(LANE_OOC)/seed$(firstword $(LANE_SEEDS)).log \
-	  | sed 's/^Info: *//'
-	@failed=0; for seed in $(LANE_SEEDS); do \
-	  result=$$(grep "Max frequency for clock" $(LANE_OOC)/seed$$seed.log | tail -1); \
-	  echo "seed $$seed: $${result#Info: }"; \
-	  case "$$result" in *PASS*) ;; *) failed=1 ;; esac; \
-	done; exit $$failed
+$(LANE_OOC)/seed%.log: $(LANE_OOC)/vcc_lane.json
+	$(call ooc_route,--freq $(LANE_OOC_MHZ) --threads 2)
+
+lane-ooc: $(LANE_OOC)/vcc_lane.json
+	$(call ooc_seeds,$(LANE_SEEDS:%=$(LANE_OOC)/seed%),--clock clk=$(LANE_OOC_MHZ))
