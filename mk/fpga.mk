@@ -196,7 +196,7 @@ fpga-tb: $(FPGA_BUILD)/tb/Vdunbar_host_bridge
 define ooc_route
 	rm -f $@ $@.tmp $(@:.log=.json)
 	nextpnr-ecp5 $(FPGA_DEVICE) --out-of-context --placer static --seed $* --json $< \
-	  --report $(@:.log=.json) --detailed-timing-report --log $@.tmp $(1) > /dev/null
+	  --report $(@:.log=.json) --detailed-timing-report --log $@.tmp --quiet $(1)
 	mv $@.tmp $@
 endef
 
