@@ -9,7 +9,7 @@ CI_TARGETS  ?= mutants fpga-pack core-test tb:tb-build host-test:tb-build rate-s
                model-test gather-test fpga-tb tb-serve:tb-build host-rate-short:tb-build \
                host-selftest:tb-build lane-test secded-equiv timing-probes memtest-tb \
                host-tools-test host-unit interface-cases core-lint fpga-lint tb-fourstate tb-sdram \
-               tb-bridge-chip handoff-tables
+               tb-bridge-chip handoff-tables ooc-timing-test
 CI_PARALLEL ?= 8
 
 .PHONY: test lint

@@ -207,6 +207,12 @@ define ooc_seeds
 	python3 tools/ooc_timing.py $(2) $(1)
 endef
 
+# The lane's recipe is run with a stand-in nextpnr that writes the logs and
+# reports of tests/cases/ooc, and only the routed one may pass
+.PHONY: ooc-timing-test
+ooc-timing-test: $(DP16KD_DECL)
+	python3 tools/ooc_timing_test.py --work $(BUILD)/ooc-timing-test
+
 # ---------------------------------------------------------------------------
 # Bridge out of context
 # ---------------------------------------------------------------------------

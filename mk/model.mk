@@ -57,7 +57,7 @@ model-fault: $(MODEL_BUILD)/fault/test_model $(MODEL_BUILD)/fault_cap/test_model
 model-test: model-fault $(MODEL_BUILD)/test_model $(MODEL_BUILD)/vcc_model
 	rm -rf $(MODEL_BUILD)/cases && mkdir -p $(MODEL_BUILD)/cases
 	$(MODEL_BUILD)/vcc_model cases $(MODEL_BUILD)/cases > /dev/null
-	diff -r -x README.rst -x timing -x floorplan -x host tests/cases $(MODEL_BUILD)/cases
+	diff -r -x README.rst -x timing -x floorplan -x host -x ooc tests/cases $(MODEL_BUILD)/cases
 	$(MODEL_BUILD)/test_model --seconds $(MODEL_SECONDS)
 
 model-rates: $(MODEL_BUILD)/vcc_model

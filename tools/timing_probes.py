@@ -118,6 +118,23 @@ def judge(probe, work, status):
     return faults
 
 
+# Each case is judged by check, which returns its faults
+def run_cases(names, known, check):
+    passed = failed = 0
+    for name in names:
+        if name not in known:
+            sys.exit(f"unknown case {name}")
+        print(name, flush=True)
+        faults = check(name)
+        for fault in faults:
+            print(f"    FAIL {fault}")
+        print(f"{name}: {'FAIL' if faults else 'as expected'}", flush=True)
+        failed += bool(faults)
+        passed += not faults
+    print(f"{passed} passed, {failed} failed")
+    sys.exit(1 if failed else 0)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--build", required=True, type=Path)
@@ -126,20 +143,9 @@ def main():
     parser.add_argument("probes", nargs="*", default=list(PROBES))
     args = parser.parse_args()
 
-    passed = failed = 0
-    for probe in args.probes:
-        if probe not in PROBES:
-            sys.exit(f"unknown probe {probe}")
-        print(f"{probe}", flush=True)
-        work = args.build / probe
-        faults = judge(probe, work, route(probe, work, args.cells, args.lut4))
-        for fault in faults:
-            print(f"    FAIL {fault}")
-        print(f"{probe}: {'FAIL' if faults else 'as expected'}", flush=True)
-        failed += bool(faults)
-        passed += not faults
-    print(f"{passed} passed, {failed} failed")
-    sys.exit(1 if failed else 0)
+    run_cases(args.probes, PROBES,
+              lambda probe: judge(probe, args.build / probe,
+                                  route(probe, args.build / probe, args.cells, args.lut4)))
 
 
 if __name__ == "__main__":
