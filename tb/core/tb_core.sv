@@ -356,6 +356,24 @@ module tb_core;
     finish_test("trace, sync and malformed packets", baseline);
   endtask
 
+  // A count is the whole second payload word, and a refused read is answered
+  // with one BAD_PACKET word and nothing after it
+  task automatic test_trace_read_counts();
+    int      baseline  = errors;
+    word_t   refused[] = '{32'h8000_0001, 32'h0001_0001, 32'h0, 32'd257, 32'hFFFF_FFFF};
+    packet_t filler;
+    foreach (refused[i]) begin
+      send('{header(OP_TRACE_READ, 0, 2), 32'd0, refused[i]});
+      expect_packet('{32'h4002_0000});
+    end
+    send('{header(OP_TRACE_READ, 0, 2), 32'd0, 32'd256});
+    filler.push_back(header(OP_TRACE_READ, ST_IN_RESET, 256));
+    repeat (256) filler.push_back(FILLER_WORD);
+    expect_packet(filler);
+    reg_read(32'h000, 32'h564F5843);
+    finish_test("trace read record counts", baseline);
+  endtask
+
   task automatic test_inject();
     int baseline = errors;
     logic [63:0] data;
@@ -618,6 +636,7 @@ module tb_core;
     test_barrier();
     test_bad_count();
     test_other_packets();
+    test_trace_read_counts();
     test_inject();
     test_error_counters();
     test_link_loss();

@@ -1274,6 +1274,20 @@ module tb_trace;
     finish_test("readback status", baseline);
   endtask
 
+  // Counts are judged on the whole payload word. A refused read, with capture
+  // idle, gets one BAD_PACKET word and sends the SDRAM side no command.
+  task automatic test_read_bad_counts();
+    int    baseline  = errors;
+    word_t refused[] = '{32'h8000_0001, 32'h0001_0001, 32'h0, 32'd257, 32'hFFFF_FFFF};
+    state_expect(STATE_IDLE, "capture idle for the refused reads");
+    foreach (refused[i]) begin
+      send('{header(OP_TRACE_READ, 0, 2), 32'd0, refused[i]});
+      expect_packet('{32'h4002_0000});
+    end
+    trace_read(0, 1, ST_OK, 0, 1, "read after the refused counts");
+    finish_test("refused record counts", baseline);
+  endtask
+
   // The arm behind a slow read acts only after its last record
   task automatic test_read_then_arm();
     int    baseline = errors;
@@ -2016,6 +2030,7 @@ module tb_trace;
     test_late_snapshot();
     test_capture_link_loss();
     test_read_status();
+    test_read_bad_counts();
     test_read_then_arm();
     test_read_cut();
     test_read_link_loss();
