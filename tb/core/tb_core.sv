@@ -76,6 +76,8 @@ module tb_core;
 
   word_t expect_words [$];
   logic  expect_last  [$];
+  bit    expect_kept  [$];
+  word_t kept_words   [$];
   int    errors       = 0;
   int    passed       = 0;
   int    failed       = 0;
@@ -83,6 +85,7 @@ module tb_core;
   int    most_done    = 0;
   bit    stall_mode   = 0;
   bit    hold_mode    = 0;
+  int    refuse_percent = 0;
   bit    trace_wrong  = 0;
 
   always @(posedge clk) begin
@@ -102,7 +105,10 @@ module tb_core;
       end else begin
         automatic word_t want      = expect_words.pop_front();
         automatic logic  want_last = expect_last.pop_front();
-        if (rsp_data !== want || rsp_last !== want_last) begin
+        automatic bit    kept      = expect_kept.pop_front();
+        if (kept)
+          kept_words.push_back(rsp_data);
+        if ((!kept && rsp_data !== want) || rsp_last !== want_last) begin
           errors++;
           $display("  response %08h last %0b, expected %08h last %0b at cycle %0d",
                    rsp_data, rsp_last, want, want_last, cycle);
@@ -112,13 +118,21 @@ module tb_core;
   end
 
   always @(negedge clk)
-    rsp_ready <= hold_mode ? 1'b0 : stall_mode ? ($urandom % 3 != 0) : 1'b1;
+    rsp_ready <= hold_mode ? 1'b0 : stall_mode ? ($urandom % 3 != 0) :
+                 refuse_percent != 0 ? $urandom % 100 >= refuse_percent : 1'b1;
 
   task automatic expect_packet(input packet_t words);
     foreach (words[i]) begin
       expect_words.push_back(words[i]);
       expect_last.push_back(i == words.size() - 1);
+      expect_kept.push_back(1'b0);
     end
+  endtask
+
+  task automatic forget_responses();
+    expect_words.delete();
+    expect_last.delete();
+    expect_kept.delete();
   endtask
 
   task automatic wait_responses();
@@ -129,8 +143,7 @@ module tb_core;
     if (expect_words.size() != 0) begin
       errors++;
       $display("  %0d response words missing", expect_words.size());
-      expect_words.delete();
-      expect_last.delete();
+      forget_responses();
     end
   endtask
 
@@ -162,6 +175,13 @@ module tb_core;
 
   task automatic send(input packet_t words);
     send_words(words, words.size());
+  endtask
+
+  // The data word goes to kept_words, for the test to judge
+  task automatic reg_read_kept(input word_t address);
+    send('{header(OP_REG_READ, 0, 1), address});
+    expect_packet('{header(OP_REG_READ, ST_OK, 1), 32'h0});
+    expect_kept[expect_kept.size() - 1] = 1'b1;
   endtask
 
   function automatic word_t pose_result(input logic [7:0] map, input logic [7:0][15:0] script,
@@ -441,8 +461,7 @@ module tb_core;
     @(negedge clk);
     link_up = 1'b0;
     repeat (cycles) @(negedge clk);
-    expect_words.delete();
-    expect_last.delete();
+    forget_responses();
     link_up = 1'b1;
   endtask
 
@@ -573,8 +592,7 @@ module tb_core;
     // Reset
     @(negedge clk);
     rst_n = 1'b0;
-    expect_words.delete();
-    expect_last.delete();
+    forget_responses();
     hold_mode = 0;
     repeat (7) begin
       req_valid = 1'b1;
@@ -607,6 +625,74 @@ module tb_core;
     reg_read(32'h010, 32'd0);
     pose(8'd21, 32'h7200, script, invalid_result(8'd21, REASON_INVALID));
     finish_test("core_reset_first_request", baseline);
+  endtask
+
+  function automatic word_t status_value(input int queued, input logic [7:0] map);
+    return {8'(queued), 8'h01, map, 8'h01};
+  endfunction
+
+  // STATUS bits 31:24 with the pose queue's pointers wrapping. With the port
+  // held, sixteen results wait in the result queue and the writer holds one
+  // more, so every pose beyond seventeen stays queued. The load's barrier and
+  // thirteen poses after the reset put the write pointer's wrap inside the
+  // held groups.
+  task automatic test_queue_count();
+    int               baseline = errors;
+    int               most     = 0;
+    word_t            sequence_number = 32'hA000;
+    logic [7:0][15:0] script   = random_script(10);
+    word_t            result;
+
+    @(negedge clk);
+    rst_n = 1'b0;
+    forget_responses();
+    repeat (5) @(negedge clk);
+    rst_n = 1'b1;
+    repeat (5) @(negedge clk);
+    load_map(8'd22, 32'h0000_0401);
+    result = pose_result(8'd22, script, 1'b1);
+    repeat (13) pose(8'd22, sequence_number++, script, result);
+    wait_responses();
+
+    // Groups of three held at the port
+    kept_words.delete();
+    hold_mode = 1;
+    for (int group = 1; group <= 8; group++) begin
+      repeat (3) pose(8'd22, sequence_number++, script, result);
+      repeat (400) @(negedge clk);
+      reg_read_kept(32'h002);
+    end
+    hold_mode = 0;
+    wait_responses();
+    foreach (kept_words[i]) begin
+      automatic int queued = 3 * (i + 1) > 17 ? 3 * (i + 1) - 17 : 0;
+      check(kept_words[i] === status_value(queued, 8'd22),
+            $sformatf("STATUS %08h after %0d held poses, expected %08h", kept_words[i], 3 * (i + 1),
+                      status_value(queued, 8'd22)));
+    end
+    check(kept_words.size() == 8, "STATUS reads of the held groups missing");
+
+    // Groups of three with the port refused 70% of the time
+    kept_words.delete();
+    refuse_percent = 70;
+    repeat (40) begin
+      repeat (3) pose(8'd22, sequence_number++, script, result);
+      reg_read_kept(32'h002);
+    end
+    wait_responses();
+    refuse_percent = 0;
+    foreach (kept_words[i]) begin
+      automatic int queued = int'(kept_words[i][31:24]);
+      check(queued <= 16 && kept_words[i] === status_value(queued, 8'd22),
+            $sformatf("STATUS %08h in group %0d under refusal", kept_words[i], i));
+      if (queued <= 16 && queued > most)
+        most = queued;
+    end
+    $display("  at most %0d poses in queue under refusal", most);
+    check(kept_words.size() == 40, "STATUS reads under refusal missing");
+    check(most >= 8, "queue never filled under refusal");
+    reg_read(32'h002, status_value(0, 8'd22));
+    finish_test("STATUS poses in queue", baseline);
   endtask
 
   // ==========================================================================
@@ -645,6 +731,7 @@ module tb_core;
     test_drain_timeout();
     test_link_loss_with_pose_in_lane();
     test_core_reset_first_request();
+    test_queue_count();
 
     if (trace_wrong) begin
       failed++;
