@@ -802,6 +802,37 @@ void case_trace_read_early(Context& ctx) {
   wait_state(ctx, kStopped, 200);
 }
 
+// Counts of 0 and above 256, the whole second payload word judged, before
+// and after initialization. Each read is answered with the one word
+// 0x40020000, and neither its words nor a read command reach the core.
+void case_trace_read_counts(Context& ctx) {
+  ctx.start();
+  const uint32_t refused[] = {0x80000001u, 0x00010001u, 0u, 257u, 0xFFFFFFFFu};
+  vcc::Response  refusal;
+  refusal.words    = {0x40020000u};
+  refusal.dontcare = {0};
+
+  for (bool initialized : {false, true}) {
+    if (initialized && !wait_trace_up(ctx, kTraceUpUs)) return;
+    uint64_t accepts  = core_probe.accepts;
+    size_t   commands = trace_probe.read_commands.size();
+    for (uint32_t count : refused) {
+      Expectation expectation;
+      expectation.what = "refused count " + hex(count);
+      expectation.alternatives.push_back(refusal);
+      ctx.host().expect(expectation);
+      ctx.host().send_raw(vcc::trace_read_packet(0, count));
+    }
+    ctx.read(vcc::REG_ID);
+    ctx.harness().run_ns(20000);
+    ctx.host().poll();
+    std::string when = initialized ? " after initialization" : " before initialization";
+    ctx.check(core_probe.accepts - accepts == 2, "core took " + std::to_string(core_probe.accepts - accepts) +
+                                                     " request words, expected the 2 of REG_READ" + when);
+    ctx.check(trace_probe.read_commands.size() == commands, "read command sent" + when);
+  }
+}
+
 // ----------------------------------------------------------------------------
 // Resets alone and link loss
 // ----------------------------------------------------------------------------
@@ -1246,6 +1277,7 @@ std::vector<CaseInfo> trace_cases() {
       {"trace_register", "trace, register trigger, read across the end", "ci", case_trace_register},
       {"trace_stop_rearm", "trace, stop, re-arm, reads while armed", "ci", case_trace_stop_rearm},
       {"trace_read_early", "trace, reads before and after initialization", "ci", case_trace_read_early},
+      {"trace_read_counts", "trace, record counts refused by the bridge", "ci", case_trace_read_counts, nullptr, 2},
       {"r6_sdram_reset_readback", "R6", "ci", case_r6_sdram_reset_readback},
       {"r6_link_loss_readback", "R6", "ci", case_r6_link_loss_readback},
       {"trace_sdram_reset_capture", "trace, SDRAM reset in capture", "ci", case_trace_sdram_reset_capture},
