@@ -141,8 +141,9 @@ TB_LOCK       := $(TB_BUILD)/lockstep
 TB_LOCK_FLAGS := --cc --exe --build -j $(TB_JOBS) -O3 --x-assign unique --x-initial unique \
                  -Wno-fatal -Wno-lint -Wno-style -Wno-MULTITOP --top-module vcc_core --prefix Vcore \
                  -CFLAGS "-std=c++17 -I$(CURDIR)/model" $(TB_OPT) rtl/lint.vlt
-TB_LOCK_DEPS  := tb/top/lockstep_main.cpp $(MODEL_SOURCES) $(wildcard model/*.h) $(RTL_PKG) $(RTL_CORE)
-TB_LOCK_CPP   := $(CURDIR)/tb/top/lockstep_main.cpp $(TB_MODEL_SRC)
+TB_LOCK_DEPS  := tb/top/lockstep_main.cpp tb/top/link_sweep.cpp $(MODEL_SOURCES) $(wildcard model/*.h) \
+                 $(RTL_PKG) $(RTL_CORE)
+TB_LOCK_CPP   := $(CURDIR)/tb/top/lockstep_main.cpp $(CURDIR)/tb/top/link_sweep.cpp $(TB_MODEL_SRC)
 
 $(TB_LOCK)/asic/Vcore: $(TB_LOCK_DEPS) $(RTL_WRAP_ASIC)
 	@mkdir -p $(TB_LOCK)/asic
@@ -152,6 +153,11 @@ $(TB_LOCK)/fpga/Vcore: $(TB_LOCK_DEPS) $(RTL_WRAP_FPGA)
 	@mkdir -p $(TB_LOCK)/fpga
 	verilator $(TB_LOCK_FLAGS) -Mdir $(TB_LOCK)/fpga -o Vcore $(ECP5_SIM) $(RTL_PKG) $(RTL_WRAP_FPGA) $(TB_CORE) $(TB_LOCK_CPP)
 
+# The link sweep shares these builds, so CI builds them once for both
+.PHONY: tb-lockstep-build tb-link-sweep
+
+tb-lockstep-build: $(TB_LOCK)/asic/Vcore $(TB_LOCK)/fpga/Vcore
+
 # Both builds take the same stimulus and record every core output each cycle.
 # A scoreboard failure in either run still lets the comparison run.
 tb-lockstep: $(TB_LOCK)/asic/Vcore $(TB_LOCK)/fpga/Vcore
@@ -159,6 +165,14 @@ tb-lockstep: $(TB_LOCK)/asic/Vcore $(TB_LOCK)/fpga/Vcore
 	$(TB_LOCK)/asic/Vcore --seed $(TB_SEED) --record $(TB_LOCK)/asic.ports || status=1; \
 	$(TB_LOCK)/fpga/Vcore --seed $(TB_SEED) --record $(TB_LOCK)/fpga.ports || status=1; \
 	$(TB_LOCK)/asic/Vcore --compare $(TB_LOCK)/asic.ports $(TB_LOCK)/fpga.ports || status=1; \
+	exit $$status
+
+# Link loss at every cycle of a pose's dispatch and of a barrier's frame
+# read, on both wrapper sets
+tb-link-sweep: $(TB_LOCK)/asic/Vcore $(TB_LOCK)/fpga/Vcore
+	@status=0; \
+	$(TB_LOCK)/asic/Vcore --link-sweep --seed $(TB_SEED) || status=1; \
+	$(TB_LOCK)/fpga/Vcore --link-sweep --seed $(TB_SEED) || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------

@@ -509,4 +509,9 @@ Case or run                        Answers compared with the model
                                    trace register and a TRACE_READ
 ``tb-lockstep``                    the trace registers of both wrapper sets during and after
                                    captures
+``tb-link-sweep``                  every answer after a link loss in each cycle of a pose's
+                                   dispatch or of a lone LOAD_BEGIN's frame read: a reload,
+                                   and a pose against a map that is still valid or newly
+                                   loaded, with the model's state before or after the lost
+                                   LOAD_BEGIN as STATUS shows
 =================================  ===========================================================

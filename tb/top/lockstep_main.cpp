@@ -16,6 +16,8 @@
 #include "vcc_model.h"
 #include "verilated.h"
 
+int run_link_sweep(uint64_t seed);
+
 namespace {
 
 struct PortRecord {
@@ -548,6 +550,7 @@ int compare(const std::string& first, const std::string& second) {
 int main(int argc, char** argv) {
   uint64_t    seed = 1;
   std::string record;
+  bool        sweep = false;
   for (int index = 1; index < argc; ++index) {
     std::string option = argv[index];
     if (option == "--compare" && index + 2 < argc) return compare(argv[index + 1], argv[index + 2]);
@@ -555,7 +558,10 @@ int main(int argc, char** argv) {
       seed = std::strtoull(argv[++index], nullptr, 0);
     else if (option == "--record" && index + 1 < argc)
       record = argv[++index];
+    else if (option == "--link-sweep")
+      sweep = true;
   }
+  if (sweep) return run_link_sweep(seed);
   Bench bench(seed, record);
   return bench.run();
 }
