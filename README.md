@@ -43,7 +43,9 @@ control-path, trace unit and bridge unit testbenches, the proof that the
 SECDED decoders equal a plain reference, the SDRAM chip model's own test, the top-level Verilator
 testbench against the bit-exact model with that SDRAM model on the memory
 pins, the lockstep
-comparison of the two wrapper sets, the Icarus four-state run, synthesis and
+comparison of the two wrapper sets, the link sweep of the core with both
+wrapper sets (a link loss in every cycle of a pose's dispatch and of a
+barrier's frame read), the Icarus four-state run, synthesis and
 pack for the device with the floorplan listing, the timing probes, the host
 library's unit tests, its tests on the model and RTL transports, the tests of
 the command-line program and the trace decoder, the server mode of the
