@@ -486,9 +486,13 @@ int LinkSweep::run() {
   barrier_span = measure(lone_barrier());
   reload();
 
-  for (int offset = 1; offset <= pose_span + kSweepMargin; ++offset)
+  // A setup that failed leaves the spans unknown, so no sweep runs
+  if (pose_span <= vcc::POSE_BOXES * vcc::BOX_WORDS + 1)
+    fail("POSE answered " + std::to_string(pose_span) + " cycles after its header");
+  bool setup = failures_ == 0;
+  for (int offset = 1; setup && offset <= pose_span + kSweepMargin; ++offset)
     for (Next next : {Next::load, Next::pose}) iteration(Lost::pose, next, offset);
-  for (int offset = 1; offset <= barrier_span + kSweepMargin; ++offset)
+  for (int offset = 1; setup && offset <= barrier_span + kSweepMargin; ++offset)
     for (Next next : {Next::load, Next::pose}) iteration(Lost::barrier, next, offset);
 
   step_ = "end";
