@@ -446,8 +446,17 @@ with its reason.
     CI judge shell faults through tb-first, on seed 1 only, or through
     tb-shell, the shell block's five cases on seed 1. The place and
     route settings of mk/fpga.mk and the out-of-context scripts have no
-    planted-fault row, because no CI target runs them, and the floorplan
-    listing that fpga-pack compares says nothing about timing.
+    planted-fault row, because no CI target places and routes, and the
+    floorplan listing that fpga-pack compares says nothing about timing.
+    make ooc-timing-test runs the lane's out-of-context recipe in CI with a
+    stand-in for nextpnr that plays back a routed log, a log cut after
+    placement, a failed run, a missing clock and a slow route, and only the
+    routed one passes. The bridge and SDRAM recipes share that recipe and
+    tools/ooc_timing.py, but CI runs neither of their clock lists. The
+    checker knows nextpnr's exit status only from the log having been moved
+    into place, finds the routed section by nextpnr's last router message,
+    and takes the bridge's and the SDRAM side's targets from mk/fpga.mk,
+    while the constraint scripts give nextpnr its own (the higher counts).
 23. Resets (specification section 9.4). After a core reset, a request is
     presented in the request port's first cycle only in the core bench. At
     the top level the bridge's request FIFO opens 6 core cycles after the
@@ -656,7 +665,7 @@ with its reason.
     port connections that synthesis writes (write data on DIB and DIA,
     read data on DOB and DOA, byte enables on ADA3 to ADA0), not from a
     vendor document, and the netlist cases are its only check.
-45. The SDRAM strip holds 4,554 cells and starts at column 105, two
+45. The SDRAM strip holds 4,566 cells and starts at column 105, two
     columns from the bank regions, and the host strip 2,655 cells (release
     1.2: 2,346 and 1,676). Both are sized from the netlist's LUT count, so a
     netlist change moves their edges, and the expected floorplan listing
@@ -664,3 +673,16 @@ with its reason.
     repeats the shell register addresses that host/packets.h holds, because
     the top-level cases were written from the documents without the
     library.
+46. The link sweep (make tb-link-sweep) drops link_up at every cycle of a
+    pose's dispatch and of a lone LOAD_BEGIN's frame read on vcc_core, with
+    idle lanes and the response port always ready, so lane load and
+    response stalls at the moment of the loss are not varied. No case stops
+    the host clock at the pins in those cycles; the sweep at the core stands
+    for it. The exact STATUS queue counts of tb_core's queue test assume
+    that the response writer holds one result taken from the 16-deep result
+    queue, as specification section 6.2 gives, and the pointer wrap depends
+    on the test's lead-in of a barrier and 13 poses.
+47. VERSION stays 0x00010001 and SHELL_VERSION 0x00010003 with the three
+    core and bridge mends of release 1.3.1, so a host cannot tell a
+    release 1.3 bitstream, which has the link-loss, record-count and queue
+    count defects, from a release 1.3.1 one by its registers.
