@@ -658,7 +658,8 @@ module dunbar_host_stream
             header_word <= {current.opcode, 5'd0, current.bridge ? current.status : ST_IN_RESET[2:0], 7'd0,
                             (current.bridge || current.opcode == OP_TRACE_READ) ? current.length - 9'd1 : 9'd0};
           end else if (core_up) begin
-            answer       <= current.opcode == OP_TRACE_READ ? STREAM : GATHER;
+            // Icarus Verilog takes the choice of two states as the base type
+            answer       <= answer_t'(current.opcode == OP_TRACE_READ ? STREAM : GATHER);
             streamed     <= '0;
             gather_count <= '0;
           end

@@ -44,9 +44,12 @@ module DP16KD #(
   endfunction
 
 
-  // Only what the wrappers use is modelled, so stop on anything else
+  // Only what the wrappers use is modelled, so stop on anything else. The
+  // widths are listed without inside, which Icarus Verilog does not take.
   initial
-    if (DATA_WIDTH_A != DATA_WIDTH_B || !(DATA_WIDTH_A inside {1, 2, 4, 9, 18, 36})
+    if (DATA_WIDTH_A != DATA_WIDTH_B
+        || !(DATA_WIDTH_A == 1 || DATA_WIDTH_A == 2 || DATA_WIDTH_A == 4 || DATA_WIDTH_A == 9
+             || DATA_WIDTH_A == 18 || DATA_WIDTH_A == 36)
         || REGMODE_A != "NOREG" || REGMODE_B != "NOREG"
         || WRITEMODE_A != "NORMAL" || WRITEMODE_B != "NORMAL"
         || CSDECODE_A != "0b000" || CSDECODE_B != "0b000")

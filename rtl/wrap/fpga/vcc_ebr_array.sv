@@ -25,19 +25,19 @@ module vcc_ebr_array #(
     return width == 18 ? 1024 : width == 9 ? 2048 : 16384 / width;
   endfunction
 
-  localparam int CANDIDATES [5] = '{18, 9, 4, 2, 1};
-
   // The shape with the fewest blocks wins, and among equals the one with the
-  // fewest rows, so that the read mux stays small.
+  // fewest rows, so that the read mux stays small. The candidate widths 18,
+  // 9, 4, 2 and 1 are written as shifts, because Icarus Verilog takes no
+  // array parameter.
   function automatic int tile_width();
     int best_width  = 18;
     int best_blocks = 1 << 30;
     int best_rows   = 1 << 30;
-    foreach (CANDIDATES[i]) begin
-      int rows   = (DEPTH + tile_depth(CANDIDATES[i]) - 1) / tile_depth(CANDIDATES[i]);
-      int blocks = rows * ((WIDTH + CANDIDATES[i] - 1) / CANDIDATES[i]);
+    for (int i = 0; i < 5; i++) begin
+      int rows   = (DEPTH + tile_depth(18 >> i) - 1) / tile_depth(18 >> i);
+      int blocks = rows * ((WIDTH + (18 >> i) - 1) / (18 >> i));
       if (blocks < best_blocks || (blocks == best_blocks && rows < best_rows)) begin
-        best_width  = CANDIDATES[i];
+        best_width  = 18 >> i;
         best_blocks = blocks;
         best_rows   = rows;
       end
