@@ -175,9 +175,27 @@ $(TB_FOUR)/planted.vvp: tb/top/fourstate_tb.sv $(RTL_PKG) $(RTL_CORE) $(RTL_WRAP
 	@mkdir -p $(TB_FOUR)
 	iverilog -g2012 -DPLANT_UNKNOWN -o $@ -s fourstate_tb $(RTL_PKG) $(RTL_WRAP_ASIC) $(TB_CORE) tb/top/fourstate_tb.sv
 
-# The planted run leaves one input undriven and must fail.
-tb-fourstate: $(TB_FOUR)/core.vvp $(TB_FOUR)/planted.vvp
+# The top level takes its clocks and locks from the SIMULATION ports, as in
+# the Verilator testbench, and DP16KD from the wrappers' model
+TB_FOUR_TOP   := $(TB_DUT) tb/top/tb_top.sv tb/top/fourstate_top_tb.sv
+
+$(TB_FOUR)/top.vvp: $(TB_FOUR_TOP)
+	@mkdir -p $(TB_FOUR)
+	iverilog -g2012 -DSIMULATION -DVCC_DP16KD_MODEL -o $@ -s fourstate_top_tb $(TB_FOUR_TOP) \
+	  > $(TB_FOUR)/top-build.log 2>&1 || { grep -v 'sorry: constant selects' $(TB_FOUR)/top-build.log; exit 1; }
+
+# The planted core run leaves one input undriven and must fail. The top
+# level's planted runs must fail on the pin that each fault reaches, and an
+# RTL assertion, which Icarus reports as ERROR without an exit status, fails
+# the run.
+tb-fourstate: $(TB_FOUR)/core.vvp $(TB_FOUR)/planted.vvp $(TB_FOUR)/top.vvp
 	! vvp -n $(TB_FOUR)/planted.vvp > $(TB_FOUR)/planted.log
 	grep -q '^FAIL' $(TB_FOUR)/planted.log
 	vvp -n $(TB_FOUR)/core.vvp
+	! vvp -n $(TB_FOUR)/top.vvp +plant=txe > $(TB_FOUR)/top-txe.log
+	grep '^FAIL four-state top: [1-9][0-9]* unknown samples and changes (host_wr_n ' $(TB_FOUR)/top-txe.log
+	! vvp -n $(TB_FOUR)/top.vvp +plant=read > $(TB_FOUR)/top-read.log
+	grep '^FAIL four-state top: [1-9][0-9]* unknown samples and changes (host_data ' $(TB_FOUR)/top-read.log
+	vvp -n $(TB_FOUR)/top.vvp > $(TB_FOUR)/top.log; status=$$?; cat $(TB_FOUR)/top.log; \
+	  ! grep '^ERROR' $(TB_FOUR)/top.log && grep -q '^PASS four-state top' $(TB_FOUR)/top.log && exit $$status
 
