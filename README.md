@@ -43,7 +43,8 @@ control-path, trace unit and bridge unit testbenches, the proof that the
 SECDED decoders equal a plain reference, the SDRAM chip model's own test, the top-level Verilator
 testbench against the bit-exact model with that SDRAM model on the memory
 pins, the lockstep
-comparison of the two wrapper sets, the Icarus four-state run, synthesis and
+comparison of the two wrapper sets, the Icarus four-state runs of the core
+and the top level, synthesis and
 pack for the device with the floorplan listing, the timing probes, the host
 library's unit tests, its tests on the model and RTL transports, the tests of
 the command-line program and the trace decoder, the server mode of the
@@ -246,7 +247,7 @@ run record and the commit that produced them.
 | Each reset alone, in mid-traffic, with an access in the first cycle after it | met in simulation, with the limits of known issues 23 and 35 | the rows of specification section 9.4 with the lock cases, each cell a named case at the top, core or bridge level | make tb, make core-test and make fpga-tb at 568e46a, runs/2026-12-22-reset-checks.md |
 | Trace capture and readback against specification section 8 | pass | 12 top-level trace cases and trace_load_short; 37 core-level tests on seeds 1 to 5 with both wrapper sets | make tb and make core-test at 568e46a |
 | Trace bandwidth, one 32-bit record every core cycle (200 MB/s) | met in simulation | 16,799,388 records in as many core cycles, TRACE_DROPPED 0; under full pose load 2,000 poses at 101,074 poses/s, 895,202 records compared, TRACE_DROPPED 0 | make tb-long and make tb-trace-load at 3f242b7, runs/2026-12-23-release-1.3.md |
-| Four-state run after reset (Icarus) | pass | no unknown control output, trace outputs included | make tb-fourstate in make test at 568e46a |
+| Four-state run after reset (Icarus) | pass | core: no unknown output after reset, trace outputs included; top level: no unknown on any control pin or output enable at any edge of its clock or between edges, from configuration through the start-up reset, its release, traffic and a core reset alone (344.5 us), the SDRAM through initialization, 21 refreshes, 635 writes and 204 reads; the planted faults of both runs caught (known issue 46) | make tb-fourstate at 91b5d66, runs/2026-12-23-fourstate-top.md |
 | Line coverage of 90% | met | 97.01% (2,761 of 2,846 lines) | make tb-coverage at 3f242b7 |
 | Smoke test on the synthesized netlist | pass | smoke case and trace case on seed 1, SDRAM initialized, records read back equal to the SDRAM model | make tb-netlist at 3f242b7, runs/2026-12-23-release-1.3.md |
 | Planted faults caught by CI | met | 25 of 28 rows caught, 3 shown equivalent; rows in the ECHO ring (M024), the parser's take decision (M025), the library's window (M026), the memory test's compare stage (M027) and the phase trim's sequence (M028) | make mutants in make test at 568e46a |
@@ -662,3 +663,21 @@ with its reason.
     repeats the shell register addresses that host/packets.h holds, because
     the top-level cases were written from the documents without the
     library.
+46. The four-state runs are RTL simulations, in which an if statement
+    takes an unknown condition as false and a case statement its default,
+    so an unknown can stop at a branch instead of reaching a pin. A TXE_N that floats between
+    answers keeps the bus sequencer out of its write phase and shows at no
+    pin, and only the response time-out fails the run. The top-level run's
+    planted fault therefore floats TXE_N within an answer, where WR_N goes
+    unknown. No four-state run is made on the netlist. The SDRAM bank
+    address is unknown with the PRECHARGE ALL and the eight AUTO REFRESH
+    commands of initialization, because the command register takes the
+    head request's bank, which no request has loaded yet. The SDRAM ignores
+    the bank with both commands, so the run checks address and bank bits
+    only where the command reads them and counts the others (9). The DP16KD
+    model starts with unknown contents, and none of them reached a pin. The
+    run presses no reset pin and loses no SDRAM or host lock after start-up.
+    Its bridge chip and SDRAM are small models in the testbench with fixed
+    service gaps and the budget's nominal SDRAM figures (3.0 ns clock to
+    pad, tAC 5.4 ns, tOH 2.7 ns). In simulation sdram_clk is the
+    testbench's forwarded clock passed through, so the ODDRX1F is not run.
