@@ -47,7 +47,8 @@ comparison of the two wrapper sets, the link sweep of the core with both
 wrapper sets (a link loss in every cycle of a pose's dispatch and of a
 barrier's frame read), the Icarus four-state runs of the core
 and the top level, synthesis and
-pack for the device with the floorplan listing, the timing probes, the host
+pack for the device with the floorplan listing, the timing probes, the
+out-of-context recipe's check against played-back logs, the host
 library's unit tests, its tests on the model and RTL transports, the tests of
 the command-line program and the trace decoder, the server mode of the
 top-level testbench, the library's short rate run through a 1 ms round trip,
@@ -202,58 +203,61 @@ pose's sequence number and result word (specification, section 7.1).
 
 ## Status
 
-Release 1.3 is commit 3f242b7. It adds to release 1.2 (4d8ab83,
-runs/2026-12-23-release-1.2.md) the host library's streaming form with a
-window derived from a 1 ms round trip, the bridge's header-only room check
-(finding C1), the link echo, the shell register block, the SDRAM memory test
-and the run-time trim of the forwarded SDRAM clock with its simulated sweep.
+Release 1.3.1 is commit 59c078c. It mends three defects of release 1.3
+(3f242b7, runs/2026-12-23-release-1.3.md): a link loss in the cycle of a
+box's or a frame's last read left the scheduler's staging register marked
+full, so the next frame took a lost word as its origin z and the next
+pose's dispatch carried the lost pose's sequence number; TRACE_READ counts
+with bits 31:16 set were carried out; and STATUS bits 31:24 read 32 too few
+once the queue pointers wrapped. It also makes the out-of-context recipes
+judge routed results only and adds a four-state run of the FPGA top level.
 Its full-size runs were made with `make release-runs` from a fresh clone of
-3f242b7 (runs/2026-12-23-release-1.3.md). `.ci/run` on a fresh clone of
-568e46a, which adds only README text to 3f242b7, ended with `4835 passed, 0
-failed` in 18 minutes 55 seconds on an idle machine, and in 34 minutes 49 seconds
-on another fresh clone beside the release run.
-The commits after 3f242b7 change only documents. The figures below name the
-run record and the commit that produced them.
+59c078c (runs/2026-12-24-release-1.3.1.md). `.ci/run` on another fresh clone
+of 59c078c, beside the release run, ended with `4859 passed, 0 failed` in
+17 minutes 42 seconds. The commits after 59c078c change only documents and
+the run record. The figures below name the run record and the commit that
+produced them.
 
 | Requirement | State | Figure | Run and commit |
 |---|---|---|---|
-| Whole function at full size: 4 lanes, 8 banks of 2048x72, 8192x36 node store, scheduler, loader, register bus, host bridge, trace capture and SDRAM controller, per-link inflation margin, shell block with link echo, memory test and phase trim | built, placed and routed | 103 DP16KD, 68 MULT18X18D, 3 EHXPLLL, 57,881 logic cells (69%), 34,780 flops | make fpga-seeds at 3f242b7, runs/2026-12-23-release-1.3.md |
-| 50,000 collision-free poses/s at 50 MHz, core alone | met in simulation | 101,210 axis-aligned, 59,658 random orientation at zero margins; 101,416 and 59,782 for 20-voxel cubes with 2-voxel margins; 101,398 and 59,776 for 16-voxel cubes with margin 0xFFF | make rate-run at 3f242b7, runs/2026-12-23-release-1.3.md |
-| 50,000 collision-free poses/s at the top-level ports, through the bridge chip model with a USB-burst host | met in simulation | 101,197 axis-aligned, 59,667 random orientation at zero margins; 101,407 and 59,813 (20 voxels, 0x200); 101,395 and 59,805 (16 voxels, 0xFFF); 5,000 poses each, every result checked | make rate-top at 3f242b7, runs/2026-12-23-release-1.3.md |
-| 50,000 poses/s through the host library with a 1 ms host round trip | met in simulation, round trip assumed | window 71 from the loop; 67,678 axis-aligned and 58,891 random orientation, 57,565 with a link loss (71 poses resent), 23,216 with release 1.2's window of 24; 5,000 poses each, every result against the model; a 20 ms pause in reading with 71 and 160 poses in flight, no link loss | make host-rate at 3f242b7, runs/2026-12-23-release-1.3.md |
-| No missed collision (conservative rasterization) | met in the model and by the lane against the model | 0 misses in 110,736 random boxes; with margins, 0 misses against the inflated box and against the host's box in 1,600 boxes near the cap over links 0 to 255 and 884 k grazing voxels | make model-test, in make test at 568e46a |
+| Whole function at full size: 4 lanes, 8 banks of 2048x72, 8192x36 node store, scheduler, loader, register bus, host bridge, trace capture and SDRAM controller, per-link inflation margin, shell block with link echo, memory test and phase trim | built, placed and routed | 103 DP16KD, 68 MULT18X18D, 3 EHXPLLL, 57,831 logic cells (69%), 34,780 flops | make fpga-seeds at 59c078c, runs/2026-12-24-release-1.3.1.md |
+| 50,000 collision-free poses/s at 50 MHz, core alone | met in simulation | 101,210 axis-aligned, 59,658 random orientation at zero margins; 101,416 and 59,782 for 20-voxel cubes with 2-voxel margins; 101,398 and 59,776 for 16-voxel cubes with margin 0xFFF | make rate-run at 59c078c, runs/2026-12-24-release-1.3.1.md |
+| 50,000 collision-free poses/s at the top-level ports, through the bridge chip model with a USB-burst host | met in simulation | 101,197 axis-aligned, 59,667 random orientation at zero margins; 101,407 and 59,813 (20 voxels, 0x200); 101,395 and 59,805 (16 voxels, 0xFFF); 5,000 poses each, every result checked | make rate-top at 59c078c, runs/2026-12-24-release-1.3.1.md |
+| 50,000 poses/s through the host library with a 1 ms host round trip | met in simulation, round trip assumed | window 71 from the loop; 67,678 axis-aligned and 58,891 random orientation, 57,565 with a link loss (71 poses resent), 23,216 with release 1.2's window of 24; 5,000 poses each, every result against the model; a 20 ms pause in reading with 71 and 160 poses in flight, no link loss | make host-rate at 59c078c, runs/2026-12-24-release-1.3.1.md |
+| No wrong answer after a link loss in any cycle of a pose's dispatch or a barrier's frame read | met in simulation, on vcc_core (known issue 46) | 782 losses at offsets 1 to 348 of a pose and 1 to 43 of a barrier, each followed by a reload with the frame read back, a checked pose, and its mark record and sequence trigger, on both wrapper sets | make tb-link-sweep in make test at 59c078c, runs/2026-12-24-release-1.3.1.md |
+| No missed collision (conservative rasterization) | met in the model and by the lane against the model | 0 misses in 110,736 random boxes; with margins, 0 misses against the inflated box and against the host's box in 1,600 boxes near the cap over links 0 to 255 and 884 k grazing voxels | make model-test, in make test at 59c078c |
 | Mean words per box (24-voxel cubes) | measured | 402.2 axis-aligned, 505.1 random orientation, 672 at the worst orientation found; 401.4 and 504.5 for 20-voxel cubes with 2-voxel margins and for 16-voxel cubes with 0xFFF | specification sections 10.2 and 10.5, make model-rates at a897e92 |
 | False-hit rate against exact overlap | measured | 0.25% axis-aligned, 1.65% random (extra voxels 0.39% and 3.29% of touched); against the exact inflated box 0.23% to 0.25% and 1.52% at the cap | specification section 10.5, make model-rates at 5ad257c and a897e92 |
-| Every clock 10% above its frequency on the full design, committed seed and three others | met on seeds 1 to 4, SDRAM clock on seed 4 by 0.05 MHz | core 60.12 to 62.85 MHz (bar 55), host_clock 124.78 to 135.24 (110), host_pin_clock 336.13 to 382.26 (110), SDRAM 146.71 to 162.42 (146.66), osc 147.08 to 157.53 (27.5) | make fpga-seeds at 3f242b7, runs/2026-12-23-release-1.3.md |
-| Hold timing | met on seeds 1 to 4 as nextpnr analyses it | no hold violation reported; margin not printed | make fpga-seeds at 3f242b7; make timing-probes shows a violation caught |
-| Every clock crossing listed, synchronized and bounded in the routed delays | met on seeds 1 to 4 | 329 arcs in 41 groups, all into synchronizers, longest 6.19 ns from the SDRAM state levels into host_clock against 10 ns, the shell port's request word 5.11 ns against 7.5 ns; 327 synchronizer first flops, each driving only its second flop | make fpga-seeds at 3f242b7; make timing-probes shows a plain-flop crossing, two bound violations and a first flop feeding logic caught |
-| Every PLL placed by a constraint, the oscillator on a dedicated PLL input where the device allows | met, checked in the routed design | host PLL at EHXPLL_LL from H2 and SDRAM PLL at EHXPLL_UR from A24, both on dedicated routing; core PLL at EHXPLL_LR from the oscillator's global buffer, because no pin reaches two PLL sites | make fpga-seeds (tools/pll_inputs.py) at 3f242b7, doc/handoff.rst |
-| Trace SDRAM side out of context at 177.78 MHz | met on seeds 1 to 4 | 182.25, 183.59, 181.79 and 184.98 MHz with the memory test | make sdram-ooc at 3f242b7 |
+| Every clock 10% above its frequency on the full design, committed seed and three others | met on seeds 1 to 4, SDRAM clock on seed 2 by 1.60 MHz | core 60.68 to 64.72 MHz (bar 55), host_clock 135.26 to 145.56 (110), host_pin_clock 305.72 to 361.53 (110), SDRAM 148.26 to 169.03 (146.66), osc 152.53 to 172.50 (27.5) | make fpga-seeds at 59c078c, runs/2026-12-24-release-1.3.1.md |
+| Hold timing | met on seeds 1 to 4 as nextpnr analyses it | no hold violation reported; margin not printed | make fpga-seeds at 59c078c; make timing-probes shows a violation caught |
+| Every clock crossing listed, synchronized and bounded in the routed delays | met on seeds 1 to 4 | 329 arcs in 41 groups, all into synchronizers, longest 5.87 ns from the SDRAM side into the shell's synchronizers in host_clock against 10 ns, the shell port's request word 4.77 ns against 7.5 ns; 327 synchronizer first flops, each driving only its second flop | make fpga-seeds at 59c078c; make timing-probes shows a plain-flop crossing, two bound violations and a first flop feeding logic caught |
+| Every PLL placed by a constraint, the oscillator on a dedicated PLL input where the device allows | met, checked in the routed design | host PLL at EHXPLL_LL from H2 and SDRAM PLL at EHXPLL_UR from A24, both on dedicated routing; core PLL at EHXPLL_LR from the oscillator's global buffer, because no pin reaches two PLL sites | make fpga-seeds (tools/pll_inputs.py) at 59c078c, doc/handoff.rst |
+| Trace SDRAM side out of context at 177.78 MHz | met on seeds 1 to 4 | 182.25, 183.59, 181.79 and 184.98 MHz with the memory test, from routed logs and reports | make sdram-ooc at 59c078c, runs/2026-12-24-release-1.3.1.md |
 | Gather read path out of context at 75 MHz | not met | 70.96 MHz best of ten runs, 69.15 MHz for the committed RTL (14.46 ns against the 20 ns core period) | runs/2026-12-21-gather-slice-ooc.md at 4770cb7, runs/2026-12-22-rate-top.md at 0b67c84 (same netlist) |
-| Lane out of context at 75 MHz | met on seeds 1 to 3 | 89.42, 93.34 and 85.07 MHz | make lane-ooc at 3f242b7 |
-| Host bridge out of context at 133 MHz | met | host_clk 178.44 and 167.79 MHz, host_pin_clk 352.98 and 369.14 MHz, with the ECHO ring and the shell port | make fpga-bridge-ooc at 3f242b7 |
-| Host FIFO interface timing budget, 1.0 ns on every margin | met in nextpnr's model on seeds 1 to 4, with assumed chip, board and PLL figures | inputs 1.09 ns setup and 1.03 ns hold, outputs 4.11 and 2.27 | make host-budget on seeds 1 to 4 at 3f242b7, specification section 7.9 |
-| SDRAM interface timing budget, 0.75 ns on each side of the read window | not met (known issue 34) | 0.725 ns setup and 0.675 ns hold at the best phase, with assumed figures; the simulated sweep finds the budget's hold edge (step 15) and setup edge (step 21) at the predicted steps, 16 and 18 for a slower part | specification section 8.9, make tb-sweep at 3f242b7, runs/2026-12-23-release-1.3.md |
-| Link echo, shell registers, memory test and phase trim for bring-up | built and tested in simulation | ECHO of 1 to 64 words answered in list order and in a core reset; SHELL_VERSION 0x00010003 and the block kept through the button; whole 64 MB written at 520.8 MB/s (97.7% of the peak); stuck DQ, tied address and bank address faults and stuck or swapped bridge lines reported by their bits; button during a sweep leaves SDRAM_PHASE naming the PLL's phase | make tb (selftest and memtest cases), make host-selftest, make fpga-tb, make memtest-tb in make test at 568e46a; make tb-memtest-full at 3f242b7 |
-| Pins: host FIFO left (banks 6, 7), SDRAM right (2, 3), LVCMOS33, I/O register on every interface signal | met | 116 pins, 112 I/O-cell flops | make fpga-pack (pin check) in make test at 568e46a |
-| Hand-off: pin and bank plan, clock and reset plan, floorplan | written | 116 pins in 6 banks, 3 PLLs with sites and input paths, reset table and release order with the lock hold, host and SDRAM strips; generated tables match the constraints | doc/handoff.rst, make handoff-tables in make test at 568e46a |
-| PLL lock qualification: a domain leaves reset after its lock has held 1,024 oscillator cycles, after start-up as at power-up | met in simulation | core and SDRAM released 1,027 to 1,028 oscillator cycles after the last of five short returns, an access in the first cycles after the release, every result against the model | make tb (core_lock_chatter, sdram_lock_chatter) in make test at 568e46a, runs/2026-12-22-lock-cases.md |
-| Host PLL lock loss: strobes inactive within two host cycles, link loss at once, link back after the hold | met in simulation | last strobe at the second host edge, loss seen 4 core cycles after the fall (73 before), link back about 5,130 host cycles after the lock returns | make fpga-tb (lock_strobes), make tb (host_lock_loss), make host-test (host_unlock_rtl) at 568e46a |
-| Bit-exact model agrees with the RTL | met where the model can judge (known issues 5 and 33) | as release 1.2, and ECHO and the shell block answered as the RTL, the clock-history and test result registers masked | make tb-serve and make tb (word_streams, trace_registers_model) in make test at 568e46a |
-| Host library, transports and tools | built and tested | 87 unit checks; 51 host-test runs on both transports from doc/interface.rst, with streaming order, window and hold limit; 22 self-test runs against planted faults; 50 checks of the program and decoder; 40 server checks | make host-unit, make host-test, make host-selftest, make host-tools-test and make tb-serve at 568e46a |
-| Interface outcome wherever requests meet on one resource | written, with a case for each outcome that the ports reach | TRACE_CONTROL cases on the capture unit, 6 of 6; ten top-level contention cases; two outcomes unreachable at the ports (known issue 25) | doc/interface.rst section 5, make interface-cases and make tb in make test at 568e46a |
-| Protocol models (link with the margin write and the load closed at a loss, gather pipeline, trace capture and readback) | pass | 954,855, 111,228 and 23,574,686 states, six planted faults caught | make model at 3f242b7, runs/2026-12-23-release-1.3.md |
-| ASIC and FPGA wrapper sets cycle for cycle | met in simulation | core ports identical with nonzero margins on most links; gather 30,000 cycles | make tb-lockstep, make gather-test, both in make test at 568e46a |
-| SECDED decoders equal to a plain reference | proved | both codes, a planted difference caught | make secded-equiv in make test at 568e46a |
-| Top-level testbench against the model (short frames, stalls, errors, resets, drifting clocks) | pass | 81 cases, 791 runs on seeds 1 to 10; any RTL assertion fails a case; a probe fails any case in which a port takes a transfer while the logic behind it is in reset | make tb in make test at 568e46a |
-| Each reset alone, in mid-traffic, with an access in the first cycle after it | met in simulation, with the limits of known issues 23 and 35 | the rows of specification section 9.4 with the lock cases, each cell a named case at the top, core or bridge level | make tb, make core-test and make fpga-tb at 568e46a, runs/2026-12-22-reset-checks.md |
-| Trace capture and readback against specification section 8 | pass | 12 top-level trace cases and trace_load_short; 37 core-level tests on seeds 1 to 5 with both wrapper sets | make tb and make core-test at 568e46a |
-| Trace bandwidth, one 32-bit record every core cycle (200 MB/s) | met in simulation | 16,799,388 records in as many core cycles, TRACE_DROPPED 0; under full pose load 2,000 poses at 101,074 poses/s, 895,202 records compared, TRACE_DROPPED 0 | make tb-long and make tb-trace-load at 3f242b7, runs/2026-12-23-release-1.3.md |
-| Four-state run after reset (Icarus) | pass | core: no unknown output after reset, trace outputs included; top level: no unknown on any control pin or output enable at any edge of its clock or between edges, from configuration through the start-up reset, its release, traffic and a core reset alone (344.5 us), the SDRAM through initialization, 21 refreshes, 635 writes and 204 reads; the planted faults of both runs caught (known issue 48) | make tb-fourstate at 91b5d66, runs/2026-12-23-fourstate-top.md |
-| Line coverage of 90% | met | 97.01% (2,761 of 2,846 lines) | make tb-coverage at 3f242b7 |
-| Smoke test on the synthesized netlist | pass | smoke case and trace case on seed 1, SDRAM initialized, records read back equal to the SDRAM model | make tb-netlist at 3f242b7, runs/2026-12-23-release-1.3.md |
-| Planted faults caught by CI | met | 25 of 28 rows caught, 3 shown equivalent; rows in the ECHO ring (M024), the parser's take decision (M025), the library's window (M026), the memory test's compare stage (M027) and the phase trim's sequence (M028) | make mutants in make test at 568e46a |
-| Bitstream packs | met | 1.48 MB (1,479,725 bytes), seed 1 | make fpga-bit at 3f242b7 |
+| Lane out of context at 75 MHz | met on seeds 1 to 3 | 89.42, 93.34 and 85.07 MHz, from routed logs and reports | make lane-ooc at 59c078c, runs/2026-12-24-release-1.3.1.md |
+| Host bridge out of context at 133 MHz | met | host_clk 177.15 and 161.13 MHz, host_pin_clk 346.26 and 384.76 MHz, with the ECHO ring and the shell port, from routed logs and reports | make fpga-bridge-ooc at 59c078c, runs/2026-12-24-release-1.3.1.md |
+| Host FIFO interface timing budget, 1.0 ns on every margin | met in nextpnr's model on seeds 1 to 4, with assumed chip, board and PLL figures | inputs 1.09 ns setup and 1.03 ns hold, outputs 4.11 and 2.27 | make host-budget on seeds 1 to 4 at 59c078c, specification section 7.9 |
+| SDRAM interface timing budget, 0.75 ns on each side of the read window | not met (known issue 34) | 0.725 ns setup and 0.675 ns hold at the best phase, with assumed figures; the simulated sweep finds the budget's hold edge (step 15) and setup edge (step 21) at the predicted steps, 16 and 18 for a slower part | specification section 8.9, make tb-sweep at 59c078c, runs/2026-12-24-release-1.3.1.md |
+| Link echo, shell registers, memory test and phase trim for bring-up | built and tested in simulation | ECHO of 1 to 64 words answered in list order and in a core reset; SHELL_VERSION 0x00010003 and the block kept through the button; whole 64 MB written at 520.8 MB/s (97.7% of the peak); stuck DQ, tied address and bank address faults and stuck or swapped bridge lines reported by their bits; button during a sweep leaves SDRAM_PHASE naming the PLL's phase | make tb (selftest and memtest cases), make host-selftest, make fpga-tb, make memtest-tb in make test at 59c078c; make tb-memtest-full at 59c078c |
+| Pins: host FIFO left (banks 6, 7), SDRAM right (2, 3), LVCMOS33, I/O register on every interface signal | met | 116 pins, 112 I/O-cell flops | make fpga-pack (pin check) in make test at 59c078c |
+| Hand-off: pin and bank plan, clock and reset plan, floorplan | written | 116 pins in 6 banks, 3 PLLs with sites and input paths, reset table and release order with the lock hold, host and SDRAM strips; generated tables match the constraints | doc/handoff.rst, make handoff-tables in make test at 59c078c |
+| PLL lock qualification: a domain leaves reset after its lock has held 1,024 oscillator cycles, after start-up as at power-up | met in simulation | core and SDRAM released 1,027 to 1,028 oscillator cycles after the last of five short returns, an access in the first cycles after the release, every result against the model | make tb (core_lock_chatter, sdram_lock_chatter) in make test at 59c078c, runs/2026-12-22-lock-cases.md |
+| Host PLL lock loss: strobes inactive within two host cycles, link loss at once, link back after the hold | met in simulation | last strobe at the second host edge, loss seen 4 core cycles after the fall (73 before), link back about 5,130 host cycles after the lock returns | make fpga-tb (lock_strobes), make tb (host_lock_loss), make host-test (host_unlock_rtl) at 59c078c |
+| Bit-exact model agrees with the RTL | met where the model can judge (known issues 5 and 33) | as release 1.2, and ECHO and the shell block answered as the RTL, the clock-history and test result registers masked | make tb-serve and make tb (word_streams, trace_registers_model) in make test at 59c078c |
+| Host library, transports and tools | built and tested | 87 unit checks; 51 host-test runs on both transports from doc/interface.rst, with streaming order, window and hold limit; 22 self-test runs against planted faults; 50 checks of the program and decoder; 40 server checks | make host-unit, make host-test, make host-selftest, make host-tools-test and make tb-serve at 59c078c |
+| Interface outcome wherever requests meet on one resource | written, with a case for each outcome that the ports reach | TRACE_CONTROL cases on the capture unit, 6 of 6; ten top-level contention cases; two outcomes unreachable at the ports (known issue 25) | doc/interface.rst section 5, make interface-cases and make tb in make test at 59c078c |
+| Protocol models (link with the margin write and the load closed at a loss, gather pipeline, trace capture and readback) | pass | 954,855, 111,228 and 23,574,686 states, six planted faults caught | make model at 59c078c, runs/2026-12-24-release-1.3.1.md |
+| ASIC and FPGA wrapper sets cycle for cycle | met in simulation | core ports identical with nonzero margins on most links; gather 30,000 cycles | make tb-lockstep, make gather-test, both in make test at 59c078c |
+| SECDED decoders equal to a plain reference | proved | both codes, a planted difference caught | make secded-equiv in make test at 59c078c |
+| Top-level testbench against the model (short frames, stalls, errors, resets, drifting clocks) | pass | 82 cases, 793 runs on seeds 1 to 10; any RTL assertion fails a case; a probe fails any case in which a port takes a transfer while the logic behind it is in reset | make tb in make test at 59c078c |
+| Each reset alone, in mid-traffic, with an access in the first cycle after it | met in simulation, with the limits of known issues 23 and 35 | the rows of specification section 9.4 with the lock cases, each cell a named case at the top, core or bridge level | make tb, make core-test and make fpga-tb at 59c078c, runs/2026-12-22-reset-checks.md |
+| Trace capture and readback against specification section 8 | pass | 13 top-level trace cases and trace_load_short; 38 core-level tests on seeds 1 to 5 with both wrapper sets | make tb and make core-test at 59c078c |
+| Trace bandwidth, one 32-bit record every core cycle (200 MB/s) | met in simulation | 16,799,388 records in as many core cycles, TRACE_DROPPED 0; under full pose load 2,000 poses at 101,074 poses/s, 895,202 records compared, TRACE_DROPPED 0 | make tb-long and make tb-trace-load at 59c078c, runs/2026-12-24-release-1.3.1.md |
+| Four-state run after reset (Icarus) | pass | core: no unknown output after reset, trace outputs included; top level: no unknown on any control pin or output enable at any edge of its clock or between edges, from configuration through the start-up reset, its release, traffic and a core reset alone (344.5 us), the SDRAM through initialization, 21 refreshes, 635 writes and 204 reads; the planted faults of both runs caught (known issue 48) | make tb-fourstate in make test at 59c078c, runs/2026-12-23-fourstate-top.md |
+| Line coverage of 90% | met | 97.01% (2,761 of 2,846 lines) | make tb-coverage at 59c078c |
+| Smoke test on the synthesized netlist | pass | smoke case and trace case on seed 1, SDRAM initialized, records read back equal to the SDRAM model | make tb-netlist at 59c078c, runs/2026-12-24-release-1.3.1.md |
+| Planted faults caught by CI | met | 25 of 28 rows caught, 3 shown equivalent; rows in the ECHO ring (M024), the parser's take decision (M025), the library's window (M026), the memory test's compare stage (M027) and the phase trim's sequence (M028) | make mutants in make test at 59c078c |
+| Bitstream packs | met | 1.47 MB (1,474,303 bytes), seed 1 | make fpga-bit at 59c078c |
 | Per-link safety inflation margin, set by register and capped at 24 voxels a side | met | LINK_MARGIN0-7 at 0x018-0x01F, reset 0xC00, bound at the pose queue, h = max(q, min(q + m, 3,072)); 9 top-level margin cases on seeds 1 to 10 | specification sections 3.1, 6.1, 7.2 and 9.3, runs/2026-12-22-release-1.1.md |
 
 ## Known issues
@@ -262,14 +266,15 @@ Each item is a missed target, a failing or missing check, or a weakness,
 with its reason.
 
 1. The core clock meets 55 MHz, its frequency with 10%, on the full device
-   with 3.37 to 4.09 ns of margin against 50 MHz on the four seeds of
-   3f242b7 (60.12 to 62.85 MHz), less than the third kept in the unit runs
-   (runs/2026-12-23-release-1.3.md). The worst paths run from the core's
-   input skid buffer into the scheduler, from the scheduler's dispatch
-   pointer through the pose memory and from a lane's bank error bit into
-   the span evaluator, 14 to 15 LUT levels with most of the delay in
-   routing. The host clock keeps at least 1.99 ns against 100 MHz (124.78
-   MHz on seed 4), with the bridge's and the shell block's host-clock logic
+   with 3.52 to 4.55 ns of margin against 50 MHz on the four seeds of
+   59c078c (60.68 to 64.72 MHz), less than the third kept in the unit runs
+   (runs/2026-12-24-release-1.3.1.md). The worst path on every seed runs
+   from a lane's bank error bit into the span evaluator, 11 to 13 LUT
+   levels, with most of the delay in routing (13.46 of 16.48 ns on seed
+   3). At earlier releases the core's input skid buffer into the scheduler
+   and the scheduler's dispatch pointer through the pose memory were as
+   long. The host clock keeps at least 2.61 ns against 100 MHz (135.26
+   MHz on seed 1), with the bridge's and the shell block's host-clock logic
    held in a strip beside the bridge's pins. The SDRAM clock's margin over
    its bar rests on a second strip for the SDRAM-clock logic of the trace
    unit, the memory test, the shell port and the domain's reset release
@@ -392,11 +397,12 @@ with its reason.
     and the crossing results recorded before that commit did not look for
     it (runs/2026-12-22-sdram-queue.md). On the four seeds of 4de16b2 it
     found 178 arcs in 29 groups and 175 first flops, all within the rules.
-17. The SDRAM clock reaches 146.71 to 162.42 MHz on the four seeds of
-    3f242b7. Its bar of 146.66 MHz is met on seed 4 by 0.05 MHz only, where
-    the worst path is the request queue's per-place row compare of release
-    1.0 (6.82 ns, 8 LUT levels). The memory test widened the SDRAM strip
-    from 2,346 to 4,554 cells, and the paths inside it grew (157.78 to
+17. The SDRAM clock reaches 148.26 to 169.03 MHz on the four seeds of
+    59c078c. Its bar of 146.66 MHz is met on seed 2 by 1.60 MHz, where the
+    worst path is the request queue's per-place row compare of release 1.0
+    (6.75 ns, 8 LUT levels), as it was on seed 4 of release 1.3 (146.71
+    MHz, 0.05 MHz over the bar). The memory test widened the SDRAM strip
+    from 2,346 to 4,566 cells, and the paths inside it grew (157.78 to
     167.56 MHz at release 1.2). Before the domain's reset release joined the
     strip, a route of 21876db gave 128.92 to 152.25 MHz, limited by that
     flop at the die's centre (runs/2026-12-23-release-1.3.md, section 3).
@@ -514,7 +520,11 @@ with its reason.
    trace model in 150 s. tb-netlist failed in that run on the netlist
    stand-in's check of the SDRAM PLL's new dividers, a testbench fault, and
    passed from a fresh clone after the stand-in was mended
-   (runs/2026-12-23-release-1.2.md).
+   (runs/2026-12-23-release-1.2.md). In the release run of 1.3.1 make
+   model stopped at once with its message that rumur is not installed, on
+   a machine that had been replaced, and passed alone in the same clone in
+   114 s once rumur was installed from Debian
+   (runs/2026-12-24-release-1.3.1.md).
 29. The margin's binding to a pose at the queue entry is tested by
     margin_write_queued through the STATUS queue count (7 to 11 poses queued
     behind the first write across the seeds), not by a probe on the
