@@ -204,19 +204,16 @@ pose's sequence number and result word (specification, section 7.1).
 ## Status
 
 Release 1.3.1 is commit 59c078c. It mends three defects of release 1.3
-(3f242b7, runs/2026-12-23-release-1.3.md): a link loss in the cycle of a
-box's or a frame's last read left the scheduler's staging register marked
-full, so the next frame took a lost word as its origin z and the next
-pose's dispatch carried the lost pose's sequence number; TRACE_READ counts
-with bits 31:16 set were carried out; and STATUS bits 31:24 read 32 too few
-once the queue pointers wrapped. It also makes the out-of-context recipes
-judge routed results only and adds a four-state run of the FPGA top level.
-Its full-size runs were made with `make release-runs` from a fresh clone of
-59c078c (runs/2026-12-24-release-1.3.1.md). `.ci/run` on another fresh clone
-of 59c078c, beside the release run, ended with `4859 passed, 0 failed` in
-17 minutes 42 seconds. The commits after 59c078c change only documents and
-the run record. The figures below name the run record and the commit that
-produced them.
+(3f242b7) in the scheduler's capture at a link loss, the TRACE_READ count
+check and the STATUS queue count, makes the out-of-context recipes judge
+routed results only and adds a four-state run of the FPGA top level. Its
+full-size runs were made with `make release-runs` from a fresh clone of
+59c078c (runs/2026-12-24-release-1.3.1.md). `.ci/run` ended with `4859
+passed, 0 failed` on a fresh clone of 59c078c beside the release run, in 17
+minutes 42 seconds, and on a fresh clone of 3725a2c, which adds only the
+README and run records, on an idle machine in 12 minutes 5 seconds. The
+commits after 59c078c change only documents and the run records. The
+figures below name the run record and the commit that produced them.
 
 | Requirement | State | Figure | Run and commit |
 |---|---|---|---|
@@ -501,14 +498,14 @@ with its reason.
 26. The SECDED equivalence proof treats as a free input an undefined
     fall-through branch that read_slang makes of the decoder's half_class
     function, and still passes.
-27. make test took 18 minutes 55 seconds on an idle machine at 568e46a
-    (17 minutes 25 seconds at release 1.2), with the library's short rate
-    run, the self-tests, the memory test bench and five new planted faults
-    in it, because its targets run eight at a time, longest first, and the
-    planted faults run six at a time. Beside the release run it took 34
-    minutes 49 seconds. The planted faults are its longest part, and the
-    rows judged by the top-level suite or the bridge bench take two to
-    eight minutes each.
+27. make test took 12 minutes 5 seconds on an idle machine at 3725a2c
+    (18 minutes 55 seconds at release 1.3, on another machine of the same
+    kind), with the link sweep, the top-level four-state run and the
+    out-of-context recipe's check in it, because its targets run eight at
+    a time, longest first, and the planted faults run six at a time. Beside
+    the release run it took 17 minutes 42 seconds at 59c078c. The planted
+    faults are its longest part, and the rows judged by the top-level suite
+    or the bridge bench take two to eight minutes each.
 28. In the release run of 1.1, `make model` failed on a time-out: the trace
     model passed its five-minute limit while four routes and the simulations
     ran beside it. It passed alone in the same clone in 142 s, and `make
