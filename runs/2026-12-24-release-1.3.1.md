@@ -11,7 +11,9 @@ stopped at once because rumur was not installed on this machine. rumur was
 then installed from Debian's packages (v2025.02.02) and `make model` ran
 alone in the same clone and passed in 114 seconds. `.ci/run` on a fresh
 clone of 59c078c, beside the release run, ended with `4859 passed, 0 failed`
-in 17 minutes 42 seconds.
+in 17 minutes 42 seconds, and on a fresh clone of 3725a2c, which adds only
+this record and README text, with the same count in 12 minutes 5 seconds on
+an idle machine.
 
 ## 1. Defects mended
 
