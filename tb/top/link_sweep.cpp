@@ -12,6 +12,7 @@
 #include <vector>
 
 #include "Vcore.h"
+#include "text_format.h"
 #include "vcc_model.h"
 #include "verilated.h"
 
@@ -44,11 +45,7 @@ struct Layout {
 
 using Boxes = std::array<vcc::BoxRecord, vcc::POSE_BOXES>;
 
-std::string hex(uint32_t value) {
-  char text[16];
-  std::snprintf(text, sizeof text, "%08X", value);
-  return text;
-}
+std::string hex(uint32_t value) { return format("%08X", value); }
 
 std::string describe(const std::vector<uint32_t>& words) {
   std::string text;
